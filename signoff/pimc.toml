@@ -1,0 +1,37 @@
+include = "signoff/pimc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pimc/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
+odb = "build/pimc/results/ihp-sg13g2/pimc/base/6_final.odb"
+gds = "build/pimc/results/ihp-sg13g2/pimc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "pimc_branch"
+lef = "build/pimc_branch/views/pimc_branch.lef"
+gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.gds"
+lib = { slow = "build/pimc_branch/views/pimc_branch_slow.lib", typical = "build/pimc_branch/views/pimc_branch_typ.lib", fast = "build/pimc_branch/views/pimc_branch_fast.lib" }
+
+[[macro]]
+name = "quad_rx_adc"
+lef = "views/adc/quad_rx_adc.lef"
+lib = { slow = "views/adc/quad_rx_adc_slow.lib", typical = "views/adc/quad_rx_adc_typ.lib", fast = "views/adc/quad_rx_adc_fast.lib" }
+model = ["tb/quad_rx_adc_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan segments are stitched by the flow after global placement"
