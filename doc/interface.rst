@@ -217,8 +217,9 @@ A word is accepted in every cycle in which ``tx_valid`` is high. Each path deliv
 cycle, and two words of one path must be at least 6 cycles apart. A closer pair breaks the
 decimator's schedule, and the result is undefined.
 
-The basis generator counts the words of each path from reset. Every third word of a path (the third,
-sixth and so on) completes a decimator output, which is driven on the basis bus a fixed number of
+A word on the pins in cycle t is taken only if ``CTRL.basis_en`` is 1 in cycle t + 1. The basis
+generator counts the words of each path from reset and from every rise of ``basis_en``. Every third
+word of a path (the third, sixth and so on) completes a decimator output, which is driven on the basis bus a fixed number of
 cycles later (the basis latency, given in the specification under Transmit basis). At most one basis
 word is on the bus in any cycle.
 
@@ -275,12 +276,20 @@ read, ``reg_rdata`` holds the data from the rise of ``reg_ack`` until ``reg_req`
 
    * - Step
      - Time
-   * - ``reg_req`` rises to the register access in the main domain
-     - 2 to 3 ``clk`` cycles through the request synchronizer, then one cycle
-   * - access to ``reg_ack`` rising
-     - 2 to 3 ``reg_clk`` cycles through the acknowledge synchronizer
+   * - ``reg_req`` seen high at a ``reg_clk`` edge to the register access in the main domain
+     - 2 to 3 ``clk`` edges through the request synchronizer, then the access cycle
+   * - access to the main domain's acknowledge
+     - 1 cycle; 4 for ``RB<b>_<s>``; 21 for ``LOAD<b>``
+   * - main domain's acknowledge to ``reg_ack`` rising
+     - 3 to 4 ``reg_clk`` edges (synchronizer, then the register driving ``reg_ack``)
    * - ``reg_req`` falls to ``reg_ack`` falling
-     - the same two crossings in turn
+     - the first ``reg_clk`` edge that sees ``reg_req`` low
+   * - ``reg_ack`` falls to the start of the next request
+     - the port waits internally until the main domain has lowered its acknowledge and this is seen
+       in the ``reg_clk`` domain; a request raised earlier is held until then
+
+A request that meets a main-domain reset is not lost, and ``reg_ack`` never acknowledges the same
+request twice (see the resets in the specification).
 
 A write is performed in the main domain in one cycle, so every register of one write changes in the
 same cycle. A read captures all 32 bits in one cycle. ``reg_ack`` never rises while the main domain
@@ -326,7 +335,8 @@ acknowledged like any other.
      - ``SRC_CFG<b>``
      - read/write
      - 0
-     - staging copy of the load fields of branch b, ``cfg_param`` bits 31:0
+     - staging copy of the load fields of branch b, ``cfg_param`` bits 31:0 (reserved bits 15:11 and
+       31:27 read zero)
    * - 0x011 + 4b
      - ``LIVE<b>``
      - read/write
@@ -344,13 +354,15 @@ acknowledged like any other.
      - 
      - readback word s (0 to 31) of branch b, see below
 
-The reset value of ``LIVE<b>`` is 0x0004A253 (freeze 1, ``step_w`` 1, ``step_g`` 2, ``loop_kp`` 4,
+The reset value of ``LIVE<b>`` is 0x00044A23 (freeze 1, ``step_w`` 1, ``step_g`` 2, ``loop_kp`` 4,
 ``loop_ki`` 9, ``pmin_log2`` 8). A branch therefore starts frozen. The main-domain reset returns every
 register to its reset value.
 
 The write to ``LOAD<b>`` is acknowledged only after the partition has performed the load, 20 cycles
 after the pulse, so a second load of the same branch cannot overtake the first and ``cfg_param``
-bits 31:0 stay stable until the partition has taken them.
+bits 31:0 stay stable until the partition has taken them. They change only at the next ``LOAD<b>``
+write, which is at least two handshakes later, so a load that a resynchronization frame delays past
+the acknowledge still takes the right fields.
 
 Configuration vector
 --------------------
@@ -462,8 +474,17 @@ Requests that meet
        slot, and the order is free
    * - any access while ``rst_n`` is asserted
      - not acknowledged; the request is served after the main reset ends, on the reset register values
-   * - ``rst_n`` asserted after the main domain has acknowledged
+   * - ``rst_n`` asserted after ``reg_ack`` has risen
      - the transfer completes with the data read before the reset; the request is not served again
+   * - ``rst_n`` asserted after the main domain has acknowledged but before ``reg_ack`` has risen
+     - the acknowledge is discarded and the request is served again after the main reset ends, on the
+       reset register values; a write is then in effect, a read returns the value after the reset
+   * - write to ``NCO_FCW<p>`` while path p sends words
+     - each word advances the phase by the value held in the cycle after the word was on the pins;
+       which word first uses the new value depends on the crossing, and the order is free
+   * - write to ``CTRL`` while words arrive
+     - a word is taken only if ``basis_en`` is 1 in the cycle after it was on the pins; the write is in
+       effect before ``reg_ack`` rises, so words sent after ``reg_ack`` is seen high get the new value
    * - ``reg_rst_n`` asserted during a transfer
      - the transfer either completes in the main domain with its own address and data or does not happen;
        ``reg_ack`` is low after the reset and the requester starts again

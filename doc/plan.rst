@@ -105,13 +105,246 @@ cycle and forms the third-order term, mixes it to the receive channel with a per
 decimates it by three. Its arithmetic, the decimator's coefficients and the basis latency are given
 below.
 
-.. the basis generator sections follow
+Arithmetic
+~~~~~~~~~~
+
+The words of each path are counted from reset, and again from every rise of ``basis_en``. Word k of
+path p, with I and Q in Q1.15 (x = I + jQ), is processed as follows. Shifts of signed values round
+towards minus infinity, as in the partition.
+
+.. code-block:: text
+
+   m     = (I*I + Q*Q) >> 15                       power, unsigned, 0 to 65536
+   c     = sat_16((m * x) >>> 15)                  third-order term |x|^2 x, Q1.15
+   theta = phi_p >> 12                             12-bit phase
+   C, S  = sine((theta + 1024) mod 4096), sine(theta)
+   u[k]  = sat_16((c * (C + jS)) >>> 15)           mixed word
+   phi_p = (phi_p + NCO_FCW<p>) mod 2^24           after the word
+
+The phase accumulator phi_p is 24 bits wide and starts at zero, so word 0 is mixed at phase zero. The
+mixer shifts the path's spectrum up by NCO_FCW<p> / 2^24 x 23.04 MHz. A shift down by f is written
+as 2^24 - round(f / 23.04 MHz x 2^24).
+
+The sine is a parabola on each half turn with one correction term, computed on the magnitude so
+that it is odd and has no table:
+
+.. code-block:: text
+
+   sine(theta):
+     t = theta - 4096 if theta >= 2048 else theta
+     a = |t|                                       0 to 2048
+     y = (2048*a - a*a) >> 7                       4a(1 - a), 2^13 = 1.0
+     z = (y*y) >> 13
+     y = y - ((57*(y - z)) >> 8)                   y + 0.2227 (y^2 - y)
+     s = min(4*y, 32767)
+     return -s if t < 0 else s
+
+Against an ideal sine of amplitude 1 its largest error is -58.2 dB of full scale, and the largest
+spur of the complex oscillator, phase truncation included, is -64.8 dBc.
+
+The datapath has unit gain. The third-order term saturates only for inputs outside the unit circle
+(corner codes such as -32768 - 32768j), and the mixer and decimator saturate only on such words.
+
+Decimator
+~~~~~~~~~
+
+Words k = 2, 5, 8 and so on complete an output. The output of word k is
+
+.. code-block:: text
+
+   b = sat_16((2^12 + sum_{j=0}^{22} h_j * u[k - j]) >>> 13)      I and Q alike
+
+where u[i] is zero for words before the count started. The output rate is 7.68 MS/s. Input
+frequencies from 5.43 to 9.93 MHz, and their negatives, fold into the occupied receive channel of
++-2.25 MHz, so these are the bands that the filter must reject. We require:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Quantized taps
+   * - passband ripple, 0 to 2.25 MHz
+     - 0.1 dB
+     - 0.021 dB
+   * - gain at DC
+     - 
+     - -0.012 dB
+   * - alias rejection, 5.43 to 9.93 MHz, relative to DC
+     - at least 50 dB
+     - 58.8 dB
+
+The transition band is centred on 3.84 MHz, a sixth of the input rate, so a third-band filter fits it
+exactly. Every third tap away from the centre is zero and the centre is 1/3. With 23 taps the filter
+needs nine products per output (eight symmetric pairs and the centre). The taps were designed by
+iteratively reweighted least squares towards equiripple, with the centre held at 1/3, and rounded to
+13 fractional bits. ``model/decimator_design.py`` repeats the design, and with ``--check`` it checks
+the taps typed into the model against the limits above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - h_j = h_{22-j}
+   * - 0
+     - -22
+   * - 1
+     - -33
+   * - 2, 5, 8
+     - 0
+   * - 3
+     - 101
+   * - 4
+     - 137
+   * - 6
+     - -313
+   * - 7
+     - -430
+   * - 9
+     - 1073
+   * - 10
+     - 2212
+   * - 11
+     - 2731 (centre)
+
+Structure and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The word pipeline is shared by all paths and takes one word per cycle. Every multiply larger than
+14 x 14 bits is split across two register stages on one operand's halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - t
+     - word on the ``tx_`` pins
+   * - t + 1
+     - transmit input register, phase and word count of the path read and advanced
+   * - t + 2
+     - I*I and Q*Q partial products, sine argument
+   * - t + 3
+     - m, parabola y
+   * - t + 4
+     - m*I and m*Q partial products, y*y
+   * - t + 5
+     - c, C and S
+   * - t + 6
+     - mixer partial products
+   * - t + 7
+     - u[k] in the path's sample store
+   * - t + 7 to t + 24
+     - decimator steps 0 to 17 (read and pre-add)
+   * - t + 26, t + 27
+     - last I and Q accumulation
+   * - t + 28
+     - basis bus register, on every partition's ``basis_`` pins
+
+The basis latency is therefore L_b = 28: a word that completes a decimator output and is on the
+``tx_`` pins in cycle t is on the partitions' ``basis_`` pins in cycle t + 28.
+
+Each path has its own sample store in flip-flops and its own multiply-accumulate unit (a 17 x 13-bit
+multiplier in two stages and two accumulators). The store is split by word phase: 8 completing words,
+9 words of the middle phase and 4 of the first phase, which are only needed for the centre tap. A job
+starts in the cycle in which the completing word is first in the store and runs 18 steps, one per
+cycle: the centre's I and Q, then the eight pairs' I and Q, each pair pre-added before the multiply.
+The next completing word of the path is at least 18 cycles later, so the unit is always free when a
+job starts and the latency never varies. The next word of the middle phase can arrive while a job
+reads that store, so the store holds one spare word and the read index moves by one after the write.
+Entries older than the word count read as zero, so the store has no reset.
+
+Each output leaves at a fixed offset from its completing word, and completing words reach the pipeline
+at most one per cycle, so two outputs never meet on the basis bus.
+
+``CTRL.basis_en``
+~~~~~~~~~~~~~~~~~
+
+A word on the ``tx_`` pins in cycle t is accepted when ``tx_valid`` is high in t and ``basis_en`` is
+1 in cycle t + 1. In every cycle in which ``basis_en`` is 0 the phases, the word counts and the
+decimator histories of all paths return to zero. A word accepted before ``basis_en`` falls finishes
+as usual, and an output that it completes still leaves L_b cycles after it.
+
+Register port
+-------------
+
+The front end on ``reg_clk`` and the register file on ``clk`` exchange one request and one acknowledge,
+each through a two-flop synchronizer. Address, write data and the write flag cross as held values.
+They are loaded when a request starts and stay unchanged until the next start, so the main domain
+reads them only while its synchronized request is high.
+
+Front end
+~~~~~~~~~
+
+The front end keeps an internal request ``req_hold`` and a done flag, which is also ``reg_ack``. It
+samples ``reg_req`` directly, since the requester is synchronous to ``reg_clk``.
+
+* A request starts at a ``reg_clk`` edge at which ``reg_req`` is high, the done flag is low and the
+  synchronized acknowledge is low. The held address, data and write flag are loaded, and
+  ``req_hold`` rises.
+* The done flag rises at an edge at which ``req_hold`` and the synchronized acknowledge are high and
+  the main domain is out of reset, as seen through the front end's synchronizer of ``rst_n``. At the
+  same edge ``req_hold`` falls and ``reg_rdata`` takes the main domain's read data.
+* The done flag falls at the first edge at which ``reg_req`` is low.
+
+Because the done flag withdraws the internal request, the main domain never serves a completed
+request again, even after its own reset. The synchronized acknowledge must be low before the next
+start, so a new request cannot meet the tail of the last one in the main domain.
+
+Main domain
+~~~~~~~~~~~
+
+The access happens in the first cycle in which the synchronized request is high and the register
+file is idle. A write changes its register at the end of that cycle. A read loads the read-data
+register at the end of that cycle, except for readback words. The main domain's acknowledge rises
+after a wait that depends on the access and falls in the cycle after the synchronized request is
+seen low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Main acknowledge high from
+   * - register read or write
+     - access cycle + 1
+   * - read of ``RB<b>_<s>``
+     - access cycle + 4 (``rb_sel`` register, the partition's two registers, read-data register)
+   * - write of ``LOAD<b>``
+     - access cycle + 21, 20 cycles after the ``cfg_load`` pulse
+
+The read-data register is not reset by ``rst_n``. ``rb_sel`` is one register shared by the four
+partitions, and the read picks branch b's ``rb_data``.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+For a register read or write, from the ``reg_clk`` edge that sees ``reg_req`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - request start to the access
+     - 2 to 3 ``clk`` edges through the request synchronizer, then the access cycle
+   * - main acknowledge to ``reg_ack`` high
+     - 3 to 4 ``reg_clk`` edges (synchronizer, then the done flag)
+   * - ``reg_req`` low to ``reg_ack`` low
+     - the first ``reg_clk`` edge that sees ``reg_req`` low
+   * - ``reg_ack`` low to the next possible start
+     - until the synchronized acknowledge is low, 2 to 3 ``clk`` edges and 2 to 3 ``reg_clk`` edges
+       after the done flag rose
+
+A plain access therefore takes about five ``reg_clk`` cycles from request to acknowledge, a readback
+three ``clk`` cycles more, and a load 20 more.
 
 Partition
 ---------
 
 A partition is one receive branch with two adaptive sources. Both sources share one datapath and run
-one slot apart.
+one slot apart. The partition holds the history banks, two history windows, the Farrow generator with
+six real multipliers, the filter array of K complex multipliers and the delay loop filter. K is
+``TAPS`` in ``pimc_pkg`` and is 3.
 
 History
 ~~~~~~~
@@ -125,20 +358,43 @@ is at cycle t + 2 or later. At each frame, age 0 of a bank is the newest visible
 before it, and so on. An age that is not below the bank's count of visible writes reads as zero in
 place of the SRAM word, so power-up content never reaches the datapath.
 
+The write count and the write address advance in the cycle after the word is on the pins. The word
+waits in a one-word buffer at the bank and is written through the macro's input registers in the
+first cycle without a read request, at most five cycles later. Read data is captured in flip-flops at
+the macro pins with no logic in front.
+
+Each source keeps a window of seven consecutive words of its bank in flip-flops, with a base address
+w. The Farrow generator of a frame needs five of them, the addresses lo to lo + 4, where
+lo = C - 4 - E, C is the count of visible writes at slot 0 (modulo 256) and E = (q - 32768) >> 16 is
+the early base. A source has three read requests per frame:
+
+- two in fixed slots, which move the window towards w = lo - 1 by one word each (a read of w + 7 when
+  w is below, of w - 1 when w is above);
+- one late, in the update phases, which does the same if the window is still off, and otherwise
+  reads w + 7 ahead and shifts it in only if the frame's delay update lowered E.
+
+A delay step is below one sample and a frame brings at most one new word, so one read per frame
+keeps the window in place and the late read covers a delay that falls across an integer while a word
+arrives. A load sets w = lo - 8, and the three reads of each of the four refill frames replace all
+seven words. Both sources may be bound to one bank, which then serves six reads and one write in a
+frame.
+
 Frame algorithm
 ~~~~~~~~~~~~~~~
 
-The partition's result is defined frame by frame. The reference model follows this text, and the RTL
-must give the same bits at its ports. Within a frame, every computation of a source uses the state as
-it was at slot 0, and every update of the frame is in place before slot 0 of the next frame.
+The partition's result is defined frame by frame. The reference model (``model/branch.py``) follows
+this text, and the RTL must give the same bits at its ports. Within a frame, every computation of a
+source uses the state as it was at slot 0, and every update of the frame is in place before slot 0 of
+the next frame.
 
 Number formats
 ^^^^^^^^^^^^^^
 
 All values are two's complement unless called unsigned. ``sat_n(x)`` limits x to the n-bit signed
-range, ``x >>> n`` is an arithmetic shift right (rounding towards minus infinity), and ``lead(x)`` is
-the position of the highest set bit of an unsigned x, with ``lead(0) = 0``. A complex value has its
-I and Q parts in the same format, and complex operations act on both.
+range, ``clamp(x, a, b)`` limits x to [a, b], ``x >>> n`` is an arithmetic shift right (rounding
+towards minus infinity), ``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for n > 0 and x for n = 0, and
+``lead(x)`` is the position of the highest set bit of an unsigned x, with ``lead(0) = 0``. A complex
+value has its I and Q parts in the same format, and complex operations act on both.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +402,12 @@ I and Q parts in the same format, and complex operations act on both.
    * - Quantity
      - Width
      - Scale
-   * - basis sample u, replica y, difference d, delay-line entries
+   * - basis sample u, replica y, difference d, prompt and difference lines
      - 16 + 16
      - basis units (full scale 2^15)
+   * - gained prompt line G
+     - 18 + 18
+     - basis units
    * - ``rx``, replica output r, residual e, ungained output z, difference output q
      - 16 + 16
      - ADC units (the 14-bit sample sign-extended)
@@ -161,11 +420,11 @@ I and Q parts in the same format, and complex operations act on both.
    * - gain g
      - 18 + 18
      - 2^-14 (1 + 0j is 16384)
-   * - power estimate P
+   * - power estimates P, Pz, Pq
      - 32, unsigned
-     - basis units squared
+     - P in basis units squared, Pz and Pq in ADC units squared
    * - loop integrator
-     - 24
+     - 17, limited to +-65535
      - 2^-16 sample per frame
 
 Replicas
@@ -189,15 +448,16 @@ Q alike:
    y  = sat_16(h >>> 1)
 
 The prompt replica is y at o = 0, and the difference is d = sat_16(y_late - y_early). Every
-intermediate h fits in 21 bits, so no other limit is needed. The oldest age read is
-floor(240.99998 + 0.5) + 2 = 243 and the newest is 15.
+intermediate h fits in 21 bits, so no other limit is needed. Early and late share T, and the prompt
+uses the early or the late sample set as mu is at least or below one half. The oldest age read is
+floor(240.99998 + 0.5) + 2 = 243 and the newest is floor(16 - 0.5) - 1 = 14.
 
 Filter and residual
 ^^^^^^^^^^^^^^^^^^^
 
-An active source shifts the prompt replica into its prompt line P[0..K-1] and the difference into its
-difference line L[0..K-1], newest at index 0, at the start of the frame. Then, with sums taken at full
-precision:
+An active source shifts the prompt replica into its prompt line P[0..K-1], the difference into its
+difference line L[0..K-1] and the gained replica sat_18((g * y) >>> 14) into its gained line
+G[0..K-1], newest at index 0, at the start of the frame. Then, with sums taken at full precision:
 
 .. code-block:: text
 
@@ -215,24 +475,25 @@ which use the new g and w.
 
 .. code-block:: text
 
-   N     = max(P, 2^pmin_log2, sum_k |P[k]|^2)           normalization power
+   N     = max(P, 2^pmin_log2, sum_k |P[k]|^2)            normalization power
    G2    = g.I^2 + g.Q^2
-   eg    = (e * conj(g)) >>> 14
    sw    = max(0, lead(N) + lead(G2) + step_w - 44)
-   w_k   = sat_18(w_k + ((eg * conj(P[k])) >>> sw))      tap update through the gain
+   w_k   = sat_18(w_k + ((e * conj(G[k])) >>> sw))       tap update through the gain
 
-   Nz    = max(|z|^2, 2^pmin_log2)
+   Nz    = max(|z|^2, Pz, 2^pmin_log2)
    sg    = max(0, lead(Nz) + step_g - 13)
    g     = sat_18(g + ((e * conj(z)) >>> sg))            gain update
 
-   P     = P + ((|y_prompt|^2 - P) >>> 4)                power estimate
+   P     = P + ((|y_prompt|^2 - P) >>> 4)                 power estimates
+   Pz    = Pz + ((|z|^2 - Pz) >>> 4)
+   Pq    = Pq + ((|q|^2 - Pq) >>> 4)
 
    c     = e.I * q.I + e.Q * q.Q                          discriminator
-   Nq    = max(|q|^2, 2^pmin_log2)
-   cn    = sat_24((c << 16) >>> lead(Nq))                 delay error, 2^-16 sample
-   inc   = cn >>> loop_ki
-   icand = sat_24(integ + inc)
-   step  = clamp((cn >>> loop_kp) + icand, -65535, 65535)
+   Nq    = max(|q|^2, Pq, 2^pmin_log2)
+   cn    = clamp((c << 16) >>> lead(Nq), -65535, 65535)   delay error, 2^-16 sample
+   inc   = rnd(cn, loop_ki)
+   icand = clamp(integ + inc, -65535, 65535)
+   step  = clamp(rnd(cn, loop_kp) + icand, -65535, 65535)
    qcand = q + step
 
    v_k   = sat_18((g * w_k) >>> 14)                       gained taps, new g and w
@@ -241,23 +502,154 @@ The delay saturates as one number on [16 * 2^16, 240 * 2^16 + 65535]. When qcand
 range, q takes the upper limit and the integrator takes icand only if inc is not positive. When qcand
 lies below, q takes the lower limit and the integrator takes icand only if inc is not negative.
 Otherwise q = qcand and integ = icand. The integrator therefore holds against the limit but unwinds
-as soon as the error points back into the range. Because the step stays below one sample, each
-source's window needs at most two new history samples per frame.
+as soon as the error points back into the range.
 
-A clear (reset or load) sets the taps and gained taps to zero, the gain to 1 + 0j, P to P_min, the
-integrator to zero, both delay lines to zero, and the delay to the loaded D with mu = 0. A zero gain
-would stop every loop, and P_min keeps the first steps small.
+Four choices in these equations are not the obvious ones.
+
+- The loop filter rounds its shifts to nearest. A floor shift leaves a half-LSB bias that the
+  integrator accumulates, and the delay then walks off by samples while the taps follow it.
+- The gain and discriminator steps are normalized by the larger of the instantaneous and the running
+  power (Pz, Pq). With the instantaneous power alone, a sample near zero gives a step of several
+  samples or a large gain jump.
+- The delay error and the integrator are limited to one sample, so that the integrator cannot wind
+  up during acquisition and drive the delay to a range limit.
+- The gain enters the tap update through the gained line G, so that only one multiply follows the
+  residual in the update slots. G[k] holds the gain of the frame in which its sample entered, which
+  the gain loop changes only slowly.
+
+A clear (reset or load) sets the taps and gained taps to zero, the gain to 1 + 0j, P to P_min, Pz,
+Pq and the integrator to zero, all three delay lines to zero, and the delay to the loaded D with
+mu = 0. A zero gain would stop every loop, and P_min keeps the first steps small. After reset the
+delay is 16, P is 256, both sources are disabled and bound to path 0.
 
 Slot table
 ^^^^^^^^^^
 
-.. the slot table follows
+Every multiply takes two cycles: the partial products are reduced to a carry-save pair and
+registered, then added with whatever follows in the same cycle. Slot k is the cycle after edge k (see
+Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The phases
+start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
+update is never repeated or cut. The six Farrow multipliers (21 x 18 bits) also carry the squared
+magnitudes and the gain and discriminator products once the replicas are done, and the filter array
+(K complex multipliers, 18 x 18 bits) carries the forward pass, the tap gradient and the gained taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Farrow multipliers (stage 1)
+     - Filter array (stage 1)
+     - Read request
+     - Written at the end of the slot
+   * - 0
+     - pre-add s0 (no multiply)
+     - partial r s0
+     -
+     -
+   * - 1
+     - step 1 s0, pre-add s1
+     - partial r s1
+     -
+     -
+   * - 2
+     - step 1 s1
+     - partial q s0
+     -
+     -
+   * - 3
+     - step 2 s0
+     - partial q s1
+     - s0
+     -
+   * - 4
+     - step 2 s1
+     - partial z s0
+     - s1
+     -
+   * - 5
+     - step 3 s0
+     - partial z s1
+     - s0
+     -
+   * - 6
+     - step 3 s1
+     - spare
+     - s1
+     - y s0
+   * - 7
+     - abs(y)^2 s0
+     - v_0 P[0], w_0 P[0] s0
+     -
+     - y s1, d s0
+   * - 8
+     - abs(y)^2 s1
+     - v_0 P[0], w_0 P[0] s1
+     -
+     - d s1, r s0, z s0
+   * - 9
+     - abs(z)^2, abs(g)^2 s0
+     - v_0 L[0], g P[0] s0
+     -
+     - r s1, z s1, ``rx`` input register
+   * - 10
+     - abs(z)^2, abs(g)^2 s1
+     - v_0 L[0], g P[0] s1
+     -
+     - q s0, G[0] s0, residual register
+   * - 11 (phase 0)
+     - e conj(z) s0, abs(q)^2 s0
+     - gradient s0
+     -
+     - q s1, G[0] s1
+   * - 12 (phase 1)
+     - c s0 and s1, abs(q)^2 s1
+     - gradient s1
+     -
+     -
+   * - 13 (phase 2)
+     - e conj(z) s1
+     - spare
+     -
+     - w s0, g s0
+   * - 14 (phase 3)
+     - spare
+     - gained taps s0
+     - late s0
+     - w s1, delay lines
+   * - 15 (phase 4)
+     - spare
+     - spare
+     - late s1
+     - v s0, g s1
+   * - 16 (phase 5)
+     - spare
+     - gained taps s1
+     -
+     - q and integ s0, P, Pz, Pq
+   * - 17 (phase 6)
+     - spare
+     - spare
+     -
+     - v s1, q and integ s1, late word s0
+
+The loop filter runs in three stages (discriminator, integrator, delay and limits) in phases 3 to 5
+for source 0 and 4 to 6 for source 1. The late word of source 1 enters its window at the end of the
+next slot 0, before its pre-add in slot 1. The filter array has four spare slots and the Farrow
+multipliers five. A read request loads the macro's address register at the end of its slot, and the
+word enters the window three cycles later. The window is read for the Farrow generator up to slot 6
+and changes from slot 7 on.
+
+Partials are the sums over taps 1 to K-1 with the old lines, so only the products with the new
+samples follow the Farrow generator. The energy in N is kept as abs(P[k])^2 of the older line
+entries plus abs(y)^2 of the new one. Every state register of a source is written only in the slot
+named above, and only if the source is active and the branch is not frozen (delay lines: active only).
 
 Frame kinds and refill
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slot counter advances by one in every cycle and wraps from 17 to 0. In a cycle in which the
 registered ``rx_valid`` is high, the counter is loaded with 11 for the next cycle, whatever its value.
+A frame runs from one slot 0 to the next.
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +659,23 @@ registered ``rx_valid`` is high, the counter is loaded with 11 for the next cycl
      - Residual
      - Adaptive state
    * - normal
-     - the registered ``rx_valid`` is high at slot 10
+     - the registered ``rx_valid`` is high at slot 10, and at no other slot of the frame
      - ``rx`` minus both prompt replicas
      - updated by active sources
    * - resynchronization with a strobe
      - the registered ``rx_valid`` is high at any other slot
      - ``rx`` with zero replicas, one cycle after the strobe
-     - not updated
+     - not updated, except by the update phases of a normal slot 10 earlier in the frame
    * - resynchronization without a strobe
      - the registered ``rx_valid`` is low at slot 10
      - none
      - not updated
 
-Each partition has a refill count R. A load sets R to 4 at its slot 0. At the end of a
-resynchronization frame R is set to 4, and at the end of a normal frame it is decreased by one unless
-it is zero. After reset R is 4.
+``res_data`` holds its value between residuals. Each partition has a refill count R. A load sets R to
+4 at its slot 0. At the end of a resynchronization frame R is set to 4, and at the end of a normal
+frame it is decreased by one unless it is zero. After reset R is 4.
 
-A source is active in a frame when it is enabled, R is zero, the frame is normal, and its bank's count
+A source is active in a frame when it is enabled, R is zero, the frame has its strobe at slot 10, and its bank's count
 at slot 0 is at least D + 4, where D is the source's integer delay at slot 0. An inactive source drives
 a zero replica, selected and not multiplied, and writes none of its adaptive registers or delay
 lines. A frozen branch computes its replicas and shifts its delay lines as usual but writes no
@@ -294,18 +686,139 @@ Configuration
 
 The partition registers ``cfg_param`` and ``cfg_load`` at its pins. A ``cfg_load`` pulse sets a pending
 flag, and the load is performed at the next slot 0, at least two cycles after the pulse was on the pin.
-The live fields are taken at every slot 0 from the input register. A load or binding change therefore
-never splits a frame.
+The live fields and the load fields are taken at every slot 0 from the input register as it stood in
+the cycle before, so both are the pin values two cycles before slot 0. A load or binding change
+therefore never splits a frame. Readback word 0 shows a source as active for the frames in which it is
+active as far as slot 0 can tell (enabled, R zero and the bank count reached).
+
+Convergence
+~~~~~~~~~~~
+
+The canceller must reach at least 29 dB of cancellation, the ratio of the PIM power in ``rx`` to the
+PIM power left in e, averaged over frames 2000 to 4000 after a load, in these conditions:
+
+- K = 3, the default live fields with ``freeze`` cleared;
+- a basis of complex band-limited noise filling +-0.293 of the sample rate (the 4.5 MHz receive
+  channel at 7.68 MS/s), 4096 rms;
+- a PIM of 800 rms made from that basis through a true fractional delay and the channel
+  (1, 0.3j, -0.12) at one-sample spacing, with a complex gain;
+- white noise of 4 rms in ``rx`` (46 dB below the PIM), quantized to 14 bits;
+- D loaded at the integer nearest to the true delay, or at the range limit next to it.
+
+``tests/branch/converge.py`` runs the model in these conditions and fails below the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - True delay
+     - Loaded D
+     - Cancellation, four noise seeds
+     - Delay readback at the end
+   * - mid fraction
+     - 100.37
+     - 100
+     - 33.3 to 34.7 dB
+     - 100.51 to 100.53
+   * - lower limit
+     - 16.02
+     - 16
+     - 45.0 to 46.3 dB
+     - 16.02 to 16.03
+   * - upper limit
+     - 240.97
+     - 240
+     - 29.9 to 45.2 dB
+     - 240.27 to 240.97
+   * - integer crossing
+     - 57.8 rising to 58.3
+     - 58
+     - 34.2 to 35.1 dB
+     - 58.44 to 58.47
+
+The delay readback settles 0.02 to 0.17 sample off the true delay, a bias of the Catmull-Rom
+interpolator that depends on mu and that the taps absorb. When the true delay is more than half a
+sample above the loaded D, the taps can grow on w_1 before the delay loop has moved, and the source
+settles one sample low with the channel's last tap outside the filter. This happens at the upper
+range limit, where D cannot be loaded nearer, and costs about 15 dB against the settled case.
 
 Resets
 ------
 
-.. the reset sections follow
+Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock.
+``test_mode`` bypasses the synchronizers. Each partition's ``rst_n`` pin is driven by the top's
+synchronized main reset, and the partition synchronizes it again, so the partitions leave reset two
+``clk`` edges after the top.
+
+Main reset
+~~~~~~~~~~
+
+``rst_n`` alone returns every main-domain register to its reset value: the register file
+(``CTRL.basis_en`` 0, ``ADC_CTRL`` 0, so the ADC is disabled), ``cfg_param`` and ``cfg_load``, the basis
+generator's counts, phases, jobs and bus, the ADC capture's valid flag, the residual serializer and the
+main side of the register port. Words in the basis pipeline and outputs in flight are dropped. The
+basis sample stores, the pipeline data and the read-data register are not reset. The stores read as
+zero until written, and the pipeline data are qualified by valid flags.
+
+The register port front end keeps its state:
+
+* A request whose acknowledge has not reached the done flag is served again after the reset, on the
+  reset register values.
+* A transfer whose ``reg_ack`` is already high completes with its read data, and is not served again.
+* ``reg_ack`` does not rise from the assertion of ``rst_n`` until two ``reg_clk`` edges after its
+  release.
+
+Every main-domain flip-flop with a reset is cleared by the asynchronous assertion, and the front end's
+view of ``rst_n`` is asserted asynchronously as well, so no clock edge is needed to clear anything.
+The minimum length of ``rst_n`` is 2 ``clk`` cycles, which covers the recovery of the synchronizers
+on both clocks.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` alone clears the front end: the internal request, the done flag (``reg_ack``),
+``reg_rdata`` and the acknowledge synchronizer. The held address, data and write flag are not reset.
+The main domain is not affected. A transfer whose request has already reached the main domain
+completes there with its own address and data, and a later one does not happen. ``reg_ack`` is low
+after the reset and the requester starts again.
+
+The internal request falls as soon as ``reg_rst_n`` asserts. Before the front end leaves reset, the
+main domain must have seen the request fall and lowered its acknowledge. Otherwise the front end
+would start the next request on a stale acknowledge, load the held values while the main domain still
+uses them, or take a late acknowledge for the new request. The worst case is a load: up to 3 ``clk``
+edges until the synchronized request falls, an access in the last of them, 20 cycles to the
+acknowledge and one more until it falls, 25 ``clk`` cycles or 181 ns. The front end samples the
+acknowledge again two ``reg_clk`` edges after ``reg_rst_n`` rises. The minimum length of ``reg_rst_n``
+is therefore 10 ``reg_clk`` cycles (200 ns), with ``clk`` running.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+With both asserted the front end and the main domain start from reset. The longer of the two minimum
+lengths applies to each, since each is counted on its own clock.
 
 Modes
 -----
 
-.. the mode sections follow
+The design has two modes, ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are low.
+In ``shift`` both clocks run at 40 ns, ``scan_en`` is high and ``test_mode`` is high.
+
+``scan_en`` is the test enable of every clock gate, so every gated register shifts. ``test_mode``
+bypasses the reset synchronizers so that both resets come straight from their pins.
+
+The top has five chains. Chain i (0 to 3) runs from ``scan_in[i]`` through ``u_branch0`` to
+``u_branch3`` in turn, then through the top's own ``clk`` flip-flops of chain i, which the flow
+stitches between ``u_branch3``'s ``scan_out[i]`` and the ``scan_out[i]`` port. In the RTL, branch 3's
+chain output is wired straight to ``scan_out[i]``. Chain 4 holds the ``reg_clk`` flip-flops of the
+register port front end and is stitched by the flow between ``scan_in[4]`` and ``scan_out[4]``, which
+are wired together in the RTL. No chain mixes the clocks.
+
+Clock gates (``pimc_icg``) drive the registers that change only on a register write: ``NCO_FCW<p>``,
+``SRC_CFG<b>``, ``LIVE<b>``, the load fields of ``cfg_param``, ``rb_sel``, the read-data registers on
+both clocks and the held request values. The basis sample stores are gated by path and phase, and the
+residual collection registers once per frame. ``CTRL`` is a single flip-flop with an enable. The
+``ADC_CTRL`` flip-flops also hold through an enable, because they sit on the ADC's balanced clock
+sub-tree with the capture flip-flops.
 
 Physical plan
 -------------

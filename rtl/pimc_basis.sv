@@ -1,0 +1,295 @@
+// Transmit basis generator: third-order term, NCO mixer, decimators and the basis bus.
+`default_nettype none
+
+module pimc_basis (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire [31:0] tx_data,
+  input  wire        tx_valid,
+  input  wire [1:0]  tx_path,
+  input  wire        basis_en,
+  input  wire [95:0] nco_fcw,      // path p in bits 24p+23 to 24p
+  output logic [31:0] basis_data,
+  output logic        basis_valid,
+  output logic [1:0]  basis_path
+);
+
+  // TRANSMIT INPUT REGISTER
+  logic        input_valid;
+  logic [1:0]  input_path;
+  logic [31:0] input_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= tx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_path <= tx_path;
+    input_data <= tx_data;
+  end
+
+  // PHASES AND WORD COUNTS
+  logic [23:0] phase [4];
+  logic [1:0]  position [4];
+  logic [2:0]  count [4];
+  logic        accept;
+  logic [23:0] word_phase;
+  logic [23:0] word_step;
+  logic [1:0]  word_position;
+  logic [2:0]  word_count;
+
+  assign accept = input_valid && basis_en;
+  assign word_phase = phase[input_path];
+  assign word_step = nco_fcw[24 * input_path +: 24];
+  assign word_position = position[input_path];
+  assign word_count = count[input_path];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        phase[p] <= '0;
+        position[p] <= '0;
+        count[p] <= '0;
+      end
+    end else if (!basis_en) begin
+      for (int p = 0; p < 4; p++) begin
+        phase[p] <= '0;
+        position[p] <= '0;
+        count[p] <= '0;
+      end
+    end else if (input_valid) begin
+      phase[input_path] <= word_phase + word_step;
+      position[input_path] <= word_position == 2'd2 ? 2'd0 : word_position + 2'd1;
+      if (word_position == 2'd2 && word_count != 3'd7) begin
+        count[input_path] <= word_count + 3'd1;
+      end
+    end
+  end
+
+  // SINE AND COSINE
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+
+  pimc_basis_sine u_cosine (
+    .clk   (clk),
+    .theta (word_phase[23:12] + 12'd1024),
+    .sine  (cosine)
+  );
+
+  pimc_basis_sine u_sine (
+    .clk   (clk),
+    .theta (word_phase[23:12]),
+    .sine  (sine)
+  );
+
+  // WORD PIPELINE CONTROL
+  // Stages 2 to 6 carry the word's path, position and count next to the data.
+  logic       stage_valid [2:6];
+  logic [1:0] stage_path [2:6];
+  logic [1:0] stage_position [2:6];
+  logic [2:0] stage_count [2:6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 2; s <= 6; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[2] <= accept;
+      for (int s = 3; s <= 6; s++) begin
+        stage_valid[s] <= stage_valid[s - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_path[2] <= input_path;
+    stage_position[2] <= word_position;
+    stage_count[2] <= word_count;
+    for (int s = 3; s <= 6; s++) begin
+      stage_path[s] <= stage_path[s - 1];
+      stage_position[s] <= stage_position[s - 1];
+      stage_count[s] <= stage_count[s - 1];
+    end
+  end
+
+  // POWER I*I + Q*Q
+  logic signed [15:0] input_i;
+  logic signed [15:0] input_q;
+  logic signed [23:0] square_i_high_next;
+  logic signed [24:0] square_i_low_next;
+  logic signed [23:0] square_q_high_next;
+  logic signed [24:0] square_q_low_next;
+
+  assign input_i = input_data[31:16];
+  assign input_q = input_data[15:0];
+  assign square_i_high_next = input_i * $signed(input_i[15:8]);
+  assign square_i_low_next = input_i * $signed({1'b0, input_i[7:0]});
+  assign square_q_high_next = input_q * $signed(input_q[15:8]);
+  assign square_q_low_next = input_q * $signed({1'b0, input_q[7:0]});
+
+  logic signed [15:0] word_i2;
+  logic signed [15:0] word_q2;
+  logic signed [23:0] square_i_high;
+  logic signed [24:0] square_i_low;
+  logic signed [23:0] square_q_high;
+  logic signed [24:0] square_q_low;
+
+  always_ff @(posedge clk) begin
+    word_i2 <= input_i;
+    word_q2 <= input_q;
+    square_i_high <= square_i_high_next;
+    square_i_low <= square_i_low_next;
+    square_q_high <= square_q_high_next;
+    square_q_low <= square_q_low_next;
+  end
+
+  logic signed [32:0] power_full;
+  logic signed [15:0] word_i3;
+  logic signed [15:0] word_q3;
+  logic        [16:0] power;
+
+  assign power_full = (33'(square_i_high) <<< 8) + 33'(square_i_low) + (33'(square_q_high) <<< 8) + 33'(square_q_low);
+
+  always_ff @(posedge clk) begin
+    word_i3 <= word_i2;
+    word_q3 <= word_q2;
+    power <= 17'(power_full >>> 15);
+  end
+
+  // THIRD-ORDER TERM m*x
+  logic signed [25:0] cube_i_high_next;
+  logic signed [24:0] cube_i_low_next;
+  logic signed [25:0] cube_q_high_next;
+  logic signed [24:0] cube_q_low_next;
+
+  assign cube_i_high_next = word_i3 * $signed({1'b0, power[16:8]});
+  assign cube_i_low_next = word_i3 * $signed({1'b0, power[7:0]});
+  assign cube_q_high_next = word_q3 * $signed({1'b0, power[16:8]});
+  assign cube_q_low_next = word_q3 * $signed({1'b0, power[7:0]});
+
+  logic signed [25:0] cube_i_high;
+  logic signed [24:0] cube_i_low;
+  logic signed [25:0] cube_q_high;
+  logic signed [24:0] cube_q_low;
+
+  always_ff @(posedge clk) begin
+    cube_i_high <= cube_i_high_next;
+    cube_i_low <= cube_i_low_next;
+    cube_q_high <= cube_q_high_next;
+    cube_q_low <= cube_q_low_next;
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [33:0] value);
+    logic signed [33:0] scaled;
+    scaled = value >>> 15;
+    if (scaled > 34'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (scaled < -34'sd32768) begin
+      return 16'sh8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  logic signed [33:0] cube_i_full;
+  logic signed [33:0] cube_q_full;
+  logic signed [15:0] cube_i;
+  logic signed [15:0] cube_q;
+
+  assign cube_i_full = (34'(cube_i_high) <<< 8) + 34'(cube_i_low);
+  assign cube_q_full = (34'(cube_q_high) <<< 8) + 34'(cube_q_low);
+
+  always_ff @(posedge clk) begin
+    cube_i <= saturate(cube_i_full);
+    cube_q <= saturate(cube_q_full);
+  end
+
+  // MIXER, TWO STAGES ON THE OSCILLATOR'S HALVES
+  logic signed [8:0]  cosine_low;
+  logic signed [8:0]  sine_low;
+  logic signed [24:0] mix_i_high_next;
+  logic signed [25:0] mix_i_low_next;
+  logic signed [24:0] mix_q_high_next;
+  logic signed [25:0] mix_q_low_next;
+
+  assign cosine_low = $signed({1'b0, cosine[7:0]});
+  assign sine_low = $signed({1'b0, sine[7:0]});
+  assign mix_i_high_next = cube_i * $signed(cosine[15:8]) - cube_q * $signed(sine[15:8]);
+  assign mix_i_low_next = cube_i * cosine_low - cube_q * sine_low;
+  assign mix_q_high_next = cube_i * $signed(sine[15:8]) + cube_q * $signed(cosine[15:8]);
+  assign mix_q_low_next = cube_i * sine_low + cube_q * cosine_low;
+
+  logic signed [24:0] mix_i_high;
+  logic signed [25:0] mix_i_low;
+  logic signed [24:0] mix_q_high;
+  logic signed [25:0] mix_q_low;
+
+  always_ff @(posedge clk) begin
+    mix_i_high <= mix_i_high_next;
+    mix_i_low <= mix_i_low_next;
+    mix_q_high <= mix_q_high_next;
+    mix_q_low <= mix_q_low_next;
+  end
+
+  logic signed [33:0] mix_i_full;
+  logic signed [33:0] mix_q_full;
+  logic        [31:0] mixed;
+
+  assign mix_i_full = (34'(mix_i_high) <<< 8) + 34'(mix_i_low);
+  assign mix_q_full = (34'(mix_q_high) <<< 8) + 34'(mix_q_low);
+  assign mixed = {saturate(mix_i_full), saturate(mix_q_full)};
+
+  // DECIMATORS
+  logic [3:0]  done;
+  logic [31:0] result [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_path
+    pimc_basis_decimator u_decimator (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .write    (stage_valid[6] && stage_path[6] == 2'(p)),
+      .position (stage_position[6]),
+      .count    (stage_count[6]),
+      .word     (mixed),
+      .done     (done[p]),
+      .result   (result[p])
+    );
+  end
+
+  // BASIS BUS
+  // Outputs leave at a fixed offset from their completing word, so at most one path is done.
+  logic [1:0] done_path;
+
+  always_comb begin
+    done_path = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (done[p]) begin
+        done_path = 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      basis_valid <= 1'b0;
+      basis_path <= '0;
+    end else begin
+      basis_valid <= |done;
+      basis_path <= done_path;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    basis_data <= result[done_path];
+  end
+
+endmodule
+
+`default_nettype wire
