@@ -12,7 +12,7 @@ package pimc_top_pkg;
   localparam logic [11:0] ADDR_BRANCH   = 12'h010;  // 0x010 + 4b + {SRC_CFG, LIVE, LOAD}
   localparam logic [11:0] ADDR_RB       = 12'h100;  // 0x100 + 32b + s
 
-  localparam logic [31:0] LIVE_RESET = 32'h0004A253;
+  localparam logic [31:0] LIVE_RESET = 32'h00044A23;
   localparam logic [31:0] SRC_CFG_MASK = 32'h07FF07FF;
   localparam logic [31:0] LIVE_MASK = 32'h000FFFFF;
 

@@ -1,0 +1,396 @@
+// Filter array of TAPS complex multipliers, shared by the forward pass, tap update and gained taps.
+`default_nettype none
+
+module pimc_branch_array
+  import pimc_pkg::*;
+(
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire  [4:0]         slot_next,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire  [PHASES-1:0]  phase_next,    // only the phases of this unit are read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  wire  signed [17:0] tap_i [2][TAPS],
+  input  wire  signed [17:0] tap_q [2][TAPS],
+  input  wire  signed [17:0] gained_i [2][TAPS],
+  input  wire  signed [17:0] gained_q [2][TAPS],
+  input  wire  signed [17:0] gain_i [2],
+  input  wire  signed [17:0] gain_q [2],
+  input  wire  signed [15:0] prompt_line_i [2][TAPS],
+  input  wire  signed [15:0] prompt_line_q [2][TAPS],
+  input  wire  signed [15:0] diff_line_i [2][TAPS],
+  input  wire  signed [15:0] diff_line_q [2][TAPS],
+  input  wire  signed [17:0] gained_line_i [2][TAPS],
+  input  wire  signed [17:0] gained_line_q [2][TAPS],
+  input  wire  signed [15:0] prompt_i [2],
+  input  wire  signed [15:0] prompt_q [2],
+  input  wire  signed [15:0] diff_i [2],
+  input  wire  signed [15:0] diff_q [2],
+  input  wire  signed [15:0] error_i,
+  input  wire  signed [15:0] error_q,
+  input  wire  [4:0]         shift_w [2],
+
+  output logic signed [15:0] replica_i [2],
+  output logic signed [15:0] replica_q [2],
+  output logic signed [15:0] output_i [2],
+  output logic signed [15:0] output_q [2],
+  output logic signed [15:0] slope_i [2],
+  output logic signed [15:0] slope_q [2],
+  output logic signed [17:0] gained_head_i [2],
+  output logic signed [17:0] gained_head_q [2],
+  output logic [1:0]         tap_write,
+  output logic signed [17:0] tap_new_i [TAPS],
+  output logic signed [17:0] tap_new_q [TAPS],
+  output logic [1:0]         gained_write,
+  output logic signed [17:0] gained_new_i [TAPS],
+  output logic signed [17:0] gained_new_q [TAPS]
+);
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_PART = 3'd1;
+  localparam logic [2:0] OP_TAIL_RZ = 3'd2;
+  localparam logic [2:0] OP_TAIL_QG = 3'd3;
+  localparam logic [2:0] OP_GRAD = 3'd4;
+  localparam logic [2:0] OP_GAINED = 3'd5;
+
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    return (value > 40'sd32767) ? 16'sd32767 : (value < -40'sd32768) ? -16'sd32768 : 16'(value);
+  endfunction
+
+  function automatic logic signed [17:0] sat18(input logic signed [39:0] value);
+    return (value > 40'sd131071) ? 18'sd131071 : (value < -40'sd131072) ? -18'sd131072 : 18'(value);
+  endfunction
+
+  // OPERATION OF THE SLOT
+  // Decoded a cycle ahead, so that the operand selects come straight from flip-flops.
+  logic [2:0] op;
+  logic source;
+  logic [2:0] target;
+  logic [2:0] op_next;
+  logic source_next;
+
+  always_comb begin
+    op_next = OP_NONE;
+    source_next = 1'b0;
+    if (phase_next[0] || phase_next[1]) begin
+      op_next = OP_GRAD;
+      source_next = phase_next[1];
+    end else if (phase_next[3] || phase_next[5]) begin
+      op_next = OP_GAINED;
+      source_next = phase_next[5];
+    end else if (slot_next <= 5'd5) begin
+      op_next = OP_PART;
+      source_next = slot_next[0];
+    end else if (slot_next == 5'd7 || slot_next == 5'd8) begin
+      op_next = OP_TAIL_RZ;
+      source_next = slot_next == 5'd8;
+    end else if (slot_next == 5'd9 || slot_next == 5'd10) begin
+      op_next = OP_TAIL_QG;
+      source_next = slot_next == 5'd10;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op <= OP_PART;
+      source <= 1'b0;
+      target <= '0;
+    end else begin
+      op <= op_next;
+      source <= source_next;
+      target <= slot_next[2:0];
+    end
+  end
+
+  // OPERANDS
+  logic signed [17:0] a_i [TAPS];
+  logic signed [17:0] a_q [TAPS];
+  logic signed [17:0] b_i [TAPS];
+  logic signed [17:0] b_q [TAPS];
+
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      a_i[k] = '0;
+      a_q[k] = '0;
+      b_i[k] = '0;
+      b_q[k] = '0;
+      case (op)
+        OP_PART: begin
+          if (k > 0) begin
+            a_i[k] = (target[2:1] == 2'd2) ? tap_i[source][k] : gained_i[source][k];
+            a_q[k] = (target[2:1] == 2'd2) ? tap_q[source][k] : gained_q[source][k];
+            b_i[k] = (target[2:1] == 2'd1) ? 18'(diff_line_i[source][k-1]) : 18'(prompt_line_i[source][k-1]);
+            b_q[k] = (target[2:1] == 2'd1) ? 18'(diff_line_q[source][k-1]) : 18'(prompt_line_q[source][k-1]);
+          end
+        end
+        OP_TAIL_RZ: begin
+          if (k == 0) begin
+            a_i[k] = gained_i[source][0];
+            a_q[k] = gained_q[source][0];
+          end else if (k == 1) begin
+            a_i[k] = tap_i[source][0];
+            a_q[k] = tap_q[source][0];
+          end
+          if (k <= 1) begin
+            b_i[k] = 18'(prompt_i[source]);
+            b_q[k] = 18'(prompt_q[source]);
+          end
+        end
+        OP_TAIL_QG: begin
+          if (k == 0) begin
+            a_i[k] = gained_i[source][0];
+            a_q[k] = gained_q[source][0];
+            b_i[k] = 18'(diff_i[source]);
+            b_q[k] = 18'(diff_q[source]);
+          end else if (k == 1) begin
+            a_i[k] = gain_i[source];
+            a_q[k] = gain_q[source];
+            b_i[k] = 18'(prompt_i[source]);
+            b_q[k] = 18'(prompt_q[source]);
+          end
+        end
+        OP_GRAD: begin
+          a_i[k] = 18'(error_i);
+          a_q[k] = 18'(error_q);
+          b_i[k] = (k == 0) ? gained_head_i[source] : gained_line_i[source][k-1];
+          b_q[k] = (k == 0) ? gained_head_q[source] : gained_line_q[source][k-1];
+        end
+        OP_GAINED: begin
+          a_i[k] = gain_i[source];
+          a_q[k] = gain_q[source];
+          b_i[k] = tap_i[source][k];
+          b_q[k] = tap_q[source][k];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // CARRY-SAVE REDUCTION
+  // Reduces up to 16 rows of 40 bits to a sum and a carry row, so that each result needs one adder.
+  function automatic logic [79:0] reduce(input logic [39:0] rows [16], input int count);
+    logic [39:0] level [16];
+    logic [39:0] next [16];
+    int n;
+    level = rows;
+    n = count;
+    for (int l = 0; l < 6; l++) begin
+      next = '{default: '0};
+      for (int g = 0; g < 5; g++) begin
+        if (3 * g + 2 < n) begin
+          next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 16; r++) begin
+        if (r >= (n / 3) * 3 && r < n) begin
+          next[(n / 3) * 2 + r - (n / 3) * 3] = level[r];
+        end
+      end
+      level = next;
+      n = (n / 3) * 2 + n % 3;
+    end
+    return {level[0], level[1]};
+  endfunction
+
+  function automatic logic signed [39:0] add_rows(input logic [39:0] rows [16], input int count);
+    logic [79:0] pair;
+    pair = reduce(rows, count);
+    return $signed(pair[79:40] + pair[39:0]);
+  endfunction
+
+  // MULTIPLIERS
+  // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
+  // a result in one carry-save tree. The conjugate of the tap update is taken by negating the
+  // products in the first stage.
+  logic [39:0] row_sum [TAPS][4];     // ii, qq, iq, qi
+  logic [39:0] row_carry [TAPS][4];
+  logic signed [39:0] product_i [TAPS];
+  logic signed [39:0] product_q [TAPS];
+  logic conjugate;
+  logic [2:0] op_stage;
+  logic source_stage;
+  logic [2:0] target_stage;
+
+  assign conjugate = op == OP_GRAD;
+
+  always_ff @(posedge clk) begin
+    op_stage <= op;
+    source_stage <= source;
+    target_stage <= target;
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    pimc_branch_mul #(.WIDTH(40)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
+
+    logic [39:0] rows_i [16];
+    logic [39:0] rows_q [16];
+
+    always_comb begin
+      rows_i = '{default: '0};
+      rows_q = '{default: '0};
+      rows_i[0] = row_sum[k][0];
+      rows_i[1] = row_carry[k][0];
+      rows_i[2] = row_sum[k][1];
+      rows_i[3] = row_carry[k][1];
+      rows_q[0] = row_sum[k][2];
+      rows_q[1] = row_carry[k][2];
+      rows_q[2] = row_sum[k][3];
+      rows_q[3] = row_carry[k][3];
+    end
+
+    assign product_i[k] = add_rows(rows_i, 4);
+    assign product_q[k] = add_rows(rows_q, 4);
+  end
+
+  // SUMS AND RESULTS
+  logic signed [39:0] partial_i [6];
+  logic signed [39:0] partial_q [6];
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+  logic signed [39:0] first_i;
+  logic signed [39:0] first_q;
+  logic signed [39:0] second_i;
+  logic signed [39:0] second_q;
+
+  // The partial that a tail completes is picked while the tail is in its first stage.
+  logic signed [39:0] pending_first_i;
+  logic signed [39:0] pending_first_q;
+  logic signed [39:0] pending_second_i;
+  logic signed [39:0] pending_second_q;
+
+  always_ff @(posedge clk) begin
+    pending_first_i <= partial_i[{1'b0, op == OP_TAIL_QG, source}];
+    pending_first_q <= partial_q[{1'b0, op == OP_TAIL_QG, source}];
+    pending_second_i <= partial_i[{2'd2, source}];
+    pending_second_q <= partial_q[{2'd2, source}];
+  end
+
+  always_comb begin
+    logic [39:0] rows_i [16];
+    logic [39:0] rows_q [16];
+    rows_i = '{default: '0};
+    rows_q = '{default: '0};
+    for (int k = 1; k < TAPS; k++) begin
+      rows_i[4*k-4] = row_sum[k][0];
+      rows_i[4*k-3] = row_carry[k][0];
+      rows_i[4*k-2] = row_sum[k][1];
+      rows_i[4*k-1] = row_carry[k][1];
+      rows_q[4*k-4] = row_sum[k][2];
+      rows_q[4*k-3] = row_carry[k][2];
+      rows_q[4*k-2] = row_sum[k][3];
+      rows_q[4*k-1] = row_carry[k][3];
+    end
+    sum_i = add_rows(rows_i, 4 * (TAPS - 1));
+    sum_q = add_rows(rows_q, 4 * (TAPS - 1));
+  end
+
+  always_comb begin
+    logic [39:0] rows_i [16];
+    logic [39:0] rows_q [16];
+    rows_i = '{default: '0};
+    rows_q = '{default: '0};
+    rows_i[0] = row_sum[0][0];
+    rows_i[1] = row_carry[0][0];
+    rows_i[2] = row_sum[0][1];
+    rows_i[3] = row_carry[0][1];
+    rows_i[4] = pending_first_i;
+    rows_q[0] = row_sum[0][2];
+    rows_q[1] = row_carry[0][2];
+    rows_q[2] = row_sum[0][3];
+    rows_q[3] = row_carry[0][3];
+    rows_q[4] = pending_first_q;
+    first_i = add_rows(rows_i, 5);
+    first_q = add_rows(rows_q, 5);
+    rows_i[0] = row_sum[1][0];
+    rows_i[1] = row_carry[1][0];
+    rows_i[2] = row_sum[1][1];
+    rows_i[3] = row_carry[1][1];
+    rows_i[4] = pending_second_i;
+    rows_q[0] = row_sum[1][2];
+    rows_q[1] = row_carry[1][2];
+    rows_q[2] = row_sum[1][3];
+    rows_q[3] = row_carry[1][3];
+    rows_q[4] = pending_second_q;
+    second_i = add_rows(rows_i, 5);
+    second_q = add_rows(rows_q, 5);
+  end
+
+  always_ff @(posedge clk) begin
+    case (op_stage)
+      OP_PART: begin
+        partial_i[target_stage] <= sum_i;
+        partial_q[target_stage] <= sum_q;
+      end
+      OP_TAIL_RZ: begin
+        replica_i[source_stage] <= sat16(first_i >>> 17);
+        replica_q[source_stage] <= sat16(first_q >>> 17);
+        output_i[source_stage] <= sat16(second_i >>> 17);
+        output_q[source_stage] <= sat16(second_q >>> 17);
+      end
+      OP_TAIL_QG: begin
+        slope_i[source_stage] <= sat16(first_i >>> 17);
+        slope_q[source_stage] <= sat16(first_q >>> 17);
+        gained_head_i[source_stage] <= sat18(product_i[1] >>> 14);
+        gained_head_q[source_stage] <= sat18(product_q[1] >>> 14);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // GAINED TAPS
+  always_comb begin
+    gained_write = '0;
+    if (op_stage == OP_GAINED) begin
+      gained_write[source_stage] = 1'b1;
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      gained_new_i[k] = sat18(product_i[k] >>> 14);
+      gained_new_q[k] = sat18(product_q[k] >>> 14);
+    end
+  end
+
+  // TAP UPDATE
+  logic signed [39:0] gradient_i [TAPS];
+  logic signed [39:0] gradient_q [TAPS];
+  logic gradient_valid;
+  logic gradient_source;
+
+  always_ff @(posedge clk) begin
+    gradient_valid <= op_stage == OP_GRAD;
+    gradient_source <= source_stage;
+    if (op_stage == OP_GRAD) begin
+      gradient_i <= product_i;
+      gradient_q <= product_q;
+    end
+  end
+
+  // The shifted gradient is limited to 20 bits, which never changes the saturated sum.
+  function automatic logic signed [17:0] step_tap(input logic signed [17:0] tap, input logic signed [39:0] gradient, input logic [4:0] shift);
+    logic signed [39:0] shifted;
+    logic signed [20:0] limited;
+    shifted = gradient >>> shift;
+    limited = (shifted > 40'sd524287) ? 21'sd524287 : (shifted < -40'sd524288) ? -21'sd524288 : 21'(shifted);
+    return sat18(40'(tap) + 40'(limited));
+  endfunction
+
+  always_comb begin
+    tap_write = '0;
+    if (gradient_valid) begin
+      tap_write[gradient_source] = 1'b1;
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      tap_new_i[k] = step_tap(tap_i[gradient_source][k], gradient_i[k], shift_w[gradient_source]);
+      tap_new_q[k] = step_tap(tap_q[gradient_source][k], gradient_q[k], shift_w[gradient_source]);
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,348 @@
+// Adaptive state of one source: delay, loop integrator, taps, gain, powers and delay lines.
+`default_nettype none
+
+module pimc_branch_source
+  import pimc_pkg::*;
+(
+  input  wire                      clk,
+  input  wire                      rst_n,
+  input  wire                      scan_en,
+
+  // load and live fields
+  input  wire                      load_now,
+  input  wire  [10:0]              load_field,
+  input  wire  [4:0]               pmin_next,
+  input  wire  [4:0]               pmin_log2,
+  input  wire  [2:0]               step_w,
+  input  wire  [2:0]               step_g,
+  input  wire                      freeze,
+  input  wire                      active,
+  input  wire                      commit,          // phase of the delay line shift
+  input  wire                      power_update,    // phase of the power updates
+
+  // forward pass heads and squares
+  input  wire  signed [15:0]       prompt_i,
+  input  wire  signed [15:0]       prompt_q,
+  input  wire  signed [15:0]       diff_i,
+  input  wire  signed [15:0]       diff_q,
+  input  wire  signed [17:0]       gained_head_i,
+  input  wire  signed [17:0]       gained_head_q,
+  input  wire  [31:0]              prompt_power,
+  input  wire  [31:0]              output_power,
+  input  wire  [31:0]              diff_power,
+  input  wire  [35:0]              gain_power,
+
+  // writes from the update units
+  input  wire                      tap_write,
+  input  wire  signed [17:0]       tap_new_i [TAPS],
+  input  wire  signed [17:0]       tap_new_q [TAPS],
+  input  wire                      gained_write,
+  input  wire  signed [17:0]       gained_new_i [TAPS],
+  input  wire  signed [17:0]       gained_new_q [TAPS],
+  input  wire                      gain_write,
+  input  wire  signed [17:0]       gain_new_i,
+  input  wire  signed [17:0]       gain_new_q,
+  input  wire                      delay_write,
+  input  wire  [23:0]              delay_new,
+  input  wire  signed [16:0]       integ_new,
+
+  // state
+  output logic [1:0]               path,
+  output logic                     enable,
+  output logic [23:0]              delay,
+  output logic [23:0]              delay_next,
+  output logic [7:0]               delay_base,      // integer delay before this cycle's update
+  output logic signed [16:0]       integ,
+  output logic signed [17:0]       tap_i [TAPS],
+  output logic signed [17:0]       tap_q [TAPS],
+  output logic signed [17:0]       gained_i [TAPS],
+  output logic signed [17:0]       gained_q [TAPS],
+  output logic signed [17:0]       gain_i,
+  output logic signed [17:0]       gain_q,
+  output logic [31:0]              power,
+  output logic signed [15:0]       prompt_line_i [TAPS],
+  output logic signed [15:0]       prompt_line_q [TAPS],
+  output logic signed [15:0]       diff_line_i [TAPS],
+  output logic signed [15:0]       diff_line_q [TAPS],
+  output logic signed [17:0]       gained_line_i [TAPS],
+  output logic signed [17:0]       gained_line_q [TAPS],
+  output logic [4:0]               shift_w,
+  output logic [4:0]               shift_g,
+  output logic [4:0]               lead_diff
+);
+
+  logic adapt;
+  logic [7:0] load_delay;
+  logic [31:0] power_z;
+  logic [31:0] power_q;
+  logic [31:0] power_line [TAPS-1];
+
+  assign adapt = active && !freeze;
+
+  function automatic logic [5:0] lead36(input logic [35:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 6'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [31:0] average(input logic [31:0] current, input logic [31:0] sample);
+    logic signed [32:0] difference;
+    difference = $signed({1'b0, sample}) - $signed({1'b0, current});
+    return 32'($signed({1'b0, current}) + (difference >>> 4));
+  endfunction
+
+  // LOAD FIELDS
+  assign load_delay = (load_field[7:0] < 8'd16) ? 8'd16 : (load_field[7:0] > 8'd240) ? 8'd240 : load_field[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path <= '0;
+      enable <= 1'b0;
+    end else if (load_now) begin
+      path <= load_field[9:8];
+      enable <= load_field[10];
+    end
+  end
+
+  // DELAY AND INTEGRATOR
+  logic delay_clock;
+  logic delay_enable;
+
+  assign delay_enable = load_now || (delay_write && adapt);
+  assign delay_next = load_now ? {load_delay, 16'd0} : delay_enable ? delay_new : delay;
+  assign delay_base = load_now ? load_delay : delay[23:16];
+
+  pimc_icg u_icg_delay (
+    .clk     (clk),
+    .enable  (delay_enable),
+    .scan_en (scan_en),
+    .gclk    (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= {8'd16, 16'd0};
+      integ <= '0;
+    end else if (load_now) begin
+      delay <= {load_delay, 16'd0};
+      integ <= '0;
+    end else begin
+      delay <= delay_new;
+      integ <= integ_new;
+    end
+  end
+
+  // TAPS
+  logic tap_clock;
+  logic tap_enable;
+
+  assign tap_enable = load_now || (tap_write && adapt);
+
+  pimc_icg u_icg_taps (
+    .clk     (clk),
+    .enable  (tap_enable),
+    .scan_en (scan_en),
+    .gclk    (tap_clock)
+  );
+
+  always_ff @(posedge tap_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_i <= '{default: '0};
+      tap_q <= '{default: '0};
+    end else if (load_now) begin
+      tap_i <= '{default: '0};
+      tap_q <= '{default: '0};
+    end else begin
+      tap_i <= tap_new_i;
+      tap_q <= tap_new_q;
+    end
+  end
+
+  // GAINED TAPS
+  logic gained_clock;
+  logic gained_enable;
+
+  assign gained_enable = load_now || (gained_write && adapt);
+
+  pimc_icg u_icg_gained (
+    .clk     (clk),
+    .enable  (gained_enable),
+    .scan_en (scan_en),
+    .gclk    (gained_clock)
+  );
+
+  always_ff @(posedge gained_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gained_i <= '{default: '0};
+      gained_q <= '{default: '0};
+    end else if (load_now) begin
+      gained_i <= '{default: '0};
+      gained_q <= '{default: '0};
+    end else begin
+      gained_i <= gained_new_i;
+      gained_q <= gained_new_q;
+    end
+  end
+
+  // GAIN
+  logic gain_clock;
+  logic gain_enable;
+
+  assign gain_enable = load_now || (gain_write && adapt);
+
+  pimc_icg u_icg_gain (
+    .clk     (clk),
+    .enable  (gain_enable),
+    .scan_en (scan_en),
+    .gclk    (gain_clock)
+  );
+
+  always_ff @(posedge gain_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_i <= GAIN_ONE;
+      gain_q <= '0;
+    end else if (load_now) begin
+      gain_i <= GAIN_ONE;
+      gain_q <= '0;
+    end else begin
+      gain_i <= gain_new_i;
+      gain_q <= gain_new_q;
+    end
+  end
+
+  // POWER ESTIMATES
+  logic power_clock;
+  logic power_enable;
+
+  assign power_enable = load_now || (power_update && adapt);
+
+  pimc_icg u_icg_power (
+    .clk     (clk),
+    .enable  (power_enable),
+    .scan_en (scan_en),
+    .gclk    (power_clock)
+  );
+
+  always_ff @(posedge power_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= POWER_RESET;
+      power_z <= '0;
+      power_q <= '0;
+    end else if (load_now) begin
+      power <= 32'd1 << pmin_next;
+      power_z <= '0;
+      power_q <= '0;
+    end else begin
+      power <= average(power, prompt_power);
+      power_z <= average(power_z, output_power);
+      power_q <= average(power_q, diff_power);
+    end
+  end
+
+  // DELAY LINES
+  logic line_clock;
+  logic line_enable;
+
+  assign line_enable = load_now || (commit && active);
+
+  pimc_icg u_icg_lines (
+    .clk     (clk),
+    .enable  (line_enable),
+    .scan_en (scan_en),
+    .gclk    (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_line_i <= '{default: '0};
+      prompt_line_q <= '{default: '0};
+      diff_line_i <= '{default: '0};
+      diff_line_q <= '{default: '0};
+      gained_line_i <= '{default: '0};
+      gained_line_q <= '{default: '0};
+      power_line <= '{default: '0};
+    end else if (load_now) begin
+      prompt_line_i <= '{default: '0};
+      prompt_line_q <= '{default: '0};
+      diff_line_i <= '{default: '0};
+      diff_line_q <= '{default: '0};
+      gained_line_i <= '{default: '0};
+      gained_line_q <= '{default: '0};
+      power_line <= '{default: '0};
+    end else begin
+      prompt_line_i[0] <= prompt_i;
+      prompt_line_q[0] <= prompt_q;
+      diff_line_i[0] <= diff_i;
+      diff_line_q[0] <= diff_q;
+      gained_line_i[0] <= gained_head_i;
+      gained_line_q[0] <= gained_head_q;
+      power_line[0] <= prompt_power;
+      for (int k = 1; k < TAPS - 1; k++) begin
+        power_line[k] <= power_line[k-1];
+      end
+      for (int k = 1; k < TAPS; k++) begin
+        prompt_line_i[k] <= prompt_line_i[k-1];
+        prompt_line_q[k] <= prompt_line_q[k-1];
+        diff_line_i[k] <= diff_line_i[k-1];
+        diff_line_q[k] <= diff_line_q[k-1];
+        gained_line_i[k] <= gained_line_i[k-1];
+        gained_line_q[k] <= gained_line_q[k-1];
+      end
+    end
+  end
+
+  // STEP NORMALIZATION
+  // The tap and gain shifts take two cycles (normalization power, then exponent) and the delay error
+  // shift one, each registered every cycle from inputs that settle a few slots before their use.
+  logic [34:0] energy;
+  logic [35:0] norm_w;
+  logic [31:0] norm_z;
+  logic [31:0] norm_q;
+  logic [35:0] norm_w_reg;
+  logic [31:0] norm_z_reg;
+  logic [31:0] floor_power;
+  logic signed [7:0] exponent_w;
+  logic signed [7:0] exponent_g;
+
+  assign floor_power = 32'd1 << pmin_log2;
+
+  always_comb begin
+    energy = 35'(prompt_power);
+    for (int k = 0; k < TAPS - 1; k++) begin
+      energy = energy + 35'(power_line[k]);
+    end
+    norm_w = 36'(energy);
+    if (36'(power) > norm_w) begin
+      norm_w = 36'(power);
+    end
+    if (36'(floor_power) > norm_w) begin
+      norm_w = 36'(floor_power);
+    end
+    norm_z = (output_power > power_z) ? output_power : power_z;
+    if (floor_power > norm_z) begin
+      norm_z = floor_power;
+    end
+    norm_q = (diff_power > power_q) ? diff_power : power_q;
+    if (floor_power > norm_q) begin
+      norm_q = floor_power;
+    end
+    exponent_w = 8'(lead36(norm_w_reg)) + 8'(lead36(gain_power)) + 8'(step_w) - 8'sd44;
+    exponent_g = 8'(lead36(36'(norm_z_reg))) + 8'(step_g) - 8'sd13;
+  end
+
+  always_ff @(posedge clk) begin
+    norm_w_reg <= norm_w;
+    norm_z_reg <= norm_z;
+    shift_w <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
+    shift_g <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
+    lead_diff <= lead36(36'(norm_q))[4:0];
+  end
+
+endmodule
+
+`default_nettype wire
