@@ -210,8 +210,13 @@ the taps typed into the model against the limits above.
 Structure and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The word pipeline is shared by all paths and takes one word per cycle. Every multiply larger than
-14 x 14 bits is split across two register stages on one operand's halves.
+The word pipeline is shared by all paths and takes one word per cycle. A stage holds either one
+product of at most 17 x 9 bits (a square of at most 13 bits) or one wide sum, to keep a margin at
+the slow corner. Squares are formed from byte halves (x^2 = h^2 2^16 + 2hl 2^8 + l^2), the
+cube and mixer products are split on one operand's halves, and their sums are taken in the next
+stage. The sine evaluator forms the parabola as (2^20 - d^2) >> 7 from the distance d = a - 1024 to
+the quarter turn, which is a 10-bit square, and its second square takes 13 bits, since the parabola
+reaches 8192 only at the quarter turn.
 
 .. list-table::
    :header-rows: 1
@@ -221,38 +226,51 @@ The word pipeline is shared by all paths and takes one word per cycle. Every mul
    * - t
      - word on the ``tx_`` pins
    * - t + 1
-     - transmit input register, phase and word count of the path read and advanced
+     - transmit input register, phase and word count of the path read, count advanced
    * - t + 2
-     - I*I and Q*Q partial products, sine argument
+     - copy of the word, phase and frequency word of the path, distance d
    * - t + 3
-     - m, parabola y
+     - byte-half squares, phase written back, parabola y
    * - t + 4
-     - m*I and m*Q partial products, y*y
+     - m, y*y
    * - t + 5
-     - c, C and S
+     - m*I and m*Q partial products, correction
    * - t + 6
-     - mixer partial products
+     - c, C and S
    * - t + 7
+     - mixer partial products
+   * - t + 8
+     - mixer sums before the limit
+   * - t + 9
      - u[k] in the path's sample store
-   * - t + 7 to t + 24
+   * - t + 9 to t + 26
      - decimator steps 0 to 17 (read and pre-add)
-   * - t + 26, t + 27
+   * - t + 27 to t + 29
+     - pre-add, product halves and product sum of the last step
+   * - t + 29, t + 30
      - last I and Q accumulation
-   * - t + 28
+   * - t + 31
      - basis bus register, on every partition's ``basis_`` pins
 
-The basis latency is therefore L_b = 28: a word that completes a decimator output and is on the
-``tx_`` pins in cycle t is on the partitions' ``basis_`` pins in cycle t + 28.
+The basis latency is therefore L_b = 31: a word that completes a decimator output and is on the
+``tx_`` pins in cycle t is on the partitions' ``basis_`` pins in cycle t + 31.
 
 Each path has its own sample store in flip-flops and its own multiply-accumulate unit (a 17 x 13-bit
-multiplier in two stages and two accumulators). The store is split by word phase: 8 completing words,
-9 words of the middle phase and 4 of the first phase, which are only needed for the centre tap. A job
-starts in the cycle in which the completing word is first in the store and runs 18 steps, one per
-cycle: the centre's I and Q, then the eight pairs' I and Q, each pair pre-added before the multiply.
-The next completing word of the path is at least 18 cycles later, so the unit is always free when a
-job starts and the latency never varies. The next word of the middle phase can arrive while a job
-reads that store, so the store holds one spare word and the read index moves by one after the write.
-Entries older than the word count read as zero, so the store has no reset.
+multiplier in two halves, a product sum and a pair of accumulators, newest and previous, since I and
+Q alternate). The store is split by word phase: 8 completing words, 9 words of the middle phase and 4
+of the first phase, which are only needed for the centre tap. A job starts in the cycle in which the
+completing word is first in the store and runs 18 steps, one per cycle: the centre's I and Q, then
+the eight pairs' I and Q, each pair pre-added before the multiply. The next completing word of the
+path is at least 18 cycles later, so the unit is always free when a job starts and the latency never
+varies.
+
+The pairs are taken from the oldest completing word to the newest. The completing store is a ring
+during a job. It turns once after the centre steps and after every pair but the last, so the pre-add
+always reads its entry 0, and it is back in place before the next completing word can arrive. The
+next word of the middle phase can arrive while a job reads that store, so the store holds one spare
+word and the read index moves by one after the write. The middle word is read one cycle ahead of its
+pre-add. A write in between shifts the store and the index together, so the early read gets the same
+word. Entries older than the word count read as zero, so the store has no reset.
 
 Each output leaves at a fixed offset from its completing word, and completing words reach the pipeline
 at most one per cycle, so two outputs never meet on the basis bus.

@@ -34,36 +34,39 @@ module pimc_basis (
   end
 
   // PHASES AND WORD COUNTS
+  // A path's next word is at least 6 cycles behind, so the phase is written back one cycle late.
   logic [23:0] phase [4];
   logic [1:0]  position [4];
   logic [2:0]  count [4];
   logic        accept;
   logic [23:0] word_phase;
-  logic [23:0] word_step;
   logic [1:0]  word_position;
   logic [2:0]  word_count;
+  logic [23:0] update_phase;
+  logic [23:0] update_step;
 
   assign accept = input_valid && basis_en;
   assign word_phase = phase[input_path];
-  assign word_step = nco_fcw[24 * input_path +: 24];
   assign word_position = position[input_path];
   assign word_count = count[input_path];
+
+  always_ff @(posedge clk) begin
+    update_phase <= word_phase;
+    update_step <= nco_fcw[24 * input_path +: 24];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        phase[p] <= '0;
         position[p] <= '0;
         count[p] <= '0;
       end
     end else if (!basis_en) begin
       for (int p = 0; p < 4; p++) begin
-        phase[p] <= '0;
         position[p] <= '0;
         count[p] <= '0;
       end
     end else if (input_valid) begin
-      phase[input_path] <= word_phase + word_step;
       position[input_path] <= word_position == 2'd2 ? 2'd0 : word_position + 2'd1;
       if (word_position == 2'd2 && word_count != 3'd7) begin
         count[input_path] <= word_count + 3'd1;
@@ -88,20 +91,20 @@ module pimc_basis (
   );
 
   // WORD PIPELINE CONTROL
-  // Stages 2 to 6 carry the word's path, position and count next to the data.
-  logic       stage_valid [2:6];
-  logic [1:0] stage_path [2:6];
-  logic [1:0] stage_position [2:6];
-  logic [2:0] stage_count [2:6];
+  // Stages 2 to 8 carry the word's path, position and count next to the data.
+  logic       stage_valid [2:8];
+  logic [1:0] stage_path [2:8];
+  logic [1:0] stage_position [2:8];
+  logic [2:0] stage_count [2:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 2; s <= 6; s++) begin
+      for (int s = 2; s <= 8; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[2] <= accept;
-      for (int s = 3; s <= 6; s++) begin
+      for (int s = 3; s <= 8; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
       end
     end
@@ -111,55 +114,72 @@ module pimc_basis (
     stage_path[2] <= input_path;
     stage_position[2] <= word_position;
     stage_count[2] <= word_count;
-    for (int s = 3; s <= 6; s++) begin
+    for (int s = 3; s <= 8; s++) begin
       stage_path[s] <= stage_path[s - 1];
       stage_position[s] <= stage_position[s - 1];
       stage_count[s] <= stage_count[s - 1];
     end
   end
 
-  // POWER I*I + Q*Q
-  logic signed [15:0] input_i;
-  logic signed [15:0] input_q;
-  logic signed [23:0] square_i_high_next;
-  logic signed [24:0] square_i_low_next;
-  logic signed [23:0] square_q_high_next;
-  logic signed [24:0] square_q_low_next;
-
-  assign input_i = input_data[31:16];
-  assign input_q = input_data[15:0];
-  assign square_i_high_next = input_i * $signed(input_i[15:8]);
-  assign square_i_low_next = input_i * $signed({1'b0, input_i[7:0]});
-  assign square_q_high_next = input_q * $signed(input_q[15:8]);
-  assign square_q_low_next = input_q * $signed({1'b0, input_q[7:0]});
-
-  logic signed [15:0] word_i2;
-  logic signed [15:0] word_q2;
-  logic signed [23:0] square_i_high;
-  logic signed [24:0] square_i_low;
-  logic signed [23:0] square_q_high;
-  logic signed [24:0] square_q_low;
-
-  always_ff @(posedge clk) begin
-    word_i2 <= input_i;
-    word_q2 <= input_q;
-    square_i_high <= square_i_high_next;
-    square_i_low <= square_i_low_next;
-    square_q_high <= square_q_high_next;
-    square_q_low <= square_q_low_next;
+  // PHASE WRITE-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        phase[p] <= '0;
+      end
+    end else if (!basis_en) begin
+      for (int p = 0; p < 4; p++) begin
+        phase[p] <= '0;
+      end
+    end else if (stage_valid[2]) begin
+      phase[stage_path[2]] <= update_phase + update_step;
+    end
   end
 
-  logic signed [32:0] power_full;
+  // POWER I*I + Q*Q
+  // The word is taken over once more first, since the input register sits at the pins. Each
+  // square is formed from its byte halves, x^2 = h^2 2^16 + 2hl 2^8 + l^2.
+  logic signed [15:0] word_i2;
+  logic signed [15:0] word_q2;
+
+  always_ff @(posedge clk) begin
+    word_i2 <= input_data[31:16];
+    word_q2 <= input_data[15:0];
+  end
+
   logic signed [15:0] word_i3;
   logic signed [15:0] word_q3;
-  logic        [16:0] power;
-
-  assign power_full = (33'(square_i_high) <<< 8) + 33'(square_i_low) + (33'(square_q_high) <<< 8) + 33'(square_q_low);
+  logic        [14:0] square_i_high;
+  logic signed [16:0] square_i_cross;
+  logic        [15:0] square_i_low;
+  logic        [14:0] square_q_high;
+  logic signed [16:0] square_q_cross;
+  logic        [15:0] square_q_low;
 
   always_ff @(posedge clk) begin
     word_i3 <= word_i2;
     word_q3 <= word_q2;
-    power <= 17'(power_full >>> 15);
+    square_i_high <= 15'($signed(word_i2[15:8]) * $signed(word_i2[15:8]));
+    square_i_cross <= $signed(word_i2[15:8]) * $signed({1'b0, word_i2[7:0]});
+    square_i_low <= word_i2[7:0] * word_i2[7:0];
+    square_q_high <= 15'($signed(word_q2[15:8]) * $signed(word_q2[15:8]));
+    square_q_cross <= $signed(word_q2[15:8]) * $signed({1'b0, word_q2[7:0]});
+    square_q_low <= word_q2[7:0] * word_q2[7:0];
+  end
+
+  logic [31:0] power_full;
+  logic signed [15:0] word_i4;
+  logic signed [15:0] word_q4;
+  logic        [16:0] power;
+
+  assign power_full = ({17'd0, square_i_high} << 16) + ({17'd0, square_q_high} << 16)
+                    + (32'($signed(square_i_cross)) << 9) + (32'($signed(square_q_cross)) << 9)
+                    + {16'd0, square_i_low} + {16'd0, square_q_low};
+
+  always_ff @(posedge clk) begin
+    word_i4 <= word_i3;
+    word_q4 <= word_q3;
+    power <= 17'(power_full >> 15);
   end
 
   // THIRD-ORDER TERM m*x
@@ -168,10 +188,10 @@ module pimc_basis (
   logic signed [25:0] cube_q_high_next;
   logic signed [24:0] cube_q_low_next;
 
-  assign cube_i_high_next = word_i3 * $signed({1'b0, power[16:8]});
-  assign cube_i_low_next = word_i3 * $signed({1'b0, power[7:0]});
-  assign cube_q_high_next = word_q3 * $signed({1'b0, power[16:8]});
-  assign cube_q_low_next = word_q3 * $signed({1'b0, power[7:0]});
+  assign cube_i_high_next = word_i4 * $signed({1'b0, power[16:8]});
+  assign cube_i_low_next = word_i4 * $signed({1'b0, power[7:0]});
+  assign cube_q_high_next = word_q4 * $signed({1'b0, power[16:8]});
+  assign cube_q_low_next = word_q4 * $signed({1'b0, power[7:0]});
 
   logic signed [25:0] cube_i_high;
   logic signed [24:0] cube_i_low;
@@ -210,40 +230,59 @@ module pimc_basis (
     cube_q <= saturate(cube_q_full);
   end
 
-  // MIXER, TWO STAGES ON THE OSCILLATOR'S HALVES
+  // MIXER, PRODUCTS ON THE OSCILLATOR'S HALVES
   logic signed [8:0]  cosine_low;
   logic signed [8:0]  sine_low;
-  logic signed [24:0] mix_i_high_next;
-  logic signed [25:0] mix_i_low_next;
-  logic signed [24:0] mix_q_high_next;
-  logic signed [25:0] mix_q_low_next;
+  logic signed [23:0] mix_ic_high;
+  logic signed [24:0] mix_ic_low;
+  logic signed [23:0] mix_qs_high;
+  logic signed [24:0] mix_qs_low;
+  logic signed [23:0] mix_is_high;
+  logic signed [24:0] mix_is_low;
+  logic signed [23:0] mix_qc_high;
+  logic signed [24:0] mix_qc_low;
 
   assign cosine_low = $signed({1'b0, cosine[7:0]});
   assign sine_low = $signed({1'b0, sine[7:0]});
-  assign mix_i_high_next = cube_i * $signed(cosine[15:8]) - cube_q * $signed(sine[15:8]);
-  assign mix_i_low_next = cube_i * cosine_low - cube_q * sine_low;
-  assign mix_q_high_next = cube_i * $signed(sine[15:8]) + cube_q * $signed(cosine[15:8]);
-  assign mix_q_low_next = cube_i * sine_low + cube_q * cosine_low;
-
-  logic signed [24:0] mix_i_high;
-  logic signed [25:0] mix_i_low;
-  logic signed [24:0] mix_q_high;
-  logic signed [25:0] mix_q_low;
 
   always_ff @(posedge clk) begin
-    mix_i_high <= mix_i_high_next;
-    mix_i_low <= mix_i_low_next;
-    mix_q_high <= mix_q_high_next;
-    mix_q_low <= mix_q_low_next;
+    mix_ic_high <= cube_i * $signed(cosine[15:8]);
+    mix_ic_low <= cube_i * cosine_low;
+    mix_qs_high <= cube_q * $signed(sine[15:8]);
+    mix_qs_low <= cube_q * sine_low;
+    mix_is_high <= cube_i * $signed(sine[15:8]);
+    mix_is_low <= cube_i * sine_low;
+    mix_qc_high <= cube_q * $signed(cosine[15:8]);
+    mix_qc_low <= cube_q * cosine_low;
   end
+
+  // MIXER SUM
+  // The sum is registered before the limit, which sits in front of the sample stores.
+  function automatic logic [15:0] limit(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
 
   logic signed [33:0] mix_i_full;
   logic signed [33:0] mix_q_full;
+  logic signed [18:0] mix_i;
+  logic signed [18:0] mix_q;
   logic        [31:0] mixed;
 
-  assign mix_i_full = (34'(mix_i_high) <<< 8) + 34'(mix_i_low);
-  assign mix_q_full = (34'(mix_q_high) <<< 8) + 34'(mix_q_low);
-  assign mixed = {saturate(mix_i_full), saturate(mix_q_full)};
+  assign mix_i_full = (34'(mix_ic_high) <<< 8) - (34'(mix_qs_high) <<< 8) + 34'(mix_ic_low) - 34'(mix_qs_low);
+  assign mix_q_full = (34'(mix_is_high) <<< 8) + (34'(mix_qc_high) <<< 8) + 34'(mix_is_low) + 34'(mix_qc_low);
+
+  always_ff @(posedge clk) begin
+    mix_i <= 19'(mix_i_full >>> 15);
+    mix_q <= 19'(mix_q_full >>> 15);
+  end
+
+  assign mixed = {limit(mix_i), limit(mix_q)};
 
   // DECIMATORS
   logic [3:0]  done;
@@ -254,9 +293,9 @@ module pimc_basis (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
-      .write    (stage_valid[6] && stage_path[6] == 2'(p)),
-      .position (stage_position[6]),
-      .count    (stage_count[6]),
+      .write    (stage_valid[8] && stage_path[8] == 2'(p)),
+      .position (stage_position[8]),
+      .count    (stage_count[8]),
       .word     (mixed),
       .done     (done[p]),
       .result   (result[p])

@@ -17,31 +17,40 @@ module pimc_basis_decimator
 
   // SAMPLE STORE
   // One shift register per word position. The middle one keeps a spare word because its next
-  // write can come while a job still reads it.
+  // write can come while a job still reads it. The last one turns as a ring during a job, so the
+  // pairs read its entry 0.
   logic [31:0] first_store [4];
   logic [31:0] middle_store [9];
   logic [31:0] last_store [8];
+  logic        write_first;
+  logic        write_middle;
+  logic        write_last;
+  logic        turn;
   wire         first_clk;
   wire         middle_clk;
   wire         last_clk;
 
+  assign write_first = write && position == 2'd0;
+  assign write_middle = write && position == 2'd1;
+  assign write_last = write && position == 2'd2;
+
   pimc_icg u_first_icg (
     .clk     (clk),
-    .enable  (write && position == 2'd0),
+    .enable  (write_first),
     .scan_en (scan_en),
     .gclk    (first_clk)
   );
 
   pimc_icg u_middle_icg (
     .clk     (clk),
-    .enable  (write && position == 2'd1),
+    .enable  (write_middle),
     .scan_en (scan_en),
     .gclk    (middle_clk)
   );
 
   pimc_icg u_last_icg (
     .clk     (clk),
-    .enable  (write && position == 2'd2),
+    .enable  (write_last || turn),
     .scan_en (scan_en),
     .gclk    (last_clk)
   );
@@ -61,84 +70,110 @@ module pimc_basis_decimator
   end
 
   always_ff @(posedge last_clk) begin
-    last_store[0] <= word;
+    last_store[0] <= turn ? last_store[7] : word;
     for (int i = 1; i < 8; i++) begin
       last_store[i] <= last_store[i - 1];
     end
   end
 
   // JOB CONTROL
+  // Steps 0 and 1 take the centre tap's I and Q, steps 2k + 2 and 2k + 3 the I and Q of pair
+  // 7 - k. The ring turns once before the pairs and after each of them but the last, so it is
+  // back in place at step 16, before the next completing word can come.
   logic       job_active;
   logic [4:0] job_step;
   logic [2:0] job_count;
-  logic       job_shifted;  // a middle word arrived during the job
+  logic       centre_step;
+  logic       quadrature;
+  logic [2:0] pair_step;      // k
+  logic [3:0] middle_index;   // k, one more once a middle word came during the job
+
+  logic       advance;        // the next step starts a new pair
+
+  assign turn = job_active && job_step[0] && job_step <= 5'd15;
+  assign advance = job_active && job_step[0] && job_step >= 5'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active <= 1'b0;
       job_step <= '0;
       job_count <= '0;
-      job_shifted <= 1'b0;
-    end else if (write && position == 2'd2) begin
+      centre_step <= 1'b0;
+      quadrature <= 1'b0;
+      pair_step <= '0;
+      middle_index <= '0;
+    end else if (write_last) begin
       job_active <= 1'b1;
       job_step <= '0;
       job_count <= count;
-      job_shifted <= 1'b0;
+      centre_step <= 1'b1;
+      quadrature <= 1'b0;
+      pair_step <= '0;
+      middle_index <= '0;
     end else begin
       if (job_active) begin
         job_step <= job_step + 5'd1;
+        quadrature <= !quadrature;
       end
       if (job_active && job_step == 5'd17) begin
         job_active <= 1'b0;
       end
-      if (write && position == 2'd1) begin
-        job_shifted <= 1'b1;
+      if (job_active && job_step == 5'd1) begin
+        centre_step <= 1'b0;
       end
+      if (advance) begin
+        pair_step <= pair_step + 3'd1;
+      end
+      middle_index <= middle_index + 4'(advance) + 4'(write_middle);
     end
   end
 
-  // READ AND PRE-ADD
-  // Steps 0 and 1 take the centre tap's I and Q, steps 2j + 2 and 2j + 3 the I and Q of pair j.
-  logic        centre_step;
-  logic        quadrature;
-  logic [2:0]  pair;
-  logic [3:0]  middle_index;
-  logic [31:0] first_word;
-  logic [31:0] last_word;
+  // OPERANDS, READ ONE CYCLE AHEAD
+  // A middle write shifts the store and moves the index with it, so the entry read a cycle
+  // early holds the same word. Index 0 is only read before any middle write of the job.
   logic [31:0] middle_word;
+  logic        next_quadrature;
+  logic [2:0]  next_pair_step;
+  logic [2:0]  next_count;
+  logic [15:0] middle_part;
   logic        first_valid;
   logic        last_valid;
-  logic        middle_valid;
+
+  assign middle_word = middle_store[middle_index + 4'(advance)];
+  assign next_quadrature = !write_last && (job_active ? !quadrature : quadrature);
+  assign next_pair_step = write_last ? 3'd0 : pair_step + 3'(advance);
+  assign next_count = write_last ? count : job_count;
+
+  always_ff @(posedge clk) begin
+    if (next_pair_step > next_count) begin
+      middle_part <= '0;
+    end else begin
+      middle_part <= next_quadrature ? middle_word[15:0] : middle_word[31:16];
+    end
+    first_valid <= next_count >= 3'd3;
+    last_valid <= 3'd7 - next_pair_step <= next_count;
+  end
+
+  // PRE-ADD
+  logic [31:0] first_word;
+  logic [31:0] last_word;
   logic signed [15:0] first_part;
   logic signed [15:0] last_part;
-  logic signed [15:0] middle_part;
   logic signed [16:0] sum;
   logic signed [12:0] tap;
 
-  assign centre_step = job_step < 5'd2;
-  assign quadrature = job_step[0];
-  assign pair = 3'(job_step - 5'd2 >> 1);
-  assign middle_index = 4'd7 - {1'b0, pair} + {3'd0, job_shifted};
-
   assign first_word = first_store[3];
-  assign last_word = last_store[pair];
-  assign middle_word = middle_store[middle_index];
-
-  assign first_valid = job_count >= 3'd3;
-  assign last_valid = pair <= job_count;
-  assign middle_valid = {1'b0, job_count} + {1'b0, pair} >= 4'd7;
+  assign last_word = last_store[0];
 
   assign first_part = !first_valid ? '0 : quadrature ? first_word[15:0] : first_word[31:16];
   assign last_part = !last_valid ? '0 : quadrature ? last_word[15:0] : last_word[31:16];
-  assign middle_part = !middle_valid ? '0 : quadrature ? middle_word[15:0] : middle_word[31:16];
 
-  assign sum = centre_step ? 17'(first_part) : 17'(last_part) + 17'(middle_part);
-  assign tap = centre_step ? TAP_CENTRE : TAP_PAIR[pair];
+  assign sum = centre_step ? 17'(first_part) : 17'(last_part) + 17'($signed(middle_part));
+  assign tap = centre_step ? TAP_CENTRE : TAP_PAIR[3'd7 - pair_step];
 
   logic               add_valid;
   logic               add_first;
   logic               add_last;
-  logic               add_quadrature;
   logic signed [16:0] add_sum;
   logic signed [12:0] add_tap;
 
@@ -154,7 +189,6 @@ module pimc_basis_decimator
 
   always_ff @(posedge clk) begin
     add_first <= centre_step;
-    add_quadrature <= quadrature;
     add_sum <= sum;
     add_tap <= tap;
   end
@@ -163,14 +197,8 @@ module pimc_basis_decimator
   logic               multiply_valid;
   logic               multiply_first;
   logic               multiply_last;
-  logic               multiply_quadrature;
   logic signed [22:0] product_high;
   logic signed [24:0] product_low;
-  logic signed [22:0] partial_high;
-  logic signed [24:0] partial_low;
-
-  assign partial_high = add_sum * $signed(add_tap[12:7]);
-  assign partial_low = add_sum * $signed({1'b0, add_tap[6:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,30 +212,44 @@ module pimc_basis_decimator
 
   always_ff @(posedge clk) begin
     multiply_first <= add_first;
-    multiply_quadrature <= add_quadrature;
-    product_high <= partial_high;
-    product_low <= partial_low;
+    product_high <= add_sum * $signed(add_tap[12:7]);
+    product_low <= add_sum * $signed({1'b0, add_tap[6:0]});
+  end
+
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic signed [29:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_last <= 1'b0;
+    end else begin
+      product_valid <= multiply_valid;
+      product_last <= multiply_valid && multiply_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first <= multiply_first;
+    product <= (30'(product_high) <<< 7) + 30'(product_low);
   end
 
   // ACCUMULATE
+  // I and Q alternate, so two registers in a row hold the newest sum and the one before it.
   localparam logic signed [31:0] ROUNDING = 32'sd1 <<< (DECIMATOR_SHIFT - 1);
 
-  logic signed [31:0] product;
-  logic signed [31:0] accumulator_i;
-  logic signed [31:0] accumulator_q;
-  logic signed [31:0] accumulator_base;
+  logic signed [31:0] accumulator_new;
+  logic signed [31:0] accumulator_old;
   logic signed [31:0] accumulator_next;
 
-  assign product = (32'(product_high) <<< 7) + 32'(product_low);
-  assign accumulator_base = multiply_first ? ROUNDING : multiply_quadrature ? accumulator_q : accumulator_i;
-  assign accumulator_next = accumulator_base + product;
+  assign accumulator_next = (product_first ? ROUNDING : accumulator_old) + 32'(product);
 
   always_ff @(posedge clk) begin
-    if (multiply_valid && !multiply_quadrature) begin
-      accumulator_i <= accumulator_next;
-    end
-    if (multiply_valid && multiply_quadrature) begin
-      accumulator_q <= accumulator_next;
+    if (product_valid) begin
+      accumulator_new <= accumulator_next;
+      accumulator_old <= accumulator_new;
     end
   end
 
@@ -215,7 +257,7 @@ module pimc_basis_decimator
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= multiply_valid && multiply_last;
+      done <= product_valid && product_last;
     end
   end
 
@@ -232,7 +274,7 @@ module pimc_basis_decimator
     return scaled[15:0];
   endfunction
 
-  assign result = {saturate(accumulator_i), saturate(accumulator_q)};
+  assign result = {saturate(accumulator_old), saturate(accumulator_new)};
 
 endmodule
 

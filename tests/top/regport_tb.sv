@@ -245,9 +245,9 @@ module regport_tb;
     end
     for (int b = 0; b < 4; b++) begin
       check_read(12'h010 + 12'(4 * b), 32'h0);
-      check_read(12'h011 + 12'(4 * b), 32'h0004A253);
+      check_read(12'h011 + 12'(4 * b), 32'h00044A23);
       check_read(12'h012 + 12'(4 * b), 32'h0);
-      if (cfg_param[64 * b +: 64] !== {32'h0004A253, 32'h0}) begin
+      if (cfg_param[64 * b +: 64] !== {32'h00044A23, 32'h0}) begin
         fail($sformatf("cfg_param %0d after reset is %016x", b, cfg_param[64 * b +: 64]));
       end
     end
@@ -435,7 +435,7 @@ module regport_tb;
     // Main reset alone, then an access in the first reg_clk cycle after it.
     main_reset();
     reg_edge();
-    check_read(12'h011, 32'h0004A253);
+    check_read(12'h011, 32'h00044A23);
 
     // Both together in the middle of a write.
     write_reg(12'h007, 32'h123456);
