@@ -22,3 +22,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Partition budgets start at 60% outside and 40% inside for every port.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the partition's reset synchronizer"

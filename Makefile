@@ -1,0 +1,244 @@
+SHELL := /bin/bash
+
+NUM_CORES ?= 8
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow directory)
+endif
+
+# ORFS runs from the project root, because the SDC files source each other
+# by paths relative to it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+# A stage runs only when the hash of its inputs differs from its stamp, so
+# touching a file without changing it rebuilds nothing.
+#   $(1) stamp file, $(2) input files, $(3) ORFS command
+run_stage = hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+  if [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+    echo "$(notdir $(1)): inputs unchanged"; \
+  else \
+    rm -f $(1) && $(3) && mkdir -p $(dir $(1)) && echo "$$hash" > $(1); \
+  fi
+
+.PHONY: help
+help:
+	@echo "Partition pimc_branch: branch-synth branch-place branch-route branch-final"
+	@echo "                       branch-check-floorplan branch-image branch-clean"
+
+# ============================================================================
+# PARTITION pimc_branch
+# ============================================================================
+
+BRANCH_CONFIG  := flow/pimc_branch/config.mk
+BRANCH_WORK    := $(CURDIR)/build/pimc_branch
+BRANCH_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/base
+BRANCH_STAMPS  := $(BRANCH_WORK)/stamps
+
+BRANCH_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BRANCH_CONFIG) \
+  WORK_HOME=$(BRANCH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+
+BRANCH_SDC := $(sort $(wildcard constraints/pimc_branch*.sdc constraints/common/*.tcl))
+
+BRANCH_SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(BRANCH_SDC) $(BRANCH_CONFIG)
+
+BRANCH_FLOORPLAN_INPUTS := $(BRANCH_STAMPS)/synth $(BRANCH_CONFIG) $(BRANCH_SDC) \
+  flow/pimc_branch/outline.tcl flow/pimc_branch/floorplan.tcl \
+  flow/pimc_branch/tapcell.tcl flow/pimc_branch/pdn.tcl \
+  flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl
+
+BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl
+
+BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl
+
+BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG)
+
+BRANCH_FINAL_INPUTS := $(BRANCH_STAMPS)/route $(BRANCH_CONFIG)
+
+.PHONY: branch-synth branch-floorplan branch-place branch-cts branch-route branch-final
+.PHONY: branch-check-floorplan branch-image branch-clean
+
+branch-synth:
+	@$(call run_stage,$(BRANCH_STAMPS)/synth,$(BRANCH_SYNTH_INPUTS), \
+	  $(BRANCH_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(BRANCH_RESULTS)/1_2_yosys.v $(BRANCH_WORK)/synth.v
+	cp $(BRANCH_RESULTS)/1_synth.odb $(BRANCH_WORK)/synth.odb
+
+branch-floorplan: branch-synth
+	@$(call run_stage,$(BRANCH_STAMPS)/floorplan,$(BRANCH_FLOORPLAN_INPUTS), \
+	  $(BRANCH_ORFS) do-floorplan)
+	cp $(BRANCH_RESULTS)/2_floorplan.odb $(BRANCH_WORK)/floorplan.odb
+
+branch-place: branch-floorplan
+	@$(call run_stage,$(BRANCH_STAMPS)/place,$(BRANCH_PLACE_INPUTS), \
+	  $(BRANCH_ORFS) do-place)
+	cp $(BRANCH_RESULTS)/3_place.odb $(BRANCH_WORK)/placed.odb
+	cp $(BRANCH_RESULTS)/3_place.sdc $(BRANCH_WORK)/placed.sdc
+
+branch-cts: branch-place
+	@$(call run_stage,$(BRANCH_STAMPS)/cts,$(BRANCH_CTS_INPUTS), \
+	  $(BRANCH_ORFS) do-cts)
+	cp $(BRANCH_RESULTS)/4_cts.odb $(BRANCH_WORK)/cts.odb
+
+branch-route: branch-cts
+	@$(call run_stage,$(BRANCH_STAMPS)/route,$(BRANCH_ROUTE_INPUTS), \
+	  $(BRANCH_ORFS) do-route)
+	cp $(BRANCH_RESULTS)/5_route.odb $(BRANCH_WORK)/routed.odb
+
+branch-final: branch-route
+	@$(call run_stage,$(BRANCH_STAMPS)/final,$(BRANCH_FINAL_INPUTS), \
+	  $(BRANCH_ORFS) do-finish do-gds)
+	cp $(BRANCH_RESULTS)/6_final.odb $(BRANCH_WORK)/final.odb
+	cp $(BRANCH_RESULTS)/6_final.gds $(BRANCH_WORK)/final.gds
+	cp $(BRANCH_RESULTS)/6_final.v $(BRANCH_WORK)/final.v
+
+branch-check-floorplan: branch-place
+	PLACED_DB=$(BRANCH_WORK)/placed.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
+	  openroad -exit -no_splash scripts/check_floorplan_branch.tcl
+
+branch-image: branch-place
+	mkdir -p runs/img
+	IMAGE_DB=$(BRANCH_WORK)/placed.odb IMAGE_FILE=$(BRANCH_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/scripts/layout_image.tcl
+	convert $(BRANCH_WORK)/placed.png -colors 64 PNG8:runs/img/pimc_branch_placed.png
+
+branch-clean:
+	rm -rf $(BRANCH_WORK)
+
+# ============================================================================
+# TOP pimc
+# ============================================================================
+
+TOP_CONFIG       := flow/pimc/config.mk
+TOP_WORK         := $(CURDIR)/build/pimc
+TOP_RESULTS      := $(TOP_WORK)/results/ihp-sg13g2/pimc/base
+TOP_STAMPS       := $(TOP_WORK)/stamps
+TOP_BRANCH_VIEWS ?= $(BRANCH_WORK)/views
+
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS)
+
+TOP_SDC   := constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc
+TOP_VIEWS := $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(wildcard $(TOP_BRANCH_VIEWS)/pimc_branch_*.lib) \
+  $(sort $(wildcard views/adc/*))
+
+# The partition's RTL and the ADC's stub stay out, as in the flow's file list.
+TOP_RTL := $(filter-out rtl/pimc_branch% rtl/pimc_sram_% rtl/quad_rx_adc.sv,$(sort $(wildcard rtl/*.sv)))
+
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS)
+
+TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
+  flow/pimc/outline.tcl flow/pimc/floorplan.tcl flow/pimc/adc_registers.tcl \
+  flow/pimc/tapcell.tcl flow/pimc/pdn.tcl flow/pimc/pdn_adc.tcl \
+  flow/pimc/fastroute.tcl flow/scripts/make_tracks.tcl
+
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl
+
+TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
+  flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/cts_post.tcl
+
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG)
+
+TOP_FINAL_INPUTS := $(TOP_STAMPS)/route $(TOP_CONFIG)
+
+TOP_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+TOP_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-check-floorplan top-adc-clock top-avdd-drop top-image top-clean
+
+top-synth:
+	@$(call run_stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS), \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	cp $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/synth.odb
+
+top-floorplan: top-synth
+	@$(call run_stage,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS), \
+	  $(TOP_ORFS) do-floorplan)
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+
+top-place: top-floorplan
+	@$(call run_stage,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS), \
+	  $(TOP_ORFS) do-place)
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
+
+top-cts: top-place
+	@$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS), \
+	  $(TOP_ORFS) do-cts)
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
+
+top-route: top-cts
+	@$(call run_stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS), \
+	  $(TOP_ORFS) do-route)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
+
+top-final: top-route
+	@$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS), \
+	  $(TOP_ORFS) do-finish do-gds)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+
+top-check-floorplan: top-place
+	PLACED_DB=$(TOP_WORK)/placed.odb openroad -exit -no_splash scripts/check_floorplan_top.tcl
+
+top-adc-clock: top-cts
+	ODB=$(TOP_WORK)/cts.odb BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) \
+	  openroad -exit -no_splash scripts/adc_clock_skew.tcl
+
+top-avdd-drop: top-place
+	ODB=$(TOP_WORK)/placed.odb openroad -exit -no_splash scripts/avdd_drop.tcl
+
+top-image: top-place
+	mkdir -p runs/img
+	openroad -exit -no_splash -db $(TOP_WORK)/placed.odb <<< "write_def $(TOP_WORK)/placed.def"
+	$(PYTHON_EXE) flow/pimc/layout_image.py $(TOP_WORK)/placed.def $(TOP_WORK) \
+	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_BRANCH_VIEWS)/pimc_branch.lef views/adc/quad_rx_adc.lef
+	convert $(TOP_WORK)/placed.png -colors 64 PNG8:runs/img/pimc_placed.png
+	convert $(TOP_WORK)/placed_adc.png -colors 64 PNG8:runs/img/pimc_placed_adc.png
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# CHECKS
+# ============================================================================
+
+# The test command of the README. Each check below is one make target, so a
+# single one can be repeated by hand.
+CI_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function \
+  branch-place branch-early branch-floorplan top-early
+
+.PHONY: test $(addprefix check-,$(CI_CHECKS))
+test:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+check-adc-views:
+	python3 tests/adc_views/check_views.py
+
+check-top-unit:
+	tests/top/run.sh
+
+check-branch-unit:
+	tests/branch/run.sh
+
+check-xcheck:
+	tests/xcheck/run.sh
+
+check-top-function:
+	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff_ci/pimc_function
+
+check-branch-function:
+	signoff run signoff/pimc_branch.toml --only lock,design,bench --out build/signoff_ci/pimc_branch_function
+
+check-branch-place: branch-place
+
+check-branch-early: branch-place
+	signoff run signoff/pimc_branch.toml --early $(BRANCH_WORK)/placed.odb --out build/signoff_ci/pimc_branch_early
+
+check-branch-floorplan: branch-check-floorplan
+
+check-top-early: top-synth
+	signoff run signoff/pimc.toml --early $(TOP_WORK)/synth.v --out build/signoff_ci/pimc_early

@@ -1,0 +1,95 @@
+export DESIGN_NAME = pimc_branch
+export PLATFORM    = ihp-sg13g2
+
+PIMC_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BRANCH_FLOW := $(PIMC_ROOT)/flow/pimc_branch
+FLOW_SCRIPTS := $(PIMC_ROOT)/flow/scripts
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM        := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export NUM_CORES ?= 8
+
+# SOURCES
+# Packages first. Slang elaborates only the hierarchy below DESIGN_NAME.
+RTL_PACKAGES := $(wildcard $(PIMC_ROOT)/rtl/pimc_pkg.sv) \
+                $(filter-out %/pimc_pkg.sv,$(sort $(wildcard $(PIMC_ROOT)/rtl/*_pkg.sv)))
+export VERILOG_FILES = $(RTL_PACKAGES) \
+                       $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(PIMC_ROOT)/rtl/*.sv)))
+export SDC_FILE      = $(PIMC_ROOT)/constraints/pimc_branch_flow.sdc
+
+# The tree step reads the SDC again, and ORFS unsets SDC_FILE by then.
+export PIMC_FLOW_SDC = $(SDC_FILE)
+
+# SRAM VIEWS
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# CORNERS
+export CORNERS  = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The platform bars the scan clock gate. The explicit ICG instances need it,
+# so the list is fixed here, where later appends cannot undo it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ABC maps against the slow corner with the period less uncertainty (0.22),
+# late derate (0.36) and the scan mux (0.18).
+export ABC_CLOCK_PERIOD_IN_PS = 6470
+
+# FLOORPLAN
+# Standard-cell area at the end of the floorplan step (ABC buffers removed,
+# scan flops swapped in), measured on the synthesized partition and rounded
+# up. outline.tcl derives the die from it, so the outline only moves when this
+# number is changed on purpose.
+export BRANCH_CELL_AREA  = 1115000
+export BRANCH_UTIL       = 0.53
+export BRANCH_ASPECT     = 1.5
+export BRANCH_CORE_SPACE = 7.56
+export BRANCH_SRAM_HALO  = 16
+export BRANCH_SRAM_GAP   = 20
+export BRANCH_SRAM_WEST  = 880
+export BRANCH_PIN_SPAN   = 300
+
+export PRE_FLOORPLAN_TCL  = $(BRANCH_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(BRANCH_FLOW)/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+export TAPCELL_TCL        = $(BRANCH_FLOW)/tapcell.tcl
+export PDN_TCL            = $(BRANCH_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS           = 4
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock nets too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BRANCH_FLOW)/cts_post.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+
+# A 30 ps hold margin is used up by the difference to sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 0.08
+export TNS_END_PERCENT        = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER            = Metal2
+export MAX_ROUTING_LAYER            = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells placed as fill after routing break the Metal1 spacing rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,17 @@
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC counts port delays from the mean clock arrival at the registers,
+# which only exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(PIMC_FLOW_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
