@@ -101,6 +101,21 @@ branch-image: branch-place
 	  openroad -exit -no_splash flow/scripts/layout_image.tcl
 	convert $(BRANCH_WORK)/placed.png -colors 64 PNG8:runs/img/pimc_branch_placed.png
 
+# Abstract LEF and one timing view per corner, each written in a session of
+# its own, because with several corners loaded the fast view takes the slow
+# clock-to-output. BRANCH_ABSTRACT_SOURCE names the stage the views come from.
+BRANCH_ABSTRACT_SOURCE ?= 3_place
+BRANCH_VIEWS := $(BRANCH_WORK)/views
+
+.PHONY: branch-views
+branch-views: branch-place
+	mkdir -p $(BRANCH_VIEWS)
+	for corner in slow fast typ; do \
+	  $(BRANCH_ORFS) ABSTRACT_SOURCE=$(BRANCH_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(BRANCH_RESULTS)/pimc_branch_$$corner.lib $(BRANCH_VIEWS)/ || exit 1; \
+	done
+	cp $(BRANCH_RESULTS)/pimc_branch.lef $(BRANCH_VIEWS)/
+
 branch-clean:
 	rm -rf $(BRANCH_WORK)
 

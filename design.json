@@ -63,7 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=converge",
+      "+test=delay",
+      "+test=register",
+      "+test=reset_main",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=idle",
+      "+test=slots",
+      "+test=resync"
     ]
   },
   "spec": "doc/plan.rst",

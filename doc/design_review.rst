@@ -46,8 +46,8 @@ First review
      - high
      - Every multiply has two pipeline stages, the filter runs on gained taps recomputed once a
        frame, and the slot table keeps two spare slots.
-     - placed timing of the partition at the slow corner; bench assertion that each source's update
-       lands before its next Farrow start
+     - placed timing of the partition at the slow corner; the bit-exact residuals of every bench run,
+       which differ from the model's as soon as an update lands after its source's next Farrow start
    * - 5
      - At D = 240 with mu near 1 a carry is dropped but mu wraps, so the delay sawtooths. The same
        happens at D = 16 with mu near 0.

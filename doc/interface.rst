@@ -135,7 +135,7 @@ Top-level ports
      - 5
      - 
      - north
-     - chain outputs
+     - chain outputs, not defined while ``scan_en`` is low
 
 The ADC (``u_adc``) is inside the top. Its analog supplies ``AVDD`` and ``AVSS`` are top-level supply
 pins on the south edge and have no signal ports.
@@ -228,8 +228,11 @@ Residual bus
 
 For each frame with a residual, the top sends four words on consecutive cycles, branch 0 first, with
 ``res_valid`` high and ``res_branch`` set to the branch. A frame in which the partitions give no
-residual (a frame with no ADC strobe) sends nothing. The first word leaves 4 cycles after the
-partitions' residual register, so the latency from the ADC capture edge to branch 3's word is 7 edges.
+residual (a frame with no ADC strobe) sends nothing. The first word leaves two cycles after the
+partitions' residual register, so branch 3's word leaves 7 edges after the ADC capture edge. While
+``res_valid`` is low, ``res_data`` and ``res_branch`` hold the last word, and they are zero after
+``rst_n``. The residual bus is defined for ADC strobes at least 4 cycles apart, so that the four words
+of two frames never overlap.
 
 ADC interface
 -------------
@@ -267,7 +270,8 @@ Register port
 -------------
 
 The port runs on ``reg_clk`` with a four-phase handshake. The requester sets ``reg_we``, ``reg_addr``
-and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. It then lowers
+and ``reg_wdata``, in the same ``reg_clk`` cycle as ``reg_req`` rises or earlier, and holds all four
+until ``reg_ack`` rises. It then lowers
 ``reg_req``, and ``reg_ack`` falls after it. A new request may start once ``reg_ack`` is low. After a
 read, ``reg_rdata`` holds the data from the rise of ``reg_ack`` until ``reg_req`` falls.
 
@@ -299,7 +303,8 @@ Register map
 ------------
 
 Addresses are word addresses. An address not listed reads zero and ignores writes, and is
-acknowledged like any other.
+acknowledged like any other. Bits not listed in a register read zero and ignore writes, and a write to
+a read-only register changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +469,11 @@ Requests that meet
      - cannot happen, because the port serves one request at a time and the ``LOAD<b>`` write is
        acknowledged only after the load
    * - write to ``LIVE<b>`` in any slot of a frame
-     - the new value is used from the first slot 0 that comes at least 3 cycles after the write; which
+     - the new value is used from the first slot 0 that comes at least 3 cycles after the access cycle; which
        frame that is depends on the slot, and the order is free
    * - ``LOAD<b>`` in any slot of a frame
-     - the load is performed at the first slot 0 that comes at least 3 cycles after the pulse; it is
-       never lost
+     - the load is performed at the first slot 0 that comes at least 3 cycles after the access cycle
+       (2 cycles after the ``cfg_load`` pulse is on the partition pin); it is never lost
    * - readback of a word while the branch adapts
      - the word is whole, either from before or from after the frame's update; which one depends on the
        slot, and the order is free
