@@ -35,3 +35,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan segments are stitched by the flow after global placement"
+
+# Ports outside the locked groups (scan, test and reset pins) and the shift
+# mode take the register port's budget of 40%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,106 @@
+# Periods and the scan controls come from the mode files. The flow reads this
+# file alone, at the functional periods, with scan_en left free, so that
+# placement and repair see the functional and the shift paths at once and
+# hold is repaired on both.
+if { ![info exists clk_period] } { set clk_period 7.2338 }
+if { ![info exists reg_clk_period] } { set reg_clk_period 20.0 }
+
+# CLOCKS
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+if { [info exists scan_hold] } {
+  # Functional mode holds scan shift and the reset bypass off, shift mode holds both on.
+  set_case_analysis $scan_hold [get_ports scan_en]
+  # test_mode follows scan_en, see above.
+  set_case_analysis $scan_hold [get_ports test_mode]
+} else {
+  # The flow holds the reset bypass off. With it free, rst_n and test_mode
+  # would reach every reset pin within one clk period, a path that no mode has.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set main_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# TRANSMIT BUS, WEST EDGE
+set tx_ports [get_ports {tx_data[*] tx_valid tx_path[*]}]
+set_input_delay {*}$main_outside -max [expr { 0.45 * $clk_period }] $tx_ports
+set_input_delay {*}$main_outside -min 0.0 $tx_ports
+
+# RESIDUAL BUS, EAST EDGE
+set res_ports [get_ports {res_data[*] res_valid res_branch[*]}]
+set_output_delay {*}$main_outside -max [expr { 0.5 * $clk_period }] $res_ports
+set_output_delay {*}$main_outside -min 0.0 $res_ports
+
+# REGISTER PORT, NORTH EDGE
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] $reg_inputs
+set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
+set_output_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] $reg_outputs
+set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
+
+# SCAN, NORTH EDGE
+# Chains 0 to 3 shift on clk, chain 4 on reg_clk.
+set main_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$main_outside -max [expr { 0.4 * $clk_period }] $main_scan_in
+set_input_delay {*}$main_outside -min 0.0 $main_scan_in
+set_output_delay {*}$main_outside -max [expr { 0.4 * $clk_period }] $main_scan_out
+set_output_delay {*}$main_outside -min 0.0 $main_scan_out
+set_input_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] [get_ports {scan_in[4]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] [get_ports {scan_out[4]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[4]}]
+if { ![info exists scan_hold] } {
+  set_input_delay {*}$main_outside -max [expr { 0.4 * $clk_period }] [get_ports scan_en]
+  set_input_delay {*}$main_outside -min 0.0 [get_ports scan_en]
+}
+
+# RESETS
+set_input_delay {*}$main_outside -max [expr { 0.4 * $clk_period }] [get_ports rst_n]
+set_input_delay {*}$main_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
+
+# rst_n asserts asynchronously and is released through its synchronizer, so it
+# keeps a bound of one clk period from the pin and no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# The release is synchronized, so no hold check applies.
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n asserts asynchronously and is released through its synchronizer, so
+# it keeps a bound of one reg_clk period from the pin and no hold check.
+set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
+# The release is synchronized, so no hold check applies.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# CROSSINGS BETWEEN clk AND reg_clk
+# The request reaches clk through a synchronizer, and the held address and
+# write data are qualified by it, so this direction is bounded by one clk period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge and the main reset state reach reg_clk through synchronizers,
+# and the read data is held until the request falls, so this direction is
+# bounded by one reg_clk period.
+set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
