@@ -162,7 +162,7 @@ TOP_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: top-check-floorplan top-adc-clock top-avdd-drop top-image top-clean
 
-top-synth:
+top-synth: branch-views
 	@$(call run_stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS), \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v

@@ -40,7 +40,6 @@
       "rtl/pimc_reg_front.sv",
       "rtl/pimc_reg_file.sv",
       "rtl/pimc_residual.sv",
-      "rtl/quad_rx_adc.sv",
       "rtl/pimc.sv",
       "tb/quad_rx_adc_model.sv",
       "tb/pimc_tb_pkg.sv",

@@ -362,7 +362,7 @@ Partition
 A partition is one receive branch with two adaptive sources. Both sources share one datapath and run
 one slot apart. The partition holds the history banks, two history windows, the Farrow generator with
 six real multipliers, the filter array of K complex multipliers and the delay loop filter. K is
-``TAPS`` in ``pimc_pkg`` and is 3.
+``TAPS`` in ``pimc_pkg`` and is 2.
 
 History
 ~~~~~~~
@@ -544,19 +544,21 @@ Slot table
 ^^^^^^^^^^
 
 Every multiply takes two cycles: the partial products are reduced to a carry-save pair and
-registered, then added with whatever follows in the same cycle. Slot k is the cycle after edge k (see
-Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The phases
-start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
+registered, then added with whatever follows in the same cycle. The filter array also registers its
+operands in the slot before, so its multipliers start from flip-flops. Slot k is the cycle after edge
+k (see Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The
+phases start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
 update is never repeated or cut. The six Farrow multipliers (21 x 18 bits) also carry the squared
 magnitudes and the gain and discriminator products once the replicas are done, and the filter array
 (K complex multipliers, 18 x 18 bits) carries the forward pass, the tap gradient and the gained taps.
+The table names the slot of the first multiplier stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Slot
-     - Farrow multipliers (stage 1)
-     - Filter array (stage 1)
+     - Farrow multipliers
+     - Filter array
      - Read request
      - Written at the end of the slot
    * - 0
@@ -631,36 +633,51 @@ magnitudes and the gain and discriminator products once the replicas are done, a
      - w s0, g s0
    * - 14 (phase 3)
      - spare
-     - gained taps s0
+     - spare
      - late s0
      - w s1, delay lines
    * - 15 (phase 4)
      - spare
-     - spare
+     - gained taps s0
      - late s1
-     - v s0, g s1
+     - g s1
    * - 16 (phase 5)
      - spare
      - gained taps s1
      -
-     - q and integ s0, P, Pz, Pq
+     - v s0, q and integ s0, P, Pz, Pq
    * - 17 (phase 6)
      - spare
      - spare
      -
      - v s1, q and integ s1, late word s0
 
-The loop filter runs in three stages (discriminator, integrator, delay and limits) in phases 3 to 5
-for source 0 and 4 to 6 for source 1. The late word of source 1 enters its window at the end of the
-next slot 0, before its pre-add in slot 1. The filter array has four spare slots and the Farrow
-multipliers five. A read request loads the macro's address register at the end of its slot, and the
-word enters the window three cycles later. The window is read for the Farrow generator up to slot 6
-and changes from slot 7 on.
+Four operands of the filter array are written in the slot in which they are registered, so the
+operand registers take them from the values being written: y for the slots 7 and 8, e and G[0] for
+the gradient of s0, G[0] for the gradient of s1, and g of s1 for its gained taps. The gained taps of
+s0 wait for slot 15, after their w and g have been registered. The filter array and the Farrow
+multipliers each have four spare slots.
+
+The loop filter runs in three stages in phases 3 to 5 for source 0 and 4 to 6 for source 1:
+
+- the normalized delay error, shifted by loop_kp - 1 and loop_ki - 1 (doubled for a gain of 0);
+- the last shift by one, whose rounding bit enters the sums as a carry, the integrator candidate and
+  the step, the step taken from three sums formed in parallel (the proportional term plus the
+  integrator candidate, and the proportional term plus and minus the integrator limit);
+- the carry of mu + step into D, and the limits.
+
+Because the step is below one sample and the delay lies within its limits, D moves by at most one,
+and only a carry out of D = 240 or a borrow out of D = 16 reaches a limit. The late word of source 1
+enters its window at the end of the next slot 0, before its pre-add in slot 1. A read request loads
+the macro's address register at the end of its slot, and the word enters the window three cycles
+later. The window is read for the Farrow generator up to slot 6 and changes from slot 7 on.
 
 Partials are the sums over taps 1 to K-1 with the old lines, so only the products with the new
 samples follow the Farrow generator. The energy in N is kept as abs(P[k])^2 of the older line
-entries plus abs(y)^2 of the new one. Every state register of a source is written only in the slot
-named above, and only if the source is active and the branch is not frozen (delay lines: active only).
+entries plus abs(y)^2 of the new one. The normalizations use only the exponents, and
+lead(max(a, b)) = max(lead(a), lead(b)), so the maxima in N, Nz and Nq are taken on exponents. Every
+state register of a source is written only in the slot named above, and only if the source is active
+and the branch is not frozen (delay lines: active only).
 
 Frame kinds and refill
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -712,18 +729,20 @@ active as far as slot 0 can tell (enabled, R zero and the bank count reached).
 Convergence
 ~~~~~~~~~~~
 
-The canceller must reach at least 29 dB of cancellation, the ratio of the PIM power in ``rx`` to the
+The canceller must reach at least 25 dB of cancellation, the ratio of the PIM power in ``rx`` to the
 PIM power left in e, averaged over frames 2000 to 4000 after a load, in these conditions:
 
-- K = 3, the default live fields with ``freeze`` cleared;
+- K = 2, the default live fields with ``freeze`` cleared;
 - a basis of complex band-limited noise filling +-0.293 of the sample rate (the 4.5 MHz receive
   channel at 7.68 MS/s), 4096 rms;
-- a PIM of 800 rms made from that basis through a true fractional delay and the channel
-  (1, 0.3j, -0.12) at one-sample spacing, with a complex gain;
+- a PIM of 800 rms made from that basis through a true fractional delay and the channel (1, 0.3j),
+  a main path and one echo a sample later, with a complex gain;
 - white noise of 4 rms in ``rx`` (46 dB below the PIM), quantized to 14 bits;
 - D loaded at the integer nearest to the true delay, or at the range limit next to it.
 
-``tests/branch/converge.py`` runs the model in these conditions and fails below the figure.
+A two-tap filter can represent this channel, so the figure measures the delay loop and the
+interpolator rather than a missing tap. ``tests/branch/converge.py`` runs the model in these
+conditions with four noise seeds and fails below the figure. The model reaches:
 
 .. list-table::
    :header-rows: 1
@@ -736,29 +755,43 @@ PIM power left in e, averaged over frames 2000 to 4000 after a load, in these co
    * - mid fraction
      - 100.37
      - 100
-     - 33.3 to 34.7 dB
-     - 100.51 to 100.53
+     - 27.3 to 27.8 dB
+     - 100.42 to 100.44
    * - lower limit
      - 16.02
      - 16
-     - 45.0 to 46.3 dB
-     - 16.02 to 16.03
+     - 43.4 to 45.2 dB
+     - 16.03 to 16.04
    * - upper limit
      - 240.97
      - 240
-     - 29.9 to 45.2 dB
-     - 240.27 to 240.97
+     - 41.3 to 42.8 dB
+     - 240.95 to 240.96
    * - integer crossing
      - 57.8 rising to 58.3
      - 58
-     - 34.2 to 35.1 dB
-     - 58.44 to 58.47
+     - 31.8 to 32.3 dB
+     - 58.37 to 58.39
 
-The delay readback settles 0.02 to 0.17 sample off the true delay, a bias of the Catmull-Rom
-interpolator that depends on mu and that the taps absorb. When the true delay is more than half a
-sample above the loaded D, the taps can grow on w_1 before the delay loop has moved, and the source
-settles one sample low with the channel's last tap outside the filter. This happens at the upper
-range limit, where D cannot be loaded nearer, and costs about 15 dB against the settled case.
+The worst case, a fraction near one half, is set by the Catmull-Rom interpolator, whose error the two
+taps can only partly absorb. The 25 dB limit leaves 2.3 dB of margin to it.
+
+For information, on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2 reaches
+26.9 to 28.0 dB at the mid fraction, 24.7 to 25.2 dB at the lower limit, 26.1 to 26.6 dB at the
+integer crossing and 11.5 to 22.7 dB at the upper limit. The last tap of that channel stays outside
+the filter, and the delay settles 0.15 to 0.2 sample late to cover part of it.
+
+Known weaknesses:
+
+- Acquisition slip near the upper limit. When the true delay is more than half a sample above the
+  loaded D, the taps can grow on w_1 before the delay loop has moved, and the source settles about
+  one sample off. On the three-tap channel at 240.97, two of four seeds settle near 240.0 with
+  11.5 dB, and the other two run to the upper limit with 22.6 to 22.7 dB. D cannot be loaded
+  nearer there.
+- An echo below the lower limit. A source loaded at D = 16 for an echo at 15.6 cannot lock. Alone,
+  it stays at 16 and cancels about 10 dB. With a second echo of the same path further out (the unit
+  bench has one at 240.3), the delay leaves 16 as soon as the source adapts and reaches the upper
+  limit about 1,400 frames later.
 
 Resets
 ------

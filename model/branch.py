@@ -98,7 +98,7 @@ class Source:
 
 
 class Branch:
-    def __init__(self, taps=3):
+    def __init__(self, taps=2):
         assert 2 <= taps <= 5
         self.taps = taps
         self.reset()

@@ -91,7 +91,6 @@ module pimc_branch
   logic [3:0] loop_kp;
   logic [3:0] loop_ki;
   logic [4:0] pmin_log2;
-  logic [1:0] enable_next;
   logic [1:0] eligible_next;
 
   pimc_branch_ctrl u_ctrl (
@@ -100,7 +99,7 @@ module pimc_branch
     .strobe        (rx_valid_reg),
     .load_pulse    (cfg_load_reg),
     .live_in       (live_reg),
-    .enable_next   (enable_next),
+    .enable        (enable),
     .eligible_next (eligible_next),
     .slot          (slot),
     .slot_next     (slot_next),
@@ -123,8 +122,8 @@ module pimc_branch
   logic [1:0] path_next [2];
   logic [1:0] enable;
   logic [23:0] delay [2];
-  logic [23:0] delay_next [2];
-  logic [7:0] delay_base [2];
+  logic [1:0] delay_up;
+  logic [1:0] delay_down;
   logic signed [16:0] integ [2];
   logic signed [17:0] tap_i [2][TAPS];
   logic signed [17:0] tap_q [2][TAPS];
@@ -172,9 +171,15 @@ module pimc_branch
   logic signed [17:0] gain_new_q;
   logic [1:0] delay_write;
   logic [23:0] delay_new;
+  logic delay_rise;
+  logic delay_fall;
   logic signed [16:0] integ_new;
   logic signed [15:0] error_i;
   logic signed [15:0] error_q;
+  logic signed [15:0] cancel_i;
+  logic signed [15:0] cancel_q;
+  logic signed [15:0] prompt_next_i;
+  logic signed [15:0] prompt_next_q;
   logic aux_active;
   logic signed [20:0] aux_a [6];
   logic signed [17:0] aux_b [6];
@@ -187,7 +192,6 @@ module pimc_branch
 
     assign load_field = load_reg[s];
     assign path_next[s] = load_now ? load_field[9:8] : path[s];
-    assign enable_next[s] = load_now ? load_field[10] : enable[s];
 
     pimc_branch_source u_source (
       .clk           (clk),
@@ -224,12 +228,14 @@ module pimc_branch
       .gain_new_q    (gain_new_q),
       .delay_write   (delay_write[s]),
       .delay_new     (delay_new),
+      .delay_rise    (delay_rise),
+      .delay_fall    (delay_fall),
       .integ_new     (integ_new),
       .path          (path[s]),
       .enable        (enable[s]),
       .delay         (delay[s]),
-      .delay_next    (delay_next[s]),
-      .delay_base    (delay_base[s]),
+      .delay_up      (delay_up[s]),
+      .delay_down    (delay_down[s]),
       .integ         (integ[s]),
       .tap_i         (tap_i[s]),
       .tap_q         (tap_q[s]),
@@ -282,16 +288,17 @@ module pimc_branch
   end
 
   // The count is compared with D - 1, D and D + 1 ahead of the delay update, which lands on this
-  // edge for source 1, so that only a select follows the loop filter.
+  // edge for source 1, so that only a select follows the loop filter. A load sets the refill count,
+  // which keeps the source inactive, so the result at a load is not used and has no load terms.
   for (genvar s = 0; s < 2; s++) begin : g_eligible
     logic [8:0] bank_count;
     logic [2:0] covers;
 
-    assign bank_count = count_next[path_next[s]];
-    assign covers[0] = bank_count >= 9'(delay_base[s]) + 9'd3;
-    assign covers[1] = bank_count >= 9'(delay_base[s]) + 9'd4;
-    assign covers[2] = bank_count >= 9'(delay_base[s]) + 9'd5;
-    assign eligible_next[s] = (delay_next[s][23:16] == delay_base[s]) ? covers[1] : (delay_next[s][23:16] == delay_base[s] + 8'd1) ? covers[2] : covers[0];
+    assign bank_count = count_next[path[s]];
+    assign covers[0] = bank_count >= 9'(delay[s][23:16]) + 9'd3;
+    assign covers[1] = bank_count >= 9'(delay[s][23:16]) + 9'd4;
+    assign covers[2] = bank_count >= 9'(delay[s][23:16]) + 9'd5;
+    assign eligible_next[s] = delay_up[s] ? covers[2] : delay_down[s] ? covers[0] : covers[1];
   end
 
   // WINDOWS
@@ -342,7 +349,9 @@ module pimc_branch
     .prompt_i   (prompt_i),
     .prompt_q   (prompt_q),
     .diff_i     (diff_i),
-    .diff_q     (diff_q)
+    .diff_q     (diff_q),
+    .prompt_next_i (prompt_next_i),
+    .prompt_next_q (prompt_next_q)
   );
 
   // FILTER ARRAY
@@ -369,6 +378,12 @@ module pimc_branch
     .diff_q        (diff_q),
     .error_i       (error_i),
     .error_q       (error_q),
+    .error_next_i  (cancel_i),
+    .error_next_q  (cancel_q),
+    .prompt_next_i (prompt_next_i),
+    .prompt_next_q (prompt_next_q),
+    .gain_next_i   (gain_new_i),
+    .gain_next_q   (gain_new_q),
     .shift_w       (shift_w),
     .replica_i     (replica_i),
     .replica_q     (replica_q),
@@ -432,6 +447,8 @@ module pimc_branch
     .integ       (integ),
     .delay_write (delay_write),
     .delay_new   (delay_new),
+    .delay_rise  (delay_rise),
+    .delay_fall  (delay_fall),
     .integ_new   (integ_new)
   );
 
@@ -441,9 +458,6 @@ module pimc_branch
     value = 18'(rx) - 18'(first) - 18'(second);
     return (value > 18'sd32767) ? 16'sd32767 : (value < -18'sd32768) ? -16'sd32768 : 16'(value);
   endfunction
-
-  logic signed [15:0] cancel_i;
-  logic signed [15:0] cancel_q;
 
   assign cancel_i = residual($signed(rx_data_reg[31:16]), active[0] ? replica_i[0] : 16'sd0, active[1] ? replica_i[1] : 16'sd0);
   assign cancel_q = residual($signed(rx_data_reg[15:0]), active[0] ? replica_q[0] : 16'sd0, active[1] ? replica_q[1] : 16'sd0);

@@ -29,6 +29,12 @@ module pimc_branch_array
   input  wire  signed [15:0] diff_q [2],
   input  wire  signed [15:0] error_i,
   input  wire  signed [15:0] error_q,
+  input  wire  signed [15:0] error_next_i,     // residual being registered
+  input  wire  signed [15:0] error_next_q,
+  input  wire  signed [15:0] prompt_next_i,    // prompt replica being registered
+  input  wire  signed [15:0] prompt_next_q,
+  input  wire  signed [17:0] gain_next_i,      // gain being written
+  input  wire  signed [17:0] gain_next_q,
   input  wire  [4:0]         shift_w [2],
 
   output logic signed [15:0] replica_i [2],
@@ -63,12 +69,14 @@ module pimc_branch_array
   endfunction
 
   // OPERATION OF THE SLOT
-  // Decoded a cycle ahead, so that the operand selects come straight from flip-flops.
+  // The operands of a slot are selected and registered in the slot before, so that the multipliers
+  // start from flip-flops.
   logic [2:0] op;
   logic source;
   logic [2:0] target;
   logic [2:0] op_next;
   logic source_next;
+  logic [2:0] target_next;
 
   always_comb begin
     op_next = OP_NONE;
@@ -76,7 +84,7 @@ module pimc_branch_array
     if (phase_next[0] || phase_next[1]) begin
       op_next = OP_GRAD;
       source_next = phase_next[1];
-    end else if (phase_next[3] || phase_next[5]) begin
+    end else if (phase_next[4] || phase_next[5]) begin
       op_next = OP_GAINED;
       source_next = phase_next[5];
     end else if (slot_next <= 5'd5) begin
@@ -91,6 +99,8 @@ module pimc_branch_array
     end
   end
 
+  assign target_next = slot_next[2:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= OP_PART;
@@ -99,73 +109,90 @@ module pimc_branch_array
     end else begin
       op <= op_next;
       source <= source_next;
-      target <= slot_next[2:0];
+      target <= target_next;
     end
   end
 
   // OPERANDS
+  // Four operands are registered in the slot in which they are written, so they are taken from the
+  // values being written: the prompt replica for the tails, the residual and the gained head for
+  // the gradient of source 0, the gained head for that of source 1, and the gain of source 1 for its
+  // gained taps.
   logic signed [17:0] a_i [TAPS];
   logic signed [17:0] a_q [TAPS];
   logic signed [17:0] b_i [TAPS];
   logic signed [17:0] b_q [TAPS];
+  logic signed [17:0] a_next_i [TAPS];
+  logic signed [17:0] a_next_q [TAPS];
+  logic signed [17:0] b_next_i [TAPS];
+  logic signed [17:0] b_next_q [TAPS];
+  logic signed [17:0] head_next_i;
+  logic signed [17:0] head_next_q;
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      a_i[k] = '0;
-      a_q[k] = '0;
-      b_i[k] = '0;
-      b_q[k] = '0;
-      case (op)
+      a_next_i[k] = '0;
+      a_next_q[k] = '0;
+      b_next_i[k] = '0;
+      b_next_q[k] = '0;
+      case (op_next)
         OP_PART: begin
           if (k > 0) begin
-            a_i[k] = (target[2:1] == 2'd2) ? tap_i[source][k] : gained_i[source][k];
-            a_q[k] = (target[2:1] == 2'd2) ? tap_q[source][k] : gained_q[source][k];
-            b_i[k] = (target[2:1] == 2'd1) ? 18'(diff_line_i[source][k-1]) : 18'(prompt_line_i[source][k-1]);
-            b_q[k] = (target[2:1] == 2'd1) ? 18'(diff_line_q[source][k-1]) : 18'(prompt_line_q[source][k-1]);
+            a_next_i[k] = (target_next[2:1] == 2'd2) ? tap_i[source_next][k] : gained_i[source_next][k];
+            a_next_q[k] = (target_next[2:1] == 2'd2) ? tap_q[source_next][k] : gained_q[source_next][k];
+            b_next_i[k] = (target_next[2:1] == 2'd1) ? 18'(diff_line_i[source_next][k-1]) : 18'(prompt_line_i[source_next][k-1]);
+            b_next_q[k] = (target_next[2:1] == 2'd1) ? 18'(diff_line_q[source_next][k-1]) : 18'(prompt_line_q[source_next][k-1]);
           end
         end
         OP_TAIL_RZ: begin
           if (k == 0) begin
-            a_i[k] = gained_i[source][0];
-            a_q[k] = gained_q[source][0];
+            a_next_i[k] = gained_i[source_next][0];
+            a_next_q[k] = gained_q[source_next][0];
           end else if (k == 1) begin
-            a_i[k] = tap_i[source][0];
-            a_q[k] = tap_q[source][0];
+            a_next_i[k] = tap_i[source_next][0];
+            a_next_q[k] = tap_q[source_next][0];
           end
           if (k <= 1) begin
-            b_i[k] = 18'(prompt_i[source]);
-            b_q[k] = 18'(prompt_q[source]);
+            b_next_i[k] = 18'(prompt_next_i);
+            b_next_q[k] = 18'(prompt_next_q);
           end
         end
         OP_TAIL_QG: begin
           if (k == 0) begin
-            a_i[k] = gained_i[source][0];
-            a_q[k] = gained_q[source][0];
-            b_i[k] = 18'(diff_i[source]);
-            b_q[k] = 18'(diff_q[source]);
+            a_next_i[k] = gained_i[source_next][0];
+            a_next_q[k] = gained_q[source_next][0];
+            b_next_i[k] = 18'(diff_i[source_next]);
+            b_next_q[k] = 18'(diff_q[source_next]);
           end else if (k == 1) begin
-            a_i[k] = gain_i[source];
-            a_q[k] = gain_q[source];
-            b_i[k] = 18'(prompt_i[source]);
-            b_q[k] = 18'(prompt_q[source]);
+            a_next_i[k] = gain_i[source_next];
+            a_next_q[k] = gain_q[source_next];
+            b_next_i[k] = 18'(prompt_i[source_next]);
+            b_next_q[k] = 18'(prompt_q[source_next]);
           end
         end
         OP_GRAD: begin
-          a_i[k] = 18'(error_i);
-          a_q[k] = 18'(error_q);
-          b_i[k] = (k == 0) ? gained_head_i[source] : gained_line_i[source][k-1];
-          b_q[k] = (k == 0) ? gained_head_q[source] : gained_line_q[source][k-1];
+          a_next_i[k] = source_next ? 18'(error_i) : 18'(error_next_i);
+          a_next_q[k] = source_next ? 18'(error_q) : 18'(error_next_q);
+          b_next_i[k] = (k == 0) ? head_next_i : gained_line_i[source_next][k-1];
+          b_next_q[k] = (k == 0) ? head_next_q : gained_line_q[source_next][k-1];
         end
         OP_GAINED: begin
-          a_i[k] = gain_i[source];
-          a_q[k] = gain_q[source];
-          b_i[k] = tap_i[source][k];
-          b_q[k] = tap_q[source][k];
+          a_next_i[k] = source_next ? gain_next_i : gain_i[0];
+          a_next_q[k] = source_next ? gain_next_q : gain_q[0];
+          b_next_i[k] = tap_i[source_next][k];
+          b_next_q[k] = tap_q[source_next][k];
         end
         default: begin
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    a_i <= a_next_i;
+    a_q <= a_next_q;
+    b_i <= b_next_i;
+    b_q <= b_next_q;
   end
 
   // CARRY-SAVE REDUCTION
@@ -204,7 +231,10 @@ module pimc_branch_array
   // MULTIPLIERS
   // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
   // a result in one carry-save tree. The conjugate of the tap update is taken by negating the
-  // products in the first stage.
+  // products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which is
+  // zero in the other operations, so one adder per component serves every result of the tap.
+  logic signed [39:0] pending_i [2];
+  logic signed [39:0] pending_q [2];
   logic [39:0] row_sum [TAPS][4];     // ii, qq, iq, qi
   logic [39:0] row_carry [TAPS][4];
   logic signed [39:0] product_i [TAPS];
@@ -242,10 +272,14 @@ module pimc_branch_array
       rows_q[1] = row_carry[k][2];
       rows_q[2] = row_sum[k][3];
       rows_q[3] = row_carry[k][3];
+      if (k < 2) begin
+        rows_i[4] = pending_i[k];
+        rows_q[4] = pending_q[k];
+      end
     end
 
-    assign product_i[k] = add_rows(rows_i, 4);
-    assign product_q[k] = add_rows(rows_q, 4);
+    assign product_i[k] = add_rows(rows_i, (k < 2) ? 5 : 4);
+    assign product_q[k] = add_rows(rows_q, (k < 2) ? 5 : 4);
   end
 
   // SUMS AND RESULTS
@@ -253,73 +287,41 @@ module pimc_branch_array
   logic signed [39:0] partial_q [6];
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
-  logic signed [39:0] first_i;
-  logic signed [39:0] first_q;
-  logic signed [39:0] second_i;
-  logic signed [39:0] second_q;
 
   // The partial that a tail completes is picked while the tail is in its first stage.
-  logic signed [39:0] pending_first_i;
-  logic signed [39:0] pending_first_q;
-  logic signed [39:0] pending_second_i;
-  logic signed [39:0] pending_second_q;
-
   always_ff @(posedge clk) begin
-    pending_first_i <= partial_i[{1'b0, op == OP_TAIL_QG, source}];
-    pending_first_q <= partial_q[{1'b0, op == OP_TAIL_QG, source}];
-    pending_second_i <= partial_i[{2'd2, source}];
-    pending_second_q <= partial_q[{2'd2, source}];
+    pending_i[0] <= (op == OP_TAIL_RZ || op == OP_TAIL_QG) ? partial_i[{1'b0, op == OP_TAIL_QG, source}] : '0;
+    pending_q[0] <= (op == OP_TAIL_RZ || op == OP_TAIL_QG) ? partial_q[{1'b0, op == OP_TAIL_QG, source}] : '0;
+    pending_i[1] <= (op == OP_TAIL_RZ) ? partial_i[{2'd2, source}] : '0;
+    pending_q[1] <= (op == OP_TAIL_RZ) ? partial_q[{2'd2, source}] : '0;
   end
 
-  always_comb begin
-    logic [39:0] rows_i [16];
-    logic [39:0] rows_q [16];
-    rows_i = '{default: '0};
-    rows_q = '{default: '0};
-    for (int k = 1; k < TAPS; k++) begin
-      rows_i[4*k-4] = row_sum[k][0];
-      rows_i[4*k-3] = row_carry[k][0];
-      rows_i[4*k-2] = row_sum[k][1];
-      rows_i[4*k-1] = row_carry[k][1];
-      rows_q[4*k-4] = row_sum[k][2];
-      rows_q[4*k-3] = row_carry[k][2];
-      rows_q[4*k-2] = row_sum[k][3];
-      rows_q[4*k-1] = row_carry[k][3];
+  if (TAPS == 2) begin : g_sum_single
+    assign sum_i = product_i[1];
+    assign sum_q = product_q[1];
+  end else begin : g_sum_rows
+    always_comb begin
+      logic [39:0] rows_i [16];
+      logic [39:0] rows_q [16];
+      rows_i = '{default: '0};
+      rows_q = '{default: '0};
+      for (int k = 1; k < TAPS; k++) begin
+        rows_i[4*k-4] = row_sum[k][0];
+        rows_i[4*k-3] = row_carry[k][0];
+        rows_i[4*k-2] = row_sum[k][1];
+        rows_i[4*k-1] = row_carry[k][1];
+        rows_q[4*k-4] = row_sum[k][2];
+        rows_q[4*k-3] = row_carry[k][2];
+        rows_q[4*k-2] = row_sum[k][3];
+        rows_q[4*k-1] = row_carry[k][3];
+      end
+      sum_i = add_rows(rows_i, 4 * (TAPS - 1));
+      sum_q = add_rows(rows_q, 4 * (TAPS - 1));
     end
-    sum_i = add_rows(rows_i, 4 * (TAPS - 1));
-    sum_q = add_rows(rows_q, 4 * (TAPS - 1));
   end
 
-  always_comb begin
-    logic [39:0] rows_i [16];
-    logic [39:0] rows_q [16];
-    rows_i = '{default: '0};
-    rows_q = '{default: '0};
-    rows_i[0] = row_sum[0][0];
-    rows_i[1] = row_carry[0][0];
-    rows_i[2] = row_sum[0][1];
-    rows_i[3] = row_carry[0][1];
-    rows_i[4] = pending_first_i;
-    rows_q[0] = row_sum[0][2];
-    rows_q[1] = row_carry[0][2];
-    rows_q[2] = row_sum[0][3];
-    rows_q[3] = row_carry[0][3];
-    rows_q[4] = pending_first_q;
-    first_i = add_rows(rows_i, 5);
-    first_q = add_rows(rows_q, 5);
-    rows_i[0] = row_sum[1][0];
-    rows_i[1] = row_carry[1][0];
-    rows_i[2] = row_sum[1][1];
-    rows_i[3] = row_carry[1][1];
-    rows_i[4] = pending_second_i;
-    rows_q[0] = row_sum[1][2];
-    rows_q[1] = row_carry[1][2];
-    rows_q[2] = row_sum[1][3];
-    rows_q[3] = row_carry[1][3];
-    rows_q[4] = pending_second_q;
-    second_i = add_rows(rows_i, 5);
-    second_q = add_rows(rows_q, 5);
-  end
+  assign head_next_i = sat18(product_i[1] >>> 14);
+  assign head_next_q = sat18(product_q[1] >>> 14);
 
   always_ff @(posedge clk) begin
     case (op_stage)
@@ -328,16 +330,16 @@ module pimc_branch_array
         partial_q[target_stage] <= sum_q;
       end
       OP_TAIL_RZ: begin
-        replica_i[source_stage] <= sat16(first_i >>> 17);
-        replica_q[source_stage] <= sat16(first_q >>> 17);
-        output_i[source_stage] <= sat16(second_i >>> 17);
-        output_q[source_stage] <= sat16(second_q >>> 17);
+        replica_i[source_stage] <= sat16(product_i[0] >>> 17);
+        replica_q[source_stage] <= sat16(product_q[0] >>> 17);
+        output_i[source_stage] <= sat16(product_i[1] >>> 17);
+        output_q[source_stage] <= sat16(product_q[1] >>> 17);
       end
       OP_TAIL_QG: begin
-        slope_i[source_stage] <= sat16(first_i >>> 17);
-        slope_q[source_stage] <= sat16(first_q >>> 17);
-        gained_head_i[source_stage] <= sat18(product_i[1] >>> 14);
-        gained_head_q[source_stage] <= sat18(product_q[1] >>> 14);
+        slope_i[source_stage] <= sat16(product_i[0] >>> 17);
+        slope_q[source_stage] <= sat16(product_q[0] >>> 17);
+        gained_head_i[source_stage] <= head_next_i;
+        gained_head_q[source_stage] <= head_next_q;
       end
       default: begin
       end
@@ -357,27 +359,44 @@ module pimc_branch_array
   end
 
   // TAP UPDATE
-  logic signed [39:0] gradient_i [TAPS];
-  logic signed [39:0] gradient_q [TAPS];
+  // A gradient is at most 2^33 in magnitude. It is shifted by the multiple of eight of its shift when
+  // it is registered, and by the rest in the update.
+  logic signed [34:0] gradient_i [TAPS];
+  logic signed [34:0] gradient_q [TAPS];
   logic gradient_valid;
   logic gradient_source;
+  logic [4:0] coarse_shift;
+  logic [7:0] gradient_shift;             // one-hot rest of the shift
+
+  assign coarse_shift = shift_w[source_stage];
 
   always_ff @(posedge clk) begin
     gradient_valid <= op_stage == OP_GRAD;
     gradient_source <= source_stage;
+    gradient_shift <= 8'd1 << coarse_shift[2:0];
     if (op_stage == OP_GRAD) begin
-      gradient_i <= product_i;
-      gradient_q <= product_q;
+      for (int k = 0; k < TAPS; k++) begin
+        gradient_i[k] <= 35'(product_i[k] >>> {coarse_shift[4:3], 3'd0});
+        gradient_q[k] <= 35'(product_q[k] >>> {coarse_shift[4:3], 3'd0});
+      end
     end
   end
 
-  // The shifted gradient is limited to 20 bits, which never changes the saturated sum.
-  function automatic logic signed [17:0] step_tap(input logic signed [17:0] tap, input logic signed [39:0] gradient, input logic [4:0] shift);
-    logic signed [39:0] shifted;
-    logic signed [20:0] limited;
-    shifted = gradient >>> shift;
-    limited = (shifted > 40'sd524287) ? 21'sd524287 : (shifted < -40'sd524288) ? -21'sd524288 : 21'(shifted);
-    return sat18(40'(tap) + 40'(limited));
+  // A shifted gradient beyond 20 bits saturates the tap by its sign alone, so its range is checked
+  // on the unshifted gradient for each of the eight shifts, beside the shift itself.
+  function automatic logic signed [17:0] step_tap(input logic signed [17:0] tap, input logic signed [34:0] gradient, input logic [7:0] shift);
+    logic signed [19:0] shifted;
+    logic fits;
+    shifted = '0;
+    fits = 1'b0;
+    for (int amount = 0; amount < 8; amount++) begin
+      shifted = shifted | ({20{shift[amount]}} & 20'(gradient >>> amount));
+      fits = fits | (shift[amount] && ((gradient >>> (19 + amount)) == 35'sd0 || (gradient >>> (19 + amount)) == -35'sd1));
+    end
+    if (!fits) begin
+      return gradient[34] ? -18'sd131072 : 18'sd131071;
+    end
+    return sat18(40'(tap) + 40'(shifted));
   endfunction
 
   always_comb begin
@@ -386,8 +405,8 @@ module pimc_branch_array
       tap_write[gradient_source] = 1'b1;
     end
     for (int k = 0; k < TAPS; k++) begin
-      tap_new_i[k] = step_tap(tap_i[gradient_source][k], gradient_i[k], shift_w[gradient_source]);
-      tap_new_q[k] = step_tap(tap_q[gradient_source][k], gradient_q[k], shift_w[gradient_source]);
+      tap_new_i[k] = step_tap(tap_i[gradient_source][k], gradient_i[k], gradient_shift);
+      tap_new_q[k] = step_tap(tap_q[gradient_source][k], gradient_q[k], gradient_shift);
     end
   end
 

@@ -9,7 +9,7 @@ module pimc_branch_ctrl
   input  wire         strobe,          // registered rx_valid
   input  wire         load_pulse,      // registered cfg_load
   input  wire  [19:0] live_in,         // registered cfg_param bits 51:32
-  input  wire  [1:0]  enable_next,
+  input  wire  [1:0]  enable,
   input  wire  [1:0]  eligible_next,   // bank count covers D + 4 for the coming frame
   output logic [4:0]  slot,
   output logic [4:0]  slot_next,
@@ -98,7 +98,7 @@ module pimc_branch_ctrl
       active <= '0;
     end else if (frame_edge) begin
       refill <= refill_next;
-      active <= (refill_next == 3'd0) ? (enable_next & eligible_next) : 2'b00;
+      active <= (refill_next == 3'd0) ? (enable & eligible_next) : 2'b00;
     end
   end
 

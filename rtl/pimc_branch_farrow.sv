@@ -22,7 +22,9 @@ module pimc_branch_farrow
   output logic signed [15:0] prompt_i [2],
   output logic signed [15:0] prompt_q [2],
   output logic signed [15:0] diff_i [2],
-  output logic signed [15:0] diff_q [2]
+  output logic signed [15:0] diff_q [2],
+  output logic signed [15:0] prompt_next_i,    // prompt replica being registered
+  output logic signed [15:0] prompt_next_q
 );
 
   localparam int LANES = 6;
@@ -36,8 +38,10 @@ module pimc_branch_farrow
   logic final_step;
   logic first_active;
   logic second_active;
+  logic [15:4] fraction_now;
 
-  // Decoded a cycle ahead, so that the lane selects come straight from flip-flops.
+  // Decoded a cycle ahead, so that the lane selects come straight from flip-flops. The fraction of the
+  // source is taken a cycle early too, which is safe because the delays change only in slots 16 to 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_add <= 1'b1;
@@ -48,6 +52,7 @@ module pimc_branch_farrow
       second_active <= 1'b0;
       second_source <= 1'b0;
       final_step <= 1'b0;
+      fraction_now <= '0;
     end else begin
       pre_add <= slot_next == 5'd0 || slot_next == 5'd1;
       pre_source <= slot_next[0];
@@ -57,6 +62,7 @@ module pimc_branch_farrow
       second_active <= slot_next >= 5'd2 && slot_next <= 5'd7;
       second_source <= slot_next[0];
       final_step <= slot_next == 5'd6 || slot_next == 5'd7;
+      fraction_now <= slot_next[0] ? mu0 : mu1;
     end
   end
 
@@ -138,8 +144,9 @@ module pimc_branch_farrow
     logic signed [34:0] sum;
     logic signed [22:0] next;
 
-    assign multiplicand = aux_active ? aux_a[lane] : horner[lane];
-    assign multiplier = aux_active ? aux_b[lane] : {6'd0, first_source ? fraction(mu1, lane) : fraction(mu0, lane)};
+    // The update operands are zero outside their slots, so they are merged by an OR.
+    assign multiplicand = aux_a[lane] | (aux_active ? 21'sd0 : horner[lane]);
+    assign multiplier = aux_b[lane] | (aux_active ? 18'd0 : {6'd0, fraction(fraction_now, lane)});
 
     pimc_branch_mul #(
       .A_WIDTH  (21),
@@ -170,6 +177,9 @@ module pimc_branch_farrow
   end
 
   // REPLICA REGISTERS
+  assign prompt_next_i = result[1];
+  assign prompt_next_q = result[4];
+
   always_ff @(posedge clk) begin
     if (final_step) begin
       early_i <= result[0];

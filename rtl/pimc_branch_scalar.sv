@@ -70,70 +70,81 @@ module pimc_branch_scalar
     end
   end
 
+  // The lane operands are an AND-OR of registered one-hot selects, one for each source of a term, so
+  // that no encoded select sits in front of the multipliers.
+  logic [1:0] take_prompt;
+  logic [1:0] take_output;                 // the square of z and of g
+  logic [1:0] take_mix;
+  logic take_correlation;
+  logic take_error;
+  logic [1:0] take_ungained;               // z for its square or for the mix
+  logic [1:0] take_slope;                  // q for its square
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       use_now <= USE_NONE;
       use_source <= 1'b0;
       diff_square <= 1'b0;
+      aux_active <= 1'b0;
+      take_prompt <= '0;
+      take_output <= '0;
+      take_mix <= '0;
+      take_correlation <= 1'b0;
+      take_error <= 1'b0;
+      take_ungained <= '0;
+      take_slope <= '0;
     end else begin
       use_now <= use_next;
       use_source <= use_source_next;
       diff_square <= phase_next[0] || phase_next[1];
+      aux_active <= use_next != USE_NONE;
+      take_prompt <= {use_next == USE_PROMPT && use_source_next, use_next == USE_PROMPT && !use_source_next};
+      take_output <= {use_next == USE_OUTPUT && use_source_next, use_next == USE_OUTPUT && !use_source_next};
+      take_mix <= {use_next == USE_MIX && use_source_next, use_next == USE_MIX && !use_source_next};
+      take_correlation <= use_next == USE_CORRELATION;
+      take_error <= use_next == USE_MIX || use_next == USE_CORRELATION;
+      take_ungained <= {(use_next == USE_OUTPUT || use_next == USE_MIX) && use_source_next, (use_next == USE_OUTPUT || use_next == USE_MIX) && !use_source_next};
+      take_slope <= {phase_next[1], phase_next[0]};
     end
   end
 
-  assign aux_active = use_now != USE_NONE;
-  assign aux_negate = (use_now == USE_MIX) ? 6'b001000 : 6'b000000;
+  assign aux_negate = {2'b00, |take_mix, 3'b000};
+
+  function automatic logic signed [20:0] pick21(input logic select, input logic signed [17:0] value);
+    return select ? 21'(value) : 21'sd0;
+  endfunction
+
+  function automatic logic signed [17:0] pick18(input logic select, input logic signed [17:0] value);
+    return select ? value : 18'sd0;
+  endfunction
 
   always_comb begin
-    aux_a = '{default: '0};
-    aux_b = '{default: '0};
-    case (use_now)
-      USE_PROMPT: begin
-        aux_a[0] = 21'(prompt_i[use_source]);
-        aux_b[0] = 18'(prompt_i[use_source]);
-        aux_a[1] = 21'(prompt_q[use_source]);
-        aux_b[1] = 18'(prompt_q[use_source]);
-      end
-      USE_OUTPUT: begin
-        aux_a[0] = 21'(output_i[use_source]);
-        aux_b[0] = 18'(output_i[use_source]);
-        aux_a[1] = 21'(output_q[use_source]);
-        aux_b[1] = 18'(output_q[use_source]);
-        aux_a[2] = 21'(gain_i[use_source]);
-        aux_b[2] = gain_i[use_source];
-        aux_a[3] = 21'(gain_q[use_source]);
-        aux_b[3] = gain_q[use_source];
-      end
-      USE_MIX: begin
-        aux_a[0] = 21'(error_i);
-        aux_b[0] = 18'(output_i[use_source]);
-        aux_a[1] = 21'(error_q);
-        aux_b[1] = 18'(output_q[use_source]);
-        aux_a[2] = 21'(error_q);
-        aux_b[2] = 18'(output_i[use_source]);
-        aux_a[3] = 21'(error_i);
-        aux_b[3] = 18'(output_q[use_source]);
-      end
-      USE_CORRELATION: begin
-        aux_a[0] = 21'(error_i);
-        aux_b[0] = 18'(slope_i[0]);
-        aux_a[1] = 21'(error_q);
-        aux_b[1] = 18'(slope_q[0]);
-        aux_a[2] = 21'(error_i);
-        aux_b[2] = 18'(slope_i[1]);
-        aux_a[3] = 21'(error_q);
-        aux_b[3] = 18'(slope_q[1]);
-      end
-      default: begin
-      end
-    endcase
-    if (diff_square) begin
-      aux_a[4] = 21'(slope_i[phase[1]]);
-      aux_b[4] = 18'(slope_i[phase[1]]);
-      aux_a[5] = 21'(slope_q[phase[1]]);
-      aux_b[5] = 18'(slope_q[phase[1]]);
-    end
+    aux_a[0] = pick21(take_prompt[0], 18'(prompt_i[0])) | pick21(take_prompt[1], 18'(prompt_i[1]))
+             | pick21(take_output[0], 18'(output_i[0])) | pick21(take_output[1], 18'(output_i[1]))
+             | pick21(take_error, 18'(error_i));
+    aux_b[0] = pick18(take_prompt[0], 18'(prompt_i[0])) | pick18(take_prompt[1], 18'(prompt_i[1]))
+             | pick18(take_ungained[0], 18'(output_i[0])) | pick18(take_ungained[1], 18'(output_i[1]))
+             | pick18(take_correlation, 18'(slope_i[0]));
+    aux_a[1] = pick21(take_prompt[0], 18'(prompt_q[0])) | pick21(take_prompt[1], 18'(prompt_q[1]))
+             | pick21(take_output[0], 18'(output_q[0])) | pick21(take_output[1], 18'(output_q[1]))
+             | pick21(take_error, 18'(error_q));
+    aux_b[1] = pick18(take_prompt[0], 18'(prompt_q[0])) | pick18(take_prompt[1], 18'(prompt_q[1]))
+             | pick18(take_ungained[0], 18'(output_q[0])) | pick18(take_ungained[1], 18'(output_q[1]))
+             | pick18(take_correlation, 18'(slope_q[0]));
+    aux_a[2] = pick21(take_output[0], gain_i[0]) | pick21(take_output[1], gain_i[1])
+             | pick21(|take_mix, 18'(error_q)) | pick21(take_correlation, 18'(error_i));
+    aux_b[2] = pick18(take_output[0], gain_i[0]) | pick18(take_output[1], gain_i[1])
+             | pick18(take_mix[0], 18'(output_i[0])) | pick18(take_mix[1], 18'(output_i[1]))
+             | pick18(take_correlation, 18'(slope_i[1]));
+    aux_a[3] = pick21(take_output[0], gain_q[0]) | pick21(take_output[1], gain_q[1])
+             | pick21(|take_mix, 18'(error_i)) | pick21(take_correlation, 18'(error_q));
+    aux_b[3] = pick18(take_output[0], gain_q[0]) | pick18(take_output[1], gain_q[1])
+             | pick18(take_mix[0], 18'(output_q[0])) | pick18(take_mix[1], 18'(output_q[1]))
+             | pick18(take_correlation, 18'(slope_q[1]));
+    aux_a[4] = pick21(take_slope[0], 18'(slope_i[0])) | pick21(take_slope[1], 18'(slope_i[1]));
+    aux_b[4] = pick18(take_slope[0], 18'(slope_i[0])) | pick18(take_slope[1], 18'(slope_i[1]));
+    aux_a[5] = pick21(take_slope[0], 18'(slope_q[0])) | pick21(take_slope[1], 18'(slope_q[1]));
+    aux_b[5] = pick18(take_slope[0], 18'(slope_q[0])) | pick18(take_slope[1], 18'(slope_q[1]));
   end
 
   // RESULTS OF THE PREVIOUS SLOT
@@ -162,6 +173,9 @@ module pimc_branch_scalar
   logic signed [32:0] mix_i;
   logic signed [32:0] mix_q;
   logic mix_owner;
+  logic [4:0] mix_shift;
+  logic signed [17:0] mix_gain_i;
+  logic signed [17:0] mix_gain_q;
   logic gain_pending;
 
   always_ff @(posedge clk) begin
@@ -178,6 +192,9 @@ module pimc_branch_scalar
         mix_i <= pair[0][32:0];
         mix_q <= pair[1][32:0];
         mix_owner <= source_stage;
+        mix_shift <= shift_g[source_stage];
+        mix_gain_i <= gain_i[source_stage];
+        mix_gain_q <= gain_q[source_stage];
       end
       USE_CORRELATION: begin
         correlation[0] <= pair[0][32:0];
@@ -192,6 +209,8 @@ module pimc_branch_scalar
   end
 
   // GAIN UPDATE
+  // The old gain and the shift are held with the product. Only this update writes the gain, and the
+  // shift of source 0 is ready in the slot in which its product is registered.
   function automatic logic signed [17:0] step_gain(input logic signed [17:0] gain, input logic signed [32:0] product_value, input logic [4:0] shift);
     logic signed [32:0] shifted;
     logic signed [20:0] limited;
@@ -207,8 +226,8 @@ module pimc_branch_scalar
     if (gain_pending) begin
       gain_write[mix_owner] = 1'b1;
     end
-    gain_new_i = step_gain(gain_i[mix_owner], mix_i, shift_g[mix_owner]);
-    gain_new_q = step_gain(gain_q[mix_owner], mix_q, shift_g[mix_owner]);
+    gain_new_i = step_gain(mix_gain_i, mix_i, mix_shift);
+    gain_new_q = step_gain(mix_gain_q, mix_q, mix_shift);
   end
 
 endmodule

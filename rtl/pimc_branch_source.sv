@@ -44,14 +44,16 @@ module pimc_branch_source
   input  wire  signed [17:0]       gain_new_q,
   input  wire                      delay_write,
   input  wire  [23:0]              delay_new,
+  input  wire                      delay_rise,
+  input  wire                      delay_fall,
   input  wire  signed [16:0]       integ_new,
 
   // state
   output logic [1:0]               path,
   output logic                     enable,
   output logic [23:0]              delay,
-  output logic [23:0]              delay_next,
-  output logic [7:0]               delay_base,      // integer delay before this cycle's update
+  output logic                     delay_up,        // integer delay rises at this edge, loads aside
+  output logic                     delay_down,
   output logic signed [16:0]       integ,
   output logic signed [17:0]       tap_i [TAPS],
   output logic signed [17:0]       tap_q [TAPS],
@@ -90,10 +92,10 @@ module pimc_branch_source
     return position;
   endfunction
 
+  // current + ((sample - current) >>> 4), written as one three-input sum: the floor of the shifted
+  // difference is sample/16 - current/16, less one where the low nibble of sample is below current's.
   function automatic logic [31:0] average(input logic [31:0] current, input logic [31:0] sample);
-    logic signed [32:0] difference;
-    difference = $signed({1'b0, sample}) - $signed({1'b0, current});
-    return 32'($signed({1'b0, current}) + (difference >>> 4));
+    return current + ~32'(current[31:4]) + 32'(sample[31:4]) + 32'(sample[3:0] >= current[3:0]);
   endfunction
 
   // LOAD FIELDS
@@ -114,8 +116,8 @@ module pimc_branch_source
   logic delay_enable;
 
   assign delay_enable = load_now || (delay_write && adapt);
-  assign delay_next = load_now ? {load_delay, 16'd0} : delay_enable ? delay_new : delay;
-  assign delay_base = load_now ? load_delay : delay[23:16];
+  assign delay_up = delay_write && adapt && delay_rise;
+  assign delay_down = delay_write && adapt && delay_fall;
 
   pimc_icg u_icg_delay (
     .clk     (clk),
@@ -297,50 +299,33 @@ module pimc_branch_source
   end
 
   // STEP NORMALIZATION
-  // The tap and gain shifts take two cycles (normalization power, then exponent) and the delay error
-  // shift one, each registered every cycle from inputs that settle a few slots before their use.
+  // Only the exponents of the normalization powers are used, and lead(max(a, b)) equals
+  // max(lead(a), lead(b)), so each maximum is taken on exponents. The tap shift takes two cycles and
+  // the gain shift and delay error exponent one, each registered every cycle from inputs that settle
+  // a few slots before their use.
+  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
   logic [34:0] energy;
-  logic [35:0] norm_w;
-  logic [31:0] norm_z;
-  logic [31:0] norm_q;
-  logic [35:0] norm_w_reg;
-  logic [31:0] norm_z_reg;
-  logic [31:0] floor_power;
+  logic [5:0] lead_w;
   logic signed [7:0] exponent_w;
   logic signed [7:0] exponent_g;
-
-  assign floor_power = 32'd1 << pmin_log2;
 
   always_comb begin
     energy = 35'(prompt_power);
     for (int k = 0; k < TAPS - 1; k++) begin
       energy = energy + 35'(power_line[k]);
     end
-    norm_w = 36'(energy);
-    if (36'(power) > norm_w) begin
-      norm_w = 36'(power);
-    end
-    if (36'(floor_power) > norm_w) begin
-      norm_w = 36'(floor_power);
-    end
-    norm_z = (output_power > power_z) ? output_power : power_z;
-    if (floor_power > norm_z) begin
-      norm_z = floor_power;
-    end
-    norm_q = (diff_power > power_q) ? diff_power : power_q;
-    if (floor_power > norm_q) begin
-      norm_q = floor_power;
-    end
-    exponent_w = 8'(lead36(norm_w_reg)) + 8'(lead36(gain_power)) + 8'(step_w) - 8'sd44;
-    exponent_g = 8'(lead36(36'(norm_z_reg))) + 8'(step_g) - 8'sd13;
+    exponent_w = 8'(lead_w) + 8'(lead36(gain_power)) + 8'(step_w) - 8'sd44;
+    exponent_g = 8'(larger(larger(lead36(36'(output_power)), lead36(36'(power_z))), 6'(pmin_log2))) + 8'(step_g) - 8'sd13;
   end
 
   always_ff @(posedge clk) begin
-    norm_w_reg <= norm_w;
-    norm_z_reg <= norm_z;
+    lead_w <= larger(larger(lead36(36'(energy)), lead36(36'(power))), 6'(pmin_log2));
     shift_w <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
     shift_g <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
-    lead_diff <= lead36(36'(norm_q))[4:0];
+    lead_diff <= 5'(larger(larger(lead36(36'(diff_power)), lead36(36'(power_q))), 6'(pmin_log2)));
   end
 
 endmodule

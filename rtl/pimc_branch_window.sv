@@ -40,6 +40,7 @@ module pimc_branch_window
   logic loaded;
   logic [7:0] request_base;
   logic [1:0] offset;
+  logic [2:0] offset_select;              // one-hot offset of 0, 1 and 2 or more
   logic [7:0] gap;
   logic [1:0] kind;
   logic [1:0] kind_stage [3];
@@ -143,11 +144,14 @@ module pimc_branch_window
   end
 
   // FARROW OFFSET
+  // Held one-hot, so that the sample selects need no decode.
+  assign offset = 2'((OFFSET_AT_EDGE ? pointer_next - 8'd4 - early_base(delay) : low_now) - base_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset <= '0;
+      offset_select <= 3'b001;
     end else if (OFFSET_AT_EDGE ? frame_edge : slot == 5'd0) begin
-      offset <= 2'((OFFSET_AT_EDGE ? pointer_next - 8'd4 - early_base(delay) : low_now) - base_next);
+      offset_select <= {offset[1], offset == 2'd1, offset == 2'd0};
     end
   end
 
@@ -185,11 +189,7 @@ module pimc_branch_window
   // FARROW SAMPLES
   always_comb begin
     for (int m = 0; m < 5; m++) begin
-      case (offset)
-        2'd0: sample[m] = window[m];
-        2'd1: sample[m] = window[m+1];
-        default: sample[m] = window[m+2];
-      endcase
+      sample[m] = ({32{offset_select[0]}} & window[m]) | ({32{offset_select[1]}} & window[m+1]) | ({32{offset_select[2]}} & window[m+2]);
     end
   end
 

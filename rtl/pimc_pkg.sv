@@ -2,7 +2,7 @@
 package pimc_pkg;
 
   // BRANCH PARTITION
-  localparam int TAPS = 3;                        // NLMS taps per replica, 2 to 5
+  localparam int TAPS = 2;                        // NLMS taps per replica, 2 to 5
   localparam int SLOTS = 18;
   localparam int RESIDUAL_SLOT = 10;
   localparam int REFILL_FRAMES = 4;

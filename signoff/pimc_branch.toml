@@ -26,7 +26,6 @@ reason = "scan chains are stitched by the flow after global placement"
 # Partition budgets start at 60% outside and 40% inside for every port.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "sg13g2_buf_2"

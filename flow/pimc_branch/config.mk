@@ -51,7 +51,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 6470
 # scan flops swapped in), measured on the synthesized partition and rounded
 # up. outline.tcl derives the die from it, so the outline only moves when this
 # number is changed on purpose.
-export BRANCH_CELL_AREA  = 1115000
+export BRANCH_CELL_AREA  = 910000
 export BRANCH_UTIL       = 0.53
 export BRANCH_ASPECT     = 1.5
 export BRANCH_CORE_SPACE = 7.56

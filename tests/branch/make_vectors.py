@@ -85,7 +85,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frames", type=int, default=2400)
     parser.add_argument("--seed", type=int, default=5)
-    parser.add_argument("--taps", type=int, default=3)
+    parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--out", default="tests/cases/branch")
     args = parser.parse_args()
 
