@@ -243,10 +243,10 @@ check-xcheck:
 	tests/xcheck/run.sh
 
 check-top-function:
-	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff_ci/pimc_function
+	signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_function
 
 check-branch-function:
-	signoff run signoff/pimc_branch.toml --only lock,design,bench --out build/signoff_ci/pimc_branch_function
+	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_branch_function
 
 check-branch-place: branch-place
 

@@ -741,7 +741,13 @@ PIM power left in e, averaged over frames 2000 to 4000 after a load, in these co
 - D loaded at the integer nearest to the true delay, or at the range limit next to it.
 
 A two-tap filter can represent this channel, so the figure measures the delay loop and the
-interpolator rather than a missing tap. ``tests/branch/converge.py`` runs the model in these
+interpolator rather than a missing tap.
+
+At the top level the basis comes from the transmit words, so the same figure holds only for
+transmit data whose basis lies within the receive channel. With white transmit data the basis
+fills the decimator's transition band, which no delay or tap setting can cancel, and the model
+reached only 10.7 to 35.0 dB. The top-level bench therefore narrows its transmit data by two
+one-pole low-pass stages, so that 99.8% of the basis power lies within +-0.293 of the sample rate. ``tests/branch/converge.py`` runs the model in these
 conditions with four noise seeds and fails below the figure. The model reaches:
 
 .. list-table::

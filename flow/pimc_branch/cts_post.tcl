@@ -8,8 +8,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_timing_helper
-detailed_placement
+# PIMC_TREE_ONLY builds the tree without repair, for early abstracts of the
+# partition that give the top its clock insertion delay.
+if { ![info exists ::env(PIMC_TREE_ONLY)] } {
+  repair_timing_helper
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

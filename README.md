@@ -8,15 +8,39 @@ the PIM from their branch's ADC samples, with two sources per branch, each a cub
 an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive ADC is
 placed inside the top as a black box.
 
-![placed partition](runs/img/pimc_branch_placed.png)
+![placed top level](runs/img/pimc_placed.png)
 
 ## Status
 
-The design is not signed off. STATUS_PLACEHOLDER
+The design is not signed off. Both levels are synthesized and placed at full size, but timing is
+not closed: the partition misses by 1.17 ns at placement, and no level has been routed. The
+functional sign-off checks (lock, design, bench and the partition's mutants) pass on both levels; the
+top's mutants catch 80% against 85%. Every open item, with its figure, is listed in
+`signoff/pending`. The figures below come from commit e8fff12 and the runs named in `runs/runs.rst`.
+
+The partition's planned size does not hold: with K = 2, the smallest accepted tap count, it
+synthesizes to about 70,000 logic cells against the planned 36,000, because each of its 18
+multipliers costs about 1,400 cells in a library without a full-adder cell. The outlines are derived
+from the measured area (partition 1791.84 x 1194.48 um, top 4944.24 x 2472.12 um).
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| main clock | 7.2338 ns at slow, OCV 5% | partition WNS -1.17 ns placed; top +0.03 ns placed (`func`) | b2, t3 |
+| residual period | at most 18 cycles | 18 cycles | bench `workload`, e8fff12 |
+| latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload`, e8fff12 |
+| cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
+| cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge`, e8fff12 |
+| partition size | 36,000 cells planned, 54,000 allowed | 70,125 logic cells | b2 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,708 logic cells | top synthesis, 67350a9 |
+| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 55.2% at floorplan | b2 |
+| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t3 |
+| ADC clock skew | at most 0.5 ns | 0.047 ns slow, 0.023 ns fast (placeholder abstract) | t2 |
+| ADC interface at 65% | slack not negative | ctrl setup 0.174 ns, dout setup 1.266 ns at slow (placeholder abstract) | t2 |
+| AVDD static drop | at most 2% | 0.12%, 16% of the DC current limit | t2 |
+| static IR drop, digital | 1.5% per level | not run | |
+| DRC, LVS, antennas | clean | not run | |
 
 ## Layout of the repository
 
