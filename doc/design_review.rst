@@ -25,21 +25,21 @@ First review
      - high
      - Each bank counts its writes since reset, saturating at 256, and an unwritten age reads as zero.
        A source stays inactive until its bank holds D + 4 written samples.
-     - bench run with a load of D = 240 right after reset; gate simulation from random and all-ones
-       starts
+     - bench run ``delay`` (loads of D = 240 and 16 right after reset); gate simulation from random
+       and all-ones starts, not run yet
    * - 2
      - The tap update divides by the basis power. After a clear P = 0, and an idle path gives a basis
        below one LSB, so one update drives the taps to full scale.
      - high
      - The update divides by max(P, P_min, delay-line energy) with a configured floor P_min, and a
        clear sets P to P_min.
-     - bench run with one transmit path idle and then returning
+     - bench run ``idle``
    * - 3
      - A clear that zeroes the taps and the gain leaves every gradient at zero, so nothing adapts. If
        the tap update leaves out g, the taps integrate open loop.
      - high
      - A clear sets g = 1 + 0j and the taps to zero. The tap update goes through the gain.
-     - convergence run from a cleared state, with the cancellation figure
+     - bench run ``converge`` and ``tests/branch/converge.py``, from a cleared state
    * - 4
      - The slot table needed each complex multiply to finish in one cycle, about 6.0 ns against 5.95 ns
        available at the slow corner.
@@ -53,42 +53,41 @@ First review
        happens at D = 16 with mu near 0.
      - medium
      - D and mu saturate as one number, and the loop integrator holds while clamped.
-     - bench run with true delays of 16.02 and 240.97 samples
+     - bench run ``delay``, true delays of 16.02 and 240.97 samples
    * - 6
      - A freeze, load or binding change written mid-frame splits the frame, and a binding or delay
        change leaves a window of wrong samples.
      - medium
      - ``cfg_param`` and ``cfg_load`` are taken only at slot 0. Binding and delay change only with a
        load, and a load starts a refill of four frames.
-     - bench run that writes freeze, load and binding in every slot of a frame
+     - bench run ``slots``
    * - 7
      - The latency table left out the top's ``rx_data`` register, so branch 3 left at edge 8 with no
        margin.
      - medium
      - The ADC capture flops drive the partitions' ``rx_data`` directly. Branch 3 leaves at edge 7.
-     - workload run, ``FIGURE latency_cycles``
+     - bench run ``workload``, ``FIGURE latency_cycles`` (7)
    * - 8
      - The ADC's 122 clock sinks along 1,000 um cannot share one leaf under the fanout limit of 8, and
        an ICG on the control flops adds 0.2 ns that a plain leaf does not.
      - medium
      - A balanced ADC sub-tree with about 16 leaves of at most 8 sinks, the ADC's ``clk`` pin at the
        same depth, and control flops held by an enable.
-     - ADC clock-skew script at both corners after clock tree synthesis
+     - ``scripts/adc_clock_skew.tcl`` at both corners after clock tree synthesis (0.047 ns slow)
    * - 9
      - Without a full-adder cell a 16 x 16 multiplier is about 900 cells, so the partition may exceed
        18,000 cells even at K = 2.
      - medium
      - K is set at the first synthesis, and the planned size and outlines are corrected from the
        measured count, with no function cut or padded.
-     - first synthesis cell count per unit under runs/
+     - first synthesis cell count per unit in the run records; K = 2
    * - 10
      - ``rst_n`` asserts one cycle after the main domain acknowledged a read, and ``reg_ack`` rises
        during the reset with cleared data.
      - medium
      - ``reg_ack`` rises only while the main domain is out of reset as seen in the ``reg_clk`` domain,
        and the read-data hold register is not cleared by ``rst_n``.
-     - bench runs with ``rst_n`` asserted in each cycle of a register transfer, and an access in the
-       first cycle after each reset
+     - bench runs ``reset_main``, ``reset_reg`` and ``reset_both``
 
 Second review
 -------------
@@ -109,19 +108,19 @@ Second review
      - high
      - The partition sets a pending flag on the pulse and performs the load at the next slot 0. The
        ``LOAD`` write is acknowledged only after that, so ``cfg_param`` stays stable until then.
-     - bench run with a load in every slot of a frame
+     - bench run ``slots``
    * - 12
      - With the integrator held whenever the delay is clamped, a loop that reached a limit with the
        integrator pointing outward stays there even after the error reverses.
      - medium
      - While clamped, only integrator updates that push further outward are blocked.
-     - bench run with true delays of 16.02 and 240.97 samples, then moved back into the range
+     - bench run ``delay``, true delays of 16.02 and 240.97 samples, then moved back into the range
    * - 13
      - P starts at P_min and decays there while a transmitter is quiet, so the first frames of a strong
        basis multiply the error by about -11, and the step also grows with abs(g)^2.
      - high
      - The step is divided by abs(g)^2 times the largest of P, P_min and the energy of the delay line.
-     - bench run with one transmit path idle and then returning; convergence run after a load
+     - bench runs ``idle`` and ``converge``
    * - 14
      - A main reset clears the main domain's handshake state while ``reg_req`` is still high after a
        completed read, so the request is served again and may complete the next access with the
@@ -129,18 +128,18 @@ Second review
      - high
      - A done flag in the ``reg_clk`` domain, not cleared by ``rst_n``, withdraws the internal request
        and holds ``reg_ack`` until ``reg_req`` falls.
-     - bench run with ``rst_n`` asserted in each cycle of a register transfer
+     - bench run ``reset_main``
    * - 15
      - ``reg_rst_n`` during a write clears the held address and data while the request is still in the
        main domain's synchronizer, so a wrong register can be written.
      - high
      - Held address, data and write enable are not reset by ``reg_rst_n``, and its minimum length
        covers the request's fall and the acknowledge's return.
-     - bench run with ``reg_rst_n`` asserted in each cycle of a write
+     - bench run ``reset_reg``
    * - 16
      - The plan did not say what a resynchronization frame outputs, or whether windows and delay lines
        advance, so a model and an RTL could differ for every later frame.
      - medium
      - A resynchronization frame with a strobe gives ``rx`` with zero replicas, one without a strobe
        gives nothing, and a refill of four frames follows.
-     - bench run with a strobe early, late and missing
+     - bench run ``resync``

@@ -93,6 +93,8 @@ module pimc_branch
   logic [4:0] pmin_log2;
   logic [1:0] eligible_next;
 
+  logic [1:0] enable;   // source enables, held by the source state
+
   pimc_branch_ctrl u_ctrl (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -120,7 +122,6 @@ module pimc_branch
   // SOURCE STATE
   logic [1:0] path [2];
   logic [1:0] path_next [2];
-  logic [1:0] enable;
   logic [23:0] delay [2];
   logic [1:0] delay_up;
   logic [1:0] delay_down;
