@@ -243,17 +243,21 @@ check-xcheck:
 	tests/xcheck/run.sh
 
 check-top-function:
+	rm -rf build/signoff_ci/pimc_function
 	signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_function
 
 check-branch-function:
+	rm -rf build/signoff_ci/pimc_branch_function
 	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_branch_function
 
 check-branch-place: branch-place
 
 check-branch-early: branch-place
+	rm -rf build/signoff_ci/pimc_branch_early
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_WORK)/placed.odb --out build/signoff_ci/pimc_branch_early
 
 check-branch-floorplan: branch-check-floorplan
 
 check-top-early: top-synth
+	rm -rf build/signoff_ci/pimc_early
 	signoff run signoff/pimc.toml --early $(TOP_WORK)/synth.v --out build/signoff_ci/pimc_early

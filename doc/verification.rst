@@ -156,7 +156,45 @@ parameters.
 Not checked
 -----------
 
-* ``res_data`` and ``res_branch`` while ``res_valid`` is low, and ``scan_out``: the interface note
-  gives no value for them.
+* ``res_data`` and ``res_branch`` while ``res_valid`` is low. The interface note now says that they
+  hold the last word, but the bench does not check it yet. ``scan_out`` is not defined while
+  ``scan_en`` is low.
 * Internal timing within a frame, such as the slot in which an update is written, is seen only
   through the bit-exact residuals of the following frames.
+* Gate-level simulation, coverage and the scan shift simulation have not been run.
+
+Mutants
+-------
+
+The sign-off command's mutant draw was run on both levels on commit e8fff12. The partition's draw
+passes. The top's catches 24 of 30 over all modules (80%, at least 85%) and passes the control draw.
+These survivors need sharper tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+   * - top
+     - ``reg_ack`` without its reset (``pimc_reg_front``)
+   * - top
+     - bit 7 of an SRAM address stuck at 0 in branch 3 (the runs write fewer than 128 words to some
+       banks)
+   * - top
+     - bit 3 of the ADC control stuck at 0 at the ADC pin
+   * - top
+     - the window's bottom-kind select and the Farrow's lower saturation constant
+   * - top
+     - a tap-exponent bit in the source state
+   * - top (control)
+     - ``normal`` stuck at 1 in the residual select, ``buffer_full`` stuck at 0 in a bank, the slot
+       counter without its reset
+   * - partition
+     - the window's offset select, the power average's top bit, a tap-exponent constant
+   * - partition (control)
+     - the Farrow's final-step select, the live-field sampling edge, the window fill
+
+Three hand-made mutants also survive every run: ``age < count`` changed to ``<=`` in the window,
+which shows only with a randomly filled SRAM and so only in gate simulation; the integrator hold
+test ``<= 0`` changed to ``< 0``, which changes no result; and a window cover of D + 3 changed to
+D + 2, which no port sequence reaches.
