@@ -74,4 +74,5 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make branch-final`, `make top-final` | a level to GDS |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`build/` holds all results and is best made a link to a folder outside the checkout.
+`make test` takes about 30 minutes on 8 threads from an empty `build/`, most of it the partition's
+synthesis and placement and the top's mutant draw. `build/` holds all results and is best made a link to a folder outside the checkout.
