@@ -46,9 +46,11 @@ BRANCH_FLOORPLAN_INPUTS := $(BRANCH_STAMPS)/synth $(BRANCH_CONFIG) $(BRANCH_SDC)
   flow/pimc_branch/tapcell.tcl flow/pimc_branch/pdn.tcl \
   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl
 
-BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl
+BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl \
+  flow/scripts/scan_chain.tcl
 
-BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl
+BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl \
+  flow/scripts/rebuffer_chains.tcl
 
 BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG)
 
@@ -101,20 +103,25 @@ branch-image: branch-place
 	  openroad -exit -no_splash flow/scripts/layout_image.tcl
 	convert $(BRANCH_WORK)/placed.png -colors 64 PNG8:runs/img/pimc_branch_placed.png
 
-# Abstract LEF and one timing view per corner, each written in a session of
-# its own, because with several corners loaded the fast view takes the slow
-# clock-to-output. BRANCH_ABSTRACT_SOURCE names the stage the views come from.
-BRANCH_ABSTRACT_SOURCE ?= 3_place
+# Hand-off views: abstract LEF, netlist, and a timing view and SPEF per corner,
+# each corner written in a session of its own. BRANCH_ABSTRACT_SOURCE=cts
+# writes early views from the clock tree, with placement parasitics, so that
+# the top can start before the partition is routed, and =place views with
+# ideal clocks for the top's synthesis alone.
+BRANCH_ABSTRACT_SOURCE ?= final
 BRANCH_VIEWS := $(BRANCH_WORK)/views
 
 .PHONY: branch-views
-branch-views: branch-place
-	mkdir -p $(BRANCH_VIEWS)
+branch-views: branch-$(BRANCH_ABSTRACT_SOURCE)
+	rm -rf $(BRANCH_VIEWS) && mkdir -p $(BRANCH_VIEWS)
 	for corner in slow fast typ; do \
-	  $(BRANCH_ORFS) ABSTRACT_SOURCE=$(BRANCH_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(BRANCH_RESULTS)/pimc_branch_$$corner.lib $(BRANCH_VIEWS)/ || exit 1; \
+	  VIEWS_CORNER=$$corner VIEWS_DB=$(BRANCH_WORK)/$(patsubst place,placed,$(BRANCH_ABSTRACT_SOURCE)).odb VIEWS_DIR=$(BRANCH_VIEWS) \
+	  VIEWS_SDC=constraints/pimc_branch_views.sdc VIEWS_STAGE=$(BRANCH_ABSTRACT_SOURCE) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc_branch/views.tcl \
+	    > $(BRANCH_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(BRANCH_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BRANCH_RESULTS)/pimc_branch.lef $(BRANCH_VIEWS)/
+	cp constraints/pimc_branch_common.sdc constraints/pimc_branch_func.sdc \
+	  constraints/pimc_branch_shift.sdc $(BRANCH_VIEWS)/
 
 branch-clean:
 	rm -rf $(BRANCH_WORK)
@@ -145,12 +152,13 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
   flow/pimc/outline.tcl flow/pimc/floorplan.tcl flow/pimc/adc_registers.tcl \
   flow/pimc/tapcell.tcl flow/pimc/pdn.tcl flow/pimc/pdn_adc.tcl \
-  flow/pimc/fastroute.tcl flow/scripts/make_tracks.tcl
+  flow/pimc/fastroute.tcl flow/scripts/make_tracks.tcl flow/scripts/scan_swap.tcl
 
-TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/global_place.tcl \
+  flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl flow/pimc/scan_stitch.tcl flow/scripts/scan_chain.tcl
 
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
-  flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/cts_post.tcl
+  flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/cts_post.tcl flow/scripts/rebuffer_chains.tcl
 
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG)
 
@@ -258,6 +266,7 @@ check-branch-early: branch-place
 
 check-branch-floorplan: branch-check-floorplan
 
-check-top-early: top-synth
+check-top-early:
+	$(MAKE) --no-print-directory top-synth BRANCH_ABSTRACT_SOURCE=place
 	rm -rf build/signoff_ci/pimc_early
 	signoff run signoff/pimc.toml --early $(TOP_WORK)/synth.v --out build/signoff_ci/pimc_early

@@ -12,7 +12,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+if { ![info exists views_without_driver] } {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
@@ -54,7 +56,8 @@ set_input_delay {*}$outside -max $input_max [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # rst_n asserts asynchronously and is released through the reset synchronizer.
-# Its paths keep the one-period bound of a data input, taken without clock
-# latency, and have no hold check.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# Its paths keep a bound without clock latency and have no hold check. The
+# input delay counts from the mean clock arrival, which -ignore_clock_latency
+# does not remove, so the bound is two periods.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -71,6 +71,17 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[4]}]
 if { ![info exists scan_hold] } {
   set_input_delay {*}$main_outside -max [expr { 0.4 * $clk_period }] [get_ports scan_en]
   set_input_delay {*}$main_outside -min 0.0 [get_ports scan_en]
+
+  # scan_en changes only in shift mode, where clk runs at 40 ns, and the
+  # functional mode holds it at 0. The scan ports of chains 0 to 3 carry data
+  # only in shift mode. The flow reads this file alone at the functional
+  # period, so these paths get five clk periods (36.2 ns) for setup and keep
+  # the hold check at the launch edge.
+  set main_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_multicycle_path -setup 5 -from $main_scan -to [get_clocks clk]
+  set_multicycle_path -hold 4 -from $main_scan -to [get_clocks clk]
+  set_multicycle_path -setup 5 -to $main_scan_out
+  set_multicycle_path -hold 4 -to $main_scan_out
 }
 
 # RESETS
@@ -80,8 +91,10 @@ set_input_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] [get_ports
 set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 
 # rst_n asserts asynchronously and is released through its synchronizer, so it
-# keeps a bound of one clk period from the pin and no hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# keeps a bound without clock latency and no hold check. The input delay counts
+# from the mean clock arrival, which -ignore_clock_latency does not remove, so
+# the bound is two clk periods.
+set_max_delay -ignore_clock_latency [expr { 2 * $clk_period }] -from [get_ports rst_n]
 # The release is synchronized, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 

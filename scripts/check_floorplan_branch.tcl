@@ -180,75 +180,7 @@ if { [llength $strays] == 0 } {
 }
 
 # SCAN CHAINS
-proc is_buffer { inst } {
-  return [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]
-}
-
-# Scan inputs and ports reached from a net through buffers only.
-proc scan_loads { net } {
-  set found {}
-  set pending [list $net]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      if { [string match {scan_out*} [$bterm getName]] } {
-        lappend found [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "SCD" } {
-        lappend found [list flop [$inst getName]]
-      } elseif { [is_buffer $inst] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc first_stage_like { inst } {
-  if { [string match -nocase *sync* [$inst getName]] } {
-    return 1
-  }
-  set net [[$inst findITerm D] getNet]
-  while { $net ne "NULL" } {
-    if { [llength [$net getBTerms]] > 0 } {
-      return 1
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "NULL" } {
-      return 1
-    }
-    set master [[$driver getMaster] getName]
-    if { [regexp {^sg13g2_(tie|s?df)} $master] } {
-      return 1
-    }
-    if { ![regexp {^sg13g2_(buf_|inv_|dlygate)} $master] } {
-      return 0
-    }
-    set net [[lindex [$driver getITerms] 0] getNet]
-    foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] } {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return 1
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set scan_flops 0
 set plain {}
@@ -274,41 +206,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     fail "scan_in\[$chain\] is missing or open"
     continue
   }
-  set loads [scan_loads [$bterm getNet]]
-  set length 0
-  set last ""
-  while { 1 } {
-    if { [llength $loads] != 1 } {
-      fail "chain $chain forks or breaks after [expr { $last eq "" ? "scan_in" : $last }]: $loads"
-      break
-    }
-    lassign [lindex $loads 0] kind name
-    if { $kind eq "port" } {
-      if { $name eq "scan_out\[$chain\]" && $length > 0 } {
-        incr complete
-        if { [first_stage_like [$block findInst $last]] } {
-          fail "chain $chain ends on $last, which may be a synchronizer's first stage"
-        }
-        pass "chain $chain: $length flops from scan_in\[$chain\] to $name, ending on $last"
-      } else {
-        fail "chain $chain from scan_in\[$chain\] reaches $name after $length flops"
-      }
-      break
-    }
-    incr length
-    if { $length > $scan_flops } {
-      fail "chain $chain loops"
-      break
-    }
-    set last $name
-    set output [[$block findInst $name] findITerm Q]
-    if { [$output getNet] eq "NULL" } {
-      fail "chain $chain stops at $name, whose Q is open"
-      break
-    }
-    set loads [scan_loads [$output getNet]]
+  set length [trace_chain $block $chain [$bterm getNet] "scan_in\[$chain\]" "scan_out\[$chain\]" $scan_flops]
+  if { $length > 0 } {
+    incr complete
+    incr visited $length
   }
-  incr visited $length
 }
 if { $complete == $chain_count && $visited == $scan_flops } {
   pass "$chain_count scan chains hold all $scan_flops scan flops"

@@ -372,6 +372,44 @@ if { [catch {
   }
   check { $high == 0 } "no signal pin above TopMetal1"
 
+  # SCAN CHAINS
+  # Chains 0 to 3 leave the last partition and end on the top's clk flops,
+  # chain 4 holds the reg_clk flops alone.
+  source [file join [file dirname [info script]] scan_trace.tcl]
+  set scan_flops 0
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master findMTerm SCD] ne "NULL" } {
+      incr scan_flops
+    } elseif { [$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL" } {
+      lappend plain [$inst getName]
+    }
+  }
+  check { [llength $plain] == 0 } "every top flop ($scan_flops) is a scan flop"
+  set visited 0
+  set complete 0
+  for { set chain 0 } { $chain <= 4 } { incr chain } {
+    if { $chain < 4 } {
+      set start [[dict get $branches u_branch3] findITerm "scan_out\[$chain\]"]
+      set start_name "u_branch3/scan_out\[$chain\]"
+    } else {
+      set start [$block findBTerm "scan_in\[4\]"]
+      set start_name "scan_in\[4\]"
+    }
+    if { $start eq "NULL" || [$start getNet] eq "NULL" } {
+      fail "$start_name is missing or open"
+      continue
+    }
+    set length [trace_chain $block $chain [$start getNet] $start_name "scan_out\[$chain\]" $scan_flops]
+    if { $length > 0 } {
+      incr complete
+      incr visited $length
+    }
+  }
+  check { $complete == 5 && $visited == $scan_flops } \
+    "5 top scan segments complete, holding $visited of $scan_flops scan flops"
+
   if { $failures } {
     puts "FLOORPLAN CHECK: FAIL ($failures)"
     exit 1

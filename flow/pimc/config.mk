@@ -70,7 +70,7 @@ export IO_PLACER_V        = Metal2
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/adc_strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the clock nets too. The hook builds the

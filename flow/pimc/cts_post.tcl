@@ -47,6 +47,9 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 source $::env(PIMC_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -192,3 +192,6 @@ foreach bterm [$block getBTerms] {
 if { [llength $unplaced] } {
   utl::error FLW 814 "ports without a place: $unplaced"
 }
+
+# SCAN FLOPS
+source [file join $::env(TOP_FLOW) .. scripts scan_swap.tcl]

@@ -11,7 +11,10 @@ report_worst_slack -min
 # PIMC_TREE_ONLY builds the tree without repair, for early abstracts of the
 # partition that give the top its clock insertion delay.
 if { ![info exists ::env(PIMC_TREE_ONLY)] } {
-  repair_timing_helper
+  repair_timing_helper -setup
+  source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+  repair_timing_helper -setup -skip_buffering
+  repair_timing_helper -hold
   detailed_placement
 }
 check_placement -verbose
