@@ -544,8 +544,10 @@ Slot table
 ^^^^^^^^^^
 
 Every multiply takes two cycles: the partial products are reduced to a carry-save pair and
-registered, then added with whatever follows in the same cycle. The filter array also registers its
-operands in the slot before, so its multipliers start from flip-flops. Slot k is the cycle after edge
+registered, then added with whatever follows in the same cycle. In the filter array the partial that
+a tail completes joins the carry-save pair, so its second cycle holds one adder and the limit. The
+filter array also registers its operands and partials in the slot before, so its multipliers start
+from flip-flops. Slot k is the cycle after edge
 k (see Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The
 phases start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
 update is never repeated or cut. The six Farrow multipliers (21 x 18 bits) also carry the squared
@@ -563,32 +565,32 @@ The table names the slot of the first multiplier stage.
      - Written at the end of the slot
    * - 0
      - pre-add s0 (no multiply)
-     - partial r s0
+     - partial z s0
      -
-     -
+     - v s1 of the frame before
    * - 1
      - step 1 s0, pre-add s1
-     - partial r s1
+     - partial z s1
      -
      -
    * - 2
      - step 1 s1
-     - partial q s0
+     - partial r s0
      -
      -
    * - 3
      - step 2 s0
-     - partial q s1
+     - partial r s1
      - s0
      -
    * - 4
      - step 2 s1
-     - partial z s0
+     - partial q s0
      - s1
      -
    * - 5
      - step 3 s0
-     - partial z s1
+     - partial q s1
      - s0
      -
    * - 6
@@ -618,45 +620,47 @@ The table names the slot of the first multiplier stage.
      - q s0, G[0] s0, residual register
    * - 11 (phase 0)
      - e conj(z) s0, abs(q)^2 s0
-     - gradient s0
+     - spare
      -
      - q s1, G[0] s1
    * - 12 (phase 1)
      - c s0 and s1, abs(q)^2 s1
-     - gradient s1
+     - gradient s0
      -
      -
    * - 13 (phase 2)
      - e conj(z) s1
-     - spare
+     - gradient s1
      -
-     - w s0, g s0
+     - g s0
    * - 14 (phase 3)
      - spare
      - spare
      - late s0
-     - w s1, delay lines
+     - w s0, delay lines
    * - 15 (phase 4)
      - spare
-     - gained taps s0
+     - spare
      - late s1
-     - g s1
+     - w s1, g s1
    * - 16 (phase 5)
+     - spare
+     - gained taps s0
+     -
+     - q and integ s0, P, Pz, Pq
+   * - 17 (phase 6)
      - spare
      - gained taps s1
      -
-     - v s0, q and integ s0, P, Pz, Pq
-   * - 17 (phase 6)
-     - spare
-     - spare
-     -
-     - v s1, q and integ s1, late word s0
+     - v s0, q and integ s1, late word s0
 
-Four operands of the filter array are written in the slot in which they are registered, so the
-operand registers take them from the values being written: y for the slots 7 and 8, e and G[0] for
-the gradient of s0, G[0] for the gradient of s1, and g of s1 for its gained taps. The gained taps of
-s0 wait for slot 15, after their w and g have been registered. The filter array and the Farrow
-multipliers each have four spare slots.
+Only y is taken by the filter array's operand registers in the slot in which it is written (for the
+slots 7 and 8). The gradients start a slot after their e and G[0] are written, and the gained taps
+after their w and g, so the gained taps of s1 are written at the end of slot 0 of the next frame.
+They are the one update that is not in place at slot 0, and nothing reads them before the partial
+r s1 in slot 3, which is why the partials of z come first. Their write takes the active and freeze
+state of the frame that computed them, and a load at the frame edge cancels it. The filter array and
+the Farrow multipliers each have four spare slots.
 
 The loop filter runs in three stages in phases 3 to 5 for source 0 and 4 to 6 for source 1:
 
