@@ -9,6 +9,7 @@
     "rtl/pimc_branch_mul.sv",
     "rtl/pimc_branch_dot.sv",
     "rtl/pimc_branch_add.sv",
+    "rtl/pimc_branch_horner.sv",
     "rtl/pimc_branch_array.sv",
     "rtl/pimc_branch_scalar.sv",
     "rtl/pimc_branch_farrow.sv",

@@ -543,11 +543,11 @@ delay is 16, P is 256, both sources are disabled and bound to path 0.
 Slot table
 ^^^^^^^^^^
 
-Every multiply takes two cycles: the partial products are reduced to a carry-save pair and
-registered, then added with whatever follows in the same cycle. In the filter array the partial that
-a tail completes joins the carry-save pair, so its second cycle holds one adder and the limit. The
-filter array also registers its operands and partials in the slot before, so its multipliers start
-from flip-flops. Slot k is the cycle after edge
+Every multiply takes two cycles. The partial products and the term that the product is added to
+(the partial that a filter tail completes, or the coefficient of a Horner step) are reduced to a
+carry-save pair and registered, and the second cycle holds one adder and the limit. The filter array
+also registers its operands and partials in the slot before, so its multipliers start from
+flip-flops, and each Horner coefficient is formed in the slot before its step. Slot k is the cycle after edge
 k (see Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The
 phases start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
 update is never repeated or cut. The six Farrow multipliers (21 x 18 bits) also carry the squared
@@ -674,7 +674,7 @@ Because the step is below one sample and the delay lies within its limits, D mov
 and only a carry out of D = 240 or a borrow out of D = 16 reaches a limit. The late word of source 1
 enters its window at the end of the next slot 0, before its pre-add in slot 1. A read request loads
 the macro's address register at the end of its slot, and the word enters the window three cycles
-later. The window is read for the Farrow generator up to slot 6 and changes from slot 7 on.
+later. The window is read for the Farrow generator up to slot 5 and changes from slot 7 on.
 
 Partials are the sums over taps 1 to K-1 with the old lines, so only the products with the new
 samples follow the Farrow generator. The energy in N is kept as abs(P[k])^2 of the older line

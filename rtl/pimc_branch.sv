@@ -310,12 +310,14 @@ module pimc_branch
       .FIRST_SLOT     (s == 0 ? READ_SLOT_SOURCE0_FIRST : READ_SLOT_SOURCE1_FIRST),
       .SECOND_SLOT    (s == 0 ? READ_SLOT_SOURCE0_SECOND : READ_SLOT_SOURCE1_SECOND),
       .LATE_PHASE     (s == 0 ? LATE_PHASE_SOURCE0 : LATE_PHASE_SOURCE1),
-      .OFFSET_AT_EDGE (s == 0)
+      .OFFSET_AT_EDGE (s == 0),
+      .SOURCE         (s == 1)
     ) u_window (
       .clk          (clk),
       .rst_n        (reset_n),
       .scan_en      (scan_en),
       .slot         (slot),
+      .slot_next    (slot_next),
       .phase        (phase),
       .frame_edge   (frame_edge),
       .load_now     (load_now),
