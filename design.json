@@ -75,7 +75,9 @@
       "+test=reset_both",
       "+test=idle",
       "+test=slots",
-      "+test=resync"
+      "+test=resync",
+      "+test=restart",
+      "+test=banks"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,7 +29,9 @@ edge before anything is driven.
   repeats the generator bit for bit.
 * ADC words are stored in the image, one per strobe. The bench sets ``next_dvalid`` and
   ``next_dout`` half a cycle before the launch edge t0, and the model gates the strobe with
-  ``ctrl[0]`` as the ADC does.
+  ``ctrl[0]`` as the ADC does. In every other cycle ``dout`` carries a new pseudo-random word,
+  because the interface defines it only with ``dvalid``. A partition that used ``rx_data``
+  outside its strobe would then adapt on noise.
 * The register-port requester runs on ``reg_clk``. It raises ``reg_req`` only at an edge from
   which every access cycle that the interface note allows (2 or 3 ``clk`` edges after the start,
   then the access cycle) falls inside the window that the model was given, so the model knows the
@@ -51,7 +53,10 @@ Checks in every run
    * - ``res_valid``
      - high exactly in the cycles of the model's words, low in every other cycle
    * - ``res_branch``, ``res_data``
-     - equal to the model's word while ``res_valid`` is high
+     - equal to the model's word while ``res_valid`` is high; while it is low, the last word, and
+       zero after ``rst_n``
+   * - ``res_valid``, ``res_data``, ``res_branch``
+     - zero half a cycle after ``rst_n`` asserts, before any clock edge
    * - ADC ``ctrl`` (``ctrl_seen``)
      - equal to ``ADC_CTRL`` in every cycle; after a write, either value only in the one cycle that
        the crossing leaves open; zero from the cycle after ``rst_n`` asserts
@@ -63,6 +68,8 @@ Checks in every run
    * - ``reg_rdata``
      - in every ``reg_clk`` cycle: zero during and after ``reg_rst_n``, the read value from the rise
        of ``reg_ack``, and the main read-data register (last read) after a write
+   * - ``reg_ack``, ``reg_rdata``
+     - zero a quarter ``reg_clk`` period after ``reg_rst_n`` asserts, before any clock edge
 
 Read values come from the model. A readback word of an adapting branch may be from before or after
 the frame's update, so the model gives both, and readbacks are placed in slots 6 to 11.
@@ -124,8 +131,60 @@ Runs
      - review 16, Frame kinds and refill
 
 Every run starts with the power-on sequence below and judges nothing before it. The ten runs take
-about 8 s together on the RTL, of which ``converge`` (73,000 cycles) takes 3.5 s, and their case
-images about 320 kB.
+4.5 s of simulation together in the sign-off bench check of the RTL at commit 63fa476 (figure
+``rtl_simulation_s``), and their case images about 320 kB.
+
+Extra runs
+----------
+
+Six short runs of the same bench aim at corners that the ten runs leave out. They are listed as an
+``[[extra_bench]]`` in both sign-off configurations, so they count for coverage and mutants but not
+at a release. ``tests/bench/cases.py`` writes their case images with the builder and the model of
+``model/cases.py``:
+
+.. code-block:: text
+
+   python3 tests/bench/cases.py              # all six, about 10 s
+   python3 tests/bench/cases.py jitter       # one case
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Cycles
+   * - ``restart``
+     - ``ADC_CTRL`` written with 0xFF, 0x5B, 0xA5 and 0x01, and loads of D = 0 to 9 and 241 to
+       253, which the partitions clamp to 16 and 240. Then ``rst_n`` for 3 cycles, placed so that
+       the slot counters restart off the strobe grid, and loads of every branch before the ADC is
+       enabled again, so that the first strobe after the reset is a resynchronization of loaded
+       sources.
+     - 4,800
+   * - ``banks``
+     - every branch hears all four paths with delays of 132 to 140 words. From cycle 2780 each
+       branch binds its two sources to two banks, and 30 frames later to the other two, so every
+       bank of every branch is read at ages of 128 and more.
+     - 5,200
+   * - ``window``
+     - a transmit word every 8 cycles, so one frame in four brings no basis word, while the true
+       delays of all eight sources rise by 4.4 to 4.7 samples. A delay that crosses n + 1/2 in
+       such a frame moves the window down by one word.
+     - 5,600
+   * - ``small``
+     - a basis of about 28 rms and a PIM of 12 rms with ``pmin_log2`` 0, so the normalizations
+       run on the lowest exponents, branch 3 with ``loop_ki`` 0, which drives its integrator into
+       the limit, and a frozen readback of delay and integrator
+     - 4,000
+   * - ``live``
+     - live fields with a new power floor (24), step sizes and loop gains written in each of the
+       18 slots, a branch in turn, each probe followed by a load that brings both variants
+       together
+     - 6,384
+   * - ``jitter``
+     - ``loop_kp`` 0, so one update moves the delay by up to a sample, and a pause of 50 frames in
+       the transmit words while the true delays rise by 10 samples, which moves the window down
+       in consecutive frames
+     - 3,600
 
 Resets and random start
 -----------------------
@@ -156,45 +215,137 @@ parameters.
 Not checked
 -----------
 
-* ``res_data`` and ``res_branch`` while ``res_valid`` is low. The interface note now says that they
-  hold the last word, but the bench does not check it yet. ``scan_out`` is not defined while
-  ``scan_en`` is low.
+* ``scan_out``, which is not defined while ``scan_en`` is low, and ``test_mode`` high, which only the
+  scan shift simulation will apply.
 * Internal timing within a frame, such as the slot in which an update is written, is seen only
   through the bit-exact residuals of the following frames.
-* Gate-level simulation, coverage and the scan shift simulation have not been run.
+* Gate-level simulation and the scan shift simulation have not been run.
 
-Mutants
--------
+Coverage
+--------
 
-The sign-off command's mutant draw was run on both levels on commit e8fff12. The partition's draw
-passes. The top's catches 24 of 30 over all modules (80%, at least 85%) and passes the control draw.
-These survivors need sharper tests:
+The sign-off coverage check (signoff 1.6d) was run on both levels with the RTL of commit 63fa476,
+unchanged since f51a88a, and the sixteen runs of this bench. Both levels reach the bar of 90% without
+exclusions.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Survivor
+     - Lines
+     - Branches
+     - Main runs alone (lines, branches)
    * - top
-     - ``reg_ack`` without its reset (``pimc_reg_front``)
+     - 100% (1144 of 1144)
+     - 97.9% (460 of 470)
+     - 99.7%, 97.2%
+   * - partition (``u_branch0``)
+     - 100% (791 of 791)
+     - 96.9% (311 of 321)
+     - 99.5%, 96.0%
+
+The ten branch points left are all reachable, so none is excluded:
+
+* The upper and lower limits of the residual (``pimc_branch``), of r, q and z
+  (``pimc_branch_array``), of the Farrow difference d, and of the gain step and the gain
+  (``pimc_branch_scalar``). They need a basis near full scale with taps or a gain far from their
+  settled values, which no run has yet.
+* The ``test_mode`` arm of the reset synchronizer, which the scan shift simulation will take.
+
+Mutants
+-------
+
+The sign-off mutant draws (signoff 1.6d) were run on both levels with the RTL of commit 63fa476 and
+the sixteen runs. The draws are the same as on commit e8fff12, because they follow the expression
+text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Main runs alone
    * - top
-     - bit 7 of an SRAM address stuck at 0 in branch 3 (the runs write fewer than 128 words to some
-       banks)
-   * - top
-     - bit 3 of the ADC control stuck at 0 at the ADC pin
-   * - top
-     - the window's bottom-kind select and the Farrow's lower saturation constant
-   * - top
-     - a tap-exponent bit in the source state
-   * - top (control)
-     - ``normal`` stuck at 1 in the residual select, ``buffer_full`` stuck at 0 in a bank, the slot
-       counter without its reset
+     - 29 of 30 (96.7%, at least 85%)
+     - 19 of 20 (95%, at least 70%)
+     - 25 of 30 (83.3%), 18 of 20
    * - partition
-     - the window's offset select, the power average's top bit, a tap-exponent constant
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 27 of 30 (90%), 17 of 20
+
+At a release only the main runs count, and the top's draw then misses the bar by one mutant. By the
+runs that caught each mutant in these draws, adding ``restart`` and ``banks`` to the bench runs of
+``design.json`` (twelve runs, the most allowed) would give 27 of 30 and 19 of 20. This has not been
+run.
+
+These survivors of the first draw are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Caught by
+   * - top
+     - ``reg_ack`` without its reset
+     - the check of ``reg_ack`` right after ``reg_rst_n`` asserts (``reset_reg``)
+   * - top
+     - bit 7 of an SRAM address stuck at 0 in a bank of branch 3
+     - ``banks``
+   * - top
+     - bit 3 of ``ADC_CTRL`` stuck at 0 at the ADC pin
+     - ``restart``
+   * - top
+     - the window's bottom-kind select
+     - ``window``, ``jitter``
+   * - top
+     - a bit of the exponent of the delay error normalization
+     - ``small``
+   * - top (control)
+     - ``normal`` stuck at 1 at the error register
+     - the noise on ``dout`` between strobes (``workload``)
+   * - top (control)
+     - the slot counter without its reset
+     - ``restart``
+   * - partition
+     - the window's offset-0 select, an exponent bit of the gain power
+     - ``window``, ``jitter``
    * - partition (control)
-     - the Farrow's final-step select, the live-field sampling edge, the window fill
+     - the live-field sampling edge
+     - ``live``
+   * - partition (control)
+     - the window's bottom entry
+     - ``jitter``
+
+Four survivors remain. None changes an output, but the prover of the sign-off command did not
+decide them within its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Reason
+   * - top
+     - the Farrow's lower limit compared with -32767 in place of -32768
+     - the two compares differ only for -32768, which passes as -32768 either way
+   * - top (control)
+     - ``buffer_full`` of a bank never cleared after its write
+     - the bank writes its newest word to its own address again in every cycle without a read,
+       which leaves the SRAM content unchanged
+   * - partition
+     - bit 31 of the running average Pz stuck at 0
+     - abs(z)^2 is at most 2^31, and Pz moves by the floor of a sixteenth of its distance to it,
+       so Pz stays below 2^31
+   * - partition (control)
+     - the Farrow's Horner register also written in the final steps (slots 6 and 7)
+     - the pre-add reloads it in slots 0 and 1, and a frame reaches slot 6 only through them
 
 Three hand-made mutants also survive every run: ``age < count`` changed to ``<=`` in the window,
 which shows only with a randomly filled SRAM and so only in gate simulation; the integrator hold
 test ``<= 0`` changed to ``< 0``, which changes no result; and a window cover of D + 3 changed to
 D + 2, which no port sequence reaches.
+
+Each mutant's run can be repeated from the sign-off output with ``mutants/runs/NUMBER.log.cmd``.

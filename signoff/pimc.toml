@@ -44,3 +44,13 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Runs aimed at corners that the main runs leave out; their cases come from tests/bench/cases.py.
+[[extra_bench]]
+top = "pimc_tb"
+files = ["tb/pimc_tb_pkg.sv", "tb/pimc_tb.sv"]
+plusargs = ["+test=window", "+test=small", "+test=live", "+test=jitter"]
+
+# Over 10,000 cells the release leaves the extra rules out, and so do these runs.
+[decks]
+extra_rules = false

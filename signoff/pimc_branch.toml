@@ -36,3 +36,25 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through the partition's reset synchronizer"
+
+# Runs aimed at corners that the main runs leave out; their cases come from tests/bench/cases.py.
+[[extra_bench]]
+top = "pimc_tb"
+files = [
+  "rtl/pimc_top_pkg.sv",
+  "rtl/pimc_basis_sine.sv",
+  "rtl/pimc_basis_decimator.sv",
+  "rtl/pimc_basis.sv",
+  "rtl/pimc_reg_front.sv",
+  "rtl/pimc_reg_file.sv",
+  "rtl/pimc_residual.sv",
+  "rtl/pimc.sv",
+  "tb/quad_rx_adc_model.sv",
+  "tb/pimc_tb_pkg.sv",
+  "tb/pimc_tb.sv"
+]
+plusargs = ["+test=restart", "+test=banks", "+test=window", "+test=small", "+test=live", "+test=jitter"]
+
+# Over 10,000 cells the release leaves the extra rules out, and so do these runs.
+[decks]
+extra_rules = false

@@ -211,6 +211,9 @@ module pimc_tb;
   int           reg_resets = 0;
   logic [31:0]  signature = 32'hFFFFFFFF;
   bit           finished = 1'b0;
+  logic [31:0]  held_data = '0;              // last residual word, zero after rst_n
+  logic [1:0]   held_branch = '0;
+  logic [31:0]  filler_state = 32'h2545F491;
 
   // strobes passed by the ADC, per branch, for latency and cancellation
   longint       strobe_t0 [4][$];
@@ -349,7 +352,11 @@ module pimc_tb;
 
     if (res_valid !== expect_valid) begin
       fail($sformatf("res_valid %b, expected %b", res_valid, expect_valid));
-    end else if (expect_valid) begin
+    end else if (!expect_valid) begin
+      if (res_data !== held_data || res_branch !== held_branch)
+        fail($sformatf("res_data %08h and res_branch %0d with res_valid low, expected %08h and %0d",
+                       res_data, res_branch, held_data, held_branch));
+    end else begin
       word_first = record[32*offset +: 32];
       if (res_branch !== offset[1:0])
         fail($sformatf("res_branch %0d, expected %0d", res_branch, offset));
@@ -369,6 +376,8 @@ module pimc_tb;
         fail($sformatf("res_data %08h of branch %0d, expected %08h", res_data, offset, word_first));
       end
       words_checked = words_checked + 1;
+      held_data = res_data;
+      held_branch = res_branch;
     end
 
     if (res_next < res_count && cycle >= last) begin
@@ -467,8 +476,13 @@ module pimc_tb;
       fail("two transmit words in one cycle");
   endtask
 
+  // Between strobes dout carries noise, since the interface defines it only with dvalid.
   task automatic drive_adc(input longint cycle);
     next_dvalid = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      filler_state = xorshift(filler_state);
+      next_dout[28*part +: 28] = filler_state[27:0];
+    end
     for (int s = 0; s < RUNS; s++) begin
       if (run_on[s] && run_next[s] == cycle + 1) begin
         if (adc_next >= adc_count) begin
@@ -536,6 +550,8 @@ module pimc_tb;
         void'(main_queue_length.pop_front());
         main_resets = main_resets + 1;
         rst_n = 1'b0;
+        held_data = '0;
+        held_branch = '0;
         main_assert_ps = now_ps();
         main_release_ps = -1;
         ctrl_value = '0;
@@ -783,6 +799,30 @@ module pimc_tb;
           requester = IDLE;
         end
       end
+    end
+  end
+
+  // ASYNCHRONOUS RESET ASSERTION
+  // Both resets clear their outputs without a clock edge, so they are checked before the next edge.
+  initial begin
+    wait (loaded);
+    forever begin
+      @(negedge rst_n);
+      #(half_ps / 2);
+      if (main_resets >= 2 && (res_valid !== 1'b0 || res_data !== '0 || res_branch !== '0))
+        fail($sformatf("residual outputs %b %08h %0d not cleared by rst_n", res_valid, res_data,
+                       res_branch));
+    end
+  end
+
+  initial begin
+    wait (loaded);
+    forever begin
+      @(negedge reg_rst_n);
+      #(REG_PERIOD_PS / 4);
+      if (reg_checks_on && (reg_ack !== 1'b0 || reg_rdata !== '0))
+        fail($sformatf("reg_ack %b and reg_rdata %08h not cleared by reg_rst_n", reg_ack,
+                       reg_rdata));
     end
   end
 
