@@ -115,6 +115,11 @@ BRANCH_VIEWS := $(BRANCH_WORK)/views
 branch-views: branch-$(BRANCH_ABSTRACT_SOURCE)
 	rm -rf $(BRANCH_VIEWS) && mkdir -p $(BRANCH_VIEWS)
 	for corner in slow fast typ; do \
+	  if [ $(BRANCH_ABSTRACT_SOURCE) = final ]; then \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(BRANCH_WORK)/final.odb EXTRACT_DIR=$(BRANCH_VIEWS) EXTRACT_NAME=pimc_branch \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	      > $(BRANCH_VIEWS)/extract_$$corner.log 2>&1 || { tail -20 $(BRANCH_VIEWS)/extract_$$corner.log; exit 1; }; \
+	  fi; \
 	  VIEWS_CORNER=$$corner VIEWS_DB=$(BRANCH_WORK)/$(patsubst place,placed,$(BRANCH_ABSTRACT_SOURCE)).odb VIEWS_DIR=$(BRANCH_VIEWS) \
 	  VIEWS_SDC=constraints/pimc_branch_views.sdc VIEWS_STAGE=$(BRANCH_ABSTRACT_SOURCE) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc_branch/views.tcl \

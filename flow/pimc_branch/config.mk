@@ -83,7 +83,9 @@ export SETUP_SLACK_MARGIN     = 0.05
 
 # A 30 ps hold margin is used up by the difference to sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 0.08
-export TNS_END_PERCENT        = 100
+# Repair after global routing works on the worst 5% of endpoints, since a
+# full pass takes hours there. The tree step repairs every endpoint.
+export TNS_END_PERCENT        = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER            = Metal2

@@ -11,6 +11,7 @@ report_worst_slack -min
 # PIMC_TREE_ONLY builds the tree without repair, for early abstracts of the
 # partition that give the top its clock insertion delay.
 if { ![info exists ::env(PIMC_TREE_ONLY)] } {
+  set ::env(TNS_END_PERCENT) 100
   repair_timing_helper -setup
   source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
   repair_timing_helper -setup -skip_buffering

@@ -13,13 +13,6 @@ array set sram_lib {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
-# Extraction is nominal. The slow view takes the maximum RC and the fast
-# view the minimum, each 11% from nominal.
-array set rc_scale {
-  slow 1.11
-  typ  1.0
-  fast 0.89
-}
 
 read_liberty $platform/lib/$cell_lib($corner).lib
 read_liberty ${sram}_$sram_lib($corner).lib
@@ -31,9 +24,6 @@ if { $stage ne "final" } {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
-  write_spef $::env(VIEWS_DIR)/pimc_branch_$corner.spef
   read_spef $::env(VIEWS_DIR)/pimc_branch_$corner.spef
 }
 

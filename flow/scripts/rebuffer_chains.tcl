@@ -47,9 +47,34 @@ proc rebuffer_chain_cells { min_length } {
   return $found
 }
 
+# Each buffer is bypassed in the database: its output loads move to its input
+# net. remove_buffers is not used, because it strips every buffer, the clock
+# tree too, when a name does not match.
+proc bypass_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if { [llength [$output getBTerms]] > 0 } {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
 set chain_cells [rebuffer_chain_cells 4]
 puts "Rebuffer chains: [llength $chain_cells] cells in chains of four or more"
-if { [llength $chain_cells] > 0 } {
-  remove_buffers {*}$chain_cells
+set block [ord::get_db_block]
+set removed 0
+foreach name $chain_cells {
+  incr removed [bypass_buffer [$block findInst $name]]
+}
+puts "Rebuffer chains: $removed cells removed"
+if { $removed > 0 } {
   estimate_parasitics -placement
 }
