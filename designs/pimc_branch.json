@@ -7,9 +7,6 @@
     "rtl/pimc_reset_sync.sv",
     "rtl/pimc_sram_256x32.sv",
     "rtl/pimc_branch_mul.sv",
-    "rtl/pimc_branch_dot.sv",
-    "rtl/pimc_branch_add.sv",
-    "rtl/pimc_branch_horner.sv",
     "rtl/pimc_branch_array.sv",
     "rtl/pimc_branch_scalar.sv",
     "rtl/pimc_branch_farrow.sv",

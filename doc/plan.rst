@@ -543,11 +543,9 @@ delay is 16, P is 256, both sources are disabled and bound to path 0.
 Slot table
 ^^^^^^^^^^
 
-Every multiply takes two cycles. The partial products and the term that the product is added to
-(the partial that a filter tail completes, or the coefficient of a Horner step) are reduced to a
-carry-save pair and registered, and the second cycle holds one adder and the limit. The filter array
-also registers its operands and partials in the slot before, so its multipliers start from
-flip-flops, and each Horner coefficient is formed in the slot before its step. Slot k is the cycle after edge
+Every multiply takes two cycles: the partial products are reduced to a carry-save pair and
+registered, then added with whatever follows in the same cycle. The filter array also registers its
+operands in the slot before, so its multipliers start from flip-flops. Slot k is the cycle after edge
 k (see Cycle timing of one sample). Slots 11 to 17 are also counted as update phases 0 to 6. The
 phases start at a normal slot 10 and run on even if a stray strobe sends the counter back to 11, so an
 update is never repeated or cut. The six Farrow multipliers (21 x 18 bits) also carry the squared
@@ -565,32 +563,32 @@ The table names the slot of the first multiplier stage.
      - Written at the end of the slot
    * - 0
      - pre-add s0 (no multiply)
-     - partial z s0
+     - partial r s0
      -
-     - v s1 of the frame before
+     -
    * - 1
      - step 1 s0, pre-add s1
-     - partial z s1
+     - partial r s1
      -
      -
    * - 2
      - step 1 s1
-     - partial r s0
+     - partial q s0
      -
      -
    * - 3
      - step 2 s0
-     - partial r s1
+     - partial q s1
      - s0
      -
    * - 4
      - step 2 s1
-     - partial q s0
+     - partial z s0
      - s1
      -
    * - 5
      - step 3 s0
-     - partial q s1
+     - partial z s1
      - s0
      -
    * - 6
@@ -620,47 +618,45 @@ The table names the slot of the first multiplier stage.
      - q s0, G[0] s0, residual register
    * - 11 (phase 0)
      - e conj(z) s0, abs(q)^2 s0
-     - spare
+     - gradient s0
      -
      - q s1, G[0] s1
    * - 12 (phase 1)
      - c s0 and s1, abs(q)^2 s1
-     - gradient s0
+     - gradient s1
      -
      -
    * - 13 (phase 2)
      - e conj(z) s1
-     - gradient s1
+     - spare
      -
-     - g s0
+     - w s0, g s0
    * - 14 (phase 3)
      - spare
      - spare
      - late s0
-     - w s0, delay lines
+     - w s1, delay lines
    * - 15 (phase 4)
      - spare
-     - spare
-     - late s1
-     - w s1, g s1
-   * - 16 (phase 5)
-     - spare
      - gained taps s0
-     -
-     - q and integ s0, P, Pz, Pq
-   * - 17 (phase 6)
+     - late s1
+     - g s1
+   * - 16 (phase 5)
      - spare
      - gained taps s1
      -
-     - v s0, q and integ s1, late word s0
+     - v s0, q and integ s0, P, Pz, Pq
+   * - 17 (phase 6)
+     - spare
+     - spare
+     -
+     - v s1, q and integ s1, late word s0
 
-Only y is taken by the filter array's operand registers in the slot in which it is written (for the
-slots 7 and 8). The gradients start a slot after their e and G[0] are written, and the gained taps
-after their w and g, so the gained taps of s1 are written at the end of slot 0 of the next frame.
-They are the one update that is not in place at slot 0, and nothing reads them before the partial
-r s1 in slot 3, which is why the partials of z come first. Their write takes the active and freeze
-state of the frame that computed them, and a load at the frame edge cancels it. The filter array and
-the Farrow multipliers each have four spare slots.
+Four operands of the filter array are written in the slot in which they are registered, so the
+operand registers take them from the values being written: y for the slots 7 and 8, e and G[0] for
+the gradient of s0, G[0] for the gradient of s1, and g of s1 for its gained taps. The gained taps of
+s0 wait for slot 15, after their w and g have been registered. The filter array and the Farrow
+multipliers each have four spare slots.
 
 The loop filter runs in three stages in phases 3 to 5 for source 0 and 4 to 6 for source 1:
 
@@ -674,7 +670,7 @@ Because the step is below one sample and the delay lies within its limits, D mov
 and only a carry out of D = 240 or a borrow out of D = 16 reaches a limit. The late word of source 1
 enters its window at the end of the next slot 0, before its pre-add in slot 1. A read request loads
 the macro's address register at the end of its slot, and the word enters the window three cycles
-later. The window is read for the Farrow generator up to slot 5 and changes from slot 7 on.
+later. The window is read for the Farrow generator up to slot 6 and changes from slot 7 on.
 
 Partials are the sums over taps 1 to K-1 with the old lines, so only the products with the new
 samples follow the Farrow generator. The energy in N is kept as abs(P[k])^2 of the older line

@@ -261,6 +261,7 @@ module pimc_branch
   logic [7:0] pointer [4];
   logic [7:0] pointer_next [4];
   logic [8:0] count [4];
+  logic [8:0] count_next [4];
   logic [31:0] bank_data [4];
   logic [1:0] read_request;
   logic [7:0] read_address [2];
@@ -282,30 +283,23 @@ module pimc_branch
       .pointer      (pointer[b]),
       .pointer_next (pointer_next[b]),
       .count        (count[b]),
+      .count_next   (count_next[b]),
       .read_data    (bank_data[b])
     );
   end
 
-  // The count at the coming slot 0 must cover D + 4 of the coming frame. The registered count is
-  // compared with D + 2 to D + 5 ahead of the delay update, which lands on this edge for source 1,
-  // and of the bank write of this cycle, so that only a select follows either. A full count covers
-  // every delay. A load sets the refill count, which keeps the source inactive, so the result at a
-  // load is not used and has no load terms.
+  // The count is compared with D - 1, D and D + 1 ahead of the delay update, which lands on this
+  // edge for source 1, so that only a select follows the loop filter. A load sets the refill count,
+  // which keeps the source inactive, so the result at a load is not used and has no load terms.
   for (genvar s = 0; s < 2; s++) begin : g_eligible
     logic [8:0] bank_count;
-    logic written;
-    logic [3:0] covers;
+    logic [2:0] covers;
 
-    assign bank_count = count[path[s]];
-    assign written = basis_valid_reg && basis_path_reg == path[s];
-
-    for (genvar j = 0; j < 4; j++) begin : g_cover
-      assign covers[j] = bank_count >= 9'(delay[s][23:16]) + 9'(j + 2);
-    end
-
-    assign eligible_next[s] = delay_up[s] ? (written ? covers[2] : covers[3])
-                            : delay_down[s] ? (written ? covers[0] : covers[1])
-                            : (written ? covers[1] : covers[2]);
+    assign bank_count = count_next[path[s]];
+    assign covers[0] = bank_count >= 9'(delay[s][23:16]) + 9'd3;
+    assign covers[1] = bank_count >= 9'(delay[s][23:16]) + 9'd4;
+    assign covers[2] = bank_count >= 9'(delay[s][23:16]) + 9'd5;
+    assign eligible_next[s] = delay_up[s] ? covers[2] : delay_down[s] ? covers[0] : covers[1];
   end
 
   // WINDOWS
@@ -316,14 +310,12 @@ module pimc_branch
       .FIRST_SLOT     (s == 0 ? READ_SLOT_SOURCE0_FIRST : READ_SLOT_SOURCE1_FIRST),
       .SECOND_SLOT    (s == 0 ? READ_SLOT_SOURCE0_SECOND : READ_SLOT_SOURCE1_SECOND),
       .LATE_PHASE     (s == 0 ? LATE_PHASE_SOURCE0 : LATE_PHASE_SOURCE1),
-      .OFFSET_AT_EDGE (s == 0),
-      .SOURCE         (s == 1)
+      .OFFSET_AT_EDGE (s == 0)
     ) u_window (
       .clk          (clk),
       .rst_n        (reset_n),
       .scan_en      (scan_en),
       .slot         (slot),
-      .slot_next    (slot_next),
       .phase        (phase),
       .frame_edge   (frame_edge),
       .load_now     (load_now),
@@ -367,7 +359,6 @@ module pimc_branch
   pimc_branch_array u_array (
     .clk           (clk),
     .rst_n         (reset_n),
-    .strobe        (rx_valid_reg),
     .slot_next     (slot_next),
     .phase_next    (phase_next),
     .tap_i         (tap_i),
@@ -388,8 +379,12 @@ module pimc_branch
     .diff_q        (diff_q),
     .error_i       (error_i),
     .error_q       (error_q),
+    .error_next_i  (cancel_i),
+    .error_next_q  (cancel_q),
     .prompt_next_i (prompt_next_i),
     .prompt_next_q (prompt_next_q),
+    .gain_next_i   (gain_new_i),
+    .gain_next_q   (gain_new_q),
     .shift_w       (shift_w),
     .replica_i     (replica_i),
     .replica_q     (replica_q),

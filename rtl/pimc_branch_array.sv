@@ -6,7 +6,6 @@ module pimc_branch_array
 (
   input  wire                clk,
   input  wire                rst_n,
-  input  wire                strobe,        // registered rx_valid
   input  wire  [4:0]         slot_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase_next,    // only the phases of this unit are read
@@ -30,8 +29,12 @@ module pimc_branch_array
   input  wire  signed [15:0] diff_q [2],
   input  wire  signed [15:0] error_i,
   input  wire  signed [15:0] error_q,
+  input  wire  signed [15:0] error_next_i,     // residual being registered
+  input  wire  signed [15:0] error_next_q,
   input  wire  signed [15:0] prompt_next_i,    // prompt replica being registered
   input  wire  signed [15:0] prompt_next_q,
+  input  wire  signed [17:0] gain_next_i,      // gain being written
+  input  wire  signed [17:0] gain_next_q,
   input  wire  [4:0]         shift_w [2],
 
   output logic signed [15:0] replica_i [2],
@@ -57,83 +60,64 @@ module pimc_branch_array
   localparam logic [2:0] OP_GRAD = 3'd4;
   localparam logic [2:0] OP_GAINED = 3'd5;
 
-  // A result is at most 2^35 in magnitude (a gained tap) or TAPS 2^33 (a filter sum).
-  localparam int WIDTH = 38;
-
-  function automatic logic signed [15:0] sat16(input logic signed [WIDTH-1:0] value);
-    return (value > WIDTH'(32767)) ? 16'sd32767 : (value < -WIDTH'(32768)) ? -16'sd32768 : 16'(value);
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    return (value > 40'sd32767) ? 16'sd32767 : (value < -40'sd32768) ? -16'sd32768 : 16'(value);
   endfunction
 
-  function automatic logic signed [17:0] sat18(input logic signed [WIDTH-1:0] value);
-    return (value > WIDTH'(131071)) ? 18'sd131071 : (value < -WIDTH'(131072)) ? -18'sd131072 : 18'(value);
+  function automatic logic signed [17:0] sat18(input logic signed [39:0] value);
+    return (value > 40'sd131071) ? 18'sd131071 : (value < -40'sd131072) ? -18'sd131072 : 18'(value);
   endfunction
 
   // OPERATION OF THE SLOT
   // The operands of a slot are selected and registered in the slot before, so that the multipliers
-  // start from flip-flops. Their selects are decoded a cycle earlier still, on the assumption that
-  // no strobe arrives. A strobe only cancels a slot operation, and the operands registered for it
-  // are then not used.
-  function automatic logic [6:0] decode(input logic [4:0] slot_value, input logic [1:0] gradient_phase, input logic [1:0] gained_phase);
-    logic [2:0] kind;
-    logic owner;
-    logic [2:0] place;
-    kind = OP_NONE;
-    owner = 1'b0;
-    if (gradient_phase != 2'b00) begin
-      kind = OP_GRAD;
-      owner = gradient_phase[1];
-    end else if (gained_phase != 2'b00) begin
-      kind = OP_GAINED;
-      owner = gained_phase[1];
-    end else if (slot_value <= 5'd5) begin
-      kind = OP_PART;
-      owner = slot_value[0];
-    end else if (slot_value == 5'd7 || slot_value == 5'd8) begin
-      kind = OP_TAIL_RZ;
-      owner = slot_value == 5'd8;
-    end else if (slot_value == 5'd9 || slot_value == 5'd10) begin
-      kind = OP_TAIL_QG;
-      owner = slot_value == 5'd10;
-    end
-    // The partials of z come first, because the gained taps of source 1 are written at the end of
-    // slot 0.
-    place = (slot_value[2:1] == 2'd0) ? {2'd2, slot_value[0]} : {slot_value[2:1] - 2'd1, slot_value[0]};
-    return {kind, owner, place};
-  endfunction
-
+  // start from flip-flops.
   logic [2:0] op;
   logic source;
   logic [2:0] target;
   logic [2:0] op_next;
-  logic [2:0] plan_op;
-  logic plan_source;
-  logic [2:0] plan_target;
-  logic [4:0] slot_after;
-  logic conjugate;
+  logic source_next;
+  logic [2:0] target_next;
 
-  assign slot_after = (slot_next == 5'(SLOTS - 1)) ? 5'd0 : slot_next + 5'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      {plan_op, plan_source, plan_target} <= decode(5'd1, 2'b00, 2'b00);
-      op <= OP_PART;
-      source <= 1'b0;
-      target <= 3'd4;
-      conjugate <= 1'b0;
-    end else begin
-      {plan_op, plan_source, plan_target} <= decode(slot_after, phase_next[1:0], phase_next[5:4]);
-      op <= op_next;
-      source <= plan_source;
-      target <= plan_target;
-      conjugate <= plan_op == OP_GRAD;
+  always_comb begin
+    op_next = OP_NONE;
+    source_next = 1'b0;
+    if (phase_next[0] || phase_next[1]) begin
+      op_next = OP_GRAD;
+      source_next = phase_next[1];
+    end else if (phase_next[4] || phase_next[5]) begin
+      op_next = OP_GAINED;
+      source_next = phase_next[5];
+    end else if (slot_next <= 5'd5) begin
+      op_next = OP_PART;
+      source_next = slot_next[0];
+    end else if (slot_next == 5'd7 || slot_next == 5'd8) begin
+      op_next = OP_TAIL_RZ;
+      source_next = slot_next == 5'd8;
+    end else if (slot_next == 5'd9 || slot_next == 5'd10) begin
+      op_next = OP_TAIL_QG;
+      source_next = slot_next == 5'd10;
     end
   end
 
-  assign op_next = (strobe && plan_op != OP_GRAD && plan_op != OP_GAINED) ? OP_NONE : plan_op;
+  assign target_next = slot_next[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op <= OP_PART;
+      source <= 1'b0;
+      target <= '0;
+    end else begin
+      op <= op_next;
+      source <= source_next;
+      target <= target_next;
+    end
+  end
 
   // OPERANDS
-  // The prompt replica is registered for the tails in the slot in which it is written, so it is
-  // taken from the value being written.
+  // Four operands are registered in the slot in which they are written, so they are taken from the
+  // values being written: the prompt replica for the tails, the residual and the gained head for
+  // the gradient of source 0, the gained head for that of source 1, and the gain of source 1 for its
+  // gained taps.
   logic signed [17:0] a_i [TAPS];
   logic signed [17:0] a_q [TAPS];
   logic signed [17:0] b_i [TAPS];
@@ -142,6 +126,8 @@ module pimc_branch_array
   logic signed [17:0] a_next_q [TAPS];
   logic signed [17:0] b_next_i [TAPS];
   logic signed [17:0] b_next_q [TAPS];
+  logic signed [17:0] head_next_i;
+  logic signed [17:0] head_next_q;
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
@@ -149,22 +135,22 @@ module pimc_branch_array
       a_next_q[k] = '0;
       b_next_i[k] = '0;
       b_next_q[k] = '0;
-      case (plan_op)
+      case (op_next)
         OP_PART: begin
           if (k > 0) begin
-            a_next_i[k] = (plan_target[2:1] == 2'd2) ? tap_i[plan_source][k] : gained_i[plan_source][k];
-            a_next_q[k] = (plan_target[2:1] == 2'd2) ? tap_q[plan_source][k] : gained_q[plan_source][k];
-            b_next_i[k] = (plan_target[2:1] == 2'd1) ? 18'(diff_line_i[plan_source][k-1]) : 18'(prompt_line_i[plan_source][k-1]);
-            b_next_q[k] = (plan_target[2:1] == 2'd1) ? 18'(diff_line_q[plan_source][k-1]) : 18'(prompt_line_q[plan_source][k-1]);
+            a_next_i[k] = (target_next[2:1] == 2'd2) ? tap_i[source_next][k] : gained_i[source_next][k];
+            a_next_q[k] = (target_next[2:1] == 2'd2) ? tap_q[source_next][k] : gained_q[source_next][k];
+            b_next_i[k] = (target_next[2:1] == 2'd1) ? 18'(diff_line_i[source_next][k-1]) : 18'(prompt_line_i[source_next][k-1]);
+            b_next_q[k] = (target_next[2:1] == 2'd1) ? 18'(diff_line_q[source_next][k-1]) : 18'(prompt_line_q[source_next][k-1]);
           end
         end
         OP_TAIL_RZ: begin
           if (k == 0) begin
-            a_next_i[k] = gained_i[plan_source][0];
-            a_next_q[k] = gained_q[plan_source][0];
+            a_next_i[k] = gained_i[source_next][0];
+            a_next_q[k] = gained_q[source_next][0];
           end else if (k == 1) begin
-            a_next_i[k] = tap_i[plan_source][0];
-            a_next_q[k] = tap_q[plan_source][0];
+            a_next_i[k] = tap_i[source_next][0];
+            a_next_q[k] = tap_q[source_next][0];
           end
           if (k <= 1) begin
             b_next_i[k] = 18'(prompt_next_i);
@@ -173,54 +159,32 @@ module pimc_branch_array
         end
         OP_TAIL_QG: begin
           if (k == 0) begin
-            a_next_i[k] = gained_i[plan_source][0];
-            a_next_q[k] = gained_q[plan_source][0];
-            b_next_i[k] = 18'(diff_i[plan_source]);
-            b_next_q[k] = 18'(diff_q[plan_source]);
+            a_next_i[k] = gained_i[source_next][0];
+            a_next_q[k] = gained_q[source_next][0];
+            b_next_i[k] = 18'(diff_i[source_next]);
+            b_next_q[k] = 18'(diff_q[source_next]);
           end else if (k == 1) begin
-            a_next_i[k] = gain_i[plan_source];
-            a_next_q[k] = gain_q[plan_source];
-            b_next_i[k] = 18'(prompt_i[plan_source]);
-            b_next_q[k] = 18'(prompt_q[plan_source]);
+            a_next_i[k] = gain_i[source_next];
+            a_next_q[k] = gain_q[source_next];
+            b_next_i[k] = 18'(prompt_i[source_next]);
+            b_next_q[k] = 18'(prompt_q[source_next]);
           end
         end
         OP_GRAD: begin
-          a_next_i[k] = 18'(error_i);
-          a_next_q[k] = 18'(error_q);
-          b_next_i[k] = (k == 0) ? gained_head_i[plan_source] : gained_line_i[plan_source][k-1];
-          b_next_q[k] = (k == 0) ? gained_head_q[plan_source] : gained_line_q[plan_source][k-1];
+          a_next_i[k] = source_next ? 18'(error_i) : 18'(error_next_i);
+          a_next_q[k] = source_next ? 18'(error_q) : 18'(error_next_q);
+          b_next_i[k] = (k == 0) ? head_next_i : gained_line_i[source_next][k-1];
+          b_next_q[k] = (k == 0) ? head_next_q : gained_line_q[source_next][k-1];
         end
         OP_GAINED: begin
-          a_next_i[k] = gain_i[plan_source];
-          a_next_q[k] = gain_q[plan_source];
-          b_next_i[k] = tap_i[plan_source][k];
-          b_next_q[k] = tap_q[plan_source][k];
+          a_next_i[k] = source_next ? gain_next_i : gain_i[0];
+          a_next_q[k] = source_next ? gain_next_q : gain_q[0];
+          b_next_i[k] = tap_i[source_next][k];
+          b_next_q[k] = tap_q[source_next][k];
         end
         default: begin
         end
       endcase
-    end
-  end
-
-  // The partial that a tail completes is added in the first stage, so it is registered with the
-  // operands. Partials are written by slot 6, before the first tail registers its operands.
-  logic [WIDTH-1:0] addend_i [TAPS];
-  logic [WIDTH-1:0] addend_q [TAPS];
-  logic [WIDTH-1:0] addend_next_i [TAPS];
-  logic [WIDTH-1:0] addend_next_q [TAPS];
-  logic signed [WIDTH-1:0] partial_i [6];
-  logic signed [WIDTH-1:0] partial_q [6];
-
-  always_comb begin
-    addend_next_i = '{default: '0};
-    addend_next_q = '{default: '0};
-    if (plan_op == OP_TAIL_RZ || plan_op == OP_TAIL_QG) begin
-      addend_next_i[0] = partial_i[{1'b0, plan_op == OP_TAIL_QG, plan_source}];
-      addend_next_q[0] = partial_q[{1'b0, plan_op == OP_TAIL_QG, plan_source}];
-    end
-    if (plan_op == OP_TAIL_RZ) begin
-      addend_next_i[1] = partial_i[{2'd2, plan_source}];
-      addend_next_q[1] = partial_q[{2'd2, plan_source}];
     end
   end
 
@@ -229,23 +193,58 @@ module pimc_branch_array
     a_q <= a_next_q;
     b_i <= b_next_i;
     b_q <= b_next_q;
-    addend_i <= addend_next_i;
-    addend_q <= addend_next_q;
   end
 
+  // CARRY-SAVE REDUCTION
+  // Reduces up to 16 rows of 40 bits to a sum and a carry row, so that each result needs one adder.
+  function automatic logic [79:0] reduce(input logic [39:0] rows [16], input int count);
+    logic [39:0] level [16];
+    logic [39:0] next [16];
+    int n;
+    level = rows;
+    n = count;
+    for (int l = 0; l < 6; l++) begin
+      next = '{default: '0};
+      for (int g = 0; g < 5; g++) begin
+        if (3 * g + 2 < n) begin
+          next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 16; r++) begin
+        if (r >= (n / 3) * 3 && r < n) begin
+          next[(n / 3) * 2 + r - (n / 3) * 3] = level[r];
+        end
+      end
+      level = next;
+      n = (n / 3) * 2 + n % 3;
+    end
+    return {level[0], level[1]};
+  endfunction
+
+  function automatic logic signed [39:0] add_rows(input logic [39:0] rows [16], input int count);
+    logic [79:0] pair;
+    pair = reduce(rows, count);
+    return $signed(pair[79:40] + pair[39:0]);
+  endfunction
+
   // MULTIPLIERS
-  // Each component of a complex product is one sum of two products, reduced with its addend to a
-  // carry-save pair in the first stage, so the second stage holds a single adder. The conjugate of
-  // the tap update is taken by negating products in the first stage.
-  logic [WIDTH-1:0] dot_sum_i [TAPS];
-  logic [WIDTH-1:0] dot_carry_i [TAPS];
-  logic [WIDTH-1:0] dot_sum_q [TAPS];
-  logic [WIDTH-1:0] dot_carry_q [TAPS];
-  logic signed [WIDTH-1:0] product_i [TAPS];
-  logic signed [WIDTH-1:0] product_q [TAPS];
+  // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
+  // a result in one carry-save tree. The conjugate of the tap update is taken by negating the
+  // products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which is
+  // zero in the other operations, so one adder per component serves every result of the tap.
+  logic signed [39:0] pending_i [2];
+  logic signed [39:0] pending_q [2];
+  logic [39:0] row_sum [TAPS][4];     // ii, qq, iq, qi
+  logic [39:0] row_carry [TAPS][4];
+  logic signed [39:0] product_i [TAPS];
+  logic signed [39:0] product_q [TAPS];
+  logic conjugate;
   logic [2:0] op_stage;
   logic source_stage;
   logic [2:0] target_stage;
+
+  assign conjugate = op == OP_GRAD;
 
   always_ff @(posedge clk) begin
     op_stage <= op;
@@ -254,61 +253,75 @@ module pimc_branch_array
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_dot #(
-      .WIDTH (WIDTH)
-    ) u_dot_i (
-      .clk    (clk),
-      .a      ('{a_i[k], a_q[k]}),
-      .b      ('{b_i[k], b_q[k]}),
-      .negate ({!conjugate, 1'b0}),
-      .addend (addend_i[k]),
-      .sum    (dot_sum_i[k]),
-      .carry  (dot_carry_i[k])
-    );
+    pimc_branch_mul #(.WIDTH(40)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.WIDTH(40)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
 
-    pimc_branch_dot #(
-      .WIDTH (WIDTH)
-    ) u_dot_q (
-      .clk    (clk),
-      .a      ('{a_i[k], a_q[k]}),
-      .b      ('{b_q[k], b_i[k]}),
-      .negate ({1'b0, conjugate}),
-      .addend (addend_q[k]),
-      .sum    (dot_sum_q[k]),
-      .carry  (dot_carry_q[k])
-    );
+    logic [39:0] rows_i [16];
+    logic [39:0] rows_q [16];
 
-    // The second-stage adders are modules of their own, so that synthesis maps them for their own
-    // delay rather than trading them against the slack of the tap update beside them.
-    pimc_branch_add #(
-      .WIDTH (WIDTH)
-    ) u_add_i (
-      .sum   (dot_sum_i[k]),
-      .carry (dot_carry_i[k]),
-      .total (product_i[k])
-    );
+    always_comb begin
+      rows_i = '{default: '0};
+      rows_q = '{default: '0};
+      rows_i[0] = row_sum[k][0];
+      rows_i[1] = row_carry[k][0];
+      rows_i[2] = row_sum[k][1];
+      rows_i[3] = row_carry[k][1];
+      rows_q[0] = row_sum[k][2];
+      rows_q[1] = row_carry[k][2];
+      rows_q[2] = row_sum[k][3];
+      rows_q[3] = row_carry[k][3];
+      if (k < 2) begin
+        rows_i[4] = pending_i[k];
+        rows_q[4] = pending_q[k];
+      end
+    end
 
-    pimc_branch_add #(
-      .WIDTH (WIDTH)
-    ) u_add_q (
-      .sum   (dot_sum_q[k]),
-      .carry (dot_carry_q[k]),
-      .total (product_q[k])
-    );
+    assign product_i[k] = add_rows(rows_i, (k < 2) ? 5 : 4);
+    assign product_q[k] = add_rows(rows_q, (k < 2) ? 5 : 4);
   end
 
   // SUMS AND RESULTS
-  logic signed [WIDTH-1:0] sum_i;
-  logic signed [WIDTH-1:0] sum_q;
+  logic signed [39:0] partial_i [6];
+  logic signed [39:0] partial_q [6];
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
 
-  always_comb begin
-    sum_i = product_i[1];
-    sum_q = product_q[1];
-    for (int k = 2; k < TAPS; k++) begin
-      sum_i = sum_i + product_i[k];
-      sum_q = sum_q + product_q[k];
+  // The partial that a tail completes is picked while the tail is in its first stage.
+  always_ff @(posedge clk) begin
+    pending_i[0] <= (op == OP_TAIL_RZ || op == OP_TAIL_QG) ? partial_i[{1'b0, op == OP_TAIL_QG, source}] : '0;
+    pending_q[0] <= (op == OP_TAIL_RZ || op == OP_TAIL_QG) ? partial_q[{1'b0, op == OP_TAIL_QG, source}] : '0;
+    pending_i[1] <= (op == OP_TAIL_RZ) ? partial_i[{2'd2, source}] : '0;
+    pending_q[1] <= (op == OP_TAIL_RZ) ? partial_q[{2'd2, source}] : '0;
+  end
+
+  if (TAPS == 2) begin : g_sum_single
+    assign sum_i = product_i[1];
+    assign sum_q = product_q[1];
+  end else begin : g_sum_rows
+    always_comb begin
+      logic [39:0] rows_i [16];
+      logic [39:0] rows_q [16];
+      rows_i = '{default: '0};
+      rows_q = '{default: '0};
+      for (int k = 1; k < TAPS; k++) begin
+        rows_i[4*k-4] = row_sum[k][0];
+        rows_i[4*k-3] = row_carry[k][0];
+        rows_i[4*k-2] = row_sum[k][1];
+        rows_i[4*k-1] = row_carry[k][1];
+        rows_q[4*k-4] = row_sum[k][2];
+        rows_q[4*k-3] = row_carry[k][2];
+        rows_q[4*k-2] = row_sum[k][3];
+        rows_q[4*k-1] = row_carry[k][3];
+      end
+      sum_i = add_rows(rows_i, 4 * (TAPS - 1));
+      sum_q = add_rows(rows_q, 4 * (TAPS - 1));
     end
   end
+
+  assign head_next_i = sat18(product_i[1] >>> 14);
+  assign head_next_q = sat18(product_q[1] >>> 14);
 
   always_ff @(posedge clk) begin
     case (op_stage)
@@ -325,8 +338,8 @@ module pimc_branch_array
       OP_TAIL_QG: begin
         slope_i[source_stage] <= sat16(product_i[0] >>> 17);
         slope_q[source_stage] <= sat16(product_q[0] >>> 17);
-        gained_head_i[source_stage] <= sat18(product_i[1] >>> 14);
-        gained_head_q[source_stage] <= sat18(product_q[1] >>> 14);
+        gained_head_i[source_stage] <= head_next_i;
+        gained_head_q[source_stage] <= head_next_q;
       end
       default: begin
       end
@@ -383,7 +396,7 @@ module pimc_branch_array
     if (!fits) begin
       return gradient[34] ? -18'sd131072 : 18'sd131071;
     end
-    return sat18(WIDTH'(tap) + WIDTH'(shifted));
+    return sat18(40'(tap) + 40'(shifted));
   endfunction
 
   always_comb begin

@@ -11,12 +11,11 @@ module pimc_branch_bank (
   output logic [7:0]  pointer,
   output logic [7:0]  pointer_next,
   output logic [8:0]  count,
+  output logic [8:0]  count_next,
   output logic [31:0] read_data
 );
 
   // WRITE COUNTS
-  logic [8:0] count_next;
-
   assign pointer_next = write_valid ? pointer + 8'd1 : pointer;
   assign count_next = (write_valid && !count[8]) ? count + 9'd1 : count;
 

@@ -9,7 +9,7 @@ module pimc_branch_farrow
   input  wire                scan_en,
   input  wire  [4:0]         slot,
   input  wire  [4:0]         slot_next,
-  input  wire  [31:0]        sample0 [5],     // each zero outside the slots of its source
+  input  wire  [31:0]        sample0 [5],
   input  wire  [31:0]        sample1 [5],
   input  wire  [15:4]        mu0,
   input  wire  [15:4]        mu1,
@@ -31,11 +31,12 @@ module pimc_branch_farrow
 
   // SCHEDULE
   logic pre_add;
-  logic word_source;
-  logic coefficient_load;
+  logic pre_source;
+  logic first_source;
   logic [1:0] coefficient_select;
   logic second_source;
   logic final_step;
+  logic first_active;
   logic second_active;
   logic [15:4] fraction_now;
 
@@ -44,8 +45,9 @@ module pimc_branch_farrow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_add <= 1'b1;
-      word_source <= 1'b0;
-      coefficient_load <= 1'b1;
+      pre_source <= 1'b0;
+      first_active <= 1'b0;
+      first_source <= 1'b1;
       coefficient_select <= 2'd2;
       second_active <= 1'b0;
       second_source <= 1'b0;
@@ -53,9 +55,10 @@ module pimc_branch_farrow
       fraction_now <= '0;
     end else begin
       pre_add <= slot_next == 5'd0 || slot_next == 5'd1;
-      word_source <= slot_next[0];
-      coefficient_load <= slot_next <= 5'd5;
-      coefficient_select <= (slot_next <= 5'd1) ? 2'd2 : (slot_next <= 5'd3) ? 2'd1 : 2'd0;
+      pre_source <= slot_next[0];
+      first_active <= slot_next >= 5'd1 && slot_next <= 5'd6;
+      first_source <= !slot_next[0];
+      coefficient_select <= (slot_next <= 5'd2) ? 2'd2 : (slot_next <= 5'd4) ? 2'd1 : 2'd0;
       second_active <= slot_next >= 5'd2 && slot_next <= 5'd7;
       second_source <= slot_next[0];
       final_step <= slot_next == 5'd6 || slot_next == 5'd7;
@@ -65,109 +68,58 @@ module pimc_branch_farrow
 
   // COEFFICIENTS
   // Sets 0 and 1 are the early and late samples of I, sets 2 and 3 those of Q. The prompt lanes take
-  // the early or the late set, so the coefficients are formed once per set. Each coefficient is
-  // formed a cycle ahead of its step and enters the product as an addend, so the step itself ends in
-  // one adder.
-  logic [31:0] words [5];
-  logic prompt_late;
-  logic signed [15:0] point [4][4];          // set, x[-1] to x[2]
+  // the early or the late set, so the coefficients are formed once per set.
+  logic [31:0] pre_words [5];
+  logic [31:0] first_words [5];
+  logic pre_prompt_late;
+  logic first_prompt_late;
+  logic signed [15:0] pre_point [4][4];      // set, x[-1] to x[2]
+  logic signed [15:0] first_point [4][4];
   logic signed [19:0] cubic [4];
   logic signed [19:0] step_coefficient [4];
 
-  always_comb begin
-    for (int m = 0; m < 5; m++) begin
-      words[m] = sample0[m] | sample1[m];
-    end
-  end
-
-  assign prompt_late = word_source ? !mu1[15] : !mu0[15];
+  assign pre_words = pre_source ? sample1 : sample0;
+  assign first_words = first_source ? sample1 : sample0;
+  assign pre_prompt_late = pre_source ? !mu1[15] : !mu0[15];
+  assign first_prompt_late = first_source ? !mu1[15] : !mu0[15];
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
       for (int j = 0; j < 4; j++) begin
-        logic [31:0] word;
-        word = set[0] ? words[3-j] : words[4-j];
-        point[set][j] = set[1] ? $signed(word[15:0]) : $signed(word[31:16]);
+        logic [31:0] pre_word;
+        logic [31:0] first_word;
+        pre_word = set[0] ? pre_words[3-j] : pre_words[4-j];
+        first_word = set[0] ? first_words[3-j] : first_words[4-j];
+        pre_point[set][j] = set[1] ? $signed(pre_word[15:0]) : $signed(pre_word[31:16]);
+        first_point[set][j] = set[1] ? $signed(first_word[15:0]) : $signed(first_word[31:16]);
       end
     end
   end
 
-  // Each coefficient is one carry-save tree and one adder. Negative terms enter inverted, and
-  // their ones are made up in free low bits and a constant row.
-  function automatic logic signed [19:0] sum_rows(input logic [19:0] rows [7], input int count);
-    logic [19:0] level [7];
-    logic [19:0] next [7];
-    int n;
-    level = rows;
-    n = count;
-    for (int l = 0; l < 4; l++) begin
-      next = '{default: '0};
-      for (int g = 0; g < 2; g++) begin
-        if (3 * g + 2 < n) begin
-          next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
-          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
-        end
-      end
-      for (int r = 0; r < 7; r++) begin
-        if (r >= (n / 3) * 3 && r < n) begin
-          next[(n / 3) * 2 + r - (n / 3) * 3] = level[r];
-        end
-      end
-      level = next;
-      n = (n / 3) * 2 + n % 3;
-    end
-    return $signed(level[0] + level[1]);
-  endfunction
-
-  // -x[-1] + 3 x[0] - 3 x[1] + x[2]
   function automatic logic signed [19:0] cubic_term(input logic signed [15:0] x [4]);
-    logic [19:0] rows [7];
-    rows[0] = 20'(x[3]);
-    rows[1] = ~20'(x[0]);
-    rows[2] = (20'(x[1]) << 1) | 20'd1;
-    rows[3] = 20'(x[1]);
-    rows[4] = ~(20'(x[2]) << 1);
-    rows[5] = ~20'(x[2]);
-    rows[6] = 20'd2;
-    return sum_rows(rows, 7);
+    return 20'(x[3]) - 20'(x[0]) + (20'(x[1]) <<< 1) + 20'(x[1]) - (20'(x[2]) <<< 1) - 20'(x[2]);
   endfunction
 
-  // 2 x[-1] - 5 x[0] + 4 x[1] - x[2]
-  function automatic logic signed [19:0] square_term(input logic signed [15:0] x [4]);
-    logic [19:0] rows [7];
-    rows = '{default: '0};
-    rows[0] = 20'(x[0]) << 1;
-    rows[1] = ~(20'(x[1]) << 2);
-    rows[2] = ~20'(x[1]);
-    rows[3] = (20'(x[2]) << 2) | 20'd3;
-    rows[4] = ~20'(x[3]);
-    return sum_rows(rows, 5);
+  function automatic logic signed [19:0] lower_term(input logic signed [15:0] x [4], input logic [1:0] index);
+    case (index)
+      2'd0: return 20'(x[1]) <<< 1;
+      2'd1: return 20'(x[2]) - 20'(x[0]);
+      default: return (20'(x[0]) <<< 1) - (20'(x[1]) <<< 2) - 20'(x[1]) + (20'(x[2]) <<< 2) - 20'(x[3]);
+    endcase
   endfunction
 
-  // The three lower coefficients are formed side by side and picked afterwards, so that the
-  // select, which has a large fanout, is needed only at the end of the cycle.
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      logic signed [19:0] square;
-      logic signed [19:0] linear;
-      logic signed [19:0] constant;
-      cubic[set] = cubic_term(point[set]);
-      square = square_term(point[set]);
-      linear = 20'(point[set][2]) - 20'(point[set][0]);
-      constant = 20'(point[set][1]) <<< 1;
-      case (coefficient_select)
-        2'd0: step_coefficient[set] = constant;
-        2'd1: step_coefficient[set] = linear;
-        default: step_coefficient[set] = square;
-      endcase
+      cubic[set] = cubic_term(pre_point[set]);
+      step_coefficient[set] = lower_term(first_point[set], coefficient_select);
     end
   end
 
   // Lane to set: early I, prompt I, late I, early Q, prompt Q, late Q.
-  function automatic int lane_set(input int lane, input logic late);
+  function automatic int lane_set(input int lane, input logic prompt_late);
     int set;
     set = (lane < 3) ? 0 : 2;
-    if (lane % 3 == 2 || (lane % 3 == 1 && late)) begin
+    if (lane % 3 == 2 || (lane % 3 == 1 && prompt_late)) begin
       set = set + 1;
     end
     return set;
@@ -189,13 +141,12 @@ module pimc_branch_farrow
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [20:0] multiplicand;
     logic [17:0] multiplier;
-    logic [39:0] addend;
-    logic signed [20:0] next;
+    logic signed [34:0] sum;
+    logic signed [22:0] next;
 
     // The update operands are zero outside their slots, so they are merged by an OR.
     assign multiplicand = aux_a[lane] | (aux_active ? 21'sd0 : horner[lane]);
     assign multiplier = aux_b[lane] | (aux_active ? 18'd0 : {6'd0, fraction(fraction_now, lane)});
-    assign addend = aux_active ? 40'd0 : 40'(held[lane]) <<< 12;
 
     pimc_branch_mul #(
       .A_WIDTH  (21),
@@ -205,28 +156,22 @@ module pimc_branch_farrow
       .a    (multiplicand),
       .b      (multiplier),
       .negate (aux_active && aux_negate[lane]),
-      .addend (addend),
       .sum    (lane_sum[lane]),
       .carry  (lane_carry[lane])
     );
 
-    // The step's adder is a module of its own, so that synthesis maps it for its own delay rather
-    // than trading it against the slack of the coefficient logic beside it.
-    pimc_branch_horner u_horner (
-      .sum    (lane_sum[lane]),
-      .carry  (lane_carry[lane]),
-      .next   (next),
-      .result (result[lane])
-    );
+    assign sum = 35'(lane_sum[lane] + lane_carry[lane] + (40'(held[lane]) <<< 12));
+    assign next = 23'(sum >>> 12);
+    assign result[lane] = ((next >>> 1) > 23'sd32767) ? 16'sd32767 : ((next >>> 1) < -23'sd32768) ? -16'sd32768 : 16'(next >>> 1);
 
     always_ff @(posedge clk) begin
-      if (coefficient_load) begin
-        held[lane] <= step_coefficient[lane_set(lane, prompt_late)];
+      if (first_active) begin
+        held[lane] <= step_coefficient[lane_set(lane, first_prompt_late)];
       end
       if (pre_add) begin
-        horner[lane] <= 21'(cubic[lane_set(lane, prompt_late)]);
+        horner[lane] <= 21'(cubic[lane_set(lane, pre_prompt_late)]);
       end else if (second_active && !final_step) begin
-        horner[lane] <= next;
+        horner[lane] <= 21'(next);
       end
     end
   end

@@ -1,4 +1,4 @@
-// Two-stage multiplier front end: radix-4 Booth rows and an addend reduced to a registered sum and carry.
+// Two-stage multiplier front end: radix-4 Booth rows reduced to a registered sum and carry.
 `default_nettype none
 
 module pimc_branch_mul #(
@@ -11,13 +11,12 @@ module pimc_branch_mul #(
   input  wire signed [A_WIDTH-1:0]   a,
   input  wire        [B_WIDTH-1:0]   b,
   input  wire                        negate,
-  input  wire  [WIDTH-1:0]           addend,
-  output logic [WIDTH-1:0]           sum,     // product + addend = sum + carry, modulo 2^WIDTH
+  output logic [WIDTH-1:0]           sum,     // product = sum + carry, modulo 2^WIDTH
   output logic [WIDTH-1:0]           carry
 );
 
   localparam int DIGITS = (B_SIGNED ? B_WIDTH + 1 : B_WIDTH + 2) / 2;
-  localparam int ROWS = DIGITS + 3;
+  localparam int ROWS = DIGITS + 2;
   localparam int LEVELS = 7;
 
   logic [2*DIGITS-1:0] b_extended;
@@ -59,7 +58,6 @@ module pimc_branch_mul #(
     end
     row[DIGITS] = negate_row;
     row[DIGITS+1] = constant_row;
-    row[DIGITS+2] = addend;
   end
 
   // CARRY-SAVE TREE

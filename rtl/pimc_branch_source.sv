@@ -166,21 +166,10 @@ module pimc_branch_source
   end
 
   // GAINED TAPS
-  // Those of source 1 are written in the cycle after the frame edge, so the write takes the adapt
-  // flag of the cycle before, and a load at the edge cancels it.
   logic gained_clock;
   logic gained_enable;
-  logic adapt_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      adapt_last <= 1'b0;
-    end else begin
-      adapt_last <= adapt && !load_now;
-    end
-  end
-
-  assign gained_enable = load_now || (gained_write && adapt_last);
+  assign gained_enable = load_now || (gained_write && adapt);
 
   pimc_icg u_icg_gained (
     .clk     (clk),

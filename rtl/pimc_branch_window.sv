@@ -7,14 +7,12 @@ module pimc_branch_window
   parameter int FIRST_SLOT = 3,
   parameter int SECOND_SLOT = 5,
   parameter int LATE_PHASE = 3,
-  parameter bit OFFSET_AT_EDGE = 1'b1,  // source 0 sets its offset at the frame edge, source 1 a cycle later
-  parameter bit SOURCE = 1'b0           // the Farrow generator reads source 1 in odd slots
+  parameter bit OFFSET_AT_EDGE = 1'b1   // source 0 sets its offset at the frame edge, source 1 a cycle later
 ) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire  [4:0]  slot,
-  input  wire  [4:0]  slot_next,
   input  wire  [PHASES-1:0] phase,
   input  wire         frame_edge,
   input  wire         load_now,
@@ -25,7 +23,7 @@ module pimc_branch_window
   input  wire  [31:0] read_data,
   output logic        read_request,
   output logic [7:0]  read_address,
-  output logic [31:0] sample [5]         // zero outside the slots in which the Farrow generator reads this source
+  output logic [31:0] sample [5]
 );
 
   localparam logic [1:0] KIND_NONE = 2'd0;
@@ -43,8 +41,6 @@ module pimc_branch_window
   logic [7:0] request_base;
   logic [1:0] offset;
   logic [2:0] offset_select;              // one-hot offset of 0, 1 and 2 or more
-  logic [2:0] offset_now;
-  logic [2:0] read_select [5];            // one copy per sample word
   logic [7:0] gap;
   logic [1:0] kind;
   logic [1:0] kind_stage [3];
@@ -151,28 +147,11 @@ module pimc_branch_window
   // Held one-hot, so that the sample selects need no decode.
   assign offset = 2'((OFFSET_AT_EDGE ? pointer_next - 8'd4 - early_base(delay) : low_now) - base_next);
 
-  assign offset_now = (OFFSET_AT_EDGE ? frame_edge : slot == 5'd0) ? {offset[1], offset == 2'd1, offset == 2'd0} : offset_select;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_select <= 3'b001;
-    end else begin
-      offset_select <= offset_now;
-    end
-  end
-
-  // The Farrow generator reads this source in every other slot up to slot 5. The read select is the
-  // offset gated by those slots, so that the generator merges the two sources by an OR. It is held
-  // once per sample word, so that no copy drives more than 32 loads, and keep stops synthesis from
-  // merging the copies.
-  for (genvar m = 0; m < 5; m++) begin : g_read_select
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_select[m] <= SOURCE ? 3'b000 : 3'b001;
-      end else begin
-        read_select[m] <= (slot_next <= 5'd5 && slot_next[0] == SOURCE) ? offset_now : 3'b000;
-      end
+    end else if (OFFSET_AT_EDGE ? frame_edge : slot == 5'd0) begin
+      offset_select <= {offset[1], offset == 2'd1, offset == 2'd0};
     end
   end
 
@@ -210,7 +189,7 @@ module pimc_branch_window
   // FARROW SAMPLES
   always_comb begin
     for (int m = 0; m < 5; m++) begin
-      sample[m] = ({32{read_select[m][0]}} & window[m]) | ({32{read_select[m][1]}} & window[m+1]) | ({32{read_select[m][2]}} & window[m+2]);
+      sample[m] = ({32{offset_select[0]}} & window[m]) | ({32{offset_select[1]}} & window[m+1]) | ({32{offset_select[2]}} & window[m+2]);
     end
   end
 

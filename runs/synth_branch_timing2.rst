@@ -166,3 +166,16 @@ Open items
 - The unit bench, lint, the top-level benches, the four-state check and the sign-off bench of both
   levels passed on the committed RTL. Gate-level simulation, equivalence, mutants, clock tree,
   routing and hold were not run.
+
+Outcome in the full flow
+------------------------
+
+The committed netlist was placed again in the project's build (run b4) with the flow SDC that now
+gives the shift-only ports five functional periods. Placement then spread the normalization of
+source 0 over the whole height of the partition: the path from ``u_scalar/prompt_power[44]`` to
+``g_source[0].u_source/lead_w[0]`` zigzags between y = 117 um and y = 1070 um, with slews of up to
+1.5 ns, and the placed slack was -6.95 ns. After the first setup repair of the clock-tree step
+it was -2.46 ns over 967 endpoints, against -0.76 ns over 1,116 endpoints for the b2 netlist
+(run b3). The change is therefore kept on its own branch (``rtl-timing``) and is not part of the
+RTL that the full pass routes. The spread of the placements (-0.68 to -2.01 ns in the runs above,
+-6.95 ns in b4) has to be understood before the next RTL cut is judged.

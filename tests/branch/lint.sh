@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --lint-only -Wall -DFUNCTIONAL --top-module pimc_branch tests/branch/lint.vlt \
   rtl/pimc_pkg.sv rtl/pimc_icg.sv rtl/pimc_reset_sync.sv rtl/pimc_sram_256x32.sv \
-  rtl/pimc_branch_mul.sv rtl/pimc_branch_dot.sv rtl/pimc_branch_add.sv rtl/pimc_branch_horner.sv rtl/pimc_branch_ctrl.sv rtl/pimc_branch_bank.sv rtl/pimc_branch_window.sv \
+  rtl/pimc_branch_mul.sv rtl/pimc_branch_ctrl.sv rtl/pimc_branch_bank.sv rtl/pimc_branch_window.sv \
   rtl/pimc_branch_farrow.sv rtl/pimc_branch_array.sv rtl/pimc_branch_scalar.sv rtl/pimc_branch_loop.sv \
   rtl/pimc_branch_source.sv rtl/pimc_branch.sv tests/branch/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

@@ -7,7 +7,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module pimc_branch_tb -Mdir "$out" -o pimc_branch_tb \
   rtl/pimc_pkg.sv rtl/pimc_icg.sv rtl/pimc_reset_sync.sv rtl/pimc_sram_256x32.sv \
-  rtl/pimc_branch_mul.sv rtl/pimc_branch_dot.sv rtl/pimc_branch_add.sv rtl/pimc_branch_horner.sv rtl/pimc_branch_ctrl.sv rtl/pimc_branch_bank.sv rtl/pimc_branch_window.sv \
+  rtl/pimc_branch_mul.sv rtl/pimc_branch_ctrl.sv rtl/pimc_branch_bank.sv rtl/pimc_branch_window.sv \
   rtl/pimc_branch_farrow.sv rtl/pimc_branch_array.sv rtl/pimc_branch_scalar.sv rtl/pimc_branch_loop.sv \
   rtl/pimc_branch_source.sv rtl/pimc_branch.sv \
   tests/branch/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
