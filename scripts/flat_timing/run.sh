@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+
+fail() {
+  echo "FAIL $*"
+  exit 1
+}
+
+absolute() {
+  case $1 in
+    /*) echo "$1" ;;
+    *) echo "$PWD/$1" ;;
+  esac
+}
+
+top_results=$root/build/pimc/results/ihp-sg13g2/pimc/base
+branch_results=$root/build/pimc_branch/results/ihp-sg13g2/pimc_branch/base
+top_netlist=$(absolute "${TOP_NETLIST:-$top_results/6_final.v}")
+branch_netlist=$(absolute "${BRANCH_NETLIST:-$branch_results/6_final.v}")
+# A SPEF path may hold {corner}, for parasitics scaled to each corner.
+top_spef=$(absolute "${TOP_SPEF:-$top_results/6_final.spef}")
+branch_spef=$(absolute "${BRANCH_SPEF:-$branch_results/6_final.spef}")
+out=$(absolute "${FLAT_TIMING_OUT:-$root/build/flat_timing}")
+modes=${FLAT_TIMING_MODES:-func shift}
+corners=${FLAT_TIMING_CORNERS:-slow fast}
+threads=${FLAT_TIMING_THREADS:-3}
+
+for tool in sta timeout; do
+  command -v "$tool" >/dev/null || fail "tool $tool is not installed"
+done
+kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+spefs=()
+for corner in $corners; do
+  spefs+=("${top_spef//\{corner\}/$corner}" "${branch_spef//\{corner\}/$corner}")
+done
+for file in "$top_netlist" "$branch_netlist" "${spefs[@]}" \
+            "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+            "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
+            "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+            "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" \
+            "$root/views/adc/quad_rx_adc_slow.lib" "$root/views/adc/quad_rx_adc_fast.lib"; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+
+# A mode is a name, read from constraints/pimc_NAME.sdc, or NAME=FILE.
+mkdir -p "$out"
+rm -f "$out/summary.txt"
+for file in "$top_netlist" "$branch_netlist" $(printf "%s\n" "${spefs[@]}" | sort -u); do
+  echo "$(date -u -r "$file" +%FT%TZ) $file"
+done >"$out/inputs.txt"
+results=()
+for mode in $modes; do
+  name=${mode%%=*}
+  sdc=$root/constraints/pimc_$name.sdc
+  [ "$name" = "$mode" ] || sdc=$(absolute "${mode#*=}")
+  [ -f "$sdc" ] || fail "$sdc is missing"
+
+  # One corner a session, so that no corner's clock latency leaks into the other's.
+  for corner in $corners; do
+    run=$out/${name}_$corner
+    rm -rf "$run"
+    mkdir -p "$run"
+    echo "timing $name at $corner"
+    (cd "$root" && FLAT_MODE=$name FLAT_CORNER=$corner FLAT_OUT=$run FLAT_SDC=$sdc \
+       TOP_NETLIST=$top_netlist BRANCH_NETLIST=$branch_netlist \
+       TOP_SPEF=${top_spef//\{corner\}/$corner} BRANCH_SPEF=${branch_spef//\{corner\}/$corner} \
+       timeout 7200 sta -no_splash -no_init -threads "$threads" -exit "$here/flat_timing.tcl") \
+      >"$run/sta.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || [ ! -s "$run/result.txt" ]; then
+      tail -20 "$run/sta.log"
+      results+=("$name $corner - - - - - crashed($status)")
+    else
+      results+=("$(cat "$run/result.txt")")
+    fi
+  done
+done
+
+# SUMMARY
+# A run passes with every net annotated and no negative slack.
+{
+  printf "%-8s %-6s %10s %10s %10s %10s %12s  %s\n" mode corner setup_ns setup_tns hold_ns hold_tns unannotated result
+  for line in "${results[@]}"; do
+    read -r name corner setup setup_tns hold hold_tns unannotated extra <<<"$line"
+    reasons=()
+    if [ -n "${extra:-}" ]; then
+      reasons+=("$extra")
+    elif ! [[ "$setup $hold $unannotated" =~ ^-?[0-9.]+\ -?[0-9.]+\ [0-9]+$ ]]; then
+      reasons+=("unparsed")
+    else
+      [ "$unannotated" = 0 ] || reasons+=("unannotated")
+      awk -v slack="$setup" 'BEGIN { exit !(slack < 0) }' && reasons+=("setup")
+      awk -v slack="$hold" 'BEGIN { exit !(slack < 0) }' && reasons+=("hold")
+      awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup > 1e6 || hold > 1e6) }' && reasons+=("no_paths")
+    fi
+    verdict=PASS
+    [ ${#reasons[@]} -eq 0 ] || verdict="FAIL ${reasons[*]}"
+    printf "%-8s %-6s %10s %10s %10s %10s %12s  %s\n" "$name" "$corner" "$setup" "$setup_tns" "$hold" "$hold_tns" \
+      "$unannotated" "$verdict"
+  done
+} | tee "$out/summary.txt"
+
+failed=$(grep -c " FAIL" "$out/summary.txt")
+[ "$failed" -eq 0 ] || fail "flat timing: $failed of ${#results[@]} runs (summary: $out/summary.txt)"
+echo "PASS flat timing: ${#results[@]} runs"

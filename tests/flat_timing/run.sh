@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+flat_timing=$root/scripts/flat_timing/run.sh
+
+branch_results=$root/build/pimc_branch/results/ihp-sg13g2/pimc_branch/base
+branch_spef=${BRANCH_SPEF:-$branch_results/6_final.spef}
+out=${FLAT_TIMING_OUT:-$root/build/flat_timing}/bad_inputs
+mkdir -p "$out"
+misses=0
+
+# Runs the check, which must fail, and looks for the expected lines in its output.
+expect_failure() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local patterns=()
+  while [ "$1" != "--" ]; do
+    patterns+=("$1")
+    shift
+  done
+  shift
+  if "$@" >"$log" 2>&1; then
+    echo "MISS $name: the check passed (log: $log)"
+    misses=$((misses + 1))
+    return
+  fi
+  for pattern in "${patterns[@]}"; do
+    if ! grep -Eq "$pattern" "$log"; then
+      echo "MISS $name: no line matches '$pattern' (log: $log)"
+      misses=$((misses + 1))
+      return
+    fi
+  done
+  echo "PASS $name: rejected"
+}
+
+[ -f "$branch_spef" ] || { echo "MISS $branch_spef is missing"; exit 1; }
+
+# MISSING SPEF
+expect_failure missing_spef "^FAIL .*/no_such.spef is missing" -- \
+  env TOP_SPEF="$out/no_such.spef" FLAT_TIMING_OUT="$out/missing_spef" "$flat_timing"
+
+# UNANNOTATED NETS
+# Three inner nets leave the partition's SPEF, so twelve loaded drivers lose their parasitics.
+python3 "$here/drop_nets.py" "$branch_spef" "$out/dropped.spef" --count 3 || exit 1
+expect_failure dropped_nets "^func +slow .* 12  FAIL unannotated" -- \
+  env BRANCH_SPEF="$out/dropped.spef" FLAT_TIMING_MODES=func FLAT_TIMING_CORNERS=slow \
+  FLAT_TIMING_OUT="$out/dropped_nets" "$flat_timing"
+
+# TIGHTENED PERIOD
+# The functional mode at half its clk period.
+cat >"$out/tight.sdc" <<EOF
+set clk_period 3.6169
+set reg_clk_period 20.0
+set scan_hold 0
+
+source $root/constraints/pimc_flow.sdc
+EOF
+expect_failure tight_period "^tight +slow .* FAIL .*setup" -- \
+  env FLAT_TIMING_MODES="tight=$out/tight.sdc" FLAT_TIMING_CORNERS=slow \
+  FLAT_TIMING_OUT="$out/tight_period" "$flat_timing"
+
+echo "$misses misses"
+[ "$misses" -eq 0 ]
