@@ -275,3 +275,66 @@ check-top-early:
 	$(MAKE) --no-print-directory top-synth BRANCH_ABSTRACT_SOURCE=place
 	rm -rf build/signoff_ci/pimc_early
 	signoff run signoff/pimc.toml --early $(TOP_WORK)/synth.v --out build/signoff_ci/pimc_early
+
+# ============================================================================
+# SIGN-OFF
+# ============================================================================
+
+# The top's parasitics at each corner, for the project's own timing scripts.
+.PHONY: top-spef
+top-spef: top-final
+	mkdir -p $(TOP_WORK)/spef
+	for corner in slow fast typ; do \
+	  EXTRACT_CORNER=$$corner EXTRACT_DB=$(TOP_WORK)/final.odb EXTRACT_DIR=$(TOP_WORK)/spef EXTRACT_NAME=pimc \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	    > $(TOP_WORK)/spef/extract_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/spef/extract_$$corner.log; exit 1; }; \
+	done
+
+# Both levels to GDS, then the sign-off command on each level and the
+# project's own scripts on the final databases.
+SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
+  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing
+
+.PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
+signoff: top-spef
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+check-branch-signoff:
+	rm -rf build/signoff/pimc_branch
+	signoff run signoff/pimc_branch.toml --out build/signoff/pimc_branch
+
+check-top-signoff:
+	rm -rf build/signoff/pimc
+	signoff run signoff/pimc.toml --out build/signoff/pimc
+
+check-branch-final-floorplan:
+	PLACED_DB=$(BRANCH_WORK)/final.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
+	  openroad -exit -no_splash scripts/check_floorplan_branch.tcl
+
+check-top-final-floorplan:
+	PLACED_DB=$(TOP_WORK)/final.odb openroad -exit -no_splash scripts/check_floorplan_top.tcl
+
+check-top-final-adc-clock:
+	ODB=$(TOP_WORK)/final.odb SPEF_SLOW=$(TOP_WORK)/spef/pimc_slow.spef SPEF_FAST=$(TOP_WORK)/spef/pimc_fast.spef \
+	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) openroad -exit -no_splash scripts/adc_clock_skew.tcl
+
+check-top-final-avdd-drop:
+	ODB=$(TOP_WORK)/final.odb openroad -exit -no_splash scripts/avdd_drop.tcl
+
+check-branch-scan-shift:
+	scripts/scan_shift/run.sh pimc_branch $(BRANCH_RESULTS)/6_final.v
+
+check-top-scan-shift:
+	scripts/scan_shift/run.sh pimc $(TOP_RESULTS)/6_final.v $(BRANCH_RESULTS)/6_final.v
+
+# Flat timing reads the top's and each partition copy's parasitics, scaled to
+# the corner.
+check-flat-timing:
+	TOP_SPEF=$(TOP_WORK)/spef/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_VIEWS)/pimc_branch_{corner}.spef \
+	  scripts/flat_timing/run.sh
+
+# The bad-input runs of the two scripts above, which must be rejected.
+.PHONY: own-check-tests
+own-check-tests:
+	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
+	tests/flat_timing/run.sh

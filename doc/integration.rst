@@ -50,5 +50,122 @@ Test
 ----
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[4:0]`` and ``scan_out[4:0]``. Chains 0 to 3 run
-on ``clk`` and chain 4 on ``reg_clk``. In this state of the flow only the partitions' flops are
-stitched; the top's own flops are not yet on a chain. Shift runs at 25 MHz on both clocks.
+on ``clk`` and chain 4 on ``reg_clk``. Chain i (0 to 3) runs through ``u_branch0`` to ``u_branch3``
+and then through a quarter of the top's ``clk`` flops. Chain 4 holds the top's ``reg_clk`` flops
+alone. Shift runs at 25 MHz on both clocks.
+
+Scan shift and flat timing
+--------------------------
+
+Two scripts check the layout netlists ahead of sign-off. The scan shift simulation flushes every
+chain through the gates, and flat timing times the top with its four partition copies in one
+OpenSTA session per mode and corner.
+
+The scan shift bench is built by Verilator from the netlists, cell models that Yosys writes from
+the typical Liberty, the clock gate model of the unit benches and the kit's SRAM model. It holds
+``scan_en``, ``test_mode``, ``rst_n`` and ``reg_rst_n`` high, runs ``clk`` and ``reg_clk`` in phase
+at 40 ns and toggles the functional inputs at random. Every ``scan_in`` gets its own pseudo-random
+sequence for twice the longest chain plus 128 cycles. A chain passes when its ``scan_out`` repeats
+``scan_in`` delayed by exactly its length on every cycle after the fill, and that length equals
+the count in the flow's ``scan_chains.rpt``. At the top, chains 0 to 3 hold four partition chains
+and the top's own segment, and chain 4 holds the ``reg_clk`` flops alone.
+
+.. code-block:: sh
+
+   scripts/scan_shift/run.sh pimc_branch build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.v
+   scripts/scan_shift/run.sh pimc build/pimc/results/ihp-sg13g2/pimc/base/6_final.v \
+     build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.v
+
+Flat timing reads the top netlist, the partition netlist for ``u_branch0`` to ``u_branch3``, the
+ADC's Liberty from ``views/adc/`` and the kit's SRAM and standard cell Liberty of one corner, slow
+(1.08 V, 125 C) or fast (1.32 V, -40 C, and -55 C for the SRAM). The top's SPEF is read once and the
+partition's SPEF once for each copy. The mode SDCs ``constraints/pimc_func.sdc`` and
+``constraints/pimc_shift.sdc`` are read after the SPEF, with the tree marked as built and clocks
+propagated. The SPEF is then read again, because OpenSTA times a port load set after the SPEF
+wrongly until then. A run fails on negative setup or hold slack, on a loaded driver without
+parasitics, on a missing file and on a crash.
+
+.. code-block:: sh
+
+   scripts/flat_timing/run.sh
+
+===================================  ========================================================
+Variable                             Default
+===================================  ========================================================
+``TOP_NETLIST``, ``TOP_SPEF``        ``6_final.v``, ``6_final.spef`` of ``build/pimc``
+``BRANCH_NETLIST``, ``BRANCH_SPEF``  ``6_final.v``, ``6_final.spef`` of ``build/pimc_branch``
+``FLAT_TIMING_MODES``                ``func shift``, or ``NAME=FILE`` for another SDC
+``FLAT_TIMING_CORNERS``              ``slow fast``
+``FLAT_TIMING_OUT``                  ``build/flat_timing``
+===================================  ========================================================
+
+A SPEF path may contain ``{corner}``, so that each corner takes its own extraction. Each run leaves
+the five worst setup and hold paths, the annotation report and ``check_setup`` in a folder of its
+own, and ``summary.txt`` has one line per run.
+
+``tests/scan_shift/run.sh`` and ``tests/flat_timing/run.sh`` feed both scripts bad inputs, which
+must be rejected:
+
+* a missing netlist, report or SPEF, and a report line that does not parse
+* a partition netlist with chain 1 cut and chain 2 one flop short, and a report with chain 3 one
+  flop short (``break_chains.py``)
+* a top report with chain 4 one flop short, on a small generated top around the partition
+  (``make_top.py``)
+* a partition SPEF without three loaded nets (``drop_nets.py``), which leaves twelve drivers
+  unannotated
+* the functional mode at half the ``clk`` period
+
+Results so far
+~~~~~~~~~~~~~~
+
+No final database existed when these scripts were written, so both ran on the placement and clock
+tree databases. The netlists were written from the ODB by ``write_verilog``. Parasitics came from
+``scripts/flat_timing/estimate_spef.tcl``, which writes placement estimates with the platform's
+layer RC and no extraction.
+
+=====================================================  ===========================  ==========================
+Netlists                                               Chain lengths                Result
+=====================================================  ===========================  ==========================
+partition ``3_place``                                  1366 each                    pass
+partition ``4_cts``                                    1366 each                    pass
+generated top around partition ``3_place``             5466, 5467, 5468, 5469, 3    pass
+top ``3_place``, partition ``4_cts``                   6782, 6782, 6782, 6783, 80   fail, chains 0 to 3
+top ``4_cts``, partition ``4_cts``                     6782, 6782, 6782, 6783, 80   fail, no build
+top ``4_cts`` with nets renamed, partition ``4_cts``   6782, 6782, 6782, 6783, 80   pass
+=====================================================  ===========================  ==========================
+
+On the top's ``3_place`` netlist, chains 0 and 1 measured 5464 flops, the four partitions alone,
+and chains 2 and 3 followed ``scan_in`` at no delay.
+The top fails as written because two net names clash in Verilog, although the database is
+connected correctly:
+
+* The top's scan stitching moves each ``scan_out[i]`` port to a new net and leaves the old net,
+  which still feeds the first top flop, under the name ``scan_out[i]``. In the netlist that name is
+  the port bit, so the first top flop sees both the partition's output and the chain's end.
+* The fanout buffers that ``flow/pimc/cts_post.tcl`` inserts on the decimator clocks take the same
+  prefix for instances and nets (``clkfan``), so three nets share a name with an instance.
+  Verilator stops on this, and OpenSTA leaves those nets partly annotated.
+
+With the old nets renamed in a copy of the top's ``4_cts`` database, all five top chains shift as
+reported. Until the flow names these nets apart, every netlist of the top from ``write_verilog``,
+``6_final.v`` included, carries both faults.
+
+Flat timing ran on the top's ``4_cts`` netlist with the same renaming and the partition's ``4_cts``
+netlist, each with its placement estimate. Every loaded driver was annotated. All four runs fail.
+
+=====  ======  ================  ==============  ===============  =============
+Mode   Corner  Setup slack (ns)  Setup TNS (ns)  Hold slack (ns)  Hold TNS (ns)
+=====  ======  ================  ==============  ===============  =============
+func   slow    -2.155            -3203.312       -0.378           -1.126
+func   fast    0.952             0               -0.428           -4.206
+shift  slow    16.975            0               -0.378           -1.125
+shift  fast    18.974            0               -0.428           -3.688
+=====  ======  ================  ==============  ===============  =============
+
+The worst setup path at the slow corner lies inside ``u_branch0``, from a multiplier's sum register
+to a gradient register. The worst hold paths in every run end at ``scan_out[0]`` and ``scan_out[1]``.
+The port budgets count from the register nearest the mean clock arrival, which is a partition
+register at 3.39 ns at the slow corner, while the top flop that ends chain 1 is clocked at 2.07 ns.
+Its data therefore reaches the port before the hold window of the reference closes. These figures
+come from estimates and will move with routing and extraction. Flat timing on ``6_final`` with
+extracted SPEF has not been run.

@@ -55,6 +55,13 @@ files = [
 ]
 plusargs = ["+test=restart", "+test=banks", "+test=window", "+test=small", "+test=live", "+test=jitter"]
 
+# The reserved fields of cfg_param (bits 15:11, 31:27 and 63:52) have no
+# function in the partition.
+[[allow]]
+what = "unread_input"
+names = ["cfg_param[11]", "cfg_param[12]", "cfg_param[13]", "cfg_param[14]", "cfg_param[15]", "cfg_param[27]", "cfg_param[28]", "cfg_param[29]", "cfg_param[30]", "cfg_param[31]", "cfg_param[52]", "cfg_param[53]", "cfg_param[54]", "cfg_param[55]", "cfg_param[56]", "cfg_param[57]", "cfg_param[58]", "cfg_param[59]", "cfg_param[60]", "cfg_param[61]", "cfg_param[62]", "cfg_param[63]"]
+reason = "reserved bits of the cfg_param layout in the interface note, read by nothing"
+
 # Over 10,000 cells the release leaves the extra rules out, and so do these runs.
 [decks]
 extra_rules = false

@@ -36,7 +36,7 @@ foreach net [$block getNets] {
     }
     set x [expr { $x / ($last - $first + 1) / $dbu }]
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x [expr { $y / $dbu }]] \
-      -buffer_name clkfan -net_name clkfan
+      -buffer_name clkfan_buf -net_name clkfan_net
   }
   puts "Clock fanout: [$net getName] split into $groups groups"
 }
@@ -51,5 +51,9 @@ repair_timing_helper -setup
 source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
+
+# Hold buffers are weak delay cells, and one on a net broadcast to the four
+# partitions drove 440 fF, so slew and capacitance are repaired once more.
+repair_design_helper
 detailed_placement
 check_placement -verbose

@@ -146,8 +146,16 @@ proc stitch_segment { block chain members first_net out_port report } {
   set bterm [$block findBTerm $out_port]
   set old [$bterm getNet]
   if { $old ne "NULL" } {
+    set old_name [$old getName]
     $bterm disconnect
     remove_dead_drivers $old
+
+    # A net that stays behind under the port's name would be taken for the
+    # port in the written Verilog, with two drivers.
+    set left [$block findNet $old_name]
+    if { $left ne "NULL" && [llength [$left getBTerms]] == 0 } {
+      $left rename "scan_chain_${chain}_head"
+    }
   }
   set port_side [odb::dbNet_create $block "scan_chain_${chain}_out"]
   $bterm connect $port_side
