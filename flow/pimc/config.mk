@@ -71,6 +71,9 @@ export IO_PLACER_V        = Metal2
 # PLACEMENT
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+# Global placement can leave a cell over a partition, up to 230 um from the
+# column's rows, which is beyond the legalizer's default reach of 500 sites.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 100}
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the clock nets too. The hook builds the

@@ -1,0 +1,17 @@
+name,figure,value
+pimc_branch,bench_cancellation_db,32.4
+pimc_branch,bench_latency_cycles,7
+pimc_branch,bench_residual_cycles,18
+pimc_branch,cell_area_um2,1.15442e+06
+pimc_branch,core_area_um2,2.09511e+06
+pimc_branch,die_area_um2,2.14032e+06
+pimc_branch,excepted_endpoints,2718
+pimc_branch,exceptions,6
+pimc_branch,hold_slack_ns,0.02719
+pimc_branch,max_delays_ns,94.4676
+pimc_branch,period_ns,7.2338
+pimc_branch,power_mw,79.7219
+pimc_branch,setup_slack_ns,-1.05731
+pimc_branch,synth_cells,74963
+pimc_branch,timed_endpoints,25085
+pimc_branch,wire_length_um,3.36103e+06
