@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pimc`` in the radio SoC. The block is not signed off
-yet, so sizes and timing below are from placement and will move.
+yet. Both levels are routed to GDS, but the partition misses setup at the slow corner, so timing
+below will move.
 
 Views
 -----
@@ -19,11 +20,17 @@ Views
    * - ADC LEF, Liberty and stub (``views/adc/``, ``rtl/quad_rx_adc.sv``)
      - written from the ADC pin sheet
      - checked against each other by ``tests/adc_views/check_views.py``
-   * - partition abstract LEF and Liberty per corner
+   * - partition abstract LEF, netlist, Liberty and SPEF per corner, SDC
      - ``make branch-views``
-     - from the partition's clock tree before repair
-   * - top GDS, LEF, Liberty, netlist, SPEF, SDC
-     - ``make top-final`` and the views targets
+     - from the routed partition, one corner per session, SDC without a driving cell
+   * - top GDS and netlist
+     - ``make top-final``
+     - routed, not signed off
+   * - top SPEF per corner
+     - ``make top-spef``
+     - extracted from the routed top
+   * - top abstract LEF and Liberty
+     - 
      - not built yet
 
 Placement in the SoC

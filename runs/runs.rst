@@ -69,9 +69,59 @@ cause and fix for the runs that decided something.
      - 
      - 
      - 620,490
+   * - b3
+     - ``pimc_branch``
+     - e8fff12 (as b2), flow of fcd3385
+     - GDS, sign-off OPEN
+     - -1.06 (sign-off, extracted)
+     - -228.3
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0
+     - 1,154,419
+   * - b4
+     - ``pimc_branch``
+     - 4094c14 (branch ``rtl-timing``)
+     - clock tree, stopped
+     - -6.95 placed, -2.46 after the first setup repair
+     - -1362.8 placed
+     - 
+     - 
+     - 
+     - 
+   * - t4
+     - ``pimc``
+     - c98291f, placed partition views of b3
+     - detailed placement
+     - -0.65
+     - -5.26
+     - 
+     - 
+     - 
+     - 
+   * - t5
+     - ``pimc``
+     - c98291f, clock-tree views of b3
+     - GDS (sign-off stopped on a netlist name clash)
+     - +0.33 (flow, extracted)
+     - 0
+     - -0.039 (sign-off, fast)
+     - 0
+     - 0
+     - 794,734
+   * - t6
+     - ``pimc``
+     - e8fff12, routed views of b3, supply stubs patched
+     - GDS, sign-off OPEN
+     - +0.204 (sign-off, extracted)
+     - 0
+     - -0.095 (sign-off, fast)
+     - 0
+     - 0
+     - 791,062
 
-No run has reached routing, so hold at the fast corner, DRC and the extracted figures are not known
-yet.
+Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
+others are the flow's own reports. The DRC column counts the router's violations for the flow runs.
 
 Records
 -------
@@ -81,3 +131,9 @@ Records
 - ``synth_top_first.rst``: first synthesis of the top and the pipelining of the basis generator
   (runs t1 and t2).
 - ``placement_first.rst``: the first placements of both levels (runs b2 and t3).
+- ``synth_branch_timing2.rst``: RTL cuts of the partition on branch ``rtl-timing`` and their
+  placement in the project's build (run b4).
+- ``clock_tree_first.rst``: the partition's clock tree with repair (run b3).
+- ``route_first.rst``: routing and the first whole sign-off run of the partition (run b3).
+- ``route_top_first.rst``: routing and sign-off of the top, flat timing and the own checks (runs t5
+  and t6).

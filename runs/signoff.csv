@@ -1,4 +1,20 @@
 name,figure,value
+pimc,bench_cancellation_db,32.4
+pimc,bench_latency_cycles,7
+pimc,bench_residual_cycles,18
+pimc,cell_area_um2,791062
+pimc,core_area_um2,1.21097e+07
+pimc,die_area_um2,1.22228e+07
+pimc,excepted_endpoints,2928
+pimc,exceptions,10
+pimc,hold_slack_ns,-0.094564
+pimc,max_delays_ns,161.701
+pimc,period_ns,7.2338
+pimc,power_mw,383.183
+pimc,setup_slack_ns,0.204401
+pimc,synth_cells,42064
+pimc,timed_endpoints,23996
+pimc,wire_length_um,2.46886e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18

@@ -36,6 +36,31 @@ proc box_of { object } {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The box of a routed wire, from its path points. dbWire getBBox returns a
+# type that Tcl cannot read.
+proc wire_box { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set xs {}
+  set ys {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    return {0 0 0 0}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 proc setting { name } {
   set file [open $::root/flow/pimc/config.mk]
   set text [read $file]
@@ -208,7 +233,7 @@ if { [catch {
         set on_adc 1
       }
     }
-    if { !$on_adc && [overlaps [box_of $wire] $halo_box] } {
+    if { !$on_adc && [overlaps [wire_box $wire] $halo_box] } {
       incr foreign
     }
   }

@@ -51,6 +51,44 @@ top = "pimc_tb"
 files = ["tb/pimc_tb_pkg.sv", "tb/pimc_tb.sv"]
 plusargs = ["+test=window", "+test=small", "+test=live", "+test=jitter"]
 
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.main_ack", "u_reg_front.request"]
+reason = "four-phase handshake of the register port: the request reaches clk and the acknowledge reaches reg_clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_front.u_front_reset.stage1", "u_reg_front.u_front_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the register port's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage1", "u_main_reset.stage2", "u_reg_front.u_main_reset.stage1", "u_reg_front.u_main_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the main reset synchronizer, and seen in reg_clk through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.main_rdata"]
+to = ["u_reg_front.reg_rdata"]
+reason = "read data held in clk from the acknowledge until the request falls; reg_clk takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.hold_data", "u_reg_front.hold_address", "u_reg_front.hold_write"]
+reason = "address, write data and write flag held in reg_clk for the whole request; clk uses them only on the synchronized request"
+
+# reg_wdata bits 31:27 have no register field: the widest field ends at bit 26.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the register map has a field above bit 26, so these write-data bits are read by nothing"
+
 # Over 10,000 cells the release leaves the extra rules out, and so do these runs.
 [decks]
 extra_rules = false

@@ -33,7 +33,12 @@ foreach obstruction $::pdn_steering {
 
 # DIGITAL SUPPLY STUBS
 # The ADC's VDD and VSS pins are joined to the nearest TopMetal2 strap of
-# their net north of the halo by a stub as wide as the pin.
+# their net north of the halo by a stub as wide as the pin. The VSS stub
+# crosses the VDD strap of the pair on the same layer, so a strap of the
+# other net that a stub crosses is cut around it, with its vias there.
+source [file join $::env(TOP_FLOW) supply_cut.tcl]
+
+set strap_gap [expr { round(5.0 * $dbu) }]
 foreach pin {VDD VSS} {
   set net [$block findNet $pin]
   set wire [odb::dbSWire_create $net ROUTED]
@@ -55,6 +60,8 @@ foreach pin {VDD VSS} {
     if { $reach == "" } {
       utl::error FLW 820 "no $pin strap on TopMetal2 above the ADC pin at [expr { $x1 / $dbu }] um"
     }
+    set other [$block findNet [expr { $pin eq "VDD" ? "VSS" : "VDD" }]]
+    cut_crossing_straps $block $other $x1 $y1 $x2 $reach $top_metal2 $strap_gap
     odb::dbSBox_create $wire $top_metal2 $x1 $y1 $x2 $reach STRIPE
     puts [format "ADC supply: %s stub %.1f um wide, %.1f um long" $pin \
       [expr { ($x2 - $x1) / double($dbu) }] [expr { ($reach - $y1) / double($dbu) }]]

@@ -8,15 +8,22 @@ the PIM from their branch's ADC samples, with two sources per branch, each a cub
 an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive ADC is
 placed inside the top as a black box.
 
-![placed top level](runs/img/pimc_placed.png)
+![routed top level](runs/img/pimc_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full size, but timing is
-not closed: the partition misses by 1.17 ns at placement, and no level has been routed. The
-functional sign-off checks (lock, design, bench and the partition's mutants) pass on both levels; the
-top's mutants catch 80% against 85%. Every open item, with its figure, is listed in
-`signoff/pending`. The figures below come from commit e8fff12 and the runs named in `runs/runs.rst`.
+The design is not signed off. Both levels are routed to GDS at full size (runs b3 and t6), and the
+sign-off command gives `SIGNOFF OPEN` on each: every failing check is on the pending list. The
+partition passes 25 checks, DRC and LVS among them, and misses setup at the slow corner by 1.06 ns;
+four of its SRAM output pins are over their capacitance limit, and its cell count is over the limit.
+The top passes 27 checks and misses hold at the fast corner (-0.095 ns into the partitions'
+sample pins), seven hold-buffer outputs over the capacitance limit, and `levels`, which waits for
+the partition. Every open item, with its figure, is listed in `signoff/pending`.
+
+The routed databases were built from the RTL of commit e8fff12 and the flow of the commit that
+records them in `runs/signoff.csv`. The RTL is not frozen: the partition's setup miss calls for
+another RTL cut. A set of cuts on branch `rtl-timing` lowered the functional TNS at placement in
+its own runs but placed worse in the project's build, as `runs/synth_branch_timing2.rst` records.
 
 The partition's planned size does not hold: with K = 2, the smallest accepted tap count, it
 synthesizes to about 70,000 logic cells against the planned 36,000, because each of its 18
@@ -25,22 +32,29 @@ from the measured area (partition 1791.84 x 1194.48 um, top 4944.24 x 2472.12 um
 
 ## Targets and results
 
+Figures are from the sign-off command unless the run column names a script.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock | 7.2338 ns at slow, OCV 5% | partition WNS -1.17 ns placed; top +0.03 ns placed (`func`) | b2, t3 |
-| residual period | at most 18 cycles | 18 cycles | bench `workload`, e8fff12 |
-| latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload`, e8fff12 |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup -1.057 ns, hold +0.027 ns | b3 |
+| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.204 ns, hold -0.095 ns (fast) | t6 |
+| residual period | at most 18 cycles | 18 cycles | bench `workload` |
+| latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
-| cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge`, e8fff12 |
-| partition size | 36,000 cells planned, 54,000 allowed | 70,125 logic cells | b2 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,708 logic cells | top synthesis, 67350a9 |
-| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 55.2% at floorplan | b2 |
-| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t3 |
-| ADC clock skew | at most 0.5 ns | 0.047 ns slow, 0.023 ns fast (placeholder abstract) | t2 |
-| ADC interface at 65% | slack not negative | ctrl setup 0.174 ns, dout setup 1.266 ns at slow (placeholder abstract) | t2 |
-| AVDD static drop | at most 2% | 0.12%, 16% of the DC current limit | t2 |
-| static IR drop, digital | 1.5% per level | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
+| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b3, t6 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% at each level | b3, t6 |
+| partition size | 36,000 cells planned, 54,000 allowed | 70,113 logic cells | b3 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t6 |
+| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 64.5% of the core after routing | b3 |
+| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t6, `scripts/check_floorplan_top.tcl` |
+| DRC, LVS, antennas | clean | clean at both levels | b3, t6 |
+| static IR drop | 1.5% per level | partition 0.161%, top 0.123% | b3, t6 |
+| ADC clock skew | at most 0.5 ns | 0.047 ns slow, 0.018 ns fast | t6, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | control hold -0.025 ns at fast | t6, `scripts/adc_clock_skew.tcl` |
+| AVDD static drop | at most 2% | 0.121%, 16% of the DC current limit | t6, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b3, t6, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | setup -1.355 ns, hold -0.32 ns | t6, `scripts/flat_timing/run.sh` |
 
 ## Layout of the repository
 
@@ -54,7 +68,7 @@ from the measured area (partition 1791.84 x 1194.48 um, top 4944.24 x 2472.12 um
 | `views/adc/` | the ADC's LEF and Liberty, written from its pin sheet |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`) and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks of both levels |
-| `scripts/` | the project's own checks (floorplan, ADC clock skew, AVDD drop) |
+| `scripts/` | the project's own checks (floorplan, ADC clock skew, AVDD drop, scan shift, flat timing) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
@@ -69,10 +83,16 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches, the four-state check, `signoff run --only lock,design,bench` on both levels, the partition through placement, `signoff run --early` on both levels and the floorplan check |
+| `make test` | the test command: unit benches, the four-state check, `signoff run --only lock,design,bench,mutants` on both levels, the partition through placement, `signoff run --early` on both levels and the floorplan check |
 | `make branch-place`, `make top-place` | a level through detailed placement, each stage redone only when the content of its inputs changed |
 | `make branch-final`, `make top-final` | a level to GDS |
+| `make branch-views` | the partition's hand-off views: abstract LEF, netlist, Liberty and SPEF for slow, typical and fast, and its SDC |
+| `make signoff` | both levels to GDS, then `signoff run` on each level and the project's own scripts |
+| `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` takes about 30 minutes on 8 threads from an empty `build/`, most of it the partition's
-synthesis and placement and the top's mutant draw. `build/` holds all results and is best made a link to a folder outside the checkout.
+`make test` took 23 minutes on 8 threads from an empty `build/` (dry run of commit fcd3385), most of
+it the partition's synthesis and placement and the mutant draws. A whole `make signoff` has not been
+run from a clean checkout yet: its stages ran one by one in this pass, the partition to GDS in about
+75 minutes, the top in about 60, and the sign-off runs in 10.5 and 16 minutes. `build/` holds all
+results and is best made a link to a folder outside the checkout.
