@@ -280,8 +280,11 @@ check-top-early:
 # SIGN-OFF
 # ============================================================================
 
-# The top's parasitics at each corner, for the project's own timing scripts.
-.PHONY: top-spef
+# The top's parasitics at each corner, for the project's own timing scripts
+# and for the hold ECO.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
+
+.PHONY: top-spef top-eco
 top-spef: top-final
 	mkdir -p $(TOP_WORK)/spef
 	for corner in slow fast typ; do \
@@ -289,6 +292,19 @@ top-spef: top-final
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
 	    > $(TOP_WORK)/spef/extract_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/spef/extract_$$corner.log; exit 1; }; \
 	done
+
+# Hold and capacitance repair on the routed top. Not part of make signoff yet:
+# the antenna diodes it needs leave pins in the ADC register strip without
+# router access (runs/route_top_first.rst).
+top-eco: top-spef
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
+	ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def \
+	  ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v ECO_SDC=constraints/pimc_flow.sdc SPEF_DIR=$(TOP_WORK)/spef \
+	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) ADC_VIEWS=views/adc ECO_THREADS=$(NUM_CORES) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/eco.log; exit 1; }
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
+	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) do-gds
 
 # Both levels to GDS, then the sign-off command on each level and the
 # project's own scripts on the final databases.

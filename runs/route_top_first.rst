@@ -89,3 +89,38 @@ so the output budgets shift against the top's flops; the hierarchical sign-off c
 registers alone. The 36 partly annotated drivers (8 in each partition copy and 4 at the top) come
 from the project's own extraction, which leaves some pin segments of those nets out; sign-off's
 extraction annotates every loaded net at both levels.
+
+Hold ECO (not kept)
+-------------------
+
+``flow/pimc/eco.tcl`` repairs hold and capacitance on the routed top with the extracted parasitics
+of both corners. It locks the cells in place, so that only new and resized cells move, removes the
+wires of their nets, and routes them again. Three attempts were made on run t6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - hold margin 0.05 ns, then slew and capacitance repair
+     - 61 hold buffers and 13 more buffers, 955 nets routed again in 6 minutes without violations.
+       Sign-off: hold -0.066 ns on 12 endpoints (was -0.095 ns on 45), 5 pins over 300 fF (was
+       7), but 28 nets break the antenna rule (``capture_data[102]`` at ``hold23990/A``, ratio
+       500.9 against 200)
+   * - 2
+     - hold margin 0.2 ns, antenna repair
+     - 6,638 endpoints under the margin, 9,488 nets to route again; the router stopped on a pin
+       without an access point (``DRT-1231``) and the attempt was ended
+   * - 3
+     - hold margin 0.05 ns, antenna repair
+     - 30 diodes; the router stopped with ``DRT-1231`` on the scan inputs of the ADC capture
+       flops (``capture_data[65]``, ``capture_data[80]``) after rerouting the nets of each
+       reported pin three times
+
+The diodes land in the ADC register strip, where the capture flops sit three rows deep over their
+pins, and block pin access there. The ECO is therefore a make target of its own (``make top-eco``)
+and not part of ``make signoff``; the routed top of run t6 is what sign-off reads. The next step is
+to give the strip room for hold buffers and diodes before routing, so that the repair after global
+routing can finish the job.

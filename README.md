@@ -18,7 +18,9 @@ partition passes 25 checks, DRC and LVS among them, and misses setup at the slow
 four of its SRAM output pins are over their capacitance limit, and its cell count is over the limit.
 The top passes 27 checks and misses hold at the fast corner (-0.095 ns into the partitions'
 sample pins), seven hold-buffer outputs over the capacitance limit, and `levels`, which waits for
-the partition. Every open item, with its figure, is listed in `signoff/pending`.
+the partition. A hold ECO on the routed top fixed most of the hold misses but broke antenna rules,
+and was not kept (`runs/route_top_first.rst`). Every open item, with its figure, is listed in
+`signoff/pending`.
 
 The routed databases were built from the RTL of commit e8fff12 and the flow of the commit that
 records them in `runs/signoff.csv`. The RTL is not frozen: the partition's setup miss calls for
