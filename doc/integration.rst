@@ -122,57 +122,15 @@ must be rejected:
   unannotated
 * the functional mode at half the ``clk`` period
 
-Results so far
-~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-No final database existed when these scripts were written, so both ran on the placement and clock
-tree databases. The netlists were written from the ODB by ``write_verilog``. Parasitics came from
-``scripts/flat_timing/estimate_spef.tcl``, which writes placement estimates with the platform's
-layer RC and no extraction.
+On the routed databases (partition run b3, top run t6) every chain shifts as the flow reports:
+four chains of 1,366 flops in the partition, and 6,782, 6,782, 6,782, 6,783 and 80 flops at the
+top. Flat timing fails there: setup -1.355 ns at the slow corner inside the partition copies, which
+the partition's own sign-off also shows, and hold -0.32 ns at slow and -0.24 ns at fast at the top's
+output ports. Flat, the mean clock arrival that the port budgets count from includes the
+partitions' registers, which are clocked about 1.3 ns after the top's, so the budgets of the top's
+outputs move against its flops. 36 loaded drivers are partly annotated by the project's extraction.
+Both runs are recorded in ``runs/route_top_first.rst``.
 
-=====================================================  ===========================  ==========================
-Netlists                                               Chain lengths                Result
-=====================================================  ===========================  ==========================
-partition ``3_place``                                  1366 each                    pass
-partition ``4_cts``                                    1366 each                    pass
-generated top around partition ``3_place``             5466, 5467, 5468, 5469, 3    pass
-top ``3_place``, partition ``4_cts``                   6782, 6782, 6782, 6783, 80   fail, chains 0 to 3
-top ``4_cts``, partition ``4_cts``                     6782, 6782, 6782, 6783, 80   fail, no build
-top ``4_cts`` with nets renamed, partition ``4_cts``   6782, 6782, 6782, 6783, 80   pass
-=====================================================  ===========================  ==========================
-
-On the top's ``3_place`` netlist, chains 0 and 1 measured 5464 flops, the four partitions alone,
-and chains 2 and 3 followed ``scan_in`` at no delay.
-The top fails as written because two net names clash in Verilog, although the database is
-connected correctly:
-
-* The top's scan stitching moves each ``scan_out[i]`` port to a new net and leaves the old net,
-  which still feeds the first top flop, under the name ``scan_out[i]``. In the netlist that name is
-  the port bit, so the first top flop sees both the partition's output and the chain's end.
-* The fanout buffers that ``flow/pimc/cts_post.tcl`` inserts on the decimator clocks take the same
-  prefix for instances and nets (``clkfan``), so three nets share a name with an instance.
-  Verilator stops on this, and OpenSTA leaves those nets partly annotated.
-
-With the old nets renamed in a copy of the top's ``4_cts`` database, all five top chains shift as
-reported. Until the flow names these nets apart, every netlist of the top from ``write_verilog``,
-``6_final.v`` included, carries both faults.
-
-Flat timing ran on the top's ``4_cts`` netlist with the same renaming and the partition's ``4_cts``
-netlist, each with its placement estimate. Every loaded driver was annotated. All four runs fail.
-
-=====  ======  ================  ==============  ===============  =============
-Mode   Corner  Setup slack (ns)  Setup TNS (ns)  Hold slack (ns)  Hold TNS (ns)
-=====  ======  ================  ==============  ===============  =============
-func   slow    -2.155            -3203.312       -0.378           -1.126
-func   fast    0.952             0               -0.428           -4.206
-shift  slow    16.975            0               -0.378           -1.125
-shift  fast    18.974            0               -0.428           -3.688
-=====  ======  ================  ==============  ===============  =============
-
-The worst setup path at the slow corner lies inside ``u_branch0``, from a multiplier's sum register
-to a gradient register. The worst hold paths in every run end at ``scan_out[0]`` and ``scan_out[1]``.
-The port budgets count from the register nearest the mean clock arrival, which is a partition
-register at 3.39 ns at the slow corner, while the top flop that ends chain 1 is clocked at 2.07 ns.
-Its data therefore reaches the port before the hold window of the reference closes. These figures
-come from estimates and will move with routing and extraction. Flat timing on ``6_final`` with
-extracted SPEF has not been run.

@@ -93,7 +93,7 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` took 23 minutes on 8 threads from an empty `build/` (dry run of commit fcd3385), most of
+`make test` took 26 minutes on 8 threads from an empty `build/` (dry run of commit 8024950), most of
 it the partition's synthesis and placement and the mutant draws. A whole `make signoff` has not been
 run from a clean checkout yet: its stages ran one by one in this pass, the partition to GDS in about
 75 minutes, the top in about 60, and the sign-off runs in 10.5 and 16 minutes. `build/` holds all
