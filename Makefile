@@ -165,7 +165,7 @@ TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/global_place
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
   flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/cts_post.tcl flow/scripts/rebuffer_chains.tcl
 
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG)
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_post.tcl
 
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/route $(TOP_CONFIG)
 

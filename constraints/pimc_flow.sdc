@@ -11,6 +11,17 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The flow's parasitic estimates give the long nets from the ADC capture and
+# basis registers to the partitions' and the ADC's pins about twice their
+# extracted capacitance, so hold there reads better in the flow than after
+# extraction: in run t6, capture_data[111] to u_branch3/rx_data[29] had
+# +0.089 ns with placement estimates and -0.090 ns extracted, at the fast
+# corner. The flow alone gives the hold checks at these blocks' clock pins
+# 0.2 ns more uncertainty; the mode files keep 0.05 ns.
+if { ![info exists scan_hold] } {
+  set_clock_uncertainty -hold 0.25 [get_pins {u_branch*/clk u_adc/clk}]
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

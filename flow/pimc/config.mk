@@ -85,6 +85,12 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/adc_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SETUP_SLACK_MARGIN     = 0.05
+
+# Hold buffers of the global-route step drove up to 349 fF against the limit of
+# 300 fF after routing (run t6). Slew and capacitance are repaired once more
+# after that step's hold repair, with a margin.
+export CAP_MARGIN             = 20
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route_post.tcl
 export HOLD_SLACK_MARGIN      = 0.08
 export TNS_END_PERCENT        = 100
 

@@ -81,6 +81,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BRANCH_FLOW)/cts_post.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 
+# Routing adds up to 28% to the estimated load of the SRAMs' data outputs
+# (run b3: A_DOUT[8] 81.7 fF against the macro's limit of 64 fF, and A_ADDR[6]
+# a slew of 0.626 ns against 0.595 ns), so slew and capacitance are repaired
+# with margins.
+export CAP_MARGIN             = 30
+export SLEW_MARGIN            = 10
+
 # A 30 ps hold margin is used up by the difference to sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 0.08
 # Repair after global routing works on the worst 5% of endpoints, since a
