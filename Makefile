@@ -293,6 +293,24 @@ top-spef: top-final
 	    > $(TOP_WORK)/spef/extract_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/spef/extract_$$corner.log; exit 1; }; \
 	done
 
+# Hand-off views of the routed top: abstract LEF, netlist, and a timing view
+# per corner, each corner written in a session of its own, with the
+# parasitics of top-spef.
+TOP_VIEWS_DIR := $(TOP_WORK)/views
+
+.PHONY: top-views
+top-views: top-spef
+	rm -rf $(TOP_VIEWS_DIR) && mkdir -p $(TOP_VIEWS_DIR)
+	for corner in slow fast typ; do \
+	  VIEWS_CORNER=$$corner VIEWS_DB=$(TOP_WORK)/final.odb VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	  VIEWS_SDC=constraints/pimc_flow.sdc SPEF_DIR=$(TOP_WORK)/spef \
+	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) ADC_VIEWS=views/adc \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc/views.tcl \
+	    > $(TOP_VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_WORK)/spef/pimc_*.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
+	cp constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc $(TOP_VIEWS_DIR)/
+
 # Hold and capacitance repair on the routed top. Not part of make signoff yet:
 # the antenna diodes it needs leave pins in the ADC register strip without
 # router access (runs/route_top_first.rst).
