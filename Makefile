@@ -50,7 +50,7 @@ BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/
   flow/scripts/scan_chain.tcl
 
 BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl \
-  flow/scripts/rebuffer_chains.tcl
+  flow/scripts/rebuffer_chains.tcl flow/scripts/useful_skew.tcl
 
 BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG)
 
@@ -324,13 +324,13 @@ top-eco: top-spef
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) do-gds
 
-# Both levels to GDS, then the sign-off command on each level and the
+# Both levels to GDS with the hand-off views, then the sign-off command on each level and the
 # project's own scripts on the final databases.
 SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
   top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
-signoff: top-spef
+signoff: top-views
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 check-branch-signoff:

@@ -11,6 +11,17 @@ report_worst_slack -min
 # PIMC_TREE_ONLY builds the tree without repair, for early abstracts of the
 # partition that give the top its clock insertion delay.
 if { ![info exists ::env(PIMC_TREE_ONLY)] } {
+  # The filter array's second stage (a carry-save sum, the 40-bit adder and the
+  # saturation) is about 1 ns longer than the period allows once placed (run
+  # b3), while most of the registers that it feeds start paths with more than
+  # that to spare. Those registers are clocked later, by up to eight buffers.
+  source [file join [file dirname [info script]] .. scripts useful_skew.tcl]
+  useful_skew 8 0.1 0.3 sg13g2_buf_4
+  read_sdc $::env(PIMC_FLOW_SDC)
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+
   set ::env(TNS_END_PERCENT) 100
   repair_timing_helper -setup
   source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]

@@ -1,0 +1,91 @@
+# USEFUL SKEW
+# Registers whose setup slack is negative while the paths that they start
+# have slack to spare get their clock later: one buffer at a time is put
+# between their leaf clock net and their clock pins, and the slacks are read
+# again after each round. A register is left alone where it sits on a path
+# from an input port or to an output port, since the port budgets count from
+# the mean clock arrival and sign-off holds those registers near it. Hold on
+# the paths into the delayed registers is repaired afterwards.
+#   rounds: most buffers in front of one register
+#   target: setup slack at which a register is left as it is
+#   margin: slack that the paths from a register keep after one more buffer
+proc useful_skew_port_register { reg } {
+  set name [get_full_name $reg]
+  foreach pin [get_pins -quiet $name/D] {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if { [get_property $start is_port] } {
+        return 1
+      }
+    }
+  }
+  foreach pin [get_pins -quiet $name/Q] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if { [get_property $end is_port] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc useful_skew { rounds target margin buffer_cell } {
+  set block [ord::get_db_block]
+  set excluded [dict create]
+  set added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    set groups [dict create]
+    set skipped [dict create met 0 spare 0 net 0]
+    foreach reg [all_registers -edge_triggered] {
+      set name [get_full_name $reg]
+      set d [get_pins -quiet $name/D]
+      set q [get_pins -quiet $name/Q]
+      set clock [get_pins -quiet $name/CLK]
+      if { $d eq "" || $q eq "" || $clock eq "" } {
+        continue
+      }
+      set in [get_property $d slack_max]
+      if { $in eq "INF" || $in >= $target } {
+        dict incr skipped met
+        continue
+      }
+      set out [get_property $q slack_max]
+      if { $out ne "INF" && $out < $margin } {
+        dict incr skipped spare
+        continue
+      }
+      if { [dict exists $excluded $name] } {
+        continue
+      }
+      if { [useful_skew_port_register $reg] } {
+        dict set excluded $name 1
+        continue
+      }
+      set net [get_nets -quiet -of_objects $clock]
+      if { $net eq "" } {
+        dict incr skipped net
+        continue
+      }
+      dict lappend groups [get_full_name $net] $clock
+    }
+    puts "Useful skew: round $round, [dict size $groups] clock nets, skipped $skipped"
+    if { [dict size $groups] == 0 } {
+      break
+    }
+    set count 0
+    dict for {net pins} $groups {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -buffer_name skew_buf -net_name skew_net]
+      incr count
+    }
+    incr added $count
+    puts "Useful skew: round $round, $count buffers"
+  }
+  # The new nets carry the clock.
+  foreach net [$block getNets] {
+    if { [string match *skew_net* [$net getName]] } {
+      $net setSigType CLOCK
+    }
+  }
+  puts "Useful skew: $added buffers, [dict size $excluded] failing registers on port paths left alone"
+}
