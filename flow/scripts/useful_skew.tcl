@@ -1,14 +1,17 @@
 # USEFUL SKEW
 # Registers whose setup slack is negative while the paths that they start
-# have slack to spare get their clock later: one buffer at a time is put
-# between their leaf clock net and their clock pins, and the slacks are read
-# again after each round. A register is left alone where it sits on a path
-# from an input port or to an output port, since the port budgets count from
-# the mean clock arrival and sign-off holds those registers near it. Hold on
-# the paths into the delayed registers is repaired afterwards.
+# have more slack get their clock later: one buffer at a time is put between
+# their leaf clock net and their clock pins, and the slacks are read again
+# after each round, until the register meets the target or the slack of its
+# own paths comes within the spread of its input's. A register is left alone
+# where it sits on a path from an input port or to an output port, since the
+# port budgets count from the mean clock arrival and sign-off holds those
+# registers near it. Hold on the paths into the delayed registers is repaired
+# afterwards.
 #   rounds: most buffers in front of one register
 #   target: setup slack at which a register is left as it is
-#   margin: slack that the paths from a register keep after one more buffer
+#   spread: least difference between the slack of a register's own paths
+#           and that of its input for one more buffer
 proc useful_skew_port_register { reg } {
   set name [get_full_name $reg]
   foreach pin [get_pins -quiet $name/D] {
@@ -28,7 +31,7 @@ proc useful_skew_port_register { reg } {
   return 0
 }
 
-proc useful_skew { rounds target margin buffer_cell } {
+proc useful_skew { rounds target spread buffer_cell } {
   set block [ord::get_db_block]
   set excluded [dict create]
   set added 0
@@ -50,7 +53,7 @@ proc useful_skew { rounds target margin buffer_cell } {
         continue
       }
       set out [get_property $q slack_max]
-      if { $out ne "INF" && $out < $margin } {
+      if { $out ne "INF" && $out - $in < $spread } {
         dict incr skipped spare
         continue
       }
@@ -81,9 +84,19 @@ proc useful_skew { rounds target margin buffer_cell } {
     incr added $count
     puts "Useful skew: round $round, $count buffers"
   }
-  # The new nets carry the clock.
+  # The new nets carry the clock. insert_buffer names them after the module
+  # with a stray bracket, which the SPEF reader rejects, and escapes the
+  # brackets of some buffers' names, so both get plain names.
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match *skew_buf* [$inst getName]] } {
+      $inst rename skew_buf_[incr count]
+    }
+  }
+  set count 0
   foreach net [$block getNets] {
     if { [string match *skew_net* [$net getName]] } {
+      $net rename skew_net_[incr count]
       $net setSigType CLOCK
     }
   }
