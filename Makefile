@@ -281,8 +281,7 @@ check-top-early:
 # ============================================================================
 
 # The top's parasitics at each corner, for the project's own timing scripts
-# and for the hold ECO.
-TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
+# and for the ECO.
 
 .PHONY: top-spef top-eco
 top-spef: top-final
@@ -311,15 +310,43 @@ top-views: top-spef
 	cp $(TOP_WORK)/spef/pimc_*.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
 	cp constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc $(TOP_VIEWS_DIR)/
 
-# Hold and capacitance repair on the routed top. Not part of make signoff yet:
-# the antenna diodes it needs leave pins in the ADC register strip without
-# router access (runs/route_top_first.rst).
+# ECO on a routed level (flow/scripts/eco.tcl): setup by sizing, hold, slew
+# and capacitance with the level's extracted parasitics, the touched nets
+# routed again, written as the FLOW_VARIANT eco and streamed to GDS. Neither
+# target is part of make signoff: sign-off reads the base variant.
+STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+BRANCH_ECO_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
+ECO_HOLD_MARGIN ?= 0.05
+ECO_CAP_MARGIN ?= 20
+
+.PHONY: branch-eco top-eco
+branch-eco: branch-views
+	mkdir -p $(BRANCH_ECO_RESULTS) $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco \
+	  $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
+	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
+	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
+	  ECO_SPEF_SLOW=$(BRANCH_VIEWS)/pimc_branch_slow.spef ECO_SPEF_FAST=$(BRANCH_VIEWS)/pimc_branch_fast.spef \
+	  ECO_IN=$(BRANCH_WORK)/final.odb ECO_OUT=$(BRANCH_ECO_RESULTS)/6_final.odb \
+	  ECO_DEF=$(BRANCH_ECO_RESULTS)/6_final.def ECO_VERILOG=$(BRANCH_ECO_RESULTS)/6_final.v \
+	  ECO_SDC=constraints/pimc_branch_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-Metal5 \
+	  ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(BRANCH_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(BRANCH_WORK)/eco.log; exit 1; }
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) FLOW_VARIANT=eco \
+	  NUM_CORES=$(NUM_CORES) do-gds
+
 top-eco: top-spef
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
-	ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def \
-	  ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v ECO_SDC=constraints/pimc_flow.sdc SPEF_DIR=$(TOP_WORK)/spef \
-	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) ADC_VIEWS=views/adc ECO_THREADS=$(NUM_CORES) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
+	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib" \
+	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib" \
+	  ECO_SPEF_SLOW=$(TOP_WORK)/spef/pimc_slow.spef ECO_SPEF_FAST=$(TOP_WORK)/spef/pimc_fast.spef \
+	  ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
+	  ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v \
+	  ECO_SDC=constraints/pimc_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-TopMetal1 \
+	  ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/eco.log; exit 1; }
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) do-gds

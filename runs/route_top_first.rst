@@ -93,7 +93,7 @@ extraction annotates every loaded net at both levels.
 Hold ECO (not kept)
 -------------------
 
-``flow/pimc/eco.tcl`` repairs hold and capacitance on the routed top with the extracted parasitics
+``flow/pimc/eco.tcl`` (since replaced by ``flow/scripts/eco.tcl``, which serves both levels) repairs hold and capacitance on the routed top with the extracted parasitics
 of both corners. It locks the cells in place, so that only new and resized cells move, removes the
 wires of their nets, and routes them again. Three attempts were made on run t6:
 

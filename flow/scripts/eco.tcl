@@ -1,32 +1,39 @@
-# HOLD ECO ON THE ROUTED TOP
-# Hold buffers go in with the extracted parasitics of both corners, and the
-# touched nets are routed again on the routed database.
+# ECO ON A ROUTED DATABASE
+# Repairs setup, hold, slew and capacitance with the extracted parasitics of
+# the slow and the fast corner, then routes again only the nets whose pins
+# were touched. Cells already in place are locked, so only new and resized
+# cells move.
+#   ECO_LIBS_SLOW, ECO_LIBS_FAST  Liberty files of each corner
+#   ECO_SPEF_SLOW, ECO_SPEF_FAST  parasitics of each corner
+#   ECO_IN, ECO_OUT, ECO_DEF, ECO_VERILOG, ECO_SDC, ECO_THREADS
+#   ECO_LAYERS                    signal routing layers, as FIRST-LAST
+#   ECO_SETUP                     1: setup repair by sizing only
+#   ECO_HOLD_MARGIN               hold margin in ns, or empty for none
+#   ECO_CAP_MARGIN                capacitance margin in %, or empty for none
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set views $::env(BRANCH_VIEWS)
-set adc $::env(ADC_VIEWS)
 
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $views/pimc_branch_slow.lib
-read_liberty -corner slow $adc/quad_rx_adc_slow.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $views/pimc_branch_fast.lib
-read_liberty -corner fast $adc/quad_rx_adc_fast.lib
+foreach lib $::env(ECO_LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
 read_db $::env(ECO_IN)
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-read_spef -corner slow $::env(SPEF_DIR)/pimc_slow.spef
-read_spef -corner fast $::env(SPEF_DIR)/pimc_fast.spef
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -min
+puts "ECO: before"
 report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # REPAIR
-# Cells already in place are locked, so only new and resized cells move, and
-# only their nets lose their wires.
 set block [ord::get_db_block]
 remove_fillers
 set placed [dict create]
@@ -37,13 +44,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_routing_layers -signal Metal2-TopMetal1
+set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05 -verbose
-# The resizer's own estimate serves for slew and capacitance; it cannot build
-# trees from the routed database's global routes.
-estimate_parasitics -placement
-repair_design -cap_margin 10 -verbose
+if { $::env(ECO_SETUP) } {
+  # Sizing and pin swaps only: removing a buffer needs global routes that a
+  # routed database does not have (RSZ-0074).
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+}
+if { $::env(ECO_HOLD_MARGIN) ne "" } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if { $::env(ECO_CAP_MARGIN) ne "" } {
+  # The resizer's own estimate serves for slew and capacitance; it cannot
+  # build trees from the routed database's global routes.
+  estimate_parasitics -placement
+  repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
@@ -77,9 +93,6 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 puts "ECO: [dict size $touched] nets routed again"
-
-# The new buffers' inputs sit on long nets, which break antenna rules.
-repair_antennas -iterations 5
 check_placement -verbose
 
 # ROUTE AND FILL
@@ -109,7 +122,8 @@ for { set attempt 0 } { 1 } { incr attempt } {
   }
   puts "ECO: pin of $name without access, its nets routed again"
 }
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}
+check_antennas
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 write_db $::env(ECO_OUT)
 write_def $::env(ECO_DEF)
