@@ -111,22 +111,25 @@ branch-image: branch-place
 BRANCH_ABSTRACT_SOURCE ?= final
 BRANCH_VIEWS := $(BRANCH_WORK)/views
 
+# $(1) database, $(2) views folder, $(3) stage (final, cts or place)
+write_branch_views = rm -rf $(2) && mkdir -p $(2) && \
+	for corner in slow fast typ; do \
+	  if [ $(3) = final ]; then \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(1) EXTRACT_DIR=$(2) EXTRACT_NAME=pimc_branch \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	      > $(2)/extract_$$corner.log 2>&1 || { tail -20 $(2)/extract_$$corner.log; exit 1; }; \
+	  fi; \
+	  VIEWS_CORNER=$$corner VIEWS_DB=$(1) VIEWS_DIR=$(2) \
+	  VIEWS_SDC=constraints/pimc_branch_views.sdc VIEWS_STAGE=$(3) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc_branch/views.tcl \
+	    > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done && \
+	cp constraints/pimc_branch_common.sdc constraints/pimc_branch_func.sdc \
+	  constraints/pimc_branch_shift.sdc $(2)/
+
 .PHONY: branch-views
 branch-views: branch-$(BRANCH_ABSTRACT_SOURCE)
-	rm -rf $(BRANCH_VIEWS) && mkdir -p $(BRANCH_VIEWS)
-	for corner in slow fast typ; do \
-	  if [ $(BRANCH_ABSTRACT_SOURCE) = final ]; then \
-	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(BRANCH_WORK)/final.odb EXTRACT_DIR=$(BRANCH_VIEWS) EXTRACT_NAME=pimc_branch \
-	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
-	      > $(BRANCH_VIEWS)/extract_$$corner.log 2>&1 || { tail -20 $(BRANCH_VIEWS)/extract_$$corner.log; exit 1; }; \
-	  fi; \
-	  VIEWS_CORNER=$$corner VIEWS_DB=$(BRANCH_WORK)/$(patsubst place,placed,$(BRANCH_ABSTRACT_SOURCE)).odb VIEWS_DIR=$(BRANCH_VIEWS) \
-	  VIEWS_SDC=constraints/pimc_branch_views.sdc VIEWS_STAGE=$(BRANCH_ABSTRACT_SOURCE) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc_branch/views.tcl \
-	    > $(BRANCH_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(BRANCH_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	cp constraints/pimc_branch_common.sdc constraints/pimc_branch_func.sdc \
-	  constraints/pimc_branch_shift.sdc $(BRANCH_VIEWS)/
+	$(call write_branch_views,$(BRANCH_WORK)/$(patsubst place,placed,$(BRANCH_ABSTRACT_SOURCE)).odb,$(BRANCH_VIEWS),$(BRANCH_ABSTRACT_SOURCE))
 
 branch-clean:
 	rm -rf $(BRANCH_WORK)
@@ -310,16 +313,20 @@ top-views: top-spef
 	cp $(TOP_WORK)/spef/pimc_*.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
 	cp constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc $(TOP_VIEWS_DIR)/
 
-# ECO on a routed level (flow/scripts/eco.tcl): setup by sizing, hold, slew
-# and capacitance with the level's extracted parasitics, the touched nets
-# routed again, written as the FLOW_VARIANT eco and streamed to GDS. Neither
-# target is part of make signoff: sign-off reads the base variant.
+# ECO on a routed level (flow/scripts/eco.tcl): useful skew (partition only),
+# setup by sizing, hold, slew and capacitance with the level's extracted
+# parasitics, the touched nets routed again, written as the FLOW_VARIANT eco
+# and streamed to GDS; the partition's views of it go to views_eco. Neither
+# target is part of make signoff, which judges the base variant; sign-off
+# judges the eco variant with -D variant=eco (partition) or -D
+# branch_variant=eco -D branch_views=build/pimc_branch/views_eco (top).
 STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 BRANCH_ECO_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
 ECO_HOLD_MARGIN ?= 0.05
 ECO_CAP_MARGIN ?= 20
+ECO_SKEW_ROUNDS ?= 4
 
 .PHONY: branch-eco top-eco
 branch-eco: branch-views
@@ -331,11 +338,12 @@ branch-eco: branch-views
 	  ECO_IN=$(BRANCH_WORK)/final.odb ECO_OUT=$(BRANCH_ECO_RESULTS)/6_final.odb \
 	  ECO_DEF=$(BRANCH_ECO_RESULTS)/6_final.def ECO_VERILOG=$(BRANCH_ECO_RESULTS)/6_final.v \
 	  ECO_SDC=constraints/pimc_branch_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-Metal5 \
-	  ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(BRANCH_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(BRANCH_WORK)/eco.log; exit 1; }
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) FLOW_VARIANT=eco \
 	  NUM_CORES=$(NUM_CORES) do-gds
+	$(call write_branch_views,$(BRANCH_ECO_RESULTS)/6_final.odb,$(BRANCH_WORK)/views_eco,final)
 
 top-eco: top-spef
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
@@ -345,7 +353,7 @@ top-eco: top-spef
 	  ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
 	  ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v \
 	  ECO_SDC=constraints/pimc_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-TopMetal1 \
-	  ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SKEW_ROUNDS=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/eco.log; exit 1; }
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \

@@ -2,6 +2,13 @@ include = "signoff/pimc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partition's flow variant and views that the top is judged with: base
+# from the flow, or eco and build/pimc_branch/views_eco after make branch-eco
+# (signoff run ... -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco).
+[vars]
+branch_variant = "base"
+branch_views = "build/pimc_branch/views"
+
 [files]
 synth = "build/pimc/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
 odb = "build/pimc/results/ihp-sg13g2/pimc/base/6_final.odb"
@@ -12,9 +19,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "pimc_branch"
-lef = "build/pimc_branch/views/pimc_branch.lef"
-gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.gds"
-lib = { slow = "build/pimc_branch/views/pimc_branch_slow.lib", typical = "build/pimc_branch/views/pimc_branch_typ.lib", fast = "build/pimc_branch/views/pimc_branch_fast.lib" }
+lef = "$branch_views/pimc_branch.lef"
+gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/$branch_variant/6_final.gds"
+lib = { slow = "$branch_views/pimc_branch_slow.lib", typical = "$branch_views/pimc_branch_typ.lib", fast = "$branch_views/pimc_branch_fast.lib" }
 
 [[macro]]
 name = "quad_rx_adc"

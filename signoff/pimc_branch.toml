@@ -1,10 +1,15 @@
 include = "signoff/pimc_branch.limits.toml"
 design = "designs/pimc_branch.json"
 
+# The flow variant that is judged: base from the flow, eco after make branch-eco
+# (signoff run ... -D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/1_2_yosys.v"
-odb = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.odb"
-gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.gds"
+odb = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/$variant/6_final.odb"
+gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -7,6 +7,7 @@
 #   ECO_SPEF_SLOW, ECO_SPEF_FAST  parasitics of each corner
 #   ECO_IN, ECO_OUT, ECO_DEF, ECO_VERILOG, ECO_SDC, ECO_THREADS
 #   ECO_LAYERS                    signal routing layers, as FIRST-LAST
+#   ECO_SKEW_ROUNDS               rounds of useful skew (flow/scripts/useful_skew.tcl), 0 for none
 #   ECO_SETUP                     1: setup repair by sizing only
 #   ECO_HOLD_MARGIN               hold margin in ns, or empty for none
 #   ECO_CAP_MARGIN                capacitance margin in %, or empty for none
@@ -46,6 +47,68 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
+set extra_nets [dict create]
+if { $::env(ECO_SKEW_ROUNDS) > 0 } {
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  # A register on a port path that took skew buffers goes back to the net
+  # ahead of them, and buffers left without loads are removed.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+      continue
+    }
+    set net [$clock getNet]
+    if { ![string match skew_net_* [$net getName]] } {
+      continue
+    }
+    if { ![useful_skew_port_register [get_cells [$inst getName]]] } {
+      continue
+    }
+    set root $net
+    while { [string match skew_net_* [$root getName]] } {
+      dict set extra_nets [$root getName] 1
+      set root [[[[$root getFirstOutput] getInst] findITerm A] getNet]
+    }
+    dict set extra_nets [$root getName] 1
+    $clock disconnect
+    $clock connect $root
+    incr moved
+  }
+  set removed 1
+  while { $removed } {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { ![string match skew_buf_* [$inst getName]] } {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if { $out eq "NULL" || [llength [$out getITerms]] == 1 } {
+        set in [[$inst findITerm A] getNet]
+        if { $in ne "NULL" } {
+          dict set extra_nets [$in getName] 1
+        }
+        odb::dbInst_destroy $inst
+        if { $out ne "NULL" } {
+          dict unset extra_nets [$out getName]
+          odb::dbNet_destroy $out
+        }
+        incr removed
+      }
+    }
+  }
+  puts "ECO: $moved port registers taken off their skew buffers"
+
+  # Registers that still miss setup and whose own paths have slack to spare
+  # are clocked later, with the extracted parasitics.
+  # The step's placement estimate is skipped, so the extracted parasitics
+  # stay; the new clock nets are short.
+  rename estimate_parasitics eco_estimate_parasitics
+  proc estimate_parasitics { args } { }
+  useful_skew $::env(ECO_SKEW_ROUNDS) 0.05 0.2 sg13g2_buf_4
+  rename estimate_parasitics {}
+  rename eco_estimate_parasitics estimate_parasitics
+}
 if { $::env(ECO_SETUP) } {
   # Sizing and pin swaps only: removing a buffer needs global routes that a
   # routed database does not have (RSZ-0074).
@@ -84,6 +147,12 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+dict for {name unused} $extra_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

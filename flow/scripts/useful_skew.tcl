@@ -14,7 +14,7 @@
 #           and that of its input for one more buffer
 proc useful_skew_port_register { reg } {
   set name [get_full_name $reg]
-  foreach pin [get_pins -quiet $name/D] {
+  foreach pin [get_pins -quiet [list $name/D $name/SCD]] {
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
       if { [get_property $start is_port] } {
         return 1
@@ -29,6 +29,16 @@ proc useful_skew_port_register { reg } {
     }
   }
   return 0
+}
+
+proc useful_skew_last_index { objects prefix } {
+  set last 0
+  foreach object $objects {
+    if { [regexp "^${prefix}_(\[0-9\]+)\$" [$object getName] -> index] && $index > $last } {
+      set last $index
+    }
+  }
+  return $last
 }
 
 proc useful_skew { rounds target spread buffer_cell } {
@@ -87,15 +97,18 @@ proc useful_skew { rounds target spread buffer_cell } {
   # The new nets carry the clock. insert_buffer names them after the module
   # with a stray bracket, which the SPEF reader rejects, and escapes the
   # brackets of some buffers' names, so both get plain names.
-  set count 0
+  # Names given by an earlier call stay.
+  set count [useful_skew_last_index [$block getInsts] skew_buf]
   foreach inst [$block getInsts] {
-    if { [string match *skew_buf* [$inst getName]] } {
+    set name [$inst getName]
+    if { [string match *skew_buf* $name] && ![regexp {^skew_buf_[0-9]+$} $name] } {
       $inst rename skew_buf_[incr count]
     }
   }
-  set count 0
+  set count [useful_skew_last_index [$block getNets] skew_net]
   foreach net [$block getNets] {
-    if { [string match *skew_net* [$net getName]] } {
+    set name [$net getName]
+    if { [string match *skew_net* $name] && ![regexp {^skew_net_[0-9]+$} $name] } {
       $net rename skew_net_[incr count]
       $net setSigType CLOCK
     }
