@@ -325,39 +325,67 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32
 BRANCH_ECO_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
 ECO_HOLD_MARGIN ?= 0.05
-ECO_CAP_MARGIN ?= 20
-ECO_SKEW_ROUNDS ?= 4
+
+# The partition's ECO runs in passes, each from the one before and its
+# extracted parasitics. A pass is ROUNDS:CAP:PORT: rounds of useful skew, the
+# capacitance margin (empty for no slew and capacitance repair) and the skew
+# buffers that a register on a port path may take. The first pass takes port
+# registers off their skew buffers, adds skew and repairs slew and capacitance;
+# the second repairs what the first's routing moved (run b7: a buffer that
+# the first pass's capacitance repair added drove 206 fF after routing); the
+# third lets port registers take one skew buffer (run b8: the head of scan
+# chain 2, taken off three, missed setup by 0.166 ns).
+BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1
 
 .PHONY: branch-eco top-eco
 branch-eco: branch-views
-	mkdir -p $(BRANCH_ECO_RESULTS) $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco \
-	  $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
-	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
+	mkdir -p $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
+	db=$(BRANCH_WORK)/final.odb; spef=$(BRANCH_VIEWS); pass=0; \
+	for step in $(BRANCH_ECO_PASSES); do \
+	  pass=$$((pass + 1)); out=$(BRANCH_WORK)/eco_pass$$pass; \
+	  IFS=: read rounds cap port <<< "$$step"; \
+	  rm -rf $$out && mkdir -p $$out && \
+	  ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
 	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
-	  ECO_SPEF_SLOW=$(BRANCH_VIEWS)/pimc_branch_slow.spef ECO_SPEF_FAST=$(BRANCH_VIEWS)/pimc_branch_fast.spef \
-	  ECO_IN=$(BRANCH_WORK)/final.odb ECO_OUT=$(BRANCH_ECO_RESULTS)/6_final.odb \
-	  ECO_DEF=$(BRANCH_ECO_RESULTS)/6_final.def ECO_VERILOG=$(BRANCH_ECO_RESULTS)/6_final.v \
+	  ECO_SPEF_SLOW=$$spef/pimc_branch_slow.spef ECO_SPEF_FAST=$$spef/pimc_branch_fast.spef \
+	  ECO_IN=$$db ECO_OUT=$$out/6_final.odb ECO_DEF=$$out/6_final.def ECO_VERILOG=$$out/6_final.v \
 	  ECO_SDC=constraints/pimc_branch_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-Metal5 \
-	  ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(BRANCH_WORK)/eco.log 2>&1 \
-	  || { tail -20 $(BRANCH_WORK)/eco.log; exit 1; }
+	  ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $$out/eco.log 2>&1 \
+	    || { tail -20 $$out/eco.log; exit 1; }; \
+	  for corner in slow fast; do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$$out/6_final.odb EXTRACT_DIR=$$out EXTRACT_NAME=pimc_branch \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	      > $$out/extract_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  db=$$out/6_final.odb; spef=$$out; \
+	done; \
+	rm -rf $(BRANCH_ECO_RESULTS) && mkdir -p $(BRANCH_ECO_RESULTS) && \
+	cp $$db $$out/6_final.def $$out/6_final.v $(BRANCH_ECO_RESULTS)/
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) FLOW_VARIANT=eco \
 	  NUM_CORES=$(NUM_CORES) do-gds
 	$(call write_branch_views,$(BRANCH_ECO_RESULTS)/6_final.odb,$(BRANCH_WORK)/views_eco,final)
 
+# The top's ECO reads the partition's views of TOP_ECO_BRANCH_VIEWS and merges
+# the partition's GDS of TOP_ECO_BRANCH_GDS: the eco variant's (views_eco and
+# results/.../eco/6_final.gds) once make branch-eco has run.
+TOP_ECO_BRANCH_VIEWS ?= $(TOP_BRANCH_VIEWS)
+TOP_ECO_BRANCH_GDS ?= $(BRANCH_RESULTS)/6_final.gds
+
 top-eco: top-spef
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
-	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib" \
-	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib" \
+	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib" \
+	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib" \
 	  ECO_SPEF_SLOW=$(TOP_WORK)/spef/pimc_slow.spef ECO_SPEF_FAST=$(TOP_WORK)/spef/pimc_fast.spef \
 	  ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
 	  ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v \
-	  ECO_SDC=constraints/pimc_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-TopMetal1 \
-	  ECO_SKEW_ROUNDS=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-TopMetal1 \
+	  ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/eco.log; exit 1; }
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
-	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) do-gds
+	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) BRANCH_GDS=$(TOP_ECO_BRANCH_GDS) do-gds
 
 # Both levels to GDS with the hand-off views, then the sign-off command on each level and the
 # project's own scripts on the final databases.

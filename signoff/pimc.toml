@@ -2,17 +2,20 @@ include = "signoff/pimc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The partition's flow variant and views that the top is judged with: base
+# The top's flow variant (base from the flow, eco after make top-eco), and
+# the partition's flow variant and views that the top is judged with: base
 # from the flow, or eco and build/pimc_branch/views_eco after make branch-eco
-# (signoff run ... -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco).
+# (signoff run ... -D variant=eco -D branch_variant=eco
+# -D branch_views=build/pimc_branch/views_eco).
 [vars]
+variant = "base"
 branch_variant = "base"
 branch_views = "build/pimc_branch/views"
 
 [files]
 synth = "build/pimc/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
-odb = "build/pimc/results/ihp-sg13g2/pimc/base/6_final.odb"
-gds = "build/pimc/results/ihp-sg13g2/pimc/base/6_final.gds"
+odb = "build/pimc/results/ihp-sg13g2/pimc/$variant/6_final.odb"
+gds = "build/pimc/results/ihp-sg13g2/pimc/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

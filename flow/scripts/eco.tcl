@@ -6,8 +6,10 @@
 #   ECO_LIBS_SLOW, ECO_LIBS_FAST  Liberty files of each corner
 #   ECO_SPEF_SLOW, ECO_SPEF_FAST  parasitics of each corner
 #   ECO_IN, ECO_OUT, ECO_DEF, ECO_VERILOG, ECO_SDC, ECO_THREADS
+#   ECO_SDC_EXTRA                 a Tcl file read after the SDC, or empty
 #   ECO_LAYERS                    signal routing layers, as FIRST-LAST
 #   ECO_SKEW_ROUNDS               rounds of useful skew (flow/scripts/useful_skew.tcl), 0 for none
+#   ECO_PORT_SKEW_BUFFERS         skew buffers that a register on a port path may take
 #   ECO_SETUP                     1: setup repair by sizing only
 #   ECO_HOLD_MARGIN               hold margin in ns, or empty for none
 #   ECO_CAP_MARGIN                capacitance margin in %, or empty for none
@@ -28,6 +30,9 @@ read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if { [info exists ::env(ECO_SDC_EXTRA)] && $::env(ECO_SDC_EXTRA) ne "" } {
+  source $::env(ECO_SDC_EXTRA)
+}
 set_propagated_clock [all_clocks]
 puts "ECO: before"
 report_worst_slack -max
@@ -105,7 +110,7 @@ if { $::env(ECO_SKEW_ROUNDS) > 0 } {
   # stay; the new clock nets are short.
   rename estimate_parasitics eco_estimate_parasitics
   proc estimate_parasitics { args } { }
-  useful_skew $::env(ECO_SKEW_ROUNDS) 0.05 0.2 sg13g2_buf_4
+  useful_skew $::env(ECO_SKEW_ROUNDS) 0.05 0.2 sg13g2_buf_4 $::env(ECO_PORT_SKEW_BUFFERS)
   rename estimate_parasitics {}
   rename eco_estimate_parasitics estimate_parasitics
 }

@@ -4,9 +4,9 @@
 # their leaf clock net and their clock pins, and the slacks are read again
 # after each round, until the register meets the target or the slack of its
 # own paths comes within the spread of its input's. A register is left alone
-# where it sits on a path from an input port or to an output port, since the
-# port budgets count from the mean clock arrival and sign-off holds those
-# registers near it. Hold on the paths into the delayed registers is repaired
+# where it sits on a path from an input port or to an output port, or takes
+# at most port_buffers buffers there, since the port budgets count from the
+# mean clock arrival and sign-off holds those registers near it. Hold on the paths into the delayed registers is repaired
 # afterwards.
 #   rounds: most buffers in front of one register
 #   target: setup slack at which a register is left as it is
@@ -41,9 +41,11 @@ proc useful_skew_last_index { objects prefix } {
   return $last
 }
 
-proc useful_skew { rounds target spread buffer_cell } {
+proc useful_skew { rounds target spread buffer_cell { port_buffers 0 } } {
   set block [ord::get_db_block]
   set excluded [dict create]
+  set port [dict create]
+  set taken [dict create]
   set added 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     estimate_parasitics -placement
@@ -70,7 +72,11 @@ proc useful_skew { rounds target spread buffer_cell } {
       if { [dict exists $excluded $name] } {
         continue
       }
-      if { [useful_skew_port_register $reg] } {
+      if { ![dict exists $port $name] } {
+        dict set port $name [useful_skew_port_register $reg]
+      }
+      set given [expr { [dict exists $taken $name] ? [dict get $taken $name] : 0 }]
+      if { [dict get $port $name] && $given >= $port_buffers } {
         dict set excluded $name 1
         continue
       }
@@ -80,6 +86,7 @@ proc useful_skew { rounds target spread buffer_cell } {
         continue
       }
       dict lappend groups [get_full_name $net] $clock
+      dict incr taken $name
     }
     puts "Useful skew: round $round, [dict size $groups] clock nets, skipped $skipped"
     if { [dict size $groups] == 0 } {
@@ -113,5 +120,5 @@ proc useful_skew { rounds target spread buffer_cell } {
       $net setSigType CLOCK
     }
   }
-  puts "Useful skew: $added buffers, [dict size $excluded] failing registers on port paths left alone"
+  puts "Useful skew: $added buffers, [dict size $excluded] failing registers on port paths at their limit"
 }
