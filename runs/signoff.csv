@@ -2,32 +2,32 @@ name,figure,value
 pimc,bench_cancellation_db,32.4
 pimc,bench_latency_cycles,7
 pimc,bench_residual_cycles,18
-pimc,cell_area_um2,791062
+pimc,cell_area_um2,797628
 pimc,core_area_um2,1.21097e+07
 pimc,die_area_um2,1.22228e+07
-pimc,excepted_endpoints,2928
+pimc,excepted_endpoints,2918
 pimc,exceptions,10
-pimc,hold_slack_ns,-0.094564
+pimc,hold_slack_ns,-0.006057
 pimc,max_delays_ns,161.701
 pimc,period_ns,7.2338
-pimc,power_mw,383.183
-pimc,setup_slack_ns,0.204401
+pimc,power_mw,443.079
+pimc,setup_slack_ns,-0.082954
 pimc,synth_cells,42064
-pimc,timed_endpoints,23996
-pimc,wire_length_um,2.46886e+06
+pimc,timed_endpoints,23991
+pimc,wire_length_um,2.43474e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18
-pimc_branch,cell_area_um2,1.15442e+06
+pimc_branch,cell_area_um2,1.20118e+06
 pimc_branch,core_area_um2,2.09511e+06
 pimc_branch,die_area_um2,2.14032e+06
-pimc_branch,excepted_endpoints,2718
+pimc_branch,excepted_endpoints,2720
 pimc_branch,exceptions,6
-pimc_branch,hold_slack_ns,0.02719
+pimc_branch,hold_slack_ns,0.050458
 pimc_branch,max_delays_ns,94.4676
 pimc_branch,period_ns,7.2338
-pimc_branch,power_mw,79.7219
-pimc_branch,setup_slack_ns,-1.05731
+pimc_branch,power_mw,94.4827
+pimc_branch,setup_slack_ns,-0.102253
 pimc_branch,synth_cells,74963
-pimc_branch,timed_endpoints,25085
-pimc_branch,wire_length_um,3.36103e+06
+pimc_branch,timed_endpoints,25086
+pimc_branch,wire_length_um,3.51197e+06
