@@ -119,9 +119,70 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 791,062
+   * - b5
+     - ``pimc_branch``
+     - e8fff12, flow of 12e9161 (useful skew, SRAM pin margins), clean checkout
+     - GDS, sign-off OPEN (size, slack, clocks)
+     - -0.469 (sign-off, extracted)
+     - -24.9
+     - +0.026 (sign-off, fast)
+     - 0
+     - 0
+     - 1,195,947
+   * - b6
+     - ``pimc_branch``
+     - b5 with the first ECO pass (port registers off skew, skew, capacitance)
+     - ECO routed, sign-off
+     - -0.848 (sign-off)
+     - -8.6
+     - +0.037 (sign-off, fast)
+     - 
+     - 0
+     - 1,200,647
+   * - b7
+     - ``pimc_branch``
+     - b6 with the second ECO pass
+     - ECO routed, sign-off
+     - -0.166 (sign-off)
+     - -0.32
+     - +0.050 (sign-off, fast)
+     - 
+     - 0
+     - 1,201,138
+   * - b8
+     - ``pimc_branch``
+     - b7 with the third ECO pass (one skew buffer on port registers)
+     - ECO routed, sign-off OPEN (size, slack)
+     - -0.102 (sign-off)
+     - -0.18
+     - +0.050 (sign-off, fast)
+     - 
+     - 0
+     - 1,201,184
+   * - t7
+     - ``pimc``
+     - e8fff12, flow of 12e9161 (hold margin at the blocks' pins), routed views of b5, clean checkout
+     - GDS, sign-off FAIL (stale pending rows, record), open slack and levels
+     - -0.267 (sign-off, ``u_adc/ctrl[3]``)
+     - -0.28
+     - -0.007 (sign-off, fast, ``u_adc/ctrl[1]``)
+     - 0
+     - 0
+     - 797,598
+   * - t8
+     - ``pimc``
+     - t7 with the top ECO against b8's views and GDS
+     - ECO routed, sign-off OPEN (slack, antenna, levels)
+     - -0.083 (sign-off, ``u_adc/ctrl[6]``)
+     - -0.10
+     - -0.006 (sign-off, fast, ``u_adc/ctrl[1]``)
+     - 
+     - 0
+     - 797,628
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
-others are the flow's own reports. The DRC column counts the router's violations for the flow runs.
+others are the flow's own reports. The ECO runs b6 to b8 and t8 were routed by the ECO script, which
+keeps no overflow figure. The DRC column counts the router's violations for the flow runs.
 
 Records
 -------
@@ -137,3 +198,5 @@ Records
 - ``route_first.rst``: routing and the first whole sign-off run of the partition (run b3).
 - ``route_top_first.rst``: routing and sign-off of the top, flat timing and the own checks (runs t5
   and t6).
+- ``route_second.rst``: useful skew in the partition, the flow margins, the ECO stage and the
+  clean-checkout ``make signoff`` run (runs b5 to b8, t7 and t8).

@@ -12,20 +12,30 @@ placed inside the top as a black box.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS at full size (runs b3 and t6), and the
-sign-off command gives `SIGNOFF OPEN` on each: every failing check is on the pending list. The
-partition passes 25 checks, DRC and LVS among them, and misses setup at the slow corner by 1.06 ns;
-four of its SRAM output pins are over their capacitance limit, and its cell count is over the limit.
-The top passes 27 checks and misses hold at the fast corner (-0.095 ns into the partitions'
-sample pins), seven hold-buffer outputs over the capacitance limit, and `levels`, which waits for
-the partition. A hold ECO on the routed top fixed most of the hold misses but broke antenna rules,
-and was not kept (`runs/route_top_first.rst`). Every open item, with its figure, is listed in
+The design is not signed off. Both levels are routed to GDS at full size. The partition of record
+is run b8 (run b5 from a clean-checkout `make signoff`, then the three passes of the ECO stage) and
+the top of record is run t8 (run t7 from the same `make signoff`, then the top's ECO stage against
+b8's views, with b8's GDS merged). The sign-off command gives `SIGNOFF OPEN` on the partition (size,
+and setup -0.102 ns on 3 endpoints). On the top its whole run gave `SIGNOFF FAIL`, because the
+pending list that it read still held run t7's rows; 26 checks passed, DRC and LVS among them, and
+the four affected checks, run again with the corrected list, leave open setup -0.083 ns and hold
+-0.006 ns (both at the ADC's control pins), two nets over the antenna ratio after the top's ECO, and
+`levels`, which waits for the partition. Every open item, with its figure, is listed in
 `signoff/pending`.
 
-The routed databases were built from the RTL of commit e8fff12 and the flow of the commit that
-records them in `runs/signoff.csv`. The RTL is not frozen: the partition's setup miss calls for
-another RTL cut. A set of cuts on branch `rtl-timing` lowered the functional TNS at placement in
-its own runs but placed worse in the project's build, as `runs/synth_branch_timing2.rst` records.
+What changed in this pass (record in `runs/route_second.rst`): the partition's 1 ns setup miss in the
+filter array's second stage is answered by useful skew after the clock tree (registers whose own
+paths have slack to spare are clocked later), and by the ECO stage on the routed database; its SRAM
+pins meet their capacitance and slew limits with repair margins; the top's hold misses into the
+partitions are gone with a flow-only hold margin at the blocks' clock pins, and its hold buffers meet
+the capacitance limit after a last repair following global routing. The top's hand-off views
+(`make top-views`) are built now (for run t7; not yet for t8).
+
+The routed databases were built from the RTL of commit e8fff12 (unchanged). Runs b5 and t7 come from
+the flow of commit 12e9161, runs b6 to b8 and t8 from the ECO stage as committed in ac87a17, run outside
+make on that build. Later commits change records, the pending list and this file only. The RTL is
+not frozen: a third pipeline stage in the filter array would end the adder chain that the skew now
+works around, but it moves every result of the array in the slot table (`runs/synth_branch_timing2.rst`).
 
 The partition's planned size does not hold: with K = 2, the smallest accepted tap count, it
 synthesizes to about 70,000 logic cells against the planned 36,000, because each of its 18
@@ -38,25 +48,27 @@ Figures are from the sign-off command unless the run column names a script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock, partition | 7.2338 ns at slow, OCV 5% | setup -1.057 ns, hold +0.027 ns | b3 |
-| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.204 ns, hold -0.095 ns (fast) | t6 |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup -0.102 ns (3 endpoints), hold +0.050 ns | b8 (b5: -0.469 ns) |
+| main clock, top | 7.2338 ns at slow, OCV 5% | setup -0.083 ns, hold -0.006 ns (fast), both at `u_adc/ctrl` | t8 (t7: -0.267 ns, -0.007 ns) |
 | residual period | at most 18 cycles | 18 cycles | bench `workload` |
 | latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
 | cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
-| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b3, t6 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% at each level | b3, t6 |
-| partition size | 36,000 cells planned, 54,000 allowed | 70,113 logic cells | b3 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t6 |
-| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 64.5% of the core after routing | b3 |
-| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t6, `scripts/check_floorplan_top.tcl` |
-| DRC, LVS, antennas | clean | clean at both levels | b3, t6 |
-| static IR drop | 1.5% per level | partition 0.161%, top 0.123% | b3, t6 |
-| ADC clock skew | at most 0.5 ns | 0.047 ns slow, 0.018 ns fast | t6, `scripts/adc_clock_skew.tcl` |
-| ADC interface at 65% | slack not negative | control hold -0.025 ns at fast | t6, `scripts/adc_clock_skew.tcl` |
-| AVDD static drop | at most 2% | 0.121%, 16% of the DC current limit | t6, `scripts/avdd_drop.tcl` |
-| scan shift through every chain | every chain as stitched | pass at both levels | b3, t6, `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | setup -1.355 ns, hold -0.32 ns | t6, `scripts/flat_timing/run.sh` |
+| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b8, t8 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% at each level | b8, t8 |
+| partition size | 36,000 cells planned, 54,000 allowed | 70,113 logic cells | b8 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t8 |
+| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 66.5% of the core after routing (b5) | b5, b8 |
+| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t7, `scripts/check_floorplan_top.tcl` |
+| DRC, LVS | clean | clean at both levels | b8, t8 |
+| antennas | clean | partition clean; top 2 nets over the ratio after its ECO (t7 clean) | b8, t8 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b8, t8 |
+| static IR drop | 1.5% per level | partition 0.166%, top 0.145% | b8, t8 |
+| ADC clock skew | at most 0.5 ns | 0.040 ns slow, 0.017 ns fast | t7, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | control setup -0.258 ns (slow), hold -0.006 ns (fast) | t7, `scripts/adc_clock_skew.tcl` |
+| AVDD static drop | at most 2% | pass | t7, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b5, t7, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | setup -0.670 ns, hold -0.383 ns | t7 with b5, `scripts/flat_timing/run.sh` |
 
 ## Layout of the repository
 
@@ -88,13 +100,15 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make test` | the test command: unit benches, the four-state check, `signoff run --only lock,design,bench,mutants` on both levels, the partition through placement, `signoff run --early` on both levels and the floorplan check |
 | `make branch-place`, `make top-place` | a level through detailed placement, each stage redone only when the content of its inputs changed |
 | `make branch-final`, `make top-final` | a level to GDS |
-| `make branch-views` | the partition's hand-off views: abstract LEF, netlist, Liberty and SPEF for slow, typical and fast, and its SDC |
-| `make signoff` | both levels to GDS, then `signoff run` on each level and the project's own scripts |
+| `make branch-views`, `make top-views` | hand-off views: abstract LEF, netlist, Liberty for slow, typical and fast (each corner in a session of its own), SPEF and SDC; the top's also its GDS |
+| `make signoff` | both levels to GDS with their views, then `signoff run` on each level and the project's own scripts |
+| `make branch-eco`, `make top-eco` | the ECO stage on a routed level (`flow/scripts/eco.tcl`), written as the flow variant `eco`; `signoff run signoff/pimc_branch.toml -D variant=eco` and `signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco` judge it |
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` took 26 minutes on 8 threads from an empty `build/` (dry run of commit 8024950), most of
-it the partition's synthesis and placement and the mutant draws. A whole `make signoff` has not been
-run from a clean checkout yet: its stages ran one by one in this pass, the partition to GDS in about
-75 minutes, the top in about 60, and the sign-off runs in 10.5 and 16 minutes. `build/` holds all
+`make test` took 25.6 minutes on 8 threads from an empty `build/` (dry run of commit ac87a17 in a fresh
+clone with an empty home, on a machine shared with a `make signoff` run). A clean-checkout `make
+signoff NUM_CORES=8` took 3,567 s up to a stop in the partition's final report (commit 20b59dc), and
+9,338 s more from the partition's clock tree through every check (commit 12e9161); the stage times
+are in `runs/route_second.rst`. The ECO stage is not part of `make signoff` yet. `build/` holds all
 results and is best made a link to a folder outside the checkout.
