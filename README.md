@@ -106,8 +106,8 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` took 25.6 minutes on 8 threads from an empty `build/` (dry run of commit ac87a17 in a fresh
-clone with an empty home, on a machine shared with a `make signoff` run). A clean-checkout `make
+`make test` (`.ci/run`) passed all 10 checks in 21.8 minutes on 8 threads from an empty `build/`
+(dry run of commit 34cfc4d in a fresh clone with an empty home). A clean-checkout `make
 signoff NUM_CORES=8` took 3,567 s up to a stop in the partition's final report (commit 20b59dc), and
 9,338 s more from the partition's clock tree through every check (commit 12e9161); the stage times
 are in `runs/route_second.rst`. The ECO stage is not part of `make signoff` yet. `build/` holds all
