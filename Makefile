@@ -13,12 +13,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 # A stage runs only when the hash of its inputs differs from its stamp, so
 # touching a file without changing it rebuilds nothing.
 #   $(1) stamp file, $(2) input files, $(3) ORFS command
-run_stage = hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+# Under make -n a recipe that holds $(MAKE) still runs, so a dry run only
+# names the stage and writes no stamp.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+run_stage = $(if $(DRY_RUN),echo "$(notdir $(1)): dry run",hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
   if [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
     echo "$(notdir $(1)): inputs unchanged"; \
   else \
     rm -f $(1) && $(3) && mkdir -p $(dir $(1)) && echo "$$hash" > $(1); \
-  fi
+  fi)
+
+# The same, with some text (settings given on the make command line) hashed
+# with the files: $(4).
+run_stage_text = $(if $(DRY_RUN),echo "$(notdir $(1)): dry run",hash=$$({ sha256sum $(2); echo "$(4)"; } | sha256sum | cut -d' ' -f1); \
+  if [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+    echo "$(notdir $(1)): inputs unchanged"; \
+  else \
+    rm -f $(1) && $(3) && mkdir -p $(dir $(1)) && echo "$$hash" > $(1); \
+  fi)
 
 .PHONY: help
 help:
@@ -300,26 +312,30 @@ top-spef: top-final
 # parasitics of top-spef.
 TOP_VIEWS_DIR := $(TOP_WORK)/views
 
+# $(1) database, $(2) views folder, $(3) parasitics folder, $(4) partition views, $(5) GDS
+write_top_views = rm -rf $(2) && mkdir -p $(2) && \
+	for corner in slow fast typ; do \
+	  VIEWS_CORNER=$$corner VIEWS_DB=$(1) VIEWS_DIR=$(2) \
+	  VIEWS_SDC=constraints/pimc_flow.sdc SPEF_DIR=$(3) \
+	  BRANCH_VIEWS=$(4) ADC_VIEWS=views/adc \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc/views.tcl \
+	    > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done && \
+	cp $(3)/pimc_*.spef $(5) $(2)/ && \
+	cp constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc $(2)/
+
 .PHONY: top-views
 top-views: top-spef
-	rm -rf $(TOP_VIEWS_DIR) && mkdir -p $(TOP_VIEWS_DIR)
-	for corner in slow fast typ; do \
-	  VIEWS_CORNER=$$corner VIEWS_DB=$(TOP_WORK)/final.odb VIEWS_DIR=$(TOP_VIEWS_DIR) \
-	  VIEWS_SDC=constraints/pimc_flow.sdc SPEF_DIR=$(TOP_WORK)/spef \
-	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) ADC_VIEWS=views/adc \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/pimc/views.tcl \
-	    > $(TOP_VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(TOP_WORK)/spef/pimc_*.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
-	cp constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc $(TOP_VIEWS_DIR)/
+	$(call write_top_views,$(TOP_WORK)/final.odb,$(TOP_VIEWS_DIR),$(TOP_WORK)/spef,$(TOP_BRANCH_VIEWS),$(TOP_WORK)/final.gds)
 
 # ECO on a routed level (flow/scripts/eco.tcl): useful skew (partition only),
 # setup by sizing, hold, slew and capacitance with the level's extracted
 # parasitics, the touched nets routed again, written as the FLOW_VARIANT eco
-# and streamed to GDS; the partition's views of it go to views_eco. Neither
-# target is part of make signoff, which judges the base variant; sign-off
-# judges the eco variant with -D variant=eco (partition) or -D
-# branch_variant=eco -D branch_views=build/pimc_branch/views_eco (top).
+# and streamed to GDS; the partition's views of it go to views_eco, the top's
+# parasitics to spef_eco and its views to views_eco. make signoff judges the
+# eco variant of both levels: -D variant=eco (partition), -D variant=eco -D
+# branch_variant=eco -D branch_views=build/pimc_branch/views_eco (top). Each
+# ECO stage runs only when the content of its inputs or its settings changed.
 STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 BRANCH_ECO_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/eco
@@ -334,32 +350,54 @@ ECO_HOLD_MARGIN ?= 0.05
 # the second repairs what the first's routing moved (run b7: a buffer that
 # the first pass's capacitance repair added drove 206 fF after routing); the
 # third lets port registers take one skew buffer (run b8: the head of scan
-# chain 2, taken off three, missed setup by 0.166 ns).
-BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1
+# chain 2, taken off three, missed setup by 0.166 ns); the fourth repeats it
+# once the registers that took too much skew have given one buffer back (run
+# b9: u_array/slope_q[11], whose own paths missed by 0.08 ns at b8); the fifth
+# lets port registers take two (run b10: the head of scan chain 2 missed by
+# 0.067 ns with one, and the port skew was 0.353 ns against 0.5 ns). Every pass
+# first lets such registers give a buffer back; in runs b6 to b8 that step
+# did not exist yet.
+BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2
+BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
-.PHONY: branch-eco top-eco
+# One ECO pass in a recipe's shell, from the database $$db and the parasitics
+# in $$spef into the folder $$out, then the pass's own extraction, after
+# which $$db and $$spef name the pass's results.
+#   $(1) slow Liberty files, $(2) fast Liberty files, $(3) design name,
+#   $(4) the pass's settings of flow/scripts/eco.tcl
+eco_pass = rm -rf $$out && mkdir -p $$out && \
+	  ECO_LIBS_SLOW="$(1)" ECO_LIBS_FAST="$(2)" \
+	  ECO_SPEF_SLOW=$$spef/$(3)_slow.spef ECO_SPEF_FAST=$$spef/$(3)_fast.spef \
+	  ECO_IN=$$db ECO_OUT=$$out/6_final.odb ECO_DEF=$$out/6_final.def ECO_VERILOG=$$out/6_final.v \
+	  ECO_THREADS=$(NUM_CORES) $(4) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $$out/eco.log 2>&1 \
+	    || { tail -20 $$out/eco.log; exit 1; }; \
+	  for corner in slow fast; do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$$out/6_final.odb EXTRACT_DIR=$$out EXTRACT_NAME=$(3) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	      > $$out/extract_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  db=$$out/6_final.odb; spef=$$out
+
+.PHONY: branch-eco top-eco branch-eco-run top-eco-run
+BRANCH_ECO_INPUTS := $(BRANCH_STAMPS)/final flow/scripts/eco.tcl flow/scripts/useful_skew.tcl \
+  flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
+
 branch-eco: branch-views
+	@$(call run_stage_text,$(BRANCH_STAMPS)/eco,$(BRANCH_ECO_INPUTS), \
+	  $(MAKE) --no-print-directory branch-eco-run,$(BRANCH_ECO_PASSES) $(ECO_HOLD_MARGIN))
+
+branch-eco-run:
 	mkdir -p $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
 	db=$(BRANCH_WORK)/final.odb; spef=$(BRANCH_VIEWS); pass=0; \
 	for step in $(BRANCH_ECO_PASSES); do \
 	  pass=$$((pass + 1)); out=$(BRANCH_WORK)/eco_pass$$pass; \
 	  IFS=: read rounds cap port <<< "$$step"; \
-	  rm -rf $$out && mkdir -p $$out && \
-	  ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
-	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
-	  ECO_SPEF_SLOW=$$spef/pimc_branch_slow.spef ECO_SPEF_FAST=$$spef/pimc_branch_fast.spef \
-	  ECO_IN=$$db ECO_OUT=$$out/6_final.odb ECO_DEF=$$out/6_final.def ECO_VERILOG=$$out/6_final.v \
-	  ECO_SDC=constraints/pimc_branch_flow.sdc ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-Metal5 \
-	  ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $$out/eco.log 2>&1 \
-	    || { tail -20 $$out/eco.log; exit 1; }; \
-	  for corner in slow fast; do \
-	    EXTRACT_CORNER=$$corner EXTRACT_DB=$$out/6_final.odb EXTRACT_DIR=$$out EXTRACT_NAME=pimc_branch \
-	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
-	      > $$out/extract_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	  db=$$out/6_final.odb; spef=$$out; \
+	  $(call eco_pass,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
+	    ECO_SDC=constraints/pimc_branch_flow.sdc ECO_LAYERS=Metal2-Metal5 \
+	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap); \
 	done; \
 	rm -rf $(BRANCH_ECO_RESULTS) && mkdir -p $(BRANCH_ECO_RESULTS) && \
 	cp $$db $$out/6_final.def $$out/6_final.v $(BRANCH_ECO_RESULTS)/
@@ -368,66 +406,96 @@ branch-eco: branch-views
 	$(call write_branch_views,$(BRANCH_ECO_RESULTS)/6_final.odb,$(BRANCH_WORK)/views_eco,final)
 
 # The top's ECO reads the partition's views of TOP_ECO_BRANCH_VIEWS and merges
-# the partition's GDS of TOP_ECO_BRANCH_GDS: the eco variant's (views_eco and
-# results/.../eco/6_final.gds) once make branch-eco has run.
-TOP_ECO_BRANCH_VIEWS ?= $(TOP_BRANCH_VIEWS)
-TOP_ECO_BRANCH_GDS ?= $(BRANCH_RESULTS)/6_final.gds
+# the partition's GDS of TOP_ECO_BRANCH_GDS: the eco variant's. The ADC's
+# control pins have a window of about 1.3 ns between the sheet's hold and its
+# setup at 65%, which the ECO tunes (flow/scripts/window.tcl).
+TOP_ECO_BRANCH_VIEWS ?= $(BRANCH_WORK)/views_eco
+TOP_ECO_BRANCH_GDS ?= $(BRANCH_ECO_RESULTS)/6_final.gds
+TOP_ECO_WINDOW_PINS ?= u_adc/ctrl*
+TOP_ECO_WINDOW_MARGIN ?= 0.1
+# Passes of the top's ECO, each from the one before and its extracted
+# parasitics (run t9: a register-file path that the ECO's sizing met at
+# +0.021 ns read -0.016 ns after routing and extraction).
+TOP_ECO_PASSES ?= 2
+TOP_ECO_SETUP_MARGIN ?= 0.05
+TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
+TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
+TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/window.tcl \
+  flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
-top-eco: top-spef
+top-eco: top-spef branch-eco
+	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
+	  $(MAKE) --no-print-directory top-eco-run, \
+	  $(ECO_HOLD_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
+
+top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
-	ECO_LIBS_SLOW="$(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib" \
-	  ECO_LIBS_FAST="$(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib" \
-	  ECO_SPEF_SLOW=$(TOP_WORK)/spef/pimc_slow.spef ECO_SPEF_FAST=$(TOP_WORK)/spef/pimc_fast.spef \
-	  ECO_IN=$(TOP_WORK)/final.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
-	  ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_VERILOG=$(TOP_ECO_RESULTS)/6_final.v \
-	  ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_THREADS=$(NUM_CORES) ECO_LAYERS=Metal2-TopMetal1 \
-	  ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco.tcl > $(TOP_WORK)/eco.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/eco.log; exit 1; }
+	db=$(TOP_WORK)/final.odb; spef=$(TOP_WORK)/spef; \
+	for pass in $$(seq $(TOP_ECO_PASSES)); do \
+	  out=$(TOP_WORK)/eco_pass$$pass; \
+	  $(call eco_pass,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
+	    ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_LAYERS=Metal2-TopMetal1 \
+	    ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
+	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN)); \
+	done; \
+	cp $$db $$out/6_final.def $$out/6_final.v $(TOP_ECO_RESULTS)/
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) BRANCH_GDS=$(TOP_ECO_BRANCH_GDS) do-gds
+	rm -rf $(TOP_WORK)/spef_eco && mkdir -p $(TOP_WORK)/spef_eco
+	for corner in slow fast typ; do \
+	  EXTRACT_CORNER=$$corner EXTRACT_DB=$(TOP_ECO_RESULTS)/6_final.odb EXTRACT_DIR=$(TOP_WORK)/spef_eco EXTRACT_NAME=pimc \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	    > $(TOP_WORK)/spef_eco/extract_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/spef_eco/extract_$$corner.log; exit 1; }; \
+	done
+	$(call write_top_views,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_WORK)/views_eco,$(TOP_WORK)/spef_eco,$(TOP_ECO_BRANCH_VIEWS),$(TOP_ECO_RESULTS)/6_final.gds)
 
-# Both levels to GDS with the hand-off views, then the sign-off command on each level and the
-# project's own scripts on the final databases.
+# Both levels to GDS with the hand-off views and through the ECO stage, then the
+# sign-off command on each level's eco variant and the project's own scripts
+# on the eco databases. The scan chains are those of the base variant, which
+# the ECO does not restitch.
 SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
   top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
-signoff: top-views
+signoff: top-eco
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 check-branch-signoff:
 	rm -rf build/signoff/pimc_branch
-	signoff run signoff/pimc_branch.toml --out build/signoff/pimc_branch
+	signoff run signoff/pimc_branch.toml -D variant=eco --out build/signoff/pimc_branch
 
 check-top-signoff:
 	rm -rf build/signoff/pimc
-	signoff run signoff/pimc.toml --out build/signoff/pimc
+	signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco \
+	  -D branch_views=build/pimc_branch/views_eco --out build/signoff/pimc
 
 check-branch-final-floorplan:
-	PLACED_DB=$(BRANCH_WORK)/final.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
+	PLACED_DB=$(BRANCH_ECO_RESULTS)/6_final.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
 	  openroad -exit -no_splash scripts/check_floorplan_branch.tcl
 
 check-top-final-floorplan:
-	PLACED_DB=$(TOP_WORK)/final.odb openroad -exit -no_splash scripts/check_floorplan_top.tcl
+	PLACED_DB=$(TOP_ECO_RESULTS)/6_final.odb openroad -exit -no_splash scripts/check_floorplan_top.tcl
 
 check-top-final-adc-clock:
-	ODB=$(TOP_WORK)/final.odb SPEF_SLOW=$(TOP_WORK)/spef/pimc_slow.spef SPEF_FAST=$(TOP_WORK)/spef/pimc_fast.spef \
-	  BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) openroad -exit -no_splash scripts/adc_clock_skew.tcl
+	ODB=$(TOP_ECO_RESULTS)/6_final.odb SPEF_SLOW=$(TOP_WORK)/spef_eco/pimc_slow.spef \
+	  SPEF_FAST=$(TOP_WORK)/spef_eco/pimc_fast.spef BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
+	  openroad -exit -no_splash scripts/adc_clock_skew.tcl
 
 check-top-final-avdd-drop:
-	ODB=$(TOP_WORK)/final.odb openroad -exit -no_splash scripts/avdd_drop.tcl
+	ODB=$(TOP_ECO_RESULTS)/6_final.odb openroad -exit -no_splash scripts/avdd_drop.tcl
 
 check-branch-scan-shift:
-	scripts/scan_shift/run.sh pimc_branch $(BRANCH_RESULTS)/6_final.v
+	scripts/scan_shift/run.sh pimc_branch $(BRANCH_ECO_RESULTS)/6_final.v
 
 check-top-scan-shift:
-	scripts/scan_shift/run.sh pimc $(TOP_RESULTS)/6_final.v $(BRANCH_RESULTS)/6_final.v
+	scripts/scan_shift/run.sh pimc $(TOP_ECO_RESULTS)/6_final.v $(BRANCH_ECO_RESULTS)/6_final.v
 
 # Flat timing reads the top's and each partition copy's parasitics, scaled to
 # the corner.
 check-flat-timing:
-	TOP_SPEF=$(TOP_WORK)/spef/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_VIEWS)/pimc_branch_{corner}.spef \
+	TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(BRANCH_ECO_RESULTS)/6_final.v \
+	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
 	  scripts/flat_timing/run.sh
 
 # The bad-input runs of the two scripts above, which must be rejected.

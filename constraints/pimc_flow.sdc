@@ -17,8 +17,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # extraction: in run t6, capture_data[111] to u_branch3/rx_data[29] had
 # +0.089 ns with placement estimates and -0.090 ns extracted, at the fast
 # corner. The flow alone gives the hold checks at these blocks' clock pins
-# 0.2 ns more uncertainty; the mode files keep 0.05 ns.
+# 0.2 ns more uncertainty; the mode files keep 0.05 ns. An uncertainty given
+# on a pin replaces that of the clock on both sides, so the setup side is set
+# there again (without it, the flow and the ECO timed these pins' setup with
+# no uncertainty: run t8's u_adc/ctrl[6] read +0.300 ns in the ECO and
+# -0.083 ns at sign-off).
 if { ![info exists scan_hold] } {
+  set_clock_uncertainty -setup 0.22 [get_pins {u_branch*/clk u_adc/clk}]
   set_clock_uncertainty -hold 0.25 [get_pins {u_branch*/clk u_adc/clk}]
 }
 

@@ -143,3 +143,23 @@ Second review
      - A resynchronization frame with a strobe gives ``rx`` with zero replicas, one without a strobe
        gives nothing, and a refill of four frames follows.
      - bench run ``resync``
+   * - 17
+     - The top's flow SDC gives the partitions' and the ADC's clock pins a larger hold uncertainty
+       with ``set_clock_uncertainty -hold`` on those pins. A pin's uncertainty replaces the clock's on
+       both sides, so the flow and the ECO timed setup into these pins with no uncertainty at all:
+       the ECO read +0.300 ns at ``u_adc/ctrl[6]`` where sign-off, which reads the mode files, found
+       -0.083 ns (run t8).
+     - high
+     - The flow SDC and the ECO's SDC give the setup uncertainty on those pins again (0.22 ns). The
+       mode files, which sign-off reads, were not affected.
+     - run t9 (ECO on the top with the fixed SDC)
+   * - 18
+     - The ADC's control pins have a window of about 1.3 ns at the pins between the sheet's 0.4 ns
+       hold at the fast corner and its 4.7 ns setup at the slow corner. Hold repair put a 1 ns delay
+       cell on a path shared with other loads, so one pin missed setup while another missed hold
+       with no delay at all (run t8).
+     - medium
+     - The top's ECO tunes each control pin's path between both sides (flow/scripts/window.tcl):
+       every buffer or delay cell on the path is tried in each size of the family, and a pin that
+       shares its driver may get a buffer of its own.
+     - run t9, sign-off slack check of the top

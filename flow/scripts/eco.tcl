@@ -11,8 +11,13 @@
 #   ECO_SKEW_ROUNDS               rounds of useful skew (flow/scripts/useful_skew.tcl), 0 for none
 #   ECO_PORT_SKEW_BUFFERS         skew buffers that a register on a port path may take
 #   ECO_SETUP                     1: setup repair by sizing only
+#   ECO_SETUP_MARGIN              setup margin of that repair in ns (default 0)
 #   ECO_HOLD_MARGIN               hold margin in ns, or empty for none
 #   ECO_CAP_MARGIN                capacitance margin in %, or empty for none
+#   ECO_WINDOW_PINS               macro input pins whose data window is tuned
+#                                 between setup and hold (flow/scripts/window.tcl), or empty
+#   ECO_WINDOW_MARGIN             slack on both sides at which such a pin is left alone
+#   ECO_ANTENNA_ITERS             rounds of antenna repair after routing
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -80,6 +85,43 @@ if { $::env(ECO_SKEW_ROUNDS) > 0 } {
     $clock connect $root
     incr moved
   }
+  # A register that took more skew than it needed, so that the paths it
+  # starts now miss setup while its input has time to spare, gives back one
+  # skew buffer (run b8: u_array/slope_q[11], six buffers, its input +0.60 ns
+  # and its output -0.08 ns at slow).
+  set relaxed {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+      continue
+    }
+    if { ![string match skew_net_* [[$clock getNet] getName]] } {
+      continue
+    }
+    set name [$inst getName]
+    set d [get_pins -quiet $name/D]
+    set q [get_pins -quiet $name/Q]
+    if { $d eq "" || $q eq "" } {
+      continue
+    }
+    set in [get_property $d slack_max]
+    set out [get_property $q slack_max]
+    if { $in eq "INF" || $out eq "INF" } {
+      continue
+    }
+    if { $out < 0.05 && $in - $out > 0.3 } {
+      lappend relaxed $clock
+    }
+  }
+  foreach clock $relaxed {
+    set net [$clock getNet]
+    set up [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    dict set extra_nets [$net getName] 1
+    dict set extra_nets [$up getName] 1
+    $clock disconnect
+    $clock connect $up
+  }
+  puts "ECO: [llength $relaxed] registers give back one skew buffer"
   set removed 1
   while { $removed } {
     set removed 0
@@ -117,10 +159,17 @@ if { $::env(ECO_SKEW_ROUNDS) > 0 } {
 if { $::env(ECO_SETUP) } {
   # Sizing and pin swaps only: removing a buffer needs global routes that a
   # routed database does not have (RSZ-0074).
-  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  # The margin covers the difference between the parasitics that the ECO
+  # reads and sign-off's extraction (run t9: +0.02 ns here, -0.016 ns there).
+  set margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 }
 if { $::env(ECO_HOLD_MARGIN) ne "" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if { [info exists ::env(ECO_WINDOW_PINS)] && $::env(ECO_WINDOW_PINS) ne "" } {
+  source [file join [file dirname [info script]] window.tcl]
+  window_tune $::env(ECO_WINDOW_PINS) $::env(ECO_WINDOW_MARGIN) 4
 }
 if { $::env(ECO_CAP_MARGIN) ne "" } {
   # The resizer's own estimate serves for slew and capacitance; it cannot
@@ -195,6 +244,13 @@ for { set attempt 0 } { 1 } { incr attempt } {
     }
   }
   puts "ECO: pin of $name without access, its nets routed again"
+}
+# Antenna repair as in the flow's routing step: diodes on the nets over the
+# ratio, and the route again (run t8: two nets over the ratio after the ECO).
+set antenna_iters [expr { [info exists ::env(ECO_ANTENNA_ITERS)] ? $::env(ECO_ANTENNA_ITERS) : 5 }]
+for { set iter 0 } { $iter < $antenna_iters && [check_antennas] > 0 } { incr iter } {
+  repair_antennas
+  detailed_route -verbose 1
 }
 check_antennas
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

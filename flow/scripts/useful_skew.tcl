@@ -95,15 +95,16 @@ proc useful_skew { rounds target spread buffer_cell { port_buffers 0 } } {
     set count 0
     dict for {net pins} $groups {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-        -buffer_name skew_buf -net_name skew_net]
+        -buffer_name skew_buf -net_name skew_net
       incr count
     }
     incr added $count
     puts "Useful skew: round $round, $count buffers"
   }
-  # The new nets carry the clock. insert_buffer names them after the module
-  # with a stray bracket, which the SPEF reader rejects, and escapes the
-  # brackets of some buffers' names, so both get plain names.
+  # The new nets carry the clock. insert_buffer names them after the module,
+  # and escapes the brackets of some buffers' names, so both get plain names.
+  # (Until run b9 the call above passed the net name with a stray bracket,
+  # which the SPEF reader rejected; the renaming removed it.)
   # Names given by an earlier call stay.
   set count [useful_skew_last_index [$block getInsts] skew_buf]
   foreach inst [$block getInsts] {
