@@ -272,11 +272,11 @@ check-xcheck:
 
 check-top-function:
 	rm -rf build/signoff_ci/pimc_function
-	signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_function
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/pimc_function
 
 check-branch-function:
 	rm -rf build/signoff_ci/pimc_branch_function
-	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants --out build/signoff_ci/pimc_branch_function
+	signoff run signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/pimc_branch_function
 
 check-branch-place: branch-place
 
@@ -343,9 +343,10 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/eco
 ECO_HOLD_MARGIN ?= 0.05
 
 # The partition's ECO runs in passes, each from the one before and its
-# extracted parasitics. A pass is ROUNDS:CAP:PORT: rounds of useful skew, the
-# capacitance margin (empty for no slew and capacitance repair) and the skew
-# buffers that a register on a port path may take. The first pass takes port
+# extracted parasitics. A pass is ROUNDS:CAP:PORT:MARGIN: rounds of useful
+# skew, the capacitance margin (empty for no slew and capacitance repair), the
+# skew buffers that a register on a port path may take, and the setup margin
+# of the sizing (empty for none). The first pass takes port
 # registers off their skew buffers, adds skew and repairs slew and capacitance;
 # the second repairs what the first's routing moved (run b7: a buffer that
 # the first pass's capacitance repair added drove 206 fF after routing); the
@@ -354,10 +355,11 @@ ECO_HOLD_MARGIN ?= 0.05
 # once the registers that took too much skew have given one buffer back (run
 # b9: u_array/slope_q[11], whose own paths missed by 0.08 ns at b8); the fifth
 # lets port registers take two (run b10: the head of scan chain 2 missed by
-# 0.067 ns with one, and the port skew was 0.353 ns against 0.5 ns). Every pass
-# first lets such registers give a buffer back; in runs b6 to b8 that step
-# did not exist yet.
-BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2
+# 0.067 ns with one, and the port skew was 0.353 ns against 0.5 ns); the sixth
+# sizes with a setup margin of 0.05 ns (run b11: b10 missed by 0.010 ns at
+# sign-off where its own timing met). Every pass first lets such registers
+# give a buffer back; in runs b6 to b8 that step did not exist yet.
+BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
@@ -393,10 +395,10 @@ branch-eco-run:
 	db=$(BRANCH_WORK)/final.odb; spef=$(BRANCH_VIEWS); pass=0; \
 	for step in $(BRANCH_ECO_PASSES); do \
 	  pass=$$((pass + 1)); out=$(BRANCH_WORK)/eco_pass$$pass; \
-	  IFS=: read rounds cap port <<< "$$step"; \
+	  IFS=: read rounds cap port margin <<< "$$step"; \
 	  $(call eco_pass,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
 	    ECO_SDC=constraints/pimc_branch_flow.sdc ECO_LAYERS=Metal2-Metal5 \
-	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 \
+	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 ECO_SETUP_MARGIN=$${margin:-0} \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap); \
 	done; \
 	rm -rf $(BRANCH_ECO_RESULTS) && mkdir -p $(BRANCH_ECO_RESULTS) && \

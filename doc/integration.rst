@@ -134,3 +134,10 @@ partitions' registers, which are clocked about 1.3 ns after the top's, so the bu
 outputs move against its flops. 36 loaded drivers are partly annotated by the project's extraction.
 Both runs are recorded in ``runs/route_top_first.rst``.
 
+On the runs of record of the third pass the chains shift as reported again (partition runs b9 to
+b11 alone, top run t10 with the partition of run b8). Flat timing of t10 with b8 fails as before at
+the ports: setup -0.389 ns at slow at the top's transmit inputs (``u_basis.input_data``) and, inside
+the partition copies, at the head of scan chain 2 (b8's own miss), and hold -0.391 ns at slow and
+-0.258 ns at fast at the top's outputs; every loaded driver is now annotated. These runs are
+recorded in ``runs/route_third.rst``.
+

@@ -219,7 +219,9 @@ Not checked
   scan shift simulation will apply.
 * Internal timing within a frame, such as the slot in which an update is written, is seen only
   through the bit-exact residuals of the following frames.
-* Gate-level simulation and the scan shift simulation have not been run.
+* Gate-level simulation is the sign-off's ``gatesim`` check (passed on runs b11 and t10), and the
+  scan shift simulation is ``scripts/scan_shift/run.sh`` (passed on runs b11 and t10); neither is
+  part of ``make test``.
 
 Coverage
 --------
@@ -243,6 +245,11 @@ exclusions.
      - 100% (791 of 791)
      - 96.9% (311 of 321)
      - 99.5%, 96.0%
+
+The whole sign-off runs of the third pass (partition run b11, top run t10, RTL of commit e8fff12)
+give the same figures. From the commit that declares the RTL freeze, ``make test`` runs the
+coverage check on both levels with the bench checks, so CI fails if either level falls below the
+bar.
 
 The ten branch points left are all reachable, so none is excluded:
 

@@ -245,5 +245,5 @@ Verdicts of record
 - Power at typical with the bench's workload: partition 94.5 mW (b8), of it 44.4 mW in the clock
   network, against 79.7 mW and 29.5 mW in run b3 without skew buffers; top 443.1 mW (t8).
 
-The layout pictures ``runs/img/pimc_branch_routed.png`` and ``runs/img/pimc_routed.png`` show runs b8
-and t8 (``flow/scripts/layout_image.tcl``); ``pimc_routed_adc.png`` is still that of run t6.
+The layout pictures of runs b8 and t8 were replaced by those of runs b11 and t10 in the third pass
+(``route_third.rst``); ``pimc_routed_adc.png`` is still that of run t6.

@@ -180,8 +180,61 @@ cause and fix for the runs that decided something.
      - 0
      - 797,628
 
+   * - b9
+     - ``pimc_branch``
+     - b8 with a fourth ECO pass (registers with too much skew give one buffer back, one skew
+       buffer on port registers)
+     - ECO routed, sign-off OPEN (size, slack)
+     - -0.067 (sign-off, ``slope_q[22]``)
+     - -0.08
+     - +0.050 (sign-off, fast)
+     - 
+     - 0
+     - 1,201,200
+   * - b10
+     - ``pimc_branch``
+     - b9 with a fifth ECO pass (two skew buffers on port registers)
+     - ECO routed, sign-off FAIL (slack, not on the pending list), open size
+     - -0.010 (sign-off, ``u_array/b_q[26]``)
+     - -0.01
+     - +0.050 (sign-off, fast)
+     - 
+     - 0
+     - 1,201,214
+   * - b11
+     - ``pimc_branch``
+     - b10 with a sixth ECO pass (setup margin 0.05 ns in the sizing)
+     - ECO routed, sign-off OPEN (size)
+     - +0.027 (sign-off, ``u_array/b_i[25]``)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 
+     - 0
+     - 1,201,224
+   * - t9
+     - ``pimc``
+     - t7 with the top ECO (fixed setup uncertainty, ADC control window, antenna repair) against
+       b8's views and GDS
+     - ECO routed, sign-off FAIL on a pending row left from t8 (antenna), open slack and levels
+     - -0.016 (sign-off, ``main_rdata[21]``)
+     - -0.02
+     - +0.053 (sign-off, fast)
+     - 
+     - 0
+     - 797,677
+   * - t10
+     - ``pimc``
+     - t9 with a second top ECO pass (setup margin 0.05 ns)
+     - ECO routed, sign-off OPEN (levels)
+     - +0.120 (sign-off, ``u_adc/ctrl[6]``)
+     - 0
+     - +0.054 (sign-off, fast)
+     - 
+     - 0
+     - 797,679
+
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
-others are the flow's own reports. The ECO runs b6 to b8 and t8 were routed by the ECO script, which
+others are the flow's own reports. The ECO runs b6 to b11 and t8 to t10 were routed by the ECO script, which
 keeps no overflow figure. The DRC column counts the router's violations for the flow runs.
 
 Records
@@ -200,3 +253,5 @@ Records
   and t6).
 - ``route_second.rst``: useful skew in the partition, the flow margins, the ECO stage and the
   clean-checkout ``make signoff`` run (runs b5 to b8, t7 and t8).
+- ``route_third.rst``: setup uncertainty at the blocks' clock pins, the ADC control window,
+  antenna repair and skew given back in the ECO (runs b9 to b11, t9, t10).
