@@ -120,9 +120,8 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 21.8 minutes on 8 threads from an empty `build/`
-(dry run of commit 34cfc4d in a fresh clone with an empty home; not repeated for the later commits,
-which leave the test targets as they were). A clean-checkout `make signoff NUM_CORES=8` took 3,567 s
+`make test` (`.ci/run`) passed all 10 checks in 24.4 minutes on 8 threads from an empty `build/`
+(dry run of commit 76d7704 in a fresh clone with an empty home, with the coverage check added). A clean-checkout `make signoff NUM_CORES=8` took 3,567 s
 up to a stop in the partition's final report (commit 20b59dc), and 9,338 s more from the
 partition's clock tree through every check (commit 12e9161); the stage times are in
 `runs/route_second.rst`. It did not hold the ECO stage then; as committed now it does, and that has
