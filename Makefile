@@ -498,7 +498,7 @@ check-top-scan-shift:
 check-flat-timing:
 	TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(BRANCH_ECO_RESULTS)/6_final.v \
 	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
-	  scripts/flat_timing/run.sh
+	  BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib scripts/flat_timing/run.sh
 
 # The bad-input runs of the two scripts above, which must be rejected.
 .PHONY: own-check-tests

@@ -50,9 +50,22 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
+# Flat timing across both levels sets port_reference(CLOCK) to the register
+# that this SDC chose in a session of the top with the partitions' timing
+# views, as sign-off reads the top. The partitions' own registers, later on
+# the tree than the top's, then leave the top's port budgets where the top's
+# sign-off has them.
 source /opt/signoff/sdc.tcl
-set main_outside [at_mean_arrival clk]
-set reg_outside [at_mean_arrival reg_clk]
+if { [info exists ::port_reference(clk)] } {
+  set main_outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
+} else {
+  set main_outside [at_mean_arrival clk]
+}
+if { [info exists ::port_reference(reg_clk)] } {
+  set reg_outside [list -clock reg_clk -reference_pin [get_pins $::port_reference(reg_clk)]]
+} else {
+  set reg_outside [at_mean_arrival reg_clk]
+}
 
 # TRANSMIT BUS, WEST EDGE
 set tx_ports [get_ports {tx_data[*] tx_valid tx_path[*]}]

@@ -163,3 +163,25 @@ Second review
        every buffer or delay cell on the path is tried in each size of the family, and a pin that
        shares its driver may get a buffer of its own.
      - run t9, sign-off slack check of the top
+   * - 19
+     - Flat timing read the top's mode SDC with both levels' netlists, so the mean clock arrival that
+       the top's port budgets count from took in the partitions' registers, which the tree clocks
+       later than the top's (3.234 ns against 2.026 ns at slow, run t10 with the partition of run
+       b8). Every budget of the top's ports moved by the difference, and the ports missed by up to
+       0.39 ns against budgets that the top's sign-off never sets.
+     - medium
+     - The flat check first reads the top as sign-off does, with the partitions' timing views, and
+       keeps the register that the SDC chose for each clock; the flat session gives the SDC that
+       register as its reference pin (``port_reference``). The top's ports then keep the budgets
+       of its sign-off, and both means stand in ``reference.rpt``.
+     - flat timing of run t10 with the partition of run b8 (hold +0.171 ns at slow at the top's
+       outputs); bad input ``broken_view``
+   * - 20
+     - Read with the reference pin given, the SDC measures no tree, and the flat session read both
+       levels' SPEF twice with no timing update between. OpenSTA then added the second read to the
+       first: the wire capacitance of ``u_branch0/slot[3]`` came out 0.19 pF against the SPEF's
+       0.09 pF, and setup -4.445 ns.
+     - high
+     - The flat session reads the SDC first and the SPEF once after it.
+     - flat timing of run t10 with the partition of run b8 (``report_net`` on that net read 0.09 pF
+       with one read)

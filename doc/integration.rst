@@ -86,11 +86,23 @@ and the top's own segment, and chain 4 holds the ``reg_clk`` flops alone.
 Flat timing reads the top netlist, the partition netlist for ``u_branch0`` to ``u_branch3``, the
 ADC's Liberty from ``views/adc/`` and the kit's SRAM and standard cell Liberty of one corner, slow
 (1.08 V, 125 C) or fast (1.32 V, -40 C, and -55 C for the SRAM). The top's SPEF is read once and the
-partition's SPEF once for each copy. The mode SDCs ``constraints/pimc_func.sdc`` and
-``constraints/pimc_shift.sdc`` are read after the SPEF, with the tree marked as built and clocks
-propagated. The SPEF is then read again, because OpenSTA times a port load set after the SPEF
-wrongly until then. A run fails on negative setup or hold slack, on a loaded driver without
-parasitics, on a missing file and on a crash.
+partition's SPEF once for each copy.
+
+The top's port budgets count from the mean clock arrival at the registers. Sign-off reads the top
+with the partitions through their timing views, so that mean is over the top's own registers; read
+flat, the partitions' registers, which sit later on the tree, would move it and with it every port
+budget of the top. Each run therefore first reads the top as sign-off does (the top netlist and
+SPEF, the partition's timing view of the corner, the ADC's Liberty), reads the mode SDC after the
+SPEF with the tree marked as built, and keeps the register that the SDC's ``at_mean_arrival`` chose
+for each clock (``reference.txt``). The flat session sets ``port_reference(clk)`` and
+``port_reference(reg_clk)`` to those registers, which ``constraints/pimc_flow.sdc`` then takes as
+its reference pins, reads the mode SDC (``constraints/pimc_func.sdc`` or
+``constraints/pimc_shift.sdc``) with the tree marked as built and clocks propagated, and then the
+SPEF, once: the SDC measures no tree there, and a second ``read_spef`` with no timing update between
+added to the first (a partition net's wire capacitance came out doubled). ``reference.rpt`` gives
+each clock's mean arrival over the top's registers and over both levels' registers. A run fails on
+negative setup or hold slack, on a loaded driver without parasitics, on a missing file, on a
+reference that cannot be found and on a crash.
 
 .. code-block:: sh
 
@@ -101,12 +113,13 @@ Variable                             Default
 ===================================  ========================================================
 ``TOP_NETLIST``, ``TOP_SPEF``        ``6_final.v``, ``6_final.spef`` of ``build/pimc``
 ``BRANCH_NETLIST``, ``BRANCH_SPEF``  ``6_final.v``, ``6_final.spef`` of ``build/pimc_branch``
+``BRANCH_LIB``                       ``build/pimc_branch/views/pimc_branch_{corner}.lib``
 ``FLAT_TIMING_MODES``                ``func shift``, or ``NAME=FILE`` for another SDC
 ``FLAT_TIMING_CORNERS``              ``slow fast``
 ``FLAT_TIMING_OUT``                  ``build/flat_timing``
 ===================================  ========================================================
 
-A SPEF path may contain ``{corner}``, so that each corner takes its own extraction. Each run leaves
+A SPEF or Liberty path may contain ``{corner}``, so that each corner takes its own file. Each run leaves
 the five worst setup and hold paths, the annotation report and ``check_setup`` in a folder of its
 own, and ``summary.txt`` has one line per run.
 
@@ -118,6 +131,7 @@ must be rejected:
   flop short (``break_chains.py``)
 * a top report with chain 4 one flop short, on a small generated top around the partition
   (``make_top.py``)
+* a partition timing view that does not parse, so that the port reference cannot be found
 * a partition SPEF without three loaded nets (``drop_nets.py``), which leaves twelve drivers
   unannotated
 * the functional mode at half the ``clk`` period
@@ -139,5 +153,30 @@ b11 alone, top run t10 with the partition of run b8). Flat timing of t10 with b8
 the ports: setup -0.389 ns at slow at the top's transmit inputs (``u_basis.input_data``) and, inside
 the partition copies, at the head of scan chain 2 (b8's own miss), and hold -0.391 ns at slow and
 -0.258 ns at fast at the top's outputs; every loaded driver is now annotated. These runs are
-recorded in ``runs/route_third.rst``.
+recorded in ``runs/route_third.rst``. With the top's ports held to its own sign-off's reference
+(design review rows 19 and 20), the same databases read as follows; the ports pass, and what fails
+lies inside the partition copies:
+
+.. code-block:: text
+
+   mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
+   func     slow       -0.358   -190.776      0.171      0.000            0  FAIL setup
+   func     fast        1.476      0.000     -0.009     -0.033            0  FAIL hold
+   shift    slow       18.132      0.000      0.171      0.000            0  PASS
+   shift    fast       19.027      0.000     -0.009     -0.033            0  FAIL hold
+
+   clock        top_ns    flat_ns  reference            (func, slow)
+   clk           2.026      3.234  u_basis.g_path[2].u_decimator.last_store[1][89]$_DFF_P_/CLK
+   reg_clk       0.946      0.946  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
+
+Both misses are the partition's own under the project's extraction (``flow/scripts/extract.tcl``):
+b8 read alone in OpenSTA, with the same SPEF and ``constraints/pimc_branch_func.sdc``, gives the
+same -0.358 ns on the setup path (``u_array/g_tap[0].u_mul_qi/sum[3]`` to ``u_array/slope_q[22]``)
+and -0.019 ns on the hold path (``g_window[0].u_window/window[1][30]`` to ``u_farrow/held[1][18]``,
+worst hold -0.02 ns). The partition's sign-off, which extracts its own parasitics, reads b8 at
+-0.102 ns setup and +0.050 ns hold, and the ECO's two-corner session read the setup path at
+-0.066 ns from the same SPEF. OpenROAD, reading b8's database with that SPEF and SDC at the slow
+corner alone, also gives -0.358 ns, so the timer is not the cause. Why a single-corner reading of the
+project's SPEF is about 0.29 ns slower on this path than the ECO's two-corner session has not been
+found; it is listed as a weakness, since the ECO may then stop short of what flat timing needs.
 

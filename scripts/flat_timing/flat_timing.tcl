@@ -1,48 +1,55 @@
 set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # LIBERTY
-switch $corner {
-  slow {
-    set cells sg13g2_stdcell_slow_1p08V_125C
-    set sram RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C
-  }
-  fast {
-    set cells sg13g2_stdcell_fast_1p32V_m40C
-    set sram RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C
-  }
-  default {
-    error "unknown corner $corner"
-  }
-}
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
-read_liberty $kit/sg13g2_sram/lib/$sram.lib
-read_liberty views/adc/quad_rx_adc_$corner.lib
+source [file join [file dirname [info script]] corner.tcl]
 
 # NETLISTS
 read_verilog $::env(BRANCH_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design pimc
 
-# PARASITICS
-proc read_parasitics {} {
-  read_spef $::env(TOP_SPEF)
-  foreach branch {0 1 2 3} {
-    read_spef -path u_branch$branch $::env(BRANCH_SPEF)
+# CONSTRAINTS
+# The top's ports count from the register that the SDC chose in the top's
+# own session (reference.tcl), not from the mean over both levels' registers.
+# The SDC then measures no clock tree, so it is read before the parasitics,
+# which are read once: read_spef a second time with no timing update between
+# added to the first (a net's wire capacitance came out doubled).
+set means {}
+set reference [open $out/reference.txt]
+foreach line [split [string trimright [read $reference]] \n] {
+  if { ![regexp {^(\S+) (\S+) (-?[0-9.]+)$} $line -> clock pin mean] } {
+    error "unparsed reference line: $line"
+  }
+  if { [llength [get_pins -quiet $pin]] != 1 } {
+    error "reference register pin $pin is not one pin of the flat netlist"
+  }
+  set ::port_reference($clock) $pin
+  dict set means $clock $mean
+}
+close $reference
+foreach clock {clk reg_clk} {
+  if { ![info exists ::port_reference($clock)] } {
+    error "no reference register for $clock"
   }
 }
-read_parasitics
-
-# CONSTRAINTS
-# The SDC's port budgets measure the built tree, so it is read after the
-# SPEF. Its port loads come later than the SPEF, and OpenSTA times such a
-# load wrongly until the SPEF is read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach branch {0 1 2 3} {
+  read_spef -path u_branch$branch $::env(BRANCH_SPEF)
+}
+
+# For the record: the top's mean arrival against the mean over all registers.
+set record [open $out/reference.rpt w]
+puts $record [format "%-8s %10s %10s  %s" clock top_ns flat_ns reference]
+dict for {clock mean} $means {
+  puts $record [format "%-8s %10.3f %10.3f  %s" $clock $mean [mean_clock_arrival $clock] $::port_reference($clock)]
+}
+close $record
 
 # ANNOTATION
 # A driver without parasitics counts when its net has a load, since a net

@@ -23,6 +23,9 @@ branch_netlist=$(absolute "${BRANCH_NETLIST:-$branch_results/6_final.v}")
 # A SPEF path may hold {corner}, for parasitics scaled to each corner.
 top_spef=$(absolute "${TOP_SPEF:-$top_results/6_final.spef}")
 branch_spef=$(absolute "${BRANCH_SPEF:-$branch_results/6_final.spef}")
+# The partition's timing views, for the top's own session that finds the port reference.
+default_lib='build/pimc_branch/views/pimc_branch_{corner}.lib'
+branch_lib=$(absolute "${BRANCH_LIB:-$root/$default_lib}")
 out=$(absolute "${FLAT_TIMING_OUT:-$root/build/flat_timing}")
 modes=${FLAT_TIMING_MODES:-func shift}
 corners=${FLAT_TIMING_CORNERS:-slow fast}
@@ -33,10 +36,12 @@ for tool in sta timeout; do
 done
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 spefs=()
+libs=()
 for corner in $corners; do
   spefs+=("${top_spef//\{corner\}/$corner}" "${branch_spef//\{corner\}/$corner}")
+  libs+=("${branch_lib//\{corner\}/$corner}")
 done
-for file in "$top_netlist" "$branch_netlist" "${spefs[@]}" \
+for file in "$top_netlist" "$branch_netlist" "${spefs[@]}" "${libs[@]}" \
             "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
             "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
             "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
@@ -45,10 +50,23 @@ for file in "$top_netlist" "$branch_netlist" "${spefs[@]}" \
   [ -f "$file" ] || fail "$file is missing"
 done
 
+# Runs scripts/flat_timing/$1.tcl in the project's root with a time-out of $2
+# seconds; it fails unless the script ends well and writes $3 in the run's
+# folder. Its log is $1.log there, and its status is left in $status.
+run_sta() {
+  (cd "$root" && timeout "$2" sta -no_splash -no_init -threads "$threads" -exit "$here/$1.tcl") \
+    >"$run/$1.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] || [ ! -s "$run/$3" ]; then
+    tail -20 "$run/$1.log"
+    return 1
+  fi
+}
+
 # A mode is a name, read from constraints/pimc_NAME.sdc, or NAME=FILE.
 mkdir -p "$out"
 rm -f "$out/summary.txt"
-for file in "$top_netlist" "$branch_netlist" $(printf "%s\n" "${spefs[@]}" | sort -u); do
+for file in "$top_netlist" "$branch_netlist" $(printf "%s\n" "${spefs[@]}" "${libs[@]}" | sort -u); do
   echo "$(date -u -r "$file" +%FT%TZ) $file"
 done >"$out/inputs.txt"
 results=()
@@ -64,14 +82,12 @@ for mode in $modes; do
     rm -rf "$run"
     mkdir -p "$run"
     echo "timing $name at $corner"
-    (cd "$root" && FLAT_MODE=$name FLAT_CORNER=$corner FLAT_OUT=$run FLAT_SDC=$sdc \
-       TOP_NETLIST=$top_netlist BRANCH_NETLIST=$branch_netlist \
-       TOP_SPEF=${top_spef//\{corner\}/$corner} BRANCH_SPEF=${branch_spef//\{corner\}/$corner} \
-       timeout 7200 sta -no_splash -no_init -threads "$threads" -exit "$here/flat_timing.tcl") \
-      >"$run/sta.log" 2>&1
-    status=$?
-    if [ $status -ne 0 ] || [ ! -s "$run/result.txt" ]; then
-      tail -20 "$run/sta.log"
+    export FLAT_MODE=$name FLAT_CORNER=$corner FLAT_OUT=$run FLAT_SDC=$sdc TOP_NETLIST=$top_netlist \
+      BRANCH_NETLIST=$branch_netlist BRANCH_LIB=${branch_lib//\{corner\}/$corner} \
+      TOP_SPEF=${top_spef//\{corner\}/$corner} BRANCH_SPEF=${branch_spef//\{corner\}/$corner}
+    if ! run_sta reference 3600 reference.txt; then
+      results+=("$name $corner - - - - - reference_failed($status)")
+    elif ! run_sta flat_timing 7200 result.txt; then
       results+=("$name $corner - - - - - crashed($status)")
     else
       results+=("$(cat "$run/result.txt")")

@@ -43,6 +43,13 @@ expect_failure() {
 expect_failure missing_spef "^FAIL .*/no_such.spef is missing" -- \
   env TOP_SPEF="$out/no_such.spef" FLAT_TIMING_OUT="$out/missing_spef" "$flat_timing"
 
+# UNREADABLE PARTITION VIEW
+# The top's own session, which finds the port reference, cannot read the partition's timing view.
+printf 'library (broken) {\n  cell (pimc_branch) {\n' >"$out/broken.lib"
+expect_failure broken_view "^func +slow .* FAIL reference_failed" -- \
+  env BRANCH_LIB="$out/broken.lib" FLAT_TIMING_MODES=func FLAT_TIMING_CORNERS=slow \
+  FLAT_TIMING_OUT="$out/broken_view" "$flat_timing"
+
 # UNANNOTATED NETS
 # Three inner nets leave the partition's SPEF, so twelve loaded drivers lose their parasitics.
 python3 "$here/drop_nets.py" "$branch_spef" "$out/dropped.spef" --count 3 || exit 1
