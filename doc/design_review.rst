@@ -185,3 +185,14 @@ Second review
      - The flat session reads the SDC first and the SPEF once after it.
      - flat timing of run t10 with the partition of run b8 (``report_net`` on that net read 0.09 pF
        with one read)
+   * - 21
+     - Flat timing read the kit's copy of the standard cell Liberty, while the flow, its ECO and
+       sign-off read the copy of the flow's platform, which differs from it. Flat timing then read
+       partition paths 0.3 ns slower than sign-off: -0.358 ns into ``u_array/slope_q[22]`` of run
+       b8, where the platform's Liberty gives -0.059 ns, and a hold miss of 0.009 ns that sign-off
+       does not have.
+     - high
+     - Flat timing reads the platform's standard cell Liberty, as the flow and sign-off do
+       (``scripts/flat_timing/corner.tcl``).
+     - flat timing of run t10 with the partition of run b8 (setup -0.078 ns, b8's own path; hold
+       +0.051 ns)

@@ -84,7 +84,8 @@ and the top's own segment, and chain 4 holds the ``reg_clk`` flops alone.
      build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.v
 
 Flat timing reads the top netlist, the partition netlist for ``u_branch0`` to ``u_branch3``, the
-ADC's Liberty from ``views/adc/`` and the kit's SRAM and standard cell Liberty of one corner, slow
+ADC's Liberty from ``views/adc/``, the kit's SRAM Liberty and the standard cell Liberty of the flow's
+platform, which the flow and sign-off read, of one corner, slow
 (1.08 V, 125 C) or fast (1.32 V, -40 C, and -55 C for the SRAM). The top's SPEF is read once and the
 partition's SPEF once for each copy.
 
@@ -154,29 +155,24 @@ the ports: setup -0.389 ns at slow at the top's transmit inputs (``u_basis.input
 the partition copies, at the head of scan chain 2 (b8's own miss), and hold -0.391 ns at slow and
 -0.258 ns at fast at the top's outputs; every loaded driver is now annotated. These runs are
 recorded in ``runs/route_third.rst``. With the top's ports held to its own sign-off's reference
-(design review rows 19 and 20), the same databases read as follows; the ports pass, and what fails
-lies inside the partition copies:
+(design review rows 19 and 20) and the standard cell Liberty of the flow's platform (row 21), the
+same databases read as follows; the ports pass, and what fails lies inside the partition copies:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow       -0.358   -190.776      0.171      0.000            0  FAIL setup
-   func     fast        1.476      0.000     -0.009     -0.033            0  FAIL hold
-   shift    slow       18.132      0.000      0.171      0.000            0  PASS
-   shift    fast       19.027      0.000     -0.009     -0.033            0  FAIL hold
+   func     slow       -0.078     -0.547      0.207      0.000            0  FAIL setup
+   func     fast        1.480      0.000      0.051      0.000            0  PASS
+   shift    slow       18.131      0.000      0.207      0.000            0  PASS
+   shift    fast       19.019      0.000      0.051      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           2.026      3.234  u_basis.g_path[2].u_decimator.last_store[1][89]$_DFF_P_/CLK
-   reg_clk       0.946      0.946  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
+   clk           2.027      3.236  u_basis.g_path[2].u_decimator.last_store[1][57]$_DFF_P_/CLK
+   reg_clk       0.948      0.947  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
 
-Both misses are the partition's own under the project's extraction (``flow/scripts/extract.tcl``):
-b8 read alone in OpenSTA, with the same SPEF and ``constraints/pimc_branch_func.sdc``, gives the
-same -0.358 ns on the setup path (``u_array/g_tap[0].u_mul_qi/sum[3]`` to ``u_array/slope_q[22]``)
-and -0.019 ns on the hold path (``g_window[0].u_window/window[1][30]`` to ``u_farrow/held[1][18]``,
-worst hold -0.02 ns). The partition's sign-off, which extracts its own parasitics, reads b8 at
--0.102 ns setup and +0.050 ns hold, and the ECO's two-corner session read the setup path at
--0.066 ns from the same SPEF. OpenROAD, reading b8's database with that SPEF and SDC at the slow
-corner alone, also gives -0.358 ns, so the timer is not the cause. Why a single-corner reading of the
-project's SPEF is about 0.29 ns slower on this path than the ECO's two-corner session has not been
-found; it is listed as a weakness, since the ECO may then stop short of what flat timing needs.
+The setup miss is b8's own: ``u_array/slope_q[11]`` to ``u_farrow/g_lane[5].u_mul/sum[12]``, the
+path that b8 misses alone too (its sign-off reads -0.102 ns worst), and which the fourth ECO pass
+answered in run b9. Read with the kit's own copy of the standard cell Liberty, as the script did up
+to this change, the same databases missed setup by 0.358 ns and hold by 0.009 ns inside the
+partition copies.
 

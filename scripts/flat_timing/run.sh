@@ -42,8 +42,8 @@ for corner in $corners; do
   libs+=("${branch_lib//\{corner\}/$corner}")
 done
 for file in "$top_netlist" "$branch_netlist" "${spefs[@]}" "${libs[@]}" \
-            "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
-            "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
+            "${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+            "${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
             "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
             "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" \
             "$root/views/adc/quad_rx_adc_slow.lib" "$root/views/adc/quad_rx_adc_fast.lib"; do

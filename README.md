@@ -82,7 +82,7 @@ Figures are from the sign-off command unless the run column names a script.
 | ADC interface at 65% | slack not negative | pass: control setup +0.126 ns (slow), hold +0.117 ns (fast); data setup +1.640 ns, hold +1.171 ns | t10, `scripts/adc_clock_skew.tcl` |
 | AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t10, `scripts/avdd_drop.tcl` |
 | scan shift through every chain | every chain as stitched | pass at both levels | b9 to b11, t9 and t10 (with b8), `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | fail inside the partition copies: setup -0.358 ns (slow), hold -0.009 ns (fast); the top's ports pass against its own sign-off's reference | t10 with b8, `scripts/flat_timing/run.sh` of this commit |
+| flat timing across both levels | slack not negative | fail: setup -0.078 ns (slow) inside the partition copies, b8's own path; hold and the top's ports pass | t10 with b8, `scripts/flat_timing/run.sh` of this commit |
 
 ## Layout of the repository
 
