@@ -357,9 +357,12 @@ ECO_HOLD_MARGIN ?= 0.05
 # lets port registers take two (run b10: the head of scan chain 2 missed by
 # 0.067 ns with one, and the port skew was 0.353 ns against 0.5 ns); the sixth
 # sizes with a setup margin of 0.05 ns (run b11: b10 missed by 0.010 ns at
-# sign-off where its own timing met). Every pass first lets such registers
-# give a buffer back; in runs b6 to b8 that step did not exist yet.
-BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05
+# sign-off where its own timing met); the seventh sizes again with that margin
+# and no skew (run b12, the clean-checkout make signoff: the sixth pass's
+# routing left a clock gate's enable at -0.005 ns at sign-off, which the
+# seventh pass met by pin swaps in run b13). Every pass first lets such
+# registers give a buffer back; in runs b6 to b8 that step did not exist yet.
+BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05 0::2:0.05
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
@@ -384,7 +387,7 @@ eco_pass = rm -rf $$out && mkdir -p $$out && \
 
 .PHONY: branch-eco top-eco branch-eco-run top-eco-run
 BRANCH_ECO_INPUTS := $(BRANCH_STAMPS)/final flow/scripts/eco.tcl flow/scripts/useful_skew.tcl \
-  flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
+  flow/scripts/cap_limit.tcl flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
 
 branch-eco: branch-views
 	@$(call run_stage_text,$(BRANCH_STAMPS)/eco,$(BRANCH_ECO_INPUTS), \
@@ -417,12 +420,16 @@ TOP_ECO_WINDOW_PINS ?= u_adc/ctrl*
 TOP_ECO_WINDOW_MARGIN ?= 0.1
 # Passes of the top's ECO, each from the one before and its extracted
 # parasitics (run t9: a register-file path that the ECO's sizing met at
-# +0.021 ns read -0.016 ns after routing and extraction).
-TOP_ECO_PASSES ?= 2
+# +0.021 ns read -0.016 ns after routing and extraction; run t11, the
+# clean-checkout make signoff: after two passes u_adc/ctrl[2] read -0.003 ns
+# and two nets were over their capacitance limit, which a third pass with
+# flow/scripts/cap_limit.tcl met in run t12).
+TOP_ECO_PASSES ?= 3
 TOP_ECO_SETUP_MARGIN ?= 0.05
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/window.tcl \
+  flow/scripts/cap_limit.tcl \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
 top-eco: top-spef branch-eco

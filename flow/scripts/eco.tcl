@@ -172,8 +172,11 @@ if { [info exists ::env(ECO_WINDOW_PINS)] && $::env(ECO_WINDOW_PINS) ne "" } {
   window_tune $::env(ECO_WINDOW_PINS) $::env(ECO_WINDOW_MARGIN) 4
 }
 if { $::env(ECO_CAP_MARGIN) ne "" } {
-  # The resizer's own estimate serves for slew and capacitance; it cannot
-  # build trees from the routed database's global routes.
+  # Drivers over their limit on the extracted wires first, then the resizer's
+  # own estimate for slew and capacitance; it cannot build trees from the
+  # routed database's global routes.
+  source [file join [file dirname [info script]] cap_limit.tcl]
+  cap_limit_repair sg13g2_buf_8
   estimate_parasitics -placement
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
