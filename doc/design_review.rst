@@ -196,3 +196,21 @@ Second review
        (``scripts/flat_timing/corner.tcl``).
      - flat timing of run t10 with the partition of run b8 (setup -0.078 ns, b8's own path; hold
        +0.051 ns)
+   * - 22
+     - The ECO repaired capacitance with ``repair_design``, which reads placement estimates there.
+       Two drivers that the extracted wires put over their limits passed it: the input port
+       ``tx_data[24]`` (644 fF, at most 600 fF) and a hold buffer (304 fF, at most 300 fF), both
+       failed at sign-off (run t11).
+     - medium
+     - Before ``repair_design``, the ECO reads the violators of the extracted wires and gives each a
+       buffer at its own location (``flow/scripts/cap_limit.tcl``).
+     - run t12, sign-off electrical check of the top
+   * - 23
+     - The last ECO pass sizes to a margin and then routes again, and the route can take the margin
+       back: after the sixth partition pass a clock gate's enable read +0.0025 ns in the ECO's own
+       timing and -0.005 ns at sign-off (run b12); after the second top pass ``u_adc/ctrl[2]``
+       read -0.003 ns (run t11).
+     - medium
+     - A seventh partition pass and a third top pass, each sizing with the margin again on the
+       previous pass's extraction.
+     - runs b13 and t12, sign-off slack checks

@@ -176,3 +176,9 @@ answered in run b9. Read with the kit's own copy of the standard cell Liberty, a
 to this change, the same databases missed setup by 0.358 ns and hold by 0.009 ns inside the
 partition copies.
 
+On the databases of the clean-checkout ``make signoff`` (top run t11 with partition run b12) the
+check as committed in f2f1910 failed (setup -0.653 ns, hold -0.433 ns); the check as now committed
+passes there in all four runs (setup +0.004 ns at slow, hold +0.051 ns at fast), and also on the
+top's third ECO pass, run t12, with b12 and with the partition's seventh pass, run b13. These runs
+are recorded in ``runs/route_fourth.rst``.
+

@@ -219,9 +219,10 @@ Not checked
   scan shift simulation will apply.
 * Internal timing within a frame, such as the slot in which an update is written, is seen only
   through the bit-exact residuals of the following frames.
-* Gate-level simulation is the sign-off's ``gatesim`` check (passed on runs b11 and t10), and the
-  scan shift simulation is ``scripts/scan_shift/run.sh`` (passed on runs b11 and t10); neither is
-  part of ``make test``.
+* Gate-level simulation is the sign-off's ``gatesim`` check (passed on runs b11 and t10, and on
+  runs b13 and t12), and the scan shift simulation is ``scripts/scan_shift/run.sh`` (passed on runs
+  b11 and t10, and on runs b12 and t11 in the clean-checkout ``make signoff``); neither is part of
+  ``make test``.
 
 Coverage
 --------
@@ -247,7 +248,9 @@ exclusions.
      - 99.5%, 96.0%
 
 The whole sign-off runs of the third pass (partition run b11, top run t10, RTL of commit e8fff12)
-give the same figures. From the commit that declares the RTL freeze, ``make test`` runs the
+give the same figures. Those of the fourth pass (partition run b13, top run t12, the same RTL) give
+the figures of the design's own bench alone, which bind at a release: 99.5% of lines and 96.0% of
+branches in the partition, 99.7% and 97.4% at the top. From the commit that declares the RTL freeze, ``make test`` runs the
 coverage check on both levels with the bench checks, so CI fails if either level falls below the
 bar.
 
@@ -282,7 +285,12 @@ text.
      - 19 of 20 (95%)
      - 27 of 30 (90%), 17 of 20
 
-At a release only the main runs count, and the top's draw then misses the bar by one mutant. By the
+The whole sign-off runs of the fourth pass (partition run b13, top run t12) give, by the design's
+own bench alone: partition 90.0% of all draws and 85.0% in control, top 90.0% and 95.0%; which runs
+of the bench caught the top's two more mutants there was not read.
+
+At a release only the main runs count, and in the draws of the table above the top's then misses
+the bar by one mutant. By the
 runs that caught each mutant in these draws, adding ``restart`` and ``banks`` to the bench runs of
 ``design.json`` (twelve runs, the most allowed) would give 27 of 30 and 19 of 20. This has not been
 run.

@@ -232,9 +232,50 @@ cause and fix for the runs that decided something.
      - 
      - 0
      - 797,679
+   * - b12
+     - ``pimc_branch``
+     - e8fff12, clean-checkout ``make signoff`` of f2f1910: b5's placement, clock tree, route and
+       six ECO passes
+     - ECO routed, sign-off FAIL (slack, record), open size
+     - -0.005 (sign-off, clock gate enable in ``g_window[1]``)
+     - -0.005
+     - +0.046 (sign-off, fast)
+     - 
+     - 0
+     - 1,199,300
+   * - t11
+     - ``pimc``
+     - e8fff12, the same ``make signoff``: synthesis to GDS and two ECO passes against b12's views
+     - ECO routed, sign-off FAIL (slack, electrical, record), open levels
+     - -0.003 (sign-off, ``u_adc/ctrl[2]``)
+     - -0.003
+     - +0.055 (sign-off, fast)
+     - 
+     - 0
+     - 790,732
+   * - b13
+     - ``pimc_branch``
+     - b12 with a seventh ECO pass (sizing with margin 0.05 ns, no skew)
+     - ECO routed, sign-off FAIL (record), open size
+     - +0.034 (sign-off)
+     - 0
+     - +0.046 (sign-off, fast)
+     - 
+     - 0
+     - 1,199,306
+   * - t12
+     - ``pimc``
+     - t11 with a third top ECO pass (capacitance on the extracted wires) against b12's views
+     - ECO routed, sign-off FAIL (record), open levels
+     - +0.114 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 
+     - 0
+     - 790,777
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
-others are the flow's own reports. The ECO runs b6 to b11 and t8 to t10 were routed by the ECO script, which
+others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
 keeps no overflow figure. The DRC column counts the router's violations for the flow runs.
 
 Records
@@ -255,3 +296,6 @@ Records
   clean-checkout ``make signoff`` run (runs b5 to b8, t7 and t8).
 - ``route_third.rst``: setup uncertainty at the blocks' clock pins, the ADC control window,
   antenna repair and skew given back in the ECO (runs b9 to b11, t9, t10).
+- ``route_fourth.rst``: the clean-checkout ``make signoff`` of f2f1910 (runs b12, t11), the flat
+  timing check's faults, a last ECO pass at each level (runs b13, t12) and timing repair at
+  placement.
