@@ -256,7 +256,7 @@ cause and fix for the runs that decided something.
    * - b13
      - ``pimc_branch``
      - b12 with a seventh ECO pass (sizing with margin 0.05 ns, no skew)
-     - ECO routed, sign-off FAIL (record), open size
+     - ECO routed, sign-off OPEN (size) with ``--record``; FAIL on the record check before
      - +0.034 (sign-off)
      - 0
      - +0.046 (sign-off, fast)
@@ -266,7 +266,7 @@ cause and fix for the runs that decided something.
    * - t12
      - ``pimc``
      - t11 with a third top ECO pass (capacitance on the extracted wires) against b12's views
-     - ECO routed, sign-off FAIL (record), open levels
+     - ECO routed, sign-off OPEN (levels) with ``--record``; FAIL on the record check before
      - +0.114 (sign-off)
      - 0
      - +0.055 (sign-off, fast)

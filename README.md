@@ -22,7 +22,8 @@ failed. One more ECO pass at each level, run outside make with the ECO script of
 met both: the partition of record is run b13 (setup +0.034 ns, hold +0.046 ns, `SIGNOFF OPEN` on
 size alone: 70,113 logic cells against the 54,000 allowed) and the top of record is run t12 (setup
 +0.114 ns, hold +0.055 ns, every own check of the top passing, `SIGNOFF OPEN` on `levels` alone,
-which waits for the partition). `make signoff` now holds those
+which waits for the partition). Both were judged again with `--record`, so `runs/signoff.csv` holds
+their figures. `make signoff` now holds those
 passes (a seventh at the partition, a third at the top), and has not been run whole with them.
 
 The flat timing check had three faults of its own, now fixed (design review rows 19 to 21): it took
