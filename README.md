@@ -120,9 +120,8 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 24.6 minutes on 8 threads from an empty `build/`
-(dry run of commit 9545aed in a fresh clone with an empty home, beside the make signoff run below;
-the later commits change no file that `make test` reads but the ECO script, which it does not run).
+`make test` (`.ci/run`) passed all 10 checks in 22.3 minutes on 8 threads from an empty `build/`
+(dry run of commit 466bc18 in a fresh clone with an empty home).
 A clean-checkout `make signoff NUM_CORES=8` of commit f2f1910 took 14,444 s (4 h 0 min) from the
 partition's clock tree through every check, with the partition's synthesis to placement taken from
 an earlier build whose inputs had the same content; the stage times are in `runs/route_fourth.rst`.
