@@ -59,7 +59,7 @@ BRANCH_FLOORPLAN_INPUTS := $(BRANCH_STAMPS)/synth $(BRANCH_CONFIG) $(BRANCH_SDC)
   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl
 
 BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl \
-  flow/scripts/scan_chain.tcl
+  flow/scripts/scan_chain.tcl flow/scripts/place_repair.tcl flow/scripts/rebuffer_chains.tcl
 
 BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl \
   flow/scripts/rebuffer_chains.tcl flow/scripts/useful_skew.tcl

@@ -42,6 +42,15 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# Yosys's synth command maps the logic once to generic gates (abc -fast)
+# before the flow maps it to the Liberty. That first pass left the filter
+# array's 40-bit adders and the Farrow lanes' adders as chains of about 30
+# NAND gates, which the Liberty mapping keeps (run b5: -0.93 ns at placement,
+# 858 failing endpoints). Without it the adders keep their prefix structure
+# (run n1: -0.88 ns on 114 endpoints, all on the Farrow lanes' operand
+# selects; cells +8%, area +6%).
+export SYNTH_ARGS = -noabc
+
 # ABC maps against the slow corner with the period less uncertainty (0.22),
 # late derate (0.36) and the scan mux (0.18).
 export ABC_CLOCK_PERIOD_IN_PS = 6470
@@ -50,8 +59,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 6470
 # Standard-cell area at the end of the floorplan step (ABC buffers removed,
 # scan flops swapped in), measured on the synthesized partition and rounded
 # up. outline.tcl derives the die from it, so the outline only moves when this
-# number is changed on purpose.
-export BRANCH_CELL_AREA  = 910000
+# number is changed on purpose. Run n1 (synthesis without the generic ABC
+# pass) measured 935,808 um2.
+export BRANCH_CELL_AREA  = 940000
 export BRANCH_UTIL       = 0.53
 export BRANCH_ASPECT     = 1.5
 export BRANCH_CORE_SPACE = 7.56
@@ -70,6 +80,10 @@ export PDN_TCL            = $(BRANCH_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+# The placement step erases the flow's SETUP_SLACK_MARGIN, so the hook has
+# its own.
+export PIMC_PLACE_SETUP_MARGIN = 0.05
 export SCAN_CHAINS           = 4
 
 # CLOCK TREE
