@@ -214,3 +214,15 @@ Second review
      - A seventh partition pass and a third top pass, each sizing with the margin again on the
        previous pass's extraction.
      - runs b13 and t12, sign-off slack checks
+   * - 24
+     - Yosys's ``synth`` command maps the logic once to generic gates (``abc -fast``) before the flow
+       maps it to the Liberty, and that pass rebuilt the flow's Kogge-Stone adders as chains of
+       about 30 NAND gates, which the Liberty mapping kept. The filter array's 40-bit adders, the
+       gain update and the Farrow lanes missed at placement by up to 0.93 ns on 858 endpoints
+       (run b5), and closed only after the clock tree by useful skew and six or seven ECO passes.
+     - medium
+     - The partition synthesizes with ``SYNTH_ARGS = -noabc`` (8% more cells), and the placement
+       step repairs setup after its ``repair_design`` (``flow/scripts/place_repair.tcl``), taking
+       out the rebuffer chains that setup repair strings on side paths (run p3: 50 in a row, 1.1 ns
+       once legalized).
+     - runs n1, n2 (placed slack +0.02 ns) and b15, ``runs/placed_timing.rst``

@@ -59,9 +59,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 6470
 # Standard-cell area at the end of the floorplan step (ABC buffers removed,
 # scan flops swapped in), measured on the synthesized partition and rounded
 # up. outline.tcl derives the die from it, so the outline only moves when this
-# number is changed on purpose. Run n1 (synthesis without the generic ABC
-# pass) measured 935,808 um2.
-export BRANCH_CELL_AREA  = 940000
+# number is changed on purpose. Run b15 (synthesis without the generic ABC
+# pass) measured 1,015,365 um2 in its floorplan database; its outline came
+# from 940,000 um2, the area before the scan swap, and its floorplan was at
+# 56.5% (scripts/check_floorplan_branch.tcl allows 53% +- 3).
+export BRANCH_CELL_AREA  = 1020000
 export BRANCH_UTIL       = 0.53
 export BRANCH_ASPECT     = 1.5
 export BRANCH_CORE_SPACE = 7.56
