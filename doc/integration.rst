@@ -180,5 +180,7 @@ On the databases of the clean-checkout ``make signoff`` (top run t11 with partit
 check as committed in f2f1910 failed (setup -0.653 ns, hold -0.433 ns); the check as now committed
 passes there in all four runs (setup +0.004 ns at slow, hold +0.051 ns at fast), and also on the
 top's third ECO pass, run t12, with b12 and with the partition's seventh pass, run b13. These runs
-are recorded in ``runs/route_fourth.rst``.
+are recorded in ``runs/route_fourth.rst``. On the clean-checkout runs of commit 34b5fcd (top run
+t14 with partition run b15) it passes with setup +0.057 ns at slow and hold +0.057 ns at fast
+(``runs/placed_timing.rst``).
 

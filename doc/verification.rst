@@ -220,9 +220,10 @@ Not checked
 * Internal timing within a frame, such as the slot in which an update is written, is seen only
   through the bit-exact residuals of the following frames.
 * Gate-level simulation is the sign-off's ``gatesim`` check (passed on runs b11 and t10, and on
-  runs b13 and t12), and the scan shift simulation is ``scripts/scan_shift/run.sh`` (passed on runs
-  b11 and t10, and on runs b12 and t11 in the clean-checkout ``make signoff``); neither is part of
-  ``make test``.
+  runs b13 and t12, and on runs b15 and t14, whose partition netlist was synthesized without
+  yosys's generic ABC pass), and the scan shift simulation is ``scripts/scan_shift/run.sh`` (passed
+  on runs b11 and t10, on runs b12 and t11, and on runs b15 and t14 in the clean-checkout ``make
+  signoff``); neither is part of ``make test``.
 
 Coverage
 --------

@@ -101,3 +101,76 @@ Changes
 
 The RTL did not change, so the bench, coverage and mutant figures stand. The netlist did change,
 which the gate-level checks of the full flow (scan shift, flat timing, sign-off) judge.
+
+Clean-checkout runs
+-------------------
+
+``make -j2 signoff NUM_CORES=8`` ran in a fresh clone of commit 34b5fcd with an empty ``build/``
+(runs b15 and t14), with the flow's own make calls held to one job
+(``ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"``), so that the top's flow and the
+partition's ECO passes ran side by side. It took 12,187 s (23:56 to 03:19 UTC) from the
+partition's synthesis through every check, on a machine that also ran the last ``make signoff``
+of the earlier flow (runs b14 and t13, commit 82371b7) and the experiments above. Stage times,
+from the files' times:
+
+.. code-block:: text
+
+   partition  synthesis to placement (with the repair)     11 min
+              clock tree with useful skew                   7 min
+              routing, final report, GDS, views            42 min
+   top        synthesis to GDS and SPEF, beside the         53 min   (to 01:49)
+              partition's ECO
+   partition  ECO, seven passes                            79 min   (12, 14, 14, 11, 10, 9, 9 min)
+              GDS and views                                 3 min
+   top        ECO, three passes, GDS, SPEF, views          20 min   (8, 5, 5 min)
+   checks                                                  41 min   (partition sign-off 648 s, top
+                                                                     772 s, flat timing 551 s)
+
+Slack along the partition's flow, against run b12 (the earlier flow's clean checkout):
+
+.. code-block:: text
+
+                                        b15        b12
+   placed (flow report)                 0.00       -0.93 (b5)
+   clock tree, before useful skew       -0.82      -1.24
+   after the tree step's repair         0.00       -0.03
+   extracted, before the first ECO pass -0.20      (not kept)
+   sign-off, setup / hold               +0.037 / +0.056   +0.034 / +0.046 (b13)
+
+The sign-off command (``make signoff``'s own runs, then again with ``--record``):
+
+- partition b15: ``SIGNOFF OPEN`` on size alone (75,857 logic cells against 54,000; 70,113 before),
+  setup +0.037 ns, hold +0.056 ns; the record check failed before ``--record``, since the die
+  (2.195 mm2 against 2.140), the cells and the power (85.1 mW against 93.4 mW) had moved.
+- top t14: ``SIGNOFF OPEN`` on ``levels`` alone, setup +0.105 ns, hold +0.060 ns; its placed
+  slack (flow report, on b15's routed views) was -0.35 ns, TNS -1.48 ns.
+
+The project's own checks on that run: ADC clock skew 0.032 ns (slow) and 0.014 ns (fast), control
+pins setup +0.113 ns and hold +0.119 ns, AVDD drop 0.121%, the top's floorplan, scan shift at both
+levels and flat timing (setup +0.057 ns at slow, hold +0.057 ns at fast, both modes) passed. The
+partition's floorplan check failed: utilization at floorplan 56.5% against 53% +- 3. Its outline
+came from the planned cell area, which had been set from the area before the scan swap (935,808
+um2 in n1); the floorplan database holds 1,015,365 um2 with scan flops. The earlier figure of
+910,000 um2 had the same fault but stayed within the band (55.2% in run b14).
+
+Commit 14be84c sets the planned area to 1,020,000 um2. A clean checkout of it was taken through
+placement of both levels (``make top-place BRANCH_ABSTRACT_SOURCE=place NUM_CORES=4``):
+
+.. code-block:: text
+
+   run  level        outline                 placed WNS  TNS     floorplan check
+   b16  partition    1876.80 x 1251.18 um    -0.02       -0.02   PASS (52.7%)
+   t15  top          5171.04 x 2585.52 um    -0.22       -0.37   PASS (channels 37.80 um)
+
+Both are within the goal of about -0.36 ns. The whole ``make signoff`` of that outline has not
+been run, so the routed layouts of record keep 34b5fcd's outline.
+
+Open items
+----------
+
+- The whole flow with the outline of 14be84c (routing, ECO and sign-off of b16 and t15).
+- The partition's size, now 75,857 logic cells.
+- The top's record check failed on the count of excepted endpoints in run t13 (2922 against
+  2916 recorded at t12), with the same RTL and SDC. Between t12 and t13 the top was synthesized
+  again, and the sign-off's audit of the slow corner differs only in the registers that it takes
+  as nearest to the ports; which endpoints the count gained was not read.

@@ -274,6 +274,109 @@ cause and fix for the runs that decided something.
      - 0
      - 790,777
 
+   * - p2
+     - ``pimc_branch``
+     - b5's netlist, the placer keeping no resizer change (``GPL_KEEP_OVERFLOW = 0``)
+     - detailed placement
+     - -6.39
+     - -6480.6
+     - 
+     - 
+     - 
+     - 
+   * - p3, p4
+     - ``pimc_branch``
+     - b5's placed (p3) and resized (p4) database, setup repair at placement
+     - repair and legalization, own sessions
+     - -1.74 (p3), -0.65 (p4) after legalization
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - n1
+     - ``pimc_branch``
+     - e8fff12, synthesis without yosys's generic ABC pass (``SYNTH_ARGS = -noabc``)
+     - detailed placement
+     - -0.88
+     - -30.7
+     - 
+     - 
+     - 
+     - 
+   * - p5, n2
+     - ``pimc_branch``
+     - n1 with setup repair after the placement's ``repair_design`` (p5 own session, n2 the
+       flow's hook)
+     - detailed placement
+     - -0.03 (p5), +0.02 (n2)
+     - -0.16 (p5), 0 (n2)
+     - 
+     - 
+     - 
+     - 
+   * - b14
+     - ``pimc_branch``
+     - e8fff12, flow of 82371b7 (seven ECO passes), clean checkout, from the ECO stage
+     - ECO routed, sign-off OPEN (size)
+     - +0.034 (sign-off)
+     - 0
+     - +0.046 (sign-off, fast)
+     - 
+     - 0
+     - 1,199,306
+   * - t13
+     - ``pimc``
+     - e8fff12, flow of 82371b7 (three ECO passes), views of b14, clean checkout, from synthesis
+     - ECO routed, sign-off FAIL (record: ``excepted_endpoints`` 2922 against 2916), open levels
+     - +0.177 (sign-off); placed -0.18
+     - 0; placed -1.02
+     - +0.049 (sign-off, fast)
+     - 0
+     - 0
+     - 796,767
+   * - b15
+     - ``pimc_branch``
+     - e8fff12, flow of 34b5fcd (synthesis without the generic ABC pass, setup repair at
+       placement, outline from 940,000 um2), clean checkout, from synthesis
+     - ECO routed, sign-off OPEN (size) with ``--record``; floorplan check FAIL (56.5%)
+     - +0.037 (sign-off); placed 0.00
+     - 0; placed 0
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0
+     - 1,203,876
+   * - t14
+     - ``pimc``
+     - e8fff12, flow of 34b5fcd, views of b15, clean checkout, from synthesis
+     - ECO routed, sign-off OPEN (levels) with ``--record``
+     - +0.105 (sign-off); placed -0.35
+     - 0; placed -1.48
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 789,709
+   * - b16
+     - ``pimc_branch``
+     - e8fff12, flow of 14be84c (outline from 1,020,000 um2), clean checkout
+     - detailed placement, floorplan check PASS (52.7%)
+     - -0.02
+     - -0.02
+     - 
+     - 
+     - 
+     - 
+   * - t15
+     - ``pimc``
+     - e8fff12, flow of 14be84c, placement views of b16
+     - detailed placement, floorplan check PASS
+     - -0.22
+     - -0.37
+     - 
+     - 
+     - 
+     - 
+
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
 keeps no overflow figure. The DRC column counts the router's violations for the flow runs.
@@ -299,3 +402,6 @@ Records
 - ``route_fourth.rst``: the clean-checkout ``make signoff`` of f2f1910 (runs b12, t11), the flat
   timing check's faults, a last ECO pass at each level (runs b13, t12) and timing repair at
   placement.
+- ``placed_timing.rst``: the partition's slack at placement, synthesis without yosys's generic ABC
+  pass, setup repair at placement, and the clean-checkout ``make signoff`` of that flow (runs p2
+  to p5, n1, n2, b14 to b16, t13 to t15).

@@ -8,53 +8,49 @@ the PIM from their branch's ADC samples, with two sources per branch, each a cub
 an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive ADC is
 placed inside the top as a black box.
 
-![routed top level, run t11](runs/img/pimc_routed.png)
+![routed top level, run t14](runs/img/pimc_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS at full size. The last whole run is the
-clean-checkout `make signoff` of commit f2f1910 (4 h 0 min, runs b12 and t11, record in
-`runs/route_fourth.rst`). It rebuilt the partition from its clock tree and the top from synthesis,
-ran the ECO stage at both levels and all checks, and ended with three of nine checks failed: the
-partition missed setup by 4.6 ps at one clock gate's enable, the top by 3.0 ps at the ADC's
-`ctrl[2]` with two drivers over their capacitance limit, and the flat timing check of that commit
-failed. One more ECO pass at each level, run outside make with the ECO script of commit f55a1cf, then
-met both: the partition of record is run b13 (setup +0.034 ns, hold +0.046 ns, `SIGNOFF OPEN` on
-size alone: 70,113 logic cells against the 54,000 allowed) and the top of record is run t12 (setup
-+0.114 ns, hold +0.055 ns, every own check of the top passing, `SIGNOFF OPEN` on `levels` alone,
-which waits for the partition). Both were judged again with `--record`, so `runs/signoff.csv` holds
-their figures. `make signoff` now holds those
-passes (a seventh at the partition, a third at the top), and has not been run whole with them.
+The design is not signed off: the partition's size (75,857 logic cells against the 54,000 allowed)
+keeps both levels at `SIGNOFF OPEN`. Both levels are routed to GDS at full size, and every other
+check of the sign-off command passes at both levels.
 
-The flat timing check had three faults of its own, now fixed (design review rows 19 to 21): it took
-the top's port budgets from a mean clock arrival over both levels' registers, a second SPEF read
-doubled wire capacitance once that was fixed, and it read the kit's copy of the standard cell
-Liberty rather than the platform's, which the flow and sign-off read. With the check as committed
-now, flat timing passes at both corners in both modes on runs t11 and t12 with b12, and on t12
-with b13. Every open item, with its figure, is listed in `signoff/pending`.
+The runs of record are b15 and t14, the clean-checkout `make -j2 signoff NUM_CORES=8` of commit
+34b5fcd (3 h 23 min from the partition's synthesis through every check, record in
+`runs/placed_timing.rst`). That commit synthesizes the partition without yosys's generic ABC pass,
+which had rebuilt its adders as gate chains, and repairs setup at placement
+(`flow/scripts/place_repair.tcl`): the partition's placed slack went from -0.93 ns (run b5) to
+0.00 ns. Partition b15: setup +0.037 ns, hold +0.056 ns, `SIGNOFF OPEN` on size alone. Top t14:
+setup +0.105 ns, hold +0.060 ns, `SIGNOFF OPEN` on `levels` alone, which waits for the partition.
+Both were judged again with `--record`, so `runs/signoff.csv` holds their figures. Of the
+project's own checks on that run, eight of nine passed; the partition's floorplan check failed,
+because its outline came from the cell area before the scan swap (56.5% at floorplan against
+53% +- 3).
 
-The routed databases were built from the RTL of commit e8fff12 (unchanged), runs b12 and t11 by
-the flow of commit f2f1910, runs b13 and t12 by its ECO script with the step
-`flow/scripts/cap_limit.tcl` added (commit f55a1cf). Figures below come from those runs; the
-project's scripts that judged them are those of commit ef3b003 and later.
+Commit 14be84c derives the partition's outline from the area measured after the swap (1,020,000
+um2, die 1876.80 x 1251.18 um). Its placement is run b16 (placed slack -0.02 ns, floorplan check
+52.7%, passing) and the top's placement on b16's views is run t15 (placed slack -0.22 ns, floorplan
+check passing). `make signoff` with that outline has not been run whole, so the routed layouts of
+record (b15, t14) have the outline of 34b5fcd (partition 1814.40 x 1209.60 um, top 5004.72 x
+2502.36 um). The same whole run of the earlier flow (commit 82371b7, runs b14 and t13) repeated
+b13's partition exactly and met timing at the top (+0.177 ns); its top failed only the record
+check on the count of excepted endpoints (2922 against 2916), a figure that moves when the top is
+synthesized again. Every open item, with its figure, is listed in `signoff/pending`.
 
 The partition's planned size does not hold: with K = 2, the smallest accepted tap count, it
-synthesizes to about 70,000 logic cells against the planned 36,000, because each of its 18
-multipliers costs about 1,400 cells in a library without a full-adder cell. The outlines are derived
-from the measured area (partition 1791.84 x 1194.48 um, top 4944.24 x 2472.12 um).
+synthesizes to about 76,000 logic cells against the planned 36,000, because each of its 18
+multipliers costs about 1,400 cells in a library without a full-adder cell.
 
 ## RTL freeze
 
 The RTL is frozen at commit e8fff12, from which every run of record was built. The routed runs
-meet timing at both levels without a further RTL change (b13, t12); coverage by the design's own
-bench is 99.5% of lines and 96.0% of branches in the partition and 99.7% and 97.4% at the top (runs
-b13 and t12), and `make test` runs the coverage check on both levels. A later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit. Two open items are
-such reasons on record: the partition's size (`signoff/pending`, `pimc_branch:size`) and its slack
-at placement, before the clock tree's useful skew (-0.93 ns in run b5, `runs/route_second.rst`;
-timing repair at placement reaches -0.60 ns, `runs/route_fourth.rst`), which a third pipeline stage
-in the filter array would end at the cost of moving every result of the array in the slot table
-(`runs/synth_branch_timing2.rst`).
+meet timing at both levels, and the placed slack is within the goal at both levels (b16, t15),
+without a further RTL change; coverage by the design's own bench is 99.5% of lines and 96.0% of
+branches in the partition and 99.7% and 97.4% at the top (runs b13 and t12), and `make test` runs
+the coverage check on both levels. A later change to `rtl/` needs a reason from a report, a review
+or a failing test, named in its commit. The partition's size (`signoff/pending`,
+`pimc_branch:size`) is such a reason on record.
 
 ## Targets and results
 
@@ -62,27 +58,29 @@ Figures are from the sign-off command unless the run column names a script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.034 ns, hold +0.046 ns (fast) | b13 (b12: -0.005 ns, b11: +0.027 ns, b5: -0.469 ns) |
-| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.114 ns, hold +0.055 ns (fast) | t12 (t11: -0.003 ns at `u_adc/ctrl[2]`, t10: +0.120 ns) |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.037 ns, hold +0.056 ns (fast) | b15 (b14: +0.034 ns, b12: -0.005 ns) |
+| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.105 ns, hold +0.060 ns (fast) | t14 (t13: +0.177 ns, t11: -0.003 ns) |
+| placed slack, partition | within about 0.36 ns (5%) | -0.02 ns (outline of 14be84c); 0.00 ns (outline of 34b5fcd) | b16, b15 (b5: -0.93 ns), flow report |
+| placed slack, top | within about 0.36 ns (5%) | -0.22 ns on b16's views | t15 (t14: -0.35 ns, t13: -0.18 ns), flow report |
 | residual period | at most 18 cycles | 18 cycles | bench `workload` |
 | latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
 | cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
-| coverage, lines and branches | 90% | partition 99.5% and 96.0%, top 99.7% and 97.4%, by the design's own bench | b13, t12 |
-| mutants | 85% of 30, 70% of 20 in control | partition 90.0% and 85.0%, top 90.0% and 95.0% | b13, t12 |
-| partition size | 36,000 cells planned, 54,000 allowed | 70,113 logic cells | b13 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t12 |
-| partition outline | 3:2 at 53% | 1791.84 x 1194.48 um, 66.7% of the core after routing | b13; b12, `scripts/check_floorplan_branch.tcl` |
-| top outline | 2:1, channels at most 40 um | 4944.24 x 2472.12 um, 37.8 um channels | t11, `scripts/check_floorplan_top.tcl` |
-| DRC, LVS | clean | clean at both levels | b13, t12 |
-| antennas | clean | clean at both levels | b13, t12 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels (t11: two drivers over their capacitance limit) | b13, t12 |
-| static IR drop | 1.5% per level | partition 0.158%, top 0.248% | b13, t12 |
-| ADC clock skew | at most 0.5 ns | 0.059 ns slow, 0.022 ns fast | t12, `scripts/adc_clock_skew.tcl` |
-| ADC interface at 65% | slack not negative | pass: control setup +0.122 ns (slow), hold +0.126 ns (fast); data setup +1.601 ns, hold +1.183 ns | t12, `scripts/adc_clock_skew.tcl` |
-| AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t11, `scripts/avdd_drop.tcl` |
-| scan shift through every chain | every chain as stitched | pass at both levels | b12, t11 with b12 (`make signoff`), `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | pass: setup +0.044 ns (slow), hold +0.051 ns (fast), both modes | t12 with b13 (t11 and t12 with b12: +0.004 ns, +0.051 ns), `scripts/flat_timing/run.sh` of ef3b003 |
+| coverage, lines and branches | 90% | partition 99.5% and 96.0%, top 99.7% and 97.4%, by the design's own bench | b13, t12 (RTL unchanged since) |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0% (sign-off); by the design's own bench alone partition 90.0% and 85.0%, top 90.0% and 95.0% | b15, t14; b13, t12 |
+| partition size | 36,000 cells planned, 54,000 allowed | 75,857 logic cells (70,113 before b15) | b15 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t14 |
+| partition outline | 3:2 at 53% | 1814.40 x 1209.60 um, 56.5% at floorplan (FAIL); 1876.80 x 1251.18 um, 52.7% (14be84c) | b15, b16, `scripts/check_floorplan_branch.tcl` |
+| top outline | 2:1, channels at most 40 um | 5004.72 x 2502.36 um, 37.8 um channels | t14 (t15: 5171.04 x 2585.52 um), `scripts/check_floorplan_top.tcl` |
+| DRC, LVS | clean | clean at both levels | b15, t14 |
+| antennas | clean | clean at both levels | b15, t14 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b15, t14 |
+| static IR drop | 1.5% per level | partition 0.193%, top 0.129% | b15, t14 |
+| ADC clock skew | at most 0.5 ns | 0.032 ns slow, 0.014 ns fast | t14, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | pass: control setup +0.113 ns (slow), hold +0.119 ns (fast); data setup +1.642 ns, hold +1.176 ns | t14, `scripts/adc_clock_skew.tcl` |
+| AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t14, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b15, t14 with b15, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | pass: setup +0.057 ns (slow), hold +0.057 ns (fast), both modes | t14 with b15, `scripts/flat_timing/run.sh` |
 
 ## Layout of the repository
 
@@ -120,9 +118,10 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 22.3 minutes on 8 threads from an empty `build/`
-(dry run of commit 466bc18 in a fresh clone with an empty home).
-A clean-checkout `make signoff NUM_CORES=8` of commit f2f1910 took 14,444 s (4 h 0 min) from the
-partition's clock tree through every check, with the partition's synthesis to placement taken from
-an earlier build whose inputs had the same content; the stage times are in `runs/route_fourth.rst`.
+`make test` (`.ci/run`) passed all 10 checks in 28.3 minutes on 8 threads from an empty `build/`, beside other runs
+(dry run of commit 14be84c in a fresh clone with an empty home).
+A clean-checkout `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`
+of commit 34b5fcd took 12,187 s (3 h 23 min) from the partition's synthesis through every check;
+`-j2` runs the top's flow beside the partition's ECO passes, and the `ORFS` setting keeps each
+flow call to one job. The stage times are in `runs/placed_timing.rst`.
 `build/` holds all results and is best made a link to a folder outside the checkout.
