@@ -33,10 +33,10 @@ um2, die 1876.80 x 1251.18 um). Its placement is run b16 (placed slack -0.02 ns,
 52.7%, passing) and the top's placement on b16's views is run t15 (placed slack -0.22 ns, floorplan
 check passing). `make signoff` with that outline has not been run whole, so the routed layouts of
 record (b15, t14) have the outline of 34b5fcd (partition 1814.40 x 1209.60 um, top 5004.72 x
-2502.36 um). The same whole run of the earlier flow (commit 82371b7, runs b14 and t13) repeated
-b13's partition exactly and met timing at the top (+0.177 ns); its top failed only the record
-check on the count of excepted endpoints (2922 against 2916), a figure that moves when the top is
-synthesized again. Every open item, with its figure, is listed in `signoff/pending`.
+2502.36 um). A whole clean-checkout `make signoff` of the earlier flow (commit 82371b7, runs b14 and
+t13) repeated b13's partition figures exactly and met timing at the top (+0.177 ns); its top failed
+only the record check, on the count of excepted endpoints (2922 against 2916 recorded), a figure
+that has moved between runs of the same RTL and SDC before and was not read further. Every open item, with its figure, is listed in `signoff/pending`.
 
 The partition's planned size does not hold: with K = 2, the smallest accepted tap count, it
 synthesizes to about 76,000 logic cells against the planned 36,000, because each of its 18
