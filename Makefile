@@ -250,13 +250,17 @@ top-clean:
 # ============================================================================
 
 # The test command of the README. Each check below is one make target, so a
-# single one can be repeated by hand.
-CI_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function \
-  branch-place branch-early branch-floorplan top-early
+# single one can be repeated by hand. The benches and function runs go beside
+# the partition's placement on 6 threads. The checks after the placement copy
+# its database again before they read it, so they run one after another.
+CI_SIDE_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function
+CI_PLACE_CHECKS := branch-place branch-floorplan branch-early top-early
+CI_CHECKS := $(CI_SIDE_CHECKS) $(CI_PLACE_CHECKS)
+CI_PLACE_CORES ?= 6
 
 .PHONY: test $(addprefix check-,$(CI_CHECKS))
 test:
-	scripts/run_checks.sh $(CI_CHECKS)
+	scripts/run_checks.sh --lane $(CI_SIDE_CHECKS) --chain NUM_CORES=$(CI_PLACE_CORES) $(CI_PLACE_CHECKS)
 
 check-adc-views:
 	python3 tests/adc_views/check_views.py
