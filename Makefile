@@ -367,6 +367,8 @@ ECO_HOLD_MARGIN ?= 0.05
 # seventh pass met by pin swaps in run b13). Every pass first lets such
 # registers give a buffer back; in runs b6 to b8 that step did not exist yet.
 BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05 0::2:0.05
+BRANCH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1
+TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
@@ -389,13 +391,26 @@ eco_pass = rm -rf $$out && mkdir -p $$out && \
 	  done; \
 	  db=$$out/6_final.odb; spef=$$out
 
+# After each pass, the judge (flow/scripts/eco_judge.sh) times the pass's
+# extracted parasitics as sign-off does, one corner and one mode a session, and
+# the passes stop once it finds every slack at ECO_JUDGE_MARGIN or more and no
+# slew or capacitance over its limit (run b12 took seven passes, 79 minutes, and
+# its own timing read 0.02 ns better than sign-off's).
+#   $(1) slow Liberty files, $(2) fast Liberty files, $(3) design name,
+#   $(4) functional SDC, $(5) shift SDC
+ECO_JUDGE_MARGIN ?= 0.01
+eco_judge = flow/scripts/eco_judge.sh $$db $$spef $(3) "$(1)" "$(2)" $(4) $(5) $(ECO_JUDGE_MARGIN) \
+	    | tee $$out/judge.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 0 ]; then break; elif [ $$status -ne 1 ]; then exit 1; fi;
+
 .PHONY: branch-eco top-eco branch-eco-run top-eco-run
-BRANCH_ECO_INPUTS := $(BRANCH_STAMPS)/final flow/scripts/eco.tcl flow/scripts/useful_skew.tcl \
+BRANCH_ECO_INPUTS := $(BRANCH_STAMPS)/final flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/useful_skew.tcl \
   flow/scripts/cap_limit.tcl flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
 
 branch-eco: branch-views
 	@$(call run_stage_text,$(BRANCH_STAMPS)/eco,$(BRANCH_ECO_INPUTS), \
-	  $(MAKE) --no-print-directory branch-eco-run,$(BRANCH_ECO_PASSES) $(ECO_HOLD_MARGIN))
+	  $(MAKE) --no-print-directory branch-eco-run,$(BRANCH_ECO_PASSES) $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(BRANCH_DONT_USE))
 
 branch-eco-run:
 	mkdir -p $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
@@ -406,7 +421,9 @@ branch-eco-run:
 	  $(call eco_pass,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
 	    ECO_SDC=constraints/pimc_branch_flow.sdc ECO_LAYERS=Metal2-Metal5 \
 	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 ECO_SETUP_MARGIN=$${margin:-0} \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap); \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap ECO_DONT_USE='$(BRANCH_DONT_USE)'); \
+	  $(call eco_judge,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
+	    constraints/pimc_branch_func.sdc,constraints/pimc_branch_shift.sdc) \
 	done; \
 	rm -rf $(BRANCH_ECO_RESULTS) && mkdir -p $(BRANCH_ECO_RESULTS) && \
 	cp $$db $$out/6_final.def $$out/6_final.v $(BRANCH_ECO_RESULTS)/
@@ -432,14 +449,14 @@ TOP_ECO_PASSES ?= 3
 TOP_ECO_SETUP_MARGIN ?= 0.05
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
-TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/window.tcl \
+TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
   flow/scripts/cap_limit.tcl \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
 top-eco: top-spef branch-eco
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
@@ -450,7 +467,9 @@ top-eco-run:
 	    ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_LAYERS=Metal2-TopMetal1 \
 	    ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
-	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN)); \
+	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)'); \
+	  $(call eco_judge,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
+	    constraints/pimc_func.sdc,constraints/pimc_shift.sdc) \
 	done; \
 	cp $$db $$out/6_final.def $$out/6_final.v $(TOP_ECO_RESULTS)/
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \

@@ -58,6 +58,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # rst_n asserts asynchronously and is released through the reset synchronizer.
 # Its paths keep a bound without clock latency and have no hold check. The
 # input delay counts from the mean clock arrival, which -ignore_clock_latency
-# does not remove, so the bound is two periods.
-set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
+# does not remove, so the bound is two periods. The bound ends at the
+# registers, because a path from a port with no -to also ends at every antenna
+# diode on the reset tree, whose number follows the routing.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n] -to [all_registers]
 set_false_path -hold -from [get_ports rst_n]

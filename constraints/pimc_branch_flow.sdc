@@ -17,3 +17,14 @@ set_multicycle_path -setup 5 -from [get_ports {scan_en scan_in[*]}]
 set_multicycle_path -hold 4 -from [get_ports {scan_en scan_in[*]}]
 set_multicycle_path -setup 5 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 4 -to [get_ports {scan_out[*]}]
+
+# CLOCK GATE ENABLES
+# A clock gate's enable is checked against the gate's own clock pin, ahead of
+# the subtree it drives, and the flow's estimates read it optimistically: in
+# run b12 both sign-off misses were at GATE pins, behind an o21ai_1 with 1.46 ns
+# of slew. The flow and the ECO give these checks 0.1 ns more setup
+# uncertainty than sign-off does. A pin's uncertainty replaces the clock's on
+# both sides, so hold is given again.
+set icg_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] -filter "lib_pin_name == CLK"]
+set_clock_uncertainty -setup 0.32 $icg_clock_pins
+set_clock_uncertainty -hold 0.05 $icg_clock_pins

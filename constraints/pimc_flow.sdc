@@ -27,6 +27,17 @@ if { ![info exists scan_hold] } {
   set_clock_uncertainty -hold 0.25 [get_pins {u_branch*/clk u_adc/clk}]
 }
 
+# A clock gate's enable is checked against the gate's own clock pin, ahead of
+# the subtree it drives, and the flow's estimates read it optimistically (run
+# b12: the partition's two sign-off misses were at GATE pins behind an o21ai_1
+# with 1.46 ns of slew). The flow and the ECO alone give these checks 0.1 ns
+# more setup uncertainty; hold is given again, as above.
+if { ![info exists scan_hold] } {
+  set icg_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] -filter "lib_pin_name == CLK"]
+  set_clock_uncertainty -setup 0.32 $icg_clock_pins
+  set_clock_uncertainty -hold 0.05 $icg_clock_pins
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -119,17 +130,22 @@ set_input_delay {*}$main_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$reg_outside -max [expr { 0.4 * $reg_clk_period }] [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 
+# The reset bounds end at the registers, the clock gates and the partitions,
+# because a path from a port with no -to also ends at every antenna diode on
+# the reset tree, whose number follows the routing.
+set reset_ends [concat [all_registers] [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] [get_cells u_branch*]]
+
 # rst_n asserts asynchronously and is released through its synchronizer, so it
 # keeps a bound without clock latency and no hold check. The input delay counts
 # from the mean clock arrival, which -ignore_clock_latency does not remove, so
 # the bound is two clk periods.
-set_max_delay -ignore_clock_latency [expr { 2 * $clk_period }] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr { 2 * $clk_period }] -from [get_ports rst_n] -to $reset_ends
 # The release is synchronized, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n asserts asynchronously and is released through its synchronizer, so
 # it keeps a bound of one reg_clk period from the pin and no hold check.
-set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n] -to $reset_ends
 # The release is synchronized, so no hold check applies.
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -56,3 +56,7 @@ max = 18
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 13400000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 80000
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2350000

@@ -18,6 +18,7 @@
 #                                 between setup and hold (flow/scripts/window.tcl), or empty
 #   ECO_WINDOW_MARGIN             slack on both sides at which such a pin is left alone
 #   ECO_ANTENNA_ITERS             rounds of antenna repair after routing
+#   ECO_DONT_USE                  cells that the repair leaves out
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -29,7 +30,7 @@ foreach lib $::env(ECO_LIBS_FAST) {
 }
 read_db $::env(ECO_IN)
 source $platform/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $::env(ECO_DONT_USE)
 
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
