@@ -46,8 +46,9 @@ First review
      - high
      - Every multiply has two pipeline stages, the filter runs on gained taps recomputed once a
        frame, and the slot table keeps two spare slots.
-     - placed timing of the partition at the slow corner; the bit-exact residuals of every bench run,
-       which differ from the model's as soon as an update lands after its source's next Farrow start
+     - placed slack of the partition at the slow corner in runs n2 (+0.02 ns) and b15 (0.00 ns), and
+       b15's sign-off setup (+0.037 ns); the bit-exact residuals of every bench run, which differ from
+       the model's as soon as an update lands after its source's next Farrow start
    * - 5
      - At D = 240 with mu near 1 a carry is dropped but mu wraps, so the delay sawtooths. The same
        happens at D = 16 with mu near 0.
@@ -73,14 +74,16 @@ First review
      - medium
      - A balanced ADC sub-tree with about 16 leaves of at most 8 sinks, the ADC's ``clk`` pin at the
        same depth, and control flops held by an enable.
-     - ``scripts/adc_clock_skew.tcl`` at both corners after clock tree synthesis (0.047 ns slow)
+     - ``scripts/adc_clock_skew.tcl`` at both corners on the routed top of run t14 (0.032 ns slow,
+       0.014 ns fast)
    * - 9
      - Without a full-adder cell a 16 x 16 multiplier is about 900 cells, so the partition may exceed
        18,000 cells even at K = 2.
      - medium
      - K is set at the first synthesis, and the planned size and outlines are corrected from the
        measured count, with no function cut or padded.
-     - first synthesis cell count per unit in the run records; K = 2
+     - cell counts per unit of the first synthesis, in the run record First synthesis of the branch
+       partition; K = 2
    * - 10
      - ``rst_n`` asserts one cycle after the main domain acknowledged a read, and ``reg_ack`` rises
        during the reset with cleared data.
@@ -162,7 +165,8 @@ Second review
      - The top's ECO tunes each control pin's path between both sides (flow/scripts/window.tcl):
        every buffer or delay cell on the path is tried in each size of the family, and a pin that
        shares its driver may get a buffer of its own.
-     - run t9, sign-off slack check of the top
+     - the ADC interface check of run t9 (control pins +0.129 ns setup at slow, +0.117 ns hold at
+       fast) and the sign-off slack check of run t10
    * - 19
      - Flat timing read the top's mode SDC with both levels' netlists, so the mean clock arrival that
        the top's port budgets count from took in the partitions' registers, which the tree clocks
@@ -225,4 +229,5 @@ Second review
        step repairs setup after its ``repair_design`` (``flow/scripts/place_repair.tcl``), taking
        out the rebuffer chains that setup repair strings on side paths (run p3: 50 in a row, 1.1 ns
        once legalized).
-     - runs n1, n2 (placed slack +0.02 ns) and b15, ``runs/placed_timing.rst``
+     - runs n1, n2 (placed slack +0.02 ns) and b15, in the run record Placed timing of the
+       partition: synthesis and repair at placement

@@ -130,17 +130,20 @@ Runs
      - strobes 3 and 9 cycles early, 5, 7 and 12 cycles late, 1 early and 1 late, and missing
      - review 16, Frame kinds and refill
 
-Every run starts with the power-on sequence below and judges nothing before it. The ten runs take
-4.5 s of simulation together in the sign-off bench check of the RTL at commit 63fa476 (figure
-``rtl_simulation_s``), and their case images about 320 kB.
+Every run starts with the power-on sequence below and judges nothing before it. The ten runs above
+and ``restart`` and ``banks`` below are the top's main runs in ``design.json``. In the sign-off bench
+check from commit ad17d98 (signoff 1.6d) the top's twelve runs take 5.9 s of simulation together
+and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside the bench budget of
+40 s. The ten case images above take about 320 kB.
 
 Extra runs
 ----------
 
-Six short runs of the same bench aim at corners that the ten runs leave out. They are listed as an
-``[[extra_bench]]`` in both sign-off configurations, so they count for coverage and mutants but not
-at a release. ``tests/bench/cases.py`` writes their case images with the builder and the model of
-``model/cases.py``:
+Six short runs of the same bench aim at corners that the ten runs leave out. At the top,
+``restart`` and ``banks`` are main runs and the other four are an ``[[extra_bench]]`` of the sign-off
+configuration. The partition lists all six as an ``[[extra_bench]]``. Extra runs count for coverage
+and mutants but not at a release. ``tests/bench/cases.py`` writes their case images with the builder
+and the model of ``model/cases.py``:
 
 .. code-block:: text
 
@@ -228,8 +231,8 @@ Not checked
 Coverage
 --------
 
-The sign-off coverage check (signoff 1.6d) was run on both levels with the RTL of commit 63fa476,
-unchanged since f51a88a, and the sixteen runs of this bench. Both levels reach the bar of 90% without
+The sign-off coverage check (signoff 1.6d) was run on both levels from commit ad17d98, whose RTL is
+that of commit 63fa476, with the sixteen runs of this bench. Both levels reach the bar of 90% without
 exclusions.
 
 .. list-table::
@@ -242,7 +245,7 @@ exclusions.
    * - top
      - 100% (1144 of 1144)
      - 97.9% (460 of 470)
-     - 99.7%, 97.2%
+     - 99.7%, 97.4%
    * - partition (``u_branch0``)
      - 100% (791 of 791)
      - 96.9% (311 of 321)
@@ -266,9 +269,10 @@ The ten branch points left are all reachable, so none is excluded:
 Mutants
 -------
 
-The sign-off mutant draws (signoff 1.6d) were run on both levels with the RTL of commit 63fa476 and
-the sixteen runs. The draws are the same as on commit e8fff12, because they follow the expression
-text.
+The sign-off mutant draws (signoff 1.6d) were run on both levels from commit ad17d98, whose RTL is
+that of commit 63fa476, with the function checks alone. The draws follow the expression text, and
+their four survivors are those of the earlier draws on this RTL. The main runs are the top's twelve
+and the partition's ten.
 
 .. list-table::
    :header-rows: 1
@@ -276,25 +280,30 @@ text.
    * - Level
      - All modules
      - Control
-     - Main runs alone
+     - Main runs alone (all, control)
    * - top
      - 29 of 30 (96.7%, at least 85%)
      - 19 of 20 (95%, at least 70%)
-     - 25 of 30 (83.3%), 18 of 20
+     - 27 of 30 (90%), 19 of 20 (95%)
    * - partition
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
-     - 27 of 30 (90%), 17 of 20
+     - 27 of 30 (90%), 17 of 20 (85%)
 
-The whole sign-off runs of the fourth pass (partition run b13, top run t12) give, by the design's
-own bench alone: partition 90.0% of all draws and 85.0% in control, top 90.0% and 95.0%; which runs
-of the bench caught the top's two more mutants there was not read.
+At a release only the main runs count, and both levels then pass, the top by one mutant over the 26
+that the bar needs over all modules. Four of the top's 27 and two of its 19 are caught first by
+``restart`` and ``banks``, so without these two main runs the top would have 23 of 30 and 17 of 20.
+The partition's main runs catch its 27 and 17 without them. In the top's draws three mutants were
+proved equivalent and two set aside by rule (one in each draw), and all five were replaced. In the
+partition's draws one mutant of each was proved equivalent and replaced.
 
-At a release only the main runs count, and in the draws of the table above the top's then misses
-the bar by one mutant. By the
-runs that caught each mutant in these draws, adding ``restart`` and ``banks`` to the bench runs of
-``design.json`` (twelve runs, the most allowed) would give 27 of 30 and 19 of 20. This has not been
-run.
+The sign-off command refuses ``--only`` together with ``--release``, because a release runs every
+check, so the release bars were not applied to these checks alone. The main-run figures above are the
+ones that the mutants check itself reports as binding at a release. A whole release run has not been
+made.
+
+The whole sign-off runs of the fourth pass (partition run b13, top run t12) gave the same main-run
+figures: partition 90.0% of all draws and 85.0% in control, top 90.0% and 95.0%.
 
 These survivors of the first draw are now caught:
 
