@@ -880,4 +880,49 @@ sub-tree with the capture flip-flops.
 Physical plan
 -------------
 
-.. the floorplan, clocking and power sections follow
+Sizes
+~~~~~
+
+The sizes were first estimated and are now taken from the synthesized and routed partition. With
+K = 2 the partition routes to 75,857 logic cells (run b15, buffers and ties aside), mostly in its 18
+Booth multipliers of about 1,400 cells each, so its planned size is 80,000 cells, and sign-off allows
+1.5 times that. The top is planned at 32,000 cells (34,706 in run t14). Area recovery must not cost
+function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Standard-cell area
+     - Memories
+     - Die
+   * - partition
+     - 80,000
+     - 1,020,000 um2 after the scan swap (1,015,365 um2 measured in run b15)
+     - 4 x 416.64 x 118.78 um (197,954 um2)
+     - 1,876.80 x 1,251.18 um, at most 2,350,000 um2
+   * - top
+     - 32,000
+     - about 790,000 um2 (run t14)
+     - the four partitions and the ADC (1,000 x 500 um)
+     - 5,171.04 x 2,585.52 um, at most 13,400,000 um2
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a 3:2 rectangle at 53% utilization, counting the SRAMs and the standard cells over
+the core. The core is (1,020,000 + 197,954) / 0.53 = 2,298,026 um2, and with margins of 7.56 um it
+gives a die of 1,876.80 x 1,251.18 um (327 rows). The flow derives the die from the planned area
+(``BRANCH_CELL_AREA``), so the outline moves only when that figure is changed on purpose. Two SRAMs
+lie along the north edge and two along the south edge, all in the western 880 um, and the ports are
+grouped on the east edge within the northern 300 um.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 2:1 rectangle. The ADC abuts the south edge at the centre with a 40 um halo, and a
+centre column as wide as the ADC and its halo (1,080 um) holds the top logic. The partitions sit two
+on each side of the column with 40 um channels, so the die needs at least 2 x (20 + 1,876.80) +
+1,080 = 4,873.60 um across and 2 x (20 + 1,251.18) + 40 = 2,582.36 um up. At 2:1 this gives 5,171.04
+x 2,585.52 um. Every partition's pins face the centre of the die.
