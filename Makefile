@@ -535,3 +535,30 @@ check-flat-timing:
 own-check-tests:
 	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
 	tests/flat_timing/run.sh
+
+# ============================================================================
+# HAND-OFF
+# ============================================================================
+
+# Every view of both levels and the ADC's, from the eco variant that make
+# signoff judges, in one folder with a manifest, each view read back by the
+# tool that consumes it. handoff-run collects and reads back an existing
+# build alone, for example with BRANCH_WORK and TOP_WORK pointing at it.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+RUN_NAME ?= unnamed
+
+.PHONY: handoff handoff-run handoff-tests
+handoff: top-eco
+	$(MAKE) --no-print-directory handoff-run
+
+handoff-run:
+	HANDOFF_DIR=$(HANDOFF_DIR) RUN_NAME='$(RUN_NAME)' \
+	  HANDOFF_BRANCH_RESULTS=$(BRANCH_ECO_RESULTS) HANDOFF_BRANCH_VIEWS=$(BRANCH_WORK)/views_eco \
+	  HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_TOP_VIEWS=$(TOP_WORK)/views_eco \
+	  HANDOFF_TOP_SPEF=$(TOP_WORK)/spef_eco HANDOFF_ADC_VIEWS=$(CURDIR)/views/adc \
+	  scripts/handoff/collect.sh
+	scripts/handoff/read_back.sh $(HANDOFF_DIR)
+
+# Bad views, made from the hand-off of HANDOFF_DIR, which the read-back must reject.
+handoff-tests:
+	tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DIR)_tests
