@@ -251,16 +251,20 @@ top-clean:
 
 # The test command of the README. Each check below is one make target, so a
 # single one can be repeated by hand. The benches and function runs go beside
-# the partition's placement on 6 threads. The checks after the placement copy
-# its database again before they read it, so they run one after another.
+# the partition's placement, 10 threads in all. They are held to 4 processors,
+# because the sign-off command runs its tools side by side and took up to 15
+# threads when free. The checks after the placement copy its database again
+# before they read it, so they run one after another.
 CI_SIDE_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function
 CI_PLACE_CHECKS := branch-place branch-floorplan branch-early top-early
 CI_CHECKS := $(CI_SIDE_CHECKS) $(CI_PLACE_CHECKS)
+CI_SIDE_CPUS ?= 4
 CI_PLACE_CORES ?= 6
 
 .PHONY: test $(addprefix check-,$(CI_CHECKS))
 test:
-	scripts/run_checks.sh --lane $(CI_SIDE_CHECKS) --chain NUM_CORES=$(CI_PLACE_CORES) $(CI_PLACE_CHECKS)
+	scripts/run_checks.sh --lane --cpus $(CI_SIDE_CPUS) $(CI_SIDE_CHECKS) \
+	  --chain NUM_CORES=$(CI_PLACE_CORES) $(CI_PLACE_CHECKS)
 
 check-adc-views:
 	python3 tests/adc_views/check_views.py

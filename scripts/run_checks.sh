@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Usage: run_checks.sh [--lane | --chain] [SETTING=VALUE ...] CHECK ... [--lane | --chain ...]
+# Usage: run_checks.sh [--lane | --chain] [--cpus N] [SETTING=VALUE ...] CHECK ... [--lane ...]
 # The checks of a lane run in order, beside every other lane. A chain is a lane whose later checks
 # need its first, so they are not run when the first fails. SETTING=VALUE words are passed to
 # make for each check of their lane. Without --lane or --chain, all checks form one lane.
+# --cpus keeps a lane on the last N processors, for tools that size their own thread pools.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
@@ -11,16 +12,28 @@ trap 'rm -rf "$results"' EXIT
 
 # LANES
 kinds=()
+cpus=()
 lanes=()
 names=()
-for word in "$@"; do
+while (($#)); do
+  word=$1
+  shift
   case $word in
-    --lane) kinds+=(lane); lanes+=("") ;;
-    --chain) kinds+=(chain); lanes+=("") ;;
+    --lane) kinds+=(lane); cpus+=(""); lanes+=("") ;;
+    --chain) kinds+=(chain); cpus+=(""); lanes+=("") ;;
+    --cpus)
+      if ((${#lanes[@]} == 0)) || [[ ! ${1:-} =~ ^[1-9][0-9]*$ ]]; then
+        echo "run_checks.sh: --cpus needs a lane before it and a count after it"
+        exit 2
+      fi
+      cpus[-1]=$1
+      shift
+      ;;
     -*) echo "run_checks.sh: unknown option $word"; exit 2 ;;
     *)
       if ((${#lanes[@]} == 0)); then
         kinds+=(lane)
+        cpus+=("")
         lanes+=("")
       fi
       lanes[-1]+=" $word"
@@ -42,7 +55,7 @@ run_check() {
   shift
   local log=build/checks/$name.log
   local start=$SECONDS
-  if make --no-print-directory "$@" "check-$name" >"$log" 2>&1; then
+  if "${pin[@]}" make --no-print-directory "$@" "check-$name" >"$log" 2>&1; then
     echo PASS >"$results/$name"
     printf 'PASS  %s  %d s  (log: %s)\n' "$name" $((SECONDS - start)) "$log"
     return 0
@@ -55,8 +68,14 @@ run_check() {
 
 run_lane() {
   local kind=$1
+  local pin=()
+  if [ -n "$2" ]; then
+    local list
+    list=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-int(sys.argv[1]):])))' "$2")
+    pin=(taskset -c "$list")
+  fi
   local words
-  read -ra words <<<"$2"
+  read -ra words <<<"$3"
   local settings=()
   local checks=()
   local word
@@ -86,7 +105,7 @@ run_lane() {
 start=$SECONDS
 pids=()
 for index in "${!lanes[@]}"; do
-  run_lane "${kinds[$index]}" "${lanes[$index]}" &
+  run_lane "${kinds[$index]}" "${cpus[$index]}" "${lanes[$index]}" &
   pids+=($!)
 done
 for pid in "${pids[@]}"; do
