@@ -491,7 +491,7 @@ top-eco-run:
 # on the eco databases. The scan chains are those of the base variant, which
 # the ECO does not restitch.
 SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
-  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing
+  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing start-state
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
 signoff: top-eco
@@ -527,6 +527,9 @@ check-branch-scan-shift:
 check-top-scan-shift:
 	scripts/scan_shift/run.sh pimc $(TOP_ECO_RESULTS)/6_final.v $(BRANCH_ECO_RESULTS)/6_final.v
 
+check-start-state:
+	tests/start_state/run.sh $(BRANCH_ECO_RESULTS)/6_final.v
+
 # Flat timing reads the top's and each partition copy's parasitics, scaled to
 # the corner.
 check-flat-timing:
@@ -534,11 +537,12 @@ check-flat-timing:
 	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
 	  BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib scripts/flat_timing/run.sh
 
-# The bad-input runs of the two scripts above, which must be rejected.
+# The bad-input runs of the scripts above, which must be rejected.
 .PHONY: own-check-tests
 own-check-tests:
 	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
 	tests/flat_timing/run.sh
+	tests/start_state/run.sh --bad-input
 
 # ============================================================================
 # HAND-OFF

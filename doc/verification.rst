@@ -215,6 +215,114 @@ transfers for 320 cycles, and fails if ``res_valid``, ``res_branch``, ``reg_ack`
 the RTL directly, because it lacks assignment patterns with ``default`` and unpacked array
 parameters.
 
+Start states
+------------
+
+The partition must give the same outputs from any power-up content of its flip-flops and SRAM
+once reset is released (Design review, first review, row 1). ``tests/start_state/run.sh`` runs
+one short partition case on the RTL and on a routed partition netlist, each from five start
+states, and ``make check-start-state`` runs it on the eco netlist within ``make signoff``:
+
+.. code-block:: text
+
+   tests/start_state/run.sh NETLIST          # RTL and netlist, 3.2 minutes
+   tests/start_state/run.sh --bad-input      # deliberate bugs on the RTL, 21 s
+   python3 -m tests.start_state.make_case    # the case image, under a second
+
+The case ``tests/cases/start_state`` (420 frames, 7,560 cycles) is written by
+``tests/start_state/make_case.py`` from ``model/branch.py`` in the line format of the partition's
+unit bench. In the first frame source 0 is loaded with D = 240 on path 1 and source 1 with D = 16 on
+path 2, and both adapt at once with ``loop_kp`` 0, so one update can move a delay by up to a sample.
+Path 2 sends no basis words from frame 21 to 59 while the delay of source 1 rises towards the
+echo's, so its window moves down onto the address below the first write while the bank holds 21
+words. Source 0 becomes active after 244 writes, just before its bank count saturates.
+
+The bench ``tests/start_state/start_state_tb.sv`` makes the checks of the unit bench in every cycle
+(``res_valid`` and ``res_data`` bit-exact, ``rb_data`` equal to one of the model's two readback
+words) and prints a digest of the residual stream. The start states are set by Verilator
+(``--x-initial unique``) for every variable without an initializer, flip-flops and SRAM arrays
+alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Run-time options
+   * - zeros
+     - ``+verilator+rand+reset+0``
+   * - ones
+     - ``+verilator+rand+reset+1``
+   * - random 1 to 3
+     - ``+verilator+rand+reset+2 +verilator+seed+N`` with N = 1, 2, 3
+
+The script fails unless every start matches the model in every cycle and gives the digest of the
+zeros start, and the netlist gives the digest of the RTL. The outputs 1 ns into the run, before
+any clock edge, must read all zeros and all ones in those two starts and differ between two
+random seeds, which shows that the start state reached the flops. Verilator has two states, so
+unknown values cannot occur here. They are the subject of the four-state check.
+
+Models and pitfalls:
+
+* Verilator's module inlining turns the output ports of an inlined module into variables that
+  start at zero whatever the start state. With the ones start the bank write counts then read 0,
+  not 511. The RTL is therefore built with ``-fno-inline``. Any random-start run built with the
+  default options covers only the state held inside modules.
+* The kit's standard-cell Verilog models do not simulate in Verilator. In a test with one
+  ``sg13g2_sdfrbpq_1``, Q followed neither the clock nor the reset. The netlist is simulated with cell
+  models that Yosys writes from the functions of the kit's typical Liberty file, as in the scan
+  shift simulation, and with the unit bench's stand-in for the clock gate. The script counts the
+  flops of the netlist and fails unless each one is among the variables that the start state sets.
+* The SRAM is the kit's model with ``FUNCTIONAL``. It has no initial block, so its array and its
+  output register start from the start state like the flops (unknown in a four-state simulator).
+* The bench drives ``scan_en`` and ``test_mode`` from variables. Tied to constants, they let
+  Verilator fold the scan multiplexers and merge ``u_farrow/second_source`` with a flop that has the
+  same functional input, so the two started equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result from each of the five starts
+     - Residual digest
+     - Build, five runs
+   * - RTL at commit 1875d71 (logic of e8fff12)
+     - 7,560 cycles, 420 residuals, 0 mismatches
+     - ``19fb962d``
+     - 10 s, 0.3 s
+   * - routed netlist of run b15 (eco variant, 5,481 flops, all set by the start state)
+     - 7,560 cycles, 420 residuals, 0 mismatches
+     - ``19fb962d``
+     - 176 s, 6.5 s
+
+The bad-input mode applies two deliberate bugs to a copy of the RTL. It also runs the check on a
+netlist that does not exist, which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bug
+     - zeros
+     - ones
+     - random 1, 2, 3
+   * - ``count_reset.patch``: the bank write count keeps its power-up value through reset
+     - passes
+     - caught (9,753 mismatches from cycle 98)
+     - caught (9,857, 9,365 and 9,850 mismatches)
+   * - ``window_age.patch``: ``age < count`` changed to ``<=`` in the window
+     - passes
+     - passes
+     - passes
+
+The first bug must be caught from every start but zeros, or the test fails. The second is reported
+only, because it changes no output. An age equal to the write count is the address just below the
+first write (255 until the bank first wraps). The Farrow of a source reads ages up to D + 3, and a
+source is active only while its bank holds at least D + 4 words, so that address never reaches an
+active source. In this case the mutant's windows take it in at write counts 1, 13, 21 and 237. The
+read at 21 lands at the bottom of the window of an active source 1, where no Farrow sample selects
+it. A copy with the zero flag tied low, so that unwritten ages are not cleared at all, also passed
+from the five starts when run once by hand. The outputs are thus protected by the rule for active
+sources, and the clearing of unwritten ages has no effect at the ports.
+
 Not checked
 -----------
 
@@ -369,8 +477,8 @@ decide them within its time:
      - the pre-add reloads it in slots 0 and 1, and a frame reaches slot 6 only through them
 
 Three hand-made mutants also survive every run: ``age < count`` changed to ``<=`` in the window,
-which shows only with a randomly filled SRAM and so only in gate simulation; the integrator hold
-test ``<= 0`` changed to ``< 0``, which changes no result; and a window cover of D + 3 changed to
-D + 2, which no port sequence reaches.
+which changes no output and survives random and all-ones starts as well (see Start states); the
+integrator hold test ``<= 0`` changed to ``< 0``, which changes no result; and a window cover of
+D + 3 changed to D + 2, which no port sequence reaches.
 
 Each mutant's run can be repeated from the sign-off output with ``mutants/runs/NUMBER.log.cmd``.
