@@ -25,8 +25,9 @@ First review
      - high
      - Each bank counts its writes since reset, saturating at 256, and an unwritten age reads as zero.
        A source stays inactive until its bank holds D + 4 written samples.
-     - bench run ``delay`` (loads of D = 240 and 16 right after reset); gate simulation from random
-       and all-ones starts, not run yet
+     - bench run ``delay`` (loads of D = 240 and 16 right after reset); ``tests/start_state/run.sh``
+       on the RTL and on the routed netlist of run b15 from zeros, ones and three random starts, all
+       bit-exact to the model (see the verification plan, Start states)
    * - 2
      - The tap update divides by the basis power. After a clear P = 0, and an idle path gives a basis
        below one LSB, so one update drives the taps to full scale.
