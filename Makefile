@@ -491,7 +491,7 @@ top-eco-run:
 # on the eco databases. The scan chains are those of the base variant, which
 # the ECO does not restitch.
 SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
-  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing start-state
+  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing start-state budgets
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
 signoff: top-eco
@@ -537,11 +537,18 @@ check-flat-timing:
 	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
 	  BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib scripts/flat_timing/run.sh
 
+# The outside shares of the partition's port budgets at every copy in the top.
+check-budgets:
+	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \
+	  BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) scripts/budgets/run.sh
+
 # The bad-input runs of the scripts above, which must be rejected.
 .PHONY: own-check-tests
 own-check-tests:
 	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
 	tests/flat_timing/run.sh
+	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \
+	  BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) tests/budgets/run.sh
 	tests/start_state/run.sh --bad-input
 
 # ============================================================================

@@ -184,3 +184,167 @@ are recorded in ``runs/route_fourth.rst``. On the clean-checkout runs of commit 
 t14 with partition run b15) it passes with setup +0.057 ns at slow and hold +0.057 ns at fast
 (``runs/placed_timing.rst``).
 
+
+Partition budgets
+-----------------
+
+Every port of ``pimc_branch`` is registered inside the partition. Each input goes straight to an
+input register, and ``res_data``, ``res_valid``, ``rb_data`` and the scan outputs leave from
+flip-flops. Inside, a port path is therefore one register and its wire to the pin, while outside
+it holds a register of the top, its logic and the wire across the channel. We start every port
+with 60% of the ``clk`` period outside and 40% inside. The shares count from the mean clock
+arrival at the partition's registers, and the SDC takes the register nearest that mean as its
+reference pin. The earliest change that the partition accepts at an input, and the latest hold
+that it gives at an output, is that arrival itself (``-min 0``). The split is the same in both
+modes, because shift mode only stretches the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Outside / inside, ``func``
+     - Outside / inside, ``shift``
+     - Outside and inside paths
+   * - basis broadcast
+     - ``basis_data[31:0]``, ``basis_valid``, ``basis_path[1:0]``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - The top's basis bus register (cycle t + 31 in the specification, section Structure and
+       latency) drives one word to all four copies, so its wire reaches the farthest copy. Inside,
+       the word is registered and only then written to the history bank of its path, so the
+       sixteen banks that the broadcast reaches sit behind the input registers.
+   * - branch sample
+     - ``rx_data[31:0]``, ``rx_valid``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - The ADC capture flip-flops (edge t0 + 1 in the specification, section Cycle timing of one
+       sample) drive each copy's ``rx_data`` with no logic, and ``capture_valid`` drives
+       ``rx_valid`` of all four. They are clocked on the ADC's balanced sub-tree, ahead of the
+       partitions. Inside is the input register (t0 + 2).
+   * - configuration and readback
+     - ``cfg_param[63:0]``, ``cfg_load``, ``rb_sel[4:0]``, ``rb_data[31:0]``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - ``cfg_param`` and ``cfg_load`` come from clock-gated registers of the register file, and
+       ``rb_sel`` from one register shared by the four copies. ``rb_data`` leaves the partition's
+       readback register and passes the top's four-way select into the read-data register. The
+       reserved ``cfg_param`` bits (15:11, 31:27, 63:52) are constant at the top.
+   * - residual
+     - ``res_data[31:0]``, ``res_valid``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - The partition's residual register (t0 + 3) feeds the top's residual collection (t0 + 4).
+       ``res_valid`` enables the collection clock gate of its branch and restarts the serializer.
+   * - scan and test
+     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - ``scan_en`` and ``test_mode`` are held constant in each mode and are not timed. Chain i
+       enters ``u_branch0`` from the ``scan_in[i]`` port, runs from copy to copy and leaves
+       ``u_branch3`` into the top's own segment.
+   * - reset
+     - ``rst_n``
+     - 4.340 / 2.894 ns
+     - 24.0 / 16.0 ns
+     - The top's synchronized main reset drives every copy, and the partition synchronizes it
+       again. In shift mode ``test_mode`` bypasses the top's synchronizer, so the path starts at
+       the ``rst_n`` port. The partition also bounds it at two periods and has no hold check on
+       it.
+
+The partition's sign-off holds the inside share. ``scripts/budgets/run.sh`` measures the outside
+share at every copy in the routed top. Each mode and corner takes two sessions. The first reads
+the partition's netlist and SPEF from its views and its mode SDC without the driving cell on
+``clk``, as the views are written, and writes back every port delay with the reference register
+and that register's clock latency from the ``clk`` pin. The second reads the routed top with the
+partition's and the ADC's Liberty of the corner and the top's SPEF, and the top's mode SDC as its
+sign-off reads it. At each copy the reference lies at the mean arrival at the copy's ``clk`` pin
+plus that latency, and each pin gets a margin on each side:
+
+* At an input, the latest arrival is compared with the reference plus the ``-max`` delay, and the
+  earliest arrival with the reference plus the ``-min`` delay.
+* At an output, the latest required time is compared with the reference plus the period less the
+  ``-max`` delay, and the earliest required time with the reference less the ``-min`` delay.
+
+Required times are taken without clock uncertainty, which the partition's sign-off charges on its
+port paths. A pin held constant by case analysis is listed but not timed. A run fails on a
+negative margin, on a pin with neither an arrival nor a required time, on a port without a budget,
+on a missing file and on a crash. ``summary.txt`` has one line for each mode, corner, group and
+copy, with the worst margin of each side and its port, and ``pins.txt`` in each run's folder has
+every pin.
+
+.. code-block:: sh
+
+   scripts/budgets/run.sh
+
+===========================  ===========================================================
+Variable                     Default
+===========================  ===========================================================
+``TOP_ODB``                  ``6_final.odb`` of the top's eco variant
+``TOP_SPEF``                 ``build/pimc/spef_eco/pimc_{corner}.spef``
+``BRANCH_VIEWS``             ``build/pimc_branch/views_eco`` (Liberty, netlist and SPEF)
+``ADC_VIEWS``                ``views/adc``
+``BRANCH_SDC_ROOT``          the checkout, whose ``constraints/`` holds the partition's SDC
+``BUDGET_MODES``             ``func shift``
+``BUDGET_CORNERS``           ``slow fast``
+``BUDGET_OUT``               ``build/budgets``
+===========================  ===========================================================
+
+``tests/budgets/run.sh`` gives the check a missing SPEF and a copy of the partition's SDC that
+leaves the outside 25% of the period, which must fail the basis broadcast of ``u_branch0`` and
+``u_branch3``.
+
+Budget results
+~~~~~~~~~~~~~~
+
+The outside figures are from top run t14 with the views of partition run b15 (the clean-checkout
+runs of commit 34b5fcd), the worst of the four copies. The inside figures are the worst slack of
+the paths from or to the group's ports in b15's own sign-off, as its timing reports list them
+(the worst path to each endpoint). Both are in ns, and a negative figure is a miss.
+
+Setup side (late arrival at an input, early required time at an output):
+
+============================  =========  ===========  ===========  ============  ============
+Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
+============================  =========  ===========  ===========  ============  ============
+basis broadcast               ``func``   0.709        1.976        1.551         3.343
+\                             ``shift``  13.816       15.082       21.211        23.003
+branch sample                 ``func``   0.780        1.945        2.872         3.893
+\                             ``shift``  13.887       15.052       22.531        23.552
+configuration and readback    ``func``   0.446        1.838        -0.683        2.470
+\                             ``shift``  13.553       14.945       18.977        22.130
+residual                      ``func``   1.347        2.192        -0.875        2.266
+\                             ``shift``  14.454       15.298       18.784        21.926
+scan and test                 ``func``   0.742        1.914        0.533         1.166
+\                             ``shift``  13.849       15.020       7.087         7.720
+reset                         ``func``   6.898        8.803        2.032         3.594
+\                             ``shift``  48.959       53.280       5.665         7.274
+============================  =========  ===========  ===========  ============  ============
+
+Hold side (early arrival at an input, late required time at an output), the same in both modes
+but for the reset, which has no hold check in ``shift``:
+
+============================  ===========  ===========  ============  ============
+Group                         Inside slow  Inside fast  Outside slow  Outside fast
+============================  ===========  ===========  ============  ============
+basis broadcast               0.559        0.161        0.313         0.070
+branch sample                 0.410        0.098        -0.461        -0.343
+configuration and readback    0.433        0.097        -0.246        -0.209
+residual                      0.523        0.180        1.561         0.726
+scan and test                 0.318        0.077        -0.226        -0.181
+reset, ``func``               none         none         0.860         0.207
+============================  ===========  ===========  ============  ============
+
+The check fails on these runs, in 39 of its 96 lines. At slow the top's tree reaches a copy's
+``clk`` pin at about 1.4 ns, and the reference register is 1.84 ns further inside (0.85 ns at
+fast), so the top's own registers are clocked about 1.3 ns ahead of it. The top's capture of the
+outputs therefore comes early, and ``res_valid`` (-0.875 ns at ``u_branch1``) and ``rb_data``
+(-0.683 ns at ``u_branch3/rb_data[31]``) need more than their 4.340 ns outside in ``func`` at
+slow. The residual path runs through the serializer's restart logic to the enables of its output
+flip-flops, and the readback path through the four-way select. On the hold side,
+the ADC capture flip-flops, the register file's configuration registers and the ``scan_in`` port
+change the copies' inputs before the reference register is clocked, by up to 0.461 ns at
+``u_branch3/rx_data[2]``, 0.246 ns at ``u_branch3/cfg_param[18]`` and 0.226 ns at
+``u_branch0/scan_in[0]``. The whole paths are met, since the inside uses much less than its share
+(flat timing of the same runs passes, section Scan shift and flat timing), but either the split of these groups
+or the top's clocking of their registers must change before the budgets hold on both sides.
