@@ -109,7 +109,7 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement, `signoff run --early` on both levels and the floorplan check |
+| `make test` | the test command: unit benches, the four-state check and `signoff run --only lock,design,bench,coverage,mutants` on both levels, held to 4 processors, beside the partition through placement on 6 threads, which is followed by the floorplan check and `signoff run --early` on both levels |
 | `make branch-place`, `make top-place` | a level through detailed placement, each stage redone only when the content of its inputs changed |
 | `make branch-final`, `make top-final` | a level to GDS |
 | `make branch-views`, `make top-views` | hand-off views: abstract LEF, netlist, Liberty for slow, typical and fast (each corner in a session of its own), SPEF and SDC; the top's also its GDS |
@@ -119,8 +119,9 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the scan shift and flat timing scripts |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 28.3 minutes on 8 threads from an empty `build/`, beside other runs
-(dry run of commit 14be84c in a fresh clone with an empty home).
+`make test` (`.ci/run`) passed all 10 checks in 23.4 minutes from an empty `build/` (dry run of commit 51d1951
+in a fresh clone with an empty home, on a machine shared with other place-and-route runs, load average 4 to 17
+on 15 cores). The partition's placement took 20.9 minutes of it, and the checks beside it were done after 15.5.
 A clean-checkout `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`
 of commit 34b5fcd took 12,187 s (3 h 23 min) from the partition's synthesis through every check;
 `-j2` runs the top's flow beside the partition's ECO passes, and the `ORFS` setting keeps each
