@@ -371,7 +371,7 @@ ECO_HOLD_MARGIN ?= 0.05
 # seventh pass met by pin swaps in run b13). Every pass first lets such
 # registers give a buffer back; in runs b6 to b8 that step did not exist yet.
 BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05 0::2:0.05
-BRANCH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1
+BRANCH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib

@@ -33,11 +33,8 @@ export CORNERS  = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # The platform bars the scan clock gate. The explicit ICG instances need it,
-# so the list is fixed here, where later appends cannot undo it. The repair
-# steps leave out sg13g2_buf_1: in run b15 they had placed 8,709 of them as
-# repeaters, up to eight loads each, and they stood on the routed partition's
-# worst paths (-0.20 ns before the ECO, 0.3 to 0.5 ns a stage).
-override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1
+# so the list is fixed here, where later appends cannot undo it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
