@@ -218,7 +218,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# The global router can end the incremental route with overflow where the
+# routed wires around a few changed nets leave no room in its coarse grid
+# (run t16: GRT-0116 after 34 cells moved, with no overflow in the flow's own
+# global route). The detailed router works from the real tracks, so the
+# overflow is reported and left to it, and its violations must then be zero.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [file dirname $::env(ECO_OUT)]/congestion.rpt
 puts "ECO: [dict size $touched] nets routed again"
 check_placement -verbose
 
@@ -232,6 +238,10 @@ for { set attempt 0 } { 1 } { incr attempt } {
   set output [utl::redirectStringEnd]
   puts $output
   if { !$failed } {
+    if { [regexp {Number of violations = ([0-9]+)} [lindex [regexp -all -inline {Number of violations = [0-9]+} $output] end] -> violations]
+         && $violations > 0 } {
+      error "ECO: the detailed route left $violations violations"
+    }
     break
   }
   if { $attempt >= 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $output -> name] } {
