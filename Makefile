@@ -454,6 +454,7 @@ TOP_ECO_SETUP_MARGIN ?= 0.05
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
+  flow/scripts/rebuffer_chains.tcl \
   flow/scripts/cap_limit.tcl \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
@@ -471,7 +472,7 @@ top-eco-run:
 	    ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_LAYERS=Metal2-TopMetal1 \
 	    ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
-	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)'); \
+	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1); \
 	  $(call eco_judge,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
 	    constraints/pimc_func.sdc,constraints/pimc_shift.sdc) \
 	done; \

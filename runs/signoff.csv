@@ -18,16 +18,16 @@ pimc,wire_length_um,2.41481e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18
-pimc_branch,cell_area_um2,1.20388e+06
-pimc_branch,core_area_um2,2.14892e+06
-pimc_branch,die_area_um2,2.1947e+06
-pimc_branch,excepted_endpoints,2720
+pimc_branch,cell_area_um2,1.19872e+06
+pimc_branch,core_area_um2,2.30085e+06
+pimc_branch,die_area_um2,2.34821e+06
+pimc_branch,excepted_endpoints,2718
 pimc_branch,exceptions,6
-pimc_branch,hold_slack_ns,0.056048
+pimc_branch,hold_slack_ns,0.041149
 pimc_branch,max_delays_ns,94.4676
 pimc_branch,period_ns,7.2338
-pimc_branch,power_mw,85.0837
-pimc_branch,setup_slack_ns,0.036815
+pimc_branch,power_mw,85.2178
+pimc_branch,setup_slack_ns,0.032156
 pimc_branch,synth_cells,80960
-pimc_branch,timed_endpoints,25123
-pimc_branch,wire_length_um,3.62982e+06
+pimc_branch,timed_endpoints,25122
+pimc_branch,wire_length_um,3.56008e+06

@@ -19,6 +19,7 @@
 #   ECO_WINDOW_MARGIN             slack on both sides at which such a pin is left alone
 #   ECO_ANTENNA_ITERS             rounds of antenna repair after routing
 #   ECO_DONT_USE                  cells that the repair leaves out
+#   ECO_UNCHAIN                   1: rebuffer chains bypassed before the repair
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -59,6 +60,30 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
 set extra_nets [dict create]
+if { [info exists ::env(ECO_UNCHAIN)] && $::env(ECO_UNCHAIN) } {
+  # Setup repair after global routing can string rebuffer cells in series on
+  # a path and leave them there (run t16: 23 of them, 2.6 ns, ahead of
+  # u_basis.mix_qc_high[8], which three sizing passes left at -0.027 ns).
+  # Chains of four or more are bypassed (flow/scripts/rebuffer_chains.tcl),
+  # with the extracted parasitics kept, and the nets at their heads routed
+  # again.
+  set heads [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match *rebuffer* [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL" } {
+      dict set heads [$inst getName] [[[$inst findITerm A] getNet] getName]
+    }
+  }
+  rename estimate_parasitics eco_estimate_parasitics
+  proc estimate_parasitics { args } { }
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  rename estimate_parasitics {}
+  rename eco_estimate_parasitics estimate_parasitics
+  dict for {name net} $heads {
+    if { [$block findInst $name] eq "NULL" && [$block findNet $net] ne "NULL" } {
+      dict set extra_nets $net 1
+    }
+  }
+}
 if { $::env(ECO_SKEW_ROUNDS) > 0 } {
   source [file join [file dirname [info script]] useful_skew.tcl]
   # A register on a port path that took skew buffers goes back to the net
