@@ -5,13 +5,15 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from the clean-checkout ``make signoff`` of commit 34b5fcd, partition run b15 and top
-run t14, both in their eco variant (run record "Placed timing of the partition", section
-Clean-checkout runs).
+figures come from the release runs of commit 16f816e, partition run b18 and top run t18, both in
+their eco variant.
 
-Neither level is signed off. The partition's sign-off is ``SIGNOFF OPEN`` on its size alone, and
-the top's is ``SIGNOFF OPEN`` on the partition's verdict alone (section Known misses and
-weaknesses).
+Both levels are signed off. The sign-off of b18 and of t18 gives ``SIGNOFF PASS``, also with
+``--release``. The partition budget check still fails (section Partition budgets), because the
+top's registers are clocked about 1.3 ns before the partitions'. The whole paths and flat timing
+pass, and the miss is listed among the sign-off's pending items. The top's setup slack after
+placement is -0.43 ns (run t17), beyond the goal of about -0.36 ns. The other weaknesses are
+listed in section Known misses and weaknesses.
 
 Outline
 -------
@@ -24,29 +26,27 @@ Outline
      - Area (mm2)
      - Run
    * - ``pimc``
-     - 5004.72 x 2502.36
-     - 12.524
-     - t14
+     - 5171.04 x 2585.52
+     - 13.370
+     - t18
    * - ``pimc_branch``
-     - 1814.40 x 1209.60
-     - 2.195
-     - b15
+     - 1876.80 x 1251.18
+     - 2.348
+     - b18
 
-The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2002.36 to 3002.36 um, with
+The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
 a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um, and every partition's pins face the
-column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
+sit on each side of the column with channels of 37.80 um (t18), and every partition's pins face
+the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
-The specification's physical plan now gives a partition of 1876.80 x 1251.18 um and a top of
-5171.04 x 2585.52 um (commit 14be84c). Only placement has been run with that outline (runs b16 and
-t15), so the routed layouts above keep the smaller one. The next routed runs (b17 and t16) will
-have the larger outline, and every pin position below will move with it.
+The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
+(b18). The top holds 34,706 logic cells of its own (t18). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t14, ``pimc_branch.lef`` of b15):
+The signal pins from the abstracts (``pimc.lef`` of t18, ``pimc_branch.lef`` of b18):
 
 .. list-table::
    :header-rows: 1
@@ -61,19 +61,19 @@ The signal pins from the abstracts (``pimc.lef`` of t14, ``pimc_branch.lef`` of 
      - west
      - Metal3
      - 35
-     - y 1233.12 to 1261.68
+     - y 1274.70 to 1303.26
      - ``tx_data[31:0]``, ``tx_path[1:0]``, ``tx_valid``
    * - ``pimc``
      - east
      - Metal3
      - 35
-     - y 1233.12 to 1261.68
+     - y 1274.70 to 1303.26
      - ``res_data[31:0]``, ``res_branch[1:0]``, ``res_valid``
    * - ``pimc``
      - north
      - Metal2
      - 95
-     - x 2439.84 to 2891.04
+     - x 2523.36 to 2974.56
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[4:0]``, ``scan_out[4:0]``
@@ -81,7 +81,7 @@ The signal pins from the abstracts (``pimc.lef`` of t14, ``pimc_branch.lef`` of 
      - east
      - Metal3
      - 215
-     - y 1008.00 to 1199.52
+     - y 1049.58 to 1241.10
      - every port
 
 The top's pin shapes are 0.30 x 1.20 um, and the partition's 0.80 x 0.20 um. The south edge has
@@ -101,33 +101,33 @@ Supplies
    * - ``pimc``
      - ``VDD``
      - TopMetal2
-     - 31 horizontal straps, 10 um wide, at y = 45 + 100k um, from x 7.68 to 4996.80 um
+     - 32 horizontal shapes, 10 um wide, at y = 45 + 100k um, from x 7.68 to 5163.36 um
    * - ``pimc``
      - ``VSS``
      - TopMetal2
-     - 30 horizontal straps, 10 um wide, at y = 60 + 100k um, from x 7.68 to 4996.80 um
+     - 31 horizontal shapes, 10 um wide, at y = 60 + 100k um, from x 7.68 to 5163.36 um
    * - ``pimc``
      - ``AVDD``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 2027.36 and 2965.36 um
+     - two 12 x 12 um squares on the south edge, x 2110.52 and 3048.52 um
    * - ``pimc``
      - ``AVSS``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 2007.36 and 2985.36 um
+     - two 12 x 12 um squares on the south edge, x 2090.52 and 3068.52 um
    * - ``pimc_branch``
      - ``VDD``, ``VSS``
      - TopMetal1
-     - 18 vertical straps each, 2.2 um wide, at x = 36.58 + 100k and 46.58 + 100k um
+     - 19 vertical straps each, 2.2 um wide, at x = 36.58 + 100k and 46.58 + 100k um
 
-The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 1960.36
-to 3044.36 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
+The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 2043.52
+to 3127.52 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
 so each of those pieces is fed from one die edge only. TopMetal2 is the kit's top layer and the
 abstract blocks it over the block, so the SoC's grid must meet the straps at their west and east
 ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t14).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t18).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -139,31 +139,31 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t14)
+   * - Pin (t18)
      - Strap
      - Resistance
      - Current
      - Static drop
      - Current density
-   * - ``AVDD`` at x 2027.4 and 2965.4 um
+   * - ``AVDD`` at x 2110.5 and 3048.5 um
      - 40.0 x 12.0 um, TopMetal2 (0.0145 ohm/sq)
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
-   * - ``AVSS`` at x 2007.4 and 2985.4 um
+   * - ``AVSS`` at x 2090.5 and 3068.5 um
      - 40.0 x 12.0 um, TopMetal2
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
 
-The sign-off's static drop, with ideal supplies at every pin shape, is 0.119% on ``VDD`` and 0.129%
-on ``VSS`` at the top (t14), and 0.193% and 0.153% in the partition (b15), against 1.5%. Since the
+The sign-off's static drop, with ideal supplies at every pin shape, is 0.103% on ``VDD`` and 0.117%
+on ``VSS`` at the top (t18), and 0.131% and 0.143% in the partition (b18), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps. We
-estimate it by hand: a strap of 4989 x 10 um is 7.2 ohm, and with the top's 337 mA (section Power)
-spread evenly over 31 straps fed at both ends, the middle sags by about 10 mV (0.8%) on ``VDD`` and
-as much on ``VSS``.
+estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 338 mA (section Power,
+t18) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
+(1.0%) on ``VDD`` and as much on ``VSS``.
 
 Clocks
 ------
@@ -180,54 +180,54 @@ The top is read with the partition's and the ADC's timing views, as its sign-off
    :header-rows: 1
 
    * - Clock
-     - From, to (t14 with b15)
+     - From, to (t18 with b18)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5273
-     - 1.631 / 2.029 / 2.227
-     - 0.657 / 0.838 / 0.933
+     - 1.676 / 2.107 / 2.354
+     - 0.679 / 0.876 / 0.980
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.805 / 0.884 / 0.938
-     - 0.351 / 0.380 / 0.404
+     - 0.840 / 0.943 / 1.046
+     - 0.357 / 0.405 / 0.450
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.346 / 1.449 / 1.535
-     - 0.546 / 0.587 / 0.622
+     - 1.445 / 1.539 / 1.636
+     - 0.577 / 0.617 / 0.659
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 2.016 / 2.122 / 2.228
-     - 0.796 / 0.838 / 0.880
+     - 2.080 / 2.190 / 2.299
+     - 0.836 / 0.880 / 0.924
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21924
-     - 2.866 / 3.351 / 4.213
-     - 1.247 / 1.457 / 1.821
+     - 3.083 / 3.583 / 4.769
+     - 1.313 / 1.538 / 2.034
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b15)
+     - partition's ``clk`` pin, its registers, partition alone (b18)
      - 5481
-     - 2.019 / 2.418 / 3.215
-     - 0.841 / 1.014 / 1.349
+     - 2.132 / 2.563 / 3.674
+     - 0.874 / 1.064 / 1.522
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
 sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-1.90 ns (slow) and 0.87 ns (fast) behind their pin. The sign-off's own extraction gives means of
-2.025 and 0.845 ns for ``clk`` and 0.883 and 0.381 ns for ``reg_clk`` at the top (t14), and 2.411 and
-1.026 ns in the partition (b15). The partitions' registers use useful skew, hence their spread of
-0.94 ns at slow.
+2.04 ns (slow) and 0.92 ns (fast) behind their pin. The sign-off's own extraction gives means of
+2.095 and 0.888 ns for ``clk`` and 0.942 and 0.407 ns for ``reg_clk`` at the top (t18), and 2.547 and
+1.080 ns in the partition (b18). The partitions' registers use useful skew, hence their spread of
+1.26 ns at slow (b18).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first
 two rows. The top's port budgets count from the mean arrival of each clock at its registers, and
-the registers next to the ports lie within 0.103 ns (``clk``) and 0.036 ns (``reg_clk``) of it at
-slow (the sign-off's port skew, t14). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock
-sinks whose insertion delay is that mean at each corner (2.029 and 0.838 ns for ``clk``, 0.884 and
-0.380 ns for ``reg_clk``), and clock its own registers on these interfaces that much after the edge
+the registers next to the ports lie within 0.165 ns of it at slow (the sign-off's port skew of
+``clk``, t18). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
+delay is that mean at each corner (2.107 and 0.876 ns for ``clk``, 0.943 and 0.405 ns for
+``reg_clk``, t18), and clock its own registers on these interfaces that much after the edge
 at the block's pin. An error in that balance comes straight out of the port budgets.
 
 .. list-table::
@@ -301,7 +301,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t14 with b15)
+     - Flops (t18 with b18)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
@@ -325,11 +325,11 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b15) loads in 54.84 us. The lengths are those of
+(chains of 1,370, 1,370, 1,370 and 1,371 flops, b18) loads in 54.84 us. The lengths are those of
 the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
 (section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +18.406 ns at slow and hold +0.060 ns at fast
-(t14). No test patterns have been generated.
+In shift mode the top's sign-off gives setup +18.168 ns at slow and hold +0.055 ns at fast
+(t18). No test patterns have been generated.
 
 Power
 -----
@@ -345,34 +345,34 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b15)
+   * - ``pimc_branch`` (b18)
      - ``VDD``
      - standard cells
-     - 83.46
+     - 83.59
    * - 
      - ``VDD``
      - four SRAMs
      - 1.63
    * - 
      - ``VDD``
-     - total (internal 57.47, switching 27.60, leakage 0.02, of which the clock network 33.49)
-     - 85.08
-   * - ``pimc`` (t14)
+     - total (internal 57.66, switching 27.54, leakage 0.02, of which the clock network 34.04)
+     - 85.22
+   * - ``pimc`` (t18)
      - ``VDD``
      - the top's standard cells
-     - 59.28
+     - 59.56
    * - 
      - ``VDD``
-     - four partitions, each at the 85.08 mW of b15's own run
-     - 340.33
+     - four partitions, each at the 85.22 mW of b18's own run
+     - 340.87
    * - 
      - ``VDD``
      - ADC, digital part, as its Liberty states it
      - 4.96
    * - 
      - ``VDD``
-     - total, 337 mA at 1.2 V
-     - 404.58
+     - total, 338 mA at 1.2 V
+     - 405.39
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -391,26 +391,26 @@ flow's extraction, and measures the interface flip-flops' clock arrival against 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t14 with b15)
+   * - Figure (t18 with b18)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 2.228 ns
-     - 0.880 ns
+     - 2.299 ns
+     - 0.924 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.032 to -0.001 ns
-     - -0.014 to -0.001 ns
+     - -0.041 to -0.001 ns
+     - -0.015 to -0.001 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.642, +4.628 ns
-     - +5.584, +1.176 ns
+     - +1.623, +4.630 ns
+     - +5.580, +1.176 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.113, +1.132 ns
-     - +1.531, +0.119 ns
+     - +0.084, +0.970 ns
+     - +1.515, +0.052 ns
 
 Hand-off views
 --------------
@@ -454,9 +454,8 @@ Three facts matter when the views are read at chip level:
   timing sessions need that file at that path. With a built tree (``::clock_tree_built`` set and
   clocks propagated) and the level's netlist, the budgets count from the mean arrival, as the
   level's sign-off counts them. Against the top's Liberty there is no register, so the budgets count
-  from the clock's edge at the port. Read that way, t14's Liberty misses hold by 0.716 ns at slow
-  and 0.396 ns at fast at ``tx_data[22]``, and its worst setup is +0.263 ns at ``scan_out[3]``
-  (slow). Counted from the mean arrival, every input's hold and every output's setup gain the
+  from the clock's edge at the port. Read that way, t18's Liberty misses hold by 0.783 ns at slow
+  and 0.426 ns at fast at ``tx_data[7]``, and setup by 0.012 ns at ``res_valid`` (slow). Counted from the mean arrival, every input's hold and every output's setup gain the
   insertion delay of section Clocks, and every input's setup and output's hold lose it. The top's
   sign-off has all four sides positive.
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
@@ -543,24 +542,24 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t14 with partition run b15 every chain shifts as the flow reports it, at both levels,
+On top run t18 with partition run b18 every chain shifts as the flow reports it, at both levels,
 and flat timing passes in all four runs with every loaded driver annotated:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow        0.057      0.000      0.225      0.000            0  PASS
-   func     fast        1.531      0.000      0.057      0.000            0  PASS
-   shift    slow       18.385      0.000      0.225      0.000            0  PASS
-   shift    fast       19.134      0.000      0.057      0.000            0  PASS
+   func     slow        0.024      0.000      0.219      0.000            0  PASS
+   func     fast        1.515      0.000      0.042      0.000            0  PASS
+   shift    slow       18.124      0.000      0.219      0.000            0  PASS
+   shift    fast       19.023      0.000      0.042      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           2.029      3.094  u_basis.g_path[3].u_decimator.middle_store[5][22]$_DFF_P_/CLK
-   reg_clk       0.884      0.884  u_reg_front.hold_address[1]$_DFF_P_/CLK
+   clk           2.107      3.297  u_basis.count[5]$_DFFE_PN0P_/CLK
+   reg_clk       0.943      0.943  u_reg_front.u_front_reset.stage2$_DFF_PN0_/CLK
 
-At fast the same means are 0.838 and 1.337 ns for ``clk``. The sign-off of each level alone gives
-setup +0.037 ns and hold +0.056 ns in the partition (b15), and setup +0.105 ns and hold +0.060 ns at
-the top (t14). Earlier runs of both checks, with their faults and fixes, are recorded in the run
+At fast the same means are 0.876 and 1.410 ns for ``clk``. The sign-off of each level alone gives
+setup +0.032 ns and hold +0.041 ns in the partition (b18), and setup +0.049 ns and hold +0.055 ns at
+the top (t18). Earlier runs of both checks, with their faults and fixes, are recorded in the run
 records "First routing and sign-off of the top" and "Fourth pass".
 
 Taking the figures again
@@ -578,7 +577,7 @@ prints no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b15 and t14.
+its time-out. The figures above are its output on the build folder of b18 and t18.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, and the flat timing figures from ``scripts/flat_timing/run.sh``.
@@ -586,27 +585,24 @@ The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd
 Known misses and weaknesses
 ---------------------------
 
-* Neither level is signed off. The partition holds 75,857 logic cells against the 54,000 that its
-  sign-off allows (b15), and the top's sign-off waits on the partition's verdict (t14).
-* The partition's floorplan check fails on b15 at 56.5% utilization against 53% +- 3. The outline
-  of commit 14be84c corrects it and grows the top to 5171.04 x 2585.52 um, but that outline has
-  only been placed (b16, t15). Every position in these notes will change with the next routed runs.
-* Setup margins are thin: +0.037 ns in the partition, +0.105 ns at the top and +0.057 ns flat, at
-  slow.
-* The partition budgets fail on t14 with b15's views, although the whole paths pass flat (section
-  Partition budgets).
+* The partition budgets fail on t18 with b18's views, although the whole paths pass flat (section
+  Partition budgets). The top's registers are clocked about 1.3 ns before the partitions'. The miss
+  is listed among the sign-off's pending items.
+* The top's setup slack after placement is -0.43 ns (run t17), beyond the goal of about -0.36 ns.
+* Setup margins are thin at slow, with +0.032 ns in the partition (b18), +0.049 ns at the top (t18)
+  and +0.024 ns flat (t18 with b18).
 * The sign-off's static drop takes the top's full-length straps as ideal sources. Our hand estimate
-  of the drop along them (about 0.8% per rail, fed at both ends) has not been run.
+  of the drop along them (about 1.0% per rail, fed at both ends) has not been run.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  drop (0.050%) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t18) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The top's Liberty, read at chip level without its tree, counts the port budgets from the clock's
-  edge at the port, so its ports read with a hold miss of 0.716 ns at slow (section Hand-off
-  views). A chip-level session must count them from the mean arrival.
+  edge at the port, so its ports read with a hold miss of 0.783 ns at slow (t18, section
+  Hand-off views). A chip-level session must count them from the mean arrival.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is not part of the hand-off, and the
   partition's mode files on the working directory.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
