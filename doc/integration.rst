@@ -721,9 +721,9 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t14 with the views of partition run b15 (the clean-checkout
-runs of commit 34b5fcd), the worst of the four copies. The inside figures are the worst slack of
-the paths from or to the group's ports in b15's own sign-off, as its timing reports list them
+The outside figures are from top run t18 with the views of partition run b18 (the release runs
+of commit 16f816e), the worst of the four copies. The inside figures are the worst slack of the
+paths from or to the group's ports in b18's own sign-off, as its timing reports list them
 (the worst path to each endpoint). Both are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
@@ -731,18 +731,18 @@ Setup side (late arrival at an input, early required time at an output):
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.709        1.976        1.551         3.343
-\                             ``shift``  13.816       15.082       21.211        23.003
-branch sample                 ``func``   0.780        1.945        2.872         3.893
-\                             ``shift``  13.887       15.052       22.531        23.552
-configuration and readback    ``func``   0.446        1.838        -0.683        2.470
-\                             ``shift``  13.553       14.945       18.977        22.130
-residual                      ``func``   1.347        2.192        -0.875        2.266
-\                             ``shift``  14.454       15.298       18.784        21.926
-scan and test                 ``func``   0.742        1.914        0.533         1.166
-\                             ``shift``  13.849       15.020       7.087         7.720
-reset                         ``func``   6.898        8.803        2.032         3.594
-\                             ``shift``  48.959       53.280       5.665         7.274
+basis broadcast               ``func``   0.651        1.921        1.634         3.440
+\                             ``shift``  13.757       15.028       21.294        23.099
+branch sample                 ``func``   1.132        2.061        3.193         4.073
+\                             ``shift``  14.238       15.167       22.853        23.732
+configuration and readback    ``func``   0.585        1.885        -1.428        2.218
+\                             ``shift``  13.691       14.991       18.231        21.878
+residual                      ``func``   1.833        2.356        -1.403        2.106
+\                             ``shift``  14.940       15.463       18.256        21.766
+scan and test                 ``func``   0.773        1.912        0.564         1.162
+\                             ``shift``  13.880       15.018       7.117         7.715
+reset                         ``func``   6.955        8.804        2.667         3.796
+\                             ``shift``  49.357       53.373       6.180         7.436
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes
@@ -751,24 +751,24 @@ but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.559        0.161        0.313         0.070
-branch sample                 0.410        0.098        -0.461        -0.343
-configuration and readback    0.433        0.097        -0.246        -0.209
-residual                      0.523        0.180        1.561         0.726
-scan and test                 0.318        0.077        -0.226        -0.181
-reset, ``func``               none         none         0.860         0.207
+basis broadcast               0.575        0.166        0.246         0.058
+branch sample                 0.652        0.236        -0.299        -0.202
+configuration and readback    0.440        0.124        -0.212        -0.149
+residual                      0.445        0.153        1.683         0.766
+scan and test                 0.606        0.169        -0.347        -0.221
+reset, ``func``               none         none         0.426         0.061
 ============================  ===========  ===========  ============  ============
 
-The check fails on these runs, in 39 of its 96 lines. At slow the top's tree reaches a copy's
-``clk`` pin at about 1.4 ns, and the reference register is 1.84 ns further inside (0.85 ns at
+The check fails on these runs, in 36 of its 96 lines. At slow the top's tree reaches a copy's
+``clk`` pin at about 1.5 ns, and the reference register is 1.99 ns further inside (0.90 ns at
 fast), so the top's own registers are clocked about 1.3 ns ahead of it. The top's capture of the
-outputs therefore comes early, and ``res_valid`` (-0.875 ns at ``u_branch1``) and ``rb_data``
-(-0.683 ns at ``u_branch3/rb_data[31]``) need more than their 4.340 ns outside in ``func`` at
+outputs therefore comes early, and ``res_valid`` (-1.403 ns at ``u_branch0``) and ``rb_data``
+(-1.428 ns at ``u_branch3/rb_data[21]``) need more than their 4.340 ns outside in ``func`` at
 slow. The residual path runs through the serializer's restart logic to the enables of its output
 flip-flops, and the readback path through the four-way select. On the hold side,
-the ADC capture flip-flops, the register file's configuration registers and the ``scan_in`` port
-change the copies' inputs before the reference register is clocked, by up to 0.461 ns at
-``u_branch3/rx_data[2]``, 0.246 ns at ``u_branch3/cfg_param[18]`` and 0.226 ns at
-``u_branch0/scan_in[0]``. The whole paths are met, since the inside uses much less than its share
+the ADC capture flip-flops, the register file's configuration and readback select registers and
+the ``scan_in`` port change the copies' inputs before the reference register is clocked, by up to
+0.299 ns at ``u_branch2/rx_data[4]``, 0.212 ns at ``u_branch2/cfg_param[9]`` and 0.347 ns at
+``u_branch0/scan_in[3]``. The whole paths are met, since the inside uses much less than its share
 (flat timing of the same runs passes, section Scan shift and flat timing), but either the split of these groups
 or the top's clocking of their registers must change before the budgets hold on both sides.
