@@ -161,7 +161,10 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   BRANCH_VIEWS=$(TOP_BRANCH_VIEWS)
 
 TOP_SDC   := constraints/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc
-TOP_VIEWS := $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(wildcard $(TOP_BRANCH_VIEWS)/pimc_branch_*.lib) \
+# The views are named one by one: a wildcard is read when make starts, before
+# a fresh build has written them, and the next make then rebuilt the whole top
+# (run t17).
+TOP_VIEWS := $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(foreach corner,fast slow typ,$(TOP_BRANCH_VIEWS)/pimc_branch_$(corner).lib) \
   $(sort $(wildcard views/adc/*))
 
 # The partition's RTL and the ADC's stub stay out, as in the flow's file list.

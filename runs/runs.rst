@@ -377,6 +377,49 @@ cause and fix for the runs that decided something.
      - 
      - 
 
+   * - b17
+     - ``pimc_branch``
+     - e8fff12, flow of 8920438 (no ``sg13g2_buf_1`` in the repair steps), clean checkout
+     - detailed placement, stopped
+     - -1.39
+     - -205.9
+     - 
+     - 
+     - 
+     - 
+   * - b18
+     - ``pimc_branch``
+     - e8fff12, flow of 3db55fe (reset bounds to the registers, ECO judge, clock-gate margin,
+       extraction at 1.12 and 0.88), clean checkout, ECO rerun unchanged under eb8629a and 16f816e
+     - ECO routed (one pass), ``SIGNOFF PASS`` with ``--record``
+     - +0.032 (sign-off); before the ECO -0.244 (judge); placed -0.11
+     - 0; placed -0.56
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0
+     - 1,198,720
+   * - t16
+     - ``pimc``
+     - e8fff12, flow of 3db55fe, views of b18, clean checkout
+     - routed, ECO stopped on ``GRT-0116`` in its first pass
+     - before the ECO -0.312 (judge)
+     - 
+     - +0.005 (judge, fast)
+     - 0
+     - 
+     - 
+   * - t17
+     - ``pimc``
+     - e8fff12, flow of eb8629a (incremental global route with overflow allowed), views of b18,
+       rebuilt from synthesis in t16's build
+     - ECO routed, three passes, judge -0.027 at slow, not signed off
+     - -0.027 (judge); before the ECO -0.13 (ECO session); placed -0.43
+     - placed -5.73
+     - +0.086 (judge, fast)
+     - 
+     - 0
+     - 
+
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
 keeps no overflow figure. The DRC column counts the router's violations for the flow runs.
@@ -405,3 +448,6 @@ Records
 - ``placed_timing.rst``: the partition's slack at placement, synthesis without yosys's generic ABC
   pass, setup repair at placement, and the clean-checkout ``make signoff`` of that flow (runs p2
   to p5, n1, n2, b14 to b16, t13 to t15).
+- ``closure.rst``: the excepted endpoints in the record, the ECO judge, clock-gate enables, the
+  partition's slack before the ECO, the partition budgets at the top, and the release run (runs
+  b17, b18, t16 to t18).

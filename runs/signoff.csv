@@ -2,19 +2,19 @@ name,figure,value
 pimc,bench_cancellation_db,32.4
 pimc,bench_latency_cycles,7
 pimc,bench_residual_cycles,18
-pimc,cell_area_um2,789709
-pimc,core_area_um2,1.24091e+07
-pimc,die_area_um2,1.25236e+07
-pimc,excepted_endpoints,2916
+pimc,cell_area_um2,798189
+pimc,core_area_um2,1.32522e+07
+pimc,die_area_um2,1.33698e+07
+pimc,excepted_endpoints,2912
 pimc,exceptions,10
-pimc,hold_slack_ns,0.060209
+pimc,hold_slack_ns,0.054971
 pimc,max_delays_ns,161.701
 pimc,period_ns,7.2338
-pimc,power_mw,404.577
-pimc,setup_slack_ns,0.105007
+pimc,power_mw,405.394
+pimc,setup_slack_ns,0.048529
 pimc,synth_cells,42064
-pimc,timed_endpoints,23990
-pimc,wire_length_um,2.41481e+06
+pimc,timed_endpoints,23988
+pimc,wire_length_um,2.48126e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18

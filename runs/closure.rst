@@ -1,0 +1,227 @@
+Closure toward sign-off (runs b17, b18, t16 to t18)
+===================================================
+
+This pass took the short list that kept the design from sign-off after runs b15 and t14 and worked
+each item at its cause: the record check's moving count of excepted endpoints, the ECO's number of
+passes and its reading against sign-off's, the partition's slack before the ECO, the clock-gate
+enables, CI's build folder, and the start states. The RTL is still that of commit e8fff12. The
+specification's limits were revised at the same time: the partition is planned at 80,000 cells and
+both levels have a goal on their die area, so the pending rows for size and levels were removed.
+
+Excepted endpoints in the record
+--------------------------------
+
+The record check compares the count of endpoints that exceptions cover, and that count moved between
+runs of the same RTL and SDC: 2760 against 2720 at the partition (b12, b11) and 2922 against 2916 at
+the top (t13, t12). Counting the endpoints of every path from ``rst_n`` on the routed databases, in
+one OpenSTA session per mode, showed where they come from:
+
+.. code-block:: text
+
+   run   level       mode    register pins   antenna diodes on the reset tree
+   t13   pimc        shift   659             3 (ANTENNA_108 to ANTENNA_110)
+   b14   pimc_branch shift   1356            21
+   b15   pimc_branch shift   1356            0
+
+The bounds on ``rst_n`` and ``reg_rst_n`` were written ``set_max_delay -from`` a port with no
+``-to``, and such a path also ends at every input pin without fanout that it reaches, so each antenna
+diode that the router's repair placed on the reset tree became an excepted endpoint. In shift mode
+the reset tree is reached from the port through the synchronizer's bypass, so the diodes show there
+only. Their number follows the routing, and the runs compared had different layouts: t12 was t11
+with one more ECO pass against b12's views, while t13 was rebuilt against b14's. Where the layout
+was the same, the count was too: the partition of b14, a clean-checkout ``make signoff`` at 8
+threads, repeated b13's figures exactly.
+
+The bounds now end at the registers (and, at the top, at the clock gates and the partitions). Each
+register, gate and partition pin that the old bound covered is still covered; what left the cover
+is the diodes and one multiplexer input per reset in functional mode, where the bypass select is
+held by case analysis:
+
+.. code-block:: text
+
+   level        reset      mode    before                 after
+   pimc         rst_n      shift   659 + 3 diodes         659
+   pimc         rst_n      func    5                      4
+   pimc         reg_rst_n  func    3                      2
+   pimc_branch  rst_n      shift   1356 + 21 diodes       1356
+   pimc_branch  rst_n      func    3                      2
+
+The sign-off timing checks of b15 and t14, run again with the new SDC (``--only timing``), pass with
+unchanged slack; ``excepted_endpoints`` reads 2718 (was 2720) and 2912 (was 2916).
+
+The ECO's reading against sign-off's
+------------------------------------
+
+The ECO's own timing, with both corners in one session, read setup about 0.02 ns better than
+sign-off (run t9: +0.02 ns in the ECO, -0.016 ns at sign-off), and the partition took seven passes
+in run b12 (79 minutes). Two causes were found:
+
+- The ECO's extraction scaled resistance and capacitance by 1.11 and 0.89 at the slow and fast
+  corner, sign-off by 1.12 and 0.88. Judged on b15's routed partition in one session per corner and
+  mode, setup was +0.057 ns with the old scale and +0.030 ns with the new one, against sign-off's
+  +0.037 ns; hold +0.057 ns against +0.056 ns.
+- Nets that a pass creates have no parasitics in that pass's session. On t14's routed top, a
+  two-corner session read the ADC's control pins exactly as one-corner sessions did (setup +0.11 ns
+  at ``ctrl[4]``, hold +0.12 ns at ``ctrl[5]``), so the +0.451 ns that t12's window step read at ``ctrl[2]`` came
+  from the new buffers' missing wires, not from the corners.
+
+Each pass is now judged after its own extraction by ``flow/scripts/eco_judge.sh``, one OpenROAD
+session per corner and mode with the mode SDC, as sign-off times it (37 s for the partition, four
+sessions side by side). The passes stop once every setup and hold slack is 0.01 ns or more and no
+slew or capacitance is over its limit.
+
+Clock-gate enables
+------------------
+
+Both sign-off misses of run b12 were at a clock gate's ``GATE`` pin behind an ``o21ai_1`` with
+1.46 ns of slew. The enable is checked against the gate's own clock pin, ahead of the subtree that
+it drives, and the flow read it optimistically. The flow SDCs of both levels (and so the ECO) now
+give the clock pins of every ``sg13g2_slgcp`` 0.1 ns more setup uncertainty than sign-off does. On
+b15's routed partition, ``g_window[1].u_window/u_icg_window`` read +0.07 ns at sign-off and -0.03 ns
+with the flow's margin, so the repair steps now work on it.
+
+Slack before the ECO
+--------------------
+
+b15's routed partition read -0.203 ns before its first ECO pass (TNS -0.86 ns, 19 endpoints), where
+the flow's repair after global routing had ended at -0.089 ns with the global router's parasitics.
+The ten worst endpoints:
+
+.. code-block:: text
+
+   -0.203  u_ctrl/active[1] -> u_array/a_i[8]
+   -0.134  u_ctrl/active[1] -> u_array/a_i[7]
+   -0.121  u_ctrl/active[1] -> u_array/a_i[26]
+   -0.085  u_ctrl/active[0] -> res_data[3]
+   -0.063  u_array/g_tap[1].u_mul_iq/carry[31] -> g_source[1].u_source/gained_q[4]
+   -0.049  -> u_array/gained_head_q[16]
+   -0.029  -> u_array/b_q[29]
+   -0.026  -> u_array/a_i[25]
+   -0.025  -> u_array/gained_head_q[26]
+   -0.021  -> u_array/gained_head_q[34]
+
+The paths from ``u_ctrl/active`` fan out to the array's operand selects through repeaters of drive
+1 (``sg13g2_buf_1``, 6 to 8 loads, 0.32 to 0.52 ns each), an ``o21ai_1`` driving five loads at
+0.74 ns of slew and a ``nand2_1`` into 0.105 pF at 0.98 ns. The routed partition held 8,709
+``sg13g2_buf_1`` repeaters from placement.
+
+The first attempt left ``sg13g2_buf_1`` out of the partition's repair steps (run b17). The timing-
+driven global placement then strung ``sg13g2_buf_2`` repeaters over 0.2 to 0.4 pF each, and the
+partition placed at -1.39 ns (955 failing endpoints) against -0.02 ns in b16, with its resizing
+taking 10 minutes instead of 4. The run was stopped after placement and the change taken back.
+
+Partition budgets at the top
+----------------------------
+
+The partition's port budgets give 60% of the period outside the partition and 40% inside, both
+counted from the mean clock arrival at the partition's registers. ``scripts/budgets/run.sh`` reads
+the routed top with the partition's timing views and holds every arrival at a partition input pin,
+and every required time at a partition output pin, to the outside share, in both modes and at both
+corners. On t14 with b15's views it fails: 39 of its 96 lines are over, by up to 0.875 ns
+(``u_branch1/res_valid``, setup at slow) and 0.461 ns (``u_branch3/rx_data[2]``, hold at slow).
+
+The cause is the top's clock tree. It balances the partitions' ``clk`` pins with the top's own
+registers, while the partitions' registers sit 1.84 ns (slow) inside those pins. At slow the top's
+registers are clocked at 2.03 ns on average and the partitions' at 3.35 ns, so the top launches into
+the partitions 1.3 ns early (hold side of the inputs) and captures from them 1.3 ns early (setup side
+of the outputs). Every whole path still meets timing, because the inside uses far less than its 40%
+share, and flat timing across both levels passes.
+
+One attempt to align the clocks was made on t15's placement with b15's views: after the tree was
+built, a chain of buffers ahead of the top's register tree and the ADC's sub-tree, one stage at a
+time, until their mean arrival reached the partitions' reference. 24 stages of ``sg13g2_buf_4``
+moved the top's registers by 1.18 ns, but the top's repair after the tree then ended at -1.42 ns
+on ``res_data[27]`` (a path that had used the 1.3 ns), and legalizing the stacked buffers moved cells
+by up to 1,577 um. It was not taken into the flow. Which side changes, the top's tree or the
+budgets' split, stays open, and the check is listed in ``signoff/pending``.
+
+The release run
+---------------
+
+``make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`` ran in
+a fresh clone with an empty build folder, first at commit 3db55fe. It was resumed twice in the
+same build after fixes to the ECO stage, each time with ``git pull`` and the same command, so that
+only the stages whose inputs had changed ran again:
+
+.. code-block:: text
+
+   commit   stages run                                              wall time   ended
+   3db55fe  partition synthesis to ECO and views, top synthesis    5,227 s     top ECO pass 1: GRT-0116
+            to routing (t16)
+   eb8629a  partition ECO again, top synthesis to ECO (t17, the    3,055 s     stopped during the checks:
+            views' wildcard read at start gave the top new input                t17 judged -0.027 ns
+            stamps), the checks                                                 after three passes
+   16f816e  partition ECO again, top ECO (t18), every check         5,117 s     9 of 11 checks
+                                                                        passed
+
+The partition's stages (b18) ran once from synthesis; its ECO ran three times and wrote the same
+DEF and netlist each time (sha256 d7b9e46b and 59764f1b). The top was rebuilt from synthesis in the
+second part because its views' file list was read by a wildcard when make started, before a fresh
+build had written the views (the Makefile now names them). Stage times of the partition: synthesis
+1.0 min, floorplan 0.7, global placement 4.9, resizing 1.9, detailed placement 1.5, clock tree 5.8,
+global route 6.9, detailed route 26.2, ECO 15; of the top: 0.5, 0.3, 2.7, 0.7, 1.0, 2.1, 4.4, 11.7,
+and about 6 minutes for its ECO pass.
+
+GRT-0116 stopped the top's first ECO pass after it had moved 34 cells: the incremental global
+route ended with overflow that the flow's own global route of the same layout did not have. The
+ECO now lets it end with overflow, writes a congestion report, and holds the detailed route to zero
+violations (eb8629a). After three passes t17 read -0.027 ns at ``u_basis.mix_qc_high[8]``, behind 23
+rebuffer cells in series (2.6 ns) that the repair after global routing had strung; the top held 52
+such cells in three chains. The top's ECO now bypasses chains of four or more before its first pass
+(16f816e), and that pass was judged clean:
+
+.. code-block:: text
+
+   level  pass  setup slow   hold fast   slew  cap   judge
+   b18    1     +0.0239      +0.0421     0     0     clean
+   t17    1     -0.0353      +0.0601     0     0     not clean
+   t17    2     -0.0158      +0.0540     0     0     not clean
+   t17    3     -0.0269      +0.0855     0     0     not clean
+   t18    1     +0.0421      +0.0522     0     0     clean
+
+Sign-off, from the run's own checks and then with ``--record`` and ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults   (make)
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: record                         (make)
+           fail die_area_um2: 1.337e+07, recorded as 1.2524e+07
+           fail excepted_endpoints: 2912, recorded as 2916
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, rebuilt, faults, record          (--record)
+   SIGNOFF PASS pimc_branch (--release)
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults       (--release)
+
+The partition's record had been written by ``--record`` from the first ECO's databases, which the
+later ECO runs reproduced byte for byte, and was copied into the clone before the checks of the
+last part. The top's record moved with the outline (die and core area, wire length) and with the
+reset bounds (excepted endpoints), and was written by ``--record`` after the run.
+
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   PASS  branch-final-floorplan   utilization at floorplan 52.7%, outline 1876.80 x 1251.18 um
+   PASS  top-final-floorplan      channels 37.80 um
+   PASS  top-final-adc-clock      skew 0.041 ns slow, 0.015 ns fast; ctrl setup +0.084 ns (slow),
+                                  hold +0.052 ns (fast); dout setup +1.623 ns, hold +1.176 ns
+   PASS  top-final-avdd-drop      1.45 mV (0.121%) at each pin, 16% of the DC limit
+   PASS  branch-scan-shift        4 chains, 5481 flops
+   PASS  top-scan-shift           5 chains
+   PASS  flat-timing              func slow setup +0.024 ns, func fast hold +0.042 ns, 4 runs
+   PASS  start-state              RTL and netlist match the model from 5 start states
+   FAIL  budgets                  36 of 96 lines over the outside share: setup -1.428 ns
+                                  (u_branch3/rb_data[21]), hold -0.347 ns (u_branch0/scan_in[3]),
+                                  both at slow
+
+The budget check's failure is the clocking described above, now 1.4 ns at worst on t18's
+layout. ``make handoff-run RUN_NAME=b18-t18`` collected every view of both levels from this build
+and read each back (HANDOFF_RESULT).
+
+Open after this pass
+--------------------
+
+- The partition budgets at the top (``signoff/pending``, key ``budgets``).
+- The partition's slack before the ECO (-0.244 ns on b18); the ECO closes it in one pass.
+- The top's placed slack, -0.43 ns on t17 against about -0.36 ns.
+- The repair after the top's global routing strings rebuffer chains; the ECO takes them out.
+- The release run is one build resumed twice, not one uninterrupted ``make signoff``.
