@@ -214,8 +214,14 @@ The project's own checks on the same databases:
                                   both at slow
 
 The budget check's failure is the clocking described above, now 1.4 ns at worst on t18's
-layout. ``make handoff-run RUN_NAME=b18-t18`` collected every view of both levels from this build
-and read each back (HANDOFF_RESULT).
+layout. ``make handoff-run RUN_NAME=b18-t18`` collected the 28 views of both levels and the ADC from
+this build and read them back: 14 of 18 steps passed. The four that failed read the top's timing
+model in a generated chip wrapper with the top's SDC, where the reset bounds' list of partitions
+(``get_cells u_branch*``) matches nothing and OpenSTA warns (STA-0349). Every view itself loaded:
+files and checksums, corners, both abstracts against their netlists, both GDS, and each level's
+netlist, SPEF and mode SDC at every corner (partition setup +0.024 ns, hold +0.042 ns; top setup
++0.042 ns, hold +0.052 ns). The SDC line is not changed in this release; ``-quiet`` on that
+``get_cells`` would end the warning and has not been run.
 
 Open after this pass
 --------------------
@@ -225,3 +231,4 @@ Open after this pass
 - The top's placed slack, -0.43 ns on t17 against about -0.36 ns.
 - The repair after the top's global routing strings rebuffer chains; the ECO takes them out.
 - The release run is one build resumed twice, not one uninterrupted ``make signoff``.
+- The hand-off read-back of the top's timing model in a chip wrapper (four steps, above).

@@ -55,6 +55,10 @@ Open, each in `signoff/pending` or in the run records:
 - The top's repair after global routing can string rebuffer cells in series (52 in t17); the ECO
   now takes them out, but the flow step that makes them is unchanged.
 
+- `make handoff-run` on the release build read back 14 of 18 steps: the top's timing model read in
+  a generated chip wrapper with the top's SDC fails on a warning, since the SDC's list of partitions
+  matches nothing there. Every view loads in its own level's reading.
+
 The records of this pass are in `runs/closure.rst`; the run table is `runs/runs.rst`.
 
 ## RTL freeze
