@@ -36,8 +36,8 @@ Closed at 16f816e:
   parasitics), and the passes stop when it is clean: one pass at the partition (run b12 took seven),
   one at the top.
 - Clock-gate enables carry 0.1 ns of extra setup uncertainty in the flow and the ECO.
-- CI starts from an empty build folder and runs its checks side by side: 10 of 10 in 16.4 minutes
-  (dry run of 3db55fe on a shared machine).
+- CI starts from an empty build folder and runs its checks side by side: 10 of 10 in 15.8 minutes
+  (dry run of 4dd948d).
 - The partition gives the same outputs from zeros, ones and random flip-flop and SRAM start states,
   on the RTL and on the routed netlist (`tests/start_state/run.sh`).
 
@@ -136,8 +136,8 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 16.4 minutes from an empty `build/` (dry run of commit 3db55fe
-in a fresh clone with an empty home, beside the routing of run b18 on the same 15-core machine). CI
+`make test` (`.ci/run`) passed all 10 checks in 15.8 minutes from an empty `build/` (dry run of commit 4dd948d
+in a fresh clone with an empty home; 16.4 minutes for 3db55fe beside the routing of run b18). CI
 links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds
 both levels from synthesis and runs every check; the release run and its stage times are in
