@@ -132,8 +132,10 @@ set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 
 # The reset bounds end at the registers, the clock gates and the partitions,
 # because a path from a port with no -to also ends at every antenna diode on
-# the reset tree, whose number follows the routing.
-set reset_ends [concat [all_registers] [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] [get_cells u_branch*]]
+# the reset tree, whose number follows the routing. The partitions are found
+# by their cell, which matches nothing without a warning where the top itself
+# is one instance (its timing model in a chip wrapper).
+set reset_ends [concat [all_registers] [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] [get_cells -filter "ref_name == pimc_branch" *]]
 
 # rst_n asserts asynchronously and is released through its synchronizer, so it
 # keeps a bound without clock latency and no hold check. The input delay counts
