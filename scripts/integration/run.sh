@@ -87,6 +87,17 @@ for corner in slow fast; do
     sta -no_init -no_splash -threads 1 -exit "$here/model.tcl"
 done
 
+# CLOCK GATES
+# Enable pins of the clock gates at setup on the slow corner and at hold on
+# the fast one, each level as in the clock sessions.
+for corner in slow fast; do
+  for level in pimc pimc_branch; do
+    INTEGRATION_LEVEL=$level INTEGRATION_CORNER=$corner \
+      session "gates_${level}_$corner" GATES \
+      openroad -no_init -no_splash -threads "$threads" -exit "$here/clock_gates.tcl"
+  done
+done
+
 # SCAN CHAINS
 # Flops per chain from the flow's reports. The top's report holds its own
 # segments, and chains 0 to 3 also run through the four partition copies.
