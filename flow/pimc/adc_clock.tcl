@@ -105,6 +105,12 @@ foreach inst $::adc_clock_buffers {
 }
 puts "ADC clock: [llength $sinks] sinks under $leaf_count leaves, 4 quarters, 2 halves and one branch point"
 
+# PARTITION CLOCK SPLIT
+# The partitions' clk pins keep the clock port's net; the rest, the ADC's
+# branch point too, goes behind clk_core (clock_align.tcl).
+source [file join $::env(TOP_FLOW) clock_align.tcl]
+set ::clock_core [split_partition_clock]
+
 # OTHER CLOCK NETS
 # From each clock port through buffers, inverters and clock gates, but not
 # into the ADC's sub-tree.

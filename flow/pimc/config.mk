@@ -6,6 +6,8 @@ export TOP_FLOW := $(PIMC_ROOT)/flow/pimc
 BRANCH_VIEWS ?= $(PIMC_ROOT)/build/pimc_branch/views
 BRANCH_GDS   ?= $(PIMC_ROOT)/build/pimc_branch/results/ihp-sg13g2/pimc_branch/base/6_final.gds
 ADC_VIEWS    := $(PIMC_ROOT)/views/adc
+# The tree step reads the partition's reference latency from its views.
+export PIMC_BRANCH_VIEWS = $(BRANCH_VIEWS)
 
 export NUM_CORES ?= 4
 

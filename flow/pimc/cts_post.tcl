@@ -41,6 +41,11 @@ foreach net [$block getNets] {
   puts "Clock fanout: [$net getName] split into $groups groups"
 }
 
+# PARTITION CLOCK ALIGNMENT
+# After the fanout split, which adds a level on two gated clocks.
+source [file join [file dirname [info script]] clock_align.tcl]
+align_partition_clocks $::clock_core
+
 # REPAIR AFTER THE TREE
 # Port budgets count from the mean clock arrival of the built tree, so the
 # SDC is read again before repair.

@@ -41,6 +41,14 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# REFERENCE LATENCY
+# The mean clock arrival at the partition's registers from its clk pin, which
+# the top's tree adds to the arrival at the pin when it aligns its own
+# registers with the partitions'.
+set file [open $::env(VIEWS_DIR)/pimc_branch_$corner.clock w]
+puts $file [format "reference_latency_ns %.4f" [mean_clock_arrival clk]]
+close $file
+
 # VIEWS
 write_timing_model -library_name pimc_branch_$corner $::env(VIEWS_DIR)/pimc_branch_$corner.lib
 if { $corner eq "typ" } {
