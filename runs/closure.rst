@@ -135,6 +135,48 @@ on ``res_data[27]`` (a path that had used the 1.3 ns), and legalizing the stacke
 by up to 1,577 um. It was not taken into the flow. Which side changes, the top's tree or the
 budgets' split, stays open, and the check is listed in ``signoff/pending``.
 
+Aligning the top's clock with the partitions (trial t19a)
+---------------------------------------------------------
+
+The attempt above delayed the register tree and the ADC's sub-tree but not the 34 clock gates,
+which the tree builder hangs on the same tree as the partitions' ``clk`` pins: the gated
+registers stayed 1.2 ns ahead of the others, hence the 7,418 hold buffers and the setup misses of
+that attempt. The second attempt (commit d3f4868, ``flow/pimc/clock_align.tcl``) splits the clock
+before the tree is built. The partitions' four ``clk`` pins keep the clock port's net, and every
+other load, the ADC's branch point and the clock gates included, moves behind one buffer
+(``clk_core``). After the tree, buffers go in one at a time ahead of ``clk_core`` until the top's
+mean register arrival meets the partitions' reference at slow: the mean arrival at their ``clk``
+pins plus the mean latency inside, which the partition's views now write at each corner
+(``pimc_branch_CORNER.clock``: 1.983 ns slow, 0.899 ns fast, 1.292 ns typical from b18's
+database, whose views came out byte for byte as b18's).
+
+Trial t19a ran the top's tree, routing and ECO on t18's placement with b18's views:
+
+.. code-block:: text
+
+   stages  top registers (slow)  partitions' reference (slow)
+   0       3.017 ns              3.566 ns
+   4       3.533 ns              3.564 ns      fast: 1.783 ns against 1.845 ns
+
+   step                         t18 (not aligned)           t19a (aligned)
+   tree step, setup after repair  -0.121 ns, 839 hold buffers  -0.107 ns, 401 hold buffers
+   global route, setup            -0.559 ns                    -0.515 ns
+   routed, before the ECO         budget check 36 of 96 lines  2 of 96 lines (hold at fast,
+                                                                -0.031 ns, u_branch2/cfg_param[20])
+   ECO                            1 pass                       2 passes: slow setup -0.193 ns
+                                                               (u_adc/ctrl[0]), then +0.052 ns;
+                                                               fast hold +0.048 ns
+
+With the top aligned, the setup side has room (the worst outside margin is +0.279 ns, at
+``u_branch3/rb_data[21]`` at slow, after the ECO), and the hold side is what is left: the
+registers of the top at these ports lie within about 0.1 ns of its mean, on either side, and with
+a budget of zero on the hold side the copies' ``cfg_param`` inputs changed up to 0.031 ns before
+their reference. The partition's SDC therefore now gives the hold side 0.15 ns (``-min -0.15`` on
+its inputs and outputs, the reset aside). On b18's routed partition that budget costs at most
+0.02 ns of hold slack (``live_reg[19]``, fast corner). With it, the budget check on t19a after its
+ECO passes in all 96 lines, the least hold margin being +0.121 ns (``u_branch2/cfg_param[20]``,
+fast). A clean-checkout ``make signoff`` of d3f4868 rebuilds both levels with both changes.
+
 The release run
 ---------------
 
