@@ -926,3 +926,18 @@ centre column as wide as the ADC and its halo (1,080 um) holds the top logic. Th
 on each side of the column with 40 um channels, so the die needs at least 2 x (20 + 1,876.80) +
 1,080 = 4,873.60 um across and 2 x (20 + 1,251.18) + 40 = 2,582.36 um up. At 2:1 this gives 5,171.04
 x 2,585.52 um. Every partition's pins face the centre of the die.
+
+Clock distribution and partition budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' port budgets count from the mean clock arrival at the partition's registers, which
+lie about 2 ns (slow) inside its ``clk`` pin. The top's tree therefore gives the partitions' ``clk``
+pins the clock port's net to themselves and sets everything else of the top, its registers, clock
+gates and the ADC's sub-tree, behind one buffer, ahead of which a chain of buffers delays the top
+until its mean register arrival meets the partitions' reference at the slow corner
+(``flow/pimc/clock_align.tcl``; the partition's views give that latency at each corner). Each port
+gives 60% of the ``clk`` period outside the partition and 40% inside on the setup side. On the hold
+side the partition takes 0.15 ns: an input may change that long before the reference, and an output
+stays that long after it, since the top's registers at these ports lie within about 0.1 ns of its
+mean on either side (trial t19a). ``scripts/budgets/run.sh`` holds the top to the outside share at
+every copy.
