@@ -419,6 +419,68 @@ cause and fix for the runs that decided something.
      - 
      - 0
      - 
+   * - t18
+     - ``pimc``
+     - e8fff12, flow of 16f816e (rebuffer chains bypassed in the ECO), t17's routed database
+     - ECO routed (one pass), ``SIGNOFF PASS`` with ``--record``
+     - +0.049 (sign-off); placed -0.43 (t17)
+     - 
+     - +0.055 (sign-off, fast)
+     - 
+     - 0
+     - 
+   * - b19
+     - ``pimc_branch``
+     - e8fff12, flow of a676892, clean checkout at 8 threads, uninterrupted
+     - ECO routed (one pass); netlist, DEF and ECO DEF byte for byte those of b18; no checks
+     - as b18
+     - as b18
+     - as b18
+     - 0
+     - 0
+     - as b18
+   * - t19
+     - ``pimc``
+     - e8fff12, flow of a676892, views of b19, same run as b19
+     - routed; ECO stopped on ``DRT-0352`` in its antenna repair
+     - +0.12 (flow, routed)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - t19a
+     - ``pimc``
+     - e8fff12, flow of d3f4868 (clock aligned with the partitions), t18's placement, views of b18
+     - ECO routed (two passes), budget check passes; trial, no sign-off
+     - +0.052 (judge); before the ECO -0.271 (judge), -0.09 (flow)
+     - 
+     - +0.048 (judge, fast)
+     - 0
+     - 0
+     - 
+   * - b20
+     - ``pimc_branch``
+     - e8fff12, flow of d3f4868 (hold share of 0.15 ns), clean checkout at 8 threads
+     - ECO, stopped in its third pass (two slew misses left by every pass)
+     - +0.021 (judge, pass 2); global route -0.116
+     - 
+     - +0.052 (judge, fast, pass 2)
+     - 0
+     - 
+     - 
+   * - t19x
+     - ``pimc``
+     - e8fff12, t19's routed database, one ECO pass of 0dd30fa (slew repair in every pass, plain
+       guides before each detailed route)
+     - ECO routed past the antenna repair (three nets' guides marked congested, no ``DRT-0352``);
+       trial
+     - -0.125 (judge, one pass of three)
+     - 
+     - +0.050 (judge, fast)
+     - 
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
