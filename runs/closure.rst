@@ -177,6 +177,37 @@ its inputs and outputs, the reset aside). On b18's routed partition that budget 
 ECO passes in all 96 lines, the least hold margin being +0.121 ns (``u_branch2/cfg_param[20]``,
 fast). A clean-checkout ``make signoff`` of d3f4868 rebuilds both levels with both changes.
 
+Repeat of the release flow and two faults of the ECO (runs b19, t19, b20, t19x)
+--------------------------------------------------------------------------------
+
+``make -j2 signoff NUM_CORES=8`` ran uninterrupted in a fresh clone of a676892 (the release flow,
+with the top's SDC finding the partitions by cell). The partition (b19) came out byte for byte as
+b18: the routed netlist and DEF (sha256 852e8df7 and 338745eb) and the ECO's DEF (d7b9e46b, the
+fourth time). The top (t19) routed at +0.12 ns in the flow's report, but its first ECO pass stopped
+in the antenna repair: ``repair_antennas`` routes the diodes' nets globally again, that route ended
+with overflow, and the detailed router refused the guides that it had marked congested
+(``DRT-0352``). The first detailed route of the same pass, after the ECO's own incremental global
+route with overflow allowed, had ended with no violations.
+
+A clean clone of d3f4868 (run b20, 8 threads) then stopped in the partition's ECO. Its first pass
+left two slew misses, both on one net: an ``o21ai_1`` drove the enable of
+``g_source[1].u_source/u_icg_power`` 790 um away at 2.88 ns, against 2.51 ns. The pass's
+``repair_design`` reads placement estimates and did not see it, and the later passes run no slew
+repair, so the judge stayed unclean (second pass: setup +0.021 ns, hold +0.052 ns, slew 2). The
+run was stopped in its third pass, with the top's flow beside it.
+
+Commit 0dd30fa changes the ECO for both:
+
+- ``limit_repair`` (``flow/scripts/cap_limit.tcl``) reads the slew and capacitance violators on the
+  extracted parasitics in every pass and buffers each net at its driver (clock nets are reported
+  and left to the tree). On b20's second pass it buffered that one net.
+- Before each detailed route the ECO keeps guides marked congested as plain guides; the detailed
+  route must still end with no violations. On t19's routed database one pass of the new ECO (run
+  t19x) kept three nets' guides so after the antenna repair and routed on to zero violations; it
+  also buffered a capacitance miss and two slew misses (``u_reg_file.adc_ctrl[5]`` at 3.05 ns)
+  that the extracted wires showed. One pass left setup at -0.125 ns (slow); the top takes up to
+  three.
+
 The release run
 ---------------
 
