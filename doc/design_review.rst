@@ -232,3 +232,28 @@ Second review
        once legalized).
      - runs n1, n2 (placed slack +0.02 ns) and b15, in the run record Placed timing of the
        partition: synthesis and repair at placement
+   * - 25
+     - The top's tree balanced the partitions' ``clk`` pins with its own registers, while the
+       partitions' registers sit about 2 ns (slow) inside those pins, so the top launched into and
+       captured from the partitions about 1.3 ns before their reference: the partition budget check
+       failed in 36 of 96 lines, by up to 1.428 ns (setup, ``u_branch3/rb_data[21]``) and 0.347 ns
+       (hold, ``u_branch0/scan_in[3]``) on t18 with b18's views. The budgets' hold side was zero,
+       which no tree meets at every port register.
+     - high
+     - The top's tree gives the partitions' ``clk`` pins the clock port's net and delays the rest of
+       the top behind ``clk_core`` until its mean register arrival meets the partitions' reference
+       (``flow/pimc/clock_align.tcl``); the partition's ports give 0.15 ns on the hold side.
+     - trial t19a (36 to 2 of 96 lines before the ECO, all 96 after it) and the budget check of run
+       t21 with b21's views in ``make signoff``: one line of 96 still over (setup -0.060 ns at
+       ``u_branch3/rb_data[31]``), every hold line passes; listed in ``signoff/pending``
+   * - 26
+     - The ECO repaired slew only in its first pass and from placement estimates there, so a clock
+       gate's enable driven 790 um by an ``o21ai_1`` (2.88 ns against 2.51 ns) stayed through every
+       pass (run b20); and the antenna repair's own global route marked guides congested, which
+       the detailed router refused (``DRT-0352``, run t19).
+     - medium
+     - Every pass buffers, at the driver, each net over its slew or capacitance limit on the
+       extracted wires (``limit_repair``), and keeps congested guides as plain guides before each
+       detailed route, which must still end with no violations.
+     - run b21 (one ECO pass, that net buffered, judge clean) and trial t19x (routed past the
+       antenna repair of t19)

@@ -1,5 +1,5 @@
-Closure toward sign-off (runs b17, b18, t16 to t18)
-===================================================
+Closure toward sign-off (runs b17 to b21, t16 to t21)
+=====================================================
 
 This pass took the short list that kept the design from sign-off after runs b15 and t14 and worked
 each item at its cause: the record check's moving count of excepted endpoints, the ECO's number of
@@ -80,6 +80,20 @@ give the clock pins of every ``sg13g2_slgcp`` 0.1 ns more setup uncertainty than
 b15's routed partition, ``g_window[1].u_window/u_icg_window`` read +0.07 ns at sign-off and -0.03 ns
 with the flow's margin, so the repair steps now work on it.
 
+On the release runs the enables read as follows (``scripts/integration/clock_gates.tcl``, each
+level as its sign-off reads it, run on b18 and t18's eco variant):
+
+.. code-block:: text
+
+   level        gates  worst setup at slow                        worst hold at fast   largest slew (slow)
+   pimc_branch  18     +0.261 ns, g_window[1].u_window/u_icg_window  +0.393 ns            2.051 ns (limit 2.507)
+                       behind an o21ai_1                                                  at g_source[0] u_icg_power
+   pimc         36     +1.489 ns, u_reg_file.g_branch[1] load gate     +0.365 ns            1.581 ns
+
+The partition's largest enable slew uses 82% of its limit; in b20 the same enable of the other
+source went over it (2.88 ns), which the ECO now repairs (section Repeat of the release flow and two
+faults of the ECO).
+
 Slack before the ECO
 --------------------
 
@@ -134,79 +148,6 @@ moved the top's registers by 1.18 ns, but the top's repair after the tree then e
 on ``res_data[27]`` (a path that had used the 1.3 ns), and legalizing the stacked buffers moved cells
 by up to 1,577 um. It was not taken into the flow. Which side changes, the top's tree or the
 budgets' split, stays open, and the check is listed in ``signoff/pending``.
-
-Aligning the top's clock with the partitions (trial t19a)
----------------------------------------------------------
-
-The attempt above delayed the register tree and the ADC's sub-tree but not the 34 clock gates,
-which the tree builder hangs on the same tree as the partitions' ``clk`` pins: the gated
-registers stayed 1.2 ns ahead of the others, hence the 7,418 hold buffers and the setup misses of
-that attempt. The second attempt (commit d3f4868, ``flow/pimc/clock_align.tcl``) splits the clock
-before the tree is built. The partitions' four ``clk`` pins keep the clock port's net, and every
-other load, the ADC's branch point and the clock gates included, moves behind one buffer
-(``clk_core``). After the tree, buffers go in one at a time ahead of ``clk_core`` until the top's
-mean register arrival meets the partitions' reference at slow: the mean arrival at their ``clk``
-pins plus the mean latency inside, which the partition's views now write at each corner
-(``pimc_branch_CORNER.clock``: 1.983 ns slow, 0.899 ns fast, 1.292 ns typical from b18's
-database, whose views came out byte for byte as b18's).
-
-Trial t19a ran the top's tree, routing and ECO on t18's placement with b18's views:
-
-.. code-block:: text
-
-   stages  top registers (slow)  partitions' reference (slow)
-   0       3.017 ns              3.566 ns
-   4       3.533 ns              3.564 ns      fast: 1.783 ns against 1.845 ns
-
-   step                         t18 (not aligned)           t19a (aligned)
-   tree step, setup after repair  -0.121 ns, 839 hold buffers  -0.107 ns, 401 hold buffers
-   global route, setup            -0.559 ns                    -0.515 ns
-   routed, before the ECO         budget check 36 of 96 lines  2 of 96 lines (hold at fast,
-                                                                -0.031 ns, u_branch2/cfg_param[20])
-   ECO                            1 pass                       2 passes: slow setup -0.193 ns
-                                                               (u_adc/ctrl[0]), then +0.052 ns;
-                                                               fast hold +0.048 ns
-
-With the top aligned, the setup side has room (the worst outside margin is +0.279 ns, at
-``u_branch3/rb_data[21]`` at slow, after the ECO), and the hold side is what is left: the
-registers of the top at these ports lie within about 0.1 ns of its mean, on either side, and with
-a budget of zero on the hold side the copies' ``cfg_param`` inputs changed up to 0.031 ns before
-their reference. The partition's SDC therefore now gives the hold side 0.15 ns (``-min -0.15`` on
-its inputs and outputs, the reset aside). On b18's routed partition that budget costs at most
-0.02 ns of hold slack (``live_reg[19]``, fast corner). With it, the budget check on t19a after its
-ECO passes in all 96 lines, the least hold margin being +0.121 ns (``u_branch2/cfg_param[20]``,
-fast). A clean-checkout ``make signoff`` of d3f4868 rebuilds both levels with both changes.
-
-Repeat of the release flow and two faults of the ECO (runs b19, t19, b20, t19x)
---------------------------------------------------------------------------------
-
-``make -j2 signoff NUM_CORES=8`` ran uninterrupted in a fresh clone of a676892 (the release flow,
-with the top's SDC finding the partitions by cell). The partition (b19) came out byte for byte as
-b18: the routed netlist and DEF (sha256 852e8df7 and 338745eb) and the ECO's DEF (d7b9e46b, the
-fourth time). The top (t19) routed at +0.12 ns in the flow's report, but its first ECO pass stopped
-in the antenna repair: ``repair_antennas`` routes the diodes' nets globally again, that route ended
-with overflow, and the detailed router refused the guides that it had marked congested
-(``DRT-0352``). The first detailed route of the same pass, after the ECO's own incremental global
-route with overflow allowed, had ended with no violations.
-
-A clean clone of d3f4868 (run b20, 8 threads) then stopped in the partition's ECO. Its first pass
-left two slew misses, both on one net: an ``o21ai_1`` drove the enable of
-``g_source[1].u_source/u_icg_power`` 790 um away at 2.88 ns, against 2.51 ns. The pass's
-``repair_design`` reads placement estimates and did not see it, and the later passes run no slew
-repair, so the judge stayed unclean (second pass: setup +0.021 ns, hold +0.052 ns, slew 2). The
-run was stopped in its third pass, with the top's flow beside it.
-
-Commit 0dd30fa changes the ECO for both:
-
-- ``limit_repair`` (``flow/scripts/cap_limit.tcl``) reads the slew and capacitance violators on the
-  extracted parasitics in every pass and buffers each net at its driver (clock nets are reported
-  and left to the tree). On b20's second pass it buffered that one net.
-- Before each detailed route the ECO keeps guides marked congested as plain guides; the detailed
-  route must still end with no violations. On t19's routed database one pass of the new ECO (run
-  t19x) kept three nets' guides so after the antenna repair and routed on to zero violations; it
-  also buffered a capacitance miss and two slew misses (``u_reg_file.adc_ctrl[5]`` at 3.05 ns)
-  that the extracted wires showed. One pass left setup at -0.125 ns (slow); the top takes up to
-  three.
 
 The release run
 ---------------
@@ -296,12 +237,176 @@ netlist, SPEF and mode SDC at every corner (partition setup +0.024 ns, hold +0.0
 +0.042 ns, hold +0.052 ns). The SDC line is not changed in this release; ``-quiet`` on that
 ``get_cells`` would end the warning and has not been run.
 
+Aligning the top's clock with the partitions (trial t19a)
+---------------------------------------------------------
+
+The attempt above delayed the register tree and the ADC's sub-tree but not the 34 clock gates,
+which the tree builder hangs on the same tree as the partitions' ``clk`` pins: the gated
+registers stayed 1.2 ns ahead of the others, hence the 7,418 hold buffers and the setup misses of
+that attempt. The second attempt (commit d3f4868, ``flow/pimc/clock_align.tcl``) splits the clock
+before the tree is built. The partitions' four ``clk`` pins keep the clock port's net, and every
+other load, the ADC's branch point and the clock gates included, moves behind one buffer
+(``clk_core``). After the tree, buffers go in one at a time ahead of ``clk_core`` until the top's
+mean register arrival meets the partitions' reference at slow: the mean arrival at their ``clk``
+pins plus the mean latency inside, which the partition's views now write at each corner
+(``pimc_branch_CORNER.clock``: 1.983 ns slow, 0.899 ns fast, 1.292 ns typical from b18's
+database, whose views came out byte for byte as b18's).
+
+Trial t19a ran the top's tree, routing and ECO on t18's placement with b18's views:
+
+.. code-block:: text
+
+   stages  top registers (slow)  partitions' reference (slow)
+   0       3.017 ns              3.566 ns
+   4       3.533 ns              3.564 ns      fast: 1.783 ns against 1.845 ns
+
+   step                         t18 (not aligned)           t19a (aligned)
+   tree step, setup after repair  -0.121 ns, 839 hold buffers  -0.107 ns, 401 hold buffers
+   global route, setup            -0.559 ns                    -0.515 ns
+   routed, before the ECO         budget check 36 of 96 lines  2 of 96 lines (hold at fast,
+                                                                -0.031 ns, u_branch2/cfg_param[20])
+   ECO                            1 pass                       2 passes: slow setup -0.193 ns
+                                                               (u_adc/ctrl[0]), then +0.052 ns;
+                                                               fast hold +0.048 ns
+
+With the top aligned, the setup side has room (the worst outside margin is +0.279 ns, at
+``u_branch3/rb_data[21]`` at slow, after the ECO), and the hold side is what is left: the
+registers of the top at these ports lie within about 0.1 ns of its mean, on either side, and with
+a budget of zero on the hold side the copies' ``cfg_param`` inputs changed up to 0.031 ns before
+their reference. The partition's SDC therefore now gives the hold side 0.15 ns (``-min -0.15`` on
+its inputs and outputs, the reset aside). On b18's routed partition that budget costs at most
+0.02 ns of hold slack (``live_reg[19]``, fast corner). With it, the budget check on t19a after its
+ECO passes in all 96 lines, the least hold margin being +0.121 ns (``u_branch2/cfg_param[20]``,
+fast). A clean-checkout ``make signoff`` of d3f4868 rebuilds both levels with both changes.
+
+Repeat of the release flow and two faults of the ECO (runs b19, t19, b20, t19x)
+--------------------------------------------------------------------------------
+
+``make -j2 signoff NUM_CORES=8`` ran uninterrupted in a fresh clone of a676892 (the release flow,
+with the top's SDC finding the partitions by cell). The partition (b19) came out byte for byte as
+b18: the routed netlist and DEF (sha256 852e8df7 and 338745eb) and the ECO's DEF (d7b9e46b, the
+fourth time). The top (t19) routed at +0.12 ns in the flow's report, but its first ECO pass stopped
+in the antenna repair: ``repair_antennas`` routes the diodes' nets globally again, that route ended
+with overflow, and the detailed router refused the guides that it had marked congested
+(``DRT-0352``). The first detailed route of the same pass, after the ECO's own incremental global
+route with overflow allowed, had ended with no violations.
+
+A clean clone of d3f4868 (run b20, 8 threads) then stopped in the partition's ECO. Its first pass
+left two slew misses, both on one net: an ``o21ai_1`` drove the enable of
+``g_source[1].u_source/u_icg_power`` 790 um away at 2.88 ns, against 2.51 ns. The pass's
+``repair_design`` reads placement estimates and did not see it, and the later passes run no slew
+repair, so the judge stayed unclean (second pass: setup +0.021 ns, hold +0.052 ns, slew 2). The
+run was stopped in its third pass, with the top's flow beside it.
+
+Commit 0dd30fa changes the ECO for both:
+
+- ``limit_repair`` (``flow/scripts/cap_limit.tcl``) reads the slew and capacitance violators on the
+  extracted parasitics in every pass and buffers each net at its driver (clock nets are reported
+  and left to the tree). On b20's second pass it buffered that one net.
+- Before each detailed route the ECO keeps guides marked congested as plain guides; the detailed
+  route must still end with no violations. On t19's routed database one pass of the new ECO (run
+  t19x) kept three nets' guides so after the antenna repair and routed on to zero violations; it
+  also buffered a capacitance miss and two slew misses (``u_reg_file.adc_ctrl[5]`` at 3.05 ns)
+  that the extracted wires showed. One pass left setup at -0.125 ns (slow); the top takes up to
+  three.
+
+The run of 0dd30fa (runs b21, t21)
+----------------------------------
+
+``make -j2 signoff NUM_CORES=12 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`` ran
+uninterrupted in a fresh clone of 0dd30fa with an empty build folder, started at 13:37 UTC and
+ended at 16:00 (2 hours 23 minutes); ``make`` ended with four checks failed, listed below. Stage times of the partition: synthesis 1.1 min, floorplan 0.7, global
+placement 4.5, resizing 2.2, detailed placement 1.7, clock tree 5.5, global route 5.7, detailed
+route 18.0, final report 3.1, ECO 17 (one pass, GDS and views); of the top: 0.6, 0.3, 3.4, 0.7,
+0.9, 2.2, 4.3, 11.3, 3.9, and 24 minutes for its three ECO passes.
+
+The partition (b21) placed at -0.11 ns, as b18, and routed at -0.116 ns at global route. Its one
+ECO pass buffered the enable of ``g_source[1].u_source/u_icg_power`` (2.88 ns of slew, the net of
+b20) and was judged clean: setup +0.0213 ns, hold +0.0389 ns, no slew or capacitance miss.
+
+The top (t21) placed at -0.37 ns. Its tree put 1,982 loads behind ``clk_core`` and took four
+buffers ahead of it:
+
+.. code-block:: text
+
+   stages  top registers (slow)  partitions' reference (slow)
+   0       2.984 ns              3.532 ns
+   4       3.497 ns              3.530 ns      fast: 1.751 ns against 1.823 ns
+
+It routed at +0.22 ns in the flow's report. Its ECO passes, each judged as sign-off times it:
+
+.. code-block:: text
+
+   pass  setup slow          hold fast           slew  cap   worst setup endpoint
+   1     -0.3682 (5 ends)    -0.0158 (1 end)     0     0     u_adc/ctrl[2] behind a dlygate4sd2_1
+   2     -0.0610 (4 ends)    +0.0198             0     0     u_adc/ctrl[4]
+   3     -0.0466 (3 ends)    +0.0630             0     0     u_basis.mix_qc_high[22]
+
+The first pass buffered six nets over their capacitance limit and two ADC control nets over their
+slew limit (2.79 and 2.67 ns). The window tuning of the ADC's control pins moves between the two
+sides from pass to pass, and ``u_basis.mix_qc_high[22]`` lies behind a chain of about twenty
+``xnor2_1`` and ``nand3_1`` cells that sizing alone does not shorten (-0.036, -0.045, -0.047 ns).
+
+Sign-off, from the run's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+           setup +0.030013 ns, hold +0.036758 ns; record 18 of 18
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, faults
+           fail setup/func/slow_1p08V_125C: -0.041063 ns, u_basis.cube_q[0]$_SDFF_PN1_/Q to
+           u_basis.mix_qc_high[22]$_DFF_P_/D; 3 of 11231 endpoints miss, by 0.07455 ns in all
+           hold +0.065502 ns; record 18 of 18
+
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   PASS  branch-signoff           (above)
+   FAIL  top-signoff              slack (above)
+   PASS  branch-final-floorplan   utilization at floorplan 52.7%, outline 1876.80 x 1251.18 um
+   PASS  top-final-floorplan
+   FAIL  top-final-adc-clock      skew 0.036 ns slow, 0.015 ns fast; ctrl setup -0.025 ns (slow),
+                                  hold +0.063 ns (fast); dout setup +1.630 ns, hold +1.178 ns
+   PASS  top-final-avdd-drop      1.45 mV (0.121%) at each pin, 16% of the DC limit
+   PASS  branch-scan-shift
+   PASS  top-scan-shift           5 chains shift as reported
+   FAIL  flat-timing              func slow setup -0.047 ns (the top's own path); func fast hold
+                                  +0.043 ns; shift passes at both corners
+   PASS  start-state
+   FAIL  budgets                  1 of 96 lines: setup -0.060 ns at u_branch3/rb_data[31] (func,
+                                  slow); least hold margin +0.114 ns (u_branch0/cfg_param[19], fast)
+
+``runs/img/pimc_routed_t21.png`` shows the routed top of t21 (``flow/scripts/layout_image.tcl``).
+``make handoff-run RUN_NAME=b21-t21`` on this build read back all 18 steps, the top's timing model
+in a chip wrapper included. That model reads setup -1.750 ns and hold -2.132 ns at slow, because it
+counts the port budgets from the clock's edge at the port and the aligned tree's insertion is now
+about 3.3 ns (the sign-off's clock latency of t21, 3.332 ns).
+
+Trial t21x took t21's third ECO pass and ran two more with useful skew (``TOP_ECO_SKEW_ROUNDS=2``,
+no skew on port registers): the first delayed the clocks of ``mix_qc_high[20]`` and ``[22]`` by one
+buffer each and left ``u_adc/ctrl[6]`` at -0.108 ns; the second was judged clean (setup +0.0800 ns,
+hold +0.0712 ns). It was not signed off, and the flow's run does not take it yet.
+
+The budget check's one miss is the readback path of the copy farthest from the register file:
+``rb_data`` leaves ``u_branch3``, crosses the channel and passes the top's four-way select into the
+read-data register, and needs 0.060 ns more than its 4.340 ns outside at slow (t19a: +0.279 ns at
+``u_branch3/rb_data[21]``). Every hold line passes with the 0.15 ns hold share, the least margin
+being +0.114 ns at fast.
+
+Still open after this run: the top's setup after the ECO (the three misses above, in sign-off, the
+ADC interface check and flat timing), the one budget line, the partition's margin before its ECO,
+the top's placed slack (-0.37 ns), and the top's timing model read without its tree.
+
 Open after this pass
 --------------------
 
-- The partition budgets at the top (``signoff/pending``, key ``budgets``).
-- The partition's slack before the ECO (-0.244 ns on b18); the ECO closes it in one pass.
-- The top's placed slack, -0.43 ns on t17 against about -0.36 ns.
+- The top's setup after its three ECO passes (t21: -0.041 ns at sign-off, ``signoff/pending`` key
+  ``pimc:slack``), which also fails the ADC interface check and flat timing (keys ``adc_clock``,
+  ``flat_timing``); trial t21x closed it with two more passes and useful skew.
+- One line of the partition budget check (key ``budgets``): ``u_branch3/rb_data[31]``, -0.060 ns.
+- The partition's slack before the ECO (-0.116 ns at global route on b21, -0.244 ns judged on
+  b18); the ECO closes it in one pass.
+- The top's placed slack, -0.37 ns on t21 against about -0.36 ns.
 - The repair after the top's global routing strings rebuffer chains; the ECO takes them out.
-- The release run is one build resumed twice, not one uninterrupted ``make signoff``.
-- The hand-off read-back of the top's timing model in a chip wrapper (four steps, above).
+- The top's timing model, read without its tree, counts from the clock's edge at the port.

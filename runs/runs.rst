@@ -481,6 +481,38 @@ cause and fix for the runs that decided something.
      - 
      - 0
      - 
+   * - b21
+     - ``pimc_branch``
+     - e8fff12, flow of 0dd30fa (hold share, slew repair in every ECO pass), clean checkout at 12
+       threads, uninterrupted
+     - ECO routed (one pass), ``SIGNOFF PASS`` in make's own run, record included
+     - +0.030 (sign-off); before the ECO -0.116 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t21
+     - ``pimc``
+     - e8fff12, flow of 0dd30fa (clock aligned with the partitions), views of b21, same run as b21
+     - ECO routed (three passes), ``SIGNOFF FAIL`` on slack alone
+     - -0.041 (sign-off); ECO passes -0.368, -0.061, -0.047 (judge); routed +0.22 (flow); placed
+       -0.37
+     - placed -2.35
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t21x
+     - ``pimc``
+     - e8fff12, t21's third ECO pass, two more passes with useful skew (``TOP_ECO_SKEW_ROUNDS=2``)
+     - ECO routed; trial, no sign-off
+     - +0.080 (judge)
+     - 
+     - +0.071 (judge, fast)
+     - 
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -511,5 +543,6 @@ Records
   pass, setup repair at placement, and the clean-checkout ``make signoff`` of that flow (runs p2
   to p5, n1, n2, b14 to b16, t13 to t15).
 - ``closure.rst``: the excepted endpoints in the record, the ECO judge, clock-gate enables, the
-  partition's slack before the ECO, the partition budgets at the top, and the release run (runs
-  b17, b18, t16 to t18).
+  partition's slack before the ECO, the partition budgets at the top and the clock alignment, the
+  ECO's slew repair and plain guides, the release run and the run of 0dd30fa (runs b17 to b21, t16
+  to t21, trials t19a, t19x and t21x).

@@ -17,47 +17,70 @@ Release 1.0 is commit 16f816e. Its layouts are runs b18 (partition) and t18 (top
 build after fixes to the ECO stage (`runs/closure.rst`). The sign-off command gives
 `SIGNOFF PASS` at both levels, also with `--release` (partition 30 checks, top 31), once the
 top's record was renewed with `--record` from the same databases. Release 1.0 is not signed off
-as a whole: the project's partition budget check fails on the same run and stands in
-`signoff/pending`; every other project script passes.
+as a whole: the project's partition budget check fails on the same run; every other project
+script passes.
+
+## Latest release-quality run: commit 0dd30fa (runs b21, t21)
+
+`make -j2 signoff NUM_CORES=12` ran uninterrupted in a fresh clone of 0dd30fa with an empty build
+folder, from synthesis of both levels to every check, in 2 hours 23 minutes (13:37 to 16:00 UTC). Since release
+1.0 the top's clock tree aligns the top's registers with the partitions' registers, the partition's
+ports give 0.15 ns on the hold side, and the ECO repairs slew and capacitance on the extracted
+wires in every pass (`runs/closure.rst`).
+
+- Partition b21: `SIGNOFF PASS` in make's own run (30 checks, the record included): setup
+  +0.030 ns, hold +0.037 ns.
+- Top t21: `SIGNOFF FAIL` on slack alone (30 checks passed, the record included): setup
+  -0.041 ns at slow on 3 endpoints, `u_basis.cube_q[0]` to `u_basis.mix_qc_high[22]` the worst,
+  and `u_adc/ctrl[1]`; hold +0.066 ns. The top's three ECO passes ended there (judge -0.047 ns).
+  Two more passes with useful skew on t21's database were judged clean, +0.080 ns setup and
+  +0.071 ns hold (trial t21x), and are not yet part of the flow's run.
+- Project scripts on the same run: both floorplan checks, the AVDD drop, scan shift at both
+  levels and the start states pass; flat timing fails at func slow on the top's own path
+  (-0.047 ns), the ADC interface on `u_adc/ctrl[1]` (setup -0.025 ns at slow), and the partition
+  budget check in 1 of 96 lines (setup -0.060 ns at `u_branch3/rb_data[31]`, slow); hold passes
+  in every line.
+
+So 0dd30fa is not signed off either, and no new release is named. Every miss stands in
+`signoff/pending`.
 
 ## Status
 
-Closed at 16f816e:
+Closed:
 
 - Both levels are routed to GDS at full size with the outlines of the specification's physical
-  plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um), and the partition is
-  `SIGNOFF PASS` (run b18: setup +0.032 ns, hold +0.041 ns, 75,857 logic cells against 80,000
-  planned). The top is `SIGNOFF PASS` (run t18: setup +0.049 ns, hold +0.055 ns, 34,706 logic
-  cells against 32,000 planned), with the partition's run as its level.
-- The count of excepted endpoints no longer follows the routing: the reset bounds ended at every
-  antenna diode on the reset tree, and now end at the registers. The partition's ECO stage ran
-  twice on the same database and wrote byte-identical results.
-- Each ECO pass is judged as sign-off times it (one corner and one mode a session, extracted
-  parasitics), and the passes stop when it is clean: one pass at the partition (run b12 took seven),
-  one at the top.
-- Clock-gate enables carry 0.1 ns of extra setup uncertainty in the flow and the ECO.
-- CI starts from an empty build folder and runs its checks side by side: 10 of 10 in 15.8 minutes
-  (dry run of 4dd948d).
-- The partition gives the same outputs from zeros, ones and random flip-flop and SRAM start states,
-  on the RTL and on the routed netlist (`tests/start_state/run.sh`).
+  plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um); the partition is
+  `SIGNOFF PASS` in an uninterrupted clean-checkout `make signoff` (run b21).
+- The top's tree now clocks its registers at the partitions' reference (4 buffers ahead of
+  `clk_core`, 3.497 ns against 3.530 ns at slow in t21), and the partition budget check went from
+  36 failing lines of 96 (t18) to one (t21, setup -0.060 ns at `u_branch3/rb_data[31]`); with the
+  0.15 ns hold share every hold line passes.
+- The hand-off views of run b21/t21 read back in all 18 steps (`make handoff-run`), the top's
+  timing model in a chip wrapper included.
+- The flow repeats exactly at a fixed thread count: an uninterrupted clean run of a676892 at 8
+  threads (b19) gave the partition of release 1.0 byte for byte, its ECO included.
+- CI starts from an empty build folder: 10 of 10 checks in 14.6 minutes (dry run of 67c213a; the
+  later commits change records and documents only).
 
 Open, each in `signoff/pending` or in the run records:
 
-- The project's budget check (`scripts/budgets/run.sh`) fails: the top's clock tree balances the
-  partitions' `clk` pins with its own registers, and the partitions' registers are 1.8 ns inside
-  those pins, so the top uses up to 1.4 ns more than its 60% share of the partition budgets
-  (t18). Whole paths and flat timing pass. An attempt to delay the top's register tree is recorded in
-  `runs/closure.rst` and was not taken.
-- The partition's slack before its ECO is -0.244 ns (b18), no better than b15's -0.203 ns; the one
-  attempt at its cause (no drive-1 repeaters) made placement worse and was taken back.
-- The top's placed slack is -0.43 ns (t17) against the goal of about 0.36 ns; t15 placed at
-  -0.22 ns with the same flow and b16's views.
-- The top's repair after global routing can string rebuffer cells in series (52 in t17); the ECO
-  now takes them out, but the flow step that makes them is unchanged.
+- The partition budget check's one line (t21): the readback path from the far copy through the
+  top's four-way select into the read-data register needs 0.060 ns more than its 60% outside.
 
-- `make handoff-run` on the release build read back 14 of 18 steps: the top's timing model read in
-  a generated chip wrapper with the top's SDC fails on a warning, since the SDC's list of partitions
-  matches nothing there. Every view loads in its own level's reading.
+- The top's setup at slow after its ECO (t21: -0.041 ns), and with it the ADC control interface
+  (`u_adc/ctrl[1]` setup -0.025 ns at slow, `scripts/adc_clock_skew.tcl`). The basis generator's
+  `mix_qc_high` product is a long XOR chain that sizing alone does not close, and the ADC control
+  registers drive long wires with drive-1 cells; trial t21x closed both with two more ECO passes
+  and useful skew on `mix_qc_high`.
+- The partition's slack before its ECO is about -0.2 ns (b18: -0.244 ns); one attempt at its cause
+  (no drive-1 repeaters) made placement worse and was taken back.
+- The top's placed slack is -0.37 ns (t21; t17: -0.43 ns) against the goal of about 0.36 ns.
+- The top's repair after global routing can string rebuffer cells in series; the ECO takes them
+  out, but the flow step that makes them is unchanged.
+- The top's timing model, read at chip level without its tree, counts the port budgets from the
+  clock's edge at the port, so with the larger insertion delay of the aligned tree its ports read
+  setup -1.750 ns and hold -2.132 ns at slow (hand-off read-back of t21); a chip-level session must
+  count them from the mean arrival (`doc/integration.rst`).
 
 The records of this pass are in `runs/closure.rst`; the run table is `runs/runs.rst`.
 
@@ -68,36 +91,36 @@ The RTL is frozen at commit e8fff12, from which every run of record was built. A
 
 ## Targets and results
 
-Figures are from the sign-off command on runs b18 and t18 unless the run column names a script.
+Figures are from the sign-off command on runs b21 and t21 (commit 0dd30fa) unless the run column names a script or another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.032 ns, hold +0.041 ns (fast) | b18 (b15: +0.037 ns) |
-| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.049 ns, hold +0.055 ns (fast) | t18 (t14: +0.105 ns) |
-| slack before the ECO | the ECO cleans up | partition -0.244 ns, one ECO pass; top -0.312 ns (t16), -0.13 ns (t17), one pass after the rebuffer chains were taken out | b18, t16 to t18, `flow/scripts/eco_judge.sh` |
-| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b18, flow report |
-| placed slack, top | within about 0.36 ns (5%) | -0.43 ns (over) | t17, flow report (t15: -0.22 ns) |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.030 ns, hold +0.037 ns (fast) | b21 (b18: +0.032 ns) |
+| main clock, top | 7.2338 ns at slow, OCV 5% | FAIL: setup -0.041 ns (3 endpoints), hold +0.066 ns (fast); two more ECO passes judged +0.080 ns | t21 (t18: +0.049 ns); trial t21x |
+| slack before the ECO | the ECO cleans up | partition: one ECO pass, judged +0.021 ns; top: three passes, -0.368, -0.061, -0.047 ns (judge) | b21, t21, `flow/scripts/eco_judge.sh` (b18: -0.244 ns before the ECO) |
+| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b21, flow report |
+| placed slack, top | within about 0.36 ns (5%) | -0.37 ns (over by 0.01 ns) | t21, flow report (t17: -0.43 ns, t15: -0.22 ns) |
 | residual period | at most 18 cycles | 18 cycles | bench `workload` |
 | latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
 | cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
-| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b18, t18 |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (what binds at a release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b18, t18 |
-| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b18 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t18 |
-| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,220 um2), 52.7% at floorplan | b18, `scripts/check_floorplan_branch.tcl` |
-| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,779 um2), 37.8 um channels | t18, `scripts/check_floorplan_top.tcl` |
-| DRC, LVS | clean | clean at both levels | b18, t18 |
-| antennas | clean | clean at both levels | b18, t18 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b18, t18 |
-| static IR drop | 1.5% per level | partition 0.143%, top 0.117% | b18, t18 |
-| ADC clock skew | at most 0.5 ns | 0.041 ns slow, 0.015 ns fast | t18, `scripts/adc_clock_skew.tcl` |
-| ADC interface at 65% | slack not negative | pass: control setup +0.084 ns (slow), hold +0.052 ns (fast); data setup +1.623 ns, hold +1.176 ns | t18, `scripts/adc_clock_skew.tcl` |
-| AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t18, `scripts/avdd_drop.tcl` |
-| scan shift through every chain | every chain as stitched | pass at both levels | b18, t18 with b18, `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | pass: setup +0.024 ns (slow), hold +0.042 ns (fast), both modes | t18 with b18, `scripts/flat_timing/run.sh` |
-| start states | outputs equal from any start | pass: RTL and routed netlist equal to the model from zeros, ones and three random starts | b18, `tests/start_state/run.sh` |
-| partition budgets at the top | within the 60% outside share | FAIL: 36 of 96 lines over, by up to 1.428 ns (setup, `u_branch3/rb_data[21]`) and 0.347 ns (hold, `u_branch0/scan_in[3]`) at slow | t18 with b18, `scripts/budgets/run.sh` |
+| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b18, t18 (b21, t21: pass) |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (what binds at a release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b18, t18 (b21, t21: pass) |
+| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b21 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t21 |
+| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,220 um2), 52.7% at floorplan | b21, `scripts/check_floorplan_branch.tcl` |
+| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,779 um2), 37.8 um channels | t21, `scripts/check_floorplan_top.tcl` |
+| DRC, LVS | clean | clean at both levels | b21, t21 |
+| antennas | clean | clean at both levels | b21, t21 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b21, t21 |
+| static IR drop | 1.5% per level | partition 0.146%, top 0.117% | b21, t21 |
+| ADC clock skew | at most 0.5 ns | 0.036 ns slow, 0.015 ns fast | t21, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | FAIL: control setup -0.025 ns (slow), hold +0.063 ns (fast); data setup +1.630 ns, hold +1.178 ns | t21, `scripts/adc_clock_skew.tcl` (t18: pass, +0.084 ns) |
+| AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t21, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b21, t21 with b21, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | FAIL: setup -0.047 ns (func, slow, the top's own path); hold +0.043 ns (fast); shift passes | t21 with b21, `scripts/flat_timing/run.sh` |
+| start states | outputs equal from any start | pass: RTL and routed netlist equal to the model from zeros, ones and three random starts | b21, `tests/start_state/run.sh` |
+| partition budgets at the top | within the 60% outside share, 0.15 ns hold share | FAIL: 1 of 96 lines over, setup -0.060 ns (`u_branch3/rb_data[31]`, slow); hold at least +0.114 ns | t21 with b21, `scripts/budgets/run.sh` (t18: 36 of 96 lines) |
 
 ## Layout of the repository
 
