@@ -455,6 +455,11 @@ TOP_ECO_WINDOW_MARGIN ?= 0.1
 # flow/scripts/cap_limit.tcl met in run t12).
 TOP_ECO_PASSES ?= 3
 TOP_ECO_SETUP_MARGIN ?= 0.05
+# Rounds of useful skew in each of the top's ECO passes, port registers aside
+# (flow/scripts/useful_skew.tcl). Trial t21x: two passes with 2 rounds after
+# t21's three closed its setup (-0.047 to +0.080 ns, judge); the flow's run
+# keeps 0 until a whole run has taken it.
+TOP_ECO_SKEW_ROUNDS ?= 0
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
@@ -465,7 +470,7 @@ TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl 
 top-eco: top-spef branch-eco
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SKEW_ROUNDS) $(TOP_ECO_BRANCH_VIEWS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
@@ -474,7 +479,7 @@ top-eco-run:
 	  out=$(TOP_WORK)/eco_pass$$pass; \
 	  $(call eco_pass,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
 	    ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_LAYERS=Metal2-TopMetal1 \
-	    ECO_SKEW_ROUNDS=0 ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
 	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1); \
 	  $(call eco_judge,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
