@@ -159,11 +159,12 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 15.8 minutes from an empty `build/` (dry run of commit 4dd948d
-in a fresh clone with an empty home; 16.4 minutes for 3db55fe beside the routing of run b18). CI
+`make test` (`.ci/run`) passed all 10 checks in 14.6 minutes from an empty `build/` (dry run of commit 67c213a
+in a fresh clone with an empty home, beside the partition's placement of run b21; 15.8 minutes for 4dd948d). CI
 links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds
-both levels from synthesis and runs every check; the release run and its stage times are in
+both levels from synthesis and runs every check (run b21/t21 used `NUM_CORES=12`: 2 hours 23
+minutes); the release run and its stage times are in
 `runs/closure.rst`. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS` setting
 keeps each flow call to one job.
 `build/` holds all results and is best made a link to a folder outside the checkout.
