@@ -60,18 +60,17 @@ Closed:
 - The flow repeats exactly at a fixed thread count: an uninterrupted clean run of a676892 at 8
   threads (b19) gave the partition of release 1.0 byte for byte, its ECO included.
 - CI starts from an empty build folder: 10 of 10 checks in 14.6 minutes (dry run of 67c213a; the
-  later commits change records and documents only).
+  later commits change records, documents and one ECO setting that is off by default).
 
 Open, each in `signoff/pending` or in the run records:
 
 - The partition budget check's one line (t21): the readback path from the far copy through the
   top's four-way select into the read-data register needs 0.060 ns more than its 60% outside.
-
 - The top's setup at slow after its ECO (t21: -0.041 ns), and with it the ADC control interface
   (`u_adc/ctrl[1]` setup -0.025 ns at slow, `scripts/adc_clock_skew.tcl`). The basis generator's
   `mix_qc_high` product is a long XOR chain that sizing alone does not close, and the ADC control
   registers drive long wires with drive-1 cells; trial t21x closed both with two more ECO passes
-  and useful skew on `mix_qc_high`.
+  and useful skew on `mix_qc_high` (judged, not signed off).
 - The partition's slack before its ECO is about -0.2 ns (b18: -0.244 ns); one attempt at its cause
   (no drive-1 repeaters) made placement worse and was taken back.
 - The top's placed slack is -0.37 ns (t21; t17: -0.43 ns) against the goal of about 0.36 ns.
