@@ -5,15 +5,41 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from the release runs of commit 16f816e, partition run b18 and top run t18, both in
-their eco variant.
+figures come from the release-quality run of commit 0dd30fa, partition run b21 and top run t21,
+both in their eco variant. That run was one ``make -j2 signoff NUM_CORES=12`` in a fresh clone
+with an empty build folder. Runs b19 and t19 (commit a676892) and b20 and t20 (commit d3f4868)
+were stopped and have no figures of record. Figures of the earlier release runs b18 and t18
+(commit 16f816e) appear only where a paragraph compares with them, and are named so.
 
-Both levels are signed off. The sign-off of b18 and of t18 gives ``SIGNOFF PASS``, also with
-``--release``. The partition budget check still fails (section Partition budgets), because the
-top's registers are clocked about 1.3 ns before the partitions'. The whole paths and flat timing
-pass, and the miss is listed among the sign-off's pending items. The top's setup slack after
-placement is -0.43 ns (run t17), beyond the goal of about -0.36 ns. The other weaknesses are
-listed in section Known misses and weaknesses.
+Four changes separate b21 and t21 from b18 and t18:
+
+* The top's clock tree now clocks the top's registers with the partitions' registers instead of
+  with the partitions' ``clk`` pins (section Clocks). The top's insertion delay at slow grows from
+  2.107 ns (t18) to 3.351 ns (t21), and the SoC must balance the larger figure.
+* The partition's port budgets give the hold side 0.15 ns (section Partition budgets).
+* The top's SDC finds the partitions by their cell in the reset bounds, so the top's timing model
+  reads it in a chip wrapper (section Hand-off views).
+* The ECO repairs slew and capacitance over their limits on the extracted wires in every pass, not
+  only on placement estimates in its first.
+
+On this run the partition is signed off and the top is not. The run ended with 7 of its 11 checks
+passed (``EXIT 2``):
+
+* The partition's sign-off gives ``SIGNOFF PASS`` (b21), with setup +0.030 ns and hold +0.037 ns.
+  ``--record`` and ``--release`` were not run.
+* The top's sign-off gives ``SIGNOFF FAIL`` on slack alone (t21). Three endpoints miss setup at
+  slow, by -0.041 ns at worst (``u_basis.mix_qc_high[22]``, from ``u_basis.cube_q[0]``) and by a
+  total of -0.075 ns. The other two are ``u_adc/ctrl[1]`` (-0.020 ns) and
+  ``u_basis.mix_qc_high[20]`` (-0.014 ns). The top's ECO stopped after three passes with its judge
+  still at -0.047 ns.
+* The ADC clock check fails on ``ctrl`` setup at slow (-0.025 ns), and flat timing fails on the
+  same three endpoints (-0.047 ns at slow, section Scan shift and flat timing).
+* The partition budget check fails in 1 of its 96 lines, the readback output ``rb_data[31]`` of
+  ``u_branch3`` by -0.060 ns on the setup side at slow (section Budget results). Every hold line
+  passes, the least by +0.114 ns. On t18 the check failed in 36 lines.
+
+The top's setup slack after placement is -0.37 ns (t21), just beyond the goal of about -0.36 ns.
+The other weaknesses are listed in section Known misses and weaknesses.
 
 Outline
 -------
@@ -28,25 +54,25 @@ Outline
    * - ``pimc``
      - 5171.04 x 2585.52
      - 13.370
-     - t18
+     - t21
    * - ``pimc_branch``
      - 1876.80 x 1251.18
      - 2.348
-     - b18
+     - b21
 
 The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
 a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um (t18), and every partition's pins face
+sit on each side of the column with channels of 37.80 um (t21), and every partition's pins face
 the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b18). The top holds 34,706 logic cells of its own (t18). Both floorplan checks pass.
+(b21). The top holds 34,706 logic cells of its own (t21). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t18, ``pimc_branch.lef`` of b18):
+The signal pins from the abstracts (``pimc.lef`` of t21, ``pimc_branch.lef`` of b21):
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +153,7 @@ ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t18).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t21).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -139,7 +165,7 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t18)
+   * - Pin (t21)
      - Strap
      - Resistance
      - Current
@@ -158,77 +184,116 @@ width and above the DC limit.
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
 
-The sign-off's static drop, with ideal supplies at every pin shape, is 0.103% on ``VDD`` and 0.117%
-on ``VSS`` at the top (t18), and 0.131% and 0.143% in the partition (b18), against 1.5%. Since the
+The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
+on ``VSS`` at the top (t21), and 0.146% and 0.142% in the partition (b21), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps. We
-estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 338 mA (section Power,
-t18) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
+estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 337 mA (section Power,
+t21) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
 (1.0%) on ``VDD`` and as much on ``VSS``.
 
 Clocks
 ------
 
 ``clk`` (138.24 MHz, 7.2338 ns) and ``reg_clk`` (50 MHz, 20 ns) are asynchronous, and both run at
-40 ns in shift mode. The insertion delays below are the arrival of a rising edge at the registers'
-clock pins, with the 5% derates of the SDC, the flow's extraction of the eco variant and the
-functional mode. Early is the earliest early arrival and late the latest late arrival. The mean is
-that of the midpoints between early and late, which is the mean that the port budgets count from.
-The top is read with the partition's and the ADC's timing views, as its sign-off reads it, and
-"flat" reads both levels' netlists and parasitics in one session.
+40 ns in shift mode.
+
+The top's ``clk`` tree is built in two parts, so that the top's registers are clocked together
+with the partitions' registers. Before the tree is built, the partitions' four ``clk`` pins keep
+the clock port's net, and every other load of it (the top's registers, its clock gates and the
+ADC's balanced sub-tree) moves behind one buffer, ``clk_core``. After the tree is built, a chain of
+``sg13g2_buf_4`` goes in ahead of ``clk_core``, one stage at a time, until the mean arrival at the
+top's registers meets the partitions' reference at slow. That reference is the mean arrival at the
+partitions' ``clk`` pins plus the mean latency from the pin to the partition's registers, which the
+partition's views give at each corner (``pimc_branch_{corner}.clock``). The split and the chain
+are made by ``flow/pimc/clock_align.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment at the tree step (t21 with b21)
+     - Slow (ns)
+     - Fast (ns)
+   * - partition's reference latency, ``clk`` pin to registers
+     - 1.966
+     - 0.890
+   * - partitions' reference, from the top's ``clk`` port
+     - 3.530
+     - 1.823
+   * - top's registers after 4 stages, from the top's ``clk`` port
+     - 3.497
+     - 1.751
+
+These are the flow's figures, with placement parasitics. Before the chain the top's registers
+arrived at 2.984 ns at slow, and each stage added 0.12 to 0.14 ns. The tree step reads the views
+of the partition's base variant, whose reference latency is within 0.003 ns of the eco variant's
+(1.969 and 0.891 ns). In the routed top, read flat with the flow's extraction, the top's registers
+arrive at 3.324 ns at slow and the partitions' registers at 3.336 ns, within 0.012 ns of each
+other. At fast the top comes 0.059 ns ahead (1.379 against 1.438 ns), because the chain is sized
+at slow only.
+
+The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
+5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
+the earliest early arrival and late the latest late arrival. The mean is that of the midpoints
+between early and late, which is the mean that the port budgets count from. The top is read with
+the partition's and the ADC's timing views, as its sign-off reads it, and "flat" reads both levels'
+netlists and parasitics in one session.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - From, to (t18 with b18)
+     - From, to (t21 with b21)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5273
-     - 1.676 / 2.107 / 2.354
-     - 0.679 / 0.876 / 0.980
+     - 2.825 / 3.351 / 3.786
+     - 1.153 / 1.386 / 1.595
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.840 / 0.943 / 1.046
-     - 0.357 / 0.405 / 0.450
+     - 0.836 / 0.936 / 1.037
+     - 0.356 / 0.403 / 0.452
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.445 / 1.539 / 1.636
-     - 0.577 / 0.617 / 0.659
+     - 1.173 / 1.253 / 1.350
+     - 0.471 / 0.504 / 0.547
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 2.080 / 2.190 / 2.299
-     - 0.836 / 0.880 / 0.924
+     - 3.158 / 3.324 / 3.490
+     - 1.289 / 1.356 / 1.424
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21924
-     - 3.083 / 3.583 / 4.769
-     - 1.313 / 1.538 / 2.034
+     - 2.846 / 3.336 / 4.392
+     - 1.219 / 1.438 / 1.881
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b18)
+     - partition's ``clk`` pin, its registers, partition alone (b21)
      - 5481
-     - 2.132 / 2.563 / 3.674
-     - 0.874 / 1.064 / 1.522
+     - 2.114 / 2.545 / 3.520
+     - 0.865 / 1.055 / 1.456
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
 sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-2.04 ns (slow) and 0.92 ns (fast) behind their pin. The sign-off's own extraction gives means of
-2.095 and 0.888 ns for ``clk`` and 0.942 and 0.407 ns for ``reg_clk`` at the top (t18), and 2.547 and
-1.080 ns in the partition (b18). The partitions' registers use useful skew, hence their spread of
-1.26 ns at slow (b18).
+2.08 ns (slow) and 0.93 ns (fast) behind their pin. The sign-off's own extraction gives means of
+3.332 and 1.412 ns for ``clk`` and 0.934 and 0.405 ns for ``reg_clk`` at the top (t21), and 2.530
+and 1.070 ns in the partition (b21). The partitions' registers use useful skew, hence their spread
+of 1.127 ns at slow (b21).
 
-Every port of the top is registered in the top's own registers, so the SoC sees only the first
-two rows. The top's port budgets count from the mean arrival of each clock at its registers, and
-the registers next to the ports lie within 0.165 ns of it at slow (the sign-off's port skew of
-``clk``, t18). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
-delay is that mean at each corner (2.107 and 0.876 ns for ``clk``, 0.943 and 0.405 ns for
-``reg_clk``, t18), and clock its own registers on these interfaces that much after the edge
-at the block's pin. An error in that balance comes straight out of the port budgets.
+Every port of the top is registered in the top's own registers, so the SoC sees only the first two
+rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
+registers next to the ports lie within 0.249 ns of it at slow (the sign-off's port skew of
+``clk``, t21). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
+delay is that mean at each corner (3.351 and 1.386 ns for ``clk``, 0.936 and 0.403 ns for
+``reg_clk``, t21), and clock its own registers on these interfaces that much after the edge at the
+block's pin. Because the top's registers now wait for the partitions' own tree, ``clk`` reaches
+them 1.244 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
+``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
+0.007 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +325,41 @@ at the block's pin. An error in that balance comes straight out of the port budg
 
 The minimum delays are zero at the mean arrival, so an input must not change before that arrival
 and an output holds until it.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+The gated clocks of both levels come from ``sg13g2_slgcp`` cells, whose enable (``GATE``) is checked
+against the gate's own clock pin, ahead of the sub-tree that it drives. The Liberty limits the slew
+at ``GATE`` to 2.507 ns at every corner. The figures are read as the clock sessions above read each
+level, with the functional SDC and the flow's extraction of the eco variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Worst setup slack, slow (ns)
+     - Worst hold slack, fast (ns)
+     - Largest enable slew, slow / fast (ns)
+   * - ``pimc`` (t21)
+     - 36
+     - +1.256 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
+     - +0.352 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
+     - 1.357 / 0.461
+   * - ``pimc_branch`` (b21)
+     - 18
+     - +0.082 (``g_window[1].u_window/u_icg_window``, from an ``o21ai_1``)
+     - +0.369 (``g_source[0].u_source/u_icg_gain``, from an ``o21ai_1``)
+     - 1.973 / 0.670
+
+Every enable of both levels has a path, and none is held constant in the functional mode. The
+partition's largest enable slew, 1.973 ns at slow on ``g_window[1].u_window/u_icg_window``, is 79%
+of the 2.507 ns limit. The same enable, driven by an ``o21ai_1``, has the partition's least
+enable setup slack. The top's largest, 1.357 ns on ``u_basis.g_path[2].u_decimator.u_middle_icg``,
+is 54% of it. The ECO now buffers every net with a pin over its slew or capacitance limit on the
+extracted wires in each of its passes, because a stopped run of commit d3f4868 left one enable
+over the limit after its first pass, where only placement estimates had been repaired.
 
 Resets
 ------
@@ -301,7 +401,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t18 with b18)
+     - Flops (t21 with b21)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
@@ -325,11 +425,11 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b18) loads in 54.84 us. The lengths are those of
+(chains of 1,370, 1,370, 1,370 and 1,371 flops, b21) loads in 54.84 us. The lengths are those of
 the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
 (section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +18.168 ns at slow and hold +0.055 ns at fast
-(t18). No test patterns have been generated.
+In shift mode the top's sign-off gives setup +17.618 ns at slow and hold +0.066 ns at fast
+(t21). No test patterns have been generated.
 
 Power
 -----
@@ -345,34 +445,34 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b18)
+   * - ``pimc_branch`` (b21)
      - ``VDD``
      - standard cells
-     - 83.59
+     - 83.48
    * - 
      - ``VDD``
      - four SRAMs
      - 1.63
    * - 
      - ``VDD``
-     - total (internal 57.66, switching 27.54, leakage 0.02, of which the clock network 34.04)
-     - 85.22
-   * - ``pimc`` (t18)
+     - total (internal 57.57, switching 27.52, leakage 0.02, of which the clock network 33.81)
+     - 85.11
+   * - ``pimc`` (t21)
      - ``VDD``
      - the top's standard cells
-     - 59.56
+     - 58.78
    * - 
      - ``VDD``
-     - four partitions, each at the 85.22 mW of b18's own run
-     - 340.87
+     - four partitions, each at the 85.11 mW of b21's own run
+     - 340.42
    * - 
      - ``VDD``
      - ADC, digital part, as its Liberty states it
      - 4.96
    * - 
      - ``VDD``
-     - total, 338 mA at 1.2 V
-     - 405.39
+     - total, 337 mA at 1.2 V
+     - 404.16
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -391,26 +491,32 @@ flow's extraction, and measures the interface flip-flops' clock arrival against 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t18 with b18)
+   * - Figure (t21 with b21)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 2.299 ns
-     - 0.924 ns
+     - 3.490 ns
+     - 1.424 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.041 to -0.001 ns
-     - -0.015 to -0.001 ns
+     - -0.036 to -0.000 ns
+     - -0.015 to +0.000 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.623, +4.630 ns
-     - +5.580, +1.176 ns
+     - +1.630, +4.635 ns
+     - +5.582, +1.178 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.084, +0.970 ns
-     - +1.515, +0.052 ns
+     - -0.025, +1.008 ns
+     - +1.493, +0.063 ns
+
+The check fails on t21, on ``ctrl`` setup at slow. The top's sign-off reads the same path at
+-0.020 ns (``u_reg_file.adc_ctrl[1]`` to ``u_adc/ctrl[1]``). The ADC's sub-tree now hangs behind
+``clk_core`` and the alignment chain, so its pin sits 1.19 ns later at slow than in t18
+(2.299 ns), but the sub-tree still holds the interface flip-flops within 0.036 ns of the pin. This
+path had only +0.084 ns in t18, and we have not traced what took the rest in t21.
 
 Hand-off views
 --------------
@@ -447,17 +553,27 @@ every corner, and the top's Liberty in a wrapper. The read-back checks that each
 gives numbers, not that the slack is positive. The top's GDS holds the partitions and leaves the
 ADC as a black box, for the chip to merge from the analog team's GDS.
 
-Three facts matter when the views are read at chip level:
+Four facts matter when the views are read at chip level:
 
 * Every SDC of the hand-off sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which gives
   each port budget the register nearest the mean clock arrival as its reference pin. The chip's
   timing sessions need that file at that path. With a built tree (``::clock_tree_built`` set and
   clocks propagated) and the level's netlist, the budgets count from the mean arrival, as the
   level's sign-off counts them. Against the top's Liberty there is no register, so the budgets count
-  from the clock's edge at the port. Read that way, t18's Liberty misses hold by 0.783 ns at slow
-  and 0.426 ns at fast at ``tx_data[7]``, and setup by 0.012 ns at ``res_valid`` (slow). Counted from the mean arrival, every input's hold and every output's setup gain the
-  insertion delay of section Clocks, and every input's setup and output's hold lose it. The top's
-  sign-off has all four sides positive.
+  from the clock's edge at the port. Read that way, t21's Liberty misses hold by 2.132 ns at slow
+  and 1.010 ns at fast at ``tx_data[3]``, and setup by 1.750 ns at ``res_valid`` (slow). Both misses
+  grew with the insertion delay (t18: hold 0.783 ns and setup 0.012 ns at slow). Counted from the
+  mean arrival, every input's hold and every output's setup gain the insertion delay of section
+  Clocks, and every input's setup and output's hold lose it. In the top's sign-off every port path
+  passes on all four sides (t21).
+* The top's SDC ends the reset bounds at the partitions, which it finds by their cell
+  (``ref_name == pimc_branch``), not by instance name. In a chip wrapper, where the whole top is
+  one instance of its timing model, that list is empty without a warning, so the mode SDC reads
+  unchanged. On the release views of b18 and t18 the read-back's four steps that read the top's
+  timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
+  a676892) those four steps load on a copy of the same views. The integration script's wrapper
+  session (section Taking the figures again) reads t21's Liberty with the mode SDC without a
+  warning. The hand-off read-back itself has not been run on b21 and t21.
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
   the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
   top's mode files source ``pimc_flow.sdc`` from their own folder.
@@ -542,71 +658,95 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t18 with partition run b18 every chain shifts as the flow reports it, at both levels,
-and flat timing passes in all four runs with every loaded driver annotated:
+On top run t21 with partition run b21 every chain shifts as the flow reports it, at both levels.
+Flat timing annotates every loaded driver in all four runs, and fails in one of them, on setup in
+``func`` at slow:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow        0.024      0.000      0.219      0.000            0  PASS
-   func     fast        1.515      0.000      0.042      0.000            0  PASS
-   shift    slow       18.124      0.000      0.219      0.000            0  PASS
-   shift    fast       19.023      0.000      0.042      0.000            0  PASS
+   func     slow       -0.047     -0.091      0.194      0.000            0  FAIL setup
+   func     fast        1.493      0.000      0.043      0.000            0  PASS
+   shift    slow       17.613      0.000      0.194      0.000            0  PASS
+   shift    fast       18.917      0.000      0.043      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           2.107      3.297  u_basis.count[5]$_DFFE_PN0P_/CLK
-   reg_clk       0.943      0.943  u_reg_front.u_front_reset.stage2$_DFF_PN0_/CLK
+   clk           3.350      3.333  u_adc/clk
+   reg_clk       0.936      0.936  u_reg_front.u_front_reset.stage2$_DFF_PN0_/CLK
 
-At fast the same means are 0.876 and 1.410 ns for ``clk``. The sign-off of each level alone gives
-setup +0.032 ns and hold +0.041 ns in the partition (b18), and setup +0.049 ns and hold +0.055 ns at
-the top (t18). Earlier runs of both checks, with their faults and fixes, are recorded in the run
-records "First routing and sign-off of the top" and "Fourth pass".
+The three failing endpoints are those of the top's own sign-off: ``u_basis.mix_qc_high[22]``
+(-0.047 ns), the ADC's ``ctrl`` (-0.025 ns) and ``u_basis.mix_qc_high[20]`` (-0.019 ns). The
+worst path into a partition has +0.054 ns. With the two levels aligned, the top's mean and the mean
+over both levels now differ by 0.017 ns at slow, where they differed by 1.19 ns in t18, and at slow
+the register nearest the mean is the ADC's ``clk`` pin. At fast the means are 1.386 and 1.427 ns
+for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[4][0]`` as the reference. The
+sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b21), and
+setup -0.041 ns and hold +0.066 ns at the top (t21). Earlier runs of both checks, with their
+faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
+"Fourth pass".
 
 Taking the figures again
 ------------------------
 
-The outline, pins, insertion delays, the top's Liberty read at chip level, the scan chain lengths
-and the power split come from one script. It reads a build folder laid out as ``build/`` (``pimc/``,
-``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one line per figure. Each
-OpenSTA or OpenROAD session runs one level at one corner and keeps its log in the output folder
-(``build/integration`` by default). It fails on a missing file, a session that ends badly or
-prints no figure, and a scan report line that does not parse.
+The outline, pins, insertion delays, the clock-gate enables, the top's Liberty read at chip level,
+the scan chain lengths and the power split come from one script. It reads a build folder laid out
+as ``build/`` (``pimc/``, ``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one
+line per figure. Each OpenSTA or OpenROAD session runs one level at one corner and keeps its log
+in the output folder (``build/integration`` by default). It fails on a missing file, a session
+that ends badly or prints no figure, and a scan report line that does not parse.
 
 .. code-block:: sh
 
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b18 and t18.
+its time-out. The figures above are its output on the build folder of b21 and t21, run with four
+threads a session.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
-``scripts/adc_clock_skew.tcl``, and the flat timing figures from ``scripts/flat_timing/run.sh``.
+``scripts/adc_clock_skew.tcl``, the flat timing figures from ``scripts/flat_timing/run.sh`` and the
+outside margins from ``scripts/budgets/run.sh``, all in the same run. The alignment figures are the
+flow's, from the log of the top's tree step.
 
 Known misses and weaknesses
 ---------------------------
 
-* The partition budgets fail on t18 with b18's views, although the whole paths pass flat (section
-  Partition budgets). The top's registers are clocked about 1.3 ns before the partitions'. The miss
-  is listed among the sign-off's pending items.
-* The top's setup slack after placement is -0.43 ns (run t17), beyond the goal of about -0.36 ns.
-* Setup margins are thin at slow, with +0.032 ns in the partition (b18), +0.049 ns at the top (t18)
-  and +0.024 ns flat (t18 with b18).
+* The top misses setup at slow by -0.041 ns at its sign-off (t21, three endpoints in
+  ``u_basis.mix_qc_high`` and the ADC's ``ctrl``), and its ECO stopped after three passes with its
+  judge at -0.047 ns. The ADC clock check and flat timing fail on the same paths.
+* The partition budget check fails in 1 of 96 lines on t21 with b21's views: ``rb_data[31]`` of
+  ``u_branch3`` needs 0.060 ns more than its 4.340 ns outside share at slow, though the whole path
+  passes flat (section Budget results). The check is listed among the sign-off's pending items.
+* The alignment chain is sized at slow only. At fast the top's registers come 0.059 ns ahead of
+  the partitions', read flat (t21). The partition's views also give a reference latency about
+  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns). We take this
+  to come from the slower edge that the top's tree gives their ``clk`` pins, which has not been
+  checked.
+* The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
+  (3.351 ns at slow, t21), and the top's registers next to its ports now lie within 0.249 ns of
+  their mean (t21, against 0.165 ns in t18).
+* The top's setup slack after placement is -0.37 ns (t21), beyond the goal of about -0.36 ns.
+* Setup margins are thin at slow, with +0.030 ns in the partition (b21) and +0.082 ns at the
+  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b21).
 * The sign-off's static drop takes the top's full-length straps as ideal sources. Our hand estimate
   of the drop along them (about 1.0% per rail, fed at both ends) has not been run.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t18) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t21) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The top's Liberty, read at chip level without its tree, counts the port budgets from the clock's
-  edge at the port, so its ports read with a hold miss of 0.783 ns at slow (t18, section
+  edge at the port, so its ports read with a hold miss of 2.132 ns at slow (t21, section
   Hand-off views). A chip-level session must count them from the mean arrival.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is not part of the hand-off, and the
   partition's mode files on the working directory.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
-  partition's insertion about 0.5 ns later at slow than the top's tree gives it.
+  partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
+  b21, 2.08 ns in t21).
+* The hand-off read-back has not been run on b21 and t21, and ``--record`` and ``--release`` were
+  not run on either level.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
@@ -618,9 +758,17 @@ flip-flops. Inside, a port path is therefore one register and its wire to the pi
 it holds a register of the top, its logic and the wire across the channel. We start every port
 with 60% of the ``clk`` period outside and 40% inside. The shares count from the mean clock
 arrival at the partition's registers, and the SDC takes the register nearest that mean as its
-reference pin. The earliest change that the partition accepts at an input, and the latest hold
-that it gives at an output, is that arrival itself (``-min 0``). The split is the same in both
-modes, because shift mode only stretches the period.
+reference pin. The split is the same in both modes, because shift mode only stretches the
+period.
+
+On the hold side the partition gives the outside 0.15 ns. An input may change as early as 0.15 ns
+before the mean arrival, and an output holds until 0.15 ns after it (``-min -0.15`` on every input
+and output but ``rst_n``, which keeps ``-min 0`` and has no hold check). The top's tree clocks its
+registers at these ports near the partitions' mean arrival (section Clocks), but each of them
+within about 0.1 ns of it on either side, and with no hold share the top missed by up to 0.031 ns
+in trial t19a, before its ECO. On b18's routed partition the share cost at most 0.02 ns of hold
+slack (also from trial t19a, before b21 was built). The run record "Closure toward sign-off",
+section Aligning the top's clock with the partitions, gives that trial.
 
 .. list-table::
    :header-rows: 1
@@ -721,54 +869,58 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t18 with the views of partition run b18 (the release runs
-of commit 16f816e), the worst of the four copies. The inside figures are the worst slack of the
-paths from or to the group's ports in b18's own sign-off, as its timing reports list them
-(the worst path to each endpoint). Both are in ns, and a negative figure is a miss.
+The outside figures are from top run t21 with the views of partition run b21, the worst of the
+four copies, as the budget check of the release-quality run wrote them. The inside figures are
+the worst slack of the paths from or to the group's ports in b21's own sign-off, as its timing
+reports list them (the worst path to each endpoint), so the inside hold figures already carry the
+0.15 ns hold share. Both are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
 
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.651        1.921        1.634         3.440
-\                             ``shift``  13.757       15.028       21.294        23.099
-branch sample                 ``func``   1.132        2.061        3.193         4.073
-\                             ``shift``  14.238       15.167       22.853        23.732
-configuration and readback    ``func``   0.585        1.885        -1.428        2.218
-\                             ``shift``  13.691       14.991       18.231        21.878
-residual                      ``func``   1.833        2.356        -1.403        2.106
-\                             ``shift``  14.940       15.463       18.256        21.766
-scan and test                 ``func``   0.773        1.912        0.564         1.162
-\                             ``shift``  13.880       15.018       7.117         7.715
-reset                         ``func``   6.955        8.804        2.667         3.796
-\                             ``shift``  49.357       53.373       6.180         7.436
+basis broadcast               ``func``   0.030        1.671        2.436         3.668
+\                             ``shift``  13.136       14.778       22.096        23.328
+branch sample                 ``func``   0.436        1.781        2.485         3.755
+\                             ``shift``  13.543       14.887       22.145        23.415
+configuration and readback    ``func``   0.161        1.706        -0.060        2.858
+\                             ``shift``  13.268       14.813       19.599        22.518
+residual                      ``func``   1.186        2.084        0.538         2.855
+\                             ``shift``  14.292       15.190       20.198        22.515
+scan and test                 ``func``   0.643        1.883        0.408         1.124
+\                             ``shift``  13.750       14.990       6.961         7.677
+reset                         ``func``   6.960        8.812        0.522         2.894
+\                             ``shift``  49.415       53.396       4.255         6.630
 ============================  =========  ===========  ===========  ============  ============
 
-Hold side (early arrival at an input, late required time at an output), the same in both modes
-but for the reset, which has no hold check in ``shift``:
+Hold side (early arrival at an input, late required time at an output), the same in both modes to
+within 0.001 ns but for the reset, which has no hold check in ``shift``:
 
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.575        0.166        0.246         0.058
-branch sample                 0.652        0.236        -0.299        -0.202
-configuration and readback    0.440        0.124        -0.212        -0.149
-residual                      0.445        0.153        1.683         0.766
-scan and test                 0.606        0.169        -0.347        -0.221
-reset, ``func``               none         none         0.426         0.061
+basis broadcast               0.632        0.123        0.843         0.373
+branch sample                 0.627        0.121        0.705         0.277
+configuration and readback    0.460        0.052        0.260         0.114
+residual                      0.861        0.245        0.374         0.305
+scan and test                 0.630        0.130        0.655         0.268
+reset, ``func``               none         none         1.750         0.645
 ============================  ===========  ===========  ============  ============
 
-The check fails on these runs, in 36 of its 96 lines. At slow the top's tree reaches a copy's
-``clk`` pin at about 1.5 ns, and the reference register is 1.99 ns further inside (0.90 ns at
-fast), so the top's own registers are clocked about 1.3 ns ahead of it. The top's capture of the
-outputs therefore comes early, and ``res_valid`` (-1.403 ns at ``u_branch0``) and ``rb_data``
-(-1.428 ns at ``u_branch3/rb_data[21]``) need more than their 4.340 ns outside in ``func`` at
-slow. The residual path runs through the serializer's restart logic to the enables of its output
-flip-flops, and the readback path through the four-way select. On the hold side,
-the ADC capture flip-flops, the register file's configuration and readback select registers and
-the ``scan_in`` port change the copies' inputs before the reference register is clocked, by up to
-0.299 ns at ``u_branch2/rx_data[4]``, 0.212 ns at ``u_branch2/cfg_param[9]`` and 0.347 ns at
-``u_branch0/scan_in[3]``. The whole paths are met, since the inside uses much less than its share
-(flat timing of the same runs passes, section Scan shift and flat timing), but either the split of these groups
-or the top's clocking of their registers must change before the budgets hold on both sides.
+The check fails on these runs in 1 of its 96 lines, against 36 on t18 with b18's views. With the
+top's registers aligned with the partitions', the hold side passes in every line, the least margin
+being +0.114 ns at ``u_branch0/cfg_param[19]`` (fast). The worst setup margin on t18, -1.428 ns at
+``u_branch3/rb_data[21]``, is now -0.060 ns at ``u_branch3/rb_data[31]``, in ``func`` at slow. The
+readback path runs from the partition's readback register through the top's four-way select into
+the read-data register, and needs slightly more than its 4.340 ns outside share. The whole path is
+met, since the partition's side of it leaves 1.112 ns of the inside share unused (b21's output
+setup slack at ``rb_data[31]``), and flat timing has no failing path through a partition (section
+Scan shift and flat timing). The residual outputs, which missed by
+1.403 ns on t18, now have +0.538 ns (``u_branch0/res_valid``).
+
+The margins are thinner on two other sides. The basis broadcast inputs leave the inside only
++0.030 ns at slow (``basis_data[10]``), which is also the partition's worst setup slack at its
+sign-off (b21). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
+since the 0.15 ns hold share now falls inside.
+
