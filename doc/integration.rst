@@ -573,7 +573,8 @@ Four facts matter when the views are read at chip level:
   timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
   a676892) those four steps load on a copy of the same views. The integration script's wrapper
   session (section Taking the figures again) reads t21's Liberty with the mode SDC without a
-  warning. The hand-off read-back itself has not been run on b21 and t21.
+  warning. ``make handoff-run RUN_NAME=b21-t21`` on the build of b21 and t21 read back all 18
+  steps, these four included.
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
   the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
   top's mode files source ``pimc_flow.sdc`` from their own folder.
@@ -745,8 +746,8 @@ Known misses and weaknesses
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
   b21, 2.08 ns in t21).
-* The hand-off read-back has not been run on b21 and t21, and ``--record`` and ``--release`` were
-  not run on either level.
+* ``--record`` and ``--release`` were not run on b21 or t21: the top is not signed off. The
+  record check passed at both levels in the run's own sign-off.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
