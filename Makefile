@@ -448,42 +448,73 @@ TOP_ECO_BRANCH_GDS ?= $(BRANCH_ECO_RESULTS)/6_final.gds
 TOP_ECO_WINDOW_PINS ?= u_adc/ctrl*
 TOP_ECO_WINDOW_MARGIN ?= 0.1
 # Passes of the top's ECO, each from the one before and its extracted
-# parasitics (run t9: a register-file path that the ECO's sizing met at
-# +0.021 ns read -0.016 ns after routing and extraction; run t11, the
-# clean-checkout make signoff: after two passes u_adc/ctrl[2] read -0.003 ns
-# and two nets were over their capacitance limit, which a third pass with
-# flow/scripts/cap_limit.tcl met in run t12).
-TOP_ECO_PASSES ?= 3
+# parasitics, given as the rounds of useful skew of each pass, port
+# registers aside (flow/scripts/useful_skew.tcl); the passes stop once the
+# judge finds them clean. Three passes by sizing come first (run t9: a
+# register-file path that the ECO's sizing met at +0.021 ns read -0.016 ns
+# after routing and extraction; run t11: after two passes u_adc/ctrl[2] read
+# -0.003 ns and two nets were over their capacitance limit, which a third
+# pass with flow/scripts/cap_limit.tcl met in run t12). Run t21, the
+# clean-checkout make signoff of 0dd30fa, left setup at -0.047 ns after its
+# three (u_basis.mix_qc_high[22] and [20], whose paths sizing no longer
+# shortened); trial t21x ran two more passes with two rounds of skew from
+# there, which delayed those registers' clocks by one buffer each and were
+# judged clean (+0.080 ns setup, +0.071 ns hold). A sixth pass by sizing
+# alone is left for what the skew's routing moves (t21x: u_adc/ctrl[6] at
+# -0.108 ns after its first skew pass).
+TOP_ECO_PASSES ?= 0 0 0 2 2 0
 TOP_ECO_SETUP_MARGIN ?= 0.05
-# Rounds of useful skew in each of the top's ECO passes, port registers aside
-# (flow/scripts/useful_skew.tcl). Trial t21x: two passes with 2 rounds after
-# t21's three closed its setup (-0.047 to +0.080 ns, judge); the flow's run
-# keeps 0 until a whole run has taken it.
-TOP_ECO_SKEW_ROUNDS ?= 0
+# Every pass times the partitions' outputs at their budget's share, at the
+# slow corner (flow/scripts/eco_budgets.tcl; run t21: sign-off met and the
+# budget check missed by 0.060 ns at u_branch3/rb_data[31]), from the
+# budgets that scripts/budgets/partition.tcl reads from the partition's
+# functional SDC. The uncertainty is the setup uncertainty of the top's SDC
+# at its registers; a capture with more is held the tighter for it. The
+# judge then also runs the budget check in the functional mode at the slow
+# corner, the side that the ECO's setup repair moves; make signoff runs it in
+# both modes at both corners.
+TOP_ECO_BUDGET_UNCERTAINTY ?= 0.22
+TOP_ECO_BUDGETS := $(TOP_WORK)/eco_budgets
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
   flow/scripts/rebuffer_chains.tcl \
-  flow/scripts/cap_limit.tcl \
+  flow/scripts/cap_limit.tcl flow/scripts/eco_budgets.tcl $(wildcard scripts/budgets/*) \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
 top-eco: top-spef branch-eco
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SKEW_ROUNDS) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
-	db=$(TOP_WORK)/final.odb; spef=$(TOP_WORK)/spef; \
-	for pass in $$(seq $(TOP_ECO_PASSES)); do \
-	  out=$(TOP_WORK)/eco_pass$$pass; \
+	rm -rf $(TOP_ECO_BUDGETS) && \
+	TOP_ODB=$(TOP_WORK)/final.odb TOP_SPEF='$(TOP_WORK)/spef/pimc_{corner}.spef' BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
+	  BUDGET_OUT=$(TOP_ECO_BUDGETS) BUDGET_MODES=func BUDGET_CORNERS=slow BUDGET_THREADS=$(NUM_CORES) \
+	  scripts/budgets/run.sh > $(TOP_ECO_BUDGETS).log 2>&1; \
+	tail -1 $(TOP_ECO_BUDGETS).log; \
+	test -s $(TOP_ECO_BUDGETS)/func_slow/partition.txt || { tail -20 $(TOP_ECO_BUDGETS).log; exit 1; }
+	db=$(TOP_WORK)/final.odb; spef=$(TOP_WORK)/spef; pass=0; \
+	for rounds in $(TOP_ECO_PASSES); do \
+	  pass=$$((pass + 1)); out=$(TOP_WORK)/eco_pass$$pass; \
 	  $(call eco_pass,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
 	    ECO_SDC=constraints/pimc_flow.sdc ECO_SDC_EXTRA=flow/pimc/eco_sdc.tcl ECO_LAYERS=Metal2-TopMetal1 \
-	    ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
-	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1); \
-	  $(call eco_judge,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),pimc, \
-	    constraints/pimc_func.sdc,constraints/pimc_shift.sdc) \
+	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1 \
+	    ECO_BUDGETS=$(TOP_ECO_BUDGETS)/func_slow/partition.txt ECO_BUDGET_MASTER=pimc_branch \
+	    ECO_BUDGET_UNCERTAINTY=$(TOP_ECO_BUDGET_UNCERTAINTY)); \
+	  TOP_ODB=$$db TOP_SPEF="$$spef/pimc_{corner}.spef" BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
+	    BUDGET_OUT=$$out/budgets BUDGET_MODES=func BUDGET_CORNERS=slow BUDGET_THREADS=4 \
+	    scripts/budgets/run.sh > $$out/budgets.log 2>&1 & budget_pid=$$!; \
+	  flow/scripts/eco_judge.sh $$db $$spef pimc "$(TOP_ECO_SLOW_LIBS)" "$(TOP_ECO_FAST_LIBS)" \
+	    constraints/pimc_func.sdc constraints/pimc_shift.sdc $(ECO_JUDGE_MARGIN) | tee $$out/judge.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  wait $$budget_pid; budget=$$?; \
+	  tail -1 $$out/budgets.log; \
+	  if [ $$status -gt 1 ]; then exit 1; fi; \
+	  if [ $$status -eq 0 ] && [ $$budget -eq 0 ]; then break; fi; \
 	done; \
 	cp $$db $$out/6_final.def $$out/6_final.v $(TOP_ECO_RESULTS)/
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \

@@ -20,6 +20,10 @@
 #   ECO_ANTENNA_ITERS             rounds of antenna repair after routing
 #   ECO_DONT_USE                  cells that the repair leaves out
 #   ECO_UNCHAIN                   1: rebuffer chains bypassed before the repair
+#   ECO_BUDGETS                   a partition's budgets (scripts/budgets/partition.tcl, slow), or
+#                                 empty: its outputs timed at their share (flow/scripts/eco_budgets.tcl)
+#   ECO_BUDGET_MASTER             the partition's cell name
+#   ECO_BUDGET_UNCERTAINTY        the setup uncertainty at the registers that capture its outputs
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -41,6 +45,10 @@ if { [info exists ::env(ECO_SDC_EXTRA)] && $::env(ECO_SDC_EXTRA) ne "" } {
   source $::env(ECO_SDC_EXTRA)
 }
 set_propagated_clock [all_clocks]
+if { [info exists ::env(ECO_BUDGETS)] && $::env(ECO_BUDGETS) ne "" } {
+  source [file join [file dirname [info script]] eco_budgets.tcl]
+  eco_budget_outputs $::env(ECO_BUDGETS) $::env(ECO_BUDGET_MASTER) slow $::env(ECO_BUDGET_UNCERTAINTY)
+}
 puts "ECO: before"
 report_worst_slack -max
 report_worst_slack -min
