@@ -940,4 +940,8 @@ gives 60% of the ``clk`` period outside the partition and 40% inside on the setu
 side the partition takes 0.15 ns: an input may change that long before the reference, and an output
 stays that long after it, since the top's registers at these ports lie within about 0.1 ns of its
 mean on either side (trial t19a). ``scripts/budgets/run.sh`` holds the top to the outside share at
-every copy.
+every copy. The top's own timing reads a partition output at the arrival that the partition's view
+gives, which for most outputs is well inside the 40% share, so the top's ECO moves each output's
+late arrival at the slow corner to the end of its share before it repairs setup
+(``flow/scripts/eco_budgets.tcl``), and the ECO's passes stop only when the budget check passes as
+well.

@@ -398,6 +398,101 @@ Still open after this run: the top's setup after the ECO (the three misses above
 ADC interface check and flat timing), the one budget line, the partition's margin before its ECO,
 the top's placed slack (-0.37 ns), and the top's timing model read without its tree.
 
+The top's ECO at its budgets (commit 88ddef2)
+---------------------------------------------
+
+Two changes to the top's ECO stage, both in ``make top-eco``:
+
+- The passes are a list of skew rounds, ``TOP_ECO_PASSES = 0 0 0 2 2 0``: three passes by sizing
+  as before, two with two rounds of useful skew (port registers aside), as trial t21x ran them, and
+  one more by sizing; the passes stop at the first that the judge finds clean.
+- Each pass times the partitions' outputs at their budget (``flow/scripts/eco_budgets.tcl``). The
+  top times a partition output from the arrival that the partition's view gives, and the readback
+  outputs leave the partition well inside their 40% share, so the top's select and wire could take
+  more than the 60% outside share while sign-off met (t21: ``u_branch3/rb_data[31]``, -0.060 ns in
+  the budget check). At the slow corner each output's late arrival is set, by
+  ``set_assigned_delay`` on the view's arc, to the latest time its budget allows: the reference
+  register's time (the late clock arrival at the copy's ``clk`` plus the partition's reference
+  latency) plus the period less the output's ``-max`` delay, less the setup uncertainty of
+  0.22 ns, which sign-off charges and the budget check does not. An arrival that the view gives
+  later than that is kept, so the ECO never reads a path faster than sign-off does. The late
+  clock arrival stands for the check's mean of early and late, since a session with both corners
+  gives the fast corner's early arrival, so the ECO's share ends earlier than the check's by half
+  that spread. The budgets come from ``scripts/budgets/partition.tcl`` on the partition's
+  functional SDC, run once before the passes; after each pass the judge also runs the budget check
+  in the functional mode at the slow corner, beside its own sessions, and the passes stop only
+  when both are clean.
+
+The run of 88ddef2 (runs b22, t22)
+----------------------------------
+
+``make -j2 signoff NUM_CORES=12 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`` ran
+uninterrupted in a fresh clone of 88ddef2 with an empty build folder on a newly installed machine
+of the same kind, from 16:45 to 18:42 UTC (7,061 s, 1 hour 58 minutes). Stage times of the
+partition: synthesis 0.9 min, floorplan 0.6, global placement 4.2, resizing 1.7, detailed
+placement 1.4, clock tree 4.4, global route 5.6, detailed route 19.8, final report 2.6, ECO 15
+(one pass, GDS and views); of the top: 0.5, 0.3, 2.8, 0.7, 0.8, 2.0, 4.4, 6.7, 3.2, and 21 minutes
+for its ECO (budgets before the passes, three passes with their judges, GDS and views).
+
+The partition (b22) repeated b21: the same sign-off figures to the femtosecond (setup
++0.030013 ns, hold +0.036758 ns, 2718 excepted endpoints) and the same ECO judge (setup
++0.0213 ns, hold +0.0389 ns). Its routed netlist, routed DEF and ECO DEF have sha256 b432f84a,
+948b8631 and 47935f16; b21 kept no checksums, so the repeat is shown by its figures only.
+
+The top (t22) did not repeat t21 before its ECO: its tree's alignment read 3.005 ns against
+3.542 ns with no stage (t21: 2.984 ns against 3.532 ns), it placed at -0.47 ns (t21: -0.37 ns), was at -0.21 ns
+at global route and routed at +0.42 ns in the flow's report (t21: +0.22 ns). The cause was not found; t21's
+build is gone, so no stage can be compared. Its tree took four alignment stages:
+
+.. code-block:: text
+
+   stages  top registers (slow)  partitions' reference (slow)
+   0       3.005 ns              3.542 ns
+   4       3.520 ns              3.540 ns      fast: 1.769 ns against 1.830 ns
+
+The budget check before the ECO (functional, slow, ``build/pimc/eco_budgets``) passed all 24 lines,
+the least margin +0.286 ns at ``u_branch0/scan_in[3]``; 552 output arrivals were moved to their
+share, by at most 1.814 ns, and none was kept. The ECO passes, each judged as sign-off times it:
+
+.. code-block:: text
+
+   pass  setup slow          hold fast   slew  cap (slow)  budgets (func, slow)
+   1     +0.0658             +0.0405     0     2           24 of 24 pass
+   2     -0.1019 (1 end)     +0.0637     0     2           24 of 24 pass
+   3     +0.1268             +0.0637     0     0           24 of 24 pass, judged clean
+
+The passes with useful skew were not reached. Sign-off, from the run's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+           setup +0.030013 ns, hold +0.036758 ns
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, faults
+           fail pending/*: nothing fails under the pending row pimc:slack: remove the row
+           setup +0.13165 ns, hold +0.058564 ns; record 18 of 18
+
+The top's one failure is the pending list: its row for the top's slack was stale, since the slack
+met. The project's own checks on the same databases all passed:
+
+.. code-block:: text
+
+   PASS  branch-final-floorplan   outline 1876.80 x 1251.18 um, 4 chains hold all 5481 scan flops
+   PASS  top-final-floorplan      5 top scan segments hold all 5353 scan flops
+   PASS  top-final-adc-clock      skew 0.035 ns slow, 0.015 ns fast (limit 0.5); ctrl setup
+                                  +0.127 ns, hold +1.026 ns (slow), hold +0.067 ns (fast); dout
+                                  setup +1.639 ns (slow), hold +1.179 ns (fast)
+   PASS  top-final-avdd-drop      1.45 mV (0.121%) at each pin, 16% of the DC limit
+   PASS  branch-scan-shift        4 chains, 1370 to 1371 flops
+   PASS  top-scan-shift           5 chains shift as reported
+   PASS  flat-timing              func slow setup +0.054 ns, func fast hold +0.043 ns; shift
+                                  +18.139 ns and +0.043 ns
+   PASS  start-state              RTL and netlist from 5 start states, digest 19fb962d
+   PASS  budgets                  96 of 96 lines; least setup margin +0.284 ns
+                                  (u_branch0/scan_in[3], func slow), least hold margin +0.146 ns
+                                  (u_branch2/cfg_param[4], fast)
+
+Commit 392abfe empties ``signoff/pending``, with no other change.
+
 Open after this pass
 --------------------
 

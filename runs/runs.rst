@@ -513,6 +513,29 @@ cause and fix for the runs that decided something.
      - 
      - 0
      - 
+   * - b22
+     - ``pimc_branch``
+     - e8fff12, flow of 88ddef2 (top ECO at the budgets), clean checkout at 12 threads,
+       uninterrupted, new machine
+     - ECO routed (one pass), ``SIGNOFF PASS`` in make's own run; same figures as b21
+     - +0.030 (sign-off); before the ECO -0.14 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t22
+     - ``pimc``
+     - e8fff12, flow of 88ddef2, views of b22, same run as b22
+     - ECO routed (three passes), ``SIGNOFF FAIL`` on a stale pending row alone; every own check
+       passes
+     - +0.132 (sign-off); ECO passes +0.066, -0.102, +0.127 (judge); routed +0.42, global route
+       -0.21 (flow); placed -0.47
+     - placed -5.88
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -544,5 +567,6 @@ Records
   to p5, n1, n2, b14 to b16, t13 to t15).
 - ``closure.rst``: the excepted endpoints in the record, the ECO judge, clock-gate enables, the
   partition's slack before the ECO, the partition budgets at the top and the clock alignment, the
-  ECO's slew repair and plain guides, the release run and the run of 0dd30fa (runs b17 to b21, t16
-  to t21, trials t19a, t19x and t21x).
+  ECO's slew repair and plain guides, the release run, the run of 0dd30fa, the top's ECO at the
+  partition budgets and the runs of 88ddef2 and 392abfe (runs b17 to b23, t16 to t23, trials t19a,
+  t19x and t21x).
