@@ -5,41 +5,48 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from the release-quality run of commit 0dd30fa, partition run b21 and top run t21,
+figures come from the release-quality run of commit 88ddef2, partition run b22 and top run t22,
 both in their eco variant. That run was one ``make -j2 signoff NUM_CORES=12`` in a fresh clone
-with an empty build folder. Runs b19 and t19 (commit a676892) and b20 and t20 (commit d3f4868)
-were stopped and have no figures of record. Figures of the earlier release runs b18 and t18
-(commit 16f816e) appear only where a paragraph compares with them, and are named so.
+with an empty build folder, with the flow's own make held to one job. The release-quality run
+before it, of commit 0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20
+(commit d3f4868) were stopped and have no figures of record. Figures of b21 and t21 and of the
+earlier release runs b18 and t18 (commit 16f816e) appear only where a paragraph compares with
+them, and are named so.
 
-Four changes separate b21 and t21 from b18 and t18:
+Five changes separate b22 and t22 from b18 and t18:
 
 * The top's clock tree now clocks the top's registers with the partitions' registers instead of
   with the partitions' ``clk`` pins (section Clocks). The top's insertion delay at slow grows from
-  2.107 ns (t18) to 3.351 ns (t21), and the SoC must balance the larger figure.
+  2.107 ns (t18) to 3.311 ns (t22), and the SoC must balance the larger figure.
 * The partition's port budgets give the hold side 0.15 ns (section Partition budgets).
 * The top's SDC finds the partitions by their cell in the reset bounds, so the top's timing model
   reads it in a chip wrapper (section Hand-off views).
 * The ECO repairs slew and capacitance over their limits on the extracted wires in every pass, not
   only on placement estimates in its first.
+* The top's ECO times the partitions' outputs at their budget's share at slow (section Partition
+  budgets), and may follow its three sizing passes with passes of useful skew. Both are new since
+  b21 and t21.
 
-On this run the partition is signed off and the top is not. The run ended with 7 of its 11 checks
-passed (``EXIT 2``):
+On this run both levels meet timing at sign-off, and the partition is signed off. The run ended
+with 10 of its 11 checks passed (``EXIT 2``):
 
-* The partition's sign-off gives ``SIGNOFF PASS`` (b21), with setup +0.030 ns and hold +0.037 ns.
-  ``--record`` and ``--release`` were not run.
-* The top's sign-off gives ``SIGNOFF FAIL`` on slack alone (t21). Three endpoints miss setup at
-  slow, by -0.041 ns at worst (``u_basis.mix_qc_high[22]``, from ``u_basis.cube_q[0]``) and by a
-  total of -0.075 ns. The other two are ``u_adc/ctrl[1]`` (-0.020 ns) and
-  ``u_basis.mix_qc_high[20]`` (-0.014 ns). The top's ECO stopped after three passes with its judge
-  still at -0.047 ns.
-* The ADC clock check fails on ``ctrl`` setup at slow (-0.025 ns), and flat timing fails on the
-  same three endpoints (-0.047 ns at slow, section Scan shift and flat timing).
-* The partition budget check fails in 1 of its 96 lines, the readback output ``rb_data[31]`` of
-  ``u_branch3`` by -0.060 ns on the setup side at slow (section Budget results). Every hold line
-  passes, the least by +0.114 ns. On t18 the check failed in 36 lines.
+* The partition's sign-off gives ``SIGNOFF PASS`` (b22), with setup +0.030 ns and hold +0.037 ns,
+  the figures of b21. ``--record`` and ``--release`` were not part of the run.
+* The top's sign-off gives setup +0.132 ns at slow (``u_adc/ctrl[5]``, from
+  ``u_reg_file.adc_ctrl[5]``) and hold +0.059 ns at fast (t22). It still ends in ``SIGNOFF FAIL``,
+  because its one failing item was a stale pending row for the top's slack, which met. Commit
+  392abfe removes that row, which leaves the top to be signed off by a later run. The top's ECO
+  was judged clean after its three sizing passes (setup +0.127 ns), so no pass of useful skew ran.
+* The ADC clock check passes, with ``ctrl`` setup +0.127 ns at slow and hold +0.067 ns at fast
+  (section ADC interface). Flat timing passes in both modes at both corners, with setup
+  +0.054 ns at slow and hold +0.043 ns at fast in ``func`` (section Scan shift and flat timing).
+* The partition budget check passes in all 96 lines (section Budget results). The least setup
+  margin is +0.284 ns at ``u_branch0/scan_in[3]`` (``func``, slow) and the least hold margin
+  +0.146 ns at ``u_branch2/cfg_param[4]`` (fast). The check failed in 1 line on t21 and in 36 on
+  t18.
 
-The top's setup slack after placement is -0.37 ns (t21), just beyond the goal of about -0.36 ns.
-The other weaknesses are listed in section Known misses and weaknesses.
+The top's setup slack after placement is -0.47 ns (t22, against -0.37 ns in t21), beyond the goal
+of about -0.36 ns. The other weaknesses are listed in section Known misses and weaknesses.
 
 Outline
 -------
@@ -54,25 +61,25 @@ Outline
    * - ``pimc``
      - 5171.04 x 2585.52
      - 13.370
-     - t21
+     - t22
    * - ``pimc_branch``
      - 1876.80 x 1251.18
      - 2.348
-     - b21
+     - b22
 
 The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
 a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um (t21), and every partition's pins face
+sit on each side of the column with channels of 37.80 um (t22), and every partition's pins face
 the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b21). The top holds 34,706 logic cells of its own (t21). Both floorplan checks pass.
+(b22). The top holds 34,706 logic cells of its own (t22). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t21, ``pimc_branch.lef`` of b21):
+The signal pins from the abstracts (``pimc.lef`` of t22, ``pimc_branch.lef`` of b22):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +160,7 @@ ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t21).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t22).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -165,7 +172,7 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t21)
+   * - Pin (t22)
      - Strap
      - Resistance
      - Current
@@ -185,10 +192,10 @@ width and above the DC limit.
      - 2.5 mA/um, 16% of 16 mA/um
 
 The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
-on ``VSS`` at the top (t21), and 0.146% and 0.142% in the partition (b21), against 1.5%. Since the
+on ``VSS`` at the top (t22), and 0.146% and 0.142% in the partition (b22), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps. We
 estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 337 mA (section Power,
-t21) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
+t22) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
 (1.0%) on ``VDD`` and as much on ``VSS``.
 
 Clocks
@@ -210,26 +217,26 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t21 with b21)
+   * - Alignment at the tree step (t22 with b22)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
      - 1.966
      - 0.890
    * - partitions' reference, from the top's ``clk`` port
-     - 3.530
-     - 1.823
+     - 3.540
+     - 1.830
    * - top's registers after 4 stages, from the top's ``clk`` port
-     - 3.497
-     - 1.751
+     - 3.520
+     - 1.769
 
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
-arrived at 2.984 ns at slow, and each stage added 0.12 to 0.14 ns. The tree step reads the views
-of the partition's base variant, whose reference latency is within 0.003 ns of the eco variant's
-(1.969 and 0.891 ns). In the routed top, read flat with the flow's extraction, the top's registers
-arrive at 3.324 ns at slow and the partitions' registers at 3.336 ns, within 0.012 ns of each
-other. At fast the top comes 0.059 ns ahead (1.379 against 1.438 ns), because the chain is sized
-at slow only.
+arrived at 3.005 ns at slow (t21: 2.984 ns), and each stage added 0.12 to 0.14 ns. The tree step
+reads the views of the partition's base variant, whose reference latency is within 0.003 ns of the
+eco variant's (1.969 and 0.891 ns, b22). In the routed top, read flat with the flow's extraction,
+the top's registers arrive at 3.283 ns at slow and the partitions' registers at 3.279 ns, within
+0.004 ns of each other. At fast the top comes 0.051 ns ahead (1.363 against 1.414 ns), because
+the chain is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
@@ -242,58 +249,58 @@ netlists and parasitics in one session.
    :header-rows: 1
 
    * - Clock
-     - From, to (t21 with b21)
+     - From, to (t22 with b22)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5273
-     - 2.825 / 3.351 / 3.786
-     - 1.153 / 1.386 / 1.595
+     - 2.746 / 3.311 / 3.759
+     - 1.122 / 1.370 / 1.580
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.836 / 0.936 / 1.037
-     - 0.356 / 0.403 / 0.452
+     - 0.834 / 0.939 / 1.045
+     - 0.357 / 0.405 / 0.451
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.173 / 1.253 / 1.350
-     - 0.471 / 0.504 / 0.547
+     - 1.116 / 1.198 / 1.291
+     - 0.447 / 0.482 / 0.523
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 3.158 / 3.324 / 3.490
-     - 1.289 / 1.356 / 1.424
+     - 3.075 / 3.237 / 3.398
+     - 1.247 / 1.312 / 1.378
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21924
-     - 2.846 / 3.336 / 4.392
-     - 1.219 / 1.438 / 1.881
+     - 2.785 / 3.279 / 4.333
+     - 1.192 / 1.414 / 1.857
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b21)
+     - partition's ``clk`` pin, its registers, partition alone (b22)
      - 5481
      - 2.114 / 2.545 / 3.520
      - 0.865 / 1.055 / 1.456
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
 sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-2.08 ns (slow) and 0.93 ns (fast) behind their pin. The sign-off's own extraction gives means of
-3.332 and 1.412 ns for ``clk`` and 0.934 and 0.405 ns for ``reg_clk`` at the top (t21), and 2.530
-and 1.070 ns in the partition (b21). The partitions' registers use useful skew, hence their spread
-of 1.127 ns at slow (b21).
+2.08 ns (slow) and 0.93 ns (fast) behind their pin (t22). The sign-off's own extraction gives
+means of 3.291 and 1.394 ns for ``clk`` and 0.937 and 0.407 ns for ``reg_clk`` at the top (t22),
+and 2.530 and 1.070 ns in the partition (b22). The partitions' registers use useful skew, hence
+their spread of 1.127 ns at slow (b22).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
 registers next to the ports lie within 0.249 ns of it at slow (the sign-off's port skew of
-``clk``, t21). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
-delay is that mean at each corner (3.351 and 1.386 ns for ``clk``, 0.936 and 0.403 ns for
-``reg_clk``, t21), and clock its own registers on these interfaces that much after the edge at the
+``clk``, t22). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
+delay is that mean at each corner (3.311 and 1.370 ns for ``clk``, 0.939 and 0.405 ns for
+``reg_clk``, t22), and clock its own registers on these interfaces that much after the edge at the
 block's pin. Because the top's registers now wait for the partitions' own tree, ``clk`` reaches
-them 1.244 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
+them 1.204 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
 ``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
-0.007 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
+0.004 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -342,12 +349,12 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - Worst setup slack, slow (ns)
      - Worst hold slack, fast (ns)
      - Largest enable slew, slow / fast (ns)
-   * - ``pimc`` (t21)
+   * - ``pimc`` (t22)
      - 36
-     - +1.256 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
-     - +0.352 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
-     - 1.357 / 0.461
-   * - ``pimc_branch`` (b21)
+     - +0.763 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
+     - +0.373 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
+     - 1.447 / 0.502
+   * - ``pimc_branch`` (b22)
      - 18
      - +0.082 (``g_window[1].u_window/u_icg_window``, from an ``o21ai_1``)
      - +0.369 (``g_source[0].u_source/u_icg_gain``, from an ``o21ai_1``)
@@ -356,10 +363,11 @@ level, with the functional SDC and the flow's extraction of the eco variant:
 Every enable of both levels has a path, and none is held constant in the functional mode. The
 partition's largest enable slew, 1.973 ns at slow on ``g_window[1].u_window/u_icg_window``, is 79%
 of the 2.507 ns limit. The same enable, driven by an ``o21ai_1``, has the partition's least
-enable setup slack. The top's largest, 1.357 ns on ``u_basis.g_path[2].u_decimator.u_middle_icg``,
-is 54% of it. The ECO now buffers every net with a pin over its slew or capacitance limit on the
-extracted wires in each of its passes, because a stopped run of commit d3f4868 left one enable
-over the limit after its first pass, where only placement estimates had been repaired.
+enable setup slack. The top's largest, 1.447 ns at slow on ``u_reg_file.u_rdata_icg``, is 58%
+of it, and that enable also has the top's least enable setup slack. The ECO now buffers every net
+with a pin over its slew or capacitance limit on the extracted wires in each of its passes,
+because a stopped run of commit d3f4868 left one enable over the limit after its first pass,
+where only placement estimates had been repaired.
 
 Resets
 ------
@@ -401,7 +409,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t21 with b21)
+     - Flops (t22 with b22)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
@@ -425,11 +433,11 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b21) loads in 54.84 us. The lengths are those of
+(chains of 1,370, 1,370, 1,370 and 1,371 flops, b22) loads in 54.84 us. The lengths are those of
 the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
 (section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +17.618 ns at slow and hold +0.066 ns at fast
-(t21). No test patterns have been generated.
+In shift mode the top's sign-off gives setup +18.171 ns at slow and hold +0.059 ns at fast
+(t22). No test patterns have been generated.
 
 Power
 -----
@@ -445,7 +453,7 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b21)
+   * - ``pimc_branch`` (b22)
      - ``VDD``
      - standard cells
      - 83.48
@@ -457,13 +465,13 @@ delays, so glitch power is left out.
      - ``VDD``
      - total (internal 57.57, switching 27.52, leakage 0.02, of which the clock network 33.81)
      - 85.11
-   * - ``pimc`` (t21)
+   * - ``pimc`` (t22)
      - ``VDD``
      - the top's standard cells
-     - 58.78
+     - 59.00
    * - 
      - ``VDD``
-     - four partitions, each at the 85.11 mW of b21's own run
+     - four partitions, each at the 85.11 mW of b22's own run
      - 340.42
    * - 
      - ``VDD``
@@ -472,7 +480,7 @@ delays, so glitch power is left out.
    * - 
      - ``VDD``
      - total, 337 mA at 1.2 V
-     - 404.16
+     - 404.38
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -491,32 +499,33 @@ flow's extraction, and measures the interface flip-flops' clock arrival against 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t21 with b21)
+   * - Figure (t22 with b22)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.490 ns
-     - 1.424 ns
+     - 3.398 ns
+     - 1.378 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.036 to -0.000 ns
-     - -0.015 to +0.000 ns
+     - -0.035 to -0.001 ns
+     - -0.015 to -0.001 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.630, +4.635 ns
-     - +5.582, +1.178 ns
+     - +1.639, +4.636 ns
+     - +5.583, +1.179 ns
    * - ``ctrl`` setup, hold
      - 0
-     - -0.025, +1.008 ns
-     - +1.493, +0.063 ns
+     - +0.127, +1.026 ns
+     - +1.547, +0.067 ns
 
-The check fails on t21, on ``ctrl`` setup at slow. The top's sign-off reads the same path at
--0.020 ns (``u_reg_file.adc_ctrl[1]`` to ``u_adc/ctrl[1]``). The ADC's sub-tree now hangs behind
-``clk_core`` and the alignment chain, so its pin sits 1.19 ns later at slow than in t18
-(2.299 ns), but the sub-tree still holds the interface flip-flops within 0.036 ns of the pin. This
-path had only +0.084 ns in t18, and we have not traced what took the rest in t21.
+The check passes on t22. Its thinnest side is ``ctrl`` setup at slow, with +0.127 ns, where t18
+had +0.084 ns and t21 missed by 0.025 ns. The top's sign-off reads the same interface as its worst
+setup path, +0.132 ns from ``u_reg_file.adc_ctrl[5]`` to ``u_adc/ctrl[5]`` (t22). The ADC's
+sub-tree now hangs behind ``clk_core`` and the alignment chain, so its pin sits 1.10 ns later at
+slow than in t18 (2.299 ns), but the sub-tree still holds the interface flip-flops within
+0.035 ns of the pin.
 
 Hand-off views
 --------------
@@ -560,21 +569,22 @@ Four facts matter when the views are read at chip level:
   timing sessions need that file at that path. With a built tree (``::clock_tree_built`` set and
   clocks propagated) and the level's netlist, the budgets count from the mean arrival, as the
   level's sign-off counts them. Against the top's Liberty there is no register, so the budgets count
-  from the clock's edge at the port. Read that way, t21's Liberty misses hold by 2.132 ns at slow
-  and 1.010 ns at fast at ``tx_data[3]``, and setup by 1.750 ns at ``res_valid`` (slow). Both misses
-  grew with the insertion delay (t18: hold 0.783 ns and setup 0.012 ns at slow). Counted from the
-  mean arrival, every input's hold and every output's setup gain the insertion delay of section
-  Clocks, and every input's setup and output's hold lose it. In the top's sign-off every port path
-  passes on all four sides (t21).
+  from the clock's edge at the port. Read that way, t22's Liberty misses hold by 2.022 ns at slow
+  and 0.965 ns at fast at ``tx_data[29]``, and setup by 1.153 ns at ``res_valid`` (slow). Both
+  misses grew with the insertion delay (t18: hold 0.783 ns and setup 0.012 ns at slow). Counted
+  from the mean arrival, every input's hold and every output's setup gain the insertion delay of
+  section Clocks, and every input's setup and output's hold lose it. In the top's sign-off every
+  port path passes on all four sides (t22).
 * The top's SDC ends the reset bounds at the partitions, which it finds by their cell
   (``ref_name == pimc_branch``), not by instance name. In a chip wrapper, where the whole top is
   one instance of its timing model, that list is empty without a warning, so the mode SDC reads
   unchanged. On the release views of b18 and t18 the read-back's four steps that read the top's
   timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
   a676892) those four steps load on a copy of the same views. The integration script's wrapper
-  session (section Taking the figures again) reads t21's Liberty with the mode SDC without a
-  warning. ``make handoff-run RUN_NAME=b21-t21`` on the build of b21 and t21 read back all 18
-  steps, these four included.
+  session (section Taking the figures again) reads t22's Liberty with the mode SDC without a
+  warning. The hand-off read-back was last run on the build of b21 and t21
+  (``make handoff-run RUN_NAME=b21-t21``), where it read back all 18 steps, these four included.
+  It has not been run on b22 and t22.
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
   the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
   top's mode files source ``pimc_flow.sdc`` from their own folder.
@@ -659,30 +669,30 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t21 with partition run b21 every chain shifts as the flow reports it, at both levels.
-Flat timing annotates every loaded driver in all four runs, and fails in one of them, on setup in
-``func`` at slow:
+On top run t22 with partition run b22 every chain shifts as the flow reports it, at both levels.
+Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow       -0.047     -0.091      0.194      0.000            0  FAIL setup
-   func     fast        1.493      0.000      0.043      0.000            0  PASS
-   shift    slow       17.613      0.000      0.194      0.000            0  PASS
-   shift    fast       18.917      0.000      0.043      0.000            0  PASS
+   func     slow        0.054      0.000      0.194      0.000            0  PASS
+   func     fast        1.547      0.000      0.043      0.000            0  PASS
+   shift    slow       18.139      0.000      0.194      0.000            0  PASS
+   shift    fast       19.017      0.000      0.043      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.350      3.333  u_adc/clk
-   reg_clk       0.936      0.936  u_reg_front.u_front_reset.stage2$_DFF_PN0_/CLK
+   clk           3.309      3.280  u_basis.g_path[2].u_decimator.last_store[1][109]$_DFF_P_/CLK
+   reg_clk       0.939      0.939  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
 
-The three failing endpoints are those of the top's own sign-off: ``u_basis.mix_qc_high[22]``
-(-0.047 ns), the ADC's ``ctrl`` (-0.025 ns) and ``u_basis.mix_qc_high[20]`` (-0.019 ns). The
-worst path into a partition has +0.054 ns. With the two levels aligned, the top's mean and the mean
-over both levels now differ by 0.017 ns at slow, where they differed by 1.19 ns in t18, and at slow
-the register nearest the mean is the ADC's ``clk`` pin. At fast the means are 1.386 and 1.427 ns
-for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[4][0]`` as the reference. The
-sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b21), and
-setup -0.041 ns and hold +0.066 ns at the top (t21). Earlier runs of both checks, with their
+The worst setup path lies inside every copy, from ``u_scalar/take_slope[0]`` to
+``u_farrow/g_lane[4].u_mul/sum[26]`` (+0.054 ns, against +0.059 ns in the partition's own
+sign-off), and the worst hold path ends at the SRAM of ``g_bank[2]`` in ``u_branch1`` (+0.043 ns
+at fast). On t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the
+top's sign-off. With the two levels aligned, the top's mean and the mean over both levels differ
+by 0.029 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.370 and
+1.404 ns for ``clk``, with ``u_basis.g_path[1].u_decimator.first_store[2][4]`` as the reference.
+The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b22),
+and setup +0.132 ns and hold +0.059 ns at the top (t22). Earlier runs of both checks, with their
 faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
 "Fourth pass".
 
@@ -701,53 +711,58 @@ that ends badly or prints no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b21 and t21, run with four
+its time-out. The figures above are its output on the build folder of b22 and t22, run with three
 threads a session.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the flat timing figures from ``scripts/flat_timing/run.sh`` and the
-outside margins from ``scripts/budgets/run.sh``, all in the same run. The alignment figures are the
-flow's, from the log of the top's tree step.
+outside margins from ``scripts/budgets/run.sh``, all in the same run. The inside margins, the
+sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are read from the
+sign-off reports of b22 and t22. The alignment figures are the flow's, from the log of the top's
+tree step, and the ECO's figures come from the logs of its passes. The run record "Closure toward
+sign-off", section The run of 88ddef2 (runs b22, t22), gives the whole run.
 
 Known misses and weaknesses
 ---------------------------
 
-* The top misses setup at slow by -0.041 ns at its sign-off (t21, three endpoints in
-  ``u_basis.mix_qc_high`` and the ADC's ``ctrl``), and its ECO stopped after three passes with its
-  judge at -0.047 ns. The ADC clock check and flat timing fail on the same paths.
-* The partition budget check fails in 1 of 96 lines on t21 with b21's views: ``rb_data[31]`` of
-  ``u_branch3`` needs 0.060 ns more than its 4.340 ns outside share at slow, though the whole path
-  passes flat (section Budget results). The check is listed among the sign-off's pending items.
-* The alignment chain is sized at slow only. At fast the top's registers come 0.059 ns ahead of
-  the partitions', read flat (t21). The partition's views also give a reference latency about
-  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns). We take this
-  to come from the slower edge that the top's tree gives their ``clk`` pins, which has not been
-  checked.
+* The top is not signed off on t22. Its timing met, but its sign-off failed on the stale pending
+  row for its slack. Commit 392abfe removes the row, which leaves the top to be signed off by a
+  later run.
+* The top's ECO holds the outside share on the partitions' outputs, at slow only. The inputs, and
+  the fast corner, are only checked, by the budget check in the ECO's judge (``func``, slow) and
+  in ``make signoff`` (both modes and corners).
+* The alignment chain is sized at slow only. At fast the top's registers come 0.051 ns ahead of
+  the partitions', read flat (t22). The partition's views also give a reference latency about
+  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns, t22). We take
+  this to come from the slower edge that the top's tree gives their ``clk`` pins, which has not
+  been checked.
 * The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
-  (3.351 ns at slow, t21), and the top's registers next to its ports now lie within 0.249 ns of
-  their mean (t21, against 0.165 ns in t18).
-* The top's setup slack after placement is -0.37 ns (t21), beyond the goal of about -0.36 ns.
-* Setup margins are thin at slow, with +0.030 ns in the partition (b21) and +0.082 ns at the
-  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b21).
+  (3.311 ns at slow, t22), and the top's registers next to its ports now lie within 0.249 ns of
+  their mean (t22, against 0.165 ns in t18).
+* The top's setup slack after placement is -0.47 ns (t22), beyond the goal of about -0.36 ns.
+  t21 placed at -0.37 ns, and the cause of the difference has not been found.
+* Setup margins are thin at slow, with +0.030 ns in the partition (b22), +0.082 ns at the
+  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b22) and +0.132 ns at the
+  top, on the ADC's ``ctrl`` (t22).
 * The sign-off's static drop takes the top's full-length straps as ideal sources. Our hand estimate
   of the drop along them (about 1.0% per rail, fed at both ends) has not been run.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t21) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t22) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The top's Liberty, read at chip level without its tree, counts the port budgets from the clock's
-  edge at the port, so its ports read with a hold miss of 2.132 ns at slow (t21, section
+  edge at the port, so its ports read with a hold miss of 2.022 ns at slow (t22, section
   Hand-off views). A chip-level session must count them from the mean arrival.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is not part of the hand-off, and the
   partition's mode files on the working directory.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
-  b21, 2.08 ns in t21).
-* ``--record`` and ``--release`` were not run on b21 or t21: the top is not signed off. The
-  record check passed at both levels in the run's own sign-off.
+  b22, 2.08 ns in t22).
+* ``--record`` and ``--release`` were not part of the run of b22 and t22. The record check passed
+  at both levels in the run's own sign-off (18 of 18 items each).
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
@@ -825,14 +840,32 @@ section Aligning the top's clock with the partitions, gives that trial.
        the ``rst_n`` port. The partition also bounds it at two periods and has no hold check on
        it.
 
-The partition's sign-off holds the inside share. ``scripts/budgets/run.sh`` measures the outside
-share at every copy in the routed top. Each mode and corner takes two sessions. The first reads
-the partition's netlist and SPEF from its views and its mode SDC without the driving cell on
-``clk``, as the views are written, and writes back every port delay with the reference register
-and that register's clock latency from the ``clk`` pin. The second reads the routed top with the
-partition's and the ADC's Liberty of the corner and the top's SPEF, and the top's mode SDC as its
-sign-off reads it. At each copy the reference lies at the mean arrival at the copy's ``clk`` pin
-plus that latency, and each pin gets a margin on each side:
+The partition's sign-off holds the inside share. The top's sign-off times a partition output from
+the arrival that the partition's timing view gives, so an output that leaves the partition well
+inside its share lets the top's logic and wire take more than the outside share while sign-off
+still meets (t21: ``u_branch3/rb_data[31]`` through the top's readback select, -0.060 ns in the
+budget check). The top's ECO therefore holds the outside share of the outputs at slow
+(``flow/scripts/eco_budgets.tcl``). Ahead of its repair in every pass, it moves each output's late
+arrival, by an assigned delay on the view's arc from ``clk``, to the latest time that the budget
+allows. That time is the reference register's time plus the period less the output's ``-max``
+delay, less the top's setup uncertainty of 0.22 ns (``TOP_ECO_BUDGET_UNCERTAINTY``), which the
+ECO charges and the budget check does not. The ECO takes the reference register's time from the
+late clock arrival at the copy's ``clk`` pin instead of the mean of early and late, so its share
+ends slightly earlier than the check's. An arrival that the view gives later than the budget is
+kept, so the ECO never reads a path as faster than sign-off does. ``scripts/budgets/partition.tcl``
+reads the budgets from the partition's functional SDC once before the passes, and after each pass
+the ECO's judge also runs the budget check in ``func`` at slow. The passes stop at the first that
+both find clean. On t22 each of the three passes moved all 552 output arrivals (both edges of the
+69 outputs of each copy), by at most 1.814 ns, and kept none.
+
+``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
+and corner takes two sessions. The first reads the partition's netlist and SPEF from its views and
+its mode SDC without the driving cell on ``clk``, as the views are written, and writes back every
+port delay with the reference register and that register's clock latency from the ``clk`` pin.
+The second reads the routed top with the partition's and the ADC's Liberty of the corner and the
+top's SPEF, and the top's mode SDC as its sign-off reads it. At each copy the reference lies at
+the mean arrival at the copy's ``clk`` pin plus that latency, and each pin gets a margin on each
+side:
 
 * At an input, the latest arrival is compared with the reference plus the ``-max`` delay, and the
   earliest arrival with the reference plus the ``-min`` delay.
@@ -870,29 +903,29 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t21 with the views of partition run b21, the worst of the
+The outside figures are from top run t22 with the views of partition run b22, the worst of the
 four copies, as the budget check of the release-quality run wrote them. The inside figures are
-the worst slack of the paths from or to the group's ports in b21's own sign-off, as its timing
+the worst slack of the paths from or to the group's ports in b22's own sign-off, as its timing
 reports list them (the worst path to each endpoint), so the inside hold figures already carry the
-0.15 ns hold share. Both are in ns, and a negative figure is a miss.
+0.15 ns hold share. They are the same as b21's. Both are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
 
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.030        1.671        2.436         3.668
-\                             ``shift``  13.136       14.778       22.096        23.328
-branch sample                 ``func``   0.436        1.781        2.485         3.755
-\                             ``shift``  13.543       14.887       22.145        23.415
-configuration and readback    ``func``   0.161        1.706        -0.060        2.858
-\                             ``shift``  13.268       14.813       19.599        22.518
-residual                      ``func``   1.186        2.084        0.538         2.855
-\                             ``shift``  14.292       15.190       20.198        22.515
-scan and test                 ``func``   0.643        1.883        0.408         1.124
-\                             ``shift``  13.750       14.990       6.961         7.677
-reset                         ``func``   6.960        8.812        0.522         2.894
-\                             ``shift``  49.415       53.396       4.255         6.630
+basis broadcast               ``func``   0.030        1.671        2.245         3.605
+\                             ``shift``  13.136       14.778       21.904        23.265
+branch sample                 ``func``   0.436        1.781        2.450         3.752
+\                             ``shift``  13.543       14.887       22.109        23.412
+configuration and readback    ``func``   0.161        1.706        0.696         2.937
+\                             ``shift``  13.268       14.813       20.356        22.597
+residual                      ``func``   1.186        2.084        0.911         2.990
+\                             ``shift``  14.292       15.190       20.571        22.650
+scan and test                 ``func``   0.643        1.883        0.284         1.068
+\                             ``shift``  13.750       14.990       6.837         7.621
+reset                         ``func``   6.960        8.812        0.398         2.868
+\                             ``shift``  49.415       53.396       4.226         6.653
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -901,27 +934,26 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.632        0.123        0.843         0.373
-branch sample                 0.627        0.121        0.705         0.277
-configuration and readback    0.460        0.052        0.260         0.114
-residual                      0.861        0.245        0.374         0.305
-scan and test                 0.630        0.130        0.655         0.268
-reset, ``func``               none         none         1.750         0.645
+basis broadcast               0.632        0.123        0.874         0.390
+branch sample                 0.627        0.121        0.646         0.249
+configuration and readback    0.460        0.052        0.338         0.146
+residual                      0.861        0.245        0.360         0.301
+scan and test                 0.630        0.130        0.611         0.297
+reset, ``func``               none         none         2.476         0.877
 ============================  ===========  ===========  ============  ============
 
-The check fails on these runs in 1 of its 96 lines, against 36 on t18 with b18's views. With the
-top's registers aligned with the partitions', the hold side passes in every line, the least margin
-being +0.114 ns at ``u_branch0/cfg_param[19]`` (fast). The worst setup margin on t18, -1.428 ns at
-``u_branch3/rb_data[21]``, is now -0.060 ns at ``u_branch3/rb_data[31]``, in ``func`` at slow. The
-readback path runs from the partition's readback register through the top's four-way select into
-the read-data register, and needs slightly more than its 4.340 ns outside share. The whole path is
-met, since the partition's side of it leaves 1.112 ns of the inside share unused (b21's output
-setup slack at ``rb_data[31]``), and flat timing has no failing path through a partition (section
-Scan shift and flat timing). The residual outputs, which missed by
-1.403 ns on t18, now have +0.538 ns (``u_branch0/res_valid``).
+The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
+36 on t18 with b18's. The least setup margin is +0.284 ns at ``u_branch0/scan_in[3]``, in ``func``
+at slow, and the least hold margin +0.146 ns at ``u_branch2/cfg_param[4]`` (fast). The readback
+path runs from the partition's readback register through the top's four-way select into the
+read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
+(``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a
+margin of +0.696 ns (``u_branch3/rb_data[21]``), because the top's ECO holds the outside share of
+the partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns
+on t18 and had +0.538 ns on t21, now have +0.911 ns (``u_branch1/res_valid``).
 
 The margins are thinner on two other sides. The basis broadcast inputs leave the inside only
 +0.030 ns at slow (``basis_data[10]``), which is also the partition's worst setup slack at its
-sign-off (b21). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
+sign-off (b22). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
 since the 0.15 ns hold share now falls inside.
 
