@@ -157,12 +157,16 @@ proc place_edge_pins { ports side start pitch } {
   }
 }
 
+# Sorted by name: get_ports returns handles that hold addresses, whose order
+# changes from run to run (runs t21 to t23 each drew the ports in another order).
 proc port_names { patterns } {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_name $port]
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_name $port]
     }
+    lappend names {*}[lsort -dictionary $group]
   }
   return $names
 }
