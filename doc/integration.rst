@@ -31,11 +31,13 @@ On this run both levels meet timing at sign-off, and the partition is signed off
 with 10 of its 11 checks passed (``EXIT 2``):
 
 * The partition's sign-off gives ``SIGNOFF PASS`` (b22), with setup +0.030 ns and hold +0.037 ns,
-  the figures of b21. ``--record`` and ``--release`` were not part of the run.
+  the figures of b21.
 * The top's sign-off gives setup +0.132 ns at slow (``u_adc/ctrl[5]``, from
   ``u_reg_file.adc_ctrl[5]``) and hold +0.059 ns at fast (t22). It still ends in ``SIGNOFF FAIL``,
   because its one failing item was a stale pending row for the top's slack, which met. Commit
-  392abfe removes that row, which leaves the top to be signed off by a later run. The top's ECO
+  392abfe removes that row, and ``signoff run --release`` with 392abfe's configuration on b22 and
+  t22 gives ``SIGNOFF PASS`` at both levels (30 and 31 checks). These are the layouts of release
+  1.1. The top's ECO
   was judged clean after its three sizing passes (setup +0.127 ns), so no pass of useful skew ran.
 * The ADC clock check passes, with ``ctrl`` setup +0.127 ns at slow and hold +0.067 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup
@@ -582,9 +584,8 @@ Four facts matter when the views are read at chip level:
   timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
   a676892) those four steps load on a copy of the same views. The integration script's wrapper
   session (section Taking the figures again) reads t22's Liberty with the mode SDC without a
-  warning. The hand-off read-back was last run on the build of b21 and t21
-  (``make handoff-run RUN_NAME=b21-t21``), where it read back all 18 steps, these four included.
-  It has not been run on b22 and t22.
+  warning. ``make handoff-run RUN_NAME=b22-t22`` on the build of b22 and t22 read back all 18
+  steps, these four included, in 202 s (b21 and t21: 18 of 18).
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
   the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
   top's mode files source ``pimc_flow.sdc`` from their own folder.
@@ -725,9 +726,11 @@ sign-off", section The run of 88ddef2 (runs b22, t22), gives the whole run.
 Known misses and weaknesses
 ---------------------------
 
-* The top is not signed off on t22. Its timing met, but its sign-off failed on the stale pending
-  row for its slack. Commit 392abfe removes the row, which leaves the top to be signed off by a
-  later run.
+* The top's layout changed from run to run, because the floorplan sorted each edge's ports by
+  their handles, which hold addresses. A rebuild of 392abfe (t23) drew another pin order, met
+  timing (setup +0.132 ns, hold +0.027 ns) and failed the record on its wire length (2.5429e+06
+  against 2.4813e+06 um). Commit db49eed sorts the ports by name; release 1.1 keeps t22's pin
+  order, which its LEF and DEF give.
 * The top's ECO holds the outside share on the partitions' outputs, at slow only. The inputs, and
   the fast corner, are only checked, by the budget check in the ECO's judge (``func``, slow) and
   in ``make signoff`` (both modes and corners).
@@ -740,7 +743,7 @@ Known misses and weaknesses
   (3.311 ns at slow, t22), and the top's registers next to its ports now lie within 0.249 ns of
   their mean (t22, against 0.165 ns in t18).
 * The top's setup slack after placement is -0.47 ns (t22), beyond the goal of about -0.36 ns.
-  t21 placed at -0.37 ns, and the cause of the difference has not been found.
+  t21 and t23 placed at -0.37 ns and -0.74 ns with other pin orders (previous item).
 * Setup margins are thin at slow, with +0.030 ns in the partition (b22), +0.082 ns at the
   partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b22) and +0.132 ns at the
   top, on the ADC's ``ctrl`` (t22).
@@ -761,8 +764,8 @@ Known misses and weaknesses
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
   b22, 2.08 ns in t22).
-* ``--record`` and ``--release`` were not part of the run of b22 and t22. The record check passed
-  at both levels in the run's own sign-off (18 of 18 items each).
+* The record check passed at both levels in the run's own sign-off of b22 and t22 (18 of 18
+  items each), and ``--release`` on them passed at both levels.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets

@@ -1,4 +1,4 @@
-Closure toward sign-off (runs b17 to b21, t16 to t21)
+Closure toward sign-off (runs b17 to b23, t16 to t23)
 =====================================================
 
 This pass took the short list that kept the design from sign-off after runs b15 and t14 and worked
@@ -493,15 +493,91 @@ met. The project's own checks on the same databases all passed:
 
 Commit 392abfe empties ``signoff/pending``, with no other change.
 
+The run of 392abfe (runs b23, t23)
+----------------------------------
+
+The same ``make -j2 signoff`` at 12 threads ran uninterrupted in a fresh clone of 392abfe with an
+empty build folder, from 18:44 to 21:14 UTC (8,996 s, 2 hours 30 minutes), beside the sign-off runs of b22 and
+t22 with ``--release``, a CI dry run and the integration figures, which lengthened its stages
+(partition detailed route 30.1 min against 19.8 in b22). The partition (b23) repeated b22 byte for
+byte, ECO included (ECO DEF sha256 47935f16), and gave ``SIGNOFF PASS`` with the same figures. The
+top (t23) placed at -0.74 ns and was at -0.50 ns at global route; its tree took four stages
+(3.528 ns against 3.521 ns at slow, 1.783 ns against 1.815 ns at fast). The budget check before
+its ECO passed all 24 functional lines at slow, the least margin +0.095 ns at
+``u_branch3/rst_n``, and the ECO was judged clean after two passes:
+
+.. code-block:: text
+
+   pass  setup slow   hold fast   slew  cap (slow)  budgets (func, slow)
+   1     +0.1149      +0.0257     0     1           24 of 24 pass
+   2     +0.1264      +0.0255     0     0           24 of 24 pass, judged clean
+
+Sign-off of the top failed on its record alone:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed
+           fail wire_length_um: 2.5429e+06, recorded as 2.4813e+06 (within 4.96e+04)
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+           setup +0.13183 ns, hold +0.027357 ns
+
+The project's own checks on the same databases all passed: both floorplan checks, the ADC clock
+(skew 0.066 ns slow and 0.024 ns fast; ctrl setup +0.126 ns at slow, hold +0.132 ns at fast), the
+AVDD drop, scan shift at both levels, flat timing (func slow setup +0.054 ns, func fast hold
++0.026 ns), the start states and the budgets (96 of 96 lines, least setup margin +0.087 ns at
+``u_branch3/rst_n``, least hold margin +0.092 ns at ``u_branch0/cfg_param[1]``).
+
+The top's pin order from run to run
+-----------------------------------
+
+Run t23 (commit 392abfe, whose flow is that of 88ddef2) repeated b22 exactly at the partition, its
+routed netlist and DEF having the same sha256 (b432f84a, 948b8631), and the top's synthesis too
+(cbdbc41b), but the top's databases differed from the floorplan on: the floorplan log placed the
+west edge's ports in another order (t22: ``tx_path[1]``, ``tx_path[0]``, ``tx_data[10]``, ...; t23:
+``tx_path[0]``, ``tx_path[1]``, ``tx_data[0]``, ...). ``flow/pimc/floorplan.tcl`` sorted each edge
+group with ``lsort -dictionary`` on the handles that ``get_ports`` returns, and those hold
+addresses, whose order changes between sessions. The top therefore placed, routed and closed
+differently in t21, t22 and t23 although its inputs were the same, and the placed slack moved with
+it (-0.37, -0.47 and -0.74 ns).
+
+Commit db49eed sorts the names instead, so each group runs in dictionary order (``tx_valid``,
+``tx_path[0]``, ``tx_path[1]``, ``tx_data[0]``, ...). Two floorplan runs of t22's synthesis with the
+fix wrote the same database (sha256 dc637c6a) and placed the ports in that order. A whole
+clean-checkout ``make signoff`` of db49eed has not been run, so release 1.1's layout keeps the pin
+order that t23 drew, which its abstract LEF and DEF give.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 392abfe with the layouts of runs b22 and t22. Its flow is that of 88ddef2,
+whose clean-checkout ``make signoff`` built them; 392abfe only empties the pending list. On those
+databases ``signoff run --release`` with 392abfe's configuration gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+and every project script passed on them in the run of 88ddef2. ``make handoff-run
+RUN_NAME=b22-t22`` collected the views of b22 and t22 and read all 18 steps back in 202 s. A
+rebuild of 392abfe does not give t22 again, because of the pin order above (t23 fails the record
+on its wire length).
+
+``runs/img/pimc_routed.png`` and ``runs/img/pimc_branch_routed.png`` now show the routed top of t22
+and partition of b22 after their ECO (``flow/scripts/layout_image.tcl``, reduced to 64 colours).
+
 Open after this pass
 --------------------
 
-- The top's setup after its three ECO passes (t21: -0.041 ns at sign-off, ``signoff/pending`` key
-  ``pimc:slack``), which also fails the ADC interface check and flat timing (keys ``adc_clock``,
-  ``flat_timing``); trial t21x closed it with two more passes and useful skew.
-- One line of the partition budget check (key ``budgets``): ``u_branch3/rb_data[31]``, -0.060 ns.
-- The partition's slack before the ECO (-0.116 ns at global route on b21, -0.244 ns judged on
-  b18); the ECO closes it in one pass.
-- The top's placed slack, -0.37 ns on t21 against about -0.36 ns.
+- One clean-checkout ``make signoff`` of a single commit with ``SIGNOFF PASS`` at both levels and
+  every project script passing: b22/t22 failed only on the stale pending row, b23/t23 only on the
+  top's record. The record's cause, the top's pin order, is fixed in db49eed; a whole run of it
+  and a record renewed from that run remain (``signoff/pending`` key ``pimc:record``).
+- The margin before the ECO: the partition is at -0.14 ns at global route (b22, b23) and the ECO
+  closes it in one pass; the top's ECO took two or three passes.
+- The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23) against about -0.36 ns; with the pin
+  order fixed it will be measured again.
+- The ECO's budget step holds the partitions' outputs at the slow corner; the inputs and the fast
+  corner are held by the budget check alone.
 - The repair after the top's global routing strings rebuffer chains; the ECO takes them out.
 - The top's timing model, read without its tree, counts from the clock's edge at the port.

@@ -536,6 +536,27 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - b23
+     - ``pimc_branch``
+     - e8fff12, flow of 392abfe (that of 88ddef2), clean checkout at 12 threads, uninterrupted
+     - ECO routed (one pass), ``SIGNOFF PASS`` in make's own run; byte for byte as b22
+     - +0.030 (sign-off); before the ECO -0.14 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t23
+     - ``pimc``
+     - e8fff12, flow of 392abfe, views of b23, same run as b23; another pin order than t22
+     - ECO routed (two passes), ``SIGNOFF FAIL`` on the record alone (wire length)
+     - +0.132 (sign-off); ECO passes +0.115, +0.126 (judge); routed +0.16, global route -0.50
+       (flow); placed -0.74
+     - placed -3.89
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which

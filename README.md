@@ -8,78 +8,64 @@ the PIM from their branch's ADC samples, with two sources per branch, each a cub
 an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive ADC is
 placed inside the top as a black box.
 
-![routed top level, run t18](runs/img/pimc_routed.png)
+![routed top level, run t22](runs/img/pimc_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 16f816e. Its layouts are runs b18 (partition) and t18 (top), from one
-`make -j2 signoff NUM_CORES=8` in a fresh clone with an empty build folder, resumed twice in that
-build after fixes to the ECO stage (`runs/closure.rst`). The sign-off command gives
-`SIGNOFF PASS` at both levels, also with `--release` (partition 30 checks, top 31), once the
-top's record was renewed with `--record` from the same databases. Release 1.0 is not signed off
-as a whole: the project's partition budget check fails on the same run; every other project
-script passes.
+Release 1.1 is commit 392abfe with the layouts of runs b22 (partition) and t22 (top), and
+`signoff run --release` on them gives `SIGNOFF PASS` at both levels (partition 30 checks, top 31).
+The layouts come from one uninterrupted `make -j2 signoff NUM_CORES=12` in a fresh clone of
+88ddef2 with an empty build folder (1 hour 58 minutes). 392abfe differs from 88ddef2 only in its
+pending list, which that run showed to be stale. Every project script passed on the same databases.
 
-## Latest release-quality run: commit 0dd30fa (runs b21, t21)
+- Partition b22: setup +0.030 ns, hold +0.037 ns, 75,857 logic cells, die 2,348,215 um2.
+- Top t22: setup +0.132 ns, hold +0.059 ns, 34,706 logic cells, die 13,369,827 um2. The top's
+  ECO now times the partitions' outputs at their budget's share, and it was clean after three
+  passes.
+- Project scripts: both floorplan checks, the ADC clock skew and the ADC interface at 65% both
+  ways, the AVDD drop and strap current density, scan shift at both levels, flat timing in both
+  modes at both corners, the start states and the partition budgets (96 of 96 lines) all pass.
+- The hand-off views of b22 and t22 read back in all 18 steps (`make handoff-run`).
 
-`make -j2 signoff NUM_CORES=12` ran uninterrupted in a fresh clone of 0dd30fa with an empty build
-folder, from synthesis of both levels to every check, in 2 hours 23 minutes (13:37 to 16:00 UTC). Since release
-1.0 the top's clock tree aligns the top's registers with the partitions' registers, the partition's
-ports give 0.15 ns on the hold side, and the ECO repairs slew and capacitance on the extracted
-wires in every pass (`runs/closure.rst`).
+The design is not yet signed off by a single clean-checkout `make signoff`. That run of 88ddef2
+failed the top on the stale pending row alone. The run of 392abfe (b23, t23) failed the top on its
+record alone, since its wire length was 2.5% over the recorded figure. The top's floorplan sorted
+each edge's ports by their handles, which hold addresses, so the top's pin order and layout changed
+from run to run. Commit db49eed sorts them by name, and a whole run of it has not ended yet
+(`signoff/pending` key `pimc:record`).
 
-- Partition b21: `SIGNOFF PASS` in make's own run (30 checks, the record included): setup
-  +0.030 ns, hold +0.037 ns.
-- Top t21: `SIGNOFF FAIL` on slack alone (30 checks passed, the record included): setup
-  -0.041 ns at slow on 3 endpoints, `u_basis.cube_q[0]` to `u_basis.mix_qc_high[22]` the worst,
-  and `u_adc/ctrl[1]`; hold +0.066 ns. The top's three ECO passes ended there (judge -0.047 ns).
-  Two more passes with useful skew on t21's database were judged clean, +0.080 ns setup and
-  +0.071 ns hold (trial t21x), and are not yet part of the flow's run.
-- Project scripts on the same run: both floorplan checks, the AVDD drop, scan shift at both
-  levels and the start states pass; flat timing fails at func slow on the top's own path
-  (-0.047 ns), the ADC interface on `u_adc/ctrl[1]` (setup -0.025 ns at slow), and the partition
-  budget check in 1 of 96 lines (setup -0.060 ns at `u_branch3/rb_data[31]`, slow); hold passes
-  in every line.
-
-So 0dd30fa is not signed off either, and no new release is named. Every miss stands in
-`signoff/pending`.
+Release 1.0 (commit 16f816e, runs b18 and t18) was not signed off as a whole, because its partition
+budget check failed in 36 of 96 lines.
 
 ## Status
 
 Closed:
 
 - Both levels are routed to GDS at full size with the outlines of the specification's physical
-  plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um); the partition is
-  `SIGNOFF PASS` in an uninterrupted clean-checkout `make signoff` (run b21).
-- The top's tree now clocks its registers at the partitions' reference (4 buffers ahead of
-  `clk_core`, 3.497 ns against 3.530 ns at slow in t21), and the partition budget check went from
-  36 failing lines of 96 (t18) to one (t21, setup -0.060 ns at `u_branch3/rb_data[31]`); with the
-  0.15 ns hold share every hold line passes.
-- The hand-off views of run b21/t21 read back in all 18 steps (`make handoff-run`), the top's
-  timing model in a chip wrapper included.
-- The flow repeats exactly at a fixed thread count: an uninterrupted clean run of a676892 at 8
-  threads (b19) gave the partition of release 1.0 byte for byte, its ECO included.
-- CI starts from an empty build folder: 10 of 10 checks in 14.6 minutes (dry run of 67c213a; the
-  later commits change records, documents and one ECO setting that is off by default).
+  plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um) and meet every sign-off check
+  and project script (runs b22, t22).
+- The top's tree clocks its registers at the partitions' reference (4 buffers ahead of
+  `clk_core`, 3.520 ns against 3.540 ns at slow in t22), and the top's ECO holds the outside share
+  of the partitions' outputs, so the partition budget check passes in every line.
+- The partition repeats byte for byte at a fixed thread count (b22 and b23, ECO included).
+- CI starts from an empty build folder: 10 of 10 checks in 14.1 minutes (dry run of 88ddef2; 21.3
+  minutes for 3fcf10a beside a `make signoff`).
 
-Open, each in `signoff/pending` or in the run records:
+Open, in `signoff/pending` or in the run records:
 
-- The partition budget check's one line (t21): the readback path from the far copy through the
-  top's four-way select into the read-data register needs 0.060 ns more than its 60% outside.
-- The top's setup at slow after its ECO (t21: -0.041 ns), and with it the ADC control interface
-  (`u_adc/ctrl[1]` setup -0.025 ns at slow, `scripts/adc_clock_skew.tcl`). The basis generator's
-  `mix_qc_high` product is a long XOR chain that sizing alone does not close, and the ADC control
-  registers drive long wires with drive-1 cells; trial t21x closed both with two more ECO passes
-  and useful skew on `mix_qc_high` (judged, not signed off).
-- The partition's slack before its ECO is about -0.2 ns (b18: -0.244 ns); one attempt at its cause
-  (no drive-1 repeaters) made placement worse and was taken back.
-- The top's placed slack is -0.37 ns (t21; t17: -0.43 ns) against the goal of about 0.36 ns.
-- The top's repair after global routing can string rebuffer cells in series; the ECO takes them
+- A whole clean-checkout `make signoff` of db49eed (the top's pin order fixed), and the top's
+  record renewed from it.
+- The margin before the ECO: the partition is at -0.14 ns at global route and its ECO closes it in
+  one pass; the top's ECO takes two or three passes.
+- The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23), against the goal of about 0.36 ns.
+- The ECO's budget step holds the partitions' outputs at the slow corner. The inputs and the fast
+  corner are held by the budget check alone.
+- The top's repair after global routing can string rebuffer cells in series. The ECO takes them
   out, but the flow step that makes them is unchanged.
 - The top's timing model, read at chip level without its tree, counts the port budgets from the
-  clock's edge at the port, so with the larger insertion delay of the aligned tree its ports read
-  setup -1.750 ns and hold -2.132 ns at slow (hand-off read-back of t21); a chip-level session must
-  count them from the mean arrival (`doc/integration.rst`).
+  clock's edge at the port, so with the aligned tree's insertion delay its ports read large
+  negative slack in a chip wrapper. A chip-level session must count them from the mean arrival
+  (`doc/integration.rst`).
 
 The records of this pass are in `runs/closure.rst`; the run table is `runs/runs.rst`.
 
@@ -90,36 +76,37 @@ The RTL is frozen at commit e8fff12, from which every run of record was built. A
 
 ## Targets and results
 
-Figures are from the sign-off command on runs b21 and t21 (commit 0dd30fa) unless the run column names a script or another run.
+Figures are from the sign-off command on runs b22 and t22 (commit 88ddef2, the layouts of release
+1.1) unless the run column names a script or another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.030 ns, hold +0.037 ns (fast) | b21 (b18: +0.032 ns) |
-| main clock, top | 7.2338 ns at slow, OCV 5% | FAIL: setup -0.041 ns (3 endpoints), hold +0.066 ns (fast); two more ECO passes judged +0.080 ns | t21 (t18: +0.049 ns); trial t21x |
-| slack before the ECO | the ECO cleans up | partition: one ECO pass, judged +0.021 ns; top: three passes, -0.368, -0.061, -0.047 ns (judge) | b21, t21, `flow/scripts/eco_judge.sh` (b18: -0.244 ns before the ECO) |
-| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b21, flow report |
-| placed slack, top | within about 0.36 ns (5%) | -0.37 ns (over by 0.01 ns) | t21, flow report (t17: -0.43 ns, t15: -0.22 ns) |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.030 ns, hold +0.037 ns (fast) | b22 (b23 the same) |
+| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.132 ns, hold +0.059 ns (fast) | t22 (t23: +0.132 ns, +0.027 ns) |
+| slack before the ECO | the ECO cleans up | partition: one ECO pass, judged +0.021 ns; top: three passes, +0.066, -0.102, +0.127 ns (judge) | b22, t22, `flow/scripts/eco_judge.sh` (t23: two passes) |
+| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b22, flow report |
+| placed slack, top | within about 0.36 ns (5%) | -0.47 ns (over by 0.11 ns) | t22, flow report (t23: -0.74 ns, t21: -0.37 ns) |
 | residual period | at most 18 cycles | 18 cycles | bench `workload` |
 | latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
 | cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
-| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9% | b18, t18 (b21, t21: pass) |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (what binds at a release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b18, t18 (b21, t21: pass) |
-| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b21 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t21 |
-| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,220 um2), 52.7% at floorplan | b21, `scripts/check_floorplan_branch.tcl` |
-| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,779 um2), 37.8 um channels | t21, `scripts/check_floorplan_top.tcl` |
-| DRC, LVS | clean | clean at both levels | b21, t21 |
-| antennas | clean | clean at both levels | b21, t21 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b21, t21 |
-| static IR drop | 1.5% per level | partition 0.146%, top 0.117% | b21, t21 |
-| ADC clock skew | at most 0.5 ns | 0.036 ns slow, 0.015 ns fast | t21, `scripts/adc_clock_skew.tcl` |
-| ADC interface at 65% | slack not negative | FAIL: control setup -0.025 ns (slow), hold +0.063 ns (fast); data setup +1.630 ns, hold +1.178 ns | t21, `scripts/adc_clock_skew.tcl` (t18: pass, +0.084 ns) |
-| AVDD static drop | at most 2% | pass: 0.121% at each pin, strap current density 16% of the DC limit | t21, `scripts/avdd_drop.tcl` |
-| scan shift through every chain | every chain as stitched | pass at both levels | b21, t21 with b21, `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | FAIL: setup -0.047 ns (func, slow, the top's own path); hold +0.043 ns (fast); shift passes | t21 with b21, `scripts/flat_timing/run.sh` |
-| start states | outputs equal from any start | pass: RTL and routed netlist equal to the model from zeros, ones and three random starts | b21, `tests/start_state/run.sh` |
-| partition budgets at the top | within the 60% outside share, 0.15 ns hold share | FAIL: 1 of 96 lines over, setup -0.060 ns (`u_branch3/rb_data[31]`, slow); hold at least +0.114 ns | t21 with b21, `scripts/budgets/run.sh` (t18: 36 of 96 lines) |
+| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9%; by the main runs alone (release) partition 99.5% and 96.0%, top 99.7% and 97.4% | b22, t22 |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b22, t22 |
+| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b22 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t22 |
+| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,215 um2), 52.7% at floorplan | b22, `scripts/check_floorplan_branch.tcl` |
+| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,827 um2), 37.8 um channels | t22, `scripts/check_floorplan_top.tcl` |
+| DRC, LVS | clean | clean at both levels | b22, t22 |
+| antennas | clean | clean at both levels | b22, t22 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b22, t22 |
+| static IR drop | 1.5% per level | partition 0.146%, top 0.117% | b22, t22 |
+| ADC clock skew | at most 0.5 ns | 0.035 ns slow, 0.015 ns fast | t22, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | control setup +0.127 ns (slow), hold +0.067 ns (fast); data setup +1.639 ns (slow), hold +1.179 ns (fast) | t22, `scripts/adc_clock_skew.tcl` |
+| AVDD static drop | at most 2% | 0.121% at each pin, strap current density 16% of the DC limit | t22, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b22, t22 with b22, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | setup +0.054 ns (func, slow), hold +0.043 ns (fast); shift passes | t22 with b22, `scripts/flat_timing/run.sh` |
+| start states | outputs equal from any start | RTL and routed netlist equal to the model from zeros, ones and three random starts | b22, `tests/start_state/run.sh` |
+| partition budgets at the top | within the 60% outside share, 0.15 ns hold share | 96 of 96 lines; setup at least +0.284 ns (`u_branch0/scan_in[3]`, slow), hold at least +0.146 ns (`u_branch2/cfg_param[4]`, fast) | t22 with b22, `scripts/budgets/run.sh` (t21: 1 line over) |
 
 ## Layout of the repository
 
@@ -158,11 +145,11 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 14.6 minutes from an empty `build/` (dry run of commit 67c213a
-in a fresh clone with an empty home, beside the partition's placement of run b21; 15.8 minutes for 4dd948d). CI
+`make test` (`.ci/run`) passed all 10 checks in 14.1 minutes from an empty `build/` (dry run of commit 88ddef2
+in a fresh clone with an empty home, beside run b22; 21.3 minutes for 3fcf10a beside run b23). CI
 links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds
-both levels from synthesis and runs every check (run b21/t21 used `NUM_CORES=12`: 2 hours 23
+both levels from synthesis and runs every check (run b22/t22 used `NUM_CORES=12`: 1 hour 58
 minutes); the release run and its stage times are in
 `runs/closure.rst`. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS` setting
 keeps each flow call to one job.
