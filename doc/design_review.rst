@@ -242,10 +242,11 @@ Second review
      - high
      - The top's tree gives the partitions' ``clk`` pins the clock port's net and delays the rest of
        the top behind ``clk_core`` until its mean register arrival meets the partitions' reference
-       (``flow/pimc/clock_align.tcl``); the partition's ports give 0.15 ns on the hold side.
-     - trial t19a (36 to 2 of 96 lines before the ECO, all 96 after it) and the budget check of run
-       t21 with b21's views in ``make signoff``: one line of 96 still over (setup -0.060 ns at
-       ``u_branch3/rb_data[31]``), every hold line passes; listed in ``signoff/pending``
+       (``flow/pimc/clock_align.tcl``); the partition's ports give 0.15 ns on the hold side; the
+       top's ECO times the partitions' outputs at their outside share (``flow/scripts/eco_budgets.tcl``).
+     - trial t19a (36 to 2 of 96 lines before the ECO, all 96 after it); run t21 (one line of 96
+       over, setup -0.060 ns at ``u_branch3/rb_data[31]``, before the ECO's budget step); the
+       budget check of runs t22 and t23 in ``make signoff``: 96 of 96 lines pass
    * - 26
      - The ECO repaired slew only in its first pass and from placement estimates there, so a clock
        gate's enable driven 790 um by an ``o21ai_1`` (2.88 ns against 2.51 ns) stayed through every
