@@ -48,8 +48,8 @@ Closed:
   `clk_core`, 3.520 ns against 3.540 ns at slow in t22), and the top's ECO holds the outside share
   of the partitions' outputs, so the partition budget check passes in every line.
 - The partition repeats byte for byte at a fixed thread count (b22 and b23, ECO included).
-- CI starts from an empty build folder: 10 of 10 checks in 14.1 minutes (dry run of 88ddef2; 21.3
-  minutes for 3fcf10a beside a `make signoff`).
+- CI starts from an empty build folder: 10 of 10 checks in 14.9 minutes (dry run of de875ca, with
+  the top's new pin order; 14.1 minutes for 88ddef2).
 
 Open, in `signoff/pending` or in the run records:
 
@@ -145,8 +145,8 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 14.1 minutes from an empty `build/` (dry run of commit 88ddef2
-in a fresh clone with an empty home, beside run b22; 21.3 minutes for 3fcf10a beside run b23). CI
+`make test` (`.ci/run`) passed all 10 checks in 14.9 minutes from an empty `build/` (dry run of commit de875ca
+in a fresh clone with an empty home, beside a `make signoff`; 14.1 minutes for 88ddef2). CI
 links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds
 both levels from synthesis and runs every check (run b22/t22 used `NUM_CORES=12`: 1 hour 58
