@@ -575,8 +575,10 @@ Open after this pass
   and a record renewed from that run remain (``signoff/pending`` key ``pimc:record``).
 - The margin before the ECO: the partition is at -0.14 ns at global route (b22, b23) and the ECO
   closes it in one pass; the top's ECO took two or three passes.
-- The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23) against about -0.36 ns; with the pin
-  order fixed it will be measured again.
+- The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23) against about -0.36 ns. With the
+  ports in name order it placed at -0.95 ns (t24, the clean-checkout ``make signoff`` of db49eed,
+  whose partition b24 repeated b22 byte for byte; the run had not ended when this pass closed), so
+  the order within each edge group should follow the top's data flow rather than the names.
 - The ECO's budget step holds the partitions' outputs at the slow corner; the inputs and the fast
   corner are held by the budget check alone.
 - The repair after the top's global routing strings rebuffer chains; the ECO takes them out.

@@ -58,6 +58,7 @@ Open, in `signoff/pending` or in the run records:
 - The margin before the ECO: the partition is at -0.14 ns at global route and its ECO closes it in
   one pass; the top's ECO takes two or three passes.
 - The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23), against the goal of about 0.36 ns.
+  With the ports in name order it placed at -0.95 ns (t24, the run of db49eed, not yet ended).
 - The ECO's budget step holds the partitions' outputs at the slow corner. The inputs and the fast
   corner are held by the budget check alone.
 - The top's repair after global routing can string rebuffer cells in series. The ECO takes them
