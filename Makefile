@@ -184,7 +184,7 @@ TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
   flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/clock_align.tcl flow/pimc/cts_post.tcl \
   flow/scripts/rebuffer_chains.tcl $(foreach corner,fast slow,$(TOP_BRANCH_VIEWS)/pimc_branch_$(corner).clock)
 
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_post.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_pre.tcl flow/pimc/global_route_post.tcl
 
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/route $(TOP_CONFIG)
 

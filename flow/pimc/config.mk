@@ -92,6 +92,7 @@ export SETUP_SLACK_MARGIN     = 0.05
 # 300 fF after routing (run t6). Slew and capacitance are repaired once more
 # after that step's hold repair, with a margin.
 export CAP_MARGIN             = 20
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route_post.tcl
 export HOLD_SLACK_MARGIN      = 0.08
 export TNS_END_PERCENT        = 100
