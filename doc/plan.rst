@@ -925,7 +925,12 @@ The top is a 2:1 rectangle. The ADC abuts the south edge at the centre with a 40
 centre column as wide as the ADC and its halo (1,080 um) holds the top logic. The partitions sit two
 on each side of the column with 40 um channels, so the die needs at least 2 x (20 + 1,876.80) +
 1,080 = 4,873.60 um across and 2 x (20 + 1,251.18) + 40 = 2,582.36 um up. At 2:1 this gives 5,171.04
-x 2,585.52 um. Every partition's pins face the centre of the die.
+x 2,585.52 um. Every partition's pins face the centre of the die. The transmit inputs enter on the
+west edge and the residual outputs leave on the east edge, both at the height of the channel
+between the partition stacks, and each runs about 2.05 mm through that channel, which has no rows,
+to the column. A transmit input's driver is the specification's ``sg13g2_buf_2`` (at most 600 fF),
+so these nets are routed at twice the minimum spacing (``flow/pimc/global_route_pre.tcl``), which
+kept their load at 290 fF or less at the slow corner in run t25.
 
 Clock distribution and partition budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

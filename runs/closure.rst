@@ -546,6 +546,68 @@ fix wrote the same database (sha256 dc637c6a) and placed the ports in that order
 clean-checkout ``make signoff`` of db49eed has not been run, so release 1.1's layout keeps the pin
 order that t23 drew, which its abstract LEF and DEF give.
 
+The run of db49eed (runs b24, t24)
+----------------------------------
+
+The clean-checkout ``make -j2 signoff NUM_CORES=12`` of db49eed started in a fresh clone with an
+empty build folder; the session stop ended it in the top's detailed routing. The same command in
+the same clone and build folder then went on from the last stamped stage (the top's clock tree), so
+every stage of b24 and t24 ran once from that checkout. The partition repeated b22 byte for byte.
+The top with its ports in name order placed at -0.95 ns, reached -0.26 ns at global route and
++0.52 ns after routing (flow), and its ECO ran all six passes without being judged clean:
+
+.. code-block:: text
+
+   pass 1  setup +0.1547  hold +0.0525  cap 4 (slow)
+   pass 2  setup +0.1551  hold +0.0525  cap 2
+   pass 3  setup +0.1538  hold +0.0532  cap 2
+   pass 4  setup +0.0127  hold +0.0532  cap 2
+   pass 5  setup +0.1539  hold +0.0532  cap 2
+   pass 6  setup -0.0404  hold +0.0532  cap 1
+
+Sign-off then failed the top on two items, and the record passed in 18 of 18 (wire length
+2.457e6 um against 2.481e6):
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst tx_data[23] 614.6 fF (at most 600)
+   fail setup/func/slow_1p08V_125C: -0.035223 ns (at least 0), u_reg_file.adc_ctrl[2]$_DFFE_PN0P_/Q to u_adc/ctrl[2]; 1 of 11231 endpoints miss, by 0.03522 ns in all
+
+The ADC clock check and flat timing failed on the same ``ctrl[2]`` path (-0.040 ns); every other
+project script passed. A second top run from the same clock-tree database, in a copy of the build
+folder at the same thread count, wrote the same DEF after the second, third and fourth ECO passes
+(the first was not compared) and was then stopped.
+
+Transmit inputs at twice the spacing (run t25)
+----------------------------------------------
+
+The capacitance misses are the transmit inputs. Each runs about 2.05 mm on Metal3 from its pin on
+the west edge through the channel between the partitions to the column, where the first rows are.
+Its driver is the specification's ``sg13g2_buf_2``, at most 600 fF, and the channel has no rows, so
+no buffer can stand on the way: the ECO's buffer at the port is legalised into the column, next to
+the old one. With the same length and layer, the 35 nets' extracted loads in t24 after the third
+ECO pass ran from 259 fF (``tx_data[31]``) to 607 fF (``tx_data[27]``). The spread is the coupling
+to neighbours at minimum spacing. Each ECO pass added a buffer on the over-limit nets and rerouted
+them, and the passes that followed drifted (pass 4 and pass 6 lost 0.14 and 0.19 ns of setup)
+without ever clearing them.
+
+Commit 1b0a01f routes the transmit inputs under a non-default rule of twice the minimum spacing
+(``flow/pimc/global_route_pre.tcl``, before the top's global routing). Run t25 built the top of that
+commit on the partition of b24 (a copy of t24's build folder, in which only the top's stages ran
+again, from synthesis). Floorplan and placement repeated t24's databases (sha256 1e1a84d9 and
+d3a30abf). Global routing had no overflow and -0.25 ns; the loads of the transmit inputs fell to
+172 to 290 fF at the slow corner; the ECO was judged clean after its second pass (setup +0.117 ns,
+hold +0.060 ns, no slew or capacitance miss, budgets passing). Sign-off:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+         fail pending/*: nothing fails under the pending row pimc:record: remove the row
+   SIGNOFF FAIL pimc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+with setup +0.122 ns, hold +0.060 ns and wire length 2.458e6 um, and the partition passed as in
+b22. Commit eeb66bf removes the pending row.
+
 Release 1.1
 -----------
 

@@ -557,6 +557,42 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - b24
+     - ``pimc_branch``
+     - e8fff12, flow of db49eed (top ports in name order), clean checkout at 12 threads, ended by a
+       session stop in the top's routing and taken up by the same command in the same build folder
+     - ECO routed (one pass), ``SIGNOFF PASS``; byte for byte as b22
+     - +0.030 (sign-off); before the ECO -0.14 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t24
+     - ``pimc``
+     - e8fff12, flow of db49eed, views of b24, same run as b24
+     - ECO routed (six passes, never judged clean), ``SIGNOFF FAIL`` on capacitance
+       (``tx_data[23]`` 614.6 fF, at most 600) and setup (``u_adc/ctrl[2]``); record passes
+     - -0.035 (sign-off); ECO passes +0.155, +0.155, +0.154, +0.013, +0.154, -0.040 (judge); routed
+       +0.52, global route -0.26 (flow); placed -0.95
+     - placed -13.67
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t25
+     - ``pimc``
+     - e8fff12, flow of 1b0a01f (transmit inputs at twice the spacing), views of b24, top stages only
+       in a copy of t24's build folder
+     - ECO routed (two passes), ``SIGNOFF FAIL`` on the pending row that eeb66bf removes alone;
+       every own check passes
+     - +0.122 (sign-off); ECO passes -0.242, +0.117 (judge); routed +0.42, global route -0.25
+       (flow); placed -0.95
+     - placed -13.67
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -589,5 +625,5 @@ Records
 - ``closure.rst``: the excepted endpoints in the record, the ECO judge, clock-gate enables, the
   partition's slack before the ECO, the partition budgets at the top and the clock alignment, the
   ECO's slew repair and plain guides, the release run, the run of 0dd30fa, the top's ECO at the
-  partition budgets and the runs of 88ddef2 and 392abfe (runs b17 to b23, t16 to t23, trials t19a,
-  t19x and t21x).
+  partition budgets, the runs of 88ddef2, 392abfe and db49eed, and the transmit inputs at twice
+  the spacing (runs b17 to b24, t16 to t25, trials t19a, t19x and t21x).
