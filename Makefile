@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 
-NUM_CORES ?= 8
+# The flow repeats exactly only at a fixed thread count, and the runs of
+# record use 12.
+NUM_CORES ?= 12
 
 ifeq ($(FLOW_HOME),)
   $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow directory)
