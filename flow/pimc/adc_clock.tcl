@@ -142,9 +142,10 @@ foreach clock [all_clocks] {
   }
 }
 set names {}
-foreach net [lsort -unique $clock_nets] {
+foreach net $clock_nets {
   lappend names [$net getName]
 }
+set names [lsort -unique -dictionary $names]
 puts "ADC clock: the tree builder gets [llength $names] clock nets: [join $names " "]"
 
 # CTS_ARGS replaces the flow's own flags, so they are repeated here. The

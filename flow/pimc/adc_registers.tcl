@@ -59,6 +59,22 @@ proc register_driving { net } {
   return ""
 }
 
+# Sorted by name: a list of dbInst handles sorts by address, which changes from
+# run to run (run t26 hung two capture flops at the same x on other leaves
+# of the ADC's clock than t25 did).
+proc sorted_by_name { insts } {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst $insts {
+    lappend names [$inst getName]
+  }
+  set sorted {}
+  foreach name [lsort -unique -dictionary $names] {
+    lappend sorted [$block findInst $name]
+  }
+  return $sorted
+}
+
 # Returns {capture control}, each a list of dbInst.
 proc adc_interface_registers { } {
   set capture {}
@@ -75,5 +91,5 @@ proc adc_interface_registers { } {
       lappend control {*}[register_driving $net]
     }
   }
-  return [list [lsort -unique $capture] [lsort -unique $control]]
+  return [list [sorted_by_name $capture] [sorted_by_name $control]]
 }
