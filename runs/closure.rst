@@ -608,6 +608,71 @@ hold +0.060 ns, no slew or capacitance miss, budgets passing). Sign-off:
 with setup +0.122 ns, hold +0.060 ns and wire length 2.458e6 um, and the partition passed as in
 b22. Commit eeb66bf removes the pending row.
 
+The run of eeb66bf (runs b26, t26)
+----------------------------------
+
+One ``make -j2 signoff NUM_CORES=12 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"``
+ran in a fresh clone of eeb66bf with an empty build folder, from 00:19 to 03:18 UTC (2 hours 59
+minutes) beside other runs, uninterrupted. It rebuilt both levels from synthesis to GDS with their ECO stages and gave
+``SIGNOFF PASS`` at both levels, and every project script passed:
+
+.. code-block:: text
+
+   PASS  branch-signoff  623 s
+   PASS  top-signoff  830 s
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+   11 passed, 0 failed, 2842 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (end, UTC)
+     - Partition b26
+     - Top t26
+   * - synthesis
+     - 00:20
+     - 01:18
+   * - floorplan
+     - 00:21
+     - 01:19
+   * - placement
+     - 00:33
+     - 01:30
+   * - clock tree
+     - 00:39
+     - 01:34
+   * - routing
+     - 01:12
+     - 01:59
+   * - final
+     - 01:16
+     - 02:04
+   * - ECO and views
+     - 01:40 (one pass)
+     - 02:31 (three passes)
+
+The partition is byte for byte that of b22 and b24 (ECO DEF sha256 47935f16), with setup
++0.030 ns and hold +0.037 ns. The top placed at -0.95 ns and reached -0.25 ns at global route and
++0.42 ns after routing, as in t25. Its ECO passes were judged at -0.242, -0.125 and +0.124 ns of
+setup (pass 2 missed at ``u_adc/ctrl[4]``, whose register drove a hold delay cell with 1.16 ns of
+slew; the first pass's path was not read), and sign-off gives setup +0.129 ns and hold +0.051 ns. The transmit inputs' loads are
+175 to 309 fF at the slow corner. Among the project scripts, the ADC interface at 65% reads
+control setup +0.124 ns (slow) and hold +0.048 ns (fast), flat timing +0.054 ns of setup (func,
+slow) and +0.043 ns of hold (fast), and the budget check passes in 96 of 96 lines (least setup
+margin +0.269 ns at ``u_branch0/scan_in[0]``, least hold margin +0.187 ns at
+``u_branch3/cfg_param[16]``).
+
+The top is not byte for byte t25. The floorplan and placement repeated t25's databases, but the
+clock tree did not: two capture flops at the same x (``capture_data[88]`` and ``[89]``) hung on
+other leaves of the ADC's clock. ``flow/pimc/adc_registers.tcl`` returned the interface registers
+through ``lsort -unique`` on dbInst handles, which hold addresses, and ``flow/pimc/adc_clock.tcl``
+sorted the sinks by x alone, so equal x kept the address order. The tree builder's list of clock
+nets was sorted the same way. Commit 5f39b45 sorts both by name. Its top run t27, from the
+partition of b26 in a copy of t25's build folder, wrote t26's placement and then t25's clock-tree
+and routed databases byte for byte (sha256 40ea4d1a and 1ed974cd), so the tree no longer depends
+on the session. Its ECO and checks had not ended when this record was written.
+
 Release 1.1
 -----------
 
@@ -625,22 +690,39 @@ RUN_NAME=b22-t22`` collected the views of b22 and t22 and read all 18 steps back
 rebuild of 392abfe does not give t22 again, because of the pin order above (t23 fails the record
 on its wire length).
 
-``runs/img/pimc_routed.png`` and ``runs/img/pimc_branch_routed.png`` now show the routed top of t22
-and partition of b22 after their ECO (``flow/scripts/layout_image.tcl``, reduced to 64 colours).
+``runs/img/pimc_routed.png`` and ``runs/img/pimc_branch_routed.png`` showed the routed top of t22
+and partition of b22 after their ECO at that release (``flow/scripts/layout_image.tcl``, reduced to 64 colours).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit eeb66bf with the layouts of runs b26 and t26, which its own clean-checkout
+``make signoff`` built and signed off (above). ``signoff run --release`` on them gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff-run RUN_NAME=b26-t26`` collected the views of b26 and t26 and read all 18 steps back
+in 203 s. ``runs/img/pimc_routed.png`` shows the routed
+top of t26 after its ECO; ``runs/img/pimc_branch_routed.png`` shows b22, which b26 repeats byte
+for byte. Later commits (5de9226, the default of 12 threads; 5f39b45, the name order of the ADC's
+interface registers) have not had a clean-checkout run of their own.
 
 Open after this pass
 --------------------
 
-- One clean-checkout ``make signoff`` of a single commit with ``SIGNOFF PASS`` at both levels and
-  every project script passing: b22/t22 failed only on the stale pending row, b23/t23 only on the
-  top's record. The record's cause, the top's pin order, is fixed in db49eed; a whole run of it
-  and a record renewed from that run remain (``signoff/pending`` key ``pimc:record``).
-- The margin before the ECO: the partition is at -0.14 ns at global route (b22, b23) and the ECO
-  closes it in one pass; the top's ECO took two or three passes.
-- The top's placed slack, -0.47 ns (t22) and -0.74 ns (t23) against about -0.36 ns. With the
-  ports in name order it placed at -0.95 ns (t24, the clean-checkout ``make signoff`` of db49eed,
-  whose partition b24 repeated b22 byte for byte; the run had not ended when this pass closed), so
-  the order within each edge group should follow the top's data flow rather than the names.
+- The top's placed slack, -0.95 ns (t24 to t26, one placement) against about -0.36 ns. The worst
+  path is the basis generator's cube stage (``u_basis.cube_q_low`` to ``u_basis.cube_q``), whose
+  logic alone fills most of the period; the placements of t21 to t23 with other pin orders gave
+  -0.37 to -0.74 ns on the same netlist, so the pin order moves the placer's start and not the
+  cause. The RTL is frozen, and the ECO closes the path.
+- The ADC control window: ``u_adc/ctrl`` has +0.124 ns of setup and +0.048 ns of hold at 65%
+  (t26), and a hold delay cell on a register that also feeds the read-back logic left it at
+  -0.125 ns until the third ECO pass (t26); in t24 it ended at -0.035 ns after six passes.
+- The margin before the ECO: the partition is at -0.14 ns at global route and its ECO closes it in
+  one pass; the top's ECO took two (t25) or three (t26) passes.
 - The ECO's budget step holds the partitions' outputs at the slow corner; the inputs and the fast
   corner are held by the budget check alone.
 - The repair after the top's global routing strings rebuffer chains; the ECO takes them out.

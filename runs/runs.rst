@@ -593,6 +593,29 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - b26
+     - ``pimc_branch``
+     - e8fff12, flow of eeb66bf, clean checkout at 12 threads, uninterrupted
+     - ECO routed (one pass), ``SIGNOFF PASS`` in make's own run and with ``--release``; byte for
+       byte as b22
+     - +0.030 (sign-off); before the ECO -0.14 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t26
+     - ``pimc``
+     - e8fff12, flow of eeb66bf, views of b26, same run as b26
+     - ECO routed (three passes), ``SIGNOFF PASS`` in make's own run and with ``--release``; every
+       own check passes
+     - +0.129 (sign-off); ECO passes -0.242, -0.125, +0.124 (judge); routed +0.42, global route
+       -0.25 (flow); placed -0.95
+     - placed -13.67
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -625,5 +648,6 @@ Records
 - ``closure.rst``: the excepted endpoints in the record, the ECO judge, clock-gate enables, the
   partition's slack before the ECO, the partition budgets at the top and the clock alignment, the
   ECO's slew repair and plain guides, the release run, the run of 0dd30fa, the top's ECO at the
-  partition budgets, the runs of 88ddef2, 392abfe and db49eed, and the transmit inputs at twice
-  the spacing (runs b17 to b24, t16 to t25, trials t19a, t19x and t21x).
+  partition budgets, the runs of 88ddef2, 392abfe and db49eed, the transmit inputs at twice the
+  spacing, the run of eeb66bf and release 1.2 (runs b17 to b26, t16 to t27, trials t19a, t19x and
+  t21x).
