@@ -5,19 +5,22 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from the release-quality run of commit 88ddef2, partition run b22 and top run t22,
-both in their eco variant. That run was one ``make -j2 signoff NUM_CORES=12`` in a fresh clone
-with an empty build folder, with the flow's own make held to one job. The release-quality run
-before it, of commit 0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20
-(commit d3f4868) were stopped and have no figures of record. Figures of b21 and t21 and of the
-earlier release runs b18 and t18 (commit 16f816e) appear only where a paragraph compares with
-them, and are named so.
+figures come from partition run b26 and top run t26, both in their eco variant. These are the
+layouts of release 1.2, commit eeb66bf, and both were built and signed off by that commit's own
+clean-checkout ``make -j2 signoff NUM_CORES=12``, in a fresh clone with an empty build folder and
+with the flow's own make held to one job (2 hours 59 minutes, beside other runs). The partition of
+b26 is byte for byte that of b22. The previous release, 1.1, is commit 392abfe with the layouts b22
+and t22 from the clean-checkout run of commit 88ddef2. The release-quality run before that, of
+commit 0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20 (commit
+d3f4868) were stopped and have no figures of record. Figures of earlier runs, among them b21, t21,
+b22, t22 and the release runs b18 and t18 (commit 16f816e), appear only where a paragraph compares
+with them, and are named so.
 
 Five changes separate b22 and t22 from b18 and t18:
 
 * The top's clock tree now clocks the top's registers with the partitions' registers instead of
   with the partitions' ``clk`` pins (section Clocks). The top's insertion delay at slow grows from
-  2.107 ns (t18) to 3.311 ns (t22), and the SoC must balance the larger figure.
+  2.107 ns (t18) to 3.343 ns (t26), and the SoC must balance the larger figure.
 * The partition's port budgets give the hold side 0.15 ns (section Partition budgets).
 * The top's SDC finds the partitions by their cell in the reset bounds, so the top's timing model
   reads it in a chip wrapper (section Hand-off views).
@@ -27,28 +30,31 @@ Five changes separate b22 and t22 from b18 and t18:
   budgets), and may follow its three sizing passes with passes of useful skew. Both are new since
   b21 and t21.
 
-On this run both levels meet timing at sign-off, and the partition is signed off. The run ended
-with 10 of its 11 checks passed (``EXIT 2``):
+Two more changes separate t26 from t22. The top's ports are sorted by name on each edge (commit
+db49eed), and the transmit input nets are routed at twice the spacing (commit 1b0a01f).
 
-* The partition's sign-off gives ``SIGNOFF PASS`` (b22), with setup +0.030 ns and hold +0.037 ns,
-  the figures of b21.
-* The top's sign-off gives setup +0.132 ns at slow (``u_adc/ctrl[5]``, from
-  ``u_reg_file.adc_ctrl[5]``) and hold +0.059 ns at fast (t22). It still ends in ``SIGNOFF FAIL``,
-  because its one failing item was a stale pending row for the top's slack, which met. Commit
-  392abfe removes that row, and ``signoff run --release`` with 392abfe's configuration on b22 and
-  t22 gives ``SIGNOFF PASS`` at both levels (30 and 31 checks). These are the layouts of release
-  1.1. The top's ECO
-  was judged clean after its three sizing passes (setup +0.127 ns), so no pass of useful skew ran.
-* The ADC clock check passes, with ``ctrl`` setup +0.127 ns at slow and hold +0.067 ns at fast
+The run of eeb66bf passed all 11 of its checks, both sign-offs and every project script:
+
+* The partition's sign-off gives ``SIGNOFF PASS`` (b26), with setup +0.030 ns and hold +0.037 ns,
+  the figures of b22.
+* The top's sign-off gives ``SIGNOFF PASS`` (t26), with setup +0.129 ns at slow
+  (``u_adc/ctrl[0]``, from ``u_reg_file.adc_ctrl[0]``) and hold +0.051 ns at fast
+  (``u_adc/ctrl[4]``). The top's ECO was judged clean after its three sizing passes (setup
+  +0.124 ns), so no pass of useful skew ran.
+* ``signoff run --release`` on b26 and t26 gives ``SIGNOFF PASS`` at both levels (30 and 31
+  checks), and ``make handoff-run`` reads all 18 steps of their views back in 203 s (section
+  Hand-off views).
+* The ADC clock check passes, with ``ctrl`` setup +0.124 ns at slow and hold +0.048 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup
   +0.054 ns at slow and hold +0.043 ns at fast in ``func`` (section Scan shift and flat timing).
 * The partition budget check passes in all 96 lines (section Budget results). The least setup
-  margin is +0.284 ns at ``u_branch0/scan_in[3]`` (``func``, slow) and the least hold margin
-  +0.146 ns at ``u_branch2/cfg_param[4]`` (fast). The check failed in 1 line on t21 and in 36 on
+  margin is +0.269 ns at ``u_branch0/scan_in[0]`` (``func``, slow) and the least hold margin
+  +0.187 ns at ``u_branch3/cfg_param[16]`` (fast). The check failed in 1 line on t21 and in 36 on
   t18.
 
-The top's setup slack after placement is -0.47 ns (t22, against -0.37 ns in t21), beyond the goal
-of about -0.36 ns. The other weaknesses are listed in section Known misses and weaknesses.
+The top's setup slack after placement is -0.95 ns (t26, against -0.47 ns in t22 and -0.37 ns in
+t21), beyond the goal of about -0.36 ns. The other weaknesses are listed in section Known misses
+and weaknesses.
 
 Outline
 -------
@@ -63,25 +69,25 @@ Outline
    * - ``pimc``
      - 5171.04 x 2585.52
      - 13.370
-     - t22
+     - t26
    * - ``pimc_branch``
      - 1876.80 x 1251.18
      - 2.348
-     - b22
+     - b26
 
 The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
 a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um (t22), and every partition's pins face
+sit on each side of the column with channels of 37.80 um (t26), and every partition's pins face
 the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b22). The top holds 34,706 logic cells of its own (t22). Both floorplan checks pass.
+(b26). The top holds 34,706 logic cells of its own (t26). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t22, ``pimc_branch.lef`` of b22):
+The signal pins from the abstracts (``pimc.lef`` of t26, ``pimc_branch.lef`` of b26):
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +168,7 @@ ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t22).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t26).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -174,7 +180,7 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t22)
+   * - Pin (t26)
      - Strap
      - Resistance
      - Current
@@ -194,10 +200,10 @@ width and above the DC limit.
      - 2.5 mA/um, 16% of 16 mA/um
 
 The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
-on ``VSS`` at the top (t22), and 0.146% and 0.142% in the partition (b22), against 1.5%. Since the
+on ``VSS`` at the top (t26), and 0.146% and 0.142% in the partition (b26), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps. We
 estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 337 mA (section Power,
-t22) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
+t26) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
 (1.0%) on ``VDD`` and as much on ``VSS``.
 
 Clocks
@@ -219,26 +225,26 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t22 with b22)
+   * - Alignment at the tree step (t26 with b26)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
      - 1.966
      - 0.890
    * - partitions' reference, from the top's ``clk`` port
-     - 3.540
-     - 1.830
-   * - top's registers after 4 stages, from the top's ``clk`` port
-     - 3.520
-     - 1.769
+     - 3.530
+     - 1.822
+   * - top's registers after 5 stages, from the top's ``clk`` port
+     - 3.586
+     - 1.794
 
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
-arrived at 3.005 ns at slow (t21: 2.984 ns), and each stage added 0.12 to 0.14 ns. The tree step
+arrived at 2.949 ns at slow (t21: 2.984 ns), and each stage added 0.12 to 0.14 ns. The tree step
 reads the views of the partition's base variant, whose reference latency is within 0.003 ns of the
-eco variant's (1.969 and 0.891 ns, b22). In the routed top, read flat with the flow's extraction,
-the top's registers arrive at 3.283 ns at slow and the partitions' registers at 3.279 ns, within
-0.004 ns of each other. At fast the top comes 0.051 ns ahead (1.363 against 1.414 ns), because
-the chain is sized at slow only.
+eco variant's (1.969 and 0.891 ns, b26). In the routed top, read flat with the flow's extraction,
+the top's registers arrive at 3.316 ns at slow and the partitions' registers at 3.264 ns, so the
+top is 0.052 ns late. At fast the top comes 0.034 ns ahead (1.372 against 1.406 ns), because the
+chain is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
@@ -251,56 +257,56 @@ netlists and parasitics in one session.
    :header-rows: 1
 
    * - Clock
-     - From, to (t22 with b22)
+     - From, to (t26 with b26)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5273
-     - 2.746 / 3.311 / 3.759
-     - 1.122 / 1.370 / 1.580
+     - 2.818 / 3.343 / 3.701
+     - 1.152 / 1.378 / 1.546
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.834 / 0.939 / 1.045
-     - 0.357 / 0.405 / 0.451
+     - 0.828 / 0.939 / 1.035
+     - 0.352 / 0.405 / 0.447
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.116 / 1.198 / 1.291
-     - 0.447 / 0.482 / 0.523
+     - 1.099 / 1.180 / 1.276
+     - 0.438 / 0.472 / 0.514
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 3.075 / 3.237 / 3.398
-     - 1.247 / 1.312 / 1.378
+     - 3.170 / 3.336 / 3.503
+     - 1.284 / 1.352 / 1.420
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21924
-     - 2.785 / 3.279 / 4.333
-     - 1.192 / 1.414 / 1.857
+     - 2.771 / 3.264 / 4.323
+     - 1.185 / 1.406 / 1.850
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b22)
+     - partition's ``clk`` pin, its registers, partition alone (b26)
      - 5481
      - 2.114 / 2.545 / 3.520
      - 0.865 / 1.055 / 1.456
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
 sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-2.08 ns (slow) and 0.93 ns (fast) behind their pin (t22). The sign-off's own extraction gives
-means of 3.291 and 1.394 ns for ``clk`` and 0.937 and 0.407 ns for ``reg_clk`` at the top (t22),
-and 2.530 and 1.070 ns in the partition (b22). The partitions' registers use useful skew, hence
-their spread of 1.127 ns at slow (b22).
+2.08 ns (slow) and 0.93 ns (fast) behind their pin (t26). The sign-off's own extraction gives
+means of 3.329 and 1.398 ns for ``clk`` and 0.937 and 0.408 ns for ``reg_clk`` at the top (t26),
+and 2.530 and 1.070 ns in the partition (b26). The partitions' registers use useful skew, hence
+their spread of 1.127 ns at slow (b26).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
-registers next to the ports lie within 0.249 ns of it at slow (the sign-off's port skew of
-``clk``, t22). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
-delay is that mean at each corner (3.311 and 1.370 ns for ``clk``, 0.939 and 0.405 ns for
-``reg_clk``, t22), and clock its own registers on these interfaces that much after the edge at the
+registers next to the ports lie within 0.157 ns of it at slow (the sign-off's port skew of
+``clk``, t26). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
+delay is that mean at each corner (3.343 and 1.378 ns for ``clk``, 0.939 and 0.405 ns for
+``reg_clk``, t26), and clock its own registers on these interfaces that much after the edge at the
 block's pin. Because the top's registers now wait for the partitions' own tree, ``clk`` reaches
-them 1.204 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
+them 1.236 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
 ``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
 0.004 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
 
@@ -351,12 +357,12 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - Worst setup slack, slow (ns)
      - Worst hold slack, fast (ns)
      - Largest enable slew, slow / fast (ns)
-   * - ``pimc`` (t22)
+   * - ``pimc`` (t26)
      - 36
-     - +0.763 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
-     - +0.373 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
-     - 1.447 / 0.502
-   * - ``pimc_branch`` (b22)
+     - +0.847 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
+     - +0.384 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
+     - 1.670 / 0.575
+   * - ``pimc_branch`` (b26)
      - 18
      - +0.082 (``g_window[1].u_window/u_icg_window``, from an ``o21ai_1``)
      - +0.369 (``g_source[0].u_source/u_icg_gain``, from an ``o21ai_1``)
@@ -365,7 +371,7 @@ level, with the functional SDC and the flow's extraction of the eco variant:
 Every enable of both levels has a path, and none is held constant in the functional mode. The
 partition's largest enable slew, 1.973 ns at slow on ``g_window[1].u_window/u_icg_window``, is 79%
 of the 2.507 ns limit. The same enable, driven by an ``o21ai_1``, has the partition's least
-enable setup slack. The top's largest, 1.447 ns at slow on ``u_reg_file.u_rdata_icg``, is 58%
+enable setup slack. The top's largest, 1.670 ns at slow on ``u_reg_file.u_rdata_icg``, is 67%
 of it, and that enable also has the top's least enable setup slack. The ECO now buffers every net
 with a pin over its slew or capacitance limit on the extracted wires in each of its passes,
 because a stopped run of commit d3f4868 left one enable over the limit after its first pass,
@@ -411,7 +417,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t22 with b22)
+     - Flops (t26 with b26)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
@@ -435,11 +441,11 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b22) loads in 54.84 us. The lengths are those of
+(chains of 1,370, 1,370, 1,370 and 1,371 flops, b26) loads in 54.84 us. The lengths are those of
 the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
 (section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +18.171 ns at slow and hold +0.059 ns at fast
-(t22). No test patterns have been generated.
+In shift mode the top's sign-off gives setup +17.936 ns at slow and hold +0.051 ns at fast
+(t26). No test patterns have been generated.
 
 Power
 -----
@@ -455,7 +461,7 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b22)
+   * - ``pimc_branch`` (b26)
      - ``VDD``
      - standard cells
      - 83.48
@@ -467,13 +473,13 @@ delays, so glitch power is left out.
      - ``VDD``
      - total (internal 57.57, switching 27.52, leakage 0.02, of which the clock network 33.81)
      - 85.11
-   * - ``pimc`` (t22)
+   * - ``pimc`` (t26)
      - ``VDD``
      - the top's standard cells
-     - 59.00
+     - 58.84
    * - 
      - ``VDD``
-     - four partitions, each at the 85.11 mW of b22's own run
+     - four partitions, each at the 85.11 mW of b26's own run
      - 340.42
    * - 
      - ``VDD``
@@ -482,7 +488,7 @@ delays, so glitch power is left out.
    * - 
      - ``VDD``
      - total, 337 mA at 1.2 V
-     - 404.38
+     - 404.22
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -501,33 +507,34 @@ flow's extraction, and measures the interface flip-flops' clock arrival against 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t22 with b22)
+   * - Figure (t26 with b26)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.398 ns
-     - 1.378 ns
+     - 3.503 ns
+     - 1.420 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.035 to -0.001 ns
+     - -0.038 to -0.001 ns
      - -0.015 to -0.001 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.639, +4.636 ns
-     - +5.583, +1.179 ns
+     - +1.628, +4.634 ns
+     - +5.580, +1.177 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.127, +1.026 ns
-     - +1.547, +0.067 ns
+     - +0.124, +0.904 ns
+     - +1.540, +0.048 ns
 
-The check passes on t22. Its thinnest side is ``ctrl`` setup at slow, with +0.127 ns, where t18
-had +0.084 ns and t21 missed by 0.025 ns. The top's sign-off reads the same interface as its worst
-setup path, +0.132 ns from ``u_reg_file.adc_ctrl[5]`` to ``u_adc/ctrl[5]`` (t22). The ADC's
-sub-tree now hangs behind ``clk_core`` and the alignment chain, so its pin sits 1.10 ns later at
-slow than in t18 (2.299 ns), but the sub-tree still holds the interface flip-flops within
-0.035 ns of the pin.
+The check passes on t26. Its thinnest sides are both on ``ctrl``, hold at fast with +0.048 ns and
+setup at slow with +0.124 ns. On setup t18 had +0.084 ns and t21 missed by 0.025 ns. The top's
+sign-off reads the same interface as its worst setup path, +0.129 ns from
+``u_reg_file.adc_ctrl[0]`` to ``u_adc/ctrl[0]``, and as its worst hold path, +0.051 ns at fast to
+``u_adc/ctrl[4]`` (t26). The ADC's sub-tree now hangs behind ``clk_core`` and the alignment chain,
+so its pin sits 1.20 ns later at slow than in t18 (2.299 ns), but the sub-tree still holds the
+interface flip-flops within 0.038 ns of the pin.
 
 Hand-off views
 --------------
@@ -571,21 +578,21 @@ Four facts matter when the views are read at chip level:
   timing sessions need that file at that path. With a built tree (``::clock_tree_built`` set and
   clocks propagated) and the level's netlist, the budgets count from the mean arrival, as the
   level's sign-off counts them. Against the top's Liberty there is no register, so the budgets count
-  from the clock's edge at the port. Read that way, t22's Liberty misses hold by 2.022 ns at slow
-  and 0.965 ns at fast at ``tx_data[29]``, and setup by 1.153 ns at ``res_valid`` (slow). Both
+  from the clock's edge at the port. Read that way, t26's Liberty misses hold by 2.250 ns at slow
+  and 1.045 ns at fast at ``tx_data[5]``, and setup by 1.469 ns at ``res_data[6]`` (slow). Both
   misses grew with the insertion delay (t18: hold 0.783 ns and setup 0.012 ns at slow). Counted
   from the mean arrival, every input's hold and every output's setup gain the insertion delay of
   section Clocks, and every input's setup and output's hold lose it. In the top's sign-off every
-  port path passes on all four sides (t22).
+  port path passes on all four sides (t26).
 * The top's SDC ends the reset bounds at the partitions, which it finds by their cell
   (``ref_name == pimc_branch``), not by instance name. In a chip wrapper, where the whole top is
   one instance of its timing model, that list is empty without a warning, so the mode SDC reads
   unchanged. On the release views of b18 and t18 the read-back's four steps that read the top's
   timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
   a676892) those four steps load on a copy of the same views. The integration script's wrapper
-  session (section Taking the figures again) reads t22's Liberty with the mode SDC without a
-  warning. ``make handoff-run RUN_NAME=b22-t22`` on the build of b22 and t22 read back all 18
-  steps, these four included, in 202 s (b21 and t21: 18 of 18).
+  session (section Taking the figures again) reads t26's Liberty with the mode SDC without a
+  warning. ``make handoff-run RUN_NAME=b26-t26`` on the build of b26 and t26 read back all 18
+  steps, these four included, in 203 s (b22 and t22: 18 of 18 in 202 s).
 * The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
   the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
   top's mode files source ``pimc_flow.sdc`` from their own folder.
@@ -670,30 +677,30 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t22 with partition run b22 every chain shifts as the flow reports it, at both levels.
+On top run t26 with partition run b26 every chain shifts as the flow reports it, at both levels.
 Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
    func     slow        0.054      0.000      0.194      0.000            0  PASS
-   func     fast        1.547      0.000      0.043      0.000            0  PASS
-   shift    slow       18.139      0.000      0.194      0.000            0  PASS
-   shift    fast       19.017      0.000      0.043      0.000            0  PASS
+   func     fast        1.540      0.000      0.043      0.000            0  PASS
+   shift    slow       17.891      0.000      0.194      0.000            0  PASS
+   shift    fast       18.964      0.000      0.043      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.309      3.280  u_basis.g_path[2].u_decimator.last_store[1][109]$_DFF_P_/CLK
-   reg_clk       0.939      0.939  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
+   clk           3.341      3.274  u_basis.stage_path[0][15]$_DFF_P_/CLK
+   reg_clk       0.939      0.939  u_reg_front.request$_DFFE_PN0P_/CLK
 
 The worst setup path lies inside every copy, from ``u_scalar/take_slope[0]`` to
 ``u_farrow/g_lane[4].u_mul/sum[26]`` (+0.054 ns, against +0.059 ns in the partition's own
 sign-off), and the worst hold path ends at the SRAM of ``g_bank[2]`` in ``u_branch1`` (+0.043 ns
 at fast). On t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the
 top's sign-off. With the two levels aligned, the top's mean and the mean over both levels differ
-by 0.029 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.370 and
-1.404 ns for ``clk``, with ``u_basis.g_path[1].u_decimator.first_store[2][4]`` as the reference.
-The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b22),
-and setup +0.132 ns and hold +0.059 ns at the top (t22). Earlier runs of both checks, with their
+by 0.067 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.378 and
+1.399 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[1][26]`` as the reference.
+The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b26),
+and setup +0.129 ns and hold +0.051 ns at the top (t26). Earlier runs of both checks, with their
 faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
 "Fourth pass".
 
@@ -712,16 +719,15 @@ that ends badly or prints no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b22 and t22, run with three
-threads a session.
+its time-out. The figures above are its output on the build folder of b26 and t26.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the flat timing figures from ``scripts/flat_timing/run.sh`` and the
 outside margins from ``scripts/budgets/run.sh``, all in the same run. The inside margins, the
 sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are read from the
-sign-off reports of b22 and t22. The alignment figures are the flow's, from the log of the top's
+sign-off reports of b26 and t26. The alignment figures are the flow's, from the log of the top's
 tree step, and the ECO's figures come from the logs of its passes. The run record "Closure toward
-sign-off", section The run of 88ddef2 (runs b22, t22), gives the whole run.
+sign-off", section The run of eeb66bf (runs b26, t26), gives the whole run.
 
 Known misses and weaknesses
 ---------------------------
@@ -729,42 +735,47 @@ Known misses and weaknesses
 * The top's layout changed from run to run, because the floorplan sorted each edge's ports by
   their handles, which hold addresses. A rebuild of 392abfe (t23) drew another pin order, met
   timing (setup +0.132 ns, hold +0.027 ns) and failed the record on its wire length (2.5429e+06
-  against 2.4813e+06 um). Commit db49eed sorts the ports by name; release 1.1 keeps t22's pin
-  order, which its LEF and DEF give.
+  against 2.4813e+06 um). Commit db49eed sorts the ports by name. The clock tree of eeb66bf still
+  takes the ADC's interface registers and the tree builder's clock nets in handle order, so t26
+  hangs two capture flops on other leaves of the ADC's clock than t25 (commit 1b0a01f) did from
+  the same placement. Commit 5f39b45 sorts them by name and has not had a clean-checkout run of
+  its own.
 * The top's ECO holds the outside share on the partitions' outputs, at slow only. The inputs, and
   the fast corner, are only checked, by the budget check in the ECO's judge (``func``, slow) and
   in ``make signoff`` (both modes and corners).
-* The alignment chain is sized at slow only. At fast the top's registers come 0.051 ns ahead of
-  the partitions', read flat (t22). The partition's views also give a reference latency about
-  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns, t22). We take
+* The alignment chain is sized at slow only. At fast the top's registers come 0.034 ns ahead of
+  the partitions', read flat (t26). The partition's views also give a reference latency about
+  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns, t26). We take
   this to come from the slower edge that the top's tree gives their ``clk`` pins, which has not
   been checked.
 * The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
-  (3.311 ns at slow, t22), and the top's registers next to its ports now lie within 0.249 ns of
-  their mean (t22, against 0.165 ns in t18).
-* The top's setup slack after placement is -0.47 ns (t22), beyond the goal of about -0.36 ns.
-  t21 and t23 placed at -0.37 ns and -0.74 ns with other pin orders (previous item).
-* Setup margins are thin at slow, with +0.030 ns in the partition (b22), +0.082 ns at the
-  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b22) and +0.132 ns at the
-  top, on the ADC's ``ctrl`` (t22).
+  (3.343 ns at slow, t26), and the top's registers next to its ports lie within 0.157 ns of
+  their mean (t26, against 0.165 ns in t18).
+* The top's setup slack after placement is -0.95 ns (t26), beyond the goal of about -0.36 ns.
+  t21, t22 and t23 placed at -0.37 ns, -0.47 ns and -0.74 ns with other pin orders (first
+  item).
+* Setup margins are thin at slow, with +0.030 ns in the partition (b26), +0.082 ns at the
+  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b26) and +0.129 ns at the
+  top, on the ADC's ``ctrl`` (t26). The top's least hold margin lies on the same pins (+0.051 ns
+  at fast, t26).
 * The sign-off's static drop takes the top's full-length straps as ideal sources. Our hand estimate
   of the drop along them (about 1.0% per rail, fed at both ends) has not been run.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t22) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t26) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The top's Liberty, read at chip level without its tree, counts the port budgets from the clock's
-  edge at the port, so its ports read with a hold miss of 2.022 ns at slow (t22, section
+  edge at the port, so its ports read with a hold miss of 2.250 ns at slow (t26, section
   Hand-off views). A chip-level session must count them from the mean arrival.
 * The SDC files depend on ``/opt/signoff/sdc.tcl``, which is not part of the hand-off, and the
   partition's mode files on the working directory.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
-  b22, 2.08 ns in t22).
-* The record check passed at both levels in the run's own sign-off of b22 and t22 (18 of 18
+  b26, 2.08 ns in t26).
+* The record check passed at both levels in the run's own sign-off of b26 and t26 (18 of 18
   items each), and ``--release`` on them passed at both levels.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
@@ -858,8 +869,8 @@ ends slightly earlier than the check's. An arrival that the view gives later tha
 kept, so the ECO never reads a path as faster than sign-off does. ``scripts/budgets/partition.tcl``
 reads the budgets from the partition's functional SDC once before the passes, and after each pass
 the ECO's judge also runs the budget check in ``func`` at slow. The passes stop at the first that
-both find clean. On t22 each of the three passes moved all 552 output arrivals (both edges of the
-69 outputs of each copy), by at most 1.814 ns, and kept none.
+both find clean. On t26 each of the three passes moved all 552 output arrivals (both edges of the
+69 outputs of each copy), by at most 1.816 ns, and kept none.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
 and corner takes two sessions. The first reads the partition's netlist and SPEF from its views and
@@ -906,29 +917,29 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t22 with the views of partition run b22, the worst of the
-four copies, as the budget check of the release-quality run wrote them. The inside figures are
-the worst slack of the paths from or to the group's ports in b22's own sign-off, as its timing
-reports list them (the worst path to each endpoint), so the inside hold figures already carry the
-0.15 ns hold share. They are the same as b21's. Both are in ns, and a negative figure is a miss.
+The outside figures are from top run t26 with the views of partition run b26, the worst of the
+four copies, as the run's own budget check wrote them. The inside figures are the worst slack of
+the paths from or to the group's ports in b26's own sign-off, as its timing reports list them (the
+worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share.
+They are the same as b21's. Both are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
 
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.030        1.671        2.245         3.605
-\                             ``shift``  13.136       14.778       21.904        23.265
-branch sample                 ``func``   0.436        1.781        2.450         3.752
-\                             ``shift``  13.543       14.887       22.109        23.412
-configuration and readback    ``func``   0.161        1.706        0.696         2.937
-\                             ``shift``  13.268       14.813       20.356        22.597
-residual                      ``func``   1.186        2.084        0.911         2.990
-\                             ``shift``  14.292       15.190       20.571        22.650
-scan and test                 ``func``   0.643        1.883        0.284         1.068
-\                             ``shift``  13.750       14.990       6.837         7.621
-reset                         ``func``   6.960        8.812        0.398         2.868
-\                             ``shift``  49.415       53.396       4.226         6.653
+basis broadcast               ``func``   0.030        1.671        2.117         3.576
+\                             ``shift``  13.136       14.778       21.777        23.236
+branch sample                 ``func``   0.436        1.781        2.321         3.700
+\                             ``shift``  13.543       14.887       21.980        23.360
+configuration and readback    ``func``   0.161        1.706        0.482         3.029
+\                             ``shift``  13.268       14.813       20.142        22.688
+residual                      ``func``   1.186        2.084        1.493         3.231
+\                             ``shift``  14.292       15.190       21.152        22.891
+scan and test                 ``func``   0.643        1.883        0.269         1.058
+\                             ``shift``  13.750       14.990       6.823         7.611
+reset                         ``func``   6.960        8.812        0.698         2.966
+\                             ``shift``  49.415       53.396       4.376         6.669
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -937,26 +948,26 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.632        0.123        0.874         0.390
-branch sample                 0.627        0.121        0.646         0.249
-configuration and readback    0.460        0.052        0.338         0.146
-residual                      0.861        0.245        0.360         0.301
-scan and test                 0.630        0.130        0.611         0.297
-reset, ``func``               none         none         2.476         0.877
+basis broadcast               0.632        0.123        0.857         0.383
+branch sample                 0.627        0.121        0.792         0.306
+configuration and readback    0.460        0.052        0.444         0.187
+residual                      0.861        0.245        0.237         0.254
+scan and test                 0.630        0.130        0.649         0.324
+reset, ``func``               none         none         2.276         0.844
 ============================  ===========  ===========  ============  ============
 
 The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
-36 on t18 with b18's. The least setup margin is +0.284 ns at ``u_branch0/scan_in[3]``, in ``func``
-at slow, and the least hold margin +0.146 ns at ``u_branch2/cfg_param[4]`` (fast). The readback
+36 on t18 with b18's. The least setup margin is +0.269 ns at ``u_branch0/scan_in[0]``, in ``func``
+at slow, and the least hold margin +0.187 ns at ``u_branch3/cfg_param[16]`` (fast). The readback
 path runs from the partition's readback register through the top's four-way select into the
 read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
 (``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a
-margin of +0.696 ns (``u_branch3/rb_data[21]``), because the top's ECO holds the outside share of
+margin of +0.482 ns (``u_branch3/rb_data[31]``), because the top's ECO holds the outside share of
 the partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns
-on t18 and had +0.538 ns on t21, now have +0.911 ns (``u_branch1/res_valid``).
+on t18 and had +0.538 ns on t21, now have +1.493 ns (``u_branch0/res_valid``).
 
 The margins are thinner on two other sides. The basis broadcast inputs leave the inside only
 +0.030 ns at slow (``basis_data[10]``), which is also the partition's worst setup slack at its
-sign-off (b22). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
+sign-off (b26). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
 since the 0.15 ns hold share now falls inside.
 
