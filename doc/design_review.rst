@@ -258,3 +258,22 @@ Second review
        detailed route, which must still end with no violations.
      - run b21 (one ECO pass, that net buffered, judge clean) and trial t19x (routed past the
        antenna repair of t19)
+   * - 27
+     - Each transmit input runs about 2.05 mm on Metal3 through the channel between the partitions,
+       which has no rows, so nothing can buffer it, and its driver is the specification's
+       ``sg13g2_buf_2`` (at most 600 fF). At minimum spacing the coupling alone spread the 35
+       nets' loads from 259 to 607 fF, and sign-off found ``tx_data[23]`` at 614.6 fF (run t24),
+       which six ECO passes did not mend.
+     - high
+     - The transmit input nets are routed at twice the minimum spacing
+       (``flow/pimc/global_route_pre.tcl``).
+     - runs t25 (172 to 290 fF) and t26 (175 to 309 fF), electrical items of sign-off pass
+   * - 28
+     - The top's flow sorted edge ports, the ADC's interface registers and the tree builder's clock
+       nets with ``lsort`` on database handles, which hold addresses, so a rebuild of the same
+       commit gave another pin order (t22, t23) or hung two capture flops on other ADC clock leaves
+       (t25, t26), and the record could not be repeated.
+     - medium
+     - Every such list is sorted by name (commits db49eed and 5f39b45).
+     - runs t24 to t26 (same floorplan and placement, sha256 1e1a84d9 and d3a30abf) and t27 (the
+       clock tree and routed database of t25, sha256 40ea4d1a and 1ed974cd)
