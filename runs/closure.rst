@@ -671,7 +671,9 @@ sorted the sinks by x alone, so equal x kept the address order. The tree builder
 nets was sorted the same way. Commit 5f39b45 sorts both by name. Its top run t27, from the
 partition of b26 in a copy of t25's build folder, wrote t26's placement and then t25's clock-tree
 and routed databases byte for byte (sha256 40ea4d1a and 1ed974cd), so the tree no longer depends
-on the session. Its ECO and checks had not ended when this record was written.
+on the session. Its two ECO passes then wrote t25's DEFs byte for byte, so t27's layout is that of
+t25, which passed every check but the pending row that eeb66bf removed. t27's own sign-off checks
+were stopped unfinished when this pass closed.
 
 Release 1.1
 -----------

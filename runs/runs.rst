@@ -616,6 +616,18 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - t27
+     - ``pimc``
+     - e8fff12, flow of 5f39b45 (ADC registers and clock nets sorted by name), views of b26, top
+       stages only in a copy of t25's build folder
+     - ECO routed (two passes), byte for byte as t25 from the clock tree on; sign-off checks
+       stopped unfinished
+     - ECO passes -0.242, +0.117 (judge, as t25); placed -0.95
+     - placed -13.67
+     - 
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which

@@ -38,8 +38,8 @@ spacing, which keeps them at 175 to 309 fF (1b0a01f, run t26).
 
 Two commits follow the release. 5de9226 makes 12 threads the default, and 5f39b45 sorts the ADC's
 interface registers by name, since their address order hung two capture flops on other leaves of
-the ADC's clock in t26 than in t25. The top of 5f39b45 (run t27) repeated t25's clock tree and
-routed database byte for byte. Neither commit has had a clean-checkout run of its own.
+the ADC's clock in t26 than in t25. The top of 5f39b45 (run t27) repeated t25's clock tree, routed
+database and ECO byte for byte. Neither commit has had a clean-checkout run of its own.
 
 Release 1.1 (commit 392abfe, layouts b22 and t22) passed `signoff run --release` at both levels,
 but a rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not
