@@ -53,12 +53,13 @@ Closed:
   plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um), and one clean-checkout
   `make signoff` (runs b26, t26) passes every sign-off check and project script.
 - The flow repeats byte for byte at a fixed thread count: the partition in b22 to b24 and b26, the
-  top from synthesis to placement in t24 to t26, and the top's ECO in two runs from one tree
-  database (t24). `make` now defaults to the 12 threads of the runs of record.
+  top from synthesis to placement in t24 to t26, and, with 5f39b45, the top's tree, routing and
+  ECO (t27 against t25). In eeb66bf the ADC's clock leaves could still differ between runs (t26
+  against t25). `make` now defaults to the 12 threads of the runs of record.
 - The top's tree clocks its registers at the partitions' reference, and its ECO holds the outside
   share of the partitions' outputs, so the partition budget check passes in every line.
 - CI starts from an empty build folder: 10 of 10 checks in 20.5 minutes (dry run of 5de9226 beside
-  a `make signoff`; 14.9 minutes alone for de875ca).
+  a `make signoff`; 14.9 minutes for de875ca).
 
 Open, in the run records:
 
@@ -66,7 +67,7 @@ Open, in the run records:
   generator's cube path binds, and the ECO closes it. The order of the ports within each edge
   group follows their names, not the data flow.
 - The margin before the ECO: the partition is at -0.14 ns at global route and its ECO closes it in
-  one pass; the top's ECO took two passes.
+  one pass; the top's ECO took two (t25) or three (t26) passes.
 - The ECO's budget step holds the partitions' outputs at the slow corner. The inputs and the fast
   corner are held by the budget check alone.
 - The top's repair after global routing can string rebuffer cells in series. The ECO takes them
