@@ -672,8 +672,10 @@ nets was sorted the same way. Commit 5f39b45 sorts both by name. Its top run t27
 partition of b26 in a copy of t25's build folder, wrote t26's placement and then t25's clock-tree
 and routed databases byte for byte (sha256 40ea4d1a and 1ed974cd), so the tree no longer depends
 on the session. Its two ECO passes then wrote t25's DEFs byte for byte, so t27's layout is that of
-t25, which passed every check but the pending row that eeb66bf removed. t27's own sign-off checks
-were stopped unfinished when this pass closed.
+t25, which passed every check but the pending row that eeb66bf removed. In t27's own
+``make signoff`` both sign-off runs passed with 5f39b45's configuration (``SIGNOFF PASS pimc: 31
+passed``, setup +0.122 ns, hold +0.060 ns; the partition as b26) and so did the floorplan checks;
+its other project scripts were stopped unfinished when this pass closed.
 
 Release 1.1
 -----------

@@ -620,11 +620,11 @@ cause and fix for the runs that decided something.
      - ``pimc``
      - e8fff12, flow of 5f39b45 (ADC registers and clock nets sorted by name), views of b26, top
        stages only in a copy of t25's build folder
-     - ECO routed (two passes), byte for byte as t25 from the clock tree on; sign-off checks
-       stopped unfinished
-     - ECO passes -0.242, +0.117 (judge, as t25); placed -0.95
+     - ECO routed (two passes), byte for byte as t25 from the clock tree on; ``SIGNOFF PASS`` at
+       both levels, later project scripts stopped unfinished
+     - +0.122 (sign-off); ECO passes -0.242, +0.117 (judge, as t25); placed -0.95
      - placed -13.67
-     - 
+     - +0.060 (sign-off, fast)
      - 0
      - 0
      - 

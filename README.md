@@ -39,7 +39,8 @@ spacing, which keeps them at 175 to 309 fF (1b0a01f, run t26).
 Two commits follow the release. 5de9226 makes 12 threads the default, and 5f39b45 sorts the ADC's
 interface registers by name, since their address order hung two capture flops on other leaves of
 the ADC's clock in t26 than in t25. The top of 5f39b45 (run t27) repeated t25's clock tree, routed
-database and ECO byte for byte. Neither commit has had a clean-checkout run of its own.
+database and ECO byte for byte, and its sign-off gave `SIGNOFF PASS` at both levels. Neither
+commit has had a clean-checkout run of its own.
 
 Release 1.1 (commit 392abfe, layouts b22 and t22) passed `signoff run --release` at both levels,
 but a rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not
@@ -58,8 +59,8 @@ Closed:
   against t25). `make` now defaults to the 12 threads of the runs of record.
 - The top's tree clocks its registers at the partitions' reference, and its ECO holds the outside
   share of the partitions' outputs, so the partition budget check passes in every line.
-- CI starts from an empty build folder: 10 of 10 checks in 20.5 minutes (dry run of 5de9226 beside
-  a `make signoff`; 14.9 minutes for de875ca).
+- CI starts from an empty build folder: 10 of 10 checks in 16.6 minutes (dry run of bb9a136 beside other runs; 20.5
+  minutes for 5de9226 beside a `make signoff`).
 
 Open, in the run records:
 
@@ -155,9 +156,9 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 20.5 minutes from an empty `build/` (dry run of
-commit 5de9226 in a fresh clone with an empty home, beside a `make signoff`; 14.9 minutes for
-de875ca). CI links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
+`make test` (`.ci/run`) passed all 10 checks in 16.6 minutes from an empty `build/` (dry run of
+commit bb9a136 in a fresh clone with an empty home, beside other runs; 20.5 minutes for 5de9226
+beside a `make signoff`). CI links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds both
 levels from synthesis and runs every check at the default of 12 threads (run b26/t26: 2 hours
 59 minutes beside other runs).
