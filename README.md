@@ -59,8 +59,8 @@ Closed:
   against t25). `make` now defaults to the 12 threads of the runs of record.
 - The top's tree clocks its registers at the partitions' reference, and its ECO holds the outside
   share of the partitions' outputs, so the partition budget check passes in every line.
-- CI starts from an empty build folder: 10 of 10 checks in 16.6 minutes (dry run of bb9a136 beside other runs; 20.5
-  minutes for 5de9226 beside a `make signoff`).
+- CI starts from an empty build folder: 10 of 10 checks in 16.6 minutes (dry run of bb9a136
+  beside other runs; 20.5 minutes for 5de9226 beside a `make signoff`).
 
 Open, in the run records:
 
