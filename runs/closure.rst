@@ -675,7 +675,8 @@ on the session. Its two ECO passes then wrote t25's DEFs byte for byte, so t27's
 t25, which passed every check but the pending row that eeb66bf removed. In t27's own
 ``make signoff`` both sign-off runs passed with 5f39b45's configuration (``SIGNOFF PASS pimc: 31
 passed``, setup +0.122 ns, hold +0.060 ns; the partition as b26) and so did the floorplan checks;
-its other project scripts were stopped unfinished when this pass closed.
+the ADC clock, AVDD and scan shift scripts passed as well. Flat timing, the start states and the
+budget check were stopped unfinished when this pass closed.
 
 Release 1.1
 -----------

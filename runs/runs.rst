@@ -621,7 +621,7 @@ cause and fix for the runs that decided something.
      - e8fff12, flow of 5f39b45 (ADC registers and clock nets sorted by name), views of b26, top
        stages only in a copy of t25's build folder
      - ECO routed (two passes), byte for byte as t25 from the clock tree on; ``SIGNOFF PASS`` at
-       both levels, later project scripts stopped unfinished
+       both levels; flat timing, start states and budgets stopped unfinished
      - +0.122 (sign-off); ECO passes -0.242, +0.117 (judge, as t25); placed -0.95
      - placed -13.67
      - +0.060 (sign-off, fast)
