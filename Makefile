@@ -534,7 +534,8 @@ top-eco-run:
 # on the eco databases. The scan chains are those of the base variant, which
 # the ECO does not restitch.
 SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
-  top-final-adc-clock top-final-avdd-drop branch-scan-shift top-scan-shift flat-timing start-state budgets
+  top-final-adc-clock top-final-avdd-drop top-strap-drop branch-scan-shift top-scan-shift flat-timing start-state \
+  budgets
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
 signoff: top-eco
@@ -563,6 +564,14 @@ check-top-final-adc-clock:
 
 check-top-final-avdd-drop:
 	ODB=$(TOP_ECO_RESULTS)/6_final.odb openroad -exit -no_splash scripts/avdd_drop.tcl
+
+# The top's supply straps fed only at their west and east ends, with the power
+# of both sign-off runs at the workload.
+STRAP_DROP_INPUTS = TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_POWER=build/signoff/pimc/power/instances.tsv \
+  BRANCH_REPORT=build/signoff/pimc_branch/report.json TECH_LEF=$(TOP_TECH_LEF)
+
+check-top-strap-drop:
+	$(STRAP_DROP_INPUTS) scripts/strap_drop/run.sh
 
 check-branch-scan-shift:
 	scripts/scan_shift/run.sh pimc_branch $(BRANCH_ECO_RESULTS)/6_final.v
@@ -593,6 +602,7 @@ own-check-tests:
 	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \
 	  BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) tests/budgets/run.sh
 	tests/start_state/run.sh --bad-input
+	$(STRAP_DROP_INPUTS) tests/strap_drop/run.sh
 
 # ============================================================================
 # HAND-OFF
