@@ -43,8 +43,10 @@ sessions() {
     mkdir -p "$folder"
     log=$folder/$step.log
     if [ "$step" = wrapped ]; then
-      export READBACK_MODEL=$folder/model.lib.raw READBACK_PORTS=$folder/wrapped.ports \
-        READBACK_REQUIRED=$folder/wrapped.required \
+      export READBACK_MODEL=$folder/model.lib.raw
+    fi
+    if [ "$step" = wrapped ] || [ "$step" = netlist ]; then
+      export READBACK_PORTS=$folder/$step.ports READBACK_REQUIRED=$folder/$step.required \
         READBACK_SDC=$HANDOFF_DIR/$level/wrapper/${level}_${mode}_${corner}.sdc
     fi
     READBACK_LEVEL=$level READBACK_MODE=$mode READBACK_CORNER=$corner READBACK_OUT=$folder \
@@ -63,10 +65,11 @@ python3 "$here/sdc.py" "$work" "$handoff" "$run" "$commit" || fail "stand-alone 
 # TIMING MODELS
 sessions model "$here/model.tcl"
 python3 "$here/sdc.py" wrapper "$work" "$handoff" "$run" "$commit" || fail "wrapper SDC"
+sessions netlist "$here/ports.tcl"
 sessions wrapped "$here/ports.tcl"
 while read -r level mode corner; do
   folder=$work/${level}_${mode}_${corner}
-  python3 "$here/lib.py" "$folder/model.lib.raw" "$folder/model.lib.required" "$folder/wrapped.required" \
+  python3 "$here/lib.py" "$folder/model.lib.raw" "$folder/netlist.required" "$folder/wrapped.required" \
     "$folder/model.lib.insertion" "$handoff/$level/${level}_${mode}_${corner}.lib" >"$folder/lib.log" 2>&1 ||
     fail "model of $level $mode $corner: $(tail -1 "$folder/lib.log")"
 done < <(combinations)

@@ -3,7 +3,6 @@
 # the slew that it gives. One corner per session: with several corners loaded,
 # the fast model gets the slow clock-to-output.
 source [file join [file dirname [info script]] views.tcl]
-source [file join [file dirname [info script]] requirements.tcl]
 set mode $::env(READBACK_MODE)
 set folder $::env(READBACK_OUT)
 set out $folder/model.lib
@@ -34,9 +33,6 @@ foreach reference [split [string trim [read $references]] \n] {
 }
 close $file
 close $references
-
-# REQUIREMENTS
-write_requirements $out.required
 
 # MODEL
 write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out.raw

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] requirements.tcl]
 set mode $::env(READBACK_MODE)
 
 # CONSTRAINTS
+# clk and reg_clk are asynchronous, and their crossings are bounded by maximum
+# delays, but a path query from a port that meets a crossing still warns that
+# the two clocks have no common period.
+suppress_msg 1010
 # The project's own mode SDC is read from the project's root, as the level's
 # sign-off reads it; any other SDC must stand alone.
 set ::clock_tree_built 1

@@ -15,20 +15,30 @@ threads=${READBACK_THREADS:-2}
 limit=${READBACK_TIMEOUT:-1800}
 corners="slow typ fast"
 
-for tool in openroad sta timeout; do
+for tool in openroad sta timeout python3; do
   command -v "$tool" >/dev/null || fail "tool $tool is not installed"
 done
 [ -n "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE is not set"
 
 # STEPS
-# The modes are read at every corner in the functional mode, and once, at
-# typical, in shift mode.
+# The netlists are read with their stand-alone SDC at every corner in the
+# functional mode, and once, at typical, in shift mode. The SDC and the timing
+# models are compared port by port at slow and fast in both modes.
 steps=(files corners lef-pimc_branch lef-pimc gds-pimc_branch gds-pimc)
-for level in pimc_branch pimc pimc_model; do
+for level in pimc_branch pimc; do
   for corner in $corners; do
     steps+=("timing-$level-$corner-func")
   done
   steps+=("timing-$level-typ-shift")
+done
+for kind in sdc model; do
+  for level in pimc_branch pimc; do
+    for mode in func shift; do
+      for corner in slow fast; do
+        steps+=("$kind-$level-$mode-$corner")
+      done
+    done
+  done
 done
 [ -z "${READBACK_STEPS:-}" ] || steps=($READBACK_STEPS)
 
@@ -123,6 +133,65 @@ check_corners() {
   [ $wrong -eq 0 ] && echo "RESULT liberty_files=$(ls "$handoff"/*/*.lib | wc -l)"
 }
 
+# One table of every port's times and slacks (ports.tcl), in the step's own
+# folder: level, mode, corner, SDC ("project" for the level's own mode SDC),
+# table, and the timing model to read in a wrapper, if any.
+port_table() {
+  local level=$1 mode=$2 corner=$3 sdc=$4 table=$5 model=${6:-}
+  local folder
+  folder=$(dirname "$table")
+  (
+    [ -z "$model" ] || export READBACK_MODEL=$model
+    HANDOFF_DIR=$handoff READBACK_OUT=$folder READBACK_LEVEL=$level READBACK_MODE=$mode \
+      READBACK_CORNER=$corner READBACK_SDC=$sdc READBACK_PORTS=$table \
+      timeout "$limit" sta -no_splash -no_init -threads "$threads" -exit "$here/ports.tcl" \
+      >"${table%.tsv}.log" 2>&1
+  )
+  local status=$?
+  [ $status -eq 0 ] || echo "error: ports.tcl exit $status for $table"
+  grep -Ei '^\[?(warning|error)' "${table%.tsv}.log"
+  return $status
+}
+
+# Runs two port tables side by side; fails if either fails.
+both() {
+  "${@:1:6}" &
+  local first=$!
+  "${@:7}" &
+  local second=$!
+  wait $first
+  local status=$?
+  wait $second || status=1
+  return $status
+}
+
+# The stand-alone SDC against the level's own mode SDC, which sign-off reads
+# with its helper from the project.
+compare_sdc() {
+  local level=$1 mode=$2 corner=$3
+  local folder=$out/sdc-$level-$mode-$corner
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  both port_table "$level" "$mode" "$corner" project "$folder/project.tsv" \
+    port_table "$level" "$mode" "$corner" "$handoff/$level/constraints/${level}_${mode}_${corner}.sdc" \
+    "$folder/alone.tsv" || return 1
+  python3 "$here/compare.py" sdc "$folder/project.tsv" "$folder/alone.tsv"
+}
+
+# The timing model in a wrapper against the netlist with its parasitics, both
+# under the model's wrapper SDC.
+compare_model() {
+  local level=$1 mode=$2 corner=$3
+  local folder=$out/model-$level-$mode-$corner
+  local sdc=$handoff/$level/wrapper/${level}_${mode}_${corner}.sdc
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  both port_table "$level" "$mode" "$corner" "$sdc" "$folder/netlist.tsv" \
+    port_table "$level" "$mode" "$corner" "$sdc" "$folder/model.tsv" \
+    "$handoff/$level/${level}_${mode}_${corner}.lib" || return 1
+  python3 "$here/compare.py" model "$folder/netlist.tsv" "$folder/model.tsv"
+}
+
 for step in "${steps[@]}"; do
   start=$SECONDS
   case $step in
@@ -138,6 +207,12 @@ for step in "${steps[@]}"; do
       # The ADC stays a black box, for the chip to merge from the analog team's GDS.
       line=$(run_step "$step" "$PYTHON_EXE" "$here/gds.py" "$handoff/pimc/pimc.gds" \
         "$handoff/pimc/pimc.lef" pimc quad_rx_adc) ;;
+    sdc-*)
+      IFS=- read -r _ level mode corner <<<"$step"
+      line=$(run_step "$step" compare_sdc "$level" "$mode" "$corner") ;;
+    model-*)
+      IFS=- read -r _ level mode corner <<<"$step"
+      line=$(run_step "$step" compare_model "$level" "$mode" "$corner") ;;
     timing-*)
       IFS=- read -r _ level corner mode <<<"$step"
       line=$(READBACK_LEVEL=$level READBACK_CORNER=$corner READBACK_MODE=$mode run_step "$step" \

@@ -111,17 +111,20 @@ def standalone(level, mode, corner, text, references, source):
     return "\n".join(lines) + "\n"
 
 
-def for_writing(text, slews, loads=False):
-    """The stand-alone constraints with each driving cell replaced by the slew
-    that it gives, since write_timing_model would count the cell's delay into
-    every arc, and without the output loads, which its tables would count
-    twice."""
+def for_writing(text, slews, wrapper=False):
+    """The stand-alone constraints for writing a timing model: each driving
+    cell replaced by the slew that it gives, since write_timing_model would
+    count the cell's delay into every arc, and no output loads, which its
+    tables would count twice. For the model's wrapper, the loads and the data
+    inputs' driving cells stay, and only the clock pins, which the chip's tree
+    drives, take the slew."""
+    clocks = set(re.findall(r"^create_clock .*\[get_ports \{([^}]*)\}\]$", text, re.M))
     lines = []
     for block in commands(text):
-        if block.startswith("set_load ") and not loads:
+        if block.startswith("set_load ") and not wrapper:
             continue
         match = re.match(r"^set_driving_cell .* \[get_ports \{([^}]*)\}\]$", block)
-        if match:
+        if match and (match.group(1) in clocks or not wrapper):
             port = match.group(1)
             if port not in slews:
                 fail(f"no slew for {port}")
@@ -217,6 +220,6 @@ for level in LEVELS:
             path.parent.mkdir(parents=True, exist_ok=True)
             path.write_text(standalone(level, mode, corner, text, references, f"constraints/{level}_{mode}.sdc"))
             (folder / "model.sdc").write_text(for_writing(text, slews))
-            (folder / "wrapper.sdc").write_text(for_writing(text, slews, loads=True))
+            (folder / "wrapper.sdc").write_text(for_writing(text, slews, wrapper=True))
             (folder / "references").write_text("".join(f"{clock}\t{pin}\n" for clock, pin in sorted(references.items())))
 print(f"RESULT sdc_files={len(LEVELS) * len(MODES) * len(CORNERS)}")

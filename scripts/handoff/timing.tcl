@@ -25,59 +25,27 @@ switch $level {
     read_liberty $handoff/pimc_branch/pimc_branch_$corner.lib
     read_liberty $handoff/quad_rx_adc/quad_rx_adc_$corner.lib
   }
-  pimc_model {
-    read_liberty $handoff/pimc/pimc_$corner.lib
-  }
   default {
     error "unknown level $level"
   }
 }
 
 # NETLIST
-# The top's timing model is read as the chip reads it, as one instance in a
-# wrapper whose ports carry the top netlist's names, so that the mode SDC
-# applies unchanged.
-if { $level eq "pimc_model" } {
-  set design pimc
-  set netlist [open $handoff/pimc/pimc.v]
-  set names {}
-  set declarations {}
-  set connections {}
-  while { [gets $netlist line] >= 0 } {
-    if { [regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);$} $line -> direction range name] } {
-      lappend names $name
-      lappend declarations "  $direction $range$name;"
-      lappend connections ".$name\($name\)"
-    } elseif { [llength $declarations] > 0 } {
-      break
-    }
-  }
-  close $netlist
-  if { [llength $declarations] == 0 } {
-    error "no port declarations in $handoff/pimc/pimc.v"
-  }
-  set wrapper $::env(READBACK_OUT)/pimc_wrapper.v
-  set file [open $wrapper w]
-  puts $file "module pimc_wrapper ([join $names {, }]);"
-  puts $file [join $declarations \n]
-  puts $file "  pimc u_pimc ([join $connections {, }]);"
-  puts $file "endmodule"
-  close $file
-  read_verilog $wrapper
-  link_design pimc_wrapper
-} else {
-  set design $level
-  read_verilog $handoff/$level/$level.v
-  link_design $level
-  read_spef $handoff/$level/${level}_$corner.spef
-}
+read_verilog $handoff/$level/$level.v
+link_design $level
+read_spef $handoff/$level/${level}_$corner.spef
 
 # CONSTRAINTS
-# The partition's mode files source their common file by a path from the
-# level's folder.
-cd $handoff/$design
+# The level's stand-alone SDC for the mode and corner, which reads no other
+# file.
+rename source project_source
+proc source { args } {
+  error "the SDC reads another file: $args"
+}
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc $handoff/$level/constraints/${level}_${mode}_$corner.sdc
+rename source {}
+rename project_source source
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
@@ -96,14 +64,12 @@ proc load_count { name } {
 }
 
 set unannotated 0
-if { $level ne "pimc_model" } {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  foreach line [split $report \n] {
-    if { [regexp {^ (\S+)$} $line -> name] && [load_count $name] > 0 } {
-      incr unannotated
-    }
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+foreach line [split $report \n] {
+  if { [regexp {^ (\S+)$} $line -> name] && [load_count $name] > 0 } {
+    incr unannotated
   }
 }
 

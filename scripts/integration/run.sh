@@ -83,8 +83,6 @@ for corner in slow fast; do
   done
   INTEGRATION_CORNER=$corner session "flat_$corner" FLAT \
     sta -no_init -no_splash -threads "$threads" -exit "$here/flat.tcl"
-  INTEGRATION_CORNER=$corner session "model_$corner" MODEL \
-    sta -no_init -no_splash -threads 1 -exit "$here/model.tcl"
 done
 
 # CLOCK GATES

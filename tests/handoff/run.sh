@@ -52,14 +52,14 @@ expect_failure missing files "missing pimc_branch/pimc_branch_fast.lib"
 # VIEW CHANGED AFTER THE MANIFEST
 new_case manifest
 cp "$good/MANIFEST" "$folder/"
-spoil pimc/constraints/pimc_func.sdc sed '$a set_clock_uncertainty -setup 0.1 [all_clocks]'
-expect_failure manifest files "pimc_func.sdc differs from the manifest"
+spoil pimc/constraints/pimc_func_slow.sdc sed '$a set_clock_uncertainty -setup 0.1 [all_clocks]'
+expect_failure manifest files "pimc_func_slow.sdc differs from the manifest"
 
 # FAST VIEW WITH SLOW NUMBERS
 new_case corner
-rm "$folder/pimc/pimc_fast.lib"
-cp "$good/pimc/pimc_slow.lib" "$folder/pimc/pimc_fast.lib"
-expect_failure corner corners "pimc_fast.lib has nom_voltage '1.08'"
+rm "$folder/pimc/pimc_func_fast.lib"
+cp "$good/pimc/pimc_func_slow.lib" "$folder/pimc/pimc_func_fast.lib"
+expect_failure corner corners "pimc_func_fast.lib has nom_voltage '1.08'"
 
 # ABSTRACT WITHOUT ONE PIN
 new_case lef_pin
@@ -83,10 +83,39 @@ new_case liberty_cut
 spoil quad_rx_adc/quad_rx_adc_typ.lib head -n -5
 expect_failure liberty_cut timing-pimc-typ-func "quad_rx_adc_typ.lib line [0-9]+, syntax error"
 
-# TOP TIMING VIEW WITHOUT ONE PIN
+# TOP TIMING MODEL WITHOUT ONE PIN
 new_case model_pin
-spoil pimc/pimc_typ.lib awk '/^    pin\("reg_ack"\)/ { skip = 1 } skip && /\{/ { depth += gsub(/\{/, "{") } skip && /\}/ { depth -= gsub(/\}/, "}") } !skip { print } skip && depth == 0 { skip = 0 }'
-expect_failure model_pin timing-pimc_model-typ-func "instance u_pimc port reg_ack not found"
+spoil pimc/pimc_func_slow.lib awk '/^    pin\("reg_ack"\)/ { skip = 1 } skip && /\{/ { depth += gsub(/\{/, "{") } skip && /\}/ { depth -= gsub(/\}/, "}") } !skip { print } skip && depth == 0 { skip = 0 }'
+expect_failure model_pin model-pimc-func-slow "reg_ack (hold|setup)|port reg_ack not found"
+
+# TOP TIMING MODEL WITHOUT ONE ARC
+# The setup arc of tx_data[5] goes, so the port keeps only its hold check.
+new_case model_arc
+spoil pimc/pimc_func_slow.lib awk '
+  /^    pin\("tx_data\[5\]"\)/ { in_pin = 1 }
+  in_pin && /^      timing\(\) \{/ { held = $0; buffer = ""; depth = 1; in_arc = 1; next }
+  in_arc {
+    buffer = buffer "\n" $0
+    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+    if (depth == 0) {
+      in_arc = 0
+      if (buffer ~ /setup_rising/ && !dropped) { dropped = 1 } else { print held buffer }
+    }
+    next
+  }
+  in_pin && /^    \}/ { in_pin = 0 }
+  { print }'
+expect_failure model_arc model-pimc-func-slow "tx_data\[5\] setup"
+
+# STAND-ALONE SDC THAT READS ANOTHER FILE
+new_case sdc_source
+spoil pimc_branch/constraints/pimc_branch_func_fast.sdc sed '1i source /opt/signoff/sdc.tcl'
+expect_failure sdc_source sdc-pimc_branch-func-fast "reads another file"
+
+# STAND-ALONE SDC WITH ONE BUDGET MOVED BY 10 PS
+new_case sdc_budget
+spoil pimc/constraints/pimc_func_slow.sdc awk '!done && /^set_input_delay .* -max .*tx_data\[3\]/ { $2 = sprintf("%.6f", $2 + 0.010); done = 1 } { print }'
+expect_failure sdc_budget sdc-pimc-func-slow "tx_data\[3\] (late|setup)"
 
 # PARASITICS WITHOUT THREE NETS
 new_case spef
@@ -95,8 +124,8 @@ expect_failure spef timing-pimc-fast-func "3 loaded drivers without parasitics"
 
 # MODE FILE WITH AN UNKNOWN PORT
 new_case sdc
-spoil pimc/constraints/pimc_func.sdc sed '$a set_input_delay 1.0 -clock clk [get_ports no_such_port]'
-expect_failure sdc timing-pimc_model-typ-func "port 'no_such_port' not found"
+spoil pimc/constraints/pimc_func_typ.sdc sed '$a set_input_delay 1.0 -clock clk [get_ports no_such_port]'
+expect_failure sdc timing-pimc-typ-func "port 'no_such_port' not found"
 
 echo "$passed rejected, $failed not"
 [ $failed -eq 0 ]
