@@ -88,6 +88,17 @@ def reason(block):
     return None
 
 
+def with_reason(block, level, mode):
+    """The command, with its reason above it if it is an exception."""
+    words = block.split()
+    if not words or words[0] not in EXCEPTIONS:
+        return [block]
+    why = reason(block)
+    if why is None:
+        fail(f"{level} {mode}: no reason for {block.splitlines()[0]}")
+    return [f"# {why}", block]
+
+
 def standalone(level, mode, corner, text, references, source):
     """The constraints as read, with a reason above each exception."""
     lines = [
@@ -101,13 +112,7 @@ def standalone(level, mode, corner, text, references, source):
     for block in commands(text):
         if block.startswith("#"):
             continue
-        word = block.split()[0] if block.split() else ""
-        if word in EXCEPTIONS:
-            why = reason(block)
-            if why is None:
-                fail(f"{level} {mode}: no reason for {block.splitlines()[0]}")
-            lines.append(f"# {why}")
-        lines.append(block)
+        lines += with_reason(block, level, mode)
     return "\n".join(lines) + "\n"
 
 
@@ -164,13 +169,7 @@ def for_model(level, mode, corner, text, insertion):
             shift = late if side == "max" else early
             number = float(value) + shift if direction == "input" else float(value) - shift
             block = f"set_{direction}_delay {number:.6f} -clock [get_clocks {{{clock}}}] -{side} -add_delay {ports}"
-        word = block.split()[0] if block.split() else ""
-        if word in EXCEPTIONS:
-            why = reason(block)
-            if why is None:
-                fail(f"{level} {mode}: no reason for {block.splitlines()[0]}")
-            lines.append(f"# {why}")
-        lines.append(block)
+        lines += with_reason(block, level, mode)
     lines.append("# The resets assert asynchronously and are released through synchronizers inside the level,")
     lines.append("# whose own sign-off bounds them, so they carry no timing at the level's pins.")
     lines.append("set_false_path -from [get_ports {rst_n" + (" reg_rst_n" if level == "pimc" else "") + "}]")

@@ -1,39 +1,7 @@
-set handoff $::env(HANDOFF_DIR)
-set level $::env(READBACK_LEVEL)
-set corner $::env(READBACK_CORNER)
+# One level of the hand-off at one corner and mode: its netlist, parasitics and
+# stand-alone SDC.
+source [file join [file dirname [info script]] views.tcl]
 set mode $::env(READBACK_MODE)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
-array set cell_lib {
-  slow sg13g2_stdcell_slow_1p08V_125C
-  typ  sg13g2_stdcell_typ_1p20V_25C
-  fast sg13g2_stdcell_fast_1p32V_m40C
-}
-array set sram_lib {
-  slow slow_1p08V_125C
-  typ  typ_1p20V_25C
-  fast fast_1p32V_m55C
-}
-
-# LIBERTY
-read_liberty $platform/lib/$cell_lib($corner).lib
-switch $level {
-  pimc_branch {
-    read_liberty ${sram}_$sram_lib($corner).lib
-  }
-  pimc {
-    read_liberty $handoff/pimc_branch/pimc_branch_$corner.lib
-    read_liberty $handoff/quad_rx_adc/quad_rx_adc_$corner.lib
-  }
-  default {
-    error "unknown level $level"
-  }
-}
-
-# NETLIST
-read_verilog $handoff/$level/$level.v
-link_design $level
-read_spef $handoff/$level/${level}_$corner.spef
 
 # CONSTRAINTS
 # The level's stand-alone SDC for the mode and corner, which reads no other
