@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
-again later by reading the plan against the requirements. Each row is a case that failed on the plan
+The plan was reviewed before design work from the requirements and the plan alone, and again later by
+reading the plan against the requirements. Each row is a case that failed on the plan
 as it then stood, the fix now in the specification, and the test or run that shows the fix. The bench
 runs are named by their ``+test`` argument.
 
@@ -277,3 +277,22 @@ Second review
      - Every such list is sorted by name (commits db49eed and 5f39b45).
      - runs t24 to t26 (same floorplan and placement, sha256 1e1a84d9 and d3a30abf) and t27 (the
        clock tree and routed database of t25, sha256 40ea4d1a and 1ed974cd)
+   * - 29
+     - The hand-off's SDC files sourced the sign-off command's helper by an absolute path and the
+       partition's common file by a relative one, so a chip session stopped at their first line. The
+       top's Liberty held ``write_timing_model``'s clock tree paths, which belong to no register, and
+       read in a chip wrapper it missed hold by 2.250 ns at slow (run t26). Its setup and hold values
+       carry no derates, which a chip's derates do not reach.
+     - high
+     - The hand-off writes a stand-alone SDC per level, mode and corner, timing models per mode and
+       corner with the reference register's arrival as clock tree paths and derated input checks,
+       and a wrapper SDC for each model (``scripts/handoff/generate.sh``).
+     - read-back of t27 with b26: SDC within 0.0 ps of the sign-off's reading, models within 3.1 ps
+       (partition) and 16.7 ps (top) of the netlists, least wrapper slack +0.065 ns at the top
+   * - 30
+     - The sign-off feeds the top's supply straps over their whole length, and the drop along them
+       was a hand estimate (about 1.0%).
+     - medium
+     - ``scripts/strap_drop/run.sh`` solves the grid with the straps fed only at their west and east
+       ends, in ``make signoff``.
+     - run t27: 0.809% on ``VDD`` and 0.833% on ``VSS``, against 1.5%

@@ -201,10 +201,38 @@ width and above the DC limit.
 
 The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
 on ``VSS`` at the top (t26), and 0.146% and 0.142% in the partition (b26), against 1.5%. Since the
-top's pin shapes are the whole straps, this figure leaves out the drop along the straps. We
-estimate it by hand. A strap of 5156 x 10 um is 7.5 ohm, and with the top's 337 mA (section Power,
-t26) spread evenly over the 26 rows of each net, fed at both ends, the middle sags by about 12 mV
-(1.0%) on ``VDD`` and as much on ``VSS``.
+top's pin shapes are the whole straps, this figure leaves out the drop along the straps.
+``scripts/strap_drop/run.sh`` (``make check-top-strap-drop``, part of ``make signoff``) solves it
+with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east ends,
+where the SoC's grid must meet it. Each of the 52 strap ends of a net gets a 10 um feed, and nothing
+else supplies the net. The power is the sign-off's at the workload, the top's cells by instance and
+each partition copy at its own sign-off figure, and the resistances are the tech LEF's. The script
+fails above 1.5% and when its feed list does not cover every strap end at the two edges exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (t27)
+     - Feeds
+     - Current
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 52
+     - 336.85 mA
+     - 9.70 mV (0.809%)
+     - the ADC's ``VDD`` pin, x 2490.5, y 495.0 um
+   * - ``VSS``
+     - 52
+     - 336.85 mA
+     - 9.99 mV (0.833%)
+     - the ADC's ``VSS`` pin, x 2680.5, y 495.0 um
+
+The worst standard cells sag by 9.58 mV (``VDD``) and 9.87 mV (``VSS``), and the partition copies
+by 8.1 to 8.6 mV on ``VDD``. The SoC must feed every strap at both ends, with its own grid's drop
+to the strap ends on top of these figures. Each partition copy is one current sink spread over its
+19 TopMetal1 pins by the solver, so the drop inside a copy is left to the partition's own sign-off
+(0.146%).
 
 Clocks
 ------
@@ -309,6 +337,10 @@ block's pin. Because the top's registers now wait for the partitions' own tree, 
 them 1.236 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
 ``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
 0.004 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
+These means include the delay of the specification's driver into the clock pin. From the edge at
+the pin, which the chip's tree delivers, the timing models' clock tree paths give the reference
+register's early and late arrival at each corner, with midpoints of 2.983 ns (``clk``) and
+0.839 ns (``reg_clk``) at slow (t27, section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +571,11 @@ interface flip-flops within 0.038 ns of the pin.
 Hand-off views
 --------------
 
-``make handoff`` takes the top through its ECO stage and then collects every view of both levels
-and the ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``). ``make handoff-run``
-collects an existing build alone.
+``make handoff`` takes the top through its ECO stage, copies every view of both levels and the
+ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
+stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
+(``scripts/handoff/generate.sh``, about 4 minutes). ``make handoff-run`` does the same for an
+existing build.
 
 .. list-table::
    :header-rows: 1
@@ -549,14 +583,13 @@ collects an existing build alone.
    * - Folder
      - Views
    * - ``pimc/``
-     - ``pimc.gds``, ``pimc.lef``, ``pimc.v``, ``pimc_{slow,typ,fast}.lib``,
-       ``pimc_{slow,typ,fast}.spef``, ``constraints/pimc_flow.sdc``, ``constraints/pimc_func.sdc``,
-       ``constraints/pimc_shift.sdc``
+     - ``pimc.gds``, ``pimc.lef``, ``pimc.v``, ``pimc_{slow,typ,fast}.spef``, the timing models
+       ``pimc_{func,shift}_{slow,typ,fast}.lib``, the SDC ``constraints/pimc_{func,shift}_{slow,typ,fast}.sdc``
+       and the models' wrapper SDC ``wrapper/pimc_{func,shift}_{slow,typ,fast}.sdc``
    * - ``pimc_branch/``
-     - ``pimc_branch.gds``, ``pimc_branch.lef``, ``pimc_branch.v``,
-       ``pimc_branch_{slow,typ,fast}.lib``, ``pimc_branch_{slow,typ,fast}.spef``,
-       ``constraints/pimc_branch_common.sdc``, ``constraints/pimc_branch_func.sdc``,
-       ``constraints/pimc_branch_shift.sdc``
+     - ``pimc_branch.gds``, ``pimc_branch.lef``, ``pimc_branch.v``, ``pimc_branch_{slow,typ,fast}.spef``,
+       the views ``pimc_branch_{slow,typ,fast}.lib`` that the top's netlist was signed off with, and
+       timing models, SDC and wrapper SDC named as the top's
    * - ``quad_rx_adc/``
      - ``quad_rx_adc.lef``, ``quad_rx_adc_{slow,typ,fast}.lib``
    * - ``MANIFEST``
@@ -565,41 +598,126 @@ collects an existing build alone.
    * - ``readback/``
      - the read-back's logs and ``summary.txt``
 
-Every view is then read back by its consumer. OpenROAD compares each abstract with its netlist,
-KLayout each GDS with its abstract, and OpenSTA reads each level's netlist, SPEF and mode SDC at
-every corner, and the top's Liberty in a wrapper. The read-back checks that each view reads and
-gives numbers, not that the slack is positive. The top's GDS holds the partitions and leaves the
-ADC as a black box, for the chip to merge from the analog team's GDS.
+Each file in ``constraints/`` is the level's mode SDC as its sign-off reads it at that corner,
+written out by OpenSTA: clocks, uncertainty, derates, case analysis, the exceptions with their
+reasons, driving cells, loads and every port budget. It reads no other file and defines no
+procedure. The port budgets count from the register nearest the mean clock arrival at that corner,
+which the file names by ``-reference_pin``, as the sign-off's own reading chooses it. That register
+is another one at each corner, and no single register stays within 1 ps of the sign-off's reference
+at all three (2.5 ps at best in the partition and 8.8 ps at the top, t27), so every corner has a
+file of its own. The chip reads the file of the corner that it times, with the level's netlist and
+the clocks propagated.
 
-Four facts matter when the views are read at chip level:
+The timing models are written for each mode and corner from the netlist, the SPEF and the
+stand-alone SDC, one corner per session. Three things differ from a plain ``write_timing_model``:
 
-* Every SDC of the hand-off sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which gives
-  each port budget the register nearest the mean clock arrival as its reference pin. The chip's
-  timing sessions need that file at that path. With a built tree (``::clock_tree_built`` set and
-  clocks propagated) and the level's netlist, the budgets count from the mean arrival, as the
-  level's sign-off counts them. Against the top's Liberty there is no register, so the budgets count
-  from the clock's edge at the port. Read that way, t26's Liberty misses hold by 2.250 ns at slow
-  and 1.045 ns at fast at ``tx_data[5]``, and setup by 1.469 ns at ``res_data[6]`` (slow). Both
-  misses grew with the insertion delay (t18: hold 0.783 ns and setup 0.012 ns at slow). Counted
-  from the mean arrival, every input's hold and every output's setup gain the insertion delay of
-  section Clocks, and every input's setup and output's hold lose it. In the top's sign-off every
-  port path passes on all four sides (t26).
-* The top's SDC ends the reset bounds at the partitions, which it finds by their cell
-  (``ref_name == pimc_branch``), not by instance name. In a chip wrapper, where the whole top is
-  one instance of its timing model, that list is empty without a warning, so the mode SDC reads
-  unchanged. On the release views of b18 and t18 the read-back's four steps that read the top's
-  timing model in a wrapper failed on the old list's warning (STA-0349). With the new SDC (commit
-  a676892) those four steps load on a copy of the same views. The integration script's wrapper
-  session (section Taking the figures again) reads t26's Liberty with the mode SDC without a
-  warning. ``make handoff-run RUN_NAME=b26-t26`` on the build of b26 and t26 read back all 18
-  steps, these four included, in 203 s (b22 and t22: 18 of 18 in 202 s).
-* The partition's mode files source ``constraints/pimc_branch_common.sdc`` by a path relative to
-  the working directory, so they must be read from the ``pimc_branch/`` folder of the hand-off. The
-  top's mode files source ``pimc_flow.sdc`` from their own folder.
-* The top's Liberty is written from ``constraints/pimc_flow.sdc``, the flow's file, not from the mode
-  files. It holds the functional periods, leaves ``scan_en`` free so that the views carry both
-  modes' arcs, holds ``test_mode`` low, and has no driving cell and zero source latency. The
-  partition's Liberty is written the same way from ``constraints/pimc_branch_views.sdc``.
+* While a model is written, each driving cell is replaced by the slew that it gives and the output
+  loads are left out. ``write_timing_model`` would count a driving cell's delay into every arc and
+  add the SDC's load to the load of its tables.
+* ``write_timing_model`` writes the setup and hold values at the inputs without the SDC's derates,
+  and a chip's derates do not reach a timing check. Each input's setup and hold value is therefore
+  set to the required time that the netlist gives at the pin under the wrapper SDC below, with the
+  5% derates, the worst over the paths from the pin for each clock and data edge. The delay arcs
+  stay at their nominal values, and the chip's own 5% derates give their early and late values.
+* The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` with the early and late
+  arrival, from the edge at the pin, at the register that the port budgets count from. This is the
+  insertion delay that the chip's tree balances its own registers on these interfaces against, to
+  its midpoint. ``write_timing_model`` put 0.64 to 0.70 ns there for ``clk`` at slow, which is the
+  arrival at no register of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion delay, from the pin (t27)
+     - Slow: early / late (ns)
+     - Typical: early / late (ns)
+     - Fast: early / late (ns)
+   * - ``pimc``, ``clk``
+     - 2.834 / 3.132
+     - 1.787 / 1.975
+     - 1.207 / 1.334
+   * - ``pimc``, ``reg_clk``
+     - 0.797 / 0.881
+     - 0.508 / 0.561
+     - 0.349 / 0.385
+   * - ``pimc_branch``, ``clk``
+     - 2.041 / 2.256
+     -
+     - 0.892 / 0.986
+
+These figures are measured from the edge at the pin, where the chip's tree delivers the clock. The
+sign-off's own reading drives ``clk`` from the specification's ``sg13g2_buf_2``, whose delay into
+the pin (about 0.35 ns at slow for the top) it counts into the insertion, hence its larger means in
+section Clocks.
+
+Each file in ``wrapper/`` states the chip's side for one model: the model as one instance whose
+ports carry the level's names, the clock's edge at the pin, the port budgets as the specification
+gives them, counted from the chip's registers, which its tree clocks at the insertion delay above
+(numbers for the corner, early for minimum and late for maximum delays), the specification's driver
+on every data input, the clock pins driven with the slew of that driver, 20 fF on every output, and
+the 5% derates. The resets assert asynchronously and are released through synchronizers inside
+the level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets
+setup and hold at slow and fast in both modes, with a least slack of +0.065 ns (hold at fast, t27).
+
+Every view is then read back by its consumer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Check
+   * - ``files``, ``corners``
+     - every view is there with the size and checksum of the manifest, and every Liberty file has its
+       corner's supply
+   * - ``lef-*``, ``gds-*``
+     - OpenROAD compares each abstract with its netlist and its Liberty, KLayout each GDS with its
+       abstract; the top's GDS leaves the ADC as a black box, for the chip to merge from the analog
+       team's GDS
+   * - ``timing-LEVEL-CORNER-MODE``
+     - OpenSTA reads each level's netlist, SPEF and stand-alone SDC at every corner in ``func`` and
+       at typical in ``shift``, with every loaded net annotated
+   * - ``sdc-LEVEL-MODE-CORNER``
+     - every port's arrival or required time and its setup and hold slack, from the stand-alone
+       SDC read in a session where ``source`` fails and the sign-off's helper is not loaded, against
+       the level's own mode SDC read with the helper, on the same netlist and SPEF; within 1 ps
+   * - ``model-LEVEL-MODE-CORNER``
+     - every port's setup and hold slack of the model in a wrapper against the netlist with its SPEF,
+       both under the wrapper SDC; within 20 ps, and none negative in the model
+
+The ``sdc`` and ``model`` steps run at slow and fast in both modes. ``make handoff-tests`` feeds the
+read-back bad views, among them an SDC that still sources a file, a budget moved by 10 ps and a
+model without one arc, and passes only when each is rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back (t27 with b26)
+     - Ports compared
+     - Largest difference
+     - Least slack
+   * - ``sdc``, ``pimc_branch``
+     - 806 a step
+     - 0.0 ps
+     - +0.021 ns (setup, ``func``, slow)
+   * - ``sdc``, ``pimc``
+     - 634 a step
+     - 0.0 ps
+     - +0.060 ns (hold, fast)
+   * - ``model``, ``pimc_branch``
+     - 378 a step
+     - 3.1 ps (``rb_data[24]``, setup, slow)
+     - +0.051 ns (hold, fast)
+   * - ``model``, ``pimc``
+     - 308 a step
+     - 16.7 ps (``res_data[9]``, setup, slow)
+     - +0.065 ns (hold, fast)
+
+Because each input's setup and hold value is set from the netlist under the same wrapper SDC, the
+models agree with the netlists at the inputs by construction at this operating point, and the
+comparison there shows only that each check is present and tied to the right clock and edge. The
+outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
+difference, up to 16.7 ps at the top, is the same without the derates (16.6 ps, t27), so it lies in
+the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
 --------------------------
@@ -707,9 +825,8 @@ faults and fixes, are recorded in the run records "First routing and sign-off of
 Taking the figures again
 ------------------------
 
-The outline, pins, insertion delays, the clock-gate enables, the top's Liberty read at chip level,
-the scan chain lengths and the power split come from one script. It reads a build folder laid out
-as ``build/`` (``pimc/``, ``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one
+The outline, pins, insertion delays, the clock-gate enables, the scan chain lengths and the power
+split come from one script. It reads a build folder laid out as ``build/`` (``pimc/``, ``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one
 line per figure. Each OpenSTA or OpenROAD session runs one level at one corner and keeps its log
 in the output folder (``build/integration`` by default). It fails on a missing file, a session
 that ends badly or prints no figure, and a scan report line that does not parse.
@@ -722,8 +839,11 @@ that ends badly or prints no figure, and a scan report line that does not parse.
 its time-out. The figures above are its output on the build folder of b26 and t26.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
-``scripts/adc_clock_skew.tcl``, the flat timing figures from ``scripts/flat_timing/run.sh`` and the
-outside margins from ``scripts/budgets/run.sh``, all in the same run. The inside margins, the
+``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
+flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
+``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
+and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
+``build/handoff/readback/``. The inside margins, the
 sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are read from the
 sign-off reports of b26 and t26. The alignment figures are the flow's, from the log of the top's
 tree step, and the ECO's figures come from the logs of its passes. The run record "Closure toward
@@ -758,8 +878,9 @@ Known misses and weaknesses
   partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b26) and +0.129 ns at the
   top, on the ADC's ``ctrl`` (t26). The top's least hold margin lies on the same pins (+0.051 ns
   at fast, t26).
-* The sign-off's static drop takes the top's full-length straps as ideal sources. Our hand estimate
-  of the drop along them (about 1.0% per rail, fed at both ends) has not been run.
+* The drop along the top's straps (0.833% at most, t27) takes the strap ends as ideal sources and
+  each partition copy as one current sink over its pins. The feed list covers strap ends within
+  10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
   and ``AVSS`` drop (0.050%, t26) does not see the 60 mA.
@@ -767,11 +888,15 @@ Known misses and weaknesses
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
-* The top's Liberty, read at chip level without its tree, counts the port budgets from the clock's
-  edge at the port, so its ports read with a hold miss of 2.250 ns at slow (t26, section
-  Hand-off views). A chip-level session must count them from the mean arrival.
-* The SDC files depend on ``/opt/signoff/sdc.tcl``, which is not part of the hand-off, and the
-  partition's mode files on the working directory.
+* The timing models take their input checks from the netlist at the wrapper's operating point, as
+  scalars. An input driven with another slew than the specification's driver gives would read
+  differently, and the models' outputs differ from the netlists by up to 16.7 ps (t27, section
+  Hand-off views).
+* In the models' wrappers the resets carry no timing. Their bounds inside each level are held by
+  the level's own sign-off and the stand-alone SDC.
+* The stand-alone SDC names its reference registers by instance, so each file is exact at its own
+  corner only, and a chip that re-extracts the block moves the budgets with the tree, as the
+  level's sign-off intends.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
   b26, 2.08 ns in t26).
