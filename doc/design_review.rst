@@ -287,7 +287,7 @@ Second review
      - The hand-off writes a stand-alone SDC per level, mode and corner, timing models per mode and
        corner with the reference register's arrival as clock tree paths and derated input checks,
        and a wrapper SDC for each model (``scripts/handoff/generate.sh``).
-     - read-back of t27 with b26: SDC within 0.0 ps of the sign-off's reading, models within 3.1 ps
+     - read-back of t28 with b28: SDC within 0.0 ps of the sign-off's reading, models within 3.1 ps
        (partition) and 16.7 ps (top) of the netlists, least wrapper slack +0.065 ns at the top
    * - 30
      - The sign-off feeds the top's supply straps over their whole length, and the drop along them
@@ -295,4 +295,4 @@ Second review
      - medium
      - ``scripts/strap_drop/run.sh`` solves the grid with the straps fed only at their west and east
        ends, in ``make signoff``.
-     - run t27: 0.809% on ``VDD`` and 0.833% on ``VSS``, against 1.5%
+     - run t28: 0.809% on ``VDD`` and 0.833% on ``VSS``, against 1.5%

@@ -5,16 +5,23 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from partition run b26 and top run t26, both in their eco variant. These are the
-layouts of release 1.2, commit eeb66bf, and both were built and signed off by that commit's own
-clean-checkout ``make -j2 signoff NUM_CORES=12``, in a fresh clone with an empty build folder and
-with the flow's own make held to one job (2 hours 59 minutes, beside other runs). The partition of
-b26 is byte for byte that of b22. The previous release, 1.1, is commit 392abfe with the layouts b22
-and t22 from the clean-checkout run of commit 88ddef2. The release-quality run before that, of
-commit 0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20 (commit
-d3f4868) were stopped and have no figures of record. Figures of earlier runs, among them b21, t21,
-b22, t22 and the release runs b18 and t18 (commit 16f816e), appear only where a paragraph compares
-with them, and are named so.
+figures come from partition run b26 and top run t26, both in their eco variant, the layouts of
+release 1.2 (commit eeb66bf), which its own clean-checkout ``make -j2 signoff NUM_CORES=12`` built
+and signed off. Release 1.3 is commit b4e8a8f with the layouts of runs b28 and t28 from that
+commit's own clean-checkout ``make -j2 signoff`` at 12 threads. b28 is byte for byte b26, and t28
+is byte for byte t27 and t25, which differ from t26 only in the ADC's clock leaves of two capture
+flops and what follows from them in the routing and the ECO. Where t28 gives another figure than
+t26, the paragraph names t28. The hand-off views and the drop along the straps are those of t28
+with b28 (t27 with b26, byte for byte the same layouts, where a table says so). The previous
+release, 1.1, is commit 392abfe with the layouts b22 and t22 from the clean-checkout run of commit
+88ddef2. The release-quality run before that, of commit 0dd30fa, made b21 and t21. Runs b19 and
+t19 (commit a676892) and b20 and t20 (commit d3f4868) were stopped and have no figures of record.
+Figures of earlier runs, among them b21, t21, b22, t22 and the release runs b18 and t18 (commit
+16f816e), appear only where a paragraph compares with them, and are named so.
+
+The top of t28 gives setup +0.122 ns at slow and hold +0.060 ns at fast in its sign-off, its ECO
+was judged clean after two passes (-0.242 ns, then +0.117 ns), and the ADC's ``ctrl`` has setup
++0.117 ns at slow and hold +0.070 ns at fast. The partition of b28 gives the figures of b26.
 
 Five changes separate b22 and t22 from b18 and t18:
 
@@ -212,7 +219,7 @@ fails above 1.5% and when its feed list does not cover every strap end at the tw
 .. list-table::
    :header-rows: 1
 
-   * - Net (t27)
+   * - Net (t28)
      - Feeds
      - Current
      - Worst drop
@@ -229,7 +236,7 @@ fails above 1.5% and when its feed list does not cover every strap end at the tw
      - the ADC's ``VSS`` pin, x 2680.5, y 495.0 um
 
 The worst standard cells sag by 9.58 mV (``VDD``) and 9.87 mV (``VSS``), and the partition copies
-by 8.1 to 8.6 mV on ``VDD``. The SoC must feed every strap at both ends, with its own grid's drop
+by 8.1 to 8.6 mV on ``VDD`` and 8.5 to 9.1 mV on ``VSS`` (t28). The SoC must feed every strap at both ends, with its own grid's drop
 to the strap ends on top of these figures. Each partition copy is one current sink spread over its
 19 TopMetal1 pins by the solver, so the drop inside a copy is left to the partition's own sign-off
 (0.146%).
@@ -340,7 +347,7 @@ them 1.236 ns later at slow than in t18 (2.107 ns), and the SoC's registers on t
 These means include the delay of the specification's driver into the clock pin. From the edge at
 the pin, which the chip's tree delivers, the timing models' clock tree paths give the reference
 register's early and late arrival at each corner, with midpoints of 2.983 ns (``clk``) and
-0.839 ns (``reg_clk``) at slow (t27, section Hand-off views).
+0.839 ns (``reg_clk``) at slow (t28, section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +611,7 @@ reasons, driving cells, loads and every port budget. It reads no other file and 
 procedure. The port budgets count from the register nearest the mean clock arrival at that corner,
 which the file names by ``-reference_pin``, as the sign-off's own reading chooses it. That register
 is another one at each corner, and no single register stays within 1 ps of the sign-off's reference
-at all three (2.5 ps at best in the partition and 8.8 ps at the top, t27), so every corner has a
+at all three (2.5 ps at best in the partition and 8.8 ps at the top, t27 with b26), so every corner has a
 file of its own. The chip reads the file of the corner that it times, with the level's netlist and
 the clocks propagated.
 
@@ -628,7 +635,7 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, from the pin (t27)
+   * - Insertion delay, from the pin (t28, b28)
      - Slow: early / late (ns)
      - Typical: early / late (ns)
      - Fast: early / late (ns)
@@ -642,7 +649,7 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
      - 0.349 / 0.385
    * - ``pimc_branch``, ``clk``
      - 2.041 / 2.256
-     -
+     - 1.305 / 1.442
      - 0.892 / 0.986
 
 These figures are measured from the edge at the pin, where the chip's tree delivers the clock. The
@@ -657,7 +664,7 @@ gives them, counted from the chip's registers, which its tree clocks at the inse
 on every data input, the clock pins driven with the slew of that driver, 20 fF on every output, and
 the 5% derates. The resets assert asynchronously and are released through synchronizers inside
 the level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets
-setup and hold at slow and fast in both modes, with a least slack of +0.065 ns (hold at fast, t27).
+setup and hold at slow and fast in both modes, with a least slack of +0.065 ns (hold at fast, t28).
 
 Every view is then read back by its consumer:
 
@@ -691,7 +698,7 @@ model without one arc, and passes only when each is rejected.
 .. list-table::
    :header-rows: 1
 
-   * - Read-back (t27 with b26)
+   * - Read-back (t28 with b28)
      - Ports compared
      - Largest difference
      - Least slack
@@ -716,7 +723,7 @@ Because each input's setup and hold value is set from the netlist under the same
 models agree with the netlists at the inputs by construction at this operating point, and the
 comparison there shows only that each check is present and tied to the right clock and edge. The
 outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
-difference, up to 16.7 ps at the top, is the same without the derates (16.6 ps, t27), so it lies in
+difference, up to 16.7 ps at the top (t28), is the same without the derates (16.6 ps, t27), so it lies in
 the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
@@ -878,7 +885,7 @@ Known misses and weaknesses
   partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b26) and +0.129 ns at the
   top, on the ADC's ``ctrl`` (t26). The top's least hold margin lies on the same pins (+0.051 ns
   at fast, t26).
-* The drop along the top's straps (0.833% at most, t27) takes the strap ends as ideal sources and
+* The drop along the top's straps (0.833% at most, t28) takes the strap ends as ideal sources and
   each partition copy as one current sink over its pins. The feed list covers strap ends within
   10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
@@ -890,7 +897,7 @@ Known misses and weaknesses
   box in the GDS.
 * The timing models take their input checks from the netlist at the wrapper's operating point, as
   scalars. An input driven with another slew than the specification's driver gives would read
-  differently, and the models' outputs differ from the netlists by up to 16.7 ps (t27, section
+  differently, and the models' outputs differ from the netlists by up to 16.7 ps (t28, section
   Hand-off views).
 * In the models' wrappers the resets carry no timing. Their bounds inside each level are held by
   the level's own sign-off and the stand-alone SDC.

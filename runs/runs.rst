@@ -628,6 +628,29 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - b28
+     - ``pimc_branch``
+     - e8fff12, flow of b4e8a8f (release 1.3), clean checkout at 12 threads, uninterrupted
+     - ECO routed (one pass), ``SIGNOFF PASS`` in make's own run and with ``--release``; byte for
+       byte as b26
+     - +0.030 (sign-off); before the ECO -0.14 (global route); placed -0.11
+     - placed -0.56
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t28
+     - ``pimc``
+     - e8fff12, flow of b4e8a8f, views of b28, same run as b28
+     - ECO routed (two passes), ``SIGNOFF PASS`` in make's own run and with ``--release``; byte for
+       byte as t27 from placement to the ECO netlist; every own check passes; hand-off read back in
+       30 of 30 steps
+     - +0.122 (sign-off); ECO passes -0.242, +0.117 (judge); placed -0.95
+     - placed -13.67
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -663,3 +686,6 @@ Records
   partition budgets, the runs of 88ddef2, 392abfe and db49eed, the transmit inputs at twice the
   spacing, the run of eeb66bf and release 1.2 (runs b17 to b26, t16 to t27, trials t19a, t19x and
   t21x).
+- ``handoff.rst``: stand-alone SDC, timing models per mode with their wrapper SDC and the read-back
+  against sign-off and the netlists, the drop along the top's straps, and the run of b4e8a8f and
+  release 1.3 (runs b28, t28).

@@ -8,43 +8,51 @@ the PIM from their branch's ADC samples, with two sources per branch, each a cub
 an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive ADC is
 placed inside the top as a black box.
 
-![routed top level, run t26](runs/img/pimc_routed.png)
+![routed top level, run t28](runs/img/pimc_routed.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit eeb66bf with the layouts of runs b26 (partition) and t26 (top). One
-`make -j2 signoff NUM_CORES=12` in a fresh clone of eeb66bf with an empty build folder rebuilt
-both levels from synthesis to GDS with their ECO stages and gave `SIGNOFF PASS` at both levels,
-and every project script passed on the same databases (2 hours 59 minutes, beside other runs). The
-design is signed off.
+Release 1.3 is commit b4e8a8f with the layouts of runs b28 (partition) and t28 (top). One
+`make -j2 signoff` at the default of 12 threads in a fresh clone of b4e8a8f with an empty build
+folder rebuilt both levels from synthesis to GDS with their ECO stages and gave `SIGNOFF PASS` at
+both levels, and every project script passed on the same databases (2 hours 34 minutes, beside
+other runs). `make handoff` on
+that build wrote and read back every hand-off view (30 of 30 steps). The design is signed off.
 
-- Partition b26: setup +0.030 ns, hold +0.037 ns, 75,857 logic cells, die 2,348,215 um2. It is
-  byte for byte the partition of b22 and b24.
-- Top t26: setup +0.129 ns, hold +0.051 ns, 34,706 logic cells, die 13,369,827 um2. Its ECO was
-  judged clean after three passes.
+- Partition b28: setup +0.030 ns, hold +0.037 ns, 75,857 logic cells, die 2,348,215 um2, 85.11 mW
+  at the workload. Its netlists are byte for byte those of b26.
+- Top t28: setup +0.122 ns, hold +0.060 ns, 34,706 logic cells, die 13,369,827 um2. Its clock tree,
+  routed database and ECO netlist are byte for byte those of t27 and t25, and its ECO was judged
+  clean after two passes.
 - Project scripts: both floorplan checks, the ADC clock skew and the ADC interface at 65% both
-  ways, the AVDD drop and strap current density, scan shift at both levels, flat timing in both
-  modes at both corners, the start states and the partition budgets (96 of 96 lines) all pass.
-- `signoff run --release` on b26 and t26: `SIGNOFF PASS` at both levels (partition 30 checks, top
+  ways, the AVDD drop and strap current density, the drop along the top's straps, scan shift at
+  both levels, flat timing in both modes at both corners, the start states and the partition
+  budgets (96 of 96 lines) all pass.
+- `signoff run --release` on b28 and t28: `SIGNOFF PASS` at both levels (partition 30 checks, top
   31).
-- The hand-off views of b26 and t26 read back in all 18 steps (`make handoff-run`, 203 s).
 
-Two changes since release 1.1 made the run repeatable and clean. The top's floorplan sorted each
-edge's ports by their handles, which hold addresses, so the top's layout changed from run to run
-(db49eed sorts them by name). The transmit inputs each run 2.05 mm through the channel between
-the partitions, where no buffer can stand, and their extracted load reached 614.6 fF against the
-600 fF that the specification's driver allows (run t24). They are now routed at twice the minimum
-spacing, which keeps them at 175 to 309 fF (1b0a01f, run t26).
+What changed since release 1.2 is the hand-off and one check. The layouts are those that the
+commits after 1.2 (5de9226, 5f39b45) built in t27.
 
-Two commits follow the release. 5de9226 makes 12 threads the default, and 5f39b45 sorts the ADC's
-interface registers by name, since their address order hung two capture flops on other leaves of
-the ADC's clock in t26 than in t25. The top of 5f39b45 (run t27) repeated t25's clock tree, routed
-database and ECO byte for byte, and its sign-off gave `SIGNOFF PASS` at both levels. Neither
-commit has had a clean-checkout run of its own.
+- Every SDC of the hand-off stands alone. For each level, mode and corner it holds the constraints
+  as the level's sign-off reads them, with the port budgets on the register nearest the mean clock
+  arrival at that corner. It sources nothing and names no file. The read-back compares every
+  port's times in it with the level's own mode SDC read with the sign-off's helper, and finds
+  them equal (within 0.0 ps, where 1 ps is allowed).
+- The hand-off carries a timing model for each level, mode and corner. Its clock pins hold the
+  insertion delay that the port budgets count from, as clock tree paths, and its input checks
+  carry the 5% derates. A wrapper SDC states the chip's side of each model. In that wrapper every
+  port of the top meets setup and hold at slow and fast in both modes (least slack +0.065 ns), and
+  the models agree with the netlists within 3.1 ps (partition) and 16.7 ps (top), where 20 ps is
+  allowed. The top's Liberty of release 1.2, read this way, missed hold by 2.250 ns.
+- `scripts/strap_drop/run.sh` solves the top's supply grid with the TopMetal2 straps fed only at
+  their west and east ends, where the SoC's grid must meet them: 0.809% on `VDD` and 0.833% on
+  `VSS` (t28), against 1.5%. The notes' hand estimate was about 1.0%.
 
-Release 1.1 (commit 392abfe, layouts b22 and t22) passed `signoff run --release` at both levels,
-but a rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not
-signed off as a whole, because its partition budget check failed in 36 of 96 lines.
+Release 1.2 (commit eeb66bf, layouts b26 and t26) passed `signoff run --release` at both levels.
+Release 1.1 (commit 392abfe, layouts b22 and t22) passed `--release` at both levels,
+but a rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not signed
+off as a whole, because its partition budget check failed in 36 of 96 lines.
 
 ## Status
 
@@ -52,33 +60,36 @@ Closed:
 
 - Both levels are routed to GDS at full size with the outlines of the specification's physical
   plan (partition 1876.80 x 1251.18 um, top 5171.04 x 2585.52 um), and one clean-checkout
-  `make signoff` (runs b26, t26) passes every sign-off check and project script.
-- The flow repeats byte for byte at a fixed thread count: the partition in b22 to b24 and b26, the
-  top from synthesis to placement in t24 to t26, and, with 5f39b45, the top's tree, routing and
-  ECO (t27 against t25). In eeb66bf the ADC's clock leaves could still differ between runs (t26
-  against t25). `make` now defaults to the 12 threads of the runs of record.
+  `make signoff` (runs b28, t28) passes every sign-off check and project script.
+- The flow repeats byte for byte at a fixed thread count: the partition in b22 to b24, b26 and
+  b28, the top from synthesis to placement in t24 to t28, and, since 5f39b45, the top's tree,
+  routing and ECO (t25, t27 and t28). `make` defaults to the 12 threads of the runs of record.
+- The hand-off stands alone: its SDC reads no other file and matches the sign-off's own reading,
+  and its timing models read correctly in a chip wrapper (section Release 1.3).
 - The top's tree clocks its registers at the partitions' reference, and its ECO holds the outside
   share of the partitions' outputs, so the partition budget check passes in every line.
-- CI starts from an empty build folder: 10 of 10 checks in 16.6 minutes (dry run of bb9a136
-  beside other runs; 20.5 minutes for 5de9226 beside a `make signoff`).
+- CI starts from an empty build folder: 10 of 10 checks in 15.3 minutes (dry run of 4fbbbf3,
+  whose files are those of release 1.3 but for documents, beside the end of the release run).
 
 Open, in the run records:
 
-- The top's placed slack, -0.95 ns (t26) against the goal of about -0.36 ns. The basis
+- The top's placed slack, -0.95 ns (t28) against the goal of about -0.36 ns. The basis
   generator's cube path binds, and the ECO closes it. The order of the ports within each edge
   group follows their names, not the data flow.
 - The margin before the ECO: the partition is at -0.14 ns at global route and its ECO closes it in
-  one pass; the top's ECO took two (t25) or three (t26) passes.
+  one pass; the top's ECO took two (t25, t27, t28) or three (t26) passes.
 - The ECO's budget step holds the partitions' outputs at the slow corner. The inputs and the fast
   corner are held by the budget check alone.
 - The top's repair after global routing can string rebuffer cells in series. The ECO takes them
   out, but the flow step that makes them is unchanged.
-- The top's timing model, read at chip level without its tree, counts the port budgets from the
-  clock's edge at the port, so with the aligned tree's insertion delay its ports read large
-  negative slack in a chip wrapper (hold -2.250 ns at slow, t26). A chip-level session must count
-  them from the mean arrival (`doc/integration.rst`).
+- The hand-off's timing models take their input checks from the netlist at the operating point of
+  their wrapper SDC, as scalars, and their outputs differ from the netlists by up to 16.7 ps. In
+  the wrappers the resets carry no timing (`doc/integration.rst`, section Hand-off views).
+- The drop along the top's straps (`scripts/strap_drop/run.sh`) takes the strap ends as ideal
+  sources and each partition copy as one current sink over its pins.
 
-The records of this pass are in `runs/closure.rst`; the run table is `runs/runs.rst`.
+The records of this pass are in `runs/handoff.rst`, those of the passes before in `runs/closure.rst`;
+the run table is `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -87,37 +98,38 @@ The RTL is frozen at commit e8fff12, from which every run of record was built. A
 
 ## Targets and results
 
-Figures are from the sign-off command on runs b26 and t26 (the clean-checkout `make signoff` of
-commit eeb66bf, the layouts of release 1.2) unless the run column names a script or another run.
+Figures are from the sign-off command on runs b28 and t28 (the clean-checkout `make signoff` of
+commit b4e8a8f, the layouts of release 1.3) unless the run column names a script or another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.030 ns, hold +0.037 ns (fast) | b26 (b22 to b24 the same) |
-| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.129 ns, hold +0.051 ns (fast) | t26 (t25: +0.122 ns, +0.060 ns) |
-| slack before the ECO | the ECO cleans up | partition: one ECO pass, judged +0.021 ns; top: three passes, -0.242, -0.125, +0.124 ns (judge) | b26, t26, `flow/scripts/eco_judge.sh` (t25: two passes) |
-| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b26, flow report |
-| placed slack, top | within about 0.36 ns (5%) | -0.95 ns (over by 0.59 ns) | t26, flow report (t22: -0.47 ns, t23: -0.74 ns) |
+| main clock, partition | 7.2338 ns at slow, OCV 5% | setup +0.030 ns, hold +0.037 ns (fast) | b28 (b22 to b26 the same) |
+| main clock, top | 7.2338 ns at slow, OCV 5% | setup +0.122 ns, hold +0.060 ns (fast) | t28 (t25, t27 the same; t26: +0.129 ns, +0.051 ns) |
+| slack before the ECO | the ECO cleans up | partition: one ECO pass, judged +0.021 ns; top: two passes, -0.242, +0.117 ns (judge) | b28, t28, `flow/scripts/eco_judge.sh` (t26: three passes) |
+| placed slack, partition | within about 0.36 ns (5%) | -0.11 ns | b28, flow report |
+| placed slack, top | within about 0.36 ns (5%) | -0.95 ns (over by 0.59 ns) | t28, flow report (t22: -0.47 ns, t23: -0.74 ns) |
 | residual period | at most 18 cycles | 18 cycles | bench `workload` |
 | latency, ADC pins to east edge | at most 8 edges | 7 edges | bench `workload` |
 | cancellation (specification, K = 2) | at least 25 dB | 27.3 dB worst case (model and RTL bit-exact) | `tests/branch/converge.py`, e8fff12 |
 | cancellation at the top, narrowed transmit data | at least 29 dB (bench) | 32.4 dB worst branch | bench `converge` |
-| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9%; by the main runs alone (release) partition 99.5% and 96.0%, top 99.7% and 97.4% | b26, t26 |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b26, t26 |
-| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b26 |
-| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t26 |
-| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,215 um2), 52.7% at floorplan | b26, `scripts/check_floorplan_branch.tcl` |
-| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,827 um2), 37.8 um channels | t26, `scripts/check_floorplan_top.tcl` |
-| DRC, LVS | clean | clean at both levels | b26, t26 |
-| antennas | clean | clean at both levels | b26, t26 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b26, t26 |
-| static IR drop | 1.5% per level | partition 0.146%, top 0.117% | b26, t26 |
-| ADC clock skew | at most 0.5 ns | 0.038 ns slow, 0.015 ns fast | t26, `scripts/adc_clock_skew.tcl` |
-| ADC interface at 65% | slack not negative | control setup +0.124 ns (slow), hold +0.048 ns (fast); data setup +1.628 ns (slow), hold +1.177 ns (fast) | t26, `scripts/adc_clock_skew.tcl` |
-| AVDD static drop | at most 2% | 0.121% at each pin, strap current density 16% of the DC limit | t26, `scripts/avdd_drop.tcl` |
-| scan shift through every chain | every chain as stitched | pass at both levels | b26, t26 with b26, `scripts/scan_shift/run.sh` |
-| flat timing across both levels | slack not negative | setup +0.054 ns (func, slow), hold +0.043 ns (fast); shift passes | t26 with b26, `scripts/flat_timing/run.sh` |
-| start states | outputs equal from any start | RTL and routed netlist equal to the model from zeros, ones and three random starts | b26, `tests/start_state/run.sh` |
-| partition budgets at the top | within the 60% outside share, 0.15 ns hold share | 96 of 96 lines; setup at least +0.269 ns (`u_branch0/scan_in[0]`, slow), hold at least +0.187 ns (`u_branch3/cfg_param[16]`, fast) | t26 with b26, `scripts/budgets/run.sh` (t21: 1 line over) |
+| coverage, lines and branches | 90% | partition 100% and 96.9%, top 100% and 97.9%; by the main runs alone (release) partition 99.5% and 96.0%, top 99.7% and 97.4% | b28, t28 |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95.0%, top 96.7% and 95.0%; by the main runs alone (release) partition 90.0% and 85.0%, top 90.0% and 95.0% | b28, t28 |
+| partition size | 80,000 cells planned, 120,000 allowed | 75,857 logic cells | b28 |
+| top size | 32,000 cells planned, 48,000 allowed | 34,706 logic cells | t28 |
+| partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1876.80 x 1251.18 um (2,348,215 um2), 52.7% at floorplan | b28, `scripts/check_floorplan_branch.tcl` |
+| top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 5171.04 x 2585.52 um (13,369,827 um2), 37.8 um channels | t28, `scripts/check_floorplan_top.tcl` |
+| DRC, LVS | clean | clean at both levels | b28, t28 |
+| antennas | clean | clean at both levels | b28, t28 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | b28, t28 |
+| static IR drop | 1.5% per level | partition 0.146%, top 0.117% | b28, t28 |
+| static drop along the top's straps, fed at their ends | 1.5% per level | 0.809% `VDD`, 0.833% `VSS` | t28, `scripts/strap_drop/run.sh` |
+| ADC clock skew | at most 0.5 ns | 0.037 ns slow, 0.015 ns fast | t28, `scripts/adc_clock_skew.tcl` |
+| ADC interface at 65% | slack not negative | control setup +0.117 ns (slow), hold +0.070 ns (fast); data setup +1.628 ns (slow), hold +1.178 ns (fast) | t28, `scripts/adc_clock_skew.tcl` |
+| AVDD static drop | at most 2% | 0.121% at each pin, strap current density 16% of the DC limit | t28, `scripts/avdd_drop.tcl` |
+| scan shift through every chain | every chain as stitched | pass at both levels | b28, t28 with b28, `scripts/scan_shift/run.sh` |
+| flat timing across both levels | slack not negative | setup +0.054 ns (func, slow), hold +0.043 ns (fast); shift passes | t28 with b28, `scripts/flat_timing/run.sh` |
+| start states | outputs equal from any start | RTL and routed netlist equal to the model from zeros, ones and three random starts | b28, `tests/start_state/run.sh` |
+| partition budgets at the top | within the 60% outside share, 0.15 ns hold share | 96 of 96 lines; setup at least +0.274 ns (`u_branch0/scan_in[0]`, slow), hold at least +0.182 ns (`u_branch3/cfg_param[16]`, fast) | t28 with b28, `scripts/budgets/run.sh` (t21: 1 line over) |
 
 ## Layout of the repository
 
@@ -131,7 +143,7 @@ commit eeb66bf, the layouts of release 1.2) unless the run column names a script
 | `views/adc/` | the ADC's LEF and Liberty, written from its pin sheet |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`) and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks of both levels |
-| `scripts/` | the project's own checks (floorplan, ADC clock skew, AVDD drop, scan shift, flat timing, partition budgets), the hand-off collection and read-back, and the integration figures |
+| `scripts/` | the project's own checks (floorplan, ADC clock skew, AVDD drop, drop along the top's straps, scan shift, flat timing, partition budgets), the hand-off collection, generation and read-back, and the integration figures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
@@ -152,17 +164,16 @@ kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every level
 | `make branch-views`, `make top-views` | hand-off views: abstract LEF, netlist, Liberty for slow, typical and fast (each corner in a session of its own), SPEF and SDC; the top's also its GDS |
 | `make signoff` | both levels to GDS with their views and through the ECO stage, then `signoff run` on each level's eco variant and the project's own scripts on the eco databases |
 | `make branch-eco`, `make top-eco` | the ECO stage on a routed level (`flow/scripts/eco.tcl`), in passes, written as the flow variant `eco` with its views; `signoff run signoff/pimc_branch.toml -D variant=eco` and `signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco` judge it |
-| `make handoff` | every view of both levels and the ADC's from the eco variant in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC by mode) with a `MANIFEST` of sizes, checksums, commit and `RUN_NAME`, each view read back by OpenROAD, OpenSTA or KLayout; `make handoff-run` collects and reads back an existing build alone, and `make handoff-tests` feeds the read-back bad views |
-| `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states and partition budgets |
+| `make handoff` | every view of both levels and the ADC's from the eco variant in `build/handoff/` (GDS, abstract LEF, netlist, SPEF per corner, the partition's views of the top's sign-off), and, written from them, a stand-alone SDC, a timing model and the model's wrapper SDC for each level, mode and corner, with a `MANIFEST` of sizes, checksums, commit and `RUN_NAME`; each view is read back by OpenROAD, OpenSTA or KLayout, the SDC against the sign-off's own reading and the models against the netlists (30 steps); `make handoff-run` does the same for an existing build, and `make handoff-tests` feeds the read-back bad views |
+| `make own-check-tests` | the bad-input runs of the project's own scripts: scan shift, flat timing, start states, partition budgets and the drop along the top's straps |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-`make test` (`.ci/run`) passed all 10 checks in 16.6 minutes from an empty `build/` (dry run of
-commit bb9a136 in a fresh clone with an empty home, beside other runs; 20.5 minutes for 5de9226
-beside a `make signoff`). CI links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
+`make test` (`.ci/run`) passed all 10 checks in 15.3 minutes from an empty `build/` (dry run of
+commit 4fbbbf3 in a fresh clone with an empty home, beside the end of the release run). CI links `build/` to a new folder under `/var/cache/pimc-ci` for every run.
 `make -j2 signoff ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` rebuilds both
-levels from synthesis and runs every check at the default of 12 threads (run b26/t26: 2 hours
-59 minutes beside other runs).
-The results repeat exactly only at a fixed thread count. The release run and its stage times
-are in `runs/closure.rst`. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS`
+levels from synthesis and runs every check at the default of 12 threads (run b28/t28: 2 hours
+34 minutes beside other runs).
+The results repeat exactly only at a fixed thread count. The release run is recorded in
+`runs/handoff.rst`. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS`
 setting keeps each flow call to one job.
 `build/` holds all results and is best made a link to a folder outside the checkout.
