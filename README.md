@@ -16,8 +16,8 @@ Release 1.3 is commit b4e8a8f with the layouts of runs b28 (partition) and t28 (
 `make -j2 signoff` at the default of 12 threads in a fresh clone of b4e8a8f with an empty build
 folder rebuilt both levels from synthesis to GDS with their ECO stages and gave `SIGNOFF PASS` at
 both levels, and every project script passed on the same databases (2 hours 34 minutes, beside
-other runs). `make handoff` on
-that build wrote and read back every hand-off view (30 of 30 steps). The design is signed off.
+other runs). `make handoff` on that build wrote and read back every hand-off view (30 of 30
+steps). The design is signed off.
 
 - Partition b28: setup +0.030 ns, hold +0.037 ns, 75,857 logic cells, die 2,348,215 um2, 85.11 mW
   at the workload. Its netlists are byte for byte those of b26.
@@ -38,7 +38,7 @@ commits after 1.2 (5de9226, 5f39b45) built in t27.
   as the level's sign-off reads them, with the port budgets on the register nearest the mean clock
   arrival at that corner. It sources nothing and names no file. The read-back compares every
   port's times in it with the level's own mode SDC read with the sign-off's helper, and finds
-  them equal (within 0.0 ps, where 1 ps is allowed).
+  them equal (largest difference 0.0 ps, against the 1 ps allowed).
 - The hand-off carries a timing model for each level, mode and corner. Its clock pins hold the
   insertion delay that the port budgets count from, as clock tree paths, and its input checks
   carry the 5% derates. A wrapper SDC states the chip's side of each model. In that wrapper every
@@ -50,8 +50,8 @@ commits after 1.2 (5de9226, 5f39b45) built in t27.
   `VSS` (t28), against 1.5%. The notes' hand estimate was about 1.0%.
 
 Release 1.2 (commit eeb66bf, layouts b26 and t26) passed `signoff run --release` at both levels.
-Release 1.1 (commit 392abfe, layouts b22 and t22) passed `--release` at both levels,
-but a rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not signed
+Release 1.1 (commit 392abfe, layouts b22 and t22) passed `--release` at both levels, but a
+rebuild did not repeat its top. Release 1.0 (commit 16f816e, runs b18 and t18) was not signed
 off as a whole, because its partition budget check failed in 36 of 96 lines.
 
 ## Status
