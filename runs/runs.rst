@@ -686,6 +686,8 @@ Records
   partition budgets, the runs of 88ddef2, 392abfe and db49eed, the transmit inputs at twice the
   spacing, the run of eeb66bf and release 1.2 (runs b17 to b26, t16 to t27, trials t19a, t19x and
   t21x).
+- ``area_power_first.rst``: where the partition's cells and clock power go, and synthesis, RTL and
+  placement trials toward the area and power recovery, on branch ``area-power`` (runs a1 to a9).
 - ``handoff.rst``: stand-alone SDC, timing models per mode with their wrapper SDC and the read-back
   against sign-off and the netlists, the drop along the top's straps, and the run of b4e8a8f and
   release 1.3 (runs b28, t28).
