@@ -164,7 +164,10 @@ Release 1.3 is commit b4e8a8f with the layouts of runs b28 and t28, which its ow
 
 ``make handoff RUN_NAME=b28-t28`` on the same build wrote the stand-alone SDC, the timing models
 and their wrapper SDC and read back all 30 steps (17 minutes, 523 s of them in the read-back
-steps). ``runs/img/pimc_routed.png`` shows the
+steps). ``make handoff-tests`` on that hand-off rejected all 14 bad views, among them an SDC that
+sources the helper (``the SDC reads another file``), a budget of ``tx_data[3]`` moved by 10 ps
+(``tx_data[3] setup: 2.339828 against 2.329828 ns``) and a model without the setup arc of
+``tx_data[5]`` (``tx_data[5] setup: 2.435562 against -``). ``runs/img/pimc_routed.png`` shows the
 routed top of t28 after its ECO; ``runs/img/pimc_branch_routed.png`` shows b22, which b28 repeats
 byte for byte in its netlist.
 
