@@ -688,6 +688,8 @@ Records
   t21x).
 - ``area_power_first.rst``: where the partition's cells and clock power go, and synthesis, RTL and
   placement trials toward the area and power recovery, on branch ``area-power`` (runs a1 to a9).
+- ``basis_timing_first.rst``: the top's cube stage at placement and its carry-select form on branch
+  ``basis-timing``.
 - ``handoff.rst``: stand-alone SDC, timing models per mode with their wrapper SDC and the read-back
   against sign-off and the netlists, the drop along the top's straps, and the run of b4e8a8f and
   release 1.3 (runs b28, t28).
