@@ -5,29 +5,23 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
 logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
 black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from partition run b26 and top run t26, both in their eco variant, the layouts of
-release 1.2 (commit eeb66bf), which its own clean-checkout ``make -j2 signoff NUM_CORES=12`` built
-and signed off. Release 1.3 is commit b4e8a8f with the layouts of runs b28 and t28 from that
-commit's own clean-checkout ``make -j2 signoff`` at 12 threads. b28 is byte for byte b26, and t28
-is byte for byte t27 and t25, which differ from t26 only in the ADC's clock leaves of two capture
-flops and what follows from them in the routing and the ECO. Where t28 gives another figure than
-t26, the paragraph names t28. The hand-off views and the drop along the straps are those of t28
-with b28 (t27 with b26, byte for byte the same layouts, where a table says so). The previous
-release, 1.1, is commit 392abfe with the layouts b22 and t22 from the clean-checkout run of commit
-88ddef2. The release-quality run before that, of commit 0dd30fa, made b21 and t21. Runs b19 and
-t19 (commit a676892) and b20 and t20 (commit d3f4868) were stopped and have no figures of record.
-Figures of earlier runs, among them b21, t21, b22, t22 and the release runs b18 and t18 (commit
-16f816e), appear only where a paragraph compares with them, and are named so.
-
-The top of t28 gives setup +0.122 ns at slow and hold +0.060 ns at fast in its sign-off, its ECO
-was judged clean after two passes (-0.242 ns, then +0.117 ns), and the ADC's ``ctrl`` has setup
-+0.117 ns at slow and hold +0.070 ns at fast. The partition of b28 gives the figures of b26.
+figures come from partition run b28 and top run t28, both in their eco variant, the layouts of
+release 1.3 (commit b4e8a8f). That commit's own clean-checkout ``make -j2 signoff`` at 12 threads
+built and signed off both in 2 hours 34 minutes. b28 is byte for byte b26, and t28 is byte for
+byte t27 and t25. The previous release, 1.2, is commit eeb66bf with the layouts b26 and t26, where
+t26 differs from t28 only in the ADC's clock leaves of two capture flops and what follows from
+them in the routing and the ECO. Release 1.1 is commit 392abfe with the layouts b22 and t22 from
+the clean-checkout run of commit 88ddef2, and the release-quality run before that, of commit
+0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20 (commit d3f4868) were
+stopped and have no figures of record. Figures of earlier runs, among them t26, b21, t21, b22, t22
+and the release runs b18 and t18 (commit 16f816e), appear only where a paragraph compares with
+them, and are named so. A few hand-off figures come from t27 with b26, the same layouts, and say so.
 
 Five changes separate b22 and t22 from b18 and t18:
 
 * The top's clock tree now clocks the top's registers with the partitions' registers instead of
   with the partitions' ``clk`` pins (section Clocks). The top's insertion delay at slow grows from
-  2.107 ns (t18) to 3.343 ns (t26), and the SoC must balance the larger figure.
+  2.107 ns (t18) to 3.337 ns (t28), and the SoC must balance the larger figure.
 * The partition's port budgets give the hold side 0.15 ns (section Partition budgets).
 * The top's SDC finds the partitions by their cell in the reset bounds, so the top's timing model
   reads it in a chip wrapper (section Hand-off views).
@@ -37,29 +31,31 @@ Five changes separate b22 and t22 from b18 and t18:
   budgets), and may follow its three sizing passes with passes of useful skew. Both are new since
   b21 and t21.
 
-Two more changes separate t26 from t22. The top's ports are sorted by name on each edge (commit
-db49eed), and the transmit input nets are routed at twice the spacing (commit 1b0a01f).
+Three more changes separate t28 from t22. The top's ports are sorted by name on each edge (commit
+db49eed), the transmit input nets are routed at twice the spacing (commit 1b0a01f), and the ADC's
+interface registers and the tree builder's clock nets are taken in name order (commit 5f39b45).
 
-The run of eeb66bf passed all 11 of its checks, both sign-offs and every project script:
+The run of b4e8a8f passed all 12 of its checks, both sign-offs and every project script:
 
-* The partition's sign-off gives ``SIGNOFF PASS`` (b26), with setup +0.030 ns and hold +0.037 ns,
-  the figures of b22.
-* The top's sign-off gives ``SIGNOFF PASS`` (t26), with setup +0.129 ns at slow
-  (``u_adc/ctrl[0]``, from ``u_reg_file.adc_ctrl[0]``) and hold +0.051 ns at fast
-  (``u_adc/ctrl[4]``). The top's ECO was judged clean after its three sizing passes (setup
-  +0.124 ns), so no pass of useful skew ran.
-* ``signoff run --release`` on b26 and t26 gives ``SIGNOFF PASS`` at both levels (30 and 31
-  checks), and ``make handoff-run`` reads all 18 steps of their views back in 203 s (section
-  Hand-off views).
-* The ADC clock check passes, with ``ctrl`` setup +0.124 ns at slow and hold +0.048 ns at fast
+* The partition's sign-off gives ``SIGNOFF PASS`` (b28), with setup +0.030 ns and hold +0.037 ns,
+  the figures of b22 and b26.
+* The top's sign-off gives ``SIGNOFF PASS`` (t28), with setup +0.122 ns at slow
+  (``u_adc/ctrl[1]``, from ``u_reg_file.adc_ctrl[1]``) and hold +0.060 ns at fast
+  (``u_reg_front.hold_data[1]``, from the ``reg_wdata[1]`` port). The top's ECO was judged clean
+  after two of its three sizing passes (setup -0.242 ns, then +0.117 ns), so no pass of useful
+  skew ran. Release 1.2's t26 needed all three.
+* ``signoff run --release`` on b28 and t28 gives ``SIGNOFF PASS`` at both levels (30 and 31
+  checks), and ``make handoff`` writes their views and reads them back in all 30 steps in
+  17 minutes (section Hand-off views).
+* The ADC clock check passes, with ``ctrl`` setup +0.117 ns at slow and hold +0.070 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup
   +0.054 ns at slow and hold +0.043 ns at fast in ``func`` (section Scan shift and flat timing).
 * The partition budget check passes in all 96 lines (section Budget results). The least setup
-  margin is +0.269 ns at ``u_branch0/scan_in[0]`` (``func``, slow) and the least hold margin
-  +0.187 ns at ``u_branch3/cfg_param[16]`` (fast). The check failed in 1 line on t21 and in 36 on
+  margin is +0.274 ns at ``u_branch0/scan_in[0]`` (``func``, slow) and the least hold margin
+  +0.182 ns at ``u_branch3/cfg_param[16]`` (fast). The check failed in 1 line on t21 and in 36 on
   t18.
 
-The top's setup slack after placement is -0.95 ns (t26, against -0.47 ns in t22 and -0.37 ns in
+The top's setup slack after placement is -0.95 ns (t28, against -0.47 ns in t22 and -0.37 ns in
 t21), beyond the goal of about -0.36 ns. The other weaknesses are listed in section Known misses
 and weaknesses.
 
@@ -76,25 +72,25 @@ Outline
    * - ``pimc``
      - 5171.04 x 2585.52
      - 13.370
-     - t26
+     - t28
    * - ``pimc_branch``
      - 1876.80 x 1251.18
      - 2.348
-     - b26
+     - b28
 
 The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
 a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um (t26), and every partition's pins face
+sit on each side of the column with channels of 37.80 um (t28), and every partition's pins face
 the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b26). The top holds 34,706 logic cells of its own (t26). Both floorplan checks pass.
+(b28). The top holds 34,706 logic cells of its own (t28). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t26, ``pimc_branch.lef`` of b26):
+The signal pins from the abstracts (``pimc.lef`` of t28, ``pimc_branch.lef`` of b28):
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +171,7 @@ ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t26).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t28).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -187,7 +183,7 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t26)
+   * - Pin (t28)
      - Strap
      - Resistance
      - Current
@@ -207,14 +203,15 @@ width and above the DC limit.
      - 2.5 mA/um, 16% of 16 mA/um
 
 The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
-on ``VSS`` at the top (t26), and 0.146% and 0.142% in the partition (b26), against 1.5%. Since the
+on ``VSS`` at the top (t28), and 0.146% and 0.142% in the partition (b28), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps.
 ``scripts/strap_drop/run.sh`` (``make check-top-strap-drop``, part of ``make signoff``) solves it
-with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east ends,
-where the SoC's grid must meet it. Each of the 52 strap ends of a net gets a 10 um feed, and nothing
-else supplies the net. The power is the sign-off's at the workload, the top's cells by instance and
-each partition copy at its own sign-off figure, and the resistances are the tech LEF's. The script
-fails above 1.5% and when its feed list does not cover every strap end at the two edges exactly once.
+with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east
+ends, where the SoC's grid must meet it. Each of the 52 strap ends of a net gets a 10 um feed, and
+nothing else supplies the net. The power is the sign-off's at the workload, the top's cells by
+instance and each partition copy at its own sign-off figure, and the resistances are the tech LEF's.
+The script fails above 1.5% and when its feed list does not cover every strap end at the two edges
+exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +232,11 @@ fails above 1.5% and when its feed list does not cover every strap end at the tw
      - 9.99 mV (0.833%)
      - the ADC's ``VSS`` pin, x 2680.5, y 495.0 um
 
-The worst standard cells sag by 9.58 mV (``VDD``) and 9.87 mV (``VSS``), and the partition copies
-by 8.1 to 8.6 mV on ``VDD`` and 8.5 to 9.1 mV on ``VSS`` (t28). The SoC must feed every strap at both ends, with its own grid's drop
-to the strap ends on top of these figures. Each partition copy is one current sink spread over its
-19 TopMetal1 pins by the solver, so the drop inside a copy is left to the partition's own sign-off
-(0.146%).
+The worst standard cells sag by 9.58 mV (``VDD``) and 9.87 mV (``VSS``), and the partition copies by
+8.1 to 8.6 mV on ``VDD`` and 8.5 to 9.1 mV on ``VSS`` (t28). The SoC must feed every strap at both
+ends, with its own grid's drop to the strap ends on top of these figures. Each partition copy is one
+current sink spread over its 19 TopMetal1 pins by the solver, so the drop inside a copy is left to
+the partition's own sign-off (0.146%).
 
 Clocks
 ------
@@ -260,7 +257,7 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t26 with b26)
+   * - Alignment at the tree step (t28 with b28)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
@@ -276,9 +273,9 @@ are made by ``flow/pimc/clock_align.tcl``.
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
 arrived at 2.949 ns at slow (t21: 2.984 ns), and each stage added 0.12 to 0.14 ns. The tree step
 reads the views of the partition's base variant, whose reference latency is within 0.003 ns of the
-eco variant's (1.969 and 0.891 ns, b26). In the routed top, read flat with the flow's extraction,
-the top's registers arrive at 3.316 ns at slow and the partitions' registers at 3.264 ns, so the
-top is 0.052 ns late. At fast the top comes 0.034 ns ahead (1.372 against 1.406 ns), because the
+eco variant's (1.969 and 0.891 ns, b28). In the routed top, read flat with the flow's extraction,
+the top's registers arrive at 3.309 ns at slow and the partitions' registers at 3.263 ns, so the
+top is 0.046 ns late. At fast the top comes 0.035 ns ahead (1.370 against 1.405 ns), because the
 chain is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
@@ -292,15 +289,15 @@ netlists and parasitics in one session.
    :header-rows: 1
 
    * - Clock
-     - From, to (t26 with b26)
+     - From, to (t28 with b28)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5273
-     - 2.818 / 3.343 / 3.701
-     - 1.152 / 1.378 / 1.546
+     - 2.814 / 3.337 / 3.693
+     - 1.150 / 1.376 / 1.543
    * - ``reg_clk``
      - top's port, top's registers
      - 80
@@ -309,39 +306,39 @@ netlists and parasitics in one session.
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.099 / 1.180 / 1.276
-     - 0.438 / 0.472 / 0.514
+     - 1.103 / 1.180 / 1.271
+     - 0.440 / 0.471 / 0.512
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 3.170 / 3.336 / 3.503
-     - 1.284 / 1.352 / 1.420
+     - 3.149 / 3.315 / 3.481
+     - 1.276 / 1.343 / 1.411
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21924
-     - 2.771 / 3.264 / 4.323
-     - 1.185 / 1.406 / 1.850
+     - 2.777 / 3.263 / 4.314
+     - 1.187 / 1.405 / 1.846
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b26)
+     - partition's ``clk`` pin, its registers, partition alone (b28)
      - 5481
      - 2.114 / 2.545 / 3.520
      - 0.865 / 1.055 / 1.456
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
 sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-2.08 ns (slow) and 0.93 ns (fast) behind their pin (t26). The sign-off's own extraction gives
-means of 3.329 and 1.398 ns for ``clk`` and 0.937 and 0.408 ns for ``reg_clk`` at the top (t26),
-and 2.530 and 1.070 ns in the partition (b26). The partitions' registers use useful skew, hence
-their spread of 1.127 ns at slow (b26).
+2.08 ns (slow) and 0.93 ns (fast) behind their pin (t28). The sign-off's own extraction gives
+means of 3.323 and 1.396 ns for ``clk`` and 0.937 and 0.408 ns for ``reg_clk`` at the top (t28),
+and 2.530 and 1.070 ns in the partition (b28). The partitions' registers use useful skew, hence
+their spread of 1.127 ns at slow (b28).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
-registers next to the ports lie within 0.157 ns of it at slow (the sign-off's port skew of
-``clk``, t26). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
-delay is that mean at each corner (3.343 and 1.378 ns for ``clk``, 0.939 and 0.405 ns for
-``reg_clk``, t26), and clock its own registers on these interfaces that much after the edge at the
+registers next to the ports lie within 0.156 ns of it at slow (the sign-off's port skew of
+``clk``, t28). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
+delay is that mean at each corner (3.337 and 1.376 ns for ``clk``, 0.939 and 0.405 ns for
+``reg_clk``, t28), and clock its own registers on these interfaces that much after the edge at the
 block's pin. Because the top's registers now wait for the partitions' own tree, ``clk`` reaches
-them 1.236 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
+them 1.230 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
 ``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
 0.004 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
 These means include the delay of the specification's driver into the clock pin. From the edge at
@@ -396,12 +393,12 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - Worst setup slack, slow (ns)
      - Worst hold slack, fast (ns)
      - Largest enable slew, slow / fast (ns)
-   * - ``pimc`` (t26)
+   * - ``pimc`` (t28)
      - 36
-     - +0.847 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
+     - +0.851 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
      - +0.384 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
      - 1.670 / 0.575
-   * - ``pimc_branch`` (b26)
+   * - ``pimc_branch`` (b28)
      - 18
      - +0.082 (``g_window[1].u_window/u_icg_window``, from an ``o21ai_1``)
      - +0.369 (``g_source[0].u_source/u_icg_gain``, from an ``o21ai_1``)
@@ -456,7 +453,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t26 with b26)
+     - Flops (t28 with b28)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
@@ -480,11 +477,11 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b26) loads in 54.84 us. The lengths are those of
+(chains of 1,370, 1,370, 1,370 and 1,371 flops, b28) loads in 54.84 us. The lengths are those of
 the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
 (section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +17.936 ns at slow and hold +0.051 ns at fast
-(t26). No test patterns have been generated.
+In shift mode the top's sign-off gives setup +17.943 ns at slow and hold +0.060 ns at fast
+(t28). No test patterns have been generated.
 
 Power
 -----
@@ -500,7 +497,7 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b26)
+   * - ``pimc_branch`` (b28)
      - ``VDD``
      - standard cells
      - 83.48
@@ -512,13 +509,13 @@ delays, so glitch power is left out.
      - ``VDD``
      - total (internal 57.57, switching 27.52, leakage 0.02, of which the clock network 33.81)
      - 85.11
-   * - ``pimc`` (t26)
+   * - ``pimc`` (t28)
      - ``VDD``
      - the top's standard cells
      - 58.84
    * - 
      - ``VDD``
-     - four partitions, each at the 85.11 mW of b26's own run
+     - four partitions, each at the 85.11 mW of b28's own run
      - 340.42
    * - 
      - ``VDD``
@@ -546,34 +543,35 @@ flow's extraction, and measures the interface flip-flops' clock arrival against 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t26 with b26)
+   * - Figure (t28 with b28)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.503 ns
-     - 1.420 ns
+     - 3.481 ns
+     - 1.411 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.038 to -0.001 ns
-     - -0.015 to -0.001 ns
+     - -0.037 to -0.001 ns
+     - -0.015 to 0.000 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.628, +4.634 ns
-     - +5.580, +1.177 ns
+     - +1.628, +4.635 ns
+     - +5.580, +1.178 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.124, +0.904 ns
-     - +1.540, +0.048 ns
+     - +0.117, +1.028 ns
+     - +1.531, +0.070 ns
 
-The check passes on t26. Its thinnest sides are both on ``ctrl``, hold at fast with +0.048 ns and
-setup at slow with +0.124 ns. On setup t18 had +0.084 ns and t21 missed by 0.025 ns. The top's
-sign-off reads the same interface as its worst setup path, +0.129 ns from
-``u_reg_file.adc_ctrl[0]`` to ``u_adc/ctrl[0]``, and as its worst hold path, +0.051 ns at fast to
-``u_adc/ctrl[4]`` (t26). The ADC's sub-tree now hangs behind ``clk_core`` and the alignment chain,
-so its pin sits 1.20 ns later at slow than in t18 (2.299 ns), but the sub-tree still holds the
-interface flip-flops within 0.038 ns of the pin.
+The check passes on t28. Its thinnest sides are both on ``ctrl``, hold at fast with +0.070 ns and
+setup at slow with +0.117 ns. On setup t18 had +0.084 ns, t21 missed by 0.025 ns and release 1.2's
+t26 had +0.124 ns. The top's sign-off reads the same interface as its worst setup path, +0.122 ns
+from ``u_reg_file.adc_ctrl[1]`` to ``u_adc/ctrl[1]`` (t28). Its worst hold path, +0.060 ns at
+fast, now runs from the ``reg_wdata[1]`` port to ``u_reg_front.hold_data[1]``, where t26 had
++0.051 ns to ``u_adc/ctrl[4]``. The ADC's sub-tree now hangs behind ``clk_core`` and the alignment
+chain, so its pin sits 1.18 ns later at slow than in t18 (2.299 ns), but the sub-tree still holds
+the interface flip-flops within 0.037 ns of the pin.
 
 Hand-off views
 --------------
@@ -591,12 +589,13 @@ existing build.
      - Views
    * - ``pimc/``
      - ``pimc.gds``, ``pimc.lef``, ``pimc.v``, ``pimc_{slow,typ,fast}.spef``, the timing models
-       ``pimc_{func,shift}_{slow,typ,fast}.lib``, the SDC ``constraints/pimc_{func,shift}_{slow,typ,fast}.sdc``
-       and the models' wrapper SDC ``wrapper/pimc_{func,shift}_{slow,typ,fast}.sdc``
+       ``pimc_{func,shift}_{slow,typ,fast}.lib``, the SDC
+       ``constraints/pimc_{func,shift}_{slow,typ,fast}.sdc`` and the models' wrapper SDC
+       ``wrapper/pimc_{func,shift}_{slow,typ,fast}.sdc``
    * - ``pimc_branch/``
-     - ``pimc_branch.gds``, ``pimc_branch.lef``, ``pimc_branch.v``, ``pimc_branch_{slow,typ,fast}.spef``,
-       the views ``pimc_branch_{slow,typ,fast}.lib`` that the top's netlist was signed off with, and
-       timing models, SDC and wrapper SDC named as the top's
+     - ``pimc_branch.gds``, ``pimc_branch.lef``, ``pimc_branch.v``,
+       ``pimc_branch_{slow,typ,fast}.spef``, the views ``pimc_branch_{slow,typ,fast}.lib`` that the
+       top's netlist was signed off with, and timing models, SDC and wrapper SDC named as the top's
    * - ``quad_rx_adc/``
      - ``quad_rx_adc.lef``, ``quad_rx_adc_{slow,typ,fast}.lib``
    * - ``MANIFEST``
@@ -611,9 +610,9 @@ reasons, driving cells, loads and every port budget. It reads no other file and 
 procedure. The port budgets count from the register nearest the mean clock arrival at that corner,
 which the file names by ``-reference_pin``, as the sign-off's own reading chooses it. That register
 is another one at each corner, and no single register stays within 1 ps of the sign-off's reference
-at all three (2.5 ps at best in the partition and 8.8 ps at the top, t27 with b26), so every corner has a
-file of its own. The chip reads the file of the corner that it times, with the level's netlist and
-the clocks propagated.
+at all three (2.5 ps at best in the partition and 8.8 ps at the top, t27 with b26), so every corner
+has a file of its own. The chip reads the file of the corner that it times, with the level's netlist
+and the clocks propagated.
 
 The timing models are written for each mode and corner from the netlist, the SPEF and the
 stand-alone SDC, one corner per session. Three things differ from a plain ``write_timing_model``:
@@ -674,8 +673,8 @@ Every view is then read back by its consumer:
    * - Steps
      - Check
    * - ``files``, ``corners``
-     - every view is there with the size and checksum of the manifest, and every Liberty file has its
-       corner's supply
+     - every view is there with the size and checksum of the manifest, and every Liberty file has
+       its corner's supply
    * - ``lef-*``, ``gds-*``
      - OpenROAD compares each abstract with its netlist and its Liberty, KLayout each GDS with its
        abstract; the top's GDS leaves the ADC as a black box, for the chip to merge from the analog
@@ -688,8 +687,8 @@ Every view is then read back by its consumer:
        SDC read in a session where ``source`` fails and the sign-off's helper is not loaded, against
        the level's own mode SDC read with the helper, on the same netlist and SPEF; within 1 ps
    * - ``model-LEVEL-MODE-CORNER``
-     - every port's setup and hold slack of the model in a wrapper against the netlist with its SPEF,
-       both under the wrapper SDC; within 20 ps, and none negative in the model
+     - every port's setup and hold slack of the model in a wrapper against the netlist with its
+       SPEF, both under the wrapper SDC; within 20 ps, and none negative in the model
 
 The ``sdc`` and ``model`` steps run at slow and fast in both modes. ``make handoff-tests`` feeds the
 read-back bad views, among them an SDC that still sources a file, a budget moved by 10 ps and a
@@ -723,8 +722,8 @@ Because each input's setup and hold value is set from the netlist under the same
 models agree with the netlists at the inputs by construction at this operating point, and the
 comparison there shows only that each check is present and tied to the right clock and edge. The
 outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
-difference, up to 16.7 ps at the top (t28), is the same without the derates (16.6 ps, t27), so it lies in
-the tables themselves. We have not traced it further.
+difference, up to 16.7 ps at the top (t28), is the same without the derates (16.6 ps, t27), so it
+lies in the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
 --------------------------
@@ -743,15 +742,16 @@ the count in the flow's ``scan_chains.rpt``.
 
 .. code-block:: sh
 
-   scripts/scan_shift/run.sh pimc_branch build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.v
+   scripts/scan_shift/run.sh pimc_branch \
+     build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.v
    scripts/scan_shift/run.sh pimc build/pimc/results/ihp-sg13g2/pimc/eco/6_final.v \
      build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.v
 
 Flat timing reads the top netlist, the partition netlist for ``u_branch0`` to ``u_branch3``, the
-ADC's Liberty from ``views/adc/``, the kit's SRAM Liberty and the standard cell Liberty of the flow's
-platform, which the flow and sign-off read, of one corner, slow (1.08 V, 125 C) or fast (1.32 V,
--40 C, and -55 C for the SRAM). The top's SPEF is read once and the partition's SPEF once for each
-copy.
+ADC's Liberty from ``views/adc/``, the kit's SRAM Liberty and the standard cell Liberty of the
+flow's platform, which the flow and sign-off read, of one corner, slow (1.08 V, 125 C) or fast (1.32
+V, -40 C, and -55 C for the SRAM). The top's SPEF is read once and the partition's SPEF once for
+each copy.
 
 The top's port budgets count from the mean clock arrival at the registers. Sign-off reads the top
 with the partitions through their timing views, so that mean is over the top's own registers. Read
@@ -782,9 +782,9 @@ Variable                             Default
 ===================================  ========================================================
 
 A SPEF or Liberty path may contain ``{corner}``, so that each corner takes its own file. ``make
-check-flat-timing`` runs the script on the eco variant. Each run leaves the five worst setup and hold paths,
-the annotation report and ``check_setup`` in a folder of its own, and ``summary.txt`` has one line
-per run.
+check-flat-timing`` runs the script on the eco variant. Each run leaves the five worst setup and
+hold paths, the annotation report and ``check_setup`` in a folder of its own, and ``summary.txt``
+has one line per run.
 
 ``tests/scan_shift/run.sh`` and ``tests/flat_timing/run.sh`` feed both scripts bad inputs, which
 must be rejected:
@@ -802,19 +802,19 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t26 with partition run b26 every chain shifts as the flow reports it, at both levels.
+On top run t28 with partition run b28 every chain shifts as the flow reports it, at both levels.
 Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
    func     slow        0.054      0.000      0.194      0.000            0  PASS
-   func     fast        1.540      0.000      0.043      0.000            0  PASS
-   shift    slow       17.891      0.000      0.194      0.000            0  PASS
-   shift    fast       18.964      0.000      0.043      0.000            0  PASS
+   func     fast        1.531      0.000      0.043      0.000            0  PASS
+   shift    slow       17.897      0.000      0.194      0.000            0  PASS
+   shift    fast       18.967      0.000      0.043      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.341      3.274  u_basis.stage_path[0][15]$_DFF_P_/CLK
+   clk           3.335      3.272  u_basis.stage_path[0][15]$_DFF_P_/CLK
    reg_clk       0.939      0.939  u_reg_front.request$_DFFE_PN0P_/CLK
 
 The worst setup path lies inside every copy, from ``u_scalar/take_slope[0]`` to
@@ -822,10 +822,10 @@ The worst setup path lies inside every copy, from ``u_scalar/take_slope[0]`` to
 sign-off), and the worst hold path ends at the SRAM of ``g_bank[2]`` in ``u_branch1`` (+0.043 ns
 at fast). On t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the
 top's sign-off. With the two levels aligned, the top's mean and the mean over both levels differ
-by 0.067 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.378 and
-1.399 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[1][26]`` as the reference.
-The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b26),
-and setup +0.129 ns and hold +0.051 ns at the top (t26). Earlier runs of both checks, with their
+by 0.063 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.376 and
+1.398 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[1][26]`` as the reference.
+The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b28),
+and setup +0.122 ns and hold +0.060 ns at the top (t28). Earlier runs of both checks, with their
 faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
 "Fourth pass".
 
@@ -833,17 +833,18 @@ Taking the figures again
 ------------------------
 
 The outline, pins, insertion delays, the clock-gate enables, the scan chain lengths and the power
-split come from one script. It reads a build folder laid out as ``build/`` (``pimc/``, ``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one
-line per figure. Each OpenSTA or OpenROAD session runs one level at one corner and keeps its log
-in the output folder (``build/integration`` by default). It fails on a missing file, a session
-that ends badly or prints no figure, and a scan report line that does not parse.
+split come from one script. It reads a build folder laid out as ``build/`` (``pimc/``,
+``pimc_branch/`` and ``signoff/``), writes nothing there, and prints one line per figure. Each
+OpenSTA or OpenROAD session runs one level at one corner and keeps its log in the output folder
+(``build/integration`` by default). It fails on a missing file, a session that ends badly or prints
+no figure, and a scan report line that does not parse.
 
 .. code-block:: sh
 
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b26 and t26.
+its time-out. The figures above are its output on the build folder of b28 and t28.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
@@ -852,9 +853,9 @@ flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins 
 and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
 ``build/handoff/readback/``. The inside margins, the
 sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are read from the
-sign-off reports of b26 and t26. The alignment figures are the flow's, from the log of the top's
-tree step, and the ECO's figures come from the logs of its passes. The run record "Closure toward
-sign-off", section The run of eeb66bf (runs b26, t26), gives the whole run.
+sign-off reports of b28 and t28. The alignment figures are the flow's, from the log of the top's
+tree step, and the ECO's figures come from the logs of its passes. The run record "Hand-off views
+that read alone", section The run of b4e8a8f (runs b28, t28), gives the whole run.
 
 Known misses and weaknesses
 ---------------------------
@@ -863,34 +864,34 @@ Known misses and weaknesses
   their handles, which hold addresses. A rebuild of 392abfe (t23) drew another pin order, met
   timing (setup +0.132 ns, hold +0.027 ns) and failed the record on its wire length (2.5429e+06
   against 2.4813e+06 um). Commit db49eed sorts the ports by name. The clock tree of eeb66bf still
-  takes the ADC's interface registers and the tree builder's clock nets in handle order, so t26
-  hangs two capture flops on other leaves of the ADC's clock than t25 (commit 1b0a01f) did from
-  the same placement. Commit 5f39b45 sorts them by name and has not had a clean-checkout run of
-  its own.
+  took the ADC's interface registers and the tree builder's clock nets in handle order, so
+  release 1.2's t26 hung two capture flops on other leaves of the ADC's clock than t25 (commit
+  1b0a01f) did from the same placement. Commit 5f39b45 sorts them by name, and t27 and the
+  clean-checkout t28 repeat the tree, routing and ECO of t25 byte for byte.
 * The top's ECO holds the outside share on the partitions' outputs, at slow only. The inputs, and
   the fast corner, are only checked, by the budget check in the ECO's judge (``func``, slow) and
   in ``make signoff`` (both modes and corners).
-* The alignment chain is sized at slow only. At fast the top's registers come 0.034 ns ahead of
-  the partitions', read flat (t26). The partition's views also give a reference latency about
-  0.11 ns short of what the copies get in the top at slow (1.969 ns against 2.08 ns, t26). We take
-  this to come from the slower edge that the top's tree gives their ``clk`` pins, which has not
-  been checked.
+* The alignment chain is sized at slow only. At fast the top's registers come 0.035 ns ahead of
+  the partitions', read flat (t28). The partition's views also give a reference latency about
+  0.11 ns short of what the copies get in the top at slow (1.969 ns in b28 against 2.08 ns in
+  t28). We take this to come from the slower edge that the top's tree gives their ``clk`` pins,
+  which has not been checked.
 * The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
-  (3.343 ns at slow, t26), and the top's registers next to its ports lie within 0.157 ns of
-  their mean (t26, against 0.165 ns in t18).
-* The top's setup slack after placement is -0.95 ns (t26), beyond the goal of about -0.36 ns.
+  (3.337 ns at slow, t28), and the top's registers next to its ports lie within 0.156 ns of
+  their mean (t28, against 0.165 ns in t18).
+* The top's setup slack after placement is -0.95 ns (t28), beyond the goal of about -0.36 ns.
   t21, t22 and t23 placed at -0.37 ns, -0.47 ns and -0.74 ns with other pin orders (first
   item).
-* Setup margins are thin at slow, with +0.030 ns in the partition (b26), +0.082 ns at the
-  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b26) and +0.129 ns at the
-  top, on the ADC's ``ctrl`` (t26). The top's least hold margin lies on the same pins (+0.051 ns
-  at fast, t26).
+* Setup margins are thin at slow, with +0.030 ns in the partition (b28), +0.082 ns at the
+  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b28) and +0.122 ns at the
+  top, on the ADC's ``ctrl`` (t28). The top's least hold margin is +0.060 ns at fast, at the
+  register port's ``reg_wdata[1]`` input (t28), and ``ctrl`` holds by +0.070 ns at fast.
 * The drop along the top's straps (0.833% at most, t28) takes the strap ends as ideal sources and
   each partition copy as one current sink over its pins. The feed list covers strap ends within
   10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t26) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t28) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
@@ -906,8 +907,8 @@ Known misses and weaknesses
   level's sign-off intends.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
-  b26, 2.08 ns in t26).
-* The record check passed at both levels in the run's own sign-off of b26 and t26 (18 of 18
+  b28, 2.08 ns in t28).
+* The record check passed at both levels in the run's own sign-off of b28 and t28 (18 of 18
   items each), and ``--release`` on them passed at both levels.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
@@ -1001,7 +1002,7 @@ ends slightly earlier than the check's. An arrival that the view gives later tha
 kept, so the ECO never reads a path as faster than sign-off does. ``scripts/budgets/partition.tcl``
 reads the budgets from the partition's functional SDC once before the passes, and after each pass
 the ECO's judge also runs the budget check in ``func`` at slow. The passes stop at the first that
-both find clean. On t26 each of the three passes moved all 552 output arrivals (both edges of the
+both find clean. On t28 each of the two passes moved all 552 output arrivals (both edges of the
 69 outputs of each copy), by at most 1.816 ns, and kept none.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
@@ -1049,9 +1050,9 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t26 with the views of partition run b26, the worst of the
+The outside figures are from top run t28 with the views of partition run b28, the worst of the
 four copies, as the run's own budget check wrote them. The inside figures are the worst slack of
-the paths from or to the group's ports in b26's own sign-off, as its timing reports list them (the
+the paths from or to the group's ports in b28's own sign-off, as its timing reports list them (the
 worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share.
 They are the same as b21's. Both are in ns, and a negative figure is a miss.
 
@@ -1060,18 +1061,18 @@ Setup side (late arrival at an input, early required time at an output):
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.030        1.671        2.117         3.576
-\                             ``shift``  13.136       14.778       21.777        23.236
-branch sample                 ``func``   0.436        1.781        2.321         3.700
-\                             ``shift``  13.543       14.887       21.980        23.360
-configuration and readback    ``func``   0.161        1.706        0.482         3.029
-\                             ``shift``  13.268       14.813       20.142        22.688
-residual                      ``func``   1.186        2.084        1.493         3.231
-\                             ``shift``  14.292       15.190       21.152        22.891
-scan and test                 ``func``   0.643        1.883        0.269         1.058
-\                             ``shift``  13.750       14.990       6.823         7.611
-reset                         ``func``   6.960        8.812        0.698         2.966
-\                             ``shift``  49.415       53.396       4.376         6.669
+basis broadcast               ``func``   0.030        1.671        2.120         3.578
+\                             ``shift``  13.136       14.778       21.779        23.238
+branch sample                 ``func``   0.436        1.781        2.385         3.723
+\                             ``shift``  13.543       14.887       22.045        23.383
+configuration and readback    ``func``   0.161        1.706        0.458         3.003
+\                             ``shift``  13.268       14.813       20.117        22.663
+residual                      ``func``   1.186        2.084        1.495         3.231
+\                             ``shift``  14.292       15.190       21.155        22.890
+scan and test                 ``func``   0.643        1.883        0.274         1.059
+\                             ``shift``  13.750       14.990       6.827         7.613
+reset                         ``func``   6.960        8.812        0.709         2.970
+\                             ``shift``  49.415       53.396       4.386         6.672
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -1080,26 +1081,26 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.632        0.123        0.857         0.383
-branch sample                 0.627        0.121        0.792         0.306
-configuration and readback    0.460        0.052        0.444         0.187
-residual                      0.861        0.245        0.237         0.254
-scan and test                 0.630        0.130        0.649         0.324
-reset, ``func``               none         none         2.276         0.844
+basis broadcast               0.632        0.123        0.853         0.379
+branch sample                 0.627        0.121        0.769         0.296
+configuration and readback    0.460        0.052        0.433         0.182
+residual                      0.861        0.245        0.250         0.260
+scan and test                 0.630        0.130        0.659         0.325
+reset, ``func``               none         none         2.263         0.840
 ============================  ===========  ===========  ============  ============
 
 The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
-36 on t18 with b18's. The least setup margin is +0.269 ns at ``u_branch0/scan_in[0]``, in ``func``
-at slow, and the least hold margin +0.187 ns at ``u_branch3/cfg_param[16]`` (fast). The readback
+36 on t18 with b18's. The least setup margin is +0.274 ns at ``u_branch0/scan_in[0]``, in ``func``
+at slow, and the least hold margin +0.182 ns at ``u_branch3/cfg_param[16]`` (fast). The readback
 path runs from the partition's readback register through the top's four-way select into the
 read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
 (``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a
-margin of +0.482 ns (``u_branch3/rb_data[31]``), because the top's ECO holds the outside share of
+margin of +0.458 ns (``u_branch3/rb_data[31]``), because the top's ECO holds the outside share of
 the partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns
-on t18 and had +0.538 ns on t21, now have +1.493 ns (``u_branch0/res_valid``).
+on t18 and had +0.538 ns on t21, now have +1.495 ns (``u_branch0/res_valid``).
 
 The margins are thinner on two other sides. The basis broadcast inputs leave the inside only
 +0.030 ns at slow (``basis_data[10]``), which is also the partition's worst setup slack at its
-sign-off (b26). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
+sign-off (b28). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
 since the 0.15 ns hold share now falls inside.
 
