@@ -121,7 +121,6 @@ module pimc_branch_array
   logic signed [17:0] a_i [TAPS];
   logic signed [17:0] a_q [TAPS];
   logic signed [17:0] b_i [TAPS];
-  logic signed [17:0] b_q [TAPS];
   logic signed [17:0] a_next_i [TAPS];
   logic signed [17:0] a_next_q [TAPS];
   logic signed [17:0] b_next_i [TAPS];
@@ -188,11 +187,27 @@ module pimc_branch_array
     end
   end
 
+  // PRE-ADDERS
+  // Each complex product takes three real products, b_i (a_i + a_q), a_i (b_q - b_i) and
+  // a_q (b_i + b_q). The conjugate of the tap update negates b_q here, before the sums are registered.
+  logic signed [18:0] a_sum [TAPS];
+  logic signed [19:0] b_low [TAPS];      // -b_q - b_i reaches 2^18
+  logic signed [18:0] b_high [TAPS];
+
   always_ff @(posedge clk) begin
-    a_i <= a_next_i;
-    a_q <= a_next_q;
-    b_i <= b_next_i;
-    b_q <= b_next_q;
+    for (int k = 0; k < TAPS; k++) begin
+      a_i[k] <= a_next_i[k];
+      a_q[k] <= a_next_q[k];
+      b_i[k] <= b_next_i[k];
+      a_sum[k] <= 19'(a_next_i[k]) + 19'(a_next_q[k]);
+      if (op_next == OP_GRAD) begin
+        b_low[k] <= -20'(b_next_q[k]) - 20'(b_next_i[k]);
+        b_high[k] <= 19'(b_next_i[k]) - 19'(b_next_q[k]);
+      end else begin
+        b_low[k] <= 20'(b_next_q[k]) - 20'(b_next_i[k]);
+        b_high[k] <= 19'(b_next_i[k]) + 19'(b_next_q[k]);
+      end
+    end
   end
 
   // CARRY-SAVE REDUCTION
@@ -230,21 +245,17 @@ module pimc_branch_array
 
   // MULTIPLIERS
   // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
-  // a result in one carry-save tree. The conjugate of the tap update is taken by negating the
-  // products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which is
+  // a result in one carry-save tree. Taps 0 and 1 also add the partial that a tail completes, which is
   // zero in the other operations, so one adder per component serves every result of the tap.
   logic signed [39:0] pending_i [2];
   logic signed [39:0] pending_q [2];
-  logic [39:0] row_sum [TAPS][4];     // ii, qq, iq, qi
-  logic [39:0] row_carry [TAPS][4];
+  logic [39:0] row_sum [TAPS][3];     // shared, real, imaginary
+  logic [39:0] row_carry [TAPS][3];
   logic signed [39:0] product_i [TAPS];
   logic signed [39:0] product_q [TAPS];
-  logic conjugate;
   logic [2:0] op_stage;
   logic source_stage;
   logic [2:0] target_stage;
-
-  assign conjugate = op == OP_GRAD;
 
   always_ff @(posedge clk) begin
     op_stage <= op;
@@ -253,10 +264,9 @@ module pimc_branch_array
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_mul #(.WIDTH(40)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(40)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(40)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.A_WIDTH(20), .WIDTH(40)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
 
     logic [39:0] rows_i [16];
     logic [39:0] rows_q [16];
@@ -268,10 +278,10 @@ module pimc_branch_array
       rows_i[1] = row_carry[k][0];
       rows_i[2] = row_sum[k][1];
       rows_i[3] = row_carry[k][1];
-      rows_q[0] = row_sum[k][2];
-      rows_q[1] = row_carry[k][2];
-      rows_q[2] = row_sum[k][3];
-      rows_q[3] = row_carry[k][3];
+      rows_q[0] = row_sum[k][0];
+      rows_q[1] = row_carry[k][0];
+      rows_q[2] = row_sum[k][2];
+      rows_q[3] = row_carry[k][2];
       if (k < 2) begin
         rows_i[4] = pending_i[k];
         rows_q[4] = pending_q[k];
@@ -310,10 +320,10 @@ module pimc_branch_array
         rows_i[4*k-3] = row_carry[k][0];
         rows_i[4*k-2] = row_sum[k][1];
         rows_i[4*k-1] = row_carry[k][1];
-        rows_q[4*k-4] = row_sum[k][2];
-        rows_q[4*k-3] = row_carry[k][2];
-        rows_q[4*k-2] = row_sum[k][3];
-        rows_q[4*k-1] = row_carry[k][3];
+        rows_q[4*k-4] = row_sum[k][0];
+        rows_q[4*k-3] = row_carry[k][0];
+        rows_q[4*k-2] = row_sum[k][2];
+        rows_q[4*k-1] = row_carry[k][2];
       end
       sum_i = add_rows(rows_i, 4 * (TAPS - 1));
       sum_q = add_rows(rows_q, 4 * (TAPS - 1));
