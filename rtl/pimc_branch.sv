@@ -133,6 +133,9 @@ module pimc_branch
   logic signed [17:0] gain_i [2];
   logic signed [17:0] gain_q [2];
   logic [31:0] power [2];
+  logic [31:0] power_z [2];
+  logic [31:0] power_q [2];
+  logic [31:0] power_line [2][TAPS-1];
   logic signed [15:0] prompt_line_i [2][TAPS];
   logic signed [15:0] prompt_line_q [2][TAPS];
   logic signed [15:0] diff_line_i [2][TAPS];
@@ -140,7 +143,6 @@ module pimc_branch
   logic signed [17:0] gained_line_i [2][TAPS];
   logic signed [17:0] gained_line_q [2][TAPS];
   logic [4:0] shift_w [2];
-  logic [4:0] shift_g [2];
   logic [4:0] lead_diff [2];
 
   // FORWARD PASS AND UPDATE SIGNALS
@@ -156,7 +158,6 @@ module pimc_branch
   logic signed [15:0] slope_q [2];
   logic signed [17:0] gained_head_i [2];
   logic signed [17:0] gained_head_q [2];
-  logic [35:0] gain_power [2];
   logic [31:0] prompt_power [2];
   logic [31:0] output_power [2];
   logic [31:0] diff_power [2];
@@ -201,9 +202,6 @@ module pimc_branch
       .load_now      (load_now),
       .load_field    (load_field),
       .pmin_next     (live_reg[19:15]),
-      .pmin_log2     (pmin_log2),
-      .step_w        (step_w),
-      .step_g        (step_g),
       .freeze        (freeze),
       .active        (active[s]),
       .commit        (phase[3]),
@@ -217,7 +215,6 @@ module pimc_branch
       .prompt_power  (prompt_power[s]),
       .output_power  (output_power[s]),
       .diff_power    (diff_power[s]),
-      .gain_power    (gain_power[s]),
       .tap_write     (tap_write[s]),
       .tap_new_i     (tap_new_i),
       .tap_new_q     (tap_new_q),
@@ -245,15 +242,15 @@ module pimc_branch
       .gain_i        (gain_i[s]),
       .gain_q        (gain_q[s]),
       .power         (power[s]),
+      .power_z       (power_z[s]),
+      .power_q       (power_q[s]),
+      .power_line    (power_line[s]),
       .prompt_line_i (prompt_line_i[s]),
       .prompt_line_q (prompt_line_q[s]),
       .diff_line_i   (diff_line_i[s]),
       .diff_line_q   (diff_line_q[s]),
       .gained_line_i (gained_line_i[s]),
-      .gained_line_q (gained_line_q[s]),
-      .shift_w       (shift_w[s]),
-      .shift_g       (shift_g[s]),
-      .lead_diff     (lead_diff[s])
+      .gained_line_q (gained_line_q[s])
     );
   end
 
@@ -419,18 +416,25 @@ module pimc_branch
     .prompt_q     (prompt_q),
     .gain_i       (gain_i),
     .gain_q       (gain_q),
-    .shift_g      (shift_g),
+    .power        (power),
+    .power_z      (power_z),
+    .power_q      (power_q),
+    .power_line   (power_line),
+    .pmin_log2    (pmin_log2),
+    .step_w       (step_w),
+    .step_g       (step_g),
     .lane_sum     (lane_sum),
     .lane_carry   (lane_carry),
     .aux_active   (aux_active),
     .aux_negate   (aux_negate),
     .aux_a        (aux_a),
     .aux_b        (aux_b),
-    .gain_power   (gain_power),
     .prompt_power (prompt_power),
     .output_power (output_power),
     .diff_power   (diff_power),
     .correlation  (correlation),
+    .shift_w      (shift_w),
+    .lead_diff    (lead_diff),
     .gain_write   (gain_write),
     .gain_new_i   (gain_new_i),
     .gain_new_q   (gain_new_q)

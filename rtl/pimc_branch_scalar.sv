@@ -21,7 +21,13 @@ module pimc_branch_scalar
   input  wire  signed [15:0] prompt_q [2],
   input  wire  signed [17:0] gain_i [2],
   input  wire  signed [17:0] gain_q [2],
-  input  wire  [4:0]         shift_g [2],
+  input  wire  [31:0]        power [2],
+  input  wire  [31:0]        power_z [2],
+  input  wire  [31:0]        power_q [2],
+  input  wire  [31:0]        power_line [2][TAPS-1],
+  input  wire  [4:0]         pmin_log2,
+  input  wire  [2:0]         step_w,
+  input  wire  [2:0]         step_g,
   input  wire  [39:0]        lane_sum [6],
   input  wire  [39:0]        lane_carry [6],
 
@@ -29,11 +35,12 @@ module pimc_branch_scalar
   output logic signed [20:0] aux_a [6],
   output logic signed [17:0] aux_b [6],
   output logic [5:0]         aux_negate,
-  output logic [35:0]        gain_power [2],
   output logic [31:0]        prompt_power [2],
   output logic [31:0]        output_power [2],
   output logic [31:0]        diff_power [2],
   output logic signed [32:0] correlation [2],
+  output logic [4:0]         shift_w [2],
+  output logic [4:0]         lead_diff [2],
   output logic [1:0]         gain_write,
   output logic signed [17:0] gain_new_i,
   output logic signed [17:0] gain_new_q
@@ -145,6 +152,59 @@ module pimc_branch_scalar
     aux_b[4] = pick18(take_slope[0], 18'(slope_i[0])) | pick18(take_slope[1], 18'(slope_i[1]));
     aux_a[5] = pick21(take_slope[0], 18'(slope_q[0])) | pick21(take_slope[1], 18'(slope_q[1]));
     aux_b[5] = pick18(take_slope[0], 18'(slope_q[0])) | pick18(take_slope[1], 18'(slope_q[1]));
+  end
+
+  // STEP NORMALIZATION
+  // Only the exponents of the normalization powers are used, and lead(max(a, b)) equals
+  // max(lead(a), lead(b)), so each maximum is taken on exponents. One unit serves both sources. A
+  // result is registered for source 1 only in the cycle before it is read (the tap shift's two stages
+  // in phases 0 and 1, the gain shift in phase 2 and the delay error exponent in phase 3) and for
+  // source 0 in every other cycle. Its inputs settle a few slots before their use.
+  function automatic logic [5:0] lead36(input logic [35:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 6'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  logic [35:0] gain_power [2];
+  logic lead_source;
+  logic exponent_source;
+  logic gain_source;
+  logic diff_source;
+  logic [34:0] energy;
+  logic [5:0] lead_w;
+  logic signed [7:0] exponent_w;
+  logic signed [7:0] exponent_g;
+  logic [4:0] shift_g [2];
+
+  assign lead_source = phase[0];
+  assign exponent_source = phase[1];
+  assign gain_source = phase[2];
+  assign diff_source = phase[3];
+
+  always_comb begin
+    energy = 35'(prompt_power[lead_source]);
+    for (int k = 0; k < TAPS - 1; k++) begin
+      energy = energy + 35'(power_line[lead_source][k]);
+    end
+    exponent_w = 8'(lead_w) + 8'(lead36(gain_power[exponent_source])) + 8'(step_w) - 8'sd44;
+    exponent_g = 8'(larger(larger(lead36(36'(output_power[gain_source])), lead36(36'(power_z[gain_source]))), 6'(pmin_log2))) + 8'(step_g) - 8'sd13;
+  end
+
+  always_ff @(posedge clk) begin
+    lead_w <= larger(larger(lead36(36'(energy)), lead36(36'(power[lead_source]))), 6'(pmin_log2));
+    shift_w[exponent_source] <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
+    shift_g[gain_source] <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
+    lead_diff[diff_source] <= 5'(larger(larger(lead36(36'(diff_power[diff_source])), lead36(36'(power_q[diff_source]))), 6'(pmin_log2)));
   end
 
   // RESULTS OF THE PREVIOUS SLOT

@@ -12,9 +12,6 @@ module pimc_branch_source
   input  wire                      load_now,
   input  wire  [10:0]              load_field,
   input  wire  [4:0]               pmin_next,
-  input  wire  [4:0]               pmin_log2,
-  input  wire  [2:0]               step_w,
-  input  wire  [2:0]               step_g,
   input  wire                      freeze,
   input  wire                      active,
   input  wire                      commit,          // phase of the delay line shift
@@ -30,7 +27,6 @@ module pimc_branch_source
   input  wire  [31:0]              prompt_power,
   input  wire  [31:0]              output_power,
   input  wire  [31:0]              diff_power,
-  input  wire  [35:0]              gain_power,
 
   // writes from the update units
   input  wire                      tap_write,
@@ -62,35 +58,21 @@ module pimc_branch_source
   output logic signed [17:0]       gain_i,
   output logic signed [17:0]       gain_q,
   output logic [31:0]              power,
+  output logic [31:0]              power_z,
+  output logic [31:0]              power_q,
+  output logic [31:0]              power_line [TAPS-1],
   output logic signed [15:0]       prompt_line_i [TAPS],
   output logic signed [15:0]       prompt_line_q [TAPS],
   output logic signed [15:0]       diff_line_i [TAPS],
   output logic signed [15:0]       diff_line_q [TAPS],
   output logic signed [17:0]       gained_line_i [TAPS],
-  output logic signed [17:0]       gained_line_q [TAPS],
-  output logic [4:0]               shift_w,
-  output logic [4:0]               shift_g,
-  output logic [4:0]               lead_diff
+  output logic signed [17:0]       gained_line_q [TAPS]
 );
 
   logic adapt;
   logic [7:0] load_delay;
-  logic [31:0] power_z;
-  logic [31:0] power_q;
-  logic [31:0] power_line [TAPS-1];
 
   assign adapt = active && !freeze;
-
-  function automatic logic [5:0] lead36(input logic [35:0] value);
-    logic [5:0] position;
-    position = '0;
-    for (int bit_index = 0; bit_index < 36; bit_index++) begin
-      if (value[bit_index]) begin
-        position = 6'(bit_index);
-      end
-    end
-    return position;
-  endfunction
 
   // current + ((sample - current) >>> 4), written as one three-input sum: the floor of the shifted
   // difference is sample/16 - current/16, less one where the low nibble of sample is below current's.
@@ -296,36 +278,6 @@ module pimc_branch_source
         gained_line_q[k] <= gained_line_q[k-1];
       end
     end
-  end
-
-  // STEP NORMALIZATION
-  // Only the exponents of the normalization powers are used, and lead(max(a, b)) equals
-  // max(lead(a), lead(b)), so each maximum is taken on exponents. The tap shift takes two cycles and
-  // the gain shift and delay error exponent one, each registered every cycle from inputs that settle
-  // a few slots before their use.
-  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
-    return (first > second) ? first : second;
-  endfunction
-
-  logic [34:0] energy;
-  logic [5:0] lead_w;
-  logic signed [7:0] exponent_w;
-  logic signed [7:0] exponent_g;
-
-  always_comb begin
-    energy = 35'(prompt_power);
-    for (int k = 0; k < TAPS - 1; k++) begin
-      energy = energy + 35'(power_line[k]);
-    end
-    exponent_w = 8'(lead_w) + 8'(lead36(gain_power)) + 8'(step_w) - 8'sd44;
-    exponent_g = 8'(larger(larger(lead36(36'(output_power)), lead36(36'(power_z))), 6'(pmin_log2))) + 8'(step_g) - 8'sd13;
-  end
-
-  always_ff @(posedge clk) begin
-    lead_w <= larger(larger(lead36(36'(energy)), lead36(36'(power))), 6'(pmin_log2));
-    shift_w <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
-    shift_g <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
-    lead_diff <= 5'(larger(larger(lead36(36'(diff_power)), lead36(36'(power_q))), 6'(pmin_log2)));
   end
 
 endmodule
