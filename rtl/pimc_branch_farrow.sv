@@ -139,18 +139,22 @@ module pimc_branch_farrow
   logic signed [15:0] late_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Only lanes 2 and 3 multiply by a gain, and every other update operand has 16 bits.
+    localparam int B_BITS = (lane == 2 || lane == 3) ? 18 : 16;
+
     logic signed [20:0] multiplicand;
-    logic [17:0] multiplier;
+    logic [B_BITS-1:0] multiplier;
     logic signed [34:0] sum;
     logic signed [22:0] next;
 
     // The update operands are zero outside their slots, so they are merged by an OR.
     assign multiplicand = aux_a[lane] | (aux_active ? 21'sd0 : horner[lane]);
-    assign multiplier = aux_b[lane] | (aux_active ? 18'd0 : {6'd0, fraction(fraction_now, lane)});
+    assign multiplier = B_BITS'(aux_b[lane]) | (aux_active ? B_BITS'(0) : B_BITS'(fraction(fraction_now, lane)));
 
     pimc_branch_mul #(
       .A_WIDTH  (21),
-      .B_WIDTH  (18)
+      .B_WIDTH  (B_BITS),
+      .WIDTH    (40)
     ) u_mul (
       .clk  (clk),
       .a    (multiplicand),
