@@ -186,8 +186,8 @@ module pimc_branch
   logic signed [20:0] aux_a [6];
   logic signed [17:0] aux_b [6];
   logic [5:0] aux_negate;
-  logic [39:0] lane_sum [6];
-  logic [39:0] lane_carry [6];
+  logic [35:0] lane_sum [6];
+  logic [35:0] lane_carry [6];
 
   for (genvar s = 0; s < 2; s++) begin : g_source
     logic [10:0] load_field;

@@ -17,8 +17,8 @@ module pimc_branch_farrow
   input  wire  signed [20:0] aux_a [6],
   input  wire  signed [17:0] aux_b [6],
   input  wire  [5:0]         aux_negate,
-  output logic [39:0]        lane_sum [6],     // product = sum + carry, modulo 2^40
-  output logic [39:0]        lane_carry [6],
+  output logic [35:0]        lane_sum [6],     // product = sum + carry, modulo 2^36
+  output logic [35:0]        lane_carry [6],
   output logic signed [15:0] prompt_i [2],
   output logic signed [15:0] prompt_q [2],
   output logic signed [15:0] diff_i [2],
@@ -138,6 +138,7 @@ module pimc_branch_farrow
   logic signed [15:0] late_i;
   logic signed [15:0] late_q;
 
+  // Every user of a lane takes at most its low 36 bits, so the products are formed modulo 2^36.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     // Only lanes 2 and 3 multiply by a gain, and every other update operand has 16 bits.
     localparam int B_BITS = (lane == 2 || lane == 3) ? 18 : 16;
@@ -154,7 +155,7 @@ module pimc_branch_farrow
     pimc_branch_mul #(
       .A_WIDTH  (21),
       .B_WIDTH  (B_BITS),
-      .WIDTH    (40)
+      .WIDTH    (36)
     ) u_mul (
       .clk  (clk),
       .a    (multiplicand),
@@ -164,7 +165,7 @@ module pimc_branch_farrow
       .carry  (lane_carry[lane])
     );
 
-    assign sum = 35'(lane_sum[lane] + lane_carry[lane] + (40'(held[lane]) <<< 12));
+    assign sum = 35'(lane_sum[lane] + lane_carry[lane] + (36'(held[lane]) <<< 12));
     assign next = 23'(sum >>> 12);
     assign result[lane] = ((next >>> 1) > 23'sd32767) ? 16'sd32767 : ((next >>> 1) < -23'sd32768) ? -16'sd32768 : 16'(next >>> 1);
 

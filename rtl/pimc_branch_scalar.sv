@@ -28,8 +28,8 @@ module pimc_branch_scalar
   input  wire  [4:0]         pmin_log2,
   input  wire  [2:0]         step_w,
   input  wire  [2:0]         step_g,
-  input  wire  [39:0]        lane_sum [6],
-  input  wire  [39:0]        lane_carry [6],
+  input  wire  [35:0]        lane_sum [6],
+  input  wire  [35:0]        lane_carry [6],
 
   output logic               aux_active,
   output logic signed [20:0] aux_a [6],
@@ -220,7 +220,7 @@ module pimc_branch_scalar
     diff_source_stage <= phase[1];
   end
 
-  logic [39:0] pair [3];
+  logic [35:0] pair [3];
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
