@@ -237,20 +237,26 @@ module pimc_branch_array
     return {level[0], level[1]};
   endfunction
 
+  // A result is below TAPS 2^35 in magnitude, so it is formed modulo 2^PRODUCT_BITS and the upper bits
+  // of the carry-save rows are left to synthesis to remove.
+  localparam int PRODUCT_BITS = 36 + $clog2(TAPS);
+
   function automatic logic signed [39:0] add_rows(input logic [39:0] rows [16], input int count);
     logic [79:0] pair;
+    logic [PRODUCT_BITS-1:0] total;
     pair = reduce(rows, count);
-    return $signed(pair[79:40] + pair[39:0]);
+    total = PRODUCT_BITS'(pair[79:40] + pair[39:0]);
+    return 40'($signed(total));
   endfunction
 
   // MULTIPLIERS
-  // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
+  // Every product is left as a carry-save pair of PRODUCT_BITS, so that the second stage adds all rows of
   // a result in one carry-save tree. Taps 0 and 1 also add the partial that a tail completes, which is
   // zero in the other operations, so one adder per component serves every result of the tap.
-  logic signed [39:0] pending_i [2];
-  logic signed [39:0] pending_q [2];
-  logic [39:0] row_sum [TAPS][3];     // shared, real, imaginary
-  logic [39:0] row_carry [TAPS][3];
+  logic [PRODUCT_BITS-1:0] pending_i [2];
+  logic [PRODUCT_BITS-1:0] pending_q [2];
+  logic [PRODUCT_BITS-1:0] row_sum [TAPS][3];     // shared, real, imaginary
+  logic [PRODUCT_BITS-1:0] row_carry [TAPS][3];
   logic signed [39:0] product_i [TAPS];
   logic signed [39:0] product_q [TAPS];
   logic [2:0] op_stage;
@@ -264,9 +270,9 @@ module pimc_branch_array
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(40)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
-    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(40)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
-    pimc_branch_mul #(.A_WIDTH(20), .WIDTH(40)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.A_WIDTH(20), .WIDTH(PRODUCT_BITS)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
 
     logic [39:0] rows_i [16];
     logic [39:0] rows_q [16];
@@ -274,17 +280,17 @@ module pimc_branch_array
     always_comb begin
       rows_i = '{default: '0};
       rows_q = '{default: '0};
-      rows_i[0] = row_sum[k][0];
-      rows_i[1] = row_carry[k][0];
-      rows_i[2] = row_sum[k][1];
-      rows_i[3] = row_carry[k][1];
-      rows_q[0] = row_sum[k][0];
-      rows_q[1] = row_carry[k][0];
-      rows_q[2] = row_sum[k][2];
-      rows_q[3] = row_carry[k][2];
+      rows_i[0] = 40'(row_sum[k][0]);
+      rows_i[1] = 40'(row_carry[k][0]);
+      rows_i[2] = 40'(row_sum[k][1]);
+      rows_i[3] = 40'(row_carry[k][1]);
+      rows_q[0] = 40'(row_sum[k][0]);
+      rows_q[1] = 40'(row_carry[k][0]);
+      rows_q[2] = 40'(row_sum[k][2]);
+      rows_q[3] = 40'(row_carry[k][2]);
       if (k < 2) begin
-        rows_i[4] = pending_i[k];
-        rows_q[4] = pending_q[k];
+        rows_i[4] = 40'(pending_i[k]);
+        rows_q[4] = 40'(pending_q[k]);
       end
     end
 
@@ -293,10 +299,10 @@ module pimc_branch_array
   end
 
   // SUMS AND RESULTS
-  logic signed [39:0] partial_i [6];
-  logic signed [39:0] partial_q [6];
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
+  logic [PRODUCT_BITS-1:0] partial_i [6];
+  logic [PRODUCT_BITS-1:0] partial_q [6];
+  logic [PRODUCT_BITS-1:0] sum_i;
+  logic [PRODUCT_BITS-1:0] sum_q;
 
   // The partial that a tail completes is picked while the tail is in its first stage.
   always_ff @(posedge clk) begin
@@ -307,8 +313,8 @@ module pimc_branch_array
   end
 
   if (TAPS == 2) begin : g_sum_single
-    assign sum_i = product_i[1];
-    assign sum_q = product_q[1];
+    assign sum_i = PRODUCT_BITS'(product_i[1]);
+    assign sum_q = PRODUCT_BITS'(product_q[1]);
   end else begin : g_sum_rows
     always_comb begin
       logic [39:0] rows_i [16];
@@ -316,17 +322,17 @@ module pimc_branch_array
       rows_i = '{default: '0};
       rows_q = '{default: '0};
       for (int k = 1; k < TAPS; k++) begin
-        rows_i[4*k-4] = row_sum[k][0];
-        rows_i[4*k-3] = row_carry[k][0];
-        rows_i[4*k-2] = row_sum[k][1];
-        rows_i[4*k-1] = row_carry[k][1];
-        rows_q[4*k-4] = row_sum[k][0];
-        rows_q[4*k-3] = row_carry[k][0];
-        rows_q[4*k-2] = row_sum[k][2];
-        rows_q[4*k-1] = row_carry[k][2];
+        rows_i[4*k-4] = 40'(row_sum[k][0]);
+        rows_i[4*k-3] = 40'(row_carry[k][0]);
+        rows_i[4*k-2] = 40'(row_sum[k][1]);
+        rows_i[4*k-1] = 40'(row_carry[k][1]);
+        rows_q[4*k-4] = 40'(row_sum[k][0]);
+        rows_q[4*k-3] = 40'(row_carry[k][0]);
+        rows_q[4*k-2] = 40'(row_sum[k][2]);
+        rows_q[4*k-1] = 40'(row_carry[k][2]);
       end
-      sum_i = add_rows(rows_i, 4 * (TAPS - 1));
-      sum_q = add_rows(rows_q, 4 * (TAPS - 1));
+      sum_i = PRODUCT_BITS'(add_rows(rows_i, 4 * (TAPS - 1)));
+      sum_q = PRODUCT_BITS'(add_rows(rows_q, 4 * (TAPS - 1)));
     end
   end
 
