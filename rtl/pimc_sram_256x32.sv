@@ -10,11 +10,13 @@ module pimc_sram_256x32 (
   output wire [31:0] read_data
 );
 
+  // The read enable is held low while the macro is deselected, because the Liberty view charges a
+  // clock edge with only A_REN high (0.30 pJ at typical).
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable && !write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
