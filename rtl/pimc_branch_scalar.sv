@@ -155,11 +155,11 @@ module pimc_branch_scalar
   end
 
   // STEP NORMALIZATION
-  // Only the exponents of the normalization powers are used, and lead(max(a, b)) equals
-  // max(lead(a), lead(b)), so each maximum is taken on exponents. One unit serves both sources. A
-  // result is registered for source 1 only in the cycle before it is read (the tap shift's two stages
-  // in phases 0 and 1, the gain shift in phase 2 and the delay error exponent in phase 3) and for
-  // source 0 in every other cycle. Its inputs settle a few slots before their use.
+  // Only the exponents of the normalization powers are used. The leading one of the largest of some
+  // powers is that of their OR, and the floor 2^pmin_log2 enters as one more bit. One unit serves
+  // both sources. A result is registered for source 1 only in the cycle before it is read (the tap
+  // shift's two stages in phases 0 and 1, the gain shift in phase 2 and the delay error exponent in
+  // phase 3) and for source 0 in every other cycle. Its inputs settle a few slots before their use.
   function automatic logic [5:0] lead36(input logic [35:0] value);
     logic [5:0] position;
     position = '0;
@@ -171,16 +171,15 @@ module pimc_branch_scalar
     return position;
   endfunction
 
-  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
-    return (first > second) ? first : second;
-  endfunction
-
   logic [35:0] gain_power [2];
   logic lead_source;
   logic exponent_source;
   logic gain_source;
   logic diff_source;
   logic [34:0] energy;
+  logic [35:0] floor_bit;
+  logic [31:0] gain_norm [2];
+  logic [31:0] diff_norm [2];
   logic [5:0] lead_w;
   logic signed [7:0] exponent_w;
   logic signed [7:0] exponent_g;
@@ -192,19 +191,24 @@ module pimc_branch_scalar
   assign diff_source = phase[3];
 
   always_comb begin
+    floor_bit = 36'd1 << pmin_log2;
+    for (int s = 0; s < 2; s++) begin
+      gain_norm[s] = output_power[s] | power_z[s];
+      diff_norm[s] = diff_power[s] | power_q[s];
+    end
     energy = 35'(prompt_power[lead_source]);
     for (int k = 0; k < TAPS - 1; k++) begin
       energy = energy + 35'(power_line[lead_source][k]);
     end
     exponent_w = 8'(lead_w) + 8'(lead36(gain_power[exponent_source])) + 8'(step_w) - 8'sd44;
-    exponent_g = 8'(larger(larger(lead36(36'(output_power[gain_source])), lead36(36'(power_z[gain_source]))), 6'(pmin_log2))) + 8'(step_g) - 8'sd13;
+    exponent_g = 8'(lead36(36'(gain_norm[gain_source]) | floor_bit)) + 8'(step_g) - 8'sd13;
   end
 
   always_ff @(posedge clk) begin
-    lead_w <= larger(larger(lead36(36'(energy)), lead36(36'(power[lead_source]))), 6'(pmin_log2));
+    lead_w <= lead36(36'(energy) | 36'(power[lead_source]) | floor_bit);
     shift_w[exponent_source] <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
     shift_g[gain_source] <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
-    lead_diff[diff_source] <= 5'(larger(larger(lead36(36'(diff_power[diff_source])), lead36(36'(power_q[diff_source]))), 6'(pmin_log2)));
+    lead_diff[diff_source] <= 5'(lead36(36'(diff_norm[diff_source]) | floor_bit));
   end
 
   // RESULTS OF THE PREVIOUS SLOT
