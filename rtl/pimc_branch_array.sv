@@ -121,6 +121,7 @@ module pimc_branch_array
   logic signed [17:0] a_i [TAPS];
   logic signed [17:0] a_q [TAPS];
   logic signed [17:0] b_i [TAPS];
+  logic signed [17:0] b_q [TAPS];
   logic signed [17:0] a_next_i [TAPS];
   logic signed [17:0] a_next_q [TAPS];
   logic signed [17:0] b_next_i [TAPS];
@@ -187,26 +188,30 @@ module pimc_branch_array
     end
   end
 
+  always_ff @(posedge clk) begin
+    a_i <= a_next_i;
+    a_q <= a_next_q;
+    b_i <= b_next_i;
+    b_q <= b_next_q;
+  end
+
   // PRE-ADDERS
   // Each complex product takes three real products, b_i (a_i + a_q), a_i (b_q - b_i) and
-  // a_q (b_i + b_q). The conjugate of the tap update negates b_q here, before the sums are registered.
+  // a_q (b_i + b_q). The conjugate of the tap update negates b_q. The sums are formed after the
+  // operand registers, beside the Booth encoding of the other operand, because the operand selects
+  // end the slot's longest paths.
   logic signed [18:0] a_sum [TAPS];
   logic signed [19:0] b_low [TAPS];      // -b_q - b_i reaches 2^18
   logic signed [18:0] b_high [TAPS];
+  logic conjugate;
 
-  always_ff @(posedge clk) begin
+  assign conjugate = op == OP_GRAD;
+
+  always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      a_i[k] <= a_next_i[k];
-      a_q[k] <= a_next_q[k];
-      b_i[k] <= b_next_i[k];
-      a_sum[k] <= 19'(a_next_i[k]) + 19'(a_next_q[k]);
-      if (op_next == OP_GRAD) begin
-        b_low[k] <= -20'(b_next_q[k]) - 20'(b_next_i[k]);
-        b_high[k] <= 19'(b_next_i[k]) - 19'(b_next_q[k]);
-      end else begin
-        b_low[k] <= 20'(b_next_q[k]) - 20'(b_next_i[k]);
-        b_high[k] <= 19'(b_next_i[k]) + 19'(b_next_q[k]);
-      end
+      a_sum[k] = 19'(a_i[k]) + 19'(a_q[k]);
+      b_low[k] = conjugate ? -20'(b_q[k]) - 20'(b_i[k]) : 20'(b_q[k]) - 20'(b_i[k]);
+      b_high[k] = conjugate ? 19'(b_i[k]) - 19'(b_q[k]) : 19'(b_i[k]) + 19'(b_q[k]);
     end
   end
 
