@@ -356,6 +356,7 @@ module pimc_branch
   pimc_branch_array u_array (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .slot_next     (slot_next),
     .phase_next    (phase_next),
     .tap_i         (tap_i),

@@ -6,6 +6,7 @@ module pimc_branch_array
 (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire  [4:0]         slot_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase_next,    // only the phases of this unit are read
@@ -266,12 +267,10 @@ module pimc_branch_array
   logic signed [39:0] product_q [TAPS];
   logic [2:0] op_stage;
   logic source_stage;
-  logic [2:0] target_stage;
 
   always_ff @(posedge clk) begin
     op_stage <= op;
     source_stage <= source;
-    target_stage <= target;
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
@@ -344,27 +343,99 @@ module pimc_branch_array
   assign head_next_i = sat18(product_i[1] >>> 14);
   assign head_next_q = sat18(product_q[1] >>> 14);
 
-  always_ff @(posedge clk) begin
-    case (op_stage)
-      OP_PART: begin
-        partial_i[target_stage] <= sum_i;
-        partial_q[target_stage] <= sum_q;
-      end
-      OP_TAIL_RZ: begin
-        replica_i[source_stage] <= sat16(product_i[0] >>> 17);
-        replica_q[source_stage] <= sat16(product_q[0] >>> 17);
-        output_i[source_stage] <= sat16(product_i[1] >>> 17);
-        output_q[source_stage] <= sat16(product_q[1] >>> 17);
-      end
-      OP_TAIL_QG: begin
-        slope_i[source_stage] <= sat16(product_i[0] >>> 17);
-        slope_q[source_stage] <= sat16(product_q[0] >>> 17);
-        gained_head_i[source_stage] <= head_next_i;
-        gained_head_q[source_stage] <= head_next_q;
-      end
-      default: begin
-      end
-    endcase
+  // RESULT CLOCK GATES
+  // Each result register is written in one slot of the frame. Its clock gate takes a one-hot load
+  // registered beside op_stage, so that the enable comes straight from a flip-flop.
+  logic [5:0] partial_load;
+  logic [1:0] tail_rz_load;
+  logic [1:0] tail_qg_load;
+  logic gradient_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_load <= '0;
+      tail_rz_load <= '0;
+      tail_qg_load <= '0;
+      gradient_load <= 1'b0;
+    end else begin
+      partial_load <= (op == OP_PART) ? 6'd1 << target : 6'd0;
+      tail_rz_load <= {op == OP_TAIL_RZ && source, op == OP_TAIL_RZ && !source};
+      tail_qg_load <= {op == OP_TAIL_QG && source, op == OP_TAIL_QG && !source};
+      gradient_load <= op == OP_GRAD;
+    end
+  end
+
+  for (genvar t = 0; t < 6; t++) begin : g_partial
+    logic partial_clock;
+
+    pimc_icg u_icg_partial (
+      .clk     (clk),
+      .enable  (partial_load[t]),
+      .scan_en (scan_en),
+      .gclk    (partial_clock)
+    );
+
+    logic [PRODUCT_BITS-1:0] entry_i;
+    logic [PRODUCT_BITS-1:0] entry_q;
+
+    always_ff @(posedge partial_clock) begin
+      entry_i <= sum_i;
+      entry_q <= sum_q;
+    end
+
+    assign partial_i[t] = entry_i;
+    assign partial_q[t] = entry_q;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_tail
+    logic rz_clock;
+    logic qg_clock;
+
+    pimc_icg u_icg_rz (
+      .clk     (clk),
+      .enable  (tail_rz_load[s]),
+      .scan_en (scan_en),
+      .gclk    (rz_clock)
+    );
+
+    pimc_icg u_icg_qg (
+      .clk     (clk),
+      .enable  (tail_qg_load[s]),
+      .scan_en (scan_en),
+      .gclk    (qg_clock)
+    );
+
+    logic signed [15:0] replica_reg_i;
+    logic signed [15:0] replica_reg_q;
+    logic signed [15:0] output_reg_i;
+    logic signed [15:0] output_reg_q;
+    logic signed [15:0] slope_reg_i;
+    logic signed [15:0] slope_reg_q;
+    logic signed [17:0] head_reg_i;
+    logic signed [17:0] head_reg_q;
+
+    always_ff @(posedge rz_clock) begin
+      replica_reg_i <= sat16(product_i[0] >>> 17);
+      replica_reg_q <= sat16(product_q[0] >>> 17);
+      output_reg_i <= sat16(product_i[1] >>> 17);
+      output_reg_q <= sat16(product_q[1] >>> 17);
+    end
+
+    always_ff @(posedge qg_clock) begin
+      slope_reg_i <= sat16(product_i[0] >>> 17);
+      slope_reg_q <= sat16(product_q[0] >>> 17);
+      head_reg_i <= head_next_i;
+      head_reg_q <= head_next_q;
+    end
+
+    assign replica_i[s] = replica_reg_i;
+    assign replica_q[s] = replica_reg_q;
+    assign output_i[s] = output_reg_i;
+    assign output_q[s] = output_reg_q;
+    assign slope_i[s] = slope_reg_i;
+    assign slope_q[s] = slope_reg_q;
+    assign gained_head_i[s] = head_reg_i;
+    assign gained_head_q[s] = head_reg_q;
   end
 
   // GAINED TAPS
@@ -389,17 +460,27 @@ module pimc_branch_array
   logic [4:0] coarse_shift;
   logic [7:0] gradient_shift;             // one-hot rest of the shift
 
+  logic gradient_clock;
+
   assign coarse_shift = shift_w[source_stage];
 
   always_ff @(posedge clk) begin
     gradient_valid <= op_stage == OP_GRAD;
     gradient_source <= source_stage;
     gradient_shift <= 8'd1 << coarse_shift[2:0];
-    if (op_stage == OP_GRAD) begin
-      for (int k = 0; k < TAPS; k++) begin
-        gradient_i[k] <= 35'(product_i[k] >>> {coarse_shift[4:3], 3'd0});
-        gradient_q[k] <= 35'(product_q[k] >>> {coarse_shift[4:3], 3'd0});
-      end
+  end
+
+  pimc_icg u_icg_gradient (
+    .clk     (clk),
+    .enable  (gradient_load),
+    .scan_en (scan_en),
+    .gclk    (gradient_clock)
+  );
+
+  always_ff @(posedge gradient_clock) begin
+    for (int k = 0; k < TAPS; k++) begin
+      gradient_i[k] <= 35'(product_i[k] >>> {coarse_shift[4:3], 3'd0});
+      gradient_q[k] <= 35'(product_q[k] >>> {coarse_shift[4:3], 3'd0});
     end
   end
 
