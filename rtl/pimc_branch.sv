@@ -404,6 +404,7 @@ module pimc_branch
   pimc_branch_scalar u_scalar (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .slot_next    (slot_next),
     .phase        (phase),
     .phase_next   (phase_next),

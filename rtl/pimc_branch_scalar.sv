@@ -6,6 +6,7 @@ module pimc_branch_scalar
 (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire  [4:0]         slot_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase,         // only the phases of this unit are read
@@ -214,14 +215,10 @@ module pimc_branch_scalar
   // RESULTS OF THE PREVIOUS SLOT
   logic [2:0] use_stage;
   logic source_stage;
-  logic diff_stage;
-  logic diff_source_stage;
 
   always_ff @(posedge clk) begin
     use_stage <= use_now;
     source_stage <= use_source;
-    diff_stage <= diff_square;
-    diff_source_stage <= phase[1];
   end
 
   logic [35:0] pair [3];
@@ -244,32 +241,110 @@ module pimc_branch_scalar
 
   always_ff @(posedge clk) begin
     gain_pending <= use_stage == USE_MIX;
-    case (use_stage)
-      USE_PROMPT: begin
-        prompt_power[source_stage] <= pair[0][31:0];
-      end
-      USE_OUTPUT: begin
-        output_power[source_stage] <= pair[0][31:0];
-        gain_power[source_stage] <= pair[1][35:0];
-      end
-      USE_MIX: begin
-        mix_i <= pair[0][32:0];
-        mix_q <= pair[1][32:0];
-        mix_owner <= source_stage;
-        mix_shift <= shift_g[source_stage];
-        mix_gain_i <= gain_i[source_stage];
-        mix_gain_q <= gain_q[source_stage];
-      end
-      USE_CORRELATION: begin
-        correlation[0] <= pair[0][32:0];
-        correlation[1] <= pair[1][32:0];
-      end
-      default: begin
-      end
-    endcase
-    if (diff_stage) begin
-      diff_power[diff_source_stage] <= pair[2][31:0];
+  end
+
+  // RESULT CLOCK GATES
+  // Each result is written in one slot of the frame, under a one-hot load registered beside
+  // use_stage.
+  logic [1:0] prompt_load;
+  logic [1:0] output_load;
+  logic mix_load;
+  logic correlation_load;
+  logic [1:0] diff_load;
+  logic mix_clock;
+  logic correlation_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_load <= '0;
+      output_load <= '0;
+      mix_load <= 1'b0;
+      correlation_load <= 1'b0;
+      diff_load <= '0;
+    end else begin
+      prompt_load <= {use_now == USE_PROMPT && use_source, use_now == USE_PROMPT && !use_source};
+      output_load <= {use_now == USE_OUTPUT && use_source, use_now == USE_OUTPUT && !use_source};
+      mix_load <= use_now == USE_MIX;
+      correlation_load <= use_now == USE_CORRELATION;
+      diff_load <= {diff_square && phase[1], diff_square && !phase[1]};
     end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_power
+    logic prompt_clock;
+    logic output_clock;
+    logic diff_clock;
+    logic [31:0] prompt_reg;
+    logic [31:0] output_reg;
+    logic [35:0] gain_reg;
+    logic [31:0] diff_reg;
+
+    pimc_icg u_icg_prompt (
+      .clk     (clk),
+      .enable  (prompt_load[s]),
+      .scan_en (scan_en),
+      .gclk    (prompt_clock)
+    );
+
+    pimc_icg u_icg_output (
+      .clk     (clk),
+      .enable  (output_load[s]),
+      .scan_en (scan_en),
+      .gclk    (output_clock)
+    );
+
+    pimc_icg u_icg_diff (
+      .clk     (clk),
+      .enable  (diff_load[s]),
+      .scan_en (scan_en),
+      .gclk    (diff_clock)
+    );
+
+    always_ff @(posedge prompt_clock) begin
+      prompt_reg <= pair[0][31:0];
+    end
+
+    always_ff @(posedge output_clock) begin
+      output_reg <= pair[0][31:0];
+      gain_reg <= pair[1][35:0];
+    end
+
+    always_ff @(posedge diff_clock) begin
+      diff_reg <= pair[2][31:0];
+    end
+
+    assign prompt_power[s] = prompt_reg;
+    assign output_power[s] = output_reg;
+    assign gain_power[s] = gain_reg;
+    assign diff_power[s] = diff_reg;
+  end
+
+  pimc_icg u_icg_mix (
+    .clk     (clk),
+    .enable  (mix_load),
+    .scan_en (scan_en),
+    .gclk    (mix_clock)
+  );
+
+  pimc_icg u_icg_correlation (
+    .clk     (clk),
+    .enable  (correlation_load),
+    .scan_en (scan_en),
+    .gclk    (correlation_clock)
+  );
+
+  always_ff @(posedge mix_clock) begin
+    mix_i <= pair[0][32:0];
+    mix_q <= pair[1][32:0];
+    mix_owner <= source_stage;
+    mix_shift <= shift_g[source_stage];
+    mix_gain_i <= gain_i[source_stage];
+    mix_gain_q <= gain_q[source_stage];
+  end
+
+  always_ff @(posedge correlation_clock) begin
+    correlation[0] <= pair[0][32:0];
+    correlation[1] <= pair[1][32:0];
   end
 
   // GAIN UPDATE
