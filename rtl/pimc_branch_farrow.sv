@@ -37,7 +37,7 @@ module pimc_branch_farrow
   logic second_source;
   logic final_step;
   logic first_active;
-  logic second_active;
+  logic horner_load;
   logic [15:4] fraction_now;
 
   // Decoded a cycle ahead, so that the lane selects come straight from flip-flops. The fraction of the
@@ -49,7 +49,7 @@ module pimc_branch_farrow
       first_active <= 1'b0;
       first_source <= 1'b1;
       coefficient_select <= 2'd2;
-      second_active <= 1'b0;
+      horner_load <= 1'b1;
       second_source <= 1'b0;
       final_step <= 1'b0;
       fraction_now <= '0;
@@ -59,7 +59,7 @@ module pimc_branch_farrow
       first_active <= slot_next >= 5'd1 && slot_next <= 5'd6;
       first_source <= !slot_next[0];
       coefficient_select <= (slot_next <= 5'd2) ? 2'd2 : (slot_next <= 5'd4) ? 2'd1 : 2'd0;
-      second_active <= slot_next >= 5'd2 && slot_next <= 5'd7;
+      horner_load <= slot_next <= 5'd5;
       second_source <= slot_next[0];
       final_step <= slot_next == 5'd6 || slot_next == 5'd7;
       fraction_now <= slot_next[0] ? mu0 : mu1;
@@ -130,6 +130,33 @@ module pimc_branch_farrow
   endfunction
 
   // HORNER LANES
+  // The coefficient, Horner and replica registers are written in a few slots of the frame, each
+  // group under a clock gate enabled from the schedule's flip-flops.
+  logic held_clock;
+  logic horner_clock;
+  logic replica_clock;
+
+  pimc_icg u_icg_held (
+    .clk     (clk),
+    .enable  (first_active),
+    .scan_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  pimc_icg u_icg_horner (
+    .clk     (clk),
+    .enable  (horner_load),
+    .scan_en (scan_en),
+    .gclk    (horner_clock)
+  );
+
+  pimc_icg u_icg_replica (
+    .clk     (clk),
+    .enable  (final_step),
+    .scan_en (scan_en),
+    .gclk    (replica_clock)
+  );
+
   logic signed [20:0] horner [LANES];
   logic signed [19:0] held [LANES];
   logic signed [15:0] result [LANES];
@@ -169,15 +196,12 @@ module pimc_branch_farrow
     assign next = 23'(sum >>> 12);
     assign result[lane] = ((next >>> 1) > 23'sd32767) ? 16'sd32767 : ((next >>> 1) < -23'sd32768) ? -16'sd32768 : 16'(next >>> 1);
 
-    always_ff @(posedge clk) begin
-      if (first_active) begin
-        held[lane] <= step_coefficient[lane_set(lane, first_prompt_late)];
-      end
-      if (pre_add) begin
-        horner[lane] <= 21'(cubic[lane_set(lane, pre_prompt_late)]);
-      end else if (second_active && !final_step) begin
-        horner[lane] <= 21'(next);
-      end
+    always_ff @(posedge held_clock) begin
+      held[lane] <= step_coefficient[lane_set(lane, first_prompt_late)];
+    end
+
+    always_ff @(posedge horner_clock) begin
+      horner[lane] <= pre_add ? 21'(cubic[lane_set(lane, pre_prompt_late)]) : 21'(next);
     end
   end
 
@@ -185,13 +209,11 @@ module pimc_branch_farrow
   assign prompt_next_i = result[1];
   assign prompt_next_q = result[4];
 
-  always_ff @(posedge clk) begin
-    if (final_step) begin
-      early_i <= result[0];
-      late_i <= result[2];
-      early_q <= result[3];
-      late_q <= result[5];
-    end
+  always_ff @(posedge replica_clock) begin
+    early_i <= result[0];
+    late_i <= result[2];
+    early_q <= result[3];
+    late_q <= result[5];
   end
 
   function automatic logic signed [15:0] difference(input logic signed [15:0] late, input logic signed [15:0] early);
