@@ -273,6 +273,7 @@ module pimc_branch
     pimc_branch_bank u_bank (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .write_valid  (basis_valid_reg && basis_path_reg == 2'(b)),
       .write_data   (basis_data_reg),
       .read_request (bank_request),

@@ -4,6 +4,7 @@
 module pimc_branch_bank (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         write_valid,
   input  wire  [31:0] write_data,
   input  wire         read_request,
@@ -16,16 +17,26 @@ module pimc_branch_bank (
 );
 
   // WRITE COUNTS
+  // The counts and the write buffer change only with a write, one cycle in a frame.
+  logic write_clock;
+
+  pimc_icg u_icg_write (
+    .clk     (clk),
+    .enable  (write_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
   assign pointer_next = write_valid ? pointer + 8'd1 : pointer;
   assign count_next = (write_valid && !count[8]) ? count + 9'd1 : count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       count <= '0;
     end else begin
-      pointer <= pointer_next;
-      count <= count_next;
+      pointer <= pointer + 8'd1;
+      count <= count[8] ? count : count + 9'd1;
     end
   end
 
@@ -47,11 +58,9 @@ module pimc_branch_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      buffer_address <= pointer;
-      buffer_data <= write_data;
-    end
+  always_ff @(posedge write_clock) begin
+    buffer_address <= pointer;
+    buffer_data <= write_data;
   end
 
   // MACRO INPUT REGISTERS
@@ -91,8 +100,27 @@ module pimc_branch_bank (
     .read_data  (macro_data)
   );
 
-  // Captured straight from the macro pins, because the access leaves no room for logic.
-  always_ff @(posedge clk) begin
+  // Captured straight from the macro pins, because the access leaves no room for logic. The
+  // capture is clocked only in the cycle after a read.
+  logic read_issued;
+  logic read_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= sram_enable && !sram_write;
+    end
+  end
+
+  pimc_icg u_icg_read (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= macro_data;
   end
 
