@@ -446,6 +446,7 @@ module pimc_branch
   // DELAY LOOP
   pimc_branch_loop u_loop (
     .clk         (clk),
+    .scan_en     (scan_en),
     .phase       (phase),
     .correlation (correlation),
     .lead_diff   (lead_diff),

@@ -5,6 +5,7 @@ module pimc_branch_loop
   import pimc_pkg::*;
 (
   input  wire                clk,
+  input  wire                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase,    // only the phases of this unit are read
   /* verilator lint_on UNUSEDSIGNAL */
@@ -41,9 +42,22 @@ module pimc_branch_loop
 
   assign error = limit17((49'(correlation[phase[4]]) <<< 16) >>> lead_diff[phase[4]]);
 
+  // Each stage works in two cycles of the frame and is clocked only then.
+  logic first_clock;
+
+  pimc_icg u_icg_first (
+    .clk     (clk),
+    .enable  (phase[3] || phase[4]),
+    .scan_en (scan_en),
+    .gclk    (first_clock)
+  );
+
   always_ff @(posedge clk) begin
     valid_a <= phase[3] || phase[4];
     source_a <= phase[4];
+  end
+
+  always_ff @(posedge first_clock) begin
     proportional_a <= half_shift(error, loop_kp);
     increment_a <= half_shift(error, loop_ki);
   end
@@ -69,9 +83,21 @@ module pimc_branch_loop
   assign high_sum = 19'(proportional_a >>> 1) + 19'sd65535 + 19'(proportional_a[0]);
   assign low_sum = 19'(proportional_a >>> 1) - 19'sd65535 + 19'(proportional_a[0]);
 
+  logic second_clock;
+
+  pimc_icg u_icg_second (
+    .clk     (clk),
+    .enable  (valid_a),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
   always_ff @(posedge clk) begin
     valid_b <= valid_a;
     source_b <= source_a;
+  end
+
+  always_ff @(posedge second_clock) begin
     current <= delay[source_a];
     integ_old <= integ[source_a];
     increment_up_b <= increment_a > 0;
