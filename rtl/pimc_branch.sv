@@ -136,12 +136,12 @@ module pimc_branch
   logic [31:0] power_z [2];
   logic [31:0] power_q [2];
   logic [31:0] power_line [2][TAPS-1];
-  logic signed [15:0] prompt_line_i [2][TAPS];
-  logic signed [15:0] prompt_line_q [2][TAPS];
-  logic signed [15:0] diff_line_i [2][TAPS];
-  logic signed [15:0] diff_line_q [2][TAPS];
-  logic signed [17:0] gained_line_i [2][TAPS];
-  logic signed [17:0] gained_line_q [2][TAPS];
+  logic signed [15:0] prompt_line_i [2][TAPS-1];
+  logic signed [15:0] prompt_line_q [2][TAPS-1];
+  logic signed [15:0] diff_line_i [2][TAPS-1];
+  logic signed [15:0] diff_line_q [2][TAPS-1];
+  logic signed [17:0] gained_line_i [2][TAPS-1];
+  logic signed [17:0] gained_line_q [2][TAPS-1];
   logic [4:0] shift_w [2];
   logic [4:0] lead_diff [2];
 

@@ -61,12 +61,12 @@ module pimc_branch_source
   output logic [31:0]              power_z,
   output logic [31:0]              power_q,
   output logic [31:0]              power_line [TAPS-1],
-  output logic signed [15:0]       prompt_line_i [TAPS],
-  output logic signed [15:0]       prompt_line_q [TAPS],
-  output logic signed [15:0]       diff_line_i [TAPS],
-  output logic signed [15:0]       diff_line_q [TAPS],
-  output logic signed [17:0]       gained_line_i [TAPS],
-  output logic signed [17:0]       gained_line_q [TAPS]
+  output logic signed [15:0]       prompt_line_i [TAPS-1],
+  output logic signed [15:0]       prompt_line_q [TAPS-1],
+  output logic signed [15:0]       diff_line_i [TAPS-1],
+  output logic signed [15:0]       diff_line_q [TAPS-1],
+  output logic signed [17:0]       gained_line_i [TAPS-1],
+  output logic signed [17:0]       gained_line_q [TAPS-1]
 );
 
   logic adapt;
@@ -268,8 +268,6 @@ module pimc_branch_source
       power_line[0] <= prompt_power;
       for (int k = 1; k < TAPS - 1; k++) begin
         power_line[k] <= power_line[k-1];
-      end
-      for (int k = 1; k < TAPS; k++) begin
         prompt_line_i[k] <= prompt_line_i[k-1];
         prompt_line_q[k] <= prompt_line_q[k-1];
         diff_line_i[k] <= diff_line_i[k-1];
