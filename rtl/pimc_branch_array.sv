@@ -274,9 +274,9 @@ module pimc_branch_array
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_mul #(.A_WIDTH(19), .NEGATE_PORT(1'b0), .NEGATE_VALUE(1'b0), .WIDTH(PRODUCT_BITS)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
-    pimc_branch_mul #(.A_WIDTH(19), .NEGATE_PORT(1'b0), .NEGATE_VALUE(1'b1), .WIDTH(PRODUCT_BITS)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
-    pimc_branch_mul #(.A_WIDTH(20), .NEGATE_PORT(1'b0), .NEGATE_VALUE(1'b0), .WIDTH(PRODUCT_BITS)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.A_WIDTH(20), .WIDTH(PRODUCT_BITS)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
 
     logic [39:0] rows_i [16];
     logic [39:0] rows_q [16];

@@ -179,12 +179,10 @@ module pimc_branch_farrow
     assign multiplicand = aux_a[lane] | (aux_active ? 21'sd0 : horner[lane]);
     assign multiplier = B_BITS'(aux_b[lane]) | (aux_active ? B_BITS'(0) : B_BITS'(fraction(fraction_now, lane)));
 
-    // Only lane 3 negates its update product.
     pimc_branch_mul #(
-      .A_WIDTH      (21),
-      .B_WIDTH      (B_BITS),
-      .NEGATE_PORT  (lane == 3),
-      .WIDTH        (36)
+      .A_WIDTH  (21),
+      .B_WIDTH  (B_BITS),
+      .WIDTH    (36)
     ) u_mul (
       .clk  (clk),
       .a    (multiplicand),

@@ -5,8 +5,6 @@ module pimc_branch_mul #(
   parameter int A_WIDTH = 18,
   parameter int B_WIDTH = 18,
   parameter bit B_SIGNED = 1'b1,
-  parameter bit NEGATE_PORT = 1'b1,     // 0: the product is negated by NEGATE_VALUE alone
-  parameter bit NEGATE_VALUE = 1'b0,
   parameter int WIDTH = A_WIDTH + B_WIDTH + 1
 ) (
   input  wire                        clk,
@@ -21,7 +19,6 @@ module pimc_branch_mul #(
   localparam int ROWS = DIGITS + 2;
   localparam int LEVELS = 7;
 
-  logic negative_product;
   logic [2*DIGITS-1:0] b_extended;
   logic [2*DIGITS:0] multiplier;
   logic [WIDTH-1:0] row [ROWS];
@@ -33,7 +30,6 @@ module pimc_branch_mul #(
   end
 
   assign multiplier = {b_extended, 1'b0};
-  assign negative_product = NEGATE_PORT ? negate : NEGATE_VALUE;
 
   // BOOTH ROWS
   // The sign extension of every row is folded into one constant row.
@@ -48,7 +44,7 @@ module pimc_branch_mul #(
       logic [A_WIDTH:0] selected;
       logic negative;
       // Inverting all three bits of a digit negates it.
-      digit = negative_product ? ~multiplier[2*i +: 3] : multiplier[2*i +: 3];
+      digit = negate ? ~multiplier[2*i +: 3] : multiplier[2*i +: 3];
       negative = digit[2] && !(digit[1] && digit[0]);
       case (digit)
         3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[A_WIDTH-1], a};
