@@ -628,6 +628,16 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - a1
+     - ``pimc_branch``
+     - 60f685f, flow of 60f685f at 4 threads, branch ``area-power``
+     - detailed placement, with 75,857 logic cells synthesized and 10,325 buffers placed
+     - placed -0.11
+     - placed -0.56
+     - 
+     - 
+     - 
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -663,3 +673,6 @@ Records
   partition budgets, the runs of 88ddef2, 392abfe and db49eed, the transmit inputs at twice the
   spacing, the run of eeb66bf and release 1.2 (runs b17 to b26, t16 to t27, trials t19a, t19x and
   t21x).
+- ``area_power_first.rst``: where the partition's cells go between the flow's synthesis and a plain
+  one, the repair steps' cells, RTL reductions and clock gates on branch ``area-power`` and the
+  clock power they would save (runs a1 to a7).

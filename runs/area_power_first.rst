@@ -1,0 +1,530 @@
+Area and power of the partition, first measurements (runs a1 to a7)
+===================================================================
+
+The partition signs off at 75,857 logic cells and 85.11 mW (run b26, typical corner, workload
+activity), of which 33.81 mW is clock network. The goal of the next step is 64,000 logic cells and
+72 mW with the function bit-exact to the model and the placed slack no worse than about -0.36 ns.
+This pass measured where the cells go between the flow's synthesis and a plain synthesis, tried RTL
+reductions on branch ``area-power`` and estimated what clock gating would save. Nothing here is on
+main, and no clock tree, routing or sign-off was run.
+
+Logic cells are cells of the netlist without buffers, ties and the four SRAMs, the count that
+sign-off reports. Cell areas come from yosys's ``stat`` text, which gives three significant digits
+per cell type, so areas are good to about 0.5%.
+
+Runs
+----
+
+- a1: ``make branch-synth`` and ``make branch-place`` of 60f685f at 4 threads. Placed slack -0.11
+  ns, TNS -0.56 ns (``3_detailed_place.rpt``), as b26.
+- a2: plain synthesis of each commit, as in First synthesis of the branch partition (``read_slang
+  --keep-hierarchy``, ``synth``, ``dfflibmap``, ``abc -D 7000`` on the slow library),
+  ``scripts/area/plain_synth.tcl``.
+- a3: the flow's synthesis of each commit in a build folder of its own
+  (``scripts/area/measure_commits.sh``).
+- a4: the flow's synthesis of 60f685f with one setting changed at a time, and a5 the same on
+  1e4021b (``scripts/area/synth_variants.sh``).
+- a6: timing of the synthesized netlists without wires (OpenSTA, slow corner, the flow SDC,
+  ``scripts/area/synth_timing.tcl``) and of a1's placed database by register group
+  (``scripts/area/placed_groups.tcl``).
+- a7: the clock power of each register in b26's layout, from the per-instance power table of the
+  partition's sign-off in t27's run (the partition as b26) and the clock tree traced in its
+  database (``scripts/area/clock_tree.tcl``, ``clock_share.py``, ``gating_estimate.py``).
+
+Cells per unit
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flow synthesis (a1)
+     - Plain synthesis (a2)
+     - Placed, logic (a1)
+     - Placed, buffers (a1)
+     - Placed, ties (a1)
+   * - filter array (``u_array``)
+     - 29,199
+     - 20,460
+     - 29,199
+     - 2,670
+     - 1,865
+   * - Farrow generator (``u_farrow``)
+     - 23,499
+     - 15,979
+     - 23,229
+     - 4,114
+     - 862
+   * - source state, two
+     - 7,287
+     - 5,776
+     - 6,909
+     - 264
+     - 42
+   * - gain, discriminator and squares (``u_scalar``)
+     - 5,759
+     - 4,005
+     - 5,753
+     - 718
+     - 448
+   * - history windows, two
+     - 3,867
+     - 3,148
+     - 3,867
+     - 445
+     - 464
+   * - delay loop filter
+     - 2,212
+     - 1,364
+     - 2,212
+     - 210
+     - 116
+   * - history banks, four
+     - 1,588
+     - 1,108
+     - 1,588
+     - 397
+     - 888
+   * - slot control and reset synchronizer
+     - 126
+     - 114
+     - 124
+     - 8
+     - 1
+   * - port registers, residual and readback
+     - 2,320
+     - 1,653
+     - 2,298
+     - 1,499
+     - 0
+   * - total
+     - 75,857
+     - 53,607
+     - 75,179
+     - 10,325
+     - 4,686
+
+The flow's 80,960 cells are the 75,857 logic cells with 5,051 buffers from ABC's area script and 52
+ties. The 54,780 cells in First synthesis of the branch partition (section Cells per unit) were
+counted on older RTL, and the same script gives 53,607 on 60f685f. The filter array and the Farrow
+generator hold 16,259 of the 22,250 cells between the two syntheses.
+
+The placed units are counted from instance names in the databases, the synthesized ones from
+yosys's hierarchy, so a few cells at the boundaries move between the source units and the ports.
+
+Synthesis settings
+------------------
+
+Each row changes one setting of ``flow/pimc_branch/config.mk`` on 60f685f (a4) and on the RTL of
+this branch (1e4021b, a5). The slack is the worst register group without wires (a6), which was
++1.31 ns for the flow as committed (the step normalization) against -0.11 ns after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 60f685f, logic cells
+     - Area (um2)
+     - Slack without wires (ns)
+     - 1e4021b, logic cells
+   * - flow as committed
+     - 75,857
+     - 918,500
+     - +1.31
+     - 68,994
+   * - generic ABC pass kept (``SYNTH_ARGS`` empty)
+     - 70,113
+     - 861,000
+     - +1.00
+     - 62,160
+   * - yosys's own Brent-Kung carry map instead of Kogge-Stone
+     - 70,644
+     - 878,000
+     - +1.43
+     - 63,477
+   * - ABC speed script (``ABC_AREA = 0``)
+     - 69,185
+     - 957,400
+     - -0.25
+     - 
+   * - flat (``SYNTH_HIERARCHICAL = 0``)
+     - 63,854
+     - 813,400
+     - 
+     - 58,551
+   * - units kept, multipliers flattened (``SYNTH_MINIMUM_KEEP_SIZE = 3500``)
+     - 68,954
+     - 863,400
+     - +1.31
+     - 66,355
+   * - all of the first four changes
+     - 58,401
+     - 832,900
+     - 
+     - 
+
+The settings overlap, so their savings do not add up. Keeping the hierarchy is the largest single
+cost (12,003 cells). Flattening only the modules below 3,500 NAND2 equivalents, mainly the
+multipliers, gives back 6,903 of it, 3,438 in the array and 3,062 in the Farrow generator, with the
+same slack without wires. The constants at the multipliers' ports are not the cause. Fixing the
+negation by parameter where it is constant (3be94fb) saved 230 cells in plain synthesis but cost
+1,243 in the flow's, and 3d955cb reverts it. A flat netlist carries about 68,000 ABC buffers until
+the floorplan removes them, and its timing without wires is not meaningful.
+
+The generic ABC pass and the Kogge-Stone map were chosen for placed timing (Placed timing of the
+partition, section The adders), and the slack without wires does not show what they buy. None of the
+variants was placed.
+
+Repair after synthesis
+----------------------
+
+Run a1 by cell type:
+
+.. code-block:: text
+
+   stage                         logic    buffers   ties   hold
+   synthesis                     75,857     5,051     52      0
+   floorplan                     75,179         0  4,690      0
+   placement                     75,179    10,325  4,686      0
+   b26 routed (sign-off layout)  75,489    12,699  4,686  1,001
+
+- The floorplan removes the 5,037 ABC buffers and 692 unused instances, 260 of them flip-flops. Most
+  are the last entries of the delay lines, which the filter array never reads at K = 2, and upper
+  product bits of the Farrow multipliers. Synthesis keeps them because they drive module ports.
+- The floorplan places 4,690 tie cells (4,289 ``tiehi``, 401 ``tielo``) for 4,961 constant pins.
+  4,124 of the pins are the ``RESET_B`` pins of flip-flops without reset, because every flip-flop
+  of the library has one, 440 are the SRAMs' BIST, mask and delay pins and 397 are logic inputs.
+- Placement inserts 10,325 buffers (8,657 ``buf_1``). The placer's timing-driven ``repair_design``
+  put in 6,423 in its first call, at an overflow of 0.63, and the repair after placement 285. Setup
+  repair adds 54 more and resizes 34 cells. Apart from the scan swap (5,481 flip-flops to
+  ``sdfrbpq``) only 31 cells change their master.
+- Hold cells come with the clock tree. b26 holds 1,001 ``dlygate4sd3_1`` and 2,141 clock-tree cells
+  (1,392 of them ``buf_16``), and 307 clock inverters count as logic.
+
+The placed count is thus the synthesized count less unused cells, with about 14% buffers and 6%
+ties on top.
+
+RTL reductions
+--------------
+
+Each commit on ``area-power`` was checked with the unit bench (``tests/branch/run.sh``, locked
+vectors) and with the same bench on vectors that ``tests/branch/make_vectors.py`` made from the
+model with seeds 11, 23, 37 and 101 (``scripts/area/bench_seeds.sh``). The same bench ran at K = 3
+(seeds 5 and 11) and K = 5 (seed 5) on a copy of the RTL with ``TAPS`` changed. All 136 runs over
+the 17 commits from 60f685f to 3d955cb passed (``scripts/area/replay_benches.sh``), at K = 2 as
+follows for every commit:
+
+.. code-block:: text
+
+   K = 2, seed locked: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   K = 2, seed 11: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   K = 2, seed 23: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   K = 2, seed 37: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   K = 2, seed 101: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+
+Where a unit's outputs must match in every cycle, the unit was also run against its previous
+version on 200,000 cycles of random inputs, a quarter of them at the extremes of their range
+(``scripts/area/diff_bench.py``). That check found that the conjugate's pre-add of the tap update
+needs 20 bits (-b_q - b_i reaches 2^18), which the bench vectors never reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Plain (a2)
+     - Flow (a3)
+     - Exact by
+   * - 60f685f
+     - main
+     - 53,607
+     - 75,857
+     - 
+   * - 8b1ac9c
+     - three real multipliers per complex product, pre-adds ahead of the operand registers
+     - -1,476
+     - -2,497
+     - construction, random inputs
+   * - 93a8883
+     - one step normalization for both sources, in the scalar block
+     - -246
+     - -362
+     - schedule, bench
+   * - ec9ff8f
+     - 16-bit multiplier operand in Farrow lanes 0, 1, 4 and 5
+     - +113
+     - -441
+     - operand ranges, bench
+   * - 76a2343
+     - Farrow products modulo 2^36
+     - -217
+     - -265
+     - users' bit ranges, bench
+   * - bb9a093
+     - array products modulo 2^37
+     - -236
+     - -1,507
+     - range, random inputs
+   * - f5fabeb
+     - normalization exponent from the OR of the powers
+     - -187
+     - -110
+     - construction, random inputs
+   * - 8438a71
+     - pre-adds after the operand registers
+     - -120
+     - +696
+     - random inputs
+   * - 99cf828 to 1e4021b
+     - clock gates (below)
+     - -2,951
+     - -2,377
+     - bench, random inputs for the array, scalar and Farrow
+   * - 3be94fb
+     - negation fixed by parameter where constant (reverted in 3d955cb)
+     - -230
+     - +1,243
+     - construction, random inputs for the array
+   * - 6ec16f0
+     - delay lines of TAPS - 1 entries, the ones the array reads
+     - -353
+     - -389
+     - bench
+   * - 3d955cb
+     - all of the above but 3be94fb
+     - 47,934
+     - 68,605
+     - 
+
+Notes on the changes:
+
+- Three multipliers form b_i (a_i + a_q), a_i (b_q - b_i) and a_q (b_i + b_q). They save 738 cells a
+  tap in plain synthesis and 1,249 in the flow's. With the pre-adds ahead of the operand
+  registers, those registers end at -0.22 to -1.98 ns without wires (a6), on the path that is
+  already the worst after placement (``u_ctrl/slot`` to ``u_array/a_q``, -0.11 ns in a1). After
+  the registers, the multipliers' first stage ends at +0.90 ns without wires, against +1.98 ns
+  before. In a1 that stage lost 1.5 ns from synthesis to placement (+0.46 ns placed), so about
+  -0.6 ns is to be expected there. Neither form was placed.
+- The shared normalization removes 1,487 cells from the source units, but the scalar block grows by
+  1,035 for the unit and its input selects. Taking each exponent from the OR of the powers (the
+  leading one of the larger of two powers is that of their OR) removes 243 more.
+- The filter array's data operands cannot be narrowed exactly. The gained taps multiply the gain by
+  a tap, both 18 bits, and the model lets both use their full range. The taps reach -131,072 in the
+  locked vectors and in every seed above. Every other operation has one 16-bit operand. Only lanes 2
+  and 3 of the Farrow generator take a gain, so the other four lanes take 16 bits.
+- Every result of the array is below TAPS 2^35 in magnitude and every user of a Farrow lane takes
+  its low 36 bits, so both are formed with fewer bits, which removes the upper part of each
+  carry-save tree.
+- The flow's synthesis repeats itself on the same RTL (75,857 cells in a1 and a3), but a unit whose
+  RTL did not change moved by up to 240 cells between commits (the Farrow generator from bb9a093 to
+  5796dca, the array by 160 from bb9a093 to f5fabeb). A change to a unit's own RTL can move it by
+  more. The Farrow gates (6b6bb5f) save 524 cells in plain synthesis but add 732 in the flow's, and
+  the same RTL with the Horner registers ungated again (a3, from the working tree, not committed)
+  gave 24,620 cells, 1,061 more. From 5796dca to 6b6bb5f the multipliers came out the same (12,068
+  cells), and the difference lies in the generator's own adders (600 more ``nand2_1``, 246 fewer
+  ``o21ai_1``). Steps below about 1,000 cells in the two large units are therefore not resolved by
+  one flow run.
+
+Clock gating
+------------
+
+In b26's layout an ungated flip-flop costs 6.05 uW of its own and 7.01 uW of clock tree at the
+workload (a7, 4,007 flip-flops). The 1,474 flip-flops behind the 18 existing gates cost 0.88 uW and
+1.12 uW. Those gates already cover the sources' delay lines, taps, gains, powers and delays, the
+windows' sample stores and the Farrow generator's prompt and difference registers. The tree power is
+spread over the flip-flops below each buffer by their number. A gated register is estimated to save
+its own and its tree power in the cycles that it is not loaded, less 1.27 uW a flip-flop (the
+remainder that the gated registers of b26 show at their duty of about 1/18) and 2.7 uW a gate. The
+estimate assumes that the clock tree is rebuilt with each gated group behind its own gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Loaded (per frame of 18)
+     - Own (mW)
+     - Tree (mW)
+     - Saving (mW)
+     - Gated on this branch
+   * - array partials
+     - 480
+     - 1
+     - 2.33
+     - 2.73
+     - 4.15
+     - 99cf828
+   * - array tail results (replica, output, slope, gained head)
+     - 264
+     - 1
+     - 1.28
+     - 1.85
+     - 2.61
+     - 99cf828
+   * - array gradients
+     - 140
+     - 2
+     - 0.71
+     - 0.91
+     - 1.26
+     - 99cf828
+   * - scalar results (powers, mix, correlation)
+     - 436
+     - 1
+     - 2.27
+     - 2.74
+     - 4.16
+     - 5796dca
+   * - Farrow coefficients
+     - 120
+     - 6
+     - 0.73
+     - 0.96
+     - 0.96
+     - 6b6bb5f
+   * - Farrow Horner registers
+     - 126
+     - 6
+     - 0.77
+     - 1.16
+     - 1.12
+     - 6b6bb5f
+   * - Farrow early and late replicas
+     - 64
+     - 2
+     - 0.33
+     - 0.41
+     - 0.57
+     - 6b6bb5f
+   * - bank read capture
+     - 128
+     - 0 to 2.2
+     - 0.70
+     - 1.03
+     - 1.46
+     - bc23b9a
+   * - bank write buffer
+     - 160
+     - 0.9
+     - 0.77
+     - 0.95
+     - 1.41
+     - bc23b9a
+   * - bank write counts
+     - 68
+     - 0.9
+     - 0.34
+     - 0.42
+     - 0.62
+     - bc23b9a
+   * - delay loop stages
+     - 110
+     - 2
+     - 0.60
+     - 0.72
+     - 1.02
+     - 1e4021b
+   * - array pending partials
+     - 160
+     - 4
+     - 1.06
+     - 0.97
+     - 1.37
+     - 
+   * - Farrow multiplier pipelines
+     - 400
+     - 13
+     - 2.99
+     - 4.18
+     - 1.48
+     - 
+   * - bank SRAM input registers
+     - 160
+     - 1.8
+     - 0.78
+     - 0.97
+     - 1.36
+     - 
+   * - array multiplier pipelines and operands
+     - 712
+     - 14
+     - 5.41
+     - 5.21
+     - 1.45
+     - 
+   * - port data registers
+     - 64
+     - 2.2
+     - 0.72
+     - 0.36
+     - 0.86
+     - 
+   * - residual and error registers
+     - 64
+     - 1
+     - 0.32
+     - 0.36
+     - 0.56
+     - 
+   * - window anchors
+     - 48
+     - 1
+     - 0.24
+     - 0.29
+     - 0.43
+     - 
+
+The counts are b26's registers, before the changes above. The gates of this branch cover 2,065
+flip-flops with 36 gates and 18 more flip-flops, and about 19.4 mW of the estimate. The other rows
+hold about 7.5 mW. With the SRAM change below, 85.11 mW would fall to about 65.6 mW, and to about
+58 mW with every row. The changes in
+area would lower the combinational power as well, which is not estimated here.
+
+Each new gate's enable comes from a flip-flop or a few gates behind flip-flops, decoded a cycle
+ahead where needed, because the flow reads enables at the gate's own clock pin optimistically
+(Closure toward sign-off, section Clock-gate enables). The rows without a commit need more than
+that.
+
+- The pending partials must read zero outside the tails, so a gate needs a zeroing load after
+  each tail, or the rows need an AND.
+- Both multiplier pipelines load in 13 or 14 slots of 18. The operands are zero in the others, so
+  the pipelines do not switch much there, and their saving is small.
+- The SRAM input registers load on ``read_request`` or ``buffer_full``. The read request comes out
+  of the window's compare logic and reaches the gate late.
+- The port data registers would take their enables from the input pins.
+
+The SRAMs are deselected between accesses. ``A_MEN`` is high in 17.4%, 13.4%, 4.9% and 4.9% of the
+cycles of the four banks in the workload. ``A_REN`` was tied to the inverse of the write, though,
+and the macro's Liberty view charges 0.30 pJ at typical for a clock edge with only ``A_REN`` high.
+Commit cbecb59 holds it low while the macro is deselected, which is worth about 0.15 mW.
+
+The clock tree itself is the largest single consumer. The 1,392 ``buf_16`` cells that drive b26's
+tree take 28.5 mW of the 33.8 mW, 19.4 mW of it internal, each leaf buffer serving about eight
+flip-flops (``CTS_CLUSTER_SIZE = 8``). Smaller leaf buffers were not tried.
+
+Where this leaves the partition
+-------------------------------
+
+- The RTL of this branch (3d955cb) synthesizes to 68,605 logic cells in the flow, 7,252 fewer than
+  main and 4,605 above the goal. With one setting changed on 1e4021b (a5) the flow gives 62,160
+  cells with the generic ABC pass, 63,477 with the Brent-Kung map and 58,551 flat. Which of them
+  holds the placed slack is the open question, and each needs a placement.
+- The three-multiplier products are the one change with a timing risk. Without them the array
+  keeps four multipliers a tap, about 1,250 cells a tap more in the flow's synthesis.
+- The gates of this branch are estimated at about 19 mW, which would bring the partition to about
+  66 mW, below the 72 mW goal. A clock tree and a sign-off power run are needed to confirm it.
+
+Not run and not checked
+-----------------------
+
+- No RTL change was placed. The placed slack of every commit is unknown, and the three-multiplier
+  form is expected to miss the -0.36 ns goal in either place of its pre-adds.
+- No clock tree was built for the new gates, so their enable timing and the tree power under them
+  are estimates. The power figures are not sign-off figures.
+- The differential check was not run on the shared normalization, whose outputs differ from the
+  previous version in cycles where nothing reads them, nor on the Farrow narrowing (random operands
+  wider than the scalar block ever sends), the delay lines (changed ports) or the banks (SRAM
+  model). The bench alone checks those.
+- The first variant runs read the branch's RTL while it was being changed. They were discarded and
+  run again from exported commits (a4, a5).
+- Other values of K were simulated (K = 3 and 5) but not synthesized.
