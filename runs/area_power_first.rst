@@ -15,15 +15,15 @@ per cell type, so areas are good to about 0.5%.
 Runs
 ----
 
-- a1: ``make branch-synth`` and ``make branch-place`` of 60f685f at 4 threads. Placed slack -0.11
-  ns, TNS -0.56 ns (``3_detailed_place.rpt``), as b26.
+- a1: ``make branch-synth`` and ``make branch-place`` of 60f685f at 4 threads. Placed slack
+  -0.11 ns, TNS -0.56 ns (``3_detailed_place.rpt``), as b26.
 - a2: plain synthesis of each commit, as in First synthesis of the branch partition (``read_slang
   --keep-hierarchy``, ``synth``, ``dfflibmap``, ``abc -D 7000`` on the slow library),
   ``scripts/area/plain_synth.tcl``.
 - a3: the flow's synthesis of each commit in a build folder of its own
   (``scripts/area/measure_commits.sh``).
 - a4: the flow's synthesis of 60f685f with one setting changed at a time, and a5 the same on
-  1e4021b (``scripts/area/synth_variants.sh``).
+  3d955cb (``scripts/area/synth_variants.sh``).
 - a6: timing of the synthesized netlists without wires (OpenSTA, slow corner, the flow SDC,
   ``scripts/area/synth_timing.tcl``) and of a1's placed database by register group
   (``scripts/area/placed_groups.tcl``).
@@ -116,7 +116,7 @@ Synthesis settings
 ------------------
 
 Each row changes one setting of ``flow/pimc_branch/config.mk`` on 60f685f (a4) and on the RTL of
-this branch (1e4021b, a5). The slack is the worst register group without wires (a6), which was
+this branch (3d955cb, a5). The slack is the worst register group without wires (a6), which was
 +1.31 ns for the flow as committed (the step normalization) against -0.11 ns after placement.
 
 .. list-table::
@@ -126,22 +126,22 @@ this branch (1e4021b, a5). The slack is the worst register group without wires (
      - 60f685f, logic cells
      - Area (um2)
      - Slack without wires (ns)
-     - 1e4021b, logic cells
+     - 3d955cb, logic cells
    * - flow as committed
      - 75,857
      - 918,500
      - +1.31
-     - 68,994
+     - 68,605
    * - generic ABC pass kept (``SYNTH_ARGS`` empty)
      - 70,113
      - 861,000
      - +1.00
-     - 62,160
+     - 61,904
    * - yosys's own Brent-Kung carry map instead of Kogge-Stone
      - 70,644
      - 878,000
      - +1.43
-     - 63,477
+     - 63,081
    * - ABC speed script (``ABC_AREA = 0``)
      - 69,185
      - 957,400
@@ -151,12 +151,12 @@ this branch (1e4021b, a5). The slack is the worst register group without wires (
      - 63,854
      - 813,400
      - 
-     - 58,551
+     - 58,563
    * - units kept, multipliers flattened (``SYNTH_MINIMUM_KEEP_SIZE = 3500``)
      - 68,954
      - 863,400
      - +1.31
-     - 66,355
+     - 65,845
    * - all of the first four changes
      - 58,401
      - 832,900
@@ -475,15 +475,16 @@ estimate assumes that the clock tree is rebuilt with each gated group behind its
      - 
 
 The counts are b26's registers, before the changes above. The gates of this branch cover 2,065
-flip-flops with 36 gates and 18 more flip-flops, and about 19.4 mW of the estimate. The other rows
+flip-flops with 32 gates and 18 more flip-flops, and about 19.4 mW of the estimate. The other rows
 hold about 7.5 mW. With the SRAM change below, 85.11 mW would fall to about 65.6 mW, and to about
-58 mW with every row. The changes in
-area would lower the combinational power as well, which is not estimated here.
+58 mW with every row. The changes in area would lower the combinational power as well, which is not
+estimated here.
 
 Each new gate's enable comes from a flip-flop or a few gates behind flip-flops, decoded a cycle
 ahead where needed, because the flow reads enables at the gate's own clock pin optimistically
-(Closure toward sign-off, section Clock-gate enables). The rows without a commit need more than
-that.
+(Closure toward sign-off, section Clock-gate enables). Without wires the new enables end at +5.97 ns
+or more (3d955cb, a6), where the windows' existing gates end at +4.18 ns. The rows without a commit
+need more than that.
 
 - The pending partials must read zero outside the tails, so a gate needs a zeroing load after
   each tail, or the rows need an AND.
@@ -506,8 +507,8 @@ Where this leaves the partition
 -------------------------------
 
 - The RTL of this branch (3d955cb) synthesizes to 68,605 logic cells in the flow, 7,252 fewer than
-  main and 4,605 above the goal. With one setting changed on 1e4021b (a5) the flow gives 62,160
-  cells with the generic ABC pass, 63,477 with the Brent-Kung map and 58,551 flat. Which of them
+  main and 4,605 above the goal. With one setting changed (a5) the flow gives 61,904 cells with
+  the generic ABC pass, 63,081 with the Brent-Kung map and 58,563 flat. Which of them
   holds the placed slack is the open question, and each needs a placement.
 - The three-multiplier products are the one change with a timing risk. Without them the array
   keeps four multipliers a tap, about 1,250 cells a tap more in the flow's synthesis.

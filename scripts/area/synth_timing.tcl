@@ -27,3 +27,8 @@ foreach pin [all_registers -data_pins] {
 foreach {group slack} [lsort -stride 2 -index 1 -real $groups] {
   puts [format "GROUP %8.3f  %s" $slack $group]
 }
+
+# CLOCK GATE ENABLES
+foreach pin [get_pins -hierarchical -quiet -filter "lib_pin_name == GATE" *] {
+  puts [format "GATE %8.3f  %s" [get_property $pin slack_max] [get_full_name $pin]]
+}
