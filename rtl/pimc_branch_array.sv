@@ -196,26 +196,6 @@ module pimc_branch_array
     b_q <= b_next_q;
   end
 
-  // PRE-ADDERS
-  // Each complex product takes three real products, b_i (a_i + a_q), a_i (b_q - b_i) and
-  // a_q (b_i + b_q). The conjugate of the tap update negates b_q. The sums are formed after the
-  // operand registers, beside the Booth encoding of the other operand, because the operand selects
-  // end the slot's longest paths.
-  logic signed [18:0] a_sum [TAPS];
-  logic signed [19:0] b_low [TAPS];      // -b_q - b_i reaches 2^18
-  logic signed [18:0] b_high [TAPS];
-  logic conjugate;
-
-  assign conjugate = op == OP_GRAD;
-
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      a_sum[k] = 19'(a_i[k]) + 19'(a_q[k]);
-      b_low[k] = conjugate ? -20'(b_q[k]) - 20'(b_i[k]) : 20'(b_q[k]) - 20'(b_i[k]);
-      b_high[k] = conjugate ? 19'(b_i[k]) - 19'(b_q[k]) : 19'(b_i[k]) + 19'(b_q[k]);
-    end
-  end
-
   // CARRY-SAVE REDUCTION
   // Reduces up to 16 rows of 40 bits to a sum and a carry row, so that each result needs one adder.
   function automatic logic [79:0] reduce(input logic [39:0] rows [16], input int count);
@@ -243,8 +223,8 @@ module pimc_branch_array
     return {level[0], level[1]};
   endfunction
 
-  // A result is below TAPS 2^35 in magnitude, so it is formed modulo 2^PRODUCT_BITS and the upper bits
-  // of the carry-save rows are left to synthesis to remove.
+  // A result is below TAPS 2^35 in magnitude, so it is formed modulo 2^PRODUCT_BITS and the upper
+  // bits of the carry-save rows are left to synthesis to remove.
   localparam int PRODUCT_BITS = 36 + $clog2(TAPS);
 
   function automatic logic signed [39:0] add_rows(input logic [39:0] rows [16], input int count);
@@ -256,17 +236,21 @@ module pimc_branch_array
   endfunction
 
   // MULTIPLIERS
-  // Every product is left as a carry-save pair of PRODUCT_BITS, so that the second stage adds all rows of
-  // a result in one carry-save tree. Taps 0 and 1 also add the partial that a tail completes, which is
-  // zero in the other operations, so one adder per component serves every result of the tap.
+  // Every product is left as a carry-save pair of PRODUCT_BITS, so that the second stage adds all
+  // rows of a result in one carry-save tree. The conjugate of the tap update is taken by negating
+  // the products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which
+  // is zero in the other operations, so one adder per component serves every result of the tap.
   logic [PRODUCT_BITS-1:0] pending_i [2];
   logic [PRODUCT_BITS-1:0] pending_q [2];
-  logic [PRODUCT_BITS-1:0] row_sum [TAPS][3];     // shared, real, imaginary
-  logic [PRODUCT_BITS-1:0] row_carry [TAPS][3];
+  logic [PRODUCT_BITS-1:0] row_sum [TAPS][4];     // ii, qq, iq, qi
+  logic [PRODUCT_BITS-1:0] row_carry [TAPS][4];
   logic signed [39:0] product_i [TAPS];
   logic signed [39:0] product_q [TAPS];
+  logic conjugate;
   logic [2:0] op_stage;
   logic source_stage;
+
+  assign conjugate = op == OP_GRAD;
 
   always_ff @(posedge clk) begin
     op_stage <= op;
@@ -274,9 +258,10 @@ module pimc_branch_array
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_shared (.clk(clk), .a(a_sum[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
-    pimc_branch_mul #(.A_WIDTH(19), .WIDTH(PRODUCT_BITS)) u_mul_real (.clk(clk), .a(b_high[k]), .b(a_q[k]), .negate(1'b1), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
-    pimc_branch_mul #(.A_WIDTH(20), .WIDTH(PRODUCT_BITS)) u_mul_imag (.clk(clk), .a(b_low[k]), .b(a_i[k]), .negate(1'b0), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
 
     logic [39:0] rows_i [16];
     logic [39:0] rows_q [16];
@@ -288,10 +273,10 @@ module pimc_branch_array
       rows_i[1] = 40'(row_carry[k][0]);
       rows_i[2] = 40'(row_sum[k][1]);
       rows_i[3] = 40'(row_carry[k][1]);
-      rows_q[0] = 40'(row_sum[k][0]);
-      rows_q[1] = 40'(row_carry[k][0]);
-      rows_q[2] = 40'(row_sum[k][2]);
-      rows_q[3] = 40'(row_carry[k][2]);
+      rows_q[0] = 40'(row_sum[k][2]);
+      rows_q[1] = 40'(row_carry[k][2]);
+      rows_q[2] = 40'(row_sum[k][3]);
+      rows_q[3] = 40'(row_carry[k][3]);
       if (k < 2) begin
         rows_i[4] = 40'(pending_i[k]);
         rows_q[4] = 40'(pending_q[k]);
@@ -330,10 +315,10 @@ module pimc_branch_array
         rows_i[4*k-3] = 40'(row_carry[k][0]);
         rows_i[4*k-2] = 40'(row_sum[k][1]);
         rows_i[4*k-1] = 40'(row_carry[k][1]);
-        rows_q[4*k-4] = 40'(row_sum[k][0]);
-        rows_q[4*k-3] = 40'(row_carry[k][0]);
-        rows_q[4*k-2] = 40'(row_sum[k][2]);
-        rows_q[4*k-1] = 40'(row_carry[k][2]);
+        rows_q[4*k-4] = 40'(row_sum[k][2]);
+        rows_q[4*k-3] = 40'(row_carry[k][2]);
+        rows_q[4*k-2] = 40'(row_sum[k][3]);
+        rows_q[4*k-1] = 40'(row_carry[k][3]);
       end
       sum_i = PRODUCT_BITS'(add_rows(rows_i, 4 * (TAPS - 1)));
       sum_q = PRODUCT_BITS'(add_rows(rows_q, 4 * (TAPS - 1)));
