@@ -23,7 +23,7 @@ Runs
 - a3: the flow's synthesis of each commit in a build folder of its own
   (``scripts/area/measure_commits.sh``).
 - a4: the flow's synthesis of 60f685f with one setting changed at a time, and a5 the same on
-  3d955cb (``scripts/area/synth_variants.sh``).
+  3d955cb and 1e1be0b (``scripts/area/synth_variants.sh``).
 - a6: timing of the synthesized netlists without wires (OpenSTA, slow corner, the flow SDC,
   ``scripts/area/synth_timing.tcl``) and of a1's placed database by register group
   (``scripts/area/placed_groups.tcl``).
@@ -116,8 +116,9 @@ Synthesis settings
 ------------------
 
 Each row changes one setting of ``flow/pimc_branch/config.mk`` on 60f685f (a4) and on the RTL of
-this branch (3d955cb, a5). The slack is the worst register group without wires (a6), which was
-+1.31 ns for the flow as committed (the step normalization) against -0.11 ns after placement.
+this branch with three and with four multipliers a tap (3d955cb and 1e1be0b, a5). The slack is the
+worst register group without wires (a6), which was +1.31 ns for the flow as committed (the step
+normalization) against -0.11 ns after placement.
 
 .. list-table::
    :header-rows: 1
@@ -127,39 +128,47 @@ this branch (3d955cb, a5). The slack is the worst register group without wires (
      - Area (um2)
      - Slack without wires (ns)
      - 3d955cb, logic cells
+     - 1e1be0b, logic cells
    * - flow as committed
      - 75,857
      - 918,500
      - +1.31
      - 68,605
+     - 70,883
    * - generic ABC pass kept (``SYNTH_ARGS`` empty)
      - 70,113
      - 861,000
      - +1.00
      - 61,904
+     - 64,386
    * - yosys's own Brent-Kung carry map instead of Kogge-Stone
      - 70,644
      - 878,000
      - +1.43
      - 63,081
+     - 65,490
    * - ABC speed script (``ABC_AREA = 0``)
      - 69,185
      - 957,400
      - -0.25
+     - 
      - 
    * - flat (``SYNTH_HIERARCHICAL = 0``)
      - 63,854
      - 813,400
      - 
      - 58,563
+     - 58,418
    * - units kept, multipliers flattened (``SYNTH_MINIMUM_KEEP_SIZE = 3500``)
      - 68,954
      - 863,400
      - +1.31
      - 65,845
+     - 64,391
    * - all of the first four changes
      - 58,401
      - 832,900
+     - 
      - 
      - 
 
@@ -211,8 +220,8 @@ Each commit on ``area-power`` was checked with the unit bench (``tests/branch/ru
 vectors) and with the same bench on vectors that ``tests/branch/make_vectors.py`` made from the
 model with seeds 11, 23, 37 and 101 (``scripts/area/bench_seeds.sh``). The same bench ran at K = 3
 (seeds 5 and 11) and K = 5 (seed 5) on a copy of the RTL with ``TAPS`` changed. All 136 runs over
-the 17 commits from 60f685f to 3d955cb passed (``scripts/area/replay_benches.sh``), at K = 2 as
-follows for every commit:
+the 17 commits from 60f685f to 3d955cb passed (``scripts/area/replay_benches.sh``), and 1e1be0b
+passed the same eight, at K = 2 as follows for every commit:
 
 .. code-block:: text
 
@@ -295,6 +304,11 @@ needs 20 bits (-b_q - b_i reaches 2^18), which the bench vectors never reach.
      - 47,934
      - 68,605
      - 
+   * - 1e1be0b
+     - four multipliers a tap again, the rest of 3d955cb kept
+     - 49,999
+     - 70,883
+     - random inputs, bench
 
 Notes on the changes:
 
@@ -506,12 +520,18 @@ flip-flops (``CTS_CLUSTER_SIZE = 8``). Smaller leaf buffers were not tried.
 Where this leaves the partition
 -------------------------------
 
-- The RTL of this branch (3d955cb) synthesizes to 68,605 logic cells in the flow, 7,252 fewer than
-  main and 4,605 above the goal. With one setting changed (a5) the flow gives 61,904 cells with
-  the generic ABC pass, 63,081 with the Brent-Kung map and 58,563 flat. Which of them
-  holds the placed slack is the open question, and each needs a placement.
-- The three-multiplier products are the one change with a timing risk. Without them the array
-  keeps four multipliers a tap, about 1,250 cells a tap more in the flow's synthesis.
+- With four multipliers a tap, the RTL of this branch (1e1be0b) synthesizes to 70,883 logic cells
+  in the flow, 4,974 fewer than main. The three-multiplier form (3d955cb) gives 68,605, but its
+  pre-adds sit on the slot's longest paths.
+- No RTL change alone reaches 64,000 cells in the flow's synthesis. With one setting changed (a5),
+  1e1be0b gives 58,418 flat, 64,386 with the generic ABC pass and 64,391 with the multipliers
+  flattened into their units. Flat, the three multipliers no longer save anything (58,563). Which
+  setting holds the placed slack is the open question, and each needs a placement.
+- The slack without wires of a path can move by about 1 ns with the mapping of its module alone.
+  The gain update from ``u_scalar/mix_shift`` to ``u_array/a_q`` (-0.11 ns placed in a1) reached
+  the scalar block's output at 4.18 ns on main and between 4.78 and 5.47 ns on this branch, where
+  that logic did not change. On 1e1be0b ``u_array/a_q`` ends at +1.47 ns without wires against
+  +2.11 ns on main.
 - The gates of this branch are estimated at about 19 mW, which would bring the partition to about
   66 mW, below the 72 mW goal. A clock tree and a sign-off power run are needed to confirm it.
 
