@@ -324,8 +324,8 @@ Notes on the changes:
   leading one of the larger of two powers is that of their OR) removes 243 more.
 - The filter array's data operands cannot be narrowed exactly. The gained taps multiply the gain by
   a tap, both 18 bits, and the model lets both use their full range. The taps reach -131,072 in the
-  locked vectors and in every seed above. Every other operation has one 16-bit operand. Only lanes 2
-  and 3 of the Farrow generator take a gain, so the other four lanes take 16 bits.
+  locked vectors (seed 5) and with seeds 11 and 23. Every other operation has one 16-bit operand.
+  Only lanes 2 and 3 of the Farrow generator take a gain, so the other four lanes take 16 bits.
 - Every result of the array is below TAPS 2^35 in magnitude and every user of a Farrow lane takes
   its low 36 bits, so both are formed with fewer bits, which removes the upper part of each
   carry-save tree.
