@@ -1,4 +1,4 @@
-Area and power of the partition, first measurements (runs a1 to a7)
+Area and power of the partition, first measurements (runs a1 to a9)
 ===================================================================
 
 The partition signs off at 75,857 logic cells and 85.11 mW (run b26, typical corner, workload
@@ -30,6 +30,13 @@ Runs
 - a7: the clock power of each register in b26's layout, from the per-instance power table of the
   partition's sign-off in t27's run (the partition as b26) and the clock tree traced in its
   database (``scripts/area/clock_tree.tcl``, ``clock_share.py``, ``gating_estimate.py``).
+- a8: ``make branch-place`` of 1e1be0b flat (``SYNTH_HIERARCHICAL=0`` on make's command line),
+  ``NUM_CORES=4``, in a build folder of its own.
+- a9: the same with ``SYNTH_MINIMUM_KEEP_SIZE=3500 SYNTH_ARGS=``, the modules above 3,500 NAND2
+  equivalents kept and the generic ABC pass kept. The placed databases of a1, a8 and a9 were read
+  at the slow corner with the flow SDC (``scripts/area/placed_paths.tcl``,
+  ``gated_uncertainty.tcl``, ``placed_groups.tcl``) and counted with ``cell_list.tcl`` and
+  ``placed_cells.py``.
 
 Cells per unit
 --------------
@@ -171,6 +178,12 @@ normalization) against -0.11 ns after placement.
      - 
      - 
      - 
+   * - modules above 3,500 kept and generic ABC pass kept (a9)
+     - 
+     - 
+     - 
+     - 
+     - 56,497
 
 The settings overlap, so their savings do not add up. Keeping the hierarchy is the largest single
 cost (12,003 cells). Flattening only the modules below 3,500 NAND2 equivalents, mainly the
@@ -181,8 +194,8 @@ negation by parameter where it is constant (3be94fb) saved 230 cells in plain sy
 the floorplan removes them, and its timing without wires is not meaningful.
 
 The generic ABC pass and the Kogge-Stone map were chosen for placed timing (Placed timing of the
-partition, section The adders), and the slack without wires does not show what they buy. None of the
-variants was placed.
+partition, section The adders), and the slack without wires does not show what they buy. Runs a8
+and a9 placed two of the settings (below).
 
 Repair after synthesis
 ----------------------
@@ -517,6 +530,239 @@ The clock tree itself is the largest single consumer. The 1,392 ``buf_16`` cells
 tree take 28.5 mW of the 33.8 mW, 19.4 mW of it internal, each leaf buffer serving about eight
 flip-flops (``CTS_CLUSTER_SIZE = 8``). Smaller leaf buffers were not tried.
 
+Placement of the synthesis settings
+-----------------------------------
+
+The outline does not follow the netlist. ``outline.tcl`` sizes the core from ``BRANCH_CELL_AREA``
+(1,020,000 um2) and ``BRANCH_UTIL``, so a8 and a9 were placed in the committed die of 1876.80 x
+1251.18 um (core 1861.44 x 1236.06 um, 2,300,851 um2) with the SRAMs and pins where a1 has them.
+Utilization is the area of the cells and SRAMs over the core, at the floorplan as
+``scripts/check_floorplan_branch.tcl`` measures it and again after detailed placement. WNS, TNS and
+the failing endpoints are the slow corner with placement parasitics (``placed_paths.tcl``), and
+WNS and TNS agree with ``3_detailed_place.rpt``. The slack before repair is the first line of the
+placement's setup repair in ``3_4_place_resized.log``, with its violating endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Logic, synthesis
+     - Logic, placed
+     - Buffers
+     - Ties
+     - Utilization, floorplan
+     - Utilization, placed
+     - Slack before repair (ns)
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - a1, 60f685f as committed
+     - 75,857
+     - 75,179
+     - 10,325
+     - 4,686
+     - 52.7%
+     - 56.5%
+     - -0.398 (280)
+     - -0.113
+     - -0.56
+     - 12
+   * - a8, 1e1be0b flat
+     - 58,418
+     - 58,418
+     - 13,115
+     - 4,502
+     - 46.7%
+     - 51.8%
+     - -1.077 (907)
+     - -0.554
+     - -26.67
+     - 190
+   * - a9, 1e1be0b with modules above 3,500 kept and the generic ABC pass
+     - 56,497
+     - 56,462
+     - 11,401
+     - 4,519
+     - 45.7%
+     - 49.9%
+     - -0.491 (483)
+     - -0.076
+     - -1.66
+     - 65
+
+a9 meets both goals at placement. It synthesizes to 56,497 logic cells, 14,386 fewer than 1e1be0b as
+committed, and places 56,462. Its worst slack is 0.04 ns better than a1's, but it fails on 65
+endpoints against 12. a8 misses the slack by 0.19 ns and buffers more than a1 on fewer cells (730
+``buf_8`` and 66 ``buf_16`` against 317 and 13). Between a1 and b26 the routed layout gained 310
+logic cells, mainly clock inverters, so a9 would sign off at about 56,800 if the clock tree adds as
+many.
+
+a9 combines the generic ABC pass with the kept modules. a8 missed the slack on paths that cross
+the boundaries of the units (below), and ``SYNTH_MINIMUM_KEEP_SIZE`` keeps those of the four large
+modules. On 1e1be0b the two settings save about as much together as apart (6,497 and 6,492 cells
+alone, 14,386 together).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (1e1be0b, synthesis)
+     - As committed (a3)
+     - Generic ABC pass (a5)
+     - Modules above 3,500 kept (a5)
+     - Both (a9)
+   * - filter array
+     - 26,380
+     - 24,800
+     - 23,907
+     - 20,903
+   * - Farrow generator
+     - 23,559
+     - 20,526
+     - 20,285
+     - 17,473
+   * - gain, discriminator and squares
+     - 5,716
+     - 5,523
+     - 5,728
+     - 5,500
+   * - delay loop filter
+     - 2,220
+     - 1,906
+     - 2,220
+     - 1,906
+   * - sources, windows, banks, control and ports
+     - 13,008
+     - 11,631
+     - 12,251
+     - 10,715
+   * - total
+     - 70,883
+     - 64,386
+     - 64,391
+     - 56,497
+
+Note that ``SYNTH_MINIMUM_KEEP_SIZE = 3500`` keeps only the filter array, the Farrow generator, the
+scalar block and the delay loop filter. The sources, windows, banks, slot control, reset
+synchronizer and clock-gate wrappers are flattened into the top together with the multipliers. ABC
+names the logic cells of flattened modules without their path, so a8 and a9 can only be split by
+the modules that are kept.
+
+Worst paths
+~~~~~~~~~~~
+
+The ten worst endpoints of a1 are bits of ``u_array/a_q`` from ``u_ctrl/slot[3]``, at -0.113 to
+-0.015 ns over 19 cells, four of them placement buffers on the decoded slot select. Those of a8 and
+a9 are listed below with the cells on the path.
+
+.. code-block:: text
+
+   a8
+    -0.554  40  u_farrow.horner[1][15]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+    -0.515  39  u_farrow.horner[2][15]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+    -0.444  38  u_farrow.horner[1][13]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+    -0.437  40  u_farrow.horner[1][14]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+    -0.395  40  u_farrow.horner[4][17]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[2]$_DFFE_PN0P_/Q
+    -0.374  43  u_farrow.horner[4][20]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[2]$_DFFE_PN0P_/Q
+    -0.373  41  u_farrow.horner[3][20]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+    -0.371  43  u_farrow.horner[4][18]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[2]$_DFFE_PN0P_/Q
+    -0.371  43  u_farrow.horner[4][19]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[2]$_DFFE_PN0P_/Q
+    -0.368  41  u_farrow.horner[3][19]$_DFF_P_/D  <-  g_window[0].u_window.offset_select[1]$_DFFE_PN0P_/Q
+
+   a9
+    -0.076  25  u_array/g_tap[1].u_mul_iq.sum[15]$_DFF_P_/D  <-  u_array/op[2]$_DFF_PN0_/Q
+    -0.060  47  u_array/b_q[19]$_SDFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+    -0.059  47  u_array/b_q[18]$_SDFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+    -0.054  46  g_source[1].u_source.gained_q[10]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+    -0.054  46  g_source[0].u_source.gained_q[10]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+    -0.049  26  u_array/g_tap[1].u_mul_iq.sum[17]$_DFF_P_/D  <-  u_array/op[2]$_DFF_PN0_/Q
+    -0.049  47  g_source[1].u_source.gained_q[27]$_DFF_PN0_/D  <-  u_array/g_tap[0].u_mul_qi.sum[7]$_DFF_P_/Q
+    -0.049  47  g_source[0].u_source.gained_q[27]$_DFF_PN0_/D  <-  u_array/g_tap[0].u_mul_qi.sum[7]$_DFF_P_/Q
+    -0.047  47  u_array/b_q[32]$_SDFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+    -0.045  45  g_source[0].u_source.gained_q[4]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_iq.carry[4]$_DFF_P_/Q
+
+- a8 is limited by the Farrow generator's Horner registers. The path from the window's
+  ``offset_select`` to ``u_farrow/horner`` is in a1 as well (36 cells, -0.003 ns). Flat, it
+  arrives at 7.106 ns against 6.681 ns, with 0.79 ns in four placement buffers on
+  ``offset_select`` and the lane's adders mapped as chains of XOR and carry cells. The
+  Horner registers are gated on this branch (6b6bb5f), which adds 0.10 ns of uncertainty (below).
+- a8's other failing groups run from the multipliers' sum and carry registers through their final
+  adders into the next unit, ``u_array.b_i`` at -0.304 ns, ``g_source[*].u_source.gained_i`` at
+  -0.275 ns and ``u_scalar.g_power[*].prompt_reg`` at -0.186 ns. In a1 ``u_array/b_i`` was at
+  +0.091 ns and ``gained_i`` at +0.282 ns. Flat, those adders come out as carry chains of
+  alternating ``o21ai`` and ``a21oi`` cells.
+- a9 has two kinds of path. The first multiplier stage of the array's taps is limited by the
+  operation register ``u_array/op``. Its decode drives two ``buf_2`` and an ``xnor2_1`` with six
+  loads on 75 fF, which switches with 0.98 ns of slew (0.85 ns), and the operand selects behind it
+  are drive-1 cells with 40 to 80 fF of load. The second runs from the multipliers' sum and carry
+  registers through the final add of the product to ``u_array/b_q`` and the sources'
+  ``gained_q``. Its carry is a chain of 19 ``nand2_2`` and three ``nand3_1`` from 2.14 to 4.58 ns,
+  the ripple form of the generic ABC pass that run b5 found (Placed timing of the partition,
+  section The adders). ABC mapped it to drive 2, and the path ends at -0.06 ns.
+
+Neither run shows the slot decode of a1 among its worst endpoints. In a9 ``u_array/a_q`` ends at
+-0.030 ns and ``u_ctrl.active`` at +0.014 ns.
+
+Clock uncertainty behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow SDC gives the clock pins of the clock gates 0.32 ns of setup uncertainty for their enable
+checks. With the ideal clock of placement, OpenSTA carries that value on to every register behind
+a gate, so 3,536 register clock pins on 1e1be0b (1,474 on 60f685f) are checked with 0.32 ns
+instead of 0.22 ns. ``gated_uncertainty.tcl`` sets those registers back to 0.22 ns and leaves
+0.32 ns on the gates' own pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - WNS, 0.22 ns behind the gates
+     - TNS, 0.22 ns behind the gates
+     - Failing endpoints, 0.22 ns behind the gates
+   * - a1
+     - -0.113
+     - -0.56
+     - 12
+     - -0.113
+     - -0.56
+     - 12
+   * - a8
+     - -0.554
+     - -26.67
+     - 190
+     - -0.454
+     - -14.97
+     - 104
+   * - a9
+     - -0.076
+     - -1.66
+     - 65
+     - -0.076
+     - -0.57
+     - 17
+
+The repair at placement worked against the larger value, so the right-hand columns are not what a
+placement with 0.22 ns would give. How the clock tree step and sign-off treat the pin uncertainty
+was not looked at.
+
+Outline and logs
+~~~~~~~~~~~~~~~~
+
+- With the outline kept, ``check_floorplan_branch.tcl`` fails on a8 (46.7%) and a9 (45.7%), since
+  it allows 53% +- 3. a9's floorplan holds 853,702 um2 of cells, so a ``BRANCH_CELL_AREA`` of about
+  860,000 um2 would bring it back to 53%. The smaller outline was not placed.
+- The flat and partly flat netlists name the registers of flattened modules with dots
+  (``g_source[1].u_source.gained_q``) where the hierarchical netlist has slashes. No flow script or
+  constraint file matches on these names. The unit split of ``placed_cells.py`` does.
+- a8's netlist carried 62,164 ABC buffers, which the floorplan removed. The floorplan of a8
+  removed no unused instances, against 43 in a9 and 692 in a1, because the flat synthesis drops
+  them itself.
+- The logs of a8 and a9 hold the same two warnings as a1's, the setup repair's RSZ-0062 and the
+  global router's GRT-0281 on ``clk`` (1,945 and 1,942 terminals, against 4,030 in a1 before the
+  branch's gates). a8 took 16 minutes from synthesis to placement at 4 threads and a9 12 minutes.
+
 Where this leaves the partition
 -------------------------------
 
@@ -525,8 +771,11 @@ Where this leaves the partition
   pre-adds sit on the slot's longest paths.
 - No RTL change alone reaches 64,000 cells in the flow's synthesis. With one setting changed (a5),
   1e1be0b gives 58,418 flat, 64,386 with the generic ABC pass and 64,391 with the multipliers
-  flattened into their units. Flat, the three multipliers no longer save anything (58,563). Which
-  setting holds the placed slack is the open question, and each needs a placement.
+  flattened into their units. Flat, the three multipliers no longer save anything (58,563).
+- With both of the last two settings, 1e1be0b synthesizes to 56,497 logic cells and places at
+  -0.076 ns (a9), within the goal, in the committed outline at 45.7%. Flat it places at -0.554 ns
+  (a8). a9's worst paths are the array's first multiplier stage and the ripple carries of the
+  generic ABC pass, and its outline must shrink to pass the floorplan check.
 - The slack without wires of a path can move by about 1 ns with the mapping of its module alone.
   The gain update from ``u_scalar/mix_shift`` to ``u_array/a_q`` (-0.11 ns placed in a1) reached
   the scalar block's output at 4.18 ns on main and between 4.78 and 5.47 ns on this branch, where
@@ -538,8 +787,13 @@ Where this leaves the partition
 Not run and not checked
 -----------------------
 
-- No RTL change was placed. The placed slack of every commit is unknown, and the three-multiplier
-  form is expected to miss the -0.36 ns goal in either place of its pre-adds.
+- 1e1be0b was placed only with the settings of a8 and a9. The committed settings, each setting
+  alone and every other commit were not placed, and the three-multiplier form is expected to miss
+  the -0.36 ns goal in either place of its pre-adds.
+- a8 and a9 stop at detailed placement. No clock tree, routing or sign-off was run on them, and
+  neither was placed in the smaller outline that the floorplan check asks for.
+- The netlists of a8 and a9 were not simulated and not checked for equivalence with the RTL. Only
+  the synthesis settings differ from 1e1be0b, whose RTL the bench passed.
 - No clock tree was built for the new gates, so their enable timing and the tree power under them
   are estimates. The power figures are not sign-off figures.
 - The differential check was not run on the shared normalization, whose outputs differ from the
