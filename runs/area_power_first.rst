@@ -36,7 +36,9 @@ Runs
   equivalents kept and the generic ABC pass kept. The placed databases of a1, a8 and a9 were read
   at the slow corner with the flow SDC (``scripts/area/placed_paths.tcl``,
   ``gated_uncertainty.tcl``, ``placed_groups.tcl``) and counted with ``cell_list.tcl`` and
-  ``placed_cells.py``.
+  ``placed_cells.py``. Their synthesized netlists ran the unit bench on the locked vectors with the
+  kit's cell models in Icarus (``scripts/area/netlist_bench.sh``), and so did the netlist of
+  1e1be0b with the committed settings from a3.
 
 Cells per unit
 --------------
@@ -647,6 +649,16 @@ synchronizer and clock-gate wrappers are flattened into the top together with th
 names the logic cells of flattened modules without their path, so a8 and a9 can only be split by
 the modules that are kept.
 
+The synthesized netlists of a8 and a9 pass the unit bench on the locked vectors exactly as the RTL
+does, and so does that of 1e1be0b with the committed settings. The runs are zero-delay, with the
+kit's cell, clock-gate and SRAM models.
+
+.. code-block:: text
+
+   a8 netlist: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   a9 netlist: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+   1e1be0b netlist, committed settings: 43200 cycles, 2399 residuals, 0 mismatches BENCH PASS
+
 Worst paths
 ~~~~~~~~~~~
 
@@ -792,8 +804,9 @@ Not run and not checked
   the -0.36 ns goal in either place of its pre-adds.
 - a8 and a9 stop at detailed placement. No clock tree, routing or sign-off was run on them, and
   neither was placed in the smaller outline that the floorplan check asks for.
-- The netlists of a8 and a9 were not simulated and not checked for equivalence with the RTL. Only
-  the synthesis settings differ from 1e1be0b, whose RTL the bench passed.
+- Only the locked vectors ran on the netlists, at zero delay. Nothing checked the netlists for
+  equivalence with the RTL, and the placed netlists, with their buffers, ties and scan chains,
+  were not simulated.
 - No clock tree was built for the new gates, so their enable timing and the tree power under them
   are estimates. The power figures are not sign-off figures.
 - The differential check was not run on the shared normalization, whose outputs differ from the
