@@ -42,14 +42,17 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Yosys's synth command maps the logic once to generic gates (abc -fast)
-# before the flow maps it to the Liberty. That first pass left the filter
-# array's 40-bit adders and the Farrow lanes' adders as chains of about 30
-# NAND gates, which the Liberty mapping keeps (run b5: -0.93 ns at placement,
-# 858 failing endpoints). Without it the adders keep their prefix structure
-# (run n1: -0.88 ns on 114 endpoints, all on the Farrow lanes' operand
-# selects; cells +8%, area +6%).
-export SYNTH_ARGS = -noabc
+# Modules above 3,500 NAND2 equivalents (the filter array, the Farrow
+# generator, the scalar block and the delay loop filter) are kept, and the
+# rest, mainly the multipliers, is flattened into them. With the generic ABC
+# pass kept as well, 1e1be0b synthesized to 56,497 logic cells against 70,883
+# and placed at -0.076 ns on 65 endpoints (run a9, a1: 75,857 and -0.113 ns).
+# The generic pass maps some adders as ripple carries (run b5: -0.93 ns at
+# placement, 858 failing endpoints). In a9 the worst of them, behind the
+# multipliers' final adds, end at -0.06 ns. Fully flat, the partition placed
+# at -0.554 ns (run a8).
+export SYNTH_MINIMUM_KEEP_SIZE = 3500
+export SYNTH_ARGS =
 
 # ABC maps against the slow corner with the period less uncertainty (0.22),
 # late derate (0.36) and the scan mux (0.18).
@@ -57,13 +60,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 6470
 
 # FLOORPLAN
 # Standard-cell area at the end of the floorplan step (ABC buffers removed,
-# scan flops swapped in), measured on the synthesized partition and rounded
-# up. outline.tcl derives the die from it, so the outline only moves when this
-# number is changed on purpose. Run b15 (synthesis without the generic ABC
-# pass) measured 1,015,365 um2 in its floorplan database; its outline came
-# from 940,000 um2, the area before the scan swap, and its floorplan was at
-# 56.5% (scripts/check_floorplan_branch.tcl allows 53% +- 3).
-export BRANCH_CELL_AREA  = 1020000
+# scan flops swapped in, ties added), measured on the synthesized partition
+# and rounded up. outline.tcl derives the die from it, so the outline only
+# moves when this number is changed on purpose. Run a9 measured 853,702 um2
+# in its floorplan database, which sat at 45.7% in the outline of 1,020,000
+# um2 (scripts/check_floorplan_branch.tcl allows 53% +- 3). 855,000 um2 gives
+# a die of 1746.24 x 1164.24 um and 52.9% for the same netlist.
+export BRANCH_CELL_AREA  = 855000
 export BRANCH_UTIL       = 0.53
 export BRANCH_ASPECT     = 1.5
 export BRANCH_CORE_SPACE = 7.56
