@@ -1,12 +1,13 @@
-Area and power of the partition, first measurements (runs a1 to a9)
-===================================================================
+Area and power of the partition, first measurements (runs a1 to a10)
+====================================================================
 
 The partition signs off at 75,857 logic cells and 85.11 mW (run b26, typical corner, workload
 activity), of which 33.81 mW is clock network. The goal of the next step is 64,000 logic cells and
 72 mW with the function bit-exact to the model and the placed slack no worse than about -0.36 ns.
 This pass measured where the cells go between the flow's synthesis and a plain synthesis, tried RTL
 reductions on branch ``area-power`` and estimated what clock gating would save. Nothing here is on
-main, and no clock tree, routing or sign-off was run.
+main. Run a10 took one setting through the clock tree and global routing, and no detailed routing
+or sign-off was run.
 
 Logic cells are cells of the netlist without buffers, ties and the four SRAMs, the count that
 sign-off reports. Cell areas come from yosys's ``stat`` text, which gives three significant digits
@@ -39,6 +40,12 @@ Runs
   ``placed_cells.py``. Their synthesized netlists ran the unit bench on the locked vectors with the
   kit's cell models in Icarus (``scripts/area/netlist_bench.sh``), and so did the netlist of
   1e1be0b with the committed settings from a3.
+- a10: 1d60519, which commits a9's settings to ``flow/pimc_branch/config.mk`` and sizes the outline
+  from a9's floorplan (``BRANCH_CELL_AREA = 855000``). ``make branch-place`` and ``make
+  branch-cts`` at 8 threads in a build folder of its own, then ORFS's ``do-grt`` target on the same
+  folder, since the Makefile has no target that stops after global routing. The floorplan check ran
+  as ``branch-check-floorplan`` runs it, and the clock tree and global routing were read with
+  ``scripts/area/tree_timing.tcl``.
 
 Cells per unit
 --------------
@@ -591,6 +598,17 @@ placement's setup repair in ``3_4_place_resized.log``, with its violating endpoi
      - -0.076
      - -1.66
      - 65
+   * - a10, as a9 in the outline of 855,000 um2
+     - 56,497
+     - 56,462
+     - 11,274
+     - 4,519
+     - 52.9%
+     - 57.7%
+     - -0.404 (415)
+     - -0.225
+     - -15.06
+     - 155
 
 a9 meets both goals at placement. It synthesizes to 56,497 logic cells, 14,386 fewer than 1e1be0b as
 committed, and places 56,462. Its worst slack is 0.04 ns better than a1's, but it fails on 65
@@ -754,6 +772,13 @@ instead of 0.22 ns. ``gated_uncertainty.tcl`` sets those registers back to 0.22 
      - -0.076
      - -0.57
      - 17
+   * - a10
+     - -0.225
+     - -15.06
+     - 155
+     - -0.214
+     - -6.89
+     - 100
 
 The repair at placement worked against the larger value, so the right-hand columns are not what a
 placement with 0.22 ns would give. How the clock tree step and sign-off treat the pin uncertainty
@@ -764,7 +789,7 @@ Outline and logs
 
 - With the outline kept, ``check_floorplan_branch.tcl`` fails on a8 (46.7%) and a9 (45.7%), since
   it allows 53% +- 3. a9's floorplan holds 853,702 um2 of cells, so a ``BRANCH_CELL_AREA`` of about
-  860,000 um2 would bring it back to 53%. The smaller outline was not placed.
+  860,000 um2 would bring it back to 53%. Run a10 placed the smaller outline (below).
 - The flat and partly flat netlists name the registers of flattened modules with dots
   (``g_source[1].u_source.gained_q``) where the hierarchical netlist has slashes. No flow script or
   constraint file matches on these names. The unit split of ``placed_cells.py`` does.
@@ -774,6 +799,174 @@ Outline and logs
 - The logs of a8 and a9 hold the same two warnings as a1's, the setup repair's RSZ-0062 and the
   global router's GRT-0281 on ``clk`` (1,945 and 1,942 terminals, against 4,030 in a1 before the
   branch's gates). a8 took 16 minutes from synthesis to placement at 4 threads and a9 12 minutes.
+
+Smaller outline and clock tree (run a10)
+----------------------------------------
+
+Run a10 places a9's netlist in an outline sized from a9's floorplan. The floorplan of a9 holds
+853,702 um2 of standard cells and 197,954 um2 of SRAMs, and ``BRANCH_CELL_AREA`` is that area
+rounded up to 855,000 um2. ``outline.tcl`` then gives a die of 1746.24 x 1164.24 um and a core of
+1730.88 x 1149.12 um (304 rows, 1,988,989 um2), at 52.9% with the same netlist. Rounding up to
+860,000 um2 adds a row and gives 52.5%. The synthesized netlist of a10 is the same file as a9's,
+byte for byte, so the two runs differ only in the outline.
+
+The floorplan check passes every item:
+
+.. code-block:: text
+
+   PASS utilization at floorplan 52.9%, target 53%
+   PASS outline 1746.24 x 1164.24 um, aspect 1.4999
+   PASS 2 SRAMs R0 along the north edge, 2 MX along the south edge, within the western 880 um
+   PASS no cell within 16 um of an SRAM
+   PASS every signal pin on Metal2 or Metal3 at the east edge within the northern 300 um
+   PASS 4 scan chains hold all 5423 scan flops
+   check_floorplan_branch: all checks passed
+
+Placement
+~~~~~~~~~
+
+a10 places at -0.225 ns, 0.15 ns worse than a9 and within the goal of -0.36 ns. It started the
+setup repair better than a9 (-0.404 ns on 415 endpoints against -0.491 ns on 483), but the repair
+ended at -0.146 ns against -0.019 ns. The placed utilization is 57.7% against 56.5% in a1.
+
+The worst endpoints are all the second kind of path in a9, from the sum and carry registers of a tap
+through the final add of the product to ``u_array/b_q``, the tails' ``head_reg_q`` and the sources'
+``gained_q``. The carry is the same ripple of ``nand2_2`` cells, from 2.60 to 5.18 ns, and five
+placement buffers on the path take 1.06 ns. The first multiplier stage, which limited a9, now has
+room.
+
+.. code-block:: text
+
+   endpoint (worst path)                        a9 slack   a10 slack
+   g_source[1].u_source.gained_q[16]              +0.087      -0.225
+   u_array/b_q[25]                                +0.111      -0.214
+   u_array/b_q[19]                                -0.060      -0.165
+   u_array/g_tap[1].u_mul_iq.sum[15]              -0.076      +0.167
+
+   a10
+    -0.225  45  g_source[1].u_source.gained_q[16]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_qi.sum[4]$_DFF_P_/Q
+    -0.225  45  g_source[0].u_source.gained_q[16]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_qi.sum[4]$_DFF_P_/Q
+    -0.217  46  u_array/g_tail[1].head_reg_q[4]$_DFF_P_/D  <-  u_array/g_tap[1].u_mul_qi.sum[4]$_DFF_P_/Q
+    -0.214  47  u_array/b_q[25]$_SDFF_PN0_/D  <-  u_array/g_tap[1].u_mul_qi.sum[4]$_DFF_P_/Q
+    -0.201  46  u_array/g_tail[1].head_reg_q[1]$_DFF_P_/D  <-  u_array/g_tap[1].u_mul_qi.sum[4]$_DFF_P_/Q
+
+The same netlist thus moves by 0.1 to 0.3 ns on these paths between two placements, in both
+directions, and the worst slack follows whichever kind of path comes out worse.
+
+Clock tree and global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same build went on through ``make branch-cts`` and ORFS's ``do-grt``. Both steps ran as the
+flow has them, with useful skew and full setup and hold repair after the tree and the repair of the
+worst 5% of endpoints after global routing. The slack below is the slow corner with the SDC that
+each step wrote, read by ``tree_timing.tcl`` with placement parasitics after the tree and with a
+fresh global route of the database after global routing. The tree step's log agrees (-0.04 ns,
+TNS -0.09 ns), and ``5_global_route.rpt`` is 0.03 ns worse (-0.46 ns, TNS -157.54 ns). Hold is the
+slow corner as well, and the tree step's log gives +0.07 ns. The endpoints before repair are those
+that the repair counted with its margin of 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of a10
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Hold (ns)
+     - Logic
+     - Buffers
+     - Hold cells
+   * - placement
+     - -0.225
+     - -15.06
+     - 155
+     - 
+     - 56,462
+     - 11,274
+     - 0
+   * - clock tree, before repair
+     - -0.802
+     - 
+     - 25
+     - 
+     - 
+     - 
+     - 
+   * - clock tree
+     - -0.040
+     - -0.09
+     - 3
+     - +0.104
+     - 56,781
+     - 14,766
+     - 1,237
+   * - global routing, before repair
+     - -0.775
+     - 
+     - 1,713
+     - 
+     - 
+     - 
+     - 
+   * - global routing
+     - -0.433
+     - -149.09
+     - 1,103
+     - +0.157
+     - 56,781
+     - 15,195
+     - 1,427
+   * - b26, global routing (main)
+     - -0.14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The tree step added 3,784 cells to the clock network: 1,776 ``buf_16`` in the tree itself (67 of
+them delay buffers), 1,631 ``buf_4`` of useful skew and 377 dummy loads, of which 319 are
+inverters that count as logic. b26's routed layout holds 2,141 clock-tree cells, 1,392 of them
+``buf_16``, for about as many flip-flops (5,423 here, 5,481 in a1). The tree builds a subtree for
+each of the 50 gates, named after the gated net (``horner_clock``, ``partial_clock``), which is
+probably where the 384 extra ``buf_16`` come from. No power was computed on it.
+
+Before useful skew, the worst endpoints after the tree were the enables of the windows' and
+sources' clock gates (``u_icg_window``, ``u_icg_lines``) at -0.80 ns. The gates' clock pins are
+reached from 1.62 ns, against 2.5 to 2.9 ns at the registers that launch their enables. The repair
+closed them (the window's gate ends at +0.015 ns). The three failing endpoints after the tree are
+``res_data`` bits from ``u_array/g_tail[0].replica_reg_q[0]``, whose clock arrives 0.35 ns after
+that of ``res_data``.
+
+After global routing, 1,713 endpoints failed before repair, and the repair of the worst 5% left
+1,103. The worst paths are of two kinds:
+
+.. code-block:: text
+
+    -0.433  46  u_array/g_tail[0].head_reg_i[8]$_DFF_P_/D  <-  u_array/g_tap[1].u_mul_qq.sum[1]$_DFF_P_/Q
+    -0.423  50  u_array/a_i[15]$_SDFF_PN0_/D  <-  u_scalar/mix_shift[0]$_DFF_P_/Q
+    -0.421  46  g_source[0].u_source.gain_i[15]$_DFF_PN0_/D  <-  u_scalar/mix_shift[0]$_DFF_P_/Q
+    -0.418  48  g_source[1].u_source.gain_i[13]$_DFF_PN0_/D  <-  u_scalar/mix_shift[0]$_DFF_P_/Q
+    -0.415  46  u_array/g_tail[0].head_reg_i[16]$_DFF_P_/D  <-  u_array/g_tap[1].u_mul_qq.sum[1]$_DFF_P_/Q
+    -0.413  45  g_source[0].u_source.gained_i[10]$_DFF_PN0_/D  <-  u_array/g_tap[1].u_mul_qq.sum[1]$_DFF_P_/Q
+
+- The final add of the array's products, as at placement. Its carry is a ripple of about 30
+  ``nand2`` and ``nand3`` cells that takes 3.75 ns of the 7.23 ns period. ``head_reg_i`` is behind
+  a gate and is checked with 0.32 ns of uncertainty.
+- The gain update from ``u_scalar/mix_shift`` to ``u_array/a_i`` and the sources' ``gain_i``, the
+  path that limited a1. The repair after global routing put a chain of eight ``rebuffer`` cells
+  (``buf_1``) on it, 0.92 ns. The flow removes such chains in the tree step
+  (``rebuffer_chains.tcl``) but not after global routing.
+
+Main's partition was at -0.14 ns at global routing (b26) and its ECO closed it in one pass. a10 is
+0.29 ns worse than that on about 1,100 endpoints, and the ECO was not run on it.
+
+The placement log of a10 holds the same RSZ-0062 and GRT-0281 (1,942 terminals on ``clk``) as a9's,
+and the repair after global routing gives RSZ-0062 again. Global routing had no overflow (33% of
+the resources used, 4.26 m of wire), and its antenna repair left no violation with 81 diodes. At 8
+threads synthesis to placement took 13 minutes, the tree 7 and global routing 13, of which 8 were
+the repair.
 
 Where this leaves the partition
 -------------------------------
@@ -788,13 +981,19 @@ Where this leaves the partition
   -0.076 ns (a9), within the goal, in the committed outline at 45.7%. Flat it places at -0.554 ns
   (a8). a9's worst paths are the array's first multiplier stage and the ripple carries of the
   generic ABC pass, and its outline must shrink to pass the floorplan check.
+- In the outline of 855,000 um2 the same netlist passes the floorplan check at 52.9% and places at
+  -0.225 ns (a10). It reaches -0.040 ns after the tree and -0.433 ns on 1,103 endpoints after global
+  routing, against -0.14 ns for main (b26). The logic count stays at 56,781 through global routing.
+  The final add of the array's products, a ripple carry from the generic ABC pass, limits the slack
+  at every stage, and its slack moved by 0.3 ns between a9 and a10 with the outline alone.
 - The slack without wires of a path can move by about 1 ns with the mapping of its module alone.
   The gain update from ``u_scalar/mix_shift`` to ``u_array/a_q`` (-0.11 ns placed in a1) reached
   the scalar block's output at 4.18 ns on main and between 4.78 and 5.47 ns on this branch, where
   that logic did not change. On 1e1be0b ``u_array/a_q`` ends at +1.47 ns without wires against
   +2.11 ns on main.
 - The gates of this branch are estimated at about 19 mW, which would bring the partition to about
-  66 mW, below the 72 mW goal. A clock tree and a sign-off power run are needed to confirm it.
+  66 mW, below the 72 mW goal. a10's tree holds 1,776 ``buf_16`` against 1,392 in b26, which
+  works against that estimate, and a sign-off power run is needed to settle it.
 
 Not run and not checked
 -----------------------
@@ -802,8 +1001,11 @@ Not run and not checked
 - 1e1be0b was placed only with the settings of a8 and a9. The committed settings, each setting
   alone and every other commit were not placed, and the three-multiplier form is expected to miss
   the -0.36 ns goal in either place of its pre-adds.
-- a8 and a9 stop at detailed placement. No clock tree, routing or sign-off was run on them, and
-  neither was placed in the smaller outline that the floorplan check asks for.
+- a8 and a9 stop at detailed placement. a10 (a9's netlist in the smaller outline) stops after
+  global routing. No detailed routing, ECO, power analysis or sign-off was run on any of them, and
+  the timing after the tree and global routing was read at the slow corner only.
+- The unit bench was not run again for a10. Nothing in ``rtl/`` changed after 1e1be0b, and a10's
+  synthesized netlist is the same file as a9's, which passed the bench.
 - Only the locked vectors ran on the netlists, at zero delay. Nothing checked the netlists for
   equivalence with the RTL, and the placed netlists, with their buffers, ties and scan chains,
   were not simulated.
