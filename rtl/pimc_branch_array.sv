@@ -6,6 +6,7 @@ module pimc_branch_array
 (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire  [4:0]         slot_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase_next,    // only the phases of this unit are read
@@ -17,12 +18,12 @@ module pimc_branch_array
   input  wire  signed [17:0] gained_q [2][TAPS],
   input  wire  signed [17:0] gain_i [2],
   input  wire  signed [17:0] gain_q [2],
-  input  wire  signed [15:0] prompt_line_i [2][TAPS],
-  input  wire  signed [15:0] prompt_line_q [2][TAPS],
-  input  wire  signed [15:0] diff_line_i [2][TAPS],
-  input  wire  signed [15:0] diff_line_q [2][TAPS],
-  input  wire  signed [17:0] gained_line_i [2][TAPS],
-  input  wire  signed [17:0] gained_line_q [2][TAPS],
+  input  wire  signed [15:0] prompt_line_i [2][TAPS-1],
+  input  wire  signed [15:0] prompt_line_q [2][TAPS-1],
+  input  wire  signed [15:0] diff_line_i [2][TAPS-1],
+  input  wire  signed [15:0] diff_line_q [2][TAPS-1],
+  input  wire  signed [17:0] gained_line_i [2][TAPS-1],
+  input  wire  signed [17:0] gained_line_q [2][TAPS-1],
   input  wire  signed [15:0] prompt_i [2],
   input  wire  signed [15:0] prompt_q [2],
   input  wire  signed [15:0] diff_i [2],
@@ -222,41 +223,45 @@ module pimc_branch_array
     return {level[0], level[1]};
   endfunction
 
+  // A result is below TAPS 2^35 in magnitude, so it is formed modulo 2^PRODUCT_BITS and the upper
+  // bits of the carry-save rows are left to synthesis to remove.
+  localparam int PRODUCT_BITS = 36 + $clog2(TAPS);
+
   function automatic logic signed [39:0] add_rows(input logic [39:0] rows [16], input int count);
     logic [79:0] pair;
+    logic [PRODUCT_BITS-1:0] total;
     pair = reduce(rows, count);
-    return $signed(pair[79:40] + pair[39:0]);
+    total = PRODUCT_BITS'(pair[79:40] + pair[39:0]);
+    return 40'($signed(total));
   endfunction
 
   // MULTIPLIERS
-  // Every product is left as a carry-save pair of 40 bits, so that the second stage adds all rows of
-  // a result in one carry-save tree. The conjugate of the tap update is taken by negating the
-  // products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which is
-  // zero in the other operations, so one adder per component serves every result of the tap.
-  logic signed [39:0] pending_i [2];
-  logic signed [39:0] pending_q [2];
-  logic [39:0] row_sum [TAPS][4];     // ii, qq, iq, qi
-  logic [39:0] row_carry [TAPS][4];
+  // Every product is left as a carry-save pair of PRODUCT_BITS, so that the second stage adds all
+  // rows of a result in one carry-save tree. The conjugate of the tap update is taken by negating
+  // the products in the first stage. Taps 0 and 1 also add the partial that a tail completes, which
+  // is zero in the other operations, so one adder per component serves every result of the tap.
+  logic [PRODUCT_BITS-1:0] pending_i [2];
+  logic [PRODUCT_BITS-1:0] pending_q [2];
+  logic [PRODUCT_BITS-1:0] row_sum [TAPS][4];     // ii, qq, iq, qi
+  logic [PRODUCT_BITS-1:0] row_carry [TAPS][4];
   logic signed [39:0] product_i [TAPS];
   logic signed [39:0] product_q [TAPS];
   logic conjugate;
   logic [2:0] op_stage;
   logic source_stage;
-  logic [2:0] target_stage;
 
   assign conjugate = op == OP_GRAD;
 
   always_ff @(posedge clk) begin
     op_stage <= op;
     source_stage <= source;
-    target_stage <= target;
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    pimc_branch_mul #(.WIDTH(40)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
-    pimc_branch_mul #(.WIDTH(40)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_ii (.clk(clk), .a(a_i[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][0]), .carry(row_carry[k][0]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_qq (.clk(clk), .a(a_q[k]), .b(b_q[k]), .negate(!conjugate), .sum(row_sum[k][1]), .carry(row_carry[k][1]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_iq (.clk(clk), .a(a_i[k]), .b(b_q[k]), .negate(conjugate), .sum(row_sum[k][2]), .carry(row_carry[k][2]));
+    pimc_branch_mul #(.WIDTH(PRODUCT_BITS)) u_mul_qi (.clk(clk), .a(a_q[k]), .b(b_i[k]), .negate(1'b0), .sum(row_sum[k][3]), .carry(row_carry[k][3]));
 
     logic [39:0] rows_i [16];
     logic [39:0] rows_q [16];
@@ -264,17 +269,17 @@ module pimc_branch_array
     always_comb begin
       rows_i = '{default: '0};
       rows_q = '{default: '0};
-      rows_i[0] = row_sum[k][0];
-      rows_i[1] = row_carry[k][0];
-      rows_i[2] = row_sum[k][1];
-      rows_i[3] = row_carry[k][1];
-      rows_q[0] = row_sum[k][2];
-      rows_q[1] = row_carry[k][2];
-      rows_q[2] = row_sum[k][3];
-      rows_q[3] = row_carry[k][3];
+      rows_i[0] = 40'(row_sum[k][0]);
+      rows_i[1] = 40'(row_carry[k][0]);
+      rows_i[2] = 40'(row_sum[k][1]);
+      rows_i[3] = 40'(row_carry[k][1]);
+      rows_q[0] = 40'(row_sum[k][2]);
+      rows_q[1] = 40'(row_carry[k][2]);
+      rows_q[2] = 40'(row_sum[k][3]);
+      rows_q[3] = 40'(row_carry[k][3]);
       if (k < 2) begin
-        rows_i[4] = pending_i[k];
-        rows_q[4] = pending_q[k];
+        rows_i[4] = 40'(pending_i[k]);
+        rows_q[4] = 40'(pending_q[k]);
       end
     end
 
@@ -283,10 +288,10 @@ module pimc_branch_array
   end
 
   // SUMS AND RESULTS
-  logic signed [39:0] partial_i [6];
-  logic signed [39:0] partial_q [6];
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
+  logic [PRODUCT_BITS-1:0] partial_i [6];
+  logic [PRODUCT_BITS-1:0] partial_q [6];
+  logic [PRODUCT_BITS-1:0] sum_i;
+  logic [PRODUCT_BITS-1:0] sum_q;
 
   // The partial that a tail completes is picked while the tail is in its first stage.
   always_ff @(posedge clk) begin
@@ -297,8 +302,8 @@ module pimc_branch_array
   end
 
   if (TAPS == 2) begin : g_sum_single
-    assign sum_i = product_i[1];
-    assign sum_q = product_q[1];
+    assign sum_i = PRODUCT_BITS'(product_i[1]);
+    assign sum_q = PRODUCT_BITS'(product_q[1]);
   end else begin : g_sum_rows
     always_comb begin
       logic [39:0] rows_i [16];
@@ -306,44 +311,116 @@ module pimc_branch_array
       rows_i = '{default: '0};
       rows_q = '{default: '0};
       for (int k = 1; k < TAPS; k++) begin
-        rows_i[4*k-4] = row_sum[k][0];
-        rows_i[4*k-3] = row_carry[k][0];
-        rows_i[4*k-2] = row_sum[k][1];
-        rows_i[4*k-1] = row_carry[k][1];
-        rows_q[4*k-4] = row_sum[k][2];
-        rows_q[4*k-3] = row_carry[k][2];
-        rows_q[4*k-2] = row_sum[k][3];
-        rows_q[4*k-1] = row_carry[k][3];
+        rows_i[4*k-4] = 40'(row_sum[k][0]);
+        rows_i[4*k-3] = 40'(row_carry[k][0]);
+        rows_i[4*k-2] = 40'(row_sum[k][1]);
+        rows_i[4*k-1] = 40'(row_carry[k][1]);
+        rows_q[4*k-4] = 40'(row_sum[k][2]);
+        rows_q[4*k-3] = 40'(row_carry[k][2]);
+        rows_q[4*k-2] = 40'(row_sum[k][3]);
+        rows_q[4*k-1] = 40'(row_carry[k][3]);
       end
-      sum_i = add_rows(rows_i, 4 * (TAPS - 1));
-      sum_q = add_rows(rows_q, 4 * (TAPS - 1));
+      sum_i = PRODUCT_BITS'(add_rows(rows_i, 4 * (TAPS - 1)));
+      sum_q = PRODUCT_BITS'(add_rows(rows_q, 4 * (TAPS - 1)));
     end
   end
 
   assign head_next_i = sat18(product_i[1] >>> 14);
   assign head_next_q = sat18(product_q[1] >>> 14);
 
-  always_ff @(posedge clk) begin
-    case (op_stage)
-      OP_PART: begin
-        partial_i[target_stage] <= sum_i;
-        partial_q[target_stage] <= sum_q;
-      end
-      OP_TAIL_RZ: begin
-        replica_i[source_stage] <= sat16(product_i[0] >>> 17);
-        replica_q[source_stage] <= sat16(product_q[0] >>> 17);
-        output_i[source_stage] <= sat16(product_i[1] >>> 17);
-        output_q[source_stage] <= sat16(product_q[1] >>> 17);
-      end
-      OP_TAIL_QG: begin
-        slope_i[source_stage] <= sat16(product_i[0] >>> 17);
-        slope_q[source_stage] <= sat16(product_q[0] >>> 17);
-        gained_head_i[source_stage] <= head_next_i;
-        gained_head_q[source_stage] <= head_next_q;
-      end
-      default: begin
-      end
-    endcase
+  // RESULT CLOCK GATES
+  // Each result register is written in one slot of the frame. Its clock gate takes a one-hot load
+  // registered beside op_stage, so that the enable comes straight from a flip-flop.
+  logic [5:0] partial_load;
+  logic [1:0] tail_rz_load;
+  logic [1:0] tail_qg_load;
+  logic gradient_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_load <= '0;
+      tail_rz_load <= '0;
+      tail_qg_load <= '0;
+      gradient_load <= 1'b0;
+    end else begin
+      partial_load <= (op == OP_PART) ? 6'd1 << target : 6'd0;
+      tail_rz_load <= {op == OP_TAIL_RZ && source, op == OP_TAIL_RZ && !source};
+      tail_qg_load <= {op == OP_TAIL_QG && source, op == OP_TAIL_QG && !source};
+      gradient_load <= op == OP_GRAD;
+    end
+  end
+
+  for (genvar t = 0; t < 6; t++) begin : g_partial
+    logic partial_clock;
+
+    pimc_icg u_icg_partial (
+      .clk     (clk),
+      .enable  (partial_load[t]),
+      .scan_en (scan_en),
+      .gclk    (partial_clock)
+    );
+
+    logic [PRODUCT_BITS-1:0] entry_i;
+    logic [PRODUCT_BITS-1:0] entry_q;
+
+    always_ff @(posedge partial_clock) begin
+      entry_i <= sum_i;
+      entry_q <= sum_q;
+    end
+
+    assign partial_i[t] = entry_i;
+    assign partial_q[t] = entry_q;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_tail
+    logic rz_clock;
+    logic qg_clock;
+
+    pimc_icg u_icg_rz (
+      .clk     (clk),
+      .enable  (tail_rz_load[s]),
+      .scan_en (scan_en),
+      .gclk    (rz_clock)
+    );
+
+    pimc_icg u_icg_qg (
+      .clk     (clk),
+      .enable  (tail_qg_load[s]),
+      .scan_en (scan_en),
+      .gclk    (qg_clock)
+    );
+
+    logic signed [15:0] replica_reg_i;
+    logic signed [15:0] replica_reg_q;
+    logic signed [15:0] output_reg_i;
+    logic signed [15:0] output_reg_q;
+    logic signed [15:0] slope_reg_i;
+    logic signed [15:0] slope_reg_q;
+    logic signed [17:0] head_reg_i;
+    logic signed [17:0] head_reg_q;
+
+    always_ff @(posedge rz_clock) begin
+      replica_reg_i <= sat16(product_i[0] >>> 17);
+      replica_reg_q <= sat16(product_q[0] >>> 17);
+      output_reg_i <= sat16(product_i[1] >>> 17);
+      output_reg_q <= sat16(product_q[1] >>> 17);
+    end
+
+    always_ff @(posedge qg_clock) begin
+      slope_reg_i <= sat16(product_i[0] >>> 17);
+      slope_reg_q <= sat16(product_q[0] >>> 17);
+      head_reg_i <= head_next_i;
+      head_reg_q <= head_next_q;
+    end
+
+    assign replica_i[s] = replica_reg_i;
+    assign replica_q[s] = replica_reg_q;
+    assign output_i[s] = output_reg_i;
+    assign output_q[s] = output_reg_q;
+    assign slope_i[s] = slope_reg_i;
+    assign slope_q[s] = slope_reg_q;
+    assign gained_head_i[s] = head_reg_i;
+    assign gained_head_q[s] = head_reg_q;
   end
 
   // GAINED TAPS
@@ -368,17 +445,27 @@ module pimc_branch_array
   logic [4:0] coarse_shift;
   logic [7:0] gradient_shift;             // one-hot rest of the shift
 
+  logic gradient_clock;
+
   assign coarse_shift = shift_w[source_stage];
 
   always_ff @(posedge clk) begin
     gradient_valid <= op_stage == OP_GRAD;
     gradient_source <= source_stage;
     gradient_shift <= 8'd1 << coarse_shift[2:0];
-    if (op_stage == OP_GRAD) begin
-      for (int k = 0; k < TAPS; k++) begin
-        gradient_i[k] <= 35'(product_i[k] >>> {coarse_shift[4:3], 3'd0});
-        gradient_q[k] <= 35'(product_q[k] >>> {coarse_shift[4:3], 3'd0});
-      end
+  end
+
+  pimc_icg u_icg_gradient (
+    .clk     (clk),
+    .enable  (gradient_load),
+    .scan_en (scan_en),
+    .gclk    (gradient_clock)
+  );
+
+  always_ff @(posedge gradient_clock) begin
+    for (int k = 0; k < TAPS; k++) begin
+      gradient_i[k] <= 35'(product_i[k] >>> {coarse_shift[4:3], 3'd0});
+      gradient_q[k] <= 35'(product_q[k] >>> {coarse_shift[4:3], 3'd0});
     end
   end
 

@@ -17,8 +17,8 @@ module pimc_branch_farrow
   input  wire  signed [20:0] aux_a [6],
   input  wire  signed [17:0] aux_b [6],
   input  wire  [5:0]         aux_negate,
-  output logic [39:0]        lane_sum [6],     // product = sum + carry, modulo 2^40
-  output logic [39:0]        lane_carry [6],
+  output logic [35:0]        lane_sum [6],     // product = sum + carry, modulo 2^36
+  output logic [35:0]        lane_carry [6],
   output logic signed [15:0] prompt_i [2],
   output logic signed [15:0] prompt_q [2],
   output logic signed [15:0] diff_i [2],
@@ -37,7 +37,7 @@ module pimc_branch_farrow
   logic second_source;
   logic final_step;
   logic first_active;
-  logic second_active;
+  logic horner_load;
   logic [15:4] fraction_now;
 
   // Decoded a cycle ahead, so that the lane selects come straight from flip-flops. The fraction of the
@@ -49,7 +49,7 @@ module pimc_branch_farrow
       first_active <= 1'b0;
       first_source <= 1'b1;
       coefficient_select <= 2'd2;
-      second_active <= 1'b0;
+      horner_load <= 1'b1;
       second_source <= 1'b0;
       final_step <= 1'b0;
       fraction_now <= '0;
@@ -59,7 +59,7 @@ module pimc_branch_farrow
       first_active <= slot_next >= 5'd1 && slot_next <= 5'd6;
       first_source <= !slot_next[0];
       coefficient_select <= (slot_next <= 5'd2) ? 2'd2 : (slot_next <= 5'd4) ? 2'd1 : 2'd0;
-      second_active <= slot_next >= 5'd2 && slot_next <= 5'd7;
+      horner_load <= slot_next <= 5'd5;
       second_source <= slot_next[0];
       final_step <= slot_next == 5'd6 || slot_next == 5'd7;
       fraction_now <= slot_next[0] ? mu0 : mu1;
@@ -130,6 +130,33 @@ module pimc_branch_farrow
   endfunction
 
   // HORNER LANES
+  // The coefficient, Horner and replica registers are written in a few slots of the frame, each
+  // group under a clock gate enabled from the schedule's flip-flops.
+  logic held_clock;
+  logic horner_clock;
+  logic replica_clock;
+
+  pimc_icg u_icg_held (
+    .clk     (clk),
+    .enable  (first_active),
+    .scan_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  pimc_icg u_icg_horner (
+    .clk     (clk),
+    .enable  (horner_load),
+    .scan_en (scan_en),
+    .gclk    (horner_clock)
+  );
+
+  pimc_icg u_icg_replica (
+    .clk     (clk),
+    .enable  (final_step),
+    .scan_en (scan_en),
+    .gclk    (replica_clock)
+  );
+
   logic signed [20:0] horner [LANES];
   logic signed [19:0] held [LANES];
   logic signed [15:0] result [LANES];
@@ -138,19 +165,24 @@ module pimc_branch_farrow
   logic signed [15:0] late_i;
   logic signed [15:0] late_q;
 
+  // Every user of a lane takes at most its low 36 bits, so the products are formed modulo 2^36.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Only lanes 2 and 3 multiply by a gain, and every other update operand has 16 bits.
+    localparam int B_BITS = (lane == 2 || lane == 3) ? 18 : 16;
+
     logic signed [20:0] multiplicand;
-    logic [17:0] multiplier;
+    logic [B_BITS-1:0] multiplier;
     logic signed [34:0] sum;
     logic signed [22:0] next;
 
     // The update operands are zero outside their slots, so they are merged by an OR.
     assign multiplicand = aux_a[lane] | (aux_active ? 21'sd0 : horner[lane]);
-    assign multiplier = aux_b[lane] | (aux_active ? 18'd0 : {6'd0, fraction(fraction_now, lane)});
+    assign multiplier = B_BITS'(aux_b[lane]) | (aux_active ? B_BITS'(0) : B_BITS'(fraction(fraction_now, lane)));
 
     pimc_branch_mul #(
       .A_WIDTH  (21),
-      .B_WIDTH  (18)
+      .B_WIDTH  (B_BITS),
+      .WIDTH    (36)
     ) u_mul (
       .clk  (clk),
       .a    (multiplicand),
@@ -160,19 +192,16 @@ module pimc_branch_farrow
       .carry  (lane_carry[lane])
     );
 
-    assign sum = 35'(lane_sum[lane] + lane_carry[lane] + (40'(held[lane]) <<< 12));
+    assign sum = 35'(lane_sum[lane] + lane_carry[lane] + (36'(held[lane]) <<< 12));
     assign next = 23'(sum >>> 12);
     assign result[lane] = ((next >>> 1) > 23'sd32767) ? 16'sd32767 : ((next >>> 1) < -23'sd32768) ? -16'sd32768 : 16'(next >>> 1);
 
-    always_ff @(posedge clk) begin
-      if (first_active) begin
-        held[lane] <= step_coefficient[lane_set(lane, first_prompt_late)];
-      end
-      if (pre_add) begin
-        horner[lane] <= 21'(cubic[lane_set(lane, pre_prompt_late)]);
-      end else if (second_active && !final_step) begin
-        horner[lane] <= 21'(next);
-      end
+    always_ff @(posedge held_clock) begin
+      held[lane] <= step_coefficient[lane_set(lane, first_prompt_late)];
+    end
+
+    always_ff @(posedge horner_clock) begin
+      horner[lane] <= pre_add ? 21'(cubic[lane_set(lane, pre_prompt_late)]) : 21'(next);
     end
   end
 
@@ -180,13 +209,11 @@ module pimc_branch_farrow
   assign prompt_next_i = result[1];
   assign prompt_next_q = result[4];
 
-  always_ff @(posedge clk) begin
-    if (final_step) begin
-      early_i <= result[0];
-      late_i <= result[2];
-      early_q <= result[3];
-      late_q <= result[5];
-    end
+  always_ff @(posedge replica_clock) begin
+    early_i <= result[0];
+    late_i <= result[2];
+    early_q <= result[3];
+    late_q <= result[5];
   end
 
   function automatic logic signed [15:0] difference(input logic signed [15:0] late, input logic signed [15:0] early);

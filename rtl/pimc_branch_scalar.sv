@@ -6,6 +6,7 @@ module pimc_branch_scalar
 (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire  [4:0]         slot_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [PHASES-1:0]  phase,         // only the phases of this unit are read
@@ -21,19 +22,26 @@ module pimc_branch_scalar
   input  wire  signed [15:0] prompt_q [2],
   input  wire  signed [17:0] gain_i [2],
   input  wire  signed [17:0] gain_q [2],
-  input  wire  [4:0]         shift_g [2],
-  input  wire  [39:0]        lane_sum [6],
-  input  wire  [39:0]        lane_carry [6],
+  input  wire  [31:0]        power [2],
+  input  wire  [31:0]        power_z [2],
+  input  wire  [31:0]        power_q [2],
+  input  wire  [31:0]        power_line [2][TAPS-1],
+  input  wire  [4:0]         pmin_log2,
+  input  wire  [2:0]         step_w,
+  input  wire  [2:0]         step_g,
+  input  wire  [35:0]        lane_sum [6],
+  input  wire  [35:0]        lane_carry [6],
 
   output logic               aux_active,
   output logic signed [20:0] aux_a [6],
   output logic signed [17:0] aux_b [6],
   output logic [5:0]         aux_negate,
-  output logic [35:0]        gain_power [2],
   output logic [31:0]        prompt_power [2],
   output logic [31:0]        output_power [2],
   output logic [31:0]        diff_power [2],
   output logic signed [32:0] correlation [2],
+  output logic [4:0]         shift_w [2],
+  output logic [4:0]         lead_diff [2],
   output logic [1:0]         gain_write,
   output logic signed [17:0] gain_new_i,
   output logic signed [17:0] gain_new_q
@@ -147,20 +155,73 @@ module pimc_branch_scalar
     aux_b[5] = pick18(take_slope[0], 18'(slope_q[0])) | pick18(take_slope[1], 18'(slope_q[1]));
   end
 
+  // STEP NORMALIZATION
+  // Only the exponents of the normalization powers are used. The leading one of the largest of some
+  // powers is that of their OR, and the floor 2^pmin_log2 enters as one more bit. One unit serves
+  // both sources. A result is registered for source 1 only in the cycle before it is read (the tap
+  // shift's two stages in phases 0 and 1, the gain shift in phase 2 and the delay error exponent in
+  // phase 3) and for source 0 in every other cycle. Its inputs settle a few slots before their use.
+  function automatic logic [5:0] lead36(input logic [35:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 6'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  logic [35:0] gain_power [2];
+  logic lead_source;
+  logic exponent_source;
+  logic gain_source;
+  logic diff_source;
+  logic [34:0] energy;
+  logic [35:0] floor_bit;
+  logic [31:0] gain_norm [2];
+  logic [31:0] diff_norm [2];
+  logic [5:0] lead_w;
+  logic signed [7:0] exponent_w;
+  logic signed [7:0] exponent_g;
+  logic [4:0] shift_g [2];
+
+  assign lead_source = phase[0];
+  assign exponent_source = phase[1];
+  assign gain_source = phase[2];
+  assign diff_source = phase[3];
+
+  always_comb begin
+    floor_bit = 36'd1 << pmin_log2;
+    for (int s = 0; s < 2; s++) begin
+      gain_norm[s] = output_power[s] | power_z[s];
+      diff_norm[s] = diff_power[s] | power_q[s];
+    end
+    energy = 35'(prompt_power[lead_source]);
+    for (int k = 0; k < TAPS - 1; k++) begin
+      energy = energy + 35'(power_line[lead_source][k]);
+    end
+    exponent_w = 8'(lead_w) + 8'(lead36(gain_power[exponent_source])) + 8'(step_w) - 8'sd44;
+    exponent_g = 8'(lead36(36'(gain_norm[gain_source]) | floor_bit)) + 8'(step_g) - 8'sd13;
+  end
+
+  always_ff @(posedge clk) begin
+    lead_w <= lead36(36'(energy) | 36'(power[lead_source]) | floor_bit);
+    shift_w[exponent_source] <= (exponent_w < 0) ? 5'd0 : exponent_w[4:0];
+    shift_g[gain_source] <= (exponent_g < 0) ? 5'd0 : exponent_g[4:0];
+    lead_diff[diff_source] <= 5'(lead36(36'(diff_norm[diff_source]) | floor_bit));
+  end
+
   // RESULTS OF THE PREVIOUS SLOT
   logic [2:0] use_stage;
   logic source_stage;
-  logic diff_stage;
-  logic diff_source_stage;
 
   always_ff @(posedge clk) begin
     use_stage <= use_now;
     source_stage <= use_source;
-    diff_stage <= diff_square;
-    diff_source_stage <= phase[1];
   end
 
-  logic [39:0] pair [3];
+  logic [35:0] pair [3];
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
@@ -180,32 +241,110 @@ module pimc_branch_scalar
 
   always_ff @(posedge clk) begin
     gain_pending <= use_stage == USE_MIX;
-    case (use_stage)
-      USE_PROMPT: begin
-        prompt_power[source_stage] <= pair[0][31:0];
-      end
-      USE_OUTPUT: begin
-        output_power[source_stage] <= pair[0][31:0];
-        gain_power[source_stage] <= pair[1][35:0];
-      end
-      USE_MIX: begin
-        mix_i <= pair[0][32:0];
-        mix_q <= pair[1][32:0];
-        mix_owner <= source_stage;
-        mix_shift <= shift_g[source_stage];
-        mix_gain_i <= gain_i[source_stage];
-        mix_gain_q <= gain_q[source_stage];
-      end
-      USE_CORRELATION: begin
-        correlation[0] <= pair[0][32:0];
-        correlation[1] <= pair[1][32:0];
-      end
-      default: begin
-      end
-    endcase
-    if (diff_stage) begin
-      diff_power[diff_source_stage] <= pair[2][31:0];
+  end
+
+  // RESULT CLOCK GATES
+  // Each result is written in one slot of the frame, under a one-hot load registered beside
+  // use_stage.
+  logic [1:0] prompt_load;
+  logic [1:0] output_load;
+  logic mix_load;
+  logic correlation_load;
+  logic [1:0] diff_load;
+  logic mix_clock;
+  logic correlation_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_load <= '0;
+      output_load <= '0;
+      mix_load <= 1'b0;
+      correlation_load <= 1'b0;
+      diff_load <= '0;
+    end else begin
+      prompt_load <= {use_now == USE_PROMPT && use_source, use_now == USE_PROMPT && !use_source};
+      output_load <= {use_now == USE_OUTPUT && use_source, use_now == USE_OUTPUT && !use_source};
+      mix_load <= use_now == USE_MIX;
+      correlation_load <= use_now == USE_CORRELATION;
+      diff_load <= {diff_square && phase[1], diff_square && !phase[1]};
     end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_power
+    logic prompt_clock;
+    logic output_clock;
+    logic diff_clock;
+    logic [31:0] prompt_reg;
+    logic [31:0] output_reg;
+    logic [35:0] gain_reg;
+    logic [31:0] diff_reg;
+
+    pimc_icg u_icg_prompt (
+      .clk     (clk),
+      .enable  (prompt_load[s]),
+      .scan_en (scan_en),
+      .gclk    (prompt_clock)
+    );
+
+    pimc_icg u_icg_output (
+      .clk     (clk),
+      .enable  (output_load[s]),
+      .scan_en (scan_en),
+      .gclk    (output_clock)
+    );
+
+    pimc_icg u_icg_diff (
+      .clk     (clk),
+      .enable  (diff_load[s]),
+      .scan_en (scan_en),
+      .gclk    (diff_clock)
+    );
+
+    always_ff @(posedge prompt_clock) begin
+      prompt_reg <= pair[0][31:0];
+    end
+
+    always_ff @(posedge output_clock) begin
+      output_reg <= pair[0][31:0];
+      gain_reg <= pair[1][35:0];
+    end
+
+    always_ff @(posedge diff_clock) begin
+      diff_reg <= pair[2][31:0];
+    end
+
+    assign prompt_power[s] = prompt_reg;
+    assign output_power[s] = output_reg;
+    assign gain_power[s] = gain_reg;
+    assign diff_power[s] = diff_reg;
+  end
+
+  pimc_icg u_icg_mix (
+    .clk     (clk),
+    .enable  (mix_load),
+    .scan_en (scan_en),
+    .gclk    (mix_clock)
+  );
+
+  pimc_icg u_icg_correlation (
+    .clk     (clk),
+    .enable  (correlation_load),
+    .scan_en (scan_en),
+    .gclk    (correlation_clock)
+  );
+
+  always_ff @(posedge mix_clock) begin
+    mix_i <= pair[0][32:0];
+    mix_q <= pair[1][32:0];
+    mix_owner <= source_stage;
+    mix_shift <= shift_g[source_stage];
+    mix_gain_i <= gain_i[source_stage];
+    mix_gain_q <= gain_q[source_stage];
+  end
+
+  always_ff @(posedge correlation_clock) begin
+    correlation[0] <= pair[0][32:0];
+    correlation[1] <= pair[1][32:0];
   end
 
   // GAIN UPDATE

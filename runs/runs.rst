@@ -651,6 +651,16 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - a1
+     - ``pimc_branch``
+     - 60f685f, flow of 60f685f at 4 threads, branch ``area-power``
+     - detailed placement, with 75,857 logic cells synthesized and 10,325 buffers placed
+     - placed -0.11
+     - placed -0.56
+     - 
+     - 
+     - 
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
