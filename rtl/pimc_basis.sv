@@ -183,51 +183,91 @@ module pimc_basis (
   end
 
   // THIRD-ORDER TERM m*x
+  // The sum (high << 8) + low is only kept from 2^15 up, and the bits below pass on a single
+  // carry. That carry is formed here from the products' low bits, which settle early, and only
+  // the upper bits and the carry are registered.
   logic signed [25:0] cube_i_high_next;
   logic signed [24:0] cube_i_low_next;
+  logic        [7:0]  cube_i_round_next;
   logic signed [25:0] cube_q_high_next;
   logic signed [24:0] cube_q_low_next;
+  logic        [7:0]  cube_q_round_next;
 
   assign cube_i_high_next = word_i4 * $signed({1'b0, power[16:8]});
   assign cube_i_low_next = word_i4 * $signed({1'b0, power[7:0]});
+  assign cube_i_round_next = {1'b0, cube_i_high_next[6:0]} + {1'b0, cube_i_low_next[14:8]};
   assign cube_q_high_next = word_q4 * $signed({1'b0, power[16:8]});
   assign cube_q_low_next = word_q4 * $signed({1'b0, power[7:0]});
+  assign cube_q_round_next = {1'b0, cube_q_high_next[6:0]} + {1'b0, cube_q_low_next[14:8]};
 
-  logic signed [25:0] cube_i_high;
-  logic signed [24:0] cube_i_low;
-  logic signed [25:0] cube_q_high;
-  logic signed [24:0] cube_q_low;
+  logic signed [18:0] cube_i_high;   // high product over 2^7
+  logic signed [9:0]  cube_i_low;    // low product over 2^15
+  logic               cube_i_carry;
+  logic signed [18:0] cube_q_high;
+  logic signed [9:0]  cube_q_low;
+  logic               cube_q_carry;
 
   always_ff @(posedge clk) begin
-    cube_i_high <= cube_i_high_next;
-    cube_i_low <= cube_i_low_next;
-    cube_q_high <= cube_q_high_next;
-    cube_q_low <= cube_q_low_next;
+    cube_i_high <= cube_i_high_next[25:7];
+    cube_i_low <= cube_i_low_next[24:15];
+    cube_i_carry <= cube_i_round_next[7];
+    cube_q_high <= cube_q_high_next[25:7];
+    cube_q_low <= cube_q_low_next[24:15];
+    cube_q_carry <= cube_q_round_next[7];
   end
 
-  function automatic logic signed [15:0] saturate(input logic signed [33:0] value);
-    logic signed [33:0] scaled;
-    scaled = value >>> 15;
-    if (scaled > 34'sd32767) begin
-      return 16'sh7FFF;
-    end
-    if (scaled < -34'sd32768) begin
-      return 16'sh8000;
-    end
-    return scaled[15:0];
+  // SCALED SUM AND SATURATION
+  // The scaled sum high + low + carry is a carry-select add. Bits 4 to 0 are added alone, bits 9
+  // to 5 for both carries in, and the upper ten bits are the high part's own, one more or one
+  // less, by the carry out of bit 9 and the low part's sign. Synthesis maps for area and turns a
+  // plain add of this width into a ripple chain, which the placed stage cannot afford.
+  function automatic logic [12:0] upper_half(input logic [9:0] top,
+                                             input logic [4:0] high,
+                                             input logic [4:0] low,
+                                             input logic low_sign,
+                                             input logic carry);
+    logic [5:0] middle;
+    logic [9:0] sum_top;
+
+    middle = {1'b0, high} + {1'b0, low} + 6'(carry);
+    case ({middle[5], low_sign})
+      2'b10: sum_top = top + 10'd1;
+      2'b01: sum_top = top - 10'd1;
+      default: sum_top = top;
+    endcase
+    return {sum_top[9:5] != {5{sum_top[5]}}, sum_top[9], sum_top[5:0], middle[4:0]};
   endfunction
 
-  logic signed [33:0] cube_i_full;
-  logic signed [33:0] cube_q_full;
+  function automatic logic signed [15:0] saturate(input logic signed [18:0] high,
+                                                  input logic signed [9:0] low,
+                                                  input logic carry);
+    logic [5:0]  bottom;
+    logic [9:0]  top;
+    logic [12:0] upper_clear;
+    logic [12:0] upper_carry;
+    logic [12:0] upper;         // overflow, sign, sum bits 15 to 5
+
+    bottom = {1'b0, high[4:0]} + {1'b0, low[4:0]} + 6'(carry);
+    top = {high[18], high[18:10]};
+    upper_clear = upper_half(top, high[9:5], low[9:5], low[9], 1'b0);
+    upper_carry = upper_half(top, high[9:5], low[9:5], low[9], 1'b1);
+    upper = bottom[5] ? upper_carry : upper_clear;
+
+    if (upper[12] && !upper[11]) begin
+      return 16'sh7FFF;
+    end
+    if (upper[12]) begin
+      return 16'sh8000;
+    end
+    return {upper[10:0], bottom[4:0]};
+  endfunction
+
   logic signed [15:0] cube_i;
   logic signed [15:0] cube_q;
 
-  assign cube_i_full = (34'(cube_i_high) <<< 8) + 34'(cube_i_low);
-  assign cube_q_full = (34'(cube_q_high) <<< 8) + 34'(cube_q_low);
-
   always_ff @(posedge clk) begin
-    cube_i <= saturate(cube_i_full);
-    cube_q <= saturate(cube_q_full);
+    cube_i <= saturate(cube_i_high, cube_i_low, cube_i_carry);
+    cube_q <= saturate(cube_q_high, cube_q_low, cube_q_carry);
   end
 
   // MIXER, PRODUCTS ON THE OSCILLATOR'S HALVES
