@@ -44,15 +44,23 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Modules above 3,500 NAND2 equivalents (the filter array, the Farrow
 # generator, the scalar block and the delay loop filter) are kept, and the
-# rest, mainly the multipliers, is flattened into them. With the generic ABC
-# pass kept as well, 1e1be0b synthesized to 56,497 logic cells against 70,883
-# and placed at -0.076 ns on 65 endpoints (run a9, a1: 75,857 and -0.113 ns).
-# The generic pass maps some adders as ripple carries (run b5: -0.93 ns at
-# placement, 858 failing endpoints). In a9 the worst of them, behind the
-# multipliers' final adds, end at -0.06 ns. Fully flat, the partition placed
-# at -0.554 ns (run a8).
+# rest, mainly the multipliers, is flattened into them.
+#
+# Yosys's synth command maps the logic once to generic gates (abc -fast)
+# before the flow maps it to the Liberty. That first pass turns adders into
+# ripple carries of NAND gates, which the Liberty mapping keeps: the filter
+# array's final product adds ended at -0.43 ns after global routing (run a10)
+# and the Farrow lanes' adders at -0.93 ns at placement (run b5). -noabc
+# skips that pass so that the adders keep their prefix form.
+#
+# The flow adds the Kogge-Stone carry map unless SYNTH_OPERATIONS_ARGS is
+# set. Setting it keeps yosys's own Brent-Kung map, which needs about half
+# the prefix cells. On 1e1be0b, with the modules kept and -noabc, the
+# Brent-Kung map gives 58,983 logic cells and the Kogge-Stone map 64,391
+# (runs s1 and a5).
 export SYNTH_MINIMUM_KEEP_SIZE = 3500
 export SYNTH_ARGS =
+export SYNTH_OPERATIONS_ARGS = -noabc
 
 # ABC maps against the slow corner with the period less uncertainty (0.22),
 # late derate (0.36) and the scan mux (0.18).
@@ -62,11 +70,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 6470
 # Standard-cell area at the end of the floorplan step (ABC buffers removed,
 # scan flops swapped in, ties added), measured on the synthesized partition
 # and rounded up. outline.tcl derives the die from it, so the outline only
-# moves when this number is changed on purpose. Run a9 measured 853,702 um2
-# in its floorplan database, which sat at 45.7% in the outline of 1,020,000
-# um2 (scripts/check_floorplan_branch.tcl allows 53% +- 3). 855,000 um2 gives
-# a die of 1746.24 x 1164.24 um and 52.9% for the same netlist.
-export BRANCH_CELL_AREA  = 855000
+# moves when this number is changed on purpose (scripts/check_floorplan_branch.tcl
+# allows 53% +- 3). Sized from the logic area of run s1's synthesis, 767,662
+# um2, scaled by what the floorplan of run a9 added to its synthesis (853,702
+# um2 from 742,816 um2).
+export BRANCH_CELL_AREA  = 885000
 export BRANCH_UTIL       = 0.53
 export BRANCH_ASPECT     = 1.5
 export BRANCH_CORE_SPACE = 7.56
@@ -112,6 +120,7 @@ export HOLD_SLACK_MARGIN      = 0.08
 # Repair after global routing works on the worst 5% of endpoints, since a
 # full pass takes hours there. The tree step repairs every endpoint.
 export TNS_END_PERCENT        = 5
+export POST_GLOBAL_ROUTE_TCL  = $(BRANCH_FLOW)/global_route_post.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER            = Metal2
