@@ -47,6 +47,13 @@ export SYNTH_BLACKBOXES   = pimc_branch quad_rx_adc
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# Yosys's synth command maps the logic once to generic gates (abc -fast)
+# before the flow maps it to the Liberty, and that pass turns adders into
+# ripple carries. The basis generator's multiplier stages, whose final adds
+# are the top's longest paths (u_basis.power to cube_q_low, -0.75 ns placed
+# in run u1), keep their prefix form without it, as in the partition.
+export SYNTH_ARGS = -noabc
+
 # ABC maps for the slow corner: the period less setup uncertainty (0.22),
 # late derate (0.36) and the scan mux (0.18).
 export ABC_CLOCK_PERIOD_IN_PS = 6470
