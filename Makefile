@@ -66,8 +66,7 @@ BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/
 BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl \
   flow/scripts/rebuffer_chains.tcl flow/scripts/useful_skew.tcl
 
-BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG) flow/pimc_branch/global_route_post.tcl \
-  flow/scripts/rebuffer_chains.tcl
+BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG)
 
 BRANCH_FINAL_INPUTS := $(BRANCH_STAMPS)/route $(BRANCH_CONFIG)
 

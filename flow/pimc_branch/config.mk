@@ -120,7 +120,6 @@ export HOLD_SLACK_MARGIN      = 0.08
 # Repair after global routing works on the worst 5% of endpoints, since a
 # full pass takes hours there. The tree step repairs every endpoint.
 export TNS_END_PERCENT        = 5
-export POST_GLOBAL_ROUTE_TCL  = $(BRANCH_FLOW)/global_route_post.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER            = Metal2

@@ -75,8 +75,6 @@ foreach name $chain_cells {
   incr removed [bypass_buffer [$block findInst $name]]
 }
 puts "Rebuffer chains: $removed cells removed"
-# After global routing the caller estimates the parasitics itself, once the
-# changed nets are routed again (::rebuffer_skip_estimate).
-if { $removed > 0 && ![info exists ::rebuffer_skip_estimate] } {
+if { $removed > 0 } {
   estimate_parasitics -placement
 }
