@@ -476,6 +476,14 @@ TOP_ECO_SETUP_MARGIN ?= 0.05
 # corner, the side that the ECO's setup repair moves; make signoff runs it in
 # both modes at both corners.
 TOP_ECO_BUDGET_UNCERTAINTY ?= 0.22
+# The partitions' inputs are held too where they come within 0.15 ns of the
+# end of their outside share (run t30: u_branch0/scan_in[1] at -0.096 ns after
+# three passes, since the view's check let the input buffer stay at buf_1).
+# The derates are those of constraints/pimc_flow.sdc, and the functional mode
+# holds scan_en and test_mode at 0 (constraints/pimc_func.sdc).
+TOP_ECO_BUDGET_DERATES ?= 0.95 1.05
+TOP_ECO_BUDGET_HOLD ?= scan_en=0 test_mode=0
+TOP_ECO_BUDGET_INPUT_MARGIN ?= 0.15
 TOP_ECO_BUDGETS := $(TOP_WORK)/eco_budgets
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
@@ -487,7 +495,7 @@ TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl 
 top-eco: top-spef branch-eco
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
@@ -506,7 +514,8 @@ top-eco-run:
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
 	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1 \
 	    ECO_BUDGETS=$(TOP_ECO_BUDGETS)/func_slow/partition.txt ECO_BUDGET_MASTER=pimc_branch \
-	    ECO_BUDGET_UNCERTAINTY=$(TOP_ECO_BUDGET_UNCERTAINTY)); \
+	    ECO_BUDGET_UNCERTAINTY=$(TOP_ECO_BUDGET_UNCERTAINTY) ECO_BUDGET_DERATES='$(TOP_ECO_BUDGET_DERATES)' \
+	    ECO_BUDGET_HOLD='$(TOP_ECO_BUDGET_HOLD)' ECO_BUDGET_INPUT_MARGIN=$(TOP_ECO_BUDGET_INPUT_MARGIN)); \
 	  TOP_ODB=$$db TOP_SPEF="$$spef/pimc_{corner}.spef" BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
 	    BUDGET_OUT=$$out/budgets BUDGET_MODES=func BUDGET_CORNERS=slow BUDGET_THREADS=4 \
 	    scripts/budgets/run.sh > $$out/budgets.log 2>&1 & budget_pid=$$!; \

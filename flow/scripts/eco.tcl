@@ -24,6 +24,10 @@
 #                                 empty: its outputs timed at their share (flow/scripts/eco_budgets.tcl)
 #   ECO_BUDGET_MASTER             the partition's cell name
 #   ECO_BUDGET_UNCERTAINTY        the setup uncertainty at the registers that capture its outputs
+#   ECO_BUDGET_DERATES            the flow SDC's early and late derates, as "EARLY LATE"
+#   ECO_BUDGET_HOLD               the ports that the budgets' mode holds, as PORT=VALUE
+#   ECO_BUDGET_INPUT_MARGIN       inputs within this much of the end of their share (ns) have
+#                                 their setup check moved to it (flow/scripts/eco_budgets.tcl)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -48,6 +52,8 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(ECO_BUDGETS)] && $::env(ECO_BUDGETS) ne "" } {
   source [file join [file dirname [info script]] eco_budgets.tcl]
   eco_budget_outputs $::env(ECO_BUDGETS) $::env(ECO_BUDGET_MASTER) slow $::env(ECO_BUDGET_UNCERTAINTY)
+  eco_budget_inputs $::env(ECO_BUDGETS) $::env(ECO_BUDGET_MASTER) slow {*}$::env(ECO_BUDGET_DERATES) \
+    $::env(ECO_BUDGET_HOLD) $::env(ECO_BUDGET_INPUT_MARGIN)
 }
 puts "ECO: before"
 report_worst_slack -max

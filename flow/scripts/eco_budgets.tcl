@@ -109,3 +109,140 @@ proc eco_budget_time { pin property } {
   }
   return $value
 }
+
+# PARTITION INPUT BUDGETS IN A PARENT'S ECO
+# A parent times a partition's input against the setup check of the
+# partition's timing view, which ends late wherever the input's first register
+# sits near the pin (or, for the scan inputs, five periods later under the
+# flow SDC's multicycle), so the parent's wire and logic can take more than the
+# outside share while sign-off meets and the budget check misses (run t30:
+# u_branch0/scan_in[1] at -0.096 ns, a buf_1 input buffer at the die's north
+# edge driving the partition's pin). This step tightens the setup check of
+# each input that is within MARGIN of the end of its share at the slow corner,
+# so that its required time is that end and the ECO's setup repair holds the
+# share. Inputs with more room keep the view's check.
+#
+# The budget check counts an input's share from the mean of the early and the
+# late clock arrival at the partition's clk pin, plus the latency inside it.
+# A session with both corners gives the early arrival of the fast one, so
+# the slow corner's early arrival is taken as the late one scaled by the
+# derates (EARLY over LATE), which the flow SDC sets on every cell and net
+# delay of the tree.
+#
+# The budget check times the mode with its case analysis, and the flow SDC of
+# the ECO leaves those ports free. HOLD lists them as PORT=VALUE (scan_en and
+# test_mode at 0 in the functional mode); they are held while the inputs'
+# room is measured, and pins held constant are left out, as in the check. A
+# tightened check must then be the only check on its pin: where other paths
+# reach the pin once the ports are free again, the step stops.
+#   eco_budget_inputs FILE MASTER SCENE EARLY LATE HOLD MARGIN
+proc eco_budget_inputs { file master scene early_derate late_derate hold margin } {
+  set handle [open $file]
+  set inputs {}
+  foreach line [split [string trimright [read $handle]] \n] {
+    if { [regexp {^period (\S+)$} $line -> period] } {
+    } elseif { [regexp {^reference (\S+) (\S+)$} $line -> reference latency] } {
+    } elseif { [regexp {^port (\S+) (input|output) (\S+) (\S+)$} $line -> port direction least most] } {
+      if { $direction eq "input" } {
+        dict set inputs $port $most
+      }
+    } else {
+      error "eco_budget_inputs: unparsed budget line: $line"
+    }
+  }
+  close $handle
+  if { ![info exists latency] } {
+    error "eco_budget_inputs: $file has no latency"
+  }
+  if { ![dict size $inputs] } {
+    error "eco_budget_inputs: $file has no input budget"
+  }
+
+  set copies {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master } {
+      lappend copies [$inst getName]
+    }
+  }
+  if { ![llength $copies] } {
+    error "eco_budget_inputs: no instance of $master"
+  }
+
+  # ROOM OF EACH INPUT, THE MODE'S PORTS HELD
+  foreach item $hold {
+    if { ![regexp {^(\S+)=([01])$} $item -> name value] || [llength [get_ports -quiet $name]] != 1 } {
+      error "eco_budget_inputs: $item is not PORT=0 or PORT=1 on one port"
+    }
+    set_case_analysis $value [get_ports $name]
+  }
+  set constant 0
+  set close {}
+  foreach copy [lsort $copies] {
+    set clk [get_pins $copy/clk]
+    set late [eco_budget_time $clk arrival_max_rise]
+    if { $late eq "" } {
+      error "eco_budget_inputs: $copy/clk has no clock arrival"
+    }
+    set origin [expr { $late * (1.0 + $early_derate / $late_derate) / 2.0 + $latency }]
+    dict for {port most} $inputs {
+      set pin [get_pins $copy/$port]
+      if { [llength $pin] != 1 } {
+        error "eco_budget_inputs: $copy/$port is not one pin"
+      }
+      if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+        incr constant
+        continue
+      }
+      set target [expr { $origin + $most }]
+      foreach edge {rise fall} {
+        # The slack is read first: it brings the pin's arrival up to date,
+        # which a query of the arrival alone does not.
+        eco_budget_time $pin slack_max_$edge
+        set arrival [eco_budget_time $pin arrival_max_$edge]
+        if { $arrival ne "" && $target - $arrival < $margin } {
+          lappend close [list $copy $port $edge $target $arrival]
+        }
+      }
+    }
+  }
+  foreach item $hold {
+    regexp {^(\S+)=} $item -> name
+    unset_case_analysis [get_ports $name]
+  }
+
+  # CHECKS MOVED TO THE END OF THE SHARE
+  set assigned 0
+  foreach entry $close {
+    lassign $entry copy port edge target arrival
+    set clk [get_pins $copy/clk]
+    set pin [get_pins $copy/$port]
+    # With a check of zero the required time is the capture's own time; the
+    # check is then that time less the target.
+    set_assigned_check -setup -$edge -scene $scene -from $clk -to $pin 0.0
+    set base [eco_budget_required $pin $edge]
+    if { $base eq "" } {
+      error "eco_budget_inputs: $copy/$port $edge has no required time under an assigned check"
+    }
+    set_assigned_check -setup -$edge -scene $scene -from $clk -to $pin [expr { $base - $target }]
+    set again [eco_budget_required $pin $edge]
+    set now [eco_budget_time $pin arrival_max_$edge]
+    if { $again eq "" || abs($again - $target) > 0.002 || $now eq "" || abs($now - $arrival) > 0.002 } {
+      error "eco_budget_inputs: $copy/$port $edge is required at $again ns and arrives at $now ns, not at its budget's $target ns and its held arrival $arrival ns"
+    }
+    puts [format "ECO: budgets: %s/%s %s required at %.3f ns, arriving at %.3f ns" $copy $port $edge $target $arrival]
+    incr assigned
+  }
+  puts [format "ECO: budgets: %d input checks moved to the end of their share, %d pins held constant" \
+    $assigned $constant]
+}
+
+# The latest arrival at which a pin still meets setup on an edge, or empty
+# where the pin has no path on it.
+proc eco_budget_required { pin edge } {
+  set slack [eco_budget_time $pin slack_max_$edge]
+  set arrival [eco_budget_time $pin arrival_max_$edge]
+  if { $arrival eq "" || $slack eq "" } {
+    return ""
+  }
+  return [expr { $arrival + $slack }]
+}
