@@ -63,7 +63,7 @@ BRANCH_FLOORPLAN_INPUTS := $(BRANCH_STAMPS)/synth $(BRANCH_CONFIG) $(BRANCH_SDC)
 BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl \
   flow/scripts/scan_chain.tcl flow/scripts/place_repair.tcl flow/scripts/rebuffer_chains.tcl
 
-BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl \
+BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl flow/scripts/clock_fanout.tcl \
   flow/scripts/rebuffer_chains.tcl flow/scripts/useful_skew.tcl
 
 BRANCH_ROUTE_INPUTS := $(BRANCH_STAMPS)/cts $(BRANCH_CONFIG)
@@ -183,7 +183,7 @@ TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/global_place
   flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl flow/pimc/scan_stitch.tcl flow/scripts/scan_chain.tcl
 
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
-  flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/clock_align.tcl flow/pimc/cts_post.tcl \
+  flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/clock_align.tcl flow/pimc/cts_post.tcl flow/scripts/clock_fanout.tcl \
   flow/scripts/rebuffer_chains.tcl $(foreach corner,fast slow,$(TOP_BRANCH_VIEWS)/pimc_branch_$(corner).clock)
 
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_pre.tcl flow/pimc/global_route_post.tcl

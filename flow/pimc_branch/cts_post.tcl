@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. scripts clock_fanout.tcl]
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC counts port delays from the mean clock arrival at the registers,
 # which only exists once the tree is built.
