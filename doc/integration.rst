@@ -1,63 +1,53 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``pimc`` in the radio SoC. The block holds four
-copies of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own
-logic in a centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a
-black box. Every figure below names the run that made it. Unless a paragraph says otherwise, the
-figures come from partition run b28 and top run t28, both in their eco variant, the layouts of
-release 1.3 (commit b4e8a8f). That commit's own clean-checkout ``make -j2 signoff`` at 12 threads
-built and signed off both in 2 hours 34 minutes. b28 is byte for byte b26, and t28 is byte for
-byte t27 and t25. The previous release, 1.2, is commit eeb66bf with the layouts b26 and t26, where
-t26 differs from t28 only in the ADC's clock leaves of two capture flops and what follows from
-them in the routing and the ECO. Release 1.1 is commit 392abfe with the layouts b22 and t22 from
-the clean-checkout run of commit 88ddef2, and the release-quality run before that, of commit
-0dd30fa, made b21 and t21. Runs b19 and t19 (commit a676892) and b20 and t20 (commit d3f4868) were
-stopped and have no figures of record. Figures of earlier runs, among them t26, b21, t21, b22, t22
-and the release runs b18 and t18 (commit 16f816e), appear only where a paragraph compares with
-them, and are named so. A few hand-off figures come from t27 with b26, the same layouts, and say so.
+These notes are for the chip team that places ``pimc`` in the radio SoC. The block holds four copies
+of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own logic in a
+centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a black box.
+Every figure below names the run that made it. Unless a paragraph says otherwise, the figures come
+from partition run b31 and top run t31, both in their eco variant, the layouts of release 1.4
+(commit cbfb1e2). That commit's own clean-checkout ``make -j2 signoff`` at 12 threads built both and
+ran their sign-off in 2 hours 11 minutes. Release 1.3 was commit b4e8a8f with the layouts b28 and
+t28. Figures of release 1.3 and of earlier runs appear only where a paragraph compares with them,
+and are named so.
 
-Five changes separate b22 and t22 from b18 and t18:
+Release 1.4 makes the partition smaller. Its RTL adds clock gates in the filter array, the scalar
+block, the Farrow generator, the history banks and the delay loop and narrows the products, and both
+levels are synthesized without Yosys's generic ABC pass, the partition with a Brent-Kung carry map.
+The partition shrinks from 1876.80 x 1251.18 um (b28) to 1769.28 x 1179.36 um and the top from
+5171.04 x 2585.52 um (t28) to 4883.76 x 2441.88 um, so the outlines, the pin positions, the power,
+the insertion delays and most timing figures move. In the top, the basis generator forms the low
+carry of its cube stage a stage earlier, and the ECO now also holds the partitions' inputs that come
+close to the end of their outside share (section Partition budgets).
 
-* The top's clock tree now clocks the top's registers with the partitions' registers instead of
-  with the partitions' ``clk`` pins (section Clocks). The top's insertion delay at slow grows from
-  2.107 ns (t18) to 3.337 ns (t28), and the SoC must balance the larger figure.
-* The partition's port budgets give the hold side 0.15 ns (section Partition budgets).
-* The top's SDC finds the partitions by their cell in the reset bounds, so the top's timing model
-  reads it in a chip wrapper (section Hand-off views).
-* The ECO repairs slew and capacitance over their limits on the extracted wires in every pass, not
-  only on placement estimates in its first.
-* The top's ECO times the partitions' outputs at their budget's share at slow (section Partition
-  budgets), and may follow its three sizing passes with passes of useful skew. Both are new since
-  b21 and t21.
+The run of cbfb1e2 passed 10 of its 12 checks, every project script among them. Both sign-offs
+failed, because their record check still compared with release 1.3's figures:
 
-Three more changes separate t28 from t22. The top's ports are sorted by name on each edge (commit
-db49eed), the transmit input nets are routed at twice the spacing (commit 1b0a01f), and the ADC's
-interface registers and the tree builder's clock nets are taken in name order (commit 5f39b45).
+* The partition's sign-off gives ``SIGNOFF FAIL`` (b31), on its record check alone, with setup
+  +0.033 ns and hold +0.047 ns. The record still holds release 1.3's figures, and 7 of its 18 items
+  miss them, among them the power (62.545 against the recorded 85.218 mW) and the die area
+  (2.0866e+06 against the recorded 2.3482e+06 um2).
+* The top's sign-off gives ``SIGNOFF FAIL`` (t31), on its record check, where 6 of 18 items miss
+  release 1.3's figures (power 315.22 against the recorded 405.39 mW), and on its level check, which
+  reads the partition's verdict. Its setup is +0.135 ns at slow (``u_adc/ctrl[3]``, from
+  ``u_reg_file.adc_ctrl[3]``) and its hold +0.039 ns at fast
+  (``u_basis.g_path[0].u_decimator.job_step[4]``, from ``u_reg_file.main_rdata[18]``). The top's ECO
+  was judged clean after two of its three sizing passes (setup -0.377 ns, then +0.129 ns), so no
+  pass of useful skew ran, as in t28.
+* With the record rewritten from b31 and t31 (``signoff run --record``), ``signoff run --release``
+  gives ``SIGNOFF PASS`` on b31 (30 checks). On t31 it had not finished when these notes were
+  brought to release 1.4.
+* ``make handoff`` writes the views of b31 and t31 and reads them back in all 30 steps (section
+  Hand-off views).
+* The ADC clock check passes, with ``ctrl`` setup +0.129 ns at slow and hold +0.067 ns at fast
+  (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.029 ns at
+  slow and hold +0.042 ns at fast in ``func`` (section Scan shift and flat timing).
+* The partition budget check passes in all 96 lines (section Budget results). The least setup margin
+  is +0.176 ns at ``u_branch0/scan_in[1]`` (``func``, slow) and the least hold margin +0.130 ns at
+  ``u_branch1/cfg_param[4]`` (fast).
 
-The run of b4e8a8f passed all 12 of its checks, both sign-offs and every project script:
-
-* The partition's sign-off gives ``SIGNOFF PASS`` (b28), with setup +0.030 ns and hold +0.037 ns,
-  the figures of b22 and b26.
-* The top's sign-off gives ``SIGNOFF PASS`` (t28), with setup +0.122 ns at slow
-  (``u_adc/ctrl[1]``, from ``u_reg_file.adc_ctrl[1]``) and hold +0.060 ns at fast
-  (``u_reg_front.hold_data[1]``, from the ``reg_wdata[1]`` port). The top's ECO was judged clean
-  after two of its three sizing passes (setup -0.242 ns, then +0.117 ns), so no pass of useful
-  skew ran. Release 1.2's t26 needed all three.
-* ``signoff run --release`` on b28 and t28 gives ``SIGNOFF PASS`` at both levels (30 and 31
-  checks), and ``make handoff`` writes their views and reads them back in all 30 steps in
-  17 minutes (section Hand-off views).
-* The ADC clock check passes, with ``ctrl`` setup +0.117 ns at slow and hold +0.070 ns at fast
-  (section ADC interface). Flat timing passes in both modes at both corners, with setup
-  +0.054 ns at slow and hold +0.043 ns at fast in ``func`` (section Scan shift and flat timing).
-* The partition budget check passes in all 96 lines (section Budget results). The least setup
-  margin is +0.274 ns at ``u_branch0/scan_in[0]`` (``func``, slow) and the least hold margin
-  +0.182 ns at ``u_branch3/cfg_param[16]`` (fast). The check failed in 1 line on t21 and in 36 on
-  t18.
-
-The top's setup slack after placement is -0.95 ns (t28, against -0.47 ns in t22 and -0.37 ns in
-t21), beyond the goal of about -0.36 ns. The other weaknesses are listed in section Known misses
-and weaknesses.
+The top now places with positive setup slack, +0.21 ns after detailed placement (t31), where t28
+placed at -0.95 ns. The weaknesses that remain are listed in section Known misses and weaknesses.
 
 Outline
 -------
@@ -70,27 +60,27 @@ Outline
      - Area (mm2)
      - Run
    * - ``pimc``
-     - 5171.04 x 2585.52
-     - 13.370
-     - t28
+     - 4883.76 x 2441.88
+     - 11.926
+     - t31
    * - ``pimc_branch``
-     - 1876.80 x 1251.18
-     - 2.348
-     - b28
+     - 1769.28 x 1179.36
+     - 2.087
+     - b31
 
-The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 2085.52 to 3085.52 um, with
-a 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions
-sit on each side of the column with channels of 37.80 um (t28), and every partition's pins face
-the column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
+The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 1941.88 to 2941.88 um, with a
+40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions sit
+on each side of the column with channels of 37.80 um (t31), and every partition's pins face the
+column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
-The partition holds 75,857 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b28). The top holds 34,706 logic cells of its own (t28). Both floorplan checks pass.
+The partition holds 58,983 logic cells and is 52.7% utilized at floorplan against the 53% target
+(b31). The top holds 40,254 logic cells of its own (t31). Both floorplan checks pass.
 
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t28, ``pimc_branch.lef`` of b28):
+The signal pins from the abstracts (``pimc.lef`` of t31, ``pimc_branch.lef`` of b31):
 
 .. list-table::
    :header-rows: 1
@@ -105,19 +95,19 @@ The signal pins from the abstracts (``pimc.lef`` of t28, ``pimc_branch.lef`` of 
      - west
      - Metal3
      - 35
-     - y 1274.70 to 1303.26
+     - y 1202.88 to 1231.44
      - ``tx_data[31:0]``, ``tx_path[1:0]``, ``tx_valid``
    * - ``pimc``
      - east
      - Metal3
      - 35
-     - y 1274.70 to 1303.26
+     - y 1202.88 to 1231.44
      - ``res_data[31:0]``, ``res_branch[1:0]``, ``res_valid``
    * - ``pimc``
      - north
      - Metal2
      - 95
-     - x 2523.36 to 2974.56
+     - x 2379.36 to 2830.56
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[4:0]``, ``scan_out[4:0]``
@@ -125,7 +115,7 @@ The signal pins from the abstracts (``pimc.lef`` of t28, ``pimc_branch.lef`` of 
      - east
      - Metal3
      - 215
-     - y 1049.58 to 1241.10
+     - y 977.76 to 1169.28
      - every port
 
 The top's pin shapes are 0.30 x 1.20 um, and the partition's 0.80 x 0.20 um. The south edge has
@@ -145,33 +135,33 @@ Supplies
    * - ``pimc``
      - ``VDD``
      - TopMetal2
-     - 32 horizontal shapes, 10 um wide, at y = 45 + 100k um, from x 7.68 to 5163.36 um
+     - 30 horizontal shapes, 10 um wide, at y = 45 + 100k um, from x 7.68 to 4875.84 um
    * - ``pimc``
      - ``VSS``
      - TopMetal2
-     - 31 horizontal shapes, 10 um wide, at y = 60 + 100k um, from x 7.68 to 5163.36 um
+     - 29 horizontal shapes, 10 um wide, at y = 60 + 100k um, from x 7.68 to 4875.84 um
    * - ``pimc``
      - ``AVDD``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 2110.52 and 3048.52 um
+     - two 12 x 12 um squares on the south edge, x 1966.88 and 2904.88 um
    * - ``pimc``
      - ``AVSS``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 2090.52 and 3068.52 um
+     - two 12 x 12 um squares on the south edge, x 1946.88 and 2924.88 um
    * - ``pimc_branch``
      - ``VDD``, ``VSS``
      - TopMetal1
-     - 19 vertical straps each, 2.2 um wide, at x = 36.58 + 100k and 46.58 + 100k um
+     - 18 vertical straps each, 2.2 um wide, at x = 36.58 + 100k and 46.58 + 100k um
 
-The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 2043.52
-to 3127.52 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
+The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 1899.88
+to 2983.88 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
 so each of those pieces is fed from one die edge only. TopMetal2 is the kit's top layer and the
 abstract blocks it over the block, so the SoC's grid must meet the straps at their west and east
 ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t28).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t31).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -183,31 +173,31 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t28)
+   * - Pin (t31)
      - Strap
      - Resistance
      - Current
      - Static drop
      - Current density
-   * - ``AVDD`` at x 2110.5 and 3048.5 um
+   * - ``AVDD`` at x 1966.9 and 2904.9 um
      - 40.0 x 12.0 um, TopMetal2 (0.0145 ohm/sq)
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
-   * - ``AVSS`` at x 2090.5 and 3068.5 um
+   * - ``AVSS`` at x 1946.9 and 2924.9 um
      - 40.0 x 12.0 um, TopMetal2
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
 
-The sign-off's static drop, with ideal supplies at every pin shape, is 0.102% on ``VDD`` and 0.117%
-on ``VSS`` at the top (t28), and 0.146% and 0.142% in the partition (b28), against 1.5%. Since the
+The sign-off's static drop, with ideal supplies at every pin shape, is 0.128% on ``VDD`` and 0.096%
+on ``VSS`` at the top (t31), and 0.139% and 0.223% in the partition (b31), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps.
 ``scripts/strap_drop/run.sh`` (``make check-top-strap-drop``, part of ``make signoff``) solves it
 with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east
-ends, where the SoC's grid must meet it. Each of the 52 strap ends of a net gets a 10 um feed, and
+ends, where the SoC's grid must meet it. Each of the 48 strap ends of a net gets a 10 um feed, and
 nothing else supplies the net. The power is the sign-off's at the workload, the top's cells by
 instance and each partition copy at its own sign-off figure, and the resistances are the tech LEF's.
 The script fails above 1.5% and when its feed list does not cover every strap end at the two edges
@@ -216,27 +206,27 @@ exactly once.
 .. list-table::
    :header-rows: 1
 
-   * - Net (t28)
+   * - Net (t31)
      - Feeds
      - Current
      - Worst drop
      - Where
    * - ``VDD``
-     - 52
-     - 336.85 mA
-     - 9.70 mV (0.809%)
-     - the ADC's ``VDD`` pin, x 2490.5, y 495.0 um
+     - 48
+     - 262.69 mA
+     - 8.63 mV (0.719%)
+     - ``clkbuf_leaf_125_clk_core_net16905_regs``, x 2950.8, y 1531.4 um
    * - ``VSS``
-     - 52
-     - 336.85 mA
-     - 9.99 mV (0.833%)
-     - the ADC's ``VSS`` pin, x 2680.5, y 495.0 um
+     - 48
+     - 262.69 mA
+     - 8.41 mV (0.701%)
+     - the ADC's ``VSS`` pin, x 2536.9, y 495.0 um
 
-The worst standard cells sag by 9.58 mV (``VDD``) and 9.87 mV (``VSS``), and the partition copies by
-8.1 to 8.6 mV on ``VDD`` and 8.5 to 9.1 mV on ``VSS`` (t28). The SoC must feed every strap at both
+The worst standard cells sag by 8.63 mV (``VDD``) and 8.28 mV (``VSS``), and the partition copies by
+6.4 to 6.7 mV on ``VDD`` and 6.5 to 6.9 mV on ``VSS`` (t31). The SoC must feed every strap at both
 ends, with its own grid's drop to the strap ends on top of these figures. Each partition copy is one
-current sink spread over its 19 TopMetal1 pins by the solver, so the drop inside a copy is left to
-the partition's own sign-off (0.146%).
+current sink spread over its 18 TopMetal1 pins by the solver, so the drop inside a copy is left to
+the partition's own sign-off (0.223%, b31).
 
 Clocks
 ------
@@ -257,26 +247,26 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t28 with b28)
+   * - Alignment at the tree step (t31 with b31)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
      - 1.966
-     - 0.890
+     - 0.877
    * - partitions' reference, from the top's ``clk`` port
-     - 3.530
-     - 1.822
+     - 3.441
+     - 1.744
    * - top's registers after 5 stages, from the top's ``clk`` port
-     - 3.586
-     - 1.794
+     - 3.466
+     - 1.706
 
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
-arrived at 2.949 ns at slow (t21: 2.984 ns), and each stage added 0.12 to 0.14 ns. The tree step
-reads the views of the partition's base variant, whose reference latency is within 0.003 ns of the
-eco variant's (1.969 and 0.891 ns, b28). In the routed top, read flat with the flow's extraction,
-the top's registers arrive at 3.309 ns at slow and the partitions' registers at 3.263 ns, so the
-top is 0.046 ns late. At fast the top comes 0.035 ns ahead (1.370 against 1.405 ns), because the
-chain is sized at slow only.
+arrived at 2.832 ns at slow (t28: 2.949 ns), and each stage added 0.12 to 0.14 ns. The tree step
+reads the views of the partition's base variant, whose reference latency is within 0.010 ns of the
+eco variant's (1.976 and 0.882 ns, b31). In the routed top, read flat with the flow's extraction,
+the top's registers arrive at 3.262 ns at slow and the partitions' registers at 3.242 ns, so the top
+is 0.020 ns late. At fast the top comes 0.039 ns ahead (1.349 against 1.388 ns), because the chain
+is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
@@ -289,62 +279,61 @@ netlists and parasitics in one session.
    :header-rows: 1
 
    * - Clock
-     - From, to (t28 with b28)
+     - From, to (t31 with b31)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
-     - 5273
-     - 2.814 / 3.337 / 3.693
-     - 1.150 / 1.376 / 1.543
+     - 5261
+     - 2.808 / 3.284 / 3.639
+     - 1.139 / 1.354 / 1.519
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.828 / 0.939 / 1.035
-     - 0.352 / 0.405 / 0.447
+     - 0.834 / 1.023 / 1.208
+     - 0.357 / 0.441 / 0.520
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.103 / 1.180 / 1.271
-     - 0.440 / 0.471 / 0.512
+     - 1.073 / 1.144 / 1.224
+     - 0.429 / 0.460 / 0.494
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 3.149 / 3.315 / 3.481
-     - 1.276 / 1.343 / 1.411
+     - 3.060 / 3.221 / 3.382
+     - 1.237 / 1.302 / 1.367
    * - ``clk``
      - top's port, the partitions' registers, flat
-     - 21924
-     - 2.777 / 3.263 / 4.314
-     - 1.187 / 1.405 / 1.846
+     - 21728
+     - 2.785 / 3.242 / 4.238
+     - 1.193 / 1.388 / 1.809
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b28)
-     - 5481
-     - 2.114 / 2.545 / 3.520
-     - 0.865 / 1.055 / 1.456
+     - partition's ``clk`` pin, its registers, partition alone (b31)
+     - 5432
+     - 2.156 / 2.564 / 3.492
+     - 0.888 / 1.058 / 1.448
 
-The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC
-sets on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
-2.08 ns (slow) and 0.93 ns (fast) behind their pin (t28). The sign-off's own extraction gives
-means of 3.323 and 1.396 ns for ``clk`` and 0.937 and 0.408 ns for ``reg_clk`` at the top (t28),
-and 2.530 and 1.070 ns in the partition (b28). The partitions' registers use useful skew, hence
-their spread of 1.127 ns at slow (b28).
+The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC sets
+on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
+2.10 ns (slow) and 0.93 ns (fast) behind their pin (t31). The sign-off's own extraction gives means
+of 3.272 and 1.373 ns for ``clk`` and 1.020 and 0.444 ns for ``reg_clk`` at the top (t31), and 2.551
+and 1.071 ns in the partition (b31). The partitions' registers use useful skew, hence their spread
+of 1.056 ns at slow (b31).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
-registers next to the ports lie within 0.156 ns of it at slow (the sign-off's port skew of
-``clk``, t28). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion
-delay is that mean at each corner (3.337 and 1.376 ns for ``clk``, 0.939 and 0.405 ns for
-``reg_clk``, t28), and clock its own registers on these interfaces that much after the edge at the
-block's pin. Because the top's registers now wait for the partitions' own tree, ``clk`` reaches
-them 1.230 ns later at slow than in t18 (2.107 ns), and the SoC's registers on the ``tx_``,
-``res_`` and scan ports must move by as much. ``reg_clk`` is not aligned, and its figure is within
-0.004 ns of t18's (0.943 ns). An error in that balance comes straight out of the port budgets.
-These means include the delay of the specification's driver into the clock pin. From the edge at
-the pin, which the chip's tree delivers, the timing models' clock tree paths give the reference
-register's early and late arrival at each corner, with midpoints of 2.983 ns (``clk``) and
-0.839 ns (``reg_clk``) at slow (t28, section Hand-off views).
+registers next to the ports lie within 0.224 ns of it at slow (the sign-off's port skew of ``clk``,
+t31). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion delay is
+that mean at each corner (3.284 and 1.354 ns for ``clk``, 1.023 and 0.441 ns for ``reg_clk``, t31),
+and clock its own registers on these interfaces that much after the edge at the block's pin. Against
+release 1.3 (t28: 3.337 ns for ``clk`` and 0.939 ns for ``reg_clk`` at slow), the mean of ``clk`` is
+0.053 ns earlier and that of ``reg_clk`` is 0.084 ns later, and the SoC's registers on these
+interfaces must move with them. An error in that balance comes straight out of the port budgets.
+These means include the delay of the specification's driver into the clock pin. From the edge at the
+pin, which the chip's tree delivers, the timing models' clock tree paths give the reference
+register's early and late arrival at each corner, with midpoints of 2.954 ns (``clk``) and 0.935 ns
+(``reg_clk``) at slow (t31, section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -393,25 +382,26 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - Worst setup slack, slow (ns)
      - Worst hold slack, fast (ns)
      - Largest enable slew, slow / fast (ns)
-   * - ``pimc`` (t28)
+   * - ``pimc`` (t31)
      - 36
-     - +0.851 (``u_reg_file.u_rdata_icg``, from an ``o21ai_1``)
-     - +0.384 (``u_reg_front.u_hold_icg``, from a ``nor3_1``)
-     - 1.670 / 0.575
-   * - ``pimc_branch`` (b28)
-     - 18
-     - +0.082 (``g_window[1].u_window/u_icg_window``, from an ``o21ai_1``)
-     - +0.369 (``g_source[0].u_source/u_icg_gain``, from an ``o21ai_1``)
-     - 1.973 / 0.670
+     - +0.607 (``u_reg_file.g_branch[3].u_load_icg``, from a ``nor2_1``)
+     - +0.444 (``u_reg_front.u_hold_icg``, from a ``nor4_1``)
+     - 1.950 / 0.651
+   * - ``pimc_branch`` (b31)
+     - 50
+     - +0.186 (``g_window[0].u_window.u_icg_window``, from an ``o21ai_1``)
+     - +0.238 (``u_scalar/g_power[1].u_icg_diff``, from a ``sdfrbpq_1``)
+     - 1.626 / 0.558
 
 Every enable of both levels has a path, and none is held constant in the functional mode. The
-partition's largest enable slew, 1.973 ns at slow on ``g_window[1].u_window/u_icg_window``, is 79%
-of the 2.507 ns limit. The same enable, driven by an ``o21ai_1``, has the partition's least
-enable setup slack. The top's largest, 1.670 ns at slow on ``u_reg_file.u_rdata_icg``, is 67%
-of it, and that enable also has the top's least enable setup slack. The ECO now buffers every net
-with a pin over its slew or capacitance limit on the extracted wires in each of its passes,
-because a stopped run of commit d3f4868 left one enable over the limit after its first pass,
-where only placement estimates had been repaired.
+partition's largest enable slew, 1.626 ns at slow on ``g_source[0].u_source.u_icg_lines``, is 65% of
+the 2.507 ns limit. The least enable setup slack is at ``g_window[0].u_window.u_icg_window``
+(+0.186 ns), driven by an ``o21ai_1``. The top's largest, 1.950 ns at slow on
+``u_reg_front.u_hold_icg``, is 78% of it. The top's least enable setup slack is at
+``u_reg_file.g_branch[3].u_load_icg`` (+0.607 ns). The ECO now buffers every net with a pin over its
+slew or capacitance limit on the extracted wires in each of its passes, because a stopped run of
+commit d3f4868 left one enable over the limit after its first pass, where only placement estimates
+had been repaired.
 
 Resets
 ------
@@ -453,35 +443,35 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t28 with b28)
+     - Flops (t31 with b31)
    * - 0
      - ``clk``
-     - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,370 each), the top's segment
-       (1,318), ``scan_out[0]``
-     - 6,798
+     - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,358 each), the top's segment
+       (1,315), ``scan_out[0]``
+     - 6,747
    * - 1
      - ``clk``
-     - as chain 0, with chain 1 of each copy (1,370) and a top segment of 1,318
-     - 6,798
+     - as chain 0, with chain 1 of each copy (1,358) and a top segment of 1,315
+     - 6,747
    * - 2
      - ``clk``
-     - as chain 0, with chain 2 of each copy (1,370) and a top segment of 1,318
-     - 6,798
+     - as chain 0, with chain 2 of each copy (1,358) and a top segment of 1,315
+     - 6,747
    * - 3
      - ``clk``
-     - as chain 0, with chain 3 of each copy (1,371) and a top segment of 1,319
-     - 6,803
+     - as chain 0, with chain 3 of each copy (1,358) and a top segment of 1,316
+     - 6,748
    * - 4
      - ``reg_clk``
      - the register port's front end alone
      - 80
 
-One load through the longest chain takes 6,803 cycles, 272.12 us at 25 MHz. The partition alone
-(chains of 1,370, 1,370, 1,370 and 1,371 flops, b28) loads in 54.84 us. The lengths are those of
-the flow's ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation
-(section Scan shift and flat timing) shifts every chain with exactly that length, at both levels.
-In shift mode the top's sign-off gives setup +17.943 ns at slow and hold +0.060 ns at fast
-(t28). No test patterns have been generated.
+One load through the longest chain takes 6,748 cycles, 269.92 us at 25 MHz. The partition alone
+(four chains of 1,358 flops, b31) loads in 54.32 us. The lengths are those of the flow's
+``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation (section Scan
+shift and flat timing) shifts every chain with exactly that length, at both levels. In shift mode
+the top's sign-off gives setup +18.116 ns at slow and hold +0.039 ns at fast (t31). No test patterns
+have been generated.
 
 Power
 -----
@@ -497,34 +487,34 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b28)
+   * - ``pimc_branch`` (b31)
      - ``VDD``
      - standard cells
-     - 83.48
+     - 62.28
    * - 
      - ``VDD``
      - four SRAMs
-     - 1.63
+     - 0.27
    * - 
      - ``VDD``
-     - total (internal 57.57, switching 27.52, leakage 0.02, of which the clock network 33.81)
-     - 85.11
-   * - ``pimc`` (t28)
+     - total (internal 41.16, switching 21.37, leakage 0.02, of which the clock network 22.98)
+     - 62.55
+   * - ``pimc`` (t31)
      - ``VDD``
      - the top's standard cells
-     - 58.84
+     - 60.08
    * - 
      - ``VDD``
-     - four partitions, each at the 85.11 mW of b28's own run
-     - 340.42
+     - four partitions, each at the 62.55 mW of b31's own run
+     - 250.18
    * - 
      - ``VDD``
      - ADC, digital part, as its Liberty states it
      - 4.96
    * - 
      - ``VDD``
-     - total, 337 mA at 1.2 V
-     - 404.22
+     - total, 263 mA at 1.2 V
+     - 315.22
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -537,41 +527,42 @@ The ADC's pin sheet sets its data and control at 65% of the ``clk`` period in bo
 ``dout`` and ``dvalid`` are valid 4.7 ns after ``clk`` rises at the ADC's pin and held at least
 1.2 ns. ``ctrl`` needs 4.7 ns of setup and 0.4 ns of hold there. The ADC's ``clk`` pin sits on a
 balanced sub-tree with the 113 capture and 8 control flip-flops. ``scripts/adc_clock_skew.tcl``
-times each corner in a session of its own, with the functional SDC, the tree as built and the
-flow's extraction, and measures the interface flip-flops' clock arrival against the ADC's pin.
+times each corner in a session of its own, with the functional SDC, the tree as built and the flow's
+extraction, and measures the interface flip-flops' clock arrival against the ADC's pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t28 with b28)
+   * - Figure (t31 with b31)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.481 ns
-     - 1.411 ns
+     - 3.382 ns
+     - 1.367 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.037 to -0.001 ns
-     - -0.015 to 0.000 ns
+     - -0.039 to 0.000 ns
+     - -0.016 to 0.000 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.628, +4.635 ns
-     - +5.580, +1.178 ns
+     - +1.624, +4.647 ns
+     - +5.579, +1.182 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.117, +1.028 ns
-     - +1.531, +0.070 ns
+     - +0.129, +1.007 ns
+     - +1.515, +0.067 ns
 
-The check passes on t28. Its thinnest sides are both on ``ctrl``, hold at fast with +0.070 ns and
-setup at slow with +0.117 ns. On setup t18 had +0.084 ns, t21 missed by 0.025 ns and release 1.2's
-t26 had +0.124 ns. The top's sign-off reads the same interface as its worst setup path, +0.122 ns
-from ``u_reg_file.adc_ctrl[1]`` to ``u_adc/ctrl[1]`` (t28). Its worst hold path, +0.060 ns at
-fast, now runs from the ``reg_wdata[1]`` port to ``u_reg_front.hold_data[1]``, where t26 had
-+0.051 ns to ``u_adc/ctrl[4]``. The ADC's sub-tree now hangs behind ``clk_core`` and the alignment
-chain, so its pin sits 1.18 ns later at slow than in t18 (2.299 ns), but the sub-tree still holds
-the interface flip-flops within 0.037 ns of the pin.
+The check passes on t31. Its thinnest sides are both on ``ctrl``, hold at fast with +0.067 ns and
+setup at slow with +0.129 ns, where t28 had +0.070 and +0.117 ns. On setup t21 missed by 0.025 ns.
+The top's sign-off reads the same interface as its worst setup path, +0.135 ns from
+``u_reg_file.adc_ctrl[3]`` to ``u_adc/ctrl[3]`` (t31). Its worst hold path, +0.039 ns at fast, runs
+from ``u_reg_file.main_rdata[18]`` to the scan data input of
+``u_basis.g_path[0].u_decimator.job_step[4]``, where t28 had +0.060 ns from the ``reg_wdata[1]``
+port to ``u_reg_front.hold_data[1]``. The ADC's sub-tree hangs behind ``clk_core`` and the alignment
+chain. Its pin sits at 3.382 ns at slow (t28: 3.481 ns), and the sub-tree holds the interface
+flip-flops within 0.039 ns of it.
 
 Hand-off views
 --------------
@@ -634,36 +625,36 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, from the pin (t28, b28)
+   * - Insertion delay, from the pin (t31, b31)
      - Slow: early / late (ns)
      - Typical: early / late (ns)
      - Fast: early / late (ns)
    * - ``pimc``, ``clk``
-     - 2.834 / 3.132
-     - 1.787 / 1.975
-     - 1.207 / 1.334
+     - 2.806 / 3.101
+     - 1.767 / 1.953
+     - 1.192 / 1.317
    * - ``pimc``, ``reg_clk``
-     - 0.797 / 0.881
-     - 0.508 / 0.561
-     - 0.349 / 0.385
+     - 0.888 / 0.982
+     - 0.566 / 0.626
+     - 0.390 / 0.432
    * - ``pimc_branch``, ``clk``
-     - 2.041 / 2.256
-     - 1.305 / 1.442
-     - 0.892 / 0.986
+     - 2.054 / 2.271
+     - 1.304 / 1.441
+     - 0.884 / 0.977
 
 These figures are measured from the edge at the pin, where the chip's tree delivers the clock. The
 sign-off's own reading drives ``clk`` from the specification's ``sg13g2_buf_2``, whose delay into
-the pin (about 0.35 ns at slow for the top) it counts into the insertion, hence its larger means in
-section Clocks.
+the pin (about 0.33 ns at slow for the top, t31) it counts into the insertion, hence its larger
+means in section Clocks.
 
 Each file in ``wrapper/`` states the chip's side for one model: the model as one instance whose
 ports carry the level's names, the clock's edge at the pin, the port budgets as the specification
 gives them, counted from the chip's registers, which its tree clocks at the insertion delay above
 (numbers for the corner, early for minimum and late for maximum delays), the specification's driver
 on every data input, the clock pins driven with the slew of that driver, 20 fF on every output, and
-the 5% derates. The resets assert asynchronously and are released through synchronizers inside
-the level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets
-setup and hold at slow and fast in both modes, with a least slack of +0.065 ns (hold at fast, t28).
+the 5% derates. The resets assert asynchronously and are released through synchronizers inside the
+level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets setup
+and hold at slow and fast in both modes, with a least slack of +0.089 ns (hold at fast, t31).
 
 Every view is then read back by its consumer:
 
@@ -697,33 +688,33 @@ model without one arc, and passes only when each is rejected.
 .. list-table::
    :header-rows: 1
 
-   * - Read-back (t28 with b28)
+   * - Read-back (t31 with b31)
      - Ports compared
      - Largest difference
      - Least slack
    * - ``sdc``, ``pimc_branch``
      - 806 a step
      - 0.0 ps
-     - +0.021 ns (setup, ``func``, slow)
+     - +0.048 ns (hold, fast)
    * - ``sdc``, ``pimc``
      - 634 a step
      - 0.0 ps
-     - +0.060 ns (hold, fast)
+     - +0.089 ns (hold, fast)
    * - ``model``, ``pimc_branch``
      - 378 a step
-     - 3.1 ps (``rb_data[24]``, setup, slow)
-     - +0.051 ns (hold, fast)
+     - 3.3 ps (``rb_data[27]``, setup, slow)
+     - +0.057 ns (hold, fast)
    * - ``model``, ``pimc``
      - 308 a step
-     - 16.7 ps (``res_data[9]``, setup, slow)
-     - +0.065 ns (hold, fast)
+     - 14.0 ps (``res_data[31]``, setup, slow)
+     - +0.089 ns (hold, fast)
 
 Because each input's setup and hold value is set from the netlist under the same wrapper SDC, the
 models agree with the netlists at the inputs by construction at this operating point, and the
 comparison there shows only that each check is present and tied to the right clock and edge. The
 outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
-difference, up to 16.7 ps at the top (t28), is the same without the derates (16.6 ps, t27), so it
-lies in the tables themselves. We have not traced it further.
+difference is up to 14.0 ps at the top (t31). In t27 it was 16.7 ps with the derates and 16.6 ps
+without, so it lies in the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
 --------------------------
@@ -802,32 +793,31 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t28 with partition run b28 every chain shifts as the flow reports it, at both levels.
+On top run t31 with partition run b31 every chain shifts as the flow reports it, at both levels.
 Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow        0.054      0.000      0.194      0.000            0  PASS
-   func     fast        1.531      0.000      0.043      0.000            0  PASS
-   shift    slow       17.897      0.000      0.194      0.000            0  PASS
-   shift    fast       18.967      0.000      0.043      0.000            0  PASS
+   func     slow        0.029      0.000      0.198      0.000            0  PASS
+   func     fast        1.515      0.000      0.042      0.000            0  PASS
+   shift    slow       18.076      0.000      0.198      0.000            0  PASS
+   shift    fast       19.015      0.000      0.042      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.335      3.272  u_basis.stage_path[0][15]$_DFF_P_/CLK
-   reg_clk       0.939      0.939  u_reg_front.request$_DFFE_PN0P_/CLK
+   clk           3.282      3.246  u_basis.g_path[0].u_decimator.middle_store[4][20]$_DFF_P_/CLK
+   reg_clk       1.023      1.023  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
 
-The worst setup path lies inside every copy, from ``u_scalar/take_slope[0]`` to
-``u_farrow/g_lane[4].u_mul/sum[26]`` (+0.054 ns, against +0.059 ns in the partition's own
-sign-off), and the worst hold path ends at the SRAM of ``g_bank[2]`` in ``u_branch1`` (+0.043 ns
-at fast). On t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the
-top's sign-off. With the two levels aligned, the top's mean and the mean over both levels differ
-by 0.063 ns at slow, where they differed by 1.19 ns in t18. At fast the means are 1.376 and
-1.398 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.middle_store[1][26]`` as the reference.
-The sign-off of each level alone gives setup +0.030 ns and hold +0.037 ns in the partition (b28),
-and setup +0.122 ns and hold +0.060 ns at the top (t28). Earlier runs of both checks, with their
-faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
-"Fourth pass".
+The worst setup path lies inside a copy, from ``rb_sel_reg[4]`` to ``rb_data[17]`` in ``u_branch0``
+(+0.029 ns, against +0.033 ns in the partition's own sign-off), and the worst hold path ends at
+``u_basis.g_path[0].u_decimator.job_step[4]`` (+0.042 ns at fast). On t21 flat timing failed on
+setup at slow (-0.047 ns), on the same endpoints as the top's sign-off. With the two levels aligned,
+the top's mean and the mean over both levels differ by 0.036 ns at slow, where they differed by
+1.19 ns in t18. At fast the means are 1.353 and 1.381 ns for ``clk``, with
+``u_basis.g_path[0].u_decimator.middle_store[3][6]`` as the reference. The sign-off of each level
+alone gives setup +0.033 ns and hold +0.047 ns in the partition (b31), and setup +0.135 ns and hold
++0.039 ns at the top (t31). Earlier runs of both checks, with their faults and fixes, are recorded
+in the run records "First routing and sign-off of the top" and "Fourth pass".
 
 Taking the figures again
 ------------------------
@@ -844,72 +834,73 @@ no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b28 and t28.
+its time-out. The figures above are its output on the build folder of b31 and t31.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
 flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
 ``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
 and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
-``build/handoff/readback/``. The inside margins, the
-sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are read from the
-sign-off reports of b28 and t28. The alignment figures are the flow's, from the log of the top's
-tree step, and the ECO's figures come from the logs of its passes. The run record "Hand-off views
-that read alone", section The run of b4e8a8f (runs b28, t28), gives the whole run.
+``build/handoff/readback/``. The inside margins, the sign-off's clock means, port skew, static drop,
+shift-mode slack and logic cells are read from the sign-off reports of b31 and t31. The alignment
+figures are the flow's, from the log of the top's tree step, and the ECO's figures come from the
+logs of its passes. The run record "Hand-off views that read alone", section The run of b4e8a8f
+(runs b28, t28), gives release 1.3's run.
 
 Known misses and weaknesses
 ---------------------------
 
-* The top's layout changed from run to run, because the floorplan sorted each edge's ports by
-  their handles, which hold addresses. A rebuild of 392abfe (t23) drew another pin order, met
-  timing (setup +0.132 ns, hold +0.027 ns) and failed the record on its wire length (2.5429e+06
-  against 2.4813e+06 um). Commit db49eed sorts the ports by name. The clock tree of eeb66bf still
-  took the ADC's interface registers and the tree builder's clock nets in handle order, so
-  release 1.2's t26 hung two capture flops on other leaves of the ADC's clock than t25 (commit
-  1b0a01f) did from the same placement. Commit 5f39b45 sorts them by name, and t27 and the
-  clean-checkout t28 repeat the tree, routing and ECO of t25 byte for byte.
-* The top's ECO holds the outside share on the partitions' outputs, at slow only. The inputs, and
-  the fast corner, are only checked, by the budget check in the ECO's judge (``func``, slow) and
-  in ``make signoff`` (both modes and corners).
-* The alignment chain is sized at slow only. At fast the top's registers come 0.035 ns ahead of
-  the partitions', read flat (t28). The partition's views also give a reference latency about
-  0.11 ns short of what the copies get in the top at slow (1.969 ns in b28 against 2.08 ns in
-  t28). We take this to come from the slower edge that the top's tree gives their ``clk`` pins,
-  which has not been checked.
+* The top's layout changed from run to run, because the floorplan sorted each edge's ports by their
+  handles, which hold addresses. A rebuild of 392abfe (t23) drew another pin order, met timing
+  (setup +0.132 ns, hold +0.027 ns) and failed the record on its wire length (2.5429e+06 against
+  2.4813e+06 um). Commit db49eed sorts the ports by name. The clock tree of eeb66bf still took the
+  ADC's interface registers and the tree builder's clock nets in handle order, so release 1.2's t26
+  hung two capture flops on other leaves of the ADC's clock than t25 (commit 1b0a01f) did from the
+  same placement. Commit 5f39b45 sorts them by name, and t27 and the clean-checkout t28 repeat the
+  tree, routing and ECO of t25 byte for byte.
+* The top's ECO holds the outside share of the partitions' outputs, and of the inputs that come
+  within 0.15 ns of its end, at slow only. The other inputs and the fast corner are only checked, by
+  the budget check in the ECO's judge (``func``, slow) and in ``make signoff`` (both modes and
+  corners).
+* The alignment chain is sized at slow only. At fast the top's registers come 0.039 ns ahead of the
+  partitions', read flat (t31). The partition's views also give a reference latency about 0.12 ns
+  short of what the copies get in the top at slow (1.976 ns in b31 against 2.10 ns in t31). We take
+  this to come from the slower edge that the top's tree gives their ``clk`` pins, which has not been
+  checked.
 * The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
-  (3.337 ns at slow, t28), and the top's registers next to its ports lie within 0.156 ns of
-  their mean (t28, against 0.165 ns in t18).
-* The top's setup slack after placement is -0.95 ns (t28), beyond the goal of about -0.36 ns.
-  t21, t22 and t23 placed at -0.37 ns, -0.47 ns and -0.74 ns with other pin orders (first
-  item).
-* Setup margins are thin at slow, with +0.030 ns in the partition (b28), +0.082 ns at the
-  partition's clock gate enable ``g_window[1].u_window/u_icg_window`` (b28) and +0.122 ns at the
-  top, on the ADC's ``ctrl`` (t28). The top's least hold margin is +0.060 ns at fast, at the
-  register port's ``reg_wdata[1]`` input (t28), and ``ctrl`` holds by +0.070 ns at fast.
-* The drop along the top's straps (0.833% at most, t28) takes the strap ends as ideal sources and
+  (3.284 ns at slow in t31, against 2.107 ns in t18), and the top's registers next to its ports lie
+  within 0.224 ns of their mean (t31, against 0.165 ns in t18).
+* Setup margins are thin at slow, with +0.033 ns in the partition (b31), +0.186 ns at the
+  partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b31) and +0.135 ns at the
+  top, on the ADC's ``ctrl`` (t31). The top's least hold margin is +0.039 ns at fast, at
+  ``u_basis.g_path[0].u_decimator.job_step[4]`` (t31), and ``ctrl`` holds by +0.067 ns at fast.
+* The drop along the top's straps (0.719% at most, t31) takes the strap ends as ideal sources and
   each partition copy as one current sink over its pins. The feed list covers strap ends within
   10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t28) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t31) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The timing models take their input checks from the netlist at the wrapper's operating point, as
   scalars. An input driven with another slew than the specification's driver gives would read
-  differently, and the models' outputs differ from the netlists by up to 16.7 ps (t28, section
+  differently, and the models' outputs differ from the netlists by up to 14.0 ps (t31, section
   Hand-off views).
-* In the models' wrappers the resets carry no timing. Their bounds inside each level are held by
-  the level's own sign-off and the stand-alone SDC.
+* In the models' wrappers the resets carry no timing. Their bounds inside each level are held by the
+  level's own sign-off and the stand-alone SDC.
 * The stand-alone SDC names its reference registers by instance, so each file is exact at its own
-  corner only, and a chip that re-extracts the block moves the budgets with the tree, as the
-  level's sign-off intends.
+  corner only, and a chip that re-extracts the block moves the budgets with the tree, as the level's
+  sign-off intends.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
-  partition's insertion 0.46 ns later at slow than the top's tree gives it (2.545 ns alone in
-  b28, 2.08 ns in t28).
-* The record check passed at both levels in the run's own sign-off of b28 and t28 (18 of 18
-  items each), and ``--release`` on them passed at both levels.
+  partition's insertion 0.46 ns later at slow than the top's tree gives it (2.564 ns alone in b31,
+  2.10 ns in t31).
+* The run's own sign-off of b31 and t31 failed the record check at both levels, because the recorded
+  figures were still release 1.3's (7 of 18 items missed in the partition and 6 of 18 at the top),
+  and the top's sign-off then failed its level check on the partition's verdict. The record has
+  since been rewritten from b31 and t31, and ``signoff run --release`` passes on b31. Its run on t31
+  had not finished when these notes were brought to release 1.4.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
@@ -1002,8 +993,23 @@ ends slightly earlier than the check's. An arrival that the view gives later tha
 kept, so the ECO never reads a path as faster than sign-off does. ``scripts/budgets/partition.tcl``
 reads the budgets from the partition's functional SDC once before the passes, and after each pass
 the ECO's judge also runs the budget check in ``func`` at slow. The passes stop at the first that
-both find clean. On t28 each of the two passes moved all 552 output arrivals (both edges of the
-69 outputs of each copy), by at most 1.816 ns, and kept none.
+both find clean.
+
+The inputs can miss in the same way, because the view's setup check at an input ends late wherever
+the input's first register sits near the pin, and for the scan inputs five periods later under the
+flow SDC's multicycle (t30: ``u_branch0/scan_in[1]``, -0.096 ns after three passes, behind a
+``buf_1`` input buffer). The ECO therefore also moves the setup check of every input that comes
+within 0.15 ns of the end of its outside share at slow (``TOP_ECO_BUDGET_INPUT_MARGIN``) to that
+end, so that its setup repair holds the share. Inputs with more room keep the view's check. The
+share is counted as the budget check counts it, from the mean of the early and late arrival at the
+copy's ``clk`` pin, with the early arrival at slow taken as the late one scaled by the flow SDC's
+derates (0.95 over 1.05). While the room is measured, ``scan_en`` and ``test_mode`` are held at 0
+as in the functional mode (``TOP_ECO_BUDGET_HOLD``).
+
+On t31 each of the two passes moved all 552 output arrivals (both edges of the 69 outputs of each
+copy), by at most 1.533 ns, and kept none. The first pass moved the setup check of
+``u_branch0/scan_in[2]`` (rise) and ``u_branch0/scan_in[3]`` (rise) to the end of the share, and the
+second found no input within 0.15 ns of it, with 96 pins held constant.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
 and corner takes two sessions. The first reads the partition's netlist and SPEF from its views and
@@ -1050,29 +1056,29 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t28 with the views of partition run b28, the worst of the
+The outside figures are from top run t31 with the views of partition run b31, the worst of the
 four copies, as the run's own budget check wrote them. The inside figures are the worst slack of
-the paths from or to the group's ports in b28's own sign-off, as its timing reports list them (the
+the paths from or to the group's ports in b31's own sign-off, as its timing reports list them (the
 worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share.
-They are the same as b21's. Both are in ns, and a negative figure is a miss.
+Both are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
 
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.030        1.671        2.120         3.578
-\                             ``shift``  13.136       14.778       21.779        23.238
-branch sample                 ``func``   0.436        1.781        2.385         3.723
-\                             ``shift``  13.543       14.887       22.045        23.383
-configuration and readback    ``func``   0.161        1.706        0.458         3.003
-\                             ``shift``  13.268       14.813       20.117        22.663
-residual                      ``func``   1.186        2.084        1.495         3.231
-\                             ``shift``  14.292       15.190       21.155        22.890
-scan and test                 ``func``   0.643        1.883        0.274         1.059
-\                             ``shift``  13.750       14.990       6.827         7.613
-reset                         ``func``   6.960        8.812        0.709         2.970
-\                             ``shift``  49.415       53.396       4.386         6.672
+basis broadcast               ``func``   0.122        1.736        1.709         3.440
+\                             ``shift``  13.229       14.842       21.369        23.099
+branch sample                 ``func``   1.081        2.044        2.500         3.751
+\                             ``shift``  14.187       15.150       22.160        23.411
+configuration and readback    ``func``   0.500        1.853        1.148         3.164
+\                             ``shift``  13.606       14.960       20.808        22.824
+residual                      ``func``   1.096        2.048        0.867         3.009
+\                             ``shift``  14.203       15.154       20.526        22.668
+scan and test                 ``func``   0.591        1.864        0.176         1.042
+\                             ``shift``  13.698       14.970       6.730         7.595
+reset                         ``func``   7.027        8.838        0.211         2.772
+\                             ``shift``  48.398       53.041       4.119         6.549
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -1081,26 +1087,27 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.632        0.123        0.853         0.379
-branch sample                 0.627        0.121        0.769         0.296
-configuration and readback    0.460        0.052        0.433         0.182
-residual                      0.861        0.245        0.250         0.260
-scan and test                 0.630        0.130        0.659         0.325
-reset, ``func``               none         none         2.263         0.840
+basis broadcast               0.558        0.053        0.816         0.366
+branch sample                 0.528        0.098        0.688         0.273
+configuration and readback    0.493        0.087        0.261         0.130
+residual                      0.841        0.234        0.343         0.274
+scan and test                 0.646        0.124        0.684         0.288
+reset, ``func``               none         none         2.603         0.960
 ============================  ===========  ===========  ============  ============
 
 The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
-36 on t18 with b18's. The least setup margin is +0.274 ns at ``u_branch0/scan_in[0]``, in ``func``
-at slow, and the least hold margin +0.182 ns at ``u_branch3/cfg_param[16]`` (fast). The readback
-path runs from the partition's readback register through the top's four-way select into the
-read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
-(``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a
-margin of +0.458 ns (``u_branch3/rb_data[31]``), because the top's ECO holds the outside share of
-the partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns
-on t18 and had +0.538 ns on t21, now have +1.495 ns (``u_branch0/res_valid``).
+36 on t18 with b18's. The least setup margin is +0.176 ns at ``u_branch0/scan_in[1]``, in ``func``
+at slow, and the least hold margin +0.130 ns at ``u_branch1/cfg_param[4]`` (fast). The readback path
+runs from the partition's readback register through the top's four-way select into the read-data
+register. It missed its 4.340 ns outside share by 1.428 ns on t18 (``u_branch3/rb_data[21]``) and by
+0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a margin of +1.148 ns
+(``u_branch1/rb_data[27]``), because the top's ECO holds the outside share of the partitions'
+outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns on t18 and had
++0.538 ns on t21, now have +0.867 ns (``u_branch0/res_valid``). ``u_branch0/scan_in[1]``, which
+missed by 0.096 ns in t30 before the ECO held the inputs, has +0.176 ns.
 
-The margins are thinner on two other sides. The basis broadcast inputs leave the inside only
-+0.030 ns at slow (``basis_data[10]``), which is also the partition's worst setup slack at its
-sign-off (b28). The readback outputs hold by only +0.052 ns inside at fast (``rb_data[25]``),
-since the 0.15 ns hold share now falls inside.
+The margins are thinner on two other sides. The basis broadcast ports leave the inside only
++0.122 ns at slow (``basis_data[6]``), against the partition's worst setup slack of +0.033 ns at its
+sign-off (b31). The basis broadcast ports hold by only +0.053 ns inside at fast
+(``basis_data[24]``), since the 0.15 ns hold share falls inside.
 
