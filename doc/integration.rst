@@ -35,9 +35,8 @@ failed, because their record check still compared with release 1.3's figures:
   was judged clean after two of its three sizing passes (setup -0.377 ns, then +0.129 ns), so no
   pass of useful skew ran, as in t28.
 * With the record rewritten from b31 and t31 (``signoff run --record``), ``signoff run --release``
-  gives ``SIGNOFF PASS`` on b31 (30 checks). On t31 it had not finished when these notes were
-  brought to release 1.4.
-* ``make handoff`` writes the views of b31 and t31 and reads them back in all 30 steps (section
+  gives ``SIGNOFF PASS`` at both levels (30 checks on b31, 31 on t31).
+* ``make handoff-run`` writes the views of b31 and t31 and reads them back in all 30 steps (section
   Hand-off views).
 * The ADC clock check passes, with ``ctrl`` setup +0.129 ns at slow and hold +0.067 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.029 ns at
@@ -899,8 +898,7 @@ Known misses and weaknesses
 * The run's own sign-off of b31 and t31 failed the record check at both levels, because the recorded
   figures were still release 1.3's (7 of 18 items missed in the partition and 6 of 18 at the top),
   and the top's sign-off then failed its level check on the partition's verdict. The record has
-  since been rewritten from b31 and t31, and ``signoff run --release`` passes on b31. Its run on t31
-  had not finished when these notes were brought to release 1.4.
+  since been rewritten from b31 and t31, and ``signoff run --release`` passes at both levels.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets

@@ -661,6 +661,100 @@ cause and fix for the runs that decided something.
      - 
      - 
      - 
+   * - s1
+     - ``pimc_branch``
+     - merge of 1e1be0b and 4552031, modules above 3,500 kept, ``-noabc``, Brent-Kung carries, at 8
+       threads in a working tree
+     - global route (stopped in the hook after it, ``EST-0104``); 58,946 logic cells placed
+     - -0.137 (global route, repaired); -0.468 before repair; placed -0.03
+     - placed -0.06
+     - +0.08 (tree)
+     - 0
+     - 
+     - 
+   * - u1
+     - ``pimc``
+     - merge of 1e1be0b and 4552031, generic ABC pass, against s1's placed views
+     - detailed placement
+     - -0.754
+     - -5.48
+     - 
+     - 
+     - 
+     - 
+   * - u2
+     - ``pimc``
+     - as u1 with ``-noabc``
+     - detailed placement
+     - +0.360
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - u3
+     - ``pimc``
+     - as u2, against s1's views of its clock tree, at 4 threads
+     - global route (stopped in detailed routing)
+     - +0.01 (global route); -0.426 before repair; placed +0.276
+     - placed 0
+     - -0.09 (global route, slow)
+     - 0
+     - 
+     - 
+   * - b29
+     - ``pimc_branch``
+     - 46df45a, clean checkout at 12 threads
+     - global route, stopped by ``EST-0104`` in the partition's hook, with s1's figures
+     - -0.137 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - b30
+     - ``pimc_branch``
+     - 375a3e8, clean checkout at 12 threads
+     - ECO routed (two passes); sign-off FAIL on one clock buffer's fanout and the record
+     - +0.037 (sign-off); ECO passes -0.586, +0.033 (judge); global route -0.137; placed -0.03
+     - placed -0.06
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t30
+     - ``pimc``
+     - 375a3e8, views of b30, same run as b30
+     - ECO routed (six passes); sign-off FAIL on levels and the record; budget check 1 of 96 lines
+       over (``u_branch0/scan_in[1]``)
+     - +0.142 (sign-off); ECO passes -0.082, +0.137 (judge); placed 0
+     - placed 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - b31
+     - ``pimc_branch``
+     - 6298a94, flow of cbfb1e2 (release 1.4), clean checkout at 12 threads
+     - ECO routed (two passes); ``SIGNOFF PASS`` with ``--release`` after the record was renewed
+       from it; placement byte for byte as b30
+     - +0.033 (sign-off); ECO passes -0.564, +0.030 (judge); global route -0.113; placed -0.03
+     - placed -0.06
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t31
+     - ``pimc``
+     - 6298a94, flow of cbfb1e2, views of b31, same run as b31
+     - ECO routed (two passes); ``SIGNOFF PASS`` with ``--release`` after the record was renewed;
+       every own check passes (budgets 96 of 96); hand-off read back in 30 of 30 steps
+     - +0.135 (sign-off); ECO passes -0.377, +0.129 (judge); placed +0.21
+     - placed 0
+     - +0.039 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -703,3 +797,7 @@ Records
 - ``handoff.rst``: stand-alone SDC, timing models per mode with their wrapper SDC and the read-back
   against sign-off and the netlists, the drop along the top's straps, and the run of b4e8a8f and
   release 1.3 (runs b28, t28).
+- ``release14.rst``: the partition's and the top's synthesis without the generic ABC pass, the
+  trials on the merged branches, the clean-checkout runs that failed and why, the ECO's hold on the
+  partitions' inputs, the clock fanout split in the partition, and the run of release 1.4 (runs s1,
+  u1 to u3, b29 to b31, t30, t31).
