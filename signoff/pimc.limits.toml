@@ -59,4 +59,4 @@ max = 8
 
 [[goal]]
 figure = "die_area_um2"
-max = 13400000
+max = 12300000

@@ -23,4 +23,4 @@ uncertainty_ns = [0.05, 0.22]
 
 [[goal]]
 figure = "die_area_um2"
-max = 2350000
+max = 2150000
