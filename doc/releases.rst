@@ -129,15 +129,16 @@ Release 1.4
 -----------
 
 Release 1.4 makes the partition smaller and lower in power and gives the top positive slack at
-placement. It is commit b1d466d, whose design and flow files are those of cbfb1e2, with the layouts of runs b31
-(partition) and t31 (top). One ``make -j2 signoff`` at the default of 12 threads in a fresh clone of
-cbfb1e2 with an empty build folder rebuilt both levels from synthesis to GDS with their ECO stages
-in 2 hours 15 minutes. The partition's sign-off passed every check but the record, whose figures
-this release moves, and the top's failed only on the record and on the partition's report (its
-level check). ``signoff run --record`` on the same databases renewed ``runs/signoff.csv``
-(b1d466d), and ``signoff run --release`` then gave ``SIGNOFF PASS`` at both levels (30 and 31
-checks). Every project script passed on the same databases, and ``make handoff-run`` on that build
-wrote and read back every hand-off view (30 of 30 steps). The design is signed off.
+placement. It is commit b1d466d, whose design and flow files are those of cbfb1e2, with the layouts
+of runs b31 (partition) and t31 (top). One ``make -j2 signoff`` at the default of 12 threads in a
+fresh clone of cbfb1e2 with an empty build folder rebuilt both levels from synthesis to GDS with
+their ECO stages in 2 hours 15 minutes. The partition's sign-off passed every check but the record,
+whose figures this release moves, and the top's failed only on the record and on the partition's
+report (its level check). ``signoff run --record`` on the same databases renewed
+``runs/signoff.csv`` (b1d466d), and ``signoff run --release`` then gave ``SIGNOFF PASS`` at both
+levels (30 and 31 checks). Every project script passed on the same databases, and
+``make handoff-run`` on that build wrote and read back every hand-off view (30 of 30 steps). The
+design is signed off.
 
 The release had these targets:
 
@@ -191,10 +192,11 @@ t30).
   their previous version on random inputs.
 * Partition synthesis. The modules above 3,500 NAND2 equivalents are kept and the rest flattened
   into them, without yosys's generic ABC pass (which maps adders as ripple carries) and with yosys's
-  own Brent-Kung carry map. The outline is sized from the new area, 1769.28 x 1179.36 um at 52.7%.
+  own Brent-Kung carry map. The outline is sized from the new area, 1769.28 x 1179.36 um at 52.7%
+  (b31).
 * Top. The cube stage forms its low-part carry a stage earlier and adds in carry-select form (same
   latency, proven equal by a SAT miter), and the top is synthesized without the generic ABC pass
-  too. Its outline follows the partition's, 4883.76 x 2441.88 um.
+  too. Its outline follows the partition's, 4883.76 x 2441.88 um (t31).
 * The top's ECO holds the partitions' inputs that come within 0.15 ns of their outside share as
   well as their outputs (f27bbeb), and the partition's tree gets the clock fanout split that the
   top had (cbfb1e2).

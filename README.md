@@ -35,11 +35,11 @@ record b1d466d) unless the run column names a script or another run.
 | cancellation at the top | at least 29 dB | 32.4 dB worst branch | bench `converge` |
 | coverage, lines and branches | 90% | partition 100% and 96.8%, top 100% and 97.8%; main runs alone 99.5% and 95.5%, 99.7% and 97.2% | b31, t31 |
 | mutants, all and control | 85% of 30, 70% of 20 | partition 93.3% and 95.0%, top 90.0% and 95.0%; main runs alone 90.0% and 85.0%, 86.7% and 95.0% | b31, t31 |
-| logic cells | partition at most 64,000 (80,000 planned), top 48,000 (32,000 planned) | 58,983 and 40,254 | b31, t31 |
+| logic cells | partition at most 64,000 (80,000 planned), top at most 48,000 (32,000 planned) | 58,983 and 40,254 | b31, t31 |
 | power at the workload, typical | partition at most 72 mW | partition 62.55 mW (clock network 22.98 mW), top 315.22 mW with the four partitions | b31, t31 |
 | partition outline | 3:2 at 53%, die at most 2,350,000 um2 | 1769.28 x 1179.36 um (2,086,618 um2), 52.7% | `scripts/check_floorplan_branch.tcl` |
 | top outline | 2:1, channels at most 40 um, die at most 13,400,000 um2 | 4883.76 x 2441.88 um (11,925,556 um2), 37.80 um channels | `scripts/check_floorplan_top.tcl` |
-| DRC, LVS, antennas, electrical | clean | clean at both levels | b31, t31 |
+| DRC, LVS, antennas, electrical | clean, Liberty and SDC limits | pass at both levels | b31, t31 |
 | static IR drop | 1.5% per level | partition 0.223%, top 0.128% | b31, t31 |
 | drop along the top's straps | 1.5% | 0.719% `VDD`, 0.701% `VSS` | `scripts/strap_drop/run.sh` |
 | ADC clock skew | at most 0.5 ns | 0.039 ns slow, 0.016 ns fast | `scripts/adc_clock_skew.tcl` |
@@ -98,8 +98,8 @@ The release was built with
 `make -j2 signoff ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` at the default of
 12 threads (2 hours 15 minutes for b31 and t31). The results repeat exactly only at a fixed thread
 count. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS` setting keeps each
-flow call to one job. `build/` holds every result and is best made a link to a folder outside the checkout, as CI links it
-to a new folder under `/var/cache/pimc-ci` for every run.
+flow call to one job. `build/` holds every result and is best made a link to a folder outside the
+checkout, as CI links it to a new folder under `/var/cache/pimc-ci` for every run.
 
 ## Tools
 
