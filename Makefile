@@ -58,9 +58,10 @@ BRANCH_SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(BRANCH_SDC) $(BRANCH_CONFI
 BRANCH_FLOORPLAN_INPUTS := $(BRANCH_STAMPS)/synth $(BRANCH_CONFIG) $(BRANCH_SDC) \
   flow/pimc_branch/outline.tcl flow/pimc_branch/floorplan.tcl \
   flow/pimc_branch/tapcell.tcl flow/pimc_branch/pdn.tcl \
-  flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl
+  flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl
 
 BRANCH_PLACE_INPUTS := $(BRANCH_STAMPS)/floorplan $(BRANCH_CONFIG) flow/scripts/scan_stitch.tcl \
+  flow/pimc_branch/global_place.tcl flow/scripts/spares.tcl \
   flow/scripts/scan_chain.tcl flow/scripts/place_repair.tcl flow/scripts/rebuffer_chains.tcl
 
 BRANCH_CTS_INPUTS := $(BRANCH_STAMPS)/place $(BRANCH_CONFIG) $(BRANCH_SDC) flow/pimc_branch/cts_post.tcl flow/scripts/clock_fanout.tcl \
@@ -180,7 +181,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS
   flow/pimc/fastroute.tcl flow/scripts/make_tracks.tcl flow/scripts/scan_swap.tcl
 
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/pimc/global_place.tcl \
-  flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl flow/pimc/scan_stitch.tcl flow/scripts/scan_chain.tcl
+  flow/pimc/adc_strip.tcl flow/pimc/adc_registers.tcl flow/pimc/scan_stitch.tcl flow/scripts/scan_chain.tcl \
+  flow/scripts/spares.tcl
 
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
   flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/clock_align.tcl flow/pimc/cts_post.tcl flow/scripts/clock_fanout.tcl \
@@ -262,7 +264,7 @@ top-clean:
 # threads when free. The checks after the placement copy its database again
 # before they read it, so they run one after another.
 CI_SIDE_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function
-CI_PLACE_CHECKS := branch-place branch-floorplan branch-early top-early
+CI_PLACE_CHECKS := branch-place branch-floorplan branch-early top-early top-floorplan floorplan-bad-inputs
 CI_CHECKS := $(CI_SIDE_CHECKS) $(CI_PLACE_CHECKS)
 CI_SIDE_CPUS ?= 4
 CI_PLACE_CORES ?= 6
@@ -304,6 +306,15 @@ check-top-early:
 	$(MAKE) --no-print-directory top-synth BRANCH_ABSTRACT_SOURCE=place
 	rm -rf build/signoff_ci/pimc_early
 	signoff run signoff/pimc.toml --early $(TOP_WORK)/synth.v --out build/signoff_ci/pimc_early
+
+# The top is placed against the partition's placement views, for the spare
+# rules and the rest of its floorplan check.
+check-top-floorplan:
+	$(MAKE) --no-print-directory top-check-floorplan BRANCH_ABSTRACT_SOURCE=place
+
+# Damaged copies of both placed databases must fail the spare rules.
+check-floorplan-bad-inputs:
+	tests/floorplan/run.sh pimc_branch pimc
 
 # ============================================================================
 # SIGN-OFF
@@ -612,6 +623,7 @@ own-check-tests:
 	  BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) tests/budgets/run.sh
 	tests/start_state/run.sh --bad-input
 	$(STRAP_DROP_INPUTS) tests/strap_drop/run.sh
+	tests/floorplan/run.sh pimc_branch pimc
 
 # ============================================================================
 # HAND-OFF

@@ -42,6 +42,7 @@ set halo [setting BRANCH_SRAM_HALO]
 set west_limit [setting BRANCH_SRAM_WEST]
 set pin_span [setting BRANCH_PIN_SPAN]
 set chain_count [setting SCAN_CHAINS]
+set spare_planned [setting BRANCH_SPARE_CLUSTERS]
 set max_layer [setting MAX_ROUTING_LAYER]
 if { $max_layer eq "Metal5" } {
   pass "flow routes signals up to Metal5"
@@ -64,11 +65,17 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr { $used + [microns [$master getWidth]] * [microns [$master getHeight]] }]
 }
-set util [expr { $used / $core_area }]
+
+# The spare clusters come after global placement, and count here as planned.
+source [file join [file dirname [info script]] spare_check.tcl]
+set spare_area [expr { $spare_planned * [spare_cluster_area $floorplan_db] }]
+set util [expr { ($used + $spare_area) / $core_area }]
+set summary [format "utilization at floorplan %.1f%% with %d spare clusters (%.0f um2)" \
+  [expr { 100 * $util }] $spare_planned $spare_area]
 if { abs($util - $target_util) <= 0.03 } {
-  pass [format "utilization at floorplan %.1f%%, target %.0f%%" [expr { 100 * $util }] [expr { 100 * $target_util }]]
+  pass [format "%s, target %.0f%%" $summary [expr { 100 * $target_util }]]
 } else {
-  fail [format "utilization at floorplan %.1f%%, target %.0f%% +- 3" [expr { 100 * $util }] [expr { 100 * $target_util }]]
+  fail [format "%s, target %.0f%% +- 3" $summary [expr { 100 * $target_util }]]
 }
 # OUTLINE
 read_db $placed
@@ -179,21 +186,30 @@ if { [llength $strays] == 0 } {
   fail "[llength $strays] pins off the east edge group: [lrange $strays 0 4]"
 }
 
+# SPARES
+spare_check $block $spare_planned 150 ""
+
 # SCAN CHAINS
+# The spare flops stay out of the chains.
 source [file join [file dirname [info script]] scan_trace.tcl]
 
 set scan_flops 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master findMTerm SCD] ne "NULL" } {
+  if { [string match spare_* [$inst getName]] } {
+    if { [$master findMTerm SCD] ne "NULL" } {
+      incr spare_flops
+    }
+  } elseif { [$master findMTerm SCD] ne "NULL" } {
     incr scan_flops
   } elseif { [$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL" } {
     lappend plain [$inst getName]
   }
 }
 if { [llength $plain] == 0 } {
-  pass "every flop ($scan_flops) is a scan flop"
+  pass "every flop ($scan_flops) is a scan flop, and $spare_flops spare flops lie outside the chains"
 } else {
   fail "[llength $plain] flops without scan: [lrange $plain 0 4]"
 }

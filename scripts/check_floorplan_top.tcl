@@ -299,6 +299,11 @@ if { [catch {
   }
   check { $outside == 0 } "every cell lies in the column north of the halo ($outside outside)"
 
+  # SPARES
+  source [file join $::root scripts spare_check.tcl]
+  spare_check $block [setting TOP_SPARE_CLUSTERS] 150 \
+    [list [microns $column_west] [microns [$die yMin]] [microns $column_east] [microns [$die yMax]]]
+
   # ADC INTERFACE REGISTERS
   source $root/flow/pimc/adc_registers.tcl
   lassign [adc_interface_registers] capture control
@@ -402,16 +407,22 @@ if { [catch {
   # chain 4 holds the reg_clk flops alone.
   source [file join [file dirname [info script]] scan_trace.tcl]
   set scan_flops 0
+  set spare_flops 0
   set plain {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master findMTerm SCD] ne "NULL" } {
+    if { [string match spare_* [$inst getName]] } {
+      if { [$master findMTerm SCD] ne "NULL" } {
+        incr spare_flops
+      }
+    } elseif { [$master findMTerm SCD] ne "NULL" } {
       incr scan_flops
     } elseif { [$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL" } {
       lappend plain [$inst getName]
     }
   }
-  check { [llength $plain] == 0 } "every top flop ($scan_flops) is a scan flop"
+  check { [llength $plain] == 0 } \
+    "every top flop ($scan_flops) is a scan flop, and $spare_flops spare flops lie outside the chains"
   set visited 0
   set complete 0
   for { set chain 0 } { $chain <= 4 } { incr chain } {

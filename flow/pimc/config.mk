@@ -79,6 +79,11 @@ export IO_PLACER_V        = Metal2
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.55
+
+# Spare clusters on a grid of at most 140 um steps over the column. The count
+# is what the grid gives on this outline; global_place.tcl stops if it differs.
+export TOP_SPARE_PITCH    = 140
+export TOP_SPARE_CLUSTERS = 68
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 # Global placement can leave a cell over a partition, up to 230 um from the
 # column's rows, which is beyond the legalizer's default reach of 500 sites.

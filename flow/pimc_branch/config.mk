@@ -83,6 +83,13 @@ export BRANCH_SRAM_GAP   = 20
 export BRANCH_SRAM_WEST  = 880
 export BRANCH_PIN_SPAN   = 300
 
+# Spare clusters on a grid of at most 140 um steps, which puts every cell
+# within 140 um (Manhattan) of a cluster before legalization. The count is
+# what the grid gives on this outline; global_place.tcl stops if it differs.
+export BRANCH_SPARE_PITCH     = 140
+export BRANCH_SPARE_CLUSTERS  = 64
+export BRANCH_SPARE_PIN_BAND  = 20
+
 export PRE_FLOORPLAN_TCL  = $(BRANCH_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(BRANCH_FLOW)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
@@ -92,7 +99,7 @@ export PDN_TCL            = $(BRANCH_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BRANCH_FLOW)/global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
 # The placement step erases the flow's SETUP_SLACK_MARGIN, so the hook has
 # its own.

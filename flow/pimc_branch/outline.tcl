@@ -1,5 +1,8 @@
 # OUTLINE FROM THE PLANNED AREA
-set cell_area $::env(BRANCH_CELL_AREA)
+# The spare clusters that global_place.tcl adds count with the cells.
+source [file join [file dirname [info script]] .. scripts spares.tcl]
+set spare_area [expr { $::env(BRANCH_SPARE_CLUSTERS) * [spare_cluster_area] }]
+set cell_area [expr { $::env(BRANCH_CELL_AREA) + $spare_area }]
 set target_util $::env(BRANCH_UTIL)
 set aspect $::env(BRANCH_ASPECT)
 set space_y $::env(BRANCH_CORE_SPACE)
@@ -33,7 +36,8 @@ set die_width [expr { round($aspect * $die_height / 0.48) * 0.48 }]
 set core_width [expr { $die_width - 2.0 * $space_x }]
 set core_height [expr { $die_height - 2.0 * $space_y }]
 
-puts "Outline: planned cell area $cell_area um2, $sram_count SRAMs $sram_area um2"
+puts [format "Outline: planned cell area %.0f um2 with %d spare clusters of %.1f um2, %d SRAMs %.0f um2" \
+  $cell_area $::env(BRANCH_SPARE_CLUSTERS) [spare_cluster_area] $sram_count $sram_area]
 puts [format "Outline: core area (%.0f + %.0f) / %.2f = %.0f um2" \
   $cell_area $sram_area $target_util $core_area]
 puts [format "Outline: die %.2f x %.2f um (%.4f), core %.2f x %.2f um, %d rows" \

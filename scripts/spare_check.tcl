@@ -1,0 +1,178 @@
+# SPARE CLUSTERS
+# Needs pass and fail from the calling check. The roles and the tie scheme
+# are the flow's (flow/scripts/spares.tcl).
+source [file join [file dirname [info script]] .. flow scripts spares.tcl]
+
+proc spare_physical { master } {
+  return [regexp {^sg13g2_(fill|decap)} [$master getName]]
+}
+
+# Clusters by prefix, each a dict of role to instance.
+proc spare_clusters { block } {
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^(spare_(?:r\d+c\d+|g\d+))_([a-z]+\d*)$} [$inst getName] -> prefix role] } {
+      dict set clusters $prefix $role $inst
+    }
+  }
+  return $clusters
+}
+
+# Checks the cells and ties of every cluster, and returns the centres.
+proc spare_audit { block clusters } {
+  set ties [spare_tie_count]
+  set roles {}
+  foreach { role name } $::spare_roles {
+    lappend roles $role $name
+  }
+  for { set tie 0 } { $tie < $ties } { incr tie } {
+    lappend roles tie$tie $::spare_tie_master
+  }
+
+  set centres {}
+  set broken {}
+  dict for { prefix members } $clusters {
+    set problems {}
+    set x1 1e18
+    set y1 1e18
+    set x2 -1e18
+    set y2 -1e18
+    foreach { role name } $roles {
+      if { ![dict exists $members $role] } {
+        lappend problems "no $role"
+        continue
+      }
+      set inst [dict get $members $role]
+      if { [[$inst getMaster] getName] ne $name } {
+        lappend problems "$role is [[$inst getMaster] getName]"
+      }
+      if { ![$inst isPlaced] } {
+        lappend problems "$role unplaced"
+        continue
+      }
+      if { $role ne "flop" && ![$inst isDoNotTouch] } {
+        lappend problems "$role not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getSigType] ne "SIGNAL" } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { [$mterm getIoType] eq "INPUT" } {
+          set driver ""
+          if { $net ne "NULL" } {
+            foreach other [$net getITerms] {
+              if { [$other isOutputSignal] } {
+                set driver [[$other getInst] getName]
+              }
+            }
+          }
+          if { ![string match ${prefix}_tie* $driver] } {
+            lappend problems "$role/[$mterm getName] not tied in its cluster"
+          }
+        } elseif { [$mterm getIoType] eq "OUTPUT" && ![string match tie* $role] } {
+          if { $net ne "NULL" && [llength [$net getITerms]] > 1 } {
+            lappend problems "$role/[$mterm getName] drives logic"
+          }
+        }
+      }
+      set box [$inst getBBox]
+      set x1 [expr { min($x1, [$box xMin]) }]
+      set y1 [expr { min($y1, [$box yMin]) }]
+      set x2 [expr { max($x2, [$box xMax]) }]
+      set y2 [expr { max($y2, [$box yMax]) }]
+    }
+    if { [llength $problems] > 0 } {
+      lappend broken "$prefix: [join $problems {, }]"
+    } else {
+      lappend centres [list $prefix [expr { ($x1 + $x2) / 2.0 }] [expr { ($y1 + $y2) / 2.0 }]]
+    }
+  }
+  return [list $centres $broken]
+}
+
+# Largest Manhattan distance, in um, from a standard cell whose centre lies
+# in REGION (um, or "" for all) to the nearest cluster centre.
+proc spare_reach { block centres region } {
+  set dbu [$block getDbUnitsPerMicron]
+  if { $region ne "" } {
+    lassign $region rx1 ry1 rx2 ry2
+  }
+  set worst 0.0
+  set worst_name ""
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [spare_physical $master] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    if { $region ne "" } {
+      set ux [expr { $x / $dbu }]
+      set uy [expr { $y / $dbu }]
+      if { $ux < $rx1 || $ux > $rx2 || $uy < $ry1 || $uy > $ry2 } {
+        continue
+      }
+    }
+    incr counted
+    set nearest 1e18
+    foreach centre $centres {
+      lassign $centre prefix cx cy
+      set distance [expr { abs($x - $cx) + abs($y - $cy) }]
+      if { $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $worst } {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  return [list [expr { $worst / $dbu }] $worst_name $counted]
+}
+
+# The whole check: PLANNED grid clusters and at most a tenth as many gap
+# clusters, every cluster whole, and every standard cell of REGION within
+# REACH um (Manhattan, centre to centre) of one.
+proc spare_check { block planned reach region } {
+  set clusters [spare_clusters $block]
+  lassign [spare_audit $block $clusters] centres broken
+  set count [dict size $clusters]
+  set grid 0
+  foreach prefix [dict keys $clusters] {
+    if { [string match spare_r* $prefix] } {
+      incr grid
+    }
+  }
+  set gaps [expr { $count - $grid }]
+  if { [llength $broken] == 0 } {
+    pass "$count spare clusters, each whole, tied and dont_touch"
+  } else {
+    fail "[llength $broken] of $count spare clusters broken: [lrange $broken 0 2]"
+  }
+  set allowed [expr { ($planned + 9) / 10 }]
+  if { $grid == $planned && $gaps <= $allowed } {
+    pass "$grid grid and $gaps gap spare clusters, planned $planned and at most $allowed"
+  } else {
+    fail "$grid grid and $gaps gap spare clusters, planned $planned and at most $allowed"
+  }
+  if { [llength $centres] == 0 } {
+    fail "no whole spare cluster to measure the distance to"
+    return
+  }
+  lassign [spare_reach $block $centres $region] worst name counted
+  if { $counted == 0 } {
+    fail "no standard cell in the spare region"
+  } elseif { $worst <= $reach } {
+    pass [format "each of %d standard cells within %.1f um of a spare cluster (limit %.0f, farthest %s)" \
+      $counted $worst $reach $name]
+  } else {
+    fail [format "%s is %.1f um from the nearest spare cluster, limit %.0f um" $name $worst $reach]
+  }
+}
