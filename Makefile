@@ -593,10 +593,12 @@ check-start-state:
 
 # Flat timing reads the top's and each partition copy's parasitics, scaled to
 # the corner.
+FLAT_TIMING_INPUTS = TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(BRANCH_ECO_RESULTS)/6_final.v \
+  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
+  BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib
+
 check-flat-timing:
-	TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(BRANCH_ECO_RESULTS)/6_final.v \
-	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
-	  BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib scripts/flat_timing/run.sh
+	$(FLAT_TIMING_INPUTS) scripts/flat_timing/run.sh
 
 # The outside shares of the partition's port budgets at every copy in the top.
 check-budgets:
@@ -607,7 +609,7 @@ check-budgets:
 .PHONY: own-check-tests
 own-check-tests:
 	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
-	tests/flat_timing/run.sh
+	$(FLAT_TIMING_INPUTS) tests/flat_timing/run.sh
 	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \
 	  BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) tests/budgets/run.sh
 	tests/start_state/run.sh --bad-input

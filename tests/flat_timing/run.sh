@@ -5,8 +5,17 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 flat_timing=$root/scripts/flat_timing/run.sh
 
-branch_results=$root/build/pimc_branch/results/ihp-sg13g2/pimc_branch/base
-branch_spef=${BRANCH_SPEF:-$branch_results/6_final.spef}
+# The eco variant, as make check-flat-timing reads it. The base variant's
+# 6_final.v leaves out the antenna diodes that its 6_final.spef still routes
+# through, so loads past a diode read as partly annotated before any net is dropped.
+top_work=$root/build/pimc
+branch_work=$root/build/pimc_branch
+export TOP_NETLIST=${TOP_NETLIST:-$top_work/results/ihp-sg13g2/pimc/eco/6_final.v}
+export BRANCH_NETLIST=${BRANCH_NETLIST:-$branch_work/results/ihp-sg13g2/pimc_branch/eco/6_final.v}
+export TOP_SPEF=${TOP_SPEF:-$top_work/spef_eco/pimc_\{corner\}.spef}
+export BRANCH_SPEF=${BRANCH_SPEF:-$branch_work/views_eco/pimc_branch_\{corner\}.spef}
+export BRANCH_LIB=${BRANCH_LIB:-$branch_work/views_eco/pimc_branch_\{corner\}.lib}
+branch_spef=${BRANCH_SPEF//\{corner\}/slow}
 out=${FLAT_TIMING_OUT:-$root/build/flat_timing}/bad_inputs
 mkdir -p "$out"
 misses=0
