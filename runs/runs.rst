@@ -801,3 +801,5 @@ Records
   trials on the merged branches, the clean-checkout runs that failed and why, the ECO's hold on the
   partitions' inputs, the clock fanout split in the partition, and the run of release 1.4 (runs s1,
   u1 to u3, b29 to b31, t30, t31).
+- ``flat_timing_test15.rst``: the flat timing test's dropped-nets case on runs b31 and t31, where
+  the base netlists without antenna diodes left 22 drivers partly annotated.
