@@ -38,10 +38,36 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach branch {0 1 2 3} {
-  read_spef -path u_branch$branch $::env(BRANCH_SPEF)
+# read_spef only warns about a name that the netlist lacks and leaves that
+# node out, which can cut a wire in two (the base variant's antenna diodes).
+# Its messages go to read_spef.log, and every one must be such a name, listed
+# in spef_names.rpt for run.sh to judge.
+sta::redirect_file_begin $out/read_spef.log
+set failed [catch {
+  set statuses [read_spef $::env(TOP_SPEF)]
+  foreach branch {0 1 2 3} {
+    lappend statuses [read_spef -path u_branch$branch $::env(BRANCH_SPEF)]
+  }
+} message]
+sta::redirect_file_end
+if { $failed } {
+  error $message
 }
+if { $statuses ne {1 1 1 1 1} } {
+  error "read_spef returned $statuses"
+}
+set messages [open $out/read_spef.log]
+set names [open $out/spef_names.rpt w]
+foreach line [split [string trimright [read $messages]] \n] {
+  if { [regexp {^Warning \d+: (\S+) line (\d+), (instance|pin|net|port) (\S+) not found\.$} $line \
+          -> file number kind name] } {
+    puts $names "$kind $name $file:$number"
+  } elseif { $line ne "" } {
+    error "unparsed read_spef message: $line"
+  }
+}
+close $messages
+close $names
 
 # For the record: the top's mean arrival against the mean over all registers.
 set record [open $out/reference.rpt w]

@@ -16,16 +16,18 @@ absolute() {
   esac
 }
 
-top_results=$root/build/pimc/results/ihp-sg13g2/pimc/base
-branch_results=$root/build/pimc_branch/results/ihp-sg13g2/pimc_branch/base
-top_netlist=$(absolute "${TOP_NETLIST:-$top_results/6_final.v}")
-branch_netlist=$(absolute "${BRANCH_NETLIST:-$branch_results/6_final.v}")
+# The eco variant, as make check-flat-timing reads it. The base variant's
+# 6_final.v leaves out the antenna diodes that its 6_final.spef still names.
+top_work=$root/build/pimc
+branch_work=$root/build/pimc_branch
+top_netlist=$(absolute "${TOP_NETLIST:-$top_work/results/ihp-sg13g2/pimc/eco/6_final.v}")
+branch_netlist=$(absolute "${BRANCH_NETLIST:-$branch_work/results/ihp-sg13g2/pimc_branch/eco/6_final.v}")
 # A SPEF path may hold {corner}, for parasitics scaled to each corner.
-top_spef=$(absolute "${TOP_SPEF:-$top_results/6_final.spef}")
-branch_spef=$(absolute "${BRANCH_SPEF:-$branch_results/6_final.spef}")
+each_corner='{corner}'
+top_spef=$(absolute "${TOP_SPEF:-$top_work/spef_eco/pimc_$each_corner.spef}")
+branch_spef=$(absolute "${BRANCH_SPEF:-$branch_work/views_eco/pimc_branch_$each_corner.spef}")
 # The partition's timing views, for the top's own session that finds the port reference.
-default_lib='build/pimc_branch/views/pimc_branch_{corner}.lib'
-branch_lib=$(absolute "${BRANCH_LIB:-$root/$default_lib}")
+branch_lib=$(absolute "${BRANCH_LIB:-$branch_work/views_eco/pimc_branch_$each_corner.lib}")
 out=$(absolute "${FLAT_TIMING_OUT:-$root/build/flat_timing}")
 modes=${FLAT_TIMING_MODES:-func shift}
 corners=${FLAT_TIMING_CORNERS:-slow fast}
@@ -96,17 +98,28 @@ for mode in $modes; do
 done
 
 # SUMMARY
-# A run passes with every net annotated and no negative slack.
+# A run passes with every SPEF name found, every net annotated and no negative slack.
+notes=()
 {
   printf "%-8s %-6s %10s %10s %10s %10s %12s  %s\n" mode corner setup_ns setup_tns hold_ns hold_tns unannotated result
   for line in "${results[@]}"; do
     read -r name corner setup setup_tns hold hold_tns unannotated extra <<<"$line"
+    names=$out/${name}_$corner/spef_names.rpt
     reasons=()
     if [ -n "${extra:-}" ]; then
       reasons+=("$extra")
     elif ! [[ "$setup $hold $unannotated" =~ ^-?[0-9.]+\ -?[0-9.]+\ [0-9]+$ ]]; then
       reasons+=("unparsed")
+    elif [ ! -f "$names" ]; then
+      reasons+=("no_spef_names")
     else
+      if [ -s "$names" ]; then
+        reasons+=("spef_names")
+        # An instance's pin also comes back as a net of the instance's name.
+        missing=$(awk '$1 == "instance" { sub(/:[^:]*$/, "", $2) } !seen[$2]++ { print $2 }' "$names")
+        note="FAIL $name $corner: the SPEFs name $(wc -l <<<"$missing") instances or nets that the netlist lacks,"
+        notes+=("$note $(wc -l <"$names") times ($(head -3 <<<"$missing" | paste -sd ' ') ...), list in $names")
+      fi
       [ "$unannotated" = 0 ] || reasons+=("unannotated")
       awk -v slack="$setup" 'BEGIN { exit !(slack < 0) }' && reasons+=("setup")
       awk -v slack="$hold" 'BEGIN { exit !(slack < 0) }' && reasons+=("hold")
@@ -117,7 +130,11 @@ done
     printf "%-8s %-6s %10s %10s %10s %10s %12s  %s\n" "$name" "$corner" "$setup" "$setup_tns" "$hold" "$hold_tns" \
       "$unannotated" "$verdict"
   done
-} | tee "$out/summary.txt"
+} >"$out/summary.txt"
+cat "$out/summary.txt"
+for note in "${notes[@]}"; do
+  echo "$note"
+done
 
 failed=$(grep -c " FAIL" "$out/summary.txt")
 [ "$failed" -eq 0 ] || fail "flat timing: $failed of ${#results[@]} runs (summary: $out/summary.txt)"
