@@ -116,9 +116,13 @@ notes=()
       if [ -s "$names" ]; then
         reasons+=("spef_names")
         # An instance's pin also comes back as a net of the instance's name.
-        missing=$(awk '$1 == "instance" { sub(/:[^:]*$/, "", $2) } !seen[$2]++ { print $2 }' "$names")
-        note="FAIL $name $corner: the SPEFs name $(wc -l <<<"$missing") instances or nets that the netlist lacks,"
-        notes+=("$note $(wc -l <"$names") times ($(head -3 <<<"$missing" | paste -sd ' ') ...), list in $names")
+        missing=$(awk '$1 == "instance" { sub(/:[^:]*$/, "", $2) }
+          { file = $3; sub(/:[0-9]+$/, "", file) } !seen[file " " $2]++ { print $2 }' "$names")
+        count=$(wc -l <<<"$missing")
+        first=$(head -3 <<<"$missing" | paste -sd ' ')
+        [ "$count" -le 3 ] || first="$first ..."
+        note="FAIL $name $corner: the SPEFs name $count instances or nets that the netlist lacks,"
+        notes+=("$note $(wc -l <"$names") times ($first), list in $names")
       fi
       [ "$unannotated" = 0 ] || reasons+=("unannotated")
       awk -v slack="$setup" 'BEGIN { exit !(slack < 0) }' && reasons+=("setup")

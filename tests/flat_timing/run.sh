@@ -72,7 +72,7 @@ expect_failure dropped_nets "^func +slow .* 12  FAIL unannotated" -- \
 # wire, so annotation and slack alone would pass.
 python3 "$here/add_diodes.py" "$branch_spef" "$out/diodes.spef" --count 3 || exit 1
 expect_failure foreign_names "^func +slow .* 0  FAIL spef_names$" \
-  "^FAIL func slow: the SPEFs name 3 instances or nets that the netlist lacks, 36 times \(ANTENNA_TEST_0 ANTENNA_TEST_1 ANTENNA_TEST_2 " -- \
+  "^FAIL func slow: the SPEFs name 3 instances or nets that the netlist lacks, 36 times \(ANTENNA_TEST_0 ANTENNA_TEST_1 ANTENNA_TEST_2\)" -- \
   env BRANCH_SPEF="$out/diodes.spef" FLAT_TIMING_MODES=func FLAT_TIMING_CORNERS=slow \
   FLAT_TIMING_OUT="$out/foreign_names" "$flat_timing"
 
