@@ -753,23 +753,25 @@ that the SDC's ``at_mean_arrival`` chose for each clock (``reference.txt``). The
 marked as built and clocks propagated, and then the SPEF. A second ``read_spef`` with no timing
 update between would add to the first. ``reference.rpt`` gives each clock's mean arrival over the
 top's registers and over both levels' registers. A run fails on negative setup or hold slack, on a
-loaded driver without parasitics, on a missing file, on a reference that cannot be found and on a
-crash.
+loaded driver without parasitics, on a SPEF name that the netlist lacks (``read_spef`` only warns
+and leaves that node out), on a missing file, on a reference that cannot be found and on a crash.
 
 .. code-block:: sh
 
    scripts/flat_timing/run.sh
 
-===================================  ========================================================
-Variable                             Default
-===================================  ========================================================
-``TOP_NETLIST``, ``TOP_SPEF``        ``6_final.v``, ``6_final.spef`` of ``build/pimc``
-``BRANCH_NETLIST``, ``BRANCH_SPEF``  ``6_final.v``, ``6_final.spef`` of ``build/pimc_branch``
-``BRANCH_LIB``                       ``build/pimc_branch/views/pimc_branch_{corner}.lib``
-``FLAT_TIMING_MODES``                ``func shift``, or ``NAME=FILE`` for another SDC
-``FLAT_TIMING_CORNERS``              ``slow fast``
-``FLAT_TIMING_OUT``                  ``build/flat_timing``
-===================================  ========================================================
+=======================  ==================================================================
+Variable                 Default
+=======================  ==================================================================
+``TOP_NETLIST``          ``build/pimc/results/ihp-sg13g2/pimc/eco/6_final.v``
+``TOP_SPEF``             ``build/pimc/spef_eco/pimc_{corner}.spef``
+``BRANCH_NETLIST``       ``build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.v``
+``BRANCH_SPEF``          ``build/pimc_branch/views_eco/pimc_branch_{corner}.spef``
+``BRANCH_LIB``           ``build/pimc_branch/views_eco/pimc_branch_{corner}.lib``
+``FLAT_TIMING_MODES``    ``func shift``, or ``NAME=FILE`` for another SDC
+``FLAT_TIMING_CORNERS``  ``slow fast``
+``FLAT_TIMING_OUT``      ``build/flat_timing``
+=======================  ==================================================================
 
 A SPEF or Liberty path may contain ``{corner}``, so that each corner takes its own file. ``make
 check-flat-timing`` runs the script on the eco variant. Each run leaves the five worst setup and

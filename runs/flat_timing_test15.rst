@@ -118,3 +118,44 @@ Not run and open
 - The partly annotated drivers of earlier passes (36 in run t6, First routing and sign-off of the
   top, section Run t6, and 47 in run t7 with b5, Second full pass) were put down to the project's
   own extraction at the time. They are likely the same effect, which was not checked.
+
+Names that the netlist lacks
+----------------------------
+
+The check now fails when ``read_spef`` reports a SPEF name that the netlist lacks. The flat
+session keeps every ``read_spef`` message in ``read_spef.log``, and each must parse as a missing
+instance, pin, net or port, or the run fails. The names go to ``spef_names.rpt``, and a run with any
+of them fails as ``spef_names`` with a line giving the count and the first names. The script's own
+defaults are now the eco variant, the same files that ``make check-flat-timing`` reads. The test
+gained a case that hangs an antenna diode that the netlist lacks off the driver of three inner nets
+of the partition's SPEF (``add_diodes.py``). No load is cut off there, so the check of 9e32b14
+passed that SPEF. Commits 89ac074 and e8fb2d7.
+
+Runs on the eco files of b31 and t31 and on the base pair of the same runs, flat timing at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input (func, slow, unless noted)
+     - Check of 9e32b14
+     - Check now
+   * - base pair
+     - FAIL unannotated (22)
+     - FAIL spef_names unannotated (134 names, 1,850 times)
+   * - eco, three added diodes
+     - PASS
+     - FAIL spef_names (3 names, 36 times)
+   * - eco, as make reads it (four runs)
+     - PASS
+     - PASS, summary identical to the release's
+
+.. code-block:: text
+
+   func     slow        0.139      0.000      0.120      0.000           22  FAIL spef_names unannotated
+   FAIL func slow: the SPEFs name 134 instances or nets that the netlist lacks, 1850 times (ANTENNA_10 ANTENNA_8 ANTENNA_43 ...), list in .../func_slow/spef_names.rpt
+
+The 134 names are the 75 diodes of the top's SPEF and the 59 of the partition's, as in the table
+under Cause. The test rejects all five bad inputs (0 misses) through the target's command line. A
+log line that does not parse and a missing ``spef_names.rpt`` were each seen to fail once, on
+copies of the scripts altered for that run only. The test's list of bad inputs in the integration
+notes (Scan shift and flat timing) does not yet name the new case.
