@@ -61,7 +61,9 @@
       "+test=reset_both",
       "+test=idle",
       "+test=slots",
-      "+test=resync"
+      "+test=resync",
+      "+test=banks",
+      "+test=jitter"
     ]
   },
   "spec": "doc/plan.rst",

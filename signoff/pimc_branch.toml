@@ -58,7 +58,7 @@ files = [
   "tb/pimc_tb_pkg.sv",
   "tb/pimc_tb.sv"
 ]
-plusargs = ["+test=restart", "+test=banks", "+test=window", "+test=small", "+test=live", "+test=jitter"]
+plusargs = ["+test=restart", "+test=window", "+test=small", "+test=live"]
 
 # The reserved fields of cfg_param (bits 15:11, 31:27 and 63:52) have no
 # function in the partition.
