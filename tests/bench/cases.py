@@ -81,18 +81,22 @@ def banks_plan(branch):
              0.2 * index + 0.1 * branch, (1.0, 0.8, 0.9, 0.7)[index]) for index in range(top.PATHS)]
 
 
-# The run of 5200 cycles is kept as it was, and a tail follows it. The transmit words pause while
-# every delay rises by half a sample a frame, so the windows move down. Words then return every 8
-# cycles, so a basis write meets each read slot in turn. Branch 2 is loaded again with short delays
-# in a frame that also takes a second strobe in slot 17, and reads its new words soon after they
-# are written.
+# The first 5200 cycles are kept bit for bit, and a tail follows them. The transmit words pause
+# while every delay rises by half a sample a frame, so the windows move down. Words then return
+# every 8 cycles, and path 0's basis writes meet every read slot in turn. Branch 2 is loaded again
+# with short delays in a frame that also takes a second strobe in slot 17, so it soon reads the
+# words that were written while a read was pending. Power-floor probes follow. Last, branch 2 is
+# frozen and path 1, which was sent at 0x3000 since the pause, goes to 0x7FFF, so the replica of
+# its source 1 (the PIM of path 1 is 20 times the usual level) runs past the 16-bit limit.
 BANKS_END = 5200
-BANKS_TAIL = 4000
+BANKS_TAIL = 5800
 BANKS_CLIMB = 5300
 BANKS_RESUME = 6100
 BANKS_RELOAD = 6300
 BANKS_PROBE = 7800
-BANKS_SECOND = [(0, 20.3, 0.15, 1.0), (1, 22.6, 0.65, 0.8)]
+BANKS_FREEZE = 8900
+BANKS_LOUD = 9000
+BANKS_SECOND = [(0, 20.3, 0.15, 1.0), (1, 22.6, 0.65, 20.0)]
 
 
 def banks_climb(delay, first):
@@ -128,10 +132,15 @@ def case_banks(directory):
     tail_live = live_word(freeze=0, step_w=2, step_g=3, loop_kp=0, loop_ki=15)
     for branch in range(top.BRANCHES):
         b.live(branch, tail_live)
-    for path in range(1, top.PATHS):
+    for path in range(2, top.PATHS):
         offset = BANKS_RESUME + (0, 1, 3, 4)[path]
         b.scenario.transmit(path, offset, (end - offset) // 8, 0x5000,
                             0x3C6EF372 * (path + 9) & 0xFFFFFFFF, period=8)
+    offset = BANKS_RESUME + 1
+    b.scenario.transmit(1, offset, (BANKS_LOUD - offset) // 8, 0x3000, 0x3C6EF372 * 10 & 0xFFFFFFFF,
+                        period=8)
+    offset += (BANKS_LOUD - offset) // 8 * 8
+    b.scenario.transmit(1, offset, (end - offset) // 8, 0x7FFF, 1234, period=8)
 
     # Path 0 moves to another free cycle of the 8-cycle grid for each of six runs, so that its
     # basis words fall in every slot of the frame.
@@ -157,6 +166,12 @@ def case_banks(directory):
         b.live(number % top.BRANCHES, floor_live, slot=slot)
         b.at(b.now + 2 * top.FRAME)
         b.live(number % top.BRANCHES, tail_live)
+
+    # Branch 2 frozen ahead of the loud words of path 1
+    b.at(BANKS_FREEZE)
+    b.phase(7)
+    b.live(2, tail_live | 1)
+    assert b.now < BANKS_LOUD - 2 * top.FRAME, b.now
     assert b.now < end - 40, b.now
 
     # PIM of the first plan with rising delays, and of the new sources of branch 2 after its load
