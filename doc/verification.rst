@@ -131,7 +131,8 @@ Runs
      - review 16, Frame kinds and refill
 
 Every run starts with the power-on sequence below and judges nothing before it. The ten runs above
-and ``restart`` and ``banks`` below are the top's main runs in ``design.json``. In the sign-off bench
+and ``restart`` and ``banks`` below are the top's main runs in ``design.json``, and the ten with
+``banks`` and ``jitter`` are the partition's main runs in ``designs/pimc_branch.json``. In the sign-off bench
 check from commit ad17d98 (signoff 1.6d) the top's twelve runs take 5.9 s of simulation together
 and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside the bench budget of
 40 s. The ten case images above take about 320 kB.
@@ -141,7 +142,8 @@ Extra runs
 
 Six short runs of the same bench aim at corners that the ten runs leave out. At the top,
 ``restart`` and ``banks`` are main runs and the other four are an ``[[extra_bench]]`` of the sign-off
-configuration. The partition lists all six as an ``[[extra_bench]]``. Extra runs count for coverage
+configuration. In the partition ``banks`` and ``jitter`` are main runs and ``restart``, ``window``,
+``small`` and ``live`` are an ``[[extra_bench]]``. Extra runs count for coverage
 and mutants but not at a release. ``tests/bench/cases.py`` writes their case images with the builder
 and the model of ``model/cases.py``:
 
@@ -166,8 +168,14 @@ and the model of ``model/cases.py``:
    * - ``banks``
      - every branch hears all four paths with delays of 132 to 140 words. From cycle 2780 each
        branch binds its two sources to two banks, and 30 frames later to the other two, so every
-       bank of every branch is read at ages of 128 and more.
-     - 5,200
+       bank of every branch is read at ages of 128 and more. A tail from cycle 5200 (the first
+       5200 cycles are unchanged) adds: a pause of 50 frames in the transmit words while every
+       delay rises by 10 samples with ``loop_kp`` 0; words every 8 cycles, path 0's moved through
+       every slot of the frame, so that basis writes meet pending reads; a reload of branch 2 with
+       delays of 20 and 22 in a frame that also takes a second strobe in slot 17; a power floor of
+       24 written for two frames from eight slots; and branch 2 frozen while path 1 goes from
+       0x3000 to 0x7FFF, which drives the replica of its source 1 past the 16-bit limit.
+     - 11,000
    * - ``window``
      - a transmit word every 8 cycles, so one frame in four brings no basis word, while the true
        delays of all eight sources rise by 4.4 to 4.7 samples. A delay that crosses n + 1/2 in
@@ -480,5 +488,9 @@ Three hand-made mutants also survive every run: ``age < count`` changed to ``<=`
 which changes no output and survives random and all-ones starts as well (see Start states); the
 integrator hold test ``<= 0`` changed to ``< 0``, which changes no result; and a window cover of
 D + 3 changed to D + 2, which no port sequence reaches.
+
+The release draws of release 1.4 and the tests that answer them (the tail of ``banks``, and
+``banks`` and ``jitter`` as main runs of the partition) are in the run record Mutant survivors of
+release 1.4. Four of its survivors are proved equivalent by ``tests/mutants/prove.sh``.
 
 Each mutant's run can be repeated from the sign-off output with ``mutants/runs/NUMBER.log.cmd``.

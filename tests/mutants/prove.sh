@@ -25,7 +25,7 @@ for miter in tail_low_bit11:same tail_high_bit13:same farrow_limit_constant:same
     status=1
   fi
   if [ "$verdict" = refuted ]; then
-    echo "$log" | grep -A4 "Signal Name" | sed "s/^/      /"
+    echo "$log" | grep -A3 "Signal Name" | sed "s/^/      /"
   fi
 done
 exit $status

@@ -93,9 +93,10 @@ Open, in the run records:
 - `make own-check-tests` on b31 and t31 misses one case: the flat timing check rejects the SPEF
   with three nets dropped, but reports 34 drivers without full parasitics (the 12 expected and 22
   partly annotated) where the test expects exactly 12 (`runs/release14.rst`).
-- Seven mutants (three of the partition, four of the top) survive the locked bench
-  (`runs/release14.rst`, section Coverage and mutants). The bench is locked in this release, and
-  they are listed there with the mutant.
+- The release draws of b31 and t31 leave eleven survivors on the main runs, of which
+  `runs/release14.rst` (section Coverage and mutants) lists seven. Since release 1.4 the bench
+  catches seven of them, and the other four are proved equivalent, but the sign-off command still
+  counts those four as survivors (`runs/mutants15.rst`).
 
 The records of this pass are in `runs/release14.rst`, those of the passes before in
 `runs/handoff.rst`, `runs/area_power_first.rst`, `runs/basis_timing_first.rst` and
