@@ -209,9 +209,13 @@ What was not run
 
 - A release run. The sign-off command refuses ``--only`` with ``--release``, so the release bars
   were read from the mutants and coverage checks' own notes on the main runs, as before.
-- ``gatesim`` and the rest of sign-off. The partition's gate simulation now runs ``banks`` and
-  ``jitter`` too, and ``banks`` is about twice as long at both levels. Neither was simulated on a
-  netlist in this pass.
+- The rest of sign-off. Only the gate simulation was repeated, since the partition's now runs
+  ``banks`` and ``jitter`` too and ``banks`` is about twice as long at both levels. It was run on
+  copies of the synthesized netlists and routed ECO databases of b31 and t31 (and the partition's
+  ECO views for the top), with ``--only gatesim -D variant=eco`` into
+  ``build/signoff_ci/branch_gatesim_b`` and ``build/signoff_ci/top_gatesim_b``. Both passed, 24 of
+  24 items each (twelve runs on both netlists, from three random starts and all ones), in 207 s and
+  164 s.
 - ``make test`` and ``make own-check-tests`` were not run. The other cases of
   ``tests/bench/cases.py`` were regenerated and are equal to the committed images.
 - The mutated benches of the release runs were used, unchanged, to try each new stimulus on single
