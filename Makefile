@@ -472,9 +472,8 @@ TOP_ECO_SETUP_MARGIN ?= 0.05
 # budgets that scripts/budgets/partition.tcl reads from the partition's
 # functional SDC. The uncertainty is the setup uncertainty of the top's SDC
 # at its registers; a capture with more is held the tighter for it. The
-# judge then also runs the budget check in the functional mode at the slow
-# corner, the side that the ECO's setup repair moves; make signoff runs it in
-# both modes at both corners.
+# judge then also runs the budget check in the functional mode at both
+# corners; make signoff runs it in both modes.
 TOP_ECO_BUDGET_UNCERTAINTY ?= 0.22
 # The partitions' inputs are held too where they come within 0.15 ns of the
 # end of their outside share (run t30: u_branch0/scan_in[1] at -0.096 ns after
@@ -484,6 +483,14 @@ TOP_ECO_BUDGET_UNCERTAINTY ?= 0.22
 TOP_ECO_BUDGET_DERATES ?= 0.95 1.05
 TOP_ECO_BUDGET_HOLD ?= scan_en=0 test_mode=0
 TOP_ECO_BUDGET_INPUT_MARGIN ?= 0.15
+# The hold side is held at the fast corner in the same way, after the setup
+# repair and ahead of the hold repair, with the functional mode's budgets at
+# that corner: the partitions' outputs change no later than their share
+# allows, and the inputs that come within TOP_ECO_BUDGET_INPUT_MARGIN of the
+# start of their share are checked against it (trial t31b). The uncertainty is
+# the hold uncertainty of the top's SDC at its registers and, in the ECO, at
+# the partitions' clk pins.
+TOP_ECO_BUDGET_HOLD_UNCERTAINTY ?= 0.05
 TOP_ECO_BUDGETS := $(TOP_WORK)/eco_budgets
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
@@ -495,16 +502,17 @@ TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl 
 top-eco: top-spef branch-eco
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BUDGET_HOLD_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
 	rm -rf $(TOP_ECO_BUDGETS) && \
 	TOP_ODB=$(TOP_WORK)/final.odb TOP_SPEF='$(TOP_WORK)/spef/pimc_{corner}.spef' BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
-	  BUDGET_OUT=$(TOP_ECO_BUDGETS) BUDGET_MODES=func BUDGET_CORNERS=slow BUDGET_THREADS=$(NUM_CORES) \
+	  BUDGET_OUT=$(TOP_ECO_BUDGETS) BUDGET_MODES=func BUDGET_CORNERS='slow fast' BUDGET_THREADS=$(NUM_CORES) \
 	  scripts/budgets/run.sh > $(TOP_ECO_BUDGETS).log 2>&1; \
 	tail -1 $(TOP_ECO_BUDGETS).log; \
-	test -s $(TOP_ECO_BUDGETS)/func_slow/partition.txt || { tail -20 $(TOP_ECO_BUDGETS).log; exit 1; }
+	test -s $(TOP_ECO_BUDGETS)/func_slow/partition.txt -a -s $(TOP_ECO_BUDGETS)/func_fast/partition.txt \
+	  || { tail -20 $(TOP_ECO_BUDGETS).log; exit 1; }
 	db=$(TOP_WORK)/final.odb; spef=$(TOP_WORK)/spef; pass=0; \
 	for rounds in $(TOP_ECO_PASSES); do \
 	  pass=$$((pass + 1)); out=$(TOP_WORK)/eco_pass$$pass; \
@@ -515,9 +523,11 @@ top-eco-run:
 	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1 \
 	    ECO_BUDGETS=$(TOP_ECO_BUDGETS)/func_slow/partition.txt ECO_BUDGET_MASTER=pimc_branch \
 	    ECO_BUDGET_UNCERTAINTY=$(TOP_ECO_BUDGET_UNCERTAINTY) ECO_BUDGET_DERATES='$(TOP_ECO_BUDGET_DERATES)' \
-	    ECO_BUDGET_HOLD='$(TOP_ECO_BUDGET_HOLD)' ECO_BUDGET_INPUT_MARGIN=$(TOP_ECO_BUDGET_INPUT_MARGIN)); \
+	    ECO_BUDGET_HOLD='$(TOP_ECO_BUDGET_HOLD)' ECO_BUDGET_INPUT_MARGIN=$(TOP_ECO_BUDGET_INPUT_MARGIN) \
+	    ECO_BUDGETS_FAST=$(TOP_ECO_BUDGETS)/func_fast/partition.txt \
+	    ECO_BUDGET_HOLD_UNCERTAINTY=$(TOP_ECO_BUDGET_HOLD_UNCERTAINTY)); \
 	  TOP_ODB=$$db TOP_SPEF="$$spef/pimc_{corner}.spef" BRANCH_VIEWS=$(TOP_ECO_BRANCH_VIEWS) \
-	    BUDGET_OUT=$$out/budgets BUDGET_MODES=func BUDGET_CORNERS=slow BUDGET_THREADS=4 \
+	    BUDGET_OUT=$$out/budgets BUDGET_MODES=func BUDGET_CORNERS='slow fast' BUDGET_THREADS=4 \
 	    scripts/budgets/run.sh > $$out/budgets.log 2>&1 & budget_pid=$$!; \
 	  flow/scripts/eco_judge.sh $$db $$spef pimc "$(TOP_ECO_SLOW_LIBS)" "$(TOP_ECO_FAST_LIBS)" \
 	    constraints/pimc_func.sdc constraints/pimc_shift.sdc $(ECO_JUDGE_MARGIN) | tee $$out/judge.log; \

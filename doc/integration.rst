@@ -858,9 +858,9 @@ Known misses and weaknesses
   same placement. Commit 5f39b45 sorts them by name, and t27 and the clean-checkout t28 repeat the
   tree, routing and ECO of t25 byte for byte.
 * The top's ECO holds the outside share of the partitions' outputs, and of the inputs that come
-  within 0.15 ns of its end, at slow only. The other inputs and the fast corner are only checked, by
-  the budget check in the ECO's judge (``func``, slow) and in ``make signoff`` (both modes and
-  corners).
+  within 0.15 ns of either end of it, on the setup side at slow and on the hold side at fast. The
+  other inputs are only checked, by the budget check in the ECO's judge (``func``, both corners)
+  and in ``make signoff`` (both modes and corners).
 * The alignment chain is sized at slow only. At fast the top's registers come 0.039 ns ahead of the
   partitions', read flat (t31). The partition's views also give a reference latency about 0.12 ns
   short of what the copies get in the top at slow (1.976 ns in b31 against 2.10 ns in t31). We take
@@ -990,8 +990,8 @@ late clock arrival at the copy's ``clk`` pin instead of the mean of early and la
 ends slightly earlier than the check's. An arrival that the view gives later than the budget is
 kept, so the ECO never reads a path as faster than sign-off does. ``scripts/budgets/partition.tcl``
 reads the budgets from the partition's functional SDC once before the passes, and after each pass
-the ECO's judge also runs the budget check in ``func`` at slow. The passes stop at the first that
-both find clean.
+the ECO's judge also runs the budget check in ``func`` at slow and fast. The passes stop at the
+first that both find clean.
 
 The inputs can miss in the same way, because the view's setup check at an input ends late wherever
 the input's first register sits near the pin, and for the scan inputs five periods later under the
@@ -1008,6 +1008,21 @@ On t31 each of the two passes moved all 552 output arrivals (both edges of the 6
 copy), by at most 1.533 ns, and kept none. The first pass moved the setup check of
 ``u_branch0/scan_in[2]`` (rise) and ``u_branch0/scan_in[3]`` (rise) to the end of the share, and the
 second found no input within 0.15 ns of it, with 96 pins held constant.
+
+The hold side is held at fast in the same way, after the setup repair and ahead of the hold
+repair, so that the setup repair is as before. Each output's earliest change is moved, by an
+assigned ``-min`` delay on the view's arc, to the reference register's time less the output's
+``-min`` delay, plus the top's hold uncertainty of 0.05 ns (``TOP_ECO_BUDGET_HOLD_UNCERTAINTY``).
+Each input that comes within 0.15 ns of the start of its share gets that start as its hold
+requirement, where the view's check is looser. The reference register's time at fast is the mean
+of the early arrival and the early arrival scaled by 1.05 over 0.95, plus the latency of the
+partition's fast ``partition.txt``. On t31 the ECO's hold slack at the partitions' pins matched the
+budget check's fast margins within 1 ps at the least ones (``u_branch1/cfg_param[4]``, +0.124 ns
+before the ECO), and the hold repair had nothing to do there (run record "Hold side of the
+partition budgets in the top's ECO"). Where one partition's output drives another's input (the
+scan links), the ECO holds the link to both shares, which the budget check does not ask for. With
+the release's -0.15 ns on both sides such a link has about 0.34 ns over its share in the ECO, so
+the input stays out of the 0.15 ns that selects it.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
 and corner takes two sessions. The first reads the partition's netlist and SPEF from its views and

@@ -27,7 +27,11 @@
 #   ECO_BUDGET_DERATES            the flow SDC's early and late derates, as "EARLY LATE"
 #   ECO_BUDGET_HOLD               the ports that the budgets' mode holds, as PORT=VALUE
 #   ECO_BUDGET_INPUT_MARGIN       inputs within this much of the end of their share (ns) have
-#                                 their setup check moved to it (flow/scripts/eco_budgets.tcl)
+#                                 their setup check moved to it (flow/scripts/eco_budgets.tcl),
+#                                 and their hold check at the fast corner
+#   ECO_BUDGETS_FAST              the same partition's budgets at the fast corner, or empty: its
+#                                 hold side held at its share before the hold repair
+#   ECO_BUDGET_HOLD_UNCERTAINTY   the hold uncertainty at the registers that capture its outputs
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 define_corners slow fast
@@ -49,8 +53,8 @@ if { [info exists ::env(ECO_SDC_EXTRA)] && $::env(ECO_SDC_EXTRA) ne "" } {
   source $::env(ECO_SDC_EXTRA)
 }
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_budgets.tcl]
 if { [info exists ::env(ECO_BUDGETS)] && $::env(ECO_BUDGETS) ne "" } {
-  source [file join [file dirname [info script]] eco_budgets.tcl]
   eco_budget_outputs $::env(ECO_BUDGETS) $::env(ECO_BUDGET_MASTER) slow $::env(ECO_BUDGET_UNCERTAINTY)
   eco_budget_inputs $::env(ECO_BUDGETS) $::env(ECO_BUDGET_MASTER) slow {*}$::env(ECO_BUDGET_DERATES) \
     $::env(ECO_BUDGET_HOLD) $::env(ECO_BUDGET_INPUT_MARGIN)
@@ -203,6 +207,10 @@ if { $::env(ECO_SETUP) } {
   # reads and sign-off's extraction (run t9: +0.02 ns here, -0.016 ns there).
   set margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
   repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+}
+if { [info exists ::env(ECO_BUDGETS_FAST)] && $::env(ECO_BUDGETS_FAST) ne "" } {
+  eco_budget_hold $::env(ECO_BUDGETS_FAST) $::env(ECO_BUDGET_MASTER) fast {*}$::env(ECO_BUDGET_DERATES) \
+    $::env(ECO_BUDGET_HOLD) $::env(ECO_BUDGET_HOLD_UNCERTAINTY) $::env(ECO_BUDGET_INPUT_MARGIN)
 }
 if { $::env(ECO_HOLD_MARGIN) ne "" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
