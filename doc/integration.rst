@@ -1021,7 +1021,7 @@ budget check's fast margins within 1 ps at the least ones (``u_branch1/cfg_param
 before the ECO), and the hold repair had nothing to do there (run record "Hold side of the
 partition budgets in the top's ECO"). Where one partition's output drives another's input (the
 scan links), the ECO holds the link to both shares, which the budget check does not ask for. With
-the release's -0.15 ns on both sides such a link has about 0.34 ns over its share in the ECO, so
+the release's -0.15 ns on both sides such a link has about 0.34 ns over its share in the ECO on t31, so
 the input stays out of the 0.15 ns that selects it.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
