@@ -55,7 +55,10 @@ proc spare_audit { block clusters } {
       }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if { [$mterm getSigType] ne "SIGNAL" } {
+        if { [$mterm getSigType] in {POWER GROUND} } {
+          if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$mterm getSigType] } {
+            lappend problems "$role/[$mterm getName] off its supply"
+          }
           continue
         }
         set net [$iterm getNet]

@@ -21,7 +21,7 @@ set ::spare_tie_fanout 8
 proc spare_input_pins { master } {
   set pins {}
   foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+    if { [$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT" } {
       lappend pins [$mterm getName]
     }
   }
@@ -125,9 +125,9 @@ proc spare_sites { region pitch keepouts } {
 
 # INSERTION
 # Cells go in two rows around the site, ties first, and the flow's detailed
-# placement legalizes them with the rest. Everything but the flop is
-# dont_touch; the flop is left free for the tree builder, which stops on a
-# dont_touch flop, and its clock pin is tied so that no tree reaches it.
+# placement legalizes them with the rest. Returns the cell count and what is
+# to be dont_touch: every cell but the flop, which the tree builder would stop
+# on, and the tie nets. The flop's clock pin is tied, so no tree reaches it.
 proc spare_insert { sites } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -203,10 +203,7 @@ proc spare_insert { sites } {
     }
   }
 
-  foreach object $touch {
-    $object setDoNotTouch 1
-  }
-  return $created
+  return [list $created $touch]
 }
 
 # GAPS
@@ -290,8 +287,13 @@ proc spare_place { region pitch keepouts planned } {
     utl::error FLW 952 "the spare grid has $count clusters, the outline planned $planned"
   }
   set gaps [spare_gaps $sites $region $keepouts $pitch]
-  set cells [spare_insert [concat $sites $gaps]]
+  lassign [spare_insert [concat $sites $gaps]] cells touch
+
+  # Supplies first: global_connect leaves dont_touch cells open.
+  global_connect
+  foreach object $touch {
+    $object setDoNotTouch 1
+  }
   puts [format "Spares: %d grid and %d gap clusters, %d cells, steps of at most %.0f um over (%.2f %.2f) to (%.2f %.2f)" \
     $count [llength $gaps] $cells $pitch {*}$region]
-  global_connect
 }

@@ -1,6 +1,6 @@
 # Writes a copy of a placed database with its spare clusters damaged:
 # quadrant removes every spare cell of the north-east quarter of the spare
-# area, untied disconnects one input of one cluster.
+# area, untied disconnects one input of one cluster, unpowered one supply pin.
 read_db $::env(DAMAGE_IN)
 set block [ord::get_db_block]
 
@@ -57,6 +57,16 @@ switch $::env(DAMAGE) {
     release $victim
     [$victim findITerm A] disconnect
     puts "damage: [$victim getName]/A disconnected"
+  }
+  unpowered {
+    foreach inst $spares {
+      if { [string match *_xor [$inst getName]] } {
+        release $inst
+        [$inst findITerm VDD] disconnect
+        puts "damage: [$inst getName]/VDD disconnected"
+        break
+      }
+    }
   }
   default {
     puts "FAIL unknown damage $::env(DAMAGE)"

@@ -72,6 +72,7 @@ for level in "${levels[@]}"; do
   fi
   expect_failure "$level" "$placed" quadrant "from the nearest spare cluster"
   expect_failure "$level" "$placed" untied "spare clusters broken"
+  expect_failure "$level" "$placed" unpowered "off its supply"
 done
 
 if [ $failures -gt 0 ]; then
