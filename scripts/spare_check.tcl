@@ -71,7 +71,11 @@ proc spare_audit { block clusters } {
               }
             }
           }
-          if { ![string match ${prefix}_tie* $driver] } {
+          if { $role eq "flop" && [$mterm getName] eq "CLK" } {
+            if { $net eq "NULL" || [string match spare_* $driver] } {
+              lappend problems "flop/CLK not on a clock"
+            }
+          } elseif { ![string match ${prefix}_tie* $driver] } {
             lappend problems "$role/[$mterm getName] not tied in its cluster"
           }
         } elseif { [$mterm getIoType] eq "OUTPUT" && ![string match tie* $role] } {

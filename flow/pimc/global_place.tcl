@@ -36,4 +36,5 @@ if { $strip_top == 0 } {
 set region [list [expr { $column_west / double($dbu) }] [expr { $adc_top / double($dbu) + $::env(TOP_ADC_HALO) }] \
   [expr { $column_east / double($dbu) }] [expr { [$core yMax] / double($dbu) }]]
 set keepouts [list [list [lindex $region 0] [lindex $region 1] [lindex $region 2] [expr { $strip_top / double($dbu) + 12 }]]]
-spare_place $region $::env(TOP_SPARE_PITCH) $keepouts $::env(TOP_SPARE_CLUSTERS)
+spare_place $region $::env(TOP_SPARE_PITCH) $keepouts $::env(TOP_SPARE_CLUSTERS) \
+  [[$block findBTerm clk] getNet]

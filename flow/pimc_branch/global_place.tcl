@@ -26,4 +26,5 @@ set die_top [expr { [$die yMax] / double($dbu) }]
 lappend keepouts [list [expr { $die_right - $::env(BRANCH_SPARE_PIN_BAND) - 12 }] \
   [expr { $die_top - $::env(BRANCH_PIN_SPAN) }] $die_right $die_top]
 
-spare_place $region $::env(BRANCH_SPARE_PITCH) $keepouts $::env(BRANCH_SPARE_CLUSTERS)
+spare_place $region $::env(BRANCH_SPARE_PITCH) $keepouts $::env(BRANCH_SPARE_CLUSTERS) \
+  [[$block findBTerm clk] getNet]

@@ -78,6 +78,38 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
 set extra_nets [dict create]
+
+# OPEN WIRES
+# The detailed router can end a branch on a point of a wire without joining
+# it in the wire's path, so that extraction and sign-off read the net as
+# partly annotated while LVS passes (run b32: spare_r03c07_tie0_lo). Every net
+# with a partly annotated driver in the SPEF read above is routed again.
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+set partial_section 0
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partially] } {
+    set partial_section [expr { $partially ne "" }]
+    continue
+  }
+  set name [string trim $line]
+  if { !$partial_section || $name eq "" } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    error "ECO: no net for the partly annotated pin $name"
+  }
+  if { ![dict exists $extra_nets [get_full_name $net]] } {
+    puts "ECO: [get_full_name $net] is partly annotated and is routed again"
+  }
+  dict set extra_nets [get_full_name $net] 1
+}
 if { [info exists ::env(ECO_UNCHAIN)] && $::env(ECO_UNCHAIN) } {
   # Setup repair after global routing can string rebuffer cells in series on
   # a path and leave them there (run t16: 23 of them, 2.6 ns, ahead of
@@ -263,7 +295,13 @@ dict for {name unused} $extra_nets {
     dict set touched $name $net
   }
 }
+# A dont_touch net, such as a spare's tie, is released while it is routed.
+set released {}
 dict for {name net} $touched {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend released $net
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -355,6 +393,9 @@ for { set iter 0 } { $iter < $antenna_iters && [check_antennas] > 0 } { incr ite
 check_antennas
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
+foreach net $released {
+  $net setDoNotTouch 1
+}
 write_db $::env(ECO_OUT)
 write_def $::env(ECO_DEF)
 write_verilog $::env(ECO_VERILOG)

@@ -203,6 +203,12 @@ proc eco_budget_inputs { file master scene early_derate late_derate hold margin 
   eco_budget_case $hold 0
 
   # CHECKS MOVED TO THE END OF THE SHARE
+  # The mode's ports are held again while the checks are set and read back,
+  # as when the room was measured. Free, a test-mode path from a port can
+  # give the pin a later arrival under its own max_delay (run t32:
+  # u_branch0/rst_n at 10.682 ns from the rst_n port, 7.714 ns from the reset
+  # synchronizer), which the check read back would otherwise be compared to.
+  eco_budget_case $hold 1
   set assigned 0
   foreach entry $close {
     lassign $entry copy port edge target arrival
@@ -210,7 +216,15 @@ proc eco_budget_inputs { file master scene early_derate late_derate hold margin 
     set pin [get_pins $copy/$port]
     # With a check of zero the required time is the capture's own time; the
     # check is then that time less the target.
-    set_assigned_check -setup -$edge -scene $scene -from $clk -to $pin 0.0
+    # A reset input has a check on its release edge alone; the view gives
+    # the other edge no arc to move.
+    if { [catch { set_assigned_check -setup -$edge -scene $scene -from $clk -to $pin 0.0 } message] } {
+      if { ![string match *STA-2516* $message] } {
+        error $message
+      }
+      puts [format "ECO: budgets: %s/%s %s has no setup check in the view" $copy $port $edge]
+      continue
+    }
     set base [eco_budget_required $pin $edge]
     if { $base eq "" } {
       error "eco_budget_inputs: $copy/$port $edge has no required time under an assigned check"
@@ -224,6 +238,7 @@ proc eco_budget_inputs { file master scene early_derate late_derate hold margin 
     puts [format "ECO: budgets: %s/%s %s required at %.3f ns, arriving at %.3f ns" $copy $port $edge $target $arrival]
     incr assigned
   }
+  eco_budget_case $hold 0
   puts [format "ECO: budgets: %d input checks moved to the end of their share, %d pins held constant" \
     $assigned $constant]
 }

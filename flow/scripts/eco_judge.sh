@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Judges an ECO pass at each corner and mode in sessions of their own; exit 0
-# when every setup and hold slack is at least the margin and no slew or
-# capacitance is over its limit, 1 when not, 2 when a session fails.
+# when every setup and hold slack is at least the margin, no slew or
+# capacitance is over its limit and no driver is partly annotated, 1 when
+# not, 2 when a session fails.
 #   eco_judge.sh DB SPEF_DIR NAME SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC MARGIN
 set -uo pipefail
 db=$1
@@ -43,9 +44,9 @@ for log in "$out"/*.log; do
     exit 2
   fi
   echo "$line"
-  read -r _ _ _ setup _ _ hold _ _ slew _ cap <<< "$line"
+  read -r _ _ _ setup _ _ hold _ _ slew _ cap _ partial <<< "$line"
   awk -v s="$setup" -v h="$hold" -v m="$margin" 'BEGIN { exit !(s >= m && h >= m) }' || clean=0
-  [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ] || clean=0
+  [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ] && [ "$partial" -eq 0 ] || clean=0
 done
 if [ "$clean" -eq 1 ]; then
   echo "judge: clean at margin $margin ns"

@@ -30,5 +30,14 @@ proc violators { check } {
 set slew [violators max_slew]
 set cap [violators max_capacitance]
 
-puts [format "JUDGE %s setup %.4f %d hold %.4f %d slew %d cap %d" $::env(JUDGE_NAME) \
-  [expr { $setup * 1e9 }] $setup_ends [expr { $hold * 1e9 }] $hold_ends $slew $cap]
+# PARASITICS
+# Drivers whose wire the extraction reads in pieces (see eco.tcl, open wires).
+utl::redirectStringBegin
+report_parasitic_annotation
+set annotation [utl::redirectStringEnd]
+if { ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial] } {
+  error "judge: no count of partly annotated drivers in: $annotation"
+}
+
+puts [format "JUDGE %s setup %.4f %d hold %.4f %d slew %d cap %d partial %d" $::env(JUDGE_NAME) \
+  [expr { $setup * 1e9 }] $setup_ends [expr { $hold * 1e9 }] $hold_ends $slew $cap $partial]

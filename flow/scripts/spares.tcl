@@ -127,8 +127,10 @@ proc spare_sites { region pitch keepouts } {
 # Cells go in two rows around the site, ties first, and the flow's detailed
 # placement legalizes them with the rest. Returns the cell count and what is
 # to be dont_touch: every cell but the flop, which the tree builder would stop
-# on, and the tie nets. The flop's clock pin is tied, so no tree reaches it.
-proc spare_insert { sites } {
+# on, and the tie nets. The flop's clock pin goes on CLOCK, the root net of
+# the main clock, and the tree reaches it as any other register, because
+# sign-off requires every register to be clocked in some mode.
+proc spare_insert { sites clock } {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -184,7 +186,11 @@ proc spare_insert { sites } {
         lappend tie_nets $net
       } else {
         foreach pin [spare_input_pins $master] {
-          lappend pending [$inst findITerm $pin]
+          if { $role eq "flop" && $pin eq "CLK" } {
+            [$inst findITerm CLK] connect $clock
+          } else {
+            lappend pending [$inst findITerm $pin]
+          }
         }
       }
       if { $role ne "flop" } {
@@ -280,14 +286,14 @@ proc spare_gaps { sites region keepouts pitch } {
 
 # Grid clusters against the number that the outline planned, then the gap
 # clusters, which the outline does not foresee.
-proc spare_place { region pitch keepouts planned } {
+proc spare_place { region pitch keepouts planned clock } {
   set sites [spare_sites $region $pitch $keepouts]
   set count [llength $sites]
   if { $count != $planned } {
     utl::error FLW 952 "the spare grid has $count clusters, the outline planned $planned"
   }
   set gaps [spare_gaps $sites $region $keepouts $pitch]
-  lassign [spare_insert [concat $sites $gaps]] cells touch
+  lassign [spare_insert [concat $sites $gaps] $clock] cells touch
 
   # Supplies first: global_connect leaves dont_touch cells open.
   global_connect
