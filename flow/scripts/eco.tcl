@@ -80,13 +80,17 @@ global_route -start_incremental
 set extra_nets [dict create]
 
 # OPEN WIRES
-# The detailed router can end a branch on a point of a wire without joining
-# it in the wire's path, so that extraction and sign-off read the net as
-# partly annotated while LVS passes (run b32: spare_r03c07_tie0_lo). Every net
-# with a partly annotated driver in the SPEF read above is routed again.
+# The detailed router can leave a wire whose first path starts at a branch
+# point inside the tree, which the extraction then reads in two pieces while
+# the wire is whole (run b32: spare_r03c07_tie0_lo, partly annotated in every
+# SPEF of the flow and of sign-off while LVS passed, and routed again the same
+# way). Every net with a partly annotated driver in the SPEF read above has
+# its paths written again in reverse order once the route is done, which the
+# extraction reads whole.
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
+set open_nets [dict create]
 set partial_section 0
 foreach line [split $annotation "\n"] {
   if { [regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partially] } {
@@ -105,10 +109,52 @@ foreach line [split $annotation "\n"] {
   if { $net eq "" } {
     error "ECO: no net for the partly annotated pin $name"
   }
-  if { ![dict exists $extra_nets [get_full_name $net]] } {
-    puts "ECO: [get_full_name $net] is partly annotated and is routed again"
+  dict set open_nets [get_full_name $net] 1
+}
+puts "ECO: [dict size $open_nets] partly annotated nets: [dict keys $open_nets]"
+
+proc eco_reverse_paths { net } {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set current ""
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    } elseif { $op == $::odb::dbWireDecoder_PATH } {
+      if { $current ne "" } {
+        lappend paths $current
+      }
+      set current [list [$decoder getLayer] [$decoder getWireType] {}]
+    } elseif { $op == $::odb::dbWireDecoder_POINT } {
+      lset current 2 end+1 [list point {*}[$decoder getPoint]]
+    } elseif { $op == $::odb::dbWireDecoder_TECH_VIA } {
+      lset current 2 end+1 [list via [$decoder getTechVia]]
+    } else {
+      error "ECO: [$net getName] has a wire element ($op) that cannot be written again"
+    }
   }
-  dict set extra_nets [get_full_name $net] 1
+  if { $current ne "" } {
+    lappend paths $current
+  }
+  odb::dbWire_destroy $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach path [lreverse $paths] {
+    lassign $path layer type items
+    $encoder newPath $layer $type
+    foreach item $items {
+      if { [lindex $item 0] eq "point" } {
+        $encoder addPoint [lindex $item 1] [lindex $item 2]
+      } else {
+        $encoder addTechVia [lindex $item 1]
+      }
+    }
+  }
+  $encoder end
+  return [llength $paths]
 }
 if { [info exists ::env(ECO_UNCHAIN)] && $::env(ECO_UNCHAIN) } {
   # Setup repair after global routing can string rebuffer cells in series on
@@ -391,6 +437,13 @@ for { set iter 0 } { $iter < $antenna_iters && [check_antennas] > 0 } { incr ite
   detailed_route -verbose 1
 }
 check_antennas
+dict for {name unused} $open_nets {
+  set net [$block findNet $name]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  puts "ECO: $name written again with [eco_reverse_paths $net] paths in reverse order"
+  $net setDoNotTouch $touch
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 foreach net $released {
