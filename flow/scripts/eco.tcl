@@ -113,6 +113,24 @@ foreach line [split $annotation "\n"] {
 }
 puts "ECO: [dict size $open_nets] partly annotated nets: [dict keys $open_nets]"
 
+# Paths, points and vias alone can be written again; the decoder gives no
+# patch rectangle back.
+proc eco_plain_wire { net } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set plain [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
+    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      return 1
+    }
+    if { $op ni $plain } {
+      return 0
+    }
+  }
+}
+
 proc eco_reverse_paths { net } {
   set wire [$net getWire]
   set decoder [odb::dbWireDecoder]
@@ -130,8 +148,12 @@ proc eco_reverse_paths { net } {
       set current [list [$decoder getLayer] [$decoder getWireType] {}]
     } elseif { $op == $::odb::dbWireDecoder_POINT } {
       lset current 2 end+1 [list point {*}[$decoder getPoint]]
+    } elseif { $op == $::odb::dbWireDecoder_POINT_EXT } {
+      lset current 2 end+1 [list point {*}[$decoder getPoint_ext]]
     } elseif { $op == $::odb::dbWireDecoder_TECH_VIA } {
-      lset current 2 end+1 [list via [$decoder getTechVia]]
+      lset current 2 end+1 [list tech_via [$decoder getTechVia]]
+    } elseif { $op == $::odb::dbWireDecoder_VIA } {
+      lset current 2 end+1 [list via [$decoder getVia]]
     } else {
       error "ECO: [$net getName] has a wire element ($op) that cannot be written again"
     }
@@ -146,16 +168,27 @@ proc eco_reverse_paths { net } {
     lassign $path layer type items
     $encoder newPath $layer $type
     foreach item $items {
-      if { [lindex $item 0] eq "point" } {
-        $encoder addPoint [lindex $item 1] [lindex $item 2]
-      } else {
-        $encoder addTechVia [lindex $item 1]
+      set values [lrange $item 1 end]
+      switch [lindex $item 0] {
+        point { $encoder addPoint {*}$values }
+        tech_via { $encoder addTechVia {*}$values }
+        via { $encoder addVia {*}$values }
       }
     }
   }
   $encoder end
   return [llength $paths]
 }
+# A wire with patch rectangles is routed again instead.
+set block [ord::get_db_block]
+dict for {name unused} $open_nets {
+  if { ![eco_plain_wire [$block findNet $name]] } {
+    dict unset open_nets $name
+    dict set extra_nets $name 1
+    puts "ECO: $name has patch rectangles and is routed again"
+  }
+}
+
 if { [info exists ::env(ECO_UNCHAIN)] && $::env(ECO_UNCHAIN) } {
   # Setup repair after global routing can string rebuffer cells in series on
   # a path and leave them there (run t16: 23 of them, 2.6 ns, ahead of
@@ -439,6 +472,10 @@ for { set iter 0 } { $iter < $antenna_iters && [check_antennas] > 0 } { incr ite
 check_antennas
 dict for {name unused} $open_nets {
   set net [$block findNet $name]
+  if { ![eco_plain_wire $net] } {
+    puts "ECO: $name was routed again with patch rectangles and is left to the judge"
+    continue
+  }
   set touch [$net isDoNotTouch]
   $net setDoNotTouch 0
   puts "ECO: $name written again with [eco_reverse_paths $net] paths in reverse order"
