@@ -250,6 +250,17 @@ top-image: top-place
 	convert $(TOP_WORK)/placed.png -colors 64 PNG8:runs/img/pimc_placed.png
 	convert $(TOP_WORK)/placed_adc.png -colors 64 PNG8:runs/img/pimc_placed_adc.png
 
+# The eco variant of each level with its spare clusters marked.
+.PHONY: spare-images
+spare-images:
+	mkdir -p runs/img
+	$(PYTHON_EXE) scripts/spare_image.py $(BRANCH_ECO_RESULTS)/6_final.def $(BRANCH_WORK)/spares.png \
+	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(PYTHON_EXE) scripts/spare_image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_WORK)/spares.png \
+	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_ECO_BRANCH_VIEWS)/pimc_branch.lef views/adc/quad_rx_adc.lef
+	convert $(BRANCH_WORK)/spares.png -colors 32 PNG8:runs/img/pimc_branch_spares.png
+	convert $(TOP_WORK)/spares.png -colors 32 PNG8:runs/img/pimc_spares.png
+
 top-clean:
 	rm -rf $(TOP_WORK)
 

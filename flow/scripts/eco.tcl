@@ -113,13 +113,14 @@ foreach line [split $annotation "\n"] {
 }
 puts "ECO: [dict size $open_nets] partly annotated nets: [dict keys $open_nets]"
 
-# Paths, points and vias alone can be written again; the decoder gives no
-# patch rectangle back.
+# Paths, points, vias and patch rectangles can be written again. The decoder
+# gives no rectangle back, so those are read from the wire's own operands, a
+# rectangle opcode followed by its four offsets.
 proc eco_plain_wire { net } {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set plain [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
-    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_RECT]
   while { 1 } {
     set op [$decoder next]
     if { $op == $::odb::dbWireDecoder_END_DECODE } {
@@ -133,10 +134,18 @@ proc eco_plain_wire { net } {
 
 proc eco_reverse_paths { net } {
   set wire [$net getWire]
+  set rects {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 0x1f) == 14 } {
+      lappend rects [list [$wire getData $index] [$wire getData [expr { $index + 1 }]] \
+        [$wire getData [expr { $index + 2 }]] [$wire getData [expr { $index + 3 }]]]
+    }
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set paths {}
   set current ""
+  set rect 0
   while { 1 } {
     set op [$decoder next]
     if { $op == $::odb::dbWireDecoder_END_DECODE } {
@@ -154,12 +163,21 @@ proc eco_reverse_paths { net } {
       lset current 2 end+1 [list tech_via [$decoder getTechVia]]
     } elseif { $op == $::odb::dbWireDecoder_VIA } {
       lset current 2 end+1 [list via [$decoder getVia]]
+    } elseif { $op == $::odb::dbWireDecoder_RECT } {
+      if { $rect >= [llength $rects] } {
+        error "ECO: [$net getName] has more rectangles than operands"
+      }
+      lset current 2 end+1 [list rect {*}[lindex $rects $rect]]
+      incr rect
     } else {
       error "ECO: [$net getName] has a wire element ($op) that cannot be written again"
     }
   }
   if { $current ne "" } {
     lappend paths $current
+  }
+  if { $rect != [llength $rects] } {
+    error "ECO: [$net getName] has $rect rectangles and [llength $rects] operand sets"
   }
   odb::dbWire_destroy $wire
   set encoder [odb::dbWireEncoder]
@@ -173,19 +191,20 @@ proc eco_reverse_paths { net } {
         point { $encoder addPoint {*}$values }
         tech_via { $encoder addTechVia {*}$values }
         via { $encoder addVia {*}$values }
+        rect { $encoder addRect {*}$values }
       }
     }
   }
   $encoder end
   return [llength $paths]
 }
-# A wire with patch rectangles is routed again instead.
+# A wire with other elements (junctions, rules) is routed again instead.
 set block [ord::get_db_block]
 dict for {name unused} $open_nets {
   if { ![eco_plain_wire [$block findNet $name]] } {
     dict unset open_nets $name
     dict set extra_nets $name 1
-    puts "ECO: $name has patch rectangles and is routed again"
+    puts "ECO: $name cannot be written again and is routed again"
   }
 }
 
@@ -473,7 +492,7 @@ check_antennas
 dict for {name unused} $open_nets {
   set net [$block findNet $name]
   if { ![eco_plain_wire $net] } {
-    puts "ECO: $name was routed again with patch rectangles and is left to the judge"
+    puts "ECO: $name was routed again with elements that cannot be written again, and is left to the judge"
     continue
   }
   set touch [$net isDoNotTouch]
