@@ -76,6 +76,94 @@ outline, so the SoC routes nothing across the block.
 The partition holds 58,983 logic cells and is 52.7% utilized at floorplan against the 53% target
 (b31). The top holds 40,254 logic cells of its own (t31). Both floorplan checks pass.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes. A cluster holds the cells below,
+190.5 um2 in all. Every input is tied low through the cluster's own four ``sg13g2_tielo`` cells, at
+most eight inputs to a tie, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``tie0`` to ``tie3``
+     - ``sg13g2_tielo``
+     - 4
+
+Cells are named ``spare_<cluster>_<role>`` and tie nets ``spare_<cluster>_tie<k>_lo``. A grid
+cluster is ``spare_r<row>c<column>``, a gap cluster ``spare_g<index>``. Every spare cell but the
+flop is ``dont_touch``, and so is every tie net. The flop is left free, because the clock tree
+builder stops on a ``dont_touch`` flop. Its ``CLK`` is on the main clock, so the tree reaches it as
+any other register, and its ``RESET_B`` is tied low, which holds ``Q`` at 0. A flop with a tied
+clock would be a register clocked in no mode, which sign-off rejects. The spare flops are not in
+the scan chains (section Test).
+
+The clusters are placed after global placement (``flow/scripts/spares.tcl``) and legalized with the
+rest of the cells before the clock tree. They sit on the even points of a grid whose steps are at
+most 140 um, so every point of the area lies within 140 um (Manhattan) of a cluster. A point that
+falls into a keep-out moves to the nearest free point: the SRAM halos and the pin band of the
+partition, widened by 12 um, and the ADC register strip of the top. A cell that is still farther
+than 140 um from every cluster after that gets a gap cluster of its own. The partition's outline
+counts its grid clusters with the cells at the floorplan. Spares are not in the synthesized netlist
+or in the logic cell counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area
+     - Clusters (grid and gap)
+     - Spare cells
+     - Farthest cell (limit 150 um)
+     - Run
+   * - ``pimc_branch``
+     - whole core, SRAM halos and pin band kept out
+     - 64 and 2
+     - 1,056
+     - 141.7 um
+     - b33
+   * - ``pimc``
+     - centre column north of the ADC halo, register strip kept out
+     - 68 and 5
+     - 1,168
+     - 144.1 um
+     - t33 (placement)
+
+For a metal-only change the needed inputs are moved from their tie net to the logic and the
+outputs joined to their loads. Only the touched nets are rerouted, so the base layers stay as they
+are. A spare flop that is used already has its clock, and needs only its ``D`` from the logic and
+its ``RESET_B`` from the reset.
+
 Pins
 ----
 
@@ -468,7 +556,9 @@ clock gate. No chain mixes the clocks.
 One load through the longest chain takes 6,748 cycles, 269.92 us at 25 MHz. The partition alone
 (four chains of 1,358 flops, b31) loads in 54.32 us. The lengths are those of the flow's
 ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation (section Scan
-shift and flat timing) shifts every chain with exactly that length, at both levels. In shift mode
+shift and flat timing) shifts every chain with exactly that length, at both levels. The spare flops
+(section Spare cells) are not in any chain: 66 in each partition copy and 73 at the top (b33,
+t33), which the floorplan checks list. In shift mode
 the top's sign-off gives setup +18.116 ns at slow and hold +0.039 ns at fast (t31). No test patterns
 have been generated.
 

@@ -125,6 +125,16 @@ The main figures of each release, from the sign-off command unless the row says 
      - 96 of 96
      - 96 of 96
 
+Release 1.5, in progress
+------------------------
+
+Release 1.5 adds spare clusters at both levels for metal-only changes (integration notes, section
+Spare cells) and answers the findings of release 1.4: the surviving mutants, the flat timing
+test's miss, the ECO's budget step at the fast corner and the length of the README. It is not
+named yet. The trial run b32/t32 and the candidate run b33/t33, the faults that they found and
+their fixes are in the run record of release 1.5. The partition of b33 passed every sign-off check
+but the record, at 64.40 mW against a target of 64 mW and after six ECO passes against two.
+
 Release 1.4
 -----------
 

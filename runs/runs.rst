@@ -755,6 +755,49 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - b32
+     - ``pimc_branch``
+     - f00e5d2 (spare cells), placement at 8 threads, later stages at 10
+     - ECO routed (one pass); sign-off FAIL on structure, grid, ir, parasitics and constrained, all
+       on the spare cells
+     - +0.034 (sign-off); ECO pass +0.032 (judge); global route -0.32; placed -0.29
+     - 
+     - +0.043 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t32
+     - ``pimc``
+     - f00e5d2, views of b32, same run as b32
+     - routed; floorplan check passed (73 spare clusters, 145.2 um); ECO stopped in the budget step
+       on ``u_branch0/rst_n``
+     - placed +0.27
+     - placed 0
+     - 
+     - 
+     - 
+     - 
+   * - b33
+     - ``pimc_branch``
+     - a82485a, ECO passes 1 to 3 with c8e39a2 and 4 to 6 with ccdb2a0, 10 threads
+     - ECO routed (six passes); sign-off FAIL on the record alone (power 64.402 mW)
+     - +0.056 (sign-off); ECO passes -0.649, -0.054, +0.0085, +0.0086, +0.0085, +0.054 (judge);
+       placed -0.29
+     - 
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t33
+     - ``pimc``
+     - a82485a, views of b33's base variant, same run as b33
+     - routed and extracted, no ECO; floorplan check passed (73 spare clusters, 144.1 um)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -803,3 +846,6 @@ Records
   u1 to u3, b29 to b31, t30, t31).
 - ``flat_timing_test15.rst``: the flat timing test's dropped-nets case on runs b31 and t31, where
   the base netlists without antenna diodes left 22 drivers partly annotated.
+- ``release15.rst``: spare clusters at both levels, the trial run b32/t32 and its sign-off faults
+  (spare clocks and supplies, a wire read in pieces, the top ECO's budget step on the reset), and
+  the candidate run b33/t33.
