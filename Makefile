@@ -639,3 +639,4 @@ handoff-run:
 # Bad views, made from the hand-off of HANDOFF_DIR, which the read-back must reject.
 handoff-tests:
 	tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DIR)_tests
+include eco/eco.mk
