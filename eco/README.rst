@@ -1,0 +1,328 @@
+ECO at_limit
+============
+
+Release 1.6 adds one status bit to the partition. Bit 30 of readback word 0 of each source
+(words 0 and 16 of ``rb_sel``, ``RB<b>_0`` and ``RB<b>_16`` at the top's register port) is
+``at_limit``. It is set while the source's integer delay D (bits 23:16 of the same word) is 16 or
+240, the first and the last sample of the range on which the delay loop saturates, and is clear
+otherwise, whether the source is active or not. Every other bit and word is unchanged.
+
+The change is made in metal on the routed partition with spare cells, so the released RTL,
+model, benches, cases, documents and scripts stay as they are. The change lives here as patches,
+which ``make eco-src`` applies to a copy in ``build/eco/src``. The physical ECO is not part of
+this folder.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - Content
+   * - ``0001-rtl.patch``
+     - ``rtl/pimc_branch.sv``
+     - ``at_limit[s]`` decoded from ``delay[s][23:16]``, placed in bit 30 of word 0
+   * - ``0002-model.patch``
+     - ``model/branch.py``
+     - the same bit in ``Source.words``, from the same delay as bits 23:16
+   * - ``0003-bench.patch``
+     - ``tests/branch/pimc_branch_tb.sv``, ``tests/branch/run.sh``,
+       ``tests/branch/make_vectors.py``, ``tb/pimc_tb.sv``, ``tests/bench/cases.py``
+     - a ``limits`` scenario at each level, a ``+vectors=`` folder for the partition bench, and a
+       check of bit 30 against the D of the same word in both benches
+   * - ``0004-cases.patch``
+     - ``tests/cases``
+     - the new ``limits`` cases, and the existing cases whose readback words change (``delay``,
+       ``register``, ``restart``, the partition's main vectors and ``start_state``), regenerated
+       from the patched model
+   * - ``0005-docs.patch``
+     - ``doc/interface.rst``, ``doc/plan.rst``, ``doc/verification.rst``
+     - the bit in the interface note's readback table, in the specification's Configuration
+       section, and the new runs in the verification note
+
+The cases were written with the generators of the patched tree, from ``build/eco/src``:
+
+.. code-block:: text
+
+   python3 model/cases.py
+   python3 tests/bench/cases.py
+   python3 -m tests.branch.make_vectors
+   python3 -m tests.branch.make_vectors --scenario limits --out tests/cases/branch/limits
+   python3 -m tests.start_state.make_case
+
+Only ``delay``, ``register``, ``restart``, the partition's main ``expected.hex`` and
+``start_state/expected.hex`` change. The other case images come out the same as the release's.
+
+Targets
+-------
+
+``eco/eco.mk`` is included by the last line of the Makefile. Every target runs from one processor
+when make is started under ``taskset -c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``eco-src``
+     - copies the sources to ``build/eco/src`` and applies the patches in name order with
+       ``git apply``, which fails on a patch that does not apply exactly
+   * - ``eco-bench-release``
+     - the released bench on the released RTL, partition and top; must pass
+   * - ``eco-bench``
+     - the patched bench on the patched RTL, partition and top; must pass
+   * - ``eco-bench-unpatched-rtl``
+     - the patched bench on the released partition RTL; must fail at both levels, and in the
+       ``limits`` runs in particular
+   * - ``eco-synth``
+     - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
+       above 3,500 NAND2 kept, ``-noabc``, ABC against the slow corner) on the patched RTL, 2 threads,
+       into ``build/eco/pimc_branch_synth.v``
+   * - ``eco-gate-bench``
+     - the patched partition bench on ``ECO_GATE_NETLIST`` (default the synthesis above) with the
+       kit's cell models
+   * - ``eco-start-state``
+     - the patched start-state check on the patched RTL and on ``ECO_GATE_NETLIST``
+
+``eco/bench.sh`` builds either bench with Verilator from one tree. ``ECO_BRANCH_FILES`` replaces
+the partition's RTL (``pimc_branch*.sv`` and the SRAM wrapper) by other files, for example the ECO
+netlist and the cell models, and ``ECO_TOP_FILES`` replaces the top's own RTL, so the same runs
+take the gate-level netlist of either level once it exists. ``eco/apply_gates.py`` adds the gate
+list below to a partition netlist by instance name, so that the list can be simulated on the
+release's netlists before the physical ECO.
+
+RTL cone
+--------
+
+D of source s is ``delay[23:16]`` of ``g_source[s].u_source`` (``pimc_branch_source``), a register
+behind the clock gate ``u_icg_delay``. It is written only at a load (the field clamped to 16..240)
+and by the loop filter (``u_loop.delay_new``) in the source's update cycle, and resets to 16. The
+loop moves D by at most one per update, and only a carry from 240 or a borrow from 16 reaches a
+limit, which the loop then holds.
+
+``rb_sel`` is registered in ``rb_sel_reg[4:0]``. Bit 4 selects the source and bits 3:0 the word.
+The word is formed in one ``always_comb`` (``word``) and registered in ``rb_data``. In the release,
+``word[30]`` is zero for word 0 and for words 9 to 15, and carries bit 16 of the gain's I part
+(word 1), of a tap's I part (words 2 to 6), the integrator's sign (word 7) and bit 30 of the power
+estimate (word 8). So the ``rb_data[30]`` register and its input cone exist, and the ECO only has to
+select ``at_limit`` into that register's input for word 0.
+
+Netlist names
+-------------
+
+We read the release's partition build: the synthesized netlist (``1_2_yosys.v`` of the base
+variant) and the routed netlist of the eco variant (``6_final.v``). Its sign-off gives 58,983
+logic cells and +0.033 ns setup, the figures of run b31. The instance names are the same in both
+netlists. Scan insertion changes the flops to ``sg13g2_sdfrbpq_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Instance
+     - Pin and net
+   * - D[0..3], D[5..7] of source 0
+     - ``\g_source[0].u_source.delay[16..19]$_DFF_PN0_``, ``...delay[21..23]$_DFF_PN0_``
+     - Q on ``\delay[40..43]``, ``\delay[45..47]``
+   * - D[4] of source 0
+     - ``\g_source[0].u_source.delay[20]$_DFF_PN1_``
+     - Q on ``_00006_``, which is the complement of D[4]
+   * - D[0..3], D[5..7] of source 1
+     - ``\g_source[1].u_source.delay[16..19]$_DFF_PN0_``, ``...delay[21..23]$_DFF_PN0_``
+     - Q on ``\delay[16..19]``, ``\delay[21..23]``
+   * - D[4] of source 1
+     - ``\g_source[1].u_source.delay[20]$_DFF_PN1_``
+     - Q on ``_00007_``, the complement of D[4]
+   * - word select
+     - ``\rb_sel_reg[0..3]$_DFF_PN0_``
+     - Q on ``\rb_sel_reg[0..3]``
+   * - source select
+     - ``\rb_sel_reg[4]$_DFF_PN0_``
+     - Q on ``\rb_sel_reg[4]``
+   * - readback bit 30
+     - ``\rb_data[30]$_DFF_PN0_``
+     - D on ``\word[30]`` (a ``nand2`` in the synthesized netlist), Q on ``net4680`` in the routed one
+
+Bit 20 resets to 1. Yosys maps that flop to a reset flop with its D and Q inverted, so its Q is
+the complement of D[4], and the gate list takes it as such. If a later netlist maps it otherwise,
+``apply_gates.py`` adds an inverter per source and says so.
+
+Gate list
+---------
+
+For each source s, with d0..d7 = D[0..7] of that source and d4_n the Q of its bit-20 flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+     - Output
+   * - ``s<s>_low01``
+     - ``nor2``
+     - d0, d1
+     - d0 and d1 clear
+   * - ``s<s>_low23``
+     - ``nor2``
+     - d2, d3
+     - d2 and d3 clear
+   * - ``s<s>_low_n``
+     - ``nand2``
+     - ``low01``, ``low23``
+     - 0 when D[3:0] is 0
+   * - ``s<s>_base``
+     - ``nor2``
+     - ``low_n``, d4_n
+     - 1 when D[4:0] is 10000
+   * - ``s<s>_high56``
+     - ``xor2``
+     - d5, d6
+     - d5 differs from d6
+   * - ``s<s>_high67``
+     - ``xor2``
+     - d6, d7
+     - d6 differs from d7
+   * - ``s<s>_high``
+     - ``nor2``
+     - ``high56``, ``high67``
+     - 1 when D[7:5] is 000 or 111
+   * - ``s<s>_limit_n``
+     - ``nand2``
+     - ``base``, ``high``
+     - 0 when D is 16 or 240
+
+Then once for the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+     - Output
+   * - ``word01``
+     - ``nor2``
+     - ``rb_sel_reg[0]``, ``rb_sel_reg[1]``
+     - both clear
+   * - ``word23``
+     - ``nor2``
+     - ``rb_sel_reg[2]``, ``rb_sel_reg[3]``
+     - both clear
+   * - ``word0_n``
+     - ``nand2``
+     - ``word01``, ``word23``
+     - 0 for words 0 and 16
+   * - ``limit_sel_n``
+     - ``mux2``
+     - A0 ``s0_limit_n``, A1 ``s1_limit_n``, S ``rb_sel_reg[4]``
+     - not ``at_limit`` of the selected source
+   * - ``limit_sel``
+     - ``inv``
+     - ``limit_sel_n``
+     - ``at_limit`` of the selected source
+   * - ``word30``
+     - ``mux2``
+     - A0 ``limit_sel``, A1 ``\word[30]``, S ``word0_n``
+     - new D of ``\rb_data[30]$_DFF_PN0_``
+
+So ``rb_data[30]`` takes ``at_limit[rb_sel_reg[4]]`` for words 0 and 16 and the old ``word[30]``
+otherwise. In equations, with D = 16 = 0001 0000 and D = 240 = 1111 0000:
+
+.. code-block:: text
+
+   at_limit[s] = (D[3:0] == 0) & D[4] & (D[7:5] == 3'b000 | D[7:5] == 3'b111)
+   D(rb_data[30]) = (rb_sel_reg[3:0] == 0) ? at_limit[rb_sel_reg[4]] : word[30]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (IHP ``sg13g2_*_1``)
+     - Count
+   * - ``nor2``
+     - 10
+   * - ``nand2``
+     - 5
+   * - ``xor2``
+     - 4
+   * - ``mux2``
+     - 2
+   * - ``inv``
+     - 1
+   * - ``a21oi``, ``o21ai``, ``buf``
+     - 0
+   * - total
+     - 22
+
+The last ``mux2`` sits on the old ``word[30]`` path, which adds one cell (A1 to X) there. A form
+with ``o21ai`` and two inverters has the same count but puts two cells on that path. Two cells fewer
+are possible by muxing D before one decoder (8 ``mux2`` and one decoder), which we did not take,
+because ``mux2`` is the largest cell of the list.
+
+Timing
+------
+
+In the release's partition sign-off (func, slow) ``rb_data[30]/D`` has +0.735 ns of setup slack
+from ``rb_sel_reg[4]``. The new cells put one ``mux2`` on that path, and the new path from
+``rb_sel_reg[4]`` is ``mux2`` (S), ``inv``, ``mux2`` (A0), so we expect it to close. Note that
+``rb_sel_reg[4]`` also starts the partition's worst setup path, +0.033 ns to ``rb_data[17]/D``. The
+select must therefore be taken from a branch of its net that is not on that path, or through a
+``buf`` at the flop, and the path must be timed again after the ECO. The new load on the 16 delay
+flops is one input each (two for d6), and they change only at a load or an update.
+
+Verification
+------------
+
+All runs were made on one processor (``taskset -c 14 make ...``) in this worktree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design
+     - Result
+   * - released, partition (main vectors)
+     - released RTL
+     - pass, 43,200 cycles
+   * - released, top (16 cases)
+     - released RTL
+     - pass, every case
+   * - patched, partition (main and ``limits``)
+     - patched RTL
+     - pass, 1,352 and 17,998 reads of words 0 and 16, 774 and 8,303 at a limit, 4 and 6 reads
+       off a limit after one at it
+   * - patched, top (17 cases)
+     - patched RTL
+     - pass, every case; ``limits`` reads words 0 and 16 160 times, 58 at a limit
+   * - patched, partition
+     - released RTL
+     - fail, 1,548 and 16,606 mismatches
+   * - patched, top
+     - released RTL
+     - fail in ``limits`` (116 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
+       other 13 cases pass
+
+The failure of the patched bench on the released design, from
+``build/eco/unpatched_rtl``:
+
+.. code-block:: text
+
+   cycle 2: rb_data 00100000, expected 40100000 or 40100000
+   cycle 2: word 0 bit 30 is 0 with D = 16
+   ERROR cycle 797: read of 100 returned 00100000, expected 40100000
+   ERROR cycle 797: read of 100 returned 00100000, bit 30 does not match D = 16
+   ERROR cycle 1748: read of 160 returned 00f00000, expected 40f00000
+
+Open
+----
+
+- The sign-off configurations (``design.json``, ``designs/pimc_branch.json`` and
+  ``signoff/*.toml``) are scripts of the release and do not list the ``limits`` runs. A release
+  that takes the ECO has to add ``+test=limits`` there; until then only ``make eco-bench`` runs it.
+- The physical ECO (spare cell choice, placement, routing, timing of ``rb_sel_reg[4]``) and the
+  ECO netlists of both levels are still to come. ``make eco-gate-bench
+  ECO_GATE_NETLIST=...`` and ``eco/bench.sh top`` with ``ECO_BRANCH_FILES`` run the patched bench
+  on them.
+- The integration notes and the README's release tables are not patched.
