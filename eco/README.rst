@@ -80,18 +80,30 @@ when make is started under ``taskset -c``.
      - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
        above 3,500 NAND2 kept, ``-noabc``, ABC against the slow corner) on the patched RTL, 2 threads,
        into ``build/eco/pimc_branch_synth.v``
+   * - ``eco-gates``
+     - adds the gate list below to ``ECO_RELEASE_NETLIST`` (default the partition's synthesis in
+       this build) by instance name, into ``ECO_GATES_NETLIST``
    * - ``eco-gate-bench``
-     - the patched partition bench on ``ECO_GATE_NETLIST`` (default the synthesis above) with the
-       kit's cell models
+     - the patched partition bench on ``ECO_GATE_NETLIST`` (default the synthesis above) into
+       ``ECO_GATE_WORK``, with cell models written from the kit's typical Liberty
    * - ``eco-start-state``
      - the patched start-state check on the patched RTL and on ``ECO_GATE_NETLIST``
 
 ``eco/bench.sh`` builds either bench with Verilator from one tree. ``ECO_BRANCH_FILES`` replaces
 the partition's RTL (``pimc_branch*.sv`` and the SRAM wrapper) by other files, for example the ECO
 netlist and the cell models, and ``ECO_TOP_FILES`` replaces the top's own RTL, so the same runs
-take the gate-level netlist of either level once it exists. ``eco/apply_gates.py`` adds the gate
-list below to a partition netlist by instance name, so that the list can be simulated on the
-release's netlists before the physical ECO.
+take the gate-level netlist of either level once it exists. The kit's Verilog models hold their
+flops in primitives that Verilator does not clock (a first gate-level run with them passed data
+through two flops on one edge), so the cells come from the Liberty functions, as in
+``tests/start_state/run.sh``, and the clock gate takes the bench's stand-in. The builds split large
+functions and compile at ``-O1``, because gcc spent over nine minutes on one file of a netlist at
+``-Os``.
+
+``eco/apply_gates.py`` first checks the gate list below against the equations for every D of
+both sources, every select and both values of the old bit, then adds it to a partition netlist by
+instance name, so that the list can be simulated on the release's netlists before the physical
+ECO. The check was seen to fail once, with ``base`` wired to D[4] instead of its complement
+(``gate list gives limit_n = 0 for D = 0``).
 
 RTL cone
 --------

@@ -40,8 +40,10 @@ case $level in
 esac
 
 # BUILD
+# A netlist gives functions that gcc builds for many minutes at -Os, so they are split and built
+# at -O1.
 echo "$files" | tr ' ' '\n' | grep . > "$work/files.txt"
-verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+verilator --binary --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module $top_module -Mdir "$work/obj" -o bench $files > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; exit 1; }

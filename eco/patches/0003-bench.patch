@@ -1,17 +1,19 @@
 diff --git a/tb/pimc_tb.sv b/tb/pimc_tb.sv
-index 1ff58ea..5346bf1 100644
+index 1ff58ea..834c6e5 100644
 --- a/tb/pimc_tb.sv
 +++ b/tb/pimc_tb.sv
-@@ -594,6 +594,8 @@ module pimc_tb;
+@@ -594,6 +594,10 @@ module pimc_tb;
    int           reg_edges = 0;
    int           inject_reg_edge = -1;
    bit           reg_checks_on = 1'b0;
 +  int           limit_reads = 0;    // reads of RB<b>_0 and RB<b>_16
 +  int           limit_set = 0;
++  int           limit_left = 0;     // reads off a limit after one at it, per source
++  bit           last_limit [8] = '{default: 1'b0};
  
    function automatic int ack_wait(input logic [11:0] address, input bit write);
      if (address >= 12'h100 && address < 12'h180 && !write)
-@@ -658,6 +660,15 @@ module pimc_tb;
+@@ -658,6 +662,17 @@ module pimc_tb;
        fail($sformatf("read of %03h returned %08h, expected %08h%s", access[27:16], value, exp0,
                       access[8 + ACC_EITHER] || access[8 + ACC_MAIN] || access[8 + ACC_DEPENDENT]
                       ? $sformatf(" or %08h", exp1) : ""));
@@ -20,6 +22,8 @@ index 1ff58ea..5346bf1 100644
 +    if (access[27:16] >= 12'h100 && access[27:16] < 12'h180 && access[19:16] == 4'd0) begin
 +      limit_reads = limit_reads + 1;
 +      limit_set = limit_set + int'(value[30]);
++      limit_left = limit_left + int'(last_limit[access[22:20]] && !value[30]);
++      last_limit[access[22:20]] = value[30];
 +      if (value[30] != (value[23:16] == 8'd16 || value[23:16] == 8'd240))
 +        fail($sformatf("read of %03h returned %08h, bit 30 does not match D = %0d", access[27:16],
 +                       value, value[23:16]));
@@ -27,12 +31,12 @@ index 1ff58ea..5346bf1 100644
    endtask
  
    initial begin
-@@ -877,6 +888,8 @@ module pimc_tb;
+@@ -877,6 +892,8 @@ module pimc_tb;
                         real'(measure_limit) / 10.0));
      end
  
-+    $display("%0d reads of readback words 0 and 16, %0d of them at a delay limit", limit_reads,
-+             limit_set);
++    $display("%0d reads of readback words 0 and 16, %0d of them at a delay limit, %0d off a limit after one at it",
++             limit_reads, limit_set, limit_left);
      $display("%0d residual words checked, %0d errors", words_checked, errors);
      if (errors == 0)
        $display("BENCH PASS");

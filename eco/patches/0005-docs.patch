@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2916eda..ecc2bdb 100644
+index 2916eda..c8dcfb5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -437,7 +437,8 @@ Readback words
@@ -17,9 +17,9 @@ index 2916eda..ecc2bdb 100644
       - Content
     * - 0
 -     - delay, D in bits 23:16 and the fraction mu in bits 15:0; bit 31 is set while the source is active
-+     - delay, D in bits 23:16 and the fraction mu in bits 15:0; bit 31 is set while the source is
-+       active; bit 30 (``at_limit``, added in release 1.6) is set while D is 16 or 240, whether the
-+       source is active or not
++     - delay, D in bits 23:16 and the fraction mu in bits 15:0. Bit 31 is set while the source is
++       active, and bit 30 (``at_limit``, added in release 1.6) while D is 16 or 240, whether the
++       source is active or not.
     * - 1
       - gain g, I in bits 31:16 and Q in bits 15:0 (bits 17:2 of each 18-bit component)
     * - 2 + k
@@ -41,10 +41,10 @@ index e833c2e..c29c6dd 100644
  ~~~~~~~~~~~
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 586f6f1..66e2bc9 100644
+index 586f6f1..c0edd69 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -139,15 +139,15 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
+@@ -139,15 +139,16 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
  Extra runs
  ----------
  
@@ -53,18 +53,19 @@ index 586f6f1..66e2bc9 100644
 -configuration. The partition lists all six as an ``[[extra_bench]]``. Extra runs count for coverage
 +Seven short runs of the same bench aim at corners that the ten runs leave out. At the top,
 +``restart`` and ``banks`` are main runs, four others are an ``[[extra_bench]]`` of the sign-off
-+configuration, and ``limits`` (release 1.6) is run by ``make eco-bench``. The partition lists all six as an ``[[extra_bench]]``. Extra runs count for coverage
++configuration, and ``limits`` (release 1.6) is run by ``make eco-bench``. The partition lists the
++first six as an ``[[extra_bench]]``. Extra runs count for coverage
  and mutants but not at a release. ``tests/bench/cases.py`` writes their case images with the builder
  and the model of ``model/cases.py``:
  
  .. code-block:: text
  
 -   python3 tests/bench/cases.py              # all six, about 10 s
-+   python3 tests/bench/cases.py              # all seven, about 20 s
++   python3 tests/bench/cases.py              # all seven, about 15 s
     python3 tests/bench/cases.py jitter       # one case
  
  .. list-table::
-@@ -188,6 +188,23 @@ and the model of ``model/cases.py``:
+@@ -188,6 +189,23 @@ and the model of ``model/cases.py``:
         the transmit words while the true delays rise by 10 samples, which moves the window down
         in consecutive frames
       - 3,600
