@@ -86,6 +86,9 @@ when make is started under ``taskset -c``.
    * - ``eco-gate-bench``
      - the patched partition bench on ``ECO_GATE_NETLIST`` (default the synthesis above) into
        ``ECO_GATE_WORK``, with cell models written from the kit's typical Liberty
+   * - ``eco-gate-bench-top``
+     - the patched top bench on ``ECO_GATE_TOP_NETLIST`` (default the top's eco variant in this
+       build) around ``ECO_GATE_NETLIST``, for the cases in ``ECO_GATE_TOP_CASES`` (all when empty)
    * - ``eco-start-state``
      - the patched start-state check on the patched RTL and on ``ECO_GATE_NETLIST``
 
@@ -269,9 +272,9 @@ otherwise. In equations, with D = 16 = 0001 0000 and D = 240 = 1111 0000:
      - 22
 
 The last ``mux2`` sits on the old ``word[30]`` path, which adds one cell (A1 to X) there. A form
-with ``o21ai`` and two inverters has the same count but puts two cells on that path. Two cells fewer
-are possible by muxing D before one decoder (8 ``mux2`` and one decoder), which we did not take,
-because ``mux2`` is the largest cell of the list.
+with ``o21ai`` and two inverters has the same count but puts two cells on that path. Muxing the two
+Ds before one decoder saves one cell (8 ``mux2`` and 8 decoder cells against 17), which we did not
+take, because ``mux2`` is the largest cell of the list.
 
 Timing
 ------
@@ -287,7 +290,8 @@ flops is one input each (two for d6), and they change only at a load or an updat
 Verification
 ------------
 
-All runs were made on one processor (``taskset -c 14 make ...``) in this worktree.
+Every run below was made on one processor (``taskset -c 14 make ...``) in this worktree. "Release
+netlists" are the partition build of the released RTL described under Netlist names.
 
 .. list-table::
    :header-rows: 1
@@ -303,11 +307,12 @@ All runs were made on one processor (``taskset -c 14 make ...``) in this worktre
      - pass, every case
    * - patched, partition (main and ``limits``)
      - patched RTL
-     - pass, 1,352 and 17,998 reads of words 0 and 16, 774 and 8,303 at a limit, 4 and 6 reads
-       off a limit after one at it
+     - pass, 43,200 and 18,000 cycles, 1,352 and 17,998 reads of words 0 and 16, 774 and 8,303
+       at a limit, 4 and 6 reads off a limit after one at it
    * - patched, top (17 cases)
      - patched RTL
-     - pass, every case; ``limits`` reads words 0 and 16 160 times, 58 at a limit
+     - pass, every case. ``limits`` reads words 0 and 16 160 times, 58 at a limit and 16 off a
+       limit after one at it. ``restart``, ``delay`` and ``register`` read 8, 2 and 2 at a limit
    * - patched, partition
      - released RTL
      - fail, 1,548 and 16,606 mismatches
@@ -315,9 +320,30 @@ All runs were made on one processor (``taskset -c 14 make ...``) in this worktre
      - released RTL
      - fail in ``limits`` (116 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
        other 13 cases pass
+   * - patched, partition
+     - patched RTL through ``eco-synth`` (63,268 cells against the release's 63,430)
+     - pass, as on the RTL
+   * - patched, partition
+     - release's synthesized netlist with the 22 cells (``eco-gates``)
+     - pass, as on the RTL
+   * - patched, partition
+     - release's routed eco netlist with the 22 cells
+     - pass, as on the RTL
+   * - patched, partition
+     - release's synthesized netlist
+     - fail, 1,548 and 16,606 mismatches, as on the released RTL
+   * - patched start state (``tests/start_state/run.sh``)
+     - patched RTL, and the release's routed eco netlist with the 22 cells
+     - pass from five start states on both, 5,432 of 5,432 flops set from the start state, the same
+       residual digest (19fb962d)
+   * - Verilator lint (``tests/branch/lint.sh``)
+     - patched RTL
+     - clean, the same warnings as the release (none)
+   * - four-state check (``tests/xcheck/run.sh``)
+     - patched RTL
+     - ``XCHECK PASS``
 
-The failure of the patched bench on the released design, from
-``build/eco/unpatched_rtl``:
+The failure of the patched bench on the released design, from ``build/eco/unpatched_rtl``:
 
 .. code-block:: text
 
@@ -326,6 +352,10 @@ The failure of the patched bench on the released design, from
    ERROR cycle 797: read of 100 returned 00100000, expected 40100000
    ERROR cycle 797: read of 100 returned 00100000, bit 30 does not match D = 16
    ERROR cycle 1748: read of 160 returned 00f00000, expected 40f00000
+
+Each level's bench fails in two ways there, on the model's word and on its own check of bit 30
+against the D of the same word. The other bits of every word still match, so the change touches
+nothing else.
 
 Open
 ----

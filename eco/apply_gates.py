@@ -4,7 +4,7 @@ import sys
 
 # GATE LIST
 # (instance, cell, pins), inputs named by the register bits of the release (see eco/README.rst) or
-# by earlier outputs. Each source s contributes eight cells, the select five more.
+# by earlier outputs. Each source s contributes eight cells, the select six more.
 SOURCE_GATES = [
     ("low01", "nor2", {"A": "D16", "B": "D17"}),
     ("low23", "nor2", {"A": "D18", "B": "D19"}),
