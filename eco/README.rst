@@ -42,7 +42,8 @@ Patches
      - the bit in the interface note's readback table, in the specification's Configuration
        section, and the new runs in the verification note
 
-The cases were written with the generators of the patched tree, from ``build/eco/src``:
+The patches are ``git diff`` output of a patched copy of release commit 76fef5a. The cases in them
+were written in that copy with its own generators:
 
 .. code-block:: text
 
@@ -114,14 +115,14 @@ RTL cone
 D of source s is ``delay[23:16]`` of ``g_source[s].u_source`` (``pimc_branch_source``), a register
 behind the clock gate ``u_icg_delay``. It is written only at a load (the field clamped to 16..240)
 and by the loop filter (``u_loop.delay_new``) in the source's update cycle, and resets to 16. The
-loop moves D by at most one per update, and only a carry from 240 or a borrow from 16 reaches a
-limit, which the loop then holds.
+loop moves D by at most one per update. D reaches 16 by a borrow from 17 and 240 by a carry from
+239, and a further borrow at 16 or carry at 240 is held at the limit.
 
 ``rb_sel`` is registered in ``rb_sel_reg[4:0]``. Bit 4 selects the source and bits 3:0 the word.
 The word is formed in one ``always_comb`` (``word``) and registered in ``rb_data``. In the release,
-``word[30]`` is zero for word 0 and for words 9 to 15, and carries bit 16 of the gain's I part
-(word 1), of a tap's I part (words 2 to 6), the integrator's sign (word 7) and bit 30 of the power
-estimate (word 8). So the ``rb_data[30]`` register and its input cone exist, and the ECO only has to
+``word[30]`` is zero for word 0 and for words 4 to 6 and 9 to 15 (K = 2), and carries bit 16 of
+the gain's I part (word 1), of a tap's I part (words 2 and 3), the integrator's sign (word 7) and
+bit 30 of the power estimate (word 8). So the ``rb_data[30]`` register and its input cone exist, and the ECO only has to
 select ``at_limit`` into that register's input for word 0.
 
 Netlist names
@@ -274,7 +275,8 @@ otherwise. In equations, with D = 16 = 0001 0000 and D = 240 = 1111 0000:
 The last ``mux2`` sits on the old ``word[30]`` path, which adds one cell (A1 to X) there. A form
 with ``o21ai`` and two inverters has the same count but puts two cells on that path. Muxing the two
 Ds before one decoder saves one cell (8 ``mux2`` and 8 decoder cells against 17), which we did not
-take, because ``mux2`` is the largest cell of the list.
+take, because ``mux2`` is the largest cell of the list (18.1 um2 against 7.3 um2 for ``nor2``).
+The 22 cells take 208.7 um2 in the kit's typical Liberty.
 
 Timing
 ------
@@ -290,8 +292,8 @@ flops is one input each (two for d6), and they change only at a load or an updat
 Verification
 ------------
 
-Every run below was made on one processor (``taskset -c 14 make ...``) in this worktree. "Release
-netlists" are the partition build of the released RTL described under Netlist names.
+Every run below was made on one processor (``taskset -c 14 make ...``) in this worktree. The
+release's netlists are those described under Netlist names.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +338,10 @@ netlists" are the partition build of the released RTL described under Netlist na
      - patched RTL, and the release's routed eco netlist with the 22 cells
      - pass from five start states on both, 5,432 of 5,432 flops set from the start state, the same
        residual digest (19fb962d)
+   * - start state, released and patched
+     - the release's synthesized netlist, and the patched synthesis
+     - stops at its own precondition, 5,428 of 5,442 flops set from the start state on both, so
+       the check needs a routed netlist as in ``make signoff``
    * - Verilator lint (``tests/branch/lint.sh``)
      - patched RTL
      - clean, the same warnings as the release (none)
