@@ -131,7 +131,8 @@ Netlist names
 We read the release's partition build: the synthesized netlist (``1_2_yosys.v`` of the base
 variant) and the routed netlist of the eco variant (``6_final.v``). Its sign-off gives 58,983
 logic cells and +0.033 ns setup, the figures of run b31. The instance names are the same in both
-netlists. Scan insertion changes the flops to ``sg13g2_sdfrbpq_1``.
+netlists. Scan insertion changes the flops to ``sg13g2_sdfrbpq_1``. The top's routed netlist
+(eco variant) of the same build was read for the top's gate-level runs only.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +335,9 @@ release's netlists are those described under Netlist names.
    * - patched, partition
      - release's synthesized netlist
      - fail, 1,548 and 16,606 mismatches, as on the released RTL
+   * - patched, top (17 cases)
+     - release's routed top netlist around its routed partition netlist with the 22 cells
+     - pass, every case, with the counts of the RTL run
    * - patched start state (``tests/start_state/run.sh``)
      - patched RTL, and the release's routed eco netlist with the 22 cells
      - pass from five start states on both, 5,432 of 5,432 flops set from the start state, the same
@@ -368,9 +372,16 @@ Open
 
 - The sign-off configurations (``design.json``, ``designs/pimc_branch.json`` and
   ``signoff/*.toml``) are scripts of the release and do not list the ``limits`` runs. A release
-  that takes the ECO has to add ``+test=limits`` there; until then only ``make eco-bench`` runs it.
-- The physical ECO (spare cell choice, placement, routing, timing of ``rb_sel_reg[4]``) and the
-  ECO netlists of both levels are still to come. ``make eco-gate-bench
-  ECO_GATE_NETLIST=...`` and ``eco/bench.sh top`` with ``ECO_BRANCH_FILES`` run the patched bench
-  on them.
+  that takes the ECO has to add ``+test=limits`` there. Until then only ``make eco-bench`` runs it,
+  and the sign-off command has not been run on the patched tree.
+- The physical ECO (spare cell choice, placement, routing, the timing of ``rb_sel_reg[4]``) and the
+  ECO netlists of both levels are still to come. ``make eco-gate-bench ECO_GATE_NETLIST=...`` and
+  ``make eco-gate-bench-top`` run the patched benches on them, and ``make eco-start-state`` the
+  start-state check.
+- The top bench takes about 4 minutes to build on a partition netlist and 6 minutes on the top's
+  netlist around one, on one processor.
+- ``tests/top/sg13g2_slgcp_1.sv``, the clock gate stand-in of the top's unit benches, samples
+  ``GATE`` at the falling edge. With it the full top bench fails on the released RTL (the ADC
+  ``ctrl`` check from cycle 336 of ``restart``), so ``eco/bench.sh`` takes the partition's latch
+  stand-in. The unit benches that use it pass.
 - The integration notes and the README's release tables are not patched.
