@@ -69,7 +69,7 @@ when make is started under ``taskset -c``.
      - Runs
    * - ``eco-src``
      - copies the sources to ``build/eco/src`` and applies the patches in name order with
-       ``git apply``, which fails on a patch that does not apply exactly
+       ``patch`` (no fuzz, each patch tried first), which fails on a patch that does not apply
    * - ``eco-bench-release``
      - the released bench on the released RTL, partition and top; must pass
    * - ``eco-bench``
@@ -338,6 +338,9 @@ release's netlists are those described under Netlist names.
    * - patched, top (17 cases)
      - release's routed top netlist around its routed partition netlist with the 22 cells
      - pass, every case, with the counts of the RTL run
+   * - patched, top (``limits``, ``restart``)
+     - release's routed top netlist around its routed partition netlist
+     - fail, 116 and 16 errors, as on the released RTL
    * - patched start state (``tests/start_state/run.sh``)
      - patched RTL, and the release's routed eco netlist with the 22 cells
      - pass from five start states on both, 5,432 of 5,432 flops set from the start state, the same
