@@ -77,6 +77,9 @@ when make is started under ``taskset -c``.
    * - ``eco-bench-unpatched-rtl``
      - the patched bench on the released partition RTL; must fail at both levels, and in the
        ``limits`` runs in particular
+   * - ``eco-mutants``
+     - the patched partition bench on eight mutants of the patched decoder and select
+       (``eco/mutants.sh``); each must fail
    * - ``eco-synth``
      - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
        above 3,500 NAND2 kept, ``-noabc``, ABC against the slow corner) on the patched RTL, 2 threads,
@@ -310,19 +313,22 @@ release's netlists are those described under Netlist names.
      - pass, every case
    * - patched, partition (main and ``limits``)
      - patched RTL
-     - pass, 43,200 and 18,000 cycles, 1,352 and 17,998 reads of words 0 and 16, 774 and 8,303
-       at a limit, 4 and 6 reads off a limit after one at it
+     - pass, 43,200 and 19,800 cycles, 1,352 and 19,798 reads of words 0 and 16, 774 and 9,669
+       at a limit, 4 and 10 reads off a limit after one at it
    * - patched, top (17 cases)
      - patched RTL
-     - pass, every case. ``limits`` reads words 0 and 16 160 times, 58 at a limit and 16 off a
+     - pass, every case. ``limits`` reads words 0 and 16 208 times, 53 at a limit and 18 off a
        limit after one at it. ``restart``, ``delay`` and ``register`` read 8, 2 and 2 at a limit
    * - patched, partition
      - released RTL
-     - fail, 1,548 and 16,606 mismatches
+     - fail, 1,548 and 19,338 mismatches
    * - patched, top
      - released RTL
-     - fail in ``limits`` (116 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
+     - fail in ``limits`` (106 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
        other 13 cases pass
+   * - patched, partition (``eco-mutants``)
+     - eight mutants of the patched RTL
+     - every mutant fails
    * - patched, partition
      - patched RTL through ``eco-synth`` (63,268 cells against the release's 63,430)
      - pass, as on the RTL
@@ -369,6 +375,12 @@ The failure of the patched bench on the released design, from ``build/eco/unpatc
 Each level's bench fails in two ways there, on the model's word and on its own check of bit 30
 against the D of the same word. The other bits of every word still match, so the change touches
 nothing else.
+
+The first ``limits`` vectors loaded only the five delays 16, 17, 128, 239 and 240. On them a decoder
+that ignores D[4] survived the partition bench, and decoders that ignore D[3], D[5] or D[7:5] were
+caught only because the main vectors' loop passes through D = 24 and 48 (6 to 30 mismatches). Both
+``limits`` scenarios now also load the ten delays one bit away from 16 or 240, and every mutant of
+``eco/mutants.sh`` fails the ``limits`` run.
 
 Open
 ----

@@ -10,7 +10,7 @@ ECO_SRC     := $(ECO_WORK)/src
 ECO_PATCHES := $(sort $(wildcard $(CURDIR)/eco/patches/*.patch))
 ECO_TREE    := rtl model tb tests doc flow constraints design.json designs
 
-.PHONY: eco-src eco-bench eco-bench-release eco-bench-unpatched-rtl eco-synth eco-gates
+.PHONY: eco-src eco-bench eco-bench-release eco-bench-unpatched-rtl eco-mutants eco-synth eco-gates
 .PHONY: eco-gate-bench eco-gate-bench-top eco-start-state eco-all eco-clean
 
 # Each patch is tried first and applied only whole, with no fuzz. patch is
@@ -50,6 +50,11 @@ eco-bench-unpatched-rtl: eco-src
 	cat $(ECO_WORK)/unpatched_rtl/summary.txt
 	grep -q "^branch tests/cases/branch/limits: FAIL" $(ECO_WORK)/unpatched_rtl/summary.txt
 	grep -q "^top limits: FAIL" $(ECO_WORK)/unpatched_rtl/summary.txt
+
+# Mutants of the patched decoder and select, each of which the patched
+# partition bench must fail (eco/mutants.sh).
+eco-mutants: eco-src
+	eco/mutants.sh $(ECO_SRC) $(ECO_WORK)/mutants
 
 # PARTITION SYNTHESIS
 # The release's own synthesis stage and settings (flow/pimc_branch/config.mk)
@@ -111,7 +116,7 @@ eco-start-state:
 	START_STATE_OUT=$(ECO_WORK)/start_state START_STATE_JOBS=1 \
 	  $(ECO_SRC)/tests/start_state/run.sh $(abspath $(ECO_GATE_NETLIST))
 
-eco-all: eco-bench-release eco-bench eco-bench-unpatched-rtl eco-synth eco-gate-bench
+eco-all: eco-bench-release eco-bench eco-bench-unpatched-rtl eco-mutants eco-synth eco-gate-bench
 
 eco-clean:
 	rm -rf $(ECO_WORK)

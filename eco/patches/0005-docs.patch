@@ -41,7 +41,7 @@ index e833c2e..c29c6dd 100644
  ~~~~~~~~~~~
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 586f6f1..c0edd69 100644
+index 586f6f1..235d261 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -139,15 +139,16 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
@@ -65,27 +65,29 @@ index 586f6f1..c0edd69 100644
     python3 tests/bench/cases.py jitter       # one case
  
  .. list-table::
-@@ -188,6 +189,23 @@ and the model of ``model/cases.py``:
+@@ -188,6 +189,25 @@ and the model of ``model/cases.py``:
         the transmit words while the true delays rise by 10 samples, which moves the window down
         in consecutive frames
       - 3,600
 +   * - ``limits``
 +     - loads of D = 16, 17, 128, 239 and 240 into each source of every branch in turn, the
-+       branches in different orders, each followed by reads of ``RB<b>_0`` and ``RB<b>_16``. Then
++       branches in different orders, and of the ten delays one bit away from 16 or 240 (18 to
++       224) spread over the branches, each followed by reads of ``RB<b>_0`` and ``RB<b>_16``. Then
 +       every source starts at 16 or 240 and follows a true delay that ramps to 17.6 or 239.8, with
 +       reads every 100 frames, so bit 30 is read set before the loop carries D off its limit and
 +       clear after it. The bench also checks bit 30 of every read of words 0 and 16 against the D
 +       of the same word.
-+     - 26,430
++     - 31,110
 +
 +The partition's unit bench (``tests/branch/run.sh``) runs the same sweep on its own pins with the
 +vectors of ``tests/cases/branch/limits``, written by
 +``python3 -m tests.branch.make_vectors --scenario limits --out tests/cases/branch/limits``. It loads
-+D = 16, 17, 128, 239 and 240, and the fields 15 and 241 that the load clamps, into each source in
-+turn with the other source at 100, and alternates ``rb_sel`` between words 0 and 16 every four
-+cycles. From frame 86 both sources adapt from 16 and 240 towards true delays that ramp to 17.6 and
-+239.4, and both loops carry D off their limit by frame 600. Like the top bench, it checks bit 30 of
-+every read of words 0 and 16 against the D of the same word as well as against the model.
++D = 16, 17, 128, 239 and 240, the ten delays one bit away from 16 or 240, and the fields 15 and 241
++that the load clamps, into each source in turn with the other source at 100, and alternates
++``rb_sel`` between words 0 and 16 every four cycles. From frame 206 both sources adapt from 16 and
++240 towards true delays that ramp to 17.6 and 239.4, and both loops carry D off their limit by
++frame 740. Like the top bench, it checks bit 30 of every read of words 0 and 16 against the D of
++the same word as well as against the model.
  
  Resets and random start
  -----------------------
