@@ -340,13 +340,13 @@ release's netlists are those described under Netlist names.
      - pass, as on the RTL
    * - patched, partition
      - release's synthesized netlist
-     - fail, 1,548 and 16,606 mismatches, as on the released RTL
+     - fail, 1,548 and 19,338 mismatches, as on the released RTL
    * - patched, top (17 cases)
      - release's routed top netlist around its routed partition netlist with the 22 cells
      - pass, every case, with the counts of the RTL run
    * - patched, top (``limits``, ``restart``)
      - release's routed top netlist around its routed partition netlist
-     - fail, 116 and 16 errors, as on the released RTL
+     - fail, 106 and 16 errors, as on the released RTL
    * - patched start state (``tests/start_state/run.sh``)
      - patched RTL, and the release's routed eco netlist with the 22 cells
      - pass from five start states on both, 5,432 of 5,432 flops set from the start state, the same
