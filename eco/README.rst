@@ -104,7 +104,8 @@ flops in primitives that Verilator does not clock (a first gate-level run with t
 through two flops on one edge), so the cells come from the Liberty functions, as in
 ``tests/start_state/run.sh``, and the clock gate takes the bench's stand-in. The builds split large
 functions and compile at ``-O1``, because gcc spent over nine minutes on one file of a netlist at
-``-Os``.
+``-Os``. On one processor the partition bench then builds in about 4 minutes on a partition netlist
+and the top bench in about 6 minutes on the top's netlist around one.
 
 ``eco/apply_gates.py`` first checks the gate list below against the equations for every D of
 both sources, every select and both values of the old bit, then adds it to a partition netlist by
@@ -357,7 +358,7 @@ release's netlists are those described under Netlist names.
        the check needs a routed netlist as in ``make signoff``
    * - Verilator lint (``tests/branch/lint.sh``)
      - patched RTL
-     - clean, the same warnings as the release (none)
+     - clean, as the release
    * - four-state check (``tests/xcheck/run.sh``)
      - patched RTL
      - ``XCHECK PASS``
@@ -373,8 +374,8 @@ The failure of the patched bench on the released design, from ``build/eco/unpatc
    ERROR cycle 1748: read of 160 returned 00f00000, expected 40f00000
 
 Each level's bench fails in two ways there, on the model's word and on its own check of bit 30
-against the D of the same word. The other bits of every word still match, so the change touches
-nothing else.
+against the D of the same word. The errors are exactly two per read at a limit (774, 9,669 and 53
+reads give 1,548, 19,338 and 106), so every other bit of every word still matches.
 
 The first ``limits`` vectors loaded only the five delays 16, 17, 128, 239 and 240. On them a decoder
 that ignores D[4] survived the partition bench, and decoders that ignore D[3], D[5] or D[7:5] were
@@ -393,8 +394,6 @@ Open
   ECO netlists of both levels are still to come. ``make eco-gate-bench ECO_GATE_NETLIST=...`` and
   ``make eco-gate-bench-top`` run the patched benches on them, and ``make eco-start-state`` the
   start-state check.
-- The top bench takes about 4 minutes to build on a partition netlist and 6 minutes on the top's
-  netlist around one, on one processor.
 - ``tests/top/sg13g2_slgcp_1.sv``, the clock gate stand-in of the top's unit benches, samples
   ``GATE`` at the falling edge. With it the full top bench fails on the released RTL (the ADC
   ``ctrl`` check from cycle 336 of ``restart``), so ``eco/bench.sh`` takes the partition's latch
