@@ -78,8 +78,8 @@ when make is started under ``taskset -c``.
      - the patched bench on the released partition RTL; must fail at both levels, and in the
        ``limits`` runs in particular
    * - ``eco-mutants``
-     - the patched partition bench on eight mutants of the patched decoder and select
-       (``eco/mutants.sh``); each must fail
+     - the patched partition bench and the top's ``limits`` case on eight mutants of the patched
+       decoder and select (``eco/mutants.sh``); each must fail at both levels
    * - ``eco-synth``
      - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
        above 3,500 NAND2 kept, ``-noabc``, ABC against the slow corner) on the patched RTL, 2 threads,
@@ -327,9 +327,11 @@ release's netlists are those described under Netlist names.
      - released RTL
      - fail in ``limits`` (106 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
        other 13 cases pass
-   * - patched, partition (``eco-mutants``)
-     - eight mutants of the patched RTL
-     - every mutant fails
+   * - patched, partition and top ``limits`` (``eco-mutants``)
+     - eight mutants of the patched RTL (decoders that ignore D[0], D[3], D[4], D[5] or D[7:5], a
+       decoder of 16 or of 240 alone, the other source's bit)
+     - every mutant fails at both levels, the one that ignores D[4] in the partition's
+       ``limits`` run only
    * - patched, partition
      - patched RTL through ``eco-synth`` (63,268 cells against the release's 63,430)
      - pass, as on the RTL
@@ -381,7 +383,7 @@ The first ``limits`` vectors loaded only the five delays 16, 17, 128, 239 and 24
 that ignores D[4] survived the partition bench, and decoders that ignore D[3], D[5] or D[7:5] were
 caught only because the main vectors' loop passes through D = 24 and 48 (6 to 30 mismatches). Both
 ``limits`` scenarios now also load the ten delays one bit away from 16 or 240, and every mutant of
-``eco/mutants.sh`` fails the ``limits`` run.
+``eco/mutants.sh`` fails the ``limits`` run of each level (7 minutes for the eight).
 
 Open
 ----

@@ -23,34 +23,30 @@ lower_only|assign at_limit[s] = delay[s][23:16] == DELAY_MIN[23:16];
 upper_only|assign at_limit[s] = delay[s][23:16] == DELAY_MAX[23:16];
 EOF
 
+echo "other_source|at_limit[!source_sel]" >> "$work/mutants.txt"
+
+# Each mutant runs the partition bench on both vector sets and the top bench on its limits case,
+# and must fail at both levels.
 status=0
 while IFS='|' read -r name line; do
   mutant=$work/$name
   rm -rf "$mutant" && mkdir -p "$mutant"
-  sed "s/$decoder/$line/" "$tree/rtl/pimc_branch.sv" > "$mutant/pimc_branch.sv"
+  if [ "$name" = other_source ]; then
+    sed "s/at_limit\[source_sel\]/$line/" "$tree/rtl/pimc_branch.sv" > "$mutant/pimc_branch.sv"
+  else
+    sed "s/$decoder/$line/" "$tree/rtl/pimc_branch.sv" > "$mutant/pimc_branch.sv"
+  fi
   if cmp -s "$mutant/pimc_branch.sv" "$tree/rtl/pimc_branch.sv"; then
     echo "$name: not applied"
     status=1
     continue
   fi
   files="$tree/rtl/pimc_sram_256x32.sv $(ls "$tree"/rtl/pimc_branch_*.sv | tr '\n' ' ') $mutant/pimc_branch.sv"
-  if ECO_BRANCH_FILES="$files" "$here/bench.sh" branch "$tree" "$mutant/bench" > "$mutant/summary.txt" 2>&1; then
-    echo "$name: survived"
-    status=1
-  else
-    echo "$name: killed, $(grep -c FAIL "$mutant/summary.txt") of $(grep -c '^branch ' "$mutant/summary.txt") runs fail"
-  fi
+  ECO_BRANCH_FILES="$files" "$here/bench.sh" branch "$tree" "$mutant/branch" > "$mutant/summary.txt" 2>&1 || true
+  ECO_BRANCH_FILES="$files" "$here/bench.sh" top "$tree" "$mutant/top" limits >> "$mutant/summary.txt" 2>&1 || true
+  branch=$(grep -c '^branch .*: FAIL' "$mutant/summary.txt" || true)
+  top=$(grep -c '^top limits: FAIL' "$mutant/summary.txt" || true)
+  echo "$name: $branch of 2 partition runs and $top of 1 top run fail"
+  [ "$branch" -gt 0 ] && [ "$top" -gt 0 ] || status=1
 done < "$work/mutants.txt"
-
-# The select of the other source.
-mutant=$work/other_source
-rm -rf "$mutant" && mkdir -p "$mutant"
-sed 's/at_limit\[source_sel\]/at_limit[!source_sel]/' "$tree/rtl/pimc_branch.sv" > "$mutant/pimc_branch.sv"
-files="$tree/rtl/pimc_sram_256x32.sv $(ls "$tree"/rtl/pimc_branch_*.sv | tr '\n' ' ') $mutant/pimc_branch.sv"
-if ECO_BRANCH_FILES="$files" "$here/bench.sh" branch "$tree" "$mutant/bench" > "$mutant/summary.txt" 2>&1; then
-  echo "other_source: survived"
-  status=1
-else
-  echo "other_source: killed, $(grep -c FAIL "$mutant/summary.txt") of $(grep -c '^branch ' "$mutant/summary.txt") runs fail"
-fi
 exit $status
