@@ -191,4 +191,10 @@ Not run
 
 - The top's ECO and sign-off on the candidate, the scan shift, start-state, budget and flat timing
   checks, and the hand-off on b33/t33.
-- A CI dry run of ccdb2a0 and later at the time of this record.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of f5e2ccc with an empty home passed 12 of 12 checks in 1,590 s
+(26.5 minutes), beside the release run at 8 threads. The top's function check took 1,086 s of it,
+with the longer ``banks`` case, and the top's placement and floorplan check 396 s.
