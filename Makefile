@@ -398,7 +398,10 @@ ECO_HOLD_MARGIN ?= 0.05
 # routing left a clock gate's enable at -0.005 ns at sign-off, which the
 # seventh pass met by pin swaps in run b13). Every pass first lets such
 # registers give a buffer back; in runs b6 to b8 that step did not exist yet.
-BRANCH_ECO_PASSES ?= 4:20:0 2::0 2::1 2::1 2::2 2::2:0.05 0::2:0.05
+# Every pass sizes with the setup margin of 0.05 ns: in runs b33 and b34 the
+# third to fifth passes, sizing to a margin of 0, ended at +0.0085 ns, under
+# the judge's margin of 0.01 ns, and changed nothing, until the sixth.
+BRANCH_ECO_PASSES ?= 4:20:0:0.05 2::0:0.05 2::1:0.05 2::1:0.05 2::2:0.05 2::2:0.05 0::2:0.05
 BRANCH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib

@@ -66,9 +66,10 @@ foreach inst [$block getInsts] {
   set used [expr { $used + [microns [$master getWidth]] * [microns [$master getHeight]] }]
 }
 
-# The spare clusters come after global placement, and count here as planned.
+# The spare clusters and their clock gate come after global placement, and
+# count here as planned.
 source [file join [file dirname [info script]] spare_check.tcl]
-set spare_area [expr { $spare_planned * [spare_cluster_area $floorplan_db] }]
+set spare_area [expr { $spare_planned * [spare_cluster_area $floorplan_db] + [spare_gate_area $floorplan_db] }]
 set util [expr { ($used + $spare_area) / $core_area }]
 set summary [format "utilization at floorplan %.1f%% with %d spare clusters (%.0f um2)" \
   [expr { 100 * $util }] $spare_planned $spare_area]

@@ -7,6 +7,86 @@ proc spare_physical { master } {
   return [regexp {^sg13g2_(fill|decap)} [$master getName]]
 }
 
+# The instance that drives NET, or "".
+proc spare_net_driver { net } {
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc spare_tree_cell { inst } {
+  return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]
+}
+
+# The instance that drives NET through the buffers and inverters of a clock
+# tree, or "" where the net has no driver.
+proc spare_clock_driver { net } {
+  while { $net ne "NULL" } {
+    set driver [spare_net_driver $net]
+    if { $driver eq "" || ![spare_tree_cell $driver] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The port that NET hangs from through buffers and inverters, or "".
+proc spare_clock_root { net } {
+  while { $net ne "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [spare_net_driver $net]
+    if { $driver eq "" || ![spare_tree_cell $driver] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The clock gate of the spare flops (flow/scripts/spares.tcl, CLOCK GATE):
+# whole, dont_touch, its enable and scan enable tied low by its own tie, its
+# clock from the port CLOCK through the tree alone. Returns the problems.
+proc spare_gate_audit { block clock } {
+  set gate [$block findInst spare_clock_gate]
+  set tie [$block findInst spare_clock_tie]
+  if { $gate eq "NULL" || $tie eq "NULL" } {
+    return [list "no spare clock gate with its tie"]
+  }
+  set problems {}
+  if { [[$gate getMaster] getName] ne $::spare_gate_master || [[$tie getMaster] getName] ne $::spare_tie_master } {
+    lappend problems "the gate or its tie is of another cell"
+  }
+  foreach inst [list $gate $tie] {
+    if { ![$inst isPlaced] || ![$inst isDoNotTouch] } {
+      lappend problems "[$inst getName] unplaced or not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL"
+           || [[$iterm getNet] getSigType] ne [$mterm getSigType]) } {
+        lappend problems "[$inst getName]/[$mterm getName] off its supply"
+      }
+    }
+  }
+  foreach pin {GATE SCE} {
+    set iterm [$gate findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [spare_clock_driver [$iterm getNet]] ne $tie } {
+      lappend problems "gate/$pin not tied low by spare_clock_tie"
+    }
+  }
+  set root [spare_clock_root [[$gate findITerm CLK] getNet]]
+  if { $root ne $clock } {
+    lappend problems "gate/CLK not on the port $clock through the tree"
+  }
+  return $problems
+}
+
 # Clusters by prefix, each a dict of role to instance.
 proc spare_clusters { block } {
   set clusters [dict create]
@@ -72,8 +152,9 @@ proc spare_audit { block clusters } {
             }
           }
           if { $role eq "flop" && [$mterm getName] eq "CLK" } {
-            if { $net eq "NULL" || [string match spare_* $driver] } {
-              lappend problems "flop/CLK not on a clock"
+            set source [spare_clock_driver $net]
+            if { $source eq "" || [$source getName] ne "spare_clock_gate" } {
+              lappend problems "flop/CLK not under the spare clock gate"
             }
           } elseif { ![string match ${prefix}_tie* $driver] } {
             lappend problems "$role/[$mterm getName] not tied in its cluster"
@@ -144,10 +225,17 @@ proc spare_reach { block centres region } {
   return [list [expr { $worst / $dbu }] $worst_name $counted]
 }
 
-# The whole check: PLANNED grid clusters and at most a tenth as many gap
-# clusters, every cluster whole, and every standard cell of REGION within
-# REACH um (Manhattan, centre to centre) of one.
-proc spare_check { block planned reach region } {
+# The whole check: the spare clock gate whole and clocked from the port
+# CLOCK, PLANNED grid clusters and at most a tenth as many gap clusters, every
+# cluster whole, and every standard cell of REGION within REACH um
+# (Manhattan, centre to centre) of one.
+proc spare_check { block planned reach region { clock clk } } {
+  set problems [spare_gate_audit $block $clock]
+  if { [llength $problems] == 0 } {
+    pass "spare clock gate tied off, dont_touch and clocked from $clock"
+  } else {
+    fail "spare clock gate broken: [join $problems {, }]"
+  }
   set clusters [spare_clusters $block]
   lassign [spare_audit $block $clusters] centres broken
   set count [dict size $clusters]

@@ -1,7 +1,8 @@
 # OUTLINE FROM THE PLANNED AREA
-# The spare clusters that global_place.tcl adds count with the cells.
+# The spare clusters and their clock gate, which global_place.tcl adds, count
+# with the cells.
 source [file join [file dirname [info script]] .. scripts spares.tcl]
-set spare_area [expr { $::env(BRANCH_SPARE_CLUSTERS) * [spare_cluster_area] }]
+set spare_area [expr { $::env(BRANCH_SPARE_CLUSTERS) * [spare_cluster_area] + [spare_gate_area] }]
 set cell_area [expr { $::env(BRANCH_CELL_AREA) + $spare_area }]
 set target_util $::env(BRANCH_UTIL)
 set aspect $::env(BRANCH_ASPECT)

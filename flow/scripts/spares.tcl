@@ -18,6 +18,10 @@ set ::spare_roles {
 set ::spare_tie_master sg13g2_tielo
 set ::spare_tie_fanout 8
 
+# The spare flops' clock gate, one for a level: its enable and scan enable are
+# tied low through a tie cell of its own (flow/scripts/spares.tcl, CLOCK GATE).
+set ::spare_gate_master sg13g2_slgcp_1
+
 proc spare_input_pins { master } {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -57,6 +61,23 @@ proc spare_cluster_area { { db "" } } {
     set master [$db findMaster $name]
     if { $master eq "NULL" } {
       utl::error FLW 950 "spare cell $name is not in the library"
+    }
+    set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+  return $area
+}
+
+# Area of the clock gate with its tie, in um2.
+proc spare_gate_area { { db "" } } {
+  if { $db eq "" } {
+    set db [ord::get_db]
+  }
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach name [list $::spare_gate_master $::spare_tie_master] {
+    set master [$db findMaster $name]
+    if { $master eq "NULL" } {
+      utl::error FLW 954 "spare cell $name is not in the library"
     }
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
@@ -123,13 +144,67 @@ proc spare_sites { region pitch keepouts } {
   return $sites
 }
 
+# CLOCK GATE
+# Sign-off requires every register to be clocked in some mode, so a spare
+# flop's clock pin can't be tied. The flops are clocked instead from CLOCK,
+# the root net of the main clock, through one clock gate whose enable and scan
+# enable are tied low: the tree reaches them as any other register, and their
+# clock pins stay still, as tied pins would (run b33, with the flops on the
+# root net, spent 0.38 mW in their clock pins alone). The gate goes two rows
+# above the grid node nearest the middle of the grid, and detailed placement
+# legalizes it. Returns the gated net, which the tree builder buffers, and
+# what is to be dont_touch: the gate, its tie and the tie net.
+proc spare_clock_gate { sites clock } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr { round(3.78 * $dbu) }]
+
+  set mean_x 0.0
+  set mean_y 0.0
+  foreach site $sites {
+    set mean_x [expr { $mean_x + [lindex $site 2] / double([llength $sites]) }]
+    set mean_y [expr { $mean_y + [lindex $site 3] / double([llength $sites]) }]
+  }
+  set best ""
+  set best_distance 1e18
+  foreach site $sites {
+    lassign $site row column x y
+    set distance [expr { abs($x - $mean_x) + abs($y - $mean_y) }]
+    if { $distance < $best_distance } {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  lassign $best x y
+
+  set gate [odb::dbInst_create $block [$db findMaster $::spare_gate_master] spare_clock_gate]
+  set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_master] spare_clock_tie]
+  if { $gate eq "NULL" || $tie eq "NULL" } {
+    utl::error FLW 955 "cannot create the spare clock gate"
+  }
+  $gate setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) + 2 * $row_height }]
+  $gate setPlacementStatus PLACED
+  $tie setLocation [expr { round($x * $dbu) - [[$tie getMaster] getWidth] }] \
+    [expr { round($y * $dbu) + 2 * $row_height }]
+  $tie setPlacementStatus PLACED
+
+  set tie_net [odb::dbNet_create $block spare_clock_tie_lo]
+  [$tie findITerm L_LO] connect $tie_net
+  [$gate findITerm GATE] connect $tie_net
+  [$gate findITerm SCE] connect $tie_net
+  [$gate findITerm CLK] connect $clock
+  set gated [odb::dbNet_create $block spare_clock]
+  [$gate findITerm GCLK] connect $gated
+  return [list $gated [list $gate $tie $tie_net]]
+}
+
 # INSERTION
 # Cells go in two rows around the site, ties first, and the flow's detailed
 # placement legalizes them with the rest. Returns the cell count and what is
 # to be dont_touch: every cell but the flop, which the tree builder would stop
-# on, and the tie nets. The flop's clock pin goes on CLOCK, the root net of
-# the main clock, and the tree reaches it as any other register, because
-# sign-off requires every register to be clocked in some mode.
+# on, and the tie nets. The flop's clock pin goes on CLOCK, the spare clock
+# gate's output.
 proc spare_insert { sites clock } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -293,13 +368,14 @@ proc spare_place { region pitch keepouts planned clock } {
     utl::error FLW 952 "the spare grid has $count clusters, the outline planned $planned"
   }
   set gaps [spare_gaps $sites $region $keepouts $pitch]
-  lassign [spare_insert [concat $sites $gaps] $clock] cells touch
+  lassign [spare_clock_gate $sites $clock] gated gate_touch
+  lassign [spare_insert [concat $sites $gaps] $gated] cells touch
 
   # Supplies first: global_connect leaves dont_touch cells open.
   global_connect
-  foreach object $touch {
+  foreach object [concat $gate_touch $touch] {
     $object setDoNotTouch 1
   }
-  puts [format "Spares: %d grid and %d gap clusters, %d cells, steps of at most %.0f um over (%.2f %.2f) to (%.2f %.2f)" \
+  puts [format "Spares: %d grid and %d gap clusters, %d cells and a clock gate, steps of at most %.0f um over (%.2f %.2f) to (%.2f %.2f)" \
     $count [llength $gaps] $cells $pitch {*}$region]
 }

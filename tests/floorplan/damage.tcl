@@ -1,6 +1,8 @@
 # Writes a copy of a placed database with its spare clusters damaged:
-# quadrant removes every spare cell of the north-east quarter of the spare
-# area, untied disconnects one input of one cluster, unpowered one supply pin.
+# quadrant removes every spare cluster cell of the north-east quarter of the
+# spare area, untied disconnects one input of one cluster, unpowered one supply
+# pin, ungated puts one spare flop on the clock gate's own clock net, and
+# enabled disconnects the clock gate's enable from its tie.
 read_db $::env(DAMAGE_IN)
 set block [ord::get_db_block]
 
@@ -15,7 +17,7 @@ proc release { inst } {
 
 set spares {}
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] && ![string match spare_clock_* [$inst getName]] } {
     lappend spares $inst
   }
 }
@@ -67,6 +69,25 @@ switch $::env(DAMAGE) {
         break
       }
     }
+  }
+  ungated {
+    set gate [$block findInst spare_clock_gate]
+    foreach inst $spares {
+      if { [string match *_flop [$inst getName]] } {
+        release $inst
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect [[$gate findITerm CLK] getNet]
+        puts "damage: [$inst getName]/CLK on [[$clock getNet] getName]"
+        break
+      }
+    }
+  }
+  enabled {
+    set gate [$block findInst spare_clock_gate]
+    release $gate
+    [$gate findITerm GATE] disconnect
+    puts "damage: spare_clock_gate/GATE disconnected"
   }
   default {
     puts "FAIL unknown damage $::env(DAMAGE)"

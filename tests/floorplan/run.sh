@@ -73,6 +73,8 @@ for level in "${levels[@]}"; do
   expect_failure "$level" "$placed" quadrant "from the nearest spare cluster"
   expect_failure "$level" "$placed" untied "spare clusters broken"
   expect_failure "$level" "$placed" unpowered "off its supply"
+  expect_failure "$level" "$placed" ungated "not under the spare clock gate"
+  expect_failure "$level" "$placed" enabled "gate/GATE not tied low"
 done
 
 if [ $failures -gt 0 ]; then
