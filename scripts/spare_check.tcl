@@ -50,7 +50,7 @@ proc spare_clock_root { net } {
 }
 
 # The clock gate of the spare flops (flow/scripts/spares.tcl, CLOCK GATE):
-# whole, dont_touch, its enable and scan enable tied low by its own tie, its
+# placed, its enable and scan enable tied low by its own dont_touch tie, its
 # clock from the port CLOCK through the tree alone. Returns the problems.
 proc spare_gate_audit { block clock } {
   set gate [$block findInst spare_clock_gate]
@@ -63,8 +63,8 @@ proc spare_gate_audit { block clock } {
     lappend problems "the gate or its tie is of another cell"
   }
   foreach inst [list $gate $tie] {
-    if { ![$inst isPlaced] || ![$inst isDoNotTouch] } {
-      lappend problems "[$inst getName] unplaced or not dont_touch"
+    if { ![$inst isPlaced] } {
+      lappend problems "[$inst getName] unplaced"
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -73,6 +73,10 @@ proc spare_gate_audit { block clock } {
         lappend problems "[$inst getName]/[$mterm getName] off its supply"
       }
     }
+  }
+  set tie_net [[$tie findITerm L_LO] getNet]
+  if { ![$tie isDoNotTouch] || $tie_net eq "NULL" || ![$tie_net isDoNotTouch] } {
+    lappend problems "spare_clock_tie or its net not dont_touch"
   }
   foreach pin {GATE SCE} {
     set iterm [$gate findITerm $pin]
@@ -232,7 +236,7 @@ proc spare_reach { block centres region } {
 proc spare_check { block planned reach region { clock clk } } {
   set problems [spare_gate_audit $block $clock]
   if { [llength $problems] == 0 } {
-    pass "spare clock gate tied off, dont_touch and clocked from $clock"
+    pass "spare clock gate tied off and clocked from $clock"
   } else {
     fail "spare clock gate broken: [join $problems {, }]"
   }

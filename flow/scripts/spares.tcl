@@ -153,7 +153,9 @@ proc spare_sites { region pitch keepouts } {
 # root net, spent 0.38 mW in their clock pins alone). The gate goes two rows
 # above the grid node nearest the middle of the grid, and detailed placement
 # legalizes it. Returns the gated net, which the tree builder buffers, and
-# what is to be dont_touch: the gate, its tie and the tie net.
+# what is to be dont_touch: the gate's tie and the tie net. The gate itself is
+# left free as the flops are, since the tree builder moves its clock pin onto
+# the tree (run b35 stopped on a dont_touch gate).
 proc spare_clock_gate { sites clock } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -196,7 +198,7 @@ proc spare_clock_gate { sites clock } {
   [$gate findITerm CLK] connect $clock
   set gated [odb::dbNet_create $block spare_clock]
   [$gate findITerm GCLK] connect $gated
-  return [list $gated [list $gate $tie $tie_net]]
+  return [list $gated [list $tie $tie_net]]
 }
 
 # INSERTION
