@@ -1,39 +1,20 @@
+import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from layout_view import load_def, new_view, style_layers  # noqa: E402
 
 def_path, out_dir = sys.argv[1], sys.argv[2]
 lefs = sys.argv[3:]
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.macro_resolution_mode = 1
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_regions = True
-config.region_layer = "REGIONS"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
-config.produce_routing = True
-config.produce_via_geometry = True
-config.produce_lef_pins = True
-config.produce_pins = True
-config.produce_obstructions = True
-config.produce_blockages = True
-
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-layout = db.Layout()
-layout.read(def_path, options)
-view.show_layout(layout, True)
-view.add_missing_layers()
-view.max_hier()
+layout = load_def(def_path, lefs,
+                  produce_regions=True, region_layer="REGIONS",
+                  produce_placement_blockages=True, placement_blockage_layer="PLACEMENT_BLK",
+                  produce_routing=True, produce_via_geometry=True, produce_lef_pins=True,
+                  produce_pins=True, produce_obstructions=True, produce_blockages=True)
+view = new_view(layout)
 
 # Cells by their Metal1 pins, macros by their Metal2 obstructions, supply
 # straps in colour, everything else hidden.
@@ -46,23 +27,7 @@ styles = {
     "TopMetal1.BLK": ("#40a040", 9),
     "PLACEMENT_BLK": ("#e0a000", 9),
 }
-iterator = view.begin_layers()
-while not iterator.at_end():
-    properties = iterator.current()
-    name = properties.source
-    chosen = None
-    for key, style in styles.items():
-        if name.startswith(key) and "VIA" not in name.upper():
-            chosen = style
-    if chosen is None:
-        properties.visible = False
-    else:
-        properties.fill_color = int(chosen[0][1:], 16)
-        properties.frame_color = int(chosen[0][1:], 16)
-        properties.dither_pattern = chosen[1]
-        properties.visible = True
-    view.set_layer_properties(iterator, properties)
-    iterator.next()
+style_layers(view, styles, accept=lambda name: "VIA" not in name.upper())
 
 box = layout.top_cell().dbbox()
 view.zoom_box(box)
