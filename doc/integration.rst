@@ -123,10 +123,17 @@ most eight inputs to a tie, and every output is left open.
 Cells are named ``spare_<cluster>_<role>`` and tie nets ``spare_<cluster>_tie<k>_lo``. A grid
 cluster is ``spare_r<row>c<column>``, a gap cluster ``spare_g<index>``. Every spare cell but the
 flop is ``dont_touch``, and so is every tie net. The flop is left free, because the clock tree
-builder stops on a ``dont_touch`` flop. Its ``CLK`` is on the main clock, so the tree reaches it as
-any other register, and its ``RESET_B`` is tied low, which holds ``Q`` at 0. A flop with a tied
-clock would be a register clocked in no mode, which sign-off rejects. The spare flops are not in
-the scan chains (section Test).
+builder stops on a ``dont_touch`` flop, and its ``RESET_B`` is tied low, which holds ``Q`` at 0.
+
+A flop with a tied clock would be a register clocked in no mode, which sign-off rejects. The spare
+flops of a level are therefore clocked from the root of ``clk`` through one clock gate,
+``spare_clock_gate`` (``sg13g2_slgcp_1``), whose ``GATE`` and ``SCE`` are tied low by its own
+``dont_touch`` tie, ``spare_clock_tie`` (net ``spare_clock_tie_lo``). The gated net,
+``spare_clock``, is built into a tree of its own, so every spare flop is clocked in each mode for
+the timer, while its clock pin stays still, as a tied pin would. The gate is left free of
+``dont_touch``, because the tree builder moves its clock pin onto the main tree. With the flops on
+the main tree instead, the partition drew 64.40 mW (b33) against 62.67 mW now (b36). The spare
+flops are not in the scan chains (section Test).
 
 The clusters are placed after global placement (``flow/scripts/spares.tcl``) and legalized with the
 rest of the cells before the clock tree. They sit on the even points of a grid whose steps are at
@@ -134,8 +141,8 @@ most 140 um, so every point of the area lies within 140 um (Manhattan) of a clus
 falls into a keep-out moves to the nearest free point: the SRAM halos and the pin band of the
 partition, widened by 12 um, and the ADC register strip of the top. A cell that is still farther
 than 140 um from every cluster after that gets a gap cluster of its own. The partition's outline
-counts its grid clusters with the cells at the floorplan. Spares are not in the synthesized netlist
-or in the logic cell counts.
+counts its grid clusters and the spare clock gate with the cells at the floorplan. Spares are not
+in the synthesized netlist or in the logic cell counts.
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +156,20 @@ or in the logic cell counts.
    * - ``pimc_branch``
      - whole core, SRAM halos and pin band kept out
      - 64 and 2
-     - 1,056
-     - 141.7 um
-     - b33
+     - 1,056 and the clock gate with its tie
+     - 149.0 um
+     - b36 (final)
    * - ``pimc``
      - centre column north of the ADC halo, register strip kept out
-     - 68 and 5
-     - 1,168
-     - 144.1 um
-     - t33 (placement)
+     - 68 and 4
+     - 1,152 and the clock gate with its tie
+     - 143.8 um
+     - t36 (final)
 
 For a metal-only change the needed inputs are moved from their tie net to the logic and the
 outputs joined to their loads. Only the touched nets are rerouted, so the base layers stay as they
-are. A spare flop that is used already has its clock, and needs only its ``D`` from the logic and
-its ``RESET_B`` from the reset.
+are. A spare flop that is used has its ``CLK`` moved from the ``spare_clock`` tree to a nearby
+leaf of the main tree, its ``D`` to the logic and its ``RESET_B`` to the reset.
 
 Pins
 ----
@@ -557,8 +564,9 @@ One load through the longest chain takes 6,748 cycles, 269.92 us at 25 MHz. The 
 (four chains of 1,358 flops, b31) loads in 54.32 us. The lengths are those of the flow's
 ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation (section Scan
 shift and flat timing) shifts every chain with exactly that length, at both levels. The spare flops
-(section Spare cells) are not in any chain: 66 in each partition copy and 73 at the top (b33,
-t33), which the floorplan checks list. In shift mode
+(section Spare cells) are not in any chain: 66 in each partition copy and 72 at the top (b36,
+t36), which the floorplan checks list. Their clock gate holds them still in shift as well, since its
+``SCE`` is tied low. In shift mode
 the top's sign-off gives setup +18.116 ns at slow and hold +0.039 ns at fast (t31). No test patterns
 have been generated.
 
