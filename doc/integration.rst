@@ -5,48 +5,46 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own logic in a
 centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a black box.
 Every figure below names the run that made it. Unless a paragraph says otherwise, the figures come
-from partition run b31 and top run t31, both in their eco variant, the layouts of release 1.4
-(commit cbfb1e2). That commit's own clean-checkout ``make -j2 signoff`` at 12 threads built both and
-ran their sign-off in 2 hours 11 minutes. Release 1.3 was commit b4e8a8f with the layouts b28 and
-t28. Figures of release 1.3 and of earlier runs appear only where a paragraph compares with them,
-and are named so.
+from partition run b36 and top run t36, both in their eco variant, the layouts of the release 1.5
+candidate (commit 775523e). That commit's own clean-checkout ``make -j2 signoff`` at 8 threads built
+both and ran their checks in 2 hours 37 minutes. Release 1.4 was commit cbfb1e2 with the layouts b31
+and t31. Figures of release 1.4 and of earlier runs appear only where a paragraph compares with them
+or where a figure has not been taken again on b36 and t36, and are named so.
 
-Release 1.4 makes the partition smaller. Its RTL adds clock gates in the filter array, the scalar
-block, the Farrow generator, the history banks and the delay loop and narrows the products, and both
-levels are synthesized without Yosys's generic ABC pass, the partition with a Brent-Kung carry map.
-The partition shrinks from 1876.80 x 1251.18 um (b28) to 1769.28 x 1179.36 um and the top from
-5171.04 x 2585.52 um (t28) to 4883.76 x 2441.88 um, so the outlines, the pin positions, the power,
-the insertion delays and most timing figures move. In the top, the basis generator forms the low
-carry of its cube stage a stage earlier, and the ECO now also holds the partitions' inputs that come
-close to the end of their outside share (section Partition budgets).
+Release 1.5 adds clusters of spare cells to both levels, with the spare flops clocked through a
+clock gate of their own (section Spare cells). The RTL, the constraints and the synthesized
+netlists are those of release 1.4. The outlines grow to make room for the clusters, the partition
+from 1769.28 x 1179.36 um (b31) to 1780.32 x 1186.92 um and the top from 4883.76 x 2441.88 um (t31)
+to 4914.00 x 2457.00 um, so the pin positions, the power and the timing figures move. The top's ECO
+now also holds the hold side of the partitions' budgets at fast (section Partition budgets).
 
-The run of cbfb1e2 passed 10 of its 12 checks, every project script among them. Both sign-offs
-failed, because their record check still compared with release 1.3's figures:
+The run of 775523e passed 11 of its 12 checks. Both sign-offs passed, and the start-state check
+failed on the spare flops:
 
-* The partition's sign-off gives ``SIGNOFF FAIL`` (b31), on its record check alone, with setup
-  +0.033 ns and hold +0.047 ns. The record still holds release 1.3's figures, and 7 of its 18 items
-  miss them, among them the power (62.545 against the recorded 85.218 mW) and the die area
-  (2.0866e+06 against the recorded 2.3482e+06 um2).
-* The top's sign-off gives ``SIGNOFF FAIL`` (t31), on its record check, where 6 of 18 items miss
-  release 1.3's figures (power 315.22 against the recorded 405.39 mW), and on its level check, which
-  reads the partition's verdict. Its setup is +0.135 ns at slow (``u_adc/ctrl[3]``, from
-  ``u_reg_file.adc_ctrl[3]``) and its hold +0.039 ns at fast
-  (``u_basis.g_path[0].u_decimator.job_step[4]``, from ``u_reg_file.main_rdata[18]``). The top's ECO
-  was judged clean after two of its three sizing passes (setup -0.377 ns, then +0.129 ns), so no
-  pass of useful skew ran, as in t28.
-* With the record rewritten from b31 and t31 (``signoff run --record``), ``signoff run --release``
-  gives ``SIGNOFF PASS`` at both levels (30 checks on b31, 31 on t31).
-* ``make handoff-run`` writes the views of b31 and t31 and reads them back in all 30 steps (section
-  Hand-off views).
-* The ADC clock check passes, with ``ctrl`` setup +0.129 ns at slow and hold +0.067 ns at fast
-  (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.029 ns at
-  slow and hold +0.042 ns at fast in ``func`` (section Scan shift and flat timing).
+* The partition's sign-off gives ``SIGNOFF PASS`` (b36, 30 checks), with setup +0.061 ns and hold
+  +0.049 ns. Its record check still compares with release 1.4's figures and passes all 18 items,
+  among them the power (62.667 against the recorded 62.545 mW) and the die area (2.1131e+06 against
+  the recorded 2.0866e+06 um2).
+* The top's sign-off gives ``SIGNOFF PASS`` (t36, 31 checks), with setup +0.064 ns at slow
+  (``u_adc/ctrl[6]``, from ``u_reg_file.adc_ctrl[6]``) and hold +0.063 ns at fast
+  (``u_basis.g_path[0].u_decimator.add_sum[3]``, from ``u_reg_file.main_rdata[27]``). Its record
+  check passes all 18 items (power 315.79 against the recorded 315.23 mW). The top's ECO was judged
+  clean after the first of its three sizing passes (setup +0.056 ns), so no pass of useful skew ran,
+  as in t31.
+* The start-state check fails on b36's netlist, where 5,432 of the 5,498 flops take the start
+  state, the difference being the 66 spare flops (section Known misses and weaknesses).
+* ``signoff run --release`` and ``make handoff-run`` have not been run on b36 and t36. On b31 and
+  t31 the release sign-off passed at both levels (30 and 31 checks), and the hand-off wrote the
+  views and read them back in all 30 steps (section Hand-off views).
+* The ADC clock check passes, with ``ctrl`` setup +0.056 ns at slow and hold +0.110 ns at fast
+  (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.054 ns at
+  slow and hold +0.047 ns at fast in ``func`` (section Scan shift and flat timing).
 * The partition budget check passes in all 96 lines (section Budget results). The least setup margin
-  is +0.176 ns at ``u_branch0/scan_in[1]`` (``func``, slow) and the least hold margin +0.130 ns at
-  ``u_branch1/cfg_param[4]`` (fast).
+  is +0.138 ns at ``u_branch0/scan_in[3]`` (``func``, slow) and the least hold margin +0.142 ns at
+  ``u_branch0/cfg_param[19]`` (fast).
 
-The top now places with positive setup slack, +0.21 ns after detailed placement (t31), where t28
-placed at -0.95 ns. The weaknesses that remain are listed in section Known misses and weaknesses.
+After detailed placement the top's setup slack is +0.14 ns (t36), where t31 placed at +0.21 ns.
+The weaknesses that remain are listed in section Known misses and weaknesses.
 
 Outline
 -------
@@ -59,22 +57,22 @@ Outline
      - Area (mm2)
      - Run
    * - ``pimc``
-     - 4883.76 x 2441.88
-     - 11.926
-     - t31
+     - 4914.00 x 2457.00
+     - 12.074
+     - t36
    * - ``pimc_branch``
-     - 1769.28 x 1179.36
-     - 2.087
-     - b31
+     - 1780.32 x 1186.92
+     - 2.113
+     - b36
 
-The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 1941.88 to 2941.88 um, with a
+The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 1957.00 to 2957.00 um, with a
 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions sit
-on each side of the column with channels of 37.80 um (t31), and every partition's pins face the
+on each side of the column with channels of 37.80 um (t36), and every partition's pins face the
 column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 58,983 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b31). The top holds 40,254 logic cells of its own (t31). Both floorplan checks pass.
+(b36). The top holds 40,254 logic cells of its own (t36). Both floorplan checks pass.
 
 Spare cells
 -----------
@@ -174,7 +172,7 @@ leaf of the main tree, its ``D`` to the logic and its ``RESET_B`` to the reset.
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t31, ``pimc_branch.lef`` of b31):
+The signal pins from the abstracts (``pimc.lef`` of t36, ``pimc_branch.lef`` of b36):
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +187,19 @@ The signal pins from the abstracts (``pimc.lef`` of t31, ``pimc_branch.lef`` of 
      - west
      - Metal3
      - 35
-     - y 1202.88 to 1231.44
+     - y 1210.44 to 1239.00
      - ``tx_data[31:0]``, ``tx_path[1:0]``, ``tx_valid``
    * - ``pimc``
      - east
      - Metal3
      - 35
-     - y 1202.88 to 1231.44
+     - y 1210.44 to 1239.00
      - ``res_data[31:0]``, ``res_branch[1:0]``, ``res_valid``
    * - ``pimc``
      - north
      - Metal2
      - 95
-     - x 2379.36 to 2830.56
+     - x 2394.72 to 2845.92
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[4:0]``, ``scan_out[4:0]``
@@ -209,7 +207,7 @@ The signal pins from the abstracts (``pimc.lef`` of t31, ``pimc_branch.lef`` of 
      - east
      - Metal3
      - 215
-     - y 977.76 to 1169.28
+     - y 985.32 to 1176.84
      - every port
 
 The top's pin shapes are 0.30 x 1.20 um, and the partition's 0.80 x 0.20 um. The south edge has
@@ -229,33 +227,33 @@ Supplies
    * - ``pimc``
      - ``VDD``
      - TopMetal2
-     - 30 horizontal shapes, 10 um wide, at y = 45 + 100k um, from x 7.68 to 4875.84 um
+     - 30 horizontal shapes, 10 um wide, at y = 45 + 100k um, from x 7.68 to 4906.08 um
    * - ``pimc``
      - ``VSS``
      - TopMetal2
-     - 29 horizontal shapes, 10 um wide, at y = 60 + 100k um, from x 7.68 to 4875.84 um
+     - 29 horizontal shapes, 10 um wide, at y = 60 + 100k um, from x 7.68 to 4906.08 um
    * - ``pimc``
      - ``AVDD``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 1966.88 and 2904.88 um
+     - two 12 x 12 um squares on the south edge, x 1982.00 and 2920.00 um
    * - ``pimc``
      - ``AVSS``
      - TopMetal2
-     - two 12 x 12 um squares on the south edge, x 1946.88 and 2924.88 um
+     - two 12 x 12 um squares on the south edge, x 1962.00 and 2940.00 um
    * - ``pimc_branch``
      - ``VDD``, ``VSS``
      - TopMetal1
      - 18 vertical straps each, 2.2 um wide, at x = 36.58 + 100k and 46.58 + 100k um
 
-The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 1899.88
-to 2983.88 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
+The five lowest straps of each net (below y = 470 um) are cut around the ADC and its halo (x 1915.00
+to 2999.00 um), and the ``VDD`` strap at y = 545 um is cut where the ADC's ``VSS`` stub crosses it,
 so each of those pieces is fed from one die edge only. TopMetal2 is the kit's top layer and the
 abstract blocks it over the block, so the SoC's grid must meet the straps at their west and east
 ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t31).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t36).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -267,27 +265,27 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t31)
+   * - Pin (t36)
      - Strap
      - Resistance
      - Current
      - Static drop
      - Current density
-   * - ``AVDD`` at x 1966.9 and 2904.9 um
+   * - ``AVDD`` at x 1982.0 and 2920.0 um
      - 40.0 x 12.0 um, TopMetal2 (0.0145 ohm/sq)
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
-   * - ``AVSS`` at x 1946.9 and 2924.9 um
+   * - ``AVSS`` at x 1962.0 and 2940.0 um
      - 40.0 x 12.0 um, TopMetal2
      - 0.0483 ohm
      - 30 mA
      - 1.45 mV (0.121%)
      - 2.5 mA/um, 16% of 16 mA/um
 
-The sign-off's static drop, with ideal supplies at every pin shape, is 0.128% on ``VDD`` and 0.096%
-on ``VSS`` at the top (t31), and 0.139% and 0.223% in the partition (b31), against 1.5%. Since the
+The sign-off's static drop, with ideal supplies at every pin shape, is 0.094% on ``VDD`` and 0.097%
+on ``VSS`` at the top (t36), and 0.141% and 0.146% in the partition (b36), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps.
 ``scripts/strap_drop/run.sh`` (``make check-top-strap-drop``, part of ``make signoff``) solves it
 with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east
@@ -300,27 +298,27 @@ exactly once.
 .. list-table::
    :header-rows: 1
 
-   * - Net (t31)
+   * - Net (t36)
      - Feeds
      - Current
      - Worst drop
      - Where
    * - ``VDD``
      - 48
-     - 262.69 mA
-     - 8.63 mV (0.719%)
-     - ``clkbuf_leaf_125_clk_core_net16905_regs``, x 2950.8, y 1531.4 um
+     - 263.15 mA
+     - 8.38 mV (0.699%)
+     - the ADC's ``VDD`` pin, x 2362.0, y 495.0 um
    * - ``VSS``
      - 48
-     - 262.69 mA
-     - 8.41 mV (0.701%)
-     - the ADC's ``VSS`` pin, x 2536.9, y 495.0 um
+     - 263.15 mA
+     - 8.47 mV (0.706%)
+     - the ADC's ``VSS`` pin, x 2552.0, y 495.0 um
 
-The worst standard cells sag by 8.63 mV (``VDD``) and 8.28 mV (``VSS``), and the partition copies by
-6.4 to 6.7 mV on ``VDD`` and 6.5 to 6.9 mV on ``VSS`` (t31). The SoC must feed every strap at both
+The worst standard cells sag by 8.29 mV (``VDD``) and 8.30 mV (``VSS``), and the partition copies by
+6.4 to 6.6 mV on ``VDD`` and 6.5 to 6.8 mV on ``VSS`` (t36). The SoC must feed every strap at both
 ends, with its own grid's drop to the strap ends on top of these figures. Each partition copy is one
 current sink spread over its 18 TopMetal1 pins by the solver, so the drop inside a copy is left to
-the partition's own sign-off (0.223%, b31).
+the partition's own sign-off (0.146%, b36).
 
 Clocks
 ------
@@ -341,33 +339,35 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t31 with b31)
+   * - Alignment at the tree step (t36 with b36)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
-     - 1.966
-     - 0.877
+     - 1.949
+     - 0.880
    * - partitions' reference, from the top's ``clk`` port
-     - 3.441
-     - 1.744
+     - 3.437
+     - 1.755
    * - top's registers after 5 stages, from the top's ``clk`` port
      - 3.466
      - 1.706
 
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
-arrived at 2.832 ns at slow (t28: 2.949 ns), and each stage added 0.12 to 0.14 ns. The tree step
-reads the views of the partition's base variant, whose reference latency is within 0.010 ns of the
-eco variant's (1.976 and 0.882 ns, b31). In the routed top, read flat with the flow's extraction,
-the top's registers arrive at 3.262 ns at slow and the partitions' registers at 3.242 ns, so the top
-is 0.020 ns late. At fast the top comes 0.039 ns ahead (1.349 against 1.388 ns), because the chain
-is sized at slow only.
+arrived at 2.831 ns at slow (t31: 2.832 ns), and each stage added 0.12 to 0.14 ns. The tree step
+reads the views of the partition's base variant, whose reference latency is within 0.007 ns of the
+eco variant's (1.956 and 0.884 ns, b36). In the routed top of t31, read flat with the flow's
+extraction, the top's registers arrived at 3.262 ns at slow and the partitions' registers at
+3.242 ns, so the top was 0.020 ns late. At fast the top came 0.039 ns ahead (1.349 against
+1.388 ns), because the chain is sized at slow only. These flat means have not been taken again on
+t36 (section Taking the figures again).
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
 the earliest early arrival and late the latest late arrival. The mean is that of the midpoints
 between early and late, which is the mean that the port budgets count from. The top is read with
 the partition's and the ADC's timing views, as its sign-off reads it, and "flat" reads both levels'
-netlists and parasitics in one session.
+netlists and parasitics in one session. The table is still that of t31 with b31, because the
+script's clock sessions stop on the spare flops of t36 and b36 (section Taking the figures again).
 
 .. list-table::
    :header-rows: 1
@@ -409,25 +409,25 @@ netlists and parasitics in one session.
      - 0.888 / 1.058 / 1.448
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC sets
-on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
+on every input. In the top the pin is driven by the top's tree, and the copies' registers sat
 2.10 ns (slow) and 0.93 ns (fast) behind their pin (t31). The sign-off's own extraction gives means
-of 3.272 and 1.373 ns for ``clk`` and 1.020 and 0.444 ns for ``reg_clk`` at the top (t31), and 2.551
-and 1.071 ns in the partition (b31). The partitions' registers use useful skew, hence their spread
+of 3.203 and 1.348 ns for ``clk`` and 1.024 and 0.446 ns for ``reg_clk`` at the top (t36), and 2.512
+and 1.063 ns in the partition (b36). The partitions' registers use useful skew, hence their spread
 of 1.056 ns at slow (b31).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
-registers next to the ports lie within 0.224 ns of it at slow (the sign-off's port skew of ``clk``,
-t31). The SoC must therefore treat ``clk`` and ``reg_clk`` as clock sinks whose insertion delay is
-that mean at each corner (3.284 and 1.354 ns for ``clk``, 1.023 and 0.441 ns for ``reg_clk``, t31),
-and clock its own registers on these interfaces that much after the edge at the block's pin. Against
-release 1.3 (t28: 3.337 ns for ``clk`` and 0.939 ns for ``reg_clk`` at slow), the mean of ``clk`` is
-0.053 ns earlier and that of ``reg_clk`` is 0.084 ns later, and the SoC's registers on these
-interfaces must move with them. An error in that balance comes straight out of the port budgets.
-These means include the delay of the specification's driver into the clock pin. From the edge at the
-pin, which the chip's tree delivers, the timing models' clock tree paths give the reference
-register's early and late arrival at each corner, with midpoints of 2.954 ns (``clk``) and 0.935 ns
-(``reg_clk``) at slow (t31, section Hand-off views).
+registers next to the ports lie within 0.147 ns of it at slow (the sign-off's port skew, 0.138 ns
+for ``clk`` and 0.147 ns for ``reg_clk``, t36). The SoC must therefore treat ``clk`` and ``reg_clk``
+as clock sinks whose insertion delay is that mean at each corner (3.284 and 1.354 ns for ``clk``,
+1.023 and 0.441 ns for ``reg_clk``, t31), and clock its own registers on these interfaces that much
+after the edge at the block's pin. The sign-off's means of t36 above are 0.069 ns earlier for
+``clk`` and 0.004 ns later for ``reg_clk`` at slow than those of t31 (3.272 and 1.020 ns), and the
+SoC's registers on these interfaces must move with them. An error in that balance comes straight out
+of the port budgets. These means include the delay of the specification's driver into the clock
+pin. From the edge at the pin, which the chip's tree delivers, the timing models' clock tree paths
+give the reference register's early and late arrival at each corner, with midpoints of 2.954 ns
+(``clk``) and 0.935 ns (``reg_clk``) at slow (t31, section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -476,26 +476,27 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - Worst setup slack, slow (ns)
      - Worst hold slack, fast (ns)
      - Largest enable slew, slow / fast (ns)
-   * - ``pimc`` (t31)
-     - 36
-     - +0.607 (``u_reg_file.g_branch[3].u_load_icg``, from a ``nor2_1``)
-     - +0.444 (``u_reg_front.u_hold_icg``, from a ``nor4_1``)
-     - 1.950 / 0.651
-   * - ``pimc_branch`` (b31)
-     - 50
-     - +0.186 (``g_window[0].u_window.u_icg_window``, from an ``o21ai_1``)
-     - +0.238 (``u_scalar/g_power[1].u_icg_diff``, from a ``sdfrbpq_1``)
-     - 1.626 / 0.558
+   * - ``pimc`` (t36)
+     - 36 and the spare clock gate
+     - +0.814 (``u_reg_file.g_branch[3].u_load_icg``, from a ``nor2_1``)
+     - +0.426 (``u_reg_front.u_hold_icg``, from a ``nor4_1``)
+     - 1.723 / 0.577
+   * - ``pimc_branch`` (b36)
+     - 50 and the spare clock gate
+     - +0.244 (``g_window[0].u_window.u_icg_window``, from an ``o21ai_1``)
+     - +0.277 (``g_bank[2].u_bank.u_icg_read``, from a ``sdfrbpq_1``)
+     - 1.722 / 0.590
 
-Every enable of both levels has a path, and none is held constant in the functional mode. The
-partition's largest enable slew, 1.626 ns at slow on ``g_source[0].u_source.u_icg_lines``, is 65% of
-the 2.507 ns limit. The least enable setup slack is at ``g_window[0].u_window.u_icg_window``
-(+0.186 ns), driven by an ``o21ai_1``. The top's largest, 1.950 ns at slow on
-``u_reg_front.u_hold_icg``, is 78% of it. The top's least enable setup slack is at
-``u_reg_file.g_branch[3].u_load_icg`` (+0.607 ns). The ECO now buffers every net with a pin over its
-slew or capacitance limit on the extracted wires in each of its passes, because a stopped run of
-commit d3f4868 left one enable over the limit after its first pass, where only placement estimates
-had been repaired.
+Every enable of the design's own gates has a path, and none is held constant in the functional
+mode. The enable of ``spare_clock_gate`` is tied low at both levels (section Spare cells), so it is
+constant and not timed. The partition's largest enable slew, 1.722 ns at slow on
+``g_source[1].u_source.u_icg_lines``, is 69% of the 2.507 ns limit. The least enable setup slack is
+at ``g_window[0].u_window.u_icg_window`` (+0.244 ns), driven by an ``o21ai_1``. The top's largest,
+1.723 ns at slow on ``u_basis.g_path[2].u_decimator.u_middle_icg``, is 69% of it. The top's least
+enable setup slack is at ``u_reg_file.g_branch[3].u_load_icg`` (+0.814 ns). The ECO now buffers
+every net with a pin over its slew or capacitance limit on the extracted wires in each of its
+passes, because a stopped run of commit d3f4868 left one enable over the limit after its first
+pass, where only placement estimates had been repaired.
 
 Resets
 ------
@@ -537,7 +538,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t31 with b31)
+     - Flops (t36 with b36)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,358 each), the top's segment
@@ -561,14 +562,13 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,748 cycles, 269.92 us at 25 MHz. The partition alone
-(four chains of 1,358 flops, b31) loads in 54.32 us. The lengths are those of the flow's
+(four chains of 1,358 flops, b36) loads in 54.32 us. The lengths are those of the flow's
 ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation (section Scan
 shift and flat timing) shifts every chain with exactly that length, at both levels. The spare flops
 (section Spare cells) are not in any chain: 66 in each partition copy and 72 at the top (b36,
 t36), which the floorplan checks list. Their clock gate holds them still in shift as well, since its
-``SCE`` is tied low. In shift mode
-the top's sign-off gives setup +18.116 ns at slow and hold +0.039 ns at fast (t31). No test patterns
-have been generated.
+``SCE`` is tied low. In shift mode the top's sign-off gives setup +17.873 ns at slow and hold
++0.063 ns at fast (t36). No test patterns have been generated.
 
 Power
 -----
@@ -584,26 +584,26 @@ delays, so glitch power is left out.
      - Supply
      - Drawn by
      - Power (mW)
-   * - ``pimc_branch`` (b31)
+   * - ``pimc_branch`` (b36)
      - ``VDD``
      - standard cells
-     - 62.28
+     - 62.40
    * - 
      - ``VDD``
      - four SRAMs
      - 0.27
    * - 
      - ``VDD``
-     - total (internal 41.16, switching 21.37, leakage 0.02, of which the clock network 22.98)
-     - 62.55
-   * - ``pimc`` (t31)
+     - total (internal 41.21, switching 21.44, leakage 0.02, of which the clock network 22.45)
+     - 62.67
+   * - ``pimc`` (t36)
      - ``VDD``
      - the top's standard cells
-     - 60.08
+     - 60.16
    * - 
      - ``VDD``
-     - four partitions, each at the 62.55 mW of b31's own run
-     - 250.18
+     - four partitions, each at the 62.67 mW of b36's own run
+     - 250.67
    * - 
      - ``VDD``
      - ADC, digital part, as its Liberty states it
@@ -611,7 +611,7 @@ delays, so glitch power is left out.
    * - 
      - ``VDD``
      - total, 263 mA at 1.2 V
-     - 315.22
+     - 315.79
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -630,36 +630,36 @@ extraction, and measures the interface flip-flops' clock arrival against the ADC
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t31 with b31)
+   * - Figure (t36 with b36)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.382 ns
-     - 1.367 ns
+     - 3.339 ns
+     - 1.344 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
      - -0.039 to 0.000 ns
      - -0.016 to 0.000 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.624, +4.647 ns
-     - +5.579, +1.182 ns
+     - +1.625, +4.629 ns
+     - +5.581, +1.176 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.129, +1.007 ns
-     - +1.515, +0.067 ns
+     - +0.056, +1.127 ns
+     - +1.527, +0.110 ns
 
-The check passes on t31. Its thinnest sides are both on ``ctrl``, hold at fast with +0.067 ns and
-setup at slow with +0.129 ns, where t28 had +0.070 and +0.117 ns. On setup t21 missed by 0.025 ns.
-The top's sign-off reads the same interface as its worst setup path, +0.135 ns from
-``u_reg_file.adc_ctrl[3]`` to ``u_adc/ctrl[3]`` (t31). Its worst hold path, +0.039 ns at fast, runs
-from ``u_reg_file.main_rdata[18]`` to the scan data input of
-``u_basis.g_path[0].u_decimator.job_step[4]``, where t28 had +0.060 ns from the ``reg_wdata[1]``
-port to ``u_reg_front.hold_data[1]``. The ADC's sub-tree hangs behind ``clk_core`` and the alignment
-chain. Its pin sits at 3.382 ns at slow (t28: 3.481 ns), and the sub-tree holds the interface
-flip-flops within 0.039 ns of it.
+The check passes on t36. Its thinnest sides are both on ``ctrl``, setup at slow with +0.056 ns and
+hold at fast with +0.110 ns, where t31 had +0.129 and +0.067 ns. On setup t21 missed by 0.025 ns.
+The top's sign-off reads the same interface as its worst setup path, +0.064 ns from
+``u_reg_file.adc_ctrl[6]`` to ``u_adc/ctrl[6]`` (t36). Its worst hold path, +0.063 ns at fast, runs
+from ``u_reg_file.main_rdata[27]`` to the scan data input of
+``u_basis.g_path[0].u_decimator.add_sum[3]``, where t31 had +0.039 ns from
+``u_reg_file.main_rdata[18]`` to ``u_basis.g_path[0].u_decimator.job_step[4]``. The ADC's sub-tree
+hangs behind ``clk_core`` and the alignment chain. Its pin sits at 3.339 ns at slow (t31:
+3.382 ns), and the sub-tree holds the interface flip-flops within 0.039 ns of it.
 
 Hand-off views
 --------------
@@ -668,7 +668,8 @@ Hand-off views
 ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
 stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
 (``scripts/handoff/generate.sh``, about 4 minutes). ``make handoff-run`` does the same for an
-existing build.
+existing build. It has not been run on b36 and t36, so the figures of this section are those of t31
+with b31.
 
 .. list-table::
    :header-rows: 1
@@ -892,31 +893,33 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t31 with partition run b31 every chain shifts as the flow reports it, at both levels.
+On top run t36 with partition run b36 every chain shifts as the flow reports it, at both levels.
 Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
-   func     slow        0.029      0.000      0.198      0.000            0  PASS
-   func     fast        1.515      0.000      0.042      0.000            0  PASS
-   shift    slow       18.076      0.000      0.198      0.000            0  PASS
-   shift    fast       19.015      0.000      0.042      0.000            0  PASS
+   func     slow        0.054      0.000      0.190      0.000            0  PASS
+   func     fast        1.527      0.000      0.047      0.000            0  PASS
+   shift    slow       17.808      0.000      0.190      0.000            0  PASS
+   shift    fast       18.884      0.000      0.047      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.282      3.246  u_basis.g_path[0].u_decimator.middle_store[4][20]$_DFF_P_/CLK
-   reg_clk       1.023      1.023  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
+   clk           3.212      3.127  u_basis.g_path[0].u_decimator.middle_store[5][20]$_DFF_P_/CLK
+   reg_clk       1.028      1.028  u_reg_front.reg_ack$_DFFE_PN0P_/CLK
 
-The worst setup path lies inside a copy, from ``rb_sel_reg[4]`` to ``rb_data[17]`` in ``u_branch0``
-(+0.029 ns, against +0.033 ns in the partition's own sign-off), and the worst hold path ends at
-``u_basis.g_path[0].u_decimator.job_step[4]`` (+0.042 ns at fast). On t21 flat timing failed on
-setup at slow (-0.047 ns), on the same endpoints as the top's sign-off. With the two levels aligned,
-the top's mean and the mean over both levels differ by 0.036 ns at slow, where they differed by
-1.19 ns in t18. At fast the means are 1.353 and 1.381 ns for ``clk``, with
-``u_basis.g_path[0].u_decimator.middle_store[3][6]`` as the reference. The sign-off of each level
-alone gives setup +0.033 ns and hold +0.047 ns in the partition (b31), and setup +0.135 ns and hold
-+0.039 ns at the top (t31). Earlier runs of both checks, with their faults and fixes, are recorded
-in the run records "First routing and sign-off of the top" and "Fourth pass".
+The worst setup path lies inside a copy, from ``u_farrow/fraction_now[14]`` to
+``u_farrow/g_lane[5].u_mul.sum[31]`` in ``u_branch0`` (+0.054 ns, against +0.061 ns on the same path
+in the partition's own sign-off). The worst hold path lies inside a copy too, from
+``g_source[1].u_source.tap_q[24]`` to ``u_array/a_q[6]`` in ``u_branch1`` (+0.047 ns at fast). On
+t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the top's sign-off.
+With the two levels aligned, the top's mean and the mean over both levels differ by 0.085 ns at
+slow (t31: 0.036 ns), where they differed by 1.19 ns in t18. At fast the means are 1.330 and
+1.345 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.last_store[0][101]`` as the reference.
+The sign-off of each level alone gives setup +0.061 ns and hold +0.049 ns in the partition (b36),
+and setup +0.064 ns and hold +0.063 ns at the top (t36). Earlier runs of both checks, with their
+faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
+"Fourth pass".
 
 Taking the figures again
 ------------------------
@@ -933,18 +936,24 @@ no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. The figures above are its output on the build folder of b31 and t31.
+its time-out. On the build folder of b36 and t36 it fails in 6 of its steps. The outline, pins,
+supplies, clock-gate enables, scan chain lengths and power split above are its output there. Its
+four clock sessions and two flat sessions stop with a Tcl domain error, because ``all_registers``
+lists the spare flops' clock pins under ``clk`` while the timer gives them no arrival (the tied
+enable of ``spare_clock_gate`` holds ``spare_clock`` constant), and the midpoint of such a pin is
+not a number. The insertion delays, the flat means and the copies' latency behind their pin are
+therefore still its output on the build folder of b31 and t31.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
 flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
 ``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
 and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
-``build/handoff/readback/``. The inside margins, the sign-off's clock means, port skew, static drop,
-shift-mode slack and logic cells are read from the sign-off reports of b31 and t31. The alignment
-figures are the flow's, from the log of the top's tree step, and the ECO's figures come from the
-logs of its passes. The run record "Hand-off views that read alone", section The run of b4e8a8f
-(runs b28, t28), gives release 1.3's run.
+``build/handoff/readback/``, and are those of t31 with b31. The inside margins, the sign-off's clock
+means, port skew, static drop, shift-mode slack and logic cells are read from the sign-off reports
+of b36 and t36. The alignment figures are the flow's, from the log of the top's tree step, and the
+ECO's figures come from the log of its pass. The run record "Release 1.4: the partition's area and
+power, and the top's margin", section The release run (b31, t31), gives release 1.4's run.
 
 Known misses and weaknesses
 ---------------------------
@@ -968,17 +977,20 @@ Known misses and weaknesses
   checked.
 * The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
   (3.284 ns at slow in t31, against 2.107 ns in t18), and the top's registers next to its ports lie
-  within 0.224 ns of their mean (t31, against 0.165 ns in t18).
-* Setup margins are thin at slow, with +0.033 ns in the partition (b31), +0.186 ns at the
-  partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b31) and +0.135 ns at the
-  top, on the ADC's ``ctrl`` (t31). The top's least hold margin is +0.039 ns at fast, at
-  ``u_basis.g_path[0].u_decimator.job_step[4]`` (t31), and ``ctrl`` holds by +0.067 ns at fast.
-* The drop along the top's straps (0.719% at most, t31) takes the strap ends as ideal sources and
+  within 0.138 ns (``clk``) and 0.147 ns (``reg_clk``) of their mean (t36, against 0.165 ns in t18).
+* Setup margins are thin at slow, with +0.061 ns in the partition (b36), +0.244 ns at the
+  partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b36) and +0.064 ns at the
+  top, on the ADC's ``ctrl`` (t36), which the ADC clock check reads at +0.056 ns. The top's margin
+  there is about half of t31's (+0.135 ns). The top's least hold margin is +0.063 ns at fast, at
+  ``u_basis.g_path[0].u_decimator.add_sum[3]`` (t36), and ``ctrl`` holds by +0.110 ns at fast.
+* The least outside setup margin of the partition budgets is +0.138 ns at ``u_branch0/scan_in[3]``
+  (t36), within the 0.15 ns in which the ECO moves an input's check to the end of its share.
+* The drop along the top's straps (0.706% at most, t36) takes the strap ends as ideal sources and
   each partition copy as one current sink over its pins. The feed list covers strap ends within
   10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t31) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t36) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
@@ -995,10 +1007,15 @@ Known misses and weaknesses
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.564 ns alone in b31,
   2.10 ns in t31).
-* The run's own sign-off of b31 and t31 failed the record check at both levels, because the recorded
-  figures were still release 1.3's (7 of 18 items missed in the partition and 6 of 18 at the top),
-  and the top's sign-off then failed its level check on the partition's verdict. The record has
-  since been rewritten from b31 and t31, and ``signoff run --release`` passes at both levels.
+* The record still holds the figures of b31 and t31. The sign-offs of b36 and t36 pass their record
+  check within its tolerances, but the record has not been rewritten from them, and
+  ``signoff run --release`` and the hand-off have not been run on b36 and t36.
+* The start-state check fails on b36. It counts 5,498 flops in the netlist, the 66 spare flops
+  among them, and only 5,432 take the start state in its simulation, which is the count without
+  the spare flops.
+* The timer gives the spare flops' clock pins no arrival, because the tied enable of
+  ``spare_clock_gate`` holds ``spare_clock`` constant. The integration script's clock and flat
+  sessions stop on them, so the insertion delays in section Clocks are still those of t31 with b31.
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
@@ -1104,10 +1121,9 @@ copy's ``clk`` pin, with the early arrival at slow taken as the late one scaled 
 derates (0.95 over 1.05). While the room is measured, ``scan_en`` and ``test_mode`` are held at 0
 as in the functional mode (``TOP_ECO_BUDGET_HOLD``).
 
-On t31 each of the two passes moved all 552 output arrivals (both edges of the 69 outputs of each
-copy), by at most 1.533 ns, and kept none. The first pass moved the setup check of
-``u_branch0/scan_in[2]`` (rise) and ``u_branch0/scan_in[3]`` (rise) to the end of the share, and the
-second found no input within 0.15 ns of it, with 96 pins held constant.
+On t36 the ECO's one pass moved all 552 output arrivals (both edges of the 69 outputs of each copy),
+by at most 1.584 ns, and kept none. It moved the setup check of ``u_branch0/scan_in[3]`` (rise) to
+the end of the share, with 96 pins held constant.
 
 The hold side is held at fast in the same way, after the setup repair and ahead of the hold
 repair, so that the setup repair is as before. Each output's earliest change is moved, by an
@@ -1116,13 +1132,15 @@ assigned ``-min`` delay on the view's arc, to the reference register's time less
 Each input that comes within 0.15 ns of the start of its share gets that start as its hold
 requirement, where the view's check is looser. The reference register's time at fast is the mean
 of the early arrival and the early arrival scaled by 1.05 over 0.95, plus the latency of the
-partition's fast ``partition.txt``. On t31 the ECO's hold slack at the partitions' pins matched the
-budget check's fast margins within 1 ps at the least ones (``u_branch1/cfg_param[4]``, +0.124 ns
-before the ECO), and the hold repair had nothing to do there (run record "Hold side of the
-partition budgets in the top's ECO"). Where one partition's output drives another's input (the
-scan links), the ECO holds the link to both shares, which the budget check does not ask for. With
-the release's -0.15 ns on both sides such a link has about 0.34 ns over its share in the ECO on t31, so
-the input stays out of the 0.15 ns that selects it.
+partition's fast ``partition.txt``. On t36 the pass moved all 552 output changes, by at most
+0.547 ns, and kept none, and gave the start of the share as hold requirement to five edges of
+``u_branch0/cfg_param[19]``, ``[21]`` and ``[22]``. On t31 the ECO's hold slack at the partitions'
+pins matched the budget check's fast margins within 1 ps at the least ones
+(``u_branch1/cfg_param[4]``, +0.124 ns before the ECO), and the hold repair had nothing to do there
+(run record "Hold side of the partition budgets in the top's ECO"). Where one partition's output
+drives another's input (the scan links), the ECO holds the link to both shares, which the budget
+check does not ask for. With the release's -0.15 ns on both sides such a link had about 0.34 ns over
+its share in the ECO on t31, so the input stays out of the 0.15 ns that selects it.
 
 ``scripts/budgets/run.sh`` measures the outside share at every copy in the routed top. Each mode
 and corner takes two sessions. The first reads the partition's netlist and SPEF from its views and
@@ -1169,9 +1187,9 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t31 with the views of partition run b31, the worst of the
+The outside figures are from top run t36 with the views of partition run b36, the worst of the
 four copies, as the run's own budget check wrote them. The inside figures are the worst slack of
-the paths from or to the group's ports in b31's own sign-off, as its timing reports list them (the
+the paths from or to the group's ports in b36's own sign-off, as its timing reports list them (the
 worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share.
 Both are in ns, and a negative figure is a miss.
 
@@ -1180,18 +1198,18 @@ Setup side (late arrival at an input, early required time at an output):
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.122        1.736        1.709         3.440
-\                             ``shift``  13.229       14.842       21.369        23.099
-branch sample                 ``func``   1.081        2.044        2.500         3.751
-\                             ``shift``  14.187       15.150       22.160        23.411
-configuration and readback    ``func``   0.500        1.853        1.148         3.164
-\                             ``shift``  13.606       14.960       20.808        22.824
-residual                      ``func``   1.096        2.048        0.867         3.009
-\                             ``shift``  14.203       15.154       20.526        22.668
-scan and test                 ``func``   0.591        1.864        0.176         1.042
-\                             ``shift``  13.698       14.970       6.730         7.595
-reset                         ``func``   7.027        8.838        0.211         2.772
-\                             ``shift``  48.398       53.041       4.119         6.549
+basis broadcast               ``func``   0.166        1.718        1.572         3.392
+\                             ``shift``  13.273       14.825       21.232        23.051
+branch sample                 ``func``   1.102        2.052        2.254         3.693
+\                             ``shift``  14.209       15.159       21.914        23.353
+configuration and readback    ``func``   0.567        1.877        1.163         3.123
+\                             ``shift``  13.674       14.983       20.823        22.783
+residual                      ``func``   0.568        1.820        0.782         2.949
+\                             ``shift``  13.674       14.927       20.441        22.609
+scan and test                 ``func``   0.744        1.923        0.138         1.036
+\                             ``shift``  13.851       15.029       6.691         7.589
+reset                         ``func``   7.027        8.835        0.245         2.825
+\                             ``shift``  48.188       52.973       3.988         6.553
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -1200,27 +1218,30 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.558        0.053        0.816         0.366
-branch sample                 0.528        0.098        0.688         0.273
-configuration and readback    0.493        0.087        0.261         0.130
-residual                      0.841        0.234        0.343         0.274
-scan and test                 0.646        0.124        0.684         0.288
-reset, ``func``               none         none         2.603         0.960
+basis broadcast               0.852        0.184        0.813         0.355
+branch sample                 0.512        0.094        0.757         0.279
+configuration and readback    0.502        0.094        0.317         0.142
+residual                      0.948        0.271        0.301         0.276
+scan and test                 0.572        0.091        0.673         0.317
+reset, ``func``               none         none         2.496         0.905
 ============================  ===========  ===========  ============  ============
 
 The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
-36 on t18 with b18's. The least setup margin is +0.176 ns at ``u_branch0/scan_in[1]``, in ``func``
-at slow, and the least hold margin +0.130 ns at ``u_branch1/cfg_param[4]`` (fast). The readback path
-runs from the partition's readback register through the top's four-way select into the read-data
-register. It missed its 4.340 ns outside share by 1.428 ns on t18 (``u_branch3/rb_data[21]``) and by
-0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a margin of +1.148 ns
-(``u_branch1/rb_data[27]``), because the top's ECO holds the outside share of the partitions'
-outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns on t18 and had
-+0.538 ns on t21, now have +0.867 ns (``u_branch0/res_valid``). ``u_branch0/scan_in[1]``, which
-missed by 0.096 ns in t30 before the ECO held the inputs, has +0.176 ns.
+36 on t18 with b18's. The least setup margin is +0.138 ns at ``u_branch0/scan_in[3]``, in ``func``
+at slow (t31: +0.176 ns), and the least hold margin +0.142 ns at ``u_branch0/cfg_param[19]``
+(fast). The readback path runs from the partition's readback register through the top's four-way
+select into the read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
+(``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a margin
+of +1.163 ns (``u_branch2/rb_data[3]``), because the top's ECO holds the outside share of the
+partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns on
+t18 and had +0.538 ns on t21, now have +0.782 ns (``u_branch0/res_valid``).
+``u_branch0/scan_in[1]``, which missed by 0.096 ns in t30 before the ECO held the inputs, has
++0.431 ns, and ``u_branch0/scan_in[3]``, whose setup check the ECO moved to the end of its share,
+has the least margin of the check.
 
 The margins are thinner on two other sides. The basis broadcast ports leave the inside only
-+0.122 ns at slow (``basis_data[6]``), against the partition's worst setup slack of +0.033 ns at its
-sign-off (b31). The basis broadcast ports hold by only +0.053 ns inside at fast
-(``basis_data[24]``), since the 0.15 ns hold share falls inside.
++0.166 ns at slow (``basis_data[14]``), against the partition's worst setup slack of +0.061 ns at
+its sign-off (b36). The scan output, the readback select and the sample ports hold by only +0.091
+to +0.094 ns inside at fast (``scan_out[2]``, ``rb_sel[3]`` and ``rx_valid``), since the 0.15 ns
+hold share falls inside.
 
