@@ -60,12 +60,17 @@ proc report_pins { clock what pins } {
   return [list [tcl::mathfunc::min {*}$earlies] $mean [tcl::mathfunc::max {*}$lates]]
 }
 
-# Standard cell flops and the macros' clock pins are counted apart.
+# Standard cell flops and the macros' clock pins are counted apart. The spare
+# flops sit behind a clock gate whose enable is tied low, so the timer gives
+# them no arrival, and they are left out.
 proc clock_pins { clock } {
   set flops {}
   set macros {}
+  set spares 0
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
-    if { [string match sg13g2_* [get_property [$pin instance] ref_name]] } {
+    if { [regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]] } {
+      incr spares
+    } elseif { [string match sg13g2_* [get_property [$pin instance] ref_name]] } {
       lappend flops $pin
     } else {
       lappend macros $pin
@@ -74,6 +79,9 @@ proc clock_pins { clock } {
   set falling [llength [all_registers -fall_clock $clock -clock_pins]]
   if { $falling } {
     puts "NOTE $::level $::corner $clock: $falling registers on the falling edge are left out"
+  }
+  if { $spares } {
+    puts "NOTE $::level $::corner $clock: $spares spare flops are left out"
   }
   return [list $flops $macros]
 }

@@ -42,10 +42,16 @@ proc report_group { clock what pins } {
     [expr { [tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles] }]]
 }
 
+# The spare flops have no arrival behind their tied clock gate (clocks.tcl).
 foreach clock {clk reg_clk} {
   set groups [dict create]
+  set spares 0
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set name [get_full_name $pin]
+    if { [regexp {(^|/)spare_[^/]*$} [get_full_name [$pin instance]]] } {
+      incr spares
+      continue
+    }
     if { ![string match sg13g2_* [get_property [$pin instance] ref_name]] } {
       set group macro
     } elseif { [regexp {^(u_branch\d)/} $name -> branch] } {
@@ -58,6 +64,9 @@ foreach clock {clk reg_clk} {
   set falling [llength [all_registers -fall_clock $clock -clock_pins]]
   if { $falling } {
     puts "NOTE flat $corner $clock: $falling registers on the falling edge are left out"
+  }
+  if { $spares } {
+    puts "NOTE flat $corner $clock: $spares spare flops are left out"
   }
   foreach group [lsort [dict keys $groups]] {
     report_group $clock "port to $group registers" [dict get $groups $group]

@@ -182,12 +182,14 @@ TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog 
   >"$gate/cells.log" 2>&1 || fail "cell models from $liberty (log: $gate/cells.log)"
 build "$gate" "$gate/cells.v" "$netlist"
 
-# Each flop cell holds its state in IQ, which must be among the variables set at start.
+# Each flop cell holds its state in IQ, which must be among the variables set at start. The
+# spare flops drive nothing, so Verilator drops them, and their reset is tied, so they are counted
+# apart (run b36: 66 of 5,498).
 storage=$(awk '/^module /{name = $2; sub(/\(.*/, "", name)} /reg IQ;/{print name}' "$gate/cells.v" | sort -u)
-flops=$(awk -v list="$storage" 'BEGIN {n = split(list, cells, "\n"); for (i = 1; i <= n; i++) kind[cells[i]] = 1}
-  $1 in kind {count++} END {print count + 0}' "$netlist")
+read -r flops spares < <(awk -v list="$storage" 'BEGIN {n = split(list, cells, "\n"); for (i = 1; i <= n; i++) kind[cells[i]] = 1}
+  $1 in kind {if ($2 ~ /^spare_/) spare++; else count++} END {print count + 0, spare + 0}' "$netlist")
 seeded=$(cat "$gate"/obj/*.cpp | grep -c '__DOT__IQ = VL_SCOPED_RAND_RESET')
-echo "gate: $flops flops in the netlist, $seeded set from the start state"
+echo "gate: $flops flops in the netlist and $spares spare flops, $seeded set from the start state"
 [ "$flops" -gt 0 ] && [ "$seeded" -eq "$flops" ] || fail "gate: $seeded of $flops flops take the start state"
 
 run_starts gate "$gate"
