@@ -2,32 +2,32 @@ name,figure,value
 pimc,bench_cancellation_db,32.4
 pimc,bench_latency_cycles,7
 pimc,bench_residual_cycles,18
-pimc,cell_area_um2,817581
-pimc,core_area_um2,1.18139e+07
-pimc,die_area_um2,1.19256e+07
+pimc,cell_area_um2,831587
+pimc,core_area_um2,1.19613e+07
+pimc,die_area_um2,1.20737e+07
 pimc,excepted_endpoints,2912
 pimc,exceptions,10
-pimc,hold_slack_ns,0.038672
+pimc,hold_slack_ns,0.062993
 pimc,max_delays_ns,161.701
 pimc,period_ns,7.2338
-pimc,power_mw,315.225
-pimc,setup_slack_ns,0.134929
+pimc,power_mw,315.786
+pimc,setup_slack_ns,0.064265
 pimc,synth_cells,80894
 pimc,timed_endpoints,23940
-pimc,wire_length_um,2.54585e+06
+pimc,wire_length_um,2.56771e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18
-pimc_branch,cell_area_um2,1.07418e+06
-pimc_branch,core_area_um2,2.04198e+06
-pimc_branch,die_area_um2,2.08662e+06
+pimc_branch,cell_area_um2,1.09296e+06
+pimc_branch,core_area_um2,2.06818e+06
+pimc_branch,die_area_um2,2.1131e+06
 pimc_branch,excepted_endpoints,2762
 pimc_branch,exceptions,6
-pimc_branch,hold_slack_ns,0.046778
+pimc_branch,hold_slack_ns,0.048824
 pimc_branch,max_delays_ns,94.4676
 pimc_branch,period_ns,7.2338
-pimc_branch,power_mw,62.5455
-pimc_branch,setup_slack_ns,0.033222
+pimc_branch,power_mw,62.6668
+pimc_branch,setup_slack_ns,0.06138
 pimc_branch,synth_cells,63430
 pimc_branch,timed_endpoints,25050
-pimc_branch,wire_length_um,3.03648e+06
+pimc_branch,wire_length_um,3.07421e+06
