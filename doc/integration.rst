@@ -18,8 +18,9 @@ from 1769.28 x 1179.36 um (b31) to 1780.32 x 1186.92 um and the top from 4883.76
 to 4914.00 x 2457.00 um, so the pin positions, the power and the timing figures move. The top's ECO
 now also holds the hold side of the partitions' budgets at fast (section Partition budgets).
 
-The run of 775523e passed 11 of its 12 checks. Both sign-offs passed, and the start-state check
-failed on the spare flops:
+The run of 775523e passed 11 of its 12 checks. Its start-state check still counted the spare flops
+with the partition's registers and failed. Since commit 41df31d the check counts them apart, and it
+passes on b36's netlist. The checks give the following on b36 and t36:
 
 * The partition's sign-off gives ``SIGNOFF PASS`` (b36, 30 checks), with setup +0.061 ns and hold
   +0.049 ns. Its record check still compares with release 1.4's figures and passes all 18 items,
@@ -31,10 +32,11 @@ failed on the spare flops:
   check passes all 18 items (power 315.79 against the recorded 315.23 mW). The top's ECO was judged
   clean after the first of its three sizing passes (setup +0.056 ns), so no pass of useful skew ran,
   as in t31.
-* The start-state check fails on b36's netlist, where 5,432 of the 5,498 flops take the start
-  state, the difference being the 66 spare flops (section Known misses and weaknesses).
-* ``signoff run --release`` and ``make handoff-run`` have not been run on b36 and t36. On b31 and
-  t31 the release sign-off passed at both levels (30 and 31 checks), and the hand-off wrote the
+* The start-state check passes on b36's netlist. The RTL and the netlist match the model from all
+  five start states (7,560 cycles, 420 residuals, digest 19fb962d). All 5,432 flops of the netlist
+  take the start state, and the 66 spare flops are counted apart (section Spare cells).
+* ``signoff run --release`` and ``make handoff-run`` have not yet been run on b36 and t36. On b31
+  and t31 the release sign-off passed at both levels (30 and 31 checks), and the hand-off wrote the
   views and read them back in all 30 steps (section Hand-off views).
 * The ADC clock check passes, with ``ctrl`` setup +0.056 ns at slow and hold +0.110 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.054 ns at
@@ -127,11 +129,18 @@ A flop with a tied clock would be a register clocked in no mode, which sign-off 
 flops of a level are therefore clocked from the root of ``clk`` through one clock gate,
 ``spare_clock_gate`` (``sg13g2_slgcp_1``), whose ``GATE`` and ``SCE`` are tied low by its own
 ``dont_touch`` tie, ``spare_clock_tie`` (net ``spare_clock_tie_lo``). The gated net,
-``spare_clock``, is built into a tree of its own, so every spare flop is clocked in each mode for
-the timer, while its clock pin stays still, as a tied pin would. The gate is left free of
-``dont_touch``, because the tree builder moves its clock pin onto the main tree. With the flops on
-the main tree instead, the partition drew 64.40 mW (b33) against 62.67 mW now (b36). The spare
-flops are not in the scan chains (section Test).
+``spare_clock``, is built into a tree of its own, and the flops' clock pins stay still, as tied pins
+would. The gate is left free of ``dont_touch``, because the tree builder moves its clock pin onto
+the main tree. With the flops on the main tree instead, the partition drew 64.40 mW (b33) against
+62.67 mW now (b36). The spare flops are not in the scan chains (section Test).
+
+Sign-off counts every spare flop as a clocked register, and its check that no register is clocked
+in no mode passes at both levels (b36, t36). The timer, however, holds ``spare_clock`` constant
+behind the tied enable, so the spare flops get no clock arrival and are not timed. No timing check
+is lost by that, because a spare flop has no data path: ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are
+tied low and ``Q`` is left open. The integration script's clock and flat sessions therefore count
+the spare flops apart (66 in the partition, 72 at the top), and so does the start-state check,
+whose simulator drops the partition's 66 because they drive nothing.
 
 The clusters are placed after global placement (``flow/scripts/spares.tcl``) and legalized with the
 rest of the cells before the clock tree. They sit on the even points of a grid whose steps are at
@@ -355,79 +364,79 @@ are made by ``flow/pimc/clock_align.tcl``.
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
 arrived at 2.831 ns at slow (t31: 2.832 ns), and each stage added 0.12 to 0.14 ns. The tree step
 reads the views of the partition's base variant, whose reference latency is within 0.007 ns of the
-eco variant's (1.956 and 0.884 ns, b36). In the routed top of t31, read flat with the flow's
-extraction, the top's registers arrived at 3.262 ns at slow and the partitions' registers at
-3.242 ns, so the top was 0.020 ns late. At fast the top came 0.039 ns ahead (1.349 against
-1.388 ns), because the chain is sized at slow only. These flat means have not been taken again on
-t36 (section Taking the figures again).
+eco variant's (1.956 and 0.884 ns, b36). In the routed top of t36, read flat with the flow's
+extraction, the top's registers arrive at 3.182 ns at slow and the partitions' registers at
+3.114 ns, so the top is 0.068 ns late (t31: 0.020 ns). At fast the top comes 0.027 ns ahead (1.323
+against 1.350 ns, t31: 0.039 ns), because the chain is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
 the earliest early arrival and late the latest late arrival. The mean is that of the midpoints
 between early and late, which is the mean that the port budgets count from. The top is read with
 the partition's and the ADC's timing views, as its sign-off reads it, and "flat" reads both levels'
-netlists and parasitics in one session. The table is still that of t31 with b31, because the
-script's clock sessions stop on the spare flops of t36 and b36 (section Taking the figures again).
+netlists and parasitics in one session. The spare flops have no arrival and are left out (section
+Spare cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - From, to (t31 with b31)
+     - From, to (t36 with b36)
      - Pins
      - Slow: early / mean / late (ns)
      - Fast: early / mean / late (ns)
    * - ``clk``
      - top's port, top's registers
      - 5261
-     - 2.808 / 3.284 / 3.639
-     - 1.139 / 1.354 / 1.519
+     - 2.726 / 3.214 / 3.536
+     - 1.109 / 1.330 / 1.485
    * - ``reg_clk``
      - top's port, top's registers
      - 80
-     - 0.834 / 1.023 / 1.208
-     - 0.357 / 0.441 / 0.520
+     - 0.835 / 1.028 / 1.232
+     - 0.357 / 0.443 / 0.531
    * - ``clk``
      - top's port, the partitions' ``clk`` pins
      - 4
-     - 1.073 / 1.144 / 1.224
-     - 0.429 / 0.460 / 0.494
+     - 0.970 / 1.047 / 1.131
+     - 0.393 / 0.424 / 0.460
    * - ``clk``
      - top's port, the ADC's ``clk`` pin
      - 1
-     - 3.060 / 3.221 / 3.382
-     - 1.237 / 1.302 / 1.367
+     - 3.021 / 3.180 / 3.339
+     - 1.216 / 1.280 / 1.344
    * - ``clk``
      - top's port, the partitions' registers, flat
      - 21728
-     - 2.785 / 3.242 / 4.238
-     - 1.193 / 1.388 / 1.809
+     - 2.718 / 3.114 / 4.402
+     - 1.178 / 1.350 / 1.890
    * - ``clk``
-     - partition's ``clk`` pin, its registers, partition alone (b31)
+     - partition's ``clk`` pin, its registers, partition alone (b36)
      - 5432
-     - 2.156 / 2.564 / 3.492
-     - 0.888 / 1.058 / 1.448
+     - 2.185 / 2.528 / 3.757
+     - 0.903 / 1.046 / 1.552
 
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC sets
-on every input. In the top the pin is driven by the top's tree, and the copies' registers sat
-2.10 ns (slow) and 0.93 ns (fast) behind their pin (t31). The sign-off's own extraction gives means
-of 3.203 and 1.348 ns for ``clk`` and 1.024 and 0.446 ns for ``reg_clk`` at the top (t36), and 2.512
-and 1.063 ns in the partition (b36). The partitions' registers use useful skew, hence their spread
-of 1.056 ns at slow (b31).
+on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
+2.07 ns (slow) and 0.93 ns (fast) behind their pin (t36, against 2.10 and 0.93 ns in t31). The
+sign-off's own extraction gives means of 3.203 and 1.348 ns for ``clk`` and 1.024 and 0.446 ns for
+``reg_clk`` at the top (t36), and 2.512 and 1.063 ns in the partition (b36). The partitions'
+registers use useful skew, hence their spread of 1.278 ns at slow (b36, against 1.056 ns in b31).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
 registers next to the ports lie within 0.147 ns of it at slow (the sign-off's port skew, 0.138 ns
 for ``clk`` and 0.147 ns for ``reg_clk``, t36). The SoC must therefore treat ``clk`` and ``reg_clk``
-as clock sinks whose insertion delay is that mean at each corner (3.284 and 1.354 ns for ``clk``,
-1.023 and 0.441 ns for ``reg_clk``, t31), and clock its own registers on these interfaces that much
-after the edge at the block's pin. The sign-off's means of t36 above are 0.069 ns earlier for
-``clk`` and 0.004 ns later for ``reg_clk`` at slow than those of t31 (3.272 and 1.020 ns), and the
-SoC's registers on these interfaces must move with them. An error in that balance comes straight out
-of the port budgets. These means include the delay of the specification's driver into the clock
-pin. From the edge at the pin, which the chip's tree delivers, the timing models' clock tree paths
-give the reference register's early and late arrival at each corner, with midpoints of 2.954 ns
-(``clk``) and 0.935 ns (``reg_clk``) at slow (t31, section Hand-off views).
+as clock sinks whose insertion delay is that mean at each corner (3.214 and 1.330 ns for ``clk``,
+1.028 and 0.443 ns for ``reg_clk``, t36), and clock its own registers on these interfaces that much
+after the edge at the block's pin. At slow these means are 0.070 ns earlier for ``clk`` and
+0.005 ns later for ``reg_clk`` than those of t31 (3.284 and 1.023 ns), and the SoC's registers on
+these interfaces must move with them. An error in that balance comes straight out of the port
+budgets. These means include the delay of the specification's driver into the clock pin. From the
+edge at the pin, which the chip's tree delivers, the timing models' clock tree paths give the
+reference register's early and late arrival at each corner. Their midpoints at slow are 2.954 ns
+(``clk``) and 0.935 ns (``reg_clk``) in t31. The hand-off has not yet been run on t36, so these two
+figures are still those of t31 (section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -668,8 +677,8 @@ Hand-off views
 ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
 stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
 (``scripts/handoff/generate.sh``, about 4 minutes). ``make handoff-run`` does the same for an
-existing build. It has not been run on b36 and t36, so the figures of this section are those of t31
-with b31.
+existing build. It has not yet been run on b36 and t36, so the figures of this section are still
+those of t31 with b31.
 
 .. list-table::
    :header-rows: 1
@@ -936,22 +945,22 @@ no figure, and a scan report line that does not parse.
    scripts/integration/run.sh BUILD_DIR [OUT_DIR]
 
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
-its time-out. On the build folder of b36 and t36 it fails in 6 of its steps. The outline, pins,
-supplies, clock-gate enables, scan chain lengths and power split above are its output there. Its
-four clock sessions and two flat sessions stop with a Tcl domain error, because ``all_registers``
-lists the spare flops' clock pins under ``clk`` while the timer gives them no arrival (the tied
-enable of ``spare_clock_gate`` holds ``spare_clock`` constant), and the midpoint of such a pin is
-not a number. The insertion delays, the flat means and the copies' latency behind their pin are
-therefore still its output on the build folder of b31 and t31.
+its time-out. The clock and flat sessions leave out the spare flops, which have no clock arrival
+(section Spare cells), and name their count in a ``NOTE`` line: 72 at the top, 66 in the partition
+and 336 in the flat reading. On the build folder of b36 and t36 the script passes in every step,
+and the outline, pins, supplies, insertion delays, flat means, clock-gate enables, scan chain
+lengths and power split above are its output there.
 
 The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
 ``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
 flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
 ``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
 and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
-``build/handoff/readback/``, and are those of t31 with b31. The inside margins, the sign-off's clock
-means, port skew, static drop, shift-mode slack and logic cells are read from the sign-off reports
-of b36 and t36. The alignment figures are the flow's, from the log of the top's tree step, and the
+``build/handoff/readback/``, and are still those of t31 with b31, because the hand-off has not yet
+been run on b36 and t36. The inside margins, the sign-off's clock means, port skew, static drop,
+shift-mode slack and logic cells are read from the sign-off reports of b36 and t36. The start-state
+result is that of ``tests/start_state/run.sh`` of commit 41df31d on b36's netlist, run apart from
+``make signoff``. The alignment figures are the flow's, from the log of the top's tree step, and the
 ECO's figures come from the log of its pass. The run record "Release 1.4: the partition's area and
 power, and the top's margin", section The release run (b31, t31), gives release 1.4's run.
 
@@ -970,13 +979,13 @@ Known misses and weaknesses
   within 0.15 ns of either end of it, on the setup side at slow and on the hold side at fast. The
   other inputs are only checked, by the budget check in the ECO's judge (``func``, both corners)
   and in ``make signoff`` (both modes and corners).
-* The alignment chain is sized at slow only. At fast the top's registers come 0.039 ns ahead of the
-  partitions', read flat (t31). The partition's views also give a reference latency about 0.12 ns
-  short of what the copies get in the top at slow (1.976 ns in b31 against 2.10 ns in t31). We take
+* The alignment chain is sized at slow only. At fast the top's registers come 0.027 ns ahead of the
+  partitions', read flat (t36). The partition's views also give a reference latency about 0.11 ns
+  short of what the copies get in the top at slow (1.956 ns in b36 against 2.07 ns in t36). We take
   this to come from the slower edge that the top's tree gives their ``clk`` pins, which has not been
   checked.
-* The SoC must balance about 1.2 ns more insertion delay on ``clk`` than before the alignment
-  (3.284 ns at slow in t31, against 2.107 ns in t18), and the top's registers next to its ports lie
+* The SoC must balance about 1.1 ns more insertion delay on ``clk`` than before the alignment
+  (3.214 ns at slow in t36, against 2.107 ns in t18), and the top's registers next to its ports lie
   within 0.138 ns (``clk``) and 0.147 ns (``reg_clk``) of their mean (t36, against 0.165 ns in t18).
 * Setup margins are thin at slow, with +0.061 ns in the partition (b36), +0.244 ns at the
   partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b36) and +0.064 ns at the
@@ -1005,17 +1014,15 @@ Known misses and weaknesses
   corner only, and a chip that re-extracts the block moves the budgets with the tree, as the level's
   sign-off intends.
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
-  partition's insertion 0.46 ns later at slow than the top's tree gives it (2.564 ns alone in b31,
-  2.10 ns in t31).
+  partition's insertion 0.46 ns later at slow than the top's tree gives it (2.528 ns alone in b36,
+  2.07 ns in t36).
 * The record still holds the figures of b31 and t31. The sign-offs of b36 and t36 pass their record
-  check within its tolerances, but the record has not been rewritten from them, and
-  ``signoff run --release`` and the hand-off have not been run on b36 and t36.
-* The start-state check fails on b36. It counts 5,498 flops in the netlist, the 66 spare flops
-  among them, and only 5,432 take the start state in its simulation, which is the count without
-  the spare flops.
-* The timer gives the spare flops' clock pins no arrival, because the tied enable of
-  ``spare_clock_gate`` holds ``spare_clock`` constant. The integration script's clock and flat
-  sessions stop on them, so the insertion delays in section Clocks are still those of t31 with b31.
+  check within its tolerances, but the record has not yet been rewritten from them, and
+  ``signoff run --release`` and the hand-off have not yet been run on b36 and t36.
+* The spare flops are not timed, because the tied enable of ``spare_clock_gate`` holds
+  ``spare_clock`` constant and gives them no clock arrival. They have no data path, so no check is
+  lost, but a spare flop that is put to use is timed only once its ``CLK`` is on the main tree
+  (section Spare cells).
 * Only chain shift is verified. No test patterns exist, so no fault coverage is known.
 
 Partition budgets
