@@ -16,6 +16,12 @@ run that made it. The newest release comes first.
      - ``signoff run --release``
      - Hand-off read-back
      - Signed off
+   * - 1.5
+     - efb9c30 (design and flow of 775523e)
+     - b36, t36
+     - ``SIGNOFF PASS`` at both levels (30 and 31 checks)
+     - 30 of 30 steps
+     - yes
    * - 1.4
      - b1d466d (design and flow of cbfb1e2)
      - b31, t31
@@ -58,23 +64,27 @@ The main figures of each release, from the sign-off command unless the row says 
      - 1.2 (b26, t26)
      - 1.3 (b28, t28)
      - 1.4 (b31, t31)
+     - 1.5 (b36, t36)
    * - partition setup, slow / hold, fast (ns)
      - +0.032 / +0.041
      - +0.030 / +0.037
      - +0.030 / +0.037
      - +0.030 / +0.037
      - +0.033 / +0.047
+     - +0.061 / +0.049
    * - top setup, slow / hold, fast (ns)
      - +0.049 / +0.055
      - +0.132 / +0.059
      - +0.129 / +0.051
      - +0.122 / +0.060
      - +0.135 / +0.039
+     - +0.064 / +0.063
    * - partition logic cells
      - 75,857
      - 75,857
      - 75,857
      - 75,857
+     - 58,983
      - 58,983
    * - top logic cells
      - 34,706
@@ -82,58 +92,77 @@ The main figures of each release, from the sign-off command unless the row says 
      - 34,706
      - 34,706
      - 40,254
+     - 40,254
    * - partition outline (um)
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1769.28 x 1179.36
+     - 1780.32 x 1186.92
    * - top outline (um)
      - 5171.04 x 2585.52
      - 5171.04 x 2585.52
      - 5171.04 x 2585.52
      - 5171.04 x 2585.52
      - 4883.76 x 2441.88
+     - 4914.00 x 2457.00
    * - partition power at the workload, typical (mW)
      - not given
      - not given
      - 85.11
      - 85.11
      - 62.55
+     - 62.67
    * - top power at the workload, typical (mW)
      - not given
      - not given
      - not given
      - 404.22
      - 315.22
+     - 315.79
    * - placed slack, partition / top (ns, flow report)
      - -0.11 / -0.43 (t17)
      - -0.11 / -0.47
      - -0.11 / -0.95
      - -0.11 / -0.95
      - -0.03 / +0.21
+     - -0.21 / +0.14
    * - ECO passes to clean, partition / top
      - 1 / 1 (on t17's routed top)
      - 1 / 3
      - 1 / 3
      - 1 / 2
      - 2 / 2
+     - 2 / 1
    * - partition budget lines within their share
      - 60 of 96
      - 96 of 96
      - 96 of 96
      - 96 of 96
      - 96 of 96
+     - 96 of 96
 
-Release 1.5, in progress
-------------------------
+Release 1.5
+-----------
 
-Release 1.5 adds spare clusters at both levels for metal-only changes (integration notes, section
-Spare cells) and answers the findings of release 1.4: the surviving mutants, the flat timing
-test's miss, the ECO's budget step at the fast corner and the length of the README. It is not
-named yet. The trial run b32/t32 and the candidate run b33/t33, the faults that they found and
-their fixes are in the run record of release 1.5. The partition of b33 passed every sign-off check
-but the record, at 64.40 mW against a target of 64 mW and after six ECO passes against two.
+Release 1.5 is commit efb9c30, with the design and flow of 775523e and the layouts of b36 and t36,
+the clean-checkout ``make -j2 signoff`` of 775523e at 8 threads. It adds spare clusters at both
+levels for metal-only changes (integration notes, section Spare cells), with the spare flops
+clocked through a clock gate whose enable is tied low, and answers the findings of release 1.4:
+the surviving mutants, the flat timing test's miss, the ECO's budget step at the fast corner and
+the length of the README.
+
+- The outlines grow with the clusters: the partition to 1780.32 x 1186.92 um (52.7% at the
+  floorplan), the top to 4914.00 x 2457.00 um. Every standard cell lies within 149.0 um of a
+  cluster in the partition and 143.8 um at the top.
+- The partition draws 62.67 mW. With the spare flops on the main tree (b34) it drew 64.40 mW.
+- Every pass of the partition's ECO sizes with the setup margin of 0.05 ns, and the partition was
+  clean in two passes, the top in one.
+- ``signoff run --release`` gives ``SIGNOFF PASS`` at both levels (30 and 31 checks) after the
+  record was renewed from b36 and t36 (efb9c30).
+- The trial and candidate runs b32 to b35, the faults that they found and their fixes are in the
+  run record of release 1.5.
 
 Release 1.4
 -----------

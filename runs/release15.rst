@@ -1,12 +1,15 @@
-Release 1.5: spare cells at both levels, and the findings of release 1.4 (runs b32, t32, b33, t33)
-====================================================================================================
+Release 1.5: spare cells at both levels, and the findings of release 1.4 (runs b32 to b36)
+===========================================================================================
 
 Release 1.4 (b31, t31) held no spare cell, so no change after the base layers could be made in
 metal alone. This pass designs spare clusters into both floorplans, answers the findings of the
 review of release 1.4 (surviving mutants, the flat timing test's miss, the ECO's budget step at the
 fast corner and the README's length), and makes release 1.5. Run b32/t32 was a trial from a clone
 of f00e5d2 (the partition's placement taken from a working tree at 8 threads, every later stage at
-10 threads). Run b33/t33 is the clean-checkout ``make -j2 signoff`` of the release, at 10 threads.
+10 threads). Run b33/t33 was a candidate whose checkout took two ECO fixes during the run, and
+b34/t34 the clean-checkout ``make -j2 signoff`` of ccdb2a0 at 8 threads. The spare flops then moved
+behind a clock gate of their own and the partition's ECO took its setup margin in every pass, and
+b36/t36, the clean-checkout ``make -j2 signoff`` of 775523e at 8 threads, is release 1.5.
 
 Spare clusters
 --------------
@@ -162,39 +165,220 @@ passed):
      - 62.81 mW
      - 64.40 mW, 23.77 mW
 
-The partition's power is 0.40 mW over the 64 mW target of this release. b32 differs from b33 mainly
-in the spare flops' clocks, which were tied in b32, so their 66 branches of the tree account for
-most of the 1.6 mW. Clocking them through one of the design's clock gates, which is held off most
-of the time, would bring that back, and is not tried here.
+The partition's power was 0.40 mW over the 64 mW target of this release. b32 differs from b33
+mainly in the spare flops' clocks, which were tied in b32, and the 66 flops' own clock pins drew
+0.38 mW in b33's power table.
 
-The partition's ECO needs six passes where the target is two. Its first pass starts from -0.65 ns
+The partition's ECO needed six passes where the target is two. Its first pass starts from -0.65 ns
 (b31: -0.56 ns), and passes 3 to 5 end between +0.0085 and +0.0086 ns, under the judge's margin of
-0.01 ns, until the sixth pass repairs with a margin of 0.05 ns. An earlier margin in the pass
-schedule would cut the passes. It is not changed in this release's run.
+0.01 ns, because those passes size to a margin of 0 and see their own timing as met. Only the sixth
+pass repairs with a margin of 0.05 ns.
+
+The release run b34/t34 of ccdb2a0
+----------------------------------
+
+b34/t34 is a clean-checkout ``make -j2 signoff`` of ccdb2a0 at 8 threads (22:21 UTC). A stop ended
+it in the partition's ECO, and the same command in the same checkout took it up again. The ECO
+stage, which has no stamp of its own between passes, ran again from its first pass, and every
+earlier stage was kept by its stamp. The partition repeated b33's six passes to the figure. The
+top's ECO took four passes, each with one endpoint, ``u_adc/ctrl[6]``:
+
+.. code-block:: text
+
+   pass  slow/func setup   fast hold
+   1     -0.408 (1)        +0.046
+   2     -0.006 (1)        +0.046
+   3     -0.162 (1)        +0.046
+   4     +0.138            +0.046
+
+In pass 3 the path runs from ``u_reg_file.adc_ctrl[6]`` through one ``dlygate4sd3_1``, which drives
+0.159 pF with a slew of 1.01 ns and takes 1.53 ns at slow, against the ADC pin's setup of 4.70 ns.
+The window step sizes that cell with estimated parasitics on the new wire, and each pass's routing
+moves the figure by up to 0.4 ns. Sign-off of the eco variants:
+
+.. code-block:: text
+
+   pimc_branch  FAIL  record  fail power_mw: 64.402, recorded as 62.545 (within 1.25)
+   pimc         FAIL  lvs     fail shorts: 1 shorts: _047555_ [_111332_/Y (2408.16, 2167.83)]
+                              with _047558_ [_111335_/Y (2410.08, 2164.05)]
+                FAIL  levels  fail pimc_branch: build/signoff/pimc_branch/report.json says FAIL
+                FAIL  record  fail power_mw: 323.47, recorded as 315.23 (within 6.3)
+
+The two shorted nets are inputs B and C of ``_111337_`` (``sg13g2_nor3_1``). Their wires have the
+same segment count and bounding box in the base route and after every ECO pass, so the ECO did not
+rewrite them. The cause of the short was not found, and t36 passes LVS. The floorplan, ADC clock,
+AVDD, strap drop and scan shift checks of b34/t34 passed, and the run was stopped before flat
+timing, start states and budgets, once b36/t36 had passed sign-off.
+
+Spare flops behind a clock gate, and the ECO's setup margin
+-----------------------------------------------------------
+
+Commit 187c52b clocks a level's spare flops from the root of ``clk`` through one clock gate,
+``spare_clock_gate`` (``sg13g2_slgcp_1``), whose ``GATE`` and ``SCE`` are tied low by a
+``dont_touch`` tie of their own. The gate goes two rows above the grid node nearest the middle of
+the grid, and the outline counts it with the clusters. Sign-off finds every register clocked in a
+mode, and the spare flops' clock pins stay still in the workload. The floorplan checks audit the
+gate (tied, clocked from ``clk`` through the tree) and that every spare flop hangs under it, and
+``tests/floorplan/run.sh`` adds two bad inputs, both rejected on the global placement of b34 with
+the gate added:
+
+.. code-block:: text
+
+   FAIL 1 of 66 spare clusters broken: {spare_g00: flop/CLK not under the spare clock gate}
+   FAIL spare clock gate broken: spare_clock_tie or its net not dont_touch, gate/GATE not tied low by spare_clock_tie
+
+The same commit gives every pass of the partition's ECO the setup margin of 0.05 ns, which the
+sixth pass alone had. Run b35, the first clean checkout of 187c52b, stopped at the tree step,
+because the tree builder moves the gate's clock pin onto the tree and the gate was ``dont_touch``
+(ODB-0370). Commit 775523e leaves the gate free, as the flops are, and keeps its tie and tie net
+``dont_touch``.
+
+The timer holds ``spare_clock`` at the gate's constant, so the spare flops have no clock arrival
+and no timing check. They have no data path either (``D``, ``SI`` and ``SE`` tied low, ``Q`` open,
+``RESET_B`` tied low), so no check is lost. The start-state check and the integration script counted
+them with the other flops, and both stopped on them in b36/t36 (66 of 5,498 flops without a start
+state, since Verilator drops flops that drive nothing, and clock arrivals that are not numbers).
+Commit 41df31d counts them apart in both.
+
+The release run b36/t36 of 775523e
+----------------------------------
+
+b36/t36 is a clean-checkout ``make -j2 signoff`` of 775523e at 8 threads, started at 00:58 UTC
+beside b34/t34 and ended at 03:33 UTC. The partition placed at -0.21 ns (b34: -0.29 ns), the
+global route ended at -0.342 ns without overflow, and the ECO was clean in two passes. The top's ECO
+was clean in its first pass.
+
+.. code-block:: text
+
+   level  pass  slow/func setup   fast hold   partly annotated
+   b36    1     -0.581 (21)       +0.045      1 before the pass (spare_r03c13_tie0_lo, written again)
+   b36    2     +0.054            +0.049      0
+   t36    1     +0.056            +0.064      0
+
+Both sign-offs passed (30 and 31 checks), their record checks too, within the tolerances of release
+1.4's figures:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... die_area_um2=2.1131e+06 ... power_mw=62.667 period_ns=7.2338 setup_slack_ns=0.06138 hold_slack_ns=0.048824
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... die_area_um2=1.2074e+07 ... power_mw=315.79 period_ns=7.2338 setup_slack_ns=0.064265 hold_slack_ns=0.062993
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's checks in the same run passed 11 of 12: both sign-offs, both floorplans (partition
+66 clusters, farthest cell 149.0 um; top 72 clusters, 143.8 um), the ADC clock, AVDD, strap drop,
+both scan shifts, flat timing and the budgets (96 lines). The start-state check failed on the spare
+flops as above, and with 41df31d it passes b36's netlist from five start states (digest 19fb962d).
+The floorplan checks on the final databases, whose clusters the pictures
+``runs/img/pimc_branch_spares.png`` and ``runs/img/pimc_spares.png`` mark (``make spare-images``):
+
+.. code-block:: text
+
+   pimc_branch  PASS utilization at floorplan 52.7% with 64 spare clusters (12231 um2), target 53%
+                PASS spare clock gate tied off and clocked from clk
+                PASS 66 spare clusters, each whole, tied and dont_touch
+                PASS 64 grid and 2 gap spare clusters, planned 64 and at most 7
+                PASS each of 77188 standard cells within 149.0 um of a spare cluster (limit 150, farthest g_bank\[3\].u_bank.u_sram/u_macro_1386)
+                PASS every flop (5432) is a scan flop, and 66 spare flops lie outside the chains
+   pimc         ok   spare clock gate tied off and clocked from clk
+                ok   72 spare clusters, each whole, tied and dont_touch
+                ok   68 grid and 4 gap spare clusters, planned 68 and at most 7
+                ok   each of 51074 standard cells within 143.8 um of a spare cluster (limit 150, farthest input4794)
+                ok   every top flop (5341) is a scan flop, and 72 spare flops lie outside the chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - b31 (release 1.4)
+     - b34
+     - b36 (release 1.5)
+   * - spare flops' clock
+     - 
+     - root of ``clk``
+     - ``spare_clock_gate``, enable tied low
+   * - placed slack
+     - -0.03 ns
+     - -0.29 ns
+     - -0.21 ns
+   * - ECO passes, partition and top
+     - 2 and 2
+     - 6 and 4
+     - 2 and 1
+   * - partition setup, hold (sign-off)
+     - +0.033, +0.047 ns
+     - +0.056, +0.052 ns
+     - +0.061, +0.049 ns
+   * - top setup, hold (sign-off)
+     - +0.135, +0.039 ns
+     - +0.144, +0.043 ns
+     - +0.064, +0.063 ns
+   * - partition power, clock network
+     - 62.55 mW, 22.98 mW
+     - 64.40 mW, 23.77 mW
+     - 62.67 mW, 22.45 mW
+   * - top power
+     - 315.22 mW
+     - 323.47 mW
+     - 315.79 mW
+
+Against b34 the partition's clock network draws 1.33 mW less and its total 1.74 mW less, so it
+meets the 64 mW target. The top's setup slack is half of t31's. Its worst path is
+``u_adc/ctrl[6]`` at +0.064 ns, the same ADC control window that took four passes in t34.
+
 
 Findings of release 1.4
 -----------------------
 
 - Mutants: the record Mutant survivors of release 1.4 gives each of the eleven survivors of the
   release draws (seven listed in release 1.4 and four more) with the test that now catches it, or
-  the proof that it is equivalent. b33's sign-off counts 93.3% and 100% in control on the main runs
-  alone. The two partition survivors (16 and 18) are among the four proved equivalent.
+  the proof that it is equivalent. b36's and t36's sign-offs count 93.3% and 100% in control on
+  the main runs alone at both levels. Their survivors (partition 16 and 18, top 5 and 29) are the
+  four proved equivalent.
 - ``make own-check-tests``: the record of the flat timing test's dropped-nets case gives the cause
   (the base netlists without antenna diodes against SPEFs that route through them) and the fix.
-  Its flat timing line passes in full on b31/t31. The other lines were not run again on b33/t33.
+  On b36/t36 the target passes in full: 29 expectations in six scripts (scan shift, flat timing with its
+  dropped-nets case, budgets, start states, strap drop and the floorplans' spare rules), none missed.
 - The ECO's budget step at the fast corner: the record of the ECO's partition budgets gives the
-  step and its trials on t31. It did not run in b33/t33, whose top ECO was not run.
+  step and its trials on t31. It ran in t34 and t36, and t36's budget check passes in all 96 lines.
 - The README is cut to about 7,600 characters, and the history is in the release notes.
 
-Not run
+Release
 -------
 
-- The top's ECO and sign-off on the candidate, the scan shift, start-state, budget and flat timing
-  checks, and the hand-off on b33/t33.
+The record was renewed from b36 and t36 by ``signoff run --record`` on their eco variants and
+committed as efb9c30, the release commit. On the same databases, from a checkout of efb9c30:
+
+.. code-block:: text
+
+   signoff run signoff/pimc_branch.toml -D variant=eco --release
+     SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco ... --release
+     SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+   make handoff-run RUN_NAME='b36, t36'
+     PASS read-back: 30 steps
+   make handoff-tests
+     14 rejected, 0 not
+
+Weaknesses
+----------
+
+- The top's setup margin is +0.064 ns at ``u_adc/ctrl[6]``, half of t31's, and the same ADC control
+  window swung by up to 0.4 ns between t34's ECO passes.
+- t34's LVS short between ``_047555_`` and ``_047558_`` is not explained.
+- The spare flops have no clock arrival and no timing check (section Spare flops behind a clock
+  gate). A spare flop put to use is timed once its clock is on the main tree.
+- The start-state check and the integration script tell the spare flops by their instance names
+  (``spare_*``), so a register of the design named so would be left out of their counts, seen only
+  in the count that each prints.
+- The partition's farthest standard cell lies 149.0 um from a cluster (b36), against the rule's
+  150 um.
 
 CI
 --
 
-``.ci/run`` in a fresh clone of f5e2ccc with an empty home passed 12 of 12 checks in 1,590 s
-(26.5 minutes), beside the release run at 8 threads. The top's function check took 1,086 s of it,
-with the longer ``banks`` case, and the top's placement and floorplan check 396 s.
+``.ci/run`` in a fresh clone of efb9c30 with an empty home passed 12 of 12 checks in 1,465 s
+(24.4 minutes), beside the release sign-off runs and the project's own checks. The floorplan bad
+inputs now hold ten damaged copies and took 66 s.

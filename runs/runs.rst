@@ -798,6 +798,62 @@ cause and fix for the runs that decided something.
      - 
      - 
      - 
+   * - b34
+     - ``pimc_branch``
+     - ccdb2a0 (clean checkout, 8 threads); a stop ended it in the ECO, which ran again whole in the
+       same checkout
+     - ECO routed (six passes); sign-off FAIL on the record alone (power 64.402 mW)
+     - ECO passes -0.649, -0.054, +0.0085, +0.0086, +0.0085, +0.054 (judge); placed -0.29
+     - 
+     - +0.051 (judge, fast)
+     - 
+     - 
+     - 
+   * - t34
+     - ``pimc``
+     - ccdb2a0, views of b34, same run as b34
+     - ECO routed (four passes); sign-off FAIL on lvs (one short), levels and record; floorplans,
+       ADC clock, AVDD, strap drop and scan shift passed; stopped before flat timing
+     - ECO passes -0.408, -0.006, -0.162, +0.138 (judge), all at ``u_adc/ctrl[6]``
+     - 
+     - +0.046 (judge, fast)
+     - 
+     - 
+     - 
+   * - b35
+     - ``pimc_branch``
+     - 187c52b (spare clock gate), clean checkout, 8 threads
+     - stopped at the tree step: the tree builder could not move the clock pin of the
+       ``dont_touch`` spare clock gate (ODB-0370)
+     - placed -0.21
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - b36
+     - ``pimc_branch``
+     - 775523e (clean checkout, 8 threads); record renewed in efb9c30
+     - ECO routed (two passes); ``SIGNOFF PASS``, also with ``--release`` after the record was
+       renewed; floorplan and scan shift passed; start-state failed on the spare flops and passed
+       with 41df31d
+     - +0.061 (sign-off); ECO passes -0.581, +0.054 (judge); global route -0.342; placed -0.21
+     - 
+     - +0.049 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - t36
+     - ``pimc``
+     - 775523e, views of b36, same run as b36
+     - ECO routed (one pass); ``SIGNOFF PASS``, also with ``--release`` after the record was
+       renewed; every own check passes (budgets 96 of 96)
+     - +0.064 (sign-off); ECO pass +0.056 (judge); placed +0.14
+     - 
+     - +0.063 (sign-off, fast)
+     - 0
+     - 0
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -847,5 +903,6 @@ Records
 - ``flat_timing_test15.rst``: the flat timing test's dropped-nets case on runs b31 and t31, where
   the base netlists without antenna diodes left 22 drivers partly annotated.
 - ``release15.rst``: spare clusters at both levels, the trial run b32/t32 and its sign-off faults
-  (spare clocks and supplies, a wire read in pieces, the top ECO's budget step on the reset), and
-  the candidate run b33/t33.
+  (spare clocks and supplies, a wire read in pieces, the top ECO's budget step on the reset), the
+  candidate run b33/t33, the clean-checkout run b34/t34 of ccdb2a0, the spare flops' clock gate and
+  the ECO's setup margin, and the run of release 1.5 (runs b35, b36, t36).

@@ -8,52 +8,50 @@ of the PIM from their branch's ADC samples, with two sources per branch, each a 
 generator, an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive
 ADC is placed inside the top as a black box.
 
-<img src="runs/img/pimc_branch_spares.png" width="450" alt="routed partition of run b33 with its 66 spare clusters in red">
+<img src="runs/img/pimc_branch_spares.png" width="450" alt="routed partition of run b36 with its 66 spare clusters in red">
 
 ## Release
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
-| 1.5 | not yet named: its clean-checkout run b34/t34 of ccdb2a0 was not finished at this commit | | |
+| 1.5 | efb9c30 (design and flow of 775523e) | b36, t36 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 | 1.4 | b1d466d (design and flow of cbfb1e2) | b31, t31 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 
-Release 1.4 is the signed-off release, with its RTL frozen at 6298a94. Release 1.5 adds spare cells
-at both levels (the integration notes, section Spare cells) and answers the findings of release
-1.4. Its work is on main, and its trial runs are recorded in the
-[run record of release 1.5](runs/release15.rst). The history of every release is in the
-[release notes](doc/releases.rst). The picture shows the partition of run b33 with its spare
-clusters marked.
+Release 1.5 is the signed-off release. It adds spare cells at both levels (the integration notes,
+section Spare cells) and answers the findings of release 1.4. Its runs are recorded in the
+[run record of release 1.5](runs/release15.rst), and the history of every release is in the
+[release notes](doc/releases.rst). The picture shows the partition of run b36 with its spare
+clusters marked. Release 1.4 stays buildable from its commit.
 
 ## Targets of release 1.5
 
-Figures of b33 (the partition of the candidate run of c8e39a2 to ccdb2a0, sign-off on its eco
-variant) and of the project's checks on the placements of b33 and t33. The top of that run was not
-taken past routing, so its sign-off figures are those of release 1.4 (t31).
+Figures of b36 and t36, the clean-checkout `make -j2 signoff` of 775523e at 8 threads, from
+`signoff run` on their eco variants and from the project's own checks on their final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| spare clusters, partition | about 1% of logic area, every cell within 150 um | 64 grid and 2 gap clusters (12,573 um2, 1.4%), farthest cell 141.7 um | b33, floorplan check |
-| spare clusters, top | every cell of the centre column within 150 um | 68 grid and 5 gap clusters, farthest cell 144.1 um | t33, floorplan check |
-| partition die | at most 2,150,000 um2, 53% | 1780.32 x 1186.92 um (2,113,097 um2), 52.7% with the spares | b33 |
-| top die | at most 12,300,000 um2, channels at most 40 um | 4914.00 x 2457.00 um (12,073,698 um2) | t33, floorplan check |
-| partition power at the workload, typical | at most 64 mW | 64.40 mW (clock network 23.77 mW), missed | b33 |
-| ECO passes to clean | at most 2 each level | partition 6, missed | b33 |
-| main clock, partition | slack not negative | setup +0.056 ns, hold +0.052 ns (fast) | b33 |
-| logic cells, partition | at most 64,000, spares left out | 58,983 | b33 |
-| function | bench and cases of 1.4 all pass, model bit-exact | pass, 18 cycles, latency 7, 32.4 dB | b33 |
-| coverage, main runs alone | 90% lines and branches | partition 99.5% and 97.1% | b33 |
-| mutants, main runs alone | 85% of 30, 70% of 20 in control | partition 93.3% and 100%; the two survivors are proved equivalent | b33, `tests/mutants/prove.sh` |
-| own-check-tests | every case passes | the flat timing test passes in full on b31/t31 | `tests/flat_timing/run.sh` |
-| sign-off | `SIGNOFF PASS` both levels, `--release` | partition: every check but the record, which the release moves | b33 |
+| spare clusters, partition | about 1% of logic area, every cell within 150 um | 64 grid and 2 gap clusters (12,231 um2 with the clock gate, 1.4%), farthest cell 149.0 um | b36, floorplan check |
+| spare clusters, top | every cell of the centre column within 150 um | 68 grid and 4 gap clusters, farthest cell 143.8 um | t36, floorplan check |
+| partition die | at most 2,150,000 um2, 53% | 1780.32 x 1186.92 um (2,113,097 um2), 52.7% with the spares | b36 |
+| top die | at most 12,300,000 um2, channels at most 40 um | 4914.00 x 2457.00 um (12,073,698 um2), channels 37.80 um | t36 |
+| partition power at the workload, typical | at most 64 mW | 62.67 mW (clock network 22.45 mW) | b36 |
+| ECO passes to clean | at most 2 each level | partition 2, top 1 | b36, t36 |
+| main clock | slack not negative | partition setup +0.061 ns, hold +0.049 ns; top +0.064 ns, +0.063 ns | b36, t36 |
+| logic cells | partition at most 64,000, spares left out | 58,983; top 40,254 | b36, t36 |
+| function | bench and cases of 1.4 all pass, model bit-exact | pass at both levels, 18 cycles, latency 7, 32.4 dB | b36, t36 |
+| coverage, main runs alone | 90% lines and branches | partition 99.5% and 97.1%, top 99.7% and 98.3% | b36, t36 |
+| mutants, main runs alone | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels; the four survivors are proved equivalent | b36, t36, `tests/mutants/prove.sh` |
+| own-check-tests | every case passes | every case passes, 29 expectations in six scripts, none missed | b36, t36, `make own-check-tests` |
+| sign-off | `SIGNOFF PASS` both levels, `--release` | `SIGNOFF PASS`, 30 and 31 checks | b36, t36 |
 
 ## Status
 
-Closed on main:
+Closed in release 1.5:
 
 - Spare clusters at both levels, placed after global placement and legalized before the tree,
   counted in the partition's outline and checked by both floorplan checks, whose bad inputs are
-  rejected (`tests/floorplan/run.sh`). CI places the top and runs both, and passed 12 of 12
-  checks in 26.5 minutes (dry run of f5e2ccc).
+  rejected (`tests/floorplan/run.sh`). The spare flops are clocked through one clock gate whose
+  enable is tied low, because sign-off rejects a register clocked in no mode.
 - The flat timing test's miss. Its inputs were the base variant's, whose netlist lacks the antenna
   diodes that its SPEF holds. The test now reads the eco variant, and the check fails on SPEF
   names that the netlist lacks ([record](runs/flat_timing_test15.rst)).
@@ -61,18 +59,16 @@ Closed on main:
   four are proved equivalent ([record](runs/mutants15.rst)).
 - The ECO's budget step holds the partitions' hold share at the fast corner too
   ([record](runs/eco_budgets15.rst)).
-- The ECO writes again a wire that the extraction reads in pieces, and its judge counts such nets.
+- The partition's power (62.67 mW) and both ECOs' passes. Every ECO pass of the partition now
+  sizes with the setup margin of 0.05 ns.
 
 Open:
 
-- Release 1.5 itself: the clean-checkout run b34/t34 of ccdb2a0 was running at this commit.
-- The partition's power is 0.40 mW over the 64 mW target. The spare flops are clocked from the root
-  net, because sign-off rejects a register clocked in no mode, and their branches of the tree cost
-  about 1.6 mW (b32 with tied clocks: 62.81 mW).
-- The partition's ECO needs six passes (b33): placement is 0.26 ns worse than in release 1.4, and
-  the schedule applies its setup margin only in the sixth pass.
-- The top of the candidate run was not judged, and the top's ECO has not yet run with the budget
-  step's reset change.
+- The top's ECO needed four passes in run t34 (ccdb2a0), where `u_adc/ctrl[6]` swung between
+  -0.41 and +0.14 ns, and t34's LVS found one short between two nets whose wires are the same in the
+  base route and after every pass. Its cause is not found. t36 is clean in one pass and in LVS.
+- The spare flops have no clock arrival behind their tied gate, so they are untimed until a change
+  puts one on the main tree. The top's setup margin is +0.064 ns at `u_adc/ctrl[6]` (t31: +0.135).
 - From release 1.4: rebuffer chains after the partition's global route, the models' scalar input
   checks and untimed resets in their wrappers, and the strap drop's ideal sources.
 
@@ -95,8 +91,8 @@ project's own checks stands in for a problem of the sign-off command.
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
 The release was built with
-`make -j2 signoff ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` at the default of
-12 threads (2 hours 15 minutes for b31 and t31). The results repeat exactly only at a fixed thread
+`make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`
+(2 hours 30 minutes for b36 and t36, beside another run). The results repeat exactly only at a fixed thread
 count. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS` setting keeps each
 flow call to one job. `build/` holds every result and is best made a link to a folder outside the
 checkout, as CI links it to a new folder under `/var/cache/pimc-ci` for every run.
