@@ -23,7 +23,7 @@ with the partition's registers and failed. Since commit 41df31d the check counts
 passes on b36's netlist. The checks give the following on b36 and t36:
 
 * The partition's sign-off gives ``SIGNOFF PASS`` (b36, 30 checks), with setup +0.061 ns and hold
-  +0.049 ns. Its record check still compares with release 1.4's figures and passes all 18 items,
+  +0.049 ns. Its record check, still against release 1.4's figures, passes all 18 items,
   among them the power (62.667 against the recorded 62.545 mW) and the die area (2.1131e+06 against
   the recorded 2.0866e+06 um2).
 * The top's sign-off gives ``SIGNOFF PASS`` (t36, 31 checks), with setup +0.064 ns at slow
@@ -35,9 +35,10 @@ passes on b36's netlist. The checks give the following on b36 and t36:
 * The start-state check passes on b36's netlist. The RTL and the netlist match the model from all
   five start states (7,560 cycles, 420 residuals, digest 19fb962d). All 5,432 flops of the netlist
   take the start state, and the 66 spare flops are counted apart (section Spare cells).
-* ``signoff run --release`` and ``make handoff-run`` have not yet been run on b36 and t36. On b31
-  and t31 the release sign-off passed at both levels (30 and 31 checks), and the hand-off wrote the
-  views and read them back in all 30 steps (section Hand-off views).
+* With the record rewritten from b36 and t36 (commit efb9c30), ``signoff run --release`` gives
+  ``SIGNOFF PASS`` at both levels, on b36 with 30 checks and on t36 with 31.
+* ``make handoff-run`` writes the views of b36 and t36 from the build of efb9c30 and reads them back
+  in all 30 steps (section Hand-off views).
 * The ADC clock check passes, with ``ctrl`` setup +0.056 ns at slow and hold +0.110 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.054 ns at
   slow and hold +0.047 ns at fast in ``func`` (section Scan shift and flat timing).
@@ -434,9 +435,9 @@ after the edge at the block's pin. At slow these means are 0.070 ns earlier for 
 these interfaces must move with them. An error in that balance comes straight out of the port
 budgets. These means include the delay of the specification's driver into the clock pin. From the
 edge at the pin, which the chip's tree delivers, the timing models' clock tree paths give the
-reference register's early and late arrival at each corner. Their midpoints at slow are 2.954 ns
-(``clk``) and 0.935 ns (``reg_clk``) in t31. The hand-off has not yet been run on t36, so these two
-figures are still those of t31 (section Hand-off views).
+reference register's early and late arrival at each corner. Their midpoints at slow are 2.919 ns
+(``clk``) and 0.933 ns (``reg_clk``) in t36, against 2.954 and 0.935 ns in t31 (section Hand-off
+views).
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +678,8 @@ Hand-off views
 ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
 stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
 (``scripts/handoff/generate.sh``, about 4 minutes). ``make handoff-run`` does the same for an
-existing build. It has not yet been run on b36 and t36, so the figures of this section are still
-those of t31 with b31.
+existing build. The figures of this section come from ``make handoff-run`` on the build of b36 and
+t36 at commit efb9c30, whose manifest records a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -732,27 +733,27 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, from the pin (t31, b31)
+   * - Insertion delay, from the pin (t36, b36)
      - Slow: early / late (ns)
      - Typical: early / late (ns)
      - Fast: early / late (ns)
    * - ``pimc``, ``clk``
-     - 2.806 / 3.101
-     - 1.767 / 1.953
-     - 1.192 / 1.317
+     - 2.773 / 3.065
+     - 1.746 / 1.930
+     - 1.173 / 1.296
    * - ``pimc``, ``reg_clk``
-     - 0.888 / 0.982
-     - 0.566 / 0.626
-     - 0.390 / 0.432
+     - 0.887 / 0.980
+     - 0.565 / 0.625
+     - 0.388 / 0.429
    * - ``pimc_branch``, ``clk``
-     - 2.054 / 2.271
-     - 1.304 / 1.441
-     - 0.884 / 0.977
+     - 2.021 / 2.234
+     - 1.295 / 1.431
+     - 0.878 / 0.971
 
 These figures are measured from the edge at the pin, where the chip's tree delivers the clock. The
 sign-off's own reading drives ``clk`` from the specification's ``sg13g2_buf_2``, whose delay into
-the pin (about 0.33 ns at slow for the top, t31) it counts into the insertion, hence its larger
-means in section Clocks.
+the pin (about 0.29 ns at slow for the top, t36, against 0.33 ns in t31) it counts into the
+insertion, hence its larger means in section Clocks.
 
 Each file in ``wrapper/`` states the chip's side for one model: the model as one instance whose
 ports carry the level's names, the clock's edge at the pin, the port budgets as the specification
@@ -761,7 +762,7 @@ gives them, counted from the chip's registers, which its tree clocks at the inse
 on every data input, the clock pins driven with the slew of that driver, 20 fF on every output, and
 the 5% derates. The resets assert asynchronously and are released through synchronizers inside the
 level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets setup
-and hold at slow and fast in both modes, with a least slack of +0.089 ns (hold at fast, t31).
+and hold at slow and fast in both modes, with a least slack of +0.083 ns (hold at fast, t36).
 
 Every view is then read back by its consumer:
 
@@ -790,38 +791,39 @@ Every view is then read back by its consumer:
 
 The ``sdc`` and ``model`` steps run at slow and fast in both modes. ``make handoff-tests`` feeds the
 read-back bad views, among them an SDC that still sources a file, a budget moved by 10 ps and a
-model without one arc, and passes only when each is rejected.
+model without one arc, and passes only when each is rejected. On the views of b36 and t36 it
+rejects all 14.
 
 .. list-table::
    :header-rows: 1
 
-   * - Read-back (t31 with b31)
+   * - Read-back (t36 with b36)
      - Ports compared
      - Largest difference
      - Least slack
    * - ``sdc``, ``pimc_branch``
      - 806 a step
      - 0.0 ps
-     - +0.048 ns (hold, fast)
+     - +0.089 ns (hold, fast)
    * - ``sdc``, ``pimc``
      - 634 a step
      - 0.0 ps
-     - +0.089 ns (hold, fast)
+     - +0.079 ns (hold, fast)
    * - ``model``, ``pimc_branch``
      - 378 a step
-     - 3.3 ps (``rb_data[27]``, setup, slow)
-     - +0.057 ns (hold, fast)
+     - 2.7 ps (``res_data[19]``, setup, slow)
+     - +0.089 ns (hold, fast)
    * - ``model``, ``pimc``
      - 308 a step
-     - 14.0 ps (``res_data[31]``, setup, slow)
-     - +0.089 ns (hold, fast)
+     - 14.4 ps (``res_data[15]``, setup, slow)
+     - +0.083 ns (hold, fast)
 
 Because each input's setup and hold value is set from the netlist under the same wrapper SDC, the
 models agree with the netlists at the inputs by construction at this operating point, and the
 comparison there shows only that each check is present and tied to the right clock and edge. The
 outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
-difference is up to 14.0 ps at the top (t31). In t27 it was 16.7 ps with the derates and 16.6 ps
-without, so it lies in the tables themselves. We have not traced it further.
+difference is up to 14.4 ps at the top (t36), against 14.0 ps in t31. In t27 it was 16.7 ps with
+the derates and 16.6 ps without, so it lies in the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
 --------------------------
@@ -955,14 +957,15 @@ The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd
 ``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
 flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
 ``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
-and read-back of ``make handoff``, whose logs stay in ``build/handoff_work/`` and
-``build/handoff/readback/``, and are still those of t31 with b31, because the hand-off has not yet
-been run on b36 and t36. The inside margins, the sign-off's clock means, port skew, static drop,
-shift-mode slack and logic cells are read from the sign-off reports of b36 and t36. The start-state
-result is that of ``tests/start_state/run.sh`` of commit 41df31d on b36's netlist, run apart from
-``make signoff``. The alignment figures are the flow's, from the log of the top's tree step, and the
-ECO's figures come from the log of its pass. The run record "Release 1.4: the partition's area and
-power, and the top's margin", section The release run (b31, t31), gives release 1.4's run.
+and read-back of ``make handoff-run`` on the same build at efb9c30, whose logs stay in
+``build/handoff_work/`` and ``build/handoff/readback/``. The release verdicts are those of
+``signoff run --release`` on the same databases after the record was rewritten. The inside
+margins, the sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are
+read from the sign-off reports of b36 and t36. The start-state result is that of
+``tests/start_state/run.sh`` of commit 41df31d on b36's netlist, run apart from ``make signoff``.
+The alignment figures are the flow's, from the log of the top's tree step, and the ECO's figures
+come from the log of its pass. The run record "Release 1.4: the partition's area and power, and the
+top's margin", section The release run (b31, t31), gives release 1.4's run.
 
 Known misses and weaknesses
 ---------------------------
@@ -1006,7 +1009,7 @@ Known misses and weaknesses
   box in the GDS.
 * The timing models take their input checks from the netlist at the wrapper's operating point, as
   scalars. An input driven with another slew than the specification's driver gives would read
-  differently, and the models' outputs differ from the netlists by up to 14.0 ps (t31, section
+  differently, and the models' outputs differ from the netlists by up to 14.4 ps (t36, section
   Hand-off views).
 * In the models' wrappers the resets carry no timing. Their bounds inside each level are held by the
   level's own sign-off and the stand-alone SDC.
@@ -1016,9 +1019,10 @@ Known misses and weaknesses
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.528 ns alone in b36,
   2.07 ns in t36).
-* The record still holds the figures of b31 and t31. The sign-offs of b36 and t36 pass their record
-  check within its tolerances, but the record has not yet been rewritten from them, and
-  ``signoff run --release`` and the hand-off have not yet been run on b36 and t36.
+* The run's own sign-offs of b36 and t36 passed the record check against the figures of b31 and
+  t31, within its tolerances. The record has since been rewritten from b36 and t36 (commit
+  efb9c30), and ``signoff run --release`` gives ``SIGNOFF PASS`` on b36 (30 checks) and t36
+  (31 checks).
 * The spare flops are not timed, because the tied enable of ``spare_clock_gate`` holds
   ``spare_clock`` constant and gives them no clock arrival. They have no data path, so no check is
   lost, but a spare flop that is put to use is timed only once its ``CLK`` is on the main tree
