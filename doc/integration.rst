@@ -677,7 +677,7 @@ Hand-off views
 ``make handoff`` takes the top through its ECO stage, copies every view of both levels and the
 ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
 stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
-(``scripts/handoff/generate.sh``, about 4 minutes). ``make handoff-run`` does the same for an
+(``scripts/handoff/generate.sh``, at least 6 minutes on b36 and t36 by the files' times). ``make handoff-run`` does the same for an
 existing build. The figures of this section come from ``make handoff-run`` on the build of b36 and
 t36 at commit efb9c30, whose manifest records a clean checkout.
 
@@ -727,8 +727,8 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
 * The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` with the early and late
   arrival, from the edge at the pin, at the register that the port budgets count from. This is the
   insertion delay that the chip's tree balances its own registers on these interfaces against, to
-  its midpoint. ``write_timing_model`` put 0.64 to 0.70 ns there for ``clk`` at slow, which is the
-  arrival at no register of the top.
+  its midpoint. ``write_timing_model`` put 0.64 to 0.70 ns there for ``clk`` at slow (t26), which
+  is the arrival at no register of the top.
 
 .. list-table::
    :header-rows: 1
