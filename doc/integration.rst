@@ -5,11 +5,12 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own logic in a
 centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a black box.
 Every figure below names the run that made it. Unless a paragraph says otherwise, the figures come
-from partition run b36 and top run t36, both in their eco variant, the layouts of the release 1.5
-candidate (commit 775523e). That commit's own clean-checkout ``make -j2 signoff`` at 8 threads built
-both and ran their checks in 2 hours 37 minutes. Release 1.4 was commit cbfb1e2 with the layouts b31
-and t31. Figures of release 1.4 and of earlier runs appear only where a paragraph compares with them
-or where a figure has not been taken again on b36 and t36, and are named so.
+from partition run b36 and top run t36, both in their eco variant, the layouts of release 1.5
+(commit efb9c30, with the design and flow of 775523e). The clean-checkout ``make -j2 signoff`` of
+775523e at 8 threads built both and ran their checks in 2 hours 37 minutes. Release 1.4 was commit
+cbfb1e2 with the layouts b31 and t31. Figures of release 1.4 and of earlier runs appear only where a
+paragraph compares with them or where a figure has not been taken again on b36 and t36, and are
+named so.
 
 Release 1.5 adds clusters of spare cells to both levels, with the spare flops clocked through a
 clock gate of their own (section Spare cells). The RTL, the constraints and the synthesized
