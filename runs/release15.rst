@@ -205,8 +205,11 @@ moves the figure by up to 0.4 ns. Sign-off of the eco variants:
                 FAIL  record  fail power_mw: 323.47, recorded as 315.23 (within 6.3)
 
 The two shorted nets are inputs B and C of ``_111337_`` (``sg13g2_nor3_1``). Their wires have the
-same segment count and bounding box in the base route and after every ECO pass, so the ECO did not
-rewrite them. The cause of the short was not found, and t36 passes LVS. The floorplan, ADC clock,
+same segment count and bounding box in the base route and after every ECO pass, and ``signoff run
+--only lvs`` on t34's base variant finds the same short, so the detailed route made it, not the
+ECO. The router ended with 0 violations, and sign-off's routing and DRC checks pass. The two nets
+land on B and C through ``Via1_YY`` cuts 0.41 um apart, and their Metal2 wires keep 0.21 um in the
+DEF. Which shape joins them was not found, and t36 passes LVS. The floorplan, ADC clock,
 AVDD, strap drop and scan shift checks of b34/t34 passed, and the run was stopped before flat
 timing, start states and budgets, once b36/t36 had passed sign-off.
 
@@ -367,7 +370,8 @@ Weaknesses
 
 - The top's setup margin is +0.064 ns at ``u_adc/ctrl[6]``, half of t31's, and the same ADC control
   window swung by up to 0.4 ns between t34's ECO passes.
-- t34's LVS short between ``_047555_`` and ``_047558_`` is not explained.
+- t34's LVS short between ``_047555_`` and ``_047558_``, which its base route already held, is not
+  explained. Sign-off's LVS is the only check that saw it.
 - The spare flops have no clock arrival and no timing check (section Spare flops behind a clock
   gate). A spare flop put to use is timed once its clock is on the main tree.
 - The start-state check and the integration script tell the spare flops by their instance names

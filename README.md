@@ -65,8 +65,8 @@ Closed in release 1.5:
 Open:
 
 - The top's ECO needed four passes in run t34 (ccdb2a0), where `u_adc/ctrl[6]` swung between
-  -0.41 and +0.14 ns, and t34's LVS found one short between two nets whose wires are the same in the
-  base route and after every pass. Its cause is not found. t36 is clean in one pass and in LVS.
+  -0.41 and +0.14 ns, and t34's LVS found one short between two nets that its base route already
+  held. Its cause is not found. t36 is clean in one pass and in LVS.
 - The spare flops have no clock arrival behind their tied gate, so they are untimed until a change
   puts one on the main tree. The top's setup margin is +0.064 ns at `u_adc/ctrl[6]` (t31: +0.135).
 - From release 1.4: rebuffer chains after the partition's global route, the models' scalar input
