@@ -209,7 +209,9 @@ same segment count and bounding box in the base route and after every ECO pass, 
 --only lvs`` on t34's base variant finds the same short, so the detailed route made it, not the
 ECO. The router ended with 0 violations, and sign-off's routing and DRC checks pass. The two nets
 land on B and C through ``Via1_YY`` cuts 0.41 um apart, and their Metal2 wires keep 0.21 um in the
-DEF. Which shape joins them was not found, and t36 passes LVS. The floorplan, ADC clock,
+DEF. In the base GDS, Metal1 to Metal3 with their vias hold the two nets as separate polygons in
+a box of 16 x 17 um around the three cells. Which shape joins them was not found, and t36 passes
+LVS. The floorplan, ADC clock,
 AVDD, strap drop and scan shift checks of b34/t34 passed, and the run was stopped before flat
 timing, start states and budgets, once b36/t36 had passed sign-off.
 
