@@ -41,10 +41,10 @@ index 1ff58ea..834c6e5 100644
      if (errors == 0)
        $display("BENCH PASS");
 diff --git a/tests/bench/cases.py b/tests/bench/cases.py
-index d6c9c0c..486d968 100644
+index c9c4402..1848d18 100644
 --- a/tests/bench/cases.py
 +++ b/tests/bench/cases.py
-@@ -247,6 +247,71 @@ def case_jitter(directory):
+@@ -349,6 +349,71 @@ def case_jitter(directory):
      return save(b, directory)
  
  
@@ -116,7 +116,7 @@ index d6c9c0c..486d968 100644
  CASES = {
      "restart": case_restart,
      "banks": case_banks,
-@@ -254,6 +319,7 @@ CASES = {
+@@ -356,6 +421,7 @@ CASES = {
      "small": case_small,
      "live": case_live,
      "jitter": case_jitter,

@@ -41,22 +41,26 @@ index e833c2e..c29c6dd 100644
  ~~~~~~~~~~~
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 586f6f1..235d261 100644
+index 2c9c673..025cce2 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -139,15 +139,16 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
+@@ -140,16 +140,17 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
  Extra runs
  ----------
  
 -Six short runs of the same bench aim at corners that the ten runs leave out. At the top,
 -``restart`` and ``banks`` are main runs and the other four are an ``[[extra_bench]]`` of the sign-off
--configuration. The partition lists all six as an ``[[extra_bench]]``. Extra runs count for coverage
+-configuration. In the partition ``banks`` and ``jitter`` are main runs and ``restart``, ``window``,
+-``small`` and ``live`` are an ``[[extra_bench]]``. Extra runs count for coverage
+-and mutants but not at a release. ``tests/bench/cases.py`` writes their case images with the builder
+-and the model of ``model/cases.py``:
 +Seven short runs of the same bench aim at corners that the ten runs leave out. At the top,
 +``restart`` and ``banks`` are main runs, four others are an ``[[extra_bench]]`` of the sign-off
-+configuration, and ``limits`` (release 1.6) is run by ``make eco-bench``. The partition lists the
-+first six as an ``[[extra_bench]]``. Extra runs count for coverage
- and mutants but not at a release. ``tests/bench/cases.py`` writes their case images with the builder
- and the model of ``model/cases.py``:
++configuration, and ``limits`` (release 1.6) is run by ``make eco-bench`` only. In the partition
++``banks`` and ``jitter`` are main runs and ``restart``, ``window``, ``small`` and ``live`` are an
++``[[extra_bench]]``. Extra runs count for coverage and mutants but not at a release.
++``tests/bench/cases.py`` writes their case images with the builder and the model of
++``model/cases.py``:
  
  .. code-block:: text
  
@@ -65,7 +69,7 @@ index 586f6f1..235d261 100644
     python3 tests/bench/cases.py jitter       # one case
  
  .. list-table::
-@@ -188,6 +189,25 @@ and the model of ``model/cases.py``:
+@@ -196,6 +197,25 @@ and the model of ``model/cases.py``:
         the transmit words while the true delays rise by 10 samples, which moves the window down
         in consecutive frames
       - 3,600
