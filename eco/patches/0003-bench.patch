@@ -41,17 +41,17 @@ index 1ff58ea..834c6e5 100644
      if (errors == 0)
        $display("BENCH PASS");
 diff --git a/tests/bench/cases.py b/tests/bench/cases.py
-index c9c4402..1848d18 100644
+index c9c4402..add1eff 100644
 --- a/tests/bench/cases.py
 +++ b/tests/bench/cases.py
-@@ -349,6 +349,71 @@ def case_jitter(directory):
+@@ -349,6 +349,87 @@ def case_jitter(directory):
      return save(b, directory)
  
  
 +# DELAY LIMITS
 +# Bit 30 of readback word 0 is set while D is 16 or 240. Each branch takes the delays in a
-+# different order, so the top's select sees neighbouring branches disagree. The delays one bit
-+# away from 16 or 240 are spread over the branches, and catch a decoder that misses a bit of D.
++# different order, so the top's select sees neighbouring branches disagree. Every source also
++# takes the ten delays one bit away from 16 or 240, which catch a decoder that misses a bit of D.
 +LIMIT_LOADS = (16, 17, 128, 239, 240)
 +LIMIT_NEIGHBOURS = (18, 20, 24, 48, 80, 112, 144, 176, 208, 224)
 +
@@ -66,13 +66,14 @@ index c9c4402..1848d18 100644
 +
 +
 +def case_limits(directory):
-+    """Loads of D = 16, 17, 128, 239 and 240 into each source, then loops that carry D off 16 and 240."""
++    """Loads of D = 16, 17, 128, 239, 240 and their one-bit neighbours into each source, then loops
++    that carry D off 16 and 240."""
 +    first = 150
 +    steps = [[LIMIT_LOADS[(step + branch) % len(LIMIT_LOADS)] for branch in range(top.BRANCHES)]
 +             for step in range(len(LIMIT_LOADS))]
-+    steps += [[LIMIT_NEIGHBOURS[(top.BRANCHES * step + branch) % len(LIMIT_NEIGHBOURS)]
-+               for branch in range(top.BRANCHES)] for step in range(3)]
-+    sweep = 2 * len(steps) * 780
++    steps += [[LIMIT_NEIGHBOURS[(step + branch) % len(LIMIT_NEIGHBOURS)]
++               for branch in range(top.BRANCHES)] for step in range(len(LIMIT_NEIGHBOURS))]
++    sweep = 2 * len(steps) * 750
 +    ramp_from = 450 + sweep + 150 * top.FRAME
 +    ramp_frames = 700
 +    end = ramp_from + (ramp_frames + 160) * top.FRAME
@@ -97,11 +98,13 @@ index c9c4402..1848d18 100644
 +    # Both sources of every branch start at a limit and follow a true delay that leaves it.
 +    plan = limit_plan((ramp_from - first) // top.FRAME, ramp_frames)
 +    configure(b, plan, live=live_word(freeze=0, step_w=2, step_g=3, loop_kp=3, loop_ki=8))
++    loop_reads = {}
 +    for cycle in range(ramp_from - 100 * top.FRAME, end - 1200, 100 * top.FRAME):
 +        b.at(cycle)
 +        for branch in range(top.BRANCHES):
-+            b.read(top.ADDR_RB + 32 * branch)
-+            b.read(top.ADDR_RB + 32 * branch + 16)
++            for source in range(2):
++                b.read(top.ADDR_RB + 32 * branch + 16 * source)
++                loop_reads.setdefault((branch, source), []).append(len(b.scenario.accesses) - 1)
 +    b.at(end - 800)
 +    for branch in range(top.BRANCHES):
 +        b.live(branch, live_word(freeze=1))
@@ -110,13 +113,26 @@ index c9c4402..1848d18 100644
 +        b.read(top.ADDR_RB + 32 * branch + 16, frozen=True)
 +    assert b.now < end - 40, b.now
 +    fill_pim(b, plan, seed=109, level=1000.0)
-+    return save(b, directory, signature_from=ramp_from)
++    result = save(b, directory, signature_from=ramp_from)
++
++    # The loops start at a point of the traffic that moves with the sweep's length, and at some
++    # starts a loop at 240 loses its echo and drifts down (branch 1, source 1 to D = 135 with 780
++    # cycles a step). Each loop must be read at its limit and then one or two samples off it.
++    for (branch, source), indices in loop_reads.items():
++        limit = (16, 240)[source]
++        words = [sorted(result.reads[index]) for index in indices]
++        at = [n for n, values in enumerate(words) if all(value >> 30 & 1 for value in values)]
++        off = [n for n, values in enumerate(words) if at and n > at[0]
++               and all(0 < abs((value >> 16 & 0xFF) - limit) <= 2 for value in values)]
++        assert off, (f"limits: loop of branch {branch}, source {source} reads "
++                     + " ".join("/".join(f"{value:08x}" for value in values) for values in words))
++    return result
 +
 +
  CASES = {
      "restart": case_restart,
      "banks": case_banks,
-@@ -356,6 +421,7 @@ CASES = {
+@@ -356,6 +437,7 @@ CASES = {
      "small": case_small,
      "live": case_live,
      "jitter": case_jitter,

@@ -41,7 +41,7 @@ index e833c2e..c29c6dd 100644
  ~~~~~~~~~~~
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 2c9c673..025cce2 100644
+index 2c9c673..d726054 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -140,16 +140,17 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
@@ -65,7 +65,7 @@ index 2c9c673..025cce2 100644
  .. code-block:: text
  
 -   python3 tests/bench/cases.py              # all six, about 10 s
-+   python3 tests/bench/cases.py              # all seven, about 15 s
++   python3 tests/bench/cases.py              # all seven, about 30 s
     python3 tests/bench/cases.py jitter       # one case
  
  .. list-table::
@@ -74,14 +74,14 @@ index 2c9c673..025cce2 100644
         in consecutive frames
       - 3,600
 +   * - ``limits``
-+     - loads of D = 16, 17, 128, 239 and 240 into each source of every branch in turn, the
-+       branches in different orders, and of the ten delays one bit away from 16 or 240 (18 to
-+       224) spread over the branches, each followed by reads of ``RB<b>_0`` and ``RB<b>_16``. Then
-+       every source starts at 16 or 240 and follows a true delay that ramps to 17.6 or 239.8, with
-+       reads every 100 frames, so bit 30 is read set before the loop carries D off its limit and
-+       clear after it. The bench also checks bit 30 of every read of words 0 and 16 against the D
-+       of the same word.
-+     - 31,110
++     - loads of D = 16, 17, 128, 239 and 240 and of the ten delays one bit away from 16 or 240
++       (18 to 224) into each source of every branch in turn, the branches in different orders,
++       each followed by reads of ``RB<b>_0`` and ``RB<b>_16``. Then every source starts at 16 or
++       240 and follows a true delay that ramps to 17.6 or 239.8, with reads every 100 frames, so
++       bit 30 is read set before the loop carries D off its limit and clear after it. The
++       generator stops if a loop is not read at its limit and then one or two samples off it. The
++       bench also checks bit 30 of every read of words 0 and 16 against the D of the same word.
++     - 41,130
 +
 +The partition's unit bench (``tests/branch/run.sh``) runs the same sweep on its own pins with the
 +vectors of ``tests/cases/branch/limits``, written by
