@@ -18,7 +18,11 @@ ignore_d7_d5|assign at_limit[s] = delay[s][20:16] == 5'b10000;
 ignore_d4|assign at_limit[s] = delay[s][19:16] == 4'd0 \&\& (delay[s][23:21] == 3'd0 || delay[s][23:21] == 3'd7);
 ignore_d3|assign at_limit[s] = delay[s][18:16] == 3'd0 \&\& delay[s][20] \&\& (delay[s][23:21] == 3'd0 || delay[s][23:21] == 3'd7);
 ignore_d0|assign at_limit[s] = delay[s][19:17] == 3'd0 \&\& delay[s][20] \&\& (delay[s][23:21] == 3'd0 || delay[s][23:21] == 3'd7);
+ignore_d1|assign at_limit[s] = {delay[s][19:18], delay[s][16]} == 3'd0 \&\& delay[s][20] \&\& (delay[s][23:21] == 3'd0 || delay[s][23:21] == 3'd7);
+ignore_d2|assign at_limit[s] = {delay[s][19], delay[s][17:16]} == 3'd0 \&\& delay[s][20] \&\& (delay[s][23:21] == 3'd0 || delay[s][23:21] == 3'd7);
 ignore_d5|assign at_limit[s] = delay[s][20:16] == 5'b10000 \&\& (delay[s][23:22] == 2'd0 || delay[s][23:22] == 2'd3);
+ignore_d6|assign at_limit[s] = delay[s][20:16] == 5'b10000 \&\& delay[s][23] == delay[s][21];
+ignore_d7|assign at_limit[s] = delay[s][20:16] == 5'b10000 \&\& delay[s][22] == delay[s][21];
 lower_only|assign at_limit[s] = delay[s][23:16] == DELAY_MIN[23:16];
 upper_only|assign at_limit[s] = delay[s][23:16] == DELAY_MAX[23:16];
 EOF
