@@ -31,7 +31,8 @@ Patches
      - ``tests/branch/pimc_branch_tb.sv``, ``tests/branch/run.sh``,
        ``tests/branch/make_vectors.py``, ``tb/pimc_tb.sv``, ``tests/bench/cases.py``
      - a ``limits`` scenario at each level, a ``+vectors=`` folder for the partition bench, and a
-       check of bit 30 against the D of the same word in both benches
+       check of bit 30 against the D of the same word in both benches. The top's generator also
+       checks that every loop of its ``limits`` case is read at its limit and then off it
    * - ``0004-cases.patch``
      - ``tests/cases``
      - the new ``limits`` cases, and the existing cases whose readback words change (``delay``,
@@ -42,8 +43,8 @@ Patches
      - the bit in the interface note's readback table, in the specification's Configuration
        section, and the new runs in the verification note
 
-The patches are ``git diff`` output of a patched copy of release commit 76fef5a. The cases in them
-were written in that copy with its own generators:
+The patches are ``git diff`` output of a patched copy of release 1.5 (commit efb9c30), and apply
+to it with no fuzz or offset. The cases in them were written in that copy with its own generators:
 
 .. code-block:: text
 
@@ -54,7 +55,9 @@ were written in that copy with its own generators:
    python3 -m tests.start_state.make_case
 
 Only ``delay``, ``register``, ``restart``, the partition's main ``expected.hex`` and
-``start_state/expected.hex`` change. The other case images come out the same as the release's.
+``start_state/expected.hex`` change. The other case images come out the same as the release's,
+and the same generators in an unpatched copy give back every image of the release. This includes
+``banks``, whose tail is new in release 1.5, because it reads neither word 0 nor word 16.
 
 Targets
 -------
@@ -78,7 +81,7 @@ when make is started under ``taskset -c``.
      - the patched bench on the released partition RTL; must fail at both levels, and in the
        ``limits`` runs in particular
    * - ``eco-mutants``
-     - the patched partition bench and the top's ``limits`` case on eight mutants of the patched
+     - the patched partition bench and the top's ``limits`` case on twelve mutants of the patched
        decoder and select (``eco/mutants.sh``); each must fail at both levels
    * - ``eco-synth``
      - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
@@ -297,8 +300,19 @@ flops is one input each (two for d6), and they change only at a load or an updat
 Verification
 ------------
 
-Every run below was made on one processor (``taskset -c 14 make ...``) in this worktree. The
-release's netlists are those described under Netlist names.
+The runs below were made in this worktree on the release 1.5 sources (efb9c30) with the patches
+of commit e6b30f9, each on one processor:
+
+.. code-block:: text
+
+   taskset -c 10-13 make -j4 eco-src eco-bench eco-bench-release eco-bench-unpatched-rtl eco-mutants
+   taskset -c 10 build/eco/src/tests/branch/lint.sh
+   taskset -c 11 build/eco/src/tests/xcheck/run.sh
+   taskset -c 10 eco/mutants.sh build/eco/src build/eco/mutants
+
+The last line repeats ``eco-mutants`` after four mutants (D[1], D[2], D[6] and D[7]) were added to
+the first eight. ``tests/branch/lint.sh`` and ``tests/xcheck/run.sh`` were also run on the released
+tree for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -318,20 +332,38 @@ release's netlists are those described under Netlist names.
        at a limit, 4 and 10 reads off a limit after one at it
    * - patched, top (17 cases)
      - patched RTL
-     - pass, every case. ``limits`` reads words 0 and 16 208 times, 53 at a limit and 18 off a
-       limit after one at it. ``restart``, ``delay`` and ``register`` read 8, 2 and 2 at a limit
+     - pass, every case. ``limits`` (41,130 cycles) reads words 0 and 16 320 times, 52 at a limit
+       and 18 off a limit after one at it. ``restart``, ``delay`` and ``register`` read 8, 2 and 2
+       at a limit, and ``banks`` reads neither word
    * - patched, partition
      - released RTL
      - fail, 1,548 and 19,338 mismatches
    * - patched, top
      - released RTL
-     - fail in ``limits`` (106 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
+     - fail in ``limits`` (104 errors), ``restart`` (16), ``delay`` (4) and ``register`` (4), the
        other 13 cases pass
    * - patched, partition and top ``limits`` (``eco-mutants``)
-     - eight mutants of the patched RTL (decoders that ignore D[0], D[3], D[4], D[5] or D[7:5], a
-       decoder of 16 or of 240 alone, the other source's bit)
+     - twelve mutants of the patched RTL (decoders that ignore one of D[0] to D[7] or all of
+       D[7:5], a decoder of 16 or of 240 alone, the other source's bit)
      - every mutant fails at both levels, the one that ignores D[4] in the partition's
-       ``limits`` run only
+       ``limits`` run only. The top's ``limits`` gives 16 to 96 errors a mutant
+   * - Verilator lint (``tests/branch/lint.sh``)
+     - patched RTL
+     - clean, as the release
+   * - four-state check (``tests/xcheck/run.sh``)
+     - patched RTL
+     - ``XCHECK PASS``, as the release
+
+The gate-level runs below were made on the sources of 76fef5a with the earlier ``limits`` case of
+the top (three of the ten delays one bit away from 16 or 240 in each branch, 31,110 cycles). They
+were not repeated on release 1.5. The release's netlists are those described under Netlist names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design
+     - Result
    * - patched, partition
      - patched RTL through ``eco-synth`` (63,268 cells against the release's 63,430)
      - pass, as on the RTL
@@ -358,12 +390,6 @@ release's netlists are those described under Netlist names.
      - the release's synthesized netlist, and the patched synthesis
      - stops at its own precondition, 5,428 of 5,442 flops set from the start state on both, so
        the check needs a routed netlist as in ``make signoff``
-   * - Verilator lint (``tests/branch/lint.sh``)
-     - patched RTL
-     - clean, as the release
-   * - four-state check (``tests/xcheck/run.sh``)
-     - patched RTL
-     - ``XCHECK PASS``
 
 The failure of the patched bench on the released design, from ``build/eco/unpatched_rtl``:
 
@@ -376,14 +402,32 @@ The failure of the patched bench on the released design, from ``build/eco/unpatc
    ERROR cycle 1748: read of 160 returned 00f00000, expected 40f00000
 
 Each level's bench fails in two ways there, on the model's word and on its own check of bit 30
-against the D of the same word. The errors are exactly two per read at a limit (774, 9,669 and 53
-reads give 1,548, 19,338 and 106), so every other bit of every word still matches.
+against the D of the same word. The errors are exactly two per read at a limit (774, 9,669 and 52
+reads give 1,548, 19,338 and 104), so every other bit of every word still matches.
 
 The first ``limits`` vectors loaded only the five delays 16, 17, 128, 239 and 240. On them a decoder
 that ignores D[4] survived the partition bench, and decoders that ignore D[3], D[5] or D[7:5] were
 caught only because the main vectors' loop passes through D = 24 and 48 (6 to 30 mismatches). Both
-``limits`` scenarios now also load the ten delays one bit away from 16 or 240, and every mutant of
-``eco/mutants.sh`` fails the ``limits`` run of each level (7 minutes for the eight).
+``limits`` scenarios now also load the ten delays one bit away from 16 or 240 into every source,
+and every mutant of ``eco/mutants.sh`` fails the ``limits`` run of each level (about 12 minutes
+for the twelve). In the top's earlier case each branch took only three of the ten, so a decoder that
+ignores one bit of D failed there in one or two branches. Now the decoders that ignore one of D[1]
+to D[4] fail in all eight sources (16 errors), and those that ignore one of D[5] to D[7] fail
+twice in each (32 errors).
+
+The loops of the top's ``limits`` case start at a point of the traffic that moves with the length
+of the sweep. With the ten delays in every source and 780 cycles a step, the loop of branch 1,
+source 1 lost its echo at 240 and drifted to D = 135, so it was never read at its limit. The
+patched top bench of this run still passed on that image, so the RTL drifts as the model does.
+The generator now stops unless every loop is read at its limit and then one or two samples off
+it, and it was seen to stop at 780 cycles a step (message shortened):
+
+.. code-block:: text
+
+   AssertionError: limits: loop of branch 1, source 1 reads 80ed6eec/80ed87fe 80e54841/80e57c98 ...
+
+At 750 cycles a step every loop leaves its limit by one or two samples, source 0 from 16 to 17
+and source 1 from 240 to 239.
 
 Open
 ----
@@ -401,3 +445,8 @@ Open
   ``ctrl`` check from cycle 336 of ``restart``), so ``eco/bench.sh`` takes the partition's latch
   stand-in. The unit benches that use it pass.
 - The integration notes and the README's release tables are not patched.
+- The gate-level rows of Verification have not been repeated on release 1.5, nor with the top's
+  new ``limits`` case.
+- Whether every loop of the top's ``limits`` case leaves its limit depends on where the loops start
+  in the traffic. A change to the sweep may need another step length, which the generator's check
+  reports.
