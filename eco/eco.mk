@@ -120,3 +120,68 @@ eco-all: eco-bench-release eco-bench eco-bench-unpatched-rtl eco-mutants eco-syn
 
 eco-clean:
 	rm -rf $(ECO_WORK)
+
+# ============================================================================
+# PHYSICAL ECO at_limit
+# ============================================================================
+
+# Release 1.5's final partition database, the eco variant of this build, with
+# the spare cells of eco/at_limit/connect.tcl moved onto the at_limit logic.
+# The changed nets are routed on Metal2 and Metal3 with every other wire held
+# (route.py), spliced into the full DEF (splice.py) and written into the
+# database (final.py), as the flow variant at_limit with its GDS and views.
+# The top's database stays release 1.5's, and only its GDS is merged again
+# with the partition's. Each stage runs when the content of its inputs
+# changes.
+AT_LIMIT_RESULTS     := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/at_limit
+AT_LIMIT_WORK        := $(BRANCH_WORK)/at_limit
+AT_LIMIT_VIEWS       := $(BRANCH_WORK)/views_at_limit
+AT_LIMIT_LAYERS      := Metal2 Metal3
+TOP_AT_LIMIT_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/at_limit
+TOP_AT_LIMIT_VIEWS   := $(TOP_WORK)/views_at_limit
+SRAM_LEF             := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+AT_LIMIT_INPUTS := $(BRANCH_STAMPS)/eco $(sort $(wildcard eco/at_limit/*)) flow/scripts/extract.tcl \
+  flow/pimc_branch/views.tcl $(BRANCH_SDC)
+TOP_AT_LIMIT_INPUTS := $(TOP_STAMPS)/eco $(BRANCH_STAMPS)/at_limit flow/pimc/views.tcl $(TOP_SDC) \
+  $(sort $(wildcard views/adc/*))
+
+.PHONY: branch-at-limit branch-at-limit-run top-at-limit top-at-limit-run
+branch-at-limit: branch-eco
+	@$(call run_stage_text,$(BRANCH_STAMPS)/at_limit,$(AT_LIMIT_INPUTS), \
+	  $(MAKE) --no-print-directory branch-at-limit-run,$(AT_LIMIT_LAYERS))
+
+branch-at-limit-run:
+	rm -rf $(AT_LIMIT_WORK) $(AT_LIMIT_RESULTS) && mkdir -p $(AT_LIMIT_WORK) $(AT_LIMIT_RESULTS)
+	ECO_IN=$(BRANCH_ECO_RESULTS)/6_final.odb ECO_OUT_DB=$(AT_LIMIT_WORK)/connected.odb \
+	  ECO_OUT_DEF=$(AT_LIMIT_WORK)/connected.def ECO_NETS=$(AT_LIMIT_WORK)/nets.txt \
+	  ECO_BRANCHES=$(AT_LIMIT_WORK)/branches.txt ECO_CELLS=$(AT_LIMIT_WORK)/cells.txt \
+	  openroad -exit -no_splash eco/at_limit/connect.tcl > $(AT_LIMIT_WORK)/connect.log 2>&1 \
+	  || { tail -20 $(AT_LIMIT_WORK)/connect.log; exit 1; }
+	openroad -python -exit -no_splash eco/at_limit/route.py $(AT_LIMIT_WORK)/connected.def \
+	  $(AT_LIMIT_WORK)/nets.txt $(AT_LIMIT_WORK)/branches.txt $(AT_LIMIT_LAYERS) $(NUM_CORES) \
+	  $(AT_LIMIT_WORK)/routed.def > $(AT_LIMIT_WORK)/route.log 2>&1 || { tail -20 $(AT_LIMIT_WORK)/route.log; exit 1; }
+	grep '^route:' $(AT_LIMIT_WORK)/route.log | tail -2
+	python3 eco/at_limit/splice.py $(AT_LIMIT_WORK)/connected.def $(AT_LIMIT_WORK)/routed.def \
+	  $(AT_LIMIT_WORK)/nets.txt $(AT_LIMIT_WORK)/branches.txt $(AT_LIMIT_WORK)/spliced.def
+	openroad -python -exit -no_splash eco/at_limit/final.py $(AT_LIMIT_WORK)/connected.odb \
+	  $(AT_LIMIT_WORK)/connected.def $(AT_LIMIT_WORK)/spliced.def $(AT_LIMIT_WORK)/nets.txt \
+	  $(AT_LIMIT_WORK)/branches.txt $(AT_LIMIT_RESULTS)/6_final.odb $(AT_LIMIT_RESULTS)/6_final.def \
+	  $(AT_LIMIT_RESULTS)/6_final.v > $(AT_LIMIT_WORK)/final.log 2>&1 || { tail -20 $(AT_LIMIT_WORK)/final.log; exit 1; }
+	grep '^final:' $(AT_LIMIT_WORK)/final.log
+	mkdir -p $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/at_limit $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/at_limit
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) FLOW_VARIANT=at_limit \
+	  NUM_CORES=$(NUM_CORES) do-gds
+	$(call write_branch_views,$(AT_LIMIT_RESULTS)/6_final.odb,$(AT_LIMIT_VIEWS),final)
+
+top-at-limit: top-eco branch-at-limit
+	@$(call run_stage,$(TOP_STAMPS)/at_limit,$(TOP_AT_LIMIT_INPUTS), \
+	  $(MAKE) --no-print-directory top-at-limit-run)
+
+top-at-limit-run:
+	rm -rf $(TOP_AT_LIMIT_RESULTS) && mkdir -p $(TOP_AT_LIMIT_RESULTS) \
+	  $(TOP_WORK)/logs/ihp-sg13g2/pimc/at_limit $(TOP_WORK)/reports/ihp-sg13g2/pimc/at_limit
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v $(TOP_AT_LIMIT_RESULTS)/
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=at_limit \
+	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(AT_LIMIT_VIEWS) BRANCH_GDS=$(AT_LIMIT_RESULTS)/6_final.gds do-gds
+	$(call write_top_views,$(TOP_AT_LIMIT_RESULTS)/6_final.odb,$(TOP_AT_LIMIT_VIEWS),$(TOP_WORK)/spef_eco,$(AT_LIMIT_VIEWS),$(TOP_AT_LIMIT_RESULTS)/6_final.gds)
