@@ -666,10 +666,18 @@ RUN_NAME ?= unnamed
 handoff: top-eco
 	$(MAKE) --no-print-directory handoff-run
 
+# The views are the eco variant's unless an ECO of eco/eco.mk names its own,
+# with the change that the manifest records.
+HANDOFF_BRANCH_RESULTS ?= $(BRANCH_ECO_RESULTS)
+HANDOFF_BRANCH_VIEWS   ?= $(BRANCH_WORK)/views_eco
+HANDOFF_TOP_RESULTS    ?= $(TOP_ECO_RESULTS)
+HANDOFF_TOP_VIEWS      ?= $(TOP_WORK)/views_eco
+HANDOFF_CHANGE         ?= none
+
 handoff-run:
-	HANDOFF_DIR=$(HANDOFF_DIR) RUN_NAME='$(RUN_NAME)' \
-	  HANDOFF_BRANCH_RESULTS=$(BRANCH_ECO_RESULTS) HANDOFF_BRANCH_VIEWS=$(BRANCH_WORK)/views_eco \
-	  HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_TOP_VIEWS=$(TOP_WORK)/views_eco \
+	HANDOFF_DIR=$(HANDOFF_DIR) RUN_NAME='$(RUN_NAME)' HANDOFF_CHANGE='$(HANDOFF_CHANGE)' \
+	  HANDOFF_BRANCH_RESULTS=$(HANDOFF_BRANCH_RESULTS) HANDOFF_BRANCH_VIEWS=$(HANDOFF_BRANCH_VIEWS) \
+	  HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_TOP_VIEWS=$(HANDOFF_TOP_VIEWS) \
 	  HANDOFF_TOP_SPEF=$(TOP_WORK)/spef_eco HANDOFF_ADC_VIEWS=$(CURDIR)/views/adc \
 	  scripts/handoff/collect.sh
 	scripts/handoff/read_back.sh $(HANDOFF_DIR)

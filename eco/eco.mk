@@ -185,3 +185,61 @@ top-at-limit-run:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=at_limit \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(AT_LIMIT_VIEWS) BRANCH_GDS=$(AT_LIMIT_RESULTS)/6_final.gds do-gds
 	$(call write_top_views,$(TOP_AT_LIMIT_RESULTS)/6_final.odb,$(TOP_AT_LIMIT_VIEWS),$(TOP_WORK)/spef_eco,$(AT_LIMIT_VIEWS),$(TOP_AT_LIMIT_RESULTS)/6_final.gds)
+
+# SIGN-OFF OF at_limit
+# The sign-off command on both levels' at_limit configurations, and the
+# project's own scripts on the at_limit databases: the top's layout is
+# release 1.5's, so its checks read that database with the partition's
+# at_limit views, netlist and parasitics. The checks run as a lane of their
+# own beside release 1.5's (scripts/run_checks.sh), and make signoff runs
+# both.
+AT_LIMIT_CHECKS := at-limit-branch-signoff at-limit-top-signoff at-limit-top-floorplan \
+  at-limit-top-adc-clock at-limit-top-avdd-drop at-limit-top-strap-drop at-limit-flat-timing \
+  at-limit-budgets
+
+.PHONY: $(addprefix check-,$(AT_LIMIT_CHECKS))
+signoff: top-at-limit eco-synth
+SIGNOFF_CHECKS := --lane $(SIGNOFF_CHECKS) --lane $(AT_LIMIT_CHECKS)
+
+check-at-limit-branch-signoff:
+	rm -rf build/signoff/pimc_branch_at_limit
+	signoff run signoff/pimc_branch_at_limit.toml --out build/signoff/pimc_branch_at_limit
+
+check-at-limit-top-signoff:
+	rm -rf build/signoff/pimc_at_limit
+	signoff run signoff/pimc_at_limit.toml --out build/signoff/pimc_at_limit
+
+check-at-limit-top-floorplan:
+	PLACED_DB=$(TOP_AT_LIMIT_RESULTS)/6_final.odb openroad -exit -no_splash scripts/check_floorplan_top.tcl
+
+check-at-limit-top-adc-clock:
+	ODB=$(TOP_AT_LIMIT_RESULTS)/6_final.odb SPEF_SLOW=$(TOP_WORK)/spef_eco/pimc_slow.spef \
+	  SPEF_FAST=$(TOP_WORK)/spef_eco/pimc_fast.spef BRANCH_VIEWS=$(AT_LIMIT_VIEWS) \
+	  openroad -exit -no_splash scripts/adc_clock_skew.tcl
+
+check-at-limit-top-avdd-drop:
+	ODB=$(TOP_AT_LIMIT_RESULTS)/6_final.odb openroad -exit -no_splash scripts/avdd_drop.tcl
+
+check-at-limit-top-strap-drop:
+	TOP_ODB=$(TOP_AT_LIMIT_RESULTS)/6_final.odb TOP_POWER=build/signoff/pimc_at_limit/power/instances.tsv \
+	  BRANCH_REPORT=build/signoff/pimc_branch_at_limit/report.json TECH_LEF=$(TOP_TECH_LEF) \
+	  scripts/strap_drop/run.sh
+
+check-at-limit-flat-timing:
+	TOP_NETLIST=$(TOP_AT_LIMIT_RESULTS)/6_final.v BRANCH_NETLIST=$(AT_LIMIT_RESULTS)/6_final.v \
+	  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(AT_LIMIT_VIEWS)/pimc_branch_{corner}.spef \
+	  BRANCH_LIB=$(AT_LIMIT_VIEWS)/pimc_branch_{corner}.lib scripts/flat_timing/run.sh
+
+check-at-limit-budgets:
+	TOP_ODB=$(TOP_AT_LIMIT_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \
+	  BRANCH_VIEWS=$(AT_LIMIT_VIEWS) scripts/budgets/run.sh
+
+# HAND-OFF OF at_limit
+# make handoff collects the at_limit views of both levels, and the manifest
+# names the change.
+HANDOFF_BRANCH_RESULTS := $(AT_LIMIT_RESULTS)
+HANDOFF_BRANCH_VIEWS   := $(AT_LIMIT_VIEWS)
+HANDOFF_TOP_RESULTS    := $(TOP_AT_LIMIT_RESULTS)
+HANDOFF_TOP_VIEWS      := $(TOP_AT_LIMIT_VIEWS)
+HANDOFF_CHANGE         := release 1.5 with the metal-only ECO at_limit of the partition (eco/README.rst)
+handoff: top-at-limit

@@ -56,6 +56,7 @@ state=clean
 {
   printf "run\t%s\n" "$run"
   printf "commit\t%s\t%s\n" "$commit" "$state"
+  printf "change\t%s\n" "${HANDOFF_CHANGE:-none}"
   printf "collected\t%s\n" "$(date -u +%FT%TZ)"
   printf "\nlevel\tfile\tbytes\tsha256\tsource\n"
   while read -r level file folder source; do
