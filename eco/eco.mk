@@ -141,7 +141,7 @@ TOP_AT_LIMIT_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pimc/at_limit
 TOP_AT_LIMIT_VIEWS   := $(TOP_WORK)/views_at_limit
 SRAM_LEF             := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-AT_LIMIT_INPUTS := $(BRANCH_STAMPS)/eco $(sort $(wildcard eco/at_limit/*)) flow/scripts/extract.tcl \
+AT_LIMIT_INPUTS := $(BRANCH_STAMPS)/eco $(addprefix eco/at_limit/,connect.tcl final.py route.py splice.py) flow/scripts/extract.tcl \
   flow/pimc_branch/views.tcl $(BRANCH_SDC)
 TOP_AT_LIMIT_INPUTS := $(TOP_STAMPS)/eco $(BRANCH_STAMPS)/at_limit flow/pimc/views.tcl $(TOP_SDC) \
   $(sort $(wildcard views/adc/*))

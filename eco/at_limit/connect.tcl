@@ -48,18 +48,19 @@ set keep "_18492_"
 # little setup slack (delay[22] +0.244 ns), so their taps are short: D[5] to
 # D[7] go to the cluster beside them, D[6] through its buffer, and D[1] and
 # D[3] come from the buffers that the release put after their flops. Source
-# 1's bits come from such buffers but for D[0] and D[2]. A nor2 and an
+# 1's bits come from such buffers but for D[0] and D[2], and for D[5] and
+# D[6], whose buffers already drive the library's fanout limit of 8 (run
+# a6, sign-off's electrical check). A nor2 and an
 # a21oi make the xor2 of D[5] and D[6] where the cluster's own xor2 lies
 # under a clock wire.
 set s0 [list [delay_bit 0 0] [delay_bit 0 1] [delay_bit 0 2] [delay_bit 0 3] \
   [delay_bit 0 4] [delay_bit 0 5] [delay_bit 0 6] [delay_bit 0 7]]
 set s1 [list [delay_bit 1 0] [delay_bit 1 1] [delay_bit 1 2] [delay_bit 1 3] \
   [delay_bit 1 4] [delay_bit 1 5] [delay_bit 1 6] [delay_bit 1 7]]
-set copy {
-  s0_d1 place29016/X  s0_d3 place29015/X
-  s1_d1 place29011/X  s1_d3 place29007/X  s1_d4_n place29005/X
-  s1_d5 place29004/X  s1_d6 place29003/X  s1_d7 place29002/X
-}
+set copy [list \
+  s0_d1 place29016/X  s0_d3 place29015/X \
+  s1_d1 place29011/X  s1_d3 place29007/X  s1_d4_n place29005/X \
+  s1_d5 [lindex $s1 5]  s1_d6 [lindex $s1 6]  s1_d7 place29002/X]
 set connections [list \
   spare_r06c12_buf   A  [lindex $s0 6]            spare_r06c12_buf   X  new:at_limit_s0_d6 \
   spare_r06c12_nor1  A  [lindex $s0 0]            spare_r06c12_nor1  B  [lindex $s0 2] \
@@ -161,7 +162,7 @@ expect_cell _18484_ sg13g2_nand2b_1 [list A_N [format $sel 1] B _18453_/Y]
 expect_cell _18592_ sg13g2_nor2_1 [list A [format $sel 0] B _18484_/Y]
 expect_cell $keep sg13g2_nand2_1 {}
 foreach { name source bit } {place29016 0 1 place29015 0 3 place29011 1 1 place29007 1 3 place29005 1 4
-                              place29004 1 5 place29003 1 6 place29002 1 7} {
+                              place29002 1 7} {
   if { ![regexp {^sg13g2_buf_} [[[$block findInst $name] getMaster] getName]] } {
     error "ECO: $name is not a buffer"
   }
