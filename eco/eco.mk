@@ -185,3 +185,34 @@ top-at-limit-run:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=at_limit \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(AT_LIMIT_VIEWS) BRANCH_GDS=$(AT_LIMIT_RESULTS)/6_final.gds do-gds
 	$(call write_top_views,$(TOP_AT_LIMIT_RESULTS)/6_final.odb,$(TOP_AT_LIMIT_VIEWS),$(TOP_WORK)/spef_eco,$(AT_LIMIT_VIEWS),$(TOP_AT_LIMIT_RESULTS)/6_final.gds)
+
+# ============================================================================
+# GATE-LEVEL CHECKS OF at_limit
+# ============================================================================
+
+# The patched benches, the patched start-state check and the scan shift on the
+# at_limit netlists of this build. The scan chains are read from the base
+# variant's reports, as for the eco variant. Each check copies the patched
+# sources again with eco-src, so these checks must run in one lane.
+.PHONY: check-at-limit-gate-bench check-at-limit-gate-top check-at-limit-start-state
+.PHONY: check-at-limit-branch-scan-shift check-at-limit-top-scan-shift
+
+check-at-limit-gate-bench: eco-src
+	$(MAKE) --no-print-directory eco-gate-bench ECO_GATE_NETLIST=$(AT_LIMIT_RESULTS)/6_final.v \
+	  ECO_GATE_WORK=$(ECO_WORK)/gate/at_limit
+
+check-at-limit-gate-top: eco-src
+	$(MAKE) --no-print-directory eco-gate-bench-top ECO_GATE_NETLIST=$(AT_LIMIT_RESULTS)/6_final.v \
+	  ECO_GATE_TOP_NETLIST=$(TOP_AT_LIMIT_RESULTS)/6_final.v ECO_GATE_TOP_WORK=$(ECO_WORK)/gate/top_at_limit \
+	  ECO_GATE_TOP_CASES=
+
+check-at-limit-start-state: eco-src
+	$(MAKE) --no-print-directory eco-start-state ECO_GATE_NETLIST=$(AT_LIMIT_RESULTS)/6_final.v
+
+check-at-limit-branch-scan-shift:
+	SCAN_SHIFT_OUT=$(CURDIR)/build/scan_shift_at_limit/pimc_branch \
+	  scripts/scan_shift/run.sh pimc_branch $(AT_LIMIT_RESULTS)/6_final.v
+
+check-at-limit-top-scan-shift:
+	SCAN_SHIFT_OUT=$(CURDIR)/build/scan_shift_at_limit/pimc \
+	  scripts/scan_shift/run.sh pimc $(TOP_AT_LIMIT_RESULTS)/6_final.v $(AT_LIMIT_RESULTS)/6_final.v
