@@ -8,9 +8,10 @@ Release 1.6 adds one status bit to the partition. Bit 30 of readback word 0 of e
 otherwise, whether the source is active or not. Every other bit and word is unchanged.
 
 The change is made in metal on the routed partition with spare cells, so the released RTL,
-model, benches, cases, documents and scripts stay as they are. The change lives here as patches,
-which ``make eco-src`` applies to a copy in ``build/eco/src``. The physical ECO is not part of
-this folder.
+model, benches, cases, documents and scripts stay as they are, and make still rebuilds release
+1.5. The RTL and test change lives here as patches, which ``make eco-src`` applies to a copy in
+``build/eco/src``, and the physical change as scripts in ``eco/at_limit`` that make runs on
+release 1.5's routed partition. The top's layout does not change.
 
 Patches
 -------
@@ -87,9 +88,6 @@ when make is started under ``taskset -c``.
      - the release's own synthesis stage (``flow/pimc_branch/config.mk``, slang front end, modules
        above 3,500 NAND2 kept, ``-noabc``, ABC against the slow corner) on the patched RTL, 2 threads,
        into ``build/eco/pimc_branch_synth.v``
-   * - ``eco-gates``
-     - adds the gate list below to ``ECO_RELEASE_NETLIST`` (default the partition's synthesis in
-       this build) by instance name, into ``ECO_GATES_NETLIST``
    * - ``eco-gate-bench``
      - the patched partition bench on ``ECO_GATE_NETLIST`` (default the synthesis above) into
        ``ECO_GATE_WORK``, with cell models written from the kit's typical Liberty
@@ -98,6 +96,17 @@ when make is started under ``taskset -c``.
        build) around ``ECO_GATE_NETLIST``, for the cases in ``ECO_GATE_TOP_CASES`` (all when empty)
    * - ``eco-start-state``
      - the patched start-state check on the patched RTL and on ``ECO_GATE_NETLIST``
+   * - ``branch-at-limit``
+     - the physical ECO on the partition's eco variant (release 1.5's final database), written as
+       the flow variant ``at_limit`` with its GDS and the views in
+       ``build/pimc_branch/views_at_limit``
+   * - ``top-at-limit``
+     - the top's eco variant merged again with the partition's ``at_limit`` GDS, as the top's
+       variant ``at_limit``, with the top's views in ``build/pimc/views_at_limit``
+   * - ``check-at-limit-*``
+     - the sign-off command on ``signoff/pimc_branch_at_limit.toml`` and
+       ``signoff/pimc_at_limit.toml``, and the project's scripts on the ``at_limit`` databases;
+       ``make signoff`` runs them in a lane of their own beside release 1.5's checks
 
 ``eco/bench.sh`` builds either bench with Verilator from one tree. ``ECO_BRANCH_FILES`` replaces
 the partition's RTL (``pimc_branch*.sv`` and the SRAM wrapper) by other files, for example the ECO
@@ -109,12 +118,6 @@ through two flops on one edge), so the cells come from the Liberty functions, as
 functions and compile at ``-O1``, because gcc spent over nine minutes on one file of a netlist at
 ``-Os``. On one processor the partition bench then builds in about 4 minutes on a partition netlist
 and the top bench in about 6 minutes on the top's netlist around one.
-
-``eco/apply_gates.py`` first checks the gate list below against the equations for every D of
-both sources, every select and both values of the old bit, then adds it to a partition netlist by
-instance name, so that the list can be simulated on the release's netlists before the physical
-ECO. The check was seen to fail once, with ``base`` wired to D[4] instead of its complement
-(``gate list gives limit_n = 0 for D = 0``).
 
 RTL cone
 --------
@@ -132,170 +135,153 @@ the gain's I part (word 1), of a tap's I part (words 2 and 3), the integrator's 
 bit 30 of the power estimate (word 8). So the ``rb_data[30]`` register and its input cone exist, and the ECO only has to
 select ``at_limit`` into that register's input for word 0.
 
-Netlist names
--------------
+Physical ECO
+------------
 
-We read the release's partition build: the synthesized netlist (``1_2_yosys.v`` of the base
-variant) and the routed netlist of the eco variant (``6_final.v``). Its sign-off gives 58,983
-logic cells and +0.033 ns setup, the figures of run b31. The instance names are the same in both
-netlists. Scan insertion changes the flops to ``sg13g2_sdfrbpq_1``. The top's routed netlist
-(eco variant) of the same build was read for the top's gate-level runs only.
+The ECO starts from release 1.5's final partition database, the eco variant that make rebuilds
+(``build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.odb``). Four scripts run in order:
 
-.. list-table::
-   :header-rows: 1
+#. ``connect.tcl`` moves the inputs of 25 spare cells from their tie nets onto the logic below and
+   the A input of ``_18492_`` onto the new gating net. It checks every existing cell that it uses
+   (the select decode, the delay buffers, ``_18492_`` driving ``rb_data[30]/D`` alone) before
+   touching anything. Nets that lose a pin (eleven tie nets and ``_04109_``) lose their wires, the
+   25 new nets have none, and the 18 nets that only gain pins keep theirs.
+#. ``route.py`` reads the DEF in a scratch session, turns every other routed net into a special
+   net with its wires as special wires, and routes on Metal2 and Metal3. OpenROAD's router takes
+   up every regular wire again, so this is what holds them. A net that gains pins keeps its wires
+   on a held net of their own, and the router draws a branch from its own pin nearest to the new
+   ones.
+#. ``splice.py`` puts the routed nets and the branches into the full DEF.
+#. ``final.py`` writes that wiring into ``connect.tcl``'s database, which keeps the release's
+   hierarchy, sets the spares' dont_touch again, checks placement and antennas, and writes the
+   variant's database, DEF and netlist.
 
-   * - Signal
-     - Instance
-     - Pin and net
-   * - D[0..3], D[5..7] of source 0
-     - ``\g_source[0].u_source.delay[16..19]$_DFF_PN0_``, ``...delay[21..23]$_DFF_PN0_``
-     - Q on ``\delay[40..43]``, ``\delay[45..47]``
-   * - D[4] of source 0
-     - ``\g_source[0].u_source.delay[20]$_DFF_PN1_``
-     - Q on ``_00006_``, which is the complement of D[4]
-   * - D[0..3], D[5..7] of source 1
-     - ``\g_source[1].u_source.delay[16..19]$_DFF_PN0_``, ``...delay[21..23]$_DFF_PN0_``
-     - Q on ``\delay[16..19]``, ``\delay[21..23]``
-   * - D[4] of source 1
-     - ``\g_source[1].u_source.delay[20]$_DFF_PN1_``
-     - Q on ``_00007_``, the complement of D[4]
-   * - word select
-     - ``\rb_sel_reg[0..3]$_DFF_PN0_``
-     - Q on ``\rb_sel_reg[0..3]``
-   * - source select
-     - ``\rb_sel_reg[4]$_DFF_PN0_``
-     - Q on ``\rb_sel_reg[4]``
-   * - readback bit 30
-     - ``\rb_data[30]$_DFF_PN0_``
-     - D on ``\word[30]`` (a ``nand2`` in the synthesized netlist), Q on ``net4680`` in the routed one
+Decoders
+~~~~~~~~
 
-Bit 20 resets to 1. Yosys maps that flop to a reset flop with its D and Q inverted, so its Q is
-the complement of D[4], and the gate list takes it as such. If a later netlist maps it otherwise,
-``apply_gates.py`` adds an inverter per source and says so.
-
-Gate list
----------
-
-For each source s, with d0..d7 = D[0..7] of that source and d4_n the Q of its bit-20 flop:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Cell
-     - Inputs
-     - Output
-   * - ``s<s>_low01``
-     - ``nor2``
-     - d0, d1
-     - d0 and d1 clear
-   * - ``s<s>_low23``
-     - ``nor2``
-     - d2, d3
-     - d2 and d3 clear
-   * - ``s<s>_low_n``
-     - ``nand2``
-     - ``low01``, ``low23``
-     - 0 when D[3:0] is 0
-   * - ``s<s>_base``
-     - ``nor2``
-     - ``low_n``, d4_n
-     - 1 when D[4:0] is 10000
-   * - ``s<s>_high56``
-     - ``xor2``
-     - d5, d6
-     - d5 differs from d6
-   * - ``s<s>_high67``
-     - ``xor2``
-     - d6, d7
-     - d6 differs from d7
-   * - ``s<s>_high``
-     - ``nor2``
-     - ``high56``, ``high67``
-     - 1 when D[7:5] is 000 or 111
-   * - ``s<s>_limit_n``
-     - ``nand2``
-     - ``base``, ``high``
-     - 0 when D is 16 or 240
-
-Then once for the partition:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Cell
-     - Inputs
-     - Output
-   * - ``word01``
-     - ``nor2``
-     - ``rb_sel_reg[0]``, ``rb_sel_reg[1]``
-     - both clear
-   * - ``word23``
-     - ``nor2``
-     - ``rb_sel_reg[2]``, ``rb_sel_reg[3]``
-     - both clear
-   * - ``word0_n``
-     - ``nand2``
-     - ``word01``, ``word23``
-     - 0 for words 0 and 16
-   * - ``limit_sel_n``
-     - ``mux2``
-     - A0 ``s0_limit_n``, A1 ``s1_limit_n``, S ``rb_sel_reg[4]``
-     - not ``at_limit`` of the selected source
-   * - ``limit_sel``
-     - ``inv``
-     - ``limit_sel_n``
-     - ``at_limit`` of the selected source
-   * - ``word30``
-     - ``mux2``
-     - A0 ``limit_sel``, A1 ``\word[30]``, S ``word0_n``
-     - new D of ``\rb_data[30]$_DFF_PN0_``
-
-So ``rb_data[30]`` takes ``at_limit[rb_sel_reg[4]]`` for words 0 and 16 and the old ``word[30]``
-otherwise. In equations, with D = 16 = 0001 0000 and D = 240 = 1111 0000:
+Each source's decoder gives ``at_limit_s<s>``, 1 when D is 16 or 240:
 
 .. code-block:: text
 
-   at_limit[s] = (D[3:0] == 0) & D[4] & (D[7:5] == 3'b000 | D[7:5] == 3'b111)
-   D(rb_data[30]) = (rb_sel_reg[3:0] == 0) ? at_limit[rb_sel_reg[4]] : word[30]
+   low02   = !(D[0] | D[2])          low13  = !(D[1] | D[3])
+   low_n   = !(low02 & low13)        base   = !(low_n | !D[4])
+   high56  = D[5] ^ D[6]             high67 = D[6] ^ D[7]
+   high_or = !((high56 | high67) & base)
+   at_limit = base & high_or
+
+``high_or`` is ``high56 | high67`` inverted wherever ``base`` is 1, so ``at_limit`` is 1 exactly
+for D[4:0] = 10000 and D[7:5] = 000 or 111. The select then ANDs input A of ``_18492_`` with
+``!(word0 & at_limit[rb_sel_reg[4]])``. ``_18492_`` gives ``word[30] = !(A & B)``, which the
+release holds at 0 for words 0 and 16, so both of its inputs are 1 there and ``rb_data[30]`` takes
+``at_limit`` of the selected source. For every other word the gate passes A unchanged.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell (IHP ``sg13g2_*_1``)
-     - Count
-   * - ``nor2``
-     - 10
-   * - ``nand2``
-     - 5
-   * - ``xor2``
-     - 4
-   * - ``mux2``
-     - 2
-   * - ``inv``
-     - 1
-   * - ``a21oi``, ``o21ai``, ``buf``
-     - 0
-   * - total
-     - 22
+   * - Cell
+     - Inputs
+     - Output
+   * - ``spare_r06c12_buf``
+     - D[6] of source 0
+     - ``at_limit_s0_d6``
+   * - ``spare_r06c12_nor1``
+     - D[0], D[2] of source 0
+     - ``at_limit_s0_low02``
+   * - ``spare_r06c12_nor0``, ``spare_r06c12_aoi``
+     - D[5], ``at_limit_s0_d6``
+     - ``at_limit_s0_low56``, ``at_limit_s0_high56`` (a21oi of D[5], D[6] and their nor)
+   * - ``spare_r06c12_inv0``, ``spare_r06c12_mux``
+     - ``at_limit_s0_d6``, S on D[7]
+     - ``at_limit_s0_d6_n``, ``at_limit_s0_high67``
+   * - ``spare_r06c12_oai``
+     - ``high56``, ``high67``, ``base``
+     - ``at_limit_s0_high_or``
+   * - ``spare_r05c13_nor0``
+     - ``place29016/X``, ``place29015/X`` (buffered D[1], D[3] of source 0)
+     - ``at_limit_s0_low13``
+   * - ``spare_r05c13_nand0``, ``spare_r05c13_nor1``
+     - ``low02``, ``low13``, then ``low_n`` and D[4]'s inverted Q
+     - ``at_limit_s0_low_n``, ``at_limit_s0_base``
+   * - ``spare_r05c13_nand1``, ``spare_r05c13_inv1``
+     - ``base``, ``high_or``
+     - ``at_limit_s0_limit_n``, ``at_limit_s0``
+   * - ``spare_r07c13_nor1``, ``spare_g01_nor0``
+     - D[0], D[2] of source 1; ``place29011/X``, ``place29007/X`` (buffered D[1], D[3])
+     - ``at_limit_s1_low02``, ``at_limit_s1_low13``
+   * - ``spare_r07c13_nand0``, ``spare_r05c13_aoi``
+     - ``low02``, ``low13``; ``low_n`` on A1 and A2, ``place29005/X`` (buffered inverted D[4])
+     - ``at_limit_s1_low_n``, ``at_limit_s1_base``
+   * - ``spare_r05c13_xor``, ``spare_r05c13_inv0``, ``spare_r05c13_mux``
+     - D[5], D[6] of source 1; D[6]; S on ``place29002/X`` (buffered D[7])
+     - ``at_limit_s1_high56``, ``at_limit_s1_d6_n``, ``at_limit_s1_high67``
+   * - ``spare_r07c13_oai``, ``spare_r07c13_nand1``, ``spare_r07c13_inv0``
+     - as source 0's
+     - ``at_limit_s1_high_or``, ``at_limit_s1_limit_n``, ``at_limit_s1``
+   * - ``spare_g01_mux``
+     - S on ``hold33064/X`` (rb_sel_reg[4] through the release's hold delay), A0 ``at_limit_s0``,
+       A1 ``at_limit_s1``
+     - ``at_limit``
+   * - ``spare_g01_nand1``
+     - ``_18592_/Y`` (1 for words 0 and 16), ``at_limit``
+     - ``at_limit_word_n``
+   * - ``spare_r08c12_mux``
+     - S ``at_limit_word_n``, A1 ``_04109_`` (the old A of ``_18492_``), A0 left on its tie
+     - ``at_limit_gated``, now on ``_18492_/A``
 
-The last ``mux2`` sits on the old ``word[30]`` path, which adds one cell (A1 to X) there. A form
-with ``o21ai`` and two inverters has the same count but puts two cells on that path. Muxing the two
-Ds before one decoder saves one cell (8 ``mux2`` and 8 decoder cells against 17), which we did not
-take, because ``mux2`` is the largest cell of the list (18.1 um2 against 7.3 um2 for ``nor2``).
-The 22 cells take 208.7 um2 in the kit's typical Liberty.
+Spares
+~~~~~~
+
+The cells come from five clusters around the delay registers (at about x = 1620 to 1770 um,
+y = 775 to 811 um), chosen by three rules found in runs a1 to a8 (record in the run record Release
+1.6):
+
+- An output that was never connected has no access point of the release, and the router picks
+  one that can lie under a held wire. Only outputs whose access point no wire covers are used
+  (``spare_r06c12`` loses its inv1, nand2 and xor2, ``spare_r07c13`` its a21oi, inv1, mux2, nor0 and
+  xor2, ``spare_r05c13`` its o21ai).
+- A tie net that loses a pin is routed again whole, so no used cell may sit on a tie net with a
+  wire above Metal3 (``spare_g01``'s tie1 has one).
+- The delay registers of source 0 drive long nets from X1 flops, with as little as +0.244 ns of
+  setup slack (``delay[22]``) and 0.233 pF of a 0.300 pF limit (``delay[21]``). Their taps are the
+  cluster beside them, D[6] through that cluster's buffer, and the release's own buffers for D[1]
+  and D[3]. Source 1 takes its buffered bits except D[5] and D[6], whose buffers already drive the
+  fanout limit of 8.
 
 Timing
 ------
 
-In the release's partition sign-off (func, slow) ``rb_data[30]/D`` has +0.735 ns of setup slack
-from ``rb_sel_reg[4]``. The new cells put one ``mux2`` on that path, and the new path from
-``rb_sel_reg[4]`` is ``mux2`` (S), ``inv``, ``mux2`` (A0), so we expect it to close. Note that
-``rb_sel_reg[4]`` also starts the partition's worst setup path, +0.033 ns to ``rb_data[17]/D``. The
-select must therefore be taken from a branch of its net that is not on that path, or through a
-``buf`` at the flop, and the path must be timed again after the ECO. The new load on the 16 delay
-flops is one input each (two for d6), and they change only at a load or an update.
+In release 1.5 (func, slow) ``rb_data[30]/D`` had +2.065 ns of setup slack from
+``rb_sel_reg[4]``, and +0.364 ns of hold at fast. The figures below are the ECO's own timing with
+the parasitics of its views (the judge of ``flow/scripts/eco_judge.sh``, one corner and mode a
+session), on run a8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.5
+     - at_limit
+   * - worst setup, partition (func, slow)
+     - +0.054 ns
+     - +0.054 ns (the same path)
+   * - worst hold, partition (fast)
+     - +0.049 ns
+     - +0.049 ns (the same path)
+   * - worst setup into ``rb_data[30]/D``
+     - +2.065 ns (from ``rb_sel_reg[4]``)
+     - +0.477 ns (from D[2] of source 0, through its decoder and the select)
+   * - ``rb_sel_reg[4]`` to ``rb_data[30]/D``, setup
+     - +2.065 ns
+     - +0.487 ns (``hold33064``, ``g01`` mux, nand2, ``r08c12`` mux, ``_18492_``)
+   * - worst hold into ``rb_data[30]/D``
+     - +0.364 ns
+     - +0.435 ns
+   * - ``delay[22]`` of source 0 (setup, to the window's clock gate)
+     - +0.244 ns
+     - +0.206 ns
+   * - ``delay[19]`` of source 1 (setup)
+     - +0.455 ns
+     - +0.345 ns
 
 Verification
 ------------
