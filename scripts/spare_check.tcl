@@ -91,6 +91,76 @@ proc spare_gate_audit { block clock } {
   return $problems
 }
 
+# USED SPARES
+# A metal-only change lists the spare cells it has put to use in the file
+# named by SPARE_USED, one a line. An input that such a change leaves on its
+# cluster's tie as a constant is named cell/pin in SPARE_TIED_INPUTS. Without
+# SPARE_USED every spare must be tied.
+proc spare_used_cells { } {
+  set used [dict create]
+  if { ![info exists ::env(SPARE_USED)] } {
+    return $used
+  }
+  if { [catch { open $::env(SPARE_USED) } handle] } {
+    fail "cannot read the used spare list $::env(SPARE_USED)"
+    return $used
+  }
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if { $name ne "" } {
+      dict set used $name 0
+    }
+  }
+  close $handle
+  return $used
+}
+
+proc spare_tied_inputs { } {
+  if { ![info exists ::env(SPARE_TIED_INPUTS)] } {
+    return {}
+  }
+  return $::env(SPARE_TIED_INPUTS)
+}
+
+proc spare_tie_cell { inst } {
+  return [regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]
+}
+
+# What drives an input of a used spare: tie, cell, port or "".
+proc spare_source_kind { net } {
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set driver [spare_net_driver $net]
+  if { $driver ne "" } {
+    return [expr { [spare_tie_cell $driver] ? "tie" : "cell" }]
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      return port
+    }
+  }
+  return ""
+}
+
+proc spare_load_count { net iterm } {
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if { $other ne $iterm && [$other isInputSignal] } {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Clusters by prefix, each a dict of role to instance.
 proc spare_clusters { block } {
   set clusters [dict create]
@@ -102,8 +172,9 @@ proc spare_clusters { block } {
   return $clusters
 }
 
-# Checks the cells and ties of every cluster, and returns the centres.
-proc spare_audit { block clusters } {
+# Checks the cells and ties of every cluster, and returns the centres. USED
+# is a dict whose keys are the used cells, and each is set to 1 once seen.
+proc spare_audit { block clusters { used {} } { tied {} } } {
   set ties [spare_tie_count]
   set roles {}
   foreach { role name } $::spare_roles {
@@ -137,6 +208,10 @@ proc spare_audit { block clusters } {
       if { $role ne "flop" && ![$inst isDoNotTouch] } {
         lappend problems "$role not dont_touch"
       }
+      set in_use [expr { ![string match tie* $role] && [dict exists $used [$inst getName]] }]
+      if { $in_use } {
+        dict set used [$inst getName] 1
+      }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if { [$mterm getSigType] in {POWER GROUND} } {
@@ -146,6 +221,27 @@ proc spare_audit { block clusters } {
           continue
         }
         set net [$iterm getNet]
+        set pin [$mterm getName]
+        if { $in_use && [$mterm getIoType] eq "INPUT" } {
+          set kind [spare_source_kind $net]
+          if { "[$inst getName]/$pin" in $tied } {
+            set driver [expr { $net eq "NULL" ? "" : [spare_net_driver $net] }]
+            if { $driver eq "" || ![string match ${prefix}_tie* [$driver getName]] } {
+              lappend problems "$role/$pin of a used spare is to stay tied but is not on its cluster's tie"
+            }
+          } elseif { $kind eq "tie" } {
+            lappend problems "$role/$pin of a used spare on a tie"
+          } elseif { $kind eq "" } {
+            lappend problems "$role/$pin of a used spare undriven"
+          }
+          continue
+        }
+        if { $in_use && [$mterm getIoType] eq "OUTPUT" } {
+          if { [spare_load_count $net $iterm] == 0 } {
+            lappend problems "$role/$pin of a used spare drives no load"
+          }
+          continue
+        }
         if { [$mterm getIoType] eq "INPUT" } {
           set driver ""
           if { $net ne "NULL" } {
@@ -181,7 +277,7 @@ proc spare_audit { block clusters } {
       lappend centres [list $prefix [expr { ($x1 + $x2) / 2.0 }] [expr { ($y1 + $y2) / 2.0 }]]
     }
   }
-  return [list $centres $broken]
+  return [list $centres $broken $used]
 }
 
 # Largest Manhattan distance, in um, from a standard cell whose centre lies
@@ -241,7 +337,8 @@ proc spare_check { block planned reach region { clock clk } } {
     fail "spare clock gate broken: [join $problems {, }]"
   }
   set clusters [spare_clusters $block]
-  lassign [spare_audit $block $clusters] centres broken
+  set tied [spare_tied_inputs]
+  lassign [spare_audit $block $clusters [spare_used_cells] $tied] centres broken used
   set count [dict size $clusters]
   set grid 0
   foreach prefix [dict keys $clusters] {
@@ -250,10 +347,29 @@ proc spare_check { block planned reach region { clock clk } } {
     }
   }
   set gaps [expr { $count - $grid }]
-  if { [llength $broken] == 0 } {
+  if { [llength $broken] > 0 } {
+    fail "[llength $broken] of $count spare clusters broken: [lrange $broken 0 2]"
+  } elseif { [dict size $used] == 0 } {
     pass "$count spare clusters, each whole, tied and dont_touch"
   } else {
-    fail "[llength $broken] of $count spare clusters broken: [lrange $broken 0 2]"
+    pass [format "%d spare clusters, each whole and dont_touch, tied but for %d used cells that are driven and loaded (%d input%s left tied)" \
+      $count [dict size $used] [llength $tied] [expr { [llength $tied] == 1 ? "" : "s" }]]
+  }
+
+  # Listed names that are no spare logic cell, and tied inputs of unlisted cells.
+  set strays {}
+  dict for { name seen } $used {
+    if { !$seen } {
+      lappend strays $name
+    }
+  }
+  foreach entry $tied {
+    if { ![dict exists $used [file dirname $entry]] } {
+      lappend strays $entry
+    }
+  }
+  if { [llength $strays] > 0 } {
+    fail "[llength $strays] entries of the used spare lists name no used spare logic cell: [lrange $strays 0 4]"
   }
   set allowed [expr { ($planned + 9) / 10 }]
   if { $grid == $planned && $gaps <= $allowed } {
