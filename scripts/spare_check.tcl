@@ -369,7 +369,7 @@ proc spare_check { block planned reach region { clock clk } } {
     }
   }
   if { [llength $strays] > 0 } {
-    fail "[llength $strays] entries of the used spare lists name no used spare logic cell: [lrange $strays 0 4]"
+    fail "listed as used but no spare logic cell in use: [lrange $strays 0 4]"
   }
   set allowed [expr { ($planned + 9) / 10 }]
   if { $grid == $planned && $gaps <= $allowed } {
