@@ -185,3 +185,26 @@ top-at-limit-run:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=at_limit \
 	  NUM_CORES=$(NUM_CORES) BRANCH_VIEWS=$(AT_LIMIT_VIEWS) BRANCH_GDS=$(AT_LIMIT_RESULTS)/6_final.gds do-gds
 	$(call write_top_views,$(TOP_AT_LIMIT_RESULTS)/6_final.odb,$(TOP_AT_LIMIT_VIEWS),$(TOP_WORK)/spef_eco,$(AT_LIMIT_VIEWS),$(TOP_AT_LIMIT_RESULTS)/6_final.gds)
+
+# ============================================================================
+# FLOORPLAN CHECK at_limit
+# ============================================================================
+
+# The partition's floorplan check on the at_limit database, with the spare
+# cells that connect.tcl lists as used. The select's AND is a mux2 whose A0
+# is left on its tie as a constant 0, so that input is named here to keep
+# the check from rejecting it.
+AT_LIMIT_TIED_INPUTS := spare_r08c12_mux/A0
+
+.PHONY: check-at-limit-branch-floorplan check-at-limit-floorplan-bad-inputs
+check-at-limit-branch-floorplan:
+	PLACED_DB=$(AT_LIMIT_RESULTS)/6_final.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
+	  SPARE_USED=$(AT_LIMIT_WORK)/cells.txt SPARE_TIED_INPUTS="$(AT_LIMIT_TIED_INPUTS)" \
+	  openroad -exit -no_splash scripts/check_floorplan_branch.tcl
+
+check-at-limit-floorplan-bad-inputs:
+	AT_LIMIT_PLACED_DB=$(AT_LIMIT_RESULTS)/6_final.odb AT_LIMIT_USED=$(AT_LIMIT_WORK)/cells.txt \
+	  AT_LIMIT_TIED_INPUTS="$(AT_LIMIT_TIED_INPUTS)" BRANCH_FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
+	  FLOORPLAN_TEST_OUT=$(CURDIR)/build/floorplan_tests_at_limit tests/floorplan/run.sh at_limit
+
+own-check-tests: check-at-limit-floorplan-bad-inputs
