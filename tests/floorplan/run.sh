@@ -105,7 +105,7 @@ for level in "${levels[@]}"; do
     continue
   fi
   expect_failure "$level" "$placed" quadrant "from the nearest spare cluster"
-  expect_failure "$level" "$placed" untied "spare clusters broken"
+  expect_failure "$level" "$placed" untied "spare clusters broken: .*nand0/A not tied in its cluster"
   expect_failure "$level" "$placed" unpowered "off its supply"
   expect_failure "$level" "$placed" ungated "not under the spare clock gate"
   expect_failure "$level" "$placed" enabled "gate/GATE not tied low"
