@@ -180,6 +180,20 @@ outputs joined to their loads. Only the touched nets are rerouted, so the base l
 are. A spare flop that is used has its ``CLK`` moved from the ``spare_clock`` tree to a nearby
 leaf of the main tree, its ``D`` to the logic and its ``RESET_B`` to the reset.
 
+The floorplan checks of both levels audit the clusters (``scripts/spare_check.tcl``). Every input
+of a spare must be on a tie of its own cluster, the flop's ``CLK`` excepted, no output may drive a
+load, and every cell but the flop must be ``dont_touch`` with its supply pins on their nets. After
+a metal-only change the used cells are listed one a line in the file named by ``SPARE_USED``. A
+listed cell passes when each of its inputs is driven by a cell or an input port that is not a tie
+and its output has at least one load. An input that the change leaves on its tie as a constant is
+named ``cell/pin`` in ``SPARE_TIED_INPUTS`` and must stay on its own cluster's tie. Every other
+spare must still be tied, a listed name that is not a spare logic cell fails, and the
+``dont_touch`` and supply rules apply to the used cells as to the rest. Without ``SPARE_USED`` the
+check is that of release 1.5.
+
+Note that a cluster whose used cells pass still counts for the 150 um distance, however few of its
+cells are left, and that a used flop is not required to have left the ``spare_clock`` tree.
+
 Pins
 ----
 

@@ -98,6 +98,12 @@ when make is started under ``taskset -c``.
        build) around ``ECO_GATE_NETLIST``, for the cases in ``ECO_GATE_TOP_CASES`` (all when empty)
    * - ``eco-start-state``
      - the patched start-state check on the patched RTL and on ``ECO_GATE_NETLIST``
+   * - ``check-at-limit-branch-floorplan``
+     - the partition's floorplan check on the at_limit database, with the used spares of
+       ``connect.tcl`` and the one input they keep tied (section Floorplan check)
+   * - ``check-at-limit-floorplan-bad-inputs``
+     - the damaged copies of the at_limit database and lists of ``tests/floorplan/run.sh``; each
+       must be rejected. ``own-check-tests`` runs it too
 
 ``eco/bench.sh`` builds either bench with Verilator from one tree. ``ECO_BRANCH_FILES`` replaces
 the partition's RTL (``pimc_branch*.sv`` and the SRAM wrapper) by other files, for example the ECO
@@ -428,6 +434,95 @@ it, and it was seen to stop at 780 cycles a step (message shortened):
 
 At 750 cycles a step every loop leaves its limit by one or two samples, source 0 from 16 to 17
 and source 1 from 240 to 239.
+
+Floorplan check
+---------------
+
+The at_limit database uses 25 spare cells in five clusters (``spare_r05c13``, ``spare_r06c12``,
+``spare_r07c13``, ``spare_r08c12`` and ``spare_g01``), which ``branch-at-limit`` lists in
+``cells.txt``. The release's check requires every spare input to be on its tie, so it rejects
+them. It also drops the five clusters from the distance rule, which then fails as well:
+
+.. code-block:: text
+
+   FAIL 5 of 66 spare clusters broken: {spare_r08c12: mux/A1 not tied in its cluster, ...
+   FAIL place29050 is 388.5 um from the nearest spare cluster, limit 150 um
+
+The check now takes the list (integration notes, section Spare cells). ``spare_r08c12_mux`` is
+the AND of the select, whose ``A0`` stays on its tie as a constant 0. That input is named in
+``AT_LIMIT_TIED_INPUTS`` in ``eco/eco.mk``, because a used cell with an input on a tie is
+otherwise rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - List
+     - Before
+     - After
+   * - at_limit
+     - none
+     - fail, 5 clusters broken, farthest cell 388.5 um
+     - fail, the same
+   * - at_limit
+     - ``cells.txt`` and ``spare_r08c12_mux/A0``
+     - not taken
+     - pass, 25 used cells, farthest cell 149.0 um
+   * - release 1.5, eco variant
+     - none
+     - pass, farthest cell 149.0 um
+     - pass, the same
+
+The bad inputs of ``tests/floorplan/run.sh at_limit`` are the release's five damages and ten
+more on the at_limit database. Each was rejected on its expected line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - First matching line
+   * - ``moved``
+     - an unused spare's input on a used cell's output
+     - ``spare_g01: inv0/A not tied in its cluster``
+   * - ``retied``
+     - a used input back on its cluster's tie
+     - ``spare_g01: mux/A0 of a used spare on a tie``
+   * - ``undriven``
+     - a used input disconnected
+     - ``spare_g01: nand1/A of a used spare undriven``
+   * - ``unloaded``
+     - the load taken off a used output
+     - ``spare_r08c12: mux/X of a used spare drives no load``
+   * - ``loosened``
+     - the kept tie input moved onto logic
+     - ``mux/A0 of a used spare is to stay tied but is not on its cluster's tie``
+   * - ``unlisted``
+     - no list
+     - ``5 of 66 spare clusters broken``
+   * - ``untold``
+     - no kept tie input
+     - ``spare_r08c12: mux/A0 of a used spare on a tie``
+   * - ``overlisted``
+     - an unused cell listed
+     - ``spare_g01: inv0/Y of a used spare drives no load, inv0/A of a used spare on a tie``
+   * - ``stray``
+     - a tie cell listed
+     - ``listed as used but no spare logic cell in use: spare_g01_tie0``
+   * - ``missing``
+     - a list that does not exist
+     - ``cannot read the used spare list``
+
+These are the runs of 3ebb9d9 on processors 4 to 7, on copies of the release 1.5 databases and
+of the at_limit database with its ``cells.txt``: ``check-at-limit-branch-floorplan``,
+``check-branch-final-floorplan``, ``check-top-final-floorplan``,
+``check-at-limit-floorplan-bad-inputs`` and ``check-floorplan-bad-inputs``. The last still passed
+the release's placed databases at both levels and rejected all ten damaged copies. Seven mutants
+of the new rules and of the tie rule, run on 1f6e573 whose check is the same, were each rejected
+by at least one case.
+
+The check of a used flop's clock was not written. No case has a used input driven by a port or a
+used output that drives a port, so those two paths were not seen to pass.
 
 Open
 ----
