@@ -13,11 +13,12 @@ synth = "build/pimc/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
 odb = "build/pimc/results/ihp-sg13g2/pimc/at_limit/6_final.odb"
 gds = "build/pimc/results/ihp-sg13g2/pimc/at_limit/6_final.gds"
 
-# The top's own layout does not change.
+# The top's own layout does not change: every metal and via layer is held.
 [frozen]
 start = "build/pimc/results/ihp-sg13g2/pimc/eco/6_final.odb"
 keep = ["netlist", "base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = []
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+          "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

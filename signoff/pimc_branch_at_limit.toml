@@ -10,11 +10,12 @@ synth = "build/eco/pimc_branch_synth.v"
 odb = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/at_limit/6_final.odb"
 gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/at_limit/6_final.gds"
 
-# The ECO moves spare inputs and routes on Metal2 and Metal3 alone.
+# The ECO moves spare inputs and routes on Metal2 and Metal3 alone, so every
+# other metal and via layer is held as release 1.5 left it.
 [frozen]
 start = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal2", "Metal3", "Via1", "Via2"]
+layers = ["Metal1", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
