@@ -238,7 +238,7 @@ Spares
 ~~~~~~
 
 The cells come from five clusters around the delay registers (at about x = 1620 to 1770 um,
-y = 775 to 811 um), chosen by three rules found in runs a1 to a8 (record in the run record Release
+y = 775 to 811 um), chosen by three rules found in runs e1 to e9 (record in the run record Release
 1.6):
 
 - An output that was never connected has no access point of the release, and the router picks
@@ -259,7 +259,7 @@ Timing
 In release 1.5 (func, slow) ``rb_data[30]/D`` had +2.065 ns of setup slack from
 ``rb_sel_reg[4]``, and +0.364 ns of hold at fast. The figures below are the ECO's own timing with
 the parasitics of its views (the judge of ``flow/scripts/eco_judge.sh``, one corner and mode a
-session), on run a8:
+session), on run e10:
 
 .. list-table::
    :header-rows: 1

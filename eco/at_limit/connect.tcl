@@ -43,14 +43,14 @@ set keep "_18492_"
 # The AND is a mux2 whose A0 stays on its tie.
 #
 # Every output pin used here has an access point that no wire of the release
-# covers, and no tie net that loses a pin has a wire above Metal3 (runs a1
-# to a7). The delay registers of source 0 drive long nets from X1 flops with
+# covers, and no tie net that loses a pin has a wire above Metal3 (runs e1
+# to e7). The delay registers of source 0 drive long nets from X1 flops with
 # little setup slack (delay[22] +0.244 ns), so their taps are short: D[5] to
 # D[7] go to the cluster beside them, D[6] through its buffer, and D[1] and
 # D[3] come from the buffers that the release put after their flops. Source
 # 1's bits come from such buffers but for D[0] and D[2], and for D[5] and
 # D[6], whose buffers already drive the library's fanout limit of 8 (run
-# a7, sign-off's electrical check). A nor2 and an
+# e7, sign-off's electrical check). A nor2 and an
 # a21oi make the xor2 of D[5] and D[6] where the cluster's own xor2 lies
 # under a clock wire.
 set s0 [list [delay_bit 0 0] [delay_bit 0 1] [delay_bit 0 2] [delay_bit 0 3] \

@@ -96,7 +96,7 @@ def reverse(path):
 
 # The extraction reads a wire as one tree only where each path starts on a
 # point that an earlier path has, and the router's own order starts inside
-# the tree (run a7: three branches read apart). A branch's paths are put
+# the tree (run e7: three branches read apart). A branch's paths are put
 # after the net's own wiring, each starting from a point already drawn,
 # turned round where its far end is the one that joins. A branch that
 # meets the wiring on a shape and not at a point keeps the router's order,
