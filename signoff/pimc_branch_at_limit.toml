@@ -10,12 +10,13 @@ synth = "build/eco/pimc_branch_synth.v"
 odb = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/at_limit/6_final.odb"
 gds = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/at_limit/6_final.gds"
 
-# The ECO moves spare inputs and routes on Metal2 and Metal3 alone, so every
-# other metal and via layer is held as release 1.5 left it.
+# The ECO moves spare inputs and routes on Metal2 and Metal3 alone, and
+# Metal1 changes only by the bottom plates of its new Via1s on the pins, so
+# every layer from Via3 up is held as release 1.5 left it.
 [frozen]
 start = "build/pimc_branch/results/ihp-sg13g2/pimc_branch/eco/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
