@@ -2,14 +2,15 @@
 # spliced DEF for the nets that changed, written as the flow variant's final
 # database, DEF and netlist. The database keeps the release's hierarchy,
 # which a database read from the DEF would lose.
-#   openroad -python final.py CONNECTED_ODB CONNECTED_DEF SPLICED_DEF NETS BRANCHES OUT_ODB OUT_DEF OUT_V
+#   openroad -python final.py CONNECTED_ODB CONNECTED_DEF SPLICED_DEF NETS BRANCHES FILLS OUT_ODB OUT_DEF OUT_V
 import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
-connected, connected_def, spliced, nets_file, branches_file, out_odb, out_def, out_verilog = sys.argv[1:9]
+connected, connected_def, spliced, nets_file, branches_file, fills_file, out_odb, out_def, out_verilog = \
+    sys.argv[1:10]
 
 tech = Tech()
 design = Design(tech)
@@ -173,6 +174,15 @@ def read_entries(path):
 
 entries = read_entries(spliced)
 original = read_entries(connected_def)
+# Patches that route.py found for notches between a branch and its net's
+# own wire, each as a path of one point.
+fills = {}
+with open(fills_file) as file:
+    for line in file:
+        if line.strip():
+            name, layer, *box = line.split()
+            fills.setdefault(name, []).append((layer, *[int(value) for value in box]))
+
 written = 0
 for name in sorted(names):
     net = block.findNet(name)
@@ -184,6 +194,10 @@ for name in sorted(names):
     if name in branched:
         own = len(wiring(original[name]))
         paths = order(paths[:own], paths[own:])
+    for layer, x1, y1, x2, y2 in fills.get(name, []):
+        x = (x1 + x2) // 2
+        y = (y1 + y2) // 2
+        paths.append((db_tech.findLayer(layer), [[x, y, None, [[x1 - x, y1 - y, x2 - x, y2 - y]], None]]))
     encode(net, paths)
     written += 1
 print(f"final: wiring of {written} nets written")

@@ -187,7 +187,11 @@ if violations:
 # new wire of another net must keep the layer's minimum spacing to them.
 spacing = {layer.getName(): layer.getSpacing() for layer in db_tech.getLayers()
            if layer.getType() in ("ROUTING", "CUT")}
+levels = {layer.getName(): layer.getRoutingLevel() for layer in db_tech.getLayers()
+          if layer.getType() == "ROUTING"}
+routing_layers = {name for name, level in levels.items() if levels[bottom] <= level <= levels[top]}
 close = []
+fills = []
 for name in sorted(routed | set(branches)):
     wire = block.findNet(name).getWire()
     if not wire:
@@ -195,12 +199,29 @@ for name in sorted(routed | set(branches)):
     for layer, x1, y1, x2, y2 in shapes_of(wire):
         gap = spacing.get(layer.getName(), 0)
         for other, shapes in skipped.items():
-            if other == name:
-                continue
             for left_layer, a1, b1, a2, b2 in shapes:
-                if left_layer == layer.getName() and x1 < a2 + gap and x2 > a1 - gap \
-                        and y1 < b2 + gap and y2 > b1 - gap:
+                if left_layer != layer.getName() or not (x1 < a2 + gap and x2 > a1 - gap
+                                                         and y1 < b2 + gap and y2 > b1 - gap):
+                    continue
+                if other != name:
                     close.append((name, other, left_layer, x1 / 1000, y1 / 1000))
+                    continue
+                # A notch between the branch and its own net's wire is filled
+                # across the gap, as wide as the two shapes face each other.
+                # On Metal1 both via plates stand on the anchor pin, which
+                # closes the gap.
+                if left_layer not in routing_layers:
+                    continue
+                if x1 < a2 and x2 > a1 and (y1 >= b2 or y2 <= b1):
+                    fills.append((name, left_layer, max(x1, a1), min(y2, b2), min(x2, a2), max(y1, b1)))
+                elif y1 < b2 and y2 > b1 and (x1 >= a2 or x2 <= a1):
+                    fills.append((name, left_layer, min(x2, a2), max(y1, b1), max(x1, a1), min(y2, b2)))
+                elif not (x1 < a2 and x2 > a1) and not (y1 < b2 and y2 > b1):
+                    close.append((name, name, left_layer, x1 / 1000, y1 / 1000))
+with open(f"{out_def}.fill", "w") as file:
+    for name, layer, x1, y1, x2, y2 in sorted(set(fills)):
+        file.write(f"{name} {layer} {min(x1, x2)} {min(y1, y2)} {max(x1, x2)} {max(y1, y2)}\n")
+        print(f"route: notch of {name} on {layer} filled at {min(x1, x2) / 1000} {min(y1, y2) / 1000}")
 if close:
     with open(avoid_file, "a") as file:
         for other in sorted({entry[1] for entry in close}):

@@ -3,14 +3,15 @@
 # database of its own to compare with release 1.5's (the same file is
 # refused). Its layout is the release's, which that check holds on every
 # layer.
-#   openroad -python top.py TOP_DEF OUT_ODB LEF ...
+#   openroad -python top.py TOP_ODB TOP_DEF OUT_ODB LEF ...
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
-top_def, out_odb = sys.argv[1:3]
-lefs = sys.argv[3:]
+top_odb, top_def, out_odb = sys.argv[1:4]
+lefs = sys.argv[4:]
 
 tech = Tech()
 for lef in lefs:
@@ -18,6 +19,15 @@ for lef in lefs:
 design = Design(tech)
 design.readDef(top_def)
 block = design.getBlock()
+
+# CORE
+# A DEF gives the die but not the core, which the reader takes from the rows
+# (run e10: the centre column alone), so the release database's core is set.
+release = odb.dbDatabase.create()
+odb.read_db(release, top_odb)
+core = release.getChip().getBlock().getCoreArea()
+block.setCoreArea(core)
+print(f"top: core {core.xMin()} {core.yMin()} {core.xMax()} {core.yMax()}")
 
 # DONT_TOUCH
 # A DEF carries no dont_touch, so the flags of flow/scripts/spares.tcl are
