@@ -513,21 +513,20 @@ used output that drives a port, so those two paths were not seen to pass.
 Open
 ----
 
-- The sign-off configurations (``design.json``, ``designs/pimc_branch.json`` and
-  ``signoff/*.toml``) are scripts of the release and do not list the ``limits`` runs. A release
-  that takes the ECO has to add ``+test=limits`` there. Until then only ``make eco-bench`` runs it,
-  and the sign-off command has not been run on the patched tree.
-- The physical ECO (spare cell choice, placement, routing, the timing of ``rb_sel_reg[4]``) and the
-  ECO netlists of both levels are still to come. ``make eco-gate-bench ECO_GATE_NETLIST=...`` and
-  ``make eco-gate-bench-top`` run the patched benches on them, and ``make eco-start-state`` the
-  start-state check.
+- The sign-off command runs at most twelve bench runs, and both levels already have twelve, so
+  the ``at_limit`` configurations run ``limits`` as an ``[[extra_bench]]``, which the command does
+  not count at a release. The flag is judged there by ``check-at-limit-gate-bench`` and
+  ``check-at-limit-gate-top``, on the ECO netlists of both levels.
+- The gate-level benches are two-state simulations, so an undriven ECO input would read as a
+  defined value. LVS and the floorplan check's used-spare rule cover the wiring.
+- The held route leaves out the part of a branch net's wire at its anchor pin, and checks new
+  wires against it with the layer's minimum spacing alone, not with the deck's other rules.
 - ``tests/top/sg13g2_slgcp_1.sv``, the clock gate stand-in of the top's unit benches, samples
   ``GATE`` at the falling edge. With it the full top bench fails on the released RTL (the ADC
   ``ctrl`` check from cycle 336 of ``restart``), so ``eco/bench.sh`` takes the partition's latch
   stand-in. The unit benches that use it pass.
-- The integration notes and the README's release tables are not patched.
-- The gate-level rows of Verification have not been repeated on release 1.5, nor with the top's
-  new ``limits`` case.
+- The integration notes and the interface note in the tree describe release 1.5. The patched copy's
+  interface note (``build/eco/src/doc/interface.rst``) has bit 30.
 - Whether every loop of the top's ``limits`` case leaves its limit depends on where the loops start
   in the traffic. A change to the sweep may need another step length, which the generator's check
   reports.

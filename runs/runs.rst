@@ -854,6 +854,116 @@ cause and fix for the runs that decided something.
      - 0
      - 0
      - 
+   * - e1
+     - ``pimc_branch``
+     - b36 with the ECO at_limit, first spare mapping
+     - metal ECO routed on Metal2 and Metal3, changed nets routed whole; 10 violations at spare outputs under held wires
+     - 
+     - 
+     - 
+     - 
+     - 10
+     - 
+   * - e2
+     - ``pimc_branch``
+     - as e1
+     - the same with Metal1 allowed
+     - 
+     - 
+     - 
+     - 
+     - 8
+     - 
+   * - e3
+     - ``pimc_branch``
+     - second mapping
+     - nets near the used outputs free to move: clean, but 67 nets changed on Metal2 to Metal5; dropped
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - e4
+     - ``pimc_branch``
+     - branches from the nearest pin of a net that gains pins
+     - clean on Metal2 and Metal3; a tie net lost its Metal4
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - e5
+     - ``pimc_branch``
+     - cells off Metal4 ties
+     - clean; ECO judge failed on delay[22] and the cap of delay[21]
+     - -0.183 (judge)
+     - 
+     - +0.049 (judge, fast)
+     - 
+     - 0
+     - 
+   * - e6
+     - ``pimc_branch``
+     - short taps, buffered bits
+     - one spacing violation at the select
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+   * - e7
+     - ``pimc_branch``
+     - select by nand2 and mux2
+     - clean; judge clean after the branch order; sign-off electrical failed on fanout (11, 9 of 8)
+     - +0.054 (judge)
+     - 
+     - +0.049 (judge, fast)
+     - 
+     - 0
+     - 
+   * - e8
+     - ``pimc_branch``, ``pimc``
+     - source 1 D[5], D[6] from their flops
+     - sign-off failed: [frozen] layers, top database a copy, 25 spacings and one short against unheld patches
+     - +0.054 (judge)
+     - 
+     - +0.049 (judge, fast)
+     - 
+     - 26 (sign-off)
+     - 
+   * - e9
+     - ``pimc_branch``
+     - patches held, anchors checked
+     - clean in two attempts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - e10
+     - ``pimc_branch``, ``pimc``
+     - make signoff of a2f3e14 on the build of b36/t36
+     - release 1.5 lane passed again (both ``SIGNOFF PASS``); at_limit partition failed [frozen] on Metal1 via plates and one M2 notch, top [frozen] outline
+     - +0.061 (sign-off)
+     - 
+     - +0.049 (sign-off, fast)
+     - 
+     - 1 (sign-off)
+     - 
+   * - e11
+     - ``pimc_branch``, ``pimc``
+     - XXXX
+     - XXXX
+     - XXXX
+     - 
+     - XXXX
+     - 
+     - XXXX
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -906,3 +1016,5 @@ Records
   (spare clocks and supplies, a wire read in pieces, the top ECO's budget step on the reset), the
   candidate run b33/t33, the clean-checkout run b34/t34 of ccdb2a0, the spare flops' clock gate and
   the ECO's setup margin, and the run of release 1.5 (runs b35, b36, t36).
+- ``release16.rst``: the metal-only ECO ``at_limit`` on release 1.5, its gate list on the spare
+  clusters, the held route and its faults, and the sign-off of release 1.6 (runs e1 to e11).

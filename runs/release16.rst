@@ -1,0 +1,129 @@
+Release 1.6: the metal-only ECO at_limit on release 1.5 (runs e1 to e10)
+========================================================================
+
+Release 1.6 is release 1.5 with one readback bit more. Bit 30 of readback word 0 of each source
+is ``at_limit``, 1 while that source's integer delay D is 16 or 240 (``eco/README.rst``). The
+change is made as the requirements' section on sign-off asks for an ECO: release 1.5's RTL and
+scripts stay as they are, the RTL and test change is a set of patches in ``eco/patches`` that make
+applies to a copy, and the physical change is a set of scripts in ``eco/at_limit`` that make runs
+on release 1.5's routed partition (the eco variant of runs b36/t36), written as the flow variant
+``at_limit``. No cell is added, removed, moved or resized. The top's layout does not change.
+
+Runs e1 to e9 were made on the build of b36/t36 (``/work/r21`` at release 1.5's stamps, the
+release stages reported as unchanged), e10 is ``make signoff`` of XXXX on that build. Their
+commit messages call e6 to e9 a6 to a9.
+
+Patches
+-------
+
+The patches of ``eco/`` were brought from 76fef5a to release 1.5: only the bench patch moved past
+the new tail of the ``banks`` case, and the documents' patch was written again for the partition's
+main runs. The case images that the patched generators give differ from the release's in
+``delay``, ``register``, ``restart``, the partition's main vectors and the start state, and the
+``limits`` cases are new. ``banks`` reads neither word 0 nor word 16 and is unchanged. The top's
+``limits`` case now loads every one of the ten delays one bit away from 16 or 240 into every
+source, and its generator stops unless every loop is read at its limit and then off it. Patch
+0006 lets the bench take its case folder from ``+cases=``, so that the sign-off configurations of
+``at_limit`` run the patched cases from ``build/eco/src``. The benches, run on one processor each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design
+     - Result
+   * - patched, partition (main, ``limits``)
+     - patched RTL
+     - pass; 774 and 9,669 reads of words 0 and 16 at a limit
+   * - patched, top (17 cases)
+     - patched RTL
+     - pass; ``limits`` 320 reads, 52 at a limit, 18 off a limit after one at it
+   * - patched, partition and top
+     - released RTL
+     - fail: 1,548 and 19,338 mismatches; top ``limits`` 104 errors, ``restart`` 16, ``delay``
+       and ``register`` 4
+   * - ``eco-mutants`` (twelve decoder and select mutants)
+     - patched RTL
+     - every mutant fails at both levels
+
+The gate list
+-------------
+
+The 22-cell list of the first plan needed ten nor2 and four xor2, at least five clusters of two
+nor2 and one xor2 each. The new list uses what a cluster holds: an a21oi with both A inputs
+joined serves as a nor2, a nand2 with both inputs joined as an inverter, a nor2 and an a21oi
+make an xor2, a mux2 with A0 left on its tie is an AND, and the select decode that the release
+already has is used as it stands (``_18592_``, 1 for words 0 and 16, and ``hold33064``, a delayed
+copy of ``rb_sel_reg[4]``). Each decoder is ten cells. The select gates input A of ``_18492_``,
+whose output is ``word[30]``: that gate gives 0 for words 0 and 16 in the release, so both of its
+inputs are 1 there, and gating A with ``!(word0 & at_limit)`` puts ``at_limit`` on ``word[30]``
+for those words alone. So ``rb_data[30]`` and the net ``word[30]`` are not touched. The list, with
+every net, is in ``eco/README.rst`` (section Decoders); in short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - source 0, D[5] to D[7] (``delay[21..23]``, beside ``spare_r06c12``)
+     - ``spare_r06c12``: buf (D[6]), nor0 and aoi (D[5] xor D[6]), inv0, mux (D[6] xor D[7]),
+       nor1 (D[0], D[2]), oai
+   * - source 0, the rest
+     - ``spare_r05c13``: nor0 (buffered D[1], D[3]), nand0, nor1 (base), nand1, inv1
+   * - source 1
+     - ``spare_r07c13``: nor1, nand0, inv0, oai, nand1; ``spare_g01``: nor0, xor, mux, nand0 (as an
+       inverter); ``spare_r05c13``: aoi (as a nor2), xor, inv0, mux
+   * - select
+     - ``spare_g01``: mux (source by ``rb_sel_reg[4]``), nand1 (with ``word0``);
+       ``spare_r08c12``: mux (the AND on A of ``_18492_``)
+
+That is 25 cells of five clusters; ``spare_r05c13`` keeps only its buffer and flop. The gate-level
+bench of the patched design passes on the netlist of e7 (below) and on that of e10 (XXXX).
+
+Runs e1 to e9
+-------------
+
+Every run starts from the eco variant of b36 and routes on Metal2 and Metal3 (``route.py``).
+
+- **e1**, the first mapping (one cluster for each decoder and one for the select, nets that
+  change routed whole): the router ended with 10 violations, all at outputs of spare cells. An
+  output that was never connected has no access point in the release, and the router's new one
+  lay under a held wire: ``spare_r06c12_inv1/Y`` under ``net29095``, ``spare_r06c12_xor/X`` under
+  the clock net ``skew_net_358``, ``spare_r05c13_oai/Y`` under the spare flops' clock. **e2** with
+  Metal1 allowed left 8. A script of access points (before routing) now finds exactly these.
+- **e3** let the router move the nets near the used outputs, and converged after freeing three
+  more (0 violations). But the router routes such a net again whole, and so do the nets that gain
+  a pin: 67 nets changed, on Metal2 to Metal5 and Via1 to Via4. Dropped.
+- **e4**: a net that only gains pins keeps its wire, held on a special net of its own, and the
+  router draws a branch from its pin nearest to the new ones; nets that lose a pin (ties,
+  ``_04109_``) are routed whole. Same-net special wires were tried first, and the router then
+  routed those nets not at all. A tie net with a Metal4 wire (``spare_g01_tie1_lo``) still moved
+  Metal4, so no used cell may sit on such a tie.
+- **e5**: Metal2, Metal3, Via1 and Via2 only. A database read from the DEF loses the release's
+  hierarchy, and 8,213 drivers were read in pieces by the timer (names with ``/``), so
+  ``final.py`` writes the wiring into ``connect.tcl``'s database instead. Then the ECO's own
+  timing failed: ``delay[22]`` of source 0 at -0.183 ns (+0.244 ns in the release) and
+  ``delay[21]`` at its 0.300 pF limit. Those X1 flops drive long nets already, and three taps
+  some 200 um away slowed their outputs from 1.36 to 1.77 ns.
+- **e6** took source 0's upper bits in the cluster beside their flops, D[6] through that
+  cluster's buffer, and D[1] and D[3] from the release's own buffers. One spacing violation was
+  left at an a21oi's input of the select (``u_array/net23776``).
+- **e7** made the select's AND a mux2 with A0 on its tie: no violation. The timer read three
+  branches apart from their nets (partly annotated), where a branch met its net at a via that the
+  net already had, so ``final.py`` orders a branch's paths from the net's own points and leaves out
+  such duplicate vias. The judge was then clean. Sign-off's electrical check failed: the buffers
+  of source 1's D[5] and D[6] drove 9 and 11 loads (limit 8).
+- **e8** took those two bits from their flops. The judge was clean, and sign-off failed three
+  ways: ``[frozen]`` listed the changed layers, where the command holds the listed layers
+  unchanged; the top's database was a copy of the release's file, which the command refuses to
+  compare with itself; and routing found 25 Metal2 spacing violations and one Metal3 short, which
+  LVS showed as ``_04609_`` joined to ``net33063``. The joining shape is a Metal3 patch of
+  ``_04609_`` (1754.31 to 1754.88 um by 924.32 to 924.52 um) under the new Metal3 of
+  ``net33063``: the held wires had their segments and vias but not the wires' 117,904 patch
+  rectangles, which the path iterator does not give.
+- **e9** holds the patches and every via's rectangles, and checks each new wire against the part
+  of a branch net's wire that is left out at its anchor pin. The first attempt put ``_04218_``
+  next to the left-out via of ``delay[40]``, and the second, which takes another anchor for that
+  net, was clean.
+
+XXXX e10 and the sign-off

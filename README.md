@@ -8,69 +8,46 @@ of the PIM from their branch's ADC samples, with two sources per branch, each a 
 generator, an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive
 ADC is placed inside the top as a black box.
 
-<img src="runs/img/pimc_branch_spares.png" width="450" alt="routed partition of run b36 with its 66 spare clusters in red">
+<img src="runs/img/pimc_branch_at_limit.png" width="450" alt="partition of release 1.6 with its spare clusters in blue, the five used in the ECO in green and the ECO's new wires in red">
 
 ## Release
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
+| 1.6 | XXXX (release 1.5 with the metal-only ECO `at_limit`) | b36, t36 and their `at_limit` variants (run e11) | XXXX |
 | 1.5 | efb9c30 (design and flow of 775523e) | b36, t36 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
-| 1.4 | b1d466d (design and flow of cbfb1e2) | b31, t31 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 
-Release 1.5 is the signed-off release. It adds spare cells at both levels (the integration notes,
-section Spare cells) and answers the findings of release 1.4. Its runs are recorded in the
-[run record of release 1.5](runs/release15.rst), and the history of every release is in the
-[release notes](doc/releases.rst). The picture shows the partition of run b36 with its spare
-clusters marked. Release 1.4 stays buildable from its commit.
+Release 1.6 adds readback bit 30, `at_limit`, set while a source's integer delay is 16 or 240
+(`eco/README.rst`). It is made as an ECO on release 1.5: the RTL and test change is a set of
+patches in `eco/patches` that make applies to a copy, and the physical change moves the inputs of
+25 spare cells of the partition from their ties and routes the changed nets on Metal2 and Metal3
+with every other wire held (`eco/at_limit`). Release 1.5's RTL and scripts are unchanged, and make
+still rebuilds it. The picture shows the partition with its spare clusters, the five that the ECO
+uses and its new wires. The runs are recorded in the [run record of release 1.6](runs/release16.rst),
+and every release's history and figures in the [release notes](doc/releases.rst).
 
-## Targets of release 1.5
+## Targets of release 1.6
 
-Figures of b36 and t36, the clean-checkout `make -j2 signoff` of 775523e at 8 threads, from
-`signoff run` on their eco variants and from the project's own checks on their final databases.
+Figures of run e11, the at_limit variants that make builds on b36/t36, from `signoff run` on
+`signoff/pimc_branch_at_limit.toml` and `signoff/pimc_at_limit.toml` and from the project's own
+checks on the at_limit databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| spare clusters, partition | about 1% of logic area, every cell within 150 um | 64 grid and 2 gap clusters (12,231 um2 with the clock gate, 1.4%), farthest cell 149.0 um | b36, floorplan check |
-| spare clusters, top | every cell of the centre column within 150 um | 68 grid and 4 gap clusters, farthest cell 143.8 um | t36, floorplan check |
-| partition die | at most 2,150,000 um2, 53% | 1780.32 x 1186.92 um (2,113,097 um2), 52.7% with the spares | b36 |
-| top die | at most 12,300,000 um2, channels at most 40 um | 4914.00 x 2457.00 um (12,073,698 um2), channels 37.80 um | t36 |
-| partition power at the workload, typical | at most 64 mW | 62.67 mW (clock network 22.45 mW) | b36 |
-| ECO passes to clean | at most 2 each level | partition 2, top 1 | b36, t36 |
-| main clock | slack not negative | partition setup +0.061 ns, hold +0.049 ns; top +0.064 ns, +0.063 ns | b36, t36 |
-| logic cells | partition at most 64,000, spares left out | 58,983; top 40,254 | b36, t36 |
-| function | bench and cases of 1.4 all pass, model bit-exact | pass at both levels, 18 cycles, latency 7, 32.4 dB | b36, t36 |
-| coverage, main runs alone | 90% lines and branches | partition 99.5% and 97.1%, top 99.7% and 98.3% | b36, t36 |
-| mutants, main runs alone | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels; the four survivors are proved equivalent | b36, t36, `tests/mutants/prove.sh` |
-| own-check-tests | every case passes | every case passes, 29 expectations in six scripts, none missed | b36, t36, `make own-check-tests` |
-| sign-off | `SIGNOFF PASS` both levels, `--release` | `SIGNOFF PASS`, 30 and 31 checks | b36, t36 |
+| partition base layers | `[frozen]` base layers, placement, clock tree, ports, pins, pin order, outline; no cell added, removed, moved or resized | XXXX | e11 |
+| metal layers touched | as few as serve | Metal2, Metal3, Via1, Via2, and the bottom plates of the new Via1s on Metal1; every layer from Via3 up held by `[frozen]` | e11 |
+| top layout | unchanged, `[frozen]` on every layer | XXXX | e11 |
+| sign-off | `SIGNOFF PASS` both `at_limit` configurations with `--release`; release 1.5's pass on the same build | XXXX | e11, b36, t36 |
+| equivalence | the ECO netlist equals the patched RTL | XXXX | e11 |
+| timing | setup at slow, hold at fast, both modes, both levels, flat | XXXX | e11 |
+| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | XXXX | e11 |
+| project scripts | every one passes on the `at_limit` databases | XXXX | e11 |
 
 ## Status
 
-Closed in release 1.5:
+Closed in release 1.6: XXXX
 
-- Spare clusters at both levels, placed after global placement and legalized before the tree,
-  counted in the partition's outline and checked by both floorplan checks, whose bad inputs are
-  rejected (`tests/floorplan/run.sh`). The spare flops are clocked through one clock gate whose
-  enable is tied low, because sign-off rejects a register clocked in no mode.
-- The flat timing test's miss. Its inputs were the base variant's, whose netlist lacks the antenna
-  diodes that its SPEF holds. The test now reads the eco variant, and the check fails on SPEF
-  names that the netlist lacks ([record](runs/flat_timing_test15.rst)).
-- The eleven mutants that release 1.4's own bench left alive. Seven are caught by new stimulus, and
-  four are proved equivalent ([record](runs/mutants15.rst)).
-- The ECO's budget step holds the partitions' hold share at the fast corner too
-  ([record](runs/eco_budgets15.rst)).
-- The partition's power (62.67 mW) and both ECOs' passes. Every ECO pass of the partition now
-  sizes with the setup margin of 0.05 ns.
-
-Open:
-
-- The top's ECO needed four passes in run t34 (ccdb2a0), where `u_adc/ctrl[6]` swung between
-  -0.41 and +0.14 ns, and t34's LVS found one short between two nets that its base route already
-  held. Its cause is not found. t36 is clean in one pass and in LVS.
-- The spare flops have no clock arrival behind their tied gate, so they are untimed until a change
-  puts one on the main tree. The top's setup margin is +0.064 ns at `u_adc/ctrl[6]` (t31: +0.135).
-- From release 1.4: rebuffer chains after the partition's global route, the models' scalar input
-  checks and untimed resets in their wrappers, and the strap drop's ideal sources.
+Open: XXXX
 
 The pending list (`signoff/pending`) is empty. No sign-off check is excused, and none of the
 project's own checks stands in for a problem of the sign-off command.
@@ -84,8 +61,9 @@ project's own checks stands in for a problem of the sign-off command.
 | `make branch-final`, `make top-final` | a level to GDS |
 | `make branch-views`, `make top-views` | hand-off views of a level |
 | `make branch-eco`, `make top-eco` | the ECO stage on a routed level, written as the flow variant `eco`, judged by `signoff run signoff/pimc_branch.toml -D variant=eco` and `signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco` |
-| `make signoff` | both levels to GDS through the ECO stage, `signoff run` on each eco variant and the project's own scripts |
-| `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the eco variant in `build/handoff/`, read back by its consumer; the same on an existing build; bad views fed to the read-back |
+| `make branch-at-limit`, `make top-at-limit` | the ECO `at_limit` on the routed eco variant, written as the flow variant `at_limit` with its GDS and views (`eco/README.rst`) |
+| `make signoff` | both levels to GDS through the ECO stages, `signoff run` on release 1.5's eco variants and on the `at_limit` configurations, and the project's own scripts on both |
+| `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the `at_limit` variant in `build/handoff/` with the change in the manifest, read back by its consumer; the same on an existing build; bad views fed to the read-back |
 | `make own-check-tests` | the bad-input runs of the project's own scripts, the floorplan checks' spare rules included |
 | `make spare-images` | each level's eco variant with its spare clusters marked |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
