@@ -29,6 +29,20 @@ core = release.getChip().getBlock().getCoreArea()
 block.setCoreArea(core)
 print(f"top: core {core.xMin()} {core.yMin()} {core.xMax()} {core.yMax()}")
 
+# SEQUENTIAL MASTERS
+# The flow marks the masters that its Liberty gives as sequential, which a
+# LEF does not say and the top's floorplan check reads (run e11: no ADC
+# capture flop found).
+sequential = {master.getName() for library in release.getLibs() for master in library.getMasters()
+              if master.isSequential()}
+marked = 0
+for library in design.getDb().getLibs():
+    for master in library.getMasters():
+        if master.getName() in sequential:
+            master.setSequential(True)
+            marked += 1
+print(f"top: {marked} masters marked sequential")
+
 # DONT_TOUCH
 # A DEF carries no dont_touch, so the flags of flow/scripts/spares.tcl are
 # set again: every spare cell but the flops and the clock gate, the ties and
