@@ -31,3 +31,19 @@ pimc_branch,setup_slack_ns,0.06138
 pimc_branch,synth_cells,63430
 pimc_branch,timed_endpoints,25050
 pimc_branch,wire_length_um,3.07421e+06
+pimc_branch_at_limit,bench_cancellation_db,32.4
+pimc_branch_at_limit,bench_latency_cycles,7
+pimc_branch_at_limit,bench_residual_cycles,18
+pimc_branch_at_limit,cell_area_um2,1.09296e+06
+pimc_branch_at_limit,core_area_um2,2.06818e+06
+pimc_branch_at_limit,die_area_um2,2.1131e+06
+pimc_branch_at_limit,excepted_endpoints,2762
+pimc_branch_at_limit,exceptions,6
+pimc_branch_at_limit,hold_slack_ns,0.048824
+pimc_branch_at_limit,max_delays_ns,94.4676
+pimc_branch_at_limit,period_ns,7.2338
+pimc_branch_at_limit,power_mw,62.6712
+pimc_branch_at_limit,setup_slack_ns,0.061381
+pimc_branch_at_limit,synth_cells,63268
+pimc_branch_at_limit,timed_endpoints,25050
+pimc_branch_at_limit,wire_length_um,3.08115e+06
