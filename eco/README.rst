@@ -238,7 +238,7 @@ Spares
 ~~~~~~
 
 The cells come from five clusters around the delay registers (at about x = 1620 to 1770 um,
-y = 775 to 811 um), chosen by three rules found in runs e1 to e9 (record in the run record Release
+y = 775 to 811 um), chosen by three rules found in runs e1 to e10 (record in the run record Release
 1.6):
 
 - An output that was never connected has no access point of the release, and the router picks
@@ -259,7 +259,7 @@ Timing
 In release 1.5 (func, slow) ``rb_data[30]/D`` had +2.065 ns of setup slack from
 ``rb_sel_reg[4]``, and +0.364 ns of hold at fast. The figures below are the ECO's own timing with
 the parasitics of its views (the judge of ``flow/scripts/eco_judge.sh``, one corner and mode a
-session), on run e10:
+session), on run e11:
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +275,17 @@ session), on run e10:
      - +0.049 ns (the same path)
    * - worst setup into ``rb_data[30]/D``
      - +2.065 ns (from ``rb_sel_reg[4]``)
-     - +0.477 ns (from D[2] of source 0, through its decoder and the select)
-   * - ``rb_sel_reg[4]`` to ``rb_data[30]/D``, setup
-     - +2.065 ns
-     - +0.487 ns (``hold33064``, ``g01`` mux, nand2, ``r08c12`` mux, ``_18492_``)
+     - +0.503 ns (from ``rb_sel_reg[4]``: ``hold33064``, ``g01`` mux, nand2, ``r08c12`` mux,
+       ``_18492_``)
    * - worst hold into ``rb_data[30]/D``
      - +0.364 ns
      - +0.435 ns
    * - ``delay[22]`` of source 0 (setup, to the window's clock gate)
      - +0.244 ns
-     - +0.206 ns
+     - +0.207 ns
    * - ``delay[19]`` of source 1 (setup)
      - +0.455 ns
-     - +0.345 ns
+     - +0.349 ns
 
 Verification
 ------------

@@ -9,9 +9,10 @@ applies to a copy, and the physical change is a set of scripts in ``eco/at_limit
 on release 1.5's routed partition (the eco variant of runs b36/t36), written as the flow variant
 ``at_limit``. No cell is added, removed, moved or resized. The top's layout does not change.
 
-Runs e1 to e9 were made on the build of b36/t36 (``/work/r21`` at release 1.5's stamps, the
-release stages reported as unchanged), e10 is ``make signoff`` of XXXX on that build. Their
-commit messages call e6 to e9 a6 to a9.
+Every run was made on the build of b36/t36, in a checkout of the same path, whose stages make
+found unchanged by content. e10 is ``make signoff`` of a2f3e14 on that build, and e11 the ECO
+stages and the ``at_limit`` checks again after the fixes that e10 called for (e11 below). The
+commit messages of this work call e6 to e9 a6 to a9.
 
 Patches
 -------
@@ -126,4 +127,110 @@ Every run starts from the eco variant of b36 and routes on Metal2 and Metal3 (``
   next to the left-out via of ``delay[40]``, and the second, which takes another anchor for that
   net, was clean.
 
-XXXX e10 and the sign-off
+The make signoff run e10
+------------------------
+
+e10 is ``make signoff`` of a2f3e14 (8 threads) on the same build. Release 1.5's lane passed 12
+of 12 again: ``SIGNOFF PASS`` for ``pimc_branch`` (30 checks, setup +0.061 ns, hold +0.049 ns,
+62.667 mW) and for ``pimc`` (31 checks, +0.064 ns, +0.063 ns, 315.79 mW), both floorplans, the ADC
+clock, AVDD, strap drop, both scan shifts, flat timing, start state and the budgets. The
+``at_limit`` partition failed three checks:
+
+.. code-block:: text
+
+   FAIL  frozen   fail layer/Metal1: 40 changes: _00006_ (Via1_YY new at 1753.92 799.68), ...
+   FAIL  routing  fail rules/Metal_Spacing/Metal2: 1 in .../violations.txt: delay[18] at 1721.760 792.330 um
+   FAIL  drc      fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1721.76, 792.33)
+
+Sign-off counts the bottom plate of a Via1 as a change on Metal1, so Metal1 cannot be held: the
+configuration now holds every layer from Via3 up. The one M2.b is a notch of ``delay[18]`` itself,
+between the via of its new branch at the anchor pin and the via of its old wire 0.13 um away,
+which the router did not see. ``route.py`` now fills such a notch across the gap (three nets in
+e11). The top failed ``[frozen]`` on its core area, which a DEF does not carry, and its LVS asked
+for the partition to be signed off first; its database now takes the release's core and the
+release's marks of sequential cells, without which the top's floorplan check found no ADC capture
+flop.
+
+The run e11
+-----------
+
+e11 is ``make top-at-limit`` of 1ea4b73 on the same build (the partition's ECO stage again, then
+the top's), ``signoff run --record`` and ``--release`` on both ``at_limit`` configurations, the
+``at_limit`` lane of checks, and ``make handoff-run``. The route was clean in its second attempt
+(``_04218_`` again took another anchor than ``delay[40]``'s), with three notches filled.
+
+XXXX sign-off results
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (b36, t36)
+     - at_limit (e11)
+   * - partition cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0 (``[frozen]``)
+   * - nets rerouted
+     - 
+     - 55: 25 new, 12 that lost a pin (eleven ties and ``_04109_``), 18 with a branch
+   * - layers changed
+     - 
+     - Metal2, Via2, Metal3, Via1 and its plates on Metal1; Via3 to TopMetal2 held
+   * - partition wire length
+     - 3,074,200 um
+     - 3,081,100 um
+   * - partition setup, slow / hold, fast
+     - +0.061 / +0.049 ns
+     - +0.061 / +0.049 ns (the same paths)
+   * - worst setup / hold into ``rb_data[30]/D``
+     - +2.065 / +0.364 ns
+     - +0.503 / +0.435 ns
+   * - ``delay[22]`` of source 0, setup
+     - +0.244 ns
+     - +0.207 ns
+   * - partition power at the workload, typical
+     - 62.667 mW
+     - 62.671 mW
+   * - top setup / hold
+     - +0.064 / +0.063 ns
+     - XXXX
+
+The project's checks on the ``at_limit`` databases, all passed:
+
+.. code-block:: text
+
+   at-limit-branch-floorplan  PASS 66 spare clusters, each whole and dont_touch, tied but for 25 used cells
+                              that are driven and loaded (1 input left tied)
+   at-limit-top-floorplan     FLOORPLAN CHECK: PASS
+   at-limit-top-adc-clock     ADC CLOCK: PASS
+   at-limit-top-avdd-drop     AVDD DROP: PASS
+   at-limit-flat-timing       func slow +0.054 / +0.190, fast +1.527 / +0.047; shift +17.808 / +0.190, +18.884 / +0.047
+   at-limit-budgets           XXXX
+   at-limit-top-strap-drop    XXXX
+   at-limit-branch-scan-shift PASS pimc_branch: 4 chains shift as reported
+   at-limit-top-scan-shift    PASS pimc: 5 chains shift as reported
+   at-limit-gate-bench        branch tests/cases/branch: PASS, 43200 cycles; branch/limits: PASS, 19800 cycles
+   at-limit-gate-top          17 of 17 cases pass, top limits: PASS, 9056 residual words checked, 0 errors
+   at-limit-start-state       PASS start states: RTL and netlist match the model from 5 start states (digest 19fb962d)
+
+The gate-level benches also fail on release 1.5's partition netlist, as the patched benches do on
+its RTL: the partition's ``limits`` run with 19,338 mismatches, and the top's ``limits`` case with
+104 errors (run of the netlist of e7, whose function is that of e11).
+
+Weaknesses and what was not done
+--------------------------------
+
+- ``make signoff`` was not run from a clean checkout. e10 and e11 ran on the build of b36/t36,
+  whose release stages make found unchanged by content, so release 1.5's part of the build was not
+  made again.
+- The sign-off command runs at most twelve bench runs, and both levels have twelve, so ``limits``
+  is an ``[[extra_bench]]`` of the ``at_limit`` configurations, which a release does not count. The
+  flag is judged at the gate level by the project's own targets.
+- The route leaves out a branch net's wire near its anchor pin, and the script checks new wires
+  against that part with the minimum spacing alone. The deck's other rules there are judged only
+  by sign-off's routing and DRC checks.
+- ``spare_r05c13`` keeps only its buffer and flop, and the distance rule of the floorplan check
+  still counts it whole (farthest cell 149.0 um of 150).
+- ``[frozen]`` ``layers`` names the layers that the command holds unchanged, so the metal-only
+  target is shown by the layers listed there (Via3 to TopMetal2) and by the changes that the run
+  reports on the others.
