@@ -16,6 +16,12 @@ run that made it. The newest release comes first.
      - ``signoff run --release``
      - Hand-off read-back
      - Signed off
+   * - 1.6
+     - 17f6a98 (release 1.5 with the ECO ``at_limit``)
+     - b36, t36 and their ``at_limit`` variants of run e11
+     - ``SIGNOFF PASS`` on both ``at_limit`` configurations (31 and 32 checks)
+     - 30 of 30 steps
+     - yes
    * - 1.5
      - efb9c30 (design and flow of 775523e)
      - b36, t36
@@ -143,6 +149,26 @@ The main figures of each release, from the sign-off command unless the row says 
      - 96 of 96
      - 96 of 96
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the metal-only ECO ``at_limit`` of the partition, which adds
+readback bit 30 (``eco/README.rst``). The RTL and test change is a set of patches that make applies
+to a copy, and the physical change moves the inputs of 25 spare cells of five clusters from their
+ties and routes 55 nets on Metal2 and Metal3 with every other wire held. Release 1.5's RTL, scripts
+and layouts are unchanged, and its configurations still pass on the same build (run e10).
+
+- ``[frozen]`` of the partition against release 1.5's final database: no cell added, removed,
+  moved or resized, base layers, placement, clock tree, ports, pins, pin order and outline kept,
+  every layer from Via3 up unchanged, 55 nets rerouted. The top's layout is release 1.5's on every
+  layer.
+- Partition setup +0.061 ns and hold +0.049 ns, the release's paths; the new cone into
+  ``rb_data[30]`` has +0.503 ns of setup and +0.435 ns of hold. The partition draws 62.671 mW.
+- The flag is tested on the patched RTL and on the ECO netlists of both levels, and the same
+  benches fail on release 1.5.
+- ``make signoff`` was run on the build of release 1.5, not from a clean checkout.
+- The runs e1 to e11, their faults and fixes are in the run record of release 1.6.
+
 Release 1.5
 -----------
 
@@ -163,6 +189,69 @@ the length of the README.
   record was renewed from b36 and t36 (efb9c30).
 - The trial and candidate runs b32 to b35, the faults that they found and their fixes are in the
   run record of release 1.5.
+
+The targets of release 1.5, with the figures of b36 and t36 from ``signoff run`` on their eco
+variants and from the project's own checks on their final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - spare clusters, partition
+     - about 1% of logic area, every cell within 150 um
+     - 64 grid and 2 gap clusters (12,231 um2 with the clock gate, 1.4%), farthest cell 149.0 um
+     - b36, floorplan check
+   * - spare clusters, top
+     - every cell of the centre column within 150 um
+     - 68 grid and 4 gap clusters, farthest cell 143.8 um
+     - t36, floorplan check
+   * - partition die
+     - at most 2,150,000 um2, 53%
+     - 1780.32 x 1186.92 um (2,113,097 um2), 52.7% with the spares
+     - b36
+   * - top die
+     - at most 12,300,000 um2, channels at most 40 um
+     - 4914.00 x 2457.00 um (12,073,698 um2), channels 37.80 um
+     - t36
+   * - partition power at the workload, typical
+     - at most 64 mW
+     - 62.67 mW (clock network 22.45 mW)
+     - b36
+   * - ECO passes to clean
+     - at most 2 each level
+     - partition 2, top 1
+     - b36, t36
+   * - main clock
+     - slack not negative
+     - partition setup +0.061 ns, hold +0.049 ns; top +0.064 ns, +0.063 ns
+     - b36, t36
+   * - logic cells
+     - partition at most 64,000, spares left out
+     - 58,983; top 40,254
+     - b36, t36
+   * - function
+     - bench and cases of 1.4 all pass, model bit-exact
+     - pass at both levels, 18 cycles, latency 7, 32.4 dB
+     - b36, t36
+   * - coverage, main runs alone
+     - 90% lines and branches
+     - partition 99.5% and 97.1%, top 99.7% and 98.3%
+     - b36, t36
+   * - mutants, main runs alone
+     - 85% of 30, 70% of 20 in control
+     - 93.3% and 100% at both levels; the four survivors are proved equivalent
+     - b36, t36, ``tests/mutants/prove.sh``
+   * - own-check-tests
+     - every case passes
+     - every case passes, 29 expectations in six scripts, none missed
+     - b36, t36, ``make own-check-tests``
+   * - sign-off
+     - ``SIGNOFF PASS`` both levels, ``--release``
+     - ``SIGNOFF PASS``, 30 and 31 checks
+     - b36, t36
 
 Release 1.4
 -----------

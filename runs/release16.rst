@@ -79,7 +79,7 @@ every net, is in ``eco/README.rst`` (section Decoders); in short:
        ``spare_r08c12``: mux (the AND on A of ``_18492_``)
 
 That is 25 cells of five clusters; ``spare_r05c13`` keeps only its buffer and flop. The gate-level
-bench of the patched design passes on the netlist of e7 (below) and on that of e10 (XXXX).
+bench of the patched design passes on the netlist of e7 (below) and on that of e11.
 
 Runs e1 to e9
 -------------
@@ -159,7 +159,19 @@ the top's), ``signoff run --record`` and ``--release`` on both ``at_limit`` conf
 ``at_limit`` lane of checks, and ``make handoff-run``. The route was clean in its second attempt
 (``_04218_`` again took another anchor than ``delay[40]``'s), with three notches filled.
 
-XXXX sign-off results
+``signoff run --record`` and then ``--release`` passed on both ``at_limit`` configurations:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed (partition)       PASS  frozen  21 of 21 items passed (top)
+   PASS  lvs          10 of 10 items passed                   PASS  lvs     10 of 10 items passed
+   PASS  equiv         6 of 6 items passed                    PASS  levels   1 of 1 items passed
+   SIGNOFF PASS pimc_branch_at_limit: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pimc_at_limit: 32 passed; not applicable: rebuilt, faults
+
+The partition's ``[frozen]`` figures are ``cells_added=0 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=55``. The partition's mutant survivors are those of release 1.5
+(16 and 18, proved equivalent), and the top's survivor 29 too.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +203,9 @@ XXXX sign-off results
    * - partition power at the workload, typical
      - 62.667 mW
      - 62.671 mW
-   * - top setup / hold
-     - +0.064 / +0.063 ns
-     - XXXX
+   * - top setup / hold, power
+     - +0.064 / +0.063 ns, 315.79 mW
+     - +0.064 / +0.063 ns, 315.80 mW
 
 The project's checks on the ``at_limit`` databases, all passed:
 
@@ -205,8 +217,8 @@ The project's checks on the ``at_limit`` databases, all passed:
    at-limit-top-adc-clock     ADC CLOCK: PASS
    at-limit-top-avdd-drop     AVDD DROP: PASS
    at-limit-flat-timing       func slow +0.054 / +0.190, fast +1.527 / +0.047; shift +17.808 / +0.190, +18.884 / +0.047
-   at-limit-budgets           XXXX
-   at-limit-top-strap-drop    XXXX
+   at-limit-budgets           PASS partition budgets: 96 lines
+   at-limit-top-strap-drop    VDD 8.38 mV (0.699%), VSS 8.47 mV (0.706%), PASS
    at-limit-branch-scan-shift PASS pimc_branch: 4 chains shift as reported
    at-limit-top-scan-shift    PASS pimc: 5 chains shift as reported
    at-limit-gate-bench        branch tests/cases/branch: PASS, 43200 cycles; branch/limits: PASS, 19800 cycles

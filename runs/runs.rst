@@ -956,13 +956,15 @@ cause and fix for the runs that decided something.
      - 
    * - e11
      - ``pimc_branch``, ``pimc``
-     - XXXX
-     - XXXX
-     - XXXX
+     - 1ea4b73, ECO stages again on the build of b36/t36; record renewed in f02745d and 17f6a98
+     - at_limit variants of both levels; ``SIGNOFF PASS`` with ``--release`` on both at_limit
+       configurations; 14 of 14 at_limit checks pass; hand-off read back in 30 of 30 steps. Release
+       1.6
+     - +0.061 / +0.064 (sign-off)
      - 
-     - XXXX
+     - +0.049 / +0.063 (sign-off, fast)
      - 
-     - XXXX
+     - 0
      - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the

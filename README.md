@@ -14,7 +14,7 @@ ADC is placed inside the top as a black box.
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
-| 1.6 | XXXX (release 1.5 with the metal-only ECO `at_limit`) | b36, t36 and their `at_limit` variants (run e11) | XXXX |
+| 1.6 | 17f6a98 (release 1.5 with the metal-only ECO `at_limit`) | b36, t36 and their `at_limit` variants (run e11) | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 32 checks) |
 | 1.5 | efb9c30 (design and flow of 775523e) | b36, t36 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 
 Release 1.6 adds readback bit 30, `at_limit`, set while a source's integer delay is 16 or 240
@@ -34,20 +34,33 @@ checks on the at_limit databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition base layers | `[frozen]` base layers, placement, clock tree, ports, pins, pin order, outline; no cell added, removed, moved or resized | XXXX | e11 |
+| partition base layers | `[frozen]` base layers, placement, clock tree, ports, pins, pin order, outline; no cell added, removed, moved or resized | `[frozen]` 15 of 15: cells added, removed, moved, resized 0; 55 nets rerouted | e11 |
 | metal layers touched | as few as serve | Metal2, Metal3, Via1, Via2, and the bottom plates of the new Via1s on Metal1; every layer from Via3 up held by `[frozen]` | e11 |
-| top layout | unchanged, `[frozen]` on every layer | XXXX | e11 |
-| sign-off | `SIGNOFF PASS` both `at_limit` configurations with `--release`; release 1.5's pass on the same build | XXXX | e11, b36, t36 |
-| equivalence | the ECO netlist equals the patched RTL | XXXX | e11 |
-| timing | setup at slow, hold at fast, both modes, both levels, flat | XXXX | e11 |
-| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | XXXX | e11 |
-| project scripts | every one passes on the `at_limit` databases | XXXX | e11 |
+| top layout | unchanged, `[frozen]` on every layer | `[frozen]` 21 of 21: netlist, placement, clock tree, pins, outline and every metal and via layer unchanged | e11 |
+| sign-off | `SIGNOFF PASS` both `at_limit` configurations with `--release`; release 1.5's pass on the same build | `SIGNOFF PASS` with `--release`, 31 and 32 checks; release 1.5's 30 and 31 checks pass again | e11, e10 |
+| equivalence | the ECO netlist equals the patched RTL | `equiv` 6 of 6 against the patched RTL's synthesis, `rtl` 7 of 7 | e11 |
+| timing | setup at slow, hold at fast, both modes, both levels, flat | partition +0.061 / +0.049 ns, top +0.064 / +0.063 ns, flat +0.054 / +0.047 ns; into `rb_data[30]` +0.503 / +0.435 ns | e11 |
+| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | passes on the patched RTL and the ECO netlists (partition `limits` 19,800 cycles, top 17 cases); fails on release 1.5 (19,338 mismatches, top 104 errors) | e11, e7 |
+| project scripts | every one passes on the `at_limit` databases | 14 of 14 checks; 15 damaged at_limit databases rejected by the floorplan check | e11 |
 
 ## Status
 
-Closed in release 1.6: XXXX
+Closed in release 1.6:
 
-Open: XXXX
+- Readback bit 30, `at_limit`, on release 1.5 as a metal-only ECO, tested at both levels on the
+  patched RTL and on the ECO netlists. The floorplan check tells a used spare from an untied one.
+- The partition and the top signed off on their `at_limit` configurations with `--release`, and
+  release 1.5's configurations pass again on the same build (run e10).
+
+Open:
+
+- `make signoff` ran on the build of release 1.5, whose stages make found unchanged by content,
+  and not from a clean checkout.
+- The sign-off command takes twelve bench runs at most, so `limits` is an extra bench there, which
+  a release does not count; the project's gate-level targets judge the flag.
+- From release 1.5: t34's LVS short and four-pass top ECO (cause not found), the untimed spare
+  flops, rebuffer chains after the partition's global route, the models' scalar input checks and
+  untimed resets in their wrappers, and the strap drop's ideal sources.
 
 The pending list (`signoff/pending`) is empty. No sign-off check is excused, and none of the
 project's own checks stands in for a problem of the sign-off command.
