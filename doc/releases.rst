@@ -155,8 +155,10 @@ Release 1.6
 Release 1.6 is release 1.5 with the metal-only ECO ``at_limit`` of the partition, which adds
 readback bit 30 (``eco/README.rst``). The RTL and test change is a set of patches that make applies
 to a copy, and the physical change moves the inputs of 25 spare cells of five clusters from their
-ties and routes 55 nets on Metal2 and Metal3 with every other wire held. Release 1.5's RTL, scripts
-and layouts are unchanged, and its configurations still pass on the same build (run e10).
+ties and routes 55 nets on Metal2 and Metal3 with every other wire held. Release 1.5's RTL, flow
+and layouts are unchanged, and its configurations still pass on the same build (run e10). The
+floorplan check takes a list of used spares, and the hand-off a changed set of folders and a
+line in its manifest, which leave release 1.5's runs as they were.
 
 - ``[frozen]`` of the partition against release 1.5's final database: no cell added, removed,
   moved or resized, base layers, placement, clock tree, ports, pins, pin order and outline kept,

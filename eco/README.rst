@@ -8,8 +8,8 @@ Release 1.6 adds one status bit to the partition. Bit 30 of readback word 0 of e
 otherwise, whether the source is active or not. Every other bit and word is unchanged.
 
 The change is made in metal on the routed partition with spare cells, so the released RTL,
-model, benches, cases, documents and scripts stay as they are, and make still rebuilds release
-1.5. The RTL and test change lives here as patches, which ``make eco-src`` applies to a copy in
+model, benches, cases, documents and flow stay as they are, and make still rebuilds release 1.5.
+The RTL and test change lives here as patches, which ``make eco-src`` applies to a copy in
 ``build/eco/src``, and the physical change as scripts in ``eco/at_limit`` that make runs on
 release 1.5's routed partition. The top's layout does not change.
 

@@ -1,10 +1,10 @@
-Release 1.6: the metal-only ECO at_limit on release 1.5 (runs e1 to e10)
+Release 1.6: the metal-only ECO at_limit on release 1.5 (runs e1 to e11)
 ========================================================================
 
 Release 1.6 is release 1.5 with one readback bit more. Bit 30 of readback word 0 of each source
 is ``at_limit``, 1 while that source's integer delay D is 16 or 240 (``eco/README.rst``). The
 change is made as the requirements' section on sign-off asks for an ECO: release 1.5's RTL and
-scripts stay as they are, the RTL and test change is a set of patches in ``eco/patches`` that make
+flow stay as they are, the RTL and test change is a set of patches in ``eco/patches`` that make
 applies to a copy, and the physical change is a set of scripts in ``eco/at_limit`` that make runs
 on release 1.5's routed partition (the eco variant of runs b36/t36), written as the flow variant
 ``at_limit``. No cell is added, removed, moved or resized. The top's layout does not change.
@@ -225,9 +225,9 @@ The project's checks on the ``at_limit`` databases, all passed:
    at-limit-gate-top          17 of 17 cases pass, top limits: PASS, 9056 residual words checked, 0 errors
    at-limit-start-state       PASS start states: RTL and netlist match the model from 5 start states (digest 19fb962d)
 
-The gate-level benches also fail on release 1.5's partition netlist, as the patched benches do on
-its RTL: the partition's ``limits`` run with 19,338 mismatches, and the top's ``limits`` case with
-104 errors (run of the netlist of e7, whose function is that of e11).
+The same gate-level benches fail on release 1.5's own netlists (the eco variants of b36 and t36),
+as the patched benches do on its RTL: the partition's ``limits`` run with 19,338 mismatches, and the
+top's ``limits`` case with 104 errors, two for each read at a limit.
 
 Weaknesses and what was not done
 --------------------------------

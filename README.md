@@ -21,8 +21,9 @@ Release 1.6 adds readback bit 30, `at_limit`, set while a source's integer delay
 (`eco/README.rst`). It is made as an ECO on release 1.5: the RTL and test change is a set of
 patches in `eco/patches` that make applies to a copy, and the physical change moves the inputs of
 25 spare cells of the partition from their ties and routes the changed nets on Metal2 and Metal3
-with every other wire held (`eco/at_limit`). Release 1.5's RTL and scripts are unchanged, and make
-still rebuilds it. The picture shows the partition with its spare clusters, the five that the ECO
+with every other wire held (`eco/at_limit`). Release 1.5's RTL and flow are unchanged, and make
+still rebuilds it; the floorplan check and the hand-off gained settings for the ECO that leave
+release 1.5's own runs as they were (run e10). The picture shows the partition with its spare clusters, the five that the ECO
 uses and its new wires. The runs are recorded in the [run record of release 1.6](runs/release16.rst),
 and every release's history and figures in the [release notes](doc/releases.rst).
 
@@ -40,8 +41,8 @@ checks on the at_limit databases.
 | sign-off | `SIGNOFF PASS` both `at_limit` configurations with `--release`; release 1.5's pass on the same build | `SIGNOFF PASS` with `--release`, 31 and 32 checks; release 1.5's 30 and 31 checks pass again | e11, e10 |
 | equivalence | the ECO netlist equals the patched RTL | `equiv` 6 of 6 against the patched RTL's synthesis, `rtl` 7 of 7 | e11 |
 | timing | setup at slow, hold at fast, both modes, both levels, flat | partition +0.061 / +0.049 ns, top +0.064 / +0.063 ns, flat +0.054 / +0.047 ns; into `rb_data[30]` +0.503 / +0.435 ns | e11 |
-| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | passes on the patched RTL and the ECO netlists (partition `limits` 19,800 cycles, top 17 cases); fails on release 1.5 (19,338 mismatches, top 104 errors) | e11, e7 |
-| project scripts | every one passes on the `at_limit` databases | 14 of 14 checks; 15 damaged at_limit databases rejected by the floorplan check | e11 |
+| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | passes on the patched RTL and the ECO netlists (partition `limits` 19,800 cycles, top 17 cases); fails on release 1.5's netlists (19,338 mismatches, top 104 errors) | e11 |
+| project scripts | every one passes on the `at_limit` databases | 14 of 14 checks of the at_limit lane, both sign-offs among them; 15 damaged at_limit databases rejected by the floorplan check | e11 |
 
 ## Status
 
