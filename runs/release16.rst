@@ -163,9 +163,12 @@ the top's), ``signoff run --record`` and ``--release`` on both ``at_limit`` conf
 
 .. code-block:: text
 
-   PASS  frozen       15 of 15 items passed (partition)       PASS  frozen  21 of 21 items passed (top)
-   PASS  lvs          10 of 10 items passed                   PASS  lvs     10 of 10 items passed
-   PASS  equiv         6 of 6 items passed                    PASS  levels   1 of 1 items passed
+   pimc_branch_at_limit, --release               pimc_at_limit, --release
+   PASS  equiv   6 of 6 items passed, 165 s        PASS  frozen  21 of 21 items passed, 261 s
+   PASS  frozen  15 of 15 items passed, 400 s      PASS  lvs     10 of 10 items passed, 917 s
+   PASS  lvs     10 of 10 items passed, 956 s      PASS  drc      3 of 3 items passed, 938 s
+   PASS  drc      3 of 3 items passed, 1006 s      PASS  levels   1 of 1 items passed, 0 s
+   PASS  record  18 of 18 items passed, 0 s        PASS  record  18 of 18 items passed, 0 s
    SIGNOFF PASS pimc_branch_at_limit: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS pimc_at_limit: 32 passed; not applicable: rebuilt, faults
 
@@ -207,7 +210,10 @@ cells_moved=0 nets_rerouted=55``. The partition's mutant survivors are those of 
      - +0.064 / +0.063 ns, 315.79 mW
      - +0.064 / +0.063 ns, 315.80 mW
 
-The project's checks on the ``at_limit`` databases, all passed:
+The project's checks on the ``at_limit`` databases, all passed (14 of 14 with the two sign-offs).
+``make handoff-run`` collected the at_limit views, whose manifest names the change, and read them
+back in 30 of 30 steps, and ``make handoff-tests`` rejected 14 of 14 bad views. The CI script
+(``.ci/run``) on a clone of 3e7e27c from an empty home passed 12 of 12 checks in 1,679 s.
 
 .. code-block:: text
 
@@ -243,6 +249,8 @@ Weaknesses and what was not done
   by sign-off's routing and DRC checks.
 - ``spare_r05c13`` keeps only its buffer and flop, and the distance rule of the floorplan check
   still counts it whole (farthest cell 149.0 um of 150).
+- ``final.py`` and ``splice.py`` each read the DEF's NETS section with a parser of their own (the
+  ``duplicates`` tool lists the pair), left so because the scripts are those of e11.
 - ``[frozen]`` ``layers`` names the layers that the command holds unchanged, so the metal-only
   target is shown by the layers listed there (Via3 to TopMetal2) and by the changes that the run
   reports on the others.
