@@ -212,7 +212,9 @@ cells_moved=0 nets_rerouted=55``. The partition's mutant survivors are those of 
 
 The project's checks on the ``at_limit`` databases, all passed (14 of 14 with the two sign-offs).
 ``make handoff-run`` collected the at_limit views, whose manifest names the change, and read them
-back in 30 of 30 steps, and ``make handoff-tests`` rejected 14 of 14 bad views. The CI script
+back in 30 of 30 steps, and ``make handoff-tests`` rejected 14 of 14 bad views. ``make
+own-check-tests`` passed with no miss in any script, the release's ten damaged placed databases and
+the 15 damaged at_limit databases all rejected. The CI script
 (``.ci/run``) on a clone of 3e7e27c from an empty home passed 12 of 12 checks in 1,679 s.
 
 .. code-block:: text
