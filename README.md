@@ -79,7 +79,7 @@ project's own checks stands in for a problem of the sign-off command.
 | `make signoff` | both levels to GDS through the ECO stages, `signoff run` on release 1.5's eco variants and on the `at_limit` configurations, and the project's own scripts on both |
 | `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the `at_limit` variant in `build/handoff/` with the change in the manifest, read back by its consumer; the same on an existing build; bad views fed to the read-back |
 | `make own-check-tests` | the bad-input runs of the project's own scripts, the floorplan checks' spare rules included |
-| `make spare-images` | each level's eco variant with its spare clusters marked |
+| `make spare-images`, `make at-limit-image` | each level's eco variant with its spare clusters marked; the at_limit partition with the used spares and the ECO's new wires |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
 The release was built with
