@@ -34,7 +34,11 @@ module pimc_residual (
   end
 
   // SERIALIZER
-  // A new frame restarts the sequence at branch 0.
+  // Each frame sends its four words on consecutive cycles, branch 0 first. A
+  // new frame restarts the sequence at branch 0. The word due in the cycle in
+  // which a new frame's residuals arrive still leaves: the collection
+  // registers hold it until that edge. With ADC strobes at least 4 cycles
+  // apart that word is the last of its frame, so no word is lost.
   logic       sending;
   logic [1:0] next_branch;
 
@@ -53,8 +57,8 @@ module pimc_residual (
         sending <= next_branch != 2'd3;
         next_branch <= next_branch + 2'd1;
       end
-      res_valid <= sending && !(|branch_valid);
-      if (sending && !(|branch_valid)) begin
+      res_valid <= sending;
+      if (sending) begin
         res_data <= collected[next_branch];
         res_branch <= next_branch;
       end
