@@ -369,9 +369,10 @@ top-views: top-spef
 # parasitics, the touched nets routed again, written as the FLOW_VARIANT eco
 # and streamed to GDS; the partition's views of it go to views_eco, the top's
 # parasitics to spef_eco and its views to views_eco. make signoff judges the
-# eco variant of both levels: -D variant=eco (partition), -D variant=eco -D
-# branch_variant=eco -D branch_views=build/pimc_branch/views_eco (top). Each
-# ECO stage runs only when the content of its inputs or its settings changed.
+# partition's eco variant (signoff/pimc_branch.toml -D variant=eco), its
+# at_limit variant, and the top's eco variant around the at_limit partition
+# (eco/eco.mk). Each ECO stage runs only when the content of its inputs or its
+# settings changed.
 STD_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 BRANCH_ECO_RESULTS := $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/eco
@@ -467,11 +468,13 @@ branch-eco-run:
 	$(call write_branch_views,$(BRANCH_ECO_RESULTS)/6_final.odb,$(BRANCH_WORK)/views_eco,final)
 
 # The top's ECO reads the partition's views of TOP_ECO_BRANCH_VIEWS and merges
-# the partition's GDS of TOP_ECO_BRANCH_GDS: the eco variant's. The ADC's
-# control pins have a window of about 1.3 ns between the sheet's hold and its
-# setup at 65%, which the ECO tunes (flow/scripts/window.tcl).
-TOP_ECO_BRANCH_VIEWS ?= $(BRANCH_WORK)/views_eco
-TOP_ECO_BRANCH_GDS ?= $(BRANCH_ECO_RESULTS)/6_final.gds
+# the partition's GDS of TOP_ECO_BRANCH_GDS: those of the partition's at_limit
+# variant (eco/eco.mk), which the top's checks also read. The ADC's control
+# pins have a window of about 1.3 ns between the sheet's hold and its setup at
+# 65%, which the ECO tunes (flow/scripts/window.tcl).
+TOP_ECO_BRANCH_RESULTS ?= $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/at_limit
+TOP_ECO_BRANCH_VIEWS ?= $(BRANCH_WORK)/views_at_limit
+TOP_ECO_BRANCH_GDS ?= $(TOP_ECO_BRANCH_RESULTS)/6_final.gds
 TOP_ECO_WINDOW_PINS ?= u_adc/ctrl*
 TOP_ECO_WINDOW_MARGIN ?= 0.1
 # Passes of the top's ECO, each from the one before and its extracted
@@ -519,12 +522,12 @@ TOP_ECO_BUDGET_HOLD_UNCERTAINTY ?= 0.05
 TOP_ECO_BUDGETS := $(TOP_WORK)/eco_budgets
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
-TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
+TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/at_limit flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
   flow/scripts/rebuffer_chains.tcl \
   flow/scripts/cap_limit.tcl flow/scripts/eco_budgets.tcl $(wildcard scripts/budgets/*) \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
-top-eco: top-spef branch-eco
+top-eco: top-spef branch-at-limit
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
 	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BUDGET_HOLD_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS))
@@ -573,13 +576,13 @@ top-eco-run:
 	done
 	$(call write_top_views,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_WORK)/views_eco,$(TOP_WORK)/spef_eco,$(TOP_ECO_BRANCH_VIEWS),$(TOP_ECO_RESULTS)/6_final.gds)
 
-# Both levels to GDS with the hand-off views and through the ECO stage, then the
-# sign-off command on each level's eco variant and the project's own scripts
-# on the eco databases. The scan chains are those of the base variant, which
-# the ECO does not restitch.
-SIGNOFF_CHECKS := branch-signoff top-signoff branch-final-floorplan top-final-floorplan \
-  top-final-adc-clock top-final-avdd-drop top-strap-drop branch-scan-shift top-scan-shift flat-timing start-state \
-  budgets
+# Both levels to GDS with the hand-off views and through the ECO stages, then
+# the sign-off command and the project's own scripts on the partition's eco
+# variant and, in eco/eco.mk, on its at_limit variant and on the top. The scan
+# chains are those of the base variant, which the ECOs do not restitch.
+SIGNOFF_CHECKS := branch-signoff branch-final-floorplan branch-scan-shift start-state
+SIGNOFF_TOP_CHECKS := top-signoff top-final-floorplan top-final-adc-clock top-final-avdd-drop \
+  flat-timing budgets top-scan-shift
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
 signoff: top-eco
@@ -590,9 +593,8 @@ check-branch-signoff:
 	signoff run signoff/pimc_branch.toml -D variant=eco --out build/signoff/pimc_branch
 
 check-top-signoff:
-	rm -rf build/signoff/pimc
-	signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco \
-	  -D branch_views=build/pimc_branch/views_eco --out build/signoff/pimc
+	rm -rf build/signoff/pimc_at_limit
+	signoff run signoff/pimc_at_limit.toml --out build/signoff/pimc_at_limit
 
 check-branch-final-floorplan:
 	PLACED_DB=$(BRANCH_ECO_RESULTS)/6_final.odb FLOORPLAN_DB=$(BRANCH_WORK)/floorplan.odb \
@@ -611,8 +613,8 @@ check-top-final-avdd-drop:
 
 # The top's supply straps fed only at their west and east ends, with the power
 # of both sign-off runs at the workload.
-STRAP_DROP_INPUTS = TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_POWER=build/signoff/pimc/power/instances.tsv \
-  BRANCH_REPORT=build/signoff/pimc_branch/report.json TECH_LEF=$(TOP_TECH_LEF)
+STRAP_DROP_INPUTS = TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_POWER=build/signoff/pimc_at_limit/power/instances.tsv \
+  BRANCH_REPORT=build/signoff/pimc_branch_at_limit/report.json TECH_LEF=$(TOP_TECH_LEF)
 
 check-top-strap-drop:
 	$(STRAP_DROP_INPUTS) scripts/strap_drop/run.sh
@@ -621,15 +623,15 @@ check-branch-scan-shift:
 	scripts/scan_shift/run.sh pimc_branch $(BRANCH_ECO_RESULTS)/6_final.v
 
 check-top-scan-shift:
-	scripts/scan_shift/run.sh pimc $(TOP_ECO_RESULTS)/6_final.v $(BRANCH_ECO_RESULTS)/6_final.v
+	scripts/scan_shift/run.sh pimc $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_BRANCH_RESULTS)/6_final.v
 
 check-start-state:
 	tests/start_state/run.sh $(BRANCH_ECO_RESULTS)/6_final.v
 
 # Flat timing reads the top's and each partition copy's parasitics, scaled to
 # the corner.
-FLAT_TIMING_INPUTS = TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(BRANCH_ECO_RESULTS)/6_final.v \
-  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(BRANCH_WORK)/views_eco/pimc_branch_{corner}.spef \
+FLAT_TIMING_INPUTS = TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(TOP_ECO_BRANCH_RESULTS)/6_final.v \
+  TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef BRANCH_SPEF=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.spef \
   BRANCH_LIB=$(TOP_ECO_BRANCH_VIEWS)/pimc_branch_{corner}.lib
 
 check-flat-timing:
@@ -655,9 +657,9 @@ own-check-tests:
 # HAND-OFF
 # ============================================================================
 
-# Every view of both levels and the ADC's, from the eco variant that make
-# signoff judges, in one folder with a manifest, each view read back by the
-# tool that consumes it. handoff-run collects and reads back an existing
+# Every view of both levels and the ADC's, from the variants that make signoff
+# judges, in one folder with a manifest, each view read back by the tool that
+# consumes it. handoff-run collects and reads back an existing
 # build alone, for example with BRANCH_WORK and TOP_WORK pointing at it.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 RUN_NAME ?= unnamed
@@ -666,10 +668,10 @@ RUN_NAME ?= unnamed
 handoff: top-eco
 	$(MAKE) --no-print-directory handoff-run
 
-# The views are the eco variant's unless an ECO of eco/eco.mk names its own,
+# The views are the partition's at_limit variant and the top's eco variant,
 # with the change that the manifest records.
-HANDOFF_BRANCH_RESULTS ?= $(BRANCH_ECO_RESULTS)
-HANDOFF_BRANCH_VIEWS   ?= $(BRANCH_WORK)/views_eco
+HANDOFF_BRANCH_RESULTS ?= $(TOP_ECO_BRANCH_RESULTS)
+HANDOFF_BRANCH_VIEWS   ?= $(TOP_ECO_BRANCH_VIEWS)
 HANDOFF_TOP_RESULTS    ?= $(TOP_ECO_RESULTS)
 HANDOFF_TOP_VIEWS      ?= $(TOP_WORK)/views_eco
 HANDOFF_CHANGE         ?= none

@@ -2,23 +2,15 @@ include = "signoff/pimc.limits.toml"
 design = "eco/designs/pimc_at_limit.json"
 patience = 4
 
-# Release 1.5's top around the partition with the ECO at_limit (make
-# top-at-limit). The top's database is release 1.5's, and its GDS is merged
-# again with the partition's at_limit GDS.
+# The top's eco variant around the partition with the ECO at_limit, with the
+# patched RTL of build/eco/src (make eco-src).
 [vars]
 branch_views = "build/pimc_branch/views_at_limit"
 
 [files]
 synth = "build/pimc/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
-odb = "build/pimc/results/ihp-sg13g2/pimc/at_limit/6_final.odb"
-gds = "build/pimc/results/ihp-sg13g2/pimc/at_limit/6_final.gds"
-
-# The top's own layout does not change: every metal and via layer is held.
-[frozen]
-start = "build/pimc/results/ihp-sg13g2/pimc/eco/6_final.odb"
-keep = ["netlist", "base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
-          "TopMetal1", "TopVia2", "TopMetal2"]
+odb = "build/pimc/results/ihp-sg13g2/pimc/eco/6_final.odb"
+gds = "build/pimc/results/ihp-sg13g2/pimc/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
