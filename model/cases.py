@@ -627,9 +627,16 @@ def case_slots(directory):
     return write_image(b, directory, signature_from=setup)
 
 
+# Strobe offsets of the groups in the tail of resync: pairs from the 4 cycles that the residual bus
+# allows up, and four strobes 4 cycles apart
+RESYNC_END = 5600
+RESYNC_GROUPS = ((0, 4), (0, 5), (0, 6), (0, 7), (0, 8), (0, 20), (0, 4, 8, 12))
+
+
 def case_resync(directory):
-    """Strobes early, late and missing while every source adapts."""
-    end = 5600
+    """Strobes early, late and missing while every source adapts, then strobes 4 to 20 cycles
+    apart with every source disabled."""
+    end = RESYNC_END
     b = Builder("resync", end)
     power_on(b)
     first = 150
@@ -652,7 +659,43 @@ def case_resync(directory):
     b.bring_up(until=end, seed=29)
     configure(b, SLOT_PLAN, live=live_word(freeze=0, step_w=2, step_g=3))
     fill_pim(b, SLOT_PLAN, seed=31, level=900.0)
-    return write_image(b, directory)
+
+    # CLOSE STROBES
+    # The first 5600 cycles are kept bit for bit. With both sources of every branch disabled, the
+    # residual of branch c is channel c of its sample, and channel c of tail strobe n carries
+    # 256 c + n in I and its negative in Q, so each word names its strobe and branch.
+    b.strobe_phase = times[-1]
+    b.at(end)
+    b.phase(1)
+    for branch in range(top.BRANCHES):
+        b.write(top.ADDR_BRANCH + 4 * branch, load_word(*[source_field(16, 0, enable=0)] * 2))
+    for branch in range(top.BRANCHES):
+        b.load(branch)
+    grid = times[-1]
+    tail = []
+    while grid < b.now + 2 * top.FRAME:
+        grid += top.FRAME
+        tail.append(grid)
+    grouped = len(tail)
+    for group in RESYNC_GROUPS:
+        grid += top.FRAME
+        tail.extend(grid + offset for offset in group)
+        for _ in range(3):
+            grid += top.FRAME
+            if grid >= tail[-1] + 4:
+                tail.append(grid)
+    words = [top.adc_word([(256 * c + n, -256 * c - n) for c in range(top.BRANCHES)])
+             for n in range(len(tail))]
+    b.scenario.strobes.extend(zip(tail, words))
+    b.scenario.end = tail[-1] + 2 * top.FRAME
+    result = write_image(b, directory)
+
+    # From the first group on, every strobe must give its four channels whole, branch 0 first.
+    lost = [t0 for t0, word in list(zip(tail, words))[grouped:]
+            if result.outputs.get(t0 + 3 + top.SERIALIZER_DELAY)
+            != [[top.adc_channel(word, c) for c in range(top.BRANCHES)], 0xF]]
+    assert not lost, f"resync: the model gives no whole residual for the strobes at {lost}"
+    return result
 
 
 def rebuild(b, plan, live, until, seed):
