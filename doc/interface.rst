@@ -232,7 +232,7 @@ residual (a frame with no ADC strobe) sends nothing. The first word leaves two c
 partitions' residual register, so branch 3's word leaves 7 edges after the ADC capture edge. While
 ``res_valid`` is low, ``res_data`` and ``res_branch`` hold the last word, and they are zero after
 ``rst_n``. The residual bus is defined for ADC strobes at least 4 cycles apart, so that the four words
-of two frames never overlap.
+of two frames never overlap. At exactly 4 cycles the eight words leave on consecutive cycles.
 
 ADC interface
 -------------

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2916eda..c8dcfb5 100644
+index 5c894b0..9863609 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -437,7 +437,8 @@ Readback words
@@ -41,10 +41,10 @@ index e833c2e..c29c6dd 100644
  ~~~~~~~~~~~
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 2c9c673..d726054 100644
+index c90cf42..f66ddfa 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -140,16 +140,17 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
+@@ -142,16 +142,17 @@ and the partition's ten take 3.5 s (figure ``rtl_simulation_s``), well inside th
  Extra runs
  ----------
  
@@ -69,7 +69,7 @@ index 2c9c673..d726054 100644
     python3 tests/bench/cases.py jitter       # one case
  
  .. list-table::
-@@ -196,6 +197,25 @@ and the model of ``model/cases.py``:
+@@ -198,6 +199,25 @@ and the model of ``model/cases.py``:
         the transmit words while the true delays rise by 10 samples, which moves the window down
         in consecutive frames
       - 3,600
