@@ -1020,3 +1020,5 @@ Records
   the ECO's setup margin, and the run of release 1.5 (runs b35, b36, t36).
 - ``release16.rst``: the metal-only ECO ``at_limit`` on release 1.5, its gate list on the spare
   clusters, the held route and its faults, and the sign-off of release 1.6 (runs e1 to e11).
+- ``release17.rst``: ADC strobes 4 cycles apart on the residual bus, the tail of ``resync`` and its
+  bench runs on the RTL before and after the serializer's mend (runs r1 to r4).
