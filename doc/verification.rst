@@ -128,8 +128,8 @@ Runs
      - review 6 and 11
    * - ``resync``
      - strobes 3 and 9 cycles early, 5, 7 and 12 cycles late, 1 early and 1 late, and missing. A
-       tail from cycle 5600 (the first 5600 cycles are unchanged) disables every source and sends
-       pairs of strobes 4, 5, 6, 7, 8 and 20 cycles apart, then four strobes 4 cycles apart
+       tail from cycle 5600 disables every source and sends pairs of strobes 4, 5, 6, 7, 8 and 20
+       cycles apart, then four strobes 4 cycles apart
      - review 16, Frame kinds and refill, Residual bus
 
 Every run starts with the power-on sequence below and judges nothing before it. The ten runs above

@@ -661,9 +661,9 @@ def case_resync(directory):
     fill_pim(b, SLOT_PLAN, seed=31, level=900.0)
 
     # CLOSE STROBES
-    # The first 5600 cycles are kept bit for bit. With both sources of every branch disabled, the
-    # residual of branch c is channel c of its sample, and channel c of tail strobe n carries
-    # 256 c + n in I and its negative in Q, so each word names its strobe and branch.
+    # With both sources of every branch disabled, the residual of branch c is channel c of its
+    # sample. Channel c of tail strobe n carries 256 c + n in I and its negative in Q, so each word
+    # names its strobe and branch.
     b.strobe_phase = times[-1]
     b.at(end)
     b.phase(1)
