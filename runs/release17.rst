@@ -11,7 +11,7 @@ high, so that word was lost and ``res_valid`` was low after t0 + 8. Since 9fa99e
 from the collection registers, which still hold it at that edge. The closest strobes of any case
 were 7 cycles apart (``banks``) and 9 (``resync``), so every case passed on either RTL.
 
-We added a tail to ``resync`` (4ce120c). From cycle 5600 every source is disabled with a load, so
+We added a tail to ``resync`` (eb27d7c). From cycle 5600 every source is disabled with a load, so
 the residual of branch c is channel c of its sample. Each tail sample carries 256 c + n in I and
 its negative in Q, where n counts the tail's strobes, so a word names its strobe and branch. Then
 come pairs of strobes 4, 5, 6, 7, 8 and 20 cycles apart and four strobes 4 cycles apart, each group
@@ -28,11 +28,11 @@ of a frame when the next one starts 4 cycles later (the old serializer's rule) s
 
 Runs:
 
-- **r1**: ``eco/bench.sh top`` on 4ce120c, all 16 top cases.
-- **r2**: the same on a copy of 4ce120c with ``rtl/pimc_residual.sv`` of 9fa99e9^.
-- **r3**: ``python3 model/cases.py resync`` on a copy of 4ce120c whose ``model/top.py`` drops the
+- **r1**: ``eco/bench.sh top`` on eb27d7c, all 16 top cases.
+- **r2**: the same on a copy of eb27d7c with ``rtl/pimc_residual.sv`` of 9fa99e9^.
+- **r3**: ``python3 model/cases.py resync`` on a copy of eb27d7c whose ``model/top.py`` drops the
   word.
-- **r4**: ``make eco-src`` and ``eco/bench.sh top build/eco/src`` on 104eaac, 17 cases, and the
+- **r4**: ``make eco-src`` and ``eco/bench.sh top build/eco/src`` on 239aed7, 17 cases, and the
   patched generator's ``resync``.
 
 r2 fails ``resync`` at the four cycles in which a strobe follows another 4 cycles later:
@@ -67,11 +67,11 @@ pass on both RTL versions. r3 ends with:
      - fail, 1,404 words checked, 4 errors
      - 15 of 15 pass
    * - r1
-     - 4ce120c (the mend of 9fa99e9)
+     - eb27d7c (the mend of 9fa99e9)
      - pass, 1,408 words checked, 0 errors
      - 15 of 15 pass
    * - r4
-     - 104eaac with ``eco/patches``
+     - 239aed7 with ``eco/patches``
      - pass, 1,408 words checked, 0 errors
      - 16 of 16 pass, ``limits`` included
 
