@@ -8,10 +8,16 @@ Release 1.6 adds one status bit to the partition. Bit 30 of readback word 0 of e
 otherwise, whether the source is active or not. Every other bit and word is unchanged.
 
 The change is made in metal on the routed partition with spare cells, so the released RTL,
-model, benches, cases, documents and flow stay as they are, and make still rebuilds release 1.5.
-The RTL and test change lives here as patches, which ``make eco-src`` applies to a copy in
-``build/eco/src``, and the physical change as scripts in ``eco/at_limit`` that make runs on
-release 1.5's routed partition. The top's layout does not change.
+model, benches, cases, documents and flow stay as they are, and make still rebuilds release 1.5's
+partition. The RTL and test change lives here as patches, which ``make eco-src`` applies to a copy
+in ``build/eco/src``, and the physical change as scripts in ``eco/at_limit`` that make runs on
+release 1.5's routed partition. The top is laid out by its own flow stages around the partition's
+``at_limit`` variant, whose views and GDS its ECO stage reads (Makefile, ``top-eco``).
+
+``eco/at_limit/top.py`` and the target ``top-at-limit`` of commit 17f6a98 read release 1.5's top
+database again around the ``at_limit`` partition, without changing the top's layout, for release
+1.6. The top of release 1.7 is laid out again, so the script stays here outside the build and CI,
+and runs only in a checkout of 17f6a98.
 
 Patches
 -------
@@ -100,13 +106,12 @@ when make is started under ``taskset -c``.
      - the physical ECO on the partition's eco variant (release 1.5's final database), written as
        the flow variant ``at_limit`` with its GDS and the views in
        ``build/pimc_branch/views_at_limit``
-   * - ``top-at-limit``
-     - the top's eco variant merged again with the partition's ``at_limit`` GDS, as the top's
-       variant ``at_limit``, with the top's views in ``build/pimc/views_at_limit``
    * - ``check-at-limit-*``
-     - the sign-off command on ``signoff/pimc_branch_at_limit.toml`` and
-       ``signoff/pimc_at_limit.toml``, and the project's scripts on the ``at_limit`` databases;
-       ``make signoff`` runs them in a lane of their own beside release 1.5's checks
+     - the sign-off command on ``signoff/pimc_branch_at_limit.toml``, the project's scripts on the
+       ``at_limit`` database and the patched benches on its netlist; ``make signoff`` runs them in
+       a lane of their own beside the partition's eco variant and the top's checks. The top's
+       checks, ``signoff/pimc_at_limit.toml`` among them, read the top's eco variant around the
+       ``at_limit`` partition
    * - ``check-at-limit-branch-floorplan``
      - the partition's floorplan check on the at_limit database, with the used spares of
        ``connect.tcl`` and the one input they keep tied (section Floorplan check)
