@@ -730,7 +730,8 @@ Convergence
 ~~~~~~~~~~~
 
 The canceller must reach at least 25 dB of cancellation, the ratio of the PIM power in ``rx`` to the
-PIM power left in e, averaged over frames 2000 to 4000 after a load, in these conditions:
+PIM power left in e, averaged over frames 2000 to 4000 after a load, in every noise realization of
+these conditions:
 
 - K = 2, the default live fields with ``freeze`` cleared;
 - a basis of complex band-limited noise filling +-0.293 of the sample rate (the 4.5 MHz receive
@@ -747,8 +748,10 @@ At the top level the basis comes from the transmit words, so the same figure hol
 transmit data whose basis lies within the receive channel. With white transmit data the basis
 fills the decimator's transition band, which no delay or tap setting can cancel, and the model
 reached only 10.7 to 35.0 dB. The top-level bench therefore narrows its transmit data by two
-one-pole low-pass stages, so that 99.8% of the basis power lies within +-0.293 of the sample rate. ``tests/branch/converge.py`` runs the model in these
-conditions with four noise seeds and fails below the figure. The model reaches:
+one-pole low-pass stages, so that 99.8% of the basis power lies within +-0.293 of the sample rate.
+
+``tests/branch/converge.py`` runs the model in these conditions on four cases with four noise seeds
+each and fails below the figure. In run c1 the model reaches:
 
 .. list-table::
    :header-rows: 1
@@ -779,13 +782,35 @@ conditions with four noise seeds and fails below the figure. The model reaches:
      - 31.8 to 32.3 dB
      - 58.37 to 58.39
 
-The worst case, a fraction near one half, is set by the Catmull-Rom interpolator, whose error the two
-taps can only partly absorb. The 25 dB limit leaves 2.3 dB of margin to it.
+The worst case is a fraction near one half, where the error of the Catmull-Rom interpolator is
+largest and the two taps can absorb only part of it. None of the four cases has such a fraction, so
+run c1 also swept it with the model, each noise realization at its own true delay and with D at the
+nearest integer:
 
-For information, on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2 reaches
-26.9 to 28.0 dB at the mid fraction, 24.7 to 25.2 dB at the lower limit, 26.1 to 26.6 dB at the
-integer crossing and 11.5 to 22.7 dB at the upper limit. The last tap of that channel stays outside
-the filter, and the delay settles 0.15 to 0.2 sample late to cover part of it.
+.. list-table::
+   :header-rows: 1
+
+   * - True delay
+     - Noise realizations
+     - Cancellation
+     - Median
+   * - an integer from 16 to 239 plus a fraction from 0.40 to 0.60, drawn at random
+     - 2000
+     - 25.27 to 28.39 dB
+     - 26.50 dB
+   * - 100.5 and 215.5, D on either side
+     - 16
+     - 25.54 to 26.54 dB
+     - 26.31 dB
+
+Every realization meets the 25 dB limit, the lowest (true delay 84.53, D = 85) by 0.27 dB. Fourteen
+of the fifteen realizations below 25.5 dB have a fraction above one half, with D rounded up.
+``tests/branch/converge.py`` has no case near one half, so it does not check this worst case.
+
+For information, in run c1 on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2
+reaches 26.9 to 28.0 dB at the mid fraction, 24.7 to 25.2 dB at the lower limit, 26.1 to 26.6 dB at
+the integer crossing and 11.5 to 22.7 dB at the upper limit. The last tap of that channel stays
+outside the filter, and the delay settles 0.15 to 0.2 sample late to cover part of it.
 
 Known weaknesses:
 

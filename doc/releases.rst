@@ -390,8 +390,8 @@ commit cbfb1e2, the layouts of release 1.4) unless the run column names a script
      - bench ``workload``
    * - cancellation (specification, K = 2)
      - at least 25 dB
-     - 27.3 dB worst case (model); the RTL of 6298a94 is bit-exact to the model on the locked
-       vectors and four more seeds
+     - 27.3 dB in the worst of the specification's four cases (model); the RTL of 6298a94 is
+       bit-exact to the model on the locked vectors and four more seeds
      - ``tests/branch/converge.py`` (e8fff12), Area and power of the partition, first measurements
    * - cancellation at the top, narrowed transmit data
      - at least 29 dB (bench)

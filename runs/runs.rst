@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the full-size design at the slow corner (slow_1p08V_125C, 0.22 ns
 setup uncertainty, 5% OCV), with ideal clocks up to placement. Slack is in ns, area in um2 of
-standard cells. A dash means the stage did not produce the figure. The records below the table give
-cause and fix for the runs that decided something.
+standard cells. A dash means the stage did not produce the figure. Run c1 is a run of the model
+alone and has no flow figures. The records below the table give cause and fix for the runs that
+decided something.
 
 .. list-table::
    :header-rows: 1
@@ -966,6 +967,17 @@ cause and fix for the runs that decided something.
      - 
      - 0
      - 
+   * - c1
+     - model of ``pimc_branch``
+     - 9fa99e9, ``tests/branch/converge.py``
+     - 2000 noise realizations at fractions of 0.40 to 0.60, 25.27 to 28.39 dB (median 26.50 dB);
+       the four cases of the specification
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -1022,3 +1034,5 @@ Records
   clusters, the held route and its faults, and the sign-off of release 1.6 (runs e1 to e11).
 - ``release17.rst``: ADC strobes 4 cycles apart on the residual bus, the tail of ``resync`` and its
   bench runs on the RTL before and after the serializer's mend (runs r1 to r4).
+- ``convergence_worst.rst``: the model's cancellation at fractions near one half, the worst case of
+  the specification's convergence conditions (run c1).
