@@ -140,10 +140,10 @@ that it is odd and has no table:
      return -s if t < 0 else s
 
 Against an ideal sine of amplitude 1 its largest error is -58.2 dB of full scale, and the largest
-spur of the complex oscillator, phase truncation included, is -64.8 dBc.
-
-The datapath has unit gain. The third-order term saturates only for inputs outside the unit circle
-(corner codes such as -32768 - 32768j), and the mixer and decimator saturate only on such words.
+spur of the complex oscillator, phase truncation included, is -64.8 dBc. The datapath has unit gain.
+The third-order term saturates only outside the unit circle (corner codes such as -32768 - 32768j).
+The mixer can also clip by up to 0.2% near full scale, as the magnitude of C + jS reaches 32824, and
+the decimator on full-scale words whose signs follow its taps (their magnitudes sum to 1.39).
 
 Decimator
 ~~~~~~~~~
