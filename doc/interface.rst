@@ -283,7 +283,7 @@ read, ``reg_rdata`` holds the data from the rise of ``reg_ack`` until ``reg_req`
    * - ``reg_req`` seen high at a ``reg_clk`` edge to the register access in the main domain
      - 2 to 3 ``clk`` edges through the request synchronizer, then the access cycle
    * - access to the main domain's acknowledge
-     - 1 cycle; 4 for ``RB<b>_<s>``; 21 for ``LOAD<b>``
+     - 1 cycle; 4 for a read of ``RB<b>_<s>``; 21 for ``LOAD<b>``
    * - main domain's acknowledge to ``reg_ack`` rising
      - 3 to 4 ``reg_clk`` edges (synchronizer, then the register driving ``reg_ack``)
    * - ``reg_req`` falls to ``reg_ack`` falling

@@ -391,11 +391,11 @@ the early base. A source has three read requests per frame:
 - one late, in the update phases, which does the same if the window is still off, and otherwise
   reads w + 7 ahead and shifts it in only if the frame's delay update lowered E.
 
-A delay step is below one sample and a frame brings at most one new word, so one read per frame
-keeps the window in place and the late read covers a delay that falls across an integer while a word
-arrives. A load sets w = lo - 8, and the three reads of each of the four refill frames replace all
-seven words. Both sources may be bound to one bank, which then serves six reads and one write in a
-frame.
+Basis words of one path must be at least 18 cycles apart, as the top sends them. A frame then brings
+at most one new word of a path, and a delay step is below one sample, so one read per frame keeps the
+window in place and the late read covers a delay that falls across an integer while a word arrives.
+A load sets w = lo - 8, and the three reads of each of the four refill frames replace all seven
+words. Both sources may be bound to one bank, which then serves six reads and one write in a frame.
 
 Frame algorithm
 ~~~~~~~~~~~~~~~
@@ -684,7 +684,7 @@ Frame kinds and refill
 
 The slot counter advances by one in every cycle and wraps from 17 to 0. In a cycle in which the
 registered ``rx_valid`` is high, the counter is loaded with 11 for the next cycle, whatever its value.
-A frame runs from one slot 0 to the next.
+The slot counter is 0 after reset. A frame runs from one slot 0 to the next.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +739,8 @@ these conditions:
 - a PIM of 800 rms made from that basis through a true fractional delay and the channel (1, 0.3j),
   a main path and one echo a sample later, with a complex gain;
 - white noise of 4 rms in ``rx`` (46 dB below the PIM), quantized to 14 bits;
-- D loaded at the integer nearest to the true delay, or at the range limit next to it.
+- true delays from 16 to 241 samples, with D loaded at the integer nearest to the true delay, or at
+  the range limit next to it.
 
 A two-tap filter can represent this channel, so the figure measures the delay loop and the
 interpolator rather than a missing tap.
@@ -830,7 +831,8 @@ Resets
 Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock.
 ``test_mode`` bypasses the synchronizers. Each partition's ``rst_n`` pin is driven by the top's
 synchronized main reset, and the partition synchronizes it again, so the partitions leave reset two
-``clk`` edges after the top.
+``clk`` edges after the top. With ``test_mode`` low, a partition takes its pins from the cycle after
+the second ``clk`` edge that follows the rise of its ``rst_n`` pin.
 
 Main reset
 ~~~~~~~~~~
@@ -876,8 +878,8 @@ is therefore 10 ``reg_clk`` cycles (200 ns), with ``clk`` running.
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-With both asserted the front end and the main domain start from reset. The longer of the two minimum
-lengths applies to each, since each is counted on its own clock.
+With both asserted the front end and the main domain start from reset, and each reset must meet its
+own minimum.
 
 Modes
 -----
