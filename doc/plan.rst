@@ -730,8 +730,8 @@ Convergence
 ~~~~~~~~~~~
 
 The canceller must reach at least 25 dB of cancellation, the ratio of the PIM power in ``rx`` to the
-PIM power left in e, averaged over frames 2000 to 4000 after a load, in every noise realization of
-these conditions:
+PIM power left in e, averaged over frames 2000 to 4000 after a load, in each of 2000 noise
+realizations of these conditions (run c1):
 
 - K = 2, the default live fields with ``freeze`` cleared;
 - a basis of complex band-limited noise filling +-0.293 of the sample rate (the 4.5 MHz receive
@@ -804,8 +804,9 @@ nearest integer:
      - 25.54 to 26.54 dB
      - 26.31 dB
 
-Every realization meets the 25 dB limit, the lowest (true delay 84.53, D = 85) by 0.27 dB. Fourteen
-of the fifteen realizations below 25.5 dB have a fraction above one half, with D rounded up.
+Each of the 2000 realizations meets the 25 dB limit, the lowest (true delay 84.53, D = 85) by
+0.27 dB. Fourteen of the fifteen realizations below 25.5 dB have a fraction above one half, with D
+rounded up.
 ``tests/branch/converge.py`` has no case near one half, so it does not check this worst case.
 
 For information, in run c1 on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2

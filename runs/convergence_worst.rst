@@ -141,7 +141,9 @@ The five lowest of the 2000:
    seed 442 true  233.5563 loaded 234 cancellation  25.32 dB final delay  233.588
    seed 1905 true   91.5563 loaded  92 cancellation  25.34 dB final delay   91.574
 
-Fifteen realizations fall below 25.5 dB, and fourteen of them have a fraction above one half with D
+A figure of 24.88 dB for true delay 215.55 with D = 216, below the limit, did not come back in
+seeds 1 to 50 (the last row), so the settings that would give it are not known. Fifteen
+realizations fall below 25.5 dB, and fourteen of them have a fraction above one half with D
 rounded up. The median falls by 0.6 dB from fractions near 0.4 to fractions just above one half. It
 does not depend on the delay, at 26.47 to 26.53 dB in the bands 16 to 60, 60 to 120, 120 to 180 and
 180 to 240. The delay readback at the end lies 0.016 below to 0.084 above the true delay.
