@@ -74,10 +74,10 @@ project's own checks stands in for a problem of the sign-off command.
 | `make branch-place`, `make top-place` | a level through detailed placement, each stage redone only when its inputs changed |
 | `make branch-final`, `make top-final` | a level to GDS |
 | `make branch-views`, `make top-views` | hand-off views of a level |
-| `make branch-eco`, `make top-eco` | the ECO stage on a routed level, written as the flow variant `eco`, judged by `signoff run signoff/pimc_branch.toml -D variant=eco` and `signoff run signoff/pimc.toml -D variant=eco -D branch_variant=eco -D branch_views=build/pimc_branch/views_eco` |
-| `make branch-at-limit`, `make top-at-limit` | the ECO `at_limit` on the routed eco variant, written as the flow variant `at_limit` with its GDS and views (`eco/README.rst`) |
-| `make signoff` | both levels to GDS through the ECO stages, `signoff run` on release 1.5's eco variants and on the `at_limit` configurations, and the project's own scripts on both |
-| `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the `at_limit` variant in `build/handoff/` with the change in the manifest, read back by its consumer; the same on an existing build; bad views fed to the read-back |
+| `make branch-eco`, `make top-eco` | the ECO stage on a routed level, written as the flow variant `eco`; the partition's is judged by `signoff run signoff/pimc_branch.toml -D variant=eco`, and the top's reads the partition's `at_limit` views and is judged by `signoff run signoff/pimc_at_limit.toml` |
+| `make branch-at-limit` | the metal-only ECO `at_limit` on the partition's routed eco variant, written as the flow variant `at_limit` with its GDS and views (`eco/README.rst`) |
+| `make signoff` | both levels to GDS through the ECO stages, `signoff run` on the partition's eco and `at_limit` variants and on the top, and the project's own scripts on each |
+| `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the partition's `at_limit` variant and the top's eco variant in `build/handoff/` with the change in the manifest, read back by its consumer; the same on an existing build; bad views fed to the read-back |
 | `make own-check-tests` | the bad-input runs of the project's own scripts, the floorplan checks' spare rules included |
 | `make spare-images`, `make at-limit-image` | each level's eco variant with its spare clusters marked; the at_limit partition with the used spares and the ECO's new wires |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
