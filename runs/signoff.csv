@@ -18,19 +18,19 @@ pimc,wire_length_um,2.56771e+06
 pimc_at_limit,bench_cancellation_db,32.4
 pimc_at_limit,bench_latency_cycles,7
 pimc_at_limit,bench_residual_cycles,18
-pimc_at_limit,cell_area_um2,831587
+pimc_at_limit,cell_area_um2,818654
 pimc_at_limit,core_area_um2,1.19613e+07
 pimc_at_limit,die_area_um2,1.20737e+07
 pimc_at_limit,excepted_endpoints,2912
 pimc_at_limit,exceptions,10
-pimc_at_limit,hold_slack_ns,0.062993
+pimc_at_limit,hold_slack_ns,0.059353
 pimc_at_limit,max_delays_ns,161.701
 pimc_at_limit,period_ns,7.2338
-pimc_at_limit,power_mw,315.804
-pimc_at_limit,setup_slack_ns,0.064267
-pimc_at_limit,synth_cells,80894
+pimc_at_limit,power_mw,314.859
+pimc_at_limit,setup_slack_ns,0.105466
+pimc_at_limit,synth_cells,49377
 pimc_at_limit,timed_endpoints,23940
-pimc_at_limit,wire_length_um,2.56771e+06
+pimc_at_limit,wire_length_um,2.53963e+06
 pimc_branch,bench_cancellation_db,32.4
 pimc_branch,bench_latency_cycles,7
 pimc_branch,bench_residual_cycles,18
