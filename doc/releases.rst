@@ -16,6 +16,12 @@ run that made it. The newest release comes first.
      - ``signoff run --release``
      - Hand-off read-back
      - Signed off
+   * - 1.7
+     - f19a451 (release 1.6 with the residual serializer mended, the top laid out again)
+     - b37 with its ``at_limit`` variant e12, t37
+     - ``SIGNOFF PASS`` on both ``at_limit`` configurations (31 and 31 checks)
+     - 30 of 30 steps
+     - yes
    * - 1.6
      - 17f6a98 (release 1.5 with the ECO ``at_limit``)
      - b36, t36 and their ``at_limit`` variants of run e11
@@ -71,12 +77,14 @@ The main figures of each release, from the sign-off command unless the row says 
      - 1.3 (b28, t28)
      - 1.4 (b31, t31)
      - 1.5 (b36, t36)
+     - 1.7 (e12, t37)
    * - partition setup, slow / hold, fast (ns)
      - +0.032 / +0.041
      - +0.030 / +0.037
      - +0.030 / +0.037
      - +0.030 / +0.037
      - +0.033 / +0.047
+     - +0.061 / +0.049
      - +0.061 / +0.049
    * - top setup, slow / hold, fast (ns)
      - +0.049 / +0.055
@@ -85,11 +93,13 @@ The main figures of each release, from the sign-off command unless the row says 
      - +0.122 / +0.060
      - +0.135 / +0.039
      - +0.064 / +0.063
+     - +0.105 / +0.059
    * - partition logic cells
      - 75,857
      - 75,857
      - 75,857
      - 75,857
+     - 58,983
      - 58,983
      - 58,983
    * - top logic cells
@@ -99,12 +109,14 @@ The main figures of each release, from the sign-off command unless the row says 
      - 34,706
      - 40,254
      - 40,254
+     - 40,185
    * - partition outline (um)
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1876.80 x 1251.18
      - 1769.28 x 1179.36
+     - 1780.32 x 1186.92
      - 1780.32 x 1186.92
    * - top outline (um)
      - 5171.04 x 2585.52
@@ -113,12 +125,14 @@ The main figures of each release, from the sign-off command unless the row says 
      - 5171.04 x 2585.52
      - 4883.76 x 2441.88
      - 4914.00 x 2457.00
+     - 4914.00 x 2457.00
    * - partition power at the workload, typical (mW)
      - not given
      - not given
      - 85.11
      - 85.11
      - 62.55
+     - 62.67
      - 62.67
    * - top power at the workload, typical (mW)
      - not given
@@ -127,6 +141,7 @@ The main figures of each release, from the sign-off command unless the row says 
      - 404.22
      - 315.22
      - 315.79
+     - 314.86
    * - placed slack, partition / top (ns, flow report)
      - -0.11 / -0.43 (t17)
      - -0.11 / -0.47
@@ -134,12 +149,14 @@ The main figures of each release, from the sign-off command unless the row says 
      - -0.11 / -0.95
      - -0.03 / +0.21
      - -0.21 / +0.14
+     - -0.30 / +0.42
    * - ECO passes to clean, partition / top
      - 1 / 1 (on t17's routed top)
      - 1 / 3
      - 1 / 3
      - 1 / 2
      - 2 / 2
+     - 2 / 1
      - 2 / 1
    * - partition budget lines within their share
      - 60 of 96
@@ -148,6 +165,30 @@ The main figures of each release, from the sign-off command unless the row says 
      - 96 of 96
      - 96 of 96
      - 96 of 96
+     - 96 of 96
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the top's residual serializer mended and the top laid out again
+(t37). With ADC strobes exactly 4 cycles apart, the serializer lost branch 3's word of the first
+frame, because it sent nothing in the cycle in which the next frame's residuals reached the
+collection registers. It now sends whenever a sequence is under way, and a new frame still
+restarts at branch 0. The ``resync`` case holds strobes 4 to 20 cycles apart and fails on the RTL
+before the mend.
+
+- The partition is release 1.6's: b37 repeats b36 exactly, and its ``at_limit`` variant e12 gives
+  every figure of release 1.6's record again.
+- The top's ECO stage reads the ``at_limit`` partition's views and GDS, so the top needs no ECO of
+  its own. ``eco/at_limit/top.py`` (``make top-at-limit`` at 17f6a98) stays in the tree outside
+  the build. ``signoff/pimc_at_limit.toml`` judges the top's eco variant and has no ``[frozen]``
+  table.
+- Top setup +0.105 ns and hold +0.059 ns, 314.86 mW. The top's synthesis has 49,377 cells against
+  t36's 80,894. Nearly all of the difference is in ABC's buffers, which the floorplan removes, and
+  the logic cells are 40,185 against 40,254.
+- The specification gives the convergence worst case as measured in run c1, the clipping of the
+  mixer and decimator inside the unit circle, and six facts that it left to the reader.
+- The runs are in the run record of release 1.7.
 
 Release 1.6
 -----------

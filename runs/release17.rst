@@ -87,3 +87,117 @@ Not run or not checked:
 - A bench error names only the cycle and ``res_valid``, so the expected words above were read from
   the case image.
 - Gate-level runs, coverage and mutants were not repeated on the longer ``resync``.
+
+The build of release 1.7 (runs b37, e12, t37)
+---------------------------------------------
+
+Release 1.7 lays the top out again around release 1.6's partition. The build ran in an empty build
+folder of a new checkout, at 8 threads: ``make -j2 top-spef branch-at-limit`` of 9950fa0, then
+``make top-eco`` of 0bad37d, whose flow inputs are the same by content. The partition's inputs equal
+those of b36 (775523e) by content, because the partition's RTL is elaborated from ``pimc_branch``
+down and ``rtl/pimc_residual.sv`` lies outside it.
+
+b37 repeats b36. Global route ended at -0.342 ns without overflow and detailed route with no
+violation, and the ECO judge gave the same figures in both passes:
+
+.. code-block:: text
+
+   level  pass  slow/func setup   fast hold
+   b36    1     -0.581 (21)       +0.045
+   b37    1     -0.5806 (21)      +0.0450
+   b36    2     +0.054            +0.049
+   b37    2     +0.0544           +0.0487
+
+The flow's detailed-placement report of b37 reads -0.30 ns, where b36's record gives -0.21 ns.
+Every later figure equals b36's, so the two figures were probably read at different points, but
+this was not checked. The metal-only ECO ``at_limit`` on b37 (e12) then ran as in e11: the first
+route attempt put ``_04218_`` too close to the wire of ``delay[40]`` left out at its anchor, the
+second was clean, notches were filled at the same three places (``delay[18]``, ``delay[47]``,
+``net29001``), and ``final.py`` wrote the wiring of 55 nets.
+
+t37 is the top from the mended RTL. Its synthesis has 49,377 cells against t36's 80,894, nearly all
+of the difference in the buffers that ABC inserts and the floorplan removes, and 40,185 logic cells
+(t36: 40,254). The same synthesis of the RTL before 9fa99e9 gives back 80,894 cells, so the residual
+serializer's few gates changed how ABC buffered the whole top. The top placed at +0.42 ns (flow
+report), reached +0.06 ns at global route without overflow and routed with no violation. Its ECO
+stage, now on the partition's ``at_limit`` views, was clean in its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t36 (release 1.5 and 1.6)
+     - t37 (release 1.7)
+   * - synthesis cells, logic cells
+     - 80,894, 40,254
+     - 49,377, 40,185
+   * - placed slack (flow report)
+     - +0.14 ns
+     - +0.42 ns
+   * - ECO passes, judge's setup / hold
+     - 1, +0.056 / +0.064 ns
+     - 1, +0.108 / +0.055 ns
+   * - sign-off setup / hold
+     - +0.064 / +0.063 ns
+     - +0.105 / +0.059 ns
+   * - cell area, wire length (sign-off)
+     - 831,587 um2, 2.568 m
+     - 818,654 um2, 2.540 m
+   * - power at the workload, typical
+     - 315.80 mW (with the ``at_limit`` partition)
+     - 314.86 mW
+   * - spare clusters, farthest cell
+     - 72, 143.8 um
+     - 73, 146.8 um
+
+Sign-off
+--------
+
+``signoff run --release`` on the partition's ``at_limit`` variant of b37 passed with the figures of
+release 1.6's record, which it compares. ``signoff run --record`` on the top renewed its sixteen
+figures (f19a451), and ``--release`` then passed. Release 1.5's partition configuration
+(``signoff/pimc_branch.toml -D variant=eco``) passed again on b37:
+
+.. code-block:: text
+
+   pimc_branch_at_limit, --release (0bad37d)
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=62.671 period_ns=7.2338 setup_slack_ns=0.061381 hold_slack_ns=0.048824
+   SIGNOFF PASS pimc_branch_at_limit: 31 passed; not applicable: rebuilt, levels, faults
+
+   pimc_at_limit, --record (0bad37d), then --release (f19a451)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=314.86 period_ns=7.2338 setup_slack_ns=0.10547 hold_slack_ns=0.059353
+   SIGNOFF PASS pimc_at_limit: 31 passed; not applicable: frozen, rebuilt, faults
+
+   pimc_branch -D variant=eco (f19a451)
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks of ``make signoff`` on the same databases, run by ``scripts/run_checks.sh`` in
+the lanes of ``make signoff`` beside the sign-off runs, passed 15 of 15:
+
+.. code-block:: text
+
+   floorplans          partition eco and at_limit variants pass; top 73 clusters, farthest cell 146.8 um
+   ADC clock           skew 0.037 ns slow; ctrl setup +0.108 ns slow, hold +0.114 ns fast
+   AVDD drop           0.121% at each pin
+   strap drop          VDD 0.684%, VSS 0.693%
+   flat timing         func +0.054 / +0.045 ns, shift +18.124 / +0.045 ns, nothing unannotated
+   budgets             96 lines
+   scan shift          partition 4 chains of 1358 flops (both variants), top 5 chains
+   start state         5 of 5 start states on both partition netlists, digest 19fb962d
+   gate-level benches  patched partition bench on e12's netlist; patched top bench, 17 cases, on
+                       t37 around e12, resync 1,408 words and limits 9,056 words with 0 errors
+
+``make handoff-run handoff-tests`` (f19a451 with these notes uncommitted, so the manifest says
+``dirty``) read every view of the partition's ``at_limit`` variant and the top's eco variant back
+in 30 of 30 steps, and rejected 14 of 14 bad views.
+
+Not run or not checked:
+
+- ``make signoff`` as one command at this point: the stages came from the two make calls above and
+  the checks from ``scripts/run_checks.sh`` in ``make signoff``'s lanes, with the ``at_limit``
+  sign-off runs made with ``--record`` and ``--release``.
+- The gate-level top bench on t36's netlist, which would show the lost word at gate level too.
+- A spacing of 4 cycles in the partition's own bench, which has no residual serializer.

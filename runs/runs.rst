@@ -978,6 +978,38 @@ decided something.
      - 
      - 
      - 
+   * - b37
+     - ``pimc_branch``
+     - 9950fa0, empty build folder of a new checkout, 8 threads; the inputs of b36 by content
+     - ECO routed (two passes), every figure of b36 again
+     - ECO passes -0.581, +0.054 (judge); global route -0.342; placed -0.30
+     - 
+     - +0.049 (judge, fast)
+     - 0
+     - 0
+     - 1,090,850
+   * - e12
+     - ``pimc_branch``
+     - b37 with the ECO at_limit (its scripts unchanged since 1ea4b73)
+     - at_limit variant, route clean in its second attempt; ``SIGNOFF PASS`` with ``--release``
+       (31 checks) with release 1.6's recorded figures. Release 1.7
+     - +0.061 (sign-off)
+     - 
+     - +0.049 (sign-off, fast)
+     - 
+     - 0
+     - 
+   * - t37
+     - ``pimc``
+     - 9950fa0 (residual serializer mended), views of b37, ECO on e12's views, same build as b37
+     - ECO routed (one pass); ``SIGNOFF PASS`` with ``--record`` and ``--release``; 15 of 15 own
+       checks of ``make signoff``. Release 1.7
+     - +0.105 (sign-off); ECO pass +0.108 (judge); global route +0.06; placed +0.42
+     - 
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 818,499
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -1033,6 +1065,7 @@ Records
 - ``release16.rst``: the metal-only ECO ``at_limit`` on release 1.5, its gate list on the spare
   clusters, the held route and its faults, and the sign-off of release 1.6 (runs e1 to e11).
 - ``release17.rst``: ADC strobes 4 cycles apart on the residual bus, the tail of ``resync`` and its
-  bench runs on the RTL before and after the serializer's mend (runs r1 to r4).
+  bench runs on the RTL before and after the serializer's mend (runs r1 to r4), the build of
+  release 1.7 and its sign-off (runs b37, e12, t37).
 - ``convergence_worst.rst``: the model's cancellation at fractions near one half, the worst case of
   the specification's convergence conditions (run c1).

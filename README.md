@@ -14,51 +14,70 @@ ADC is placed inside the top as a black box.
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
+| 1.7 | f19a451 (release 1.6 with the residual serializer mended and the top laid out again) | b37 (b36 built again) with its `at_limit` variant e12, t37 | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 31 checks) |
 | 1.6 | 17f6a98 (release 1.5 with the metal-only ECO `at_limit`) | b36, t36 and their `at_limit` variants (run e11) | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 32 checks) |
 | 1.5 | efb9c30 (design and flow of 775523e) | b36, t36 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 
-Release 1.6 adds readback bit 30, `at_limit`, set while a source's integer delay is 16 or 240
-(`eco/README.rst`). It is made as an ECO on release 1.5: the RTL and test change is a set of
-patches in `eco/patches` that make applies to a copy, and the physical change moves the inputs of
-25 spare cells of the partition from their ties and routes the changed nets on Metal2 and Metal3
-with every other wire held (`eco/at_limit`). Release 1.5's RTL and flow are unchanged, and make
-still rebuilds it; the floorplan check and the hand-off gained settings for the ECO that leave
-release 1.5's own runs as they were (run e10). The picture shows the partition with its spare clusters, the five that the ECO
-uses and its new wires. The runs are recorded in the [run record of release 1.6](runs/release16.rst),
-and every release's history and figures in the [release notes](doc/releases.rst).
+Release 1.7 mends the top's residual serializer, which lost branch 3's word of a frame when the
+next ADC strobe came exactly 4 cycles later, and lays the top out again (t37) around release 1.6's
+partition. The partition is release 1.6's: make builds release 1.5's partition (b37 repeats b36
+exactly) and applies the metal-only ECO `at_limit` to it (e12), which adds readback bit 30, set
+while a source's integer delay is 16 or 240 (`eco/README.rst`). The ECO's RTL and test change stays
+a set of patches in `eco/patches` that make applies to a copy, and its physical change moves the
+inputs of 25 spare cells and routes the changed nets on Metal2 and Metal3 with every other wire
+held (`eco/at_limit`). The top's ECO stage reads the `at_limit` partition's views and GDS, so the
+top has no ECO of its own. `eco/at_limit/top.py`, which read release 1.5's top again around the
+`at_limit` partition for release 1.6, is no longer needed: it stays in the tree outside the build
+and CI, and runs as `make top-at-limit` at commit 17f6a98. The picture shows the partition with its
+spare clusters, the five that the ECO uses and its new wires. The runs are recorded in the
+[run record of release 1.7](runs/release17.rst), and every release's history and figures in the
+[release notes](doc/releases.rst).
 
-## Targets of release 1.6
+## Targets of release 1.7
 
-Figures of run e11, the at_limit variants that make builds on b36/t36, from `signoff run` on
+Figures of runs e12 (the `at_limit` partition on b37) and t37, from `signoff run` on
 `signoff/pimc_branch_at_limit.toml` and `signoff/pimc_at_limit.toml` and from the project's own
-checks on the at_limit databases.
+checks on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition base layers | `[frozen]` base layers, placement, clock tree, ports, pins, pin order, outline; no cell added, removed, moved or resized | `[frozen]` 15 of 15: cells added, removed, moved, resized 0; 55 nets rerouted | e11 |
-| metal layers touched | as few as serve | Metal2, Metal3, Via1, Via2, and the bottom plates of the new Via1s on Metal1; every layer from Via3 up held by `[frozen]` | e11 |
-| top layout | unchanged, `[frozen]` on every layer | `[frozen]` 21 of 21: netlist, placement, clock tree, pins, outline and every metal and via layer unchanged | e11 |
-| sign-off | `SIGNOFF PASS` both `at_limit` configurations with `--release`; release 1.5's pass on the same build | `SIGNOFF PASS` with `--release`, 31 and 32 checks; release 1.5's 30 and 31 checks pass again | e11, e10 |
-| equivalence | the ECO netlist equals the patched RTL | `equiv` 6 of 6 against the patched RTL's synthesis, `rtl` 7 of 7 | e11 |
-| timing | setup at slow, hold at fast, both modes, both levels, flat | partition +0.061 / +0.049 ns, top +0.064 / +0.063 ns, flat +0.054 / +0.047 ns; into `rb_data[30]` +0.503 / +0.435 ns | e11 |
-| the flag | tested at both levels on RTL and netlists, fails on release 1.5 | passes on the patched RTL and the ECO netlists (partition `limits` 19,800 cycles, top 17 cases); fails on release 1.5's netlists (19,338 mismatches, top 104 errors) | e11 |
-| project scripts | every one passes on the `at_limit` databases | 14 of 14 checks of the at_limit lane, both sign-offs among them; 15 damaged at_limit databases rejected by the floorplan check | e11 |
+| residual bus | no word lost for ADC strobes at least 4 cycles apart (interface note, Residual bus) | the `resync` tail (pairs of strobes 4 to 20 cycles apart, four strobes 4 apart) passes on the RTL, in the sign-off bench and on t37's netlist around e12's; the RTL before the mend fails it with 4 lost words | r1, r2, t37 |
+| partition | release 1.6's layout: `[frozen]` against release 1.5's with no cell added, removed, moved or resized | `[frozen]` 15 of 15, 55 nets rerouted; every figure of release 1.6's record again | e12 |
+| top layout | laid out from the mended RTL around the `at_limit` partition | routed without overflow or violation; 73 spare clusters, farthest cell 146.8 um | t37 |
+| sign-off | `SIGNOFF PASS` on both `at_limit` configurations with `--release` | 31 and 31 checks | e12, t37 |
+| timing | setup at slow, hold at fast, both modes, both levels, flat | partition +0.061 / +0.049 ns, top +0.105 / +0.059 ns, flat +0.054 / +0.045 ns | e12, t37 |
+| power at the workload | typical corner | partition 62.671 mW, top 314.86 mW | e12, t37 |
+| readback bit 30 | tested at both levels on the patched RTL and the ECO netlists | patched benches pass on e12's netlist and on t37 around it (17 cases, `limits` 9,056 words) | e12, t37 |
+| project scripts | every one passes | 15 of 15 of `make signoff`'s own checks; hand-off read back in 30 of 30 steps | e12, t37 |
 
 ## Status
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- Readback bit 30, `at_limit`, on release 1.5 as a metal-only ECO, tested at both levels on the
-  patched RTL and on the ECO netlists. The floorplan check tells a used spare from an untied one.
-- The partition and the top signed off on their `at_limit` configurations with `--release`, and
-  release 1.5's configurations pass again on the same build (run e10).
+- The residual serializer sends the word that is due when a new frame's residuals arrive, and the
+  `resync` case holds strobes 4 cycles apart and the spacings around it.
+- The top is laid out again and signed off with `--release` around the `at_limit` partition.
+- The specification states the convergence limit over the 2000 noise realizations of run c1 at
+  fractions of 0.40 to 0.60 (lowest 25.27 dB), the clipping of the mixer and decimator inside the
+  unit circle, and six facts that a reader had to guess (slot counter at reset, basis word
+  spacing, the first cycle after reset, the range of true delays, the readback step, both resets
+  together).
 
 Open:
 
-- `make signoff` ran on the build of release 1.5, whose stages make found unchanged by content,
-  and not from a clean checkout.
+- `make signoff` as one command: the stages were built by make from an empty build folder, and its
+  checks ran in its lanes by `scripts/run_checks.sh`, with the two `at_limit` sign-off runs made
+  with `--record` and `--release` instead of the plain runs.
 - The sign-off command takes twelve bench runs at most, so `limits` is an extra bench there, which
   a release does not count; the project's gate-level targets judge the flag.
+- The convergence limit has 0.27 dB of margin at the lowest realization of run c1, and
+  `tests/branch/converge.py` has no case near a fraction of one half. A figure of 24.88 dB at true
+  delay 215.55 with D = 216 did not come back in 50 seeds.
+- b37's placed slack reads -0.30 ns in the flow's report, b36's record -0.21 ns, while every later
+  figure of b37 equals b36's. Where b36's figure came from was not found.
+- From release 1.6: the route's anchor check uses minimum spacing only, `spare_r05c13` counts whole
+  for the distance rule although it keeps only its buffer and flop, and `final.py` and `splice.py`
+  duplicate a DEF parser.
 - From release 1.5: t34's LVS short and four-pass top ECO (cause not found), the untimed spare
   flops, rebuffer chains after the partition's global route, the models' scalar input checks and
   untimed resets in their wrappers, and the strap drop's ideal sources.
@@ -82,12 +101,13 @@ project's own checks stands in for a problem of the sign-off command.
 | `make spare-images`, `make at-limit-image` | each level's eco variant with its spare clusters marked; the at_limit partition with the used spares and the ECO's new wires |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
-The release was built with
-`make -j2 signoff NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"`
-(2 hours 30 minutes for b36 and t36, beside another run). The results repeat exactly only at a fixed thread
-count. `-j2` runs the top's flow beside the partition's ECO, and the `ORFS` setting keeps each
-flow call to one job. `build/` holds every result and is best made a link to a folder outside the
-checkout, as CI links it to a new folder under `/var/cache/pimc-ci` for every run.
+Release 1.7 was built from an empty build folder with
+`make -j2 top-spef branch-at-limit` and then `make top-eco`, both with
+`NUM_CORES=8 ORFS="make -j1 --no-print-directory -f $FLOW_HOME/Makefile"` (1 hour 37 minutes in
+all). The results repeat exactly only at a fixed thread count. `-j2` runs the top's flow beside the
+partition's ECO stages, and the `ORFS` setting keeps each flow call to one job. `build/` holds
+every result and is best made a link to a folder outside the checkout, as CI links it to a new
+folder under `/var/cache/pimc-ci` for every run.
 
 ## Tools
 
