@@ -2,11 +2,10 @@ include = "signoff/pimc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The top's flow variant (base from the flow, eco after make top-eco), and
-# the partition's flow variant and views that the top is judged with: base
-# from the flow, or eco and build/pimc_branch/views_eco after make branch-eco
-# (signoff run ... -D variant=eco -D branch_variant=eco
-# -D branch_views=build/pimc_branch/views_eco).
+# The released RTL, which CI judges (make test) with the top's synthesis and
+# its early check, and the top's base variant around the partition's base
+# variant. The top's eco variant is laid out around the partition's at_limit
+# variant and is judged by signoff/pimc_at_limit.toml.
 [vars]
 variant = "base"
 branch_variant = "base"
