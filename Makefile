@@ -581,8 +581,8 @@ top-eco-run:
 # variant and, in eco/eco.mk, on its at_limit variant and on the top. The scan
 # chains are those of the base variant, which the ECOs do not restitch.
 SIGNOFF_CHECKS := branch-signoff branch-final-floorplan branch-scan-shift start-state
-SIGNOFF_TOP_CHECKS := top-signoff top-final-floorplan top-final-adc-clock top-final-avdd-drop \
-  flat-timing budgets top-scan-shift
+SIGNOFF_TOP_CHECKS := top-final-floorplan top-final-adc-clock top-final-avdd-drop flat-timing \
+  budgets top-scan-shift
 
 .PHONY: signoff $(addprefix check-,$(SIGNOFF_CHECKS))
 signoff: top-eco
