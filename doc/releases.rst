@@ -188,6 +188,8 @@ before the mend.
   the logic cells are 40,185 against 40,254.
 - The specification gives the convergence worst case as measured in run c1, the clipping of the
   mixer and decimator inside the unit circle, and six facts that it left to the reader.
+- ``make signoff`` of aad1d9f passes its 18 checks on the build. Its lanes now run the top's
+  sign-off after the partition's ``at_limit`` run, whose report the top's DRC, LVS and power read.
 - The runs are in the run record of release 1.7.
 
 Release 1.6

@@ -190,14 +190,43 @@ the lanes of ``make signoff`` beside the sign-off runs, passed 15 of 15:
    gate-level benches  patched partition bench on e12's netlist; patched top bench, 17 cases, on
                        t37 around e12, resync 1,408 words and limits 9,056 words with 0 errors
 
-``make handoff-run handoff-tests`` (f19a451 with these notes uncommitted, so the manifest says
-``dirty``) read every view of the partition's ``at_limit`` variant and the top's eco variant back
-in 30 of 30 steps, and rejected 14 of 14 bad views.
+``make handoff-run handoff-tests`` read every view of the partition's ``at_limit`` variant and the
+top's eco variant back in 30 of 30 steps, and rejected 14 of 14 bad views, on f19a451 and again on
+c3e1c8e. Both times a document was uncommitted, so the manifest says ``dirty``. ``make
+own-check-tests`` rejected every bad input (0 misses).
+
+``make signoff`` of c3e1c8e on the same build found every stage unchanged by content and passed
+the partition's lanes, but the top's sign-off failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3421 s
+           fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: ...' at (4762.08, 2337.80) in pimc ...
+   ERROR lvs          10 of 11 items passed, 1195 s
+           error inside/pimc_branch: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pimc_branch: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 64.174, recorded as 314.86 (within 6.3)
+   SIGNOFF FAIL pimc_at_limit (not signed off): 27 passed; failed: drc, lvs, levels, record
+
+The top's DRC, LVS, levels and power read the report of the partition's own run, and in the
+``--release`` run they had named it (``black boxes, not checked inside: pimc_branch (passed in
+build/signoff/pimc_branch_at_limit/report.json)``). The lanes of 9950fa0 put the top's sign-off in
+a lane of its own beside the partition's ``at_limit`` sign-off, and a run empties its folder
+first. The top's run therefore found no partition report: it checked inside the partition's GDS,
+judged the levels without the partition's run and counted the top's own 64.17 mW. Release 1.6 had
+both runs in one lane. Since aad1d9f the two sign-off runs and the strap drop, which reads both,
+run one after the other in one lane, and the other checks in a third.
+
+``make signoff`` of aad1d9f on the same build then found every stage unchanged by content again
+and passed all 18 checks of its three lanes in 1,699 s: the three sign-off runs (``pimc_branch``
+30 checks, ``pimc_branch_at_limit`` 31, ``pimc_at_limit`` 31, the top's DRC and LVS again with
+the partition as a black box passed in its own run) and the 15 own checks, with the figures above.
 
 Not run or not checked:
 
-- ``make signoff`` as one command at this point: the stages came from the two make calls above and
-  the checks from ``scripts/run_checks.sh`` in ``make signoff``'s lanes, with the ``at_limit``
-  sign-off runs made with ``--record`` and ``--release``.
+- ``make signoff`` from a fresh checkout in one command. The stages came from the two make calls
+  above in an empty build folder, and the passing ``make signoff`` of aad1d9f reused them.
 - The gate-level top bench on t36's netlist, which would show the lost word at gate level too.
 - A spacing of 4 cycles in the partition's own bench, which has no residual serializer.

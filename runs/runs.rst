@@ -1002,8 +1002,9 @@ decided something.
    * - t37
      - ``pimc``
      - 9950fa0 (residual serializer mended), views of b37, ECO on e12's views, same build as b37
-     - ECO routed (one pass); ``SIGNOFF PASS`` with ``--record`` and ``--release``; 15 of 15 own
-       checks of ``make signoff``. Release 1.7
+     - ECO routed (one pass); ``SIGNOFF PASS`` with ``--record`` and ``--release``; ``make
+       signoff`` of aad1d9f 18 of 18 (the run of c3e1c8e failed the top's sign-off on a race of its
+       lanes). Release 1.7
      - +0.105 (sign-off); ECO pass +0.108 (judge); global route +0.06; placed +0.42
      - 
      - +0.059 (sign-off, fast)

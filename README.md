@@ -8,7 +8,7 @@ of the PIM from their branch's ADC samples, with two sources per branch, each a 
 generator, an NLMS filter, a complex gain loop and a delay-lock loop. The analog team's quad receive
 ADC is placed inside the top as a black box.
 
-<img src="runs/img/pimc_branch_at_limit.png" width="450" alt="partition of release 1.6 with its spare clusters in blue, the five used in the ECO in green and the ECO's new wires in red">
+<img src="runs/img/pimc_branch_at_limit.png" width="450" alt="partition of releases 1.6 and 1.7 with its spare clusters in blue, the five used in the ECO in green and the ECO's new wires in red">
 
 ## Release
 
@@ -48,7 +48,7 @@ checks on the same databases.
 | timing | setup at slow, hold at fast, both modes, both levels, flat | partition +0.061 / +0.049 ns, top +0.105 / +0.059 ns, flat +0.054 / +0.045 ns | e12, t37 |
 | power at the workload | typical corner | partition 62.671 mW, top 314.86 mW | e12, t37 |
 | readback bit 30 | tested at both levels on the patched RTL and the ECO netlists | patched benches pass on e12's netlist and on t37 around it (17 cases, `limits` 9,056 words) | e12, t37 |
-| project scripts | every one passes | 15 of 15 of `make signoff`'s own checks; hand-off read back in 30 of 30 steps | e12, t37 |
+| project scripts | every one passes | `make signoff` 18 of 18 (three sign-off runs and 15 own checks); hand-off read back in 30 of 30 steps | e12, t37 |
 
 ## Status
 
@@ -56,7 +56,8 @@ Closed in release 1.7:
 
 - The residual serializer sends the word that is due when a new frame's residuals arrive, and the
   `resync` case holds strobes 4 cycles apart and the spacings around it.
-- The top is laid out again and signed off with `--release` around the `at_limit` partition.
+- The top is laid out again and signed off with `--release` around the `at_limit` partition, and
+  `make signoff` passes every check on the build.
 - The specification states the convergence limit over the 2000 noise realizations of run c1 at
   fractions of 0.40 to 0.60 (lowest 25.27 dB), the clipping of the mixer and decimator inside the
   unit circle, and six facts that a reader had to guess (slot counter at reset, basis word
@@ -65,9 +66,9 @@ Closed in release 1.7:
 
 Open:
 
-- `make signoff` as one command: the stages were built by make from an empty build folder, and its
-  checks ran in its lanes by `scripts/run_checks.sh`, with the two `at_limit` sign-off runs made
-  with `--record` and `--release` instead of the plain runs.
+- `make signoff` in one command from a fresh checkout: the stages were built by make in an empty
+  build folder (`make -j2 top-spef branch-at-limit`, `make top-eco`), and `make signoff` of aad1d9f
+  then found them unchanged and passed its 18 checks on them.
 - The sign-off command takes twelve bench runs at most, so `limits` is an extra bench there, which
   a release does not count; the project's gate-level targets judge the flag.
 - The convergence limit has 0.27 dB of margin at the lowest realization of run c1, and
