@@ -17,7 +17,7 @@ run that made it. The newest release comes first.
      - Hand-off read-back
      - Signed off
    * - 1.7
-     - f19a451 (release 1.6 with the residual serializer mended, the top laid out again)
+     - aad1d9f (release 1.6 with the residual serializer mended, the top laid out again)
      - b37 with its ``at_limit`` variant e12, t37
      - ``SIGNOFF PASS`` on both ``at_limit`` configurations (31 and 31 checks)
      - 30 of 30 steps
@@ -170,8 +170,8 @@ The main figures of each release, from the sign-off command unless the row says 
 Release 1.7
 -----------
 
-Release 1.7 is release 1.6 with the top's residual serializer mended and the top laid out again
-(t37). With ADC strobes exactly 4 cycles apart, the serializer lost branch 3's word of the first
+Release 1.7 is commit aad1d9f, release 1.6 with the top's residual serializer mended and the top
+laid out again (t37), with the sign-off record of f19a451. With ADC strobes exactly 4 cycles apart, the serializer lost branch 3's word of the first
 frame, because it sent nothing in the cycle in which the next frame's residuals reached the
 collection registers. It now sends whenever a sequence is under way, and a new frame still
 restarts at branch 0. The ``resync`` case holds strobes 4 to 20 cycles apart and fails on the RTL

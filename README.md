@@ -14,7 +14,7 @@ ADC is placed inside the top as a black box.
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
-| 1.7 | f19a451 (release 1.6 with the residual serializer mended and the top laid out again) | b37 (b36 built again) with its `at_limit` variant e12, t37 | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 31 checks) |
+| 1.7 | aad1d9f (release 1.6 with the residual serializer mended and the top laid out again; sign-off record of f19a451) | b37 (b36 built again) with its `at_limit` variant e12, t37 | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 31 checks) |
 | 1.6 | 17f6a98 (release 1.5 with the metal-only ECO `at_limit`) | b36, t36 and their `at_limit` variants (run e11) | `SIGNOFF PASS` on both `at_limit` configurations with `--release` (31 and 32 checks) |
 | 1.5 | efb9c30 (design and flow of 775523e) | b36, t36 | `SIGNOFF PASS` at both levels with `--release` (30 and 31 checks) |
 
