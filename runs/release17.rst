@@ -224,6 +224,9 @@ and passed all 18 checks of its three lanes in 1,699 s: the three sign-off runs 
 30 checks, ``pimc_branch_at_limit`` 31, ``pimc_at_limit`` 31, the top's DRC and LVS again with
 the partition as a black box passed in its own run) and the 15 own checks, with the figures above.
 
+The test command of CI (``.ci/run``) on fresh clones with an empty home passed 12 of 12 checks on
+f5c05d1 in 1,645 s and on c3e1c8e in 1,143 s, the first beside the partition's flow run.
+
 Not run or not checked:
 
 - ``make signoff`` from a fresh checkout in one command. The stages came from the two make calls
