@@ -5,49 +5,52 @@ These notes are for the chip team that places ``pimc`` in the radio SoC. The blo
 of the hardened partition ``pimc_branch`` (``u_branch0`` to ``u_branch3``), the top's own logic in a
 centre column, and the analog team's quad receive ADC ``quad_rx_adc`` (``u_adc``) as a black box.
 Every figure below names the run that made it. Unless a paragraph says otherwise, the figures come
-from partition run b36 and top run t36, both in their eco variant, the layouts of release 1.5
-(commit efb9c30, with the design and flow of 775523e). The clean-checkout ``make -j2 signoff`` of
-775523e at 8 threads built both and ran their checks in 2 hours 37 minutes. Release 1.4 was commit
-cbfb1e2 with the layouts b31 and t31. Figures of release 1.4 and of earlier runs appear only where a
-paragraph compares with them or where a figure has not been taken again on b36 and t36, and are
-named so.
+from the layouts of release 1.7 (commit aad1d9f, with the sign-off record of f19a451), top run t37
+in its eco variant and partition run e12, which is the metal-only ECO ``at_limit`` on the eco
+variant of partition run b37. Run b37 is release 1.5's partition built again, and its ECO and
+sign-off figures are those of b36. Both levels were built from an empty build folder at 8 threads,
+with ``make -j2 top-spef branch-at-limit`` of 9950fa0 and then ``make top-eco`` of 0bad37d, in
+1 hour 37 minutes. Release 1.5 was commit efb9c30 with the layouts b36 and t36, and release 1.6
+(commit 17f6a98) added the partition's ``at_limit`` variant of run e11 to them. Figures of t36 and
+of earlier runs appear only where a paragraph compares with them or where a figure has not been
+taken again on t37, and are named so. Partition figures named b36 have not been taken again on b37
+or e12.
 
-Release 1.5 adds clusters of spare cells to both levels, with the spare flops clocked through a
-clock gate of their own (section Spare cells). The RTL, the constraints and the synthesized
-netlists are those of release 1.4. The outlines grow to make room for the clusters, the partition
-from 1769.28 x 1179.36 um (b31) to 1780.32 x 1186.92 um and the top from 4883.76 x 2441.88 um (t31)
-to 4914.00 x 2457.00 um, so the pin positions, the power and the timing figures move. The top's ECO
-now also holds the hold side of the partitions' budgets at fast (section Partition budgets).
+Release 1.7 is release 1.6 with the top's residual serializer mended and the top laid out again
+around release 1.6's partition. The partition differs from release 1.5's in metal only, by the
+readback status bit that ``eco/README.rst`` describes. The outlines, the pins and the supply pins of
+both levels are those of release 1.5. The top's ECO stage reads the views and GDS of the
+partition's ``at_limit`` variant, and the hand-off carries that variant with the top's eco variant.
 
-The run of 775523e passed 11 of its 12 checks. Its start-state check still counted the spare flops
-with the partition's registers and failed. Since commit 41df31d the check counts them apart, and it
-passes on b36's netlist. The checks give the following on b36 and t36:
+``make signoff`` of aad1d9f found every stage of this build unchanged and passed all 18 of its
+checks, the three sign-off runs and the project's own 15, with the figures of the ``--release`` runs
+below. The checks give the following on e12 and t37:
 
-* The partition's sign-off gives ``SIGNOFF PASS`` (b36, 30 checks), with setup +0.061 ns and hold
-  +0.049 ns. Its record check, still against release 1.4's figures, passes all 18 items,
-  among them the power (62.667 against the recorded 62.545 mW) and the die area (2.1131e+06 against
-  the recorded 2.0866e+06 um2).
-* The top's sign-off gives ``SIGNOFF PASS`` (t36, 31 checks), with setup +0.064 ns at slow
-  (``u_adc/ctrl[6]``, from ``u_reg_file.adc_ctrl[6]``) and hold +0.063 ns at fast
-  (``u_basis.g_path[0].u_decimator.add_sum[3]``, from ``u_reg_file.main_rdata[27]``). Its record
-  check passes all 18 items (power 315.79 against the recorded 315.23 mW). The top's ECO was judged
-  clean after the first of its three sizing passes (setup +0.056 ns), so no pass of useful skew ran,
-  as in t31.
-* The start-state check passes on b36's netlist. The RTL and the netlist match the model from all
-  five start states (7,560 cycles, 420 residuals, digest 19fb962d). All 5,432 flops of the netlist
-  take the start state, and the 66 spare flops are counted apart (section Spare cells).
-* With the record rewritten from b36 and t36 (commit efb9c30), ``signoff run --release`` gives
-  ``SIGNOFF PASS`` at both levels, on b36 with 30 checks and on t36 with 31.
-* ``make handoff-run`` writes the views of b36 and t36 from the build of efb9c30 and reads them back
-  in all 30 steps (section Hand-off views).
-* The ADC clock check passes, with ``ctrl`` setup +0.056 ns at slow and hold +0.110 ns at fast
+* The partition's sign-off gives ``SIGNOFF PASS`` with ``--release`` (e12, 31 checks), with setup
+  +0.061 ns and hold +0.049 ns. Its record check passes all 18 items against release 1.6's record
+  (power 62.671 mW, die area 2.1131e+06 um2), and its frozen check passes all 15 items against the
+  eco variant of b37, with no cell added, removed, moved or resized. Release 1.5's partition
+  configuration also gives ``SIGNOFF PASS`` on b37 (30 checks).
+* The top's sign-off gives ``SIGNOFF PASS`` with ``--release`` (t37, 31 checks), with setup +0.105
+  ns at slow (``u_adc/ctrl[4]``, from ``u_reg_file.adc_ctrl[4]``) and hold +0.059 ns at fast
+  (``u_reg_file.readback_branch[0]``, from ``u_reg_file.g_fcw[0].value[12]``). Its record was
+  written from t37 with ``--record`` and committed in f19a451, and the record check passes all 18
+  items against it (power 314.86 mW). The top's ECO was judged clean after the first of its three
+  sizing passes (setup +0.108 ns, hold +0.055 ns), so no pass of useful skew ran, as in t36.
+* The start-state check passes on the netlists of b37 and e12. The RTL and each netlist match the
+  model from all five start states (7,560 cycles, 420 residuals, digest 19fb962d). All 5,432 flops
+  of each netlist take the start state, and the 66 spare flops are counted apart (section Spare
+  cells).
+* ``make handoff-run`` writes the views of e12 and t37 and reads them back in all 30 steps (section
+  Hand-off views).
+* The ADC clock check passes, with ``ctrl`` setup +0.108 ns at slow and hold +0.114 ns at fast
   (section ADC interface). Flat timing passes in both modes at both corners, with setup +0.054 ns at
-  slow and hold +0.047 ns at fast in ``func`` (section Scan shift and flat timing).
+  slow and hold +0.045 ns at fast in ``func`` (section Scan shift and flat timing).
 * The partition budget check passes in all 96 lines (section Budget results). The least setup margin
-  is +0.138 ns at ``u_branch0/scan_in[3]`` (``func``, slow) and the least hold margin +0.142 ns at
-  ``u_branch0/cfg_param[19]`` (fast).
+  is +0.146 ns at ``u_branch0/rst_n`` (``func``, slow) and the least hold margin +0.145 ns at
+  ``u_branch0/cfg_param[6]`` (fast).
 
-After detailed placement the top's setup slack is +0.14 ns (t36), where t31 placed at +0.21 ns.
+After detailed placement the top's setup slack is +0.42 ns (t37), where t36 placed at +0.14 ns.
 The weaknesses that remain are listed in section Known misses and weaknesses.
 
 Outline
@@ -63,20 +66,20 @@ Outline
    * - ``pimc``
      - 4914.00 x 2457.00
      - 12.074
-     - t36
+     - t37
    * - ``pimc_branch``
      - 1780.32 x 1186.92
      - 2.113
-     - b36
+     - e12
 
 The ADC (1000 x 500 um) abuts the top's south edge at the centre, at x 1957.00 to 2957.00 um, with a
 40 um halo. The centre column (1080 um) holds the top's logic north of the halo. Two partitions sit
-on each side of the column with channels of 37.80 um (t36), and every partition's pins face the
+on each side of the column with channels of 37.80 um (t37), and every partition's pins face the
 column. The top's abstract marks every layer from Metal1 to TopMetal2 as blocked over the whole
 outline, so the SoC routes nothing across the block.
 
 The partition holds 58,983 logic cells and is 52.7% utilized at floorplan against the 53% target
-(b36). The top holds 40,254 logic cells of its own (t36). Both floorplan checks pass.
+(b37). The top holds 40,185 logic cells of its own (t37). Both floorplan checks pass.
 
 Spare cells
 -----------
@@ -136,13 +139,13 @@ would. The gate is left free of ``dont_touch``, because the tree builder moves i
 the main tree. With the flops on the main tree instead, the partition drew 64.40 mW (b33) against
 62.67 mW now (b36). The spare flops are not in the scan chains (section Test).
 
-Sign-off counts every spare flop as a clocked register, and its check that no register is clocked
-in no mode passes at both levels (b36, t36). The timer, however, holds ``spare_clock`` constant
-behind the tied enable, so the spare flops get no clock arrival and are not timed. No timing check
-is lost by that, because a spare flop has no data path: ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are
-tied low and ``Q`` is left open. The integration script's clock and flat sessions therefore count
-the spare flops apart (66 in the partition, 72 at the top), and so does the start-state check,
-whose simulator drops the partition's 66 because they drive nothing.
+Sign-off counts every spare flop as a clocked register, and its check that no register is clocked in
+no mode passes at both levels (e12, t37). The timer, however, holds ``spare_clock`` constant behind
+the tied enable, so the spare flops get no clock arrival and are not timed. No timing check is lost
+by that, because a spare flop has no data path: ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low
+and ``Q`` is left open. The integration script's clock and flat sessions therefore count the spare
+flops apart (66 in the partition, 73 at the top of t37), and so does the start-state check, whose
+simulator drops the partition's 66 because they drive nothing.
 
 The clusters are placed after global placement (``flow/scripts/spares.tcl``) and legalized with the
 rest of the cells before the clock tree. They sit on the even points of a grid whose steps are at
@@ -167,13 +170,13 @@ in the synthesized netlist or in the logic cell counts.
      - 64 and 2
      - 1,056 and the clock gate with its tie
      - 149.0 um
-     - b36 (final)
+     - b37 and e12 (final)
    * - ``pimc``
      - centre column north of the ADC halo, register strip kept out
-     - 68 and 4
-     - 1,152 and the clock gate with its tie
-     - 143.8 um
-     - t36 (final)
+     - 68 and 5
+     - 1,168 and the clock gate with its tie
+     - 146.8 um
+     - t37 (final)
 
 For a metal-only change the needed inputs are moved from their tie net to the logic and the
 outputs joined to their loads. Only the touched nets are rerouted, so the base layers stay as they
@@ -197,7 +200,7 @@ cells are left, and that a used flop is not required to have left the ``spare_cl
 Pins
 ----
 
-The signal pins from the abstracts (``pimc.lef`` of t36, ``pimc_branch.lef`` of b36):
+The signal pins from the abstracts (``pimc.lef`` of t37, ``pimc_branch.lef`` of e12):
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +281,7 @@ ends, at the same heights.
 
 The analog supplies are kept apart from the digital grid. ``AVDD`` and ``AVSS`` enter at the die
 pins under the ADC's west and east ends and run north on TopMetal2 straps, 12 um wide as the ADC's
-pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t36).
+pins, into each pin by one square. Nothing else connects to them (the top's floorplan check, t37).
 The ADC's pin sheet gives 60 mA from ``AVDD``, which is not in its Liberty.
 
 ``scripts/avdd_drop.tcl`` finds the chain of strap boxes from each die pin to each ADC pin, and adds
@@ -290,7 +293,7 @@ width and above the DC limit.
 .. list-table::
    :header-rows: 1
 
-   * - Pin (t36)
+   * - Pin (t37)
      - Strap
      - Resistance
      - Current
@@ -310,7 +313,7 @@ width and above the DC limit.
      - 2.5 mA/um, 16% of 16 mA/um
 
 The sign-off's static drop, with ideal supplies at every pin shape, is 0.094% on ``VDD`` and 0.097%
-on ``VSS`` at the top (t36), and 0.141% and 0.146% in the partition (b36), against 1.5%. Since the
+on ``VSS`` at the top (t37), and 0.141% and 0.146% in the partition (e12), against 1.5%. Since the
 top's pin shapes are the whole straps, this figure leaves out the drop along the straps.
 ``scripts/strap_drop/run.sh`` (``make check-top-strap-drop``, part of ``make signoff``) solves it
 with OpenROAD's ``analyze_power_grid``, with every TopMetal2 strap fed only at its west and east
@@ -323,27 +326,27 @@ exactly once.
 .. list-table::
    :header-rows: 1
 
-   * - Net (t36)
+   * - Net (t37)
      - Feeds
      - Current
      - Worst drop
      - Where
    * - ``VDD``
      - 48
-     - 263.15 mA
-     - 8.38 mV (0.699%)
+     - 262.38 mA
+     - 8.21 mV (0.684%)
      - the ADC's ``VDD`` pin, x 2362.0, y 495.0 um
    * - ``VSS``
      - 48
-     - 263.15 mA
-     - 8.47 mV (0.706%)
+     - 262.38 mA
+     - 8.32 mV (0.693%)
      - the ADC's ``VSS`` pin, x 2552.0, y 495.0 um
 
 The worst standard cells sag by 8.29 mV (``VDD``) and 8.30 mV (``VSS``), and the partition copies by
 6.4 to 6.6 mV on ``VDD`` and 6.5 to 6.8 mV on ``VSS`` (t36). The SoC must feed every strap at both
 ends, with its own grid's drop to the strap ends on top of these figures. Each partition copy is one
 current sink spread over its 18 TopMetal1 pins by the solver, so the drop inside a copy is left to
-the partition's own sign-off (0.146%, b36).
+the partition's own sign-off (0.146%, e12).
 
 Clocks
 ------
@@ -364,26 +367,26 @@ are made by ``flow/pimc/clock_align.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Alignment at the tree step (t36 with b36)
+   * - Alignment at the tree step (t37 with b37)
      - Slow (ns)
      - Fast (ns)
    * - partition's reference latency, ``clk`` pin to registers
      - 1.949
      - 0.880
    * - partitions' reference, from the top's ``clk`` port
-     - 3.437
-     - 1.755
+     - 3.442
+     - 1.759
    * - top's registers after 5 stages, from the top's ``clk`` port
-     - 3.466
-     - 1.706
+     - 3.497
+     - 1.729
 
 These are the flow's figures, with placement parasitics. Before the chain the top's registers
-arrived at 2.831 ns at slow (t31: 2.832 ns), and each stage added 0.12 to 0.14 ns. The tree step
-reads the views of the partition's base variant, whose reference latency is within 0.007 ns of the
-eco variant's (1.956 and 0.884 ns, b36). In the routed top of t36, read flat with the flow's
-extraction, the top's registers arrive at 3.182 ns at slow and the partitions' registers at
-3.114 ns, so the top is 0.068 ns late (t31: 0.020 ns). At fast the top comes 0.027 ns ahead (1.323
-against 1.350 ns, t31: 0.039 ns), because the chain is sized at slow only.
+arrived at 2.862 ns at slow (t36: 2.831 ns), and each stage added 0.12 to 0.14 ns. The tree step
+reads the views of the partition's base variant. The views of its eco and ``at_limit`` variants give
+a reference latency of 1.956 and 0.884 ns (b37 and e12 alike). In the routed top of t36, read flat
+with the flow's extraction, the top's registers arrive at 3.182 ns at slow and the partitions'
+registers at 3.114 ns, so the top is 0.068 ns late (t31: 0.020 ns). At fast the top comes 0.027 ns
+ahead (1.323 against 1.350 ns, t31: 0.039 ns), because the chain is sized at slow only.
 
 The insertion delays below are the arrival of a rising edge at the registers' clock pins, with the
 5% derates of the SDC, the flow's extraction of the eco variant and the functional mode. Early is
@@ -435,14 +438,14 @@ Spare cells).
 The partition's own reading drives ``clk`` from ``sg13g2_buf_2``, the driving cell that its SDC sets
 on every input. In the top the pin is driven by the top's tree, and the copies' registers sit
 2.07 ns (slow) and 0.93 ns (fast) behind their pin (t36, against 2.10 and 0.93 ns in t31). The
-sign-off's own extraction gives means of 3.203 and 1.348 ns for ``clk`` and 1.024 and 0.446 ns for
-``reg_clk`` at the top (t36), and 2.512 and 1.063 ns in the partition (b36). The partitions'
+sign-off's own extraction gives means of 3.295 and 1.381 ns for ``clk`` and 1.041 and 0.452 ns for
+``reg_clk`` at the top (t37), and 2.516 and 1.065 ns in the partition (e12). The partitions'
 registers use useful skew, hence their spread of 1.278 ns at slow (b36, against 1.056 ns in b31).
 
 Every port of the top is registered in the top's own registers, so the SoC sees only the first two
 rows. The top's port budgets count from the mean arrival of each clock at its registers, and the
-registers next to the ports lie within 0.147 ns of it at slow (the sign-off's port skew, 0.138 ns
-for ``clk`` and 0.147 ns for ``reg_clk``, t36). The SoC must therefore treat ``clk`` and ``reg_clk``
+registers next to the ports lie within 0.157 ns of it at slow (the sign-off's port skew, 0.157 ns
+for ``clk`` and 0.110 ns for ``reg_clk``, t37). The SoC must therefore treat ``clk`` and ``reg_clk``
 as clock sinks whose insertion delay is that mean at each corner (3.214 and 1.330 ns for ``clk``,
 1.028 and 0.443 ns for ``reg_clk``, t36), and clock its own registers on these interfaces that much
 after the edge at the block's pin. At slow these means are 0.070 ns earlier for ``clk`` and
@@ -512,16 +515,18 @@ level, with the functional SDC and the flow's extraction of the eco variant:
      - +0.277 (``g_bank[2].u_bank.u_icg_read``, from a ``sdfrbpq_1``)
      - 1.722 / 0.590
 
-Every enable of the design's own gates has a path, and none is held constant in the functional
-mode. The enable of ``spare_clock_gate`` is tied low at both levels (section Spare cells), so it is
+Every enable of the design's own gates has a path, and none is held constant in the functional mode.
+The enable of ``spare_clock_gate`` is tied low at both levels (section Spare cells), so it is
 constant and not timed. The partition's largest enable slew, 1.722 ns at slow on
 ``g_source[1].u_source.u_icg_lines``, is 69% of the 2.507 ns limit. The least enable setup slack is
 at ``g_window[0].u_window.u_icg_window`` (+0.244 ns), driven by an ``o21ai_1``. The top's largest,
 1.723 ns at slow on ``u_basis.g_path[2].u_decimator.u_middle_icg``, is 69% of it. The top's least
-enable setup slack is at ``u_reg_file.g_branch[3].u_load_icg`` (+0.814 ns). The ECO now buffers
-every net with a pin over its slew or capacitance limit on the extracted wires in each of its
-passes, because a stopped run of commit d3f4868 left one enable over the limit after its first
-pass, where only placement estimates had been repaired.
+enable setup slack is at ``u_reg_file.g_branch[3].u_load_icg`` (+0.814 ns). The top's sign-off, with
+its own extraction, reads the largest slew of any pin of t37 at the enable of
+``u_reg_file.u_rdata_icg``, 2.251 ns at slow against the same limit. The ECO now buffers every net
+with a pin over its slew or capacitance limit on the extracted wires in each of its passes, because
+a stopped run of commit d3f4868 left one enable over the limit after its first pass, where only
+placement estimates had been repaired.
 
 Resets
 ------
@@ -563,7 +568,7 @@ clock gate. No chain mixes the clocks.
    * - Chain
      - Clock
      - Path
-     - Flops (t36 with b36)
+     - Flops (t37 with e12)
    * - 0
      - ``clk``
      - ``scan_in[0]``, chain 0 of ``u_branch0`` to ``u_branch3`` (1,358 each), the top's segment
@@ -587,13 +592,13 @@ clock gate. No chain mixes the clocks.
      - 80
 
 One load through the longest chain takes 6,748 cycles, 269.92 us at 25 MHz. The partition alone
-(four chains of 1,358 flops, b36) loads in 54.32 us. The lengths are those of the flow's
+(four chains of 1,358 flops, e12) loads in 54.32 us. The lengths are those of the flow's
 ``scan_chains.rpt`` (``flow/scripts/scan_chain.tcl``), and the scan shift simulation (section Scan
 shift and flat timing) shifts every chain with exactly that length, at both levels. The spare flops
-(section Spare cells) are not in any chain: 66 in each partition copy and 72 at the top (b36,
-t36), which the floorplan checks list. Their clock gate holds them still in shift as well, since its
-``SCE`` is tied low. In shift mode the top's sign-off gives setup +17.873 ns at slow and hold
-+0.063 ns at fast (t36). No test patterns have been generated.
+(section Spare cells) are not in any chain: 66 in each partition copy and 73 at the top (e12,
+t37), which the floorplan checks list. Their clock gate holds them still in shift as well, since its
+``SCE`` is tied low. In shift mode the top's sign-off gives setup +18.164 ns at slow and hold
++0.059 ns at fast (t37). No test patterns have been generated.
 
 Power
 -----
@@ -637,6 +642,11 @@ delays, so glitch power is left out.
      - ``VDD``
      - total, 263 mA at 1.2 V
      - 315.79
+   * - ``pimc`` (t37)
+     - ``VDD``
+     - total, 262 mA at 1.2 V, with each partition at the 62.67 mW of e12's own run and the ADC's
+       digital part at 4.96 mW
+     - 314.86
    * - 
      - ``AVDD``
      - ADC, 60 mA from its pin sheet, not in the sign-off figure
@@ -655,46 +665,48 @@ extraction, and measures the interface flip-flops' clock arrival against the ADC
 .. list-table::
    :header-rows: 1
 
-   * - Figure (t36 with b36)
+   * - Figure (t37 with e12)
      - Limit
      - Slow
      - Fast
    * - ``clk`` at the ADC's pin
      - 
-     - 3.339 ns
-     - 1.344 ns
+     - 3.471 ns
+     - 1.414 ns
    * - interface flip-flops against the ADC's pin
      - 0.5 ns
-     - -0.039 to 0.000 ns
-     - -0.016 to 0.000 ns
+     - -0.037 to 0.000 ns
+     - -0.015 to 0.000 ns
    * - ``dout`` setup, hold
      - 0
-     - +1.625, +4.629 ns
-     - +5.581, +1.176 ns
+     - +1.625, +4.639 ns
+     - +5.579, +1.179 ns
    * - ``ctrl`` setup, hold
      - 0
-     - +0.056, +1.127 ns
-     - +1.527, +0.110 ns
+     - +0.108, +1.151 ns
+     - +1.513, +0.114 ns
 
-The check passes on t36. Its thinnest sides are both on ``ctrl``, setup at slow with +0.056 ns and
-hold at fast with +0.110 ns, where t31 had +0.129 and +0.067 ns. On setup t21 missed by 0.025 ns.
-The top's sign-off reads the same interface as its worst setup path, +0.064 ns from
-``u_reg_file.adc_ctrl[6]`` to ``u_adc/ctrl[6]`` (t36). Its worst hold path, +0.063 ns at fast, runs
-from ``u_reg_file.main_rdata[27]`` to the scan data input of
-``u_basis.g_path[0].u_decimator.add_sum[3]``, where t31 had +0.039 ns from
-``u_reg_file.main_rdata[18]`` to ``u_basis.g_path[0].u_decimator.job_step[4]``. The ADC's sub-tree
-hangs behind ``clk_core`` and the alignment chain. Its pin sits at 3.339 ns at slow (t31:
-3.382 ns), and the sub-tree holds the interface flip-flops within 0.039 ns of it.
+The check passes on t37. Its thinnest sides are both on ``ctrl``, setup at slow with +0.108 ns and
+hold at fast with +0.114 ns, where t36 had +0.056 and +0.110 ns. On setup t21 missed by 0.025 ns.
+The top's sign-off reads the same interface as its worst setup path, +0.105 ns from
+``u_reg_file.adc_ctrl[4]`` to ``u_adc/ctrl[4]`` (t37). Its worst hold path, +0.059 ns at fast, runs
+from ``u_reg_file.g_fcw[0].value[12]`` to the scan data input of
+``u_reg_file.readback_branch[0]``, where t36 had +0.063 ns from ``u_reg_file.main_rdata[27]`` to
+``u_basis.g_path[0].u_decimator.add_sum[3]``. The ADC's sub-tree hangs behind ``clk_core`` and the
+alignment chain. Its pin sits at 3.471 ns at slow (t36: 3.339 ns), and the sub-tree holds the
+interface flip-flops within 0.037 ns of it.
 
 Hand-off views
 --------------
 
-``make handoff`` takes the top through its ECO stage, copies every view of both levels and the
-ADC's from the eco variant into ``build/handoff/`` (``HANDOFF_DIR``), and then writes the
-stand-alone SDC, the timing models and their wrapper SDC from the copied netlists and parasitics
-(``scripts/handoff/generate.sh``, at least 6 minutes on b36 and t36 by the files' times). ``make handoff-run`` does the same for an
-existing build. The figures of this section come from ``make handoff-run`` on the build of b36 and
-t36 at commit efb9c30, whose manifest records a clean checkout.
+``make handoff`` takes the top through its ECO stage, copies every view of the partition's
+``at_limit`` variant, of the top's eco variant and of the ADC into ``build/handoff/``
+(``HANDOFF_DIR``), and then writes the stand-alone SDC, the timing models and their wrapper SDC from
+the copied netlists and parasitics (``scripts/handoff/generate.sh``, about 5 minutes on e12 and t37
+by the files' times). ``make handoff-run`` does the same for an existing build. The figures of this
+section come from ``make handoff-run`` on the build of e12 and t37 at commit c3e1c8e, which differs
+from f19a451 only in documents and comments. Its manifest marks the checkout as dirty, because an
+edit of the README was not committed.
 
 .. list-table::
    :header-rows: 1
@@ -713,8 +725,8 @@ t36 at commit efb9c30, whose manifest records a clean checkout.
    * - ``quad_rx_adc/``
      - ``quad_rx_adc.lef``, ``quad_rx_adc_{slow,typ,fast}.lib``
    * - ``MANIFEST``
-     - run name (``RUN_NAME``), commit and whether the checkout was clean, and the size, SHA-256
-       and source of every view
+     - run name (``RUN_NAME``), commit and whether the checkout was clean, the change that the
+       views carry (``HANDOFF_CHANGE``), and the size, SHA-256 and source of every view
    * - ``readback/``
      - the read-back's logs and ``summary.txt``
 
@@ -748,22 +760,22 @@ stand-alone SDC, one corner per session. Three things differ from a plain ``writ
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, from the pin (t36, b36)
+   * - Insertion delay, from the pin (t37, e12)
      - Slow: early / late (ns)
      - Typical: early / late (ns)
      - Fast: early / late (ns)
    * - ``pimc``, ``clk``
-     - 2.773 / 3.065
-     - 1.746 / 1.930
-     - 1.173 / 1.296
+     - 2.820 / 3.117
+     - 1.773 / 1.959
+     - 1.190 / 1.315
    * - ``pimc``, ``reg_clk``
-     - 0.887 / 0.980
-     - 0.565 / 0.625
-     - 0.388 / 0.429
+     - 0.885 / 0.979
+     - 0.565 / 0.624
+     - 0.389 / 0.429
    * - ``pimc_branch``, ``clk``
-     - 2.021 / 2.234
-     - 1.295 / 1.431
-     - 0.878 / 0.971
+     - 2.023 / 2.235
+     - 1.300 / 1.437
+     - 0.888 / 0.981
 
 These figures are measured from the edge at the pin, where the chip's tree delivers the clock. The
 sign-off's own reading drives ``clk`` from the specification's ``sg13g2_buf_2``, whose delay into
@@ -777,7 +789,7 @@ gives them, counted from the chip's registers, which its tree clocks at the inse
 on every data input, the clock pins driven with the slew of that driver, 20 fF on every output, and
 the 5% derates. The resets assert asynchronously and are released through synchronizers inside the
 level, so the wrapper sets them false at the pins. In that wrapper every port of the top meets setup
-and hold at slow and fast in both modes, with a least slack of +0.083 ns (hold at fast, t36).
+and hold at slow and fast in both modes, with a least slack of +0.121 ns (hold at fast, t37).
 
 Every view is then read back by its consumer:
 
@@ -806,13 +818,13 @@ Every view is then read back by its consumer:
 
 The ``sdc`` and ``model`` steps run at slow and fast in both modes. ``make handoff-tests`` feeds the
 read-back bad views, among them an SDC that still sources a file, a budget moved by 10 ps and a
-model without one arc, and passes only when each is rejected. On the views of b36 and t36 it
+model without one arc, and passes only when each is rejected. On the views of e12 and t37 it
 rejects all 14.
 
 .. list-table::
    :header-rows: 1
 
-   * - Read-back (t36 with b36)
+   * - Read-back (t37 with e12)
      - Ports compared
      - Largest difference
      - Least slack
@@ -823,21 +835,21 @@ rejects all 14.
    * - ``sdc``, ``pimc``
      - 634 a step
      - 0.0 ps
-     - +0.079 ns (hold, fast)
+     - +0.117 ns (hold, fast)
    * - ``model``, ``pimc_branch``
      - 378 a step
-     - 2.7 ps (``res_data[19]``, setup, slow)
-     - +0.089 ns (hold, fast)
+     - 3.1 ps (``res_data[19]``, setup, slow)
+     - +0.080 ns (hold, fast)
    * - ``model``, ``pimc``
      - 308 a step
-     - 14.4 ps (``res_data[15]``, setup, slow)
-     - +0.083 ns (hold, fast)
+     - 12.4 ps (``res_data[4]``, setup, slow)
+     - +0.121 ns (hold, fast)
 
 Because each input's setup and hold value is set from the netlist under the same wrapper SDC, the
 models agree with the netlists at the inputs by construction at this operating point, and the
 comparison there shows only that each check is present and tied to the right clock and edge. The
 outputs' arcs are ``write_timing_model``'s own tables and are compared independently. Their
-difference is up to 14.4 ps at the top (t36), against 14.0 ps in t31. In t27 it was 16.7 ps with
+difference is up to 12.4 ps at the top (t37), against 14.4 ps in t36. In t27 it was 16.7 ps with
 the derates and 16.6 ps without, so it lies in the tables themselves. We have not traced it further.
 
 Scan shift and flat timing
@@ -919,33 +931,33 @@ must be rejected:
 Results
 ~~~~~~~
 
-On top run t36 with partition run b36 every chain shifts as the flow reports it, at both levels.
+On top run t37 with partition run e12 every chain shifts as the flow reports it, at both levels.
 Flat timing annotates every loaded driver in all four runs and passes in all four:
 
 .. code-block:: text
 
    mode     corner   setup_ns  setup_tns    hold_ns   hold_tns  unannotated  result
    func     slow        0.054      0.000      0.190      0.000            0  PASS
-   func     fast        1.527      0.000      0.047      0.000            0  PASS
-   shift    slow       17.808      0.000      0.190      0.000            0  PASS
-   shift    fast       18.884      0.000      0.047      0.000            0  PASS
+   func     fast        1.513      0.000      0.045      0.000            0  PASS
+   shift    slow       18.124      0.000      0.190      0.000            0  PASS
+   shift    fast       19.030      0.000      0.045      0.000            0  PASS
 
    clock        top_ns    flat_ns  reference            (func, slow)
-   clk           3.212      3.127  u_basis.g_path[0].u_decimator.middle_store[5][20]$_DFF_P_/CLK
-   reg_clk       1.028      1.028  u_reg_front.reg_ack$_DFFE_PN0P_/CLK
+   clk           3.307      3.216  u_basis.cube_q[1]$_SDFF_PP1_/CLK
+   reg_clk       1.044      1.044  u_reg_front.u_ack_sync.stage1$_DFF_PN0_/CLK
 
 The worst setup path lies inside a copy, from ``u_farrow/fraction_now[14]`` to
 ``u_farrow/g_lane[5].u_mul.sum[31]`` in ``u_branch0`` (+0.054 ns, against +0.061 ns on the same path
 in the partition's own sign-off). The worst hold path lies inside a copy too, from
-``g_source[1].u_source.tap_q[24]`` to ``u_array/a_q[6]`` in ``u_branch1`` (+0.047 ns at fast). On
+``g_source[1].u_source.tap_q[24]`` to ``u_array/a_q[6]`` in ``u_branch1`` (+0.045 ns at fast). On
 t21 flat timing failed on setup at slow (-0.047 ns), on the same endpoints as the top's sign-off.
-With the two levels aligned, the top's mean and the mean over both levels differ by 0.085 ns at
-slow (t31: 0.036 ns), where they differed by 1.19 ns in t18. At fast the means are 1.330 and
-1.345 ns for ``clk``, with ``u_basis.g_path[2].u_decimator.last_store[0][101]`` as the reference.
-The sign-off of each level alone gives setup +0.061 ns and hold +0.049 ns in the partition (b36),
-and setup +0.064 ns and hold +0.063 ns at the top (t36). Earlier runs of both checks, with their
-faults and fixes, are recorded in the run records "First routing and sign-off of the top" and
-"Fourth pass".
+With the two levels aligned, the top's mean and the mean over both levels are 3.307 and 3.216 ns at
+slow (t36: 3.212 and 3.127 ns), where they differed by 1.19 ns in t18. At fast the means are 1.362
+and 1.375 ns for ``clk``, with ``u_basis.g_path[3].u_decimator.middle_store[0][18]`` as the
+reference. The sign-off of each level alone gives setup +0.061 ns and hold +0.049 ns in the
+partition (e12), and setup +0.105 ns and hold +0.059 ns at the top (t37). Earlier runs of both
+checks, with their faults and fixes, are recorded in the run records "First routing and sign-off of
+the top" and "Fourth pass".
 
 Taking the figures again
 ------------------------
@@ -964,23 +976,28 @@ no figure, and a scan report line that does not parse.
 ``INTEGRATION_THREADS`` (2) sets the threads of each session and ``INTEGRATION_TIMEOUT`` (1800 s)
 its time-out. The clock and flat sessions leave out the spare flops, which have no clock arrival
 (section Spare cells), and name their count in a ``NOTE`` line: 72 at the top, 66 in the partition
-and 336 in the flat reading. On the build folder of b36 and t36 the script passes in every step,
-and the outline, pins, supplies, insertion delays, flat means, clock-gate enables, scan chain
-lengths and power split above are its output there.
+and 336 in the flat reading of b36 and t36. On that build folder the script passed in every step.
+It has not been run on the build of e12 and t37, so the insertion delays, the flat means of section
+Clocks, the clock-gate enables and the power split above are still its output on b36 and t36, and
+are named so. The outline, pins and supply pins of e12 and t37 are read from their abstracts, and
+the scan chain lengths from the flow's ``scan_chains.rpt`` and the scan shift check.
 
-The AVDD and ADC figures come from ``make signoff``'s own runs of ``scripts/avdd_drop.tcl`` and
-``scripts/adc_clock_skew.tcl``, the drop along the straps from ``scripts/strap_drop/run.sh``, the
-flat timing figures from ``scripts/flat_timing/run.sh`` and the outside margins from
-``scripts/budgets/run.sh``, all in the same run. The hand-off's figures come from the generation
-and read-back of ``make handoff-run`` on the same build at efb9c30, whose logs stay in
-``build/handoff_work/`` and ``build/handoff/readback/``. The release verdicts are those of
-``signoff run --release`` on the same databases after the record was rewritten. The inside
-margins, the sign-off's clock means, port skew, static drop, shift-mode slack and logic cells are
-read from the sign-off reports of b36 and t36. The start-state result is that of
-``tests/start_state/run.sh`` of commit 41df31d on b36's netlist, run apart from ``make signoff``.
-The alignment figures are the flow's, from the log of the top's tree step, and the ECO's figures
-come from the log of its pass. The run record "Release 1.4: the partition's area and power, and the
-top's margin", section The release run (b31, t31), gives release 1.4's run.
+The AVDD and ADC figures come from ``scripts/avdd_drop.tcl`` and ``scripts/adc_clock_skew.tcl``, the
+drop along the straps from ``scripts/strap_drop/run.sh``, the flat timing figures from
+``scripts/flat_timing/run.sh`` and the outside margins from ``scripts/budgets/run.sh``, each run by
+``make signoff`` of aad1d9f on the databases of e12 and t37. The hand-off's figures come from the
+generation and read-back of ``make handoff-run`` on the same build at c3e1c8e, whose logs stay in
+``build/handoff_work/`` and ``build/handoff/readback/``. The release verdicts are those of ``signoff
+run --release`` on the same databases, the partition's against release 1.6's record and the top's
+after its record was written from t37. The top's sign-off clock means, port skew, static drop,
+shift-mode slack and logic cells are read from the report of that run, and the partition's clock
+means and static drop from the report of e12's sign-off in ``make signoff`` of aad1d9f. The
+partition's logic cells are those of b37's sign-off in the same run, and the inside margins are read
+from the sign-off reports of b36. The start-state results are those of ``tests/start_state/run.sh``
+on b37's netlist and of its patched copy on e12's, both in ``make signoff`` of aad1d9f. The
+alignment figures are the flow's, from the log of the top's tree step, and the ECO's figures come
+from the log of its pass. The run record "Release 1.7", sections The build of release 1.7 (runs b37,
+e12, t37) and Sign-off, gives the runs.
 
 Known misses and weaknesses
 ---------------------------
@@ -1004,27 +1021,28 @@ Known misses and weaknesses
   checked.
 * The SoC must balance about 1.1 ns more insertion delay on ``clk`` than before the alignment
   (3.214 ns at slow in t36, against 2.107 ns in t18), and the top's registers next to its ports lie
-  within 0.138 ns (``clk``) and 0.147 ns (``reg_clk``) of their mean (t36, against 0.165 ns in t18).
-* Setup margins are thin at slow, with +0.061 ns in the partition (b36), +0.244 ns at the
-  partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b36) and +0.064 ns at the
-  top, on the ADC's ``ctrl`` (t36), which the ADC clock check reads at +0.056 ns. The top's margin
-  there is about half of t31's (+0.135 ns). The top's least hold margin is +0.063 ns at fast, at
-  ``u_basis.g_path[0].u_decimator.add_sum[3]`` (t36), and ``ctrl`` holds by +0.110 ns at fast.
-* The least outside setup margin of the partition budgets is +0.138 ns at ``u_branch0/scan_in[3]``
-  (t36), within the 0.15 ns in which the ECO moves an input's check to the end of its share.
-* The drop along the top's straps (0.706% at most, t36) takes the strap ends as ideal sources and
+  within 0.157 ns (``clk``) and 0.110 ns (``reg_clk``) of their mean (t37, against 0.165 ns in t18).
+* Setup margins are thin at slow, with +0.061 ns in the partition (e12), +0.244 ns at the
+  partition's clock gate enable ``g_window[0].u_window.u_icg_window`` (b36) and +0.105 ns at the
+  top, on the ADC's ``ctrl`` (t37, against +0.064 ns in t36), which the ADC clock check reads at
+  +0.108 ns. The top's least hold margin is +0.059 ns at fast, at
+  ``u_reg_file.readback_branch[0]`` (t37), and ``ctrl`` holds by +0.114 ns at fast.
+* The least outside setup margin of the partition budgets is +0.146 ns at ``u_branch0/rst_n``
+  (t37), within the 0.15 ns in which the ECO moves an input's check to the end of its share. The
+  budget check before the ECO gave +0.469 ns there, and the ECO's pass moved no input's check.
+* The drop along the top's straps (0.693% at most, t37) takes the strap ends as ideal sources and
   each partition copy as one current sink over its pins. The feed list covers strap ends within
   10 um of the die's west and east edges, so an end moved further in would drop out of the check.
 * The AVDD check assumes that the ADC draws its 60 mA half at each end. Its limit is the tech LEF's
   single DC current density, which we did not derate for temperature. The sign-off's own ``AVDD``
-  and ``AVSS`` drop (0.050%, t36) does not see the 60 mA.
+  and ``AVSS`` drop (0.050%, t37) does not see the 60 mA.
 * Power counts each partition copy at the activity of the partition's own workload, not at the
   top's, leaves out glitches and the ADC's ``AVDD`` current, and is given at typical only.
 * The ADC's timing views are written from its pin sheet, not characterized, and the ADC is a black
   box in the GDS.
 * The timing models take their input checks from the netlist at the wrapper's operating point, as
   scalars. An input driven with another slew than the specification's driver gives would read
-  differently, and the models' outputs differ from the netlists by up to 14.4 ps (t36, section
+  differently, and the models' outputs differ from the netlists by up to 12.4 ps (t37, section
   Hand-off views).
 * In the models' wrappers the resets carry no timing. Their bounds inside each level are held by the
   level's own sign-off and the stand-alone SDC.
@@ -1034,10 +1052,14 @@ Known misses and weaknesses
 * The partition's own sign-off drives its ``clk`` pin from ``sg13g2_buf_2`` and so reads the
   partition's insertion 0.46 ns later at slow than the top's tree gives it (2.528 ns alone in b36,
   2.07 ns in t36).
-* The run's own sign-offs of b36 and t36 passed the record check against the figures of b31 and
-  t31, within its tolerances. The record has since been rewritten from b36 and t36 (commit
-  efb9c30), and ``signoff run --release`` gives ``SIGNOFF PASS`` on b36 (30 checks) and t36
-  (31 checks).
+* The partition's record is release 1.6's, which e12 repeats. The top's record was written from t37
+  with ``--record`` (committed in f19a451) before the ``--release`` run, so the top's record check
+  compares t37 with its own figures.
+* ``make signoff`` has not been run from a fresh checkout in one command. The stages came from the
+  two make calls named at the top of these notes, and ``make signoff`` of aad1d9f reused them.
+* The integration script has not been run on t37 (section Taking the figures again). The insertion
+  delays, the flat means of section Clocks, the clock-gate enables and the power split are those of
+  t36 and b36.
 * The spare flops are not timed, because the tied enable of ``spare_clock_gate`` holds
   ``spare_clock`` constant and gives them no clock arrival. They have no data path, so no check is
   lost, but a spare flop that is put to use is timed only once its ``CLK`` is on the main tree
@@ -1102,7 +1124,10 @@ section Aligning the top's clock with the partitions, gives that trial.
      - 4.340 / 2.894 ns
      - 24.0 / 16.0 ns
      - The partition's residual register (t0 + 3) feeds the top's residual collection (t0 + 4).
-       ``res_valid`` enables the collection clock gate of its branch and restarts the serializer.
+       ``res_valid`` enables the collection clock gate of its branch and restarts the serializer,
+       which sends the four words of a frame on consecutive cycles (t0 + 5 to t0 + 8). With ADC
+       strobes exactly 4 cycles apart, the eight words of the two frames leave on consecutive
+       cycles.
    * - scan and test
      - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - 4.340 / 2.894 ns
@@ -1147,9 +1172,9 @@ copy's ``clk`` pin, with the early arrival at slow taken as the late one scaled 
 derates (0.95 over 1.05). While the room is measured, ``scan_en`` and ``test_mode`` are held at 0
 as in the functional mode (``TOP_ECO_BUDGET_HOLD``).
 
-On t36 the ECO's one pass moved all 552 output arrivals (both edges of the 69 outputs of each copy),
-by at most 1.584 ns, and kept none. It moved the setup check of ``u_branch0/scan_in[3]`` (rise) to
-the end of the share, with 96 pins held constant.
+On t37 the ECO's one pass moved all 552 output arrivals (both edges of the 69 outputs of each copy),
+by at most 1.571 ns, and kept none. It moved no input's setup check to the end of its share, with
+96 pins held constant.
 
 The hold side is held at fast in the same way, after the setup repair and ahead of the hold
 repair, so that the setup repair is as before. Each output's earliest change is moved, by an
@@ -1158,9 +1183,9 @@ assigned ``-min`` delay on the view's arc, to the reference register's time less
 Each input that comes within 0.15 ns of the start of its share gets that start as its hold
 requirement, where the view's check is looser. The reference register's time at fast is the mean
 of the early arrival and the early arrival scaled by 1.05 over 0.95, plus the latency of the
-partition's fast ``partition.txt``. On t36 the pass moved all 552 output changes, by at most
-0.547 ns, and kept none, and gave the start of the share as hold requirement to five edges of
-``u_branch0/cfg_param[19]``, ``[21]`` and ``[22]``. On t31 the ECO's hold slack at the partitions'
+partition's fast ``partition.txt``. On t37 the pass moved all 552 output changes, by at most
+0.547 ns, and kept none, and gave the start of the share as hold requirement to both edges of
+``u_branch0/cfg_param[0]``, ``[6]`` and ``[26]``. On t31 the ECO's hold slack at the partitions'
 pins matched the budget check's fast margins within 1 ps at the least ones
 (``u_branch1/cfg_param[4]``, +0.124 ns before the ECO), and the hold repair had nothing to do there
 (run record "Hold side of the partition budgets in the top's ECO"). Where one partition's output
@@ -1213,29 +1238,29 @@ leaves the outside 25% of the period, which must fail the basis broadcast of ``u
 Budget results
 ~~~~~~~~~~~~~~
 
-The outside figures are from top run t36 with the views of partition run b36, the worst of the
-four copies, as the run's own budget check wrote them. The inside figures are the worst slack of
+The outside figures are from top run t37 with the views of partition run e12, the worst of the four
+copies, as the budget check wrote them on these databases. The inside figures are the worst slack of
 the paths from or to the group's ports in b36's own sign-off, as its timing reports list them (the
-worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share.
-Both are in ns, and a negative figure is a miss.
+worst path to each endpoint), so the inside hold figures already carry the 0.15 ns hold share. Both
+are in ns, and a negative figure is a miss.
 
 Setup side (late arrival at an input, early required time at an output):
 
 ============================  =========  ===========  ===========  ============  ============
 Group                         Mode       Inside slow  Inside fast  Outside slow  Outside fast
 ============================  =========  ===========  ===========  ============  ============
-basis broadcast               ``func``   0.166        1.718        1.572         3.392
-\                             ``shift``  13.273       14.825       21.232        23.051
-branch sample                 ``func``   1.102        2.052        2.254         3.693
-\                             ``shift``  14.209       15.159       21.914        23.353
-configuration and readback    ``func``   0.567        1.877        1.163         3.123
-\                             ``shift``  13.674       14.983       20.823        22.783
-residual                      ``func``   0.568        1.820        0.782         2.949
-\                             ``shift``  13.674       14.927       20.441        22.609
-scan and test                 ``func``   0.744        1.923        0.138         1.036
-\                             ``shift``  13.851       15.029       6.691         7.589
-reset                         ``func``   7.027        8.835        0.245         2.825
-\                             ``shift``  48.188       52.973       3.988         6.553
+basis broadcast               ``func``   0.166        1.718        1.613         3.404
+\                             ``shift``  13.273       14.825       21.273        23.064
+branch sample                 ``func``   1.102        2.052        2.244         3.659
+\                             ``shift``  14.209       15.159       21.904        23.318
+configuration and readback    ``func``   0.567        1.877        0.766         3.029
+\                             ``shift``  13.674       14.983       20.426        22.689
+residual                      ``func``   0.568        1.820        2.852         3.738
+\                             ``shift``  13.674       14.927       22.512        23.398
+scan and test                 ``func``   0.744        1.923        0.316         1.072
+\                             ``shift``  13.851       15.029       6.869         7.625
+reset                         ``func``   7.027        8.835        0.146         2.825
+\                             ``shift``  48.188       52.973       3.930         6.566
 ============================  =========  ===========  ===========  ============  ============
 
 Hold side (early arrival at an input, late required time at an output), the same in both modes to
@@ -1244,26 +1269,26 @@ within 0.001 ns but for the reset, which has no hold check in ``shift``:
 ============================  ===========  ===========  ============  ============
 Group                         Inside slow  Inside fast  Outside slow  Outside fast
 ============================  ===========  ===========  ============  ============
-basis broadcast               0.852        0.184        0.813         0.355
-branch sample                 0.512        0.094        0.757         0.279
-configuration and readback    0.502        0.094        0.317         0.142
-residual                      0.948        0.271        0.301         0.276
-scan and test                 0.572        0.091        0.673         0.317
-reset, ``func``               none         none         2.496         0.905
+basis broadcast               0.852        0.184        0.830         0.364
+branch sample                 0.512        0.094        0.793         0.309
+configuration and readback    0.502        0.094        0.321         0.145
+residual                      0.948        0.271        0.207         0.232
+scan and test                 0.572        0.091        0.695         0.335
+reset, ``func``               none         none         2.292         0.806
 ============================  ===========  ===========  ============  ============
 
 The check passes on these runs in all 96 lines, against 1 failing line on t21 with b21's views and
-36 on t18 with b18's. The least setup margin is +0.138 ns at ``u_branch0/scan_in[3]``, in ``func``
-at slow (t31: +0.176 ns), and the least hold margin +0.142 ns at ``u_branch0/cfg_param[19]``
-(fast). The readback path runs from the partition's readback register through the top's four-way
-select into the read-data register. It missed its 4.340 ns outside share by 1.428 ns on t18
-(``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``). It now has a margin
-of +1.163 ns (``u_branch2/rb_data[3]``), because the top's ECO holds the outside share of the
-partitions' outputs (section Partition budgets). The residual outputs, which missed by 1.403 ns on
-t18 and had +0.538 ns on t21, now have +0.782 ns (``u_branch0/res_valid``).
-``u_branch0/scan_in[1]``, which missed by 0.096 ns in t30 before the ECO held the inputs, has
-+0.431 ns, and ``u_branch0/scan_in[3]``, whose setup check the ECO moved to the end of its share,
-has the least margin of the check.
+36 on t18 with b18's. The least setup margin is +0.146 ns at ``u_branch0/rst_n``, in ``func`` at
+slow (t36: +0.138 ns at ``u_branch0/scan_in[3]``), and the least hold margin +0.145 ns at
+``u_branch0/cfg_param[6]`` (fast). The readback path runs from the partition's readback register
+through the top's four-way select into the read-data register. It missed its 4.340 ns outside share
+by 1.428 ns on t18 (``u_branch3/rb_data[21]``) and by 0.060 ns on t21 (``u_branch3/rb_data[31]``).
+It now has a margin of +0.766 ns (``u_branch3/rb_data[10]``), because the top's ECO holds the
+outside share of the partitions' outputs (section Partition budgets). The residual outputs, which
+missed by 1.403 ns on t18 and had +0.538 ns on t21 and +0.782 ns on t36, now have +2.852 ns
+(``u_branch1/res_valid``). ``u_branch0/scan_in[1]``, which missed by 0.096 ns in t30 before the ECO
+held the inputs, has +0.316 ns. The reset input ``u_branch0/rst_n`` has the least margin of the
+check, and the ECO kept the view's setup check there (section Known misses and weaknesses).
 
 The margins are thinner on two other sides. The basis broadcast ports leave the inside only
 +0.166 ns at slow (``basis_data[14]``), against the partition's worst setup slack of +0.061 ns at
