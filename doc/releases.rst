@@ -101,7 +101,7 @@ The main figures of each release, from the sign-off command unless the row says 
      - 75,857
      - 58,983
      - 58,983
-     - 58,983
+     - 58,813 (the patched synthesis)
    * - top logic cells
      - 34,706
      - 34,706
