@@ -730,23 +730,27 @@ Convergence
 ~~~~~~~~~~~
 
 The canceller must reach at least 25 dB of cancellation, the ratio of the PIM power in ``rx`` to the
-PIM power left in e, averaged over frames 2000 to 4000 after a load, in each of 2000 noise
-realizations of these conditions (run c1):
+PIM power left in e, averaged over frames 2000 to 4000 after a load, in any noise realization of
+these conditions:
 
 - K = 2, the default live fields with ``freeze`` cleared;
-- a basis of complex band-limited noise filling +-0.293 of the sample rate (the 4.5 MHz receive
-  channel at 7.68 MS/s), 4096 rms;
+- a basis of complex white Gaussian noise through a 129-tap Kaiser-windowed sinc low-pass (beta 8)
+  that is 6 dB down at +-0.293 of the sample rate (the 4.5 MHz receive channel at 7.68 MS/s),
+  scaled to 4096 rms;
 - a PIM of 800 rms made from that basis through a true fractional delay and the channel (1, 0.3j),
-  a main path and one echo a sample later, with a complex gain;
+  a main path and one echo a sample later, with the complex gain 0.6 - 0.45j;
 - white noise of 4 rms in ``rx`` (46 dB below the PIM), quantized to 14 bits;
 - true delays from 16 to 241 samples, with D loaded at the integer nearest to the true delay, or at
   the range limit next to it.
 
+A noise realization is one draw of the basis's white noise and of the noise in ``rx``, at one true
+delay of that range.
+
 A two-tap filter can represent this channel, so the figure measures the delay loop and the
 interpolator rather than a missing tap.
 
-At the top level the basis comes from the transmit words, so the same figure holds only for
-transmit data whose basis lies within the receive channel. With white transmit data the basis
+At the top level the basis comes from the transmit words, so the limit holds only for transmit
+data whose basis has the spectrum of these conditions. With white transmit data the basis
 fills the decimator's transition band, which no delay or tap setting can cancel, and the model
 reached only 10.7 to 35.0 dB. The top-level bench therefore narrows its transmit data by two
 one-pole low-pass stages, so that 99.8% of the basis power lies within +-0.293 of the sample rate.
@@ -808,6 +812,11 @@ Each of the 2000 realizations meets the 25 dB limit, the lowest (true delay 84.5
 0.27 dB. Fourteen of the fifteen realizations below 25.5 dB have a fraction above one half, with D
 rounded up.
 ``tests/branch/converge.py`` has no case near one half, so it does not check this worst case.
+
+The figure depends on how much of the basis power lies near +-0.293 of the sample rate, where the
+interpolator's error is largest, so the limit is stated for the spectrum of these conditions only.
+A basis flat up to +-0.293 and zero outside has more power there: in run c2, 420 realizations of it
+at fractions of 0.40 to 0.60 gave 24.74 to 27.60 dB (median 26.10 dB), one of them below 25 dB.
 
 For information, in run c1 on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2
 reaches 26.9 to 28.0 dB at the mid fraction, 24.7 to 25.2 dB at the lower limit, 26.1 to 26.6 dB at

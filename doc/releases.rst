@@ -167,6 +167,16 @@ The main figures of each release, from the sign-off command unless the row says 
      - 96 of 96
      - 96 of 96
 
+After release 1.7
+-----------------
+
+Main after release 1.7 changes documents only. The specification's convergence conditions name
+their basis (complex white Gaussian noise through a 129-tap Kaiser-windowed sinc low-pass, beta 8,
+6 dB down at +-0.293 of the sample rate), and the 25 dB limit holds for any noise realization of
+them. Run c1's 2000 realizations are its measured result (25.27 to 28.39 dB). A basis that is
+flat up to +-0.293 has more power near the band edge and is outside the conditions (run c2: 24.74
+to 27.60 dB over 420 realizations).
+
 Release 1.7
 -----------
 

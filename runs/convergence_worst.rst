@@ -142,7 +142,8 @@ The five lowest of the 2000:
    seed 1905 true   91.5563 loaded  92 cancellation  25.34 dB final delay   91.574
 
 A figure of 24.88 dB for true delay 215.55 with D = 216, below the limit, did not come back in
-seeds 1 to 50 (the last row), so the settings that would give it are not known. Fifteen
+seeds 1 to 50 (the last row). Run c2 (Convergence and the basis's spectrum) found figures below
+25 dB with a basis flat up to +-0.293, which these realizations do not use. Fifteen
 realizations fall below 25.5 dB, and fourteen of them have a fraction above one half with D
 rounded up. The median falls by 0.6 dB from fractions near 0.4 to fractions just above one half. It
 does not depend on the delay, at 26.47 to 26.53 dB in the bands 16 to 60, 60 to 120, 120 to 180 and

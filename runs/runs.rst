@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the full-size design at the slow corner (slow_1p08V_125C, 0.22 ns
 setup uncertainty, 5% OCV), with ideal clocks up to placement. Slack is in ns, area in um2 of
-standard cells. A dash means the stage did not produce the figure. Run c1 is a run of the model
-alone and has no flow figures. The records below the table give cause and fix for the runs that
+standard cells. A dash means the stage did not produce the figure. Runs c1 and c2 are runs of the
+model alone and have no flow figures. The records below the table give cause and fix for the runs that
 decided something.
 
 .. list-table::
@@ -978,6 +978,17 @@ decided something.
      - 
      - 
      - 
+   * - c2
+     - model of ``pimc_branch``
+     - 8a03bb3, ``tests/branch/converge.py`` with a basis flat up to +-0.293
+     - 420 noise realizations at fractions of 0.40 to 0.60, 24.74 to 27.60 dB (median 26.10 dB), one
+       below 25 dB; 60 more with both bases, median 25.98 dB flat and 26.47 dB with run c1's basis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - b37
      - ``pimc_branch``
      - 9950fa0, empty build folder of a new checkout, 8 threads; the inputs of b36 by content
@@ -1070,3 +1081,5 @@ Records
   release 1.7 and its sign-off (runs b37, e12, t37).
 - ``convergence_worst.rst``: the model's cancellation at fractions near one half, the worst case of
   the specification's convergence conditions (run c1).
+- ``convergence_basis.rst``: the model's cancellation with a basis flat up to +-0.293 of the sample
+  rate against the basis of the specification's convergence conditions (run c2).
