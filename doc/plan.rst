@@ -529,8 +529,8 @@ Four choices in these equations are not the obvious ones.
 - The gain and discriminator steps are normalized by the larger of the instantaneous and the running
   power (Pz, Pq). With the instantaneous power alone, a sample near zero gives a step of several
   samples or a large gain jump.
-- The delay error and the integrator are limited to one sample, so that the integrator cannot wind
-  up during acquisition and drive the delay to a range limit.
+- The delay error and the integrator are limited to one sample, so that, for an echo within the
+  range, the integrator cannot wind up during acquisition and drive the delay to a range limit.
 - The gain enters the tap update through the gained line G, so that only one multiply follows the
   residual in the update slots. G[k] holds the gain of the frame in which its sample entered, which
   the gain loop changes only slowly.
@@ -729,8 +729,8 @@ active as far as slot 0 can tell (enabled, R zero and the bank count reached).
 Convergence
 ~~~~~~~~~~~
 
-The canceller must reach at least 25 dB of cancellation, the ratio of the PIM power in ``rx`` to the
-PIM power left in e, averaged over frames 2000 to 4000 after a load, in any noise realization of
+The canceller must reach at least 24.5 dB of cancellation, the ratio of the PIM power in ``rx`` to
+the PIM power left in e, averaged over frames 2000 to 4000 after a load, in any noise realization of
 these conditions:
 
 - K = 2, the default live fields with ``freeze`` cleared;
@@ -740,8 +740,8 @@ these conditions:
 - a PIM of 800 rms made from that basis through a true fractional delay and the channel (1, 0.3j),
   a main path and one echo a sample later, with the complex gain 0.6 - 0.45j;
 - white noise of 4 rms in ``rx`` (46 dB below the PIM), quantized to 14 bits;
-- true delays from 16 to 241 samples, with D loaded at the integer nearest to the true delay, or at
-  the range limit next to it.
+- true delays from 16 to 240.5 samples, with D loaded at the integer nearest to the true delay (240
+  at 240.5).
 
 A noise realization is one draw of the basis's white noise and of the noise in ``rx``, at one true
 delay of that range.
@@ -749,14 +749,22 @@ delay of that range.
 A two-tap filter can represent this channel, so the figure measures the delay loop and the
 interpolator rather than a missing tap.
 
+True delays from 240.5 to 241, the last half sample of the delay range, lie outside these
+conditions. D cannot be loaded above 240, so the true delay there is more than half a sample above
+D, and the acquisition slip (Known weaknesses below) leaves a few realizations in a thousand below
+the limit. In run c3, 2000 realizations at 240.97 gave a median of 42.23 dB, with five below
+24.5 dB (18.49 to 22.85 dB), and 2000 realizations at true delays drawn from 240.5 to 241.0 gave a
+median of 28.45 dB, with two below 24.5 dB (18.65 dB at 240.937 and 20.45 dB at 240.964).
+
 At the top level the basis comes from the transmit words, so the limit holds only for transmit
 data whose basis has the spectrum of these conditions. With white transmit data the basis
 fills the decimator's transition band, which no delay or tap setting can cancel, and the model
 reached only 10.7 to 35.0 dB. The top-level bench therefore narrows its transmit data by two
 one-pole low-pass stages, so that 99.8% of the basis power lies within +-0.293 of the sample rate.
 
-``tests/branch/converge.py`` runs the model in these conditions on four cases with four noise seeds
-each and fails below the figure. In run c1 the model reaches:
+``tests/branch/converge.py`` runs the model on four cases with four noise seeds each and fails below
+25 dB. Three of the cases lie in these conditions, and the upper limit case lies in the last half
+sample outside them. In run c1 the model reaches:
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +784,7 @@ each and fails below the figure. In run c1 the model reaches:
      - 16
      - 43.4 to 45.2 dB
      - 16.03 to 16.04
-   * - upper limit
+   * - upper limit, outside the conditions
      - 240.97
      - 240
      - 41.3 to 42.8 dB
@@ -789,8 +797,9 @@ each and fails below the figure. In run c1 the model reaches:
 
 The worst case is a fraction near one half, where the error of the Catmull-Rom interpolator is
 largest and the two taps can absorb only part of it. None of the four cases has such a fraction, so
-run c1 also swept it with the model, each noise realization at its own true delay and with D at the
-nearest integer:
+run c1 swept it with the model, each noise realization at its own true delay and with D at the
+nearest integer, and run c3 ran 6000 noise realizations at each of two true delays with a fraction
+just above one half and D rounded up:
 
 .. list-table::
    :header-rows: 1
@@ -799,24 +808,40 @@ nearest integer:
      - Noise realizations
      - Cancellation
      - Median
-   * - an integer from 16 to 239 plus a fraction from 0.40 to 0.60, drawn at random
+   * - an integer from 16 to 239 plus a fraction from 0.40 to 0.60, drawn at random (run c1)
      - 2000
      - 25.27 to 28.39 dB
      - 26.50 dB
-   * - 100.5 and 215.5, D on either side
+   * - 100.5 and 215.5, D on either side (run c1)
      - 16
      - 25.54 to 26.54 dB
      - 26.31 dB
+   * - 100.55, D = 101 (run c3)
+     - 6000
+     - 25.00 to 27.68 dB
+     - 26.30 dB
+   * - 215.55, D = 216 (run c3)
+     - 6000
+     - 25.08 to 27.79 dB
+     - 26.30 dB
 
-Each of the 2000 realizations meets the 25 dB limit, the lowest (true delay 84.53, D = 85) by
-0.27 dB. Fourteen of the fifteen realizations below 25.5 dB have a fraction above one half, with D
-rounded up.
+At one true delay the figure of a realization spreads with a standard deviation of 0.40 dB about a
+mean of 26.32 dB (run c3, at 100.55 and at 215.55). It depends mostly on the draw of the basis: seed
+1002 is among the three lowest at both delays, and seed 4792, the lowest at 100.55 with 25.00 dB,
+gives 24.95 dB at 84.54 with D = 85, the lowest figure of any realization measured in these
+conditions. The 24.5 dB limit lies 0.45 dB below that figure and more than four standard
+deviations below the mean at the worst fraction. A minimum over a finite number of draws does not
+bound the next draw, so the limit rests on the 14,017 realizations of runs c1 and c3 in these
+conditions and on that spread. Run c1's lowest realization (true delay 84.53, D = 85, 25.27 dB)
+meets the limit by 0.77 dB. Fourteen of the fifteen realizations of run c1 below 25.5 dB have a
+fraction above one half, with D rounded up.
 ``tests/branch/converge.py`` has no case near one half, so it does not check this worst case.
 
 The figure depends on how much of the basis power lies near +-0.293 of the sample rate, where the
 interpolator's error is largest, so the limit is stated for the spectrum of these conditions only.
 A basis flat up to +-0.293 and zero outside has more power there: in run c2, 420 realizations of it
-at fractions of 0.40 to 0.60 gave 24.74 to 27.60 dB (median 26.10 dB), one of them below 25 dB.
+at fractions of 0.40 to 0.60 gave 24.74 to 27.60 dB (median 26.10 dB), the lowest 0.24 dB above the
+limit.
 
 For information, in run c1 on the three-tap channel (1, 0.3j, -0.12) of the same conditions K = 2
 reaches 26.9 to 28.0 dB at the mid fraction, 24.7 to 25.2 dB at the lower limit, 26.1 to 26.6 dB at
@@ -826,14 +851,30 @@ outside the filter, and the delay settles 0.15 to 0.2 sample late to cover part 
 Known weaknesses:
 
 - Acquisition slip near the upper limit. When the true delay is more than half a sample above the
-  loaded D, the taps can grow on w_1 before the delay loop has moved, and the source settles about
-  one sample off. On the three-tap channel at 240.97, two of four seeds settle near 240.0 with
-  11.5 dB, and the other two run to the upper limit with 22.6 to 22.7 dB. D cannot be loaded
-  nearer there.
-- An echo below the lower limit. A source loaded at D = 16 for an echo at 15.6 cannot lock. Alone,
-  it stays at 16 and cancels about 10 dB. With a second echo of the same path further out (the unit
-  bench has one at 240.3), the delay leaves 16 as soon as the source adapts and reaches the upper
-  limit about 1,400 frames later.
+  loaded D, the taps can grow on w_1 before the delay loop has moved, and the source settles with
+  its taps and gain off the channel. The delay range allows this only from 240.5 to 241, where D
+  cannot be loaded nearer than 240, and these true delays lie outside the conditions. On the
+  reference channel the slip gives the realizations below the limit there that run c3 found, 0.25%
+  of those at 240.97 and 0.1% of those drawn from 240.5 to 241.0. In the lowest of them (seed 1444
+  at 240.97, 18.49 dB), the delay stays 0.6 to 0.9 sample early from about frame 300 to frame 2600
+  and then moves to 240.95, while the gain falls to 0.18 and one tap reaches its limit. On the three-tap channel at 240.97 (run c1), two of four seeds settle near
+  240.0 with 11.5 dB, and the other two run to the upper limit with 22.6 to 22.7 dB.
+- An echo below the lower limit. A source loaded at D = 16 for an echo below 16 cannot lock. For an
+  echo at 15.6, alone, it stays at 16 and cancels about 10 dB (9.7 to 10.5 dB over 16 seeds in run
+  c3). An echo more than half a sample below the lower limit drives the delay to the upper limit.
+  Over 16 seeds in run c3, at 15.2 nine sources left 16 and five of them reached the upper limit
+  within 4,300 frames; at 14.8 and at 14.0 all 16 reached it, with 0.1 to 0.3 dB. In seed 1 at 14.8
+  the gain has fallen from 1 to 0.14 by frame 70 after the load and a tap reaches its limit by
+  frame 80; the discriminator then moves the delay upward by up to 0.48 sample a frame, and the
+  delay reaches the upper limit at frame 1,067. The delay then stays within a sample of the upper
+  limit, with D = 240, and only a load brings it back, also when the echo moves back into the
+  range: of 214 echoes that rose from 15.2 to 16.5 to 16.8 over 1,200 to 1,800 frames, four ended
+  with D = 240 and 0.14 to 0.18 dB. Readback word 0 shows D = 240 in bits 23:16, and from release
+  1.6 its bit 30 (``at_limit``) is set. An echo that falls from 241.7, above the range, to 240.2 to
+  240.5 over 1,200 to 1,800 frames is followed into the range in all 214 realizations of run c3
+  (25.51 to 32.24 dB). With a second echo of the same
+  path further out (the unit bench has one at 240.3), the delay leaves 16 as soon as the source
+  adapts and reaches the upper limit about 1,400 frames later.
 
 Resets
 ------

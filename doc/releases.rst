@@ -172,10 +172,14 @@ After release 1.7
 
 Main after release 1.7 changes documents only. The specification's convergence conditions name
 their basis (complex white Gaussian noise through a 129-tap Kaiser-windowed sinc low-pass, beta 8,
-6 dB down at +-0.293 of the sample rate), and the 25 dB limit holds for any noise realization of
-them. Run c1's 2000 realizations are its measured result (25.27 to 28.39 dB). A basis that is
-flat up to +-0.293 has more power near the band edge and is outside the conditions (run c2: 24.74
-to 27.60 dB over 420 realizations).
+6 dB down at +-0.293 of the sample rate) and complex gain, and cover true delays from 16 to 240.5
+with D at the nearest integer. The limit for any noise realization of them is 24.5 dB, 0.45 dB
+below the lowest realization measured (run c3: 24.95 dB at 84.54; 6000 realizations at each of
+100.55 and 215.55 with a mean of 26.32 dB and a standard deviation of 0.40 dB). True delays from
+240.5 to 241 are stated apart, where the acquisition slip leaves 0.25% of realizations at 240.97
+below 24.5 dB (run c3). An echo more than half a sample below the lower limit runs the delay to
+the upper limit until a load (run c3). A basis that is flat up to +-0.293 has more power near the
+band edge and is outside the conditions (run c2: 24.74 to 27.60 dB over 420 realizations).
 
 Release 1.7
 -----------

@@ -92,7 +92,7 @@ Runs
        16.02, 240.97 and 57.8 rising to 58.3), a band-limited basis of about 4096 rms, PIM of
        800 rms through the channel (1, 0.3j, -0.12), 4 rms noise; prints ``FIGURE cancellation_db``
        over frames 2000 to 4000 after the loads and fails below 29 dB, which is stricter than the
-       specification's 25 dB because this run keeps the three-tap channel of the first plan
+       specification's 24.5 dB because this run keeps the three-tap channel of the first plan
      - review 3, Convergence
    * - ``delay``
      - loads of D = 240 and 16 right after reset, true delays of 240.97 and 16.02 that later move

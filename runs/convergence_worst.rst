@@ -143,7 +143,11 @@ The five lowest of the 2000:
 
 A figure of 24.88 dB for true delay 215.55 with D = 216, below the limit, did not come back in
 seeds 1 to 50 (the last row). Run c2 (Convergence and the basis's spectrum) found figures below
-25 dB with a basis flat up to +-0.293, which these realizations do not use. Fifteen
+25 dB with a basis flat up to +-0.293, which these realizations do not use. With this basis, run c3
+(Convergence: the limit's margin, the last half sample and echoes below the range) ran 6000 seeds at
+each of 100.55 and 215.55, the lowest at 25.00 dB, and found 24.95 dB at 84.54 with seed 4792, so
+the lowest of these 2000 does not bound further draws. The table below gives the specification as
+this run left it; run c3's record gives its later changes. Fifteen
 realizations fall below 25.5 dB, and fourteen of them have a fraction above one half with D
 rounded up. The median falls by 0.6 dB from fractions near 0.4 to fractions just above one half. It
 does not depend on the delay, at 26.47 to 26.53 dB in the bands 16 to 60, 60 to 120, 120 to 180 and

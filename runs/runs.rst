@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the full-size design at the slow corner (slow_1p08V_125C, 0.22 ns
 setup uncertainty, 5% OCV), with ideal clocks up to placement. Slack is in ns, area in um2 of
-standard cells. A dash means the stage did not produce the figure. Runs c1 and c2 are runs of the
+standard cells. A dash means the stage did not produce the figure. Runs c1 to c3 are runs of the
 model alone and have no flow figures. The records below the table give cause and fix for the runs that
 decided something.
 
@@ -989,6 +989,19 @@ decided something.
      - 
      - 
      - 
+   * - c3
+     - model of ``pimc_branch``
+     - c4bd96d, ``tests/branch/converge.py``
+     - 6000 noise realizations at each of 100.55 (D = 101) and 215.55 (D = 216), 25.00 to 27.79 dB
+       (mean 26.32 dB, standard deviation 0.40 dB), and 24.95 dB at 84.54; at 240.97 five of 2000
+       below 24.5 dB (18.49 to 22.85 dB), two of 2000 drawn from 240.5 to 241.0; echoes below 16
+       and ramps at both ends of the range
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - b37
      - ``pimc_branch``
      - 9950fa0, empty build folder of a new checkout, 8 threads; the inputs of b36 by content
@@ -1083,3 +1096,5 @@ Records
   the specification's convergence conditions (run c1).
 - ``convergence_basis.rst``: the model's cancellation with a basis flat up to +-0.293 of the sample
   rate against the basis of the specification's convergence conditions (run c2).
+- ``convergence_limits.rst``: the convergence limit's margin at fractions just above one half, the
+  last half sample of the delay range and echoes below the lower limit (run c3).

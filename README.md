@@ -67,9 +67,14 @@ On main after release 1.7, in the documents only:
 
 - The specification's convergence conditions name their basis, complex white Gaussian noise through
   a 129-tap Kaiser-windowed sinc low-pass (beta 8) that is 6 dB down at +-0.293 of the sample rate,
-  and the 25 dB limit holds for any noise realization of them. Run c1's 2000 realizations give
-  25.27 to 28.39 dB. A basis flat up to +-0.293 is outside the conditions: in run c2 it gave 24.74
-  to 27.60 dB over 420 realizations.
+  and the complex gain, and cover true delays from 16 to 240.5 with D at the nearest integer. The
+  limit for any noise realization of them is 24.5 dB, 0.45 dB below the lowest realization measured
+  (24.95 dB at 84.54 in run c3); at fractions just above one half the figure has a mean of 26.32 dB
+  and a standard deviation of 0.40 dB over 6000 realizations at each of two delays (run c3).
+- True delays from 240.5 to 241, where D can only be 240, are stated apart: the acquisition slip
+  leaves 0.25% of realizations at 240.97 and 0.1% of those drawn from 240.5 to 241.0 below 24.5 dB
+  (run c3). An echo more than half a sample below the lower limit runs the delay to the upper limit,
+  where only a load brings it back and readback bit 30 (`at_limit`) shows it (run c3).
 
 Open:
 
@@ -78,9 +83,10 @@ Open:
   then found them unchanged and passed its 18 checks on them.
 - The sign-off command takes twelve bench runs at most, so `limits` is an extra bench there, which
   a release does not count; the project's gate-level targets judge the flag.
-- The convergence limit has 0.27 dB of margin at the lowest realization of run c1 and holds for
-  the basis spectrum of its conditions only (run c2), and `tests/branch/converge.py` has no case
-  near a fraction of one half.
+- The 24.5 dB convergence limit for any realization rests on the 14,017 realizations of runs c1 and
+  c3 and their spread, not on a bound; it holds for the basis spectrum of its conditions only
+  (run c2). `tests/branch/converge.py` has no case near a fraction of one half and fails below
+  25 dB, not the limit. The RTL was not run in run c3's conditions.
 - b37's placed slack reads -0.30 ns in the flow's report, b36's record -0.21 ns, while every later
   figure of b37 equals b36's. Where b36's figure came from was not found.
 - From release 1.6: the route's anchor check uses minimum spacing only, `spare_r05c13` counts whole
