@@ -188,7 +188,8 @@ TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) \
   flow/pimc/adc_clock.tcl flow/pimc/adc_registers.tcl flow/pimc/clock_align.tcl flow/pimc/cts_post.tcl flow/scripts/clock_fanout.tcl \
   flow/scripts/rebuffer_chains.tcl $(foreach corner,fast slow,$(TOP_BRANCH_VIEWS)/pimc_branch_$(corner).clock)
 
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_pre.tcl flow/pimc/global_route_post.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/pimc/global_route_pre.tcl flow/pimc/global_route_post.tcl \
+  flow/scripts/pin_diodes.tcl
 
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/route $(TOP_CONFIG)
 
@@ -274,7 +275,7 @@ top-clean:
 # because the sign-off command runs its tools side by side and took up to 15
 # threads when free. The checks after the placement copy its database again
 # before they read it, so they run one after another.
-CI_SIDE_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function
+CI_SIDE_CHECKS := adc-views top-unit branch-unit xcheck top-function branch-function antenna-tests
 CI_PLACE_CHECKS := branch-place branch-floorplan branch-early top-early top-floorplan floorplan-bad-inputs
 CI_CHECKS := $(CI_SIDE_CHECKS) $(CI_PLACE_CHECKS)
 CI_SIDE_CPUS ?= 4
@@ -404,6 +405,12 @@ ECO_HOLD_MARGIN ?= 0.05
 # the judge's margin of 0.01 ns, and changed nothing, until the sixth.
 BRANCH_ECO_PASSES ?= 4:20:0:0.05 2::0:0.05 2::1:0.05 2::1:0.05 2::2:0.05 2::2:0.05 0::2:0.05
 BRANCH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# Every ECO pass puts a diode beside each input of these blocks and each gate that they drive, on
+# the nets that hold none (flow/scripts/pin_diodes.tcl): the SRAMs in the partition, whose own wire
+# takes up to 41% of the antenna limit, and at the top the partitions and the ADC, whose diodes the
+# flow places before its first route (flow/pimc/global_route_pre.tcl).
+BRANCH_DIODE_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_DIODE_MASTERS := pimc_branch quad_rx_adc
 TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 BRANCH_ECO_SLOW_LIBS := $(STD_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 BRANCH_ECO_FAST_LIBS := $(STD_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
@@ -442,11 +449,11 @@ eco_judge = flow/scripts/eco_judge.sh $$db $$spef $(3) "$(1)" "$(2)" $(4) $(5) $
 
 .PHONY: branch-eco top-eco branch-eco-run top-eco-run
 BRANCH_ECO_INPUTS := $(BRANCH_STAMPS)/final flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/useful_skew.tcl \
-  flow/scripts/cap_limit.tcl flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
+  flow/scripts/pin_diodes.tcl flow/scripts/cap_limit.tcl flow/scripts/window.tcl flow/scripts/extract.tcl flow/pimc_branch/views.tcl $(BRANCH_SDC)
 
 branch-eco: branch-views
 	@$(call run_stage_text,$(BRANCH_STAMPS)/eco,$(BRANCH_ECO_INPUTS), \
-	  $(MAKE) --no-print-directory branch-eco-run,$(BRANCH_ECO_PASSES) $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(BRANCH_DONT_USE))
+	  $(MAKE) --no-print-directory branch-eco-run,$(BRANCH_ECO_PASSES) $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(BRANCH_DONT_USE) $(BRANCH_DIODE_MASTERS))
 
 branch-eco-run:
 	mkdir -p $(BRANCH_WORK)/logs/ihp-sg13g2/pimc_branch/eco $(BRANCH_WORK)/reports/ihp-sg13g2/pimc_branch/eco
@@ -457,7 +464,7 @@ branch-eco-run:
 	  $(call eco_pass,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
 	    ECO_SDC=constraints/pimc_branch_flow.sdc ECO_LAYERS=Metal2-Metal5 \
 	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=$$port ECO_SETUP=1 ECO_SETUP_MARGIN=$${margin:-0} \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap ECO_DONT_USE='$(BRANCH_DONT_USE)'); \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$$cap ECO_DONT_USE='$(BRANCH_DONT_USE)' ECO_DIODE_MASTERS=$(BRANCH_DIODE_MASTERS)); \
 	  $(call eco_judge,$(BRANCH_ECO_SLOW_LIBS),$(BRANCH_ECO_FAST_LIBS),pimc_branch, \
 	    constraints/pimc_branch_func.sdc,constraints/pimc_branch_shift.sdc) \
 	done; \
@@ -523,14 +530,14 @@ TOP_ECO_BUDGETS := $(TOP_WORK)/eco_budgets
 TOP_ECO_SLOW_LIBS = $(STD_LIB)_slow_1p08V_125C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_slow.lib views/adc/quad_rx_adc_slow.lib
 TOP_ECO_FAST_LIBS = $(STD_LIB)_fast_1p32V_m40C.lib $(TOP_ECO_BRANCH_VIEWS)/pimc_branch_fast.lib views/adc/quad_rx_adc_fast.lib
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final $(BRANCH_STAMPS)/at_limit flow/scripts/eco.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_judge.sh flow/scripts/window.tcl \
-  flow/scripts/rebuffer_chains.tcl \
+  flow/scripts/rebuffer_chains.tcl flow/scripts/pin_diodes.tcl \
   flow/scripts/cap_limit.tcl flow/scripts/eco_budgets.tcl $(wildcard scripts/budgets/*) \
   flow/pimc/eco_sdc.tcl flow/scripts/extract.tcl flow/pimc/views.tcl $(TOP_SDC) $(sort $(wildcard views/adc/*))
 
 top-eco: top-spef branch-at-limit
 	@$(call run_stage_text,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS), \
 	  $(MAKE) --no-print-directory top-eco-run, \
-	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BUDGET_HOLD_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS))
+	  $(ECO_HOLD_MARGIN) $(ECO_JUDGE_MARGIN) $(TOP_ECO_WINDOW_PINS) $(TOP_ECO_WINDOW_MARGIN) $(TOP_ECO_PASSES) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_BUDGET_UNCERTAINTY) $(TOP_ECO_BUDGET_DERATES) $(TOP_ECO_BUDGET_HOLD) $(TOP_ECO_BUDGET_INPUT_MARGIN) $(TOP_ECO_BUDGET_HOLD_UNCERTAINTY) $(TOP_ECO_BRANCH_VIEWS) $(TOP_DIODE_MASTERS))
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/pimc/eco $(TOP_WORK)/reports/ihp-sg13g2/pimc/eco
@@ -549,6 +556,7 @@ top-eco-run:
 	    ECO_SKEW_ROUNDS=$$rounds ECO_PORT_SKEW_BUFFERS=0 ECO_SETUP=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=20 \
 	    ECO_WINDOW_PINS='$(TOP_ECO_WINDOW_PINS)' ECO_WINDOW_MARGIN=$(TOP_ECO_WINDOW_MARGIN) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_UNCHAIN=1 \
+	    ECO_DIODE_MASTERS='$(TOP_DIODE_MASTERS)' \
 	    ECO_BUDGETS=$(TOP_ECO_BUDGETS)/func_slow/partition.txt ECO_BUDGET_MASTER=pimc_branch \
 	    ECO_BUDGET_UNCERTAINTY=$(TOP_ECO_BUDGET_UNCERTAINTY) ECO_BUDGET_DERATES='$(TOP_ECO_BUDGET_DERATES)' \
 	    ECO_BUDGET_HOLD='$(TOP_ECO_BUDGET_HOLD)' ECO_BUDGET_INPUT_MARGIN=$(TOP_ECO_BUDGET_INPUT_MARGIN) \
@@ -580,7 +588,7 @@ top-eco-run:
 # the sign-off command and the project's own scripts on the partition's eco
 # variant and, in eco/eco.mk, on its at_limit variant and on the top. The scan
 # chains are those of the base variant, which the ECOs do not restitch.
-SIGNOFF_CHECKS := branch-signoff branch-final-floorplan branch-scan-shift start-state
+SIGNOFF_CHECKS := branch-signoff branch-final-floorplan branch-scan-shift start-state branch-antenna
 SIGNOFF_TOP_CHECKS := top-final-floorplan top-final-adc-clock top-final-avdd-drop flat-timing \
   budgets top-scan-shift
 
@@ -628,6 +636,23 @@ check-top-scan-shift:
 check-start-state:
 	tests/start_state/run.sh $(BRANCH_ECO_RESULTS)/6_final.v
 
+# Antenna ratios in the GDS, layer by layer, with the gates and wires inside the SRAMs and the
+# partitions, which neither the flow's check_antennas nor the sign-off command sees
+# (scripts/antenna/run.sh).
+ANTENNA_THREADS ?= 4
+.PHONY: check-branch-antenna check-top-antenna check-antenna-tests
+check-branch-antenna:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna/run.sh $(BRANCH_ECO_RESULTS)/6_final.gds pimc_branch \
+	  build/antenna/pimc_branch $(BRANCH_ECO_RESULTS)/6_final.odb
+
+check-top-antenna:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna/run.sh $(TOP_ECO_RESULTS)/6_final.gds pimc \
+	  build/antenna/pimc $(TOP_ECO_RESULTS)/6_final.odb
+
+# The check on small drawn layouts and on inputs that it must reject.
+check-antenna-tests:
+	tests/antenna/run.sh build/antenna_tests
+
 # Flat timing reads the top's and each partition copy's parasitics, scaled to
 # the corner.
 FLAT_TIMING_INPUTS = TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v BRANCH_NETLIST=$(TOP_ECO_BRANCH_RESULTS)/6_final.v \
@@ -645,6 +670,7 @@ check-budgets:
 # The bad-input runs of the scripts above, which must be rejected.
 .PHONY: own-check-tests
 own-check-tests:
+	tests/antenna/run.sh build/antenna_tests
 	tests/scan_shift/run.sh $(BRANCH_RESULTS)/6_final.v
 	$(FLAT_TIMING_INPUTS) tests/flat_timing/run.sh
 	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_WORK)/spef_eco/pimc_{corner}.spef \

@@ -27,3 +27,33 @@ if { $count == 0 } {
   utl::error FLW 852 "no transmit input port found"
 }
 puts "Port spacing: $count transmit input nets at twice the spacing"
+
+# DIODES AT THE PARTITIONS AND THE ADC
+# The partitions' abstracts and the ADC's carry no antenna figures, so nets across their edges
+# broke the antenna rule in the GDS while the router's check passed: 69 nets of release 1.7's top,
+# such as u_branch0/rx_data[16] at a ratio of 1780 on Metal4 against 200. A diode goes beside each
+# of their inputs and beside each gate that they drive (flow/scripts/pin_diodes.tcl), before the
+# first route, and only the diodes move in the legalisation.
+source [file join [file dirname [info script]] .. scripts pin_diodes.tcl]
+set diodes [pin_diodes {pimc_branch quad_rx_adc} pin_diode]
+if { [llength $diodes] == 0 } {
+  utl::error FLW 853 "no diode was placed at the partitions or the ADC"
+}
+global_connect
+set new [dict create]
+foreach inst $diodes {
+  dict set new [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+pin_diodes_report

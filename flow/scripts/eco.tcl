@@ -19,6 +19,8 @@
 #   ECO_WINDOW_MARGIN             slack on both sides at which such a pin is left alone
 #   ECO_ANTENNA_ITERS             rounds of antenna repair after routing
 #   ECO_DONT_USE                  cells that the repair leaves out
+#   ECO_DIODE_MASTERS             hardened blocks whose pins get diodes (flow/scripts/pin_diodes.tcl),
+#                                 or empty for none
 #   ECO_UNCHAIN                   1: rebuffer chains bypassed before the repair
 #   ECO_BUDGETS                   a partition's budgets (scripts/budgets/partition.tcl, slow), or
 #                                 empty: its outputs timed at their share (flow/scripts/eco_budgets.tcl)
@@ -361,6 +363,13 @@ if { $::env(ECO_CAP_MARGIN) ne "" } {
   estimate_parasitics -placement
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
+# Diodes at the hardened blocks' pins (flow/scripts/pin_diodes.tcl), on every net at their pins
+# that holds none, such as one that a repair above split from its diode. The new diodes are placed
+# with the new and resized cells below, and their nets routed again.
+if { [info exists ::env(ECO_DIODE_MASTERS)] && $::env(ECO_DIODE_MASTERS) ne "" } {
+  source [file join [file dirname [info script]] pin_diodes.tcl]
+  pin_diodes $::env(ECO_DIODE_MASTERS) pin_diode
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
@@ -413,6 +422,9 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file [file dirname $::env(ECO_OUT)]/congestion.rpt
 puts "ECO: [dict size $touched] nets routed again"
 check_placement -verbose
+if { [info exists ::env(ECO_DIODE_MASTERS)] && $::env(ECO_DIODE_MASTERS) ne "" } {
+  pin_diodes_report
+}
 
 # ROUTE AND FILL
 set_thread_count $::env(ECO_THREADS)
