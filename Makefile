@@ -262,6 +262,21 @@ spare-images:
 	convert $(BRANCH_WORK)/spares.png -colors 32 PNG8:runs/img/pimc_branch_spares.png
 	convert $(TOP_WORK)/spares.png -colors 32 PNG8:runs/img/pimc_spares.png
 
+# The pin diodes of the partition's at_limit variant and of the top's eco variant, each level
+# whole and a detail at one SRAM's pins (g_bank[1]) and at u_branch0's pins.
+.PHONY: diode-images
+diode-images:
+	mkdir -p runs/img
+	$(PYTHON_EXE) scripts/diode_image.py $(BRANCH_WORK)/results/ihp-sg13g2/pimc_branch/at_limit/6_final.def \
+	  $(BRANCH_WORK)/diodes.png $(BRANCH_WORK)/diodes_detail.png 590,1015,700,1068 \
+	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(PYTHON_EXE) scripts/diode_image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_WORK)/diodes.png $(TOP_WORK)/diodes_detail.png \
+	  1905,1300,1995,1345 $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_ECO_BRANCH_VIEWS)/pimc_branch.lef views/adc/quad_rx_adc.lef
+	convert $(BRANCH_WORK)/diodes.png -colors 32 PNG8:runs/img/pimc_branch_diodes.png
+	convert $(BRANCH_WORK)/diodes_detail.png -colors 32 PNG8:runs/img/pimc_branch_diodes_detail.png
+	convert $(TOP_WORK)/diodes.png -colors 32 PNG8:runs/img/pimc_diodes.png
+	convert $(TOP_WORK)/diodes_detail.png -colors 32 PNG8:runs/img/pimc_diodes_detail.png
+
 top-clean:
 	rm -rf $(TOP_WORK)
 

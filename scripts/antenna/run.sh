@@ -25,6 +25,11 @@ fi
 gds=$1
 top=$2
 out=$3
+# KLayout writes a relative report path beside the GDS, so the folder is made absolute.
+case $out in
+  /*) ;;
+  *) out=$PWD/$out ;;
+esac
 odb=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 threads=${ANTENNA_THREADS:-4}
@@ -73,6 +78,11 @@ elif [ "$status" -ne 0 ]; then
   fail "KLayout exited with $status after $seconds s (log: $out/klayout.log)"
 fi
 grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck stopped before its last rule (log: $out/klayout.log)"
+# KLayout exits with 0 when it cannot write the report.
+if grep -q "^ERROR" "$out/klayout.log"; then
+  grep "^ERROR" "$out/klayout.log" | head -3
+  fail "KLayout reported an error (log: $out/klayout.log)"
+fi
 echo "antenna: KLayout ran in $seconds s"
 
 instances=

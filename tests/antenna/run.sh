@@ -50,6 +50,10 @@ expect small_m1 1 "Ant.b_Metal3: 3[0-9][0-9] against 200" "$check" "$out/cases/s
 # The kit's own deck passes this layout, since it counts the diode that only Metal4 joins.
 expect diode_m4 1 "Ant.b_Metal3: 30[0-9] against 200" "$check" "$out/cases/diode_m4.gds" diode_m4 "$out/diode_m4"
 
+# An output folder given relative to the working folder, which KLayout alone would take as
+# relative to the GDS's folder.
+expect relative_out 0 "PASS: no marker" bash -c "cd '$out' && '$check' cases/short.gds short relative_out"
+
 # INPUTS THAT MUST BE REJECTED
 expect no_gds 1 "FAIL: no GDS" "$check" "$out/cases/none.gds" none "$out/no_gds"
 expect wrong_top 1 "FAIL: KLayout exited" "$check" "$out/cases/long.gds" other "$out/wrong_top"
