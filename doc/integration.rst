@@ -999,6 +999,32 @@ alignment figures are the flow's, from the log of the top's tree step, and the E
 from the log of its pass. The run record "Release 1.7", sections The build of release 1.7 (runs b37,
 e12, t37) and Sign-off, gives the runs.
 
+Antenna protection
+------------------
+
+The layouts on main after release 1.7 (runs b38, e13 and t38, ``runs/antenna.rst``) add antenna
+diodes to release 1.7's; every other figure of these notes is release 1.7's unless named so.
+
+The SRAMs' LEF and the abstracts of ``pimc_branch`` and ``quad_rx_adc`` hold no gate or wire figures,
+so neither the router's ``check_antennas`` nor the sign-off command's antenna check sees a net whose
+gates lie inside such a block, or whose driver does. Release 1.7's GDS broke the rule on one net at
+an SRAM's address pin (233 on Metal3 against 200) and on 69 top nets at the partitions' inputs
+(up to 1780 on Metal4). Both levels now put an ``sg13g2_antennanp`` beside each signal input of
+these blocks and beside each standard-cell input that they drive (``flow/scripts/pin_diodes.tcl``):
+744 in each partition (e13), at its four SRAMs, and 973 in the top (t38), at the partitions and the
+ADC. The diodes at the ADC's inputs protect the analog team's gates, which the merged GDS leaves out
+because the ADC's cell is empty there.
+
+``scripts/antenna/run.sh`` checks a GDS layer by layer with the gates and wires inside the macros,
+counting diffusion only from the metal that joins it. It finds no marker on e13, on the eco
+variant of b38 or on t38, where it fails on the base variant of b38, whose flow inputs are release
+1.7's.
+
+``pimc``'s own abstract holds no antenna figures either. Each of its input ports drives gates inside
+it, and each output is driven from inside, with no diode at the ports. In the SoC, put a diode
+beside each ``pimc`` input and beside each gate that a ``pimc`` output drives, or check the merged
+GDS in the same way.
+
 Known misses and weaknesses
 ---------------------------
 

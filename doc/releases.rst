@@ -170,6 +170,17 @@ The main figures of each release, from the sign-off command unless the row says 
 After release 1.7
 -----------------
 
+Main after release 1.7 adds antenna diodes to both levels (runs b38, e13, t38,
+``runs/antenna.rst``). Release 1.7's GDS broke the antenna rule at the hardened blocks' edges, on
+one partition net at an SRAM's address pin and on 69 top nets at the partitions' inputs, which the
+flow's ``check_antennas`` and the sign-off command's antenna check passed, since the SRAMs' LEF and
+the blocks' abstracts hold no gate or wire figures. An ``sg13g2_antennanp`` now stands beside each
+input of the SRAMs, partitions and ADC and beside each gate that they drive, and
+``scripts/antenna/run.sh`` checks each GDS layer by layer under a ``tool:`` row of the pending list.
+The three configurations of ``make signoff`` give ``SIGNOFF PASS``: partition +0.018 / +0.048 ns,
+62.691 mW; top +0.211 / +0.061 ns, 314.93 mW. No release was cut.
+
+The documents changed as follows.
 Main after release 1.7 changes documents only. The specification's convergence conditions name
 their basis (complex white Gaussian noise through a 129-tap Kaiser-windowed sinc low-pass, beta 8,
 6 dB down at +-0.293 of the sample rate) and complex gain, and cover true delays from 16 to 240.5
@@ -494,7 +505,9 @@ commit cbfb1e2, the layouts of release 1.4) unless the run column names a script
      - b31, t31
    * - antennas
      - clean
-     - clean at both levels
+     - the flow's and the sign-off command's checks clean at both levels; neither sees the nets at
+       the hardened blocks' edges, and the GDS was not checked layer by layer (release 1.7's broke
+       the rule there, ``runs/antenna.rst``)
      - b31, t31
    * - electrical (slew, capacitance, fanout)
      - Liberty and SDC limits

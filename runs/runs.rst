@@ -1035,6 +1035,38 @@ decided something.
      - 0
      - 0
      - 818,499
+   * - b38
+     - ``pimc_branch``
+     - fdfdc59, empty build folder of a new checkout, 8 threads; the inputs of b37 to the final stage by content
+     - ECO routed (two passes) with 744 diodes at the SRAMs' pins; ``SIGNOFF PASS`` (30 checks)
+     - +0.018 (sign-off); ECO passes -0.5743, +0.0110 (judge); global route -0.342
+     - 
+     - +0.048 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - e13
+     - ``pimc_branch``
+     - b38 with the ECO at_limit (its scripts unchanged since 1ea4b73)
+     - at_limit variant, route clean in its second attempt, ``[frozen]`` 15 of 15; ``SIGNOFF PASS``
+       (31 checks)
+     - +0.018 (sign-off)
+     - 
+     - +0.048 (sign-off, fast)
+     - 
+     - 0
+     - 1,096,988 (sign-off)
+   * - t38
+     - ``pimc``
+     - fdfdc59, views of b38, ECO on e13's views, same build as b38; the inputs of t37 to the clock tree by content
+     - ECO routed (two passes) with 973 diodes at the partitions' and the ADC's pins; ``SIGNOFF PASS``
+       (31 checks, record 18 of 18)
+     - +0.211 (sign-off); ECO passes -0.0735, +0.2064 (judge); global route +0.077; placed +0.42
+     - 
+     - +0.061 (sign-off, fast)
+     - 0
+     - 0
+     - 823,912 (sign-off)
 
 Figures marked sign-off come from the ``signoff`` command's timing with extracted parasitics; the
 others are the flow's own reports. The ECO runs b6 to b13 and t8 to t12 were routed by the ECO script, which
@@ -1096,5 +1128,8 @@ Records
   the specification's convergence conditions (run c1).
 - ``convergence_basis.rst``: the model's cancellation with a basis flat up to +-0.293 of the sample
   rate against the basis of the specification's convergence conditions (run c2).
+- ``antenna.rst``: antenna faults at the hardened blocks' edges in release 1.7's GDS, the
+  project's antenna check of the GDS, the diodes at the SRAMs', partitions' and ADC's pins, and the
+  build and sign-off of runs b38, e13 and t38.
 - ``convergence_limits.rst``: the convergence limit's margin at fractions just above one half, the
   last half sample of the delay range and echoes below the lower limit (run c3).

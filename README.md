@@ -63,6 +63,23 @@ Closed in release 1.7:
   reader had to guess (slot counter at reset, basis word spacing, the first cycle after reset, the
   range of true delays, the readback step, both resets together).
 
+On main after release 1.7, in the layouts (runs b38, e13 and t38 of one build, `runs/antenna.rst`):
+
+- Release 1.7's GDS broke the antenna rule on one partition net at an SRAM's input and on 69 top
+  nets at the partitions' inputs, which the flow's `check_antennas` and the sign-off command's
+  antenna check do not see: the SRAMs' LEF and the blocks' abstracts hold no gate or wire figures.
+  Both levels now put an `sg13g2_antennanp` beside each input of the SRAMs (partition, 744 diodes),
+  of the partitions and the ADC (top, 973), and beside each gate that these blocks drive
+  (`flow/scripts/pin_diodes.tcl`). The partition's own flow up to its final stage and the top's up
+  to its clock tree are release 1.7's by content.
+- `scripts/antenna/run.sh` checks each GDS layer by layer, with the gates and wires inside the
+  macros, and stands in for the sign-off command's antenna check under a `tool:` row of
+  `signoff/pending`; `make signoff` runs it on the partition's eco and `at_limit` variants and on
+  the top. It finds no marker on any of the three, and 4 gates over the limit on release 1.7's
+  partition (232 on Metal3 at `g_bank[1]`'s SRAM).
+- `SIGNOFF PASS` on all three configurations of `make signoff`: partition setup +0.018 ns and hold
+  +0.048 ns (62.691 mW), top +0.211 / +0.061 ns (314.93 mW, record 18 of 18); no release was cut.
+
 On main after release 1.7, in the documents only:
 
 - The specification's convergence conditions name their basis, complex white Gaussian noise through
@@ -78,6 +95,12 @@ On main after release 1.7, in the documents only:
 
 Open:
 
+- The antenna checks ran by hand on the build of b38, e13 and t38 after their fix (56622ae);
+  `make signoff` of fdfdc59 passed its other 18 checks and failed these three on a report path.
+  The partition's setup slack fell from +0.061 to +0.018 ns after the ECO routed the SRAMs' nets
+  again; the path (`u_farrow`, a multiplier lane) was not analysed.
+- `pimc`'s own abstract holds no antenna figures either; the SoC must put a diode beside each
+  `pimc` input or check the merged GDS (integration notes, Antenna protection).
 - `make signoff` in one command from a fresh checkout: the stages were built by make in an empty
   build folder (`make -j2 top-spef branch-at-limit`, `make top-eco`), and `make signoff` of aad1d9f
   then found them unchanged and passed its 18 checks on them.
@@ -96,8 +119,10 @@ Open:
   flops, rebuffer chains after the partition's global route, the models' scalar input checks and
   untimed resets in their wrappers, and the strap drop's ideal sources.
 
-The pending list (`signoff/pending`) is empty. No sign-off check is excused, and none of the
-project's own checks stands in for a problem of the sign-off command.
+The pending list (`signoff/pending`) holds one row, `pimc*:antenna`, whose reason starts with
+`tool:`: the sign-off command's antenna check passes nets whose gates lie inside the SRAMs, the
+partitions or the ADC and counts a diode that only a higher metal joins. Nothing fails under it;
+the project's `scripts/antenna/run.sh` stands in. No other sign-off check is excused.
 
 ## Commands
 
@@ -111,7 +136,9 @@ project's own checks stands in for a problem of the sign-off command.
 | `make branch-at-limit` | the metal-only ECO `at_limit` on the partition's routed eco variant, written as the flow variant `at_limit` with its GDS and views (`eco/README.rst`) |
 | `make signoff` | both levels to GDS through the ECO stages, `signoff run` on the partition's eco and `at_limit` variants and on the top, and the project's own scripts on each |
 | `make handoff`, `make handoff-run`, `make handoff-tests` | every view of the partition's `at_limit` variant and the top's eco variant in `build/handoff/` with the change in the manifest, read back by its consumer; the same on an existing build; bad views fed to the read-back |
-| `make own-check-tests` | the bad-input runs of the project's own scripts, the floorplan checks' spare rules included |
+| `make own-check-tests` | the bad-input runs of the project's own scripts, the floorplan checks' spare rules and the antenna check included |
+| `make check-branch-antenna`, `make check-at-limit-branch-antenna`, `make check-top-antenna` | the antenna check of the GDS (`scripts/antenna/run.sh`) on the partition's eco and `at_limit` variants and on the top's eco variant; `make check-antenna-tests` runs it on drawn layouts and bad inputs |
+| `make diode-images` | each level's pin diodes, whole and at one block's pins |
 | `make spare-images`, `make at-limit-image` | each level's eco variant with its spare clusters marked; the at_limit partition with the used spares and the ECO's new wires |
 | `python3 model/cases.py` | regenerates the test cases of the top-level bench |
 
@@ -128,4 +155,6 @@ folder under `/var/cache/pimc-ci` for every run.
 The project needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`,
 and the sign-off command `signoff`, which judges every level. Only `SIGNOFF PASS` from `signoff`
-counts as signed off.
+counts as signed off. Its antenna check cannot see the nets at the hardened blocks' edges, so the
+project's `scripts/antenna/run.sh`, a run-time copy of the kit's KLayout antenna deck made
+stricter, stands in for it (`signoff/pending`).
